@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it: normal runs, limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the fix that the plan and the specification now carry, and the test or run that covers it. A row whose cover is marked *open* has its fix written but not yet shown by a run; the README lists it among the known issues.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Taps, fillers and decaps have LEF views and no Liberty, so a check that asks every instance for Liberty stops every run.
+     - critical
+     - Liberty is required only of instances with signal pins. Physical-only cells are flagged ``physical`` in the export and left out of the leakage sum.
+     - *open*
+   * - R2
+     - The applier edited and legalized before ``global_route -start_incremental``. The router then had no dirty nets and detailed routing left opens.
+     - critical
+     - ``-start_incremental`` before any edit, then the ECO order of the physical round.
+     - *open*
+   * - R3
+     - extract_parasitics in the editing session drops the router's patches from the database that is later written.
+     - critical
+     - The database, DEF and GDS are written right after detailed routing, and only a saved copy is extracted, in a separate process, in the export too.
+     - *open*
+   * - R4
+     - NOR2x1_ASAP7_75t_SL averages 4,949 pW at FF but 1,281 pW with both inputs high. An engine that books the average reports savings that the judge does not see.
+     - major
+     - Each input pin's duty is exported from the workload's activity, and the engine weights the Liberty states as OpenSTA does.
+     - *open*
+   * - R5
+     - An endpoint at +4 ps setup, or an SRAM input at +2 ps hold, is below the 10 ps and 5 ps margins at the start, so relaxation has no feasible point and restore never ends.
+     - critical
+     - Each endpoint's floor is the lesser of its start slack and the margin. Restore stops when its cone has nothing left to undo.
+     - *open*
+   * - R6
+     - The ECO route moves a clock trunk and a synchronizer's hold goes from +3 to -1 ps with no change on the path. The only repairs were speed-ups.
+     - critical
+     - Clock nets are held out of the reroute, and their wiring and every clock pin's arrival are compared with the start. A broken check is traced against every net whose wiring differs. Hold is repaired by a Vt raise or a downsize in the swap round. A final state that was not routed, extracted and timed is never written.
+     - *open*
+   * - R7
+     - A buffer removal leaves a driver at 44 fF against a 46.08 fF limit and the reroute adds 3.5 fF, or the router leaves markers. Only endpoint slack was compared.
+     - critical
+     - After each route, no new marker and no open net. Electrical limits are compared at every pin. Physical changes keep 10% below each limit.
+     - *open*
+   * - R8
+     - The rx-to-core FIFO's read mux carries a core arrival at +50 ps and an rx arrival under a set_max_delay at +100 ps. A Vt raise adds 110 ps to the rx path, which one merged arrival per pin does not see.
+     - major
+     - The export and the timer keep one arrival for each launch clock and each max-delay exception (a tag).
+     - *open*
+   * - R9
+     - A buffer 30 um from its driver drives 20 loads over 40 um. After removal the driver's 969 ohm segment carries the whole tree, about 26 ps against an estimate of 5.
+     - major
+     - The removal estimate puts the driver-to-buffer wire, read from the SPEF, in series with the buffer's tree.
+     - *open*
+   * - R10
+     - remove_buffers skips buffers between two port nets with a warning, and an unmatched list becomes empty, which strips every buffer, the clock tree too.
+     - major
+     - Each name is resolved to an instance first and the run stops on a miss. Removed instances are checked to be gone. Inverter pairs are removed by reconnection.
+     - *open*
+   * - R11
+     - A line that swaps ``_18342_`` applies after resynthesis to an unrelated gate that took the name.
+     - major
+     - Each line carries a signature of the instance's family and bounding registers and ports. Replay matches by signature, with the name as tie-breaker, and skips with a reason.
+     - *open*
+   * - R12
+     - At a start with WNS -20 ps, a side path slowed to its start slack is moved a few ps more by the reroute, and rounds of speed-up repairs cost more leakage than was saved.
+     - critical
+     - Resizes and removals need the route margin. Cones of endpoints that fail at the start or sit below the route margin get swaps only. Repairs are area-checked.
+     - *open*
+   * - R13
+     - Two passes with export, engine and several routed rounds take more than two hours.
+     - major
+     - Swaps need no reroute. At most two routed rounds a pass. A 2.5-hour budget for the whole run.
+     - *open*
+   * - R14
+     - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
+     - critical
+     - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
+     - *open*
+   * - R15
+     - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
+     - major
+     - The reduced configuration is sized so that its stock flow takes six minutes or less. CI makes one pass with one routed round. The flow-settings fault is planted where a check catches it without a new stock run.
+     - *open*
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After the swap round an endpoint sits at 2 ps. The physical round's reroute moves it to -3 ps, its swaps are reverted, the second reroute breaks another endpoint at 2 ps, and the run writes no block although the swap round had left a clean one.
+     - critical
+     - The physical round comes first. Swaps are chosen again from the rerouted state and applied last on the final extracted wires, where the timing is exact and no reroute follows. Each clean routed round is a checkpoint, and a failed round falls back to the last one.
+     - *open*
+   * - S2
+     - A tx reset alone returns the read pointer of the core-to-tx FIFO to 0 while the write pointer stays at 5, and tx sends five stale words again.
+     - major
+     - A single reset clears both sides of every FIFO that touches its domain through a synchronized handshake, and the ports behind it stay not ready until both sides are clear.
+     - *open*
+   * - S3
+     - After resynthesis the gate ``_20417_`` is renumbered ``_20418_``, and a replay by name skips most lines although their gates still exist.
+     - major
+     - Replay matches by signature where it is unique among instances of the master, and uses the name only to break ties. A normal engine pass follows on the replayed block, with floors from the drop's own start.
+     - *open*
+   * - S4
+     - In the lowrate mode the ports are timed to an internal divided clock. The user sees valid and ready for two cycles of the undivided clock and counts two transfers where the block takes one.
+     - major
+     - The block brings out the phase of the divided clock, the ports are constrained against it, and the testbench decides transfers from that port alone.
+     - *open*
+   * - S5
+     - Greedy recovery removes a hold cell, raises a gate's Vt and removes a second hold cell, each step legal in sequence. The swap round reverts the Vt raise, the physical set is not recomputed, and both hold cells go, leaving hold at -6 ps after a full reroute.
+     - critical
+     - The two sets are chosen in sequence. The physical set is chosen, applied and rerouted first, and the swap set is chosen from a new export of the state that the reroute left.
+     - *open*

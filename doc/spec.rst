@@ -1,0 +1,338 @@
+tympanum-pwr specification
+==========================
+
+tympanum-pwr lowers the standard-cell leakage of a routed ASAP7 block at the fast corner. It changes cells only: a cell can take a higher threshold voltage in the same footprint (a swap), a smaller drive of the same function (a resize), or, for a buffer, hold cell or inverter pair, be removed. A Vt lowering or an upsize is used only as a repair. Every kept change holds setup and hold in every mode at both corners after the block has been rerouted, extracted and timed again by other tools.
+
+The tool is a Tcl package (``tympanum``, in ``tcl/``) that runs inside OpenROAD, and a C++ engine (``tympanum-engine``, in ``engine/``) that runs as a separate process. The Tcl layer drives the database, OpenSTA, the legalizer, the router and OpenRCX. The engine makes the decisions. They meet only through the files defined below, so each side is tested without the other.
+
+Units everywhere are ps, fF, pW, um and kohm. Times in the SDC are in ps, as the asap7 platform's Liberty gives them.
+
+
+Inputs
+------
+
+A run starts from the stock flow's routed block:
+
+* the database (``.odb``), only read;
+* the gate-level Verilog written from it;
+* one SDC for each mode, with its derates (5% early and late, on cells and nets);
+* Liberty for RVT, LVT and SLVT at each corner, macros' views included;
+* parasitics for each corner (SPEF), or none, in which case the exporter extracts them;
+* an activity file (VCD or SAIF) and its scope, optional;
+* the dont-use list (default: the platform's ``DONT_USE_CELLS``) and a dont-touch list (optional).
+
+The command::
+
+    tympanum::recover -odb FILE -verilog FILE \
+        -mode {func flow/linkctl/func.sdc} -mode {lowrate flow/linkctl/lowrate.sdc} \
+        -corner {slow slow LIB ...} -corner {fast fast LIB ...} \
+        [-spef {slow FILE} -spef {fast FILE}] [-rcx_rules FILE] \
+        [-activity FILE -activity_scope SCOPE] \
+        [-dont_use PATTERNS] [-dont_touch PATTERNS] \
+        [-threads 8] [-passes 1] [-rounds 2] \
+        [-swap_margin 2] [-route_margin_setup 10] [-route_margin_hold 5] \
+        [-noise 2] [-electrical_margin 0.10] \
+        -platform_dir DIR -out DIR
+
+Each ``-corner`` gives the corner's name, its role (``slow`` or ``fast``) and its Liberty files. ``-platform_dir`` gives the LEF, the RC rules, the GDS layer map and the fill and tap masters. ``-out`` must not exist. Related commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``tympanum::check``
+     - the input check alone
+   * - ``tympanum::export -out DIR``
+     - check and export alone
+   * - ``tympanum::replay -changes FILE``
+     - applies a change list, then a physical round and the final check
+   * - ``tympanum::noedit -nets FILE``
+     - destroys and reroutes the listed nets with no cell changed, and writes the outputs
+
+
+Scenes
+------
+
+A scene is a mode at a corner. Every scene is timed for setup, hold and the electrical limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - mode
+     - corner
+     - usually binds
+   * - func_slow
+     - func
+     - SS Liberty, max RC
+     - setup, max transition
+   * - func_fast
+     - func
+     - FF Liberty, min RC
+     - hold, leakage
+   * - lowrate_slow
+     - lowrate
+     - SS Liberty, max RC
+     - setup on the low-rate clock
+   * - lowrate_fast
+     - lowrate
+     - FF Liberty, min RC
+     - hold
+
+ASAP7 has one set of RC rules, so max and min RC are the same extraction. A scene's name is ``MODE_CORNER``. Leakage is taken in the first mode at the fast corner.
+
+
+One run
+-------
+
+The order below differs from a run that chooses swaps and physical changes together. Physical changes are chosen, applied and rerouted first. The swaps are then chosen again from the state that the reroute left, and applied last on the final extracted wires, where the in-session timing is exact and no reroute follows them.
+
+1. **Check.** The block is routed with no open net. Every instance with signal pins has a Liberty view at both corners (taps, fillers and decaps have none and are exempt). Every mode's SDC reads with no unmatched name. The database matches the Verilog. A failure stops the run with one message before anything is written.
+2. **Export E0.** A saved copy of the block is extracted by OpenRCX with the platform's rules in a separate process, since extract_parasitics drops the router's patches from the database that it runs in. Each scene is timed in its own process in parallel. The exporter writes the export folder E0.
+3. **Physical set.** ``tympanum-engine optimize --phase physical`` reads E0 and proposes resizes and removals only, under the route margin.
+4. **Physical rounds.** The set is applied, legalized, rerouted, written, extracted and timed (see Physical round). A broken check that is traced to a physical change reverts that change, and the next round reroutes. A broken check with no physical change on its path is left to the swap round as a repair obligation. At most ``-rounds`` routed rounds are made. Each round that ends with no broken check traced to a physical change, and with a clean route, is kept as a checkpoint. If the last round still has such a check, the run goes back to the last checkpoint, which is the start when there is none.
+5. **Export E1** from the checkpoint, with its own extracted parasitics.
+6. **Swap set.** ``tympanum-engine optimize --phase swap --reference E0`` reads E1 and proposes Vt raises, and Vt lowerings where a check sits below its floor after the reroute. Floors are taken from E0, the start.
+7. **Swap round.** The swaps are applied with replace_cell and every scene is timed in the session with the checkpoint's parasitics. A swap that breaks a check is reverted with its reason.
+8. **Final check.** The database, DEF, Verilog and GDS are written, extracted in a separate process and timed in fresh processes. Every check is compared with the start. A final state that has not been routed, extracted and timed this way is never written as the result. If the final check fails, the swaps on the failing paths are reverted and step 8 is repeated once, then the run falls back to the checkpoint without swaps.
+
+Steps 2 to 8 form one pass. A second pass (``-passes 2``) starts from the result when the first saved more than 2% of the start's leakage. Every step prints its wall time.
+
+
+Constraints
+-----------
+
+The engine keeps all of the following, in every scene.
+
+* **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
+* **Swap margin.** Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. Default 2 ps.
+* **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
+* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated.
+* **Area.** Total standard-cell area stays at or below the start.
+
+The margins' defaults are a first setting. They are derived from measured errors once runs exist: the swap margin from the engine against OpenSTA before reroute, and the route margins from OpenSTA before reroute against OpenSTA after it, at the 99.9th percentile. The run that sets each one is named in Margins below.
+
+After a routed round the applier compares every check with the start. A hold check is broken when its slack is below the lesser of its start slack and zero. A setup check that met at the start is broken when it fails. A setup check that failed at the start is broken when it is worse than its start by more than ``-noise`` (the noise band of a rerun with no edits). Each scene's WNS and TNS must be no worse than the start's by more than the same band.
+
+The candidates for a change are the standard cells with signal pins, except those with a reason below. Registers, latches and clock gates are timed but never changed (their clock pins are on the clock network).
+
+
+Export folder
+-------------
+
+Every file is tab-separated text. Its first line is the header::
+
+    #tympanum-export  version=1  file=NAME  time=ps  cap=fF  power=pW  length=um  res=kohm  design=TOP  netlist=HASH
+
+with the fields separated by tabs. The second line holds the column names. A missing value is ``-``. ``netlist`` is the FNV-1a 64-bit hash (16 hex digits) of the netlist's canonical text: one line ``INSTANCE MASTER`` for each instance, then one line ``NET PIN ...`` for each net with its pins sorted, all lines sorted, joined by newlines. The engine refuses a folder whose version is not 1, whose units differ from the header above, whose files carry different netlist hashes, or whose files do not match the SHA-256 sums in the manifest. Pin names are ``INSTANCE/PIN`` for cell pins and the port's name for top ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - columns
+     - rows
+   * - ``manifest.tsv``
+     - kind, name, value
+     - ``meta`` rows (version, design, netlist, scenes, corners, leakage_scene, activity, dont_use, created_by) and a ``file`` row for each other file with its SHA-256
+   * - ``corners.tsv``
+     - corner, role, kind, path
+     - one row for each Liberty file (kind ``liberty``) and one for the SPEF (kind ``spef``, a copy in ``spef/CORNER.spef``)
+   * - ``scenes.tsv``
+     - scene, mode, corner, sdc
+     - one row for each scene
+   * - ``instances.tsv``
+     - inst, name, master, x, y, orient, status, flags
+     - every instance; inst counts from 0; x and y are the origin in um; flags is a comma list or ``-``
+   * - ``pins.tsv``
+     - pin, inst, name, dir, net
+     - every signal pin, top ports with inst ``-1``; dir is ``in``, ``out`` or ``inout``; net ``-1`` when unconnected
+   * - ``nets.tsv``
+     - net, name, driver, clock, special
+     - every net; driver is a pin id or ``-1``; clock is 1 where the net is on a clock network in some scene
+   * - ``parasitics_CORNER.tsv``
+     - net, pin_cap, wire_cap
+     - every signal net, as OpenSTA sees it with the SPEF read
+   * - ``timing_SCENE.tsv``
+     - pin, rf, el, tag, worst, arrival, required, slew
+     - one row for each pin, transition (``r``, ``f``) and analysis (``late``, ``early``) and each tag that reaches it; ``worst`` is 1 on the tag that sets the pin's arrival
+   * - ``checks_SCENE.tsv``
+     - pin, kind, el, rf, tag, slack
+     - every timing check at an endpoint, one row for each tag
+   * - ``electrical_SCENE.tsv``
+     - pin, kind, limit, value
+     - kind ``slew``, ``cap`` or ``fanout``, for every pin that has a limit
+   * - ``activity.tsv``
+     - pin, duty, density, origin
+     - every input pin of a standard cell, at the leakage scene
+   * - ``library.tsv``
+     - master, corner, liberty, cell, area, family, vt, drive
+     - every master in use or among the candidates, at each corner
+   * - ``libpins.tsv``
+     - master, corner, pin, dir, cap_rise, cap_fall, max_transition, max_capacitance
+     - every pin of those masters, as OpenSTA reads them
+   * - ``candidates.tsv``
+     - inst, masters, removable, reason
+     - every standard cell with signal pins; masters is the comma list of its family's masters allowed under the dont-use list, its own among them; removable is ``buffer``, ``inverter`` or ``-``; reason is ``-`` or a reason from the fixed list below
+
+Instance flags: ``physical`` (no signal pin: tap, filler, decap), ``macro``, ``sequential``, ``clock_gate``, ``clock`` (drives a clock net), ``dont_touch``, ``port_buffer`` (a buffer whose input or output net is a top port's net), ``fixed``.
+
+A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
+
+Wire delays are not written. The engine takes a load's wire delay as the difference of the load's and the driver's arrivals for the same tag and transition, and its slew change likewise. For a buffer removal it reads ``spef/CORNER.spef`` for the path resistance from the driver to each load.
+
+``family`` is the function part of an ASAP7 master's name (``NAND2`` in ``NAND2x1p5_ASAP7_75t_SL``), ``drive`` its drive part (``x1p5``) and ``vt`` its flavour (``R``, ``L``, ``SL``). Masters of one family share a Liberty function, which the engine checks.
+
+The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the inputs taken as independent, as OpenSTA does. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
+
+
+Engine
+------
+
+::
+
+    tympanum-engine optimize --export DIR --out DIR --phase physical|swap
+                             [--reference DIR] [--threads 8]
+                             [--swap-margin 2] [--route-margin-setup 10] [--route-margin-hold 5]
+                             [--electrical-margin 0.10] [--obligations FILE]
+    tympanum-engine leakage --export DIR
+    tympanum-engine signatures --export DIR --out FILE
+    tympanum-engine verify --export DIR
+
+Two diagnostic commands read one Liberty cell and print what the engine computes, for tests and for comparison with OpenSTA::
+
+    tympanum-engine table --liberty FILE --cell CELL --from PIN --to PIN --rf r|f --slew PS --load FF
+    tympanum-engine cell-leakage --liberty FILE --cell CELL [--duty PIN=P,...]
+
+``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given).
+
+``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints the weighted leakage total of the standard cells. ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
+
+    tympanum-engine: wall 12.3 s, peak 245 MB, threads 8
+
+The outputs of ``optimize``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - columns
+   * - ``changes.tsv``
+     - order, kind, inst, from, to, other, saving, signature
+   * - ``left_alone.tsv``
+     - inst, master, reason, detail
+   * - ``predicted_SCENE.tsv``
+     - pin, kind, el, rf, tag, start, predicted
+   * - ``summary.tsv``
+     - key, value
+
+A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``wall_s``, ``peak_mb`` and ``threads``.
+
+The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and endpoint required times are fixed, because the clock network is never edited.
+
+The optimizer has three stages: Lagrangian relaxation over every check of every scene, greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Buffer and inverter-pair removals are tried only in the greedy stage. The merged net's estimate puts the driver-to-buffer wire in series with the buffer's whole tree, so each load's delay and slew gain that wire's resistance times the downstream capacitance.
+
+
+Physical round
+--------------
+
+1. ``global_route -start_incremental`` before any edit, so the router hears every change. Fillers are removed.
+2. Resizes by replace_cell. Each removal is resolved to a database instance first, and the run stops if a name matches nothing. A buffer goes through remove_buffers with that resolved list, never an empty one, because remove_buffers with no argument strips every buffer, the clock tree too. An inverter pair is removed by reconnecting its loads in the database. Every instance that should be gone is checked to be gone.
+3. Unchanged cells are set LOCKED around detailed_placement and PLACED again after it, so only resized cells move.
+4. The wires of every net whose pins changed or moved are destroyed, then ``global_route -end_incremental`` and detailed_route. A net reported by DRT-1231 has its wires destroyed as well, and the route is run again once. Clock nets are held out of the reroute.
+5. The route is checked: no marker beyond the start's, no open or unrouted net, and the number of nets rerouted equals the number of changed nets. Fillers are inserted again and global_connect is run. The database and DEF are written and the GDS streamed, before any extraction.
+6. The written copy is extracted in a separate process, and every scene is timed in a fresh process, in parallel. Each check, each pin's electrical limits, total area, each clock net's wiring and each clock pin's arrival (within 1 ps) are compared with the start.
+7. A broken check is traced along its worst path, against every change and every net whose wiring differs from the start, clock nets included. Physical changes found are reverted with their reason. Where none is found, the check becomes a repair obligation of the swap round.
+
+
+Change list
+-----------
+
+The change list is Tcl with one command for each kept change, in the order applied: physical changes first, then swaps and repairs. Its first line says that tympanum-pwr generated it and from which start. ::
+
+    tympanum::change resize        INST FROM TO -sig SIG
+    tympanum::change remove_buffer INST MASTER -net NET -sig SIG
+    tympanum::change remove_pair   INST INST2 -sig SIG
+    tympanum::change swap          INST FROM TO -sig SIG
+    tympanum::change vt_lower      INST FROM TO -sig SIG -check CHECK
+
+A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas. A register is named by the net on its Q output, which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them.
+
+Replay applies a line to the instance whose signature equals the line's and is unique among the instances of the line's master. Where several match, the name breaks the tie. A line that finds no such instance is skipped with a reason (``vanished``, ``ambiguous`` or ``master_changed``). Replaying the list on the start gives the output netlist exactly. On a new netlist drop the replayed block goes through a physical round and the final check like any other, and a normal engine pass follows, with floors taken from the drop's own start.
+
+
+Report
+------
+
+``report.txt`` gives the leakage, timing, electrical and area figures before and after, the changes by kind, every round's result and every step's wall time. ``left_alone.tsv`` (inst, master, reason, detail) gives every candidate that was not changed, and every reverted change, with one reason from this list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - dont_touch
+     - set in the database, the SDC or the command
+   * - clock
+     - the cell is on the clock network, or is a register, latch or clock gate
+   * - macro_pin
+     - the cell drives or is driven by a macro pin
+   * - port_buffer
+     - the buffer is a port's own buffer, which sign-off requires
+   * - no_option
+     - no candidate master saves leakage
+   * - no_slack
+     - a named check in a named scene has no room
+   * - electrical
+     - a slew, capacitance or fanout limit would break
+   * - area
+     - the change would push total area over the start
+   * - reverted
+     - the change broke a named check after reroute
+   * - repaired
+     - a check broken by the reroute was mended by the named repair
+
+``figures.tsv`` (figure, scene, start, result) holds the same figures for scripts.
+
+
+Outputs
+-------
+
+The output folder holds ``final.odb``, ``final.def``, ``final.v``, ``final.gds``, ``spef/CORNER.spef``, ``changes.tcl``, ``report.txt``, ``left_alone.tsv``, ``figures.tsv``, ``rerouted_nets.txt`` (the nets that the run rerouted, for the no-edit run) and the export and engine folders of each step. A run that stops on bad input writes only ``report.txt`` with the error.
+
+
+Judging
+-------
+
+A result is judged in a fresh process by signoff and OpenSTA, never by the tool's own figures. The start, the baseline and the result are given the same signoff configuration. ``make judge`` compares their report files and a per-endpoint slack dump from a fresh OpenSTA for each scene, and prints each bar with its figure:
+
+* standard-cell leakage at the fast corner, memories left out, at least 12% below the start's and below the baseline's;
+* no hold violation in any scene;
+* setup WNS and TNS at the slow corner no worse than the start's by more than the no-edit run's own change, and no endpoint that met at the start failing now unless it also fails in the no-edit run;
+* no new max-transition, max-capacitance or fanout violation, and cell area no larger than the start's.
+
+The no-edit run destroys and reroutes the nets in ``rerouted_nets.txt`` with no cell changed, and is judged the same way. The baseline is ``repair_timing -recover_power 100`` on the routed start with its extracted parasitics at both corners, then the same ECO reroute.
+
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - from
+   * - swap
+     - 2 ps
+     - default, not yet measured
+   * - route, setup
+     - 10 ps
+     - default, not yet measured
+   * - route, hold
+     - 5 ps
+     - default, not yet measured
+   * - noise
+     - 2 ps
+     - default, not yet measured
