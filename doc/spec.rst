@@ -106,7 +106,7 @@ Constraints
 The engine keeps all of the following, in every scene.
 
 * **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
-* **Swap margin.** Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. Default 2 ps.
+* **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. Default 2 ps.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
 * **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated.
 * **Area.** Total standard-cell area stays at or below the start.
@@ -125,7 +125,7 @@ Every file is tab-separated text. Its first line is the header::
 
     #tympanum-export  version=1  file=NAME  time=ps  cap=fF  power=pW  length=um  res=kohm  design=TOP  netlist=HASH
 
-with the fields separated by tabs. The second line holds the column names. A missing value is ``-``. ``netlist`` is the FNV-1a 64-bit hash (16 hex digits) of the netlist's canonical text: one line ``INSTANCE MASTER`` for each instance, then one line ``NET PIN ...`` for each net with its pins sorted, all lines sorted, joined by newlines. The engine refuses a folder whose version is not 1, whose units differ from the header above, whose files carry different netlist hashes, or whose files do not match the SHA-256 sums in the manifest. Pin names are ``INSTANCE/PIN`` for cell pins and the port's name for top ports.
+with the fields separated by tabs. ``NAME`` is the file's own name with its extension (``file=timing_func_slow.tsv``). The second line holds the column names. In the export, ``pin``, ``inst``, ``net`` and ``driver`` columns hold the ids of ``pins.tsv``, ``instances.tsv`` and ``nets.tsv``. The engine's own outputs start with the same header, with ``#tympanum-engine`` in place of ``#tympanum-export`` and the export's netlist hash, and name instances and pins instead of numbering them. A missing value is ``-``. ``netlist`` is the FNV-1a 64-bit hash (16 lowercase hex digits) of the netlist's canonical text: a line ``INSTANCE MASTER`` for each instance and a line ``NET PIN ...`` for each net with its connected pins sorted (ports by name), all lines sorted together bytewise and joined by newlines with no trailing newline. The engine refuses a folder whose version is not 1, whose units differ from the header above, whose files carry different netlist hashes, or whose files do not match the SHA-256 sums in the manifest. Pin names are ``INSTANCE/PIN`` for cell pins and the port's name for top ports.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +178,13 @@ with the fields separated by tabs. The second line holds the column names. A mis
 
 Instance flags: ``physical`` (no signal pin: tap, filler, decap), ``macro``, ``sequential``, ``clock_gate``, ``clock`` (drives a clock net), ``dont_touch``, ``port_buffer`` (a buffer whose input or output net is a top port's net), ``fixed``.
 
-A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
+A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. The number is the command's place among the mode's set_max_delay and set_min_delay commands in the order they are read, from 1. OpenSTA carries the exception from its ``-from`` point, so the tag also appears at pins and checks that the ``-to`` point never reaches. Tags that differ only in OpenSTA's reconvergence pessimism pin or clock source are merged (worst arrival, tightest required). Paths with no launch clock get no rows. Pins on the clock network carry the clock's own arrival under the clock's name. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
 
 Wire delays are not written. The engine takes a load's wire delay as the difference of the load's and the driver's arrivals for the same tag and transition, and its slew change likewise. For a buffer removal it reads ``spef/CORNER.spef`` for the path resistance from the driver to each load.
 
 ``family`` is the function part of an ASAP7 master's name (``NAND2`` in ``NAND2x1p5_ASAP7_75t_SL``), ``drive`` its drive part (``x1p5``) and ``vt`` its flavour (``R``, ``L``, ``SL``). Masters of one family share a Liberty function, which the engine checks.
 
-The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the inputs taken as independent, as OpenSTA does. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
+The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the pins taken as independent, as OpenSTA does. An output pin named in a condition (``A*B*!Y``) counts as one more independent variable whose probability is that of its function. ``density`` is in transitions per ps. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
 
 
 Engine
@@ -207,7 +207,7 @@ Two diagnostic commands read one Liberty cell and print what the engine computes
 
 ``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given).
 
-``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints the weighted leakage total of the standard cells. ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
+``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master and signature. ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
 
     tympanum-engine: wall 12.3 s, peak 245 MB, threads 8
 
@@ -257,7 +257,7 @@ The change list is Tcl with one command for each kept change, in the order appli
     tympanum::change swap          INST FROM TO -sig SIG
     tympanum::change vt_lower      INST FROM TO -sig SIG -check CHECK
 
-A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas. A register is named by the net on its Q output, which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them.
+A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells between them and the instance, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas (an empty list leaves ``B:`` or ``F:`` alone). A register is named by the net on its output (Q or QN), which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them.
 
 Replay applies a line to the instance whose signature equals the line's and is unique among the instances of the line's master. Where several match, the name breaks the tie. A line that finds no such instance is skipped with a reason (``vanished``, ``ambiguous`` or ``master_changed``). Replaying the list on the start gives the output netlist exactly. On a new netlist drop the replayed block goes through a physical round and the final check like any other, and a normal engine pass follows, with floors taken from the drop's own start.
 

@@ -1,0 +1,5 @@
+create_clock -name clk -period 400 [get_ports clk]
+set_input_transition 10 [get_ports i0]
+set_input_delay -clock clk 20 [get_ports i0]
+set_output_delay -clock clk 40 [get_ports o0]
+set_load 1.0 [get_ports o0]
