@@ -1,0 +1,149 @@
+# INPUT CHECK
+# Every failure stops the run with one message, before anything but the
+# scratch folder is written.
+proc tympanum::run_check {state} {
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    fail "[dict get $state odb] holds no block"
+  }
+
+  # ROUTING
+  set routed 0
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    } elseif {$terms > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {!$routed} {
+    fail "the block is not routed: no signal net has wires"
+  }
+  if {[llength $open]} {
+    fail "[llength $open] signal nets have no wires, for example [lrange $open 0 4]"
+  }
+
+  # LIBERTY
+  # Taps, fillers and decaps have no signal pin and need no Liberty view.
+  variable corner_cells
+  set missing {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![signal_master $master]} continue
+    dict for {corner cells} $corner_cells {
+      if {![dict exists $cells [$master getName]] && ![dict exists $missing [$master getName],$corner]} {
+        dict set missing [$master getName],$corner [list [$master getName] $corner [$inst getName]]
+      }
+    }
+  }
+  if {[dict size $missing]} {
+    set first [lindex [dict values $missing] 0]
+    lassign $first master corner inst
+    fail "[dict size $missing] master and corner pairs have no Liberty view, for example $master at corner $corner (instance $inst)"
+  }
+
+  # PARASITICS GIVEN
+  dict for {corner spef} [dict get $state spef] {
+    check_spef $spef $corner $block
+  }
+
+  # SDC AND VERILOG
+  set folder [file join [dict get $state work] check]
+  set jobs {}
+  set slow [first_corner $state slow]
+  foreach mode [dict get $state modes] {
+    lassign $mode name sdc
+    lappend jobs [dict create name mode_$name kind mode odb [dict get $state odb] sdc [file normalize $sdc] \
+      liberty [corner_files $state $slow] out [file join $folder clocks_$name.txt]]
+  }
+  if {[dict get $state verilog] ne ""} {
+    lappend jobs [dict create name verilog kind verilog binary sta liberty [corner_files $state $slow] \
+      verilog [file normalize [dict get $state verilog]] top [$block getName] out [file join $folder verilog.txt]]
+  }
+  run_workers $folder $jobs [dict get $state threads]
+
+  set clock_nets {}
+  foreach mode [dict get $state modes] {
+    foreach net [split [read_file [file join $folder clocks_[lindex $mode 0].txt]] \n] {
+      if {$net ne ""} { dict set clock_nets $net 1 }
+    }
+  }
+
+  if {[dict get $state verilog] ne ""} {
+    set theirs [split [read_file [file join $folder verilog.txt]] \n]
+    set ours [split [netlist_lines] \n]
+    if {$theirs ne $ours} {
+      set only_ours [lmap line $ours { expr {$line in $theirs ? [continue] : $line} }]
+      set only_theirs [lmap line $theirs { expr {$line in $ours ? [continue] : $line} }]
+      set example [expr {[llength $only_ours] ? "database: [lindex $only_ours 0]" : "Verilog: [lindex $only_theirs 0]"}]
+      fail "the database does not match [dict get $state verilog]: [llength $only_ours] lines only in the database and [llength $only_theirs] only in the Verilog, for example $example"
+    }
+  }
+  return $clock_nets
+}
+
+proc tympanum::first_corner {state role} {
+  foreach corner [dict get $state corners] {
+    if {[lindex $corner 1] eq $role} {
+      return [lindex $corner 0]
+    }
+  }
+}
+
+proc tympanum::corner_files {state name} {
+  foreach corner [dict get $state corners] {
+    if {[lindex $corner 0] eq $name} {
+      return [lmap file [lindex $corner 2] { file normalize $file }]
+    }
+  }
+  fail "unknown corner $name"
+}
+
+# A SPEF must name this design and exactly its routed signal nets.
+proc tympanum::check_spef {path corner block} {
+  if {![file isfile $path]} {
+    fail "SPEF $path of corner $corner does not exist"
+  }
+  set text [read_file $path]
+  if {![regexp {\*DESIGN\s+"([^"]*)"} $text -> design] || $design ne [$block getName]} {
+    fail "SPEF $path is for design '[expr {[info exists design] ? $design : {}}]', not [$block getName]"
+  }
+  set map {}
+  if {[regexp {\*NAME_MAP(.*?)\n\*(PORTS|D_NET)} $text -> body]} {
+    foreach {match index name} [regexp -all -inline -line {^\*([0-9]+)\s+(\S+)\s*$} $body] {
+      dict set map *$index $name
+    }
+  }
+  set spef_nets {}
+  foreach {match name} [regexp -all -inline -line {^\*D_NET\s+(\S+)} $text] {
+    if {[dict exists $map $name]} {
+      set name [dict get $map $name]
+    }
+    dict set spef_nets [string map {\\ {}} $name] 1
+  }
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [string map {\\ {}} [$net getName]]
+    if {![dict exists $spef_nets $name]} {
+      lappend missing $name
+    } else {
+      dict unset spef_nets $name
+    }
+  }
+  if {[llength $missing] || [dict size $spef_nets]} {
+    set example [expr {[llength $missing] ? "[lindex $missing 0] has no parasitics" : "[lindex [dict keys $spef_nets] 0] is not in the database"}]
+    fail "SPEF $path does not match the database: [llength $missing] routed nets missing and [dict size $spef_nets] unknown nets, for example $example"
+  }
+}
+
+# CHECK COMMAND
+proc tympanum::check {args} {
+  guarded tympanum::check $args {
+    timed check { run_check $state }
+    report_only $state "input check passed"
+  }
+}

@@ -1,0 +1,138 @@
+# OUTPUTS
+proc tympanum::leakage_saving {reference export} {
+  set before [export_leakage $reference]
+  set after [export_leakage $export]
+  expr {$before > 0 ? 100.0 * ($before - $after) / $before : 0.0}
+}
+
+proc tympanum::export_leakage {folder} {
+  dict for {scene figures} [export_figures $folder] {
+    if {[dict exists $figures leakage_pw]} {
+      return [dict get $figures leakage_pw]
+    }
+  }
+  fail "$folder has no leakage figure"
+}
+
+proc tympanum::write_outputs {state reference result history} {
+  set out [dict get $state out]
+  set folder [dict get $result folder]
+  foreach {from to} {block.odb final.odb block.def final.def block.v final.v block.gds final.gds} {
+    file copy -force [file join $folder $from] [file join $out $to]
+  }
+  file mkdir [file join $out spef]
+  foreach corner [dict get $state corners] {
+    set name [lindex $corner 0]
+    file copy -force [file join [dict get $result export] spef $name.spef] [file join $out spef $name.spef]
+  }
+
+  # KEPT AND REVERTED CHANGES
+  set physical [dict get $result physical]
+  set swaps [dict get $result swaps]
+  set rerouted {}
+  set reverted {}
+  set left_alone {}
+  foreach entry $history {
+    lappend reverted {*}[dict get $entry rounds reverted]
+    lappend reverted {*}[dict get $entry swaps reverted]
+    if {[llength $physical] && [dict exists $entry rounds checkpoint rerouted]} {
+      lappend rerouted {*}[split [read_file [dict get $entry rounds checkpoint rerouted]] \n]
+    }
+  }
+  write_file [file join $out rerouted_nets.txt] [join [lsort -unique [lsearch -all -inline -not $rerouted {}]] \n]
+  write_change_list [file join $out changes.tcl] $state [concat $physical $swaps]
+  set left [left_alone_rows $state $history $reverted $physical $swaps]
+  set channel [open [file join $out left_alone.tsv] w]
+  puts $channel [join {inst master reason detail} \t]
+  foreach row $left {
+    puts $channel [join $row \t]
+  }
+  close $channel
+
+  # FIGURES
+  set start [export_figures $reference]
+  set final [export_figures [dict get $result export]]
+  set rows {}
+  dict for {scene figures} $start {
+    dict for {figure value} $figures {
+      if {[dict exists $final $scene $figure]} {
+        lappend rows [list $figure $scene [format %.4f $value] [format %.4f [dict get $final $scene $figure]]]
+      }
+    }
+  }
+  lappend rows [list area_um2 - [format %.4f [standard_cell_area $reference]] [format %.4f [standard_cell_area [dict get $result export]]]]
+  set channel [open [file join $out figures.tsv] w]
+  puts $channel [join {figure scene start result} \t]
+  foreach row $rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+  write_report $state $rows $physical $swaps $reverted $history [llength $left]
+}
+
+proc tympanum::left_alone_rows {state history reverted physical swaps} {
+  set changed {}
+  foreach change [concat $physical $swaps] {
+    dict set changed [dict get $change inst] 1
+  }
+  set rows {}
+  set seen {}
+  foreach entry $reverted {
+    lassign $entry change reason
+    set inst [dict get $change inst]
+    if {[dict exists $changed $inst] || [dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    lappend rows [list $inst [dict get $change from] reverted "[dict get $change kind] to [dict get $change to], $reason"]
+  }
+  # The engine's own reasons for the rest, from the last swap set.
+  set last [lindex $history end]
+  set pass [dict get $last pass]
+  set path [file join [dict get $state out] engine_pass${pass}_swap left_alone.tsv]
+  if {[file exists $path]} {
+    foreach row [table_read_any $path] {
+      set inst [dict get $row inst]
+      if {[dict exists $changed $inst] || [dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      lappend rows [list $inst [dict get $row master] [dict get $row reason] [dict get $row detail]]
+    }
+  }
+  return $rows
+}
+
+proc tympanum::write_report {state rows physical swaps reverted history left} {
+  set channel [open [file join [dict get $state out] report.txt] w]
+  puts $channel "tympanum-pwr report"
+  puts $channel ""
+  puts $channel "start: [dict get $state odb]"
+  puts $channel ""
+  puts $channel "figures (start, result)"
+  foreach row $rows {
+    lassign $row figure scene start result
+    puts $channel [format "  %-14s %-16s %14s %14s" $figure $scene $start $result]
+  }
+  puts $channel ""
+  puts $channel "changes kept"
+  set kinds {}
+  foreach change [concat $physical $swaps] {
+    dict incr kinds [dict get $change kind]
+  }
+  dict for {kind count} $kinds {
+    puts $channel [format "  %-14s %6d" $kind $count]
+  }
+  puts $channel [format "  %-14s %6d" reverted [llength $reverted]]
+  puts $channel [format "  %-14s %6d" left_alone $left]
+  puts $channel ""
+  puts $channel "rounds"
+  foreach entry $history {
+    foreach round [dict get $entry rounds rounds] {
+      puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round electrical] electrical, [dict get $round blamed] changes reverted, [dict get $round unexplained] left to the swap round, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved"
+    }
+    puts $channel "  pass [dict get $entry pass] swap waves: [dict get $entry swaps waves]"
+  }
+  puts $channel ""
+  puts $channel "step wall times"
+  foreach entry $tympanum::walls {
+    puts $channel [format "  %-36s %8.1f s" {*}$entry]
+  }
+  close $channel
+}

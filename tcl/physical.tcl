@@ -1,0 +1,773 @@
+# PLATFORM SETTINGS
+# A value that the platform's config.mk gives a variable, or the fallback.
+proc tympanum::platform_variable {platform_dir name fallback} {
+  set path [file join $platform_dir config.mk]
+  if {![file exists $path]} {
+    return $fallback
+  }
+  set value $fallback
+  foreach line [split [read_file $path] \n] {
+    if {[regexp "^\\s*export\\s+$name\\s*\[?:\]?=\\s*(\\S+)" $line -> found]} {
+      set value $found
+    }
+  }
+  return $value
+}
+
+proc tympanum::layer_name {level} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} {
+      return [$layer getName]
+    }
+  }
+  fail "the technology has no routing layer at level $level"
+}
+
+# Routing layers come from the block, as the flow left them, and the layer
+# adjustment from the platform's FASTROUTE script.
+proc tympanum::routing_setup {platform_dir} {
+  set block [ord::get_db_block]
+  set low [layer_name [$block getMinRoutingLayer]]
+  set high [layer_name [$block getMaxRoutingLayer]]
+  foreach {name value} [list MIN_ROUTING_LAYER $low MAX_ROUTING_LAYER $high \
+                         MIN_CLK_ROUTING_LAYER [platform_variable $platform_dir MIN_CLK_ROUTING_LAYER $low]] {
+    if {![info exists ::env($name)]} {
+      set ::env($name) $value
+    }
+  }
+  set script [file join $platform_dir fastroute.tcl]
+  if {[file exists $script]} {
+    source $script
+  } else {
+    set_routing_layers -signal $low-$high
+  }
+}
+
+# PIN SHAPES AND CONNECTIONS
+proc tympanum::pin_shapes {master} {
+  lsort [lmap term [$master getMTerms] {
+    list [$term getName] [lmap pin [$term getMPins] {
+      lmap box [$pin getGeometry] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+    }]
+  }]
+}
+
+proc tympanum::signal_net {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc tympanum::connections {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} continue
+    set pins [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]
+    lappend pins {*}[lmap port [$net getBTerms] { $port getName }]
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+proc tympanum::instance_nets {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[signal_net [$term getNet]]} {
+      lappend nets [[$term getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# EDITS
+# changes is a list of dicts with kind, inst, from, to, other and inst2.
+# Returns one dict per change, with status applied or not_applied and a detail.
+proc tympanum::apply_edits {changes} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach cell [get_cells -quiet *] {
+    dict set cells [get_full_name $cell] $cell
+  }
+  set results {}
+  set buffers {}
+  set pairs {}
+  foreach change $changes {
+    set kind [dict get $change kind]
+    set name [dict get $change inst]
+    if {![dict exists $cells $name]} {
+      fail "the change list names $name, which is not in the design"
+    }
+    set cell [dict get $cells $name]
+    set master [get_property $cell ref_name]
+    if {$master ne [dict get $change from]} {
+      fail "$name is $master, but the change list expects [dict get $change from]"
+    }
+    switch $kind {
+      resize - swap - vt_lower - upsize {
+        set target [dict get $change to]
+        set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
+        set new_master [[ord::get_db] findMaster $target]
+        if {$lib_cell eq "" || $new_master eq "NULL"} {
+          fail "$target, the new master of $name, has no Liberty view or LEF"
+        }
+        set old_master [[sta::sta_to_db_inst $cell] getMaster]
+        if {$kind in {swap vt_lower} && ([$old_master getWidth] != [$new_master getWidth]
+                                          || [pin_shapes $old_master] ne [pin_shapes $new_master])} {
+          lappend results [dict merge $change {status not_applied detail "the new master has another footprint"}]
+          continue
+        }
+        replace_cell $cell $lib_cell
+        lappend results [dict merge $change {status applied detail -}]
+      }
+      remove_buffer {
+        set db_inst [sta::sta_to_db_inst $cell]
+        lappend buffers [list $change $cell [$db_inst getName] [instance_nets $db_inst]]
+      }
+      remove_pair {
+        set second [dict get $change inst2]
+        if {![dict exists $cells $second]} {
+          fail "the change list names $second, which is not in the design"
+        }
+        lappend pairs [list $change [sta::sta_to_db_inst $cell] [sta::sta_to_db_inst [dict get $cells $second]]]
+      }
+      default {
+        fail "unknown change kind $kind for $name"
+      }
+    }
+  }
+
+  # BUFFERS
+  # remove_buffers cannot run inside the incremental routing window: when
+  # two removed buffers share a net, the router stops with GRT-0703. Buffers
+  # are therefore removed by reconnection in the database, like inverter
+  # pairs, which also rules out remove_buffers' empty-list hazard.
+  foreach entry $buffers {
+    lassign $entry change cell db_name nets
+    lappend results [remove_buffer $change [sta::sta_to_db_inst $cell]]
+  }
+
+  # INVERTER PAIRS
+  foreach entry $pairs {
+    lassign $entry change first second
+    lappend results [remove_pair $change $first $second]
+  }
+  return $results
+}
+
+# A buffer's loads move to its input net, and the buffer and its output net
+# go. Where the output net carries a port, the input net's pins move to it
+# instead. A buffer between two port nets stays.
+proc tympanum::remove_buffer {change inst} {
+  set input ""
+  set output ""
+  foreach term [$inst getITerms] {
+    if {![signal_net [$term getNet]]} continue
+    if {[$term isInputSignal]} { set input [$term getNet] }
+    if {[$term isOutputSignal]} { set output [$term getNet] }
+  }
+  if {$input eq "" || $output eq ""} {
+    return [dict merge $change {status not_applied detail "not connected as a buffer"}]
+  }
+  if {[llength [$input getBTerms]] && [llength [$output getBTerms]]} {
+    return [dict merge $change {status not_applied detail "a buffer between two port nets"}]
+  }
+  if {[$input isDoNotTouch] || [$output isDoNotTouch]} {
+    return [dict merge $change {status not_applied detail "a dont-touch net"}]
+  }
+  set keep $input
+  set drop $output
+  if {[llength [$output getBTerms]]} {
+    set keep $output
+    set drop $input
+  }
+  foreach term [$drop getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $keep
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $drop
+  dict merge $change [list status applied detail - other [string map {\\ {}} [$keep getName]]]
+}
+
+# The loads of the second inverter move to the first inverter's input net, and
+# both inverters and their output nets go.
+proc tympanum::remove_pair {change first second} {
+  set input ""
+  set middle ""
+  foreach term [$first getITerms] {
+    if {![signal_net [$term getNet]]} continue
+    if {[$term isInputSignal]} { set input [$term getNet] }
+    if {[$term isOutputSignal]} { set middle [$term getNet] }
+  }
+  set output ""
+  set second_input ""
+  foreach term [$second getITerms] {
+    if {![signal_net [$term getNet]]} continue
+    if {[$term isInputSignal]} { set second_input [$term getNet] }
+    if {[$term isOutputSignal]} { set output [$term getNet] }
+  }
+  if {$input eq "" || $middle eq "" || $output eq "" || $second_input ne $middle} {
+    return [dict merge $change {status not_applied detail "not an inverter pair in the database"}]
+  }
+  if {[llength [$middle getITerms]] != 2 || [llength [$middle getBTerms]]} {
+    return [dict merge $change {status not_applied detail "the first inverter drives more than the second"}]
+  }
+  if {[llength [$output getBTerms]]} {
+    return [dict merge $change {status not_applied detail "the pair drives a port"}]
+  }
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $second} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $second
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $output
+  dict merge $change [list status applied detail - other [string map {\\ {}} [$input getName]]]
+}
+
+# ROUTE
+# DRT-1231 stops the router on a pin with no access point, often on a net that
+# was not touched. Those nets lose their wires too and the route runs once more.
+proc tympanum::detailed_route_eco {folder threads} {
+  set arguments [list -output_drc [file join $folder route_drc.rpt] -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    set log [file join $folder detailed_route_$attempt.log]
+    if {![catch {tee -file $log -quiet [list detailed_route {*}$arguments]} message]} {
+      return [expr {$attempt - 1}]
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_file $log]]
+    if {$attempt > 1 || ![llength $pins]} {
+      fail "detailed_route failed: $message"
+    }
+    set block [ord::get_db_block]
+    foreach {match name} $pins {
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+      if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        say "DRT-1231 on [$net getName]: its wires are destroyed and the route repeated"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+proc tympanum::unrouted_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
+# ROUTED ROUND
+proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_nets {}}} {
+  set block [ord::get_db_block]
+  routing_setup $platform_dir
+
+  # Fillers go first and come back with the same masters.
+  set fill_masters {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} { dict set fill_masters [[$inst getMaster] getName] 1 }
+  }
+  remove_fillers
+
+  # The router must hear every edit, so incremental routing starts first.
+  global_route -start_incremental
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+  set wired [connections]
+
+  set results [apply_edits $changes]
+
+  # Every removal that was applied has left the database.
+  set cells {}
+  foreach cell [get_cells -quiet *] { dict set cells [get_full_name $cell] 1 }
+  foreach result $results {
+    if {[dict get $result status] ne "applied" || ![string match remove_* [dict get $result kind]]} continue
+    foreach key {inst inst2} {
+      if {[dict exists $result $key] && [dict get $result $key] ne "-" && [dict exists $cells [dict get $result $key]]} {
+        fail "[dict get $result $key] was to be removed but is still in the design"
+      }
+    }
+  }
+
+  # LEGALIZE
+  # Unchanged cells are locked, so only resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[lindex [dict get $placed $name] 0] eq [$inst getMaster]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  tee -variable placement -quiet [list check_placement -verbose]
+
+  # CHANGED NETS
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      set moved 1
+    } else {
+      lassign [dict get $placed $name] master location orient
+      set moved [expr {$location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+      if {$master ne [$inst getMaster] && [pin_shapes $master] ne [pin_shapes [$inst getMaster]]} {
+        set moved 1
+      }
+    }
+    if {$moved} {
+      foreach net [instance_nets $inst] { dict set changed $net 1 }
+    }
+  }
+  dict for {name pins} [connections] {
+    if {![dict exists $wired $name] || [dict get $wired $name] ne $pins} { dict set changed $name 1 }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "net $name of the reroute list is not in the block"
+    }
+    dict set changed [$net getName] 1
+  }
+  set held {}
+  set rerouted {}
+  dict for {name -} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[dict exists $clock_nets [string map {\\ {}} $name]]} {
+      lappend held $name
+      continue
+    }
+    lappend rerouted $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {[llength $held]} {
+    fail "the edits change clock nets, which are held out of the reroute: [lrange $held 0 4]"
+  }
+
+  # REROUTE
+  timed "global route" {
+    tee -file [file join $folder global_route.log] -quiet [list global_route -end_incremental]
+  }
+  set retries [timed "detailed route" { detailed_route_eco $folder $threads }]
+
+  # ROUTE CHECK
+  set markers [drt::detailed_route_num_drvs]
+  set open [unrouted_nets]
+  set routed 0
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} { incr routed }
+  }
+
+  # FILL AND WRITE
+  # Everything is written before any extraction, which would drop the
+  # router's patches from this database.
+  if {[dict size $fill_masters]} {
+    filler_placement [dict keys $fill_masters]
+  }
+  global_connect
+  write_block $folder $results
+  write_file [file join $folder rerouted_nets.txt] [join [lsort [lmap net $rerouted { string map {\\ {}} [$net getName] }]] \n]
+  write_file [file join $folder route.txt] [dict create changed_nets [llength $rerouted] rerouted_nets $routed \
+    markers $markers open [llength $open] open_examples [lrange $open 0 4] retries $retries \
+    placement_ok [expr {[string first "violation" $placement] < 0}]]
+}
+
+# The block's database, DEF and Verilog, and what became of each change.
+proc tympanum::write_block {folder results} {
+  write_db [file join $folder block.odb]
+  write_def [file join $folder block.def]
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![signal_master $master]} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical [file join $folder block.v]
+  set channel [open [file join $folder applied.tsv] w]
+  puts $channel [join {order kind inst from to other inst2 signature status detail} \t]
+  foreach result $results {
+    set values {}
+    foreach key {order kind inst from to other inst2 signature status detail} {
+      lappend values [expr {[dict exists $result $key] ? [dict get $result $key] : "-"}]
+    }
+    puts $channel [join $values \t]
+  }
+  close $channel
+}
+
+# GDS
+# The layer map comes from the platform's KLayout technology, with every LEF
+# given by its full path so that vias are found wherever the DEF lies.
+proc tympanum::stream_gds {folder platform_dir} {
+  set lyt [lindex [glob -nocomplain -directory [file join $platform_dir KLayout] *.lyt] 0]
+  if {$lyt eq ""} {
+    fail "the platform has no KLayout technology file"
+  }
+  set lefs {}
+  foreach lib [[ord::get_db] getLibs] {
+    set path [file join $platform_dir lef [$lib getName].lef]
+    if {[file exists $path]} {
+      lappend lefs $path
+    }
+  }
+  set technology [read_file $lyt]
+  set entries [join [lmap lef $lefs { string cat <lef-files> $lef </lef-files> }] ""]
+  regsub -all {<lef-files>.*?</lef-files>} $technology {} technology
+  regsub {<lefdef>} $technology "<lefdef>$entries" technology
+  write_file [file join $folder block.lyt] $technology
+  set streams [lsort [glob -nocomplain -directory [file join $platform_dir gds] *.gds *.gds.gz]]
+  set script [file normalize [file join $platform_dir .. .. util def2stream.py]]
+  if {![file exists $script]} {
+    fail "def2stream.py is not at $script"
+  }
+  set log [file join $folder gds.log]
+  set status [catch {exec klayout -zz -rd design_name=[[ord::get_db_block] getName] \
+    -rd in_def=[file join $folder block.def] -rd in_files=[join $streams " "] -rd seal_file= \
+    -rd out_file=[file join $folder block.gds] -rd tech_file=[file join $folder block.lyt] -rd layer_map= \
+    -r $script >& $log} message]
+  set text [read_file $log]
+  if {$status || ![file exists [file join $folder block.gds]]} {
+    fail "streaming the GDS failed, see $log"
+  }
+  if {[regexp -line {^.*(not found|ERROR|Error).*$} $text line]} {
+    fail "streaming the GDS reported: $line"
+  }
+}
+
+# ROUND ORCHESTRATION
+# A round runs in a process of its own from the start database, so that a
+# failed round leaves nothing behind and the start stays the fallback.
+proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}} {
+  set folder [file join [dict get $state out] $name]
+  file mkdir $folder
+  write_file [file join $folder changes.list] $changes
+  write_file [file join $folder clock_nets.txt] [join [dict keys $clock_nets] \n]
+  set slow [first_corner $state slow]
+  set job [dict create name route kind round odb [dict get $start odb] liberty [corner_files $state $slow] \
+    changes [file join $folder changes.list] folder $folder platform_dir [dict get $state platform_dir] \
+    clock_nets [file join $folder clock_nets.txt] threads [dict get $state threads] extra_nets $extra_nets]
+  timed "$name edit and route" {
+    run_workers [file join [dict get $state work] workers $name] [list $job] 1
+  }
+  set route [read_file [file join $folder route.txt]]
+  set applied [read_applied [file join $folder applied.tsv]]
+  set clean [expr {[dict get $route markers] == 0 && [dict get $route open] == 0 && [dict get $route placement_ok]
+                   && [dict get $route rerouted_nets] == [dict get $route changed_nets]}]
+  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d open nets" $name \
+    [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] applied]] \
+    [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] not_applied]] \
+    [dict get $route rerouted_nets] [dict get $route changed_nets] [dict get $route markers] [dict get $route open]]
+
+  set export [file join $folder export]
+  timed "$name export" {
+    export_folder $state [file join $folder block.odb] {} $export $clock_nets
+  }
+  dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
+    export $export route $route clean $clean applied $applied
+}
+
+proc tympanum::read_applied {path} {
+  set lines [split [string trim [read_file $path]] \n]
+  set columns [split [lindex $lines 0] \t]
+  set entries {}
+  foreach line [lrange $lines 1 end] {
+    set entry {}
+    foreach column $columns value [split $line \t] {
+      dict set entry $column $value
+    }
+    lappend entries $entry
+  }
+  return $entries
+}
+
+# COMPARISON WITH THE START
+proc tympanum::pin_names {folder} {
+  set names {}
+  foreach row [table_read [file join $folder pins.tsv]] {
+    dict set names [dict get $row pin] [dict get $row name]
+  }
+  return $names
+}
+
+proc tympanum::load_checks {folder scene names} {
+  set checks {}
+  foreach row [table_read [file join $folder checks_$scene.tsv]] {
+    set key [list [dict get $names [dict get $row pin]] [dict get $row kind] [dict get $row el] [dict get $row rf] [dict get $row tag]]
+    dict set checks $key [dict get $row slack]
+  }
+  return $checks
+}
+
+proc tympanum::load_limits {folder scene names} {
+  set limits {}
+  foreach row [table_read [file join $folder electrical_$scene.tsv]] {
+    dict set limits [list [dict get $names [dict get $row pin]] [dict get $row kind]] [list [dict get $row limit] [dict get $row value]]
+  }
+  return $limits
+}
+
+proc tympanum::standard_cell_area {folder} {
+  set areas {}
+  foreach row [table_read [file join $folder library.tsv]] {
+    dict set areas [dict get $row master] [dict get $row area]
+  }
+  set total 0.0
+  foreach row [table_read [file join $folder instances.tsv]] {
+    set flags [split [dict get $row flags] ,]
+    if {"physical" in $flags || "macro" in $flags} continue
+    if {[dict exists $areas [dict get $row master]]} {
+      set total [expr {$total + [dict get $areas [dict get $row master]]}]
+    }
+  }
+  return $total
+}
+
+# Arrivals at every pin of a clock net, by pin, transition, analysis and tag.
+proc tympanum::clock_arrivals {folder scene names} {
+  set clock_pins {}
+  set nets {}
+  foreach row [table_read [file join $folder nets.tsv]] {
+    if {[dict get $row clock]} { dict set nets [dict get $row net] 1 }
+  }
+  foreach row [table_read [file join $folder pins.tsv]] {
+    if {[dict exists $nets [dict get $row net]]} { dict set clock_pins [dict get $row pin] 1 }
+  }
+  set arrivals {}
+  foreach row [table_read [file join $folder timing_$scene.tsv]] {
+    if {![dict exists $clock_pins [dict get $row pin]]} continue
+    dict set arrivals [list [dict get $names [dict get $row pin]] [dict get $row rf] [dict get $row el] [dict get $row tag]] [dict get $row arrival]
+  }
+  return $arrivals
+}
+
+# Each net's DEF entry, to find nets whose wiring or pins differ.
+proc tympanum::def_nets {path} {
+  set text [read_file $path]
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $start]
+  set nets {}
+  foreach entry [lrange [split [string range $text $start $end] "-"] 1 end] {
+    set name [lindex [split [string trim $entry]] 0]
+    dict set nets [string map {\\ {}} $name] [string trim $entry]
+  }
+  return $nets
+}
+
+# A setup check breaks when it met at the start and fails now, or failed and
+# is worse by more than the noise band. A hold check breaks below the lesser
+# of its start slack and zero.
+proc tympanum::compare_with_start {state start_export new_export start_def new_def} {
+  set noise [dict get $state noise]
+  set start_names [pin_names $start_export]
+  set new_names [pin_names $new_export]
+  set start_figures [export_figures $start_export]
+  set new_figures [export_figures $new_export]
+  set broken {}
+  set figures {}
+  set electrical {}
+  set arrivals {}
+  foreach scene [dict keys $start_figures] {
+    set before [load_checks $start_export $scene $start_names]
+    set after [load_checks $new_export $scene $new_names]
+    dict for {key slack} $after {
+      lassign $key pin kind el
+      set was [expr {[dict exists $before $key] ? [dict get $before $key] : 1e9}]
+      if {$el eq "early"} {
+        set bad [expr {$slack < min($was, 0.0) - 0.0005}]
+      } elseif {$was >= 0} {
+        set bad [expr {$slack < -0.0005}]
+      } else {
+        set bad [expr {$slack < $was - $noise}]
+      }
+      if {$bad} {
+        lappend broken [list $scene {*}$key $was $slack]
+      }
+    }
+    foreach figure {setup_wns setup_tns} {
+      set was [dict get $start_figures $scene $figure]
+      set now [dict get $new_figures $scene $figure]
+      if {$now < $was - $noise} {
+        lappend figures [list $scene $figure $was $now]
+      }
+    }
+    set limits_before [load_limits $start_export $scene $start_names]
+    dict for {key entry} [load_limits $new_export $scene $new_names] {
+      lassign $entry limit value
+      if {$value <= $limit} continue
+      set was 0.0
+      if {[dict exists $limits_before $key]} {
+        set was [lindex [dict get $limits_before $key] 1]
+      }
+      if {$was <= $limit || $value > $was + 0.01} {
+        lappend electrical [list $scene {*}$key $limit $was $value]
+      }
+    }
+    set arrivals_before [clock_arrivals $start_export $scene $start_names]
+    dict for {key value} [clock_arrivals $new_export $scene $new_names] {
+      if {[dict exists $arrivals_before $key] && abs($value - [dict get $arrivals_before $key]) > 1.0} {
+        lappend arrivals [list $scene {*}$key [dict get $arrivals_before $key] $value]
+      }
+    }
+  }
+  set start_nets [def_nets $start_def]
+  set differing {}
+  dict for {name entry} [def_nets $new_def] {
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $entry} {
+      dict set differing $name 1
+    }
+  }
+  set clock_wiring {}
+  foreach row [table_read [file join $start_export nets.tsv]] {
+    if {[dict get $row clock] && [dict exists $differing [dict get $row name]]} {
+      lappend clock_wiring [dict get $row name]
+    }
+  }
+  dict create broken $broken figures $figures electrical $electrical arrivals $arrivals \
+    differing $differing clock_wiring $clock_wiring \
+    area_start [standard_cell_area $start_export] area [standard_cell_area $new_export]
+}
+
+# TRACING
+# The worst path of each broken check, timed again in its own scene.
+proc tympanum::trace_paths {state name odb spefs broken} {
+  set folder [file join [dict get $state work] workers $name]
+  file mkdir $folder
+  set by_scene {}
+  foreach check $broken {
+    dict lappend by_scene [lindex $check 0] $check
+  }
+  set jobs {}
+  dict for {scene checks} $by_scene {
+    lassign [scene_parts $state $scene] mode corner sdc
+    write_file [file join $folder checks_$scene.list] $checks
+    lappend jobs [dict create name trace_$scene kind trace odb $odb liberty [corner_files $state $corner] \
+      sdc $sdc spef [dict get $spefs $corner] checks [file join $folder checks_$scene.list] \
+      out [file join $folder paths_$scene.list]]
+  }
+  if {![llength $jobs]} {
+    return {}
+  }
+  run_workers $folder $jobs [dict get $state threads]
+  set paths {}
+  dict for {scene checks} $by_scene {
+    foreach entry [read_file [file join $folder paths_$scene.list]] {
+      lappend paths $entry
+    }
+  }
+  return $paths
+}
+
+proc tympanum::scene_parts {state scene} {
+  foreach mode [dict get $state modes] {
+    foreach corner [dict get $state corners] {
+      if {"[lindex $mode 0]_[lindex $corner 0]" eq $scene} {
+        return [list [lindex $mode 0] [lindex $corner 0] [lindex $mode 1]]
+      }
+    }
+  }
+  fail "unknown scene $scene"
+}
+
+# Worker side: instances and nets on the worst path of each check, with its
+# launch and capture clock paths.
+proc tympanum::path_objects {checks} {
+  set found {}
+  foreach check $checks {
+    lassign $check scene pin kind el rf tag
+    set min_max [expr {$el eq "late" ? "max" : "min"}]
+    set handle [lindex [get_pins -quiet $pin] 0]
+    if {$handle eq ""} {
+      set port [lindex [get_ports -quiet $pin] 0]
+      if {$port ne ""} { set handle [sta::get_port_pin_error pin $port] }
+    }
+    set instances {}
+    set nets {}
+    if {$handle ne ""} {
+      set clock [lindex [split $tag @] 0]
+      set arguments [list -to $handle -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+      if {$clock ne "" && [get_clocks -quiet $clock] ne ""} {
+        lappend arguments -from [get_clocks $clock]
+      }
+      foreach path_end [find_timing_paths {*}$arguments] {
+        set paths [list [$path_end path]]
+        set target [$path_end target_clk_path]
+        if {$target ne "" && $target ne "NULL"} { lappend paths $target }
+        foreach path $paths {
+          foreach path_pin [$path pins] {
+            set inst [$path_pin instance]
+            if {$inst ne "" && $inst ne "NULL" && ![catch {get_full_name $inst} inst_name] && $inst_name ne ""} {
+              dict set instances $inst_name 1
+            }
+            set net [get_nets -quiet -of_objects $path_pin]
+            if {$net ne "" && $net ne "NULL"} {
+              dict set nets [get_full_name $net] 1
+            }
+          }
+        }
+      }
+    }
+    lappend found [list $check [dict keys $instances] [dict keys $nets]]
+  }
+  return $found
+}
+
+# The nets of each instance at the start, by name.
+proc tympanum::instance_net_names {folder} {
+  set instances {}
+  foreach row [table_read [file join $folder instances.tsv]] {
+    dict set instances [dict get $row inst] [dict get $row name]
+  }
+  set nets {}
+  foreach row [table_read [file join $folder nets.tsv]] {
+    dict set nets [dict get $row net] [dict get $row name]
+  }
+  set found {}
+  foreach row [table_read [file join $folder pins.tsv]] {
+    if {[dict get $row inst] < 0 || [dict get $row net] < 0} continue
+    dict lappend found [dict get $instances [dict get $row inst]] [dict get $nets [dict get $row net]]
+  }
+  return $found
+}
+
+# Physical changes on a path: the changed instance is on it, or a net that the
+# change rewired is.
+proc tympanum::attribute {paths changes start_nets} {
+  set blamed {}
+  set obligations {}
+  foreach entry $paths {
+    lassign $entry check instances nets
+    set found {}
+    foreach change $changes {
+      set names [list [dict get $change inst]]
+      if {[dict exists $change inst2] && [dict get $change inst2] ne "-"} { lappend names [dict get $change inst2] }
+      set touched [expr {[dict exists $start_nets [dict get $change inst]] ? [dict get $start_nets [dict get $change inst]] : {}}]
+      if {[dict exists $change other] && [dict get $change other] ne "-"} { lappend touched [dict get $change other] }
+      set hit 0
+      foreach name $names { if {$name in $instances} { set hit 1 } }
+      foreach net $touched { if {$net in $nets} { set hit 1 } }
+      if {$hit} {
+        lappend found [dict get $change order]
+      }
+    }
+    if {[llength $found]} {
+      foreach order $found { dict lappend blamed $order $check }
+    } else {
+      lappend obligations $check
+    }
+  }
+  list $blamed $obligations
+}

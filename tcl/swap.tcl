@@ -1,0 +1,118 @@
+# SWAP ROUND
+# Swaps keep every pin where it is, so they are applied to the checkpoint
+# without a reroute and timed with its parasitics. Each scene is timed in a
+# process of its own.
+proc tympanum::swap_job {state name odb changes folder gds} {
+  file mkdir $folder
+  write_file [file join $folder changes.list] $changes
+  dict create name $name kind edit odb $odb liberty [corner_files $state [first_corner $state slow]] \
+    changes [file join $folder changes.list] folder $folder platform_dir [dict get $state platform_dir] gds $gds
+}
+
+# Applies the changes, times them and compares with the start. Returns the
+# state and the changes that broke a check, each with its check.
+proc tympanum::swap_state {state name odb changes spefs reference start_def clock_nets gds} {
+  set folder [file join [dict get $state out] $name]
+  set job [swap_job $state $name $odb $changes $folder $gds]
+  timed "$name edit" {
+    run_workers [file join [dict get $state work] workers $name] [list $job] 1
+  }
+  set applied [read_applied [file join $folder applied.tsv]]
+  set export [file join $folder export]
+  timed "$name export" {
+    export_folder $state [file join $folder block.odb] $spefs $export $clock_nets
+  }
+  set comparison [compare_with_start $state $reference $export $start_def [file join $folder block.def]]
+  set used [lmap entry $applied { expr {[dict get $entry status] eq "applied" ? $entry : [continue]} }]
+  set paths [trace_paths $state trace_$name [file join $folder block.odb] $spefs [dict get $comparison broken]]
+  set start_nets [instance_net_names $reference]
+  foreach entry [dict get $comparison electrical] {
+    lassign $entry scene pin kind limit was value
+    set inst [file dirname $pin]
+    set nets [expr {[dict exists $start_nets $inst] ? [dict get $start_nets $inst] : {}}]
+    lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
+  }
+  lassign [attribute $paths $used $start_nets] blamed unexplained
+  set area_ok [expr {[dict get $comparison area] <= [dict get $comparison area_start] + 1e-6}]
+  say "$name: [llength [dict get $comparison broken]] broken checks, [llength [dict get $comparison electrical]] electrical, [dict size $blamed] swaps on their paths, [llength $unexplained] unexplained"
+  dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
+    export $export applied $applied used $used blamed $blamed unexplained $unexplained comparison $comparison \
+    clean [expr {![llength [dict get $comparison broken]] && ![llength [dict get $comparison electrical]] && ![llength [dict get $comparison figures]] && $area_ok}]
+}
+
+proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
+  set start_def [file join [dict get $state work] start.def]
+  set spefs [export_spefs $state [dict get $checkpoint export]]
+  set physical [expr {[dict exists $checkpoint applied] ? [dict get $checkpoint applied] : {}}]
+  set kept {}
+  set reverted {}
+  foreach change $swaps {
+    if {[dict get $change kind] in {swap vt_lower}} {
+      lappend kept $change
+    } else {
+      lappend reverted [list $change "not applied: a [dict get $change kind] needs a reroute"]
+    }
+  }
+
+  # SWAP WAVES
+  set waves 0
+  set settled 0
+  while {!$settled && $waves < 3} {
+    incr waves
+    set wave [swap_state $state pass${pass}_swap$waves [dict get $checkpoint odb] $kept $spefs $reference $start_def $clock_nets 0]
+    set kept {}
+    foreach change [dict get $wave applied] {
+      if {[dict get $change status] ne "applied"} {
+        lappend reverted [list $change "not applied: [dict get $change detail]"]
+      } elseif {[dict exists [dict get $wave blamed] [dict get $change order]]} {
+        set check [lindex [dict get [dict get $wave blamed] [dict get $change order]] 0]
+        lappend reverted [list $change "reverted: [lindex $check 2] at [lindex $check 1] in [lindex $check 0]"]
+      } else {
+        lappend kept $change
+      }
+    }
+    set settled [expr {![dict size [dict get $wave blamed]]}]
+  }
+
+  # FINAL CHECK
+  # The final state is written, extracted afresh and timed. If it fails, the
+  # swaps on the failing paths go and the check runs once more; then the
+  # checkpoint without swaps, and last the start, are tried.
+  set candidates [list [list final_a $physical $kept]]
+  set result ""
+  set attempt 0
+  while {[llength $candidates]} {
+    set candidates [lassign $candidates candidate]
+    lassign $candidate label base swap_list
+    incr attempt
+    set odb [expr {$label eq "start" ? [dict get $state odb] : [dict get $checkpoint odb]}]
+    set final [swap_state $state pass${pass}_final$attempt $odb $swap_list {} $reference $start_def $clock_nets 1]
+    if {[dict get $final clean]} {
+      set result [dict merge $final [dict create physical $base swaps [dict get $final used]]]
+      break
+    }
+    if {$label eq "final_a"} {
+      set again {}
+      foreach change [dict get $final used] {
+        if {[dict exists [dict get $final blamed] [dict get $change order]]} {
+          lappend reverted [list $change "reverted: failed the final check"]
+        } else {
+          lappend again $change
+        }
+      }
+      set candidates [list [list final_b $physical $again] [list checkpoint $physical {}] [list start {} {}]]
+    } elseif {$label eq "final_b"} {
+      foreach change $swap_list {
+        lappend reverted [list $change "reverted: the final check failed twice"]
+      }
+    } elseif {$label eq "checkpoint"} {
+      foreach change $physical {
+        lappend reverted [list $change "reverted: the checkpoint fails the final check"]
+      }
+    }
+  }
+  if {$result eq ""} {
+    fail "no state passes the final check, the start included"
+  }
+  dict create result $result reverted $reverted waves $waves
+}

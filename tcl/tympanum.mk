@@ -1,0 +1,20 @@
+TCL_TESTS ?= bad_inputs export_tables edits attribution recover_tiny replay
+
+.PHONY: tiny tcl-test
+
+tiny:
+	@mkdir -p build/tcl; t0=$$(date +%s); \
+	$(MAKE) -C tests/cases/tiny tiny > build/tcl/tiny_flow.log 2>&1 || { tail -20 build/tcl/tiny_flow.log; exit 1; }; \
+	echo "step tiny: $$(( $$(date +%s) - t0 )) s"
+
+# Each test runs in its own OpenROAD process and stops the target on failure.
+tcl-test: engine tiny
+	@mkdir -p build/tcl/tests; \
+	for name in $(TCL_TESTS); do \
+	  t0=$$(date +%s); \
+	  timeout 1800 openroad -no_init -no_splash -exit tcl/tests/$$name.tcl > build/tcl/tests/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^$$name: (FAILED|ok)" build/tcl/tests/$$name.log | grep FAILED; \
+	  echo "step tcl-test $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
