@@ -1,0 +1,81 @@
+#pragma once
+
+#include <map>
+#include <string>
+#include <vector>
+
+#include "design.hh"
+#include "timer.hh"
+
+namespace tympanum {
+
+class ThreadPool;
+
+enum class Phase { Physical, Swap };
+
+struct OptimizeOptions {
+  Phase phase = Phase::Swap;
+  Margins margins;
+  std::string reference;    // export folder of the start, for floors
+  std::string obligations;  // file of scene pin kind tag
+  int lagrangian_iterations = 24;
+  bool verbose = true;
+};
+
+struct LeftAlone {
+  std::string reason;
+  std::string detail;
+};
+
+struct OptimizeResult {
+  std::vector<Move> changes;               // in the order applied
+  std::map<int, LeftAlone> left_alone;     // by instance
+  double leakage_start = 0.0;
+  double leakage_predicted = 0.0;
+  double area_start = 0.0;
+  double area_predicted = 0.0;
+  int obligations = 0;
+  int obligations_unmet = 0;
+  std::vector<std::string> log;
+};
+
+class Optimizer {
+public:
+  Optimizer(Design &design, Timer &timer, ThreadPool &pool, const OptimizeOptions &options);
+  OptimizeResult run();
+
+private:
+  void computeFloors();
+  void blockCones();
+  void collectCandidates();
+  std::vector<Move> movesOf(int inst) const;
+  bool allowed(int inst, std::string &reason, std::string &detail) const;
+  void repairObligations();
+  void lagrangian();
+  void greedy();
+  void restore();
+  bool apply(const Move &move);
+  void undo(int change);
+  std::string describe(const Violation &violation, bool physical) const;
+  std::vector<std::pair<int, int>> brokenChecks(bool physical_cones) const;
+  void note(const std::string &line);
+  double optionLeakage(int inst, int master) const;
+
+  Design &design_;
+  Timer &timer_;
+  ThreadPool &pool_;
+  OptimizeOptions options_;
+  OptimizeResult result_;
+
+  std::vector<std::vector<float>> floors_;
+  std::vector<std::vector<uint8_t>> obligation_;  // by scene, check row
+  std::vector<int> blocked_check_;   // by pin: a check that bars physical changes downstream, or -1
+  std::vector<int> blocked_scene_;
+  std::vector<std::vector<double>> leakage_;      // by instance, by option
+  std::vector<int> original_master_;
+  std::vector<uint8_t> changed_;
+  std::vector<LeftAlone> last_refusal_;
+  std::vector<int> candidates_;
+};
+
+}  // namespace tympanum

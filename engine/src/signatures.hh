@@ -1,0 +1,20 @@
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "design.hh"
+
+namespace tympanum {
+
+class ThreadPool;
+
+// The first 16 hex digits of the SHA-256 of FAMILY|B:NAMES|F:NAMES, where
+// the names are the registers and ports reached through at most four
+// combinational cells backward from the inputs and forward from the
+// outputs. A register is named by the net on its output.
+std::string instanceSignature(const Design &design, int inst, int master);
+
+std::vector<std::string> allSignatures(const Design &design, ThreadPool &pool);
+
+}  // namespace tympanum
