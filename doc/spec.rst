@@ -94,10 +94,10 @@ The order below differs from a run that chooses swaps and physical changes toget
 4. **Physical rounds.** The set is applied, legalized, rerouted, written, extracted and timed (see Physical round). A broken check that is traced to a physical change reverts that change, and the next round reroutes. A broken check with no physical change on its path is left to the swap round as a repair obligation. At most ``-rounds`` routed rounds are made. Each round that ends with no broken check traced to a physical change, and with a clean route, is kept as a checkpoint. If the last round still has such a check, the run goes back to the last checkpoint, which is the start when there is none.
 5. **Export E1** from the checkpoint, with its own extracted parasitics.
 6. **Swap set.** ``tympanum-engine optimize --phase swap --reference E0`` reads E1 and proposes Vt raises, and Vt lowerings where a check sits below its floor after the reroute. Floors are taken from E0, the start.
-7. **Swap round.** The swaps are applied with replace_cell and every scene is timed in the session with the checkpoint's parasitics. A swap that breaks a check is reverted with its reason.
+7. **Swap round.** The swaps are applied with replace_cell and every scene is timed with the checkpoint's parasitics, each scene in its own process, because OpenSTA's multi-scene timing in one session put the slow corner's clock latency up to 150 ps off a one-scene process on the small test block. A swap that breaks a check is reverted with its reason.
 8. **Final check.** The database, DEF, Verilog and GDS are written, extracted in a separate process and timed in fresh processes. Every check is compared with the start. A final state that has not been routed, extracted and timed this way is never written as the result. If the final check fails, the swaps on the failing paths are reverted and step 8 is repeated once, then the run falls back to the checkpoint without swaps.
 
-Steps 2 to 8 form one pass. A second pass (``-passes 2``) starts from the result when the first saved more than 2% of the start's leakage. Every step prints its wall time.
+Routed rounds, swap waves and the final check each start from a written checkpoint in a child process, since falling back to a checkpoint needs a fresh read of the database. Steps 2 to 8 form one pass. A second pass (``-passes 2``) starts from the result when the first saved more than 2% of the start's leakage. Every step prints its wall time.
 
 
 Constraints
@@ -238,7 +238,7 @@ Physical round
 --------------
 
 1. ``global_route -start_incremental`` before any edit, so the router hears every change. Fillers are removed.
-2. Resizes by replace_cell. Each removal is resolved to a database instance first, and the run stops if a name matches nothing. A buffer goes through remove_buffers with that resolved list, never an empty one, because remove_buffers with no argument strips every buffer, the clock tree too. An inverter pair is removed by reconnecting its loads in the database. Every instance that should be gone is checked to be gone.
+2. Resizes by replace_cell. Each removal is resolved to a database instance first, and the run stops if a name matches nothing. Buffers and inverter pairs are removed by reconnecting their loads to the driving net in the database and deleting the instance. remove_buffers is not used: with no argument it strips every buffer, the clock tree too, and inside the incremental-routing window it stops with GRT-0703 when two removed buffers share a net. Every instance that should be gone is checked to be gone.
 3. Unchanged cells are set LOCKED around detailed_placement and PLACED again after it, so only resized cells move.
 4. The wires of every net whose pins changed or moved are destroyed, then ``global_route -end_incremental`` and detailed_route. A net reported by DRT-1231 has its wires destroyed as well, and the route is run again once. Clock nets are held out of the reroute.
 5. The route is checked: no marker beyond the start's, no open or unrouted net, and the number of nets rerouted equals the number of changed nets. Fillers are inserted again and global_connect is run. The database and DEF are written and the GDS streamed, before any extraction.
