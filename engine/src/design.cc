@@ -473,6 +473,59 @@ void markClockNetwork(Design &d)
   }
 }
 
+// FAMILIES
+
+namespace {
+
+// Same pins and, output by output, the same function of the inputs.
+bool sameFunction(const LibertyCell &a, const LibertyCell &b, std::string &why)
+{
+  std::vector<std::string> inputs, outputs;
+  for (const LibertyPin &pin : a.pins)
+    (pin.isOutput() ? outputs : inputs).push_back(pin.name);
+  for (const LibertyPin &pin : b.pins) {
+    const LibertyPin *other = a.pin(pin.name);
+    if (!other || other->isOutput() != pin.isOutput()) {
+      why = "pin " + pin.name + " differs";
+      return false;
+    }
+  }
+  if (a.pins.size() != b.pins.size()) {
+    why = "the pin lists differ";
+    return false;
+  }
+  if (inputs.size() > 16)
+    return true;
+  for (const std::string &output : outputs) {
+    const Expression &fa = a.pin(output)->function;
+    const Expression &fb = b.pin(output)->function;
+    if (fa.empty() != fb.empty()) {
+      why = "output " + output + " has a function in one cell only";
+      return false;
+    }
+    if (fa.empty())
+      continue;
+    for (uint64_t row = 0; row < (uint64_t(1) << inputs.size()); row++) {
+      auto value = [&](const Expression &f) {
+        uint64_t assignment = 0;
+        for (size_t v = 0; v < f.variables().size(); v++) {
+          auto at = std::find(inputs.begin(), inputs.end(), f.variables()[v]);
+          if (at != inputs.end() && ((row >> (at - inputs.begin())) & 1))
+            assignment |= uint64_t(1) << v;
+        }
+        return f.evaluate(assignment);
+      };
+      if (value(fa) != value(fb)) {
+        why = "output " + output + " computes another function";
+        return false;
+      }
+    }
+  }
+  return true;
+}
+
+}  // namespace
+
 // READING
 
 std::unique_ptr<Design> readExport(const std::string &folder, ThreadPool &pool,
@@ -700,7 +753,27 @@ std::unique_ptr<Design> readExport(const std::string &folder, ThreadPool &pool,
                    + ", OpenSTA exported " + table.string(row, rise) + "/" + table.string(row, fall));
     }
   }
+  // Masters of one family must be interchangeable.
   int leakage_corner = d.cornerOf(d.leakage_scene);
+  {
+    std::map<std::string, int> first_of_family;
+    for (size_t m = 0; m < d.masters.size(); m++) {
+      const Master &master = d.masters[m];
+      const LibertyCell *cell = master.cells[leakage_corner];
+      if (!cell || master.family.empty() || master.family == "-")
+        continue;
+      auto found = first_of_family.find(master.family);
+      if (found == first_of_family.end()) {
+        first_of_family[master.family] = static_cast<int>(m);
+        continue;
+      }
+      const Master &reference = d.masters[found->second];
+      std::string why;
+      if (!sameFunction(*reference.cells[leakage_corner], *cell, why))
+        throw InputError("family " + master.family + ": " + master.name + " is not interchangeable with "
+                         + reference.name + " (" + why + ")");
+    }
+  }
   for (Master &master : d.masters)
     if (master.cells[leakage_corner])
       master.leakage = std::make_unique<CellLeakage>(*master.cells[leakage_corner]);

@@ -345,7 +345,6 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   if (removals)
     timer.setPathResistance(pathResistances(d, pool));
 
-  std::vector<std::string> start_names(d.instances.size());
   std::vector<std::string> start_masters(d.instances.size());
   for (size_t inst = 0; inst < d.instances.size(); inst++)
     start_masters[inst] = d.instances[inst].master_name;

@@ -1,7 +1,6 @@
 #pragma once
 
 #include <chrono>
-#include <string>
 
 namespace tympanum {
 
@@ -19,8 +18,5 @@ private:
 
 // Peak resident memory of this process in MB.
 double peakMemoryMegabytes();
-
-// "wall time 12.3 s, peak memory 456.7 MB"
-std::string runSummary(const RunClock &clock);
 
 }  // namespace tympanum
