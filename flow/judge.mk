@@ -1,0 +1,113 @@
+# BASELINE, NO-EDIT RUN AND JUDGE
+# Each judged layout gets $(JUDGE_ROOT)/BLOCK/RUN/ with layout/ (links to its 6_final.odb and .gds), signoff/ and
+# endpoints/. RUN is start, result, noedit or baseline. The baseline and no-edit runs keep their ORFS folders in flow/.
+# Run without -j, or with -j1, to stay within JUDGE_CORES.
+
+JUDGE_ROOT ?= build/judge
+JUDGE_CORES ?= 2
+JUDGE_GROUPS ?= timing,layout
+JUDGE_SLOW ?= SS
+JUDGE_FAST ?= FF
+JUDGE_TIME = /usr/bin/time -f "judge.mk: $@ wall %e s"
+
+# The signoff configuration takes the folder of 6_final.odb and 6_final.gds from this variable.
+JUDGE_SIGNOFF_VAR ?= result
+
+# The platform sets DONT_USE_CELLS itself, so the start's own addition is repeated on the command line.
+JUDGE_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# BLOCKS
+JUDGE_CONFIG_linkctl ?= flow/linkctl/config.mk
+JUDGE_START_linkctl ?= build/linkctl/results/asap7/linkctl/base
+JUDGE_SIGNOFF_linkctl ?= signoff/linkctl.toml
+JUDGE_MODES_linkctl ?= func lowrate
+JUDGE_RESULT_linkctl ?= build/recover/linkctl
+
+JUDGE_CONFIG_linkctl_small ?= flow/linkctl/config_small.mk
+JUDGE_START_linkctl_small ?= build/linkctl_small/results/asap7/linkctl_small/base
+JUDGE_SIGNOFF_linkctl_small ?= signoff/linkctl_small.toml
+JUDGE_MODES_linkctl_small ?= func lowrate
+JUDGE_RESULT_linkctl_small ?= build/recover/linkctl_small
+
+# $(1) block, $(2) target suffix
+define judge_block
+JUDGE_ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+    DESIGN_CONFIG=$(abspath $(JUDGE_CONFIG_$(1))) NUM_CORES=$(JUDGE_CORES) $(JUDGE_FLOW_ARGS)
+
+.PHONY: baseline$(2) noedit$(2) judge$(2)
+baseline$(2): $(JUDGE_ROOT)/$(1)/baseline/signoff/report.json
+noedit$(2): $(JUDGE_ROOT)/$(1)/noedit/signoff/report.json
+
+# LAYOUTS
+# A layout is linked, and its stamp gives make the time of the link.
+$(JUDGE_ROOT)/$(1)/start/layout/linked: $(JUDGE_START_$(1))/6_final.odb $(JUDGE_START_$(1))/6_final.gds
+	mkdir -p $$(@D)
+	ln -sf $$(abspath $$^) $$(@D)/
+	touch $$@
+
+$(JUDGE_ROOT)/$(1)/result/layout/linked: $(JUDGE_RESULT_$(1))/final.odb $(JUDGE_RESULT_$(1))/final.gds
+	mkdir -p $$(@D)
+	ln -sf $$(abspath $(JUDGE_RESULT_$(1))/final.odb) $$(@D)/6_final.odb
+	ln -sf $$(abspath $(JUDGE_RESULT_$(1))/final.gds) $$(@D)/6_final.gds
+	touch $$@
+
+# The start is extracted in a process of its own, then repaired for power and rerouted by the stock tools.
+$(JUDGE_ROOT)/$(1)/baseline/start.spef: $(JUDGE_START_$(1))/6_final.odb flow/rcx.tcl
+	mkdir -p $$(@D)/flow
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $$(@D)/flow) RUN_LOG_NAME_STEM=rcx run \
+	    RUN_SCRIPT=$$(abspath flow/rcx.tcl) RCX_ODB=$$(abspath $$<) RCX_SPEF=$$(abspath $$@)
+
+$(JUDGE_ROOT)/$(1)/baseline/layout/linked: $(JUDGE_ROOT)/$(1)/baseline/start.spef flow/baseline.tcl flow/eco_route.tcl
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $$(<D)/flow) RUN_LOG_NAME_STEM=baseline run \
+	    RUN_SCRIPT=$$(abspath flow/baseline.tcl) BASELINE_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) \
+	    BASELINE_SDC=$$(abspath $(JUDGE_START_$(1))/6_final.sdc) BASELINE_SPEF=$$(abspath $$<)
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $$(<D)/flow) do-gds
+	mkdir -p $$(@D)
+	ln -sf $$(abspath $$(<D))/flow/results/*/*/base/6_final.{odb,gds} $$(@D)/
+	touch $$@
+
+# The nets that the tool rerouted lose their wires and are routed again, with no cell changed.
+$(JUDGE_ROOT)/$(1)/noedit/layout/linked: $(JUDGE_RESULT_$(1))/rerouted_nets.txt $(JUDGE_START_$(1))/6_final.odb \
+        flow/noedit.tcl flow/eco_route.tcl
+	mkdir -p $(JUDGE_ROOT)/$(1)/noedit/flow
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow) RUN_LOG_NAME_STEM=noedit run \
+	    RUN_SCRIPT=$$(abspath flow/noedit.tcl) NOEDIT_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) NOEDIT_NETS=$$(abspath $$<)
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow) do-gds
+	mkdir -p $$(@D)
+	ln -sf $$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow)/results/*/*/base/6_final.{odb,gds} $$(@D)/
+	touch $$@
+
+# SIGNOFF
+# Every layout gets the start's configuration. A FAIL verdict (exit 1) still leaves its report for the judge.
+$(JUDGE_ROOT)/$(1)/%/signoff/report.json: $(JUDGE_ROOT)/$(1)/%/layout/linked $(JUDGE_SIGNOFF_$(1))
+	$$(JUDGE_TIME) signoff run $(JUDGE_SIGNOFF_$(1)) -D $(JUDGE_SIGNOFF_VAR)=$(JUDGE_ROOT)/$(1)/$$*/layout \
+	    --only $(JUDGE_GROUPS) -j $(JUDGE_CORES) --out $$(@D) > $$(@D).log; status=$$$$?; \
+	    tail -1 $$(@D).log; test $$$$status -le 1 -a -f $$@
+
+# JUDGE
+# One fresh OpenSTA process for each scene, in parallel under make -j.
+judge$(2): $(foreach run,start result noedit baseline,$(JUDGE_ROOT)/$(1)/$(run)/signoff/report.json $(foreach mode,$(JUDGE_MODES_$(1)),\
+        $(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(JUDGE_ROOT)/$(1)/$(run)/endpoints/$(mode)_$(corner).tsv)))
+	tclsh judge/judge.tcl -slow $(JUDGE_SLOW) -fast $(JUDGE_FAST) $(foreach run,start result noedit baseline,\
+	    -$(run) $(JUDGE_ROOT)/$(1)/$(run)/signoff -$(run)_endpoints $(JUDGE_ROOT)/$(1)/$(run)/endpoints)
+
+$(foreach mode,$(JUDGE_MODES_$(1)),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(call judge_scene,$(1),$(mode),$(corner))))
+endef
+
+# $(1) block, $(2) mode, $(3) corner
+define judge_scene
+$(JUDGE_ROOT)/$(1)/%/endpoints/$(2)_$(3).tsv: $(JUDGE_ROOT)/$(1)/%/signoff/report.json judge/endpoints.tcl
+	mkdir -p $$(@D)
+	JUDGE_SIGNOFF=$$(<D) JUDGE_MODE=$(2) JUDGE_CORNER=$(3) JUDGE_OUT=$$@ \
+	    sta -no_init -no_splash -exit judge/endpoints.tcl > $$(@:.tsv=.log) 2>&1 || { tail $$(@:.tsv=.log); exit 1; }
+	tail -1 $$(@:.tsv=.log)
+
+endef
+
+$(eval $(call judge_block,linkctl,))
+$(eval $(call judge_block,linkctl_small,-small))
+
+# SELF-TEST
+.PHONY: judge-selftest
+judge-selftest:
+	tclsh judge/selftest.tcl tests/cases/judge $(JUDGE_ROOT)/selftest

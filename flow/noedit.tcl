@@ -1,0 +1,38 @@
+foreach name {SCRIPTS_DIR NOEDIT_ODB NOEDIT_NETS} {
+    if {![info exists ::env($name)]} { error "noedit.tcl runs under the start's ORFS configuration (make run), with $name set" }
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
+set started [clock milliseconds]
+
+read_db $::env(NOEDIT_ODB)
+source_env_var_if_exists FASTROUTE_TCL
+set block [ord::get_db_block]
+
+set stream [open $::env(NOEDIT_NETS)]
+set names [lsearch -all -inline -not [split [read $stream] \n] {}]
+close $stream
+set nets [lmap name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "noedit: net $name of $::env(NOEDIT_NETS) is not in the start" }
+    set net
+}]
+if {![llength $nets]} { error "noedit: $::env(NOEDIT_NETS) lists no net" }
+
+# REROUTE
+# The same nets lose their wires as in the tool's run, and no cell changes.
+remove_fillers
+global_route -start_incremental
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+eco_step global_route $started
+set step [clock milliseconds]
+eco_detailed_route $::env(LOG_DIR)/noedit_route.log
+eco_check_routed
+eco_step detailed_route $step
+puts "noedit: [llength $nets] nets rerouted"
+
+eco_finish
+eco_step noedit $started
