@@ -1,0 +1,513 @@
+linkctl
+=======
+
+linkctl is one end of a point-to-point link. The core hands it fixed-size packets, which it numbers, protects with a CRC-32, sends on the transmit line and keeps in a replay buffer until the far end acknowledges them. Packets from the far end arrive on the receive line, are checked for CRC and sequence, acknowledged and delivered to the core in order through a receive buffer. Lost or damaged frames are recovered by go-back-N replay.
+
+The block has three clock domains (core, tx and rx) with a reset each, and two modes. In the lowrate mode the core domain runs on the core clock divided by two. One parameterized design, ``linkctl_core``, is built in two configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - data width W
+     - packet
+     - replay SRAMs
+     - receive SRAMs
+     - tx FIFO
+     - rx FIFO
+     - use
+   * - ``linkctl_top``
+     - 128
+     - 8 words (128 bytes)
+     - 4
+     - 8
+     - 16
+     - 32
+     - the test block
+   * - ``linkctl_small``
+     - 32
+     - 2 words (8 bytes)
+     - 1
+     - 1
+     - 4
+     - 8
+     - CI
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - domain
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``tx_clk``
+     - in
+     - 1
+     - clock
+     - transmit line clock
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - tx domain reset, active low
+   * - ``rx_clk``
+     - in
+     - 1
+     - clock
+     - receive line clock
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - rx domain reset, active low
+   * - ``mode_lowrate``
+     - in
+     - 1
+     - static
+     - 1 selects the lowrate mode. It may change only while ``core_rst_n`` is asserted.
+   * - ``core_clk_out``
+     - out
+     - 1
+     - clock
+     - the selected core clock. Every core port is timed to its rising edge.
+   * - ``in_valid``
+     - in
+     - 1
+     - core
+     - a packet word is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - core
+     - the word is taken at a rising edge of ``core_clk_out`` where ``in_valid`` and ``in_ready`` are both high
+   * - ``in_data``
+     - in
+     - W
+     - core
+     - packet word
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - a received packet word is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - the core takes the word
+   * - ``out_data``
+     - out
+     - W
+     - core
+     - received packet word
+   * - ``out_last``
+     - out
+     - 1
+     - core
+     - marks the last word of a packet
+   * - ``link_up``
+     - out
+     - 1
+     - core
+     - the start-up exchange has completed since the last core reset
+   * - ``replay_count``
+     - out
+     - 16
+     - core
+     - replays started, saturating
+   * - ``error_count``
+     - out
+     - 16
+     - core
+     - received data frames that were cut or failed their CRC, saturating
+   * - ``tx_line_valid``
+     - out
+     - 1
+     - tx
+     - a line word is sent in this cycle
+   * - ``tx_line_ctrl``
+     - out
+     - 1
+     - tx
+     - the word is a frame header
+   * - ``tx_line_data``
+     - out
+     - W
+     - tx
+     - line word
+   * - ``rx_line_valid``
+     - in
+     - 1
+     - rx
+     - a line word arrives in this cycle
+   * - ``rx_line_ctrl``
+     - in
+     - 1
+     - rx
+     - the word is a frame header
+   * - ``rx_line_data``
+     - in
+     - W
+     - rx
+     - line word
+
+``tx_line_data`` holds its value while ``tx_line_valid`` is low. Every output is driven by a register, except ``in_ready``, ``out_valid``, ``out_data``, ``out_last`` and ``core_clk_out``. ``in_ready`` is decoded from registers of the core domain through about ten gates (441 ps at the slow corner with ideal clocks in a trial placement of ``linkctl_small``), and the three receive outputs come from a two-entry output buffer through one multiplexer. The line inputs are registered before any logic.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, ``linkctl_top``
+     - period, ``linkctl_small``
+     - drives
+   * - ``core_clk``
+     - 800 ps
+     - 650 ps
+     - the divider, and the core domain through the clock mux
+   * - ``tx_clk``
+     - 720 ps
+     - 550 ps
+     - tx framer, read side of the tx FIFO
+   * - ``rx_clk``
+     - 720 ps
+     - 550 ps
+     - rx framer, write side of the rx FIFO
+
+The three clocks are unrelated. The periods are those of the mode constraints, and the design descriptions and the testbench use the same. In lowrate mode the core domain runs at twice the core period.
+
+The core domain is clocked by ``core_clk_sel``, the output of the clock mux ``u_core.u_clocks.u_clock_mux`` (an ``AO22x2_ASAP7_75t_R`` instantiated by name, output pin ``Y``). In func mode (``mode_lowrate`` = 0) it passes ``core_clk``. In lowrate mode it passes ``divide_q``, a register clocked by ``core_clk`` that toggles every cycle, so the core domain runs at half rate. The divider is held at 0 in func mode to avoid switching power. ``core_clk_out`` is ``core_clk_sel`` brought to a port.
+
+The memories, the FIFO halves on the core side and all link logic are in the core domain. The mode constraints need a clock on the mux output: the core clock in func mode, and the core clock divided by two (generated from ``core_clk``) in lowrate mode, with ``mode_lowrate`` held by case analysis. In a trial placement with only ``create_clock`` on the ports, the propagated latency through the mux put ``in_ready`` 1.16 ns short after clock tree synthesis, so the constraints must define the mux output as a -combinational generated clock and make it the master of the core domain.
+
+Core boundary timing
+--------------------
+
+Every core port is sampled or launched at the rising edge of ``core_clk_out``, in both modes. Inputs must meet setup and hold at that edge, and outputs change only after it. In lowrate mode that edge follows every second rising edge of ``core_clk`` by the divider's clock-to-output delay and the mux delay, so a user on ``core_clk`` must take the phase from ``core_clk_out`` and never assume one.
+
+A transfer on the in port happens exactly at a rising edge of ``core_clk_out`` where ``in_valid`` and ``in_ready`` are both high. In lowrate mode a valid that lasts one ``core_clk`` cycle is therefore taken if it spans a rising edge of ``core_clk_out`` where ``in_ready`` is high, refused if ``in_ready`` is low there, and never seen if it spans no rising edge of ``core_clk_out``. ``in_ready`` never depends on ``in_valid`` in the same cycle.
+
+A packet is exactly PKT_WORDS words. ``in_valid`` may drop between the words of a packet, but the transmit side sends nothing else until the packet is complete, so acks and replays wait for the core to finish it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - domain
+     - function
+   * - ``u_clocks``
+     - core_clk
+     - divider, clock mux, core reset synchronizer
+   * - ``u_tx_link``
+     - core
+     - sequence numbers, replay buffer control, ack and nak handling, replay timer, frame scheduler
+   * - ``u_rx_link``
+     - core
+     - sequence check, receive buffer, ack and nak requests, delivery to the core
+   * - ``u_link_init``
+     - core
+     - start-up exchange after a core reset
+   * - ``u_replay_ram``
+     - core
+     - replay buffer, W/32 macros side by side
+   * - ``g_rx_bank[*].u_rx_ram``
+     - core
+     - receive buffer, one or two banks of W/32 macros
+   * - ``u_tx_fifo``
+     - core to tx
+     - asynchronous FIFO of frame entries, Gray pointers
+   * - ``u_tx_framer``
+     - tx
+     - puts entries on the line, appends the CRC trailer
+   * - ``u_rx_framer``
+     - rx
+     - finds frames, checks the CRC, passes them to the core
+   * - ``u_rx_fifo``
+     - rx to core
+     - asynchronous FIFO of received entries, Gray pointers
+
+The link state lives in the core domain. The tx and rx domains only frame the line and compute and check CRCs, so a tx or rx reset alone looks to the link like line errors and is recovered by the replay rules.
+
+The frame scheduler in ``u_tx_link`` starts one frame at a time into the tx FIFO, in this order of priority: INIT_ACK, INIT_REQ, NAK or ACK, a replayed packet, a new packet. A frame is started only when the tx FIFO has room for all of it (PKT_WORDS + 1 entries for a data frame, 1 for the others), so a frame is never stalled by the FIFO once started. A new packet's words are written to the replay buffer as they are taken, and reach the FIFO one cycle later through a stage register. A replayed packet is read from the replay buffer one word a cycle.
+
+``u_rx_link`` takes one FIFO entry a cycle. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles and the receive path stays below line rate (one word per 1.3 ns against 1.1 ns on the line).
+
+Frames
+------
+
+A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` = 1), the payload words and a trailer word, all with ``ctrl`` = 0 after the header. Words may be separated by idle cycles (``valid`` = 0). A header that arrives inside a frame ends it, and the cut frame counts as bad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - header
+     - [7:0]
+     - frame code
+   * - header
+     - [15:8]
+     - sequence number (DATA), acknowledged number n (ACK, NAK), tag (INIT_REQ, INIT_ACK)
+   * - header
+     - [W-1:16]
+     - 0
+   * - payload
+     - [W-1:0]
+     - one packet word, DATA frames only (PKT_WORDS words)
+   * - trailer
+     - [31:0]
+     - CRC-32 over the header and payload words
+   * - trailer
+     - [W-1:32]
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - code
+     - payload words
+   * - DATA
+     - 0x5A
+     - PKT_WORDS
+   * - ACK
+     - 0xA3
+     - 0
+   * - NAK
+     - 0xC6
+     - 0
+   * - INIT_REQ
+     - 0x39
+     - 0
+   * - INIT_ACK
+     - 0x95
+     - 0
+
+The codes differ pairwise in at least two bits, so one flipped bit never turns a frame into another kind. The CRC is CRC-32 with the polynomial 0x04C11DB7, register preset to all ones, no reflection and no final inversion. Each word is shifted in from bit W-1 down to bit 0. Every frame kind carries its own CRC, and a control frame that fails it is dropped without a NAK.
+
+Link protocol
+-------------
+
+The rules are those of the link protocol note, which records what the protocol models check, what they leave out and the counterexamples found on the way. In short:
+
+- Sequence numbers are 8 bits. A packet keeps its number until it is acknowledged. The replay window (32 packets at full size, 128 in the reduced configuration) is a power of two and at most 128, half the sequence space, so that slots survive the wrap of the numbers and the receiver can tell a duplicate from a packet ahead. ``linkctl_core`` refuses other packet sizes at elaboration, together with data widths that are not a multiple of 32 and FIFOs that cannot hold a data frame.
+- ACK(n) is cumulative. ACK(n) and NAK(n) free every entry up to and including n when n lies between the oldest outstanding number minus one and the newest. Any other n is stale and ignored.
+- NAK(n) then replays every remaining entry from the oldest (go-back-N). An ACK or NAK that arrives during a replay moves the replay past the entries that it freed.
+- The replay timer restarts whenever an ack frees something or a replay starts. When it expires with entries outstanding, every outstanding entry is replayed.
+- The receiver stores a good frame with the expected number if it has a free slot, and requests an ACK of it. A good duplicate requests the last ACK again. A bad frame, a frame ahead of the expected number, or an in-order frame with no free slot is dropped and causes NAK(expected - 1), once until a good in-order packet is stored (nak-pending).
+- Acks are coalesced: one ACK or NAK, carrying the newest number, is sent at the next frame boundary of the transmit side. Its latency is therefore at most one data frame of our own. A NAK that has not gone out when the missing packet is stored is dropped, and the ACK goes instead, because the far end may already be replaying.
+
+Start-up after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the link is down, and the first INIT_PERIOD core cycles are a quiet time in which every received frame is dropped, INIT frames too. The quiet time is longer than the round trip, so every frame that the far end sent before it could know of the reset arrives within it and is dropped, above all an INIT_ACK that answers an INIT_REQ from before the reset. ``u_link_init`` then sends INIT_REQ with tag 0, and again every INIT_PERIOD core cycles with the next tag, until an INIT_ACK with the latest tag arrives, which brings the link up. Only the latest tag counts, so an answer to an earlier retry cannot bring the link up. While the link is down no data is accepted from the core and every received DATA, ACK and NAK is dropped.
+
+An INIT_REQ received in any state means that the far end has restarted. The receive side restarts at once (expected number 0, no nak-pending, no ack request) and an INIT_ACK with the received tag is scheduled. When that INIT_ACK is sent, the transmit side renumbers its unacknowledged packets from 0 in the order they were written, keeping their replay slots, and replays them all. No entry is freed by a restart, so a packet is never freed before the far end has acknowledged it. A packet that reached the far end's core before it restarted, but whose ACK did not reach us, is delivered again to the restarted core, so delivery across a far-end core reset is at least once. Without the quiet time, tags alone are not enough, because they restart at 0 with every reset. After two core resets in quick succession, the INIT_ACK(0) that answers the first reset's INIT_REQ(0) would bring the link up just after the second INIT_REQ(0) went out. Packets from the far end would then be taken before it had seen that INIT_REQ, and the renumbering that it causes later would make the next packets look like duplicates, which are dropped and acknowledged, and so lost. The message model of the link protocol note fails when the quiet time is taken out, and the run ``+test=double_reset`` covers the case.
+
+Memories
+--------
+
+Every memory is ``fakeram7_256x32`` (256 words of 32 bits, single port, one cycle read latency, views complete in the asap7 platform).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros (full / reduced)
+     - organization
+     - holds
+   * - replay buffer
+     - 4 / 1
+     - W bits x 256 words, one bank
+     - 256 / PKT_WORDS packet slots (32 / 128). Slot of packet s is (s + base) mod slots, where base changes at a restart.
+   * - receive buffer
+     - 8 / 1
+     - W bits x 256 words, two banks / one bank, word address bit 0 selects the bank
+     - 512 / PKT_WORDS = 64 packets at full size, 128 reduced
+
+Written words replace the old contents. The memories are never read before they are written, and their power-up contents never reach a port.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. Each half of an asynchronous FIFO is held in reset by the AND of both domains' resets, released through a synchronizer in its own clock. One reset therefore clears both halves at once, and neither pointer set moves until both domains are out of reset, so no stale word can reappear. A port whose logic or FIFO half is in reset accepts no transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - sequence numbers and unacknowledged packets
+     - ports
+   * - ``core_rst_n``
+     - all core-domain state, both FIFOs, the divider
+     - Our numbers restart at 0, and the replay and receive buffers are emptied, so packets that the core had handed over but not seen acknowledged, and received packets not yet delivered, are lost. The quiet time and the start-up exchange follow. On our INIT_REQ the far end renumbers its own unacknowledged packets from 0 and replays them.
+     - ``in_ready``, ``out_valid`` and ``link_up`` are low from assertion until the link is up again.
+   * - ``tx_rst_n``
+     - tx framer, both halves of the tx FIFO
+     - Unchanged. The frame on the line is cut, and the frames queued in the FIFO are lost. Lost data frames are replayed on the far end's NAK or our timer. A lost ACK is covered by the next one or the far end's timer, a lost NAK by our timer, a lost INIT frame by the start-up retry.
+     - ``tx_line_valid`` is low in reset. ``in_ready`` is low from assertion until two ``core_clk_out`` edges after both resets are released.
+   * - ``rx_rst_n``
+     - rx framer, both halves of the rx FIFO
+     - Unchanged. Frames on the line in reset, and a frame that starts in the first two ``rx_clk`` cycles after release, are ignored. A frame partly passed to the core is discarded. The expected number, nak-pending and the receive buffer are kept. Lost frames are recovered as after any line error.
+     - The rx line is ignored from assertion until the second rising edge of ``rx_clk`` after release.
+
+The first access after each reset is deterministic. After a core or tx reset, a word offered in the first ``core_clk_out`` cycle after release waits, because ``in_ready`` is still low, and is taken later. After an rx reset, a frame that starts in the first ``rx_clk`` cycle after release is lost and replayed by the far end.
+
+Sizes
+-----
+
+The main sizes follow from the line rate, the round trip and the memories.
+
+- Width. One W-bit word a cycle on each side. At full size the core moves 128 bits in 800 ps (160 Gb/s) and the line 128 bits in 720 ps (178 Gb/s). A data frame is PKT_WORDS + 2 = 10 line words (7.2 ns) for 8 payload words, so the line carries 142 Gb/s of payload and is the bottleneck. The core delivers a packet in 8 cycles (6.4 ns).
+- Replay buffer. Four macros give 256 words of 128 bits, 32 packets of 8 words. The round trip without line delay is about 23 ns: 2.5 ns through the tx FIFO and framer, 7.2 ns for the far end to take our whole frame, up to 7.2 ns for its current frame to end, 1.4 ns for its ACK frame, 1.4 ns in our rx framer, 2.4 ns through the rx FIFO and 0.8 ns to decode. 32 packets are 230 ns of line time, so the link streams at full rate with up to (230 - 23) / 2 = 103 ns of line delay each way.
+- Sequence numbers. 8 bits, since the window must be at most half the sequence space (32 and 128 are both at most 128). The far end's window must obey the same limit.
+- Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 23 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
+- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window allows (23 + 2 x 103 = 229 ns).
+- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (two core and two tx cycles) hides about 4 entries that have already been read, so 16 entries let the next frame start while the current one drains. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate.
+- rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. In func mode the write side sees PKT_WORDS x (1 + round trip / frame time) = 8 x 2 = 16 entries in use at full rate. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so each back-to-back frame leaves 8 - 7.2 / 1.6 = 3.5 entries behind. 32 entries hold four such frames (14) on top of the 16. A far end that sends more than four frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of 3.6 ns) needs 2 x (1 + 3.6 / 2.2) = 6 entries, so 8.
+- Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
+- Output buffer. Two words cover the one-cycle read latency of the receive buffer at one word a cycle.
+
+Synthesized with Yosys in the stock flow (CORNER = WC, ASAP7_USE_VT = LVT RVT SLVT, SYNTH_ARGS = -noabc, ADDER_MAP_FILE empty, ABC_AREA = 1), ``linkctl_top`` has 44,457 cells and ``linkctl_small`` 7,056, buffers included. The rx FIFO of ``linkctl_top`` (32 x 142 bits) is a flip-flop memory above the flow's default SYNTH_MEMORY_MAX_BITS of 4096, so the flow must raise that limit.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``u_core.u_tx_fifo.wr_gray``
+     - core
+     - tx
+     - Gray pointer, two stages (``wr_gray_meta``, ``wr_gray_sync``)
+   * - ``u_core.u_tx_fifo.rd_gray``
+     - tx
+     - core
+     - Gray pointer, two stages (``rd_gray_meta``, ``rd_gray_sync``)
+   * - ``u_core.u_rx_fifo.wr_gray``
+     - rx
+     - core
+     - Gray pointer, two stages
+   * - ``u_core.u_rx_fifo.rd_gray``
+     - core
+     - rx
+     - Gray pointer, two stages
+   * - ``u_core.u_tx_fifo.mem``, ``u_core.u_rx_fifo.mem``
+     - write side
+     - read side
+     - words qualified by the synchronized write pointer
+   * - ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n``
+     - port
+     - every domain whose FIFO half or logic they clear
+     - reset synchronizers (``u_*_reset``, two stages each)
+   * - ``mode_lowrate``
+     - port
+     - core
+     - static, changed only in core reset
+
+The Gray pointers need a bound of one period of the receiving clock from register to first stage, so that a pointer is never seen more than one step old.
+
+IR drop
+-------
+
+linkctl is a flat block with no hierarchy above it in this project, so it takes the whole IR-drop limit of 5% of the supply (signoff's ``ir_drop_pct``).
+
+Verification
+------------
+
+``tb/linkctl_tb.sv`` holds a far-end model of the protocol that checks every frame and CRC from the block, sends its own packets, acks and naks, injects line errors, and checks what the core receives. Packet words are a hash of the packet's index, so every word is checked in order, with no loss and no duplicate, except where a core reset or a far-end restart allows it by the rules above. The define ``LINKCTL_SMALL`` selects the reduced configuration. The clock periods default to those of the design description. ``+period_ns``, ``+tx_ns`` and ``+rx_ns`` set them, and ``+rx_drift`` scales the rx period. The second error run takes ``rx_clk`` 4% slow, so that the two line clocks drift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``+test=workload``
+     - sustained traffic both ways at the func clock periods (the activity for power). No nak, replay, time-out, needless ACK or count may appear.
+   * - ``+test=errors``
+     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after an intact ACK covered it.
+   * - ``+test=core_reset``
+     - two core resets in mid-traffic, an access in the first cycle after each
+   * - ``+test=double_reset``
+     - a second core reset while the far end still holds its INIT_ACK to the first, which it sends just after, and again with the INIT_ACK sent at the end of the quiet time. The link must come up only on the answer to the latest INIT_REQ of the present incarnation.
+   * - ``+test=tx_reset``
+     - two tx resets in mid-traffic, an access in the first cycle after each, which must wait two cycles
+   * - ``+test=rx_reset``
+     - two rx resets in mid-traffic, a far-end frame starting in the first ``rx_clk`` cycle after each
+   * - ``+test=backpressure``
+     - the core stops reading, the receive buffer fills, frames are dropped and naked, then recovered
+   * - ``+test=lowrate``
+     - lowrate mode with a paced far end that also sends duplicates, one-``core_clk`` valid pulses on and off the ``core_clk_out`` edge, then a core reset, in which the divided clock stops
+   * - ``+test=far_end_restart``
+     - the far end restarts, and our side renumbers and replays its unacknowledged packets. Then both ends reset at once, and the far end's first INIT_REQ, which reaches the block in its quiet time, must go unanswered.
+
+Every run also checks the reset rules at the ports, that ``core_clk_out`` follows ``core_clk`` in func mode and rises on every second ``core_clk`` edge in lowrate mode, that ``tx_line_data`` holds while idle, and that INIT_REQ tags start at 0 after each core reset and count up. A watchdog fails the run if no packet moves for 20 us, or at 2 ms of simulated time.
+
+Each counterexample of the link protocol note has its directed check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - check
+     - run
+   * - ``reset_without_quiet_time``, ``quiet_time_one_way``
+     - stale INIT_ACK just after the second reset
+     - ``double_reset``
+   * - ``quiet_time_ignores_owed_init_ack``
+     - ``stale_owed_init_ack``: owed INIT_ACK at the end of the quiet time
+     - ``double_reset``
+   * - ``retry_before_answer``
+     - ``late_init_ack``: INIT_ACK(0) after INIT_REQ(1)
+     - ``errors``
+   * - ``init_req_keeps_expected``, ``init_ack_without_renumber``
+     - far-end restart with our packets outstanding
+     - ``far_end_restart``
+   * - ``nak_frees_one_more``
+     - ``nak_frees_through_n``: the replay of n + 1 follows an intact NAK(n) within 120 ns
+     - ``errors``
+   * - ``duplicate_not_acked``
+     - ``lost_acks_full_window``
+     - ``errors``
+   * - ``no_replay_timer``
+     - ``lost_window``
+     - ``errors``
+   * - ``seq_wraps_window``, ``replay_not_power_of_two``
+     - elaboration refuses one- and three-word packets (``make -C tb params``)
+     - none
+   * - ``no_expected_bypass``
+     - ``back_to_back_duplicate``: a data frame sent twice back to back
+     - ``errors``
+   * - ``no_credit_bypass``
+     - ``back_to_back_last_slot``: back-to-back frames meet a full receive buffer
+     - ``backpressure``
+   * - ``no_ack_pointer_bypass``
+     - ``back_to_back_acks``: an ACK sent twice back to back
+     - ``errors``
+
+``make -C tb small`` and ``make -C tb full`` build the bench with Verilator and run every test. ``make -C tb icarus-small`` runs it in Icarus Verilog. Both use ``tb/sim_cells.sv`` for the SRAM and the clock-mux cell; signoff uses the kit's views.

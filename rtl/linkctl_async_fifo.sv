@@ -1,0 +1,102 @@
+// Dual-clock FIFO with Gray-coded pointers, cleared on both sides by either side's reset.
+module linkctl_async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 16
+) (
+  input  logic                   wr_clk,
+  input  logic                   wr_rst_n,      // raw reset of the write domain
+  input  logic                   wr_en,
+  input  logic [WIDTH-1:0]       wr_data,
+  output logic [$clog2(DEPTH):0] wr_space,
+  output logic                   wr_clearing,
+
+  input  logic                   rd_clk,
+  input  logic                   rd_rst_n,      // raw reset of the read domain
+  input  logic                   rd_en,
+  output logic                   rd_valid,
+  output logic [WIDTH-1:0]       rd_data,
+  output logic                   rd_clearing
+);
+
+  localparam int ABITS = $clog2(DEPTH);
+
+  function automatic logic [ABITS:0] gray_to_bin(input logic [ABITS:0] gray);
+    gray_to_bin[ABITS] = gray[ABITS];
+    for (int i = ABITS - 1; i >= 0; i--) gray_to_bin[i] = gray_to_bin[i+1] ^ gray[i];
+  endfunction
+
+  // SIDE RESETS
+  // Either raw reset clears both halves at once. Each half leaves reset through its own
+  // synchronizer, so neither pointer set can move until both domains are out of reset.
+  logic both_rst_n;
+  logic wr_side_rst_n;
+  logic rd_side_rst_n;
+
+  assign both_rst_n = wr_rst_n & rd_rst_n;
+
+  linkctl_reset_sync u_wr_reset (.clk(wr_clk), .rst_n_in(both_rst_n), .rst_n_out(wr_side_rst_n));
+  linkctl_reset_sync u_rd_reset (.clk(rd_clk), .rst_n_in(both_rst_n), .rst_n_out(rd_side_rst_n));
+
+  // STORAGE
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  logic [ABITS:0] wr_bin, wr_gray;
+  logic [ABITS:0] rd_bin, rd_gray;
+  logic [ABITS:0] rd_gray_meta, rd_gray_sync;   // in the write domain
+  logic [ABITS:0] wr_gray_meta, wr_gray_sync;   // in the read domain
+
+  // WRITE SIDE
+  // Writers reserve room through wr_space before they push, so a push never finds the FIFO full.
+  logic           push;
+  logic [ABITS:0] wr_bin_next;
+  logic [ABITS:0] used;
+
+  assign used        = wr_bin - gray_to_bin(rd_gray_sync);
+  assign wr_space    = wr_side_rst_n ? (ABITS+1)'(DEPTH) - used : '0;
+  assign push        = wr_en;
+  assign wr_clearing = ~wr_side_rst_n;
+  assign wr_bin_next = wr_bin + (ABITS+1)'(push);
+
+  always_ff @(posedge wr_clk) begin
+    if (push) mem[wr_bin[ABITS-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      rd_gray_meta <= '0;
+      rd_gray_sync <= '0;
+    end else begin
+      wr_bin       <= wr_bin_next;
+      wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
+      rd_gray_meta <= rd_gray;
+      rd_gray_sync <= rd_gray_meta;
+    end
+  end
+
+  // READ SIDE
+  logic           pop;
+  logic [ABITS:0] rd_bin_next;
+
+  assign rd_valid    = rd_side_rst_n & (rd_gray != wr_gray_sync);
+  assign rd_data     = mem[rd_bin[ABITS-1:0]];
+  assign pop         = rd_en & rd_valid;
+  assign rd_bin_next = rd_bin + (ABITS+1)'(pop);
+  assign rd_clearing = ~rd_side_rst_n;
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      rd_bin       <= '0;
+      rd_gray      <= '0;
+      wr_gray_meta <= '0;
+      wr_gray_sync <= '0;
+    end else begin
+      rd_bin       <= rd_bin_next;
+      rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
+      wr_gray_meta <= wr_gray;
+      wr_gray_sync <= wr_gray_meta;
+    end
+  end
+
+endmodule

@@ -1,0 +1,975 @@
+`timescale 1ns/1ps
+
+module linkctl_tb;
+
+`ifdef LINKCTL_SMALL
+  localparam int  W           = 32;
+  localparam int  PKT_WORDS   = 2;
+  localparam real CORE_NS     = 0.65;   // the clock periods of the design description
+  localparam real LINE_NS     = 0.55;
+`else
+  localparam int  W           = 128;
+  localparam int  PKT_WORDS   = 8;
+  localparam real CORE_NS     = 0.80;
+  localparam real LINE_NS     = 0.72;
+`endif
+  localparam int WINDOW     = 64;     // far end's replay window
+
+  // FRAME CODES
+  localparam logic [7:0] CODE_DATA     = 8'h5A;
+  localparam logic [7:0] CODE_ACK      = 8'hA3;
+  localparam logic [7:0] CODE_NAK      = 8'hC6;
+  localparam logic [7:0] CODE_INIT_REQ = 8'h39;
+  localparam logic [7:0] CODE_INIT_ACK = 8'h95;
+
+  localparam int QUIET_CYCLES = 512;   // the block's INIT_PERIOD
+
+  localparam int FROM_CORE = 1;
+  localparam int FROM_FAR  = 2;
+
+  // CLOCKS
+  logic core_clk = 1'b0;
+  logic tx_clk   = 1'b0;
+  logic rx_clk   = 1'b0;
+  real  core_period = CORE_NS;
+  real  tx_period   = LINE_NS;
+  real  rx_period   = LINE_NS;
+  real  rx_drift    = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("tx_ns=%f", tx_period));
+    void'($value$plusargs("rx_ns=%f", rx_period));
+    void'($value$plusargs("rx_drift=%f", rx_drift));
+    rx_period = rx_period * rx_drift;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.13;
+    forever #(tx_period / 2.0) tx_clk = ~tx_clk;
+  end
+  initial begin
+    #0.29;
+    forever #(rx_period / 2.0) rx_clk = ~rx_clk;
+  end
+
+  // DESIGN
+  logic          core_rst_n = 1'b1;
+  logic          tx_rst_n   = 1'b1;
+  logic          rx_rst_n   = 1'b1;
+  logic          mode_lowrate = 1'b0;
+  logic          core_clk_out;
+  logic          in_valid = 1'b0;
+  logic          in_ready;
+  logic [W-1:0]  in_data = '0;
+  logic          out_valid;
+  logic          out_ready = 1'b0;
+  logic [W-1:0]  out_data;
+  logic          out_last;
+  logic          link_up;
+  logic [15:0]   replay_count;
+  logic [15:0]   error_count;
+  logic          tx_line_valid;
+  logic          tx_line_ctrl;
+  logic [W-1:0]  tx_line_data;
+  logic          rx_line_valid = 1'b0;
+  logic          rx_line_ctrl  = 1'b0;
+  logic [W-1:0]  rx_line_data  = '0;
+
+`ifdef LINKCTL_SMALL
+  linkctl_small dut (.*);
+`else
+  linkctl_top dut (.*);
+`endif
+
+  // TEST SETTINGS
+  string test = "workload";
+  int    seed = 1;
+  int    n_packets   = 300;   // each way
+  int    tx_corrupt  = 0;     // per mille of frames, our frames as the far end sees them
+  int    tx_drop     = 0;
+  int    rx_corrupt  = 0;     // per mille of frames, the far end's frames as we see them
+  int    rx_drop     = 0;
+  int    ack_corrupt = 0;
+  int    rx_cut      = 0;     // per mille of the far end's data frames, cut after a payload word
+  int    out_stall   = 0;     // per mille of cycles
+  int    in_gap      = 0;
+  int    line_gap    = 0;
+  int    fe_pace     = 0;     // idle line words after each far-end data frame
+  int    fe_timeout  = 400;   // far end's replay timer, rx cycles
+  int    fe_dups     = 0;     // per mille of far-end data frames followed by a duplicate of an acknowledged packet
+  bit    fe_hold     = 0;     // far end sends no new packets
+  bit    clean       = 0;     // no line error, reset or stall: no nak, replay or time-out may happen
+  bit    spare_acks_ok = 0;   // ACKs that free nothing are expected (the far end sends duplicates)
+  bit    check_stale   = 0;   // a packet acknowledged 120 ns ago by an intact ACK must not be sent again
+  realtime ack_hold_until = 0; // the far end sends no ACK or NAK until then
+  bit    injecting   = 0;     // line errors start once the link is up, so that each one can be counted
+  bit    late_init_ack = 0;   // the far end answers INIT_REQ(0) only after the retry, and first with tag 0
+  bit    check_nak_replay = 0; // each intact NAK must bring its replay within 120 ns
+  int    fe_echo     = 0;     // per mille of far-end data frames sent twice back to back
+  int    ack_echo    = 0;     // per mille of far-end ACK frames sent twice back to back
+  bit    fe_ignore_acks = 0;  // the far end loses every ACK and NAK from the block
+  bit    fe_deaf     = 0;     // the far end loses every frame from the block
+  int    failures    = 0;
+
+  function automatic void fail(input string text);
+    $display("ERROR %0t: %s", $realtime, text);
+    failures++;
+    if (failures > 10) finish_run();
+  endfunction
+
+  bit trace = 0;
+  initial trace = $test$plusargs("trace");
+
+  // Nothing at the ports is judged before the first reset has acted, since the flip-flops
+  // start at random values.
+  bit started = 0;
+
+  // RANDOM NUMBERS
+  logic [31:0] prng = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    prng ^= prng << 13;
+    prng ^= prng >> 17;
+    prng ^= prng << 5;
+    return prng;
+  endfunction
+
+  function automatic bit chance(input int per_mille);
+    return per_mille > 0 && (next_random() % 1000) < per_mille;
+  endfunction
+
+  // PACKET CONTENTS
+  function automatic logic [W-1:0] payload(input int side, input int index, input int word);
+    logic [W-1:0] value;
+    for (int lane = 0; lane < W / 32; lane++) begin
+      logic [31:0] x;
+      x = (32'h9E37_79B9 * (index + 1)) ^ (side << 28) ^ (word << 20) ^ (lane << 16) ^ seed;
+      x ^= x >> 15;
+      x *= 32'h2C1B_3C6D;
+      x ^= x >> 12;
+      x *= 32'h297A_2D39;
+      x ^= x >> 15;
+      value[32*lane +: 32] = x;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [W-1:0] data);
+    for (int i = W - 1; i >= 0; i--) begin
+      logic feedback;
+      feedback = crc[31] ^ data[i];
+      crc = {crc[30:0], 1'b0};
+      if (feedback) crc ^= 32'h04C1_1DB7;
+    end
+    return crc;
+  endfunction
+
+  // SCOREBOARD
+  int    sent_count   = 0;      // complete packets that our core handed over; packet i has index i
+  int    epoch        = 0;      // our core resets so far
+  int    epoch_start [16];
+  int    fe_deliver_next = 0;   // index of our next packet that the far end must deliver
+  int    fe_acked_next   = 0;   // first of our packets not yet covered by an ack that the far end sent
+  int    sink_next       = 0;   // index of the far end's next packet that our core must receive
+  int    fe_restart_index = 0;  // where our core's stream resumes after its reset
+  bit    sink_resync     = 0;
+  int    core_cycles     = 0;
+  realtime disturbed_until = 0; // frames from us may be cut or bad until then
+
+  // FAR END: STATE
+  bit          fe_up          = 1;
+  bit          fe_peer_ready  = 0;    // the far end has answered our INIT_REQ since our last core reset
+  bit          fe_answered    = 0;    // an INIT_REQ of our present incarnation has been answered
+  int          fe_init_ack_epoch = 0;
+  bit          fe_hold_init_ack = 0;  // the far end keeps its INIT_ACK back
+  bit          fe_stale_ack_due = 0;  // an INIT_ACK(0) that answers an earlier INIT_REQ is owed
+  bit          fe_echo_due    = 0;
+  int          fe_echo_index;
+  bit          fe_ack_echo_due = 0;
+  logic [7:0]  fe_ack_echo_seq;
+  realtime     dut_quiet_until = 0;   // end of the block's quiet time after its last core reset
+  bit          fe_quiet_req   = 0;    // an INIT_REQ of the far end went out into that quiet time
+  logic [7:0]  fe_quiet_tag;
+  logic [7:0]  fe_expected    = 0;    // receive side
+  bit          fe_nak_pending = 0;
+  bit          fe_ack_due     = 0;
+  bit          fe_nak_due     = 0;
+  int          fe_head_index  = 0;    // transmit side: oldest unacknowledged packet
+  int          fe_tail_index  = 0;    // next new packet
+  logic [7:0]  fe_head_seq    = 0;
+  bit          fe_replaying   = 0;
+  int          fe_replay_index = 0;
+  int          fe_timer       = 0;
+  bit          fe_init_ack_due = 0;
+  logic [7:0]  fe_init_ack_tag = 0;
+  bit          fe_init_req_due = 0;
+  logic [7:0]  fe_init_req_tag = 0;
+  int          fe_frames_bad  = 0;
+  int          fe_naks_sent   = 0;
+  int          fe_replays     = 0;
+  int          fe_timeouts    = 0;
+  int          fe_naks_taken  = 0;
+  int          fe_bad_data_sent = 0;  // damaged DATA frames that reach the block with a known code
+  int          dut_next_tag   = 0;    // tag that the block's next INIT_REQ must carry
+  bit          fe_req_sent    = 0;    // the far end has asked for a start-up since its restart
+  logic [7:0]  fe_last_ack    = 8'hFF;
+  logic [7:0]  fe_intact_ack  = 8'hFF;   // the latest ACK or NAK that went out intact, and when
+  realtime     fe_intact_ack_at = 0;
+  bit          nak_wait       = 0;    // a NAK went out intact, and its replay must follow soon
+  logic [7:0]  nak_wait_seq;
+  realtime     nak_deadline;
+
+  // Our frames as the far end sees them, with the line errors of the test.
+  bit           rf_in_frame = 0;
+  bit           rf_drop     = 0;
+  bit           rf_damaged  = 0;
+  int           rf_flip_at  = -1;
+  int           rf_position = 0;
+  int           rf_length   = 0;
+  logic [7:0]   rf_code, rf_seq;
+  logic [31:0]  rf_crc;
+  logic [W-1:0] rf_words [PKT_WORDS];
+
+  // CORE SIDE: SOURCE
+  int src_word = 0;
+  bit src_stop = 0;
+
+  function automatic void abort_source();
+    src_word = 0;
+  endfunction
+
+  bit pulse_active = 0;
+
+  always @(negedge core_clk_out) begin
+    if (pulse_active) begin
+    end else if (started && (!src_stop || src_word != 0) && sent_count < n_packets && !chance(in_gap)) begin
+      in_valid <= 1'b1;
+      in_data  <= payload(FROM_CORE, sent_count, src_word);
+    end else begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge core_clk_out) begin
+    core_cycles++;
+    if (started && in_valid && in_ready && core_rst_n) begin
+      if (in_data !== payload(FROM_CORE, sent_count, src_word)) fail("bench source out of step");
+      if (src_word == PKT_WORDS - 1) begin
+        src_word = 0;
+        sent_count++;
+      end else begin
+        src_word++;
+      end
+    end
+  end
+
+  // CORE SIDE: SINK
+  int sink_word = 0;
+  int sink_index = 0;
+
+  always @(negedge core_clk_out) out_ready <= !chance(out_stall);
+
+  always @(posedge core_clk_out) begin
+    if (started && out_valid && out_ready && core_rst_n) begin
+      if (sink_word == 0) begin
+        sink_index = sink_resync ? fe_restart_index : sink_next;
+        sink_resync = 0;
+        if (sink_index >= fe_tail_index) fail($sformatf("core received packet %0d, which the far end never sent", sink_index));
+      end
+      if (out_data !== payload(FROM_FAR, sink_index, sink_word))
+        fail($sformatf("core received packet %0d word %0d wrong", sink_index, sink_word));
+      if (out_last !== (sink_word == PKT_WORDS - 1))
+        fail($sformatf("out_last wrong on packet %0d word %0d", sink_index, sink_word));
+      if (sink_word == PKT_WORDS - 1) begin
+        sink_word = 0;
+        sink_next = sink_index + 1;
+      end else begin
+        sink_word++;
+      end
+    end
+  end
+
+  function automatic void fe_restart_transmit();
+    fe_head_seq      = 0;
+    fe_replaying     = fe_tail_index != fe_head_index;
+    fe_replay_index  = fe_head_index;
+    fe_timer         = 0;
+    fe_restart_index = fe_head_index;
+  endfunction
+
+  function automatic void fe_restart_receive();
+    fe_expected    = 0;
+    fe_nak_pending = 0;
+    fe_ack_due     = 0;
+    fe_nak_due     = 0;
+  endfunction
+
+  // FAR END: RECEIVE
+  function automatic void fe_take_data(input logic [7:0] seq);
+    logic [7:0] distance;
+    logic [7:0] behind_ack;
+    distance = seq - fe_expected;
+    if (!fe_up) return;
+    behind_ack = fe_intact_ack - seq;
+    if (check_stale && !behind_ack[7] && $realtime - fe_intact_ack_at > 120.0)
+      fail($sformatf("packet %0d sent again, 120 ns after an intact ACK(%0d)", seq, fe_intact_ack));
+    if (distance == 0) begin
+      if (fe_deliver_next >= sent_count)
+        fail($sformatf("far end received packet %0d, which our core never sent", fe_deliver_next));
+      for (int j = 0; j < PKT_WORDS; j++)
+        if (rf_words[j] !== payload(FROM_CORE, fe_deliver_next, j))
+          fail($sformatf("far end received packet %0d word %0d wrong", fe_deliver_next, j));
+      if (nak_wait && seq == nak_wait_seq) nak_wait = 0;
+      fe_deliver_next++;
+      fe_expected++;
+      fe_nak_pending = 0;
+      fe_nak_due     = 0;
+      fe_ack_due     = 1;
+    end else if (distance[7]) begin
+      fe_ack_due = 1;
+    end else if (!fe_nak_pending) begin
+      fe_nak_pending = 1;
+      fe_nak_due     = 1;
+    end
+  endfunction
+
+  function automatic void fe_take_ack(input bit nak, input logic [7:0] seq);
+    logic [7:0] freed;
+    int outstanding;
+    if (!fe_up) return;
+    outstanding = fe_tail_index - fe_head_index;
+    freed = seq - fe_head_seq + 8'd1;
+    if (freed > outstanding) return;
+    if (clean && nak) fail($sformatf("NAK(%0d) in a clean run", seq));
+    if (clean && !spare_acks_ok && freed == 0) fail($sformatf("ACK(%0d) that frees nothing in a clean run", seq));
+    fe_head_index += freed;
+    fe_head_seq   += freed;
+    if (freed != 0) fe_timer = 0;
+    if (fe_replaying && fe_replay_index < fe_head_index) fe_replay_index = fe_head_index;
+    if (nak) fe_naks_taken++;
+    if (nak && fe_head_index != fe_tail_index) begin
+      fe_replaying    = 1;
+      fe_replay_index = fe_head_index;
+      fe_timer        = 0;
+      fe_replays++;
+    end
+  endfunction
+
+  function automatic void fe_take_frame(input logic [7:0] code, input logic [7:0] seq);
+    case (code)
+      CODE_DATA: fe_take_data(seq);
+      CODE_ACK:  if (!fe_ignore_acks) fe_take_ack(0, seq);
+      CODE_NAK:  if (!fe_ignore_acks) fe_take_ack(1, seq);
+      CODE_INIT_REQ: begin
+        if (link_up) fail("INIT_REQ from a block whose link is up");
+        if (seq != 8'(dut_next_tag)) fail($sformatf("INIT_REQ tag %0d, expected %0d", seq, dut_next_tag));
+        dut_next_tag = seq + 1;
+        fe_restart_receive();
+        fe_deliver_next = epoch_start[epoch];
+        fe_acked_next   = fe_deliver_next;
+        fe_init_ack_due   = 1;
+        fe_init_ack_tag   = seq;
+        fe_init_ack_epoch = epoch;
+        if (late_init_ack && seq == 8'd0) fe_hold_init_ack = 1;
+        if (late_init_ack && seq == 8'd1) begin
+          late_init_ack    = 0;
+          fe_hold_init_ack = 0;
+          fe_stale_ack_due = 1;
+        end
+      end
+      CODE_INIT_ACK: begin
+        if (!fe_req_sent || seq > fe_init_req_tag) fail($sformatf("INIT_ACK(%0d) that answers no INIT_REQ", seq));
+        if (fe_quiet_req && seq == fe_quiet_tag) fail($sformatf("INIT_ACK(%0d) to an INIT_REQ sent into the quiet time", seq));
+        if (!fe_up && fe_init_req_tag == seq) fe_up = 1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void rf_bad(input string what);
+    if (trace) $display("%0t far end: %s frame", $realtime, what);
+    if (!rf_damaged && $realtime > disturbed_until) fail($sformatf("far end got a %s frame from us", what));
+    fe_frames_bad++;
+    if (rf_code == CODE_DATA && fe_up && !fe_nak_pending) begin
+      fe_nak_pending = 1;
+      fe_nak_due     = 1;
+    end
+  endfunction
+
+  logic [W-1:0] tx_line_last = '0;
+  bit           tx_line_held = 0;
+
+  always @(posedge tx_clk) begin
+    if (tx_line_held && tx_rst_n && !tx_line_valid && tx_line_data !== tx_line_last)
+      fail("tx_line_data moved while tx_line_valid was low");
+    tx_line_last = tx_line_data;
+    tx_line_held = started;
+    if (trace && tx_line_valid) $display("%0t TX %b %h", $realtime, tx_line_ctrl, tx_line_data);
+    if (trace && rx_line_valid) $display("%0t RX %b %h", $realtime, rx_line_ctrl, rx_line_data);
+    if (started && !tx_rst_n && tx_line_valid) fail("tx line active in tx reset");
+    if (started && tx_line_valid) begin
+      logic [W-1:0] word;
+      word = tx_line_data;
+      if (tx_line_ctrl) begin
+        if (rf_in_frame && !rf_drop) rf_bad("cut");
+        rf_in_frame = 1;
+        rf_position = 0;
+        rf_drop     = fe_deaf || injecting && !nak_wait && chance(tx_drop);
+        rf_damaged  = rf_drop;
+        rf_flip_at  = -1;
+        rf_length   = word[7:0] == CODE_DATA ? PKT_WORDS + 2 : 2;
+        if (!rf_drop && injecting && !nak_wait && chance(tx_corrupt)) begin
+          rf_flip_at = next_random() % rf_length;
+          rf_damaged = 1;
+        end
+      end else if (!rf_in_frame && $realtime > disturbed_until) begin
+        fail("far end got a word outside a frame");
+      end
+      if (rf_in_frame && !rf_drop) begin
+        if (rf_position == rf_flip_at) begin
+          int flip_bit;
+          flip_bit = next_random() % (rf_position == rf_length - 1 ? 32 : 16);
+          word[flip_bit] = ~word[flip_bit];
+        end
+        if (rf_position == 0) begin
+          rf_code = word[7:0];
+          rf_seq  = word[15:8];
+          if (nak_wait && rf_code == CODE_DATA && rf_seq == nak_wait_seq) nak_wait = 0;
+          rf_crc  = crc_step(32'hFFFF_FFFF, word);
+          rf_length = rf_code == CODE_DATA ? PKT_WORDS + 2 : 2;
+          if (rf_code != CODE_DATA && rf_code != CODE_ACK && rf_code != CODE_NAK && rf_code != CODE_INIT_REQ && rf_code != CODE_INIT_ACK) begin
+            rf_bad("unknown");
+            rf_drop = 1;
+          end
+        end else if (rf_position < rf_length - 1) begin
+          rf_words[rf_position - 1] = word;
+          rf_crc = crc_step(rf_crc, word);
+        end else begin
+          if (word[31:0] != rf_crc || (word >> 32) != '0) rf_bad("corrupt");
+          else fe_take_frame(rf_code, rf_seq);
+          rf_in_frame = 0;
+        end
+        rf_position++;
+      end
+    end
+  end
+
+  // FAR END: TRANSMIT
+  logic [W:0] tf_words [PKT_WORDS + 2];   // {ctrl, data}
+  int         tf_length   = 0;
+  int         tf_position = 0;
+  bit         tf_drop     = 0;
+  int         tf_idle     = 0;
+  bit         tf_restart  = 0;           // start a new frame at once, cutting the current one
+
+  bit tf_damaged = 0;
+
+  function automatic void tf_build(input logic [7:0] code, input logic [7:0] seq, input int index);
+    logic [31:0] crc;
+    int          flip;
+    bit          is_data;
+    bit          cut;
+    is_data   = code == CODE_DATA;
+    tf_length = is_data ? PKT_WORDS + 2 : 2;
+    tf_words[0] = {1'b1, W'({seq, code})};
+    crc = crc_step(32'hFFFF_FFFF, tf_words[0][W-1:0]);
+    for (int j = 0; j < PKT_WORDS && is_data; j++) begin
+      tf_words[j + 1] = {1'b0, payload(FROM_FAR, index, j)};
+      crc = crc_step(crc, tf_words[j + 1][W-1:0]);
+    end
+    tf_words[tf_length - 1] = {1'b0, W'(crc)};
+    tf_position = 0;
+    tf_drop     = injecting && chance(rx_drop);
+    tf_damaged  = tf_drop;
+    cut = is_data && !tf_drop && injecting && chance(rx_cut);
+    if (injecting && chance(is_data ? rx_corrupt : ack_corrupt)) begin
+      int flip_bit;
+      flip     = next_random() % tf_length;
+      flip_bit = next_random() % (flip == tf_length - 1 ? 32 : 16);
+      tf_words[flip][flip_bit] = ~tf_words[flip][flip_bit];
+      tf_damaged = 1;
+      if (is_data && !tf_drop && !cut && !(flip == 0 && flip_bit < 8)) fe_bad_data_sent++;
+    end
+    // A cut frame ends after its first payload words, where the next header follows.
+    if (cut) begin
+      tf_length = 1 + 1 + next_random() % (PKT_WORDS - 1);
+      tf_damaged = 1;
+      if (tf_words[0][7:0] == CODE_DATA) fe_bad_data_sent++;
+    end
+  endfunction
+
+  function automatic bit tf_choose();
+    if (fe_stale_ack_due) begin
+      fe_stale_ack_due = 0;
+      tf_build(CODE_INIT_ACK, 8'd0, 0);
+    end else if (fe_init_ack_due && !fe_hold_init_ack) begin
+      fe_init_ack_due = 0;
+      fe_peer_ready   = 1;
+      fe_answered     = fe_answered || fe_init_ack_epoch == epoch && fe_init_ack_tag == 8'(dut_next_tag - 1);
+      fe_restart_transmit();
+      tf_build(CODE_INIT_ACK, fe_init_ack_tag, 0);
+    end else if (fe_init_req_due) begin
+      fe_init_req_due = 0;
+      fe_req_sent     = 1;
+      if ($realtime < dut_quiet_until - 20.0) begin
+        fe_quiet_req = 1;
+        fe_quiet_tag = fe_init_req_tag;
+      end
+      tf_build(CODE_INIT_REQ, fe_init_req_tag, 0);
+    end else if (!fe_up || !fe_peer_ready) begin
+      return 0;
+    end else if (fe_ack_echo_due) begin
+      fe_ack_echo_due = 0;
+      tf_build(CODE_ACK, fe_ack_echo_seq, 0);
+    end else if ((fe_nak_due || fe_ack_due) && $realtime >= ack_hold_until) begin
+      tf_build(fe_nak_due ? CODE_NAK : CODE_ACK, fe_expected - 8'd1, 0);
+      if (!fe_nak_due && chance(ack_echo)) begin
+        fe_ack_echo_due = 1;
+        fe_ack_echo_seq = fe_expected - 8'd1;
+      end
+      if (!tf_damaged) begin
+        fe_intact_ack    = fe_expected - 8'd1;
+        fe_intact_ack_at = $realtime;
+      end
+      if (fe_nak_due) fe_naks_sent++;
+      if (trace) $display("%0t far end builds %s(%0d)%s", $realtime, fe_nak_due ? "NAK" : "ACK", fe_expected - 8'd1, tf_damaged ? " damaged" : "");
+      if (fe_nak_due && check_nak_replay && !tf_damaged && !fe_deaf) begin
+        nak_wait     = 1;
+        nak_wait_seq = fe_expected;
+        nak_deadline = $realtime + 120.0;
+      end
+      fe_nak_due    = 0;
+      fe_ack_due    = 0;
+      fe_acked_next = fe_deliver_next;
+      fe_last_ack   = fe_expected - 8'd1;
+    end else if (tf_idle > 0) begin
+      tf_idle--;
+      return 0;
+    end else if (fe_replaying && fe_replay_index < fe_tail_index) begin
+      tf_build(CODE_DATA, fe_head_seq + 8'(fe_replay_index - fe_head_index), fe_replay_index);
+      fe_replay_index++;
+      tf_idle = fe_pace;
+    end else if (fe_echo_due) begin
+      fe_echo_due = 0;
+      tf_build(CODE_DATA, fe_head_seq + 8'(fe_echo_index - fe_head_index), fe_echo_index);
+    end else if (fe_head_index > 0 && chance(fe_dups)) begin
+      tf_build(CODE_DATA, fe_head_seq - 8'd1, fe_head_index - 1);
+    end else if (!fe_hold && fe_tail_index < n_packets && fe_tail_index - fe_head_index < WINDOW) begin
+      fe_replaying = 0;
+      tf_build(CODE_DATA, fe_head_seq + 8'(fe_tail_index - fe_head_index), fe_tail_index);
+      if (chance(fe_echo)) begin
+        fe_echo_due   = 1;
+        fe_echo_index = fe_tail_index;
+      end
+      fe_tail_index++;
+      tf_idle = fe_pace;
+    end else begin
+      fe_replaying = 0;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  always @(negedge rx_clk) begin
+    if (!started) begin
+      rx_line_valid <= 1'b0;
+    end else begin
+      far_end_cycle();
+    end
+  end
+
+  task automatic far_end_cycle();
+    if (fe_up && fe_head_index != fe_tail_index) begin
+      fe_timer++;
+      if (fe_timer >= fe_timeout) begin
+        fe_timer        = 0;
+        fe_replaying    = 1;
+        fe_replay_index = fe_head_index;
+        fe_replays++;
+        fe_timeouts++;
+        if (clean) fail("far-end replay timer expired in a clean run");
+      end
+    end else begin
+      fe_timer = 0;
+    end
+
+    if (tf_restart) begin
+      tf_restart  = 0;
+      tf_position = tf_length;
+    end
+    if (tf_position >= tf_length) void'(tf_choose());
+
+    if (tf_position < tf_length && !(tf_position > 0 && chance(line_gap))) begin
+      {rx_line_ctrl, rx_line_data} <= tf_words[tf_position];
+      rx_line_valid <= !tf_drop;
+      tf_position++;
+    end else begin
+      rx_line_valid <= 1'b0;
+    end
+  endtask
+
+  // CLOCK AND COUNTERS AT THE PORTS
+  int core_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    #0.01;
+    if (started && !mode_lowrate && core_clk_out !== 1'b1) fail("core_clk_out does not follow core_clk in func mode");
+  end
+
+  always @(negedge core_clk) begin
+    #0.01;
+    if (started && !mode_lowrate && core_clk_out !== 1'b0) fail("core_clk_out does not follow core_clk in func mode");
+  end
+
+  always @(posedge core_clk_out) begin
+    if (started && mode_lowrate && core_rst_n && link_up && core_edges != 2)
+      fail($sformatf("core_clk_out rose %0d core_clk edges after the last time in lowrate mode", core_edges));
+    core_edges = 0;
+    if (started && clean && core_rst_n && (replay_count !== '0 || error_count !== '0)) fail("replay or error count moved in a clean run");
+  end
+
+  always @(posedge link_up) begin
+    injecting = 1;
+    if (started && !fe_answered) fail("link up before the far end answered an INIT_REQ of this incarnation");
+  end
+
+  // RESET RULES AT THE PORTS
+  always @(posedge core_clk) begin
+    if (started && !core_rst_n && (in_ready || out_valid)) fail("core port active in core reset");
+    if (started && !tx_rst_n && in_ready) fail("in_ready high while the tx side is in reset");
+  end
+
+  // SEQUENCES
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic reset_core(input int cycles);
+    @(negedge core_clk);
+    #0.07;
+    core_rst_n = 1'b0;
+    dut_next_tag = 0;
+    fe_peer_ready = 0;
+    fe_answered = 0;
+    epoch++;
+    epoch_start[epoch] = sent_count;
+    abort_source();
+    sink_word   = 0;
+    sink_resync = 1;
+    disturbed_until = $realtime + 200.0;
+    wait_core(cycles);
+    #0.11;
+    core_rst_n = 1'b1;
+    // The frame that the reset cut ends only when the first INIT_REQ follows the quiet time.
+    dut_quiet_until = $realtime + QUIET_CYCLES * core_period * (mode_lowrate ? 2.0 : 1.0);
+    disturbed_until = dut_quiet_until + 100.0;
+    // The first cycle after release: an access is offered and must wait.
+    @(posedge core_clk_out);
+    if (!in_valid) fail("bench offered no access in the first cycle after core reset");
+    if (in_ready) fail("in_ready high in the first cycle after core reset");
+  endtask
+
+  task automatic reset_tx(input int cycles);
+    @(negedge tx_clk);
+    #0.05;
+    tx_rst_n = 1'b0;
+    disturbed_until = $realtime + 200.0;
+    repeat (cycles) @(posedge tx_clk);
+    #0.09;
+    tx_rst_n = 1'b1;
+    disturbed_until = $realtime + 200.0;
+    @(posedge core_clk_out);
+    if (!in_valid) fail("bench offered no access in the first cycle after tx reset");
+    if (in_ready) fail("in_ready high in the first cycle after tx reset");
+    @(posedge core_clk_out);
+    if (in_ready) fail("in_ready high in the second cycle after tx reset");
+  endtask
+
+  task automatic reset_rx(input int cycles);
+    @(posedge rx_clk);
+    #0.05;
+    rx_rst_n = 1'b0;
+    repeat (cycles) @(posedge rx_clk);
+    // Released just before a falling edge of rx_clk, where the far end starts a new frame.
+    #(rx_period / 2.0 - 0.1);
+    tf_restart = 1;
+    rx_rst_n   = 1'b1;
+  endtask
+
+  task automatic hold_acks();
+    injecting = 0;
+    wait (!fe_nak_pending && !fe_nak_due);
+    ack_hold_until = $realtime + 300.0;
+    #300.0;
+    injecting = 1;
+  endtask
+
+  task automatic restart_far_end();
+    fe_hold = 1;
+    wait (fe_head_index == fe_tail_index);
+    // The tag is the number of our oldest unacknowledged packet, so that an INIT_REQ
+    // taken for an ACK would free it and lose it.
+    fe_init_req_tag = fe_last_ack + 8'd1;
+    fe_up = 0;
+    fe_restart_receive();
+    fe_deliver_next = fe_acked_next;
+    fe_restart_transmit();
+    fe_init_req_due = 1;
+    if (disturbed_until < $realtime + 200.0) disturbed_until = $realtime + 200.0;
+    fork
+      begin
+        while (!fe_up) begin
+          repeat (900) @(posedge rx_clk);
+          if (!fe_up) begin
+            fe_init_req_tag = fe_init_req_tag + 8'd1;
+            fe_init_req_due = 1;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  task automatic wait_sent(input int count);
+    while (sent_count < count) @(posedge core_clk);
+  endtask
+
+  function automatic bit done();
+    return sent_count == n_packets && fe_deliver_next == n_packets
+        && fe_tail_index == n_packets && fe_head_index == n_packets && sink_next == n_packets;
+  endfunction
+
+  // One-cycle valid pulses on the undivided clock in lowrate mode. A pulse that spans no
+  // rising edge of core_clk_out must be ignored; one that spans an edge is taken if in_ready.
+  task automatic pulse_tests();
+    int taken  = 0;
+    int offered = 0;
+    src_stop = 1;
+    wait (src_word == 0);
+    repeat (4) @(posedge core_clk_out);
+    for (int attempt = 0; attempt < 40 && taken == 0; attempt++) begin
+      bit on_edge;
+      on_edge = attempt % 2;
+      @(negedge core_clk);
+      while (core_clk_out !== !on_edge) @(negedge core_clk);
+      pulse_active = 1;
+      in_valid = 1'b1;
+      in_data  = payload(FROM_CORE, sent_count, 0);
+      @(negedge core_clk);
+      in_valid = 1'b0;
+      pulse_active = 0;
+      if (!on_edge && src_word != 0) fail("a pulse between core_clk_out edges was taken");
+      offered += on_edge;
+      taken   += src_word;
+    end
+    if (taken == 0) fail("no one-cycle pulse was taken");
+    $display("one-cycle pulses on an edge: %0d offered, %0d taken", offered, taken);
+    src_stop = 0;
+  endtask
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("far end: %0d bad frames, %0d naks sent, %0d naks taken, %0d replays, %0d time-outs; replay_count %0d error_count %0d",
+             fe_frames_bad, fe_naks_sent, fe_naks_taken, fe_replays, fe_timeouts, replay_count, error_count);
+    if (failures == 0) $display("BENCH PASS");
+    else               $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // WATCHDOG
+  int last_progress = 0;
+  realtime progress_at = 0;
+
+  always @(posedge core_clk) begin
+    if (nak_wait && $realtime > nak_deadline) begin
+      fail($sformatf("no replay of packet %0d within 120 ns of its NAK", nak_wait_seq));
+      nak_wait = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    int progress;
+    progress = sent_count + fe_deliver_next + fe_head_index + sink_next;
+    if (progress != last_progress) begin
+      last_progress = progress;
+      progress_at   = $realtime;
+    end else if ($realtime - progress_at > 20000.0) begin
+      fail($sformatf("no progress for 20 us: sent %0d, far end delivered %0d, far end acked %0d of %0d, core received %0d (link %b, far end up %b deaf %b ignoring acks %b, replays %0d, time-outs %0d)",
+                     sent_count, fe_deliver_next, fe_head_index, fe_tail_index, sink_next, link_up, fe_up, fe_deaf, fe_ignore_acks, fe_replays, fe_timeouts));
+      finish_run();
+    end
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    prng = prng ^ (32'(seed) * 32'h9E37_79B9);
+    epoch_start[0] = 0;
+
+    if (test == "workload") begin
+      n_packets = 400;
+      clean     = 1;
+    end else if (test == "errors") begin
+      fe_timeout    = 150;
+      check_stale   = 1;
+      late_init_ack = 1;
+      check_nak_replay = 1;
+      fe_echo       = 30;
+      ack_echo      = 200;
+      rx_cut      = 20;
+      tx_corrupt  = 30;
+      tx_drop     = 20;
+      rx_corrupt  = 30;
+      rx_drop     = 20;
+      ack_corrupt = 60;
+      out_stall   = 200;
+      in_gap      = 100;
+      line_gap    = 50;
+    end else if (test == "lowrate") begin
+      mode_lowrate = 1'b1;
+      fe_pace      = 2 * PKT_WORDS + 8;
+      n_packets    = 150;
+      clean        = 1;
+      spare_acks_ok = 1;
+      fe_dups      = 50;
+    end
+
+    // The resets fall once every clock has run a few cycles, so that each reset synchronizer
+    // has left its random start and every flip-flop behind it sees the falling edge.
+    #5.0;
+    core_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    rx_rst_n   = 1'b0;
+    #0.01 started = 1;
+    #3.1  tx_rst_n   = 1'b1;
+    #1.7  rx_rst_n   = 1'b1;
+    #2.3  core_rst_n = 1'b1;
+
+    if (test == "errors") begin
+      // lost_acks_full_window: the far end loses our acks until it has replayed its
+      // window twice, so only our ACKs of the duplicates let it go on.
+      wait (fe_tail_index >= n_packets / 4);
+      injecting = 0;
+      fe_ignore_acks = 1;
+      begin
+        int timeouts;
+        timeouts = fe_timeouts;
+        wait (fe_timeouts > timeouts + 1);
+      end
+      fe_ignore_acks = 0;
+      injecting = 1;
+
+      // Acks held back past our replay timer, with no line error, so that a late
+      // cumulative ACK meets the replay.
+      wait_sent(2 * n_packets / 5);
+      hold_acks();
+      wait_sent(3 * n_packets / 5);
+      hold_acks();
+
+      // lost_window: every frame that we send for a while is lost, and then we send no
+      // more, so that nothing draws a NAK and only our replay timer can recover.
+      wait_sent(4 * n_packets / 5);
+      injecting = 0;
+      fe_deaf  = 1;
+      nak_wait = 0;
+      #40.0;
+      src_stop = 1;
+      wait (src_word == 0);
+      #60.0;
+      fe_deaf = 0;
+      begin
+        int delivered;
+        delivered = fe_deliver_next;
+        wait (fe_deliver_next > delivered);
+      end
+      src_stop = 0;
+      injecting = 1;
+    end else if (test == "core_reset") begin
+      wait_sent(n_packets / 3);
+      reset_core(9);
+      wait_sent(2 * n_packets / 3);
+      reset_core(14);
+    end else if (test == "double_reset") begin
+      // The far end answers the INIT_REQ of the first reset only after a second reset,
+      // so that a stale INIT_ACK(0) meets a block that has just sent INIT_REQ(0) again
+      // in a design without the quiet time.
+      wait_sent(n_packets / 3);
+      fe_hold_init_ack = 1;
+      reset_core(5);
+      wait (dut_next_tag > 0);
+      reset_core(5);
+      fe_hold_init_ack = 0;
+
+      // stale_owed_init_ack: the owed INIT_ACK goes out at the end of the quiet time.
+      wait_sent(2 * n_packets / 3);
+      fe_hold_init_ack = 1;
+      reset_core(5);
+      wait (dut_next_tag > 0);
+      reset_core(5);
+      #(dut_quiet_until - 40.0 - $realtime);
+      fe_hold_init_ack = 0;
+    end else if (test == "tx_reset") begin
+      wait_sent(n_packets / 3);
+      reset_tx(7);
+      wait_sent(2 * n_packets / 3);
+      reset_tx(20);
+    end else if (test == "rx_reset") begin
+      wait_sent(n_packets / 3);
+      reset_rx(7);
+      wait_sent(2 * n_packets / 3);
+      reset_rx(20);
+    end else if (test == "backpressure") begin
+      wait_sent(n_packets / 4);
+      out_stall = 1000;
+      wait_core(6000);
+      out_stall = 0;
+    end else if (test == "lowrate") begin
+      wait_sent(n_packets / 3);
+      pulse_tests();
+      wait_sent(2 * n_packets / 3);
+      clean = 0;
+      reset_core(5);
+    end else if (test == "far_end_restart") begin
+      // First the far end restarts alone, then both ends reset at once, and the far end's
+      // first INIT_REQ reaches the block in its quiet time, where it must go unanswered.
+      wait_sent(n_packets / 3);
+      restart_far_end();
+      wait (fe_up);
+      fe_hold = 0;
+      wait_sent(2 * n_packets / 3);
+      fe_hold = 1;
+      wait (fe_head_index == fe_tail_index);
+      fork
+        reset_core(5);
+        begin
+          wait (!core_rst_n);
+          wait (core_rst_n);
+          #50.0;
+          restart_far_end();
+        end
+      join
+      wait (fe_up);
+      fe_hold = 0;
+    end
+
+    while (!done()) @(posedge core_clk);
+    wait_core(200);
+    if (!link_up) fail("link down at the end");
+    if (test == "errors" && (replay_count == 0 || fe_replays == 0 || dut_next_tag < 2))
+      fail("the error run caused no replay or no start-up retry");
+    if (test == "errors" && error_count != 16'(fe_bad_data_sent))
+      fail($sformatf("error_count %0d, but %0d damaged data frames were sent", error_count, fe_bad_data_sent));
+    if (test == "backpressure" && fe_naks_taken == 0) fail("the backpressure run filled no receive buffer");
+    finish_run();
+  end
+
+  initial begin
+    #2000000;
+    fail("time limit");
+    finish_run();
+  end
+
+endmodule
