@@ -89,7 +89,8 @@ $(JUDGE_ROOT)/$(1)/%/signoff/report.json: $(JUDGE_ROOT)/$(1)/%/layout/linked $(J
 judge$(2): $(foreach run,start result noedit baseline,$(JUDGE_ROOT)/$(1)/$(run)/signoff/report.json $(foreach mode,$(JUDGE_MODES_$(1)),\
         $(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(JUDGE_ROOT)/$(1)/$(run)/endpoints/$(mode)_$(corner).tsv)))
 	tclsh judge/judge.tcl -slow $(JUDGE_SLOW) -fast $(JUDGE_FAST) $(foreach run,start result noedit baseline,\
-	    -$(run) $(JUDGE_ROOT)/$(1)/$(run)/signoff -$(run)_endpoints $(JUDGE_ROOT)/$(1)/$(run)/endpoints)
+	    -$(run) $(JUDGE_ROOT)/$(1)/$(run)/signoff -$(run)_endpoints $(JUDGE_ROOT)/$(1)/$(run)/endpoints) \
+	    -pending judge/pending -block $(1)
 
 $(foreach mode,$(JUDGE_MODES_$(1)),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(call judge_scene,$(1),$(mode),$(corner))))
 endef

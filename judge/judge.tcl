@@ -4,11 +4,12 @@ set started [clock milliseconds]
 set leakage_cut 12   ;# percent below the start
 
 set usage "usage: judge.tcl -start SIGNOFF -start_endpoints DUMPS -result SIGNOFF -result_endpoints DUMPS\
-    \[-noedit SIGNOFF -noedit_endpoints DUMPS\] \[-baseline SIGNOFF -baseline_endpoints DUMPS\] \[-slow SS\] \[-fast FF\]"
+    \[-noedit SIGNOFF -noedit_endpoints DUMPS\] \[-baseline SIGNOFF -baseline_endpoints DUMPS\] \[-slow SS\] \[-fast FF\]\
+    \[-pending FILE -block NAME\]"
 set options [dict create -slow SS -fast FF]
 foreach {key value} $argv {
     if {$key ni {-start -start_endpoints -result -result_endpoints -noedit -noedit_endpoints
-                 -baseline -baseline_endpoints -slow -fast} || $value eq ""} {
+                 -baseline -baseline_endpoints -slow -fast -pending -block} || $value eq ""} {
         puts stderr $usage
         exit 2
     }
@@ -153,11 +154,42 @@ proc failing {slacks} {
     dict keys [dict filter $slacks script {- slack} { expr {$slack < 0} }]
 }
 
+# PENDING
+# A bar that is a listed miss is printed as OPEN with its reason and does not fail the judge. A listed bar that
+# passes fails, so that its row is removed. Rows are BLOCK:BAR, a tab and the reason; * matches within a name.
+set pending [dict create]
+if {[dict exists $options -pending]} {
+    if {![dict exists $options -block]} { refuse "-pending needs -block" }
+    foreach line [split [read_text [dict get $options -pending]] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] < 2 || [string trim [lindex $fields 1]] eq ""} { refuse "pending row without a reason: '$line'" }
+        lassign [split [lindex $fields 0] :] block key
+        if {$block eq [dict get $options -block]} { dict set pending $key [lindex $fields 1] }
+    }
+}
+set used [dict create]
+
 set failures 0
+set open 0
 proc bar {ok name text} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-5s %-32s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+    global failures open pending used
+    set reason ""
+    dict for {key why} $pending {
+        if {[string match $key $name]} { set reason $why; dict set used $key 1; break }
+    }
+    if {$ok && $reason ne ""} {
+        incr failures
+        puts [format "%-5s %-32s %s (listed as pending, but it passes: remove the row)" FAIL $name $text]
+    } elseif {$ok} {
+        puts [format "%-5s %-32s %s" PASS $name $text]
+    } elseif {$reason ne ""} {
+        incr open
+        puts [format "%-5s %-32s %s (pending: %s)" OPEN $name $text $reason]
+    } else {
+        incr failures
+        puts [format "%-5s %-32s %s" FAIL $name $text]
+    }
 }
 
 # LOAD
@@ -282,8 +314,18 @@ set b [dict get $result area]
 bar [expr {$b <= $a}] area [format "%.3f um2 of cells against %.3f um2 at the start (%+.2f%%)" $b $a [expr {100.0 * ($b - $a) / $a}]]
 
 puts [format "judge: wall %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+dict for {key why} $pending {
+    if {![dict exists $used $key]} {
+        incr failures
+        puts [format "%-5s %-32s %s" FAIL $key "a pending row that matches no bar"]
+    }
+}
 if {$failures} {
     puts "JUDGE FAIL: $failures bars failed"
     exit 1
+}
+if {$open} {
+    puts "JUDGE OPEN: $open bars failed, each listed as pending"
+    exit 0
 }
 puts "JUDGE PASS"

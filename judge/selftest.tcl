@@ -50,6 +50,8 @@ foreach case [lsort [glob -type d -directory [file join $cases cases] *]] {
         lappend arguments -$run [file join $root $run signoff] -${run}_endpoints [file join $root $run endpoints]
     }
 
+    if {[file exists [file join $case pending]]} { lappend arguments -pending [file join $case pending] -block case }
+
     set status [catch {exec tclsh $judge {*}$arguments} output options]
     set code [expr {$status ? [lindex [dict get $options -errorcode] 2] : 0}]
     set expected [lindex [lsearch -inline [lines [file join $case expect]] {exit *}] 1]
