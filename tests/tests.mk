@@ -1,0 +1,2 @@
+# PLANTED FAULTS
+include tests/faults/faults.mk
