@@ -18,7 +18,7 @@ A run starts from the stock flow's routed block:
 * one SDC for each mode, with its derates (5% early and late, on cells and nets);
 * Liberty for RVT, LVT and SLVT at each corner, macros' views included;
 * parasitics for each corner (SPEF), or none, in which case the exporter extracts them;
-* an activity file (VCD or SAIF) and its scope, optional;
+* an activity file and its scope, optional: VCD or SAIF (by extension, optionally gzipped), or signoff's activity file, whose lines read ``set "::so::activity(PIN)" {DENSITY_PER_S DUTY}`` with ports by name and ``INSTANCE.PIN`` for cell pins. The last is read as data and applied with set_power_pin_activity and set_power_input_port_activity, as signoff applies it. The check stops when the file names no pin of the design, leaves a standard-cell input out, or holds a line that does not parse;
 * the dont-use list (default: the platform's ``DONT_USE_CELLS``) and a dont-touch list (optional).
 
 The command::
@@ -88,7 +88,7 @@ One run
 
 The order below differs from a run that chooses swaps and physical changes together. Physical changes are chosen, applied and rerouted first. The swaps are then chosen again from the state that the reroute left, and applied last on the final extracted wires, where the in-session timing is exact and no reroute follows them.
 
-1. **Check.** The block is routed with no open net. Every instance with signal pins has a Liberty view at both corners (taps, fillers and decaps have none and are exempt). Every mode's SDC reads with no unmatched name. The database matches the Verilog. A failure stops the run with one message before anything is written.
+1. **Check.** The block is routed with no open net. Every instance with signal pins has a Liberty view at both corners (taps, fillers and decaps have none and are exempt). Every mode's SDC reads with no unmatched name. The database matches the Verilog, supply nets aside (ORFS writes VDD and VSS as ports of the netlist). A failure stops the run with one message before anything is written.
 2. **Export E0.** A saved copy of the block is extracted by OpenRCX with the platform's rules in a separate process, since extract_parasitics drops the router's patches from the database that it runs in. Each scene is timed in its own process in parallel. The exporter writes the export folder E0.
 3. **Physical set.** ``tympanum-engine optimize --phase physical`` reads E0 and proposes resizes and removals only, under the route margin.
 4. **Physical rounds.** The set is applied, legalized, rerouted, written, extracted and timed (see Physical round). A broken check that is traced to a physical change reverts that change, and the next round reroutes. A broken check with no physical change on its path is left to the swap round as a repair obligation. At most ``-rounds`` routed rounds are made. Each round that ends with no broken check traced to a physical change, and with a clean route, is kept as a checkpoint. If the last round still has such a check, the run goes back to the last checkpoint, which is the start when there is none.
@@ -165,7 +165,7 @@ with the fields separated by tabs. ``NAME`` is the file's own name with its exte
      - kind ``slew``, ``cap`` or ``fanout``, for every pin that has a limit
    * - ``activity.tsv``
      - pin, duty, density, origin
-     - every input pin of a standard cell, at the leakage scene
+     - every signal pin of a standard cell, at the leakage scene
    * - ``library.tsv``
      - master, corner, liberty, cell, area, family, vt, drive
      - every master in use or among the candidates, at each corner
@@ -178,13 +178,13 @@ with the fields separated by tabs. ``NAME`` is the file's own name with its exte
 
 Instance flags: ``physical`` (no signal pin: tap, filler, decap), ``macro``, ``sequential``, ``clock_gate``, ``clock`` (drives a clock net), ``dont_touch``, ``port_buffer`` (a buffer whose input or output net is a top port's net), ``fixed``.
 
-A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. The number is the command's place among the mode's set_max_delay and set_min_delay commands in the order they are read, from 1. OpenSTA carries the exception from its ``-from`` point, so the tag also appears at pins and checks that the ``-to`` point never reaches. Tags that differ only in OpenSTA's reconvergence pessimism pin or clock source are merged (worst arrival, tightest required). Paths with no launch clock get no rows. Pins on the clock network carry the clock's own arrival under the clock's name. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
+A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. The number is the command's place among the mode's set_max_delay and set_min_delay commands in the order they are read, from 1. OpenSTA carries the exception from its ``-from`` point, so the tag also appears at pins and checks that the ``-to`` point never reaches. Tags that differ only in OpenSTA's reconvergence pessimism pin or clock source are merged (worst arrival, tightest required). Paths with no launch clock get no rows, so a check whose only path is unclocked (a reset port timed by set_max_delay alone) is seen neither by the engine nor by the applier's comparison. The export counts such endpoints and prints the number. Pins on the clock network carry the clock's own arrival under the clock's name. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
 
 Wire delays are not written. The engine takes a load's wire delay as the difference of the load's and the driver's arrivals for the same tag and transition, and its slew change likewise. For a buffer removal it reads ``spef/CORNER.spef`` for the path resistance from the driver to each load.
 
 ``family`` is the function part of an ASAP7 master's name (``NAND2`` in ``NAND2x1p5_ASAP7_75t_SL``), ``drive`` its drive part (``x1p5``) and ``vt`` its flavour (``R``, ``L``, ``SL``). Masters of one family share a Liberty function, which the engine checks.
 
-The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the pins taken as independent, as OpenSTA does. An output pin named in a condition (``A*B*!Y``) counts as one more independent variable whose probability is that of its function. ``density`` is in transitions per ps. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
+The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the pins taken as independent, as OpenSTA does. An output pin named in a condition (``A*B*!Y``) counts as one more independent variable whose probability is its exported duty, or that of its function where none is exported. OpenSTA weights such a condition with the simulated output duty, and on the reduced linkctl the engine was 0.62% under signoff with inputs alone and 0.003% under with outputs. ``density`` is in transitions per ps. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
 
 
 Engine
