@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 JOBS ?= 8
 
-.PHONY: all engine unit test model start baseline recover judge full clean
+.PHONY: all engine unit test model full clean
 
 all: engine
 
@@ -26,8 +26,19 @@ model:
 
 -include flow/linkctl.mk
 -include flow/judge.mk
+-include flow/recover.mk
 -include tcl/tympanum.mk
 -include tests/tests.mk
+-include tests/e2e.mk
 
-clean:
-	rm -rf build/engine
+# CI
+# The reduced start is built beside the unit and Tcl tests, and the end-to-end
+# run and the planted faults, which both read it, follow. A planted-fault copy
+# never rebuilds the start: its constraints check reads the one built here.
+CI_JOBS ?= 4
+
+test:
+	@t0=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) unit judge-selftest tcl-test start-small && \
+	$(MAKE) --no-print-directory -j 2 e2e-small faults; status=$$?; \
+	echo "step test: $$(( $$(date +%s) - t0 )) s, status $$status"; exit $$status

@@ -69,12 +69,16 @@ $(JUDGE_ROOT)/$(1)/baseline/layout/linked: $(JUDGE_ROOT)/$(1)/baseline/start.spe
 # The nets that the tool rerouted lose their wires and are routed again, with no cell changed.
 $(JUDGE_ROOT)/$(1)/noedit/layout/linked: $(JUDGE_RESULT_$(1))/rerouted_nets.txt $(JUDGE_START_$(1))/6_final.odb \
         flow/noedit.tcl flow/eco_route.tcl
-	mkdir -p $(JUDGE_ROOT)/$(1)/noedit/flow
-	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow) RUN_LOG_NAME_STEM=noedit run \
-	    RUN_SCRIPT=$$(abspath flow/noedit.tcl) NOEDIT_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) NOEDIT_NETS=$$(abspath $$<)
-	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow) do-gds
-	mkdir -p $$(@D)
-	ln -sf $$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow)/results/*/*/base/6_final.{odb,gds} $$(@D)/
+	mkdir -p $(JUDGE_ROOT)/$(1)/noedit/flow $$(@D)
+	if [ -s $$< ]; then \
+	  $$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow) RUN_LOG_NAME_STEM=noedit run \
+	      RUN_SCRIPT=$$(abspath flow/noedit.tcl) NOEDIT_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) NOEDIT_NETS=$$(abspath $$<) && \
+	  $$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow) do-gds && \
+	  ln -sf $$(abspath $(JUDGE_ROOT)/$(1)/noedit/flow)/results/*/*/base/6_final.{odb,gds} $$(@D)/; \
+	else \
+	  echo "judge.mk: the result rerouted no net, so the no-edit layout is the start"; \
+	  ln -sf $$(abspath $(JUDGE_START_$(1)))/6_final.{odb,gds} $$(@D)/; \
+	fi
 	touch $$@
 
 # SIGNOFF

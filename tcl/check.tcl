@@ -50,6 +50,20 @@ proc tympanum::run_check {state} {
     check_spef $spef $corner $block
   }
 
+  # ACTIVITY
+  # Leakage is weighted by the states of every standard-cell input, so a
+  # signoff activity file must name each of them.
+  if {[dict get $state activity_format] eq "signoff"} {
+    set path [dict get $state activity]
+    lassign [match_signoff_activity [read_activity_lines $path] 0] annotated missing
+    if {!$annotated} {
+      fail "activity file $path names no pin or port of this design"
+    }
+    if {[llength $missing]} {
+      fail "activity file $path leaves [llength $missing] standard-cell inputs without activity, for example [lindex $missing 0]"
+    }
+  }
+
   # SDC AND VERILOG
   set folder [file join [dict get $state work] check]
   set jobs {}
@@ -73,7 +87,15 @@ proc tympanum::run_check {state} {
   }
 
   if {[dict get $state verilog] ne ""} {
-    set theirs [split [read_file [file join $folder verilog.txt]] \n]
+    # Supply ports written into the Verilog have no net in OpenSTA's view of
+    # the database, so supply nets are left out of the comparison.
+    set supplies {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} { dict set supplies [$net getName] 1 }
+    }
+    set theirs [lmap line [split [read_file [file join $folder verilog.txt]] \n] {
+      expr {[dict exists $supplies [lindex [split $line] 0]] ? [continue] : $line}
+    }]
     set ours [split [netlist_lines] \n]
     if {$theirs ne $ours} {
       set only_ours [lmap line $ours { expr {$line in $theirs ? [continue] : $line} }]

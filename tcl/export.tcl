@@ -53,6 +53,7 @@ proc tympanum::export_folder {state odb spefs folder clock_nets} {
         dict set job leakage 1
         dict set job activity [dict get $state activity]
         dict set job activity_scope [dict get $state activity_scope]
+        dict set job activity_format [dict get $state activity_format]
       }
       lappend jobs $job
       set first 0

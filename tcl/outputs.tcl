@@ -125,7 +125,8 @@ proc tympanum::write_report {state rows physical swaps reverted history left} {
   puts $channel "rounds"
   foreach entry $history {
     foreach round [dict get $entry rounds rounds] {
-      puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round electrical] electrical, [dict get $round blamed] changes reverted, [dict get $round unexplained] left to the swap round, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved"
+      set outcome [expr {[dict get $round kept] ? "kept, [dict get $round unexplained] checks left to the swap round" : "not kept, [dict get $round unexplained] checks unexplained"}]
+      puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round electrical] electrical, [dict get $round blamed] changes blamed, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved, $outcome"
     }
     puts $channel "  pass [dict get $entry pass] swap waves: [dict get $entry swaps waves]"
   }

@@ -89,10 +89,11 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
         lappend reverted [list $entry "not applied: [dict get $entry detail]"]
       }
     }
-    set comparison [compare_with_start $state [dict get $start export] [dict get $result export] \
-      [dict get $start def] [dict get $result def]]
+    set comparison [timed "$name comparison" {
+      compare_with_start $state [dict get $start export] [dict get $result export] [dict get $start def] [dict get $result def]
+    }]
     set spefs [export_spefs $state [dict get $result export]]
-    set paths [trace_paths $state trace_$name [dict get $result odb] $spefs [dict get $comparison broken]]
+    set paths [timed "$name tracing" { trace_paths $state trace_$name [dict get $result odb] $spefs [dict get $comparison broken] }]
     foreach entry [dict get $comparison electrical] {
       lassign $entry scene pin kind limit was value
       set inst [file dirname $pin]
@@ -100,7 +101,8 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
       lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
     }
     lassign [attribute $paths $applied $start_nets] blamed unexplained
-    set entry [dict create name $name clean [dict get $result clean] route [dict get $result route] \
+    set kept_round [expr {[dict get $result clean] && ![dict size $blamed]}]
+    set entry [dict create name $name kept $kept_round clean [dict get $result clean] route [dict get $result route] \
       broken [llength [dict get $comparison broken]] electrical [llength [dict get $comparison electrical]] \
       blamed [dict size $blamed] unexplained [llength $unexplained] clock_wiring [llength [dict get $comparison clock_wiring]] \
       clock_arrivals [llength [dict get $comparison arrivals]] area_start [dict get $comparison area_start] \
@@ -108,7 +110,7 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
     lappend rounds $entry
     say "$name: [dict get $entry broken] broken checks, [dict get $entry electrical] electrical, [dict size $blamed] changes to revert, [llength $unexplained] checks left to the swap round"
 
-    if {[dict get $result clean] && ![dict size $blamed]} {
+    if {$kept_round} {
       set checkpoint [dict create odb [dict get $result odb] def [dict get $result def] export [dict get $result export] \
         folder [dict get $result folder] applied $applied rerouted [file join [dict get $result folder] rerouted_nets.txt]]
       set obligations $unexplained

@@ -92,6 +92,7 @@ proc tympanum::start_state {command arguments} {
     }
     dict set state activity [file normalize [dict get $state activity]]
   }
+  dict set state activity_format [expr {[dict get $state activity] eq "" ? "" : [activity_format [dict get $state activity]]}]
   if {![file isfile [dict get $state rcx_rules]]} {
     fail "RC rules [dict get $state rcx_rules] do not exist"
   }

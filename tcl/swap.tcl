@@ -22,9 +22,9 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
   timed "$name export" {
     export_folder $state [file join $folder block.odb] $spefs $export $clock_nets
   }
-  set comparison [compare_with_start $state $reference $export $start_def [file join $folder block.def]]
+  set comparison [timed "$name comparison" { compare_with_start $state $reference $export $start_def [file join $folder block.def] }]
   set used [lmap entry $applied { expr {[dict get $entry status] eq "applied" ? $entry : [continue]} }]
-  set paths [trace_paths $state trace_$name [file join $folder block.odb] $spefs [dict get $comparison broken]]
+  set paths [timed "$name tracing" { trace_paths $state trace_$name [file join $folder block.odb] $spefs [dict get $comparison broken] }]
   set start_nets [instance_net_names $reference]
   foreach entry [dict get $comparison electrical] {
     lassign $entry scene pin kind limit was value

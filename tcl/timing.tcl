@@ -320,7 +320,20 @@ proc tympanum::write_checks {folder scene pin_ids} {
     say "$scene: check kind taken from OpenSTA's path end at [llength $mismatches] endpoints, for example [lindex $mismatches 0]"
   }
 
-  # Each endpoint's worst row must be OpenSTA's worst path end.
+  # Each endpoint's worst row must be OpenSTA's worst path end with a launch
+  # clock. Unclocked paths (a reset port under set_max_delay alone) get no rows.
+  set clocked {}
+  set unclocked 0
+  dict for {key entries} $ends {
+    set launched [lmap entry $entries { expr {[lindex $entry 1] eq "" ? [continue] : $entry} }]
+    if {[llength $launched] < [llength $entries]} { incr unclocked }
+    if {[llength $launched]} {
+      dict set clocked $key [lindex [lsort -real -index 2 $launched] 0]
+    }
+  }
+  if {$unclocked} {
+    say "$scene: $unclocked endpoint checks have unclocked path ends, which are not exported"
+  }
   set least {}
   foreach entry $rows {
     lassign $entry id kind el rf tag slack
@@ -329,7 +342,7 @@ proc tympanum::write_checks {folder scene pin_ids} {
       dict set least $key $slack
     }
   }
-  dict for {key entry} $worst {
+  dict for {key entry} $clocked {
     lassign [split $key ,] name min_max
     set slack [lindex $entry 2]
     if {abs($slack) > 1e-3 || ![dict exists $pin_ids $name]} continue
@@ -398,12 +411,94 @@ proc tympanum::write_parasitics {folder corner net_ids} {
   close $channel
 }
 
+# ACTIVITY
+# Besides VCD and SAIF, the tool reads the activity file that signoff writes from
+# its simulation of the final netlist. Each line there is
+# set "::so::activity(NAME)" {DENSITY DUTY}, for a pin (INSTANCE.PIN) or a port,
+# with the density in transitions per second and every hierarchy divider
+# written as a dot. The file is read as data and never run.
+proc tympanum::activity_format {path} {
+  set name [string tolower [file tail $path]]
+  if {[regexp {\.saif(\.gz)?$} $name]} { return saif }
+  if {[regexp {\.vcd(\.gz)?$} $name]} { return vcd }
+  set channel [open $path]
+  set line [gets $channel]
+  close $channel
+  if {[string match {set "::so::activity(*} $line]} { return signoff }
+  fail "activity file $path is not VCD (.vcd), SAIF (.saif) or a signoff activity file"
+}
+
+proc tympanum::read_activity_lines {path} {
+  set values {}
+  set number 0
+  foreach line [split [read_file $path] \n] {
+    incr number
+    if {[string trim $line] eq ""} continue
+    # The file ends with signoff's own loop that applies the values.
+    if {[string match "foreach *" $line]} break
+    if {![regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name density duty]
+        || ![string is double -strict $density] || ![string is double -strict $duty]
+        || $density < 0 || $duty < 0 || $duty > 1} {
+      fail "$path line $number is not an activity line: [string range $line 0 79]"
+    }
+    dict set values [subst -nocommands -novariables $name] [list $density $duty]
+  }
+  if {![dict size $values]} {
+    fail "activity file $path holds no activity line"
+  }
+  return $values
+}
+
+# Returns the number of pins and ports that the file names and the
+# standard-cell input pins that it leaves out. With apply set, the named ones
+# get their activity.
+proc tympanum::match_signoff_activity {values apply} {
+  set annotated 0
+  set missing {}
+  foreach pin [get_pins -quiet */*] {
+    set key [string map {\\ {} / .} [get_full_name $pin]]
+    if {[dict exists $values $key]} {
+      if {$apply} { sta::set_power_pin_activity $pin {*}[dict get $values $key] }
+      incr annotated
+    } elseif {[get_property $pin direction] eq "input" && [[$pin instance] liberty_cell] ne "NULL"
+              && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  foreach port [get_ports -quiet *] {
+    set key [string map {\\ {}} [get_full_name $port]]
+    if {[get_property $port direction] eq "input" && [dict exists $values $key]} {
+      if {$apply} { sta::set_power_input_port_activity $port {*}[dict get $values $key] }
+      incr annotated
+    }
+  }
+  list $annotated $missing
+}
+
+proc tympanum::apply_signoff_activity {path} {
+  set coverage [match_signoff_activity [read_activity_lines $path] 1]
+  if {![lindex $coverage 0]} {
+    fail "activity file $path names no pin or port of this design"
+  }
+  return $coverage
+}
+
+proc tympanum::read_activity {path format scope} {
+  switch $format {
+    saif { read_saif -scope $scope $path }
+    vcd { read_vcd -scope $scope $path }
+    signoff { return [apply_signoff_activity $path] }
+    default { fail "unknown activity format $format" }
+  }
+  return {}
+}
+
 # ACTIVITY TABLE
 proc tympanum::write_activity {folder pin_ids standard} {
   set channel [table_open $folder activity.tsv {pin duty density origin}]
   set rows {}
   foreach pin [get_pins -quiet */*] {
-    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin direction] ni {input output}} continue
     set name [get_full_name $pin]
     if {![dict exists $pin_ids $name]} continue
     if {![dict exists $standard [file dirname $name]]} continue

@@ -53,13 +53,9 @@ proc run_job {} {
       read_db [job odb]
       tympanum::read_mode_sdc [job sdc]
       read_spef [job spef]
+      set coverage {}
       if {[job activity] ne ""} {
-        set activity [job activity]
-        if {[string match *.saif* $activity]} {
-          read_saif -scope [job activity_scope] $activity
-        } else {
-          read_vcd -scope [job activity_scope] $activity
-        }
+        set coverage [tympanum::read_activity [job activity] [job activity_format] [job activity_scope]]
       }
       sta::find_timing
       sta::find_requireds
@@ -91,6 +87,11 @@ proc run_job {} {
         }
         tympanum::write_activity $folder $pin_ids $standard
         dict set figures leakage_pw [tympanum::standard_leakage]
+        if {[llength $coverage]} {
+          lassign $coverage annotated missing
+          puts "tympanum: activity of [job activity]: $annotated pins and ports annotated, [llength $missing] cell inputs left to propagation ([lrange $missing 0 2])"
+          dict set figures activity_unannotated [llength $missing]
+        }
       }
       tympanum::write_file [file join $folder figures_$scene.part] $figures
       finish

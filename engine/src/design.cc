@@ -304,12 +304,14 @@ double Design::instanceLeakage(int inst, int master) const
   const Instance &instance = instances[inst];
   const LibertyCell *view = masters[master].cells[cornerOf(leakage_scene)];
 
-  // Duties of the cell's own pins: inputs from the export, outputs and
-  // storage from the cell's functions of them.
+  // Duties of the cell's own pins from the export. An output that the export
+  // leaves out takes the probability of its function of the inputs. OpenSTA
+  // uses a simulated output duty where one is annotated, and that differs
+  // from the function's probability wherever the inputs are correlated.
   std::unordered_map<std::string, double> pin_duty;
   for (int pin : instance.pins) {
     const Pin &entry = pins[pin];
-    if (entry.dir == SignalDirection::In && !std::isnan(duty[pin]))
+    if (!std::isnan(duty[pin]))
       pin_duty[entry.port] = duty[pin];
   }
   for (const LibertyPin &port : view->pins)
@@ -325,9 +327,9 @@ double Design::instanceLeakage(int inst, int master) const
   };
   for (const Storage &storage : view->storage) {
     double data = probability(storage.data);
-    if (!storage.output.empty())
+    if (!storage.output.empty() && !pin_duty.count(storage.output))
       pin_duty[storage.output] = data;
-    if (!storage.output_inverted.empty())
+    if (!storage.output_inverted.empty() && !pin_duty.count(storage.output_inverted))
       pin_duty[storage.output_inverted] = 1.0 - data;
   }
   for (const LibertyPin &port : view->pins)

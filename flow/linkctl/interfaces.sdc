@@ -1,0 +1,69 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories' Liberty is one view for every corner, so they are derated twice as much.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_max_transition 250 [current_design]
+
+# CORE CLOCK OUTPUT
+# core_clk_out forwards the core domain's clock to the user, who takes the lowrate
+# phase from it. It carries no data.
+create_generated_clock -name core_clk_out -source [get_pins u_core.u_clocks.u_clock_mux/Y] \
+  -master_clock $core_clock -divide_by 1 [get_ports core_clk_out]
+
+# CORE PORTS
+# Budgets count from the mean arrival of the core domain's clock at its registers.
+set core_inputs [get_ports {in_valid in_data[*] out_ready}]
+set core_outputs [get_ports {in_ready out_valid out_data[*] out_last link_up replay_count[*] error_count[*]}]
+set core_budget [expr {0.30 * $core_clock_period}]
+set core_edge [at_mean_arrival $core_clock]
+set_input_delay {*}$core_edge -max $core_budget $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max $core_budget $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# TRANSMIT LINE
+set line_budget [expr {0.30 * $line_period}]
+set tx_outputs [get_ports {tx_line_valid tx_line_ctrl tx_line_data[*]}]
+set tx_edge [at_mean_arrival tx_clk]
+set_output_delay {*}$tx_edge -max $line_budget $tx_outputs
+set_output_delay {*}$tx_edge -min 0 $tx_outputs
+
+# RECEIVE LINE
+set rx_inputs [get_ports {rx_line_valid rx_line_ctrl rx_line_data[*]}]
+set rx_edge [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_edge -max $line_budget $rx_inputs
+set_input_delay {*}$rx_edge -min 0 $rx_inputs
+
+# RESETS
+# Each reset is asserted asynchronously and released through a two-stage synchronizer
+# in every domain that it clears, so its ports are bounded, not timed to a clock.
+set resets [get_ports {core_rst_n tx_rst_n rx_rst_n}]
+set_max_delay -ignore_clock_latency $line_period -from $resets
+set_false_path -hold -from $resets
+
+# CROSSINGS
+# Each path between the core domain and a line clock ends in a two-stage synchronizer
+# (a Gray pointer) or at a FIFO word that such a pointer qualifies. It is bounded to the
+# func period of the capturing domain, in both modes.
+# core write pointer and words into tx
+set_max_delay -ignore_clock_latency $line_period -from [get_clocks $core_clock] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks tx_clk]
+# tx read pointer back to the core
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tx_clk] -to [get_clocks $core_clock]
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks $core_clock]
+# rx write pointer and words into the core
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks rx_clk] -to [get_clocks $core_clock]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks $core_clock]
+# core read pointer back to rx
+set_max_delay -ignore_clock_latency $line_period -from [get_clocks $core_clock] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks rx_clk]

@@ -1,0 +1,10 @@
+# Power recovery downsizes drivers with no regard to slew at the slow corner (558 pins
+# over the limit on a trial block), so repair the slews once more before detailed routing.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+set -euo pipefail
+shopt -s nullglob
+
+if (( $# != 2 )); then
+  echo "usage: flow/linkctl/run.sh CONFIG.mk BUILD_FOLDER" >&2
+  exit 2
+fi
+config=$(realpath "$1")
+work=$(realpath -m "$2")
+flow=$(dirname "$(realpath "$0")")
+: "${FLOW_HOME:=/opt/orfs/flow}"
+: "${NUM_CORES:=6}"
+export FLOW_HOME
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
+# DFFHQx4 is the flop that Yosys maps to, and it has no scan twin.
+orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" "DESIGN_CONFIG=$config" "WORK_HOME=$work"
+      "NUM_CORES=$NUM_CORES" "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*")
+
+seconds() { date +%s.%N; }
+took() { printf 'linkctl: %s took %.1f s\n' "$1" "$(echo "$(seconds) - $2" | bc)" | tee -a "$work/times.log"; }
+
+# INPUTS OF EACH STAGE
+# A stage's key covers its own inputs and the key of the stage before it, so a change
+# redoes that stage and every later one.
+rtl=$("${orfs[@]}" print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
+sdc=$("${orfs[@]}" print-SDC_FILE | sed -n 's/^SDC_FILE: //p')
+results=$("${orfs[@]}" print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
+declare -A inputs=(
+  [synth]="$rtl $sdc $config $flow/settings.mk $flow/*.sdc"
+  [floorplan]="$flow/wire_rc.tcl $flow/macros.tcl"
+  [place]=""
+  [cts]="$flow/pre_cts.tcl $flow/post_cts.tcl"
+  [grt]="$flow/pre_grt.tcl $flow/post_grt.tcl"
+  [route]=""
+  [finish]="$flow/final_report.tcl"
+)
+stages=(synth floorplan place cts grt route finish)
+results_of=([0]=1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+
+mkdir -p "$work/keys"
+key=$FLOW_HOME
+from=""
+declare -A keys
+for index in "${!stages[@]}"; do
+  stage=${stages[$index]}
+  # shellcheck disable=SC2086
+  key=$( { echo "$key"; cat ${inputs[$stage]} /dev/null; } | sha256sum | cut -d' ' -f1)
+  keys[$stage]=$key
+  if [[ -z $from ]] && { [[ ! -f $results/${results_of[$index]} ]] || [[ $(cat "$work/keys/$stage" 2>/dev/null) != "$key" ]]; }; then
+    from=$stage
+  fi
+done
+
+if [[ -n ${LINKCTL_DRY:-} ]]; then
+  for stage in "${stages[@]}"; do echo "$stage ${keys[$stage]}"; done
+  echo "from ${from:-none}"
+  exit 0
+fi
+if [[ -z $from && -f $results/6_final.gds ]]; then
+  echo "linkctl: $(basename "$work") is up to date"
+  exit 0
+fi
+
+total=$(seconds)
+echo "linkctl: run of $(date -u +%FT%TZ)" >> "$work/times.log"
+for stage in "${stages[@]}"; do
+  if [[ $stage == "$from" ]]; then break; fi
+  echo "linkctl: stage $stage is up to date"
+done
+if [[ -n $from ]]; then
+  started=0
+  for stage in "${stages[@]}"; do
+    [[ $stage == "$from" ]] && started=1
+    (( started )) && rm -f "$work/keys/$stage"
+  done
+
+  if [[ $from == synth ]]; then
+    begin=$(seconds)
+    "${orfs[@]}" do-yosys-canonicalize do-yosys
+    took "yosys" "$begin"
+  fi
+
+  # pnr.tcl records each stage's key as soon as the stage is done.
+  LINKCTL_FROM=$from LINKCTL_KEYS="$(for stage in "${stages[@]}"; do echo "$stage ${keys[$stage]}"; done)" \
+    LINKCTL_KEY_FOLDER="$work/keys" "${orfs[@]}" run RUN_SCRIPT="$flow/pnr.tcl" RUN_LOG_NAME_STEM=pnr_from_$from |
+    tee >(grep --line-buffered '^linkctl: stage .* took' >> "$work/times.log")
+fi
+
+begin=$(seconds)
+"${orfs[@]}" do-gds
+took "gds" "$begin"
+took "flow" "$total"

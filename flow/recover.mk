@@ -1,0 +1,53 @@
+# TOOL RUNS
+# The tool runs on a block's routed start under the block's own ORFS configuration,
+# so that it gets the flow's Liberty lists, RC rules and dont-use patterns.
+# Each result goes to $(RECOVER_ROOT)/BLOCK, which is emptied first.
+
+RECOVER_ROOT ?= build/recover
+RECOVER_CORES ?= 6
+RECOVER_ENGINE ?= build/engine/tympanum-engine
+
+# The platform sets DONT_USE_CELLS itself, so the start's own addition is repeated on the command line.
+RECOVER_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# The activity is signoff's simulation of the start's netlist on its power workload.
+RECOVER_ACTIVITY_ROOT ?= $(or $(JUDGE_ROOT),build/judge)
+
+# BLOCKS
+RECOVER_CONFIG_linkctl ?= flow/linkctl/config.mk
+RECOVER_START_linkctl ?= build/linkctl/results/asap7/linkctl/base
+RECOVER_MODES_linkctl ?= func flow/linkctl/func.sdc lowrate flow/linkctl/lowrate.sdc
+RECOVER_ROUNDS_linkctl ?= 2
+RECOVER_ACTIVITY_linkctl ?= $(RECOVER_ACTIVITY_ROOT)/linkctl/start/signoff/activity/activity.tcl
+
+RECOVER_CONFIG_linkctl_small ?= flow/linkctl/config_small.mk
+RECOVER_START_linkctl_small ?= build/linkctl_small/results/asap7/linkctl_small/base
+RECOVER_MODES_linkctl_small ?= func flow/linkctl/func.sdc lowrate flow/linkctl/lowrate.sdc
+RECOVER_ROUNDS_linkctl_small ?= 1
+RECOVER_ACTIVITY_linkctl_small ?= $(RECOVER_ACTIVITY_ROOT)/linkctl_small/start/signoff/activity/activity.tcl
+
+$(RECOVER_ENGINE):
+	$(MAKE) --no-print-directory engine
+
+# $(1) block, $(2) target suffix
+define recover_block
+.PHONY: recover$(2)
+recover$(2): $(RECOVER_ROOT)/$(1)/final.odb
+
+# The signoff report of the start stands for its activity file, which the same run writes.
+$(RECOVER_ROOT)/$(1)/final.odb $(RECOVER_ROOT)/$(1)/final.gds $(RECOVER_ROOT)/$(1)/rerouted_nets.txt &: $(RECOVER_START_$(1))/6_final.odb $(RECOVER_START_$(1))/6_final.v \
+        $(RECOVER_ACTIVITY_ROOT)/$(1)/start/signoff/report.json flow/recover.tcl $(wildcard tcl/*.tcl) $(RECOVER_ENGINE)
+	@test -f $(RECOVER_ACTIVITY_$(1)) || { echo "recover: no activity file $(RECOVER_ACTIVITY_$(1))"; exit 1; }
+	rm -rf $(RECOVER_ROOT)/$(1) $(RECOVER_ROOT)/flow/$(1)
+	mkdir -p $(RECOVER_ROOT)/flow/$(1)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath $(RECOVER_CONFIG_$(1))) NUM_CORES=$(RECOVER_CORES) $(RECOVER_FLOW_ARGS) \
+	    WORK_HOME=$(abspath $(RECOVER_ROOT)/flow/$(1)) RUN_LOG_NAME_STEM=recover run RUN_SCRIPT=$(abspath flow/recover.tcl) \
+	    RECOVER_START=$(abspath $(RECOVER_START_$(1))) RECOVER_MODES="$(RECOVER_MODES_$(1))" \
+	    RECOVER_ACTIVITY=$(abspath $(RECOVER_ACTIVITY_$(1))) RECOVER_ROUNDS=$(RECOVER_ROUNDS_$(1)) \
+	    RECOVER_THREADS=$(RECOVER_CORES) RECOVER_ENGINE=$(abspath $(RECOVER_ENGINE)) RECOVER_OUT=$(abspath $(RECOVER_ROOT)/$(1)) \
+	    || { rm -f $(RECOVER_ROOT)/$(1)/final.*; exit 1; }
+endef
+
+$(eval $(call recover_block,linkctl,))
+$(eval $(call recover_block,linkctl_small,-small))

@@ -1,0 +1,45 @@
+kind = "block"
+kit = "asap7"
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[timing]
+max_slew_ns = 0.25
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tx_fifo.wr_gray", "u_core.u_tx_fifo.wr_bin", "u_core.u_tx_fifo.rd_gray", "u_core.u_tx_fifo.rd_bin",
+        "u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.wr_bin", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.rd_bin"]
+reason = "Gray pointers of the two asynchronous FIFOs; synthesis shares each top bit with the binary count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx_fifo.mem", "u_core.u_rx_fifo.mem"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain that it clears"
