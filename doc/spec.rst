@@ -318,21 +318,30 @@ The no-edit run destroys and reroutes the nets in ``rerouted_nets.txt`` with no 
 Margins
 -------
 
+The first measurement is the run recorded in runs/linkctl_small-recover (reduced linkctl, one pass, one routed round). Predicted minus actual check slack, optimistic side, at the 99.9th percentile:
+
 .. list-table::
    :header-rows: 1
 
    * - margin
-     - value
+     - default
+     - measured
      - from
    * - swap
      - 2 ps
-     - default, not yet measured
+     - 6.3 ps at func_slow, 1.1 ps at func_fast
+     - the engine against OpenSTA after the swap round, same parasitics
    * - route, setup
      - 10 ps
-     - default, not yet measured
+     - 10.9 ps at func_slow
+     - the engine against OpenSTA after the routed round
    * - route, hold
      - 5 ps
-     - default, not yet measured
+     - 5.4 ps at func_fast
+     - the engine against OpenSTA after the routed round
    * - noise
      - 2 ps
-     - default, not yet measured
+     - not measured
+     - the no-edit run at full size, twice
+
+The defaults have not yet been moved to the measured figures. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so the low swap margin costs waves (three in the recorded run) and not correctness. The route margins' shortfall is within a picosecond, but the worst single error of the routed round (a hold check at +8.9 ps predicted and -1.0 ps after reroute, two hold buffers removed in series) is far beyond them. The removal estimate for hold is the first thing to fix.
