@@ -19,77 +19,77 @@ First review
      - Taps, fillers and decaps have LEF views and no Liberty, so a check that asks every instance for Liberty stops every run.
      - critical
      - Liberty is required only of instances with signal pins. Physical-only cells are flagged ``physical`` in the export and left out of the leakage sum.
-     - *open*
+     - tcl/tests/bad_inputs.tcl: the small block's start with taps and fillers passes, and a corner without a Liberty view, an unmatched SDC name, an unrouted block and a stale SPEF each stop with one message and leave the database unchanged. The reduced linkctl's start passes the check (runs/linkctl_small-recover).
    * - R2
      - The applier edited and legalized before ``global_route -start_incremental``. The router then had no dirty nets and detailed routing left opens.
      - critical
      - ``-start_incremental`` before any edit, then the ECO order of the physical round.
-     - *open*
+     - tcl/tests/recover_tiny.tcl: 106 of 106 changed nets rerouted, no marker, no open. The reduced run rerouted 203 of 203 with no marker (runs/linkctl_small-recover). signoff's routing check on a kept physical round is *open*: the reduced run's round was reverted.
    * - R3
      - extract_parasitics in the editing session drops the router's patches from the database that is later written.
      - critical
      - The database, DEF and GDS are written right after detailed routing, and only a saved copy is extracted, in a separate process, in the export too.
-     - *open*
+     - tcl/tests/recover_tiny.tcl: outputs written before extraction, which runs in its own process, and the final DEF keeps every net's wiring. signoff's routing check passed on the reduced result (judge bar signoff/routing).
    * - R4
      - NOR2x1_ASAP7_75t_SL averages 4,949 pW at FF but 1,281 pW with both inputs high. An engine that books the average reports savings that the judge does not see.
      - major
      - Each input pin's duty is exported from the workload's activity, and the engine weights the Liberty states as OpenSTA does.
-     - *open*
+     - engine.cell_leakage and engine.leakage_total against OpenSTA; e2e-leakage-small: the engine's start leakage is 0.003% under signoff's on the reduced linkctl (runs/linkctl_small-recover).
    * - R5
      - An endpoint at +4 ps setup, or an SRAM input at +2 ps hold, is below the 10 ps and 5 ps margins at the start, so relaxation has no feasible point and restore never ends.
      - critical
      - Each endpoint's floor is the lesser of its start slack and the margin. Restore stops when its cone has nothing left to undo.
-     - *open*
+     - engine.floors: the engine ends, keeps the free cone's savings and leaves the +4.01 ps setup and +2.01 ps hold endpoints alone.
    * - R6
      - The ECO route moves a clock trunk and a synchronizer's hold goes from +3 to -1 ps with no change on the path. The only repairs were speed-ups.
      - critical
      - Clock nets are held out of the reroute, and their wiring and every clock pin's arrival are compared with the start. A broken check is traced against every net whose wiring differs. Hold is repaired by a Vt raise or a downsize in the swap round. A final state that was not routed, extracted and timed is never written.
-     - *open*
+     - tcl/tests/attribution.tcl (hand-written exports): a hold miss whose path carries only a rerouted clock net becomes a swap-round obligation. Clock-pin arrivals moved at most 0.64 ps in the reduced run although the router rewired 20 clock nets. A fixture on a real layout with a disturbed +1 ps hold path is *open*.
    * - R7
      - A buffer removal leaves a driver at 44 fF against a 46.08 fF limit and the reroute adds 3.5 fF, or the router leaves markers. Only endpoint slack was compared.
      - critical
      - After each route, no new marker and no open net. Electrical limits are compared at every pin. Physical changes keep 10% below each limit.
-     - *open*
+     - tcl/tests/attribution.tcl: a capacitance miss reverts the removal that merged its net; route markers and opens are checked after each route in recover_tiny. Real-layout fixtures (a removal 1 fF under a limit, an obstruction over a resized pin) are *open*.
    * - R8
      - The rx-to-core FIFO's read mux carries a core arrival at +50 ps and an rx arrival under a set_max_delay at +100 ps. A Vt raise adds 110 ps to the rx path, which one merged arrival per pin does not see.
      - major
      - The export and the timer keep one arrival for each launch clock and each max-delay exception (a tag).
-     - *open*
+     - engine.timer_two_clock: a swap on the clk_rx side that takes a max-delay check from +8.05 to -4.55 ps is rejected, and the clk_core swaps are kept.
    * - R9
      - A buffer 30 um from its driver drives 20 loads over 40 um. After removal the driver's 969 ohm segment carries the whole tree, about 26 ps against an estimate of 5.
      - major
      - The removal estimate puts the driver-to-buffer wire, read from the SPEF, in series with the buffer's tree.
-     - *open*
+     - engine.removal: the estimate includes the series wire. It is pessimistic for setup (47 ps predicted against 11.6 ps from OpenSTA) and was optimistic for hold in the reduced run (two hold buffers in series, +8.9 ps predicted, -1.0 ps after reroute), so the early-side estimate is *open*.
    * - R10
      - remove_buffers skips buffers between two port nets with a warning, and an unmatched list becomes empty, which strips every buffer, the clock tree too.
      - major
      - Each name is resolved to an instance first and the run stops on a miss. Removed instances are checked to be gone. Inverter pairs are removed by reconnection.
-     - *open*
+     - tcl/tests/edits.tcl: an inverter pair and a hold buffer are removed, a buffer between two port nets stays with its reason, and a misspelt name stops the edit with the fixture unchanged. remove_buffers is not used (GRT-0703 inside the incremental window).
    * - R11
      - A line that swaps ``_18342_`` applies after resynthesis to an unrelated gate that took the name.
      - major
      - Each line carries a signature of the instance's family and bounding registers and ports. Replay matches by signature, with the name as tie-breaker, and skips with a reason.
-     - *open*
+     - tcl/tests/replay.tcl: replay on the start gives the output netlist exactly; on a drop with 751 renamed gates no line lands on an instance with another signature. The resynthesized linkctl drop is *open* (second release).
    * - R12
      - At a start with WNS -20 ps, a side path slowed to its start slack is moved a few ps more by the reroute, and rounds of speed-up repairs cost more leakage than was saved.
      - critical
      - Resizes and removals need the route margin. Cones of endpoints that fail at the start or sit below the route margin get swaps only. Repairs are area-checked.
-     - *open*
+     - *open*: the no-edit reroute twice at full size has not been run. The reduced run's baseline broke 23 endpoints that its own no-edit reroute did not, which points at the stock power recovery and not at router noise.
    * - R13
      - Two passes with export, engine and several routed rounds take more than two hours.
      - major
      - Swaps need no reroute. At most two routed rounds a pass. A 2.5-hour budget for the whole run.
-     - *open*
+     - *open* at full size. The reduced run took 865 s for the whole tool, 357 s of it in the routed round (runs/linkctl_small-recover).
    * - R14
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical
      - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
-     - *open*
+     - *open*: make full has not been run from a clean checkout.
    * - R15
      - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
      - major
      - The reduced configuration is sized so that its stock flow takes six minutes or less. CI makes one pass with one routed round. The flow-settings fault is planted where a check catches it without a new stock run.
-     - *open*
+     - *open*: CI measured near an hour against the 20-minute aim, because the reduced stock flow takes 19 to 24 minutes (6 planned) and the baseline's ECO route 20 (runs/linkctl_small-recover).
 
 Second review
 -------------
@@ -107,24 +107,24 @@ Second review
      - After the swap round an endpoint sits at 2 ps. The physical round's reroute moves it to -3 ps, its swaps are reverted, the second reroute breaks another endpoint at 2 ps, and the run writes no block although the swap round had left a clean one.
      - critical
      - The physical round comes first. Swaps are chosen again from the rerouted state and applied last on the final extracted wires, where the timing is exact and no reroute follows. Each clean routed round is a checkpoint, and a failed round falls back to the last one.
-     - *open*
+     - The run order is built: tcl/tests/recover_tiny.tcl, and the reduced run, whose blamed routed round fell back to the start while 1,505 swaps chosen afterwards were kept (runs/linkctl_small-recover).
    * - S2
      - A tx reset alone returns the read pointer of the core-to-tx FIFO to 0 while the write pointer stays at 5, and tx sends five stale words again.
      - major
      - A single reset clears both sides of every FIFO that touches its domain through a synchronized handshake, and the ports behind it stay not ready until both sides are clear.
-     - *open*
+     - Each FIFO half is held in reset by both domains' resets (linkctl specification, Resets). The bench runs tx_reset, rx_reset and core_reset each alone in mid-traffic, with an access in the first cycle after release.
    * - S3
      - After resynthesis the gate ``_20417_`` is renumbered ``_20418_``, and a replay by name skips most lines although their gates still exist.
      - major
      - Replay matches by signature where it is unique among instances of the master, and uses the name only to break ties. A normal engine pass follows on the replayed block, with floors from the drop's own start.
-     - *open*
+     - tcl/tests/replay.tcl matches by signature with the name as tie-breaker. The engine pass after a replay on a new drop is *open* (second release).
    * - S4
      - In the lowrate mode the ports are timed to an internal divided clock. The user sees valid and ready for two cycles of the undivided clock and counts two transfers where the block takes one.
      - major
      - The block brings out the phase of the divided clock, the ports are constrained against it, and the testbench decides transfers from that port alone.
-     - *open*
+     - core_clk_out is a port (linkctl specification, Core-port timing); the bench's lowrate run decides transfers from it alone, with one-cycle valid pulses on and off its edge.
    * - S5
      - Greedy recovery removes a hold cell, raises a gate's Vt and removes a second hold cell, each step legal in sequence. The swap round reverts the Vt raise, the physical set is not recomputed, and both hold cells go, leaving hold at -6 ps after a full reroute.
      - critical
      - The two sets are chosen in sequence. The physical set is chosen, applied and rerouted first, and the swap set is chosen from a new export of the state that the reroute left.
-     - *open*
+     - The two sets are chosen in sequence: the reduced run chose its swap set from the export of the routed round (runs/linkctl_small-recover).
