@@ -40,5 +40,5 @@ CI_JOBS ?= 4
 test:
 	@t0=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(CI_JOBS) unit judge-selftest tcl-test start-small && \
-	$(MAKE) --no-print-directory -j 2 e2e-small faults; status=$$?; \
+	$(MAKE) --no-print-directory -j 2 e2e-small faults FAULTS_PASSED="unit tcl-test"; status=$$?; \
 	echo "step test: $$(( $$(date +%s) - t0 )) s, status $$status"; exit $$status

@@ -52,6 +52,10 @@ bad_case stale_spef {SPEF .*stale.spef does not match the database: 1 routed net
 tympanum::write_file $scratch/other.spef [regsub {\*DESIGN "tiny"} $spef_text {*DESIGN "other"}]
 bad_case other_spef {SPEF .*other.spef is for design 'other'} [list -spef [list slow $scratch/other.spef] -spef [list fast $scratch/other.spef]]
 
+# A corner or a mode named twice
+bad_case corner_twice {a corner name is given twice} [lreplace $tiny_options 11 11 [list slow fast {*}[tiny_libraries FF]]]
+bad_case mode_twice {a mode name is given twice} [lreplace $tiny_options 7 7 [list func $tiny_cases/lowrate.sdc]]
+
 expect {[tympanum::sha256 $odb] eq $odb_sum} "the start database is unchanged"
 
 # THE GOOD START

@@ -30,10 +30,12 @@ set timeout [dict get $options -timeout]
 # CHECKS
 # For each check: the make target that builds what it tests, and the folders
 # of build/ that it reads from the checkout instead of building them again.
+# Those folders are copied, never linked, because a flow started in a copy
+# writes through a link into the checkout's own results.
 set checks {
   unit      {build engine reuse {}}
   tcl-test  {build {} reuse {tcl/tiny}}
-  sdc-check {build {} reuse {linkctl_small}}
+  sdc-check {build {} reuse {linkctl_small/results}}
 }
 
 proc check_entry {check key} {
@@ -77,8 +79,18 @@ proc make_copy {folder reuse} {
       error "build/$name is not built in the checkout"
     }
     file mkdir [file dirname $folder/build/$name]
-    file link -symbolic $folder/build/$name $built
+    exec cp -a $built $folder/build/$name
   }
+}
+
+# Size and time of every file in the reused folders, to show that a check
+# read them and rebuilt nothing.
+proc fingerprint {folder reuse} {
+  set listing {}
+  foreach name $reuse {
+    lappend listing [exec find $folder/build/$name -type f -printf "%P %s %T@\n"]
+  }
+  return $listing
 }
 
 # Returns {status seconds}: status is the exit code, or "timeout".
@@ -183,7 +195,12 @@ if {[llength $used_checks] > 0} {
         exit 1
       }
     }
+    set before [fingerprint $out/clean [check_entry $check reuse]]
     lassign [run_make $out/clean $check $out/clean/check.$check.log] status seconds
+    if {[fingerprint $out/clean [check_entry $check reuse]] ne $before} {
+      puts "faults: clean copy: make $check rebuilt what it should reuse"
+      exit 1
+    }
     puts [format "faults: clean check %s: status %s, %.1f s" $check $status $seconds]
     if {$status ne "0"} {
       puts "faults: check $check fails on the unchanged copy ($out/clean/check.$check.log)"
@@ -253,7 +270,13 @@ foreach row $open_rows {
   }
 
   # Check
+  set before [fingerprint $folder [check_entry $check reuse]]
   lassign [run_make $folder $check $folder/check.log] status check_seconds
+  if {[fingerprint $folder [check_entry $check reuse]] ne $before} {
+    puts "faults: row $id: make $check rebuilt what it should reuse ([join [check_entry $check reuse] {, }]),\
+          so its result says nothing about the fault"
+    exit 1
+  }
   set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
   # A check cut off by the time-out neither passed nor caught anything.
   if {$status eq "0"} {
@@ -267,6 +290,10 @@ foreach row $open_rows {
   } else {
     set result caught
     set detail [log_lines $folder/check.log {(?i)fail|error|timed out|mismatch} 2]
+    if {[log_lines $folder/check.log "No rule to make target '$check'" 1] ne ""} {
+      puts "faults: row $id: the copy has no make target $check"
+      exit 1
+    }
   }
   if {$note ne ""} {
     set detail "$note; $detail"
