@@ -33,5 +33,6 @@ set status [catch {tympanum::recover {*}$options} message]
 puts [format "recover: wall %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {$status} {
     puts "recover: $message"
+    puts $::errorInfo
     exit 1
 }

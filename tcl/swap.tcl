@@ -22,6 +22,10 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
   timed "$name export" {
     export_folder $state [file join $folder block.odb] $spefs $export $clock_nets
   }
+  # The final check extracts afresh, and its paths are traced on that extraction.
+  if {![dict size $spefs]} {
+    set spefs [export_spefs $state $export]
+  }
   set comparison [timed "$name comparison" { compare_with_start $state $reference $export $start_def [file join $folder block.def] }]
   set used [lmap entry $applied { expr {[dict get $entry status] eq "applied" ? $entry : [continue]} }]
   set paths [timed "$name tracing" { trace_paths $state trace_$name [file join $folder block.odb] $spefs [dict get $comparison broken] }]
@@ -76,8 +80,11 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
 
   # FINAL CHECK
   # The final state is written, extracted afresh and timed. If it fails, the
-  # swaps on the failing paths go and the check runs once more; then the
-  # checkpoint without swaps, and last the start, are tried.
+  # swaps on the failing paths go and the check runs again, at most three
+  # times; then the checkpoint without swaps, and last the start, are tried.
+  # A fresh extraction of the swapped block moved check slacks by up to 1.6 ps
+  # against the checkpoint's parasitics on the reduced linkctl, so the final
+  # check can find what the swap waves could not.
   set candidates [list [list final_a $physical $kept]]
   set result ""
   set attempt 0
@@ -91,7 +98,7 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
       set result [dict merge $final [dict create physical $base swaps [dict get $final used]]]
       break
     }
-    if {$label eq "final_a"} {
+    if {$label in {final_a final_b}} {
       set again {}
       foreach change [dict get $final used] {
         if {[dict exists [dict get $final blamed] [dict get $change order]]} {
@@ -100,10 +107,11 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
           lappend again $change
         }
       }
-      set candidates [list [list final_b $physical $again] [list checkpoint $physical {}] [list start {} {}]]
-    } elseif {$label eq "final_b"} {
+      set next [expr {$label eq "final_a" ? "final_b" : "final_c"}]
+      set candidates [list [list $next $physical $again] [list checkpoint $physical {}] [list start {} {}]]
+    } elseif {$label eq "final_c"} {
       foreach change $swap_list {
-        lappend reverted [list $change "reverted: the final check failed twice"]
+        lappend reverted [list $change "reverted: the final check failed three times"]
       }
     } elseif {$label eq "checkpoint"} {
       foreach change $physical {
