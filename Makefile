@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 JOBS ?= 8
 
-.PHONY: all engine unit test model full clean
+.PHONY: all engine unit test model clean
 
 all: engine
 

@@ -3,10 +3,17 @@ FLOW_HOME ?= /opt/orfs/flow
 LINKCTL_CORES ?= 8
 LINKCTL_SMALL_CORES ?= 6
 
-.PHONY: start start-small
+# The platform sets DONT_USE_CELLS itself, so only make's command line can add to it.
+# DFFHQx4 is the flop that Yosys maps every register to, and it has no scan twin.
+export LINKCTL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: start start-small linkctl-dont-use
 
 start:
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LINKCTL_CORES) flow/linkctl/run.sh flow/linkctl/config.mk build/linkctl
 
 start-small:
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LINKCTL_SMALL_CORES) flow/linkctl/run.sh flow/linkctl/config_small.mk build/linkctl_small
+
+linkctl-dont-use:
+	@echo '$(LINKCTL_DONT_USE)'

@@ -1,6 +1,6 @@
-# Memories stand in rows along the top and the bottom of the core, or along the top
-# alone where two rows do not fit. Their pins are all on the left edge (M4), so each
-# one keeps a channel on its left for the logic and the hold buffers that its inputs need.
+# Memories stand in rows along the top and the bottom of the core, or along the top alone
+# where two rows would leave less than 30 um between them. Their pins are all on the left
+# edge (M4), so each one keeps a channel on its left for the hold buffers that its inputs need.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories]
 set height [[[lindex $memories 0] getMaster] getHeight]
 
-if { [$core dy] >= 3 * $height } {
+if { [$core dy] >= 2 * $height + 30 * $units } {
   set top_count [expr {([llength $memories] + 1) / 2}]
 } else {
   set top_count [llength $memories]

@@ -1,5 +1,5 @@
-# Power recovery downsizes drivers with no regard to slew at the slow corner (558 pins
-# over the limit on a trial block), so repair the slews once more before detailed routing.
+# Power recovery downsizes drivers with no regard to slew at the slow corner (282 pins over
+# 250 ps on the reduced block), so the slews are repaired once more before detailed routing.
 global_route -start_incremental
 repair_design_helper
 detailed_placement

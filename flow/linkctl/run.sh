@@ -7,16 +7,17 @@ if (( $# != 2 )); then
   exit 2
 fi
 config=$(realpath "$1")
-work=$(realpath -m "$2")
+# The build folder stays as given, because a copy of the project may hold a link to the same
+# real folder, and a resolved path would write into the original.
+work=$2
 flow=$(dirname "$(realpath "$0")")
 : "${FLOW_HOME:=/opt/orfs/flow}"
 : "${NUM_CORES:=6}"
 export FLOW_HOME
 
-# The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
-# DFFHQx4 is the flop that Yosys maps to, and it has no scan twin.
+: "${LINKCTL_DONT_USE:=$(make -s --no-print-directory -f "$flow/../linkctl.mk" linkctl-dont-use)}"
 orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" "DESIGN_CONFIG=$config" "WORK_HOME=$work"
-      "NUM_CORES=$NUM_CORES" "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*")
+      "NUM_CORES=$NUM_CORES" "DONT_USE_CELLS=$LINKCTL_DONT_USE")
 
 seconds() { date +%s.%N; }
 took() { printf 'linkctl: %s took %.1f s\n' "$1" "$(echo "$(seconds) - $2" | bc)" | tee -a "$work/times.log"; }
