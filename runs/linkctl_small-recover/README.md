@@ -120,3 +120,19 @@ The baseline changed only 65 nets (345 swaps in place and 31 resizes), but 1,147
 - signoff ran the timing and layout groups only, so DRC, LVS, equivalence and the frozen-logic check were not run on any layout.
 - The no-edit run did not reroute anything, since the result has no rerouted net, so the noise band is zero.
 - The signoff configuration was a copy of signoff/linkctl_small.toml with a `result` variable for the layout folder, which the committed file does not have yet.
+
+## Second run
+
+After the first run, the reduced start was rebuilt from the committed settings with the memories placed by the later macro rule (runs/linkctl_small-start). A rehearsal of `make e2e-small` on it stopped at the end of the tool's run with "key slow not known in dictionary". The final check extracts the swapped block afresh, and on that extraction it found broken checks, which it then traced with an empty SPEF map. The fresh extraction moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The fix traces on the final check's own extraction, and reverts the blamed swaps and runs the final check again, up to three times, before it falls back to the checkpoint.
+
+We then ran `make recover-small RECOVER_CORES=6` and `make judge-small JUDGE_CORES=6` on that start. Every bar passes (judge-run2.txt):
+
+| figure (signoff) | start | result | baseline |
+|---|---|---|---|
+| standard-cell leakage at FF | 13.64 uW | 8.648 uW (-36.6%) | 12.65 uW (-7.3%) |
+| setup WNS and TNS at SS, both modes | 0.0 ps | 0.0 ps | |
+| worst hold, func and lowrate at FF | +7.0 ps | +7.0 ps | |
+| new electrical violations | | 0 | |
+| cell area | 1052.822 um2 | 1052.822 um2 | |
+
+The tool kept 1,551 swaps (RVT 5,706, LVT 1,656, SLVT 921 afterwards, from RVT 4,487, LVT 2,061, SLVT 1,735) and no physical change. The routed round rerouted its physical set cleanly, found 2 broken checks and blamed 3 changes, and with one routed round it fell back to the start, as in the first run. The swap waves broke 27, 4 and 2 checks, and the final check found none. The tool took 999 s on 6 cores: the routed round 385 s for edit and route, each swap wave about 110 s, the final check about 130 s. The baseline's run took 500 s on 6 cores, the result rerouted no net, so the no-edit layout is the start itself.
