@@ -62,7 +62,7 @@ The reduced linkctl (two memories, 8,283 standard cells, runs/linkctl_small-star
 | engine | unit tests pass (`make unit`) |
 | Tcl layer | its tests pass on the small routed block (`make tcl-test`) |
 | judge | its self-test passes, with a failing case for every bar |
-| planted faults | four open rows, each caught when run alone: two in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv) |
+| planted faults | four open rows, all caught by `make faults`: two in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); two earlier rows were shown equivalent |
 | full-size linkctl | start not yet frozen, tool not yet run |
 | cryptoeng | not built |
 
