@@ -50,7 +50,7 @@ Other targets:
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`, and the figures come from the commit that adds this README's status.
+Every figure below names the run that made it. The runs are recorded under `runs/`. The second reduced run used the tool and flow at commit 9e814dd, with the flow settings committed in 01dd6ed, which changed only comments and the memory rule that its start was built with.
 
 The reduced linkctl (two memories, 8,283 standard cells, runs/linkctl_small-start) went through the stock flow, the tool (one pass, one routed round) and the judge. In the second recorded run (runs/linkctl_small-recover, section Second run), the tool kept 1,551 Vt swaps and cut standard-cell leakage at the fast corner by 36.6% by its own export's figure. The judge passed every bar on it: leakage 8.648 uW against 13.64 uW at the start and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and the same cell area. The first run, on an earlier build of the same start, passed every bar of the judge with a cut of 30.3% against the baseline's 6.6%.
 
