@@ -31,7 +31,7 @@ JUDGE_RESULT_linkctl_small ?= build/recover/linkctl_small
 
 # $(1) block, $(2) target suffix
 define judge_block
-JUDGE_ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+JUDGE_ORFS_$(1) = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
     DESIGN_CONFIG=$(abspath $(JUDGE_CONFIG_$(1))) NUM_CORES=$(JUDGE_CORES) $(JUDGE_FLOW_ARGS)
 
 .PHONY: baseline$(2) noedit$(2) judge$(2)

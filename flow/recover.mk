@@ -40,7 +40,7 @@ $(RECOVER_ROOT)/$(1)/final.odb $(RECOVER_ROOT)/$(1)/final.gds $(RECOVER_ROOT)/$(
 	@test -f $(RECOVER_ACTIVITY_$(1)) || { echo "recover: no activity file $(RECOVER_ACTIVITY_$(1))"; exit 1; }
 	rm -rf $(RECOVER_ROOT)/$(1) $(RECOVER_ROOT)/flow/$(1)
 	mkdir -p $(RECOVER_ROOT)/flow/$(1)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	    DESIGN_CONFIG=$(abspath $(RECOVER_CONFIG_$(1))) NUM_CORES=$(RECOVER_CORES) $(RECOVER_FLOW_ARGS) \
 	    WORK_HOME=$(abspath $(RECOVER_ROOT)/flow/$(1)) RUN_LOG_NAME_STEM=recover run RUN_SCRIPT=$(abspath flow/recover.tcl) \
 	    RECOVER_START=$(abspath $(RECOVER_START_$(1))) RECOVER_MODES="$(RECOVER_MODES_$(1))" \

@@ -16,7 +16,7 @@ flow=$(dirname "$(realpath "$0")")
 export FLOW_HOME
 
 : "${LINKCTL_DONT_USE:=$(make -s --no-print-directory -f "$flow/../linkctl.mk" linkctl-dont-use)}"
-orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" "DESIGN_CONFIG=$config" "WORK_HOME=$work"
+orfs=(make --no-print-directory -j1 -f "$FLOW_HOME/Makefile" "DESIGN_CONFIG=$config" "WORK_HOME=$work"
       "NUM_CORES=$NUM_CORES" "DONT_USE_CELLS=$LINKCTL_DONT_USE")
 
 seconds() { date +%s.%N; }
