@@ -30,6 +30,7 @@ model:
 -include tcl/tympanum.mk
 -include tests/tests.mk
 -include tests/e2e.mk
+-include tests/full.mk
 
 # CI
 # The reduced start is built beside the unit and Tcl tests, and the end-to-end

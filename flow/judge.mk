@@ -12,6 +12,7 @@ JUDGE_TIME = /usr/bin/time -f "judge.mk: $@ wall %e s"
 
 # The signoff configuration takes the folder of 6_final.odb and 6_final.gds from this variable.
 JUDGE_SIGNOFF_VAR ?= result
+JUDGE_NOEDIT2_SEED ?= 2
 
 # The platform sets DONT_USE_CELLS itself, so the start's own addition is repeated on the command line.
 JUDGE_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
@@ -81,6 +82,23 @@ $(JUDGE_ROOT)/$(1)/noedit/layout/linked: $(JUDGE_RESULT_$(1))/rerouted_nets.txt 
 	fi
 	touch $$@
 
+# A second no-edit reroute of the same nets under another router seed gives the noise band of a reroute.
+$(JUDGE_ROOT)/$(1)/noedit2/layout/linked: $(JUDGE_RESULT_$(1))/rerouted_nets.txt $(JUDGE_START_$(1))/6_final.odb \
+        flow/noedit.tcl flow/eco_route.tcl
+	mkdir -p $(JUDGE_ROOT)/$(1)/noedit2/flow $$(@D)
+	test -s $$< || { echo "judge.mk: the result rerouted no net, so there is no reroute noise to measure"; exit 1; }
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit2/flow) RUN_LOG_NAME_STEM=noedit run \
+	    RUN_SCRIPT=$$(abspath flow/noedit.tcl) NOEDIT_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) NOEDIT_NETS=$$(abspath $$<) \
+	    OR_SEED=$(JUDGE_NOEDIT2_SEED)
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/noedit2/flow) do-gds
+	ln -sf $$(abspath $(JUDGE_ROOT)/$(1)/noedit2/flow)/results/*/*/base/6_final.{odb,gds} $$(@D)/
+	touch $$@
+
+.PHONY: noise$(2)
+noise$(2): $(foreach run,noedit noedit2,$(JUDGE_ROOT)/$(1)/$(run)/signoff/report.json $(foreach mode,$(JUDGE_MODES_$(1)),\
+        $(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(JUDGE_ROOT)/$(1)/$(run)/endpoints/$(mode)_$(corner).tsv)))
+	tclsh judge/noise.tcl $(JUDGE_ROOT)/$(1)/noedit/endpoints $(JUDGE_ROOT)/$(1)/noedit2/endpoints
+
 # SIGNOFF
 # Every layout gets the start's configuration. A FAIL verdict (exit 1) still leaves its report for the judge.
 $(JUDGE_ROOT)/$(1)/%/signoff/report.json: $(JUDGE_ROOT)/$(1)/%/layout/linked $(JUDGE_SIGNOFF_$(1))
@@ -116,3 +134,10 @@ $(eval $(call judge_block,linkctl_small,-small))
 .PHONY: judge-selftest
 judge-selftest:
 	tclsh judge/selftest.tcl tests/cases/judge $(JUDGE_ROOT)/selftest
+	@tclsh judge/noise.tcl tests/cases/judge/base/endpoints tests/cases/judge/base/endpoints > $(JUDGE_ROOT)/selftest/noise.log \
+	  && awk 'NR > 1 && $$4 != 0 { exit 1 }' $(JUDGE_ROOT)/selftest/noise.log \
+	  && echo "PASS  noise            exit 0, no difference between a run and itself" \
+	  || { cat $(JUDGE_ROOT)/selftest/noise.log; echo "FAIL  noise on equal runs"; exit 1; }
+	@tclsh judge/noise.tcl tests/cases/judge/base/endpoints tests/cases/judge/missing > /dev/null; status=$$?; \
+	if [ $$status -eq 2 ]; then echo "PASS  noise_missing    exit 2"; \
+	else echo "FAIL  noise_missing    exit $$status on a missing run"; exit 1; fi
