@@ -108,7 +108,7 @@ The engine keeps all of the following, in every scene.
 * **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
 * **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. Default 2 ps.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
-* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated.
+* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``).
 * **Area.** Total standard-cell area stays at or below the start.
 
 The margins' defaults are a first setting. They are derived from measured errors once runs exist: the swap margin from the engine against OpenSTA before reroute, and the route margins from OpenSTA before reroute against OpenSTA after it, at the 99.9th percentile. The run that sets each one is named in Margins below.
@@ -231,7 +231,14 @@ A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``v
 
 The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and endpoint required times are fixed, because the clock network is never edited.
 
-The optimizer has three stages: Lagrangian relaxation over every check of every scene, greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Buffer and inverter-pair removals are tried only in the greedy stage. The merged net's estimate puts the driver-to-buffer wire in series with the buffer's whole tree, so each load's delay and slew gain that wire's resistance times the downstream capacitance.
+The optimizer has three stages: Lagrangian relaxation over every check of every scene, greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Restore then undoes, least saving first, the changes on the net of any pin left over an electrical limit. Buffer and inverter-pair removals are tried only in the greedy stage. Each is tried on the state that the changes kept before it leave, so removals in series on one path are estimated together.
+
+The reroute decides the merged net's wire, and a long wire is the risk for setup while a short one is the risk for hold. A removal is therefore estimated apart for the two analyses. The span of a net is the half-perimeter of its driver's and loads' instance origins.
+
+* **Late.** The merged net's wire capacitance is the sum of the pieces that it replaces, and at least its span times the block's median wire capacitance per um of span. The wire from the driver to the removed cell's input, with the resistance of any earlier merge on the way, is in series with the cell's whole tree, so each load of the tree gains that resistance times the tree's capacitance in delay and slew. A load that stays on the driver's net gains the lesser of its own path resistance and that one, times the added capacitance.
+* **Early.** The merged net's wire capacitance is its span less 2 um (for pin offsets within cells) times the 0.1st percentile of wire capacitance per um of that reduced span, over the block's nets that span at least 4 um with macros and ports left out. It is never more than the sum of the pieces. Every load of the merged net is taken with no wire delay and no slew degradation from the driver.
+
+Both figures per um are taken from the export's parasitics for each corner. Where fewer than 100 nets qualify, the early wire is zero and the late wire the sum of the pieces.
 
 
 Physical round
@@ -344,4 +351,32 @@ The first measurement is the run recorded in runs/linkctl_small-recover (reduced
      - not measured
      - the no-edit run at full size, twice
 
-The defaults have not yet been moved to the measured figures. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so the low swap margin costs waves (three in the recorded run) and not correctness. The route margins' shortfall is within a picosecond, but the worst single error of the routed round (a hold check at +8.9 ps predicted and -1.0 ps after reroute, two hold buffers removed in series) is far beyond them. The removal estimate for hold is the first thing to fix.
+The defaults have not yet been moved to the measured figures. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so the low swap margin costs waves (three in the recorded run) and not correctness. The worst single error of that routed round was a hold check at +8.9 ps predicted and -1.0 ps after reroute, behind two hold buffers removed in series, far beyond the hold margin. The removal estimate above replaced one that used the summed wire and the series resistance for early analysis as well.
+
+The second run's routed round (210 removals and 28 resizes, routed cleanly) was replayed through both estimates and compared with its extracted timing, over every check that moved. Predicted minus actual, optimistic side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - analysis
+     - earlier estimate, 99.9% / worst
+     - present estimate, 99.9% / worst
+   * - func_slow
+     - late
+     - 4.6 / 6.7 ps
+     - 4.6 / 6.7 ps
+   * - func_slow
+     - early
+     - 16.7 / 19.3 ps
+     - 2.0 / 6.2 ps
+   * - func_fast
+     - late
+     - 3.8 / 4.0 ps
+     - 2.0 / 2.2 ps
+   * - func_fast
+     - early
+     - 8.2 / 8.9 ps
+     - 0.8 / 3.5 ps
+
+The two checks that the earlier estimate let fail after the reroute (hold at -0.3 ps, predicted +7.5 ps) are predicted at -2.8 ps now and refused. The worst late error left is a resize of a driver of a 58 fF net, whose wire delay grows with the slower driver slew. The worst early error left is not in the arrival, which the engine predicts within 0.1 ps. OpenSTA's hold required time at that check moved by 6.2 ps with its clock arrival and slews unchanged, which points to the reconvergence credit of another launch path, and the merged tags do not follow it.

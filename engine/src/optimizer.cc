@@ -227,6 +227,16 @@ bool Optimizer::allowed(int inst, std::string &reason, std::string &detail) cons
     return false;
   }
   if (options_.phase == Phase::Physical) {
+    for (int scene = 0; scene < timer_.sceneCount(); scene++) {
+      Violation exposed;
+      if (timer_.routeExposed(scene, inst, exposed)) {
+        static const char *kinds[] = {"max_transition", "max_capacitance"};
+        reason = "electrical";
+        detail = d.scenes[scene].name + " " + kinds[exposed.limit_kind] + " " + d.pins[exposed.pin].name
+          + " is within the electrical margin on a rerouted net";
+        return false;
+      }
+    }
     for (int pin : instance.pins) {
       if (d.pins[pin].dir == SignalDirection::Out)
         continue;
@@ -953,13 +963,55 @@ void Optimizer::restore()
       note("restore: " + d.scenes[scene].name + " " + checkKindName(check.kind) + " " + d.pins[check.pin].name
            + " " + d.tags[check.tag] + " still below its floor at " + fixed(timer_.slack(scene, row)));
   }
-  if (undone > 0) {
+  if (undone > 0)
+    timer_.fullRetime();
+
+  // ELECTRICAL
+  // A change on the net of a pin over its limit goes back, least saving
+  // first, one at a time until no such pin is left.
+  int electrical_undone = 0;
+  auto violations = timer_.electricalViolations(physical, 1000);
+  size_t first_count = violations.size();
+  while (!violations.empty()) {
+    const Violation &violation = violations.front();
+    int net = d.pins[violation.pin].net;
+    std::set<int> near;
+    if (d.pins[violation.pin].inst >= 0)
+      near.insert(d.pins[violation.pin].inst);
+    if (net >= 0) {
+      if (d.nets[net].driver >= 0 && d.pins[d.nets[net].driver].inst >= 0)
+        near.insert(d.pins[d.nets[net].driver].inst);
+      for (int load : d.nets[net].loads)
+        if (d.pins[load].inst >= 0)
+          near.insert(d.pins[load].inst);
+    }
+    int pick = -1;
+    for (size_t c = 0; c < result_.changes.size(); c++)
+      if (!dropped[c] && near.count(result_.changes[c].inst) && !isRemoval(result_.changes[c].kind)
+          && (pick < 0 || result_.changes[c].saving < result_.changes[pick].saving))
+        pick = static_cast<int>(c);
+    if (pick < 0) {
+      note("restore: " + describe(violation, physical) + " is over its limit with no change left on its net");
+      violations.erase(violations.begin());
+      continue;
+    }
+    undo(pick);
+    dropped[pick] = 1;
+    electrical_undone++;
+    last_refusal_[result_.changes[pick].inst] = {"electrical", describe(violation, physical)};
+    timer_.fullRetime();
+    violations = timer_.electricalViolations(physical, 1000);
+  }
+  if (first_count > 0)
+    note("restore: " + std::to_string(first_count) + " pins over an electrical limit, "
+         + std::to_string(electrical_undone) + " changes undone");
+
+  if (undone + electrical_undone > 0) {
     std::vector<Move> kept;
     for (size_t c = 0; c < result_.changes.size(); c++)
       if (!dropped[c])
         kept.push_back(result_.changes[c]);
     result_.changes = kept;
-    timer_.fullRetime();
   }
   note("restore: " + std::to_string(broken.size()) + " checks below floor after full retime, "
        + std::to_string(undone) + " changes undone");

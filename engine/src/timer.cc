@@ -55,11 +55,12 @@ struct Timer::Overlay {
     bool computed;
     int arrival_base;
   };
+  // A load of the merged net. Early analysis takes it with no wire at all.
   struct Rewire {
     int load;
     int driver;
-    int via;           // the removed cell's input pin, whose wire is kept
-    float extra[2];    // RC of the driver-to-cell wire into the merged tree, late and early
+    int via;      // the removed cell's input pin, whose wire is kept late; -1 for a load that stays
+    float extra;  // late delay of the added tree through the shared wire, kohm * fF
   };
 
   int generation = 0;
@@ -152,6 +153,7 @@ Timer::Timer(Design &design, ThreadPool &pool, const Margins &margins) :
 {
   alive_.assign(design_.instances.size(), 1);
   buildGraph();
+  computeWireFloors();
   scenes_.resize(design_.scenes.size());
   pool_.forEach(scenes_.size(), [&](size_t scene, int) { initScene(static_cast<int>(scene)); }, 1);
   scratch_.resize(static_cast<size_t>(pool_.size()));
@@ -429,8 +431,9 @@ void Timer::computeLoads(int scene)
     const Net &entry = d.nets[net];
     if (entry.driver < 0)
       continue;
-    float wire = std::isnan(entry.wire_cap[corner]) ? 0.0f : entry.wire_cap[corner];
-    std::array<float, 4> load{wire, wire, wire, wire};
+    float late = wireCap(corner, static_cast<int>(net), Late);
+    float early = wireCap(corner, static_cast<int>(net), Early);
+    std::array<float, 4> load{late, early, late, early};
     for (int pin : entry.loads) {
       int inst = d.pins[pin].inst;
       if (inst < 0)
@@ -442,6 +445,83 @@ void Timer::computeLoads(int scene)
     for (int i = 0; i < 4; i++)
       load[i] += s.load_extra[entry.driver][i];
     s.load[entry.driver] = load;
+  }
+}
+
+float Timer::wireCap(int corner, int net, int el) const
+{
+  const Net &entry = design_.nets[net];
+  float wire = std::isnan(entry.wire_cap[corner]) ? 0.0f : entry.wire_cap[corner];
+  if (el == Early && !early_wire_.empty() && !std::isnan(early_wire_[corner][net]))
+    return std::min(wire, early_wire_[corner][net]);
+  return wire;
+}
+
+// WIRE FLOOR
+
+// Half-perimeter of a net's pins, from the instance origins.
+float Timer::mergedSpan(int driver, const std::vector<int> &loads) const
+{
+  const Design &d = design_;
+  float low_x = INFINITY, high_x = -INFINITY, low_y = INFINITY, high_y = -INFINITY;
+  auto add = [&](int pin) {
+    int inst = d.pins[pin].inst;
+    if (inst < 0)
+      return;
+    low_x = std::min(low_x, d.instances[inst].x);
+    high_x = std::max(high_x, d.instances[inst].x);
+    low_y = std::min(low_y, d.instances[inst].y);
+    high_y = std::max(high_y, d.instances[inst].y);
+  };
+  add(driver);
+  for (int load : loads)
+    add(load);
+  if (low_x > high_x)
+    return 0.0f;
+  return high_x - low_x + high_y - low_y;
+}
+
+// A rerouted net can come out much shorter than the pieces it replaces, and
+// hold is broken by a short wire, not a long one. The least capacitance per
+// um of span is taken from the block's own routed nets: the 0.1st percentile
+// over nets that span at least twice the allowance, with the allowance taken
+// off the span because pins lie up to a cell's width from the origin. Macros
+// and ports are left out. The median per um of the whole span is kept as
+// well, for the late estimate.
+void Timer::computeWireFloors()
+{
+  const Design &d = design_;
+  wire_floor_.assign(d.corners.size(), 0.0f);
+  wire_typical_.assign(d.corners.size(), 0.0f);
+  early_wire_.assign(d.corners.size(), std::vector<float>(d.nets.size(), NAN));
+  for (size_t corner = 0; corner < d.corners.size(); corner++) {
+    std::vector<float> ratios, typical;
+    for (const Net &net : d.nets) {
+      if (net.driver < 0 || net.loads.empty() || net.clock || std::isnan(net.wire_cap[corner]))
+        continue;
+      bool plain = true;
+      for (int pin : net.loads)
+        if (d.pins[pin].inst < 0 || (d.instances[d.pins[pin].inst].flags & FlagMacro))
+          plain = false;
+      int inst = d.pins[net.driver].inst;
+      if (!plain || inst < 0 || (d.instances[inst].flags & FlagMacro))
+        continue;
+      float span = mergedSpan(net.driver, net.loads);
+      if (span >= 2.0f * SpanAllowance) {
+        ratios.push_back(net.wire_cap[corner] / (span - SpanAllowance));
+        typical.push_back(net.wire_cap[corner] / span);
+      }
+    }
+    // Too few nets to trust a percentile: no wire at all early, the sum of
+    // the pieces late.
+    if (ratios.size() < 100)
+      continue;
+    size_t index = ratios.size() / 1000;
+    std::nth_element(ratios.begin(), ratios.begin() + static_cast<long>(index), ratios.end());
+    wire_floor_[corner] = std::max(0.0f, ratios[index]);
+    index = typical.size() / 2;
+    std::nth_element(typical.begin(), typical.begin() + static_cast<long>(index), typical.end());
+    wire_typical_[corner] = typical[index];
   }
 }
 
@@ -586,17 +666,17 @@ void Timer::computePin(int scene, int pin, const Overlay *overlay, float slew[4]
     const float *driver_slew = slewOf(scene, driver, overlay);
     for (int i = 0; i < 4; i++) {
       float value = driver_slew[i];
-      if (use_offsets) {
+      if (use_offsets && !(rewire && i % 2 == Early)) {
         value += s.slew_offset[pin][i];
         if (rewire)
-          value += s.slew_offset[rewire->via][i] + rewire->extra[i % 2];
+          value += (rewire->via >= 0 ? s.slew_offset[rewire->via][i] : 0.0f) + rewire->extra;
       }
       slew[i] = value;
     }
     for (int e = begin; e < end; e++) {
       const TagEntry &tag_entry = s.entries[e];
       int source = entryOf(scene, driver, tag_entry.tag);
-      int via = rewire ? entryOf(scene, rewire->via, tag_entry.tag) : -1;
+      int via = rewire && rewire->via >= 0 ? entryOf(scene, rewire->via, tag_entry.tag) : -1;
       for (int rf = 0; rf < 2; rf++)
         for (int el = 0; el < 2; el++) {
           float value;
@@ -617,12 +697,14 @@ void Timer::computePin(int scene, int pin, const Overlay *overlay, float slew[4]
             float offset = tag_entry.offset[rf][el];
             if (std::isnan(offset))
               continue;
-            value += offset;
-            if (rewire) {
+            if (rewire && el == Early)
+              offset = 0.0f;
+            else if (rewire) {
               float via_offset = via >= 0 ? s.entries[via].offset[rf][el] : 0.0f;
-              value += (std::isnan(via_offset) ? 0.0f : via_offset)
-                + rewire->extra[el] * d.scenes[scene].net_derate[el];
+              offset += (std::isnan(via_offset) ? 0.0f : via_offset)
+                + rewire->extra * d.scenes[scene].net_derate[el];
             }
+            value += offset;
           }
           arrivals[(e - begin) * 4 + rf * 2 + el] = value;
         }
@@ -1020,6 +1102,48 @@ float Timer::capacitanceValue(int scene, int pin, const float load[4]) const
   return start + (model - s.value_model_start[pin][1]);
 }
 
+// A pin over a limit, or within the electrical margin of it, at the start
+// has no room for the reroute of its net, whose wire is only estimated.
+bool Timer::routeExposed(int scene, int inst, Violation &violation) const
+{
+  const Design &d = design_;
+  const SceneTiming &s = scenes_[scene];
+  float margin = static_cast<float>(margins_.electrical);
+  auto exposed = [&](int pin) {
+    for (int kind = 0; kind < 2; kind++) {
+      float limit = s.limit[pin][kind];
+      float start = s.value_start[pin][kind];
+      if (!std::isnan(limit) && !std::isnan(start) && start >= limit * (1.0f - margin) - Tolerance) {
+        violation = {scene, pin, -1, 0, Late, kind};
+        return true;
+      }
+    }
+    return false;
+  };
+  for (int own : d.instances[inst].pins) {
+    int net = d.pins[own].net;
+    if (net < 0)
+      continue;
+    const Net &entry = d.nets[net];
+    if (entry.driver >= 0 && exposed(entry.driver))
+      return true;
+    for (int load : entry.loads)
+      if (exposed(load))
+        return true;
+  }
+  return false;
+}
+
+bool Timer::slewTight(int scene, int pin) const
+{
+  float limit = scenes_[scene].limit[pin][0];
+  if (std::isnan(limit))
+    return false;
+  const auto &slew = scenes_[scene].slew[pin];
+  float value = std::max(slew[Rise * 2 + Late], slew[Fall * 2 + Late]);
+  return value >= limit * (1.0f - static_cast<float>(margins_.electrical)) - 2.0f * SlewEpsilon;
+}
+
 // MOVES
 
 void Timer::seedMove(int scene, const Move &move, Overlay &overlay) const
@@ -1062,52 +1186,102 @@ void Timer::seedMove(int scene, const Move &move, Overlay &overlay) const
 
   // REMOVAL
   // The input net's driver takes over the loads of the last output net.
-  int input = -1;
-  for (int pin : instance.pins)
-    if (d.pins[pin].dir == SignalDirection::In)
-      input = pin;
-  int last = move.kind == MoveKind::RemovePair ? move.inst2 : move.inst;
-  int output = -1;
-  for (int pin : d.instances[last].pins)
-    if (d.pins[pin].dir == SignalDirection::Out)
-      output = pin;
-  if (input < 0 || output < 0)
+  RemovalShape shape;
+  if (!removalShape(move, shape))
     return;
-  int driver = wire_driver_[input];
-  if (driver < 0)
-    return;
-  int output_net = d.pins[output].net;
-  const Net &merged = d.nets[output_net];
+  int driver = shape.driver;
+  int input = shape.input;
+  const Net &merged = d.nets[shape.output_net];
 
   Overlay::Values &values = overlay.touch(driver);
   if (!values.has_load) {
     loadOf(scene, driver, nullptr, values.load);
     values.has_load = true;
   }
-  const std::array<float, 4> &tree = s.load[output];
+  const std::array<float, 4> &tree = s.load[shape.output];
+  float wire[2];
+  mergedWire(corner, shape, wire);
   for (int rf = 0; rf < 2; rf++)
     for (int el = 0; el < 2; el++)
-      values.load[rf * 2 + el] += tree[rf * 2 + el]
+      values.load[rf * 2 + el] += tree[rf * 2 + el] - wireCap(corner, shape.output_net, el)
+        - wireCap(corner, shape.input_net, el) + wire[el]
         - d.pinCapacitance(input, instance.master, corner, rf, el);
   overlay.fanout_change.emplace_back(driver, static_cast<int>(merged.loads.size()) - 1);
 
-  // Driver-to-cell wire resistance in series with the whole tree (kohm * fF = ps).
-  float resistance = input < static_cast<int>(path_resistance_.size()) ? path_resistance_[input] : 0.0f;
-  if (std::isnan(resistance))
-    resistance = 0.0f;
+  // The driver-to-cell wire carries the whole tree (kohm * fF = ps). A load
+  // that stays on the driver's net shares at most the lesser of its own
+  // path and that one, so the added load is put behind that resistance.
+  float added = std::max(0.0f, values.load[Rise * 2 + Late] - s.load[driver][Rise * 2 + Late]);
   for (int load : merged.loads) {
-    Overlay::Rewire rewire;
-    rewire.load = load;
-    rewire.driver = driver;
-    rewire.via = input;
-    rewire.extra[Late] = resistance * tree[Rise * 2 + Late];
-    rewire.extra[Early] = resistance * tree[Rise * 2 + Early];
-    overlay.addRewire(rewire);
+    overlay.addRewire({load, driver, input, shape.resistance * tree[Rise * 2 + Late]});
+    if (!fixed_[load])
+      overlay.push(level_[load], load);
+  }
+  for (int load : d.nets[shape.input_net].loads) {
+    if (load == input)
+      continue;
+    float own = load < static_cast<int>(path_resistance_.size()) ? path_resistance_[load] : NAN;
+    float shared = std::isnan(own) ? shape.resistance : std::min(own, shape.resistance);
+    overlay.addRewire({load, driver, -1, shared * added});
     if (!fixed_[load])
       overlay.push(level_[load], load);
   }
   if (!fixed_[driver])
     overlay.push(level_[driver], driver);
+}
+
+bool Timer::removalShape(const Move &move, RemovalShape &shape) const
+{
+  const Design &d = design_;
+  shape = RemovalShape();
+  for (int pin : d.instances[move.inst].pins)
+    if (d.pins[pin].dir == SignalDirection::In)
+      shape.input = pin;
+  int last = move.kind == MoveKind::RemovePair ? move.inst2 : move.inst;
+  for (int pin : d.instances[last].pins)
+    if (d.pins[pin].dir == SignalDirection::Out)
+      shape.output = pin;
+  if (shape.input < 0 || shape.output < 0)
+    return false;
+  shape.driver = wire_driver_[shape.input];
+  if (shape.driver < 0)
+    return false;
+  shape.input_net = d.pins[shape.input].net;
+  shape.output_net = d.pins[shape.output].net;
+  if (shape.input_net < 0 || shape.output_net < 0)
+    return false;
+  auto resistance = [&](int pin) {
+    float value = pin < static_cast<int>(path_resistance_.size()) ? path_resistance_[pin] : 0.0f;
+    return std::isnan(value) ? 0.0f : value;
+  };
+  shape.resistance = resistance(shape.input);
+  if (move.kind == MoveKind::RemovePair) {
+    for (int pin : d.instances[move.inst].pins)
+      if (d.pins[pin].dir == SignalDirection::Out)
+        shape.middle_net = d.pins[pin].net;
+    for (int pin : d.instances[move.inst2].pins)
+      if (d.pins[pin].dir == SignalDirection::In)
+        shape.resistance += resistance(pin);
+  }
+  shape.loads = d.nets[shape.input_net].loads;
+  shape.loads.erase(std::remove(shape.loads.begin(), shape.loads.end(), shape.input), shape.loads.end());
+  const auto &moved = d.nets[shape.output_net].loads;
+  shape.loads.insert(shape.loads.end(), moved.begin(), moved.end());
+  return true;
+}
+
+// Late: the sum of the pieces' wires, and no less than the merged pins'
+// span takes at the block's median capacitance per um, because the reroute
+// does not follow the old pieces. Early: what the span needs at the least,
+// never more than the sum.
+void Timer::mergedWire(int corner, const RemovalShape &shape, float wire[2]) const
+{
+  float sum = wireCap(corner, shape.input_net, Late) + wireCap(corner, shape.output_net, Late);
+  if (shape.middle_net >= 0)
+    sum += wireCap(corner, shape.middle_net, Late);
+  float span = mergedSpan(shape.driver, shape.loads);
+  wire[Late] = std::max(sum, wire_typical_[corner] * span);
+  wire[Early] = std::min(sum, wire_floor_[corner] * std::max(0.0f, span - SpanAllowance));
 }
 
 bool Timer::propagate(int scene, const Move &move, Overlay &overlay, bool commit, Verdict &verdict) const
@@ -1122,6 +1296,16 @@ bool Timer::propagate(int scene, const Move &move, Overlay &overlay, bool commit
     verdict.ok = false;
     verdict.violation = {scene, pin, tag, rf, el, limit_kind};
   };
+
+  if (physical) {
+    for (int gone : {move.inst, move.inst2}) {
+      Violation exposed;
+      if (gone >= 0 && routeExposed(scene, gone, exposed))
+        fail(exposed.pin, -1, 0, Late, exposed.limit_kind);
+    }
+    if (!verdict.ok && !commit)
+      return false;
+  }
 
   // Capacitance and fanout at drivers whose load changed.
   for (const Overlay::Values &values : overlay.values) {
@@ -1236,9 +1420,12 @@ bool Timer::propagate(int scene, const Move &move, Overlay &overlay, bool commit
 
     bool go_on = commit ? (slew_change > CommitEpsilon || arrival_change > CommitEpsilon)
                         : slew_change > SlewEpsilon;
-    if (go_on)
+    // A small slew change still goes on to a pin at its limit, so that many
+    // moves cannot each add a little to a slew that is over it.
+    bool tight_only = !go_on && !commit && slew_change > CommitEpsilon;
+    if (go_on || tight_only)
       for (int next : fanout_[pin])
-        if (!fixed_[next])
+        if (!fixed_[next] && (go_on || slewTight(scene, next)))
           overlay.push(level_[next], next);
   }
   return verdict.ok;
@@ -1297,19 +1484,25 @@ void Timer::commit(const Move &move)
       for (int previous : fanin_[pin])
         seeds[scene].push_back(previous);
     }
-    // Loads that change driver keep the removed wire in their offsets.
+    // Loads of the merged net keep the removed wire in their late offsets
+    // and have none left early.
     for (const Overlay::Rewire &rewire : overlay.rewires) {
       for (int e = s.entry_begin[rewire.load]; e < s.entry_begin[rewire.load + 1]; e++) {
-        int via = entryOf(scene, rewire.via, s.entries[e].tag);
-        for (int rf = 0; rf < 2; rf++)
-          for (int el = 0; el < 2; el++) {
-            float via_offset = via >= 0 ? s.entries[via].offset[rf][el] : 0.0f;
-            s.entries[e].offset[rf][el] += (std::isnan(via_offset) ? 0.0f : via_offset)
-              + rewire.extra[el] * d.scenes[scene].net_derate[el];
-          }
+        int via = rewire.via >= 0 ? entryOf(scene, rewire.via, s.entries[e].tag) : -1;
+        for (int rf = 0; rf < 2; rf++) {
+          float via_offset = via >= 0 ? s.entries[via].offset[rf][Late] : 0.0f;
+          s.entries[e].offset[rf][Late] += (std::isnan(via_offset) ? 0.0f : via_offset)
+            + rewire.extra * d.scenes[scene].net_derate[Late];
+          if (!std::isnan(s.entries[e].offset[rf][Early]))
+            s.entries[e].offset[rf][Early] = 0.0f;
+        }
       }
-      for (int i = 0; i < 4; i++)
-        s.slew_offset[rewire.load][i] += s.slew_offset[rewire.via][i] + rewire.extra[i % 2];
+      for (int rf = 0; rf < 2; rf++) {
+        int late = rf * 2 + Late;
+        s.slew_offset[rewire.load][late] += (rewire.via >= 0 ? s.slew_offset[rewire.via][late] : 0.0f)
+          + rewire.extra;
+        s.slew_offset[rewire.load][rf * 2 + Early] = 0.0f;
+      }
     }
   }, 1);
 
@@ -1318,20 +1511,29 @@ void Timer::commit(const Move &move)
     d.instances[move.inst].master = move.to;
   }
   else {
-    Instance &instance = d.instances[move.inst];
-    int input = -1;
-    for (int pin : instance.pins)
-      if (d.pins[pin].dir == SignalDirection::In)
-        input = pin;
-    int last = move.kind == MoveKind::RemovePair ? move.inst2 : move.inst;
-    int output = -1;
-    for (int pin : d.instances[last].pins)
-      if (d.pins[pin].dir == SignalDirection::Out)
-        output = pin;
-    int driver = wire_driver_[input];
-    int input_net = d.pins[input].net;
-    int output_net = d.pins[output].net;
+    RemovalShape shape;
+    if (!removalShape(move, shape))
+      return;
+    int input = shape.input;
+    int output = shape.output;
+    int driver = shape.driver;
+    int input_net = shape.input_net;
+    int output_net = shape.output_net;
     std::vector<int> moved = d.nets[output_net].loads;
+
+    // The merged net's wire, late and early, before its pins move over.
+    for (size_t corner = 0; corner < d.corners.size(); corner++) {
+      float wire[2];
+      mergedWire(static_cast<int>(corner), shape, wire);
+      d.nets[input_net].wire_cap[corner] = wire[Late];
+      early_wire_[corner][input_net] = wire[Early];
+    }
+    // Later removals further down reach the driver through this wire too.
+    if (!path_resistance_.empty())
+      for (int load : moved) {
+        float own = path_resistance_[load];
+        path_resistance_[load] = (std::isnan(own) ? 0.0f : own) + shape.resistance;
+      }
 
     auto &driver_fanout = fanout_[driver];
     driver_fanout.erase(std::remove(driver_fanout.begin(), driver_fanout.end(), input), driver_fanout.end());
@@ -1343,13 +1545,6 @@ void Timer::commit(const Move &move)
       driver_fanout.push_back(load);
       net_loads.push_back(load);
       d.pins[load].net = input_net;
-    }
-    // The merged net carries the removed net's wire from now on.
-    for (size_t corner = 0; corner < d.corners.size(); corner++) {
-      float wire = d.nets[output_net].wire_cap[corner];
-      if (!std::isnan(wire))
-        d.nets[input_net].wire_cap[corner] =
-          (std::isnan(d.nets[input_net].wire_cap[corner]) ? 0.0f : d.nets[input_net].wire_cap[corner]) + wire;
     }
     for (size_t scene = 0; scene < scenes_.size(); scene++)
       for (int i = 0; i < 4; i++)
@@ -1410,34 +1605,46 @@ double Timer::driveResistance(int scene, int driver) const
   return worst;
 }
 
-bool Timer::electricalClean(bool physical) const
+std::vector<Violation> Timer::electricalViolations(bool physical, size_t most) const
 {
+  std::vector<Violation> found;
   float margin = physical ? static_cast<float>(margins_.electrical) : 0.0f;
-  for (size_t scene = 0; scene < scenes_.size(); scene++) {
+  for (size_t scene = 0; scene < scenes_.size() && found.size() < most; scene++) {
     const SceneTiming &s = scenes_[scene];
-    for (size_t pin = 0; pin < design_.pins.size(); pin++) {
+    for (size_t pin = 0; pin < design_.pins.size() && found.size() < most; pin++) {
       int inst = design_.pins[pin].inst;
       if (inst >= 0 && !alive_[inst])
         continue;
+      Violation violation{static_cast<int>(scene), static_cast<int>(pin), -1, 0, Late, -1};
       float slew_limit = limitOf(static_cast<int>(scene), static_cast<int>(pin), 0, nullptr);
       if (!std::isnan(slew_limit)) {
         float value = std::max(s.slew[pin][Rise * 2 + Late], s.slew[pin][Fall * 2 + Late]);
         float start = std::max(s.slew_start[pin][Rise * 2 + Late], s.slew_start[pin][Fall * 2 + Late]);
         bool moved = std::fabs(value - start) > Tolerance;
-        if (moved && value > slew_limit * (1.0f - margin) + Tolerance && value > start + Tolerance)
-          return false;
+        if (moved && value > slew_limit * (1.0f - margin) + Tolerance && value > start + Tolerance) {
+          violation.limit_kind = 0;
+          found.push_back(violation);
+          continue;
+        }
       }
       float cap_limit = limitOf(static_cast<int>(scene), static_cast<int>(pin), 1, nullptr);
       if (!std::isnan(cap_limit) && !std::isnan(s.value_start[pin][1])) {
         float value = capacitanceValue(static_cast<int>(scene), static_cast<int>(pin), s.load[pin].data());
         float start = s.value_start[pin][1];
         bool moved = std::fabs(value - start) > Tolerance;
-        if (moved && value > cap_limit * (1.0f - margin) + Tolerance && value > start + Tolerance)
-          return false;
+        if (moved && value > cap_limit * (1.0f - margin) + Tolerance && value > start + Tolerance) {
+          violation.limit_kind = 1;
+          found.push_back(violation);
+        }
       }
     }
   }
-  return true;
+  return found;
+}
+
+bool Timer::electricalClean(bool physical) const
+{
+  return electricalViolations(physical, 1).empty();
 }
 
 double Timer::outputDelayChange(const Move &move) const

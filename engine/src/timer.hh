@@ -120,6 +120,15 @@ public:
   // Path resistance from the driver to a load, from the SPEF, in kohm.
   void setPathResistance(std::vector<float> resistance) { path_resistance_ = std::move(resistance); }
 
+  // Least wire capacitance per um of span that a rerouted net is taken to
+  // have at a corner (fF/um), and the span allowance for pin offsets (um).
+  float wireFloor(int corner) const { return wire_floor_[corner]; }
+  static constexpr float SpanAllowance = 2.0f;
+
+  // Wire capacitance of a net for one analysis. A merged net has a lower
+  // figure for early analysis than for late.
+  float wireCap(int corner, int net, int el) const;
+
   int level(int pin) const { return level_[pin]; }
   const std::vector<int> &order() const { return order_; }
   const std::vector<int> &faninOf(int pin) const { return fanin_[pin]; }
@@ -147,9 +156,23 @@ public:
 
   // No pin breaks a limit it met at the start, or gets worse where it did not.
   bool electricalClean(bool physical) const;
+  std::vector<Violation> electricalViolations(bool physical, size_t most) const;
+
+  // A net of the instance has a pin that the reroute could push over a limit.
+  bool routeExposed(int scene, int inst, Violation &violation) const;
 
 private:
   struct Overlay;
+  struct RemovalShape {
+    int input = -1;       // the removed cell's input
+    int output = -1;      // the last removed cell's output
+    int driver = -1;
+    int input_net = -1;   // survives as the merged net
+    int output_net = -1;
+    int middle_net = -1;  // between the inverters of a pair
+    float resistance = 0.0f;  // driver to the removed input, along any earlier merges, kohm
+    std::vector<int> loads;   // of the merged net
+  };
 
   void buildGraph();
   void initScene(int scene);
@@ -171,6 +194,11 @@ private:
   void seedMove(int scene, const Move &move, Overlay &overlay) const;
   float limitOf(int scene, int pin, int kind, const Overlay *overlay) const;
   float capacitanceValue(int scene, int pin, const float load[4]) const;
+  void computeWireFloors();
+  bool removalShape(const Move &move, RemovalShape &shape) const;
+  void mergedWire(int corner, const RemovalShape &shape, float wire[2]) const;
+  float mergedSpan(int driver, const std::vector<int> &loads) const;
+  bool slewTight(int scene, int pin) const;
 
   Design &design_;
   ThreadPool &pool_;
@@ -185,6 +213,9 @@ private:
   std::vector<uint8_t> fixed_;
   std::vector<uint8_t> alive_;
   std::vector<float> path_resistance_;  // by load pin, kohm
+  std::vector<float> wire_floor_;       // by corner, fF/um
+  std::vector<float> wire_typical_;     // by corner, fF/um
+  std::vector<std::vector<float>> early_wire_;  // by corner and net, NaN where not merged
   int broken_loops_ = 0;
 
   mutable std::vector<std::unique_ptr<Overlay>> scratch_;
