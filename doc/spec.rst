@@ -229,7 +229,7 @@ The outputs of ``optimize``:
 
 A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``wall_s``, ``peak_mb`` and ``threads``.
 
-The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and endpoint required times are fixed, because the clock network is never edited.
+The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and clock arrivals at endpoints are fixed, because the clock network is never edited. A register's setup or hold time still moves with its data slew, through the check's own table, as it does in OpenSTA.
 
 The optimizer has three stages: Lagrangian relaxation over every check of every scene, greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Restore then undoes, least saving first, the changes on the net of any pin left over an electrical limit. Buffer and inverter-pair removals are tried only in the greedy stage. Each is tried on the state that the changes kept before it leave, so removals in series on one path are estimated together.
 

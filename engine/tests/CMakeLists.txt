@@ -21,6 +21,11 @@ set(engine_tests
   timer_two_clock
   floors
   removal
+  removal_hold
+  removal_chain
+  removal_side_load
+  removal_electrical
+  removal_median
   bad_input
   signatures
 )

@@ -16,15 +16,6 @@ set checks_fast [read_table $export/checks_func_fast.tsv]
 near [slack_of $checks_slow $pin_map re/D setup late r clk slack] 4.0125 0.001 "fixture: re/D setup slack at func_slow"
 near [slack_of $checks_fast $pin_map ram/wd_in\[0\] hold early f clk slack] 2.0125 0.001 "fixture: ram/wd_in\[0\] hold slack at func_fast"
 
-proc left_alone_reason {out_dir inst_map inst} {
-  foreach row [read_table $out_dir/left_alone.tsv] {
-    if {[resolve $inst_map [dict get $row inst]] eq $inst} {
-      return [dict get $row reason]
-    }
-  }
-  return ""
-}
-
 proc tight_slacks {export out} {
   set pin_map [id_map $export/pins.tsv]
   foreach {scene pin kind el rf floor} {

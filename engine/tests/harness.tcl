@@ -145,6 +145,28 @@ proc slack_of {rows pin_map pin kind el rf tag column} {
   return ""
 }
 
+# One column of an export's timing table for the worst tag, as a dict
+# of pin name and transition.
+proc timing_values {export scene el column} {
+  set pin_map [id_map $export/pins.tsv]
+  set values {}
+  foreach row [read_table $export/timing_$scene.tsv] {
+    if {[dict get $row el] eq $el && [dict get $row worst]} {
+      dict set values [resolve $pin_map [dict get $row pin]] [dict get $row rf] [dict get $row $column]
+    }
+  }
+  return $values
+}
+
+proc left_alone_reason {out_dir inst_map inst} {
+  foreach row [read_table $out_dir/left_alone.tsv] {
+    if {[resolve $inst_map [dict get $row inst]] eq $inst} {
+      return [dict get $row reason]
+    }
+  }
+  return ""
+}
+
 # Instances named in changes.tsv, with their kind and target master.
 proc changed_instances {out_dir inst_map} {
   set changes {}

@@ -50,7 +50,8 @@ proc liberty_file {group vt corner} {
   }
 }
 
-set netlist_text [read [open $case_dir/$netlist]]
+set netlist_path [file join $case_dir $netlist]
+set netlist_text [read [open $netlist_path]]
 set masters_used [lsort -unique [regexp -all -inline {[A-Za-z0-9]+_ASAP7_75t_[A-Z]+} $netlist_text]]
 set masters_wanted $masters_used
 dict for {inst entry} $candidates {
@@ -72,7 +73,10 @@ foreach file $macro_libs {
 }
 
 # DESIGN
-read_verilog $case_dir/$netlist
+read_verilog $netlist_path
+if {[info exists netlist_scratch]} {
+  file delete $netlist_path
+}
 link_design $design
 read_sdc $case_dir/func.sdc
 

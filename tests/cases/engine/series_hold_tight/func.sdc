@@ -1,0 +1,7 @@
+create_clock -name clk -period 500 [get_ports clk]
+set_input_transition 10 [get_ports d]
+set_input_delay -clock clk -max 20 [get_ports d]
+set_input_delay -clock clk -min 100 [get_ports d]
+set_output_delay -clock clk 40 [get_ports q]
+set_load 1.0 [get_ports q]
+set_clock_uncertainty -hold 33.5 [get_clocks clk]

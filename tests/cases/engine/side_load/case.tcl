@@ -1,0 +1,10 @@
+set design side_load
+set clock_ports {clk}
+set macro_libs {fakeram7_64x21.lib}
+set candidates {
+  b {masters {BUFx2_ASAP7_75t_SL} removable buffer}
+}
+set spef_file wires.spef
+set after_netlist after.v
+set after_spef after.spef
+set placement {drv {0 0} b {18 0} ram {36 2}}

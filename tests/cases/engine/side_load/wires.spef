@@ -1,0 +1,56 @@
+*SPEF "IEEE 1481-1998"
+*DESIGN "side_load"
+*DATE ""
+*VENDOR ""
+*PROGRAM ""
+*VERSION "1"
+*DESIGN_FLOW ""
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 HENRY
+
+*D_NET d 0.1000
+*CONN
+*P d I
+*I drv:A I
+*CAP
+1 drv:A 0.1000
+*RES
+1 d drv:A 0.0010
+*END
+
+*D_NET n_a 2.0000
+*CONN
+*I drv:Y O
+*I ram:wd_in[0] I
+*I ram:wd_in[1] I
+*I b:A I
+*CAP
+1 drv:Y 0.5000
+2 ram:wd_in[0] 0.5000
+3 ram:wd_in[1] 0.5000
+4 b:A 0.5000
+*RES
+1 drv:Y ram:wd_in[0] 0.2000
+2 drv:Y ram:wd_in[1] 1.2000
+3 drv:Y b:A 0.6000
+*END
+
+*D_NET n_t 10.0000
+*CONN
+*I b:Y O
+*I ram:wd_in[2] I
+*I ram:wd_in[3] I
+*CAP
+1 n_t:1 9.0000
+2 ram:wd_in[2] 0.5000
+3 ram:wd_in[3] 0.5000
+*RES
+1 b:Y n_t:1 0.1000
+2 n_t:1 ram:wd_in[2] 0.0500
+3 n_t:1 ram:wd_in[3] 0.0500
+*END
