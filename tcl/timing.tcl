@@ -98,8 +98,13 @@ proc tympanum::tag_name {text} {
   set name ""
   if {[regexp {^\S+ \S+ \S+ (\S+)} $text -> clock] && $clock ne "unclocked"} {
     set name $clock
+    set numbers {}
     foreach {match value kind} [regexp -all -inline {PathDelay ([-0-9.e+]+)ns -(max|min)} $text] {
-      append name @[path_delay_number $kind $value $text]
+      set number [path_delay_number $kind $value $text]
+      if {$number ni $numbers} {
+        lappend numbers $number
+        append name @$number
+      }
     }
   }
   dict set tag_names $key $name
@@ -691,6 +696,36 @@ proc tympanum::clock_nets {} {
     # A top port's pin has no net in OpenSTA's view, so the database gives it.
     set net [[sta::sta_to_db_port $port] getNet]
     if {$net ne "NULL"} { dict set found [string map {\\ {}} [$net getName]] 1 }
+  }
+
+  # GENERATED CLOCK SOURCES
+  # A generated clock's source latency runs through the cells ahead of its source pin (a divider
+  # register and the gates after it), whose nets are not clock pins to OpenSTA. They are walked back
+  # through combinational cells up to a register, a port or a net already on the clock network.
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      set name [string map {\\ {}} [get_full_name $source]]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL"} continue
+      set queue [list $inst]
+      while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          set net_name [string map {\\ {}} [$net getName]]
+          if {[dict exists $found $net_name]} continue
+          dict set found $net_name 1
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isSequential]} {
+              lappend queue [$driver getInst]
+            }
+          }
+        }
+      }
+    }
   }
   dict keys $found
 }

@@ -1,0 +1,26 @@
+# CI runs
+
+## Commit 9179843: failed after 31 s
+
+`.ci/run` stopped in its first make call. The ORFS step rules name only the `.odb` that a step writes, and `make test` hands its `-j 4` jobserver down, so the small test block's flow asked for `2_1_floorplan.sdc` before the floorplan step had written it:
+
+    make[3]: *** No rule to make target '.../tiny/base/2_1_floorplan.sdc', needed by '.../tiny/base/2_floorplan.sdc'.  Stop.
+
+The reduced start failed the same way, with `do-yosys` run beside `do-yosys-canonicalize`. The fix (fc0e28e) runs every ORFS make with `-j1`, in the flow script, the small block's Makefile, the tool's driver and the judge.
+
+## Commit fc0e28e: passed on a clean clone, 3,232 s
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, on the same machine while a full-size stock run (8 cores) and a full-size tool run (4 cores) went on beside it:
+
+| step | wall |
+|---|---|
+| engine build, unit tests | 18 s, 12 s |
+| small test block, Tcl tests | 238 s, then 596 s |
+| reduced stock flow (6 cores) | 1,124 s |
+| start's signoff run | 164 s |
+| tool (4 cores) beside the baseline (2 cores) | 1,009 s, 1,449 s |
+| result's signoff run, judge | 176 s, 277 s |
+| planted faults, beside the chain | 4 of 4 caught |
+| all | 3,232 s |
+
+The judge passed every bar. The run is 2.7 times the 20-minute aim. The baseline's ECO route on 2 cores and the reduced stock flow set the time. The next commit gives the chain the machine's 15 cores (10 to the stock flow, 8 to the tool, 5 to the baseline, 2 to the faults).
