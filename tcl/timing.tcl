@@ -702,27 +702,20 @@ proc tympanum::clock_nets {} {
   # A generated clock's source latency runs through the cells ahead of its source pin (a divider
   # register and the gates after it), whose nets are not clock pins to OpenSTA. They are walked back
   # through combinational cells up to a register, a port or a net already on the clock network.
-  set block [ord::get_db_block]
+  # Inputs held constant by case analysis (the mode selects) are not on the path.
   foreach clock [all_clocks] {
     if {![get_property $clock is_generated]} continue
-    foreach source [get_property $clock sources] {
-      set name [string map {\\ {}} [get_full_name $source]]
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      if {$inst eq "NULL"} continue
-      set queue [list $inst]
-      while {[llength $queue]} {
-        set queue [lassign $queue inst]
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          set net_name [string map {\\ {}} [$net getName]]
-          if {[dict exists $found $net_name]} continue
-          dict set found $net_name 1
-          foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isSequential]} {
-              lappend queue [$driver getInst]
-            }
-          }
+    set queue [get_cells -quiet -of_objects [get_property $clock sources]]
+    while {[llength $queue]} {
+      set queue [lassign $queue inst]
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        if {[sta::pin_sim_logic_value $pin] ne "X"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $found [get_full_name $net]]} continue
+        dict set found [get_full_name $net] 1
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set cell [get_cells -of_objects $driver]
+          if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} { lappend queue $cell }
         }
       }
     }
