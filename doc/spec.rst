@@ -150,7 +150,7 @@ with the fields separated by tabs. ``NAME`` is the file's own name with its exte
      - every signal pin, top ports with inst ``-1``; dir is ``in``, ``out`` or ``inout``; net ``-1`` when unconnected
    * - ``nets.tsv``
      - net, name, driver, clock, special
-     - every net; driver is a pin id or ``-1``; clock is 1 where the net is on a clock network in some scene
+     - every net; driver is a pin id or ``-1``; clock is 1 where the net is on a clock network in some scene, including the nets through which a generated clock's source latency runs (from its source pin back through combinational cells to a register, a port or a clock net, leaving out inputs held constant by case analysis)
    * - ``parasitics_CORNER.tsv``
      - net, pin_cap, wire_cap
      - every signal net, as OpenSTA sees it with the SPEF read
