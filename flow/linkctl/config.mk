@@ -11,4 +11,8 @@ export LINKCTL_SDC     = $(SDC_FILE)
 export SYNTH_MEMORY_MAX_BITS  = 8192
 export ABC_CLOCK_PERIOD_IN_PS = 800
 
+# Hold at the memories' inputs fell by up to 16 ps from global to detailed routing, and a
+# start repaired to 15 ps missed hold at FF by 1.4 ps, so hold is repaired to 30 ps.
+export HOLD_SLACK_MARGIN = 30
+
 include $(LINKCTL_ROOT)/flow/linkctl/settings.mk

@@ -51,7 +51,7 @@ export POST_GLOBAL_ROUTE_TCL = $(LINKCTL_FLOW)/post_grt.tcl
 # Slew and capacitance are repaired to 90% of their limits, because detailed routing adds to the estimates.
 export SLEW_MARGIN = 10
 export CAP_MARGIN  = 10
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN ?= 15
 export SETUP_SLACK_MARGIN = 0
 export RECOVER_POWER      = 100
 
