@@ -59,7 +59,7 @@ First review
      - A buffer 30 um from its driver drives 20 loads over 40 um. After removal the driver's 969 ohm segment carries the whole tree, about 26 ps against an estimate of 5.
      - major
      - The removal estimate puts the driver-to-buffer wire, read from the SPEF, in series with the buffer's tree.
-     - engine.removal: the estimate includes the series wire. It is pessimistic for setup (47 ps predicted against 11.6 ps from OpenSTA) and was optimistic for hold in the reduced run (two hold buffers in series, +8.9 ps predicted, -1.0 ps after reroute), so the early-side estimate is *open*.
+     - engine.removal: the estimate includes the series wire (47 ps predicted against 11.6 ps from OpenSTA, pessimistic). The early side was optimistic in the reduced run (two hold buffers in series, +8.9 ps predicted, -1.0 ps after reroute), so the late and early sides are now estimated apart (tool specification, Engine), with engine.removal_hold, removal_chain, removal_side_load, removal_electrical and removal_median. Replayed on the full-size trial's routed round, the present estimate predicts all 234 checks that the round broke below zero (runs/linkctl-trial). Its late error on checks near the floor is 8.1 ps at the 99.9th percentile.
    * - R10
      - remove_buffers skips buffers between two port nets with a warning, and an unmatched list becomes empty, which strips every buffer, the clock tree too.
      - major
