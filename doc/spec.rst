@@ -199,6 +199,10 @@ Engine
     tympanum-engine leakage --export DIR
     tympanum-engine signatures --export DIR --out FILE
     tympanum-engine verify --export DIR
+    tympanum-engine replay --export DIR --changes FILE --out DIR [--threads 8]
+    tympanum-engine errors --export DIR --predicted DIR --after DIR [--changes FILE] [--threads 8]
+                           [--route-margin-setup 10] [--route-margin-hold 5] [--swap-margin 2]
+                           [--near-floor-setup 30] [--near-floor-hold 20]
 
 Two diagnostic commands read one Liberty cell and print what the engine computes, for tests and for comparison with OpenSTA::
 
@@ -228,6 +232,15 @@ The outputs of ``optimize``:
      - key, value
 
 A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``wall_s``, ``peak_mb`` and ``threads``.
+
+``replay`` reads a ``changes.tsv`` made for the same export, commits its rows through the timer in order with no optimization, and writes ``predicted_SCENE.tsv`` as ``optimize`` does. Given the ``changes.tsv`` of an ``optimize`` run, it writes that run's predicted files byte for byte. The one exception is a run that changed a cell on a removed buffer's nets before the removal and changed it again or undid it afterwards, because a row keeps only the cell's last master while the removal's estimate took the loads of the moment. A removal whose ``from`` is not the export's master is made from that master, because the run resized the cell before it removed it. The change set is bad input when its header names another design or netlist, or when a row names an unknown kind or instance, an instance that an earlier row named or removed, a ``from`` other than the export's master (removals aside), a ``to`` outside the cell's candidate masters, a ``to`` on a removal, an input net other than the buffer's, or two cells that are not an inverter pair.
+
+``errors`` measures a prediction against a later export of the same block, made after the changes were applied, rerouted and extracted. ``--predicted`` is a folder written by ``optimize`` or ``replay`` for the start export ``--export``, and ``--after`` the later export. Checks are matched by pin, kind, analysis, transition and tag. A first table gives, for each scene, the rows of each side, the rows matched, the rows found on one side only and the rows without a slack. The main table gives, for each scene and analysis, the actual minus the predicted slack over the checks that moved by more than 0.01 ps (in the files' four decimals) in the prediction or after: the count, the worst, the 0.1st and 1st percentiles (nearest rank), the median, and the count below minus the route margin. Its 0.1st percentile is the 99.9th percentile of the optimistic error from which the route margins are set. ``--changes`` names the set that was applied. The main table then covers only the checks in its fan-out (the fan-out of each changed cell's outputs and of the drivers of its inputs), and two tables follow with the same columns:
+
+* the checks of the main table that are predicted less than ``--near-floor-setup`` or ``--near-floor-hold`` above their floor, the lesser of the start slack and ``--swap-margin``;
+* the reroute noise, the after slack minus the start slack, over every matched check outside the fan-out.
+
+The predicted folder is bad input when a file is missing, when a header names another design, netlist or version, when a row is not a check of the start export or its ``start`` differs from the export's slack, or when a check of the start has no row. An after export of another design, or one that lacks a scene of the start, is bad input as well.
 
 The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and clock arrivals at endpoints are fixed, because the clock network is never edited. A register's setup or hold time still moves with its data slew, through the check's own table, as it does in OpenSTA.
 

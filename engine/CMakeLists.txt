@@ -27,6 +27,8 @@ add_library(tympanum_engine STATIC
   src/design.cc
   src/timer.cc
   src/optimizer.cc
+  src/replay.cc
+  src/errors.cc
   src/signatures.cc
 )
 target_include_directories(tympanum_engine PUBLIC src)

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <iostream>
@@ -11,10 +12,12 @@
 #include <unordered_map>
 
 #include "design.hh"
+#include "errors.hh"
 #include "leakage.hh"
 #include "liberty.hh"
 #include "optimizer.hh"
 #include "parallel.hh"
+#include "replay.hh"
 #include "run_stats.hh"
 #include "signatures.hh"
 #include "spef.hh"
@@ -63,7 +66,7 @@ Arguments parseArguments(int argc, char **argv)
 {
   Arguments arguments;
   if (argc < 2)
-    throw InputError("usage: tympanum-engine optimize|leakage|signatures|verify|table|cell-leakage [options]");
+    throw InputError("usage: tympanum-engine optimize|replay|errors|leakage|signatures|verify|table|cell-leakage [options]");
   arguments.command = argv[1];
   for (int i = 2; i < argc; i++) {
     std::string word = argv[i];
@@ -306,6 +309,31 @@ std::vector<float> pathResistances(const Design &design, ThreadPool &pool)
   return resistance;
 }
 
+void makeFolder(const std::string &folder)
+{
+  mkdir(folder.c_str(), 0777);
+  struct stat info {};
+  if (stat(folder.c_str(), &info) != 0 || !S_ISDIR(info.st_mode))
+    throw InputError("cannot create output folder " + folder);
+}
+
+void writePredicted(const Design &d, const Timer &timer, const std::string &out)
+{
+  for (size_t scene = 0; scene < d.scenes.size(); scene++) {
+    std::string name = "predicted_" + d.scenes[scene].name;
+    TsvWriter file(out + "/" + name + ".tsv", outputHeader(d, name),
+                   {"pin", "kind", "el", "rf", "tag", "start", "predicted"});
+    const auto &checks = d.scene_data[scene].checks;
+    for (size_t row = 0; row < checks.size(); row++) {
+      const CheckRow &check = checks[row];
+      file.row({d.pins[check.pin].name, checkKindName(check.kind), check.el == Late ? "late" : "early",
+                check.rf == Rise ? "r" : "f", d.tags[check.tag], formatNumber(check.slack, 4),
+                formatNumber(timer.slack(static_cast<int>(scene), static_cast<int>(row)), 4)});
+    }
+    file.close();
+  }
+}
+
 int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock &clock)
 {
   std::string out = arguments.required("out");
@@ -331,10 +359,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
 
   auto design = readExport(arguments.required("export"), pool);
   Design &d = *design;
-  mkdir(out.c_str(), 0777);
-  struct stat info {};
-  if (stat(out.c_str(), &info) != 0 || !S_ISDIR(info.st_mode))
-    throw InputError("cannot create output folder " + out);
+  makeFolder(out);
 
   Timer timer(d, pool, options.margins);
   bool removals = false;
@@ -387,19 +412,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
                 entry.detail.empty() ? "-" : entry.detail});
     file.close();
   }
-  for (size_t scene = 0; scene < d.scenes.size(); scene++) {
-    std::string name = "predicted_" + d.scenes[scene].name;
-    TsvWriter file(out + "/" + name + ".tsv", outputHeader(d, name),
-                   {"pin", "kind", "el", "rf", "tag", "start", "predicted"});
-    const auto &checks = d.scene_data[scene].checks;
-    for (size_t row = 0; row < checks.size(); row++) {
-      const CheckRow &check = checks[row];
-      file.row({d.pins[check.pin].name, checkKindName(check.kind), check.el == Late ? "late" : "early",
-                check.rf == Rise ? "r" : "f", d.tags[check.tag], formatNumber(check.slack, 4),
-                formatNumber(timer.slack(static_cast<int>(scene), static_cast<int>(row)), 4)});
-    }
-    file.close();
-  }
+  writePredicted(d, timer, out);
   {
     TsvWriter file(out + "/summary.tsv", outputHeader(d, "summary"), {"key", "value"});
     file.row({"phase", phase});
@@ -428,6 +441,61 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   return 0;
 }
 
+int commandReplay(const Arguments &arguments, ThreadPool &pool)
+{
+  std::string out = arguments.required("out");
+  std::string changes_path = arguments.required("changes");
+  auto design = readExport(arguments.required("export"), pool);
+  Design &d = *design;
+  std::vector<ChangeRow> changes = readChangeSet(d, changes_path);
+  makeFolder(out);
+
+  Margins margins;
+  Timer timer(d, pool, margins);
+  bool removals = std::any_of(changes.begin(), changes.end(),
+                              [](const ChangeRow &change) { return isRemoval(change.kind); });
+  if (removals)
+    timer.setPathResistance(pathResistances(d, pool));
+  double leakage_start = d.totalLeakage();
+  applyChangeSet(timer, changes);
+  writePredicted(d, timer, out);
+
+  std::map<std::string, int> counts;
+  for (const ChangeRow &change : changes)
+    counts[moveKindName(change.kind)]++;
+  std::printf("changes %zu\n", changes.size());
+  for (auto &[kind, count] : counts)
+    std::printf("%s %d\n", kind.c_str(), count);
+  std::printf("leakage_start %.3f pW\nleakage_predicted %.3f pW\n", leakage_start, d.totalLeakage());
+  return 0;
+}
+
+int commandErrors(const Arguments &arguments, ThreadPool &pool)
+{
+  ErrorOptions options;
+  options.route_setup = arguments.number("route-margin-setup", options.route_setup);
+  options.route_hold = arguments.number("route-margin-hold", options.route_hold);
+  options.swap_margin = arguments.number("swap-margin", options.swap_margin);
+  options.near_setup = arguments.number("near-floor-setup", options.near_setup);
+  options.near_hold = arguments.number("near-floor-hold", options.near_hold);
+  std::string start_folder = arguments.required("export");
+  std::string after_folder = arguments.required("after");
+  std::string predicted = arguments.required("predicted");
+  std::string changes_path = arguments.get("changes", "");
+
+  auto start = readExport(start_folder, pool);
+  auto after = readExport(after_folder, pool);
+  std::vector<uint8_t> cone;
+  if (!changes_path.empty()) {
+    std::vector<ChangeRow> changes = readChangeSet(*start, changes_path);
+    Margins margins;
+    Timer timer(*start, pool, margins);
+    cone = changeCone(timer, changes);
+  }
+  reportErrors(*start, *after, predicted, changes_path.empty() ? nullptr : &cone, options);
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char **argv)
@@ -438,7 +506,8 @@ int main(int argc, char **argv)
   try {
     Arguments arguments = parseArguments(argc, argv);
     bool export_command = arguments.command == "optimize" || arguments.command == "leakage"
-      || arguments.command == "signatures" || arguments.command == "verify";
+      || arguments.command == "signatures" || arguments.command == "verify"
+      || arguments.command == "replay" || arguments.command == "errors";
     if (export_command) {
       threads = threadCount(arguments);
       ThreadPool pool(threads);
@@ -448,6 +517,10 @@ int main(int argc, char **argv)
         status = commandLeakage(arguments, pool);
       else if (arguments.command == "signatures")
         status = commandSignatures(arguments, pool);
+      else if (arguments.command == "replay")
+        status = commandReplay(arguments, pool);
+      else if (arguments.command == "errors")
+        status = commandErrors(arguments, pool);
       else
         status = commandVerify(arguments, pool);
     }

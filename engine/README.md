@@ -23,6 +23,7 @@ It needs a C++17 compiler, CMake and zlib (the ASAP7 Liberty files are gzipped).
 | design.cc | export reader and the design model |
 | timer.cc | incremental timer in differences from OpenSTA |
 | optimizer.cc | Lagrangian relaxation, greedy recovery, restore |
+| replay.cc, errors.cc | replay of a change set, and predicted slack against a later export |
 | signatures.cc | change-list signatures |
 | parallel.cc, run_stats.cc, hash.cc, tsv.cc, text_file.cc | thread pool, wall time and memory, SHA-256 and FNV-1a, tables, file input |
 
