@@ -34,7 +34,7 @@ All 306 electrical misses were max-transition on two merged nets (four sibling b
 
 Checks with no changed cell in their fan-in moved by at most 3.0 ps (late) and 4.9 ps (early) at func_slow. Two tight memory inputs were broken by that noise alone (+1.16 to -0.22 ps and +0.08 to -0.09 ps).
 
-These figures were made by an analysis of the run's exports outside the repository. They are not rebuilt by a make target.
+`tympanum-engine errors` (3361b73) reproduces these figures from the run's exports, E0 against the export after round 1, with the changes of the physical set.
 
 ## Faults found
 

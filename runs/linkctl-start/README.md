@@ -1,0 +1,41 @@
+# Full-size linkctl, stock-flow start
+
+`make start` took the full-size linkctl (twelve fakeram7_256x32, 42,975 cells after synthesis by signoff's count) through ORFS on asap7 with flow/linkctl/config.mk. This is the frozen start that the tool and the baseline run from. The sources and settings are those of 671d4ef. The figures come from signoff's run with the timing and layout groups (`--only timing,layout`, as flow/judge.mk runs it) and are listed in figures.tsv, which flow/linkctl/start_figures.py generated from that run.
+
+| figure | value |
+|---|---|
+| clocks | core 800 ps, tx 720 ps, rx 720 ps; lowrate core 1,600 ps |
+| setup at SS, func and lowrate | -8.0 ps on tx_fifo to the tx framer's CRC, 11 endpoints, -44.4 ps in all |
+| setup miss against the period | 1.1% of 720 ps, within the 5% that the requirements allow |
+| hold at FF, func and lowrate | +16.8 ps, no endpoint failing |
+| hold at SS and TT | +61.7 ps, +37.4 ps |
+| standard-cell leakage at FF, memories out | 51.21 uW |
+| standard cells | 48,369 (RVT 30,591, LVT 11,735, SLVT 6,043: 36.8% LVT or SLVT) |
+| cell area | 6,147.4 um2 |
+| utilization | 69.4% of the core, memories included |
+| max-transition, max-capacitance | no violation in any scene; Liberty and the SDC set no fanout limit |
+
+signoff's timing and layout groups pass but for the setup miss above (placement, macros, grid, routing, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions). Its decks and logic groups were run on the same layout, and are recorded below.
+
+## Attempts
+
+The full-size flow was run eight times while the floorplan and repair settings were set from the reports. The first four were stopped in placement or the clock-tree stage when a setting changed.
+
+| run | settings | setup at SS | hold at FF | outcome |
+|---|---|---|---|---|
+| 5 | memories in one row along the top, hold repaired to 15 ps | -23.2 ps (flow's own report) | +13.4 ps (flow's own report) | 1,011 endpoints failed setup at global route. Its layout was overwritten by the next runs before signoff judged it |
+| 6 | memories in two rows, top and bottom | - | - | 3,933 endpoints failed setup at global route, against 1,011 with one row, because the receive banks' address and data were split over 80 um. Stopped |
+| 7 | one row, hold 15 ps | -31.3 ps (signoff) | -1.4 ps on two memory inputs (signoff) | not taken, for the hold misses at FF. Used for the tool's trial run (runs/linkctl-trial) |
+| 8 | one row, hold repaired to 30 ps | -8.0 ps (signoff) | +16.8 ps (signoff) | the start |
+
+In run 7, hold at the memories' inputs fell by up to 16 ps from global to detailed routing, so the margin was raised to 30 ps. The clock-tree stage's hold repair still stopped short of that margin (RSZ-0064, 2,405 endpoints), but global route's repair inserted 85 more hold buffers and met it. Setup also came out better than in run 7: global route's setup repair reached -24.4 ps against -31.9 ps before the power recovery, which then left it at -24.4 ps against -43.4 ps.
+
+## Step times
+
+On 8 cores beside other work, in two invocations (the second resumed at global route): synthesis 72 s, floorplan 11 s, placement 253 s, clock tree and repair 1,541 s, global route and repair 4,376 s (setup and hold repair 3,381 s, power recovery 671 s), detailed route 1,599 s, finish 146 s, GDS 31 s, 8,029 s in all. signoff's closing notes give about 100 minutes for a flat block of this size on 8 cores. Repair at global route takes most of the difference.
+
+## Decks and logic
+
+`signoff run signoff/linkctl.toml --only decks,logic` on the start was still running when this record was written.
+
+placement.png shows the placement (flow/linkctl/placement_png.py): SLVT cells red, LVT orange, RVT grey, memories blue. The memories' instance names are drawn over their outlines.
