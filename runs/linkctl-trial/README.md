@@ -21,20 +21,20 @@ Both rounds routed every changed net with no marker and no open net. Round 1 bro
 
 Round 1's change set was compared, check by check, with the extracted timing after the reroute: the engine's own prediction, and the same change set replayed through the estimate of 4c1b2f4 (separate late and early estimates for a merged net). Actual minus predicted slack, over the checks that moved, in ps (negative is optimistic):
 
-| scene | analysis | earlier estimate, worst / 0.1% | present estimate, worst / 0.1% | present, 0.1% near the floor |
+| scene | analysis | earlier estimate, worst / 0.1% | present estimate, worst / 0.1% | present, near the floor, worst / 0.1% |
 |---|---|---|---|---|
-| func_slow | late | -67.0 / -41.5 | -18.4 / -14.6 | -8.1 |
-| func_slow | early | -51.5 / -39.7 | -18.7 / -7.5 | +0.4 |
-| func_fast | late | -73.5 / -47.4 | -24.6 / -19.1 | not tabulated |
-| func_fast | early | -26.9 / -22.6 | -11.0 / -4.7 | -0.8 |
+| func_slow | late | -67.0 / -41.5 | -18.4 / -14.6 | -8.1 / -6.8 |
+| func_slow | early | -51.5 / -39.7 | -18.7 / -7.5 | +0.9 (3 checks) |
+| func_fast | late | -73.5 / -47.4 | -24.6 / -19.1 | no check |
+| func_fast | early | -26.9 / -22.6 | -11.0 / -4.7 | -0.7 / -0.2 |
 
-Near the floor means predicted below 40 ps (late) or 25 ps (early). The earlier estimate predicted every one of the 234 checks that its changes broke at or above its floor plus the route margin. The present one predicts all 234 below zero, and never above the actual slack. Its remaining optimistic error is on the late side, where the router's new Steiner tree shares more resistance with the added loads than the driver-to-buffer wire that the estimate charges. On the early side, OpenSTA's effective capacitance makes the driver of a resistive merged net faster than the lumped load gives.
+Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor. The route margins of the specification (10 ps late, 5 ps early) cover the present estimate's error there, though not over all moved checks. errors_earlier_estimate.txt (the run's own prediction) and errors_present_estimate.txt (the same changes through `tympanum-engine replay`) are the output of `tympanum-engine errors` (3361b73) on the run's exports, with lowrate and the reroute noise.
+
+The earlier estimate predicted every one of the 234 checks that its changes broke at or above its floor plus the route margin. The present one predicts all 234 below zero, and never above the actual slack. Its remaining optimistic error is on the late side, where the router's new Steiner tree shares more resistance with the added loads than the driver-to-buffer wire that the estimate charges. On the early side, OpenSTA's effective capacitance makes the driver of a resistive merged net faster than the lumped load gives.
 
 All 306 electrical misses were max-transition on two merged nets (four sibling buffers removed on one net, and two buffers on another), whose pins were clear of the limit at the start. The present estimate predicts both above the 10% electrical margin, and its physical set no longer contains either change.
 
-Checks with no changed cell in their fan-in moved by at most 3.0 ps (late) and 4.9 ps (early) at func_slow. Two tight memory inputs were broken by that noise alone (+1.16 to -0.22 ps and +0.08 to -0.09 ps).
-
-`tympanum-engine errors` (3361b73) reproduces these figures from the run's exports, E0 against the export after round 1, with the changes of the physical set.
+Checks with no changed cell in their fan-in moved by at most 3.0 ps (late) and 4.9 ps (early) at func_slow, and by 15.3 ps (early) at lowrate_slow, where the divider's clock net moved (below). Two tight memory inputs were broken by that noise alone (+1.16 to -0.22 ps and +0.08 to -0.09 ps).
 
 ## Faults found
 
