@@ -28,6 +28,10 @@ set(engine_tests
   removal_median
   bad_input
   signatures
+  replay
+  replay_bad_input
+  errors
+  errors_bad_input
 )
 
 foreach(test ${engine_tests})

@@ -361,3 +361,79 @@ proc rehash {dir} {
   rewrite $dir/manifest.tsv "meta\tnetlist\t\[0-9a-f\]+" "meta\tnetlist\t$hash"
   reseal $dir
 }
+
+# REFUSALS
+# A refused input exits with 2 and prints one error line on stderr, with
+# nothing else there but the wall time line. The error line must match
+# words, which name the fault.
+proc check_refusal {result what words} {
+  check [expr {[dict get $result status] == 2}] "$what: exits with 2"
+  set errors {}
+  set others 0
+  foreach line [split [string trim [dict get $result stderr]] \n] {
+    if {[regexp {^tympanum-engine: error: \S} $line]} {
+      lappend errors $line
+    } elseif {$line ne "" && ![regexp {^tympanum-engine: wall } $line]} {
+      incr others
+    }
+  }
+  check [expr {[llength $errors] == 1 && $others == 0}] \
+    "$what: prints exactly one error line ([llength $errors], other lines: $others)"
+  check [expr {[llength $errors] == 1 && [regexp -nocase -- $words [lindex $errors 0]]}] \
+    "$what: the error line names the fault ($words)"
+}
+
+# ENGINE FOLDERS
+proc read_bytes {path} {
+  set channel [open $path rb]
+  set data [read $channel]
+  close $channel
+  return $data
+}
+
+proc scenes_of {export} {
+  set scenes {}
+  foreach row [read_table $export/scenes.tsv] {
+    lappend scenes [dict get $row scene]
+  }
+  return $scenes
+}
+
+# Both folders must hold a predicted file for every scene of the export,
+# and no other, with the same bytes.
+proc same_predictions {export expected actual what} {
+  set scenes [scenes_of $export]
+  set wanted [lsort [lmap scene $scenes {string cat predicted_$scene.tsv}]]
+  set found [lsort [glob -nocomplain -tails -directory $actual predicted_*.tsv]]
+  check [expr {$found eq $wanted}] "$what: predicted files [join $found {, }] are those of the scenes"
+  foreach scene $scenes {
+    set name predicted_$scene.tsv
+    if {![file exists $expected/$name] || ![file exists $actual/$name]} {
+      check 0 "$what: $name is written by both runs"
+      continue
+    }
+    check [expr {[read_bytes $expected/$name] eq [read_bytes $actual/$name]}] \
+      "$what: $name is byte for byte the same"
+  }
+}
+
+# TABLE EDITS
+# A table as its header line, its column line and its rows, each row a
+# list of values in column order.
+proc table_parts {path} {
+  set channel [open $path]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set rows [lmap line [lrange $lines 2 end] {split $line \t}]
+  return [list [lindex $lines 0] [lindex $lines 1] $rows]
+}
+
+proc write_table {path header columns rows} {
+  set channel [open $path w]
+  puts $channel $header
+  puts $channel $columns
+  foreach row $rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+}
