@@ -36,6 +36,6 @@ On 8 cores beside other work, in two invocations (the second resumed at global r
 
 ## Decks and logic
 
-`signoff run signoff/linkctl.toml --only decks,logic` on the start was still running when this record was written.
+`signoff run signoff/linkctl.toml --only decks,logic` on the start passed every check it ran (size, structure, equiv, crossings, lvs, rtl, drc) in 816 s on 3 cores (decks_logic.txt). The DRC deck ran on 36 of the die's 169 windows, and 13,373 markers in 14 rules that stock blocks also break were not judged, as signoff's notes say. asap7 has no LVS deck, so signoff traced the GDS's metal and vias to the cells' pins. The frozen-logic check had nothing to judge, and the function group (bench, coverage, mutants, gate-level simulation) was not run on this start.
 
 placement.png shows the placement (flow/linkctl/placement_png.py): SLVT cells red, LVT orange, RVT grey, memories blue. The memories' instance names are drawn over their outlines.
