@@ -41,11 +41,12 @@ CI_JOBS ?= 4
 CI_START_CORES ?= 10
 CI_RECOVER_CORES ?= 8
 CI_BASELINE_CORES ?= 5
+CI_JUDGE_CORES ?= 10
 CI_FAULTS_JOBS ?= 2
 
 test:
 	@t0=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(CI_JOBS) unit judge-selftest tcl-test start-small LINKCTL_SMALL_CORES=$(CI_START_CORES) && \
 	$(MAKE) --no-print-directory -j 2 e2e-small faults FAULTS_PASSED="unit tcl-test" E2E_RECOVER_CORES=$(CI_RECOVER_CORES) \
-	    E2E_BASELINE_CORES=$(CI_BASELINE_CORES) FAULTS_JOBS=$(CI_FAULTS_JOBS); status=$$?; \
+	    E2E_BASELINE_CORES=$(CI_BASELINE_CORES) E2E_JUDGE_CORES=$(CI_JUDGE_CORES) FAULTS_JOBS=$(CI_FAULTS_JOBS); status=$$?; \
 	echo "step test: $$(( $$(date +%s) - t0 )) s, status $$status"; exit $$status

@@ -10,6 +10,8 @@ E2E_LEAKAGE_TOLERANCE ?= 0.5   # percent
 # side by side on 4 and 2 cores.
 E2E_RECOVER_CORES ?= 4
 E2E_BASELINE_CORES ?= 2
+# The judge reroutes the tool's nets for the no-edit run, and times 16 scenes in all.
+E2E_JUDGE_CORES ?= 4
 
 .PHONY: e2e-small e2e-leakage-small
 e2e-small:
@@ -27,7 +29,7 @@ e2e-small:
 	  wait $$baseline && [ $$recover -eq 0 ]; } && \
 	step leakage-small e2e-leakage-small && \
 	step signoff-result-small $(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json && \
-	step judge-small judge-small; status=$$?; \
+	step judge-small -j 4 judge-small JUDGE_CORES=$(E2E_JUDGE_CORES); status=$$?; \
 	grep -E '^(PASS|FAIL|JUDGE)' $(E2E_ROOT)/judge-small.log 2>/dev/null; \
 	echo "step e2e-small: $$(( $$(date +%s) - started )) s, status $$status"; \
 	exit $$status

@@ -136,3 +136,17 @@ We then ran `make recover-small RECOVER_CORES=6` and `make judge-small JUDGE_COR
 | cell area | 1052.822 um2 | 1052.822 um2 | |
 
 The tool kept 1,551 swaps (RVT 5,706, LVT 1,656, SLVT 921 afterwards, from RVT 4,487, LVT 2,061, SLVT 1,735) and no physical change. The routed round rerouted its physical set cleanly, found 2 broken checks and blamed 3 changes, and with one routed round it fell back to the start, as in the first run. The swap waves broke 27, 4 and 2 checks, and the final check found none. The tool took 999 s on 6 cores: the routed round 385 s for edit and route, each swap wave about 110 s, the final check about 130 s. The baseline's run took 500 s on 6 cores, the result rerouted no net, so the no-edit layout is the start itself.
+
+## Third run: physical changes kept
+
+With the separate late and early estimates for a removed buffer's merged net (4c1b2f4) and the exporter's generated-clock nets (3e7c672, d1779d3), we ran `make recover-small RECOVER_CORES=3` on the same start beside the full-size runs, and judged it with `make judge-small` on 2 cores, reusing the start's and the baseline's signoff runs. Every bar passes (judge-run3.txt):
+
+| figure (signoff) | start | result | baseline |
+|---|---|---|---|
+| standard-cell leakage at FF | 13.64 uW | 8.579 uW (-37.1%) | 12.65 uW (-7.3%) |
+| setup WNS and TNS at SS, both modes | 0.0 ps | 0.0 ps | |
+| worst hold, func and lowrate at FF | +7.0 ps | +7.0 ps | |
+| new electrical violations | | 0 | |
+| cell area | 1052.822 um2 | 1037.294 um2 (-1.47%) | |
+
+For the first time the routed round was kept: 196 buffer removals and 27 resizes, 213 nets rerouted with no marker, no broken check and no electrical miss. The swap set then kept 1,386 swaps, with 191 reverted over three waves (29, 2 and 2 broken checks) and two final checks. The tool took 1,653 s on 3 cores, 716 s of it in the routed round. The no-edit reroute of the same 212 nets took 867 s on 2 cores.
