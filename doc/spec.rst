@@ -108,7 +108,7 @@ The engine keeps all of the following, in every scene.
 * **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
 * **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. Default 2 ps.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
-* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``).
+* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
 * **Area.** Total standard-cell area stays at or below the start.
 
 The margins' defaults are a first setting. They are derived from measured errors once runs exist: the swap margin from the engine against OpenSTA before reroute, and the route margins from OpenSTA before reroute against OpenSTA after it, at the 99.9th percentile. The run that sets each one is named in Margins below.

@@ -1336,6 +1336,8 @@ bool Timer::propagate(int scene, const Move &move, Overlay &overlay, bool commit
     }
   }
   for (auto &[pin, change] : overlay.fanout_change) {
+    if (change > 0 && static_cast<int>(fanout_[pin].size()) + change > MergedLoadLimit)
+      fail(pin, -1, 0, Late, 2);
     float limit = s.limit[pin][2];
     float start = s.value_start[pin][2];
     if (std::isnan(limit) || std::isnan(start) || change <= 0)

@@ -124,6 +124,9 @@ public:
   // have at a corner (fF/um), and the span allowance for pin offsets (um).
   float wireFloor(int corner) const { return wire_floor_[corner]; }
   static constexpr float SpanAllowance = 2.0f;
+  // The router's tree for a merged net of more loads outgrows the span-based wire estimate, so the
+  // far loads' slew is underestimated (58 to 77 loads reached 374 to 396 ps against 225 predicted).
+  static constexpr int MergedLoadLimit = 32;
 
   // Wire capacitance of a net for one analysis. A merged net has a lower
   // figure for early analysis than for late.
