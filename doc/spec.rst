@@ -30,7 +30,7 @@ The command::
         [-activity FILE -activity_scope SCOPE] \
         [-dont_use PATTERNS] [-dont_touch PATTERNS] \
         [-threads 8] [-passes 1] [-rounds 2] \
-        [-swap_margin 2] [-route_margin_setup 10] [-route_margin_hold 5] \
+        [-swap_margin 6.5] [-route_margin_setup 10] [-route_margin_hold 5] \
         [-noise 2] [-electrical_margin 0.10] \
         -platform_dir DIR -out DIR
 
@@ -106,7 +106,7 @@ Constraints
 The engine keeps all of the following, in every scene.
 
 * **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
-* **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. Default 2 ps.
+* **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. The tool's default is 6.5 ps (Margins below). The engine's own command line defaults to 2 ps, which its tests use, and the tool always passes its margins.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
 * **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
 * **Area.** Total standard-cell area stays at or below the start.
@@ -338,35 +338,35 @@ The no-edit run destroys and reroutes the nets in ``rerouted_nets.txt`` with no 
 Margins
 -------
 
-The first measurement is the run recorded in runs/linkctl_small-recover (reduced linkctl, one pass, one routed round). Predicted minus actual check slack, optimistic side, at the 99.9th percentile:
+Each margin is set from the engine's measured error against OpenSTA at the 99.9th percentile, on the optimistic side.
 
 .. list-table::
    :header-rows: 1
 
    * - margin
      - default
-     - measured
+     - measured, optimistic side at the 99.9th percentile
      - from
    * - swap
-     - 2 ps
-     - 6.3 ps at func_slow, 1.1 ps at func_fast
-     - the engine against OpenSTA after the swap round, same parasitics
+     - 6.5 ps
+     - 6.3 ps at func_slow (reduced block, second run); 5.1 ps at func_slow, 7.1 ps worst (full size, first swap wave)
+     - the engine against OpenSTA after a swap wave, same parasitics
    * - route, setup
      - 10 ps
-     - 10.9 ps at func_slow
+     - 6.8 ps near the floor, 8.1 ps worst (full-size trial, present estimate); 4.2 ps near the floor (reduced block, third run)
      - the engine against OpenSTA after the routed round
    * - route, hold
      - 5 ps
-     - 5.4 ps at func_fast
+     - 0.2 ps near the floor, 0.7 ps worst (full-size trial); 0.1 ps (reduced block, third run)
      - the engine against OpenSTA after the routed round
    * - noise
      - 2 ps
-     - not measured
-     - the no-edit run at full size, twice
+     - 1.6 to 2.8 ps (late), 1.8 to 3.7 ps (early) on checks with no change in their fan-in
+     - OpenSTA before and after a routed round; the no-edit runs at full size are recorded in runs/linkctl-recover
 
-The defaults have not yet been moved to the measured figures. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so the low swap margin costs waves (three in the recorded run) and not correctness. The worst single error of that routed round was a hold check at +8.9 ps predicted and -1.0 ps after reroute, behind two hold buffers removed in series, far beyond the hold margin. The removal estimate above replaced one that used the summed wire and the series resistance for early analysis as well.
+The runs are runs/linkctl_small-recover, runs/linkctl-trial and runs/linkctl-recover, and the figures come from ``tympanum-engine errors`` on their exports. Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor, where a margin decides whether a change is kept. The swap margin was raised from its first setting of 2 ps to cover both measurements. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so a low swap margin costs waves (the full-size run's first wave broke 99 checks and reverted 432 swaps) and not correctness. The route margins cover the present estimate's error near the floor in both runs, so they stand. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile, on checks far from their floor. The full-size run's first round (runs/linkctl-recover) merged three nets of 58 to 77 loads whose slew the estimate missed by about 150 ps, with late errors up to 65 ps downstream. Such removals are now refused (Constraints, Electrical). The noise option has not been moved until the no-edit runs are compared.
 
-The second run's routed round (210 removals and 28 resizes, routed cleanly) was replayed through both estimates and compared with its extracted timing, over every check that moved. Predicted minus actual, optimistic side:
+The reduced block's second routed round (210 removals and 28 resizes, routed cleanly) was replayed through both estimates and compared with its extracted timing, over every check that moved. Predicted minus actual, optimistic side:
 
 .. list-table::
    :header-rows: 1
