@@ -26,6 +26,7 @@ set(engine_tests
   removal_side_load
   removal_electrical
   removal_median
+  removal_fanout
   bad_input
   signatures
   replay
