@@ -31,7 +31,7 @@ The command::
         [-dont_use PATTERNS] [-dont_touch PATTERNS] \
         [-threads 8] [-passes 1] [-rounds 2] \
         [-swap_margin 6.5] [-route_margin_setup 10] [-route_margin_hold 5] \
-        [-noise 2] [-electrical_margin 0.10] \
+        [-noise 3] [-electrical_margin 0.10] \
         -platform_dir DIR -out DIR
 
 Each ``-corner`` gives the corner's name, its role (``slow`` or ``fast``) and its Liberty files. ``-platform_dir`` gives the LEF, the RC rules, the GDS layer map and the fill and tap masters. ``-out`` must not exist. Related commands:
@@ -360,11 +360,11 @@ Each margin is set from the engine's measured error against OpenSTA at the 99.9t
      - 0.2 ps near the floor, 0.7 ps worst (full-size trial); 0.1 ps (reduced block, third run)
      - the engine against OpenSTA after the routed round
    * - noise
-     - 2 ps
+     - 3 ps
      - 1.6 to 2.8 ps (late), 1.8 to 3.7 ps (early) on checks with no change in their fan-in
      - OpenSTA before and after a routed round; the no-edit runs at full size are recorded in runs/linkctl-recover
 
-The runs are runs/linkctl_small-recover, runs/linkctl-trial and runs/linkctl-recover, and the figures come from ``tympanum-engine errors`` on their exports. Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor, where a margin decides whether a change is kept. The swap margin was raised from its first setting of 2 ps to cover both measurements. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so a low swap margin costs waves (the full-size run's first wave broke 99 checks and reverted 432 swaps) and not correctness. The route margins cover the present estimate's error near the floor in both runs, so they stand. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile, on checks far from their floor. The full-size run's first round (runs/linkctl-recover) merged three nets of 58 to 77 loads whose slew the estimate missed by about 150 ps, with late errors up to 65 ps downstream. Such removals are now refused (Constraints, Electrical). The noise option has not been moved until the no-edit runs are compared.
+The runs are runs/linkctl_small-recover, runs/linkctl-trial and runs/linkctl-recover, and the figures come from ``tympanum-engine errors`` on their exports. Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor, where a margin decides whether a change is kept. The swap margin was raised from its first setting of 2 ps to cover both measurements. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so a low swap margin costs waves (the full-size run's first wave broke 99 checks and reverted 432 swaps) and not correctness. The route margins cover the present estimate's error near the floor in both runs, so they stand. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile, on checks far from their floor. The full-size run's first round (runs/linkctl-recover) merged three nets of 58 to 77 loads whose slew the estimate missed by about 150 ps, with late errors up to 65 ps downstream. Such removals are now refused (Constraints, Electrical). The noise band was raised from 2 ps to 3 ps, the largest late figure at the 99.9th percentile. At 2 ps the first full-size run (runs/linkctl-recover) fell back at its final check, because a lowrate output check of the forwarded clock, 810.8 ps short at the start and on no changed path, came out 2.02 ps worse after the reroute, and no swap can repair a clock path.
 
 The reduced block's second routed round (210 removals and 28 resizes, routed cleanly) was replayed through both estimates and compared with its extracted timing, over every check that moved. Predicted minus actual, optimistic side:
 

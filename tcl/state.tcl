@@ -5,7 +5,7 @@ proc tympanum::option_spec {} {
     {-odb value ""} {-verilog value ""} {-mode repeat {}} {-corner repeat {}} {-spef repeat {}}
     {-rcx_rules value ""} {-activity value ""} {-activity_scope value ""}
     {-dont_use value "default"} {-dont_touch value ""} {-threads value 8} {-passes value 1} {-rounds value 2}
-    {-swap_margin value 6.5} {-route_margin_setup value 10} {-route_margin_hold value 5} {-noise value 2}
+    {-swap_margin value 6.5} {-route_margin_setup value 10} {-route_margin_hold value 5} {-noise value 3}
     {-electrical_margin value 0.10} {-platform_dir value ""} {-out value ""} {-engine value ""}
     {-changes value ""} {-nets value ""} {-reference value ""}
   }
