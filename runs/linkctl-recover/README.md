@@ -1,0 +1,30 @@
+# Tool runs on the full-size linkctl start
+
+Both runs started from the frozen start of runs/linkctl-start, with signoff's activity of the start on its power workload (`signoff --only power`, run apart from the start's timing and layout run so that the tool could begin after 3 minutes), two modes, two corners, one pass and at most two routed rounds.
+
+## First run: fell back at the final check
+
+`make recover RECOVER_CORES=8` with the Tcl layer of 671d4ef and the engine of 9fa7529, beside the baseline (4 cores) and signoff runs (3 cores). It was stopped during its second final check, once the cause below was clear, because the run could only end on the start.
+
+| step | wall |
+|---|---|
+| load and input check | 61 s |
+| export E0 | 252 s |
+| engine, physical set (1,493 removals, 352 resizes, 0.87% predicted) | 38 s, 1,573 MB, 8 threads |
+| round 1: edit and route of 1,904 nets | 1,190 s |
+| round 1: export, comparison, tracing | 503 s |
+| round 2: edit and route of 1,873 nets | 1,181 s |
+| round 2: export, comparison, tracing | 505 s |
+| engine, swap set (4,952 swaps, 8 Vt lowerings, 38.8% predicted) | 85 s, 3,288 MB, 8 threads |
+| each swap wave and final check: edit, export, comparison, tracing | 520 to 580 s |
+
+Round 1 routed cleanly but broke 54 checks and left 454 pins over the 250 ps slew limit, on three merged nets of 58 to 77 loads. Their far loads reached 374 to 396 ps of slew where the engine predicted under 225 ps, and checks downstream moved by up to 65 ps against the prediction. Round 2, without the 30 changes blamed for them, was kept: 1,815 physical changes, no electrical miss, and 3 checks broken with no change on their paths, which were left to the swap round. The swap waves broke 99, 87 and 25 checks and reverted 641 swaps, and the first final check broke 5.
+
+One of round 2's unexplained checks could never pass. The lowrate mode's output check of the forwarded clock core_clk_out was 810.8 ps short at the start, on a clock path with no change, and came out 2.02 ps worse after the reroute, beyond the 2 ps noise band. The swap engine met the other obligation (a receive-FIFO input moved from +0.01 to -0.36 ps) but cannot repair a clock path. Every final attempt, and the checkpoint after them, would have failed on that check, and the run would have fallen back to the start.
+
+Fixes that followed, before the second run:
+- The noise band is 3 ps, the largest late reroute noise at the 99.9th percentile measured on checks with no change in their fan-in (be4ef67).
+- No removal may leave a merged net with more than 32 loads (1b715dc).
+- The swap margin is 6.5 ps, from the swap errors of this run's first wave (5.1 ps at the 99.9th percentile, 7.1 ps worst at func_slow) and of the reduced run (46d1eb0).
+
+signoff does not time the 810.8 ps output check. Its lowrate scene at SS reports 11 failing endpoints, all in the tx framer. Why the tool's OpenSTA session sees it and signoff's does not was not found.
