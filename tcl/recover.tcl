@@ -178,6 +178,18 @@ proc tympanum::recover {args} {
         run_engine $state swap [dict get $checkpoint export] [file join $out engine_pass${pass}_swap] $reference $obligations
       }]
       set final [swap_round $state $pass $checkpoint $swaps $reference $clock_nets]
+      if {[dict get $final result] eq ""} {
+        if {[dict get $checkpoint odb] eq [dict get $start odb]} {
+          fail "no state passes the final check, the start included"
+        }
+        say "pass $pass: the checkpoint fails the final check on a path with no swap, so the swaps are chosen again on the start"
+        set swaps [timed "pass $pass swap set on the start" {
+          run_engine $state swap $e0 [file join $out engine_pass${pass}_swap_start] $reference
+        }]
+        set again [swap_round $state ${pass}_start $start $swaps $reference $clock_nets]
+        dict set again reverted [concat [dict get $final reverted] [dict get $again reverted]]
+        set final $again
+      }
       lappend history [dict create pass $pass physical $physical rounds $rounds swaps $final]
       set result [dict get $final result]
       set saved [leakage_saving $reference [dict get $result export]]

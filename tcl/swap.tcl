@@ -85,9 +85,14 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
   # A fresh extraction of the swapped block moved check slacks by up to 1.6 ps
   # against the checkpoint's parasitics on the reduced linkctl, so the final
   # check can find what the swap waves could not.
+  #
+  # A failure on no swap's path lies in the checkpoint itself (a check that the
+  # reroute moved and the swaps could not repair). The round then stops and
+  # the caller chooses the swaps again on the start.
   set candidates [list [list final_a $physical $kept]]
   set result ""
   set attempt 0
+  set checkpoint_failed 0
   while {[llength $candidates]} {
     set candidates [lassign $candidates candidate]
     lassign $candidate label base swap_list
@@ -97,6 +102,15 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
     if {[dict get $final clean]} {
       set result [dict merge $final [dict create physical $base swaps [dict get $final used]]]
       break
+    }
+    if {$label ne "start" && ![dict size [dict get $final blamed]]} {
+      foreach change [concat $swap_list $physical] {
+        lappend reverted [list $change "reverted: the checkpoint fails the final check on a path with no swap"]
+      }
+      set checkpoint_failed 1
+      if {[dict get $checkpoint odb] ne [dict get $state odb]} break
+      set candidates [list [list start {} {}]]
+      continue
     }
     if {$label in {final_a final_b}} {
       set again {}
@@ -119,8 +133,8 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
       }
     }
   }
-  if {$result eq ""} {
+  if {$result eq "" && !$checkpoint_failed} {
     fail "no state passes the final check, the start included"
   }
-  dict create result $result reverted $reverted waves $waves
+  dict create result $result reverted $reverted waves $waves checkpoint_failed $checkpoint_failed
 }
