@@ -12,8 +12,10 @@ set block [ord::get_db_block]
 set stream [open $::env(NOEDIT_NETS)]
 set names [lsearch -all -inline -not [split [read $stream] \n] {}]
 close $stream
+# The list gives names without the database's escapes before brackets.
 set nets [lmap name $names {
     set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [regsub -all {[][]} $name {\\&}]] }
     if {$net eq "NULL"} { error "noedit: net $name of $::env(NOEDIT_NETS) is not in the start" }
     set net
 }]
