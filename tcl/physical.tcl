@@ -698,7 +698,9 @@ proc tympanum::path_objects {checks} {
     set nets {}
     if {$handle ne ""} {
       set clock [lindex [split $tag @] 0]
-      set arguments [list -to $handle -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+      # The path of the broken transition, which need not be the pin's worst.
+      set to [expr {$rf eq "f" ? "-fall_to" : ($rf eq "r" ? "-rise_to" : "-to")}]
+      set arguments [list $to $handle -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
       if {$clock ne "" && [get_clocks -quiet $clock] ne ""} {
         lappend arguments -from [get_clocks $clock]
       }

@@ -29,7 +29,8 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
   set comparison [timed "$name comparison" { compare_with_start $state $reference $export $start_def [file join $folder block.def] }]
   set used [lmap entry $applied { expr {[dict get $entry status] eq "applied" ? $entry : [continue]} }]
   set paths [timed "$name tracing" { trace_paths $state trace_$name [file join $folder block.odb] $spefs [dict get $comparison broken] }]
-  set start_nets [instance_net_names $reference]
+  # Nets as the swapped block has them: a removal upstream has moved some cells onto the driver's net.
+  set start_nets [instance_net_names $export]
   foreach entry [dict get $comparison electrical] {
     lassign $entry scene pin kind limit was value
     set inst [file dirname $pin]
