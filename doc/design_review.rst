@@ -74,22 +74,22 @@ First review
      - At a start with WNS -20 ps, a side path slowed to its start slack is moved a few ps more by the reroute, and rounds of speed-up repairs cost more leakage than was saved.
      - critical
      - Resizes and removals need the route margin. Cones of endpoints that fail at the start or sit below the route margin get swaps only. Repairs are area-checked.
-     - *open*: the no-edit reroute twice at full size has not been run. The reduced run's baseline broke 23 endpoints that its own no-edit reroute did not, which points at the stock power recovery and not at router noise.
+     - *open*: the no-edit reroute twice at full size was started and stopped unfinished (runs/linkctl-recover); ``make noise`` and judge/noise.tcl are written for it. The reroute noise on checks with no change in their fan-in was measured instead from the routed rounds' exports: 1.6 to 2.8 ps late and 1.8 to 3.7 ps early at the 99.9th percentile (tool specification, Margins). The reduced run's baseline broke 23 endpoints that its own no-edit reroute did not, which points at the stock power recovery and not at router noise.
    * - R13
      - Two passes with export, engine and several routed rounds take more than two hours.
      - major
      - Swaps need no reroute. At most two routed rounds a pass. A 2.5-hour budget for the whole run.
-     - *open* at full size. The reduced run took 865 s for the whole tool, 357 s of it in the routed round (runs/linkctl_small-recover).
+     - *open*: the full-size runs logged every step (runs/linkctl-recover). One routed round took 25 minutes with its export and comparison, and each swap wave or final check about 10, so a run with three waves and two final checks takes about 2 hours, within the budget only while the waves stay few. The engine took 40 s (physical) and 97 s (swap) on 10 threads, at most 3.3 GB. Its time at one thread against eight at full size (``make engine-threads``) was not run.
    * - R14
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical
      - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
-     - *open*: make full has not been run from a clean checkout.
+     - *open*: ``make full`` is written (tests/full.mk) and was not run as one target or from a clean checkout. Step by step, the start took 134 minutes on 8 cores (runs/linkctl-start), its signoff run 16 minutes beside the baseline's 57, and the tool about 2 hours.
    * - R15
      - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
      - major
      - The reduced configuration is sized so that its stock flow takes six minutes or less. CI makes one pass with one routed round. The flow-settings fault is planted where a check catches it without a new stock run.
-     - *open*: CI measured near an hour against the 20-minute aim, because the reduced stock flow takes 19 to 24 minutes (6 planned) and the baseline's ECO route 20 (runs/linkctl_small-recover).
+     - *open*: CI prints each step's wall time. A clean-clone run took 3,232 s beside full-size runs (runs/ci), against the 20-minute aim, because the reduced stock flow takes 17 to 19 minutes (6 planned). The chain now gets the machine's 15 cores.
 
 Second review
 -------------

@@ -45,40 +45,50 @@ Other targets:
 | `make e2e-small` | the reduced chain end to end, as CI runs it |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 | `make model` | the Murphi models of the link protocol (outside CI) |
+| `make noise`, `make noise-small` | a second no-edit reroute under another router seed, and the slack differences between the two |
+| `make engine-threads` | the engine's swap phase on the full-size export at one and eight threads |
+| `make full` | the full-size chain in one target: stock flow, start's signoff beside the baseline, tool, result's signoff beside the no-edit reroute, judge, reroute noise and engine threads (outside CI) |
 
-`make full` (all of the full-size targets from a clean checkout) is not written yet.
+`tympanum-engine replay` and `tympanum-engine errors` give the engine's prediction error against a later export, which is how the margins of the specification are measured.
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The second reduced run used the tool and flow at commit 9e814dd, with the flow settings committed in 01dd6ed, which changed only comments and the memory rule that its start was built with.
+Every figure below names the run that made it. The runs are recorded under `runs/`.
 
-The reduced linkctl (two memories, 8,283 standard cells, runs/linkctl_small-start) went through the stock flow, the tool (one pass, one routed round) and the judge. In the second recorded run (runs/linkctl_small-recover, section Second run), the tool kept 1,551 Vt swaps and cut standard-cell leakage at the fast corner by 36.6% by its own export's figure. The judge passed every bar on it: leakage 8.648 uW against 13.64 uW at the start and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and the same cell area. The first run, on an earlier build of the same start, passed every bar of the judge with a cut of 30.3% against the baseline's 6.6%.
+**Reduced linkctl** (two memories, 8,283 standard cells, runs/linkctl_small-start). The third recorded run (runs/linkctl_small-recover, section Third run, Tcl layer of d1779d3 and engine of 9fa7529, swap margin and noise band then 2 ps) kept the routed round for the first time: 196 buffer removals, 27 resizes and 1,386 Vt swaps. The judge passed every bar: standard-cell leakage at FF 8.579 uW against 13.64 uW at the start (-37.1%) and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and cell area 1.47% below the start.
+
+**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff: it left 441 pins over the slew limit and 498 failing setup endpoints. The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps (0.7% below the start). The leakage bar is therefore not met at full size.
 
 | part | state |
 |---|---|
-| tool specification, review table | written (doc/spec.rst, doc/design_review.rst) |
+| tool specification, review table | written (doc/spec.rst, doc/design_review.rst); margins set from measured errors (Margins) |
 | link protocol models | `make model` passes, three models under five minutes each (doc/link_protocol.rst) |
 | linkctl RTL and bench | both configurations pass signoff's design, bench, coverage and mutant checks and the bench on the synthesized netlist |
-| engine | unit tests pass (`make unit`) |
+| engine | 22 unit tests pass (`make unit`), with the merged-net estimate, replay and errors commands |
 | Tcl layer | its tests pass on the small routed block (`make tcl-test`) |
-| judge | its self-test passes, with a failing case for every bar |
+| judge | its self-test passes, with a failing case for every bar and for the noise script |
 | planted faults | four open rows, all caught by `make faults`: two in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); two earlier rows were shown equivalent |
-| full-size linkctl | start not yet frozen, tool not yet run |
+| full-size linkctl | start frozen and recorded; tool run twice, no judged result, leakage bar not met (known issue 1) |
 | cryptoeng | not built |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **Full size not run.** The full-size linkctl start (44,457 cells after synthesis, twelve memories) has been through the stock flow six times while its core clock and floorplan were set from the reports. No start has been frozen, so its start and baseline figures, the tool's run on it, the no-edit runs (R12, twice), the run-time budget (R13) and `make full` (R14) are all still open.
-2. **CI time.** `make test` takes about an hour against the 20-minute aim (R15). The reduced stock flow takes 17 to 19 minutes where 6 were planned, because the reduced configuration has 8,283 cells (3,000 to 5,000 planned), and the baseline's ECO detailed route of about 1,200 nets takes 20 minutes on 2 cores (runs/linkctl_small-recover). No check was cut to fit.
-3. **Physical round reverted on the reduced block.** In both recorded runs the physical set (about 185 buffer removals and 22 resizes) routed cleanly but was discarded. Two hold buffers removed in series took a hold check from +39.3 ps to -1.0 ps where the engine predicted +8.9 ps. The removal estimate is optimistic on the early (hold) side and pessimistic on the late side (47 ps predicted against 11.6 ps in engine.removal). With one routed round in CI, a blamed change leaves no round to reroute in, so all the savings so far are swaps.
-4. **Margins not yet moved to the measured figures.** The engine's optimistic error at the 99.9th percentile was 6.3 ps at func_slow in the swap round against a 2 ps swap margin, so the first swap wave broke 27 to 46 checks that were then reverted (tool specification, Margins).
-5. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause (the extraction reading the swapped masters) is not understood.
-6. **Unclocked checks not seen.** Checks whose only path has no launch clock (the reset ports, timed by set_max_delay alone) get no export rows, so neither the engine nor the round comparison watches them. They had 468 ps of slack on the reduced block.
-7. **Clock nets rewired.** The detailed router rewired 20 clock nets that were held out of the reroute. Clock-pin arrivals stayed within 0.64 ps of the start, which the round comparison checks.
-8. **Real-layout fixtures for R6 and R7** (a disturbed +1 ps hold path repaired end to end, a removal 1 fF under a capacitance limit, an obstruction over a resized pin) are not built. Those cases are covered only by hand-written exports in tcl/tests/attribution.tcl.
-9. **Not built yet:** cryptoeng (the second test block), the netlist drop of linkctl with its replay and the engine pass after it (R11 on a resynthesized drop), and a second pass (`-passes 2`), which has never run.
-10. **Signoff groups run by the judge.** The judge runs signoff's timing and layout groups only, so DRC, LVS, equivalence and the frozen-logic check are not run on the tool's results.
-11. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
-12. **Dead code in the engine.** The leakage model's branch for conditions that tied pins make constant is never reached, because no caller passes constant pins (planted fault 1 was shown equivalent for that reason).
+1. **Full-size bars not met.** No tool run on the full-size start has produced a result that the judge could take (runs/linkctl-recover). The second run's best state, 29.6% below the start by its own export, failed the tool's own TNS check by 8.0 ps because endpoints that fail at the start are held only at their start slack and the engine's error spends the noise band on each. The fixes that it points to are not built. The no-edit reroutes twice (R12), the engine at one and eight threads at full size (R13) and the result's signoff and judge are not run. The engine's time and memory at full size were within budget: 40 s for the physical set and 97 s for the swap set on 10 threads, at most 3.3 GB.
+2. **CI time.** A clean-clone run of `.ci/run` at fc0e28e took 3,232 s, 2.7 times the 20-minute aim (R15), beside full-size runs on the same machine (runs/ci). The reduced configuration has 8,283 cells where 3,000 to 5,000 were planned, so its stock flow takes 17 to 19 minutes where 6 were planned, and the baseline's ECO route took 24 minutes on 2 cores. The chain now gets the machine's 15 cores; no run from an empty build on an idle machine has been timed since. No check was cut to fit.
+3. **`make full` not run as one target.** The full-size chain was run step by step in this order (start, start's signoff beside the baseline, tool, result's signoff beside the no-edit reroutes, judge), and the start's stock run was resumed at global route in a second invocation. No release run from a clean checkout has been made (R14).
+4. **Falling back on an unrepairable check.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. A check on a clock path cannot be repaired by swaps, so if it moves by more than the noise band the run falls back to the start, as the first full-size run would have (runs/linkctl-recover). The noise band is now 3 ps, the measured reroute noise, but a larger move on such a check would still end the same way.
+5. **A check that signoff does not time.** The tool's OpenSTA session sees a lowrate output check of the forwarded clock core_clk_out 810.8 ps short at the start; signoff's lowrate scene does not report it. The cause was not found.
+6. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
+7. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
+8. **Unclocked checks not seen.** Checks whose only path has no launch clock (the reset ports, timed by set_max_delay alone) get no export rows, so neither the engine nor the round comparison watches them. They had 468 ps of slack on the reduced block.
+9. **Clock nets rewired.** The detailed router rewired 20 clock nets on the reduced block that were held out of the reroute. Clock-pin arrivals stayed within 0.64 ps of the start, which the round comparison checks.
+10. **Real-layout fixtures for R6 and R7** (a disturbed +1 ps hold path repaired end to end, a removal 1 fF under a capacitance limit, an obstruction over a resized pin) are not built. Those cases are covered only by hand-written exports in tcl/tests/attribution.tcl.
+11. **Not built yet:** cryptoeng (the second test block), the netlist drop of linkctl with its replay and the engine pass after it (R11 on a resynthesized drop), and a second pass (`-passes 2`), which has never run.
+12. **Signoff groups run by the judge.** The judge runs signoff's timing and layout groups only, so DRC, LVS, equivalence and the frozen-logic check are not run on the tool's results. They were run by hand on the full-size start only (runs/linkctl-start).
+13. **Engine results depend on the thread count.** On the reduced block's export the swap phase at one and eight threads kept 1,753 and 1,752 swaps, 0.08% of the saving apart, because changes found in parallel batches are committed in a different order.
+14. **Relaxation keeps nothing at full size.** The Lagrangian relaxation stage kept no change on the full-size exports, so every saving there came from the greedy stage. Not investigated.
+15. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
+16. **Dead code in the engine.** The leakage model's branch for conditions that tied pins make constant is never reached, because no caller passes constant pins (planted fault 1 was shown equivalent for that reason).
+17. **Placement picture.** The memories' instance names are drawn over their outlines in runs/linkctl-start/placement.png.

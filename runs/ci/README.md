@@ -24,3 +24,9 @@ The reduced start failed the same way, with `do-yosys` run beside `do-yosys-cano
 | all | 3,232 s |
 
 The judge passed every bar. The run is 2.7 times the 20-minute aim. The baseline's ECO route on 2 cores and the reduced stock flow set the time. The next commit gives the chain the machine's 15 cores (10 to the stock flow, 8 to the tool, 5 to the baseline, 2 to the faults).
+
+## Commit 46d1eb0: failed in the judge, 2,874 s
+
+`.ci/run` on a fresh clone beside full-size runs. Every step passed up to the judge, which failed both leakage bars: the result's leakage was the start's (13.64 uW). On CI's own build of the reduced start, the routed round (99 changes) was kept with one check broken by the reroute and no change on its path, left to the swap round as an obligation. The swaps did not repair it, so every final attempt and the checkpoint failed on it, and the run fell back to the bare start. The fix (39f5018) stops the swap round when a final failure lies on no swap's path, gives up the physical set and chooses the swaps again on the start. On the same build, with the fix, the tool ended 41.6% below the start.
+
+The baseline took 704 s on 5 cores, against 1,449 s on 2 before.

@@ -28,3 +28,29 @@ Fixes that followed, before the second run:
 - The swap margin is 6.5 ps, from the swap errors of this run's first wave (5.1 ps at the 99.9th percentile, 7.1 ps worst at func_slow) and of the reduced run (46d1eb0).
 
 signoff does not time the 810.8 ps output check. Its lowrate scene at SS reports 11 failing endpoints, all in the tx framer. Why the tool's OpenSTA session sees it and signoff's does not was not found.
+
+## Second run: clean routed round, final check short on TNS
+
+`make recover RECOVER_CORES=10` with the Tcl layer of be4ef67 (noise band 3 ps, swap margin 6.5 ps) and the engine of 1b715dc (merged-net load limit), beside the baseline's signoff run and, later, the no-edit reroutes and CI.
+
+| step | wall |
+|---|---|
+| load and input check | 70 s |
+| export E0 | 309 s |
+| engine, physical set (1,652 changes) | 40 s, 1,650 MB, 10 threads |
+| round 1: edit and route of 1,829 nets, no marker, no open net | 1,068 s |
+| round 1: export, comparison | 430 s |
+| engine, swap set on the round's export (4,115 swaps, 6 Vt lowerings, 31.5% predicted) | 97 s, 3,217 MB, 10 threads |
+| swap waves 1 to 3 | 540 to 605 s each |
+| final checks 1 and 2 | about 620 s each |
+
+Round 1 broke no check and left no pin over a limit, so the physical set was kept after one round: 0.7% of the start's leakage by the export's figure (51.17 to 50.86 uW). The swap waves broke 19, 6 and 4 checks and reverted 181 swaps. The first final check broke 4 checks and reverted 25 more swaps. The second final check broke no check, with leakage at FF 36.02 uW by the export's figure (29.6% below the start), setup WNS at SS -9.35 ps against -7.97 ps, and setup TNS at SS -52.39 ps against -44.36 ps. Each failing endpoint stayed within the 3 ps noise band, but TNS fell by 8.0 ps, beyond the same band, so the state was refused. Nothing was left to blame, so the run went on to the checkpoint without swaps, which gives up the swaps' saving. The run was still in its last final checks when this record was written, and its result was not judged.
+
+Causes and what would fix them, none of it built yet:
+- The engine holds an endpoint that fails at the start at its start slack, with no margin, so its error (5.1 ps at the 99.9th percentile) spends the noise band on every such endpoint, and their sum exceeds the band that TNS is held to. Holding those endpoints a swap margin above their start slack, or leaving their fan-in cones alone in the swap round, would keep TNS.
+- A TNS band equal to one endpoint's noise band is tighter than the judge's own bar, which allows the no-edit run's change of TNS.
+- Three swap waves took 30 minutes and the final checks 10 minutes each, mostly in the four scenes' export and the comparison, so the whole run takes about 2 hours at this size.
+
+The swap round also showed a fault in the tracer, fixed in 1479386 after this run started: a broken check was traced along the pin's worst path, not the broken transition's, so the falling path of u_core.u_tx_framer.crc[22] (+1.17 ps at the start, -2.71 ps after the swaps) was never traced and stayed unexplained through three waves.
+
+The no-edit reroutes of the round's 1,828 nets (R12) were started from the round's net list and stopped before they finished, to give CI the machine.
