@@ -57,7 +57,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 **Reduced linkctl** (two memories, 8,283 standard cells, runs/linkctl_small-start). The third recorded run (runs/linkctl_small-recover, section Third run, Tcl layer of d1779d3 and engine of 9fa7529, swap margin and noise band then 2 ps) kept the routed round for the first time: 196 buffer removals, 27 resizes and 1,386 Vt swaps. The judge passed every bar: standard-cell leakage at FF 8.579 uW against 13.64 uW at the start (-37.1%) and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and cell area 1.47% below the start.
 
-**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff: it left 441 pins over the slew limit and 498 failing setup endpoints. The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps (0.7% below the start). The leakage bar is therefore not met at full size.
+**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS (flow/linkctl/start_figures.py on that run). The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps (0.7% below the start). The leakage bar is therefore not met at full size.
 
 | part | state |
 |---|---|

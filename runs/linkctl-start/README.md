@@ -39,3 +39,15 @@ On 8 cores beside other work, in two invocations (the second resumed at global r
 `signoff run signoff/linkctl.toml --only decks,logic` on the start passed every check it ran (size, structure, equiv, crossings, lvs, rtl, drc) in 816 s on 3 cores (decks_logic.txt). The DRC deck ran on 36 of the die's 169 windows, and 13,373 markers in 14 rules that stock blocks also break were not judged, as signoff's notes say. asap7 has no LVS deck, so signoff traced the GDS's metal and vias to the cells' pins. The frozen-logic check had nothing to judge, and the function group (bench, coverage, mutants, gate-level simulation) was not run on this start.
 
 placement.png shows the placement (flow/linkctl/placement_png.py): SLVT cells red, LVT orange, RVT grey, memories blue. The memories' instance names are drawn over their outlines.
+
+## Baseline
+
+`make baseline JUDGE_CORES=4` on this start: the stock `repair_timing -recover_power 100` on the start with its extracted parasitics resized 2,889 cells in 712 s, and the ECO detailed route took 2,650 s, 3,448 s in all. signoff's timing and layout groups on the result:
+
+| figure | start | baseline |
+|---|---|---|
+| standard-cell leakage at FF | 51.21 uW | 45.60 uW (-11.0%) |
+| setup WNS at SS, func | -8.0 ps, 11 endpoints | -17.2 ps, 498 endpoints |
+| pins over the slew limit at SS | 0 | 441 |
+| cell area | 6,147.4 um2 | 6,123.1 um2 |
+| LVT or SLVT cells | 36.8% | 33.6% |
