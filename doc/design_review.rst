@@ -79,7 +79,7 @@ First review
      - Two passes with export, engine and several routed rounds take more than two hours.
      - major
      - Swaps need no reroute. At most two routed rounds a pass. A 2.5-hour budget for the whole run.
-     - *open*: the full-size runs logged every step (runs/linkctl-recover). One routed round took 25 minutes with its export and comparison, and each swap wave or final check about 10, so a run with three waves and two final checks takes about 2 hours, within the budget only while the waves stay few. The engine took 40 s (physical) and 97 s (swap) on 10 threads, at most 3.3 GB. Its time at one thread against eight at full size (``make engine-threads``) was not run.
+     - *open*: the full-size runs logged every step (runs/linkctl-recover). One routed round took 25 minutes with its export and comparison, and each swap wave or final check about 10, so a run with three waves and two final checks takes about 2 hours, within the budget only while the waves stay few. The engine took 40 s (physical) and 97 s (swap) on 10 threads, at most 3.3 GB. ``make engine-threads`` on the full-size export: the swap phase took 85.8 s on eight threads and 198.1 s on one.
    * - R14
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical

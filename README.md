@@ -75,7 +75,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **Full-size bars not met.** No tool run on the full-size start has produced a result that the judge could take (runs/linkctl-recover). The second run's best state, 29.6% below the start by its own export, failed the tool's own TNS check by 8.0 ps because endpoints that fail at the start are held only at their start slack and the engine's error spends the noise band on each. The fixes that it points to are not built. The no-edit reroutes twice (R12), the engine at one and eight threads at full size (R13) and the result's signoff and judge are not run. The engine's time and memory at full size were within budget: 40 s for the physical set and 97 s for the swap set on 10 threads, at most 3.3 GB.
+1. **Full-size bars not met.** No tool run on the full-size start has produced a result that the judge could take (runs/linkctl-recover). The second run's best state, 29.6% below the start by its own export, failed the tool's own TNS check by 8.0 ps because endpoints that fail at the start are held only at their start slack and the engine's error spends the noise band on each. The fixes that it points to are not built. The no-edit reroutes twice (R12) and the result's signoff and judge are not run. The engine's time and memory at full size were within budget: 40 s for the physical set and 97 s for the swap set on 10 threads, at most 3.3 GB, and the swap phase took 85.8 s on eight threads against 198.1 s on one (runs/linkctl-recover).
 2. **CI time.** A clean-clone run of `.ci/run` at fc0e28e took 3,232 s, 2.7 times the 20-minute aim (R15), beside full-size runs on the same machine (runs/ci). The reduced configuration has 8,283 cells where 3,000 to 5,000 were planned, so its stock flow takes 17 to 19 minutes where 6 were planned, and the baseline's ECO route took 24 minutes on 2 cores. The chain now gets the machine's 15 cores; no run from an empty build on an idle machine has been timed since. No check was cut to fit.
 3. **`make full` not run as one target.** The full-size chain was run step by step in this order (start, start's signoff beside the baseline, tool, result's signoff beside the no-edit reroutes, judge), and the start's stock run was resumed at global route in a second invocation. No release run from a clean checkout has been made (R14).
 4. **Falling back on an unrepairable check.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. A check on a clock path cannot be repaired by swaps, so if it moves by more than the noise band the run falls back to the start, as the first full-size run would have (runs/linkctl-recover). The noise band is now 3 ps, the measured reroute noise, but a larger move on such a check would still end the same way.
@@ -87,7 +87,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 10. **Real-layout fixtures for R6 and R7** (a disturbed +1 ps hold path repaired end to end, a removal 1 fF under a capacitance limit, an obstruction over a resized pin) are not built. Those cases are covered only by hand-written exports in tcl/tests/attribution.tcl.
 11. **Not built yet:** cryptoeng (the second test block), the netlist drop of linkctl with its replay and the engine pass after it (R11 on a resynthesized drop), and a second pass (`-passes 2`), which has never run.
 12. **Signoff groups run by the judge.** The judge runs signoff's timing and layout groups only, so DRC, LVS, equivalence and the frozen-logic check are not run on the tool's results. They were run by hand on the full-size start only (runs/linkctl-start).
-13. **Engine results depend on the thread count.** On the reduced block's export the swap phase at one and eight threads kept 1,753 and 1,752 swaps, 0.08% of the saving apart, because changes found in parallel batches are committed in a different order.
+13. **Engine results depend on the thread count.** On the reduced block's export the swap phase at one and eight threads kept 1,753 and 1,752 swaps, 0.08% of the saving apart, and on the full-size export 5,419 and 5,425, because changes found in parallel batches are committed in a different order.
 14. **Relaxation keeps nothing at full size.** The Lagrangian relaxation stage kept no change on the full-size exports, so every saving there came from the greedy stage. Not investigated.
 15. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
 16. **Dead code in the engine.** The leakage model's branch for conditions that tied pins make constant is never reached, because no caller passes constant pins (planted fault 1 was shown equivalent for that reason).

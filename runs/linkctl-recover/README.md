@@ -54,3 +54,14 @@ Causes and what would fix them, none of it built yet:
 The swap round also showed a fault in the tracer, fixed in 1479386 after this run started: a broken check was traced along the pin's worst path, not the broken transition's, so the falling path of u_core.u_tx_framer.crc[22] (+1.17 ps at the start, -2.71 ps after the swaps) was never traced and stayed unexplained through three waves.
 
 The no-edit reroutes of the round's 1,828 nets (R12) were started from the round's net list and stopped before they finished, to give CI the machine.
+
+## Engine at one and eight threads
+
+`make engine-threads` ran the swap phase on the second run's export E0, with E0 as its own reference and the engine's own default swap margin of 2 ps, once on eight threads and once on one, beside CI:
+
+| threads | wall | peak memory | swaps | predicted saving |
+|---|---|---|---|---|
+| 8 | 85.8 s | 1,594 MB | 5,425 | 39.211% |
+| 1 | 198.1 s | 1,393 MB | 5,419 | 39.210% |
+
+Eight threads are 2.3 times as fast as one. The two change sets differ by 6 swaps, because changes found in parallel batches are committed in a different order.
