@@ -44,7 +44,7 @@ signoff does not time the 810.8 ps output check. Its lowrate scene at SS reports
 | swap waves 1 to 3 | 540 to 605 s each |
 | final checks 1 and 2 | about 620 s each |
 
-Round 1 broke no check and left no pin over a limit, so the physical set was kept after one round: 0.7% of the start's leakage by the export's figure (51.17 to 50.86 uW). The swap waves broke 19, 6 and 4 checks and reverted 181 swaps. The first final check broke 4 checks and reverted 25 more swaps. The second final check broke no check, with leakage at FF 36.02 uW by the export's figure (29.6% below the start), setup WNS at SS -9.35 ps against -7.97 ps, and setup TNS at SS -52.39 ps against -44.36 ps. Each failing endpoint stayed within the 3 ps noise band, but TNS fell by 8.0 ps, beyond the same band, so the state was refused. Nothing was left to blame, so the run went on to the checkpoint without swaps, which gives up the swaps' saving. The run was still in its last final checks when this record was written, and its result was not judged.
+Round 1 broke no check and left no pin over a limit, so the physical set was kept after one round: 0.7% of the start's leakage by the export's figure (51.17 to 50.86 uW). The swap waves broke 19, 6 and 4 checks and reverted 181 swaps. The first final check broke 4 checks and reverted 25 more swaps. The second final check broke no check, with leakage at FF 36.02 uW by the export's figure (29.6% below the start), setup WNS at SS -9.35 ps against -7.97 ps, and setup TNS at SS -52.39 ps against -44.36 ps. Each failing endpoint stayed within the 3 ps noise band, but TNS fell by 8.0 ps, beyond the same band, so the state was refused. Nothing was left to blame, so the run went on to a third final check with the same swaps (refused again) and then to the checkpoint without swaps, which passed. The run ended after 6,249 s (peak resident memory 15.4 GB, the OpenROAD session) with 1,241 buffer removals and 411 resizes kept, and leakage 0.63% below the start by its own export. 187 clock-pin arrivals moved by more than 1 ps in the routed round, which the comparison reports but does not refuse.
 
 Causes and what would fix them, none of it built yet:
 - The engine holds an endpoint that fails at the start at its start slack, with no margin, so its error (5.1 ps at the 99.9th percentile) spends the noise band on every such endpoint, and their sum exceeds the band that TNS is held to. Holding those endpoints a swap margin above their start slack, or leaving their fan-in cones alone in the swap round, would keep TNS.
