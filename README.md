@@ -57,7 +57,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 **Reduced linkctl** (two memories, 8,283 standard cells, runs/linkctl_small-start). The third recorded run (runs/linkctl_small-recover, section Third run, Tcl layer of d1779d3 and engine of 9fa7529, swap margin and noise band then 2 ps) kept the routed round for the first time: 196 buffer removals, 27 resizes and 1,386 Vt swaps. The judge passed every bar: standard-cell leakage at FF 8.579 uW against 13.64 uW at the start (-37.1%) and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and cell area 1.47% below the start.
 
-**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS (flow/linkctl/start_figures.py on that run). The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps (0.7% below the start). The leakage bar is therefore not met at full size.
+**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS (flow/linkctl/start_figures.py on that run). The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps, 0.63% below the start, after 6,249 s. The leakage bar is therefore not met at full size.
 
 | part | state |
 |---|---|
@@ -83,7 +83,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 6. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
 7. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
 8. **Unclocked checks not seen.** Checks whose only path has no launch clock (the reset ports, timed by set_max_delay alone) get no export rows, so neither the engine nor the round comparison watches them. They had 468 ps of slack on the reduced block.
-9. **Clock nets rewired.** The detailed router rewired 20 clock nets on the reduced block that were held out of the reroute. Clock-pin arrivals stayed within 0.64 ps of the start, which the round comparison checks.
+9. **Clock nets rewired and clock arrivals moved.** The detailed router rewired 20 clock nets on the reduced block and 28 on the full-size block that were held out of the reroute. The round comparison reports clock-pin arrivals that move by more than 1 ps but does not refuse the round for them: 187 moved in the second full-size run's round (runs/linkctl-recover), and 2,218 in one CI run's reduced round on CI's own build of the start. Checks on those clocks are still compared one by one. The cause of the CI case was not found.
 10. **Real-layout fixtures for R6 and R7** (a disturbed +1 ps hold path repaired end to end, a removal 1 fF under a capacitance limit, an obstruction over a resized pin) are not built. Those cases are covered only by hand-written exports in tcl/tests/attribution.tcl.
 11. **Not built yet:** cryptoeng (the second test block), the netlist drop of linkctl with its replay and the engine pass after it (R11 on a resynthesized drop), and a second pass (`-passes 2`), which has never run.
 12. **Signoff groups run by the judge.** The judge runs signoff's timing and layout groups only, so DRC, LVS, equivalence and the frozen-logic check are not run on the tool's results. They were run by hand on the full-size start only (runs/linkctl-start).
