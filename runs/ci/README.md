@@ -30,3 +30,19 @@ The judge passed every bar. The run is 2.7 times the 20-minute aim. The baseline
 `.ci/run` on a fresh clone beside full-size runs. Every step passed up to the judge, which failed both leakage bars: the result's leakage was the start's (13.64 uW). On CI's own build of the reduced start, the routed round (99 changes) was kept with one check broken by the reroute and no change on its path, left to the swap round as an obligation. The swaps did not repair it, so every final attempt and the checkpoint failed on it, and the run fell back to the bare start. The fix (39f5018) stops the swap round when a final failure lies on no swap's path, gives up the physical set and chooses the swaps again on the start. On the same build, with the fix, the tool ended 41.6% below the start.
 
 The baseline took 704 s on 5 cores, against 1,449 s on 2 before.
+
+## Commit 1479386: passed on a clean clone, 2,640 s
+
+`.ci/run` on a fresh clone, beside the full-size tool run (10 cores) and its signoff runs, with the 15-core split:
+
+| step | wall |
+|---|---|
+| small test block, Tcl tests | about 810 s, beside the reduced stock flow |
+| reduced stock flow (10 cores) | 1,148 s |
+| start's signoff run | 173 s |
+| tool (8 cores) beside the baseline (5 cores) | 737 s, 661 s |
+| result's signoff run, judge (no-edit reroute included) | 160 s, 385 s |
+| planted faults, beside the chain | 4 of 4 caught |
+| all | 2,640 s |
+
+The tool kept its routed round (99 changes, no broken check) and the judge passed every bar: leakage at FF 7.926 uW against 13.64 uW at the start (-41.9%) and the baseline's 12.65 uW, cell area 0.63% below the start. The run is 2.2 times the 20-minute aim. The later commits of this session change documents and run records only.
