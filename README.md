@@ -76,7 +76,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 Missed targets, failing tests and parts not yet built, each with its reason:
 
 1. **Full-size bars not met.** No tool run on the full-size start has produced a result that the judge could take (runs/linkctl-recover). The second run's best state, 29.6% below the start by its own export, failed the tool's own TNS check by 8.0 ps because endpoints that fail at the start are held only at their start slack and the engine's error spends the noise band on each. The fixes that it points to are not built. The no-edit reroutes twice (R12) and the result's signoff and judge are not run. The engine's time and memory at full size were within budget: 40 s for the physical set and 97 s for the swap set on 10 threads, at most 3.3 GB, and the swap phase took 85.8 s on eight threads against 198.1 s on one (runs/linkctl-recover).
-2. **CI time.** A clean-clone run of `.ci/run` at fc0e28e took 3,232 s, 2.7 times the 20-minute aim (R15), beside full-size runs on the same machine (runs/ci). The reduced configuration has 8,283 cells where 3,000 to 5,000 were planned, so its stock flow takes 17 to 19 minutes where 6 were planned, and the baseline's ECO route took 24 minutes on 2 cores. The chain now gets the machine's 15 cores; no run from an empty build on an idle machine has been timed since. No check was cut to fit.
+2. **CI time.** The last clean-clone run of `.ci/run` (1479386) took 2,640 s, 2.2 times the 20-minute aim (R15), beside a full-size tool run on the same machine (runs/ci). The reduced configuration has 8,283 cells where 3,000 to 5,000 were planned, so its stock flow takes 17 to 19 minutes where 6 were planned. No run on an idle machine has been timed. No check was cut to fit.
 3. **`make full` not run as one target.** The full-size chain was run step by step (start, the start's signoff beside the baseline, the tool twice), and the start's stock run was resumed at global route in a second invocation. The no-edit reroutes, the result's judge and a release run from a clean checkout were not made (R14).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. A setup TNS that falls beyond the noise band with no check broken (the second full-size run) still ends on the checkpoint without swaps.
 5. **A check that signoff does not time.** The tool's OpenSTA session sees a lowrate output check of the forwarded clock core_clk_out 810.8 ps short at the start; signoff's lowrate scene does not report it. The cause was not found.
