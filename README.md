@@ -57,7 +57,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 **Reduced linkctl** (two memories, 8,283 standard cells, runs/linkctl_small-start). The third recorded run (runs/linkctl_small-recover, section Third run, Tcl layer of d1779d3 and engine of 9fa7529, swap margin and noise band then 2 ps) kept the routed round for the first time: 196 buffer removals, 27 resizes and 1,386 Vt swaps. The judge passed every bar: standard-cell leakage at FF 8.579 uW against 13.64 uW at the start (-37.1%) and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and cell area 1.47% below the start.
 
-**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS (flow/linkctl/start_figures.py on that run). The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps, 0.63% below the start, after 6,249 s. The leakage bar is therefore not met at full size.
+**Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS (flow/linkctl/start_figures.py on that run). The tool has run twice on it (runs/linkctl-recover), and neither run has produced a judged result. The first could only have fallen back to the start: a clock-path check moved by 2.02 ps against a 2 ps noise band, and the swaps cannot repair it. The second kept its routed round clean (1,652 physical changes) and reached 29.6% below the start by its own export after its swap waves, but its final check refused that state because setup TNS at SS fell by 8.0 ps, beyond the 3 ps band, and it then went on to the checkpoint without swaps after 6,249 s. signoff measures that result at 50.86 uW (0.7% below the start), with setup WNS at SS -8.29 ps against -7.97 ps, hold clean and area 1.7% lower. The leakage bar is therefore not met at full size, and the judge was not run.
 
 | part | state |
 |---|---|
@@ -75,7 +75,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **Full-size bars not met.** No tool run on the full-size start has produced a result that the judge could take (runs/linkctl-recover). The second run's best state, 29.6% below the start by its own export, failed the tool's own TNS check by 8.0 ps because endpoints that fail at the start are held only at their start slack and the engine's error spends the noise band on each. The fixes that it points to are not built. The no-edit reroutes twice (R12) and the result's signoff and judge are not run. The engine's time and memory at full size were within budget: 40 s for the physical set and 97 s for the swap set on 10 threads, at most 3.3 GB, and the swap phase took 85.8 s on eight threads against 198.1 s on one (runs/linkctl-recover).
+1. **Full-size bars not met.** No tool run on the full-size start has produced a result that the judge could take (runs/linkctl-recover). The second run's best state, 29.6% below the start by its own export, failed the tool's own TNS check by 8.0 ps because endpoints that fail at the start are held only at their start slack and the engine's error spends the noise band on each. The fixes that it points to are not built. The no-edit reroutes twice (R12) and the judge are not run; the result's own signoff run is recorded. The engine's time and memory at full size were within budget: 40 s for the physical set and 97 s for the swap set on 10 threads, at most 3.3 GB, and the swap phase took 85.8 s on eight threads against 198.1 s on one (runs/linkctl-recover).
 2. **CI time.** The last clean-clone run of `.ci/run` (1479386) took 2,640 s, 2.2 times the 20-minute aim (R15), beside a full-size tool run on the same machine (runs/ci). The reduced configuration has 8,283 cells where 3,000 to 5,000 were planned, so its stock flow takes 17 to 19 minutes where 6 were planned. No run on an idle machine has been timed. No check was cut to fit.
 3. **`make full` not run as one target.** The full-size chain was run step by step (start, the start's signoff beside the baseline, the tool twice), and the start's stock run was resumed at global route in a second invocation. The no-edit reroutes, the result's judge and a release run from a clean checkout were not made (R14).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. A setup TNS that falls beyond the noise band with no check broken (the second full-size run) still ends on the checkpoint without swaps.

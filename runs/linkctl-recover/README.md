@@ -65,3 +65,17 @@ The no-edit reroutes of the round's 1,828 nets (R12) were started from the round
 | 1 | 198.1 s | 1,393 MB | 5,419 | 39.210% |
 
 Eight threads are 2.3 times as fast as one. The two change sets differ by 6 swaps, because changes found in parallel batches are committed in a different order.
+
+## Second run's result under signoff
+
+signoff's timing and layout groups on the second run's result (the checkpoint of round 1, no swaps), as flow/judge.mk runs them. The no-edit reroutes, and so the judge, were not run.
+
+| figure (signoff) | start | result |
+|---|---|---|
+| standard-cell leakage at FF | 51.21 uW | 50.86 uW (-0.7%) |
+| setup WNS at SS, func and lowrate | -7.97 ps, 11 endpoints, -44.4 ps in all | -8.29 ps, 10 endpoints, -46.7 ps in all |
+| worst hold at FF | +16.8 ps | +8.4 ps |
+| max-transition, max-capacitance | no violation | no violation |
+| cell area | 6,147.4 um2 | 6,041.4 um2 (-1.7%) |
+
+Placement, macros, grid, routing, parasitics, corners, electrical, power, ir, clocks, sdc, constrained and exceptions pass. The leakage bar (12%) is missed. Whether the 0.32 ps of WNS and 2.3 ps of TNS lie within the reroute noise needs the no-edit run.
