@@ -3,7 +3,7 @@
 module linkctl_tb;
 
 `ifdef LINKCTL_SMALL
-  localparam int  W           = 32;
+  localparam int  W           = 16;
   localparam int  PKT_WORDS   = 2;
   localparam real CORE_NS     = 0.65;   // the clock periods of the design description
   localparam real LINE_NS     = 0.55;
@@ -14,6 +14,12 @@ module linkctl_tb;
   localparam real LINE_NS     = 0.72;
 `endif
   localparam int WINDOW     = 64;     // far end's replay window
+
+  // A word narrower than the CRC carries it in several trailer words, high half first.
+  localparam int TRAILER_WORDS = W < 32 ? 32 / W : 1;
+  localparam int TRAILER_BITS  = W < 32 ? W : 32;       // bits of a trailer word that hold CRC
+  localparam int DATA_FRAME    = PKT_WORDS + 1 + TRAILER_WORDS;
+  localparam int CTRL_FRAME    = 1 + TRAILER_WORDS;
 
   // FRAME CODES
   localparam logic [7:0] CODE_DATA     = 8'h5A;
@@ -142,8 +148,8 @@ module linkctl_tb;
 
   // PACKET CONTENTS
   function automatic logic [W-1:0] payload(input int side, input int index, input int word);
-    logic [W-1:0] value;
-    for (int lane = 0; lane < W / 32; lane++) begin
+    logic [32*((W+31)/32)-1:0] value;
+    for (int lane = 0; lane < (W + 31) / 32; lane++) begin
       logic [31:0] x;
       x = (32'h9E37_79B9 * (index + 1)) ^ (side << 28) ^ (word << 20) ^ (lane << 16) ^ seed;
       x ^= x >> 15;
@@ -153,7 +159,7 @@ module linkctl_tb;
       x ^= x >> 15;
       value[32*lane +: 32] = x;
     end
-    return value;
+    return W'(value);
   endfunction
 
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [W-1:0] data);
@@ -230,6 +236,7 @@ module linkctl_tb;
   int           rf_length   = 0;
   logic [7:0]   rf_code, rf_seq;
   logic [31:0]  rf_crc;
+  logic [31:0]  rf_trailer;
   logic [W-1:0] rf_words [PKT_WORDS];
 
   // CORE SIDE: SOURCE
@@ -419,7 +426,7 @@ module linkctl_tb;
         rf_drop     = fe_deaf || injecting && !nak_wait && chance(tx_drop);
         rf_damaged  = rf_drop;
         rf_flip_at  = -1;
-        rf_length   = word[7:0] == CODE_DATA ? PKT_WORDS + 2 : 2;
+        rf_length   = word[7:0] == CODE_DATA ? DATA_FRAME : CTRL_FRAME;
         if (!rf_drop && injecting && !nak_wait && chance(tx_corrupt)) begin
           rf_flip_at = next_random() % rf_length;
           rf_damaged = 1;
@@ -430,7 +437,7 @@ module linkctl_tb;
       if (rf_in_frame && !rf_drop) begin
         if (rf_position == rf_flip_at) begin
           int flip_bit;
-          flip_bit = next_random() % (rf_position == rf_length - 1 ? 32 : 16);
+          flip_bit = next_random() % (rf_position >= rf_length - TRAILER_WORDS ? TRAILER_BITS : 16);
           word[flip_bit] = ~word[flip_bit];
         end
         if (rf_position == 0) begin
@@ -438,18 +445,21 @@ module linkctl_tb;
           rf_seq  = word[15:8];
           if (nak_wait && rf_code == CODE_DATA && rf_seq == nak_wait_seq) nak_wait = 0;
           rf_crc  = crc_step(32'hFFFF_FFFF, word);
-          rf_length = rf_code == CODE_DATA ? PKT_WORDS + 2 : 2;
+          rf_length = rf_code == CODE_DATA ? DATA_FRAME : CTRL_FRAME;
           if (rf_code != CODE_DATA && rf_code != CODE_ACK && rf_code != CODE_NAK && rf_code != CODE_INIT_REQ && rf_code != CODE_INIT_ACK) begin
             rf_bad("unknown");
             rf_drop = 1;
           end
-        end else if (rf_position < rf_length - 1) begin
+        end else if (rf_position < rf_length - TRAILER_WORDS) begin
           rf_words[rf_position - 1] = word;
           rf_crc = crc_step(rf_crc, word);
         end else begin
-          if (word[31:0] != rf_crc || (word >> 32) != '0) rf_bad("corrupt");
-          else fe_take_frame(rf_code, rf_seq);
-          rf_in_frame = 0;
+          rf_trailer = 32'({rf_trailer, word});
+          if (rf_position == rf_length - 1) begin
+            if (rf_trailer != rf_crc || (word >> TRAILER_BITS) != '0) rf_bad("corrupt");
+            else fe_take_frame(rf_code, rf_seq);
+            rf_in_frame = 0;
+          end
         end
         rf_position++;
       end
@@ -457,7 +467,7 @@ module linkctl_tb;
   end
 
   // FAR END: TRANSMIT
-  logic [W:0] tf_words [PKT_WORDS + 2];   // {ctrl, data}
+  logic [W:0] tf_words [DATA_FRAME];     // {ctrl, data}
   int         tf_length   = 0;
   int         tf_position = 0;
   bit         tf_drop     = 0;
@@ -465,6 +475,7 @@ module linkctl_tb;
   bit         tf_restart  = 0;           // start a new frame at once, cutting the current one
 
   bit tf_damaged = 0;
+  int tf_flips [2] = '{0, 0};   // damaged frames so far, control and data
 
   function automatic void tf_build(input logic [7:0] code, input logic [7:0] seq, input int index);
     logic [31:0] crc;
@@ -472,22 +483,26 @@ module linkctl_tb;
     bit          is_data;
     bit          cut;
     is_data   = code == CODE_DATA;
-    tf_length = is_data ? PKT_WORDS + 2 : 2;
+    tf_length = is_data ? DATA_FRAME : CTRL_FRAME;
     tf_words[0] = {1'b1, W'({seq, code})};
     crc = crc_step(32'hFFFF_FFFF, tf_words[0][W-1:0]);
     for (int j = 0; j < PKT_WORDS && is_data; j++) begin
       tf_words[j + 1] = {1'b0, payload(FROM_FAR, index, j)};
       crc = crc_step(crc, tf_words[j + 1][W-1:0]);
     end
-    tf_words[tf_length - 1] = {1'b0, W'(crc)};
+    for (int j = 0; j < TRAILER_WORDS; j++)
+      tf_words[tf_length - TRAILER_WORDS + j] = {1'b0, W'(crc >> TRAILER_BITS * (TRAILER_WORDS - 1 - j))};
     tf_position = 0;
     tf_drop     = injecting && chance(rx_drop);
     tf_damaged  = tf_drop;
     cut = is_data && !tf_drop && injecting && chance(rx_cut);
     if (injecting && chance(is_data ? rx_corrupt : ack_corrupt)) begin
       int flip_bit;
-      flip     = next_random() % tf_length;
-      flip_bit = next_random() % (flip == tf_length - 1 ? 32 : 16);
+      // The damaged word steps through the frames of each kind, so that every word, each
+      // trailer word included, is hit whatever the seed.
+      flip     = tf_flips[is_data] % tf_length;
+      tf_flips[is_data] += 1;   // not ++ inside the line above, which Icarus mishandles on an array element
+      flip_bit = next_random() % (flip >= tf_length - TRAILER_WORDS ? TRAILER_BITS : 16);
       tf_words[flip][flip_bit] = ~tf_words[flip][flip_bit];
       tf_damaged = 1;
       if (is_data && !tf_drop && !cut && !(flip == 0 && flip_bit < 8)) fe_bad_data_sent++;

@@ -28,9 +28,10 @@ took() { printf 'linkctl: %s took %.1f s\n' "$1" "$(echo "$(seconds) - $2" | bc)
 rtl=$("${orfs[@]}" print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 sdc=$("${orfs[@]}" print-SDC_FILE | sed -n 's/^SDC_FILE: //p')
 results=$("${orfs[@]}" print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
+macros=$("${orfs[@]}" print-MACRO_PLACEMENT_TCL | sed -n 's/^MACRO_PLACEMENT_TCL: //p')
 declare -A inputs=(
   [synth]="$rtl $sdc $config $flow/settings.mk $flow/*.sdc"
-  [floorplan]="$flow/wire_rc.tcl $flow/macros.tcl"
+  [floorplan]="$flow/wire_rc.tcl $macros"
   [place]=""
   [cts]="$flow/pre_cts.tcl $flow/post_cts.tcl"
   [grt]="$flow/pre_grt.tcl $flow/post_grt.tcl"
