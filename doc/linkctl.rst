@@ -25,8 +25,8 @@ The block has three clock domains (core, tx and rx) with a reset each, and two m
      - 32
      - the test block
    * - ``linkctl_small``
-     - 16
-     - 2 words (4 bytes)
+     - 32
+     - 2 words (8 bytes)
      - 1
      - 1
      - 4
@@ -228,10 +228,10 @@ Units
      - start-up exchange after a core reset
    * - ``u_replay_ram``
      - core
-     - replay buffer, W/32 macros side by side, one at W = 16
+     - replay buffer, W/32 macros side by side
    * - ``g_rx_bank[*].u_rx_ram``
      - core
-     - receive buffer, one or two banks of W/32 macros, one macro at W = 16
+     - receive buffer, one or two banks of W/32 macros
    * - ``u_tx_fifo``
      - core to tx
      - asynchronous FIFO of frame entries, Gray pointers
@@ -249,12 +249,12 @@ The link state lives in the core domain. The tx and rx domains only frame the li
 
 The frame scheduler in ``u_tx_link`` starts one frame at a time into the tx FIFO, in this order of priority: INIT_ACK, INIT_REQ, NAK or ACK, a replayed packet, a new packet. A frame is started only when the tx FIFO has room for all of it (PKT_WORDS + 1 entries for a data frame, 1 for the others), so a frame is never stalled by the FIFO once started. A new packet's words are written to the replay buffer as they are taken, and reach the FIFO one cycle later through a stage register. A replayed packet is read from the replay buffer one word a cycle.
 
-``u_rx_link`` takes one FIFO entry a cycle. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles.
+``u_rx_link`` takes one FIFO entry a cycle. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles and the receive path stays below line rate (one word per 1.3 ns against 1.1 ns on the line).
 
 Frames
 ------
 
-A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` = 1), the payload words and the CRC trailer, all with ``ctrl`` = 0 after the header. The trailer is one word when W is a multiple of 32. At W = 16 it is two words, the CRC's high half first. Words may be separated by idle cycles (``valid`` = 0). A header that arrives inside a frame ends it, and the cut frame counts as bad.
+A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` = 1), the payload words and a trailer word, all with ``ctrl`` = 0 after the header. Words may be separated by idle cycles (``valid`` = 0). A header that arrives inside a frame ends it, and the cut frame counts as bad.
 
 .. list-table::
    :header-rows: 1
@@ -270,22 +270,16 @@ A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` =
      - sequence number (DATA), acknowledged number n (ACK, NAK), tag (INIT_REQ, INIT_ACK)
    * - header
      - [W-1:16]
-     - 0 (none at W = 16)
+     - 0
    * - payload
      - [W-1:0]
      - one packet word, DATA frames only (PKT_WORDS words)
-   * - trailer, W a multiple of 32
+   * - trailer
      - [31:0]
      - CRC-32 over the header and payload words
-   * - trailer, W a multiple of 32
+   * - trailer
      - [W-1:32]
      - 0
-   * - first trailer word, W = 16
-     - [15:0]
-     - bits [31:16] of the CRC-32
-   * - second trailer word, W = 16
-     - [15:0]
-     - bits [15:0] of the CRC-32
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +310,7 @@ Link protocol
 
 The rules are those of the link protocol note, which records what the protocol models check, what they leave out and the counterexamples found on the way. In short:
 
-- Sequence numbers are 8 bits. A packet keeps its number until it is acknowledged. The replay window (32 packets at full size, 128 in the reduced configuration) is a power of two and at most 128, half the sequence space, so that slots survive the wrap of the numbers and the receiver can tell a duplicate from a packet ahead. ``linkctl_core`` refuses other packet sizes at elaboration, together with data widths other than 16 and the multiples of 32, and FIFOs that cannot hold a data frame.
+- Sequence numbers are 8 bits. A packet keeps its number until it is acknowledged. The replay window (32 packets at full size, 128 in the reduced configuration) is a power of two and at most 128, half the sequence space, so that slots survive the wrap of the numbers and the receiver can tell a duplicate from a packet ahead. ``linkctl_core`` refuses other packet sizes at elaboration, together with data widths that are not a multiple of 32 and FIFOs that cannot hold a data frame.
 - ACK(n) is cumulative. ACK(n) and NAK(n) free every entry up to and including n when n lies between the oldest outstanding number minus one and the newest. Any other n is stale and ignored.
 - NAK(n) then replays every remaining entry from the oldest (go-back-N). An ACK or NAK that arrives during a replay moves the replay past the entries that it freed.
 - The replay timer restarts whenever an ack frees something or a replay starts. When it expires with entries outstanding, every outstanding entry is replayed.
@@ -333,7 +327,7 @@ An INIT_REQ received in any state means that the far end has restarted. The rece
 Memories
 --------
 
-Every memory is ``fakeram7_256x32`` (256 words of 32 bits, single port, one cycle read latency, views complete in the asap7 platform). At W = 16 each buffer is one macro whose low 16 bits hold the word. Its high write bits are tied low and its high read bits are left open.
+Every memory is ``fakeram7_256x32`` (256 words of 32 bits, single port, one cycle read latency, views complete in the asap7 platform).
 
 .. list-table::
    :header-rows: 1
@@ -389,23 +383,13 @@ The main sizes follow from the line rate, the round trip and the memories.
 - Replay buffer. Four macros give 256 words of 128 bits, 32 packets of 8 words. The round trip without line delay is about 23 ns: 2.5 ns through the tx FIFO and framer, 7.2 ns for the far end to take our whole frame, up to 7.2 ns for its current frame to end, 1.4 ns for its ACK frame, 1.4 ns in our rx framer, 2.4 ns through the rx FIFO and 0.8 ns to decode. 32 packets are 230 ns of line time, so the link streams at full rate with up to (230 - 23) / 2 = 103 ns of line delay each way.
 - Sequence numbers. 8 bits, since the window must be at most half the sequence space (32 and 128 are both at most 128). The far end's window must obey the same limit.
 - Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 23 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
-- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window allows (23 + 2 x 103 = 229 ns).
-- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (two core and two tx cycles) hides about 4 entries that have already been read, so 16 entries let the next frame start while the current one drains.
-- rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. In func mode the write side sees PKT_WORDS x (1 + round trip / frame time) = 8 x 2 = 16 entries in use at full rate. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so each back-to-back frame leaves 8 - 7.2 / 1.6 = 3.5 entries behind. 32 entries hold four such frames (14) on top of the 16. A far end that sends more than four frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed.
+- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window allows (23 + 2 x 103 = 229 ns).
+- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (two core and two tx cycles) hides about 4 entries that have already been read, so 16 entries let the next frame start while the current one drains. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate.
+- rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. In func mode the write side sees PKT_WORDS x (1 + round trip / frame time) = 8 x 2 = 16 entries in use at full rate. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so each back-to-back frame leaves 8 - 7.2 / 1.6 = 3.5 entries behind. 32 entries hold four such frames (14) on top of the 16. A far end that sends more than four frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of 3.6 ns) needs 2 x (1 + 3.6 / 2.2) = 6 entries, so 8.
 - Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
 - Output buffer. Two words cover the one-cycle read latency of the receive buffer at one word a cycle.
 
-The reduced configuration is sized for the time of its stock flow, with every parameter at the least that the RTL and the bench allow.
-
-- Width. W = 16 is the least width that holds a header (code and sequence number), and the CRC trailer must fill whole words, so W is 16 or a multiple of 32. The core moves 16 bits in 650 ps (24.6 Gb/s) and the line 16 bits in 550 ps (29.1 Gb/s). A data frame is PKT_WORDS + 3 = 5 line words (2.75 ns) for 2 payload words, so the line carries 11.6 Gb/s of payload. A control frame is 3 words (1.65 ns).
-- Memories. Each buffer is one macro and holds 256 / PKT_WORDS = 128 packets, the largest window that the sequence numbers allow.
-- Round trip. About 13 ns without line delay: 2.0 ns through the tx FIFO and framer, 2.75 ns for the far end to take our frame, up to 2.75 ns for its current frame to end, 1.65 ns for its ACK frame, 1.65 ns in our rx framer (three rx cycles, with the input stage that sets the trailer's high half aside), 2.0 ns through the rx FIFO and 0.65 ns to decode. 128 packets are 352 ns of line time, enough for (352 - 13) / 2 = 169 ns of line delay each way. The quiet time (333 ns) is the tighter limit here, because it covers the round trip of an INIT_REQ and its INIT_ACK only up to (333 - 13) / 2 = 160 ns of line delay each way.
-- Replay timer. 256 core cycles are 166 ns in func mode and 333 ns in lowrate mode, more than the 13 ns round trip.
-- tx FIFO. The minimum of 4 entries (3 for a data frame), so the transmit side runs below line rate.
-- rx FIFO. A data frame brings 2 entries in 2.75 ns and the pointer round trip is 3.6 ns, so the write side needs 2 x (1 + 3.6 / 2.75) = 4.6 entries, rounded up to the next power of two, 8. With 4 entries the lowrate run of the testbench fails on a NAK in clean traffic.
-- Receive path. The single bank costs two core cycles a word (1.3 ns) against one payload word per 1.375 ns on the line, so in func mode the receive path keeps up with back-to-back data frames.
-
-Synthesized with Yosys in the stock flow (CORNER = WC, ASAP7_USE_VT = LVT RVT SLVT, SYNTH_ARGS = -noabc, ADDER_MAP_FILE empty, ABC_AREA = 1), ``linkctl_top`` has 42,987 cells and ``linkctl_small`` 5,020, buffers included. The rx FIFO of ``linkctl_top`` (32 x 142 bits) is a flip-flop memory above the flow's default SYNTH_MEMORY_MAX_BITS of 4096, so the flow must raise that limit.
+Synthesized with Yosys in the stock flow (CORNER = WC, ASAP7_USE_VT = LVT RVT SLVT, SYNTH_ARGS = -noabc, ADDER_MAP_FILE empty, ABC_AREA = 1), ``linkctl_top`` has 42,987 cells and ``linkctl_small`` 6,881, buffers included. The rx FIFO of ``linkctl_top`` (32 x 142 bits) is a flip-flop memory above the flow's default SYNTH_MEMORY_MAX_BITS of 4096, so the flow must raise that limit.
 
 Clock crossings
 ---------------
@@ -466,7 +450,7 @@ Verification
    * - ``+test=workload``
      - sustained traffic both ways at the func clock periods (the activity for power). No nak, replay, time-out, needless ACK or count may appear.
    * - ``+test=errors``
-     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. The far end damages the words of its frames in turn, position by position for each kind of frame, so every trailer word is hit whatever the seed. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after an intact ACK covered it.
+     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. The far end damages the words of its frames in turn, position by position for each kind of frame, so the trailer is hit whatever the seed. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after an intact ACK covered it.
    * - ``+test=core_reset``
      - two core resets in mid-traffic, an access in the first cycle after each
    * - ``+test=double_reset``

@@ -39,6 +39,7 @@ module linkctl_core #(
   input  logic [DATA_WIDTH-1:0] rx_line_data
 );
 
+  localparam int MACROS        = DATA_WIDTH / 32;
   localparam int TX_SPACE_BITS = $clog2(TX_FIFO_DEPTH) + 1;
   localparam int RX_SPACE_BITS = $clog2(RX_FIFO_DEPTH) + 1;
   localparam int TX_ENTRY      = DATA_WIDTH + 2;
@@ -51,9 +52,8 @@ module linkctl_core #(
     $fatal(1, "PKT_WORDS must be a power of two, at least 2");
   if (256 / PKT_WORDS > 128)
     $fatal(1, "the replay window exceeds half the sequence space");
-  // A header needs 16 bits, and the CRC trailer must fill whole words.
-  if (DATA_WIDTH != 16 && (DATA_WIDTH < 32 || DATA_WIDTH % 32 != 0))
-    $fatal(1, "DATA_WIDTH must be 16 or a multiple of 32");
+  if (DATA_WIDTH < 32 || DATA_WIDTH % 32 != 0)
+    $fatal(1, "DATA_WIDTH must be a multiple of 32");
   if (RX_BANKS != 1 && RX_BANKS != 2)
     $fatal(1, "RX_BANKS must be 1 or 2");
   if ((TX_FIFO_DEPTH & (TX_FIFO_DEPTH - 1)) != 0 || TX_FIFO_DEPTH < PKT_WORDS + 1)
@@ -220,7 +220,7 @@ module linkctl_core #(
     .replay_started(replay_started)
   );
 
-  linkctl_ram #(.WIDTH(DATA_WIDTH)) u_replay_ram (
+  linkctl_ram #(.MACROS(MACROS)) u_replay_ram (
     .clk       (core_clk_sel),
     .enable    (replay_enable),
     .write     (replay_write),
@@ -270,7 +270,7 @@ module linkctl_core #(
   );
 
   for (genvar b = 0; b < RX_BANKS; b++) begin : g_rx_bank
-    linkctl_ram #(.WIDTH(DATA_WIDTH)) u_rx_ram (
+    linkctl_ram #(.MACROS(MACROS)) u_rx_ram (
       .clk       (core_clk_sel),
       .enable    (rx_ram_enable[b]),
       .write     (rx_ram_write[b]),

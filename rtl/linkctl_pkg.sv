@@ -16,13 +16,7 @@ package linkctl_pkg;
   localparam logic [2:0] KIND_INIT_REQ = 3'd4;
   localparam logic [2:0] KIND_INIT_ACK = 3'd5;
 
-  // CRC TRAILER
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
-
-  // A word narrower than the CRC carries it in several trailer words, high half first.
-  function automatic int trailer_words(input int width);
-    return width < 32 ? 32 / width : 1;
-  endfunction
 
   function automatic logic [7:0] code_of_kind(input logic [2:0] kind);
     case (kind)

@@ -23,23 +23,18 @@ module linkctl_rx_framer #(
   logic                  word_ctrl;
   logic [DATA_WIDTH-1:0] word;
 
-  // A word narrower than the CRC has its line registers further down, with its trailer
-  // check. This branch is the original code, left exactly as it was, because any rewrite
-  // of it changes the full-size block's synthesized netlist.
-  if (linkctl_pkg::trailer_words(DATA_WIDTH) == 1) begin : g_word_line
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word_valid <= 1'b0;
-        word_ctrl  <= 1'b0;
-      end else begin
-        word_valid <= line_valid;
-        word_ctrl  <= line_ctrl;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_ctrl  <= 1'b0;
+    end else begin
+      word_valid <= line_valid;
+      word_ctrl  <= line_ctrl;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (line_valid) word <= line_data;
-    end
+  always_ff @(posedge clk) begin
+    if (line_valid) word <= line_data;
   end
 
   // FRAME STATE
@@ -62,55 +57,7 @@ module linkctl_rx_framer #(
   assign header_kind = linkctl_pkg::kind_of_code(word[7:0]);
   assign header_data = header_kind == linkctl_pkg::KIND_DATA;
   assign trailer     = in_frame && (frame_kind == linkctl_pkg::KIND_DATA ? count == COUNT_BITS'(PKT_WORDS) : 1'b1);
-
-  // SPLIT TRAILER
-  // A word narrower than the CRC carries it in two trailer words, high half first. An
-  // input stage sets the high half aside, so that the frame logic takes the low half for
-  // the trailer. The stage adds one rx cycle to the receive path.
-  if (linkctl_pkg::trailer_words(DATA_WIDTH) > 1) begin : g_split_trailer
-    logic                  input_valid;
-    logic                  input_ctrl;
-    logic [DATA_WIDTH-1:0] input_data;
-    logic                  input_data_frame;   // the frame coming in is a DATA frame
-    logic [COUNT_BITS-1:0] input_count;        // words since its header
-    logic                  high_half;
-    logic [DATA_WIDTH-1:0] crc_high;
-
-    assign high_half = input_valid && !input_ctrl && input_count == COUNT_BITS'(input_data_frame ? PKT_WORDS : 0);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        input_valid      <= 1'b0;
-        input_ctrl       <= 1'b0;
-        input_data_frame <= 1'b0;
-        input_count      <= '0;
-        word_valid       <= 1'b0;
-        word_ctrl        <= 1'b0;
-      end else begin
-        input_valid <= line_valid;
-        input_ctrl  <= line_ctrl;
-        word_valid  <= input_valid && !high_half;
-        word_ctrl   <= input_ctrl;
-        if (input_valid && input_ctrl) begin
-          input_data_frame <= input_data[7:0] == linkctl_pkg::FRAME_DATA;
-          input_count      <= '0;
-        end else if (input_valid) begin
-          input_count      <= input_count + 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (line_valid)  input_data <= line_data;
-      if (input_valid) word       <= input_data;
-      if (high_half)   crc_high   <= input_data;
-    end
-
-    assign crc_good = {crc_high, word} == crc;
-  end else begin : g_word_trailer
-    assign crc_good = word[31:0] == crc;
-  end
-
+  assign crc_good    = word[31:0] == crc;
   assign abort_push  = word_ctrl && in_frame && held_valid && frame_kind == linkctl_pkg::KIND_DATA;
   assign room        = fifo_space >= SPACE_BITS'(header_data ? PKT_WORDS : 1) + SPACE_BITS'(abort_push);
 

@@ -1,4 +1,4 @@
-// Reduced linkctl for CI: 16-bit paths, one replay and one receive SRAM.
+// Reduced linkctl for CI: 32-bit paths, one replay and one receive SRAM.
 module linkctl_small (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -10,24 +10,24 @@ module linkctl_small (
   output logic        core_clk_out,
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [15:0] in_data,
+  input  logic [31:0] in_data,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [15:0] out_data,
+  output logic [31:0] out_data,
   output logic        out_last,
   output logic        link_up,
   output logic [15:0] replay_count,
   output logic [15:0] error_count,
   output logic        tx_line_valid,
   output logic        tx_line_ctrl,
-  output logic [15:0] tx_line_data,
+  output logic [31:0] tx_line_data,
   input  logic        rx_line_valid,
   input  logic        rx_line_ctrl,
-  input  logic [15:0] rx_line_data
+  input  logic [31:0] rx_line_data
 );
 
   linkctl_core #(
-    .DATA_WIDTH    (16),
+    .DATA_WIDTH    (32),
     .PKT_WORDS     (2),
     .RX_BANKS      (1),
     .TX_FIFO_DEPTH (4),

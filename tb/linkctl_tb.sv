@@ -3,7 +3,7 @@
 module linkctl_tb;
 
 `ifdef LINKCTL_SMALL
-  localparam int  W           = 16;
+  localparam int  W           = 32;
   localparam int  PKT_WORDS   = 2;
   localparam real CORE_NS     = 0.65;   // the clock periods of the design description
   localparam real LINE_NS     = 0.55;
@@ -15,9 +15,8 @@ module linkctl_tb;
 `endif
   localparam int WINDOW     = 64;     // far end's replay window
 
-  // A word narrower than the CRC carries it in several trailer words, high half first.
-  localparam int TRAILER_WORDS = W < 32 ? 32 / W : 1;
-  localparam int TRAILER_BITS  = W < 32 ? W : 32;       // bits of a trailer word that hold CRC
+  localparam int TRAILER_WORDS = 1;      // the CRC trailer
+  localparam int TRAILER_BITS  = 32;     // bits of a trailer word that hold CRC
   localparam int DATA_FRAME    = PKT_WORDS + 1 + TRAILER_WORDS;
   localparam int CTRL_FRAME    = 1 + TRAILER_WORDS;
 

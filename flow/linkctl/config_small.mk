@@ -10,6 +10,3 @@ export LINKCTL_SDC     = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 650
 
 include $(LINKCTL_ROOT)/flow/linkctl/settings.mk
-
-# FLOORPLAN
-export MACRO_PLACEMENT_TCL = $(LINKCTL_FLOW)/macros_small.tcl

@@ -122,3 +122,38 @@ The earlier record of this start was built from the same sources and settings on
 Not run on this start: DRC, LVS, equivalence, gate-level simulation and the other function and logic checks.
 
 placement.png shows the placement (flow/linkctl/placement_png.py): SLVT cells red, LVT orange, RVT grey, memories blue. The memories' instance names are drawn over their outlines.
+
+## Third attempt: 16-bit paths
+
+The third attempt made the reduced block narrower (a485e3f). The RTL took DATA_WIDTH = 16, with the CRC-32 trailer in two line words (high half first) and each buffer's word in the low half of one fakeram7_256x32. PKT_WORDS, the FIFO depths and the clocks stayed as they were, and an rx FIFO of 4 entries failed the lowrate run again. `linkctl_top` synthesized from the old and the new RTL gave netlists that were byte-identical but for source-line attributes, so the full-size start was not touched. Both bench configurations passed every run, and signoff's design, bench, coverage and mutants groups passed on the reduced RTL.
+
+Flat synthesis gave 5,020 cells against 6,881. The CRC units halved (527 cells each against 1,074), the rx FIFO fell from 1,894 to 1,306 cells and the tx FIFO from 721 to 422.
+
+Both runs below used `make start-small LINKCTL_SMALL_CORES=5` beside the full-size release run on the same 15-core machine, with a one-minute load average of about 8 to 11 throughout.
+
+| stage | 32-bit, memories in a row (5 cores) | 16-bit, memories in a row | 16-bit, memories at the side edges |
+|---|---|---|---|
+| synthesis | 39 s | 62 s | 80 s |
+| floorplan | 9 s | 10 s | 28 s |
+| placement | 25 s | 26 s | 54 s |
+| clock tree and repair | 162 s | 661 s | 146 s |
+| global route and repair | 523 s | 1,176 s | 919 s |
+| detailed route | 427 s | 732 s | 924 s |
+| finish and GDS | 65 s | 56 s | 77 s |
+| all | 1,249 s | 2,733 s | 2,244 s |
+
+| figure | 32-bit | 16-bit, row | 16-bit, side edges |
+|---|---|---|---|
+| standard cells with signal pins | 8,283 | 6,093 | 6,018 |
+| cell area | 1,052.8 um2 | 766.4 um2 | 759.7 um2 |
+| setup slack at SS, func | +5.6 ps | -12.6 ps | +11.0 ps |
+| hold slack at FF | +7.0 ps | +13.6 ps | +10.1 ps |
+| routed wire | 26,215 um | | 15,572 um |
+
+The first 16-bit run kept the memories in one row along the top. The core had shrunk to 45.8 um a side while each memory stays 42 um tall, so the memories split the logic into columns joined only over the receive memory. Repair after the tree ran 1,500 iterations to -28.6 ps, and repair at global route swung between -27 and -40 ps for over a thousand iterations on a path from the rx FIFO's read pointer in one column to replay_count[0] in the next. The second run stood the memories against the left and right edges, the left one mirrored, so that both face their pins into one region of logic (flow/linkctl/macros_small.tcl of a485e3f). Repair after the tree then took 120 s and the block met setup at SS by 11.0 ps, but repair at global route (351 s), power recovery (454 s) and detailed routing (924 s, 41 CPU minutes in its first three iterations against 27 for the 32-bit block) still took longer than for the 32-bit block.
+
+The judge passed every bar on the first 16-bit start (`make e2e-small`, 3,115 s beside the release run): standard-cell leakage at FF 6.804 uW against 10.71 uW at the start (-36.5%) and the baseline's 10.66 uW, hold clean in every scene, setup at SS -7.8 ps against the start's -12.6 ps, signoff's LVS passing and cell area 0.95% below the start. No e2e run was made on the second.
+
+The narrower block did not shorten its stock flow in either run, so the reduced configuration went back to 32-bit paths and its memories back to one row (the commit after a485e3f). The RTL for 16-bit words was taken out with it, since no configuration used it. The testbench kept one change: the far end damages the words of its frames in turn, position by position for each kind of frame. With a random position, seed 1 never hit the first of the two trailer words, and an rx framer that checked only the low half of the CRC passed every run. Both configurations pass every run with the change.
+
+Three attempts have now missed the six minutes. The best figure stays 1,049 s (32-bit paths, 10 cores, above). What limits it is the resizer on one thread (repair after the tree, repair at global route and power recovery, 500 to 800 s in every run) and detailed routing (280 to 920 s), which did not shrink with the cell count. No run on an idle machine has been timed, and the load of the machine confounds every comparison above.
