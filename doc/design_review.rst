@@ -84,12 +84,12 @@ First review
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical
      - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
-     - *open*: ``make full`` is written (tests/full.mk) and was not run as one target or from a clean checkout. Step by step, the start took 134 minutes on 8 cores (runs/linkctl-start), its signoff run 16 minutes beside the baseline's 57, and the tool about 2 hours.
+     - *open*: ``make full`` ran once as one target, from a clean checkout of fd1ac50 on 10 cores beside other work (runs/linkctl-release). The stock flow took 13,895 s, the start's signoff run 1,096 s beside the baseline, and the run was stopped in the tool step for lack of time. Its critical path is the stock flow, the start's signoff run, the tool, the result's signoff run beside the no-edit reroute and the judge, 4.6 hours or more. The rebuilt start missed setup at SS by 51.1 ps against the frozen start's 8.0 ps, so ``make start`` now takes 8 cores only. The netlist drop and the committed change list are not built.
    * - R15
      - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
      - major
      - The reduced configuration is sized so that its stock flow takes six minutes or less. CI makes one pass with one routed round. The flow-settings fault is planted where a check catches it without a new stock run.
-     - *open*: CI prints each step's wall time. Clean-clone runs took 3,232 s and 2,640 s beside full-size runs (runs/ci), against the 20-minute aim, because the reduced stock flow takes 17 to 19 minutes (6 planned). Every RTL parameter of the reduced configuration is at its floor, and about half of its stock flow is the resizer on one thread (runs/linkctl_small-start), so only a smaller reduced RTL would meet the aim. The chain gets the machine's 15 cores, and the judge's no-edit reroute runs beside the result's signoff run.
+     - *open*: CI prints each step's wall time. Clean-clone runs took 3,232 s and 2,640 s beside full-size runs (runs/ci), against the 20-minute aim, because the reduced stock flow takes 17 to 19 minutes (6 planned). Three attempts missed the six minutes (runs/linkctl_small-start): the sizing, the parameters at their floor with 10 cores, and 16-bit paths, which cut the cells by 26% but not the flow's time, so the block kept its 32-bit paths. The resizer on one thread and detailed routing set the time. The chain gets the machine's 15 cores, and the judge's no-edit reroute runs beside the result's signoff run.
 
 Second review
 -------------
