@@ -61,7 +61,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 The tool has run five times on the start (runs/linkctl-recover). The first two never reached a judged result. The third, with path floors and the obligation repair, was the first to end clean by its own timing (30.6% below the start), and the judge passed it on every bar but one: two memory inputs that met by 140.6 ps at the start came out at -1.5 ps, because the tool read the SDC before the parasitics and so timed the port budgets 3.1 ps away from signoff. The fourth run (Tcl layer of b07ede8, engine of 973db5a, 3,469 s on 10 cores) read the scenes as signoff does, and the judge passed it on every bar (runs/linkctl-recover, judge-run4.txt): standard-cell leakage at FF 35.41 uW, 30.9% below the start and 22.3% below the baseline, hold clean in every scene (worst +12.3 ps at FF), setup WNS at SS -7.3 ps and TNS -19.9 ps against the start's -8.0 and -44.4 ps, no endpoint that met at the start failing, no new electrical violation, and cell area 1.7% lower. That judge ran signoff's timing and layout groups only. The GDS that the run wrote had none of the routing, because the stream's technology lacked the technology LEF; the database, DEF and netlist were whole, and signoff's equivalence, structure and crossing checks pass on the fifth run's netlist. The fix (f00bab8) streams the fifth run's DEF to a GDS that passes signoff's LVS, and the judge now runs LVS (known issue 1). The fifth run (Tcl layer of 910f46b, clock wires held through the route) was judged PASS on the same bars: 35.54 uW, 30.6% below the start, setup WNS -7.4 ps and TNS -36.8 ps at SS, hold worst +12.1 ps at FF. Its DEF streamed again with the fix passes signoff's LVS and DRC, and its netlist passes signoff's logic group (decks-run5.txt).
 
-`make full` has run once as one target, from a clean checkout of fd1ac50 (runs/linkctl-release). Its stock flow on 10 cores rebuilt a start that misses setup at SS by 51.1 ps, not the frozen start's 8.0 ps, and the run was stopped in the tool step (known issue 3).
+`make full` has run once as one target, from a clean checkout of fd1ac50 (runs/linkctl-release). Its stock flow on 10 cores rebuilt a start that misses setup at SS by 51.1 ps, not the frozen start's 8.0 ps, and the tool ended 28.44% below it by its own timing before the run was stopped ahead of the judge (known issue 3).
 
 | part | state |
 |---|---|
@@ -81,7 +81,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 
 1. **Full-size result not judged whole.** The fourth and fifth runs passed every bar that the judge then measured (signoff's timing and layout groups), but their GDS, like every GDS that the tool wrote before f00bab8, carried no routing: signoff's LVS found 911,360 wires, vias and pins of the database missing and 47,270 of 47,272 nets open on the fifth run's GDS. The database, DEF and netlist were whole. The fifth run's DEF streamed again with the fix passes LVS (7 of 7 items) and DRC (3 of 3 items, on the 36 windows that the deck samples). No full-size tool run has been made with the fix, and the judge's LVS bar (added with the fix) has run on the reduced block only.
 2. **CI time and the reduced stock flow.** CI of 8401868 passed in 2,454 s, and a clean-clone run of 1479386 took 2,640 s (runs/ci), 2.0 to 2.2 times the 20-minute aim (R15). The reduced stock flow takes 1,049 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No run on an idle machine has been timed. No check was cut to fit.
-3. **`make full` not completed, and the rebuilt start is not the frozen one.** The first run of `make full` as one target, from a clean checkout of fd1ac50 on 10 cores (runs/linkctl-release), rebuilt the start in 13,895 s and ran its signoff and the tool, and was stopped in the tool step for lack of time. Its start missed setup at SS by 51.1 ps (89 endpoints) where the frozen start, built on 8 cores in two invocations, misses by 8.0 ps, so the stock flow's result follows the core count or the resume, and the rebuilt layout would not qualify as a start (5% of the period is 36 ps). `make start` now refuses any core count but 8, and no rebuild on 8 cores has been made. The chain took about 4.6 hours in the earlier step-by-step runs and would take about 7 at this run's pace (R14).
+3. **`make full` not completed, and the rebuilt start is not the frozen one.** The first run of `make full` as one target, from a clean checkout of fd1ac50 on 10 cores (runs/linkctl-release), rebuilt the start in 13,895 s and ran its signoff, the baseline and the tool (6,179 s, 28.44% below the start by its own timing), and was stopped in the result's signoff run for lack of time, before the judge. Its start missed setup at SS by 51.1 ps (89 endpoints) where the frozen start, built on 8 cores in two invocations, misses by 8.0 ps, so the stock flow's result follows the core count or the resume, and the rebuilt layout would not qualify as a start (5% of the period is 36 ps). `make start` now refuses any core count but 8, and no rebuild on 8 cores has been made. The chain took about 4.6 hours in the earlier step-by-step runs and would take about 7 at this run's pace (R14).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. A setup TNS that falls beyond the noise band with no check broken still ends on the checkpoint without swaps; with path floors no full-size run has come near it (the third to fifth runs ended with TNS better than the start's).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.

@@ -10,9 +10,10 @@
 | stock flow (start) | 13,895 s | 10 |
 | start's signoff run, beside the baseline | 1,096 s | 6 |
 | baseline (stock power recovery and ECO route) | 4,258 s | 6 |
-| tool | stopped after about 5,000 s | 10 |
+| tool | 6,179 s | 10 |
+| result's signoff run beside the no-edit reroute | stopped | 6 and 6 |
 
-The tool had kept its routed round (1,666 changes, 1,873 nets rerouted, no router marker, none of the 711 held clock nets rewired, 2,109 s of edit and route) with one broken check left to the swap round. The engine then kept 4,561 swaps, and predicted 37.51 uW of standard-cell leakage against the start's 52.02 uW in its own count (-27.9%). The first final check found the one broken check again with 13 swaps on its paths, and the run was stopped during the second, for lack of time. No result was written, so the result's signoff run, the no-edit reroutes, the judge, the noise script and the engine at one and eight threads were not run.
+The tool kept its routed round (1,666 changes, 1,873 nets rerouted, no router marker, none of the 711 held clock nets rewired, 2,109 s of edit and route) with one broken check left to the swap round. The engine then kept 4,561 swaps. The first final check found that check broken again with 13 swaps on its paths, the second passed, and the final check of the written block found no broken check and no electrical violation. By the tool's own timing the result's standard-cell leakage at FF is 28.44% below the start. This start was never used to tune the tool. The run was then stopped in the result's signoff run and the no-edit reroute, for lack of time, so the judge, the second no-edit reroute, the noise script and the engine at one and eight threads were not run, and no bar was measured by signoff on the result.
 
 The stock flow took 13,851 s against 8,029 s for the frozen start on 8 cores, with every stage slower: placement 398 s (253 s), clock tree and repair 2,866 s (1,541 s), global route and repair 6,996 s (4,376 s), detailed route 3,126 s (1,599 s). The machine's one-minute load average stood at 8 to 14 for most of the run, so the single-threaded repair shared its cores with up to 15 other threads.
 
@@ -40,7 +41,7 @@ The chain's critical path is the stock flow, the start's signoff run, the tool, 
 |---|---|---|
 | stock flow | 13,895 s (10 cores, loaded) | 8,029 s (8 cores, two invocations) |
 | start's signoff run | 1,096 s | about 16 minutes |
-| tool | stopped after about 5,000 s | 3,469 s and 4,122 s (10 cores) |
+| tool | 6,179 s | 3,469 s and 4,122 s (10 cores) |
 | result's signoff run beside the no-edit reroute | not reached | about 40 minutes (no-edit reroute) |
 | judge beside the second no-edit reroute, noise, engine threads | not reached | about 30 minutes |
 
