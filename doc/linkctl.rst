@@ -372,7 +372,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - Unchanged. Frames on the line in reset, and a frame that starts in the first two ``rx_clk`` cycles after release, are ignored. A frame partly passed to the core is discarded. The expected number, nak-pending and the receive buffer are kept. Lost frames are recovered as after any line error.
      - The rx line is ignored from assertion until the second rising edge of ``rx_clk`` after release.
 
-The first access after each reset is deterministic. After a core or tx reset, a word offered in the first ``core_clk_out`` cycle after release waits, because ``in_ready`` is still low, and is taken later. After an rx reset, a frame that starts in the first ``rx_clk`` cycle after release is lost and replayed by the far end.
+The first access after each reset is deterministic. After a core or tx reset, a word offered in the first ``core_clk_out`` cycle after release waits, because ``in_ready`` is still low, and is taken later. After an rx reset, a frame that starts in the first ``rx_clk`` cycle after release is lost and replayed by the far end. After a core reset, a far-end frame that starts in the first ``rx_clk`` cycle after release is dropped, because the write half of the rx FIFO is still in reset when the rx framer checks it for room. One that starts in the second cycle reaches the core, where a damaged DATA frame counts in ``error_count`` even in the quiet time.
 
 Sizes
 -----
@@ -450,9 +450,9 @@ Verification
    * - ``+test=workload``
      - sustained traffic both ways at the func clock periods (the activity for power). No nak, replay, time-out, needless ACK or count may appear.
    * - ``+test=errors``
-     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. The far end damages the words of its frames in turn, position by position for each kind of frame, so the trailer is hit whatever the seed. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after an intact ACK covered it.
+     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. In ``ack_beyond_replay`` the far end lets our replay window fill by acknowledging only our oldest packet every 100 ns, then holds its acks until our timer starts a replay, and acknowledges every packet it has. At least the window less four packets then lie ahead of the replay, which must skip them. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. The far end damages the words of its frames in turn, position by position for each kind of frame, so the trailer is hit whatever the seed. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after the first intact ACK that covered it.
    * - ``+test=core_reset``
-     - two core resets in mid-traffic, an access in the first cycle after each
+     - two core resets in mid-traffic, an access in the first cycle after each, and a damaged far-end data frame that starts in the first ``rx_clk`` cycle after the first release and in the second cycle after the second. ``error_count`` must stay at 0 for the first and count the second.
    * - ``+test=double_reset``
      - a second core reset while the far end still holds its INIT_ACK to the first, which it sends just after, and again with the INIT_ACK sent at the end of the quiet time. The link must come up only on the answer to the latest INIT_REQ of the present incarnation.
    * - ``+test=tx_reset``

@@ -19,6 +19,7 @@ module linkctl_tb;
   localparam int TRAILER_BITS  = 32;     // bits of a trailer word that hold CRC
   localparam int DATA_FRAME    = PKT_WORDS + 1 + TRAILER_WORDS;
   localparam int CTRL_FRAME    = 1 + TRAILER_WORDS;
+  localparam int OUR_WINDOW    = 256 / PKT_WORDS;   // the block's replay window, in packets
 
   // FRAME CODES
   localparam logic [7:0] CODE_DATA     = 8'h5A;
@@ -220,9 +221,11 @@ module linkctl_tb;
   int          dut_next_tag   = 0;    // tag that the block's next INIT_REQ must carry
   bit          fe_req_sent    = 0;    // the far end has asked for a start-up since its restart
   logic [7:0]  fe_last_ack    = 8'hFF;
-  logic [7:0]  fe_intact_ack  = 8'hFF;   // the latest ACK or NAK that went out intact, and when
+  logic [7:0]  fe_intact_ack  = 8'hFF;   // the newest number in an intact ACK or NAK, and when it first went out
   realtime     fe_intact_ack_at = 0;
   bit          nak_wait       = 0;    // a NAK went out intact, and its replay must follow soon
+  realtime     duplicate_at   = 0;    // the far end's latest duplicate from us, and its number
+  logic [7:0]  duplicate_seq;
   logic [7:0]  nak_wait_seq;
   realtime     nak_deadline;
 
@@ -335,6 +338,8 @@ module linkctl_tb;
       fe_ack_due     = 1;
     end else if (distance[7]) begin
       fe_ack_due = 1;
+      duplicate_at  = $realtime;
+      duplicate_seq = seq;
     end else if (!fe_nak_pending) begin
       fe_nak_pending = 1;
       fe_nak_due     = 1;
@@ -514,6 +519,15 @@ module linkctl_tb;
     end
   endfunction
 
+  // A repeated ACK keeps the time of the first. The block's duplicates draw repeats, which
+  // would otherwise restart its 120 ns each time.
+  function automatic void note_intact_ack(input logic [7:0] seq);
+    if (!tf_damaged && fe_intact_ack != seq) begin
+      fe_intact_ack    = seq;
+      fe_intact_ack_at = $realtime;
+    end
+  endfunction
+
   function automatic bit tf_choose();
     if (fe_stale_ack_due) begin
       fe_stale_ack_due = 0;
@@ -537,16 +551,14 @@ module linkctl_tb;
     end else if (fe_ack_echo_due) begin
       fe_ack_echo_due = 0;
       tf_build(CODE_ACK, fe_ack_echo_seq, 0);
+      note_intact_ack(fe_ack_echo_seq);
     end else if ((fe_nak_due || fe_ack_due) && $realtime >= ack_hold_until) begin
       tf_build(fe_nak_due ? CODE_NAK : CODE_ACK, fe_expected - 8'd1, 0);
       if (!fe_nak_due && chance(ack_echo)) begin
         fe_ack_echo_due = 1;
         fe_ack_echo_seq = fe_expected - 8'd1;
       end
-      if (!tf_damaged) begin
-        fe_intact_ack    = fe_expected - 8'd1;
-        fe_intact_ack_at = $realtime;
-      end
+      note_intact_ack(fe_expected - 8'd1);
       if (fe_nak_due) fe_naks_sent++;
       if (trace) $display("%0t far end builds %s(%0d)%s", $realtime, fe_nak_due ? "NAK" : "ACK", fe_expected - 8'd1, tf_damaged ? " damaged" : "");
       if (fe_nak_due && check_nak_replay && !tf_damaged && !fe_deaf) begin
@@ -661,7 +673,21 @@ module linkctl_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic reset_core(input int cycles);
+  // A damaged data frame from the far end that starts in the given rx_clk cycle after a
+  // core reset ends. The write half of the rx FIFO leaves reset on the second rx_clk edge,
+  // so a frame that starts in the first cycle is dropped and one in the second is counted.
+  task automatic rx_frame_after_core_reset(input int cycle);
+    repeat (cycle - 1) @(posedge rx_clk);
+    tf_build(CODE_DATA, 8'd0, 0);
+    tf_words[tf_length - 1][0] = ~tf_words[tf_length - 1][0];
+    tf_damaged = 1;
+    repeat (40) @(posedge core_clk_out);
+    if (error_count !== 16'(cycle > 1))
+      fail($sformatf("error_count %0d after a damaged frame that started in rx_clk cycle %0d after core reset",
+                     error_count, cycle));
+  endtask
+
+  task automatic reset_core(input int cycles, input int rx_frame_cycle = 0);
     @(negedge core_clk);
     #0.07;
     core_rst_n = 1'b0;
@@ -675,7 +701,17 @@ module linkctl_tb;
     sink_resync = 1;
     disturbed_until = $realtime + 200.0;
     wait_core(cycles);
-    #0.11;
+    if (rx_frame_cycle > 0) begin
+      // Released just before a falling edge of rx_clk, where the far end can start a frame.
+      wait (tf_position >= tf_length);
+      @(posedge rx_clk);
+      #(rx_period / 2.0 - 0.1);
+      fork
+        rx_frame_after_core_reset(rx_frame_cycle);
+      join_none
+    end else begin
+      #0.11;
+    end
     core_rst_n = 1'b1;
     // The frame that the reset cut ends only when the first INIT_REQ follows the quiet time.
     dut_quiet_until = $realtime + QUIET_CYCLES * core_period * (mode_lowrate ? 2.0 : 1.0);
@@ -718,6 +754,38 @@ module linkctl_tb;
     wait (!fe_nak_pending && !fe_nak_due);
     ack_hold_until = $realtime + 300.0;
     #300.0;
+    injecting = 1;
+  endtask
+
+  // ack_beyond_replay: once no replay is running, the far end acknowledges only our oldest
+  // packet every 100 ns, which keeps our replay timer from expiring while our window fills.
+  // Then it holds its acks until the timer starts a replay, and acknowledges every packet it
+  // has. Nearly the whole window lies ahead of the replay, which must skip it.
+  task automatic ack_during_replay();
+    logic [7:0] acked;
+    logic [7:0] ahead;
+    realtime    held_at;
+    injecting = 0;
+    wait (!fe_nak_pending && !fe_nak_due);
+    while ($realtime - duplicate_at < 100.0) #10.0;
+    ack_hold_until = $realtime + 1000000.0;
+    acked = fe_last_ack;
+    while (8'(fe_expected - 8'd1 - acked) < 8'(OUR_WINDOW - 2)) begin
+      #100.0;
+      // The echo path sends its ACK through the hold.
+      if (fe_expected - 8'd1 != acked) begin
+        acked = acked + 8'd1;
+        fe_ack_echo_seq = acked;
+        fe_ack_echo_due = 1;
+      end
+    end
+    held_at = $realtime;
+    wait (duplicate_at > held_at);
+    ack_hold_until = $realtime;
+    ahead = fe_expected - 8'd1 - duplicate_seq;
+    $display("ack_beyond_replay: ACK(%0d) meets the replay at %0d", fe_expected - 8'd1, duplicate_seq);
+    if (ahead < 8'(OUR_WINDOW - 4)) fail($sformatf("the held ACK is only %0d packets ahead of the replay", ahead));
+    #150.0;
     injecting = 1;
   endtask
 
@@ -827,6 +895,7 @@ module linkctl_tb;
       n_packets = 400;
       clean     = 1;
     end else if (test == "errors") begin
+      n_packets     = 450;
       fe_timeout    = 150;
       check_stale   = 1;
       late_init_ack = 1;
@@ -876,6 +945,8 @@ module linkctl_tb;
       fe_ignore_acks = 0;
       injecting = 1;
 
+      ack_during_replay();
+
       // Acks held back past our replay timer, with no line error, so that a late
       // cumulative ACK meets the replay.
       wait_sent(2 * n_packets / 5);
@@ -903,9 +974,9 @@ module linkctl_tb;
       injecting = 1;
     end else if (test == "core_reset") begin
       wait_sent(n_packets / 3);
-      reset_core(9);
+      reset_core(9, 1);
       wait_sent(2 * n_packets / 3);
-      reset_core(14);
+      reset_core(14, 2);
     end else if (test == "double_reset") begin
       // The far end answers the INIT_REQ of the first reset only after a second reset,
       // so that a stale INIT_ACK(0) meets a block that has just sent INIT_REQ(0) again

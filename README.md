@@ -80,7 +80,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 Missed targets, failing tests and parts not yet built, each with its reason:
 
 1. **Full-size result not judged whole.** The fourth and fifth runs passed every bar that the judge then measured (signoff's timing and layout groups), but their GDS, like every GDS that the tool wrote before f00bab8, carried no routing: signoff's LVS found 911,360 wires, vias and pins of the database missing and 47,270 of 47,272 nets open on the fifth run's GDS. The database, DEF and netlist were whole. The fifth run's DEF streamed again with the fix passes LVS (7 of 7 items) and DRC (3 of 3 items, on the 36 windows that the deck samples). No full-size tool run has been made with the fix, and the judge's LVS bar (added with the fix) has run on the reduced block only.
-2. **CI time and the reduced stock flow.** CI of 8401868 passed in 2,454 s, and a clean-clone run of 1479386 took 2,640 s (runs/ci), 2.0 to 2.2 times the 20-minute aim (R15). The reduced stock flow takes 1,049 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No run on an idle machine has been timed. No check was cut to fit.
+2. **CI time and the reduced stock flow.** CI of 8401868 passed in 2,454 s, a clean-clone run of 1479386 took 2,640 s, and CI of 6be5d93 passed in 4,251 s (runs/ci), 2.0 to 3.5 times the 20-minute aim (R15). The reduced stock flow takes 1,049 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No run on an idle machine has been timed. No check was cut to fit.
 3. **`make full` not completed, and the rebuilt start is not the frozen one.** The first run of `make full` as one target, from a clean checkout of fd1ac50 on 10 cores (runs/linkctl-release), rebuilt the start in 13,895 s and ran its signoff, the baseline and the tool (6,179 s, 28.44% below the start by its own timing), and was stopped in the result's signoff run for lack of time, before the judge. Its start missed setup at SS by 51.1 ps (89 endpoints) where the frozen start, built on 8 cores in two invocations, misses by 8.0 ps, so the stock flow's result follows the core count or the resume, and the rebuilt layout would not qualify as a start (5% of the period is 36 ps). `make start` now refuses any core count but 8, and no rebuild on 8 cores has been made. The chain took about 4.6 hours in the earlier step-by-step runs and would take about 7 at this run's pace (R14).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. A setup TNS that falls beyond the noise band with no check broken still ends on the checkpoint without swaps; with path floors no full-size run has come near it (the third to fifth runs ended with TNS better than the start's).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
@@ -97,3 +97,4 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 16. **Placement picture.** The memories' instance names are drawn over their outlines in runs/linkctl-start/placement.png.
 17. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 18. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
+19. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.

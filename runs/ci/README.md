@@ -46,3 +46,7 @@ The baseline took 704 s on 5 cores, against 1,449 s on 2 before.
 | all | 2,640 s |
 
 The tool kept its routed round (99 changes, no broken check) and the judge passed every bar: leakage at FF 7.926 uW against 13.64 uW at the start (-41.9%) and the baseline's 12.65 uW, cell area 0.63% below the start. The run is 2.2 times the 20-minute aim. The later commits of this session change documents and run records only.
+
+## Commit 6be5d93: passed, 4,251 s
+
+CI's own run passed in 4,251 s, 3.5 times the 20-minute aim and 1,797 s longer than CI of 8401868. Its step times were not kept, so where the time went is not known. Against 8401868 the commits between them changed the reduced block's RTL twice (to 16-bit paths and back), the testbench, and documents and run records.
