@@ -84,7 +84,7 @@ First review
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical
      - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
-     - *open*: ``make full`` ran once as one target, from a clean checkout of fd1ac50 on 10 cores beside other work (runs/linkctl-release). The stock flow took 13,895 s, the start's signoff run 1,096 s beside the baseline, the tool 6,179 s (28.44% below the start by its own timing), and the run was stopped in the result's signoff run for lack of time. Its critical path is the stock flow, the start's signoff run, the tool, the result's signoff run beside the no-edit reroute and the judge, 4.6 hours or more. The rebuilt start missed setup at SS by 51.1 ps against the frozen start's 8.0 ps, so ``make start`` now takes 8 cores only. The netlist drop and the committed change list are not built.
+     - *open*: ``make full`` ran as one target from a clean checkout of fd1ac50 on 10 cores, in two invocations a day apart, and reached the judge (runs/linkctl-release): stock flow 13,895 s, start's signoff run 1,096 s beside the baseline, tool 6,179 s, no-edit reroute 2,762 s beside the result's signoff run, judge 2,081 s beside the second no-edit reroute. The critical path is these five steps, 26,013 s (7.2 hours) to the judge, so a release run resumes across sessions. The judge failed one bar of 22, one corner-spacing violation of the routed round, and passed leakage (28.5% below the start) and every timing bar. A rebuild on 8 cores from 6be5d93 was identical through global route, and the rebuilt start's 51.1 ps setup miss came from running global route in the tree stage's session. Global route resumed in a session of its own rebuilt the frozen start with every figure unchanged, and ``make start`` now runs it so. The netlist drop and the committed change list are not built.
    * - R15
      - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
      - major

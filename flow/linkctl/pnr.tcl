@@ -1,5 +1,6 @@
-# The ORFS stage scripts, run in one OpenROAD session. With both corners of all three
-# flavours loaded, each stage of its own would spend about 19 s reading Liberty.
+# The ORFS stage scripts from LINKCTL_FROM to LINKCTL_UNTIL, in one OpenROAD session. With
+# both corners of all three flavours loaded, each stage of its own would spend about 19 s
+# reading Liberty. run.sh starts global route in a session of its own.
 set ::env(KEEP_VARS) 1
 set results $::env(RESULTS_DIR)
 
@@ -27,6 +28,8 @@ if { ![dict exists $stages $from] } {
   error "LINKCTL_FROM is $from, not one of [dict keys $stages]"
 }
 
+set until [expr {[info exists ::env(LINKCTL_UNTIL)] ? $::env(LINKCTL_UNTIL) : "finish"}]
+
 set started 0
 foreach {stage scripts} $stages {
   if { $stage eq $from } {
@@ -50,4 +53,7 @@ foreach {stage scripts} $stages {
     close $key_file
   }
   puts [format "linkctl: stage %s took %.1f s" $stage [expr {([clock milliseconds] - $begin) / 1000.0}]]
+  if { $stage eq $until } {
+    break
+  }
 }

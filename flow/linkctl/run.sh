@@ -85,9 +85,23 @@ if [[ -n $from ]]; then
   fi
 
   # pnr.tcl records each stage's key as soon as the stage is done.
-  LINKCTL_FROM=$from LINKCTL_KEYS="$(for stage in "${stages[@]}"; do echo "$stage ${keys[$stage]}"; done)" \
-    LINKCTL_KEY_FOLDER="$work/keys" "${orfs[@]}" run RUN_SCRIPT="$flow/pnr.tcl" RUN_LOG_NAME_STEM=pnr_from_$from |
-    tee >(grep --line-buffered '^linkctl: stage .* took' >> "$work/times.log")
+  pnr() {
+    LINKCTL_FROM=$1 LINKCTL_UNTIL=$2 LINKCTL_KEYS="$(for stage in "${stages[@]}"; do echo "$stage ${keys[$stage]}"; done)" \
+      LINKCTL_KEY_FOLDER="$work/keys" "${orfs[@]}" run RUN_SCRIPT="$flow/pnr.tcl" RUN_LOG_NAME_STEM=pnr_from_$1 |
+      tee >(grep --line-buffered '^linkctl: stage .* took' >> "$work/times.log")
+  }
+
+  # Global route starts a session of its own, from 4_cts.odb and the SDC that the tree stage
+  # wrote. Carried on in the tree stage's session, its power recovery took the full-size
+  # block's worst setup slack at SS from -23.5 to -59.2 ps, and the routed start missed by
+  # 51.1 ps instead of 8.0.
+  case $from in
+    synth|floorplan|place|cts)
+      pnr "$from" cts
+      pnr grt finish
+      ;;
+    *) pnr "$from" finish ;;
+  esac
 fi
 
 begin=$(seconds)

@@ -1,48 +1,72 @@
 # Full-size chain from a clean checkout
 
-`make full LINKCTL_CORES=10 FULL_RECOVER_CORES=10` ran on a fresh clone of fd1ac50 with an empty HOME and an empty build folder, on the 15-core machine beside the reduced block's third attempt (runs/linkctl_small-start), which used 5 cores. It was the first run of `make full` as one target and the first rebuild of the full-size start from committed files on a new machine.
+`make full LINKCTL_CORES=10 FULL_RECOVER_CORES=10` ran on a fresh clone of fd1ac50 with an empty HOME and an empty build folder, on the 15-core machine. It was the first run of `make full` as one target and the first rebuild of the full-size start from committed files on a new machine. The first invocation ran beside the reduced block's third attempt (runs/linkctl_small-start) and was stopped for lack of time in the result's signoff run. A second invocation of `make full` in the same clone, the next day, found every finished step up to date and ran the rest. The tool's code (tcl/, engine/, judge/) is the same at fd1ac50 and 6be5d93.
 
 ## Steps
 
-| step | wall | cores |
-|---|---|---|
-| engine | 25 s | 8 |
-| stock flow (start) | 13,895 s | 10 |
-| start's signoff run, beside the baseline | 1,096 s | 6 |
-| baseline (stock power recovery and ECO route) | 4,258 s | 6 |
-| tool | 6,179 s | 10 |
-| result's signoff run beside the no-edit reroute | stopped | 6 and 6 |
+| step | wall | cores | invocation |
+|---|---|---|---|
+| engine | 25 s | 8 | first |
+| stock flow (start) | 13,895 s | 10 | first |
+| start's signoff run, beside the baseline | 1,096 s | 6 | first |
+| baseline (stock power recovery and ECO route) | 4,258 s | 6 | first |
+| tool | 6,179 s | 10 | first |
+| result's signoff run, beside the no-edit reroute | 1,081 s | 6 | second |
+| no-edit reroute | 2,762 s | 6 | second |
+| judge (signoff on the no-edit run and the baseline, endpoint dumps), beside the second no-edit reroute | 2,081 s | 6 | second |
+| reroute noise, engine at one and eight threads | run by hand after `make full` stopped on the judge's failure | 6, then 8 and 1 | second |
 
-The tool kept its routed round (1,666 changes, 1,873 nets rerouted, no router marker, none of the 711 held clock nets rewired, 2,109 s of edit and route) with one broken check left to the swap round. The engine then kept 4,561 swaps. The first final check found that check broken again with 13 swaps on its paths, the second passed, and the final check of the written block found no broken check and no electrical violation. By the tool's own timing the result's standard-cell leakage at FF is 28.44% below the start. This start was never used to tune the tool. The run was then stopped in the result's signoff run and the no-edit reroute, for lack of time, so the judge, the second no-edit reroute, the noise script and the engine at one and eight threads were not run, and no bar was measured by signoff on the result.
+The second invocation shared the machine with the 8-core rebuild and the resumed global route described below. `make full` stops at a failing judge, so `make noise` and `make engine-threads` were run by hand after it in the same clone. The two no-edit reroutes gave identical slacks at every endpoint of the four scenes (noise.txt). On the tool's first export of this start the engine's swap phase kept 5,516 changes on eight threads (228.6 s) and 5,514 on one (412.8 s), so the change sets differ, as they did on the earlier exports.
 
-The stock flow took 13,851 s against 8,029 s for the frozen start on 8 cores, with every stage slower: placement 398 s (253 s), clock tree and repair 2,866 s (1,541 s), global route and repair 6,996 s (4,376 s), detailed route 3,126 s (1,599 s). The machine's one-minute load average stood at 8 to 14 for most of the run, so the single-threaded repair shared its cores with up to 15 other threads.
+## The judged result
 
-## The rebuilt start is not the frozen start
+The judge failed one bar of 22 (judge.txt). signoff's routing check found one corner-spacing violation on M4 between the held clock net clknet_leaf_200_net535_regs and net9782, a net that the tool had merged by removing a buffer (load_slew14881) and that its routed round rerouted. The router reported no violation, the start and the no-edit reroute of the same 1,873 nets pass the check, and the tool's own final check does not measure spacing. Every other bar passed:
 
-| figure | frozen start (8 cores, 671d4ef) | rebuilt start (10 cores, fd1ac50) |
-|---|---|---|
-| setup at SS, func | -8.0 ps, 11 endpoints, -44.4 ps in all | -51.1 ps, 89 endpoints, -1,678.0 ps in all |
-| setup at SS, lowrate | -8.0 ps, 11 endpoints | -51.1 ps, 31 endpoints |
-| hold at FF | +16.8 ps | +25.2 ps (func), +24.7 ps (lowrate) |
-| hold at SS | +61.7 ps | +62.1 ps |
-| standard-cell leakage at FF | 51.21 uW | 52.53 uW |
-| standard cells | 48,369 (36.8% LVT or SLVT) | 48,371 (37.2% LVT or SLVT) |
-| cell area | 6,147.4 um2 | 6,143.8 um2 |
+| bar | result | start | baseline |
+|---|---|---|---|
+| standard-cell leakage at FF | 37.57 uW, 28.5% below the start | 52.53 uW | 52.27 uW |
+| setup at SS, func | WNS -47.0 ps, TNS -1,421.4 ps, no endpoint that met at the start failing | -51.1 ps, -1,677.5 ps | -52.0 ps |
+| setup at SS, lowrate | WNS -47.0 ps, TNS -692.4 ps | -51.1 ps, -730.7 ps | -52.0 ps |
+| hold, worst of every scene | +12.2 ps at FF | +24.7 ps at FF | +24.7 ps at FF |
+| new slew, capacitance and fanout violations | none | | 249 pins over the slew limit at SS |
+| LVS of the written GDS | pass | pass | pass |
+| cell area | 6,036.7 um2 (-1.74%) | 6,143.8 um2 | not compared |
 
-The worst path is the frozen start's (tx_fifo's read pointer to the tx framer's CRC, crc[26]), 43 ps worse. A miss of 51.1 ps is 7.1% of the 720 ps line clock, beyond the 5% that the requirements allow a start, so this layout could not serve as a start. signoff's timing, layout and LVS checks pass on it but for that slack check (start_figures.tsv, generated from the run by flow/linkctl/start_figures.py).
+This is the first full-size tool result whose GDS passed signoff's LVS in a judge run. The start is a rebuild that the tool was never tuned on, and it does not qualify as a start (below). The stock power recovery of the baseline saved 0.5% on it.
 
-The sources and settings are those of the frozen start. Two things differ: the core count (10 against 8), and the frozen start's stock flow ran in two invocations, the second resumed at global route. Which of the two changed the result was not separated, and no rebuild on 8 cores has been made. `make start` now refuses any core count but 8.
+## A rebuild on 8 cores from 6be5d93
+
+`make full` (8 cores by default) was started on a fresh clone of 6be5d93 with an empty build folder, on an otherwise idle machine for its first hour. The stock flow's placement (3_place.odb) and tree (4_cts.odb) came out byte-identical to the 10-core run's, and after global route the instances, their cells and locations, and the route guides were identical. Repair at global route reached -23.51 ps (TNS -350.8 ps) and power recovery left -59.22 ps, the same figures as the 10-core run. The run was stopped in detailed routing, because its start was by then shown to be the 10-core start and the chain could not finish within the session. Step times: synthesis 119 s, floorplan 17 s, placement 404 s, clock tree and repair 2,994 s, global route and repair 5,409 s.
+
+The core count therefore does not change the stock flow's result, and the 8-core rule in `make start` is not what sets the start.
+
+## Why the rebuilt start misses setup
+
+The frozen start was built in two invocations, the second resumed at global route, while `make start` runs every stage in one OpenROAD session. ORFS's global-route script reads 4_cts.odb and the SDC that the tree stage wrote only when no design is loaded, so a resumed session times the tree stage's written constraints and layer settings, and a single session carries on with the state that the tree stage's hook left.
+
+To test this, the 10-core run's stages up to the tree were copied to a scratch build folder and the flow was run from global route in a session of its own (8 cores, beside the runs above):
+
+| figure | one session (rebuilt start) | global route resumed | frozen start |
+|---|---|---|---|
+| after setup and hold repair at global route | -23.51 ps, TNS -350.8 ps | -24.40 ps, TNS -258.0 ps | -24.4 ps |
+| after power recovery | -59.22 ps, TNS -6,683 ps | -24.38 ps, TNS -5,171 ps | -24.4 ps |
+| setup at SS after routing (signoff) | -51.1 ps, 89 endpoints | -8.0 ps, 11 endpoints, TNS -44.4 ps | -8.0 ps, 11 endpoints, TNS -44.4 ps |
+
+Power recovery in the single session took 36 ps from the worst path. In the resumed session it kept the worst slack where repair had left it, as in the frozen start's run. The resumed layout is the frozen start again: signoff's timing, layout and LVS checks on it gave every figure of runs/linkctl-start/figures.tsv unchanged (51.21 uW at FF, 48,369 cells with 30,591 RVT, 11,735 LVT and 6,043 SLVT, 6,147.37 um2, hold +16.8 ps at FF), with the stock flow's stages from global route taking 10,931 s beside the other runs.
+
+`flow/linkctl/run.sh` now runs the stages up to the tree in one session and global route onward in a second, as the frozen start was built. The reduced block run so (3 cores, beside the full-size runs) met setup at SS by 1.5 ps, against 5.6 ps in one session, with 13.44 uW of standard-cell leakage at FF against 13.64 uW. No full-size `make start` has yet run end to end with the change, and the tool's result above comes from the single-session start.
 
 ## Critical path
 
-The chain's critical path is the stock flow, the start's signoff run, the tool, the result's signoff run beside the no-edit reroute, and the judge beside the second no-edit reroute, then the noise script and the engine at one and eight threads. From this run and the earlier step-by-step ones (runs/linkctl-start, runs/linkctl-recover):
+The chain's critical path is the stock flow, the start's signoff run, the tool, the no-edit reroute beside the result's signoff run, and the judge beside the second no-edit reroute, then the noise script and the engine at one and eight threads. The baseline runs beside the start's signoff run and the tool, and is shorter than both together.
 
 | step | this run | earlier runs |
 |---|---|---|
-| stock flow | 13,895 s (10 cores, loaded) | 8,029 s (8 cores, two invocations) |
+| stock flow | 13,895 s (10 cores) | 8,029 s (8 cores, two invocations) |
 | start's signoff run | 1,096 s | about 16 minutes |
 | tool | 6,179 s | 3,469 s and 4,122 s (10 cores) |
-| result's signoff run beside the no-edit reroute | not reached | about 40 minutes (no-edit reroute) |
-| judge beside the second no-edit reroute, noise, engine threads | not reached | about 30 minutes |
+| no-edit reroute beside the result's signoff run | 2,762 s | about 40 minutes |
+| judge beside the second no-edit reroute | 2,081 s | about 30 minutes |
+| noise, engine threads | not run | about 10 minutes |
 
-The chain took about 4.6 hours in the earlier step-by-step runs (8,029 + 960 + 3,469 + 2,400 + 1,800 s), and would take about 7 at this run's pace. The stage keys of the stock flow and make's own targets let `make full` resume where it stopped, if the build folder survives.
+On this run's figures the chain takes 26,013 s (7.2 hours) to the judge, more than a session leaves for it, so `make full` must resume across sessions, which it can only where the build folder survives. The stock flow is over half of it, and its clock tree and global route stages on this machine took about twice as long as the frozen start's (2,866 s and 6,996 s against 1,541 s and 4,376 s) on a loaded machine and on a lightly loaded one.

@@ -51,3 +51,7 @@ placement.png shows the placement (flow/linkctl/placement_png.py): SLVT cells re
 | pins over the slew limit at SS | 0 | 441 |
 | cell area | 6,147.4 um2 | 6,123.1 um2 |
 | LVT or SLVT cells | 36.8% | 33.6% |
+
+## Rebuilt from committed files
+
+On a replaced machine, `make start` in one OpenROAD session rebuilt this block 51.1 ps short at SS (runs/linkctl-release). The stages up to the tree of that rebuild, resumed from global route in a session of their own as this start was built, gave this start again: signoff's timing, layout and LVS checks reproduced every line of figures.tsv. `flow/linkctl/run.sh` now always starts global route in a new session.

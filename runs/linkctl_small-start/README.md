@@ -157,3 +157,7 @@ The judge passed every bar on the first 16-bit start (`make e2e-small`, 3,115 s 
 The narrower block did not shorten its stock flow in either run, so the reduced configuration went back to 32-bit paths and its memories back to one row (the commit after a485e3f). The RTL for 16-bit words was taken out with it, since no configuration used it. The testbench kept one change: the far end damages the words of its frames in turn, position by position for each kind of frame. With a random position, seed 1 never hit the first of the two trailer words, and an rx framer that checked only the low half of the CRC passed every run. Both configurations pass every run with the change.
 
 Three attempts have now missed the six minutes. The best figure stays 1,049 s (32-bit paths, 10 cores, above). What limits it is the resizer on one thread (repair after the tree, repair at global route and power recovery, 500 to 800 s in every run) and detailed routing (280 to 920 s), which did not shrink with the cell count. No run on an idle machine has been timed, and the load of the machine confounds every comparison above.
+
+## Global route in a session of its own
+
+With global route started in a new OpenROAD session (`flow/linkctl/run.sh`, the change that rebuilt the full-size frozen start, runs/linkctl-release), the reduced start was built again on 3 cores beside the full-size runs (2,912 s). signoff measured setup at SS +1.5 ps in both modes, hold at FF +6.2 ps, 13.44 uW of standard-cell leakage at FF and 8,292 cells (45.5% LVT or SLVT), against +5.6 ps, +7.0 ps, 13.64 uW and 8,283 cells in one session. `make e2e-small` on it passed every bar of the judge: 7.823 uW after the tool, 41.8% below the start, against the baseline's 12.51 uW, with signoff's routing and LVS checks passing and cell area 0.76% lower.
