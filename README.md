@@ -55,7 +55,7 @@ Other targets:
 
 Every figure below names the run that made it. The runs are recorded under `runs/`.
 
-**Reduced linkctl** (two memories, 32-bit paths, 8,283 standard cells, runs/linkctl_small-start). Its stock flow takes 1,049 s at best where 6 minutes were planned, after three attempts (known issue 2). At 64bfb54 the tool and the judge on the reduced start (runs/linkctl_small-recover, section Fifth run) passed every bar, signoff's LVS of the result's GDS among them: standard-cell leakage at FF 7.918 uW against 13.64 uW at the start (-42.0%) and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and cell area 0.63% below the start.
+**Reduced linkctl** (two memories, 32-bit paths, 8,283 standard cells, runs/linkctl_small-start). Its stock flow takes 1,049 s at best where 6 minutes were planned, after three attempts (known issue 2). At 64bfb54 the tool and the judge on the reduced start (runs/linkctl_small-recover, section Fifth run) passed every bar, signoff's LVS of the result's GDS among them: standard-cell leakage at FF 7.918 uW against 13.64 uW at the start (-42.0%) and 12.65 uW for the baseline (-7.3%), no hold or setup miss in any scene, no new electrical violation, and cell area 0.63% below the start. With global route in a session of its own (d2a69c8) the reduced start meets setup at SS by 1.5 ps, and `make e2e-small` on it passed every bar: 7.823 uW, 41.8% below the start (runs/linkctl_small-start, last section).
 
 **Full-size linkctl.** The start is frozen (runs/linkctl-start, sources and settings of 671d4ef): setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS.
 
