@@ -36,7 +36,7 @@ This is the first full-size tool result whose GDS passed signoff's LVS in a judg
 
 ## A rebuild on 8 cores from 6be5d93
 
-`make full` (8 cores by default) was started on a fresh clone of 6be5d93 with an empty build folder, on an otherwise idle machine for its first hour. The stock flow's placement (3_place.odb) and tree (4_cts.odb) came out byte-identical to the 10-core run's, and after global route the instances, their cells and locations, and the route guides were identical. Repair at global route reached -23.51 ps (TNS -350.8 ps) and power recovery left -59.22 ps, the same figures as the 10-core run. The run was stopped in detailed routing, because its start was by then shown to be the 10-core start and the chain could not finish within the session. Step times: synthesis 119 s, floorplan 17 s, placement 404 s, clock tree and repair 2,994 s, global route and repair 5,409 s.
+`make full` (8 cores by default) was started on a fresh clone of 6be5d93 with an empty build folder, beside testbench and mutant runs on up to 4 cores for its first hour. The stock flow's placement (3_place.odb) and tree (4_cts.odb) came out byte-identical to the 10-core run's, and after global route the instances, their cells and locations, and the route guides were identical. Repair at global route reached -23.51 ps (TNS -350.8 ps) and power recovery left -59.22 ps, the same figures as the 10-core run. The run was stopped in detailed routing, because its start was by then shown to be the 10-core start and the chain could not finish within the session. Step times: synthesis 119 s, floorplan 17 s, placement 404 s, clock tree and repair 2,994 s, global route and repair 5,409 s.
 
 The core count therefore does not change the stock flow's result, and the 8-core rule in `make start` is not what sets the start.
 
