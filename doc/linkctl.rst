@@ -430,7 +430,7 @@ Clock crossings
      - core
      - static, changed only in core reset
 
-The Gray pointers need a bound of one period of the receiving clock from register to first stage, so that a pointer is never seen more than one step old.
+A Gray pointer's bits must arrive within one period of the clock that launches them, so that no two of its changes are in flight at once, and within one period of the receiving clock, so that a pointer is never seen more than one step old. Every crossing is therefore bounded to the lesser of the two func periods (720 ps at full size, 550 ps reduced), in both modes.
 
 IR drop
 -------

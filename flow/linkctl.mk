@@ -9,10 +9,10 @@ export LINKCTL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: start start-small linkctl-dont-use
 
-# The frozen start was built on 8 cores. A rebuild from the same sources on 10 cores gave
-# another start, 43 ps worse at SS.
+# The core count does not change the start: 8 and 10 cores gave byte-identical databases
+# through the clock tree and identical instances and guides after global route. What did
+# change it was running every stage in one OpenROAD session, which run.sh no longer does.
 start:
-	@test "$(LINKCTL_CORES)" = 8 || { echo "start: the frozen start is built on 8 cores, not LINKCTL_CORES=$(LINKCTL_CORES)"; exit 1; }
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LINKCTL_CORES) flow/linkctl/run.sh flow/linkctl/config.mk build/linkctl
 
 start-small:

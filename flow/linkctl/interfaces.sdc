@@ -53,17 +53,20 @@ set_false_path -hold -from $resets
 
 # CROSSINGS
 # Each path between the core domain and a line clock ends in a two-stage synchronizer
-# (a Gray pointer) or at a FIFO word that such a pointer qualifies. It is bounded to the
-# func period of the capturing domain, in both modes.
+# (a Gray pointer) or at a FIFO word that such a pointer qualifies. A Gray pointer's bits
+# must arrive within one period of the clock that launches them as well as of the clock
+# that captures them, so every crossing is bounded to the lesser of the two func periods,
+# in both modes.
+set cross_bound [expr {min($core_period, $line_period)}]
 # core write pointer and words into tx
-set_max_delay -ignore_clock_latency $line_period -from [get_clocks $core_clock] -to [get_clocks tx_clk]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks $core_clock] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks tx_clk]
 # tx read pointer back to the core
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks tx_clk] -to [get_clocks $core_clock]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks tx_clk] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks $core_clock]
 # rx write pointer and words into the core
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks rx_clk] -to [get_clocks $core_clock]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks rx_clk] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks $core_clock]
 # core read pointer back to rx
-set_max_delay -ignore_clock_latency $line_period -from [get_clocks $core_clock] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks $core_clock] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks rx_clk]
