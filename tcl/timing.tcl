@@ -88,7 +88,8 @@ proc tympanum::path_delay_number {kind value text} {
 }
 
 # The export's tag for an OpenSTA tag: the launch clock, then @N for each
-# path-delay exception that the tag carries; empty for unclocked paths.
+# path-delay exception that the tag carries. A path with no launch clock (a
+# reset port bounded by set_max_delay alone) takes the name unclocked.
 proc tympanum::tag_name {text} {
   variable tag_names
   set key [string range $text [string first " " $text] end]
@@ -96,7 +97,11 @@ proc tympanum::tag_name {text} {
     return [dict get $tag_names $key]
   }
   set name ""
-  if {[regexp {^\S+ \S+ \S+ (\S+)} $text -> clock] && $clock ne "unclocked"} {
+  if {[regexp {^\S+ \S+ \S+ (\S+)} $text -> clock]} {
+    # OpenSTA writes a clock's edge after its name, and none after unclocked.
+    if {$clock eq "unclocked" && [regexp {^\S+ \S+ \S+ \S+ [\^v] } $text]} {
+      fail "a clock named unclocked would share its tags with unclocked paths"
+    }
     set name $clock
     set numbers {}
     foreach {match value kind} [regexp -all -inline {PathDelay ([-0-9.e+]+)ns -(max|min)} $text] {
@@ -333,19 +338,14 @@ proc tympanum::write_checks {folder scene pin_ids} {
     say "$scene: check kind taken from OpenSTA's path end at [llength $mismatches] endpoints, for example [lindex $mismatches 0]"
   }
 
-  # Each endpoint's worst row must be OpenSTA's worst path end with a launch
-  # clock. Unclocked paths (a reset port under set_max_delay alone) get no rows.
-  set clocked {}
+  # Each endpoint's worst row must be OpenSTA's worst path end, unclocked
+  # ends included.
   set unclocked 0
   dict for {key entries} $ends {
-    set launched [lmap entry $entries { expr {[lindex $entry 1] eq "" ? [continue] : $entry} }]
-    if {[llength $launched] < [llength $entries]} { incr unclocked }
-    if {[llength $launched]} {
-      dict set clocked $key [lindex [lsort -real -index 2 $launched] 0]
-    }
+    if {[lsearch -index 1 -glob $entries unclocked*] >= 0} { incr unclocked }
   }
   if {$unclocked} {
-    say "$scene: $unclocked endpoint checks have unclocked path ends, which are not exported"
+    say "$scene: $unclocked endpoint checks have unclocked path ends"
   }
   set least {}
   foreach entry $rows {
@@ -355,7 +355,7 @@ proc tympanum::write_checks {folder scene pin_ids} {
       dict set least $key $slack
     }
   }
-  dict for {key entry} $clocked {
+  dict for {key entry} $worst {
     lassign [split $key ,] name min_max
     set slack [lindex $entry 2]
     if {abs($slack) > 1e-3 || ![dict exists $pin_ids $name]} continue

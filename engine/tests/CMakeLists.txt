@@ -35,6 +35,7 @@ set(engine_tests
   replay_bad_input
   errors
   errors_bad_input
+  unclocked
 )
 
 foreach(test ${engine_tests})

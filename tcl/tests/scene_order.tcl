@@ -90,7 +90,7 @@ foreach pin $pins {
       set paths [$vertex path_iterator $rf $min_max]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+)} [$path tag] -> clock] || $clock eq "unclocked"} continue
+        if {![regexp {^\S+ \S+ \S+ (\S+)} [$path tag] -> clock]} continue
         set slack [$path slack]
         if {abs($slack) > 1e-3} continue ;# unconstrained
         if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} {

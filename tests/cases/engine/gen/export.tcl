@@ -322,7 +322,7 @@ set clock_names [full_names [all_clocks]]
 proc tag_name {tag} {
   global clock_names path_delays
   set clock [lindex $tag 3]
-  if {$clock ni $clock_names} {
+  if {$clock ni $clock_names && $clock ne "unclocked"} {
     return ""
   }
   if {[regexp {PathDelay ([-0-9.]+)ns -(max|min)} $tag -> value kind]} {
