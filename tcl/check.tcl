@@ -169,3 +169,105 @@ proc tympanum::check {args} {
     report_only $state "input check passed"
   }
 }
+
+# NOISE BAND
+# The band of -noise covers only what a reroute moves on a path that no change
+# touches. The comparison is made with no band, and the setup checks that
+# failed at the start and lost no more than the band are set apart as banded.
+# They are traced with the broken ones: a banded check with a change on its
+# path is broken like any other, and one without is reroute noise.
+proc tympanum::compare_checks {state start_export new_export start_def new_def} {
+  set noise [dict get $state noise]
+  set comparison [compare_with_start [dict replace $state noise 0.0] $start_export $new_export $start_def $new_def]
+  set broken {}
+  set banded {}
+  foreach check [dict get $comparison broken] {
+    lassign $check scene pin kind el rf tag was slack
+    if {$el eq "late" && $was < 0 && $slack >= $was - $noise} {
+      lappend banded $check
+    } else {
+      lappend broken $check
+    }
+  }
+  set figures {}
+  set fallen {}
+  foreach entry [dict get $comparison figures] {
+    lassign $entry scene figure was now
+    if {$now < $was - $noise} {
+      lappend figures $entry
+    } else {
+      lappend fallen $entry
+    }
+  }
+  dict merge $comparison [dict create broken $broken banded $banded figures $figures fallen $fallen \
+    start_export $start_export new_export $new_export]
+}
+
+# Settles the banded checks once the traced ones are attributed. Returns the
+# checks still unexplained, the banded ones taken as noise and the scene
+# figures that fail. A scene's WNS and TNS may fall within the band only as
+# far as the noise moves explain: every other check counts at its start slack
+# where it got worse.
+proc tympanum::settle_band {comparison unexplained} {
+  set banded {}
+  foreach check [dict get $comparison banded] { dict set banded $check 1 }
+  set left {}
+  set noise {}
+  foreach check $unexplained {
+    if {[dict exists $banded $check]} {
+      lappend noise $check
+    } else {
+      lappend left $check
+    }
+  }
+  set figures [dict get $comparison figures]
+  set scenes [lsort -unique [lmap entry [dict get $comparison fallen] { lindex $entry 0 }]]
+  if {[llength $scenes]} {
+    set moved {}
+    foreach check $noise { dict set moved [lrange $check 0 5] 1 }
+    set start_export [dict get $comparison start_export]
+    set new_export [dict get $comparison new_export]
+    set start_names [pin_names $start_export]
+    set new_names [pin_names $new_export]
+    foreach scene $scenes {
+      set before [load_checks $start_export $scene $start_names]
+      set after [load_checks $new_export $scene $new_names]
+      set actual {}
+      set allowed {}
+      dict for {key slack} $after {
+        lassign $key pin kind el
+        if {$el ne "late"} continue
+        set bound $slack
+        if {[dict exists $before $key] && $slack < [dict get $before $key] - 0.0005
+            && ![dict exists $moved [list $scene {*}$key]]} {
+          set bound [dict get $before $key]
+        }
+        if {![dict exists $actual $pin] || $slack < [dict get $actual $pin]} { dict set actual $pin $slack }
+        if {![dict exists $allowed $pin] || $bound < [dict get $allowed $pin]} { dict set allowed $pin $bound }
+      }
+      lassign [endpoint_figures $actual] wns tns
+      lassign [endpoint_figures $allowed] allowed_wns allowed_tns
+      foreach entry [dict get $comparison fallen] {
+        lassign $entry fallen_scene figure was now
+        if {$fallen_scene ne $scene} continue
+        set limit [expr {$figure eq "setup_wns" ? $allowed_wns - $wns : $allowed_tns - $tns}]
+        if {$limit > 0.01} {
+          lappend figures $entry
+        }
+      }
+    }
+  }
+  list $left $noise $figures
+}
+
+proc tympanum::endpoint_figures {slacks} {
+  set wns 0.0
+  set tns 0.0
+  foreach slack [dict values $slacks] {
+    if {$slack < 0} {
+      set wns [expr {min($wns, $slack)}]
+      set tns [expr {$tns + $slack}]
+    }
+  }
+  list $wns $tns
+}

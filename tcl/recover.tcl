@@ -90,10 +90,11 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
       }
     }
     set comparison [timed "$name comparison" {
-      compare_with_start $state [dict get $start export] [dict get $result export] [dict get $start def] [dict get $result def]
+      compare_checks $state [dict get $start export] [dict get $result export] [dict get $start def] [dict get $result def]
     }]
     set spefs [export_spefs $state [dict get $result export]]
-    set paths [timed "$name tracing" { trace_paths $state trace_$name [dict get $result odb] $spefs [dict get $comparison broken] }]
+    set traced [concat [dict get $comparison broken] [dict get $comparison banded]]
+    set paths [timed "$name tracing" { trace_paths $state trace_$name [dict get $result odb] $spefs $traced }]
     foreach entry [dict get $comparison electrical] {
       lassign $entry scene pin kind limit was value
       set inst [file dirname $pin]
@@ -101,9 +102,11 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
       lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
     }
     lassign [attribute $paths $applied $start_nets] blamed unexplained
+    lassign [settle_band $comparison $unexplained] unexplained noise figures
     set kept_round [expr {[dict get $result clean] && ![dict size $blamed]}]
     set entry [dict create name $name kept $kept_round clean [dict get $result clean] route [dict get $result route] \
-      broken [llength [dict get $comparison broken]] electrical [llength [dict get $comparison electrical]] \
+      broken [expr {[llength $traced] - [llength $noise]}] noise [llength $noise] figures [llength $figures] \
+      electrical [llength [dict get $comparison electrical]] \
       blamed [dict size $blamed] unexplained [llength $unexplained] clock_wiring [llength [dict get $comparison clock_wiring]] \
       clock_arrivals [llength [dict get $comparison arrivals]] area_start [dict get $comparison area_start] \
       area [dict get $comparison area]]

@@ -10,8 +10,10 @@ proc tympanum::swap_job {state name odb changes folder gds} {
 }
 
 # Applies the changes, times them and compares with the start. Returns the
-# state and the changes that broke a check, each with its check.
-proc tympanum::swap_state {state name odb changes spefs reference start_def clock_nets gds} {
+# state and the changes that broke a check, each with its check. physical
+# holds the changes that the checkpoint already carries, which cannot be
+# reverted here but take the noise band from a check on their path.
+proc tympanum::swap_state {state name odb changes spefs reference start_def clock_nets gds {physical {}}} {
   set folder [file join [dict get $state out] $name]
   set job [swap_job $state $name $odb $changes $folder $gds]
   timed "$name edit" {
@@ -26,9 +28,10 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
   if {![dict size $spefs]} {
     set spefs [export_spefs $state $export]
   }
-  set comparison [timed "$name comparison" { compare_with_start $state $reference $export $start_def [file join $folder block.def] }]
+  set comparison [timed "$name comparison" { compare_checks $state $reference $export $start_def [file join $folder block.def] }]
   set used [lmap entry $applied { expr {[dict get $entry status] eq "applied" ? $entry : [continue]} }]
-  set paths [timed "$name tracing" { trace_paths $state trace_$name [file join $folder block.odb] $spefs [dict get $comparison broken] }]
+  set traced [concat [dict get $comparison broken] [dict get $comparison banded]]
+  set paths [timed "$name tracing" { trace_paths $state trace_$name [file join $folder block.odb] $spefs $traced }]
   # Nets as the swapped block has them: a removal upstream has moved some cells onto the driver's net.
   set start_nets [instance_net_names $export]
   foreach entry [dict get $comparison electrical] {
@@ -37,12 +40,34 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
     set nets [expr {[dict exists $start_nets $inst] ? [dict get $start_nets $inst] : {}}]
     lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
   }
-  lassign [attribute $paths $used $start_nets] blamed unexplained
+  set physical_nets {}
+  if {[llength [dict get $comparison banded]] && [llength $physical]} {
+    set physical_nets [instance_net_names $reference]
+  }
+  lassign [settle_swaps $comparison $paths $used $start_nets $physical $physical_nets] blamed unexplained noise figures
+  set broken [expr {[llength $traced] - [llength $noise]}]
   set area_ok [expr {[dict get $comparison area] <= [dict get $comparison area_start] + 1e-6}]
-  say "$name: [llength [dict get $comparison broken]] broken checks, [llength [dict get $comparison electrical]] electrical, [dict size $blamed] swaps on their paths, [llength $unexplained] unexplained"
+  say "$name: $broken broken checks, [llength $noise] within the noise band off every changed path, [llength [dict get $comparison electrical]] electrical, [dict size $blamed] swaps on their paths, [llength $unexplained] unexplained"
+  dict set comparison figures $figures
   dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
     export $export applied $applied used $used blamed $blamed unexplained $unexplained comparison $comparison \
-    clean [expr {![llength [dict get $comparison broken]] && ![llength [dict get $comparison electrical]] && ![llength [dict get $comparison figures]] && $area_ok}]
+    clean [expr {!$broken && ![llength [dict get $comparison electrical]] && ![llength $figures] && $area_ok}]
+}
+
+# Attributes the traced checks to the swaps. A banded check with no swap on
+# its path is noise only if the checkpoint's own changes are off its path too.
+# Returns the blamed swaps, the checks that no swap explains, the noise and
+# the failing scene figures.
+proc tympanum::settle_swaps {comparison paths swaps swap_nets physical physical_nets} {
+  lassign [attribute $paths $swaps $swap_nets] blamed unexplained
+  set banded_paths [lmap entry $paths { expr {[lindex $entry 0] in $unexplained ? $entry : [continue]} }]
+  lassign [attribute $banded_paths $physical $physical_nets] touched -
+  set on_physical {}
+  dict for {order checks} $touched { lappend on_physical {*}$checks }
+  lassign [settle_band $comparison [lmap check $unexplained { expr {$check in $on_physical ? [continue] : $check} }]] \
+    - noise figures
+  set unexplained [lmap check $unexplained { expr {$check in $noise ? [continue] : $check} }]
+  list $blamed $unexplained $noise $figures
 }
 
 proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
@@ -64,7 +89,7 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
   set settled 0
   while {!$settled && $waves < 3} {
     incr waves
-    set wave [swap_state $state pass${pass}_swap$waves [dict get $checkpoint odb] $kept $spefs $reference $start_def $clock_nets 0]
+    set wave [swap_state $state pass${pass}_swap$waves [dict get $checkpoint odb] $kept $spefs $reference $start_def $clock_nets 0 $physical]
     set kept {}
     foreach change [dict get $wave applied] {
       if {[dict get $change status] ne "applied"} {
@@ -99,7 +124,7 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
     lassign $candidate label base swap_list
     incr attempt
     set odb [expr {$label eq "start" ? [dict get $state odb] : [dict get $checkpoint odb]}]
-    set final [swap_state $state pass${pass}_final$attempt $odb $swap_list {} $reference $start_def $clock_nets 1]
+    set final [swap_state $state pass${pass}_final$attempt $odb $swap_list {} $reference $start_def $clock_nets 1 $base]
     if {[dict get $final clean]} {
       set result [dict merge $final [dict create physical $base swaps [dict get $final used]]]
       break
