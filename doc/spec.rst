@@ -95,7 +95,7 @@ The order below differs from a run that chooses swaps and physical changes toget
 5. **Export E1** from the checkpoint, with its own extracted parasitics.
 6. **Swap set.** ``tympanum-engine optimize --phase swap --reference E0`` reads E1 and proposes Vt raises, and Vt lowerings where a check sits below its floor after the reroute. Floors are taken from E0, the start. Each check below its floor (an obligation) is repaired first, by lowering Vt on its worst path, cell by cell from the endpoint, until it holds. A lowering also loads the nets that drive the lowered cell, and where one of those drivers lies on another path that already misses its floor the pin bounds would refuse it for any loss at all. Such a lowering is therefore judged at the endpoints instead: it is kept when the obligation's slack rises by more than 0.01 ps and no check in any scene ends below the lesser of its floor and its slack before the lowering, with no new electrical violation. Path floors are then taken from the repaired arrivals where they are earlier (later, for hold) than the export's, so the Vt raises that follow cannot spend what the repair gained.
 7. **Swap round.** The swaps are applied with replace_cell and every scene is timed with the checkpoint's parasitics, each scene in its own process, because OpenSTA's multi-scene timing in one session put the slow corner's clock latency up to 150 ps off a one-scene process on the small test block. A swap that breaks a check is reverted with its reason.
-8. **Final check.** The database, DEF, Verilog and GDS are written, extracted in a separate process and timed in fresh processes. Every check is compared with the start. A final state that has not been routed, extracted and timed this way is never written as the result. If the final check fails, the swaps on the failing paths are reverted and step 8 is repeated, at most three times in all, then the run falls back to the checkpoint without swaps. A failure with no swap on its path lies in the checkpoint itself (a repair obligation that the swaps could not meet, or a clock path that no swap may touch). The physical set is then given up, the swaps are chosen again on the start's own export E0, and steps 7 and 8 run on the start. A fresh extraction of the swapped block is not identical to the checkpoint's (check slacks moved by up to 1.6 ps on the reduced linkctl), so the final check can find misses that the swap waves did not.
+8. **Final check.** The database, DEF, Verilog and GDS are written, extracted in a separate process and timed in fresh processes. Every check is compared with the start. A final state that has not been routed, extracted and timed this way is never written as the result. If the final check fails, the swaps on the failing paths are reverted and step 8 is repeated, at most three times in all, then the run falls back to the checkpoint without swaps. A failure with no swap on its path lies in the checkpoint itself (a repair obligation that the swaps could not meet, or a clock path that no swap may touch). The physical set is then given up, the swaps are chosen again on the start's own export E0, and steps 7 and 8 run on the start. Every state that the run falls back to is final-checked before it is written, the checkpoint without swaps and the start with its new swaps alike. A checkpoint that still holds a repair obligation that the swaps did not meet fails its own final check on a path with no swap, so the run ends on the start's swaps and never writes that checkpoint. The changes given up with it are reported with the reason ``given_up`` and the failing check. If no state passes, the start without swaps included, the run stops with an error. A fresh extraction of the swapped block is not identical to the checkpoint's (check slacks moved by up to 1.6 ps on the reduced linkctl), so the final check can find misses that the swap waves did not.
 
 Routed rounds, swap waves and the final check each start from a written checkpoint in a child process, since falling back to a checkpoint needs a fresh read of the database. Steps 2 to 8 form one pass. A second pass (``-passes 2``) starts from the result when the first saved more than 2% of the start's leakage. Every step prints its wall time.
 
@@ -105,7 +105,7 @@ Constraints
 
 The engine keeps all of the following, in every scene.
 
-* **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
+* **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own, unclocked paths under a path-delay exception included) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
 * **Path floors.** Every pin keeps, for each launch clock and transition, the lesser of its slack in the export and the swap margin (plus the route margin for resizes and removals). A path that is already within the margin of its requirement is therefore never slowed, even where its endpoint's worst path is tighter still, and a path with more slack can be slowed down to the margin but no further. Without this rule a path into an endpoint that fails at the start could be slowed all the way to that endpoint's negative floor, where the engine's error alone decides whether the endpoint gets worse. The engine's ``--path-floors 0`` turns the rule off for measurement. A relaxed state that breaks a path floor is given up, and greedy recovery starts again from the state before relaxation.
 * **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. The tool's default is 6.5 ps (Margins below). The engine's own command line defaults to 2 ps, which its tests use, and the tool always passes its margins.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
@@ -114,7 +114,7 @@ The engine keeps all of the following, in every scene.
 
 The margins' defaults are a first setting. They are derived from measured errors once runs exist: the swap margin from the engine against OpenSTA before reroute, and the route margins from OpenSTA before reroute against OpenSTA after it, at the 99.9th percentile. The run that sets each one is named in Margins below.
 
-After a routed round the applier compares every check with the start. A hold check is broken when its slack is below the lesser of its start slack and zero. A setup check that met at the start is broken when it fails. A setup check that failed at the start is broken when it is worse than its start by more than ``-noise`` (the noise band of a rerun with no edits). Each scene's WNS and TNS must be no worse than the start's by more than the same band.
+After a routed round, after each swap wave and at the final check, the applier compares every check with the start. A hold check is broken when its slack is below the lesser of its start slack and zero. A setup check that met at the start is broken when it fails. A setup check that failed at the start is broken when it is worse than its start, unless it lost no more than ``-noise`` (the noise band of a rerun with no edits) and no change lies on its path. The band covers only what a reroute moves on a path that nothing changed, because the judge allows only the no-edit run's own change. A check within the band is therefore traced like a broken one, and any swap, resize, removal or repair found on its path makes it broken, including a physical change that the checkpoint carries into the swap round. A swap moves a check by an exact amount with no reroute after it, so a failing endpoint that loses 1.9 ps to a swap is broken although the band is 3 ps. Each scene's WNS and TNS may fall below the start's only as far as the checks within the band with no change on their paths explain, every other check that got worse being counted at its start slack, and never by more than the band.
 
 The candidates for a change are the standard cells with signal pins, except those with a reason below. Registers, latches and clock gates are timed but never changed (their clock pins are on the clock network).
 
@@ -179,7 +179,7 @@ with the fields separated by tabs. ``NAME`` is the file's own name with its exte
 
 Instance flags: ``physical`` (no signal pin: tap, filler, decap), ``macro``, ``sequential``, ``clock_gate``, ``clock`` (drives a clock net), ``dont_touch``, ``port_buffer`` (a buffer whose input or output net is a top port's net), ``fixed``.
 
-A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. The number is the command's place among the mode's set_max_delay and set_min_delay commands in the order they are read, from 1. OpenSTA carries the exception from its ``-from`` point, so the tag also appears at pins and checks that the ``-to`` point never reaches. Tags that differ only in OpenSTA's reconvergence pessimism pin or clock source are merged (worst arrival, tightest required). Paths with no launch clock get no rows, so a check whose only path is unclocked (a reset port timed by set_max_delay alone) is seen neither by the engine nor by the applier's comparison. The export counts such endpoints and prints the number. Pins on the clock network carry the clock's own arrival under the clock's name. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
+A tag is the launch clock's name, followed by ``@`` and an exception's number where the path is under a set_max_delay or set_min_delay, for example ``rx_clk@2``. The number is the command's place among the mode's set_max_delay and set_min_delay commands in the order they are read, from 1. OpenSTA carries the exception from its ``-from`` point, so the tag also appears at pins and checks that the ``-to`` point never reaches. Tags that differ only in OpenSTA's reconvergence pessimism pin or clock source are merged (worst arrival, tightest required). A path with no launch clock, such as one from a reset port that a set_max_delay alone bounds, takes ``unclocked`` for the clock's name (``unclocked@1``). Its checks are exported, held by the engine and compared by the applier like any other. An SDC clock named ``unclocked`` is refused. Pins on the clock network carry the clock's own arrival under the clock's name. A pin that carries several launch clocks has a row for each, because a change on a path that is not the worst one at the start can still break that path's own requirement. The required time of a tag at a pin is the one that OpenSTA propagates back for that tag. A check's kind is ``setup``, ``hold``, ``recovery``, ``removal``, ``max_delay``, ``min_delay``, ``output_setup``, ``output_hold``, ``gating_setup`` or ``gating_hold``. Late checks are setup-like and early checks hold-like.
 
 Wire delays are not written. The engine takes a load's wire delay as the difference of the load's and the driver's arrivals for the same tag and transition, and its slew change likewise. For a buffer removal it reads ``spef/CORNER.spef`` for the path resistance from the driver to each load.
 
@@ -311,6 +311,8 @@ Report
      - the change would push total area over the start
    * - reverted
      - the change broke a named check after reroute
+   * - given_up
+     - the change was kept in a checkpoint that then failed the final check on a named check with no swap on its path, so the checkpoint's changes were given up together
    * - repaired
      - a check broken by the reroute was mended by the named repair
 

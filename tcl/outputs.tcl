@@ -80,19 +80,22 @@ proc tympanum::left_alone_rows {state history reverted physical swaps} {
   foreach change [concat $physical $swaps] {
     dict set changed [dict get $change inst] 1
   }
+  # The latest entry of an instance gives its reason: a swap given up with its
+  # checkpoint can be chosen again on the start and reverted there.
   set rows {}
   set seen {}
-  foreach entry $reverted {
+  foreach entry [lreverse $reverted] {
     lassign $entry change reason
     set inst [dict get $change inst]
     if {[dict exists $changed $inst] || [dict exists $seen $inst]} continue
     dict set seen $inst 1
-    lappend rows [list $inst [dict get $change from] reverted "[dict get $change kind] to [dict get $change to], $reason"]
+    set kind [expr {[string match "given up*" $reason] ? "given_up" : "reverted"}]
+    lappend rows [list $inst [dict get $change from] $kind "[dict get $change kind] to [dict get $change to], $reason"]
   }
+  set rows [lreverse $rows]
   # The engine's own reasons for the rest, from the last swap set.
   set last [lindex $history end]
-  set pass [dict get $last pass]
-  set path [file join [dict get $state out] engine_pass${pass}_swap left_alone.tsv]
+  set path [file join [dict get $last swaps swap_set] left_alone.tsv]
   if {[file exists $path]} {
     foreach row [table_read_any $path] {
       set inst [dict get $row inst]
@@ -124,16 +127,21 @@ proc tympanum::write_report {state rows physical swaps reverted history left} {
   dict for {kind count} $kinds {
     puts $channel [format "  %-14s %6d" $kind $count]
   }
-  puts $channel [format "  %-14s %6d" reverted [llength $reverted]]
+  set given_up [llength [lmap entry $reverted { expr {[string match "given up*" [lindex $entry 1]] ? 1 : [continue]} }]]
+  puts $channel [format "  %-14s %6d" reverted [expr {[llength $reverted] - $given_up}]]
+  puts $channel [format "  %-14s %6d" given_up $given_up]
   puts $channel [format "  %-14s %6d" left_alone $left]
   puts $channel ""
   puts $channel "rounds"
   foreach entry $history {
     foreach round [dict get $entry rounds rounds] {
       set outcome [expr {[dict get $round kept] ? "kept, [dict get $round unexplained] checks left to the swap round" : "not kept, [dict get $round unexplained] checks unexplained"}]
-      puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round electrical] electrical, [dict get $round blamed] changes blamed, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved, $outcome"
+      puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round noise] within the noise band, [dict get $round electrical] electrical, [dict get $round blamed] changes blamed, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved, $outcome"
     }
     puts $channel "  pass [dict get $entry pass] swap waves: [dict get $entry swaps waves]"
+    if {[dict exists $entry swaps given_up]} {
+      puts $channel "  pass [dict get $entry pass] gave up its checkpoint and chose the swaps again on the start, because the checkpoint fails the final check on a path with no swap: [dict get $entry swaps given_up]"
+    }
   }
   puts $channel ""
   puts $channel "step wall times"

@@ -154,6 +154,44 @@ proc tympanum::export_spefs {state folder} {
   return $spefs
 }
 
+# SWAPS AND FALL-BACK
+# The swaps are chosen on the checkpoint and applied there. Where the
+# checkpoint fails the final check on a path with no swap (an obligation that
+# the swaps could not meet), its physical set is given up and the swaps are
+# chosen again on the start's own export, whose result is final-checked the
+# same way. Neither state is written as the result before it passes.
+proc tympanum::swap_pass {state pass start rounds reference clock_nets} {
+  set out [dict get $state out]
+  set checkpoint [dict get $rounds checkpoint]
+  set obligations [file join $out engine_pass${pass}_obligations.txt]
+  write_obligations $obligations [dict get $rounds obligations]
+  set swap_set [file join $out engine_pass${pass}_swap]
+  set swaps [timed "pass $pass swap set" {
+    run_engine $state swap [dict get $checkpoint export] $swap_set $reference $obligations
+  }]
+  set final [swap_round $state $pass $checkpoint $swaps $reference $clock_nets]
+  dict set final swap_set $swap_set
+  if {[dict get $final result] ne ""} {
+    return $final
+  }
+  if {[dict get $checkpoint odb] eq [dict get $start odb]} {
+    fail "no state passes the final check, the start included"
+  }
+  say "pass $pass: the checkpoint fails the final check on a path with no swap, so the swaps are chosen again on the start"
+  set swap_set [file join $out engine_pass${pass}_swap_start]
+  set swaps [timed "pass $pass swap set on the start" {
+    run_engine $state swap [dict get $start export] $swap_set $reference
+  }]
+  set again [swap_round $state ${pass}_start $start $swaps $reference $clock_nets]
+  if {[dict get $again result] eq ""} {
+    fail "no state passes the final check, the start included"
+  }
+  dict set again reverted [concat [dict get $final reverted] [dict get $again reverted]]
+  dict set again given_up [dict get $final failing]
+  dict set again swap_set $swap_set
+  return $again
+}
+
 # RECOVER COMMAND
 proc tympanum::recover {args} {
   guarded tympanum::recover $args {
@@ -174,25 +212,7 @@ proc tympanum::recover {args} {
         run_engine $state physical $e0 [file join $out engine_pass${pass}_physical] $reference
       }]
       set rounds [physical_rounds $state $start $physical $clock_nets $pass]
-      set checkpoint [dict get $rounds checkpoint]
-      set obligations [file join $out engine_pass${pass}_obligations.txt]
-      write_obligations $obligations [dict get $rounds obligations]
-      set swaps [timed "pass $pass swap set" {
-        run_engine $state swap [dict get $checkpoint export] [file join $out engine_pass${pass}_swap] $reference $obligations
-      }]
-      set final [swap_round $state $pass $checkpoint $swaps $reference $clock_nets]
-      if {[dict get $final result] eq ""} {
-        if {[dict get $checkpoint odb] eq [dict get $start odb]} {
-          fail "no state passes the final check, the start included"
-        }
-        say "pass $pass: the checkpoint fails the final check on a path with no swap, so the swaps are chosen again on the start"
-        set swaps [timed "pass $pass swap set on the start" {
-          run_engine $state swap $e0 [file join $out engine_pass${pass}_swap_start] $reference
-        }]
-        set again [swap_round $state ${pass}_start $start $swaps $reference $clock_nets]
-        dict set again reverted [concat [dict get $final reverted] [dict get $again reverted]]
-        set final $again
-      }
+      set final [swap_pass $state $pass $start $rounds $reference $clock_nets]
       lappend history [dict create pass $pass physical $physical rounds $rounds swaps $final]
       set result [dict get $final result]
       set saved [leakage_saving $reference [dict get $result export]]

@@ -70,6 +70,27 @@ proc tympanum::settle_swaps {comparison paths swaps swap_nets physical physical_
   list $blamed $unexplained $noise $figures
 }
 
+# What fails a final state on no swap's path, for the report.
+proc tympanum::failing_check {final} {
+  foreach check [dict get $final unexplained] {
+    lassign $check scene pin kind el rf tag was slack
+    if {$was eq ""} {
+      return "$kind limit at $pin in $scene"
+    }
+    return [format "%s at %s in %s, tag %s, %.2f ps against %.2f ps at the start" $kind $pin $scene $tag $slack $was]
+  }
+  set comparison [dict get $final comparison]
+  foreach entry [dict get $comparison figures] {
+    lassign $entry scene figure was now
+    return [format "%s of %s, %.2f ps against %.2f ps at the start" $figure $scene $now $was]
+  }
+  foreach entry [dict get $comparison electrical] {
+    lassign $entry scene pin kind limit was value
+    return "$kind limit at $pin in $scene, $value against $limit"
+  }
+  return "standard-cell area above the start's"
+}
+
 proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
   set start_def [file join [dict get $state work] start.def]
   set spefs [export_spefs $state [dict get $checkpoint export]]
@@ -119,6 +140,7 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
   set result ""
   set attempt 0
   set checkpoint_failed 0
+  set failing ""
   while {[llength $candidates]} {
     set candidates [lassign $candidates candidate]
     lassign $candidate label base swap_list
@@ -130,8 +152,9 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
       break
     }
     if {$label ne "start" && ![dict size [dict get $final blamed]]} {
+      set failing [failing_check $final]
       foreach change [concat $swap_list $physical] {
-        lappend reverted [list $change "reverted: the checkpoint fails the final check on a path with no swap"]
+        lappend reverted [list $change "given up with its checkpoint, which fails the final check on a path with no swap: $failing"]
       }
       set checkpoint_failed 1
       if {[dict get $checkpoint odb] ne [dict get $state odb]} break
@@ -162,5 +185,5 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
   if {$result eq "" && !$checkpoint_failed} {
     fail "no state passes the final check, the start included"
   }
-  dict create result $result reverted $reverted waves $waves checkpoint_failed $checkpoint_failed
+  dict create result $result reverted $reverted waves $waves checkpoint_failed $checkpoint_failed failing $failing
 }

@@ -1,4 +1,4 @@
-TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires recover_tiny replay
+TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires recover_tiny fallback replay
 
 .PHONY: tiny tcl-test
 
