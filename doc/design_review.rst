@@ -53,8 +53,8 @@ First review
    * - R8
      - The rx-to-core FIFO's read mux carries a core arrival at +50 ps and an rx arrival under a set_max_delay at +100 ps. A Vt raise adds 110 ps to the rx path, which one merged arrival per pin does not see.
      - major
-     - The export and the timer keep one arrival for each launch clock and each max-delay exception (a tag).
-     - engine.timer_two_clock: a swap on the clk_rx side that takes a max-delay check from +8.05 to -4.55 ps is rejected, and the clk_core swaps are kept.
+     - The export and the timer keep one arrival for each launch clock and each max-delay exception (a tag). A path with no launch clock, a reset port that only a set_max_delay bounds, has the tag ``unclocked`` with its exception.
+     - engine.timer_two_clock: a swap on the clk_rx side that takes a max-delay check from +8.05 to -4.55 ps is rejected, and the clk_core swaps are kept. engine.unclocked: raises that take a reset port's unclocked max-delay check from +0.95 to -2.92 or -2.59 ps are refused, and the clocked swaps are kept. tcl/tests/unclocked.tcl: the small block's 48 reset checks bounded from the port are exported, and the comparison breaks the one that a bound 5 ps tighter fails.
    * - R9
      - A buffer 30 um from its driver drives 20 loads over 40 um. After removal the driver's 969 ohm segment carries the whole tree, about 26 ps against an estimate of 5.
      - major
@@ -128,3 +128,33 @@ Second review
      - critical
      - The two sets are chosen in sequence. The physical set is chosen, applied and rerouted first, and the swap set is chosen from a new export of the state that the reroute left.
      - The two sets are chosen in sequence: the reduced run chose its swap set from the export of the routed round (runs/linkctl_small-recover).
+
+Third review
+------------
+
+One reviewer was given the requirements and the specification with the changed run order (physical round first, swaps chosen again and applied last on the final wires, checkpoints and fall-back, replay by signature) and worked cases through it by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The start misses setup at func_slow with WNS -8.0 ps at endpoint E. A raise in E's cone is predicted to leave E at -8.0 ps, and the swap round times it at -9.9 ps. The final check allowed a check that failed at the start, and each scene's WNS and TNS, the 3 ps noise band, so the state was kept, while the judge allows only the no-edit run's own change and fails the WNS bar.
+     - critical
+     - The band covers only reroute moves on paths that nothing changed. A failing check that lost no more than the band is traced, and a swap, or a physical change that the checkpoint carries, on its path makes it broken. A scene's WNS and TNS may fall only as far as the untouched checks within the band explain, and never by more than the band.
+     - tcl/tests/noise_band.tcl: the 1.9 ps loss to a swap is blamed on the swap and fails the WNS and TNS, the same loss off every changed path is noise, a checkpoint's resize on the path leaves it unexplained, and two untouched checks that lose 2 ps each fail the TNS. The comparison of the earlier final check passes the swapped case with no broken check and no figure.
+   * - T2
+     - A round is kept as a checkpoint while a check that coupling broke is left to the swaps as an obligation. If the final check then fails three times on paths with swaps, the run falls back to the checkpoint without swaps, which still holds the broken check.
+     - critical as written, already handled
+     - Every state that the run falls back to is final-checked before it is written. A checkpoint with an unmet obligation fails on a path with no swap, so its physical set is given up and the run ends on the start with swaps chosen again. The specification now says so (One run, step 8).
+     - tcl/tests/fallback.tcl: a routed checkpoint of the engine's physical set on the small block, with unrecorded raises that break a setup check it cannot repair, ends on the start's own swaps with none of the checkpoint's 77 physical changes and the check met.
+   * - T5
+     - A synchronizer hold check with no cell on its path fails the final check because coupling moved its capture clock. The physical set is given up, and each of its changes could only be reported as ``reverted``, which claims that it broke a check after reroute.
+     - minor
+     - Changes given up with their checkpoint get the reason ``given_up``, whose detail names the failing check, and the report names it once for the pass.
+     - tcl/tests/fallback.tcl: every physical change of the given-up checkpoint that the start's swaps do not change again (62 of 77) has the reason ``given_up`` naming a broken check, and the report names it.
