@@ -95,7 +95,10 @@ proc tympanum::left_alone_rows {state history reverted physical swaps} {
   set rows [lreverse $rows]
   # The engine's own reasons for the rest, from the last swap set.
   set last [lindex $history end]
-  set path [file join [dict get $last swaps swap_set] left_alone.tsv]
+  set path ""
+  if {[dict exists $last swaps swap_set]} {
+    set path [file join [dict get $last swaps swap_set] left_alone.tsv]
+  }
   if {[file exists $path]} {
     foreach row [table_read_any $path] {
       set inst [dict get $row inst]
