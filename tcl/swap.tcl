@@ -153,8 +153,12 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
     }
     if {$label ne "start" && ![dict size [dict get $final blamed]]} {
       set failing [failing_check $final]
+      set reason "given up with its checkpoint, which fails the final check on a path with no swap: $failing"
+      if {[dict get $checkpoint odb] eq [dict get $state odb]} {
+        set reason "reverted: the start fails the final check on a path with no swap: $failing"
+      }
       foreach change [concat $swap_list $physical] {
-        lappend reverted [list $change "given up with its checkpoint, which fails the final check on a path with no swap: $failing"]
+        lappend reverted [list $change $reason]
       }
       set checkpoint_failed 1
       if {[dict get $checkpoint odb] ne [dict get $state odb]} break
