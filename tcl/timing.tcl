@@ -71,6 +71,9 @@ proc tympanum::path_delay_number {kind value text} {
   set to {}
   regexp -- {-from \{([^\}]*)\}} $plain -> from
   regexp -- {-to \{([^\}]*)\}} $plain -> to
+  # OpenSTA lists several objects of one option with commas.
+  set from [regsub -all {,\s*} $from " "]
+  set to [regsub -all {,\s*} $to " "]
   set matches {}
   set number 0
   foreach entry $path_delays {

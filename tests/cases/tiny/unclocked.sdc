@@ -32,9 +32,10 @@ set_output_delay {*}$clk_b_ports -min 0 [get_ports bout*]
 
 # RESET
 # rst_n has no input delay and is bounded from the port alone, so its paths
-# have no launch clock.
+# have no launch clock. sel_b, held by case analysis, is named as well, so
+# that the exception lists two ports as linkctl's does three.
 set reset_bound 400
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n sel_b}]
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
