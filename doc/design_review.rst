@@ -54,7 +54,7 @@ First review
      - The rx-to-core FIFO's read mux carries a core arrival at +50 ps and an rx arrival under a set_max_delay at +100 ps. A Vt raise adds 110 ps to the rx path, which one merged arrival per pin does not see.
      - major
      - The export and the timer keep one arrival for each launch clock and each max-delay exception (a tag). A path with no launch clock, a reset port that only a set_max_delay bounds, has the tag ``unclocked`` with its exception.
-     - engine.timer_two_clock: a swap on the clk_rx side that takes a max-delay check from +8.05 to -4.55 ps is rejected, and the clk_core swaps are kept. engine.unclocked: raises that take a reset port's unclocked max-delay check from +0.95 to -2.92 or -2.59 ps are refused, and the clocked swaps are kept. tcl/tests/unclocked.tcl: the small block's 48 reset checks bounded from the port are exported, and the comparison breaks the one that a bound 5 ps tighter fails.
+     - engine.timer_two_clock: a swap on the clk_rx side that takes a max-delay check from +8.05 to -4.55 ps is rejected, and the clk_core swaps are kept. engine.unclocked: raises that take a reset port's unclocked max-delay check from +0.95 to -2.92 or -2.59 ps are refused, and the clocked swaps are kept. tcl/tests/unclocked.tcl: the small block's 48 reset checks bounded from the port are exported, and the comparison breaks the one that a bound 5 ps tighter fails. The reduced linkctl start's export has the 16 reset synchronizer checks in every scene, +472.6 ps at func_slow.
    * - R9
      - A buffer 30 um from its driver drives 20 loads over 40 um. After removal the driver's 969 ohm segment carries the whole tree, about 26 ps against an estimate of 5.
      - major
