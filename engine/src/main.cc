@@ -264,12 +264,14 @@ int commandSignatures(const Arguments &arguments, ThreadPool &pool)
   options.timing = false;
   auto design = readExport(arguments.required("export"), pool, options);
   std::vector<std::string> signatures = allSignatures(*design, pool);
-  TsvWriter out(arguments.required("out"), outputHeader(*design, "signatures"), {"inst", "name", "master", "signature"});
+  std::vector<int> shares = signatureShares(*design, signatures);
+  TsvWriter out(arguments.required("out"), outputHeader(*design, "signatures"),
+                {"inst", "name", "master", "signature", "shared"});
   for (size_t inst = 0; inst < design->instances.size(); inst++) {
     if (design->instances[inst].master < 0)
       continue;
     out.row({std::to_string(inst), design->instances[inst].name, design->instances[inst].master_name,
-             signatures[inst]});
+             signatures[inst], std::to_string(shares[inst])});
   }
   out.close();
   std::printf("signatures %zu\n", design->instances.size());
@@ -378,6 +380,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   for (size_t inst = 0; inst < d.instances.size(); inst++)
     start_masters[inst] = d.instances[inst].master_name;
   std::vector<std::string> signatures = allSignatures(d, pool);
+  std::vector<int> shares = signatureShares(d, signatures);
   std::vector<std::string> net_names(d.pins.size());
   for (size_t pin = 0; pin < d.pins.size(); pin++)
     net_names[pin] = d.pins[pin].net >= 0 ? d.nets[d.pins[pin].net].name : "";
@@ -390,7 +393,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
                                        {"remove_pair", 0}, {"vt_lower", 0}, {"upsize", 0}};
   {
     TsvWriter file(out + "/changes.tsv", outputHeader(d, "changes"),
-                   {"order", "kind", "inst", "from", "to", "other", "saving", "signature"});
+                   {"order", "kind", "inst", "from", "to", "other", "saving", "signature", "shared"});
     int order = 1;
     for (const Move &change : result.changes) {
       std::string kind = moveKindName(change.kind);
@@ -405,7 +408,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
       else if (change.kind == MoveKind::RemovePair)
         other = d.instances[change.inst2].name;
       file.row({std::to_string(order++), kind, d.instances[change.inst].name, start_masters[change.inst], to,
-                other, formatNumber(change.saving, 3), signatures[change.inst]});
+                other, formatNumber(change.saving, 3), signatures[change.inst], std::to_string(shares[change.inst])});
     }
     file.close();
   }

@@ -1,6 +1,7 @@
 #include "signatures.hh"
 
 #include <algorithm>
+#include <map>
 #include <set>
 
 #include "hash.hh"
@@ -114,6 +115,19 @@ std::vector<std::string> allSignatures(const Design &design, ThreadPool &pool)
     result[inst] = instanceSignature(design, static_cast<int>(inst), design.instances[inst].master);
   });
   return result;
+}
+
+std::vector<int> signatureShares(const Design &design, const std::vector<std::string> &signatures)
+{
+  std::map<std::string, int> counts;
+  for (size_t inst = 0; inst < design.instances.size(); inst++)
+    if (design.instances[inst].master >= 0)
+      counts[signatures[inst]]++;
+  std::vector<int> shares(design.instances.size(), 0);
+  for (size_t inst = 0; inst < design.instances.size(); inst++)
+    if (design.instances[inst].master >= 0)
+      shares[inst] = counts[signatures[inst]];
+  return shares;
 }
 
 }  // namespace tympanum

@@ -17,4 +17,8 @@ std::string instanceSignature(const Design &design, int inst, int master);
 
 std::vector<std::string> allSignatures(const Design &design, ThreadPool &pool);
 
+// For each instance with a master, the number of such instances that carry
+// its signature, itself included; 0 for an instance with no master.
+std::vector<int> signatureShares(const Design &design, const std::vector<std::string> &signatures);
+
 }  // namespace tympanum

@@ -57,6 +57,18 @@ expect_signature $found c5 "INV|B:qd|F:qe"
 expect_signature $found c6 "INV|B:|F:qe"
 expect_signature $found cout "INV|B:qe|F:o0"
 
+# SHARED SIGNATURES
+# Each row counts the instances that carry its signature, so a change list
+# can say whether its instance was the only one.
+set shared {}
+foreach row [read_table $work_dir/signatures.txt] {
+  dict set shared [dict get $row name] [expr {[dict exists $row shared] ? [dict get $row shared] : "none"}]
+}
+foreach {inst count} {u1 3 u2 3 u3 3 c1 1 c5 4 c6 1 cout 1} {
+  set got [expr {[dict exists $shared $inst] ? [dict get $shared $inst] : "none"}]
+  check [expr {$got eq $count}] "$inst shares its signature with [expr {$count - 1}] others ($got)"
+}
+
 # RENAMED REGISTER
 # The net on ra's output becomes qa_renamed in the netlist tables and the SPEF.
 set renamed $work_dir/renamed
