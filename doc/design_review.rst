@@ -128,3 +128,29 @@ Second review
      - critical
      - The two sets are chosen in sequence. The physical set is chosen, applied and rerouted first, and the swap set is chosen from a new export of the state that the reroute left.
      - The two sets are chosen in sequence: the reduced run chose its swap set from the export of the routed round (runs/linkctl_small-recover).
+
+
+Third review
+------------
+
+The changed run order and replay by signature were reviewed again by working cases through the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T3
+     - Hold buffer hold41 drives port buffer output12 to port tx_valid, both BUFx2_ASAP7_75t_R with one signature. The run removes hold41. On a drop whose flow adds no hold buffer there, output12 is the only instance with that signature, so replay removes the port's own buffer and reports hold41 as replayed.
+     - major
+     - The engine counts the instances that share each signature, and each line of the change list records with ``-unique`` whether its own was unique in the netlist that the change was chosen on. A line that was not unique applies only where its name matches as well. Before a line applies, its target's exclusions (dont-touch, clock, macro pin, port buffer, allowed masters) are taken again from the replayed netlist's own export, and the second inverter of a pair is found there.
+     - tcl/tests/replay.tcl: the pair, written as a change list, is skipped as ``not_unique``, and as ``port_buffer`` when recorded unique. The matching before the fix applied the same line to output12. On the small block's renamed drop, a removal line with a port buffer's signature is skipped both ways and the port buffer stays, and a swap line that lands on a clock buffer is skipped as ``clock``. engine.signatures checks the counts.
+   * - T4
+     - Round 2 reverted five of round 1's changes, and the swaps were checked on round 2's wires. A replay that applies every line and routes once leaves those nets on their start wires, a check beside one falls from +0.6 to -1.4 ps, and the trace reverts an innocent resize.
+     - major
+     - Replay goes in the order of the run. The physical lines go through the physical rounds from the start. The swap lines are matched on the kept round's export and go through the run's own swap round, with its waves on that round's extracted wires and then the final check. A kept round that fails the final check on a path with no swap gives way to the swaps on the start, as in a run. Replay already routed the physical lines before the swaps, but sent the swaps straight to a final check of its own, with one retry and no fall-back.
+     - tcl/tests/replay.tcl: a run on the small block with a hold route margin of -30 ps, whose first round breaks 125 checks and reverts 61 changes and whose second round is kept with 99 physical changes, is replayed on the start. The replay gives the run's netlist, all 1,893 components and 963 nets of the run's DEF unchanged, and the same final figures, and its final check passes. The same comparison finds 196 nets in which the run differs from the start. Replay as it was before the fix reproduced this run just as exactly, so the test guards the order and has not been seen to fail on it.

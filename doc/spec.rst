@@ -212,7 +212,7 @@ Two diagnostic commands read one Liberty cell and print what the engine computes
 
 ``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given).
 
-``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master and signature. ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
+``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature and shared, the number of instances with that signature. ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
 
     tympanum-engine: wall 12.3 s, peak 245 MB, threads 8
 
@@ -224,7 +224,7 @@ The outputs of ``optimize``:
    * - file
      - columns
    * - ``changes.tsv``
-     - order, kind, inst, from, to, other, saving, signature
+     - order, kind, inst, from, to, other, saving, signature, shared
    * - ``left_alone.tsv``
      - inst, master, reason, detail
    * - ``predicted_SCENE.tsv``
@@ -232,7 +232,7 @@ The outputs of ``optimize``:
    * - ``summary.tsv``
      - key, value
 
-A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``path_floors``, ``wall_s``, ``peak_mb`` and ``threads``.
+A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``signature`` and ``shared`` are those of the instance in the export (Change list). ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``path_floors``, ``wall_s``, ``peak_mb`` and ``threads``.
 
 ``replay`` reads a ``changes.tsv`` made for the same export, commits its rows through the timer in order with no optimization, and writes ``predicted_SCENE.tsv`` as ``optimize`` does. Given the ``changes.tsv`` of an ``optimize`` run, it writes that run's predicted files byte for byte. The one exception is a run that changed a cell on a removed buffer's nets before the removal and changed it again or undid it afterwards, because a row keeps only the cell's last master while the removal's estimate took the loads of the moment. A removal whose ``from`` is not the export's master is made from that master, because the run resized the cell before it removed it. The change set is bad input when its header names another design or netlist, or when a row names an unknown kind or instance, an instance that an earlier row named or removed, a ``from`` other than the export's master (removals aside), a ``to`` outside the cell's candidate masters, a ``to`` on a removal, an input net other than the buffer's, or two cells that are not an inverter pair.
 
@@ -272,15 +272,45 @@ Change list
 
 The change list is Tcl with one command for each kept change, in the order applied: physical changes first, then swaps and repairs. Its first line says that tympanum-pwr generated it and from which start. ::
 
-    tympanum::change resize        INST FROM TO -sig SIG
-    tympanum::change remove_buffer INST MASTER -net NET -sig SIG
-    tympanum::change remove_pair   INST INST2 -sig SIG
-    tympanum::change swap          INST FROM TO -sig SIG
-    tympanum::change vt_lower      INST FROM TO -sig SIG -check CHECK
+    tympanum::change resize        INST FROM TO -sig SIG -unique U
+    tympanum::change remove_buffer INST MASTER -net NET -sig SIG -unique U
+    tympanum::change remove_pair   INST INST2 -sig SIG -unique U
+    tympanum::change swap          INST FROM TO -sig SIG -unique U
+    tympanum::change vt_lower      INST FROM TO -sig SIG -unique U -check CHECK
 
-A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells between them and the instance, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas (an empty list leaves ``B:`` or ``F:`` alone). A register is named by the net on its output (Q or QN), which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them.
+A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells between them and the instance, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas (an empty list leaves ``B:`` or ``F:`` alone). A register is named by the net on its output (Q or QN), which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them, with the number of instances that share each one (``shared``), and the engine's change sets carry both.
 
-Replay applies a line to the instance whose signature equals the line's and is unique among the instances of the line's master. Where several match, the name breaks the tie. A line that finds no such instance is skipped with a reason (``vanished``, ``ambiguous`` or ``master_changed``). Replaying the list on the start gives the output netlist exactly. On a new netlist drop the replayed block goes through a physical round and the final check like any other, and a normal engine pass follows, with floors taken from the drop's own start.
+``U`` is 1 where the instance was the only one with its signature in the netlist that the change was chosen on, and 0 where others shared it. A hold buffer and the port buffer that it drives, for example, reach the same registers and ports and share a signature. The ``-unique`` option was added after the first lists were written. A list without it still reads, and each of its lines counts as not unique, so it applies only where the name matches as well.
+
+Replay follows the order of the run, so that every change is checked on the wires that the run checked it on.
+
+1. The physical lines are matched on the start and go through the physical rounds, with their checks and reverts (Physical round).
+2. The swap lines are matched on the export of the kept round and go through the swap round on its extracted wires: swap waves timed with that round's parasitics, then the final check.
+3. If the kept round fails the final check on a path with no swap, its physical lines are given up, and the swap lines are matched and applied on the start, as in a run.
+
+A line applies to the instance of the line's master that carries both its signature and its name. A line with ``-unique 1`` also applies to the one instance of that master that carries its signature under another name. Before a line applies, its target's exclusions are taken again from the export of the netlist being replayed, and the line is skipped if any holds. The second inverter of a pair is the one cell that the first drives in that netlist, and it must pass the same exclusions. No instance takes two lines. A skipped line is written to ``replay_skipped.tsv`` with one reason, and the reasons are counted at the end of ``report.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - vanished
+     - no instance has the line's signature, or the first inverter of a pair drives no single cell
+   * - master_changed
+     - the instances with the signature have another master
+   * - not_unique
+     - the signature was shared (or not known to be unique) where the change was made, and no instance with it has the line's name
+   * - ambiguous
+     - several instances of the master have the signature and none has the name, or the target already took an earlier line
+   * - dont_touch, clock, macro_pin
+     - as in the report, derived afresh (``clock`` includes a pin on a clock net)
+   * - port_buffer
+     - a removal whose target, or the second inverter of whose pair, is a port's own buffer
+   * - no_option
+     - the target may not take the line's new master under the dont-use list, or is not a removable cell of the line's kind
+
+Replaying the list on the start gives the run's netlist, placement, wires and final figures. On a new netlist drop the replayed block goes through the same rounds and final check, and a normal engine pass follows, with floors taken from the drop's own start.
 
 
 Report

@@ -536,10 +536,10 @@ proc tympanum::write_block {folder results} {
   }
   write_verilog -remove_cells $physical [file join $folder block.v]
   set channel [open [file join $folder applied.tsv] w]
-  puts $channel [join {order kind inst from to other inst2 signature status detail} \t]
+  puts $channel [join {order kind inst from to other inst2 signature shared status detail} \t]
   foreach result $results {
     set values {}
-    foreach key {order kind inst from to other inst2 signature status detail} {
+    foreach key {order kind inst from to other inst2 signature shared status detail} {
       lappend values [expr {[dict exists $result $key] ? [dict get $result $key] : "-"}]
     }
     puts $channel [join $values \t]
