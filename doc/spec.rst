@@ -212,7 +212,7 @@ Two diagnostic commands read one Liberty cell and print what the engine computes
 
 ``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given).
 
-``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature and shared, the number of instances with that signature. ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
+``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature, shared (the number of instances with that signature) and fixed (the reason, if any, why the engine changes the instance in no way: the exporter's reason, ``dont_touch``, or ``clock`` for a register, latch or clock gate or a cell with a pin on the clock network as the engine marks it). ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
 
     tympanum-engine: wall 12.3 s, peak 245 MB, threads 8
 
@@ -288,7 +288,7 @@ Replay follows the order of the run, so that every change is checked on the wire
 2. The swap lines are matched on the export of the kept round and go through the swap round on its extracted wires: swap waves timed with that round's parasitics, then the final check.
 3. If the kept round fails the final check on a path with no swap, its physical lines are given up, and the swap lines are matched and applied on the start, as in a run.
 
-A line applies to the instance of the line's master that carries both its signature and its name. A line with ``-unique 1`` also applies to the one instance of that master that carries its signature under another name. Before a line applies, its target's exclusions are taken again from the export of the netlist being replayed, and the line is skipped if any holds. The second inverter of a pair is the one cell that the first drives in that netlist, and it must pass the same exclusions. No instance takes two lines. A skipped line is written to ``replay_skipped.tsv`` with one reason, and the reasons are counted at the end of ``report.txt``.
+A line applies to the instance of the line's master that carries both its signature and its name. A line with ``-unique 1`` also applies to the one instance of that master that carries its signature under another name. Before a line applies, its target's exclusions are taken again from the export of the netlist being replayed and from the engine's ``fixed`` reason for it, and the line is skipped if any holds. The second inverter of a pair is the one cell that the first drives in that netlist, and it must pass the same exclusions. No instance takes two lines. A skipped line is written to ``replay_skipped.tsv`` with one reason, and the reasons are counted at the end of ``report.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ A line applies to the instance of the line's master that carries both its signat
    * - ambiguous
      - several instances of the master have the signature and none has the name, or the target already took an earlier line
    * - dont_touch, clock, macro_pin
-     - as in the report, derived afresh (``clock`` includes a pin on a clock net)
+     - as in the report, derived afresh (``clock`` includes a pin on the clock network as the engine marks it)
    * - port_buffer
      - a removal whose target, or the second inverter of whose pair, is a port's own buffer
    * - no_option

@@ -177,6 +177,9 @@ proc tympanum::excluded {facts inst line} {
   }
   set fact [dict get $facts $inst]
   set flags [dict get $fact flags]
+  if {[dict exists $fact fixed] && [dict get $fact fixed] ne "-"} {
+    return [list [dict get $fact fixed] "$inst here, as the engine reads it"]
+  }
   if {[dict get $fact reason] ne "-"} {
     return [list [dict get $fact reason] "$inst here, set by the exporter"]
   }
@@ -249,14 +252,6 @@ proc tympanum::replay_facts {folder} {
     }
   }
   dict filter $facts script {name fact} { dict get $fact candidate }
-}
-
-proc tympanum::read_signatures {path} {
-  set signatures {}
-  foreach row [table_read_any $path] {
-    dict set signatures [dict get $row name] [dict get $row signature]
-  }
-  return $signatures
 }
 
 proc tympanum::export_masters {folder} {
@@ -341,7 +336,8 @@ proc tympanum::write_skipped {path skipped} {
 }
 
 # Signatures of an export's instances from the engine, and the lines that
-# match them.
+# match them. The engine also gives each instance's fixed reason, because it
+# marks more of the clock network than the export flags.
 proc tympanum::match_on {state export lines label} {
   set engine [dict get $state engine]
   set path [file join [dict get $state work] signatures_$label.tsv]
@@ -349,7 +345,16 @@ proc tympanum::match_on {state export lines label} {
   if {[catch {exec $engine signatures --export $export --out $path >& $log}]} {
     fail "the engine could not compute signatures, see $log"
   }
-  match_lines $lines [read_signatures $path] [export_masters $export] [replay_facts $export]
+  set facts [replay_facts $export]
+  set signatures {}
+  foreach row [table_read_any $path] {
+    set name [dict get $row name]
+    dict set signatures $name [dict get $row signature]
+    if {[dict exists $facts $name]} {
+      dict set facts $name fixed [dict get $row fixed]
+    }
+  }
+  match_lines $lines $signatures [export_masters $export] $facts
 }
 
 # NO-EDIT COMMAND

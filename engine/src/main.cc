@@ -266,12 +266,13 @@ int commandSignatures(const Arguments &arguments, ThreadPool &pool)
   std::vector<std::string> signatures = allSignatures(*design, pool);
   std::vector<int> shares = signatureShares(*design, signatures);
   TsvWriter out(arguments.required("out"), outputHeader(*design, "signatures"),
-                {"inst", "name", "master", "signature", "shared"});
+                {"inst", "name", "master", "signature", "shared", "fixed"});
   for (size_t inst = 0; inst < design->instances.size(); inst++) {
     if (design->instances[inst].master < 0)
       continue;
+    std::string fixed = fixedReason(*design, static_cast<int>(inst));
     out.row({std::to_string(inst), design->instances[inst].name, design->instances[inst].master_name,
-             signatures[inst], std::to_string(shares[inst])});
+             signatures[inst], std::to_string(shares[inst]), fixed.empty() ? "-" : fixed});
   }
   out.close();
   std::printf("signatures %zu\n", design->instances.size());

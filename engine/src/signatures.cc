@@ -117,6 +117,23 @@ std::vector<std::string> allSignatures(const Design &design, ThreadPool &pool)
   return result;
 }
 
+std::string fixedReason(const Design &design, int inst)
+{
+  const Instance &instance = design.instances[inst];
+  if (!instance.reason.empty())
+    return instance.reason;
+  if (instance.flags & FlagDontTouch)
+    return "dont_touch";
+  if (instance.flags & (FlagClock | FlagSequential | FlagClockGate))
+    return "clock";
+  for (int pin : instance.pins) {
+    int net = design.pins[pin].net;
+    if (net >= 0 && design.nets[net].clock)
+      return "clock";
+  }
+  return "";
+}
+
 std::vector<int> signatureShares(const Design &design, const std::vector<std::string> &signatures)
 {
   std::map<std::string, int> counts;

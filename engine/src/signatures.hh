@@ -17,6 +17,12 @@ std::string instanceSignature(const Design &design, int inst, int master);
 
 std::vector<std::string> allSignatures(const Design &design, ThreadPool &pool);
 
+// Why the optimizer leaves the instance alone whatever the change: the
+// exporter's reason, dont_touch, or clock (a register, latch or clock gate,
+// a cell that drives a clock net, or any pin on the clock network as the
+// engine marks it). Empty when there is none.
+std::string fixedReason(const Design &design, int inst);
+
 // For each instance with a master, the number of such instances that carry
 // its signature, itself included; 0 for an instance with no master.
 std::vector<int> signatureShares(const Design &design, const std::vector<std::string> &signatures);

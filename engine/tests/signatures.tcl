@@ -69,6 +69,17 @@ foreach {inst count} {u1 3 u2 3 u3 3 c1 1 c5 4 c6 1 cout 1} {
   check [expr {$got eq $count}] "$inst shares its signature with [expr {$count - 1}] others ($got)"
 }
 
+# FIXED REASONS
+# Registers are clock cells that no change may touch; the logic has no reason.
+set fixed {}
+foreach row [read_table $work_dir/signatures.txt] {
+  dict set fixed [dict get $row name] [expr {[dict exists $row fixed] ? [dict get $row fixed] : "none"}]
+}
+foreach {inst reason} {ra clock re clock u1 - c5 -} {
+  set got [expr {[dict exists $fixed $inst] ? [dict get $fixed $inst] : "none"}]
+  check [expr {$got eq $reason}] "$inst is fixed for reason '$reason' ($got)"
+}
+
 # RENAMED REGISTER
 # The net on ra's output becomes qa_renamed in the netlist tables and the SPEF.
 set renamed $work_dir/renamed

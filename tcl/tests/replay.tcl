@@ -10,10 +10,10 @@ proc facts_of {flags reason options removable {clock_pin 0} {next ""}} {
 }
 set buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set inverters {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL}
-set signatures {output12 aaaa g7 bbbb g8 cccc g9 cccc ck1 dddd dt1 eeee g10 ffff i1 1111 i2 2222 i3 3333 i4 4444}
+set signatures {output12 aaaa g7 bbbb g8 cccc g9 cccc ck1 dddd dt1 eeee g10 ffff i1 1111 i2 2222 i3 3333 i4 4444 g11 5555}
 set masters {output12 BUFx2_ASAP7_75t_R g7 BUFx2_ASAP7_75t_L g8 BUFx2_ASAP7_75t_L g9 BUFx2_ASAP7_75t_L
   ck1 BUFx2_ASAP7_75t_L dt1 BUFx2_ASAP7_75t_L g10 BUFx2_ASAP7_75t_L i1 INVx1_ASAP7_75t_SL i2 INVx1_ASAP7_75t_SL
-  i3 INVx1_ASAP7_75t_SL i4 INVx1_ASAP7_75t_SL}
+  i3 INVx1_ASAP7_75t_SL i4 INVx1_ASAP7_75t_SL g11 BUFx2_ASAP7_75t_L}
 set facts [dict create \
   output12 [facts_of port_buffer - $buffers buffer] \
   g7 [facts_of - - $buffers buffer] \
@@ -25,7 +25,8 @@ set facts [dict create \
   i1 [facts_of - - $inverters inverter 0 i2] \
   i2 [facts_of - - $inverters inverter 0 i3] \
   i3 [facts_of - - $inverters inverter 0 output12] \
-  i4 [facts_of - - $inverters inverter 0 g7]]
+  i4 [facts_of - - $inverters inverter 0 g7] \
+  g11 [dict merge [facts_of - - $buffers buffer] {fixed clock}]]
 set folder [fresh_dir replay_rules]
 file mkdir $folder
 tympanum::write_file $folder/changes.tcl [join {
@@ -42,6 +43,7 @@ tympanum::write_file $folder/changes.tcl [join {
   {tympanum::change remove_pair x7 x8 -sig 4444 -unique 1}
   {tympanum::change remove_pair x9 x10 -sig 3333 -unique 1}
   {tympanum::change remove_pair x11 x12 -sig 2222 -unique 1}
+  {tympanum::change swap x13 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R -sig 5555 -unique 1}
 } \n]\n
 lassign [tympanum::match_lines [tympanum::read_change_list $folder/changes.tcl] $signatures $masters $facts] matched skipped
 set outcome {}
@@ -61,6 +63,7 @@ foreach {order want what} {
   11 {no_option} "a pair whose second cell is a buffer is skipped"
   12 {port_buffer} "a pair whose second inverter drives a port is skipped"
   13 {ambiguous} "a pair whose first inverter was the second of an earlier pair is skipped"
+  14 {clock} "a target on the clock network as the engine marks it is skipped as clock"
 } {
   set got [expr {[dict exists $outcome $order] ? [dict get $outcome $order] : "nothing"}]
   expect {[lrange $got 0 [expr {[llength $want] - 1}]] eq $want} "line $order: $what ($got)"
