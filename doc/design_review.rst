@@ -147,8 +147,8 @@ The changed run order and replay by signature were reviewed again by working cas
    * - T3
      - Hold buffer hold41 drives port buffer output12 to port tx_valid, both BUFx2_ASAP7_75t_R with one signature. The run removes hold41. On a drop whose flow adds no hold buffer there, output12 is the only instance with that signature, so replay removes the port's own buffer and reports hold41 as replayed.
      - major
-     - The engine counts the instances that share each signature, and each line of the change list records with ``-unique`` whether its own was unique in the netlist that the change was chosen on. A line that was not unique applies only where its name matches as well. Before a line applies, its target's exclusions (dont-touch, clock, macro pin, port buffer, allowed masters) are taken again from the replayed netlist's own export, and the second inverter of a pair is found there.
-     - tcl/tests/replay.tcl: the pair, written as a change list, is skipped as ``not_unique``, and as ``port_buffer`` when recorded unique. The matching before the fix applied the same line to output12. On the small block's renamed drop, a removal line with a port buffer's signature is skipped both ways and the port buffer stays, and a swap line that lands on a clock buffer is skipped as ``clock``. engine.signatures checks the counts.
+     - The engine counts the instances that share each signature, and each line of the change list records with ``-unique`` whether its own was unique in the netlist that the change was chosen on. A line that was not unique applies only where its name matches as well. Before a line applies, its target's exclusions (dont-touch, clock, macro pin, port buffer, allowed masters) are taken again from the replayed netlist's own export and the engine's reading of it, and the second inverter of a pair is found there.
+     - tcl/tests/replay.tcl: the pair, written as a change list, is skipped as ``not_unique``, and as ``port_buffer`` when recorded unique. The matching before the fix applied the same line to output12. On the small block's renamed drop, a removal line with a port buffer's signature is skipped both ways and the port buffer stays, and a swap line that lands on a clock buffer is skipped as ``clock``. engine.signatures checks the counts and the fixed reasons.
    * - T4
      - Round 2 reverted five of round 1's changes, and the swaps were checked on round 2's wires. A replay that applies every line and routes once leaves those nets on their start wires, a check beside one falls from +0.6 to -1.4 ps, and the trace reverts an innocent resize.
      - major
