@@ -306,6 +306,7 @@ proc tympanum::replay {args} {
         fail "no state passes the final check, the start included"
       }
       dict set again reverted [concat [dict get $final reverted] [dict get $again reverted]]
+      dict set again given_up [dict get $final failing]
       set final $again
     }
     lappend skipped {*}$skipped_swaps
