@@ -228,9 +228,11 @@ proc tympanum::remove_pair {change first second} {
 
 # CLOCK WIRES
 # After its incremental passes, detailed_route rips up every net near a
-# violation that has guides, clock trunks with non-default rules included. It
-# never rips up a net whose wire is FIXED, so the clock nets are retyped FIXED
-# for the route and back to ROUTED after it.
+# violation that has guides, clock trunks with non-default rules included, so
+# the clock nets are held out of the route. Retyping their wires FIXED held
+# them, but the router then kept no spacing to them: it left a corner-spacing
+# violation on M4 between a held clock wire and a net that it had rerouted,
+# and reported none.
 proc tympanum::wire_data {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -325,45 +327,85 @@ proc tympanum::set_wire_type {net type} {
   return 1
 }
 
-# Returns each held net's wire data, taken before it was fixed.
+# Each held wire is detached from its net for the route, and its shapes are
+# copied onto one special net, which the router takes as fixed metal like the
+# supply rails: it keeps its spacing to them and never rips them up. The held
+# nets lose their guides, so that the router does not route them bare.
+# Returns the special net and, by name, each held net's wire and its data.
 proc tympanum::hold_wires {names} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $names [string map {\\ {}} [$net getName]]] || ![signal_net $net] || [$net getWire] eq "NULL"} continue
-    set data [wire_data $net]
-    set_wire_type $net FIXED
-    dict set held [$net getName] $data
+  set block [ord::get_db_block]
+  if {[$block findNet tympanum_held_wires] ne "NULL"} {
+    fail "the block already has a net named tympanum_held_wires"
   }
-  return $held
+  set shadow [odb::dbNet_create $block tympanum_held_wires]
+  $shadow setSpecial
+  set special [odb::dbSWire_create $shadow ROUTED]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $names [string map {\\ {}} [$net getName]]] || ![signal_net $net] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          odb::dbSBox_create $special $via $x $y COREWIRE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    dict set held [$net getName] [list $wire [wire_data $net]]
+    $wire detach
+  }
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $piece
+  dict create shadow $shadow wires $held
 }
 
-# Returns the held nets whose wire came back different.
+# Returns the held nets that were given a wire by the route or whose wire
+# came back different.
 proc tympanum::release_wires {held} {
   set block [ord::get_db_block]
+  odb::dbNet_destroy [dict get $held shadow]
   set changed {}
-  dict for {name data} $held {
+  dict for {name entry} [dict get $held wires] {
+    lassign $entry wire data
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       lappend changed [string map {\\ {}} $name]
       continue
     }
-    set_wire_type $net ROUTED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend changed [string map {\\ {}} $name]
+    }
+    $wire attach $net
     if {[wire_data $net] ne $data} {
       lappend changed [string map {\\ {}} $name]
     }
   }
-  return $changed
+  lsort -unique $changed
 }
 
 # ROUTE
 # DRT-1231 stops the router on a pin with no access point, often on a net that
 # was not touched. Those nets lose their wires too and the route runs once more.
-proc tympanum::detailed_route_eco {folder threads} {
+# Returns the number of repeats and the nets that lost their wires so.
+proc tympanum::detailed_route_eco {folder threads {held {}}} {
   set arguments [list -output_drc [file join $folder route_drc.rpt] -verbose 1]
+  set destroyed {}
   for {set attempt 1} {1} {incr attempt} {
     set log [file join $folder detailed_route_$attempt.log]
     if {![catch {tee -file $log -quiet [list detailed_route {*}$arguments]} message]} {
-      return [expr {$attempt - 1}]
+      return [list [expr {$attempt - 1}] $destroyed]
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_file $log]]
     if {$attempt > 1 || ![llength $pins]} {
@@ -375,12 +417,13 @@ proc tympanum::detailed_route_eco {folder threads} {
       set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} continue
       set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-      if {[signal_net $net] && [$net getWireType] eq "FIXED"} {
+      if {[dict exists $held [$net getName]]} {
         fail "DRT-1231 on the held clock net [$net getName], which the route may not rewire"
       }
       if {[signal_net $net] && [$net getWire] ne "NULL"} {
         say "DRT-1231 on [$net getName]: its wires are destroyed and the route repeated"
         odb::dbWire_destroy [$net getWire]
+        lappend destroyed $net
       }
     }
   }
@@ -395,6 +438,246 @@ proc tympanum::unrouted_nets {} {
     }
   }
   return $open
+}
+
+# ROUTING RULE CHECK
+# The router misses spacing between a net that it routes and a held clock
+# wire (a corner-spacing violation on M4 was kept that way), so every routed
+# round is checked again by the router's own checker in a process of its own,
+# over the rerouted nets and the changed cells, and compared with the start.
+proc tympanum::wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set box ""
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 4} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == 5} {
+      lassign [$decoder getPoint_ext] x y
+    } else {
+      continue
+    }
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $box
+}
+
+# Boxes around every rerouted net and every changed cell still placed, with a
+# margin of one micron, in database units.
+proc tympanum::check_boxes {nets results} {
+  set block [ord::get_db_block]
+  set halo [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach net $nets {
+    set box [wire_box $net]
+    if {$box ne ""} {
+      lappend boxes $box
+    }
+  }
+  foreach result $results {
+    if {[dict get $result status] ne "applied"} continue
+    foreach key {inst inst2} {
+      if {![dict exists $result $key]} continue
+      set cell [lindex [get_cells -quiet [dict get $result $key]] 0]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set outline [$inst getBBox]
+      lappend boxes [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    }
+  }
+  lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+  }
+}
+
+# Worker side: the markers of the router's checker over the tiles that hold
+# the boxes, each as {rule layer sources x0 y0 x1 y1} in microns. Guides are
+# dropped and fixed wires retyped ROUTED first, as signoff's routing check
+# reads the layout.
+proc tympanum::rule_markers {boxes folder} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    if {[signal_net $net] && [$net getWire] ne "NULL" && [$net getWireType] eq "FIXED"} {
+      set_wire_type $net ROUTED
+    }
+  }
+  set markers [tile_markers $boxes 17.0 $folder]
+
+  # The checker reports false markers where a tile's edge parts a via from its
+  # wire. A true one shows at every tile size, which is how signoff tells them.
+  set unit [$block getDbUnitsPerMicron]
+  foreach tile {21.3 13.1} {
+    if {![llength $markers]} break
+    set around [lmap marker $markers {
+      lassign [lrange $marker 3 6] x0 y0 x1 y1
+      list [expr {round(($x0 - 1.0) * $unit)}] [expr {round(($y0 - 1.0) * $unit)}] \
+        [expr {round(($x1 + 1.0) * $unit)}] [expr {round(($y1 + 1.0) * $unit)}]
+    }]
+    set again [tile_markers $around $tile $folder]
+    set markers [lmap marker $markers {
+      if {![marker_found $marker $again]} continue
+      set marker
+    }]
+  }
+  return $markers
+}
+
+# The checker works in tiles of 7 by 7 gcells, so the gcell grid is set to the
+# tile size and the tiles that the boxes touch are checked, a row at a time.
+proc tympanum::tile_markers {boxes tile folder} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set step [expr {max(1, min(int($tile * [$block getDbUnitsPerMicron] / 7), [$die dx] / 2, [$die dy] / 2))}]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    set grid [odb::dbGCellGrid_create $block]
+  }
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+
+  set size [expr {7 * $step}]
+  set columns [expr {([$die dx] + $size - 1) / $size}]
+  set rows [expr {([$die dy] + $size - 1) / $size}]
+  set tiles {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set left [expr {max(0, ($x0 - [$die xMin]) / $size)}]
+    set right [expr {min($columns - 1, ($x1 - [$die xMin]) / $size)}]
+    set bottom [expr {max(0, ($y0 - [$die yMin]) / $size)}]
+    set top [expr {min($rows - 1, ($y1 - [$die yMin]) / $size)}]
+    for {set row $bottom} {$row <= $top} {incr row} {
+      for {set column $left} {$column <= $right} {incr column} {
+        dict set tiles $row $column 1
+      }
+    }
+  }
+
+  set markers {}
+  dict for {row found} $tiles {
+    set run {}
+    foreach column [concat [lsort -integer [dict keys $found]] -1] {
+      if {[llength $run] && $column == [lindex $run end] + 1} {
+        lappend run $column
+        continue
+      }
+      if {[llength $run]} {
+        set box [list [expr {[$die xMin] + [lindex $run 0] * $size + 1}] [expr {[$die yMin] + $row * $size + 1}] \
+          [expr {min([$die xMax], [$die xMin] + ([lindex $run end] + 1) * $size) - 1}] \
+          [expr {min([$die yMax], [$die yMin] + ($row + 1) * $size) - 1}]]
+        lappend markers {*}[box_markers $box $folder]
+      }
+      set run [list $column]
+    }
+  }
+  lsort -unique $markers
+}
+
+# A report that cannot be read, or that disagrees with the database's marker
+# count, stops the check: it is never taken as clean.
+proc tympanum::box_markers {box folder} {
+  set report [file join $folder rules.rpt]
+  file delete -force $report
+  drt::check_drc -box $box -output_file $report -marker_name tympanum
+  set category [[ord::get_db_block] findMarkerCategory tympanum]
+  if {![file exists $report] || $category eq "NULL"} {
+    return -code error -errorcode {TYMPANUM INTERNAL} "tympanum: the router's checker wrote no report for the box $box"
+  }
+  set markers {}
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n(?:\s*comment:[^\n]*\n)?\s*bbox = \(([^,]*),([^)]*)\) - \(([^,]*),([^)]*)\) on Layer (\S+)}
+  foreach {match rule sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern [read_file $report]] {
+    set names [lsort [lmap source [split [string trim $sources]] { string map {\\ {}} $source }]]
+    lappend markers [list [string trim $rule] $layer $names {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {double([string trim $value])} }]]
+  }
+  if {[llength $markers] != [$category getMarkerCount]} {
+    return -code error -errorcode {TYMPANUM INTERNAL} \
+      "tympanum: [llength $markers] of [$category getMarkerCount] markers of the router's checker were read from $report"
+  }
+  return $markers
+}
+
+proc tympanum::marker_found {marker others} {
+  lassign $marker rule layer sources x0 y0 x1 y1
+  foreach other $others {
+    lassign $other rule2 layer2 sources2 a0 b0 a1 b1
+    if {$rule eq $rule2 && $layer eq $layer2 && $sources eq $sources2 && $a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The start and the round are checked over the same boxes, side by side. A
+# marker of the round that the start does not have in the same place is new.
+proc tympanum::round_rule_check {work folder start_odb threads} {
+  set boxes [file join $folder check_boxes.txt]
+  if {![file exists $boxes]} {
+    return -code error -errorcode {TYMPANUM INTERNAL} "tympanum: the round wrote no check region ($boxes)"
+  }
+  set jobs {}
+  foreach {tag odb} [list start $start_odb round [file join $folder block.odb]] {
+    file mkdir [file join $folder rules_$tag]
+    lappend jobs [dict create name rules_$tag kind rules odb $odb boxes $boxes folder [file join $folder rules_$tag] \
+      out [file join $folder rules_$tag markers.txt] threads [expr {max(1, $threads / 2)}]]
+  }
+  run_workers $work $jobs 2
+  set before [read_file [file join $folder rules_start markers.txt]]
+  set new {}
+  foreach marker [read_file [file join $folder rules_round markers.txt]] {
+    if {![marker_found $marker $before]} {
+      lappend new $marker
+    }
+  }
+  write_file [file join $folder new_markers.txt] [join $new \n]
+  return $new
+}
+
+proc tympanum::marker_text {marker} {
+  lassign $marker rule layer sources x0 y0 x1 y1
+  set names [lmap source $sources { regsub {^[a-z]+:} $source {} }]
+  format "routing marker %s on %s between %s at %.3f %.3f um" $rule $layer [join $names " and "] \
+    [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# Changes whose cell, or a net that the change rewired, is a source of a new
+# marker, by change order, each with the first such marker.
+proc tympanum::marker_changes {markers changes start_nets} {
+  set found {}
+  foreach marker $markers {
+    set names {}
+    foreach source [lindex $marker 2] {
+      regsub {^[a-z]+:} $source {} name
+      dict set names $name 1
+      dict set names [file dirname $name] 1
+    }
+    foreach change $changes {
+      set order [dict get $change order]
+      if {[dict exists $found $order]} continue
+      set objects [list [dict get $change inst]]
+      if {[dict exists $change inst2] && [dict get $change inst2] ne "-"} { lappend objects [dict get $change inst2] }
+      if {[dict exists $start_nets [dict get $change inst]]} { lappend objects {*}[dict get $start_nets [dict get $change inst]] }
+      if {[dict exists $change other] && [dict get $change other] ne "-"} { lappend objects [dict get $change other] }
+      foreach object $objects {
+        if {[dict exists $names $object]} {
+          dict set found $order [marker_text $marker]
+          break
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # ROUTED ROUND
@@ -495,11 +778,12 @@ proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_
     tee -file [file join $folder global_route.log] -quiet [list global_route -end_incremental]
   }
   set held_wires [hold_wires $clock_nets]
-  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads } } retries options]
+  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] } } outcome options]
   set rewired [release_wires $held_wires]
   if {$status} {
-    return -options $options $retries
+    return -options $options $outcome
   }
+  lassign $outcome retries repeated
 
   # ROUTE CHECK
   set markers [drt::detailed_route_num_drvs]
@@ -508,6 +792,7 @@ proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_
   foreach net $rerouted {
     if {[$net getWire] ne "NULL"} { incr routed }
   }
+  write_file [file join $folder check_boxes.txt] [join [check_boxes [concat $rerouted $repeated] $results] \n]
 
   # FILL AND WRITE
   # Everything is written before any extraction, which would drop the
@@ -521,7 +806,7 @@ proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_
   write_file [file join $folder route.txt] [dict create changed_nets [llength $rerouted] rerouted_nets $routed \
     markers $markers open [llength $open] open_examples [lrange $open 0 4] retries $retries \
     placement_ok [expr {[string first "violation" $placement] < 0}] \
-    held_clock_nets [dict size $held_wires] rewired_clock_nets [llength $rewired] rewired_examples [lrange $rewired 0 4]]
+    held_clock_nets [dict size [dict get $held_wires wires]] rewired_clock_nets [llength $rewired] rewired_examples [lrange $rewired 0 4]]
 }
 
 # The block's database, DEF and Verilog, and what became of each change.
@@ -612,20 +897,28 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
   }
   set route [read_file [file join $folder route.txt]]
   set applied [read_applied [file join $folder applied.tsv]]
+  set new_markers [timed "$name rule check" {
+    round_rule_check [file join [dict get $state work] workers ${name}_rules] $folder [dict get $start odb] [dict get $state threads]
+  }]
+  dict set route new_markers [llength $new_markers]
   set clean [expr {[dict get $route markers] == 0 && [dict get $route open] == 0 && [dict get $route placement_ok]
-                   && [dict get $route rerouted_nets] == [dict get $route changed_nets] && [dict get $route rewired_clock_nets] == 0}]
-  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d open nets, %d of %d held clock nets rewired" $name \
+                   && [dict get $route rerouted_nets] == [dict get $route changed_nets] && [dict get $route rewired_clock_nets] == 0
+                   && [dict get $route new_markers] == 0}]
+  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d open nets, %d of %d held clock nets rewired" $name \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] applied]] \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] not_applied]] \
-    [dict get $route rerouted_nets] [dict get $route changed_nets] [dict get $route markers] [dict get $route open] \
+    [dict get $route rerouted_nets] [dict get $route changed_nets] [dict get $route markers] [dict get $route new_markers] [dict get $route open] \
     [dict get $route rewired_clock_nets] [dict get $route held_clock_nets]]
+  foreach marker [lrange $new_markers 0 4] {
+    say "$name: new [marker_text $marker]"
+  }
 
   set export [file join $folder export]
   timed "$name export" {
     export_folder $state [file join $folder block.odb] {} $export $clock_nets
   }
   dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
-    export $export route $route clean $clean applied $applied
+    export $export route $route clean $clean applied $applied markers $new_markers
 }
 
 proc tympanum::read_applied {path} {

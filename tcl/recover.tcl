@@ -101,6 +101,7 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
       lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
     }
     lassign [attribute $paths $applied $start_nets] blamed unexplained
+    set marked [marker_changes [dict get $result markers] $applied $start_nets]
     set kept_round [expr {[dict get $result clean] && ![dict size $blamed]}]
     set entry [dict create name $name kept $kept_round clean [dict get $result clean] route [dict get $result route] \
       broken [llength [dict get $comparison broken]] electrical [llength [dict get $comparison electrical]] \
@@ -119,17 +120,19 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
     }
     set next {}
     foreach change $applied {
-      if {[dict exists $blamed [dict get $change order]]} {
+      if {[dict exists $marked [dict get $change order]]} {
+        lappend reverted [list $change "reverted: [dict get $marked [dict get $change order]]"]
+      } elseif {[dict exists $blamed [dict get $change order]]} {
         set check [lindex [dict get $blamed [dict get $change order]] 0]
         lappend reverted [list $change "reverted: [lindex $check 2] at [lindex $check 1] in [lindex $check 0]"]
       } else {
         lappend next $change
       }
     }
-    if {![dict get $result clean] && ![dict size $blamed]} {
+    if {![dict get $result clean] && ![dict size $blamed] && ![dict size $marked]} {
       # An unclean route that no check explains: nothing is kept.
       foreach change $next {
-        lappend reverted [list $change "reverted: the reroute left [dict get $result route markers] markers and [dict get $result route open] open nets"]
+        lappend reverted [list $change "reverted: the reroute left [dict get $result route markers] markers, [dict get $result route new_markers] new markers of the rule check and [dict get $result route open] open nets"]
       }
       set next {}
     }

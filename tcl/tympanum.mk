@@ -1,4 +1,4 @@
-TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock activity edits attribution clock_wires recover_tiny replay
+TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock activity edits attribution clock_wires route_rules recover_tiny replay
 
 .PHONY: tiny tcl-test
 

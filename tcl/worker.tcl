@@ -153,6 +153,14 @@ proc run_job {} {
       finish
     }
 
+    rules {
+      # ROUTING RULES OVER THE REROUTED REGION
+      read_db [job odb]
+      set boxes [lsearch -all -inline -not [split [tympanum::read_file [job boxes]] \n] {}]
+      tympanum::write_file [job out] [tympanum::rule_markers $boxes [job folder]]
+      finish
+    }
+
     edit {
       # CHANGES WITHOUT A REROUTE
       foreach file [job liberty] {
