@@ -228,11 +228,11 @@ proc tympanum::remove_pair {change first second} {
 
 # CLOCK WIRES
 # After its incremental passes, detailed_route rips up every net near a
-# violation that has guides, clock trunks with non-default rules included, so
-# the clock nets are held out of the route. Retyping their wires FIXED held
-# them, but the router then kept no spacing to them: it left a corner-spacing
-# violation on M4 between a held clock wire and a net that it had rerouted,
-# and reported none.
+# violation that has guides, clock trunks with non-default rules included. It
+# never rips up a net whose wire is FIXED, so the clock nets are retyped FIXED
+# for the route and back to ROUTED after it. With no other hold the router
+# left a corner-spacing violation on M4 between a held clock wire and a net
+# that it had rerouted, and reported none.
 proc tympanum::wire_data {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -327,11 +327,11 @@ proc tympanum::set_wire_type {net type} {
   return 1
 }
 
-# Each held wire is detached from its net for the route, and its shapes are
-# copied onto one special net, which the router takes as fixed metal like the
-# supply rails: it keeps its spacing to them and never rips them up. The held
-# nets lose their guides, so that the router does not route them bare.
-# Returns the special net and, by name, each held net's wire and its data.
+# Each held wire is retyped FIXED for the route, which keeps the router from
+# ripping it up, and its shapes are copied onto one special net. The router
+# keeps no spacing to a FIXED wire of a regular net, but it takes the special
+# net's shapes as fixed metal, like the supply rails, and keeps its spacing to
+# them. Returns the special net and each held net's wire data, by name.
 proc tympanum::hold_wires {names} {
   set block [ord::get_db_block]
   if {[$block findNet tympanum_held_wires] ne "NULL"} {
@@ -345,9 +345,8 @@ proc tympanum::hold_wires {names} {
   set held {}
   foreach net [$block getNets] {
     if {![dict exists $names [string map {\\ {}} [$net getName]]] || ![signal_net $net] || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
     set iterator [odb::new_dbWirePathItr]
-    $iterator begin $wire
+    $iterator begin [$net getWire]
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $piece]} {
         set shape [$piece cget -shape]
@@ -361,38 +360,31 @@ proc tympanum::hold_wires {names} {
       }
     }
     odb::delete_dbWirePathItr $iterator
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-    dict set held [$net getName] [list $wire [wire_data $net]]
-    $wire detach
+    dict set held [$net getName] [wire_data $net]
+    set_wire_type $net FIXED
   }
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $piece
   dict create shadow $shadow wires $held
 }
 
-# Returns the held nets that were given a wire by the route or whose wire
-# came back different.
+# Returns the held nets whose wire came back different.
 proc tympanum::release_wires {held} {
   set block [ord::get_db_block]
   odb::dbNet_destroy [dict get $held shadow]
   set changed {}
-  dict for {name entry} [dict get $held wires] {
-    lassign $entry wire data
+  dict for {name data} [dict get $held wires] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       lappend changed [string map {\\ {}} $name]
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend changed [string map {\\ {}} $name]
-    }
-    $wire attach $net
+    set_wire_type $net ROUTED
     if {[wire_data $net] ne $data} {
       lappend changed [string map {\\ {}} $name]
     }
   }
-  lsort -unique $changed
+  return $changed
 }
 
 # ROUTE
@@ -441,10 +433,11 @@ proc tympanum::unrouted_nets {} {
 }
 
 # ROUTING RULE CHECK
-# The router misses spacing between a net that it routes and a held clock
-# wire (a corner-spacing violation on M4 was kept that way), so every routed
-# round is checked again by the router's own checker in a process of its own,
-# over the rerouted nets and the changed cells, and compared with the start.
+# The router's own count is no proof of a clean route: it once kept a
+# corner-spacing violation on M4 beside a held clock wire and reported none.
+# Every routed round is checked again by the router's checker, run afresh in
+# a process of its own over the rerouted nets and changed cells, and compared
+# with the start.
 proc tympanum::wire_box {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
