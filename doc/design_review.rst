@@ -43,7 +43,7 @@ First review
    * - R6
      - The ECO route moves a clock trunk and a synchronizer's hold goes from +3 to -1 ps with no change on the path. The only repairs were speed-ups.
      - critical
-     - Clock nets are held out of the reroute by fixing their wires for the detailed route, and their wiring and every clock pin's arrival are compared with the start. A broken check is traced against every net whose wiring differs. Hold is repaired by a Vt raise or a downsize in the swap round. A final state that was not routed, extracted and timed is never written.
+     - Clock nets are held out of the reroute by fixing their wires for the detailed route, with their shapes also on a special net so that the router keeps its spacing to them (F1), and their wiring and every clock pin's arrival are compared with the start. A broken check is traced against every net whose wiring differs. Hold is repaired by a Vt raise or a downsize in the swap round. A final state that was not routed, extracted and timed is never written.
      - tcl/tests/clock_wires.tcl: a routed round on the small test block leaves every clock net's wiring as it was (it rewired 15 before the fix). tcl/tests/attribution.tcl (hand-written exports): a hold miss whose path carries only a rerouted clock net becomes a swap-round obligation. Coupling from rerouted neighbours still moves clock arrivals, up to 1.7 ps in the reduced run (runs/linkctl_small-clockwires). A fixture on a real layout with a disturbed +1 ps hold path is *open*.
    * - R7
      - A buffer removal leaves a driver at 44 fF against a 46.08 fF limit and the reroute adds 3.5 fF, or the router leaves markers. Only endpoint slack was compared.
@@ -128,3 +128,24 @@ Second review
      - critical
      - The two sets are chosen in sequence. The physical set is chosen, applied and rerouted first, and the swap set is chosen from a new export of the state that the reroute left.
      - The two sets are chosen in sequence: the reduced run chose its swap set from the export of the routed round (runs/linkctl_small-recover).
+
+
+Found in runs
+-------------
+
+These cases were found by runs of the tool after the reviews, and are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The full-size release run kept a routed round with a corner-spacing violation on M4 between the held clock net clknet_leaf_200_net535_regs and net9782, which a buffer removal had merged and the round rerouted. The clock wires were retyped FIXED for the route, the router kept no spacing to them and reported no marker, and no check of the tool measured spacing.
+     - critical
+     - For the route the shapes of every held clock wire are also copied onto one special net, which the router treats as fixed metal and keeps its spacing to, while the wires stay FIXED so that they are never ripped up. After every routed round the router's checker runs on the written database over the rerouted nets and changed cells, beside the same check of the start. A marker that the start does not have reverts the changes whose cells or rewired nets carry it, with the marker as the reason.
+     - tcl/tests/route_rules.tcl: an M4 piece of a merged net planted 20 nm past the end of a held clock wire in a routed round is found as Corner Spacing on M4, and the removal that merged the net is the one reverted, with that marker as its reason, while the router's count of the round stays at zero. With the piece planted before the route, detailed_route with the held wires sees the violation in its first pass and mends it with no clock wire changed. With the wires held FIXED alone the same test fails: the router reported no violation in any pass and the rule check found the marker after the route. A round without a check region, and a start that cannot be read, stop the check. tcl/tests/clock_wires.tcl: every held clock net's wiring comes back unchanged. A full-size run with the rule check is *open*.

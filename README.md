@@ -69,7 +69,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | link protocol models | `make model` passes, three models under five minutes each (doc/link_protocol.rst) |
 | linkctl RTL and bench | both configurations pass signoff's design, bench, coverage and mutant checks and the bench on the synthesized netlist |
 | engine | 24 unit tests pass (`make unit`), path floors and the obligation repair among them |
-| Tcl layer | its ten tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, the held clock wires and the forwarded clock among them |
+| Tcl layer | its eleven tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, the held clock wires, the rule check after a routed round and the forwarded clock among them |
 | judge | its self-test passes, with a failing case for every bar (LVS included) and for the noise script |
 | planted faults | four open rows, all caught by `make faults`: two in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); two earlier rows were shown equivalent |
 | full-size linkctl | start frozen and recorded, and rebuilt from committed files with global route in its own session; fourth and fifth tool runs judged PASS on the timing and layout bars, 30.9% and 30.6% below the start, their GDS without routing (known issue 1); `make full` reached the judge on a one-session rebuild of the start and failed one routing bar (known issues 3 and 20) |
@@ -98,4 +98,4 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 17. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 18. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 19. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
-20. **A routing violation beside a held clock net.** In the release run the tool's routed round left one corner-spacing violation on M4 between the held clock net clknet_leaf_200_net535_regs and net9782, which a buffer removal had merged and the round rerouted (runs/linkctl-release, judge.txt). The router reported no violation, the no-edit reroute of the same 1,873 nets with the same clock wires held passes signoff's routing check, and the tool's final check does not measure spacing, so the tool kept the round. The clock nets are held by retyping their wires FIXED for the route, and the router may not check or repair spacing to fixed wires that it did not create. Not fixed: the tool has no spacing check of its own after a routed round.
+20. **A routing violation beside a held clock net.** In the release run the tool's routed round left one corner-spacing violation on M4 between the held clock net clknet_leaf_200_net535_regs and net9782, which a buffer removal had merged and the round rerouted (runs/linkctl-release, judge.txt). The router reported no violation, the no-edit reroute of the same 1,873 nets with the same clock wires held passes signoff's routing check, and the tool's final check did not measure spacing, so the tool kept the round. The clock wires were retyped FIXED for the route, and the router keeps no spacing to such wires: on the small test block it ran a full pass beside an M4 piece planted 20 nm past the end of a held clock wire, reported nothing and kept the violation. The held wires stay FIXED and their shapes are now also copied onto a special net for the route, which the router treats as fixed metal, and it then sees and mends that violation. Every routed round is also checked again by the router's own checker over the rerouted nets and changed cells, and a marker that the start does not have reverts the changes that carry it, with the marker as the reason (tcl/tests/route_rules.tcl, tool specification, Physical round). No full-size run has been made with either change.

@@ -1,0 +1,46 @@
+# Small test block, spacing beside held clock wires
+
+The full-size release run kept a routed round with one corner-spacing violation on M4 between the held clock net clknet_leaf_200_net535_regs and net9782, a net that a buffer removal had merged (runs/linkctl-release). The router had reported no marker. We reproduced the case on the small test block (tests/cases/tiny, 6_final.odb) and tried three ways of holding the clock wires for the detailed route.
+
+## The case
+
+An M4 piece of 200 nm was added to a signal net on the track beside the end of a held clock wire, its end 20 nm past the clock wire's end. The M4 rule asks for 40 nm between convex corners (LEF58_CORNERSPACING), so the piece breaks it, and the router's checker, run afresh with `drt::check_drc`, reports it as the judge saw it:
+
+    violation type: Corner Spacing
+        srcs: net:_0124_ net:clknet_1_0__leaf_clk_a
+        bbox = (9.1550, 13.1280) - (9.1640, 13.1520) on Layer M4
+
+The checker reported the marker whether either net's wire was ROUTED or FIXED. The start has no marker in that place.
+
+## The router and the held wires
+
+With the piece in place, we ran `global_route -start_incremental`, `global_route -end_incremental` and detailed_route on three threads, holding the clock nets in each way, and ran the checker afresh on the result.
+
+| clock wires during the route | violations, first pass | violations, last pass | checker afterwards | clock nets rewired | other nets changed |
+|---|---|---|---|---|---|
+| ROUTED | 50 | 0 | no marker | 16 | 1 (the planted net) |
+| FIXED, as the tool held them | 0 | 0 | Corner Spacing on M4, kept | 0 | 0 |
+| FIXED, shapes also on a special net | 2 | 0 | no marker | 0 | 1 (the planted net) |
+| detached, shapes on a special net | 2 | 0 | no marker | 0 | 1 (the planted net) |
+
+With the wires ROUTED the router also reports the spacing markers between the clock nets' pin-access wiring and the M1 and M2 rails that runs/linkctl_small-clockwires describes, and reroutes those clock nets. With the wires FIXED it reports nothing near them and keeps the violation. A special net's shapes are fixed metal to the router, like the rails, so it keeps its spacing to them and never rips them up. The held wires now stay FIXED, which keeps the router's incremental passes from ripping up nets that it did not route, and their shapes are copied onto a special net for the route. Detaching the wires instead worked as well on this case, but it lets the router rip up any routed net after its third pass, and it was not kept.
+
+These routes were run by hand scripts that are not kept. tcl/tests/route_rules.tcl repeats the FIXED case and the kept hold on its own planted net, and `make tcl-test` runs it.
+
+## The rule check
+
+Every routed round is now also checked by `drt::check_drc` on its written database and on the start, each in a process of its own, over the tiles that hold the rerouted nets and changed cells (tool specification, Physical round). On the tiny block's round of 30 removals it found no new marker in about 5 s. With the piece planted on a net that one of those removals merged, it found Corner Spacing on M4 against the held clock net clk_a, and that removal was the change to revert, while the router's own count of the round stayed at zero.
+
+| tcl/tests/route_rules.tcl | held FIXED alone | held FIXED with the special net |
+|---|---|---|
+| planted round: rule check finds the marker, its removal blamed | yes | yes |
+| planted start, router's first pass | 0 violations | 2 violations |
+| planted start, router's last pass | 0 | 0 |
+| rule check after the route | Corner Spacing on M4 left | no marker |
+| test | 2 expectations failed | passed |
+
+The first column ran the test with the two hold procedures of 2b4ea81 put back over the new code.
+
+## Not checked
+
+No reduced or full-size run has been made with the special net or the rule check. The check's cost was measured only on the tiny block, where each call of the checker took about 2 s whatever the number of tiles.
