@@ -267,7 +267,7 @@ Physical round
 7. The written copy is extracted in a separate process, and every scene is timed in a fresh process, in parallel. Each check, each pin's electrical limits, total area, each clock net's wiring and each clock pin's arrival (within 1 ps) are compared with the start.
 8. A broken check is traced along its worst path, against every change and every net whose wiring differs from the start, clock nets included. Physical changes found are reverted with their reason. Where none is found, the check becomes a repair obligation of the swap round. A new marker of the rule check is treated like a broken check: each physical change whose cell, or a net that the change rewired, is a source of the marker is reverted with the reason ``routing marker RULE on LAYER between A and B at X Y um``, and the next round reroutes. A new marker that no change explains leaves the round unkept, and its changes are reverted.
 
-Without the FIXED wires, every clock net with a non-default rule was rerouted in every round, with or without edits, because the router finds spacing markers between their pin-access wiring and the power rails on M1 and M2 that the start's own route did not report, and repairs them by rerouting those nets. With the FIXED wires alone, the router did not see spacing to them. The full-size release run kept one corner-spacing violation on M4 between a held clock net and a net that a buffer removal had merged, with no marker reported. On the small test block, with an M4 piece planted 20 nm past the end of a held clock wire, detailed_route with the wires FIXED reported no violation in any pass and kept it, while ``drt::check_drc`` found it. With the shapes on the special net as well, the router reported two violations in its first pass and mended them, and no clock wire changed. The rule check stays after every round, because it is the checker that signoff's routing check runs, and the router's own count is no proof. On the small test block it takes about 5 s for a round, beside 60 to 180 s of detailed routing. Over the whole die of the reduced linkctl (54 um square) it took 77 s on two threads a process, with the machine loaded, of which about 11 s was the router reading the design.
+Without the FIXED wires, every clock net with a non-default rule was rerouted in every round, with or without edits, because the router finds spacing markers between their pin-access wiring and the power rails on M1 and M2 that the start's own route did not report, and repairs them by rerouting those nets. With the FIXED wires alone, the router did not see spacing to them. The full-size release run kept one corner-spacing violation on M4 between a held clock net and a net that a buffer removal had merged, with no marker reported. On the small test block, with an M4 piece planted 20 nm past the end of a held clock wire, detailed_route with the wires FIXED reported no violation in any pass and kept it, while ``drt::check_drc`` found it. With the shapes on the special net as well, the router reported two violations in its first pass and mended them, and no clock wire changed. The rule check stays after every round, because it is the checker that signoff's routing check runs, and the router's own count is no proof. On the small test block it takes about 5 s for a round, beside 1.5 to 3 minutes of editing and routing. Over the whole die of the reduced linkctl (54 um square) it took 77 s on two threads a process, with the machine loaded, of which about 11 s was the router reading the design.
 
 
 Change list

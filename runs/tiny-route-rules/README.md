@@ -43,7 +43,7 @@ The first column ran the test with the two hold procedures of 2b4ea81 put back o
 
 ## Cost
 
-On the tiny block each call of the checker took about 2 s whatever the number of tiles, and a round's check took 4 to 6 s beside 87 to 172 s of editing and routing. On the reduced linkctl's start (6_final.odb of the stock flow, 54 um square, 14,745 instances, 8,458 nets) the check of the start and of an identical round over the whole die took 77 s, two processes of two threads each, with the machine's load near 23 on 15 cores. In one process the router's first call (reading the design and one tile) took 10.6 s, and the four rows of 17 um tiles 17, 24, 21 and 7 s. The 17 um tiles gave 2 markers that the 21.3 um tiles did not repeat, so the check ended with none.
+On the tiny block each call of the checker took about 2 s whatever the number of tiles, and a round's check took 4 to 6 s beside 1.5 to 3 minutes of editing and routing. On the reduced linkctl's start (6_final.odb of the stock flow, 54 um square, 14,745 instances, 8,458 nets) the check of the start and of an identical round over the whole die took 77 s, two processes of two threads each, with the machine's load near 23 on 15 cores. In one process the router's first call (reading the design and one tile) took 10.6 s, and the four rows of 17 um tiles 17, 24, 21 and 7 s. The 17 um tiles gave 2 markers that the 21.3 um tiles did not repeat, so the check ended with none.
 
 ## Not checked
 
