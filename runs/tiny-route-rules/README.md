@@ -45,6 +45,10 @@ The first column ran the test with the two hold procedures of 2b4ea81 put back o
 
 On the tiny block each call of the checker took about 2 s whatever the number of tiles, and a round's check took 4 to 6 s beside 1.5 to 3 minutes of editing and routing. On the reduced linkctl's start (6_final.odb of the stock flow, 54 um square, 14,745 instances, 8,458 nets) the check of the start and of an identical round over the whole die took 77 s, two processes of two threads each, with the machine's load near 23 on 15 cores. In one process the router's first call (reading the design and one tile) took 10.6 s, and the four rows of 17 um tiles 17, 24, 21 and 7 s. The 17 um tiles gave 2 markers that the 21.3 um tiles did not repeat, so the check ended with none.
 
+## A round on the reduced linkctl
+
+One routed round was run by hand on the reduced linkctl's start, with the round's own worker and the kept hold: 60 hold buffers removed (the first 60 of the 410 by name), three threads, the machine's load near 40 on 15 cores. The router reported 49 violations after its first pass and none after its second, rerouted 60 of the 60 changed nets, left no open net and no marker, and rewired none of the 113 held clock nets. Detailed routing took 1,582 s. The rule check over the round's 59 boxes then found no marker in the round or the start (84.7 s, two processes of two threads). The round's GDS stream failed in that hand run, because its platform folder held no GDS of fakeram7_256x32, so the worker stopped after writing the database and the rule check was run on the written database by hand.
+
 ## Not checked
 
-No reduced or full-size tool run has been made with the special net or the rule check. The full-size cost is not measured: its die has about four times the reduced block's tiles.
+No reduced or full-size tool run has been made with the special net or the rule check, and no round has been compared with the FIXED hold alone on the reduced block. The full-size cost is not measured: its die has about four times the reduced block's tiles.
