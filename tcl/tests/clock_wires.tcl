@@ -15,9 +15,10 @@ expect {$status == 0} "the clock nets of the func mode are found ($message)"
 set clock_nets [lsearch -all -inline -not [split [tympanum::read_file $folder/clock_nets.txt] \n] {}]
 expect {[llength $clock_nets] > 10} "the tiny block has [llength $clock_nets] clock nets"
 
-# RETYPING, IN A SESSION OF ITS OWN
-# Every routed net is fixed and routed again, a fixed wire must show as FIXED
-# in the DEF, and a held wire that was destroyed must be reported.
+# RETYPING AND HOLDING, IN A SESSION OF ITS OWN
+# Every routed net is fixed and routed again, a held wire must show as FIXED
+# in the DEF with its shapes on the special net, and a held wire that was
+# destroyed must be reported.
 tympanum::write_file $folder/retype.tcl [string map [list @REPO@ $repo @START@ $start @FOLDER@ $folder] {
 source @REPO@/tcl/tympanum.tcl
 read_db @START@
@@ -39,9 +40,11 @@ set names {}
 foreach name [split [tympanum::read_file @FOLDER@/clock_nets.txt] \n] { if {$name ne ""} { dict set names $name 1 } }
 set held [tympanum::hold_wires $names]
 write_def @FOLDER@/held.def
-puts "RELEASED [dict size $held] [llength [tympanum::release_wires $held]]"
+puts "SPECIAL [llength [[lindex [[dict get $held shadow] getSWires] 0] getWires]]"
+puts "RELEASED [dict size [dict get $held wires]] [llength [tympanum::release_wires $held]]"
+write_def @FOLDER@/released.def
 set held [tympanum::hold_wires $names]
-set victim [lindex [dict keys $held] 0]
+set victim [lindex [dict keys [dict get $held wires]] 0]
 odb::dbWire_destroy [[$block findNet $victim] getWire]
 puts "DESTROYED $victim [tympanum::release_wires $held]"
 }]
@@ -55,6 +58,11 @@ foreach name $clock_nets {
 }
 expect {$fixed > 10 && ![string match "*+ ROUTED *" [join [lmap name $clock_nets { expr {[dict exists $held_def $name] ? [dict get $held_def $name] : ""} }]]]} \
   "every held clock net with a wire is written FIXED ($fixed)"
+expect {[regexp {SPECIAL (\d+)} $text -> shapes] && $shapes > $fixed} "the held shapes are copied onto the special net ([lindex [regexp -inline {SPECIAL[^\n]*} $text] 0])"
+set text_held [tympanum::read_file $folder/held.def]
+set text_released [tympanum::read_file $folder/released.def]
+expect {[string first tympanum_held_wires $text_held] >= 0 && [string first tympanum_held_wires $text_released] < 0} \
+  "the special net is written while the wires are held and gone after the release"
 expect {[regexp {RELEASED (\d+) 0} $text -> released] && $released == $fixed} "released clock wires come back unchanged"
 expect {[regexp {DESTROYED (\S+) (\S+)} $text -> victim reported] && $victim eq $reported} \
   "a held clock wire that was destroyed is reported ([lindex [regexp -inline {DESTROYED[^\n]*} $text] 0])"
