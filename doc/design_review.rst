@@ -132,7 +132,7 @@ Second review
 Third review
 ------------
 
-One reviewer was given the requirements and the specification with the changed run order (physical round first, swaps chosen again and applied last on the final wires, checkpoints and fall-back, replay by signature) and worked cases through it by reading.
+The changed run order (physical round first, swaps chosen again and applied last on the final wires, checkpoints and fall-back) and replay by signature were reviewed again by working cases through the specification.
 
 .. list-table::
    :header-rows: 1
