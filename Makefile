@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 JOBS ?= 8
 
-.PHONY: all engine unit test model clean
+.PHONY: all engine unit engine-threads-tiny test model clean
 
 all: engine
 
@@ -17,8 +17,14 @@ engine:
 
 unit: engine
 	@t0=$$(date +%s); \
-	ctest --test-dir build/engine --output-on-failure -j 4 && \
+	ctest --test-dir build/engine --output-on-failure -j 4 -E 'engine[.]threads' && \
 	echo "step unit: $$(( $$(date +%s) - t0 )) s"
+
+# The engine at several thread counts on the routed tiny block's own export.
+engine-threads-tiny: engine tiny-export
+	@t0=$$(date +%s); \
+	ctest --test-dir build/engine --output-on-failure -R 'engine[.]threads' && \
+	echo "step engine-threads-tiny: $$(( $$(date +%s) - t0 )) s"
 
 # PROTOCOL MODELS
 model:
@@ -46,7 +52,7 @@ CI_FAULTS_JOBS ?= 2
 
 test:
 	@t0=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) unit judge-selftest tcl-test start-small LINKCTL_SMALL_CORES=$(CI_START_CORES) && \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) unit engine-threads-tiny judge-selftest tcl-test start-small LINKCTL_SMALL_CORES=$(CI_START_CORES) && \
 	$(MAKE) --no-print-directory -j 2 e2e-small faults FAULTS_PASSED="unit tcl-test" E2E_RECOVER_CORES=$(CI_RECOVER_CORES) \
 	    E2E_BASELINE_CORES=$(CI_BASELINE_CORES) E2E_JUDGE_CORES=$(CI_JUDGE_CORES) FAULTS_JOBS=$(CI_FAULTS_JOBS); status=$$?; \
 	echo "step test: $$(( $$(date +%s) - t0 )) s, status $$status"; exit $$status

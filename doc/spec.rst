@@ -165,8 +165,8 @@ with the fields separated by tabs. ``NAME`` is the file's own name with its exte
      - pin, kind, limit, value
      - kind ``slew``, ``cap`` or ``fanout``, for every pin that has a limit
    * - ``activity.tsv``
-     - pin, duty, density, origin
-     - every signal pin of a standard cell, at the leakage scene
+     - pin, duty, density, origin, logic
+     - every signal pin of a standard cell, at the leakage scene; logic is ``0`` or ``1`` where OpenSTA's logic simulation holds the pin in that scene's mode (tie cells, nets tied to a supply, case analysis and what they fix downstream), otherwise ``-``
    * - ``library.tsv``
      - master, corner, liberty, cell, area, family, vt, drive
      - every master in use or among the candidates, at each corner
@@ -185,7 +185,7 @@ Wire delays are not written. The engine takes a load's wire delay as the differe
 
 ``family`` is the function part of an ASAP7 master's name (``NAND2`` in ``NAND2x1p5_ASAP7_75t_SL``), ``drive`` its drive part (``x1p5``) and ``vt`` its flavour (``R``, ``L``, ``SL``). Masters of one family share a Liberty function, which the engine checks.
 
-The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the pins taken as independent, as OpenSTA does. An output pin named in a condition (``A*B*!Y``) counts as one more independent variable whose probability is its exported duty, or that of its function where none is exported. OpenSTA weights such a condition with the simulated output duty, and on the reduced linkctl the engine was 0.62% under signoff with inputs alone and 0.003% under with outputs. ``density`` is in transitions per ps. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
+The engine reads the NLDM tables and the leakage groups of the named cells from the named Liberty files. It stops if a pin capacitance that it reads differs from ``libpins.tsv`` by more than 0.1%. Most ASAP7 cells give leakage only for each input state. The engine weights the states by the probabilities of their ``when`` conditions, computed from ``activity.tsv`` with the pins taken as independent, as OpenSTA does. An output pin named in a condition (``A*B*!Y``) counts as one more independent variable whose probability is its exported duty, or that of its function where none is exported. OpenSTA weights such a condition with the simulated output duty, and on the reduced linkctl the engine was 0.62% under signoff with inputs alone and 0.003% under with outputs. A state whose condition is true for every value of the pins that ``logic`` leaves free is booked at its own value, and the other states of that supply pin are then not counted, as report_power does. An output with no ``logic`` value is held where its function's inputs all are. The duty of a held pin is left as exported, because OpenSTA reports the propagated or annotated duty for it and weights the remaining states with that. On the tiny test block, 104 pins are held in func mode (tie cells and the clock mux select under case analysis). They bring the engine from 0.044% to 0.003% under report_power with propagated activity, and from 0.060% to 0.0002% with an annotated activity file that gives the held pins other duties. On the reduced linkctl with signoff's activity, 485 pins are held and the engine's total does not move, because the simulation already gives them duties of 0 and 1. ``density`` is in transitions per ps. Its total for the start must agree with OpenSTA's report_power leakage at the fast corner within 0.5%.
 
 
 Engine
@@ -208,9 +208,9 @@ Engine
 Two diagnostic commands read one Liberty cell and print what the engine computes, for tests and for comparison with OpenSTA::
 
     tympanum-engine table --liberty FILE --cell CELL --from PIN --to PIN --rf r|f --slew PS --load FF
-    tympanum-engine cell-leakage --liberty FILE --cell CELL [--duty PIN=P,...]
+    tympanum-engine cell-leakage --liberty FILE --cell CELL [--duty PIN=P,...] [--constant PIN=V,...]
 
-``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given).
+``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given). ``--constant PIN=0|1,...`` holds pins as the logic simulation would.
 
 ``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature, shared (the number of instances with that signature) and fixed (the reason, if any, why the engine changes the instance in no way: the exporter's reason, ``dont_touch``, or ``clock`` for a register, latch or clock gate or a cell with a pin on the clock network as the engine marks it). ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
 
@@ -246,6 +246,8 @@ The predicted folder is bad input when a file is missing, when a header names an
 The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and clock arrivals at endpoints are fixed, because the clock network is never edited. A register's setup or hold time still moves with its data slew, through the check's own table, as it does in OpenSTA.
 
 The optimizer has three stages: Lagrangian relaxation over every check of every scene, greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Restore then undoes, least saving first, the changes on the net of any pin left over an electrical limit. Buffer and inverter-pair removals are tried only in the greedy stage. Each is tried on the state that the changes kept before it leave, so removals in series on one path are estimated together.
+
+Greedy recovery times its candidates in batches of 512 on all threads, each against the state at the start of the batch, and then commits them one at a time in rank order (ties in instance order), timing each again against the changes committed before it. The batch size does not depend on ``--threads``, and nothing else that the optimizer decides does, so the outputs of ``optimize`` are the same, byte for byte, at any thread count.
 
 The reroute decides the merged net's wire, and a long wire is the risk for setup while a short one is the risk for hold. A removal is therefore estimated apart for the two analyses. The span of a net is the half-perimeter of its driver's and loads' instance origins.
 

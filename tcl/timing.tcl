@@ -511,7 +511,7 @@ proc tympanum::read_activity {path format scope} {
 
 # ACTIVITY TABLE
 proc tympanum::write_activity {folder pin_ids standard} {
-  set channel [table_open $folder activity.tsv {pin duty density origin}]
+  set channel [table_open $folder activity.tsv {pin duty density origin logic}]
   set rows {}
   foreach pin [get_pins -quiet */*] {
     if {[get_property $pin direction] ni {input output}} continue
@@ -519,7 +519,11 @@ proc tympanum::write_activity {folder pin_ids standard} {
     if {![dict exists $pin_ids $name]} continue
     if {![dict exists $standard [file dirname $name]]} continue
     lassign [get_property $pin activity] density duty origin
-    lappend rows [list [dict get $pin_ids $name] [format %.6f $duty] [format %.6g [expr {$density * 1e-12}]] $origin]
+    # Tie cells, nets tied to a supply and case analysis hold a pin in the
+    # logic simulation, and report_power books such a pin's state outright.
+    set logic [sta::pin_sim_logic_value $pin]
+    lappend rows [list [dict get $pin_ids $name] [format %.6f $duty] [format %.6g [expr {$density * 1e-12}]] $origin \
+      [expr {$logic in {0 1} ? $logic : "-"}]]
   }
   foreach entry [lsort -integer -index 0 $rows] {
     row $channel {*}$entry

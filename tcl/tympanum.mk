@@ -1,11 +1,16 @@
 TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules recover_tiny fallback replay
 
-.PHONY: tiny tcl-test
+.PHONY: tiny tiny-export tcl-test
 
 tiny:
 	@mkdir -p build/tcl; t0=$$(date +%s); \
 	$(MAKE) -C tests/cases/tiny tiny > build/tcl/tiny_flow.log 2>&1 || { tail -20 build/tcl/tiny_flow.log; exit 1; }; \
 	echo "step tiny: $$(( $$(date +%s) - t0 )) s"
+
+# The export of the tiny block that the engine's thread test reads.
+tiny-export: engine tiny
+	@openroad -no_init -no_splash -exit tests/cases/tiny_export/generate.tcl > build/tcl/tiny_export.log 2>&1 \
+	  || { tail -20 build/tcl/tiny_export.log; exit 1; }; tail -1 build/tcl/tiny_export.log
 
 # Each test runs in its own OpenROAD process and stops the target on failure.
 tcl-test: engine tiny

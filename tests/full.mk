@@ -45,6 +45,7 @@ FULL_EXPORT = $(FULL_RECOVER_ROOT)/linkctl/export_pass1_e0
 
 engine-threads: $(RECOVER_ENGINE)
 	@test -f $(FULL_EXPORT)/manifest.tsv || { echo "full: no export $(FULL_EXPORT): run make recover first"; exit 1; }
+	@mkdir -p $(FULL_ROOT)
 	@for threads in 8 1; do \
 	  rm -rf $(FULL_ROOT)/engine_$$threads; \
 	  $(RECOVER_ENGINE) optimize --export $(FULL_EXPORT) --reference $(FULL_EXPORT) --phase swap --threads $$threads \
@@ -52,4 +53,4 @@ engine-threads: $(RECOVER_ENGINE)
 	  echo "engine $$threads threads: $$(tail -1 $(FULL_ROOT)/engine_$$threads.log)"; \
 	done; \
 	cmp -s $(FULL_ROOT)/engine_8/changes.tsv $(FULL_ROOT)/engine_1/changes.tsv && echo "engine: the same changes at one and eight threads" \
-	  || echo "engine: the changes differ between one and eight threads"
+	  || { echo "engine: the changes differ between one and eight threads"; exit 1; }

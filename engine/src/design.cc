@@ -336,13 +336,41 @@ double Design::instanceLeakage(int inst, int master) const
     if (port.direction == PinDirection::Output && !pin_duty.count(port.name))
       pin_duty[port.name] = port.function.empty() ? 0.5 : probability(port.function);
 
+  // Pins that the logic simulation holds. OpenSTA books a state whose
+  // condition they make true at its full value, whatever the duties say.
+  std::unordered_map<std::string, int> pin_logic;
+  for (int pin : instance.pins)
+    if (logic[pin] >= 0)
+      pin_logic[pins[pin].port] = logic[pin];
+  if (!pin_logic.empty())
+    for (const LibertyPin &port : view->pins) {
+      if (port.direction != PinDirection::Output || port.function.empty() || pin_logic.count(port.name))
+        continue;
+      uint64_t assignment = 0;
+      bool known = true;
+      const std::vector<std::string> &inputs = port.function.variables();
+      for (size_t i = 0; i < inputs.size() && known; i++) {
+        auto found = pin_logic.find(inputs[i]);
+        known = found != pin_logic.end();
+        if (known && found->second)
+          assignment |= uint64_t(1) << i;
+      }
+      if (known)
+        pin_logic[port.name] = port.function.evaluate(assignment) ? 1 : 0;
+    }
+
   const CellLeakage &model = *masters[master].leakage;
   std::vector<double> values;
+  std::vector<int> constant;
   for (const std::string &name : model.variables()) {
     auto found = pin_duty.find(name);
     values.push_back(found == pin_duty.end() ? 0.5 : found->second);
+    if (!pin_logic.empty()) {
+      auto held = pin_logic.find(name);
+      constant.push_back(held == pin_logic.end() ? -1 : held->second);
+    }
   }
-  return model.evaluate(values);
+  return model.evaluate(values, constant, view->has_cell_leakage, view->cell_leakage);
 }
 
 double Design::totalLeakage() const
@@ -911,9 +939,10 @@ std::unique_ptr<Design> readExport(const std::string &folder, ThreadPool &pool,
     }
   }
   d.duty.assign(d.pins.size(), NAN);
+  d.logic.assign(d.pins.size(), -1);
   {
     TsvTable table = readListed("activity.tsv");
-    int pin = table.column("pin"), duty = table.column("duty");
+    int pin = table.column("pin"), duty = table.column("duty"), logic = table.column("logic");
     for (size_t row = 0; row < table.rows(); row++) {
       std::string text = table.string(row, pin);
       char *end = nullptr;
@@ -923,6 +952,11 @@ std::unique_ptr<Design> readExport(const std::string &folder, ThreadPool &pool,
       if (index < 0 || index >= static_cast<long>(d.pins.size()))
         table.fail(row, "unknown pin " + text);
       d.duty[index] = static_cast<float>(table.number(row, duty));
+      std::string value = table.string(row, logic);
+      if (value == "0" || value == "1")
+        d.logic[index] = static_cast<int8_t>(value[0] - '0');
+      else if (value != "-")
+        table.fail(row, "logic must be 0, 1 or -, not " + value);
     }
   }
   for (size_t corner = 0; corner < d.corners.size(); corner++) {

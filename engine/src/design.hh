@@ -165,6 +165,7 @@ public:
   std::vector<Net> nets;
   std::vector<std::string> tags;
   std::vector<float> duty;  // by pin, NaN where not exported
+  std::vector<int8_t> logic; // by pin, 0 or 1 where the leakage scene holds it constant, else -1
   std::vector<std::unique_ptr<LibertyLibrary>> libraries;
 
   int findMaster(const std::string &name) const;

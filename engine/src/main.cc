@@ -128,18 +128,30 @@ int commandCellLeakage(const Arguments &arguments)
 {
   std::unique_ptr<LibertyLibrary> library;
   const LibertyCell &cell = readOneCell(arguments, library);
-  std::map<std::string, double> given;
-  std::string list = arguments.get("duty", "");
-  size_t position = 0;
-  while (position < list.size()) {
-    size_t comma = list.find(',', position);
-    std::string item = list.substr(position, comma == std::string::npos ? std::string::npos
-                                                                        : comma - position);
-    position = comma == std::string::npos ? list.size() : comma + 1;
-    size_t equals = item.find('=');
-    if (equals == std::string::npos)
-      throw InputError("--duty items are PIN=P, not " + item);
-    given[item.substr(0, equals)] = std::strtod(item.c_str() + equals + 1, nullptr);
+  auto pairs = [&](const std::string &option) {
+    std::map<std::string, double> values;
+    std::string list = arguments.get(option, "");
+    size_t position = 0;
+    while (position < list.size()) {
+      size_t comma = list.find(',', position);
+      std::string item = list.substr(position, comma == std::string::npos ? std::string::npos
+                                                                          : comma - position);
+      position = comma == std::string::npos ? list.size() : comma + 1;
+      size_t equals = item.find('=');
+      if (equals == std::string::npos)
+        throw InputError("--" + option + " items are PIN=VALUE, not " + item);
+      values[item.substr(0, equals)] = std::strtod(item.c_str() + equals + 1, nullptr);
+    }
+    return values;
+  };
+  std::map<std::string, double> given = pairs("duty");
+  std::map<std::string, int> held;
+  for (const auto &[name, value] : pairs("constant")) {
+    if (value != 0.0 && value != 1.0)
+      throw InputError("--constant values are 0 or 1, not " + std::to_string(value) + " for " + name);
+    if (!cell.pin(name))
+      throw InputError(cell.name + " has no pin " + name);
+    held[name] = static_cast<int>(value);
   }
 
   // Outputs follow from their functions of the inputs.
@@ -172,11 +184,30 @@ int commandCellLeakage(const Arguments &arguments)
     duty[pin.name] = value;
   }
 
+  // Held outputs follow from held inputs, as in the logic simulation.
+  for (const LibertyPin &pin : cell.pins) {
+    if (!pin.isOutput() || pin.function.empty() || held.count(pin.name))
+      continue;
+    uint64_t assignment = 0;
+    bool known = true;
+    const std::vector<std::string> &inputs = pin.function.variables();
+    for (size_t i = 0; i < inputs.size() && known; i++) {
+      known = held.count(inputs[i]) > 0;
+      if (known && held[inputs[i]])
+        assignment |= uint64_t(1) << i;
+    }
+    if (known)
+      held[pin.name] = pin.function.evaluate(assignment) ? 1 : 0;
+  }
+
   CellLeakage leakage(cell);
   std::vector<double> values;
-  for (const std::string &name : leakage.variables())
+  std::vector<int> constant;
+  for (const std::string &name : leakage.variables()) {
     values.push_back(duty.count(name) ? duty[name] : 0.5);
-  std::printf("leakage %.6g\n", leakage.evaluate(values));
+    constant.push_back(held.count(name) ? held[name] : -1);
+  }
+  std::printf("leakage %.6g\n", leakage.evaluate(values, constant, cell.has_cell_leakage, cell.cell_leakage));
   return 0;
 }
 

@@ -867,7 +867,6 @@ void Optimizer::lagrangian()
 void Optimizer::greedy()
 {
   const Design &d = design_;
-  int workers = pool_.size();
   for (int pass = 0; pass < 8; pass++) {
     struct Item {
       int inst;
@@ -898,8 +897,11 @@ void Optimizer::greedy()
     });
     std::stable_sort(items.begin(), items.end(), [](const Item &a, const Item &b) { return a.rank > b.rank; });
 
+    // Moves are judged in parallel against the state at the start of their
+    // batch and committed in rank order. The batch size is fixed, because
+    // one tied to the thread count gives another change list on each machine.
     int committed = 0;
-    const size_t batch = 64 * static_cast<size_t>(workers);
+    const size_t batch = 512;
     for (size_t first = 0; first < items.size(); first += batch) {
       size_t last = std::min(items.size(), first + batch);
       std::vector<int> passing(last - first, -1);

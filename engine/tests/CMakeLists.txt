@@ -36,6 +36,7 @@ set(engine_tests
   errors
   errors_bad_input
   unclocked
+  threads
 )
 
 foreach(test ${engine_tests})

@@ -37,6 +37,27 @@ foreach point $points {
   near $got $leakage [expr {max(0.01, 1e-5 * $leakage)}] "$label leakage in pW"
 }
 
+# HELD PINS
+# Read from OpenSTA likewise, with set_case_analysis on the held ports. A
+# state that the held pins make true is booked at its own value whatever the
+# duties, and a pin held alone leaves the duty weighting as it was.
+# CONSTANT LEAKAGE_PW
+set held {
+  {A=1,B=1 1280.71997}
+  {A=0,B=0 7521.95994}
+  {A=1 2569.91073}
+}
+foreach point $held {
+  lassign $point constant leakage
+  set result [run_engine cell-leakage --liberty $lib_dir/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz \
+    --cell NOR2x1_ASAP7_75t_SL --duty A=0.9,B=0.7 --constant $constant]
+  near [output_value $result leakage] $leakage [expr {1e-5 * $leakage}] \
+    "NOR2x1_ASAP7_75t_SL at A=0.9, B=0.7 with $constant held: leakage in pW"
+}
+set result [run_engine cell-leakage --liberty $lib_dir/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz \
+  --cell NOR2x1_ASAP7_75t_SL --constant A=2]
+check_refusal $result "a held value of 2" {values are 0 or 1}
+
 # AVERAGE NOT USED
 # The cell's unconditional leakage group gives 4949.04 pW.
 set result [run_engine cell-leakage --liberty $lib_dir/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz \

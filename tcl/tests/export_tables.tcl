@@ -44,6 +44,39 @@ foreach row [tympanum::table_read $folder/checks_func_slow.tsv] {
 expect {[dict exists $kinds clk_a@1] && [dict get $kinds clk_a@1] eq "setup"} "the clk_a path into m2\[3\] is a setup check"
 expect {[dict exists $kinds clk_b@2] && [dict get $kinds clk_b@2] eq "max_delay"} "the clk_b path into m2\[3\] is a max_delay check"
 
+# HELD PINS
+# Tie-cell outputs are held at their value, and in func mode the case
+# analysis holds sel_b low at every cell input on its net.
+set masters {}
+foreach row [tympanum::table_read $folder/instances.tsv] {
+  dict set masters [dict get $row inst] [dict get $row master]
+}
+set logic {}
+foreach row [tympanum::table_read $folder/activity.tsv] {
+  dict set logic [dict get $row pin] [dict get $row logic]
+}
+set ties {}
+set select {}
+set sel_b_net ""
+set pin_rows [tympanum::table_read $folder/pins.tsv]
+foreach row $pin_rows {
+  if {[dict get $row name] eq "sel_b"} { set sel_b_net [dict get $row net] }
+}
+foreach row $pin_rows {
+  set pin [dict get $row pin]
+  set value [expr {[dict exists $logic $pin] ? [dict get $logic $pin] : "none"}]
+  if {[dict get $row inst] >= 0 && [dict get $row dir] eq "out"
+      && [regexp {^TIE(HI|LO)} [dict get $masters [dict get $row inst]] -> kind]} {
+    lappend ties [expr {$value eq ($kind eq "HI" ? 1 : 0)}]
+  }
+  if {[dict get $row inst] >= 0 && [dict get $row net] eq $sel_b_net && [dict get $row dir] eq "in"} {
+    lappend select $value
+  }
+}
+expect {[llength $ties] > 0 && "0" ni $ties} "every tie-cell output is held at its value in activity.tsv ([llength $ties] ties)"
+expect {[llength $select] > 0 && [lsort -unique $select] eq "0"} "the cell inputs on sel_b are held at 0 in func mode ($select)"
+expect {[llength [lsearch -all -inline -not -regexp [dict values $logic] {^[01-]$}]] == 0} "activity.tsv gives logic as 0, 1 or -"
+
 # WRONG VERSION
 set old $out/old_version
 file copy $folder $old

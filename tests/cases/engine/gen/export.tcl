@@ -457,12 +457,15 @@ close $out
 
 # ACTIVITY AND META
 if {$corner eq "fast"} {
-  set out [open_table activity.tsv {pin duty density origin}]
+  set out [open_table activity.tsv {pin duty density origin logic}]
   foreach pin $pin_names inst $pin_inst dir $pin_dir {
     if {$inst < 0 || $dir ne "in"} continue
     if {![is_standard [dict get $master_of [lindex $instance_names $inst]]]} continue
-    lassign [get_property [get_pins $pin] activity] density duty origin
-    row $out [dict get $pin_id $pin] [format %.6f $duty] [format %.6g [expr {$density * 1e-12}]] $origin
+    set handle [get_pins $pin]
+    lassign [get_property $handle activity] density duty origin
+    set logic [sta::pin_sim_logic_value $handle]
+    row $out [dict get $pin_id $pin] [format %.6f $duty] [format %.6g [expr {$density * 1e-12}]] $origin \
+      [expr {$logic in {0 1} ? $logic : "-"}]
   }
   close $out
 
