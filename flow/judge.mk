@@ -5,8 +5,15 @@
 
 JUDGE_ROOT ?= build/judge
 JUDGE_CORES ?= 2
-# lvs traces the GDS's wiring against the database, which the layout group does not read.
+JUDGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# lvs traces the GDS's wiring against the database, which the layout group does not read. The start and the result
+# also get signoff's DRC sample, and the result the proof that its netlist equals the start's. The no-edit run only
+# gives endpoint slacks.
 JUDGE_GROUPS ?= timing,layout,lvs
+JUDGE_GROUPS_start ?= $(JUDGE_GROUPS),drc
+JUDGE_GROUPS_result ?= $(JUDGE_GROUPS),drc,equiv
+JUDGE_GROUPS_noedit ?= timing,layout
+JUDGE_GROUPS_noedit2 ?= timing,layout
 JUDGE_SLOW ?= SS
 JUDGE_FAST ?= FF
 JUDGE_TIME = /usr/bin/time -f "judge.mk: $@ wall %e s"
@@ -59,14 +66,13 @@ $(JUDGE_ROOT)/$(1)/baseline/start.spef: $(JUDGE_START_$(1))/6_final.odb flow/rcx
 	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $$(@D)/flow) RUN_LOG_NAME_STEM=rcx run \
 	    RUN_SCRIPT=$$(abspath flow/rcx.tcl) RCX_ODB=$$(abspath $$<) RCX_SPEF=$$(abspath $$@)
 
-$(JUDGE_ROOT)/$(1)/baseline/layout/linked: $(JUDGE_ROOT)/$(1)/baseline/start.spef flow/baseline.tcl flow/eco_route.tcl
-	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $$(<D)/flow) RUN_LOG_NAME_STEM=baseline run \
-	    RUN_SCRIPT=$$(abspath flow/baseline.tcl) BASELINE_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) \
-	    BASELINE_SDC=$$(abspath $(JUDGE_START_$(1))/6_final.sdc) BASELINE_SPEF=$$(abspath $$<)
-	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $$(<D)/flow) do-gds
-	mkdir -p $$(@D)
-	ln -sf $$(abspath $$(<D))/flow/results/*/*/base/6_final.{odb,gds} $$(@D)/
-	touch $$@
+# The baseline follows the recovery with the flow's own repair steps. baseline_raw stops after the recovery, for its
+# figures alone, and is built only on request.
+$(call judge_baseline,$(1),baseline,1)
+$(call judge_baseline,$(1),baseline_raw,0)
+
+.PHONY: baseline-raw$(2)
+baseline-raw$(2): $(JUDGE_ROOT)/$(1)/baseline_raw/signoff/report.json
 
 # The nets that the tool rerouted lose their wires and are routed again, with no cell changed.
 $(JUDGE_ROOT)/$(1)/noedit/layout/linked: $(JUDGE_RESULT_$(1))/rerouted_nets.txt $(JUDGE_START_$(1))/6_final.odb \
@@ -103,20 +109,46 @@ noise$(2): $(foreach run,noedit noedit2,$(JUDGE_ROOT)/$(1)/$(run)/signoff/report
 
 # SIGNOFF
 # Every layout gets the start's configuration. A FAIL verdict (exit 1) still leaves its report for the judge.
-$(JUDGE_ROOT)/$(1)/%/signoff/report.json: $(JUDGE_ROOT)/$(1)/%/layout/linked $(JUDGE_SIGNOFF_$(1))
+# The equivalence proof takes the start's netlist as its reference in place of synthesis's.
+$(JUDGE_ROOT)/$(1)/%/signoff/report.json: $(JUDGE_ROOT)/$(1)/%/layout/linked $(JUDGE_SIGNOFF_$(1)) $(JUDGE_START_$(1))/6_final.v
 	$$(JUDGE_TIME) signoff run $(JUDGE_SIGNOFF_$(1)) -D $(JUDGE_SIGNOFF_VAR)=$(JUDGE_ROOT)/$(1)/$$*/layout \
-	    --only $(JUDGE_GROUPS) -j $(JUDGE_CORES) --out $$(@D) > $$(@D).log; status=$$$$?; \
+	    -D synth=$(JUDGE_START_$(1))/6_final.v --only $$(or $$(JUDGE_GROUPS_$$*),$$(JUDGE_GROUPS)) -j $(JUDGE_CORES) \
+	    --out $$(@D) > $$(@D).log; status=$$$$?; \
 	    tail -1 $$(@D).log; test $$$$status -le 1 -a -f $$@
+
+# DRC WINDOWS
+# The flow's deck on every window where the layout differs from the start, and on the start in the same windows.
+# A deck that cannot run leaves its reason in the summary, and the judge fails the bar with it.
+$(JUDGE_ROOT)/$(1)/%/drc_windows/summary.tsv: $(JUDGE_ROOT)/$(1)/start/layout/linked $(JUDGE_ROOT)/$(1)/%/layout/linked \
+        judge/drc_windows.py
+	mkdir -p $$(@D)
+	$$(JUDGE_TIME) $(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/$(1)/start/layout/6_final.gds \
+	    $(JUDGE_ROOT)/$(1)/$$*/layout/6_final.gds --out $$(@D) -j $(JUDGE_CORES) > $$(@D).log 2>&1; status=$$$$?; \
+	    tail -1 $$(@D).log; test -f $$@ -a \( $$$$status -eq 0 -o $$$$status -eq 2 \)
 
 # JUDGE
 # One fresh OpenSTA process for each scene, in parallel under make -j.
 judge$(2): $(foreach run,start result noedit baseline,$(JUDGE_ROOT)/$(1)/$(run)/signoff/report.json $(foreach mode,$(JUDGE_MODES_$(1)),\
-        $(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(JUDGE_ROOT)/$(1)/$(run)/endpoints/$(mode)_$(corner).tsv)))
+        $(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(JUDGE_ROOT)/$(1)/$(run)/endpoints/$(mode)_$(corner).tsv))) \
+        $(JUDGE_ROOT)/$(1)/result/drc_windows/summary.tsv
 	tclsh judge/judge.tcl -slow $(JUDGE_SLOW) -fast $(JUDGE_FAST) $(foreach run,start result noedit baseline,\
 	    -$(run) $(JUDGE_ROOT)/$(1)/$(run)/signoff -$(run)_endpoints $(JUDGE_ROOT)/$(1)/$(run)/endpoints) \
-	    -pending judge/pending -block $(1)
+	    -drc_windows $(JUDGE_ROOT)/$(1)/result/drc_windows -pending judge/pending -block $(1)
 
 $(foreach mode,$(JUDGE_MODES_$(1)),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(call judge_scene,$(1),$(mode),$(corner))))
+endef
+
+# $(1) block, $(2) run, $(3) 1 to repair after the recovery
+define judge_baseline
+$(JUDGE_ROOT)/$(1)/$(2)/layout/linked: $(JUDGE_ROOT)/$(1)/baseline/start.spef flow/baseline.tcl flow/eco_route.tcl
+	mkdir -p $(JUDGE_ROOT)/$(1)/$(2)/flow $$(@D)
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/$(2)/flow) RUN_LOG_NAME_STEM=baseline run \
+	    RUN_SCRIPT=$$(abspath flow/baseline.tcl) BASELINE_ODB=$$(abspath $(JUDGE_START_$(1))/6_final.odb) \
+	    BASELINE_SDC=$$(abspath $(JUDGE_START_$(1))/6_final.sdc) BASELINE_SPEF=$$(abspath $$<) BASELINE_REPAIR=$(3)
+	$$(JUDGE_TIME) $$(JUDGE_ORFS_$(1)) WORK_HOME=$$(abspath $(JUDGE_ROOT)/$(1)/$(2)/flow) do-gds
+	ln -sf $$(abspath $(JUDGE_ROOT)/$(1)/$(2))/flow/results/*/*/base/{6_final.odb,6_final.gds,baseline_figures.tsv} $$(@D)/
+	touch $$@
+
 endef
 
 # $(1) block, $(2) mode, $(3) corner
@@ -143,3 +175,18 @@ judge-selftest:
 	@tclsh judge/noise.tcl tests/cases/judge/base/endpoints tests/cases/judge/missing > /dev/null; status=$$?; \
 	if [ $$status -eq 2 ]; then echo "PASS  noise_missing    exit 2"; \
 	else echo "FAIL  noise_missing    exit $$status on a missing run"; exit 1; fi
+	@$(JUDGE_PYTHON) tests/cases/judge/drc_pair.py $(JUDGE_ROOT)/selftest/drc && \
+	$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/result.gds \
+	  --out $(JUDGE_ROOT)/selftest/drc/narrow > $(JUDGE_ROOT)/selftest/drc/narrow.log 2>&1 \
+	  && grep -q '^new/M2.W.1	1$$' $(JUDGE_ROOT)/selftest/drc/narrow/summary.tsv \
+	  && echo "PASS  drc_narrow       the deck finds the narrowed M2 wire as a new marker" \
+	  || { cat $(JUDGE_ROOT)/selftest/drc/narrow.log; echo "FAIL  drc_narrow       no new M2.W.1 marker"; exit 1; }
+	@$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/start.gds \
+	  --out $(JUDGE_ROOT)/selftest/drc/same > $(JUDGE_ROOT)/selftest/drc/same.log 2>&1 \
+	  && grep -q '^new_markers	0$$' $(JUDGE_ROOT)/selftest/drc/same/summary.tsv \
+	  && echo "PASS  drc_same         no window differs between a layout and itself" \
+	  || { cat $(JUDGE_ROOT)/selftest/drc/same.log; echo "FAIL  drc_same"; exit 1; }
+	@$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/none.gds \
+	  --out $(JUDGE_ROOT)/selftest/drc/missing > /dev/null 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && grep -q '^error	' $(JUDGE_ROOT)/selftest/drc/missing/summary.tsv; then echo "PASS  drc_missing      exit 2, the reason in the summary"; \
+	else echo "FAIL  drc_missing      exit $$status on a missing layout"; exit 1; fi

@@ -89,8 +89,10 @@ foreach {side delay} {setup max hold min} {
     foreach end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
         set pin [get_full_name [$end pin]]
         set slack [expr {[$end slack] * 1e12}]
+        set clock [$end target_clk]
+        set period [expr {$clock eq "NULL" ? "-" : [format %.3f [expr {[$clock period] * 1e12}]]}]
         if {![dict exists $worst $side $pin] || $slack < [lindex [dict get $worst $side $pin] 0]} {
-            dict set worst $side $pin [list $slack [$end check_role]]
+            dict set worst $side $pin [list $slack [$end check_role] $period]
         }
     }
 }
@@ -98,9 +100,9 @@ foreach {side delay} {setup max hold min} {
 set scratch $::env(JUDGE_OUT).partial
 set out [open $scratch w]
 puts $out "#judge-endpoints\tscene=$scene\tsignoff=$signoff\ttime=ps"
-puts $out "side\tpin\tslack\trole"
+puts $out "side\tpin\tslack\trole\tperiod"
 dict for {side pins} $worst {
-    dict for {pin entry} $pins { puts $out [format "%s\t%s\t%.3f\t%s" $side $pin {*}$entry] }
+    dict for {pin entry} $pins { puts $out [format "%s\t%s\t%.3f\t%s\t%s" $side $pin {*}$entry] }
 }
 close $out
 file rename -force $scratch $::env(JUDGE_OUT)

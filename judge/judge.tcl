@@ -2,14 +2,16 @@
 package require json
 set started [clock milliseconds]
 set leakage_cut 12   ;# percent below the start
+set start_miss 5     ;# percent of the period that the start may miss setup by
+set start_fast_vt 10 ;# percent of the start's standard cells that are LVT or SLVT
 
-set usage "usage: judge.tcl -start SIGNOFF -start_endpoints DUMPS -result SIGNOFF -result_endpoints DUMPS\
+set usage "usage: judge.tcl -start SIGNOFF -start_endpoints DUMPS -result SIGNOFF -result_endpoints DUMPS -drc_windows FOLDER\
     \[-noedit SIGNOFF -noedit_endpoints DUMPS\] \[-baseline SIGNOFF -baseline_endpoints DUMPS\] \[-slow SS\] \[-fast FF\]\
     \[-pending FILE -block NAME\]"
 set options [dict create -slow SS -fast FF]
 foreach {key value} $argv {
     if {$key ni {-start -start_endpoints -result -result_endpoints -noedit -noedit_endpoints
-                 -baseline -baseline_endpoints -slow -fast -pending -block} || $value eq ""} {
+                 -baseline -baseline_endpoints -drc_windows -slow -fast -pending -block} || $value eq ""} {
         puts stderr $usage
         exit 2
     }
@@ -51,9 +53,17 @@ proc load_run {name folder dumps} {
         if {![dict exists $json $key]} { refuse "$report has no $key" }
     }
     dict set run verdict [dict get $json verdict]
-    foreach check {placement routing parasitics lvs} {
-        if {![dict exists $json checks $check status]} { refuse "$report has no $check check: run signoff with the layout group and lvs" }
-        dict set run checks $check [dict get $json checks $check status]
+    # A check that signoff did not run on this layout is left out here, and a bar that needs it refuses.
+    dict set run checks {}
+    dict for {check body} [dict get $json checks] {
+        if {![dict exists $body status]} { refuse "$report: check $check has no status" }
+        set failed {}
+        if {[dict exists $body items]} {
+            foreach item [dict get $body items] {
+                if {[dict get $item status] ne "pass"} { lappend failed [dict get $item name] }
+            }
+        }
+        dict set run checks $check [dict create status [dict get $body status] failed $failed]
     }
     if {![dict exists $json figures cell_area_um2]} { refuse "$report has no cell_area_um2: run signoff with the layout group" }
     dict set run area [number [dict get $json figures cell_area_um2] "$report cell_area_um2"]
@@ -84,6 +94,12 @@ proc load_run {name folder dumps} {
     }
     dict set run leakage [expr {$leakage * 1e6}]
     dict set run macros $macros
+    set cells [dict create]
+    foreach row [tsv_rows [file join $folder power instances.tsv]] {
+        set cell [lindex $row 1]
+        if {[dict get $kinds $cell] eq "CORE"} { dict incr cells $cell }
+    }
+    dict set run cells $cells
 
     set modes [lsort [lmap path [glob -nocomplain -type d [file join $folder timing *]] { file tail $path }]]
     if {![llength $modes]} { refuse "$folder has no timing folder: run signoff with the timing group" }
@@ -119,15 +135,19 @@ proc violators {path} {
 
 proc load_endpoints {path report} {
     set text [read_text $path]
-    if {![string match "#judge-endpoints*" $text]} { refuse "$path is no endpoint dump" }
+    set lines [split [string trimright $text \n] \n]
+    if {![string match "#judge-endpoints*" $text] || [lindex $lines 1] ne "side\tpin\tslack\trole\tperiod"} {
+        refuse "$path is no endpoint dump of this judge"
+    }
     # A dump older than the signoff run it goes with may be of another layout.
     if {[file mtime $path] < [file mtime $report]} { refuse "$path is older than $report" }
-    set found [dict create setup {} hold {}]
-    foreach line [lrange [split [string trimright $text \n] \n] 2 end] {
+    set found [dict create setup {} hold {} period {}]
+    foreach line [lrange $lines 2 end] {
         set row [split $line \t]
-        lassign $row side pin slack
-        if {$side ni {setup hold} || [llength $row] != 4} { refuse "$path: cannot read '$line'" }
+        lassign $row side pin slack role period
+        if {$side ni {setup hold} || [llength $row] != 5} { refuse "$path: cannot read '$line'" }
         dict set found $side $pin [number $slack "$path slack of $pin"]
+        if {$side eq "setup" && $period ne "-"} { dict set found period $pin [number $period "$path period of $pin"] }
     }
     if {![dict size [dict get $found setup]]} { refuse "$path holds no setup endpoint" }
     return $found
@@ -205,6 +225,7 @@ foreach name {start result noedit baseline} {
 foreach name {start result} {
     if {![dict exists $runs $name]} { refuse "-$name is required" }
 }
+if {![dict exists $options -drc_windows]} { refuse "-drc_windows is required" }
 set start [dict get $runs start]
 set result [dict get $runs result]
 set modes [dict get $start modes]
@@ -229,6 +250,48 @@ dict for {name run} $runs {
     }
 }
 puts [format "judge: OpenSTA and signoff agree on the worst slack of every scene within %.2f ps" $apart]
+
+# START
+# A start that does not qualify makes every other bar meaningless, so it is judged first and by name.
+foreach mode $modes {
+    set scene ${mode}_$slow
+    set slacks [dict get $start endpoints $scene setup]
+    set periods [dict get $start endpoints $scene period]
+    if {![dict size $periods]} { refuse "the start's $scene dump gives no clock period" }
+    # An endpoint with no capture clock (a max-delay path) is held to the shortest period of its scene.
+    set shortest [tcl::mathfunc::min {*}[dict values $periods]]
+    set late {}
+    set worst_share 0.0
+    set worst_text "no endpoint fails"
+    dict for {pin slack} $slacks {
+        if {$slack >= 0} continue
+        set period [expr {[dict exists $periods $pin] ? [dict get $periods $pin] : $shortest}]
+        set share [expr {-100.0 * $slack / $period}]
+        if {$share > $start_miss} { lappend late $pin }
+        if {$share > $worst_share} {
+            set worst_share $share
+            set worst_text [format "%s at %.1f ps, %.1f%% of its %.0f ps period" $pin $slack $share $period]
+        }
+    }
+    bar [expr {![llength $late]}] start/setup/$scene [format "%d endpoints miss by more than %g%% of the period, worst %s" \
+        [llength $late] $start_miss $worst_text]
+}
+set fast_vt 0
+set standard 0
+dict for {cell count} [dict get $start cells] {
+    incr standard $count
+    if {[regexp {_(L|SL)$} $cell]} { incr fast_vt $count }
+}
+set share [expr {$standard ? 100.0 * $fast_vt / $standard : 0.0}]
+bar [expr {$share >= $start_fast_vt}] start/vt [format "%d of %d standard cells LVT or SLVT, %.1f%% (at least %g%%)" \
+    $fast_vt $standard $share $start_fast_vt]
+set broken {}
+foreach scene [lsort [dict keys [dict get $start endpoints]]] {
+    set count [llength [failing [dict get $start endpoints $scene hold]]]
+    if {$count} { lappend broken [format "%s %d, worst %+.1f ps" $scene $count [lowest [dict get $start endpoints $scene hold]]] }
+}
+bar [expr {![llength $broken]}] start/hold [format "%d scenes with hold violations%s" [llength $broken] \
+    [expr {[llength $broken] ? ": [join $broken {; }]" : ""}]]
 
 # LEAKAGE
 set before [dict get $start leakage]
@@ -301,13 +364,45 @@ foreach kind {max_slew max_capacitance max_fanout} {
 }
 
 # LAYOUT
-# Placement, routing, parasitics and LVS that signoff passed at the start must pass in the result too. LVS is the
-# check that the GDS carries the database's wiring.
-foreach check {placement routing parasitics lvs} {
+# Each of signoff's layout checks must pass on the result, or fail only in items that fail at the start too. LVS is
+# the check that the GDS carries the database's wiring, and DRC samples windows of the die.
+foreach check {placement routing parasitics lvs drc} {
+    foreach name {start result} {
+        if {![dict exists $runs $name checks $check]} { refuse "the $name's signoff run has no $check check" }
+    }
     set was [dict get $start checks $check]
     set now [dict get $result checks $check]
-    bar [expr {$now eq "pass" || $was ne "pass"}] signoff/$check "signoff's $check check: $now, $was at the start"
+    set new [lmap item [dict get $now failed] { if {$item in [dict get $was failed]} continue; set item }]
+    set ok [expr {[dict get $now status] eq "pass" || ([dict get $now status] eq "fail" && ![llength $new])}]
+    bar $ok signoff/$check [format "signoff's %s check: %s, %s at the start%s" $check [dict get $now status] [dict get $was status] \
+        [expr {[llength $new] ? ", new failures [join [lrange $new 0 2] {, }]" : ""}]]
 }
+
+# DRC WINDOWS
+# The flow's deck on every window where the result differs from the start, against the start in the same windows.
+set folder [dict get $options -drc_windows]
+set figures [dict create]
+foreach row [tsv_rows [file join $folder summary.tsv]] { dict set figures [lindex $row 0] [lindex $row 1] }
+if {[dict exists $figures error]} {
+    bar 0 drc_windows "the deck could not run: [dict get $figures error]"
+} else {
+    foreach name {windows die_windows new_markers start_markers result_markers seconds} {
+        if {![dict exists $figures $name]} { refuse "$folder/summary.tsv gives no $name" }
+        number [dict get $figures $name] "$folder/summary.tsv $name"
+    }
+    set rules [lmap {name count} $figures { if {![regexp {^new/(.+)} $name -> rule]} continue; format "%s %d" $rule $count }]
+    bar [expr {[dict get $figures new_markers] == 0}] drc_windows [format "%d new markers%s in %d of %d windows (%d in the result, %d at the start), %.0f s" \
+        [dict get $figures new_markers] [expr {[llength $rules] ? " ([join [lrange $rules 0 3] {, }])" : ""}] \
+        [dict get $figures windows] [dict get $figures die_windows] [dict get $figures result_markers] [dict get $figures start_markers] \
+        [dict get $figures seconds]]
+}
+
+# EQUIVALENCE
+# signoff's equiv check on the result, run with the start's netlist as its reference.
+if {![dict exists $result checks equiv]} { refuse "the result's signoff run has no equiv check" }
+set proof [dict get $result checks equiv]
+bar [expr {[dict get $proof status] eq "pass"}] equivalence [format "the result's netlist against the start's: %s%s" [dict get $proof status] \
+    [expr {[llength [dict get $proof failed]] ? ", failing [join [lrange [dict get $proof failed] 0 3] {, }]" : ""}]]
 
 # AREA
 set a [dict get $start area]

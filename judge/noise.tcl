@@ -17,7 +17,7 @@ proc read_dump {path} {
     set stream [open $path]
     set lines [split [string trimright [read $stream] \n] \n]
     close $stream
-    if {![string match "#judge-endpoints*time=ps*" [lindex $lines 0]] || [lindex $lines 1] ne "side\tpin\tslack\trole"} {
+    if {![string match "#judge-endpoints*time=ps*" [lindex $lines 0]] || [lindex $lines 1] ne "side\tpin\tslack\trole\tperiod"} {
         refuse "$path is not an endpoint dump"
     }
     set slacks [dict create]

@@ -50,6 +50,7 @@ foreach case [lsort [glob -type d -directory [file join $cases cases] *]] {
         lappend arguments -$run [file join $root $run signoff] -${run}_endpoints [file join $root $run endpoints]
     }
 
+    lappend arguments -drc_windows [file join $root result drc_windows]
     if {[file exists [file join $case pending]]} { lappend arguments -pending [file join $case pending] -block case }
 
     set status [catch {exec tclsh $judge {*}$arguments} output options]

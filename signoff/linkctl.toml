@@ -4,6 +4,7 @@ cells = 45000
 
 [vars]
 result = "build/linkctl/results/asap7/linkctl/base"   # the layout judged; flow/judge.mk points it at each run
+synth = "build/linkctl/results/asap7/linkctl/base/1_2_yosys.v"   # the reference of the equivalence proof; flow/judge.mk gives it the start's netlist
 
 [timing]
 max_delay_ns = 0.8
@@ -15,7 +16,7 @@ modes = ["lowrate"]
 period_ns = 1.6
 
 [files]
-synth = "build/linkctl/results/asap7/linkctl/base/1_2_yosys.v"
+synth = "$synth"
 odb = "$result/6_final.odb"
 gds = "$result/6_final.gds"
 

@@ -4,6 +4,7 @@ cells = 7000
 
 [vars]
 result = "build/linkctl_small/results/asap7/linkctl_small/base"   # the layout judged; flow/judge.mk points it at each run
+synth = "build/linkctl_small/results/asap7/linkctl_small/base/1_2_yosys.v"   # the reference of the equivalence proof; flow/judge.mk gives it the start's netlist
 
 [timing]
 max_delay_ns = 0.65
@@ -15,7 +16,7 @@ modes = ["lowrate"]
 period_ns = 1.3
 
 [files]
-synth = "build/linkctl_small/results/asap7/linkctl_small/base/1_2_yosys.v"
+synth = "$synth"
 odb = "$result/6_final.odb"
 gds = "$result/6_final.gds"
 
