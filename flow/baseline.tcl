@@ -20,10 +20,38 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(BASELINE_SPEF) }
 eco_step load $started
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-if {"fast" in $::env(CORNERS)} { report_power -scene fast }
+# FIGURES
+# Each stage's figures are timed in this session, on the start's parasitics and with no wire on a changed net, and
+# go to baseline_figures.tsv. The judge measures the routed baseline itself.
+proc violators {kind} {
+    tee -variable text -quiet [list report_check_types $kind -violators]
+    regexp -all -line {\(VIOLATED\)\s*$} $text
+}
+
+proc stage_figures {stage} {
+    set leakage NaN
+    if {"fast" in $::env(CORNERS)} {
+        tee -variable power -quiet { report_power -scene fast }
+        regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $power -> leakage
+        set leakage [expr {$leakage * 1e6}]
+    }
+    set figures [dict create \
+        setup_wns_ps [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}] \
+        setup_tns_ps [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        setup_failing [sta::endpoint_violation_count max] \
+        hold_wns_ps [expr {min(0.0, [sta::worst_slack_cmd min]) * 1e12}] \
+        hold_failing [sta::endpoint_violation_count min] \
+        max_slew [violators -max_slew] \
+        max_capacitance [violators -max_capacitance] \
+        max_fanout [violators -max_fanout] \
+        leakage_fast_uw $leakage]
+    dict for {name value} $figures {
+        puts [format "baseline: %-10s %-16s %s" $stage $name $value]
+        lappend ::figures [join [list $stage $name $value] \t]
+    }
+}
+set figures [list "stage\tfigure\tvalue"]
+stage_figures start
 
 # SNAPSHOT
 proc pin_shapes {master} {
@@ -58,26 +86,49 @@ set arguments {-recover_power 100 -verbose}
 append_env_var arguments MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 repair_timing {*}$arguments
 eco_step recover_power $step
+stage_figures recovered
 
 # LEGALIZE
 # Cells that kept their footprint are LOCKED, so only resized and new cells move.
-set step [clock milliseconds]
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set master [lindex [dict get $placed $name] 0]
-    if {[$master getWidth] == [[$inst getMaster] getWidth] && [$master getHeight] == [[$inst getMaster] getHeight]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize {} {
+    global block placed
+    set step [clock milliseconds]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set master [lindex [dict get $placed $name] 0]
+        if {[$master getWidth] == [[$inst getMaster] getWidth] && [$master getHeight] == [[$inst getMaster] getHeight]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    eco_step legalize $step
 }
 if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-eco_step legalize $step
+legalize
+
+# REPAIR
+# The flow's own repair steps follow the recovery, with the flow's settings: the design rules first, then setup and
+# hold. BASELINE_REPAIR=0 leaves them out, for the figures of the recovery alone. The resizer reads the global routes
+# of the nets that it changes, so the recovery's nets are routed globally first: a route older than the recovery's
+# edit stops repair_design (RSZ-0074).
+if {![info exists ::env(BASELINE_REPAIR)] || $::env(BASELINE_REPAIR)} {
+    set step [clock milliseconds]
+    est::set_parasitics_src placement
+    repair_design_helper
+    repair_timing_helper
+    eco_step repair $step
+    stage_figures repaired
+    legalize
+}
+set stream [open $::env(RESULTS_DIR)/baseline_figures.tsv w]
+puts $stream [join $figures \n]
+close $stream
 
 # CHANGED NETS
 set changed {}

@@ -5,6 +5,7 @@ import concurrent.futures
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -150,6 +151,19 @@ def deck(folder):
     return path
 
 
+def stock_rules():
+    """The rules that signoff leaves unjudged because stock blocks break them, from signoff's own list."""
+    found = shutil.which("signoff")
+    if not found:
+        raise CannotRun("signoff is not on PATH, and its list of stock rules is needed")
+    sys.path.insert(0, str(Path(found).resolve().parents[1]))
+    try:
+        from signoff import asap7
+    except ImportError as error:
+        raise CannotRun(f"signoff's asap7 module does not load: {error}")
+    return set(asap7.STOCK)
+
+
 def rule(name):
     """The deck leaves one name blank, and runs some names into their description."""
     name = (name.strip().strip("'\"") or "M1.S.2").split(" :")[0]
@@ -191,7 +205,7 @@ def main():
     parser.add_argument("result")
     parser.add_argument("--out", required=True)
     parser.add_argument("-j", type=int, default=1)
-    parser.add_argument("--group", type=int, default=4, help="windows in one clip")
+    parser.add_argument("--group", type=int, default=8, help="windows in one clip")
     parser.add_argument("--minutes", type=float, default=30)
     arguments = parser.parse_args()
     started = time.time()
@@ -207,6 +221,7 @@ def main():
         total = (len(lines[0]) - 1) * (len(lines[1]) - 1)
         print(f"drc_windows: {counts['instances']} instances and {counts['shapes']} top-level shapes differ, "
               f"{len(squares)} of {total} windows to check, {time.time() - started:.1f} s")
+        stock = stock_rules()
         script = deck(out)
         runs = []
         for at, windows in enumerate(jobs(squares, lines, arguments.group)):
@@ -225,24 +240,31 @@ def main():
         print(f"drc_windows: cannot run: {error}")
         (out / "summary.tsv").write_text(f"figure\tvalue\nerror\t{error}\n")
         return 2
-    new = markers["result"] - markers["start"]
+    # A marker in a rule that stock blocks break is listed and not judged, as in signoff's own DRC check.
+    added = markers["result"] - markers["start"]
     gone = markers["start"] - markers["result"]
+    new = collections.Counter({marker: count for marker, count in added.items() if marker[0] not in stock})
+    noted = collections.Counter({marker: count for marker, count in added.items() if marker[0] in stock})
     with open(out / "new.tsv", "w") as stream:
-        stream.write("rule\tx1_um\ty1_um\tx2_um\ty2_um\n")
-        for marker in sorted(new.elements()):
-            stream.write("\t".join(map(str, marker)) + "\n")
+        stream.write("rule\tx1_um\ty1_um\tx2_um\ty2_um\tjudged\n")
+        for marker in sorted(added.elements()):
+            stream.write("\t".join(map(str, marker)) + f"\t{'no' if marker[0] in stock else 'yes'}\n")
     by_rule = collections.Counter(marker[0] for marker in new.elements())
+    by_stock_rule = collections.Counter(marker[0] for marker in noted.elements())
     with open(out / "summary.tsv", "w") as stream:
         stream.write("figure\tvalue\n")
         for name, value in (("windows", len(squares)), ("die_windows", total), ("clips", len(runs) // 2), ("rules", len(rules)),
                             ("start_markers", sum(markers["start"].values())), ("result_markers", sum(markers["result"].values())),
-                            ("new_markers", sum(new.values())), ("gone_markers", sum(gone.values())),
-                            ("seconds", round(time.time() - started, 1))):
+                            ("new_markers", sum(new.values())), ("new_stock_markers", sum(noted.values())),
+                            ("gone_markers", sum(gone.values())), ("seconds", round(time.time() - started, 1))):
             stream.write(f"{name}\t{value}\n")
         for name, count in sorted(by_rule.items()):
             stream.write(f"new/{name}\t{count}\n")
+        for name, count in sorted(by_stock_rule.items()):
+            stream.write(f"stock/{name}\t{count}\n")
     print(f"drc_windows: {sum(markers['result'].values())} markers in the result's windows, {sum(markers['start'].values())} at the start, "
           f"{sum(new.values())} new ({', '.join(f'{name} {count}' for name, count in sorted(by_rule.items())) or 'none'}), "
+          f"{sum(noted.values())} new in stock rules ({', '.join(f'{name} {count}' for name, count in sorted(by_stock_rule.items())) or 'none'}), "
           f"{sum(gone.values())} gone, wall {time.time() - started:.1f} s")
     return 0
 

@@ -386,15 +386,16 @@ foreach row [tsv_rows [file join $folder summary.tsv]] { dict set figures [linde
 if {[dict exists $figures error]} {
     bar 0 drc_windows "the deck could not run: [dict get $figures error]"
 } else {
-    foreach name {windows die_windows new_markers start_markers result_markers seconds} {
+    foreach name {windows die_windows new_markers new_stock_markers start_markers result_markers seconds} {
         if {![dict exists $figures $name]} { refuse "$folder/summary.tsv gives no $name" }
         number [dict get $figures $name] "$folder/summary.tsv $name"
     }
     set rules [lmap {name count} $figures { if {![regexp {^new/(.+)} $name -> rule]} continue; format "%s %d" $rule $count }]
-    bar [expr {[dict get $figures new_markers] == 0}] drc_windows [format "%d new markers%s in %d of %d windows (%d in the result, %d at the start), %.0f s" \
+    bar [expr {[dict get $figures new_markers] == 0}] drc_windows [format "%d new markers%s in %d of %d windows (%d in the result, %d at the start,\
+        %d new in rules that stock blocks break, not judged), %.0f s" \
         [dict get $figures new_markers] [expr {[llength $rules] ? " ([join [lrange $rules 0 3] {, }])" : ""}] \
         [dict get $figures windows] [dict get $figures die_windows] [dict get $figures result_markers] [dict get $figures start_markers] \
-        [dict get $figures seconds]]
+        [dict get $figures new_stock_markers] [dict get $figures seconds]]
 }
 
 # EQUIVALENCE
