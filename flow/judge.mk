@@ -118,12 +118,23 @@ $(JUDGE_ROOT)/$(1)/%/signoff/report.json: $(JUDGE_ROOT)/$(1)/%/layout/linked $(J
 
 # DRC WINDOWS
 # The flow's deck on every window where the layout differs from the start, and on the start in the same windows.
-# A deck that cannot run leaves its reason in the summary, and the judge fails the bar with it.
-$(JUDGE_ROOT)/$(1)/%/drc_windows/summary.tsv: $(JUDGE_ROOT)/$(1)/start/layout/linked $(JUDGE_ROOT)/$(1)/%/layout/linked \
+# The start's clips can be run ahead of the result (drc-clips), which halves the judge's share. A deck that cannot run
+# leaves its reason in the summary, and the judge fails the bar with it.
+.PHONY: drc-clips$(2)
+drc-clips$(2): $(JUDGE_ROOT)/$(1)/start/drc_clips/done
+$(JUDGE_ROOT)/$(1)/start/drc_clips/done: $(JUDGE_ROOT)/$(1)/start/layout/linked judge/drc_windows.py
+	mkdir -p $$(@D)
+	$$(JUDGE_TIME) $(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/$(1)/start/layout/6_final.gds --warm --cache $$(@D) \
+	    --out $$(@D)/run -j $(JUDGE_CORES) > $$(@D).log 2>&1 || { tail -3 $$(@D).log; exit 1; }
+	tail -1 $$(@D).log
+	touch $$@
+
+$(JUDGE_ROOT)/$(1)/%/drc_windows/summary.tsv: $(JUDGE_ROOT)/$(1)/start/drc_clips/done $(JUDGE_ROOT)/$(1)/%/layout/linked \
         judge/drc_windows.py
 	mkdir -p $$(@D)
 	$$(JUDGE_TIME) $(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/$(1)/start/layout/6_final.gds \
-	    $(JUDGE_ROOT)/$(1)/$$*/layout/6_final.gds --out $$(@D) -j $(JUDGE_CORES) > $$(@D).log 2>&1; status=$$$$?; \
+	    $(JUDGE_ROOT)/$(1)/$$*/layout/6_final.gds --cache $(JUDGE_ROOT)/$(1)/start/drc_clips --out $$(@D) -j $(JUDGE_CORES) \
+	    > $$(@D).log 2>&1; status=$$$$?; \
 	    tail -1 $$(@D).log; test -f $$@ -a \( $$$$status -eq 0 -o $$$$status -eq 2 \)
 
 # JUDGE
@@ -175,11 +186,14 @@ judge-selftest:
 	@tclsh judge/noise.tcl tests/cases/judge/base/endpoints tests/cases/judge/missing > /dev/null; status=$$?; \
 	if [ $$status -eq 2 ]; then echo "PASS  noise_missing    exit 2"; \
 	else echo "FAIL  noise_missing    exit $$status on a missing run"; exit 1; fi
-	@$(JUDGE_PYTHON) tests/cases/judge/drc_pair.py $(JUDGE_ROOT)/selftest/drc && \
+	@rm -rf $(JUDGE_ROOT)/selftest/drc && $(JUDGE_PYTHON) tests/cases/judge/drc_pair.py $(JUDGE_ROOT)/selftest/drc && \
+	$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds --warm --cache $(JUDGE_ROOT)/selftest/drc/clips \
+	  --out $(JUDGE_ROOT)/selftest/drc/warm -j 3 > $(JUDGE_ROOT)/selftest/drc/narrow.log 2>&1 && \
 	$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/result.gds \
-	  --out $(JUDGE_ROOT)/selftest/drc/narrow > $(JUDGE_ROOT)/selftest/drc/narrow.log 2>&1 \
+	  --cache $(JUDGE_ROOT)/selftest/drc/clips --out $(JUDGE_ROOT)/selftest/drc/narrow >> $(JUDGE_ROOT)/selftest/drc/narrow.log 2>&1 \
 	  && grep -q '^new/M2.W.1	1$$' $(JUDGE_ROOT)/selftest/drc/narrow/summary.tsv \
-	  && echo "PASS  drc_narrow       the deck finds the narrowed M2 wire as a new marker" \
+	  && grep -q '1 of the start.s kept, 1 to run' $(JUDGE_ROOT)/selftest/drc/narrow.log \
+	  && echo "PASS  drc_narrow       the deck finds the narrowed M2 wire as a new marker, the start's clip kept from before" \
 	  || { cat $(JUDGE_ROOT)/selftest/drc/narrow.log; echo "FAIL  drc_narrow       no new M2.W.1 marker"; exit 1; }
 	@$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/start.gds \
 	  --out $(JUDGE_ROOT)/selftest/drc/same > $(JUDGE_ROOT)/selftest/drc/same.log 2>&1 \

@@ -103,17 +103,12 @@ def touched(boxes, outline, dbu):
 
 
 def jobs(squares, lines, size):
-    """Runs of neighbouring windows along a row, so that each clip has few edges."""
+    """Runs of up to size windows along a row, at fixed places on the grid so that a clip of the start can be kept
+    and used again for any result. Each run with a chosen window is checked whole."""
     xs, ys = lines
-    groups, current = [], []
-    for square in squares:
-        if current and (square[1] != current[-1][1] or square[0] != current[-1][0] + 1 or len(current) >= size):
-            groups.append(current)
-            current = []
-        current.append(square)
-    if current:
-        groups.append(current)
-    return [[db.DBox(xs[i], ys[j], xs[i + 1], ys[j + 1]) for i, j in group] for group in groups]
+    keys = sorted({(j, i // size) for i, j in squares})
+    return [(f"{j}_{k}", [db.DBox(xs[i], ys[j], xs[i + 1], ys[j + 1]) for i in range(k * size, min((k + 1) * size, len(xs) - 1))])
+            for j, k in keys]
 
 
 # CLIPS
@@ -199,14 +194,60 @@ def run_deck(script, gds, minutes):
     return rules, markers
 
 
+def inside(markers, windows):
+    return [marker for marker in markers if any(db.DBox(*marker[1:]).touches(window) for window in windows)]
+
+
+# CACHE
+# The start's clips may be run ahead, over the whole die, while the result is still being made. A stamp of the start's
+# GDS, the deck and the grouping guards the kept markers.
+def stamp(path, group):
+    deck_file = Path(os.path.expandvars(DECK))
+    return " ".join(str(part) for part in (Path(path).resolve(), Path(path).stat().st_size, Path(path).stat().st_mtime_ns, group,
+                                           deck_file.stat().st_mtime_ns if deck_file.exists() else 0))
+
+
+def open_cache(folder, start, group):
+    if not folder:
+        return None
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    if not (folder / "stamp").exists() or (folder / "stamp").read_text() != stamp(start, group):
+        for old in folder.glob("*.tsv"):
+            old.unlink()
+        (folder / "stamp").write_text(stamp(start, group))
+    return folder
+
+
+def cached(cache, key):
+    path = cache and cache / f"{key}.tsv"
+    if not path or not path.exists():
+        return None
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("rules\t"):
+        raise CannotRun(f"{path} is not a kept clip")
+    rows = [line.split("\t") for line in lines[1:]]
+    return set(lines[0].split("\t")[1:]), [(row[0], *map(float, row[1:])) for row in rows]
+
+
+def keep(cache, key, found):
+    if cache:
+        rules, markers = found
+        text = "\t".join(["rules", *sorted(rules)]) + "\n" + "".join("\t".join(map(str, marker)) + "\n" for marker in markers)
+        (cache / f"{key}.tsv.partial").write_text(text)
+        (cache / f"{key}.tsv.partial").rename(cache / f"{key}.tsv")
+
+
 def main():
     parser = argparse.ArgumentParser(description="the flow's DRC deck on every window where two layouts differ")
     parser.add_argument("start")
-    parser.add_argument("result")
+    parser.add_argument("result", nargs="?")
     parser.add_argument("--out", required=True)
     parser.add_argument("-j", type=int, default=1)
     parser.add_argument("--group", type=int, default=8, help="windows in one clip")
     parser.add_argument("--minutes", type=float, default=30)
+    parser.add_argument("--cache", help="a folder for the start's clips")
+    parser.add_argument("--warm", action="store_true", help="run every clip of the start into --cache, and nothing else")
     arguments = parser.parse_args()
     started = time.time()
     out = Path(arguments.out)
@@ -214,28 +255,54 @@ def main():
     for old in list(out.glob("*.gds")) + list(out.glob("*.lyrdb")) + list(out.glob("*.log")) + [out / "summary.tsv", out / "new.tsv"]:
         old.unlink(missing_ok=True)
     try:
-        start, result = read(arguments.start), read(arguments.result)
-        boxes, counts = differences(start, result)
-        outline = start[1].dbbox() + result[1].dbbox()
-        squares, lines = touched(boxes, outline, start[0].dbu)
+        if arguments.warm == bool(arguments.result) or (arguments.warm and not arguments.cache):
+            raise CannotRun("give a result, or --warm with --cache")
+        start = read(arguments.start)
+        cache = open_cache(arguments.cache, arguments.start, arguments.group)
+        outline = start[1].dbbox()
+        if arguments.warm:
+            lines = grid(outline)
+            squares = [(i, j) for i in range(len(lines[0]) - 1) for j in range(len(lines[1]) - 1)]
+            layouts = (("start", start),)
+        else:
+            result = read(arguments.result)
+            boxes, counts = differences(start, result)
+            squares, lines = touched(boxes, outline, start[0].dbu)
+            print(f"drc_windows: {counts['instances']} instances and {counts['shapes']} top-level shapes differ, "
+                  f"{len(squares)} windows to check")
+            layouts = (("start", start), ("result", result))
         total = (len(lines[0]) - 1) * (len(lines[1]) - 1)
-        print(f"drc_windows: {counts['instances']} instances and {counts['shapes']} top-level shapes differ, "
-              f"{len(squares)} of {total} windows to check, {time.time() - started:.1f} s")
         stock = stock_rules()
         script = deck(out)
-        runs = []
-        for at, windows in enumerate(jobs(squares, lines, arguments.group)):
-            for label, (_, top) in (("start", start), ("result", result)):
-                runs.append((label, windows, clip(top, windows, out / f"{label}{at}.gds")))
-        print(f"drc_windows: {len(runs)} clips written, {time.time() - started:.1f} s")
+        groups = jobs(squares, lines, arguments.group)
+        runs, kept = [], {}
+        for key, windows in groups:
+            for label, (_, top) in layouts:
+                found = cached(cache, key) if label == "start" else None
+                if found:
+                    kept[key] = found
+                else:
+                    runs.append((label, key, clip(top, windows, out / f"{label}{key}.gds")))
+        print(f"drc_windows: {len(groups)} clips of {len(squares)} of the die's {total} windows, {len(kept)} of the start's kept, "
+              f"{len(runs)} to run, {time.time() - started:.1f} s")
         markers = {"start": collections.Counter(), "result": collections.Counter()}
         rules = set()
         with concurrent.futures.ThreadPoolExecutor(max(1, arguments.j)) as pool:
             futures = [pool.submit(run_deck, script, gds, arguments.minutes) for _, _, gds in runs]
-            for (label, windows, _), future in zip(runs, futures):
-                declared, found = future.result()
-                rules |= declared
-                markers[label].update(marker for marker in found if any(db.DBox(*marker[1:]).touches(window) for window in windows))
+            for (label, key, _), future in zip(runs, futures):
+                found = future.result()
+                if label == "start":
+                    keep(cache, key, found)
+                    kept[key] = found
+                else:
+                    rules |= found[0]
+                    markers["result"].update(inside(found[1], dict(groups)[key]))
+        for key, (declared, found) in kept.items():
+            rules |= declared
+            markers["start"].update(inside(found, dict(groups)[key]))
+        if arguments.warm:
+            print(f"drc_windows: {len(groups)} clips of the start kept in {cache}, wall {time.time() - started:.1f} s")
+            return 0
     except CannotRun as error:
         print(f"drc_windows: cannot run: {error}")
         (out / "summary.tsv").write_text(f"figure\tvalue\nerror\t{error}\n")
@@ -253,7 +320,7 @@ def main():
     by_stock_rule = collections.Counter(marker[0] for marker in noted.elements())
     with open(out / "summary.tsv", "w") as stream:
         stream.write("figure\tvalue\n")
-        for name, value in (("windows", len(squares)), ("die_windows", total), ("clips", len(runs) // 2), ("rules", len(rules)),
+        for name, value in (("windows", len(squares)), ("die_windows", total), ("clips", len(groups)), ("rules", len(rules)),
                             ("start_markers", sum(markers["start"].values())), ("result_markers", sum(markers["result"].values())),
                             ("new_markers", sum(new.values())), ("new_stock_markers", sum(noted.values())),
                             ("gone_markers", sum(gone.values())), ("seconds", round(time.time() - started, 1))):
