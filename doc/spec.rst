@@ -326,14 +326,49 @@ The output folder holds ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 Judging
 -------
 
-A result is judged in a fresh process by signoff and OpenSTA, never by the tool's own figures. The start, the baseline and the result are given the same signoff configuration. ``make judge`` compares their report files and a per-endpoint slack dump from a fresh OpenSTA for each scene, and prints each bar with its figure:
+A result is judged in a fresh process by signoff and OpenSTA, never by the tool's own figures. The start, the baseline, the result and the no-edit run are given the same signoff configuration, and each is dumped endpoint by endpoint by a fresh OpenSTA for each scene. ``make judge`` compares them and prints each bar with its figure. The judge passes only when every bar passes or is listed as pending with its reason.
 
-* standard-cell leakage at the fast corner, memories left out, at least 12% below the start's and below the baseline's;
-* no hold violation in any scene;
-* setup WNS and TNS at the slow corner no worse than the start's by more than the no-edit run's own change, and no endpoint that met at the start failing now unless it also fails in the no-edit run;
-* no new max-transition, max-capacitance or fanout violation, and cell area no larger than the start's.
+.. list-table::
+   :header-rows: 1
 
-The no-edit run destroys and reroutes the nets in ``rerouted_nets.txt`` with no cell changed, and is judged the same way. The baseline is ``repair_timing -recover_power 100`` on the routed start with its extracted parasitics at both corners, then the same ECO reroute.
+   * - bar
+     - passes when
+   * - ``start/setup/SCENE``
+     - no setup endpoint of the start at the slow corner misses by more than 5% of its capture clock's period (an endpoint with no capture clock is held to the shortest period of its scene)
+   * - ``start/vt``
+     - at least 10% of the start's standard cells (LEF class CORE) are LVT or SLVT
+   * - ``start/hold``
+     - the start has no hold violation in any scene
+   * - ``leakage/start``, ``leakage/baseline``
+     - standard-cell leakage at the fast corner, memories left out, is at least 12% below the start's and below the baseline's
+   * - ``hold/SCENE``
+     - no hold violation, and every hold endpoint of the start is still timed
+   * - ``setup_wns/SCENE``, ``setup_tns/SCENE``
+     - at the slow corner, no worse than the start's by more than the no-edit run's own change
+   * - ``setup_endpoints/SCENE``
+     - no endpoint that met at the start fails, unless it also fails in the no-edit run
+   * - ``electrical/KIND``
+     - no new max-transition, max-capacitance or fanout violation
+   * - ``signoff/CHECK``
+     - signoff's placement, routing, parasitics, LVS and DRC checks pass on the result, or fail only in items that also fail at the start (DRC is not run on the start)
+   * - ``drc_windows``
+     - the flow's KLayout deck finds no marker in a window where the result differs from the start that it does not find at the start
+   * - ``equivalence``
+     - signoff's equiv check proves the result's netlist equal to the start's
+   * - ``area``
+     - cell area is no larger than the start's
+
+The start's bars come first, so that a start that does not qualify stops the judge by name and no other figure is read as a result. The judge refuses to run (exit 2) when an input is missing or a line of it does not parse, and a bar whose check could not run fails with the reason.
+
+Signoff runs its timing and layout groups and its LVS check on every judged layout except the no-edit run, which needs only endpoint slacks and gets the timing and layout groups. The result also gets signoff's DRC check, which it must pass outright because the start's run leaves it out, and its equivalence check. signoff's configurations take the equivalence reference from the variable ``synth``, and the judge sets it to the start's ``6_final.v``. Vt swaps and resizes change only masters, and removals take out buffers and inverter pairs, so the proof compares the same registers.
+
+signoff's DRC check runs the flow's KLayout deck on 36 windows of 10 um or a fifth of the die, whichever is more, so most of a full-size die goes unchecked. The judge therefore also runs ``judge/drc_windows.py``. It compares the result's GDS with the start's, instance by instance and top-level shape by shape, and keeps every window of signoff's grid that a difference touches, within a margin of 0.6 um. The windows are found from the two layouts rather than from ``changes.tcl`` and ``rerouted_nets.txt``, so they hold every changed instance and rerouted net, and also any change that the tool did not list. The grid is cut into fixed runs of eight windows along a row. Each run that holds a kept window is written as one flat clip, with every shape that touches it kept whole so that no cut edge reads as a fault, and the deck runs on each clip of the result and of the start on a core of its own. A marker counts when it touches its clip's windows, and it is new when the start's clip has no marker of the same rule and box.
+
+A new marker fails the bar. A new marker in a rule that stock blocks break (signoff's own list, which holds the cells' abutment rules, the M4 to M9 spacing rules that the technology LEF does not give the router and the supply grid's via rules) is listed with its place and not judged, as in signoff's DRC check, because every ECO reroute adds some. Note that such a rule can hide a real spacing fault between routed wires, and the router's own rules, which signoff's routing check runs afresh with fixed wires included, remain the bar for wire spacing. ``make drc-clips`` runs every clip of the start ahead of the result and keeps it, stamped with the start's GDS, so that the judge runs only the result's clips. The self-test draws a pair of small layouts in which the result narrows an M2 wire, and the script must find that marker as new while it reuses the start's kept clip.
+
+The no-edit run destroys and reroutes the nets in ``rerouted_nets.txt`` with no cell changed, and is judged the same way.
+
+The baseline is the stock tools' answer on the same start. ``flow/baseline.tcl`` runs ``repair_timing -recover_power 100`` on the routed start with its extracted parasitics at both corners, then the flow's own repair steps with the flow's settings (``repair_design``, then ``repair_timing`` for setup and hold, through the flow's helpers), legalizes, and reroutes the changed nets as the tool does. Each stage's figures, timed in the session on the start's parasitics, go to ``baseline_figures.tsv``. ``make baseline-raw`` builds and judges the recovery alone (``BASELINE_REPAIR=0``) for comparison. The leakage bar compares the result with the repaired baseline.
 
 
 Margins

@@ -6,11 +6,10 @@
 JUDGE_ROOT ?= build/judge
 JUDGE_CORES ?= 2
 JUDGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# lvs traces the GDS's wiring against the database, which the layout group does not read. The start and the result
-# also get signoff's DRC sample, and the result the proof that its netlist equals the start's. The no-edit run only
-# gives endpoint slacks.
+# lvs traces the GDS's wiring against the database, which the layout group does not read. The result also gets
+# signoff's DRC sample, which it must pass outright, and the proof that its netlist equals the start's. The no-edit
+# run only gives endpoint slacks.
 JUDGE_GROUPS ?= timing,layout,lvs
-JUDGE_GROUPS_start ?= $(JUDGE_GROUPS),drc
 JUDGE_GROUPS_result ?= $(JUDGE_GROUPS),drc,equiv
 JUDGE_GROUPS_noedit ?= timing,layout
 JUDGE_GROUPS_noedit2 ?= timing,layout

@@ -365,12 +365,11 @@ foreach kind {max_slew max_capacitance max_fanout} {
 
 # LAYOUT
 # Each of signoff's layout checks must pass on the result, or fail only in items that fail at the start too. LVS is
-# the check that the GDS carries the database's wiring, and DRC samples windows of the die.
+# the check that the GDS carries the database's wiring, and DRC samples windows of the die. A check that the start's
+# run left out counts as passed there, so the result must pass it outright.
 foreach check {placement routing parasitics lvs drc} {
-    foreach name {start result} {
-        if {![dict exists $runs $name checks $check]} { refuse "the $name's signoff run has no $check check" }
-    }
-    set was [dict get $start checks $check]
+    if {![dict exists $result checks $check]} { refuse "the result's signoff run has no $check check" }
+    set was [expr {[dict exists $start checks $check] ? [dict get $start checks $check] : {status "not run" failed {}}}]
     set now [dict get $result checks $check]
     set new [lmap item [dict get $now failed] { if {$item in [dict get $was failed]} continue; set item }]
     set ok [expr {[dict get $now status] eq "pass" || ([dict get $now status] eq "fail" && ![llength $new])}]
