@@ -8,7 +8,6 @@ import re
 import shutil
 import subprocess
 import sys
-import tempfile
 import time
 from pathlib import Path
 from xml.etree import ElementTree
@@ -77,7 +76,7 @@ def differences(start, result):
     for kind, survey in (("instances", placements), ("shapes", lambda top: own_shapes(top.layout(), top))):
         (old, old_where), (new, new_where) = survey(top_a), survey(top_b)
         changed = (old - new) + (new - old)
-        boxes += [old_where.get(key) or new_where[key] for key in changed]
+        boxes += [old_where[key] if key in old_where else new_where[key] for key in changed]
         counts[kind] = sum(changed.values())
     return boxes, counts
 
@@ -191,6 +190,7 @@ def run_deck(script, gds, minutes):
         markers.append((rule(item.findtext("category", "")), round(min(xs), 4), round(min(ys), 4), round(max(xs), 4), round(max(ys), 4)))
     if not rules:
         raise CannotRun(f"{report} declares no rule")
+    gds.unlink()
     return rules, markers
 
 
