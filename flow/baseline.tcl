@@ -31,7 +31,7 @@ proc violators {kind} {
 proc stage_figures {stage} {
     set leakage NaN
     if {"fast" in $::env(CORNERS)} {
-        tee -variable power -quiet { report_power -scene fast }
+        tee -variable power -quiet { report_power -scene fast -digits 6 }
         regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $power -> leakage
         set leakage [expr {$leakage * 1e6}]
     }
