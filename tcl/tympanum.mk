@@ -1,6 +1,6 @@
 TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock activity edits attribution clock_wires recover_tiny replay
 
-.PHONY: tiny tcl-test
+.PHONY: tiny tcl-test tcl-fixtures
 
 tiny:
 	@mkdir -p build/tcl; t0=$$(date +%s); \
@@ -18,3 +18,19 @@ tcl-test: engine tiny
 	  echo "step tcl-test $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# REAL-LAYOUT FIXTURES
+# Each fixture runs the whole tool on a changed copy of the tiny start, one
+# to three times, so the target takes 15 to 30 minutes and stays out of CI.
+TCL_FIXTURES ?= hold_disturbed
+
+tcl-fixtures: engine tiny
+	@mkdir -p build/tcl/tests; failed=0; \
+	for name in $(TCL_FIXTURES); do \
+	  t0=$$(date +%s); \
+	  timeout 3600 openroad -no_init -no_splash -exit tcl/tests/$$name.tcl > build/tcl/tests/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^$$name: FAILED" build/tcl/tests/$$name.log; \
+	  echo "step tcl-fixtures $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
