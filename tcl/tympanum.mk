@@ -22,7 +22,7 @@ tcl-test: engine tiny
 # REAL-LAYOUT FIXTURES
 # Each fixture runs the whole tool on a changed copy of the tiny start, one
 # to three times, so the target takes 15 to 30 minutes and stays out of CI.
-TCL_FIXTURES ?= hold_disturbed
+TCL_FIXTURES ?= hold_disturbed cap_limit
 
 tcl-fixtures: engine tiny
 	@mkdir -p build/tcl/tests; failed=0; \
