@@ -58,10 +58,14 @@ proc tympanum::table_read_any {path} {
   return $rows
 }
 
+# Only timing checks go to the swap round. A limit that the reroute moved
+# with no change on the pin's nets cannot be repaired by a swap, and the final
+# check still compares every limit with the start.
 proc tympanum::write_obligations {path obligations} {
   set lines {}
   foreach check $obligations {
     lassign $check scene pin kind el rf tag
+    if {$kind in {slew cap fanout}} continue
     lappend lines [join [list $scene $pin $kind $tag] \t]
   }
   write_file $path [join [lsort -unique $lines] \n]

@@ -143,6 +143,11 @@ proc buffer_outcome {out buffer} {
 
 lassign [fixture_recover run $options] out status message
 expect {$status == 0} "the run ends with a result ($message)"
+set obligations {}
+if {[file exists $out/engine_pass1_obligations.txt]} {
+  set obligations [lsearch -all -inline -regexp [split [tympanum::read_file $out/engine_pass1_obligations.txt] \n] {\t(cap|slew|fanout)\t}]
+}
+expect {![llength $obligations]} "no electrical limit is handed to the swap round as an obligation ([lindex $obligations 0])"
 if {$status == 0} {
   set outcome [buffer_outcome $out $buffer]
   expect {[string match electrical:* $outcome]} "the run leaves $buffer in place for its limit ($outcome)"
@@ -153,15 +158,20 @@ if {$status == 0} {
 lassign [fixture_recover no_margin [concat $options [list -electrical_margin 0]]] out status message
 expect {$status == 0} "the run with no margin ends with a result ($message)"
 if {$status == 0} {
-  set outcome [buffer_outcome $out $buffer]
-  set final [final_export $out]
-  set value [lindex [dict get [export_limits $final func_fast cap] $driver] 1]
-  if {$outcome eq "removed"} {
-    expect {$value <= $limit} "the removal is kept and $driver stays within $limit fF after the reroute ($value fF)"
-  } else {
-    expect {[string match "reverted:*" $outcome] && [string first "cap at $driver" $outcome] > 0} \
-      "the removal is reverted for the limit at $driver ($outcome)"
+  set first [lindex [lsort [glob -nocomplain -directory $out -type d pass1_round*]] 0]
+  set applied [lmap entry [tympanum::read_applied $first/applied.tsv] { expr {[dict get $entry status] eq "applied" ? [dict get $entry inst] : [continue]} }]
+  expect {$buffer in $applied} "with no margin the first round removes $buffer"
+  set routed 0.0
+  foreach scene [dict keys $start_limits] {
+    set routed [expr {max($routed, [lindex [dict get [export_limits $first/export $scene cap] $driver] 1])}]
   }
+  set outcome [buffer_outcome $out $buffer]
+  puts "cap_limit: after the reroute $driver carries $routed fF against $limit fF; $buffer: $outcome"
+  if {$routed > $limit} {
+    expect {[string match "reverted:*" $outcome] && [string first "cap at $driver" $outcome] > 0} \
+      "the removal that broke the limit is reverted with it ($outcome)"
+  }
+  set final [final_export $out]
   expect {$final ne "" && ![llength [new_violations $final]]} "the result has no new capacitance violation ([lrange [new_violations $final] 0 2])"
 }
 expect {[tympanum::sha256 $start] eq $start_sum} "the start database is unchanged"
