@@ -4,6 +4,12 @@
 # set and run the whole tool on it, each in a fresh process.
 set fixture_threads 3
 
+# A run with a fault keeps its outputs apart from the clean runs.
+if {[info exists ::env(FIXTURE_FAULT)]} {
+  set test_dir [file join $repo build tcl faults [file rootname [file tail $::env(FIXTURE_FAULT)]]]
+  file mkdir $test_dir
+}
+
 # The tiny block's SDC of each mode with the lines given for that mode.
 proc fixture_sdc {folder name lines} {
   global tiny_cases
