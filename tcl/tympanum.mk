@@ -20,9 +20,11 @@ tcl-test: engine tiny
 	done
 
 # REAL-LAYOUT FIXTURES
-# Each fixture runs the whole tool on a changed copy of the tiny start, one
-# to three times, so the target takes 15 to 30 minutes and stays out of CI.
-TCL_FIXTURES ?= hold_disturbed cap_limit
+# Each fixture runs the whole tool on a changed copy of the tiny start, once
+# or twice, so the target stays out of CI. Beside other work they took 10,
+# 12 and 52 minutes: the blocked pin keeps detailed_route busy for all of its
+# iterations.
+TCL_FIXTURES ?= hold_disturbed cap_limit pin_blockage
 
 tcl-fixtures: engine tiny
 	@mkdir -p build/tcl/tests; failed=0; \
