@@ -21,8 +21,8 @@ tcl-test: engine tiny
 
 # REAL-LAYOUT FIXTURES
 # Each fixture runs the whole tool on a changed copy of the tiny start, once
-# or twice, so the target stays out of CI. Beside other work they took 10,
-# 12 and 52 minutes: the blocked pin keeps detailed_route busy for all of its
+# or twice, so the target stays out of CI. Beside other work they took 11,
+# 10 and 52 minutes: the blocked pin keeps detailed_route busy for all of its
 # iterations.
 TCL_FIXTURES ?= hold_disturbed cap_limit pin_blockage
 
