@@ -49,7 +49,7 @@ First review
      - A buffer removal leaves a driver at 44 fF against a 46.08 fF limit and the reroute adds 3.5 fF, or the router leaves markers. Only endpoint slack was compared.
      - critical
      - After each route, no new marker and no open net. Electrical limits are compared at every pin. Physical changes keep 10% below each limit.
-     - tcl/tests/attribution.tcl: a capacitance miss reverts the removal that merged its net; route markers and opens are checked after each route in recover_tiny. tcl/tests/cap_limit.tcl (``make tcl-fixtures``): the small block's Liberty limits (46 fF and more) are beyond its nets, so its SDC sets a design limit of 12.41 fF, 1 fF above the 11.41 fF net that removing place146 merges onto a1[7]/QN. The engine removes place146 with no margin and refuses it with the 10% margin (electrical), and the tool's run leaves it in place with no new violation. With the engine given no margin the fixture fails. With no margin the round removes it and the reroute leaves a1[7]/QN at 11.3 fF, so a removal that the reroute pushes over its limit is not shown on a real layout. The fixture found that a limit moved by the reroute with no change on the pin's nets (place152/Y, already over the limit at the start, 23.22 to 23.27 fF) was handed to the swap round as an obligation, which the engine rejected, and the run stopped. Only timing checks are handed over now, and such a round fails the final check, so the swaps are chosen again on the start. tcl/tests/pin_blockage.tcl (``make tcl-fixtures``): an M1 and V1 blockage is laid over pin B of NAND2x1_ASAP7_75t_SL, the master that the engine's resize of _0848_ takes, clear of the start's wiring, so the start checks clean. detailed_route leaves one V1 short on the blocked pin after all of its iterations (49 minutes on the small block beside other work), and the route check finds the marker. The marker is not traced to a net, so all 78 changes of the round are reverted with it (the reroute left 1 markers), not only the resize. The result has no new marker in a fresh check_drc and no open net. With an M1 blockage alone the router lands a via on the pin through it, and neither the router nor check_drc reports a marker.
+     - tcl/tests/attribution.tcl: a capacitance miss reverts the removal that merged its net; route markers and opens are checked after each route in recover_tiny. tcl/tests/cap_limit.tcl (``make tcl-fixtures``): the small block's Liberty limits (46 fF and more) are beyond its nets, so its SDC sets a design limit of 12.41 fF, 1 fF above the 11.41 fF net that removing place146 merges onto a1[7]/QN. The engine removes place146 with no margin and refuses it with the 10% margin (electrical), and the tool's run leaves it in place with no new violation. With the engine given no margin the fixture fails. With no margin the round removes it and the reroute leaves a1[7]/QN at 11.3 fF, so a removal that the reroute pushes over its limit is not shown on a real layout. The fixture found that a limit moved by the reroute with no change on the pin's nets (place152/Y, already over the limit at the start, 23.22 to 23.27 fF) was handed to the swap round as an obligation, which the engine rejected, and the run stopped. Only timing checks are handed over now, and such a round fails the final check, so the swaps are chosen again on the start. tcl/tests/pin_blockage.tcl (``make tcl-fixtures``): an M1 and V1 blockage is laid over pin B of NAND2x1_ASAP7_75t_SL, the master that the engine's resize of _0848_ takes, clear of the start's wiring, so the start checks clean. detailed_route leaves one V1 short on the blocked pin after all of its iterations (49 minutes on the small block beside other work), and the route check finds the marker. The marker is not traced to a net, so all 78 changes of the round are reverted with it (the reroute left 1 markers), not only the resize. The result has no new marker in a fresh check_drc and no open net. With every routed round taken as clean the fixture fails, and the result ships the resize with a V1 cut short on its pin. With an M1 blockage alone the router lands a via on the pin through it, and neither the router nor check_drc reports a marker.
    * - R8
      - The rx-to-core FIFO's read mux carries a core arrival at +50 ps and an rx arrival under a set_max_delay at +100 ps. A Vt raise adds 110 ps to the rx path, which one merged arrival per pin does not see.
      - major
