@@ -1,6 +1,6 @@
 TCL_TESTS ?= bad_inputs export_tables scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules recover_tiny fallback replay
 
-.PHONY: tiny tiny-export tcl-test
+.PHONY: tiny tiny-export tcl-test tcl-fixtures
 
 tiny:
 	@mkdir -p build/tcl; t0=$$(date +%s); \
@@ -23,3 +23,21 @@ tcl-test: engine tiny
 	  echo "step tcl-test $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# REAL-LAYOUT FIXTURES
+# Each fixture runs the whole tool on a changed copy of the tiny start, once
+# or twice, so the target stays out of CI. Beside other work they took 11,
+# 10 and 52 minutes: the blocked pin keeps detailed_route busy for all of its
+# iterations.
+TCL_FIXTURES ?= hold_disturbed cap_limit pin_blockage
+
+tcl-fixtures: engine tiny
+	@mkdir -p build/tcl/tests; failed=0; \
+	for name in $(TCL_FIXTURES); do \
+	  t0=$$(date +%s); \
+	  timeout 3600 openroad -no_init -no_splash -exit tcl/tests/$$name.tcl > build/tcl/tests/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^$$name: FAILED" build/tcl/tests/$$name.log; \
+	  echo "step tcl-fixtures $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
