@@ -4,6 +4,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 JOBS ?= 8
 
+# The tool reads the workload's activity from a signoff run of the start's power check alone
+# (tests/tests.mk), which ends well before the whole signoff run of the start.
+STEP_ACTIVITY_ROOT ?= build/activity
+RECOVER_ACTIVITY_ROOT ?= $(STEP_ACTIVITY_ROOT)
+
 .PHONY: all engine unit test model clean
 
 all: engine
@@ -17,7 +22,7 @@ engine:
 
 unit: engine
 	@t0=$$(date +%s); \
-	ctest --test-dir build/engine --output-on-failure -j 4 && \
+	ctest --test-dir build/engine --output-on-failure -j $(JOBS) && \
 	echo "step unit: $$(( $$(date +%s) - t0 )) s"
 
 # PROTOCOL MODELS
@@ -33,20 +38,24 @@ model:
 -include tests/full.mk
 
 # CI
-# The reduced start is built beside the unit and Tcl tests, and the end-to-end
-# run and the planted faults, which both read it, follow. A planted-fault copy
-# never rebuilds the start: its constraints check reads the one built here.
-# The cores are shared out for a machine of 15 that runs nothing else.
-CI_JOBS ?= 4
-CI_START_CORES ?= 10
-CI_RECOVER_CORES ?= 8
-CI_BASELINE_CORES ?= 5
-CI_JUDGE_CORES ?= 10
-CI_FAULTS_JOBS ?= 2
+# The steps of make e2e-small, beside the unit, Tcl and planted-fault tests. The Tcl tests
+# run beside the reduced stock flow. The planted faults never rebuild the start (their
+# constraints check reads the one built here), and run beside the tool.
+CI_ROOT ?= build/ci
+CI_UNIT_CORES ?= 2
+CI_TCL_CORES ?= 3
+CI_FAULTS_CORES ?= 2
+CI_STEPS = $(E2E_STEPS) unit judge-selftest tiny tcl-test sdc-check faults
+
+$(eval $(call e2e_chain,$(CI_ROOT)))
+$(eval $(call chain_step,$(CI_ROOT),unit,$(CI_UNIT_CORES),engine,-o engine unit))
+$(eval $(call chain_step,$(CI_ROOT),judge-selftest,1,,judge-selftest))
+$(eval $(call chain_step,$(CI_ROOT),tiny,$(CI_TCL_CORES),,tiny))
+$(eval $(call chain_step,$(CI_ROOT),tcl-test,$(CI_TCL_CORES),engine tiny,-o engine -o tiny tcl-test))
+$(eval $(call chain_step,$(CI_ROOT),sdc-check,$(CI_FAULTS_CORES),start-small,sdc-check))
+$(eval $(call chain_step,$(CI_ROOT),faults,$(CI_FAULTS_CORES),unit tcl-test sdc-check,faults FAULTS_PASSED="unit tcl-test sdc-check"))
+
+CI_SUMMARY = grep -E '^(PASS|FAIL|JUDGE)' $(CI_ROOT)/judge-small.log; grep -E '^faults: [0-9]+ caught' $(CI_ROOT)/faults.log
 
 test:
-	@t0=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) unit judge-selftest tcl-test start-small LINKCTL_SMALL_CORES=$(CI_START_CORES) && \
-	$(MAKE) --no-print-directory -j 2 e2e-small faults FAULTS_PASSED="unit tcl-test" E2E_RECOVER_CORES=$(CI_RECOVER_CORES) \
-	    E2E_BASELINE_CORES=$(CI_BASELINE_CORES) E2E_JUDGE_CORES=$(CI_JUDGE_CORES) FAULTS_JOBS=$(CI_FAULTS_JOBS); status=$$?; \
-	echo "step test: $$(( $$(date +%s) - t0 )) s, status $$status"; exit $$status
+	@$(call chain_run,$(CI_ROOT),$(CI_STEPS),test,$(CI_SUMMARY))

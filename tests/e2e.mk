@@ -1,40 +1,55 @@
 # END TO END ON THE REDUCED LINKCTL
-# The stock flow, the start's signoff run, the tool beside the baseline, the
-# result's signoff run and the judge. Each step logs to build/e2e and prints
-# its wall time, and the first failure stops the target with the end of its log.
+# The stock flow, the tool, the baseline, the no-edit reroute, a signoff run and endpoint
+# dumps for each of the four layouts, and the judge, as steps of a chain (tests/tests.mk).
+# make test runs the same steps beside the unit, Tcl and planted-fault tests.
 E2E_ROOT ?= build/e2e
 E2E_JUDGE_ROOT = $(or $(JUDGE_ROOT),build/judge)
 E2E_LEAKAGE_TOLERANCE ?= 0.5   # percent
 
-# The tool and the baseline both start from the routed start, so they run
-# side by side on 4 and 2 cores.
-E2E_RECOVER_CORES ?= 4
-E2E_BASELINE_CORES ?= 2
-# The judge reroutes the tool's nets for the no-edit run, and times 16 scenes in all.
-E2E_JUDGE_CORES ?= 4
+# CORES
+# Shared out for a machine of 15 cores. While the tool runs, the baseline, the start's
+# signoff run and the planted faults of make test run beside it.
+E2E_START_CORES ?= 10
+E2E_ENGINE_CORES ?= 2
+E2E_RECOVER_CORES ?= 7
+E2E_BASELINE_CORES ?= 4
+E2E_SIGNOFF_CORES ?= 2
+# the no-edit reroute, its signoff run and its endpoint dumps, on the tool's cores
+E2E_JUDGE_CORES ?= 7
+
+# $(1) run: the endpoint dumps of every scene
+e2e_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl_small),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),\
+    $(E2E_JUDGE_ROOT)/linkctl_small/$(1)/endpoints/$(mode)_$(corner).tsv))
+
+E2E_STEPS = engine start-small activity-small signoff-start-small endpoints-start-small \
+    baseline-small signoff-baseline-small endpoints-baseline-small recover-small leakage-small \
+    noedit-small signoff-result-small endpoints-result-small signoff-noedit-small endpoints-noedit-small judge-small
+
+# $(1) root
+define e2e_chain
+$(call chain_step,$(1),engine,$(E2E_ENGINE_CORES),,engine)
+$(call chain_step,$(1),start-small,$(E2E_START_CORES),,start-small)
+$(call chain_step,$(1),activity-small,$(E2E_SIGNOFF_CORES),start-small,$(STEP_ACTIVITY_ROOT)/linkctl_small/start/signoff/report.json)
+$(call chain_step,$(1),signoff-start-small,$(E2E_SIGNOFF_CORES),start-small,$(E2E_JUDGE_ROOT)/linkctl_small/start/signoff/report.json)
+$(call chain_step,$(1),endpoints-start-small,$(E2E_SIGNOFF_CORES),signoff-start-small,$(call e2e_endpoints,start))
+$(call chain_step,$(1),baseline-small,$(E2E_BASELINE_CORES),start-small,$(E2E_JUDGE_ROOT)/linkctl_small/baseline/layout/linked)
+$(call chain_step,$(1),signoff-baseline-small,$(E2E_BASELINE_CORES),baseline-small,$(E2E_JUDGE_ROOT)/linkctl_small/baseline/signoff/report.json)
+$(call chain_step,$(1),endpoints-baseline-small,$(E2E_BASELINE_CORES),signoff-baseline-small,$(call e2e_endpoints,baseline))
+$(call chain_step,$(1),recover-small,$(E2E_RECOVER_CORES),engine activity-small,recover-small)
+$(call chain_step,$(1),leakage-small,1,recover-small signoff-start-small,e2e-leakage-small)
+$(call chain_step,$(1),noedit-small,$(E2E_JUDGE_CORES),recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/layout/linked)
+$(call chain_step,$(1),signoff-result-small,$(E2E_SIGNOFF_CORES),recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json)
+$(call chain_step,$(1),endpoints-result-small,$(E2E_SIGNOFF_CORES),signoff-result-small,$(call e2e_endpoints,result))
+$(call chain_step,$(1),signoff-noedit-small,$(E2E_JUDGE_CORES),noedit-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/signoff/report.json)
+$(call chain_step,$(1),endpoints-noedit-small,$(E2E_JUDGE_CORES),signoff-noedit-small,$(call e2e_endpoints,noedit))
+$(call chain_step,$(1),judge-small,1,leakage-small endpoints-start-small endpoints-baseline-small endpoints-result-small endpoints-noedit-small,judge-small)
+endef
+
+$(eval $(call e2e_chain,$(E2E_ROOT)))
 
 .PHONY: e2e-small e2e-leakage-small
 e2e-small:
-	@mkdir -p $(E2E_ROOT); started=$$(date +%s); \
-	step() { \
-	  name=$$1; shift; t0=$$(date +%s); \
-	  $(MAKE) --no-print-directory "$$@" > $(E2E_ROOT)/$$name.log 2>&1; status=$$?; \
-	  echo "step e2e $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
-	  [ $$status -eq 0 ] || { tail -30 $(E2E_ROOT)/$$name.log; return 1; }; \
-	}; \
-	step start-small start-small && \
-	step signoff-start-small $(E2E_JUDGE_ROOT)/linkctl_small/start/signoff/report.json && \
-	{ step baseline-small baseline-small JUDGE_CORES=$(E2E_BASELINE_CORES) & baseline=$$!; \
-	  step recover-small recover-small RECOVER_CORES=$(E2E_RECOVER_CORES); recover=$$?; \
-	  wait $$baseline && [ $$recover -eq 0 ]; } && \
-	step leakage-small e2e-leakage-small && \
-	{ step noedit-small $(E2E_JUDGE_ROOT)/linkctl_small/noedit/layout/linked JUDGE_CORES=$(E2E_JUDGE_CORES) & noedit=$$!; \
-	  step signoff-result-small $(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json; result=$$?; \
-	  wait $$noedit && [ $$result -eq 0 ]; } && \
-	step judge-small -j 4 judge-small JUDGE_CORES=$(E2E_JUDGE_CORES); status=$$?; \
-	grep -E '^(PASS|FAIL|JUDGE)' $(E2E_ROOT)/judge-small.log 2>/dev/null; \
-	echo "step e2e-small: $$(( $$(date +%s) - started )) s, status $$status"; \
-	exit $$status
+	@$(call chain_run,$(E2E_ROOT),$(E2E_STEPS),e2e-small,grep -E '^(PASS|FAIL|JUDGE)' $(E2E_ROOT)/judge-small.log)
 
 # START LEAKAGE
 # The engine's standard-cell leakage of the start, from the tool's first

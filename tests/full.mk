@@ -1,42 +1,77 @@
 # FULL SIZE
-# The stock flow, the start's signoff run beside the baseline, the tool, the
-# result's signoff run beside two no-edit reroutes, the judge, the reroute noise
-# and the engine at one and eight threads. Run outside CI, from a clean checkout
-# for a release. Each step logs to build/full and prints its wall time.
+# The stock flow, the tool, the baseline and the no-edit reroute, a signoff run and endpoint
+# dumps for each layout, the judge, then the second no-edit reroute, the reroute noise and
+# the engine at one and eight threads, as steps of a chain (tests/tests.mk). Run outside CI,
+# from a clean checkout for a release. Each step logs to build/full.
 FULL_ROOT ?= build/full
 FULL_JUDGE_ROOT = $(or $(JUDGE_ROOT),build/judge)
 FULL_RECOVER_ROOT = $(or $(RECOVER_ROOT),build/recover)
+
+# CORES
+# Shared out for a machine of 15 cores that runs nothing else. The tool's cores first serve
+# the start's activity run, and after the tool the no-edit reroute and its signoff run. The
+# baseline and its signoff run, and the start's and the result's signoff runs, take the rest
+# beside them.
+# The frozen start was built on 12 cores, and the detailed router's result depends on its
+# thread count, so the stock flow keeps that count.
+FULL_START_CORES ?= 12
+FULL_ENGINE_CORES ?= 2
 FULL_RECOVER_CORES ?= 8
-FULL_BASELINE_CORES ?= 6
-FULL_SIGNOFF_CORES ?= 6
+FULL_BASELINE_CORES ?= 4
+FULL_SIGNOFF_CORES ?= 3
+FULL_NOEDIT_SIGNOFF_CORES ?= 11
+FULL_NOISE_CORES ?= 15
+FULL_NOISE_SIGNOFF_CORES ?= 7
+FULL_THREADS_CORES ?= 8
+
+# $(1) run: the endpoint dumps of every scene
+full_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),\
+    $(FULL_JUDGE_ROOT)/linkctl/$(1)/endpoints/$(mode)_$(corner).tsv))
+
+# The judge reads these, and the steps after it start with it. A bar that needs a run of
+# its own on a layout gets a step of its own here, needing that layout's step.
+FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noedit
+
+FULL_STEPS = engine start activity signoff-start endpoints-start baseline signoff-baseline endpoints-baseline \
+    recover signoff-result endpoints-result noedit signoff-noedit endpoints-noedit judge \
+    noedit2 signoff-noedit2 endpoints-noedit2 noise engine-threads
+
+# STEPS
+$(eval $(call chain_step,$(FULL_ROOT),engine,$(FULL_ENGINE_CORES),,engine))
+$(eval $(call chain_step,$(FULL_ROOT),start,$(FULL_START_CORES),,start))
+$(eval $(call chain_step,$(FULL_ROOT),activity,$(FULL_RECOVER_CORES),start,$(STEP_ACTIVITY_ROOT)/linkctl/start/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-start,$(FULL_SIGNOFF_CORES),start,$(FULL_JUDGE_ROOT)/linkctl/start/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),endpoints-start,$(FULL_SIGNOFF_CORES),signoff-start,$(call full_endpoints,start)))
+$(eval $(call chain_step,$(FULL_ROOT),baseline,$(FULL_BASELINE_CORES),start,$(FULL_JUDGE_ROOT)/linkctl/baseline/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-baseline,$(FULL_BASELINE_CORES),baseline,$(FULL_JUDGE_ROOT)/linkctl/baseline/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),endpoints-baseline,$(FULL_BASELINE_CORES),signoff-baseline,$(call full_endpoints,baseline)))
+$(eval $(call chain_step,$(FULL_ROOT),recover,$(FULL_RECOVER_CORES),engine activity,recover))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-result,$(FULL_SIGNOFF_CORES),recover,$(FULL_JUDGE_ROOT)/linkctl/result/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),endpoints-result,$(FULL_SIGNOFF_CORES),signoff-result,$(call full_endpoints,result)))
+$(eval $(call chain_step,$(FULL_ROOT),noedit,$(FULL_RECOVER_CORES),recover,$(FULL_JUDGE_ROOT)/linkctl/noedit/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),noedit,$(FULL_JUDGE_ROOT)/linkctl/noedit/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),signoff-noedit,$(call full_endpoints,noedit)))
+$(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
+
+# AFTER THE JUDGE
+# Two no-edit reroutes have given identical slacks, so the second one and the engine's
+# thread comparison wait for the judge's inputs and keep off its path. The engine runs
+# after the reroute, so that its times are not those of a shared machine. The noise
+# compares endpoint slacks only, so the second no-edit layout gets only signoff's timing
+# group and the placement survey that the endpoint dumps read.
+$(eval $(call chain_step,$(FULL_ROOT),noedit2,$(FULL_NOISE_CORES),$(FULL_JUDGED),$(FULL_JUDGE_ROOT)/linkctl/noedit2/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-noedit2,$(FULL_NOISE_SIGNOFF_CORES),noedit2,\
+    $(FULL_JUDGE_ROOT)/linkctl/noedit2/signoff/report.json JUDGE_GROUPS=timing$(comma)placement))
+$(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit2,$(FULL_NOISE_SIGNOFF_CORES),signoff-noedit2,$(call full_endpoints,noedit2)))
+$(eval $(call chain_step,$(FULL_ROOT),noise,1,endpoints-noedit endpoints-noedit2,noise))
+$(eval $(call chain_step,$(FULL_ROOT),engine-threads,$(FULL_THREADS_CORES),noedit2,engine-threads))
+
+FULL_SUMMARY = grep -E '^(PASS|FAIL|OPEN|JUDGE)' $(FULL_ROOT)/judge.log; \
+    grep -hv '^make' $(FULL_ROOT)/noise.log $(FULL_ROOT)/engine-threads.log
 
 .PHONY: full engine-threads
 full:
-	@mkdir -p $(FULL_ROOT); started=$$(date +%s); \
-	step() { \
-	  name=$$1; shift; t0=$$(date +%s); \
-	  $(MAKE) --no-print-directory "$$@" > $(FULL_ROOT)/$$name.log 2>&1; status=$$?; \
-	  echo "step full $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
-	  [ $$status -eq 0 ] || { tail -30 $(FULL_ROOT)/$$name.log; return 1; }; \
-	}; \
-	step engine engine && \
-	step start start && \
-	{ step baseline $(FULL_JUDGE_ROOT)/linkctl/baseline/layout/linked JUDGE_CORES=$(FULL_BASELINE_CORES) & baseline=$$!; \
-	  step signoff-start $(FULL_JUDGE_ROOT)/linkctl/start/signoff/report.json JUDGE_CORES=$(FULL_SIGNOFF_CORES) && \
-	  step recover recover RECOVER_CORES=$(FULL_RECOVER_CORES); recover=$$?; \
-	  wait $$baseline && [ $$recover -eq 0 ]; } && \
-	{ step noedit $(FULL_JUDGE_ROOT)/linkctl/noedit/layout/linked JUDGE_CORES=$(FULL_BASELINE_CORES) & noedit=$$!; \
-	  step signoff-result $(FULL_JUDGE_ROOT)/linkctl/result/signoff/report.json JUDGE_CORES=$(FULL_SIGNOFF_CORES); result=$$?; \
-	  wait $$noedit && [ $$result -eq 0 ]; } && \
-	{ step noedit2 $(FULL_JUDGE_ROOT)/linkctl/noedit2/layout/linked JUDGE_CORES=$(FULL_BASELINE_CORES) & noedit2=$$!; \
-	  step judge -j 3 judge JUDGE_CORES=$(FULL_SIGNOFF_CORES); judge=$$?; \
-	  wait $$noedit2 && [ $$judge -eq 0 ]; } && \
-	step noise -j 2 noise JUDGE_CORES=$(FULL_SIGNOFF_CORES) && \
-	step engine-threads engine-threads; status=$$?; \
-	grep -E '^(PASS|FAIL|OPEN|JUDGE)' $(FULL_ROOT)/judge.log 2>/dev/null; \
-	cat $(FULL_ROOT)/noise.log $(FULL_ROOT)/engine-threads.log 2>/dev/null | grep -v '^make'; \
-	echo "step full: $$(( $$(date +%s) - started )) s, status $$status"; \
-	exit $$status
+	@$(call chain_run,$(FULL_ROOT),$(FULL_STEPS),full,$(FULL_SUMMARY))
 
 # ENGINE AT ONE AND EIGHT THREADS
 # The swap phase on the tool's first export of the full-size start, with its own
