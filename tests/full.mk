@@ -11,15 +11,16 @@ FULL_RECOVER_ROOT = $(or $(RECOVER_ROOT),build/recover)
 # Shared out for a machine of 15 cores that runs nothing else. The tool's cores first serve
 # the start's activity run, and after the tool the no-edit reroute and its signoff run. The
 # baseline and its signoff run, and the start's and the result's signoff runs, take the rest
-# beside them.
+# beside them. The stock power recovery of the baseline runs on one thread, so the baseline
+# gets the fewest cores.
 # The frozen start was built on 12 cores, and the detailed router's result depends on its
 # thread count, so the stock flow keeps that count.
 FULL_START_CORES ?= 12
 FULL_ENGINE_CORES ?= 2
-FULL_RECOVER_CORES ?= 8
-FULL_BASELINE_CORES ?= 4
+FULL_RECOVER_CORES ?= 9
+FULL_BASELINE_CORES ?= 3
 FULL_SIGNOFF_CORES ?= 3
-FULL_NOEDIT_SIGNOFF_CORES ?= 11
+FULL_NOEDIT_SIGNOFF_CORES ?= 12
 FULL_NOISE_CORES ?= 15
 FULL_NOISE_SIGNOFF_CORES ?= 7
 FULL_THREADS_CORES ?= 8

@@ -23,14 +23,18 @@ endef
 
 # $(1) root, $(2) steps, $(3) chain name, $(4) a command run at the end
 # Used as a recipe. The stamps and times of the last call are removed first, so that every
-# step's own make decides again what is up to date. Every step that can run does. The table
-# gives each step's start and end from the start of the chain and the load average when it
-# ended. The longest path goes back from the step that ended last, each time through the
-# step it needed that ended last.
+# step's own make decides again what is up to date. Every step that can run does. The times
+# that the tools print inside each step are listed, then a table gives each step's start
+# and end from the start of the chain and the load average when it ended. The longest path
+# goes back from the step that ended last, each time through the step it needed that ended
+# last.
 define chain_run
 mkdir -p $(1); rm -f $(1)/*.done $(1)/*.time; started=$$(date +%s); \
 $(MAKE) --no-print-directory -k -j $(words $(2)) $(patsubst %,$(1)/%.done,$(2)); status=$$?; \
 $(if $(4),$(4);) \
+for name in $(2); do \
+  grep -E '(took|wall) [0-9.]+ s|^step [^:]+: [0-9]+ s' $(1)/$$name.log 2>/dev/null | sed "s/^/$$name: /"; \
+done; \
 for name in $(2); do cat $(1)/$$name.time 2>/dev/null || echo "$$name"; done | \
 awk -v started=$$started ' \
   { order[NR] = $$1; cores[$$1] = $$2; begin[$$1] = $$3; end[$$1] = $$4; result[$$1] = $$5; load[$$1] = $$6; needs[$$1] = ""; \

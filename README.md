@@ -42,12 +42,12 @@ Other targets:
 | `make recover-small`, `make recover` | the tool on the reduced or full-size start |
 | `make baseline-small`, `make baseline` | the stock tools' own post-route power recovery on the start |
 | `make judge-small`, `make judge` | signoff on start, result, no-edit run and baseline, then every bar |
-| `make e2e-small` | the reduced chain end to end, as CI runs it |
+| `make e2e-small` | the reduced chain end to end, as CI runs it, ending with a table of each step's wall time and cores |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make noise`, `make noise-small` | a second no-edit reroute under another router seed, and the slack differences between the two |
 | `make engine-threads` | the engine's swap phase on the full-size export at one and eight threads |
-| `make full` | the full-size chain in one target: stock flow, start's signoff beside the baseline, tool, result's signoff beside the no-edit reroute, judge, reroute noise and engine threads (outside CI) |
+| `make full` | the full-size chain in one target, outside CI: the stock flow, the tool beside the baseline, a signoff run of each layout as soon as it exists, the judge, then the second no-edit reroute, the reroute noise and the engine at one and eight threads, ending with a table of each step's wall time and cores |
 
 `tympanum-engine replay` and `tympanum-engine errors` give the engine's prediction error against a later export, which is how the margins of the specification are measured.
 

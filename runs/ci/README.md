@@ -50,3 +50,43 @@ The tool kept its routed round (99 changes, no broken check) and the judge passe
 ## Commit 6be5d93: passed, 4,251 s
 
 CI's own run passed in 4,251 s, 3.5 times the 20-minute aim and 1,797 s longer than CI of 8401868. Its step times were not kept, so where the time went is not known. Against 8401868 the commits between them changed the reduced block's RTL twice (to 16-bit paths and back), the testbench, and documents and run records.
+
+## What grew between 8401868 and 2b4ea81
+
+CI of 8401868 took 2,454 s, CI of 6be5d93 4,251 s and CI of 2b4ea81 3,838 s. None of them kept its step times or the machine's load. We went through every commit since 8401868 that changes what `make test` runs:
+
+| change | commits | effect on CI's longest path |
+|---|---|---|
+| LVS in every signoff run of the judge | 64bfb54 | signoff runs of the reduced block took 216 to 250 s against 160 to 183 s (runs/linkctl_small-recover), so about 60 s more for the start's run and again for the judge's pair of runs |
+| three Tcl tests: scene_order, forwarded_clock, clock_wires | e127335, 910f46b | 199 s of the Tcl tests' 1,138 s in the run below; they run beside the reduced stock flow, so they lengthen the path only where the small block and the Tcl tests outlast it |
+| clock wires held through the tool's routed round and the no-edit reroute | 910f46b, 24109ef | not measured |
+| the no-edit reroute beside the result's signoff run | daa12d0 | about 160 s less |
+| global route in an OpenROAD session of its own | d2a69c8 | one more Liberty read, about 19 s; after 6be5d93 |
+| crossings bounded to the lesser func period | 2b4ea81 | a new reduced start; not measured |
+| two engine unit tests | 5690ea6, 973db5a | seconds |
+
+Together these explain at most about 300 s of the 1,797 s between 8401868 and 6be5d93. The rest is not in what `make test` runs. It may lie in the load of a shared machine, or in a tool run that fell back or checked its result more than once on CI's own build of the reduced start (known issue 4 in the README), and the logs that would tell are gone. CI now logs both: each step's wall time, cores and load average as it ends, and the load at its start and end.
+
+`make tcl-test` in a worktree of 2b4ea81, at a load average of 27 to 32 on the 15 cores (a full-size stock flow on 12 threads, the reduced stock flow on 6 and other builds beside it): engine 42 s, small test block 505 s, then bad_inputs 49 s, export_tables 15 s, scene_order 26 s, forwarded_clock 13 s, activity 21 s, edits 3 s, attribution 0 s, clock_wires 160 s, recover_tiny 303 s and replay 548 s, 1,685 s in all. These times are inflated by the load. The two routed tests, recover_tiny and replay, take three quarters of the Tcl tests.
+
+## Schedule of make test from 2b4ea81 on
+
+`make test` now runs a graph of steps (tests/tests.mk), each one make call with its own core count, started as soon as the steps it needs are done. Each step prints its wall time, cores and the load average when it ends, and the run ends with a table of every step and the longest path through them. The shares below are for the 15 cores with nothing else running.
+
+| step | cores | needs |
+|---|---|---|
+| engine, then unit tests | 2 | |
+| small test block, then Tcl tests | 3 | engine |
+| judge self-test | 1 | |
+| reduced stock flow | 10 | |
+| activity (signoff's power check alone on the start) | 2 | stock flow |
+| start's signoff run, then its endpoint dumps | 2 | stock flow |
+| baseline, its signoff run and dumps | 4 | stock flow |
+| constraints check, then planted faults | 2 | stock flow, unit and Tcl tests |
+| tool | 7 | activity |
+| start leakage against signoff | 1 | tool, start's signoff run |
+| no-edit reroute, its signoff run and dumps | 7 | tool |
+| result's signoff run and dumps | 2 | tool |
+| judge | 1 | every signoff run and dump |
+
+Against the old order, the tool no longer waits for the whole signoff run of the start, the baseline no longer holds up the steps after the tool, the baseline's and the start's signoff runs and endpoint dumps are done beside the tool instead of in the judge, and the Tcl tests no longer hold up the end-to-end chain. The longest path is the stock flow, the activity run, the tool, the no-edit reroute, its signoff run, its endpoint dumps and the judge. On the figures recorded for an idle-to-light load (stock flow 1,148 s, tool 737 s on 8 cores, no-edit reroute 401 s, a signoff run of about 150 s with LVS, about 30 s of dumps) that is about 2,470 s plus the activity run, against about 2,810 s for the old order on the same figures. Whatever a new judge bar runs on the result, beside the no-edit reroute, keeps off that path while it takes less than about 550 s.
