@@ -61,6 +61,8 @@ endef
 # from a run of signoff's power check alone, and the rest of signoff runs beside the tool.
 $(STEP_ACTIVITY_ROOT)/%/start/signoff/report.json: $(JUDGE_ROOT)/%/start/layout/linked
 	mkdir -p $(@D)
-	$(JUDGE_TIME) signoff run $(JUDGE_SIGNOFF_$*) -D $(JUDGE_SIGNOFF_VAR)=$(JUDGE_ROOT)/$*/start/layout \
+	/usr/bin/time -f "activity: $@ wall %e s" signoff run $(JUDGE_SIGNOFF_$*) -D $(JUDGE_SIGNOFF_VAR)=$(JUDGE_ROOT)/$*/start/layout \
 	    --only power -j $(JUDGE_CORES) --out $(@D) > $(@D).log; status=$$?; \
 	    tail -1 $(@D).log; test $$status -le 1 -a -f $(@D)/activity/activity.tcl
+
+$(foreach block,linkctl linkctl_small,$(eval $(STEP_ACTIVITY_ROOT)/$(block)/start/signoff/report.json: $(JUDGE_SIGNOFF_$(block))))
