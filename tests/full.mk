@@ -62,7 +62,8 @@ $(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
 # group and the placement survey that the endpoint dumps read.
 $(eval $(call chain_step,$(FULL_ROOT),noedit2,$(FULL_NOISE_CORES),$(FULL_JUDGED),$(FULL_JUDGE_ROOT)/linkctl/noedit2/layout/linked))
 $(eval $(call chain_step,$(FULL_ROOT),signoff-noedit2,$(FULL_NOISE_SIGNOFF_CORES),noedit2,\
-    $(FULL_JUDGE_ROOT)/linkctl/noedit2/signoff/report.json JUDGE_GROUPS=timing$(comma)placement))
+    $(FULL_JUDGE_ROOT)/linkctl/noedit2/signoff/report.json JUDGE_GROUPS=timing$(comma)placement \
+    JUDGE_GROUPS_noedit2=timing$(comma)placement))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit2,$(FULL_NOISE_SIGNOFF_CORES),signoff-noedit2,$(call full_endpoints,noedit2)))
 $(eval $(call chain_step,$(FULL_ROOT),noise,1,endpoints-noedit endpoints-noedit2,noise))
 $(eval $(call chain_step,$(FULL_ROOT),engine-threads,$(FULL_THREADS_CORES),noedit2,engine-threads))
