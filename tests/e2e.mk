@@ -21,16 +21,19 @@ E2E_JUDGE_CORES ?= 7
 e2e_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl_small),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),\
     $(E2E_JUDGE_ROOT)/linkctl_small/$(1)/endpoints/$(mode)_$(corner).tsv))
 
-E2E_STEPS = engine start-small activity-small signoff-start-small endpoints-start-small \
-    baseline-small signoff-baseline-small endpoints-baseline-small recover-small leakage-small \
-    noedit-small signoff-result-small endpoints-result-small signoff-noedit-small endpoints-noedit-small judge-small
+# Several steps read the start's and the result's linked layouts, so each is linked by a
+# step of its own before them, and never by two makes at once.
+E2E_STEPS = engine start-small link-start-small activity-small signoff-start-small endpoints-start-small \
+    baseline-small signoff-baseline-small endpoints-baseline-small recover-small leakage-small noedit-small \
+    link-result-small signoff-result-small endpoints-result-small signoff-noedit-small endpoints-noedit-small judge-small
 
 # $(1) root
 define e2e_chain
 $(call chain_step,$(1),engine,$(E2E_ENGINE_CORES),,engine)
 $(call chain_step,$(1),start-small,$(E2E_START_CORES),,start-small)
-$(call chain_step,$(1),activity-small,$(E2E_SIGNOFF_CORES),start-small,$(STEP_ACTIVITY_ROOT)/linkctl_small/start/signoff/report.json)
-$(call chain_step,$(1),signoff-start-small,$(E2E_SIGNOFF_CORES),start-small,$(E2E_JUDGE_ROOT)/linkctl_small/start/signoff/report.json)
+$(call chain_step,$(1),link-start-small,1,start-small,$(E2E_JUDGE_ROOT)/linkctl_small/start/layout/linked)
+$(call chain_step,$(1),activity-small,$(E2E_SIGNOFF_CORES),link-start-small,$(STEP_ACTIVITY_ROOT)/linkctl_small/start/signoff/report.json)
+$(call chain_step,$(1),signoff-start-small,$(E2E_SIGNOFF_CORES),link-start-small,$(E2E_JUDGE_ROOT)/linkctl_small/start/signoff/report.json)
 $(call chain_step,$(1),endpoints-start-small,$(E2E_SIGNOFF_CORES),signoff-start-small,$(call e2e_endpoints,start))
 $(call chain_step,$(1),baseline-small,$(E2E_BASELINE_CORES),start-small,$(E2E_JUDGE_ROOT)/linkctl_small/baseline/layout/linked)
 $(call chain_step,$(1),signoff-baseline-small,$(E2E_BASELINE_CORES),baseline-small,$(E2E_JUDGE_ROOT)/linkctl_small/baseline/signoff/report.json)
@@ -38,7 +41,8 @@ $(call chain_step,$(1),endpoints-baseline-small,$(E2E_BASELINE_CORES),signoff-ba
 $(call chain_step,$(1),recover-small,$(E2E_RECOVER_CORES),engine activity-small,recover-small)
 $(call chain_step,$(1),leakage-small,1,recover-small signoff-start-small,e2e-leakage-small)
 $(call chain_step,$(1),noedit-small,$(E2E_JUDGE_CORES),recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/layout/linked)
-$(call chain_step,$(1),signoff-result-small,$(E2E_SIGNOFF_CORES),recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json)
+$(call chain_step,$(1),link-result-small,1,recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/layout/linked)
+$(call chain_step,$(1),signoff-result-small,$(E2E_SIGNOFF_CORES),link-result-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json)
 $(call chain_step,$(1),endpoints-result-small,$(E2E_SIGNOFF_CORES),signoff-result-small,$(call e2e_endpoints,result))
 $(call chain_step,$(1),signoff-noedit-small,$(E2E_JUDGE_CORES),noedit-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/signoff/report.json)
 $(call chain_step,$(1),endpoints-noedit-small,$(E2E_JUDGE_CORES),signoff-noedit-small,$(call e2e_endpoints,noedit))

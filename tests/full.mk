@@ -33,21 +33,25 @@ full_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl),$(foreach corner,$(JUDGE_
 # its own on a layout gets a step of its own here, needing that layout's step.
 FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noedit
 
-FULL_STEPS = engine start activity signoff-start endpoints-start baseline signoff-baseline endpoints-baseline \
-    recover signoff-result endpoints-result noedit signoff-noedit endpoints-noedit judge \
+# Several steps read the start's and the result's linked layouts, so each is linked by a
+# step of its own before them, and never by two makes at once.
+FULL_STEPS = engine start link-start activity signoff-start endpoints-start baseline signoff-baseline endpoints-baseline \
+    recover link-result signoff-result endpoints-result noedit signoff-noedit endpoints-noedit judge \
     noedit2 signoff-noedit2 endpoints-noedit2 noise engine-threads
 
 # STEPS
 $(eval $(call chain_step,$(FULL_ROOT),engine,$(FULL_ENGINE_CORES),,engine))
 $(eval $(call chain_step,$(FULL_ROOT),start,$(FULL_START_CORES),,start))
-$(eval $(call chain_step,$(FULL_ROOT),activity,$(FULL_RECOVER_CORES),start,$(STEP_ACTIVITY_ROOT)/linkctl/start/signoff/report.json))
-$(eval $(call chain_step,$(FULL_ROOT),signoff-start,$(FULL_SIGNOFF_CORES),start,$(FULL_JUDGE_ROOT)/linkctl/start/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),link-start,1,start,$(FULL_JUDGE_ROOT)/linkctl/start/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),activity,$(FULL_RECOVER_CORES),link-start,$(STEP_ACTIVITY_ROOT)/linkctl/start/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-start,$(FULL_SIGNOFF_CORES),link-start,$(FULL_JUDGE_ROOT)/linkctl/start/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-start,$(FULL_SIGNOFF_CORES),signoff-start,$(call full_endpoints,start)))
 $(eval $(call chain_step,$(FULL_ROOT),baseline,$(FULL_BASELINE_CORES),start,$(FULL_JUDGE_ROOT)/linkctl/baseline/layout/linked))
 $(eval $(call chain_step,$(FULL_ROOT),signoff-baseline,$(FULL_BASELINE_CORES),baseline,$(FULL_JUDGE_ROOT)/linkctl/baseline/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-baseline,$(FULL_BASELINE_CORES),signoff-baseline,$(call full_endpoints,baseline)))
 $(eval $(call chain_step,$(FULL_ROOT),recover,$(FULL_RECOVER_CORES),engine activity,recover))
-$(eval $(call chain_step,$(FULL_ROOT),signoff-result,$(FULL_SIGNOFF_CORES),recover,$(FULL_JUDGE_ROOT)/linkctl/result/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),link-result,1,recover,$(FULL_JUDGE_ROOT)/linkctl/result/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-result,$(FULL_SIGNOFF_CORES),link-result,$(FULL_JUDGE_ROOT)/linkctl/result/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-result,$(FULL_SIGNOFF_CORES),signoff-result,$(call full_endpoints,result)))
 $(eval $(call chain_step,$(FULL_ROOT),noedit,$(FULL_RECOVER_CORES),recover,$(FULL_JUDGE_ROOT)/linkctl/noedit/layout/linked))
 $(eval $(call chain_step,$(FULL_ROOT),signoff-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),noedit,$(FULL_JUDGE_ROOT)/linkctl/noedit/signoff/report.json))
