@@ -91,4 +91,4 @@ Together these explain at most about 300 s of the 1,797 s between 8401868 and 6b
 
 Against the old order, the tool no longer waits for the whole signoff run of the start, the baseline no longer holds up the steps after the tool, the baseline's and the start's signoff runs and endpoint dumps are done beside the tool instead of in the judge, and the Tcl tests no longer hold up the end-to-end chain. The longest path is the stock flow, the activity run, the tool, the no-edit reroute, its signoff run, its endpoint dumps and the judge. On the figures recorded for an idle-to-light load (stock flow 1,148 s, tool 737 s on 8 cores, no-edit reroute 401 s, a signoff run of about 150 s with LVS, about 30 s of dumps) that is about 2,470 s plus the activity run, against about 2,810 s for the old order on the same figures. At a load average of 24, signoff's power check alone took 85 s on 2 cores on the reduced start, where the whole signoff run beside it took 238 s, and the two wrote byte-identical activity files. With the activity run the longest path comes to about 2,550 s (43 minutes) on an idle machine. Whatever a new judge bar runs on the result, beside the no-edit reroute, keeps off that path while it takes less than about 550 s.
 
-`make test` has not yet run under this schedule, so the figures above are a forecast. `make e2e-small` was started on its steps with a copy of the reduced start built at 2b4ea81 (3,947 s on 6 cores at a load of 25 to 30, against 1,049 to 1,249 s recorded), at a load of 25 to 47 from the other work on the machine.
+`make test` has not yet run under this schedule, so the figures above are a forecast. `make e2e-small` was started on its steps (before the link steps were added) with a copy of the reduced start built at 2b4ea81 (3,947 s on 6 cores at a load of 25 to 30, against 1,049 to 1,249 s recorded), on 1 to 4 cores a step at a load of 21 to 47 from the other work on the machine. The start's signoff run took 1,271 s on 1 core and its endpoint dumps 236 s, and the tool 2,272 s on 4 cores (its routed round 1,498 s, against 357 s recorded). The tool read the activity of the power-check run, and its start leakage agreed with signoff's within -0.004%. The no-edit reroute, the baseline and the rest of the chain had not ended when this record was written.
