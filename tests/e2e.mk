@@ -14,6 +14,8 @@ E2E_ENGINE_CORES ?= 2
 E2E_RECOVER_CORES ?= 7
 E2E_BASELINE_CORES ?= 4
 E2E_SIGNOFF_CORES ?= 2
+# the result's signoff run carries DRC and equivalence, and the deck on the changed windows follows it
+E2E_RESULT_CORES ?= 4
 # the no-edit reroute, its signoff run and its endpoint dumps, on the tool's cores
 E2E_JUDGE_CORES ?= 7
 
@@ -25,7 +27,8 @@ e2e_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl_small),$(foreach corner,$(J
 # step of its own before them, and never by two makes at once.
 E2E_STEPS = engine start-small link-start-small activity-small signoff-start-small endpoints-start-small \
     baseline-small signoff-baseline-small endpoints-baseline-small recover-small leakage-small noedit-small \
-    link-result-small signoff-result-small endpoints-result-small signoff-noedit-small endpoints-noedit-small judge-small
+    link-result-small signoff-result-small endpoints-result-small signoff-noedit-small endpoints-noedit-small \
+    drc-clips-small drc-windows-small judge-small
 
 # $(1) root
 define e2e_chain
@@ -42,11 +45,13 @@ $(call chain_step,$(1),recover-small,$(E2E_RECOVER_CORES),engine activity-small,
 $(call chain_step,$(1),leakage-small,1,recover-small signoff-start-small,e2e-leakage-small)
 $(call chain_step,$(1),noedit-small,$(E2E_JUDGE_CORES),recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/layout/linked)
 $(call chain_step,$(1),link-result-small,1,recover-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/layout/linked)
-$(call chain_step,$(1),signoff-result-small,$(E2E_SIGNOFF_CORES),link-result-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json)
+$(call chain_step,$(1),signoff-result-small,$(E2E_RESULT_CORES),link-result-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/signoff/report.json)
 $(call chain_step,$(1),endpoints-result-small,$(E2E_SIGNOFF_CORES),signoff-result-small,$(call e2e_endpoints,result))
 $(call chain_step,$(1),signoff-noedit-small,$(E2E_JUDGE_CORES),noedit-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/signoff/report.json)
 $(call chain_step,$(1),endpoints-noedit-small,$(E2E_JUDGE_CORES),signoff-noedit-small,$(call e2e_endpoints,noedit))
-$(call chain_step,$(1),judge-small,1,leakage-small endpoints-start-small endpoints-baseline-small endpoints-result-small endpoints-noedit-small,judge-small)
+$(call chain_step,$(1),drc-clips-small,$(E2E_SIGNOFF_CORES),link-start-small,drc-clips-small)
+$(call chain_step,$(1),drc-windows-small,$(E2E_RESULT_CORES),link-result-small drc-clips-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/drc_windows/summary.tsv)
+$(call chain_step,$(1),judge-small,1,leakage-small endpoints-start-small endpoints-baseline-small endpoints-result-small endpoints-noedit-small drc-windows-small,judge-small)
 endef
 
 $(eval $(call e2e_chain,$(E2E_ROOT)))

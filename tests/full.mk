@@ -13,8 +13,8 @@ FULL_RECOVER_ROOT = $(or $(RECOVER_ROOT),build/recover)
 # baseline and its signoff run, and the start's and the result's signoff runs, take the rest
 # beside them. The stock power recovery of the baseline runs on one thread, so the baseline
 # gets the fewest cores.
-# The frozen start was built on 12 cores, and the detailed router's result depends on its
-# thread count, so the stock flow keeps that count.
+# The start frozen in runs/linkctl-start was built on 12 cores. The stock flow keeps that
+# count, because only placement and the tree have been shown not to depend on it.
 FULL_START_CORES ?= 12
 FULL_ENGINE_CORES ?= 2
 FULL_RECOVER_CORES ?= 9
@@ -31,12 +31,12 @@ full_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl),$(foreach corner,$(JUDGE_
 
 # The judge reads these, and the steps after it start with it. A bar that needs a run of
 # its own on a layout gets a step of its own here, needing that layout's step.
-FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noedit
+FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noedit drc-windows
 
 # Several steps read the start's and the result's linked layouts, so each is linked by a
 # step of its own before them, and never by two makes at once.
 FULL_STEPS = engine start link-start activity signoff-start endpoints-start baseline signoff-baseline endpoints-baseline \
-    recover link-result signoff-result endpoints-result noedit signoff-noedit endpoints-noedit judge \
+    recover link-result signoff-result endpoints-result noedit signoff-noedit endpoints-noedit drc-clips drc-windows judge \
     noedit2 signoff-noedit2 endpoints-noedit2 noise engine-threads
 
 # STEPS
@@ -56,6 +56,8 @@ $(eval $(call chain_step,$(FULL_ROOT),endpoints-result,$(FULL_SIGNOFF_CORES),sig
 $(eval $(call chain_step,$(FULL_ROOT),noedit,$(FULL_RECOVER_CORES),recover,$(FULL_JUDGE_ROOT)/linkctl/noedit/layout/linked))
 $(eval $(call chain_step,$(FULL_ROOT),signoff-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),noedit,$(FULL_JUDGE_ROOT)/linkctl/noedit/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),signoff-noedit,$(call full_endpoints,noedit)))
+$(eval $(call chain_step,$(FULL_ROOT),drc-clips,$(FULL_SIGNOFF_CORES),link-start,drc-clips))
+$(eval $(call chain_step,$(FULL_ROOT),drc-windows,$(FULL_SIGNOFF_CORES),link-result drc-clips,$(FULL_JUDGE_ROOT)/linkctl/result/drc_windows/summary.tsv))
 $(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
 
 # AFTER THE JUDGE
