@@ -161,3 +161,18 @@ Three attempts have now missed the six minutes. The best figure stays 1,049 s (3
 ## Global route in a session of its own
 
 With global route started in a new OpenROAD session (`flow/linkctl/run.sh`, the change that rebuilt the full-size frozen start, runs/linkctl-release), the reduced start was built again on 3 cores beside the full-size runs (2,912 s). signoff measured setup at SS +1.5 ps in both modes, hold at FF +6.2 ps, 13.44 uW of standard-cell leakage at FF and 8,292 cells (45.5% LVT or SLVT), against +5.6 ps, +7.0 ps, 13.64 uW and 8,283 cells in one session. `make e2e-small` on it passed every bar of the judge: 7.823 uW after the tool, 41.8% below the start, against the baseline's 12.51 uW, with signoff's routing and LVS checks passing and cell area 0.76% lower.
+
+## Crossings bounded to the lesser func period
+
+At 2b4ea81 every crossing between the core domain and a line clock is bounded to the lesser of the two func periods (550 ps on the reduced block), where the tx-to-core and rx-to-core crossings had been bounded to the core period (650 ps). The reduced start was built again with `make start-small LINKCTL_SMALL_CORES=6` on a machine at a load average of 25 to 45 (3,924 s: tree 527 s, global route 2,221 s, detailed route 980 s), and judged by signoff's whole configuration.
+
+| figure (signoff) | global route in its own session (d2a69c8) | crossings at 550 ps (2b4ea81) |
+|---|---|---|
+| setup at SS, func | +1.5 ps | -1.8 ps, 2 endpoints, TNS -3.3 ps |
+| setup at SS, lowrate | +1.5 ps | +1.5 ps |
+| hold, worst at FF | +6.2 ps | +11.4 ps (func), +15.3 ps (lowrate) |
+| standard-cell leakage at FF | 13.44 uW | 14.12 uW |
+| cells | 8,292 | 8,396 |
+| LVT or SLVT | 45.5% | 46.2% |
+
+Every check of signoff but the slack check passes. The start misses setup at SS by 0.3% of the 550 ps period, within the 5% that a start may miss, so it stays a qualifying start. Its standard-cell leakage at FF rose by 0.68 uW (5.1%). Which of the stock flow's steps spent it was not looked into.
