@@ -1,0 +1,359 @@
+tympanum-pwr user guide
+=======================
+
+tympanum-pwr takes a block that the stock flow has routed and lowers its standard-cell leakage at the fast corner, while setup and hold hold in every mode at both corners. It changes cells only. A cell can take a higher threshold voltage in the same footprint (a swap), a smaller drive of the same function (a resize), or be removed where it is a buffer, a hold cell or an inverter pair. Resizes and removals are made first and the block is rerouted around them. The swaps are then chosen again on the rerouted and extracted wires, and applied last with no reroute after them.
+
+The tool is a Tcl package that runs inside OpenROAD and a C++ engine that runs as a separate program. A run is one Tcl command. It reads the start database and never writes it, and everything that it makes goes into a new output folder. A state that has not been rerouted, extracted and timed again is never written as the result. The tool specification (Inputs, One run, Report) is the authority on what a run does, and this guide is the block owner's view of it.
+
+The tool's own figures are no sign-off. We judge every result in a fresh process with signoff and OpenSTA, as described under Judging the result.
+
+
+What the block must provide
+---------------------------
+
+The start is the stock flow's routed block with its repair steps and power recovery on, and all three Vt flavours allowed. The tool knows nothing about a block beyond these inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - input
+     - option
+     - notes
+   * - routed database
+     - ``-odb``
+     - The flow's ``6_final.odb``, routed with no open net. It is only read.
+   * - gate-level Verilog
+     - ``-verilog``
+     - Written from that database (``6_final.v``). It must match the database, supply ports aside. Without it the comparison is skipped.
+   * - one SDC for each mode
+     - ``-mode {NAME FILE}``, once for each mode
+     - Every object name must match the design. The derates come from the SDC (the test blocks use 5% early and late, on cells and nets). Leakage is taken in the first mode given.
+   * - Liberty
+     - ``-corner {NAME ROLE FILE ...}``, once for each corner
+     - ROLE is ``slow`` or ``fast``, and one corner of each role is needed. The files are the RVT, LVT and SLVT libraries of that corner and the macros' views. Every instance with signal pins needs a view at every corner. Taps, fillers and decaps have none and are exempt.
+   * - parasitics
+     - ``-spef {CORNER FILE}``, optional
+     - Without them the tool extracts a saved copy of the block with OpenRCX in a process of its own, with the rules of ``-rcx_rules`` (default ``rcx_patterns.rules`` in the platform folder).
+   * - platform folder
+     - ``-platform_dir``
+     - ``$FLOW_HOME/platforms/asap7``: LEF, RC rules, KLayout technology and layer map, fill and tap masters.
+   * - activity
+     - ``-activity FILE``, ``-activity_scope SCOPE``, optional
+     - VCD or SAIF (by extension, optionally gzipped), or signoff's ``activity/activity.tcl``. Leakage in ASAP7 depends on the input state, so the activity should be the workload that the leakage is judged on. Without it OpenSTA's default activity is used.
+   * - dont-use and dont-touch
+     - ``-dont_use``, ``-dont_touch``, optional
+     - Glob patterns of masters and of instance names. The dont-use default is the platform's ``DONT_USE_CELLS`` from its ``config.mk``, which leaves out any patterns that a block's own configuration adds, so give those here.
+
+No signoff configuration is needed by the tool itself. It is needed to judge the result, and the test blocks' configurations are in ``signoff/``.
+
+
+Running it
+----------
+
+Build the engine once, from the repository's root::
+
+    export FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk
+    make engine
+
+The engine is written to ``build/engine/tympanum-engine``, where the Tcl layer finds it. ``-engine`` or the variable ``TYMPANUM_ENGINE`` names another one.
+
+**The command.** A run is one call of ``tympanum::recover`` in a fresh OpenROAD process. A script for a block of two modes with one memory (``run.tcl``)::
+
+    source /path/to/tympanum-pwr/tcl/tympanum.tcl
+    set platform /opt/orfs/flow/platforms/asap7
+    set lib $platform/lib/NLDM
+    tympanum::recover -odb results/6_final.odb -verilog results/6_final.v \
+        -mode {func func.sdc} -mode {lowrate lowrate.sdc} \
+        -corner [list slow slow {*}[glob $lib/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*] $lib/fakeram7_256x32.lib] \
+        -corner [list fast fast {*}[glob $lib/asap7sc7p5t_*_{R,L,SL}VT_FF_nldm_2*] $lib/fakeram7_256x32.lib] \
+        -activity activity.vcd.gz -activity_scope tb/dut \
+        -platform_dir $platform -threads 8 -out recover_out
+
+and it is run with::
+
+    openroad -no_init -no_splash -exit run.tcl
+
+The output folder must not exist. The run prints a line for every step with its wall time, and ends with the report in ``recover_out/report.txt``.
+
+**Under the block's ORFS configuration.** ``flow/recover.tcl`` makes the same call from the variables that ORFS sets: the Liberty lists (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``), ``RCX_RULES``, ``DONT_USE_CELLS`` and ``PLATFORM_DIR``. It takes the rest from ``RECOVER_START`` (the folder of ``6_final.odb`` and ``6_final.v``), ``RECOVER_MODES`` (pairs of mode and SDC), ``RECOVER_OUT``, and optionally ``RECOVER_ACTIVITY``, ``RECOVER_ACTIVITY_SCOPE``, ``RECOVER_THREADS``, ``RECOVER_ROUNDS``, ``RECOVER_PASSES`` and ``RECOVER_ENGINE``. It runs through ORFS's ``run`` target::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/config.mk NUM_CORES=8 \
+        WORK_HOME=$PWD/recover_flow RUN_SCRIPT=/path/to/tympanum-pwr/flow/recover.tcl \
+        RECOVER_START=$PWD/results RECOVER_MODES="func $PWD/func.sdc lowrate $PWD/lowrate.sdc" \
+        RECOVER_OUT=$PWD/recover_out run
+
+**The test blocks.** ``make recover`` and ``make recover-small`` run the tool in this way on the full-size and the reduced linkctl. Each reads signoff's activity of its start, so the start's signoff run comes first. On the reduced block, from a clean checkout::
+
+    make engine
+    make start-small LINKCTL_SMALL_CORES=4
+    make build/judge/linkctl_small/start/signoff/report.json JUDGE_CORES=4
+    make recover-small RECOVER_CORES=4
+
+The result is in ``build/recover/linkctl_small``, and the log of the run in ``build/recover/flow/linkctl_small/logs``.
+
+
+Options
+-------
+
+Every command of the package takes the options below. ``-odb``, ``-platform_dir`` and ``-out`` are required, and so are at least one ``-mode`` and a slow and a fast ``-corner``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - option
+     - default
+     - meaning
+   * - ``-threads N``
+     - 8
+     - engine threads, and the number of timing and extraction processes run side by side
+   * - ``-passes N``
+     - 1
+     - passes over the block. A second starts only when the first saved more than 2% of the start's leakage. Two passes have not been run on a test block.
+   * - ``-rounds N``
+     - 2
+     - routed rounds in a pass at most. A round that is not kept reverts the changes that broke checks and routes again.
+   * - ``-swap_margin PS``
+     - 6.5
+     - slack that a swap must leave above each check's floor, for the engine's error against OpenSTA
+   * - ``-route_margin_setup PS``, ``-route_margin_hold PS``
+     - 10, 5
+     - slack that a resize or removal must leave in its fan-out, for the reroute
+   * - ``-electrical_margin F``
+     - 0.10
+     - fraction below each slew, capacitance and fanout limit that a physical change must keep
+   * - ``-noise PS``
+     - 3
+     - how much a setup check that failed at the start, and each scene's WNS and TNS, may fall after a reroute
+   * - ``-rcx_rules FILE``
+     - the platform's
+     - OpenRCX rules used where no SPEF is given, and for every extraction after a change
+   * - ``-engine FILE``
+     - ``build/engine/tympanum-engine``
+     - the engine program
+   * - ``-changes FILE``
+     - none
+     - the change list, for ``tympanum::replay``
+   * - ``-nets FILE``
+     - none
+     - the nets to reroute, for ``tympanum::noedit``
+
+The margins' defaults were set from measured errors on the test blocks (tool specification, Margins). A smaller margin costs swap waves and reverts, not correctness, because every change is timed again before it is kept. Other commands of the package:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - command
+     - does
+   * - ``tympanum::check``
+     - the input check alone
+   * - ``tympanum::export``
+     - the input check and the export folder (in ``OUT/export``)
+   * - ``tympanum::replay -changes FILE``
+     - applies a change list (Replaying a change list)
+   * - ``tympanum::noedit -nets FILE``
+     - reroutes the listed nets with no cell changed, for the judge's no-edit run
+
+The engine can be run on its own on an export folder, which is how its errors and margins are measured. ``tympanum-engine`` with no command prints its commands, and the tool specification (Engine) gives every option. Its ``optimize`` defaults to a 2 ps swap margin for its tests, and the Tcl layer always passes its own margins.
+
+
+Time and memory
+---------------
+
+At about 45,000 cells (the full-size linkctl, 48,369 cells and twelve memories) a run with one pass and one kept routed round took the times below, on 10 threads of a 15-core machine shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - step
+     - fourth run
+     - fifth run
+   * - load, input check, export
+     - 366 s
+     - 354 s
+   * - engine, physical set
+     - 50 s
+     - 51 s
+   * - routed round: edit, legalize, reroute of 1,832 nets
+     - 1,461 s
+     - 1,217 s
+   * - routed round: export and comparison
+     - 450 s
+     - 452 s
+   * - engine, swap set
+     - 84 s, 3,222 MB
+     - 99 s, 3,212 MB
+   * - swap waves and final check
+     - 470 s and 512 s
+     - 520 s, 606 s and 667 s
+   * - whole run
+     - 3,469 s
+     - 4,122 s
+
+Both runs are recorded in runs/linkctl-recover. The release run of ``make full`` (runs/linkctl-release), on a rebuilt start and a loaded machine, took 6,179 s on 10 threads. A run with two routed rounds and three swap waves took about 2 hours (second run, runs/linkctl-recover).
+
+The OpenROAD session peaked at 15.4 GB of resident memory in the second run (runs/linkctl-recover). The engine needs at most 3.3 GB for the swap set and 1.7 GB for the physical set. The scene processes' memory was not recorded at this size. Eight engine threads were 2.3 to 2.7 times as fast as one.
+
+
+Reading the results
+-------------------
+
+The output folder holds the result and the records of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - holds
+   * - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+     - the edited and rerouted block
+   * - ``spef/CORNER.spef``
+     - its parasitics at each corner
+   * - ``report.txt``
+     - figures before and after, changes by kind, each round's result and each step's wall time
+   * - ``figures.tsv``
+     - the same figures for scripts
+   * - ``left_alone.tsv``
+     - every candidate that was not changed, and every change given up, with its reason
+   * - ``changes.tcl``
+     - the kept changes, in the order applied
+   * - ``rerouted_nets.txt``, ``clock_nets.txt``
+     - the nets that the run rerouted and the clock nets that it held, for the no-edit run
+   * - ``export_*``, ``engine_*``, ``pass*``, ``work``
+     - the export and engine folders of each step, kept for diagnosis
+
+**report.txt.** The figures come first, with the start and the result side by side for each scene. ``leakage_pw`` is the standard-cell leakage in the first mode at the fast corner. ``setup_wns`` and ``setup_tns`` are taken over failing checks only, so a scene that meets setup shows 0. ``setup_worst`` and ``hold_worst`` are the least slack of any check, and the ``*_violations`` rows count pins over a slew, capacitance or fanout limit. ``area_um2`` is the standard-cell area. Then come the kept changes by kind, the count of changes reverted and of candidates left alone, and a line for each routed round::
+
+    pass1_round1: clean route 1, 0 broken checks, 0 electrical, 0 changes blamed,
+      0 clock nets rewired, 187 clock arrivals moved, kept, 2 checks left to the swap round
+
+A round is kept when its route is clean and no broken check is traced to one of its changes. Clock arrivals that moved by more than 1 ps are reported and do not refuse a round, because each check on those clocks is still compared. The checks left to the swap round are the obligations that it repairs first. The last lines give each step's wall time.
+
+**figures.tsv** has the columns figure, scene, start and result, with the names above.
+
+**left_alone.tsv** has the columns inst, master, reason and detail, one row for every candidate that is not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reason
+     - meaning
+   * - dont_touch
+     - set in the database or by ``-dont_touch``
+   * - clock
+     - the cell is on the clock network, or is a register, latch or clock gate
+   * - macro_pin
+     - the cell drives or is driven by a macro pin
+   * - port_buffer
+     - the buffer is a port's own buffer
+   * - no_option
+     - no allowed master of its family saves leakage
+   * - no_slack
+     - the check named in the detail, in the named scene, has no room for the change
+   * - electrical
+     - a slew, capacitance or fanout limit would break, or is within the margin at the start
+   * - area
+     - the change would push total area over the start
+   * - reverted
+     - the change was made and given up. The detail gives the change and why, for example ``swap to X, reverted: setup at PIN in func_slow``.
+
+A long list of ``no_slack`` rows on one check points at a path that the start leaves tight, which holds its whole fan-in where it is.
+
+**changes.tcl** is Tcl with one command for each kept change, physical changes first, then swaps and repairs. Its first line names the start that it was made on. ::
+
+    tympanum::change resize        INST FROM TO -sig SIG
+    tympanum::change remove_buffer INST MASTER -net NET -sig SIG
+    tympanum::change remove_pair   INST INST2 -sig SIG
+    tympanum::change swap          INST FROM TO -sig SIG
+    tympanum::change vt_lower      INST FROM TO -sig SIG -check CHECK
+
+``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair and names the check that it mends. The signature ``SIG`` is a hash of the cell's function and of the registers and ports that bound its cone within four levels each way (tool specification, Change list), so a line can find its cell again after the gates are renamed. The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
+
+
+Replaying a change list
+-----------------------
+
+``tympanum::replay`` applies a change list to a block and takes it through the same checks as a run. The physical lines are matched on the block, applied and rerouted in a routed round, and the swap lines are then matched on the round's result, applied and final-checked. It takes the options of ``tympanum::recover`` and ``-changes``. Give it the same modes, corners, activity, dont-use list and margins as the run that made the list. Under the block's ORFS configuration, a script like this one (``replay.tcl``) does it::
+
+    source /path/to/tympanum-pwr/tcl/tympanum.tcl
+    set start $::env(REPLAY_START)
+    set options [list -odb $start/6_final.odb -verilog $start/6_final.v \
+        -corner [list slow slow {*}$::env(SLOW_LIB_FILES)] -corner [list fast fast {*}$::env(FAST_LIB_FILES)] \
+        -rcx_rules $::env(RCX_RULES) -dont_use $::env(DONT_USE_CELLS) -platform_dir $::env(PLATFORM_DIR) \
+        -threads 4 -rounds 1 -changes $::env(REPLAY_CHANGES) -out $::env(REPLAY_OUT)]
+    foreach {mode sdc} $::env(REPLAY_MODES) {
+        lappend options -mode [list $mode $sdc]
+    }
+    if {[info exists ::env(REPLAY_ACTIVITY)]} {
+        lappend options -activity $::env(REPLAY_ACTIVITY)
+    }
+    tympanum::replay {*}$options
+
+run through ORFS's ``run`` target as above, with ``RUN_SCRIPT`` naming it and ``REPLAY_START``, ``REPLAY_MODES``, ``REPLAY_CHANGES``, ``REPLAY_OUT`` and ``REPLAY_ACTIVITY`` set on the make command line.
+
+On the start that the list was made on, replay gives the run's netlist. On a new netlist drop, synthesis renumbers gates and nets, so a line applies only to the one instance of the line's master whose signature equals the line's. Where several match, the line's instance name decides. ``changes.tcl`` in the output folder lists what was applied, and ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) lists every line that was not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reason
+     - meaning
+   * - vanished
+     - no instance has the line's signature
+   * - master_changed
+     - instances with the signature exist, but of another master than the line's ``FROM``
+   * - ambiguous
+     - several instances of the master have the signature, and none has the line's name
+
+Replay makes no new choices. The specification has a normal engine pass follow a replay on a new drop, with floors from the drop's own start, and the command does not run it yet. To recover more on a drop, run ``tympanum::recover`` on the replayed block.
+
+
+When it stops or gives changes up
+---------------------------------
+
+**Bad input.** The input check runs before anything is written. On bad input the run stops with one message that begins ``tympanum:``, the Tcl command returns an error, and the output folder holds only ``report.txt`` with that message. The start is never changed. The common causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - message
+     - what to do
+   * - ``output folder ... already exists``
+     - give a new ``-out``, or remove the old folder
+   * - ``N signal nets have no wires``, ``the block is not routed``
+     - give the routed ``6_final.odb``, not an earlier stage
+   * - ``N master and corner pairs have no Liberty view``
+     - add the missing library, often a macro's, to that ``-corner``
+   * - ``SDC ... names objects that are not in the design``
+     - the SDC was written for another netlist, or a name changed in synthesis
+   * - ``the database does not match ...v``
+     - give the Verilog that was written from the same database
+   * - ``SPEF ... does not match the database``
+     - the SPEF is from another stage, so give the right one or none
+   * - ``activity file ... leaves N standard-cell inputs without activity``
+     - the activity is of another netlist, or ``-activity_scope`` is wrong
+   * - ``tympanum-engine is not found``
+     - ``make engine``, or give ``-engine``
+   * - ``the engine refused its input: ...``
+     - an export or Liberty problem that the engine names, such as a pin capacitance that differs from OpenSTA's
+
+A failure that is not bad input (a crash of a tool, a failed route) also ends with the error in ``report.txt``, and the work folders are kept for diagnosis.
+
+**Reverted changes.** After each routed round and each swap wave every check is compared with the start. A hold check is broken when it falls below the lesser of its start slack and zero, a setup check that met when it fails, and a setup check that failed when it falls by more than ``-noise``. A broken check is traced along its worst path, and the changes on it are reverted. Their rows in ``left_alone.tsv`` carry the reason ``reverted`` and the check in the detail. A broken check with no physical change on its path is left to the swap round, which repairs it with Vt lowerings on the path (``vt_lower`` lines). A run with many reverts is normal on a first run of a block, and only the kept changes count.
+
+**Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. The detail of each change given up names the cause, for example ``reverted: the checkpoint fails the final check on a path with no swap``. A run that ends with less saving than expected has usually fallen back, which ``report.txt`` and the step lines show.
+
+**No state passes.** If even the start fails the final check, the run stops with ``no state passes the final check, the start included`` and writes no result. This means that the tool does not time the start as its own checks expect, usually an SDC or parasitics that differ from the stock flow's, so check the inputs first.
+
+
+Judging the result
+------------------
+
+A result is judged by other tools in fresh processes. ``make judge`` (``make judge-small`` on the reduced block) runs signoff on the start, the result, the baseline (the stock tools' own post-route power recovery) and a no-edit reroute of ``rerouted_nets.txt``, dumps every endpoint's slack with a fresh OpenSTA for each scene, and prints a line for each bar with its figure and ``PASS`` or ``FAIL``. ``make e2e-small`` runs the whole chain on the reduced block as CI does. The bars are those of the tool specification (Judging).
