@@ -56,7 +56,7 @@ Build the engine once, from the repository's root::
     export FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk
     make engine
 
-The engine is written to ``build/engine/tympanum-engine``, where the Tcl layer finds it. ``-engine`` or the variable ``TYMPANUM_ENGINE`` names another one.
+``JOBS`` sets the number of compile jobs (8 by default). The engine is written to ``build/engine/tympanum-engine``, where the Tcl layer finds it. ``-engine`` or the variable ``TYMPANUM_ENGINE`` names another one.
 
 **The command.** A run is one call of ``tympanum::recover`` in a fresh OpenROAD process. A script for a block of two modes with one memory (``run.tcl``)::
 
@@ -79,9 +79,11 @@ The output folder must not exist. The run prints a line for every step with its 
 **Under the block's ORFS configuration.** ``flow/recover.tcl`` makes the same call from the variables that ORFS sets: the Liberty lists (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``), ``RCX_RULES``, ``DONT_USE_CELLS`` and ``PLATFORM_DIR``. It takes the rest from ``RECOVER_START`` (the folder of ``6_final.odb`` and ``6_final.v``), ``RECOVER_MODES`` (pairs of mode and SDC), ``RECOVER_OUT``, and optionally ``RECOVER_ACTIVITY``, ``RECOVER_ACTIVITY_SCOPE``, ``RECOVER_THREADS``, ``RECOVER_ROUNDS``, ``RECOVER_PASSES`` and ``RECOVER_ENGINE``. It runs through ORFS's ``run`` target::
 
     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/config.mk NUM_CORES=8 \
-        WORK_HOME=$PWD/recover_flow RUN_SCRIPT=/path/to/tympanum-pwr/flow/recover.tcl \
-        RECOVER_START=$PWD/results RECOVER_MODES="func $PWD/func.sdc lowrate $PWD/lowrate.sdc" \
-        RECOVER_OUT=$PWD/recover_out run
+        WORK_HOME=$PWD/recover_flow RUN_LOG_NAME_STEM=recover \
+        RUN_SCRIPT=/path/to/tympanum-pwr/flow/recover.tcl RECOVER_START=$PWD/results \
+        RECOVER_MODES="func $PWD/func.sdc lowrate $PWD/lowrate.sdc" RECOVER_OUT=$PWD/recover_out run
+
+``WORK_HOME`` is a scratch folder for ORFS, and the log goes to ``logs/asap7/DESIGN/base/recover.log`` under it. The asap7 platform sets ``DONT_USE_CELLS`` itself, so a block that adds patterns of its own does so on make's command line (``"DONT_USE_CELLS=..."``), and the same must be given here.
 
 **The test blocks.** ``make recover`` and ``make recover-small`` run the tool in this way on the full-size and the reduced linkctl. Each reads signoff's activity of its start, so the start's signoff run comes first. On the reduced block, from a clean checkout::
 
@@ -226,7 +228,7 @@ The output folder holds the result and the records of the run.
    * - ``export_*``, ``engine_*``, ``pass*``, ``work``
      - the export and engine folders of each step, kept for diagnosis
 
-**report.txt.** The figures come first, with the start and the result side by side for each scene. ``leakage_pw`` is the standard-cell leakage in the first mode at the fast corner. ``setup_wns`` and ``setup_tns`` are taken over failing checks only, so a scene that meets setup shows 0. ``setup_worst`` and ``hold_worst`` are the least slack of any check, and the ``*_violations`` rows count pins over a slew, capacitance or fanout limit. ``area_um2`` is the standard-cell area. Then come the kept changes by kind, the count of changes reverted and of candidates left alone, and a line for each routed round::
+**report.txt.** The figures come first, with the start and the result side by side for each scene, in ps, pW and um2. ``leakage_pw`` is the standard-cell leakage in the first mode at the fast corner. ``setup_wns``, ``setup_tns``, ``hold_wns`` and ``hold_tns`` are taken over failing checks only, so a scene that meets them shows 0. ``setup_worst`` and ``hold_worst`` are the least slack of any check, and the ``slew_violations``, ``cap_violations`` and ``fanout_violations`` rows count pins over a limit. ``area_um2`` is the standard-cell area. Then come the kept changes by kind, the count of changes reverted and of candidates left alone, and a line for each routed round::
 
     pass1_round1: clean route 1, 0 broken checks, 0 electrical, 0 changes blamed,
       0 clock nets rewired, 187 clock arrivals moved, kept, 2 checks left to the swap round
