@@ -76,7 +76,13 @@ and it is run with::
 
 The output folder must not exist. The run prints a line for every step with its wall time, and ends with the report in ``recover_out/report.txt``.
 
-**Under the block's ORFS configuration.** ``flow/recover.tcl`` makes the same call from the variables that ORFS sets: the Liberty lists (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``), ``RCX_RULES``, ``DONT_USE_CELLS`` and ``PLATFORM_DIR``. It takes the rest from ``RECOVER_START`` (the folder of ``6_final.odb`` and ``6_final.v``), ``RECOVER_MODES`` (pairs of mode and SDC), ``RECOVER_OUT``, and optionally ``RECOVER_ACTIVITY``, ``RECOVER_ACTIVITY_SCOPE``, ``RECOVER_THREADS``, ``RECOVER_ROUNDS``, ``RECOVER_PASSES`` and ``RECOVER_ENGINE``. It runs through ORFS's ``run`` target::
+**Under the block's ORFS configuration.** ``flow/recover.tcl`` makes the same call from the variables of the block's ORFS configuration: ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``, ``RCX_RULES``, ``DONT_USE_CELLS`` and ``PLATFORM_DIR``. The asap7 platform sets the last three. The two Liberty lists are those of a configuration with ``CORNERS = slow fast``, which sets them itself, as the test blocks do (``flow/linkctl/settings.mk``)::
+
+    export CORNERS        = slow fast
+    export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+    export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+The script takes the rest from ``RECOVER_START`` (the folder of ``6_final.odb`` and ``6_final.v``), ``RECOVER_MODES`` (pairs of mode and SDC), ``RECOVER_OUT``, and optionally ``RECOVER_ACTIVITY``, ``RECOVER_ACTIVITY_SCOPE``, ``RECOVER_THREADS``, ``RECOVER_ROUNDS``, ``RECOVER_PASSES`` and ``RECOVER_ENGINE``. It runs through ORFS's ``run`` target::
 
     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/config.mk NUM_CORES=8 \
         WORK_HOME=$PWD/recover_flow RUN_LOG_NAME_STEM=recover \
