@@ -58,17 +58,28 @@ Build the engine once, from the repository's root::
 
 ``JOBS`` sets the number of compile jobs (8 by default). The engine is written to ``build/engine/tympanum-engine``, where the Tcl layer finds it. ``-engine`` or the variable ``TYMPANUM_ENGINE`` names another one.
 
-**The command.** A run is one call of ``tympanum::recover`` in a fresh OpenROAD process. A script for a block of two modes with one memory (``run.tcl``)::
+**The command.** A run is one call of ``tympanum::recover`` in a fresh OpenROAD process. It must read the same Liberty files as the stock flow timed the block with, memories included. We take them from the flow's own configuration, because the platform folder holds more than one edition of some libraries (``asap7sc7p5t_SIMPLE_RVT_FF`` has a ``211120`` and a ``250407`` file) and a glob over it reads both::
+
+    make -s -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/config.mk print-SLOW_LIB_FILES > slow_libs.txt
+    make -s -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/config.mk print-FAST_LIB_FILES > fast_libs.txt
+
+A script for a block of two modes (``run.tcl``)::
 
     source /path/to/tympanum-pwr/tcl/tympanum.tcl
-    set platform /opt/orfs/flow/platforms/asap7
-    set lib $platform/lib/NLDM
+
+    proc flow_list {path} {
+        set channel [open $path]
+        set words [lrange [read $channel] 1 end]
+        close $channel
+        return $words
+    }
+
     tympanum::recover -odb results/6_final.odb -verilog results/6_final.v \
         -mode {func func.sdc} -mode {lowrate lowrate.sdc} \
-        -corner [list slow slow {*}[glob $lib/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*] $lib/fakeram7_256x32.lib] \
-        -corner [list fast fast {*}[glob $lib/asap7sc7p5t_*_{R,L,SL}VT_FF_nldm_2*] $lib/fakeram7_256x32.lib] \
+        -corner [list slow slow {*}[flow_list slow_libs.txt]] \
+        -corner [list fast fast {*}[flow_list fast_libs.txt]] \
         -activity activity.vcd.gz -activity_scope tb/dut \
-        -platform_dir $platform -threads 8 -out recover_out
+        -platform_dir /opt/orfs/flow/platforms/asap7 -threads 8 -out recover_out
 
 and it is run with::
 
