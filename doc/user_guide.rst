@@ -369,7 +369,7 @@ A failure that is not bad input (a crash of a tool, a failed route) also ends wi
 
 **Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. The detail of each change given up names the cause, for example ``reverted: the checkpoint fails the final check on a path with no swap``. A run that ends with less saving than expected has usually fallen back, which ``report.txt`` and the step lines show.
 
-**No state passes.** If even the start fails the final check, the run stops with ``no state passes the final check, the start included`` and writes no result. This means that the tool does not time the start as its own checks expect, usually an SDC or parasitics that differ from the stock flow's, so check the inputs first.
+**No state passes.** If even the start fails the final check, the run stops with ``no state passes the final check, the start included`` and writes no result. The start, extracted and timed afresh, then breaks a check against the export that the run began from. That points at the inputs, for example a SPEF made with other rules than ``-rcx_rules``, which every later extraction uses.
 
 
 Judging the result

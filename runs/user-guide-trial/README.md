@@ -1,0 +1,32 @@
+# Trial of the user guide
+
+We followed doc/user_guide.rst as a block owner new to the tool would, on a clean clone of the guide's branch (`git clone` into an empty folder, empty `build/`), on the small test block tests/cases/tiny and on the reduced linkctl. Every command below ran in the clone with `FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk`, on at most 4 cores of the 15-core machine, which ran a full-size stock flow and other jobs beside it (load average 37 to 41).
+
+The reduced start was not built in the clone. `make start-small` had just rebuilt it from the same sources (2b4ea81, 3,947 s on 6 cores), so we copied its `build/linkctl_small` into the clone with `cp -a` in place of the guide's `make start-small` step. Every other step ran as the guide gives it.
+
+## Steps
+
+| step | command | wall | result |
+|---|---|---|---|
+| engine | `make engine JOBS=4` | 43 s | built |
+| tiny block | `make -C tests/cases/tiny tiny TINY_JOBS=3` | about 8 min | routed |
+| tool on tiny, plain command (first form of the guide) | `openroad -no_init -no_splash -exit run.tcl` | 419 s, 1.58 GB peak | 33.38% below the start, 5 resizes, 73 buffer removals, 104 swaps |
+| tool on tiny, plain command (Liberty lists from the flow) | the same | 265 s, 1.30 GB peak | the same change list and figures |
+| bad input on tiny | the same with the SEQ libraries left out of the fast corner | 25 s | stopped, `report.txt` only |
+| replay on tiny's start | `tympanum::replay -changes recover_out/changes.tcl` with the run's options | 443 s | 78 physical lines and 104 swaps matched, none skipped, netlist and figures equal to the run's |
+| start's signoff run | `make build/judge/linkctl_small/start/signoff/report.json JUDGE_CORES=4` | 221 s | report and activity written (FAIL verdict on the start's own setup slack of -1.8 ps, which the target accepts) |
+| tool on the reduced linkctl | `make recover-small RECOVER_CORES=4` | | |
+| replay on the reduced start | `make -f $FLOW_HOME/Makefile ... RUN_SCRIPT=replay.tcl ... run` | | |
+
+## What the guide got wrong, and the fixes
+
+- The plain command's example read the Liberty files with a glob over the platform folder (`asap7sc7p5t_*_{R,L,SL}VT_FF_nldm_2*`). That folder holds two editions of `asap7sc7p5t_SIMPLE_RVT_FF` (211120 and 250407), and the glob read both, along with the AO and OA libraries that the tiny block's flow leaves out (20.9 s of loading against 1.9 s). On the tiny block the change list and every figure came out the same either way, but the tool then timed with other files than the flow. The guide now takes the lists from the flow's own configuration with ORFS's `print-SLOW_LIB_FILES` and `print-FAST_LIB_FILES`, and the second tiny run used them.
+- The guide said that `flow/recover.tcl` reads the Liberty lists that ORFS sets. The asap7 platform sets no `SLOW_LIB_FILES` or `FAST_LIB_FILES`. A block's configuration must set them with `CORNERS = slow fast`, as `flow/linkctl/settings.mk` does, and the guide now shows those lines.
+- The ORFS `run` example gave no `RUN_LOG_NAME_STEM`, so the log's name was left to ORFS, and it did not say that the platform overrides `DONT_USE_CELLS` from a block's configuration. Both are in the guide now.
+- The guide said that a normal engine pass follows a replay on a new drop. The specification asks for it, but `tympanum::replay` does not run one. The guide now says so.
+- `make engine` compiles with 8 jobs unless `JOBS` is given, which the guide did not say.
+
+## Unchecked
+
+- The guide's figures for 45,000 cells are taken from runs/linkctl-recover and runs/linkctl-release and were not measured again.
+- A replay on a new netlist drop, and the judge on the trial's result, were not run in this trial.
