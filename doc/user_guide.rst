@@ -212,7 +212,7 @@ At about 45,000 cells (the full-size linkctl, 48,369 cells and twelve memories) 
      - 3,469 s
      - 4,122 s
 
-Both runs are recorded in runs/linkctl-recover. The release run of ``make full`` (runs/linkctl-release), on a rebuilt start and a loaded machine, took 6,179 s on 10 threads. A run with two routed rounds and three swap waves took about 2 hours (second run, runs/linkctl-recover).
+Both runs are recorded in runs/linkctl-recover. The reduced linkctl (about 8,300 standard cells) took 2,121 s on 4 threads of a machine at a load average near 40, 1,524 s of it in the routed round of 98 nets, and its output folder took 370 MB (runs/user-guide-trial). The release run of ``make full`` (runs/linkctl-release), on a rebuilt start and a loaded machine, took 6,179 s on 10 threads. A run with two routed rounds and three swap waves took about 2 hours (second run, runs/linkctl-recover).
 
 The OpenROAD session peaked at 15.4 GB of resident memory in the second run (runs/linkctl-recover). The engine needs at most 3.3 GB for the swap set and 1.7 GB for the physical set. The scene processes' memory was not recorded at this size. Eight engine threads were 2.3 to 2.7 times as fast as one.
 
@@ -245,10 +245,10 @@ The output folder holds the result and the records of the run.
    * - ``export_*``, ``engine_*``, ``pass*``, ``work``
      - the export and engine folders of each step, kept for diagnosis
 
-**report.txt.** The figures come first, with the start and the result side by side for each scene, in ps, pW and um2. ``leakage_pw`` is the standard-cell leakage in the first mode at the fast corner. ``setup_wns``, ``setup_tns``, ``hold_wns`` and ``hold_tns`` are taken over failing checks only, so a scene that meets them shows 0. ``setup_worst`` and ``hold_worst`` are the least slack of any check, and the ``slew_violations``, ``cap_violations`` and ``fanout_violations`` rows count pins over a limit. ``area_um2`` is the standard-cell area. Then come the kept changes by kind, the count of changes reverted and of candidates left alone, and a line for each routed round::
+**report.txt.** The figures come first, with the start and the result side by side for each scene, in ps, pW and um2. ``leakage_pw`` is the standard-cell leakage in the first mode at the fast corner. ``setup_wns``, ``setup_tns``, ``hold_wns`` and ``hold_tns`` are taken over failing checks only, so a scene that meets them shows 0. ``setup_worst`` and ``hold_worst`` are the least slack of any check, and the ``slew_violations``, ``cap_violations`` and ``fanout_violations`` rows count pins over a limit. ``activity_unannotated`` counts the standard-cell pins that the activity file left without activity, and must be 0 where an activity file is given. ``area_um2`` is the standard-cell area. Then come the kept changes by kind, the count of changes reverted and of candidates left alone, and a line for each routed round::
 
     pass1_round1: clean route 1, 0 broken checks, 0 electrical, 0 changes blamed,
-      0 clock nets rewired, 187 clock arrivals moved, kept, 2 checks left to the swap round
+      0 clock nets rewired, 0 clock arrivals moved, kept, 0 checks left to the swap round
 
 A round is kept when its route is clean and no broken check is traced to one of its changes. Clock arrivals that moved by more than 1 ps are reported and do not refuse a round, because each check on those clocks is still compared. The checks left to the swap round are the obligations that it repairs first. The last lines give each step's wall time.
 
@@ -273,7 +273,7 @@ A round is kept when its route is clean and no broken check is traced to one of 
    * - no_option
      - no allowed master of its family saves leakage
    * - no_slack
-     - the check named in the detail, in the named scene, has no room for the change
+     - a check has no room for the change. The detail gives the scene, the kind of check, its pin and its tag, which is the launch clock followed by ``@N`` where the path falls under the mode's Nth set_max_delay or set_min_delay.
    * - electrical
      - a slew, capacitance or fanout limit would break, or is within the margin at the start
    * - area
@@ -281,7 +281,7 @@ A round is kept when its route is clean and no broken check is traced to one of 
    * - reverted
      - the change was made and given up. The detail gives the change and why, for example ``swap to X, reverted: setup at PIN in func_slow``.
 
-A long list of ``no_slack`` rows on one check points at a path that the start leaves tight, which holds its whole fan-in where it is.
+A long list of ``no_slack`` rows on one check points at a path that the start leaves tight, which holds its whole fan-in where it is. On the reduced linkctl, 276 of 1,078 such rows named one max-delay check of the rx-to-core crossing (``func_slow max_delay u_core.replay_count[0]$_DFFE_PN0P_/D rx_clk@4``).
 
 **changes.tcl** is Tcl with one command for each kept change, physical changes first, then swaps and repairs. Its first line names the start that it was made on. ::
 
@@ -291,7 +291,7 @@ A long list of ``no_slack`` rows on one check points at a path that the start le
     tympanum::change swap          INST FROM TO -sig SIG
     tympanum::change vt_lower      INST FROM TO -sig SIG -check CHECK
 
-``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair and names the check that it mends. The signature ``SIG`` is a hash of the cell's function and of the registers and ports that bound its cone within four levels each way (tool specification, Change list), so a line can find its cell again after the gates are renamed. The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
+``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair of a check that the reroute left below its floor. Its ``-check`` is meant to name that check, and the engine writes ``-`` there at present. The signature ``SIG`` is a hash of the cell's function and of the registers and ports that bound its cone within four levels each way (tool specification, Change list), so a line can find its cell again after the gates are renamed. The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
 
 
 Replaying a change list
