@@ -313,7 +313,7 @@ Replaying a change list
     }
     tympanum::replay {*}$options
 
-run through ORFS's ``run`` target as above, with ``RUN_SCRIPT`` naming it and ``REPLAY_START``, ``REPLAY_MODES``, ``REPLAY_CHANGES``, ``REPLAY_OUT`` and ``REPLAY_ACTIVITY`` set on the make command line.
+``-rounds`` should be the run's own (1 for the reduced linkctl). The script is run through ORFS's ``run`` target as above, with ``RUN_SCRIPT`` naming it and ``REPLAY_START``, ``REPLAY_MODES``, ``REPLAY_CHANGES``, ``REPLAY_OUT`` and ``REPLAY_ACTIVITY`` set on the make command line.
 
 On the start that the list was made on, replay gives the run's netlist. On a new netlist drop, synthesis renumbers gates and nets, so a line applies only to the one instance of the line's master whose signature equals the line's. Where several match, the line's instance name decides. ``changes.tcl`` in the output folder lists what was applied, and ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) lists every line that was not:
 
@@ -348,7 +348,7 @@ When it stops or gives changes up
      - give a new ``-out``, or remove the old folder
    * - ``N signal nets have no wires``, ``the block is not routed``
      - give the routed ``6_final.odb``, not an earlier stage
-   * - ``N master and corner pairs have no Liberty view``
+   * - ``N master and corner pairs have no Liberty view``, ``corner fast has no Liberty view of CELL, which another corner has``
      - add the missing library, often a macro's, to that ``-corner``
    * - ``SDC ... names objects that are not in the design``
      - the SDC was written for another netlist, or a name changed in synthesis
@@ -367,7 +367,7 @@ A failure that is not bad input (a crash of a tool, a failed route) also ends wi
 
 **Reverted changes.** After each routed round and each swap wave every check is compared with the start. A hold check is broken when it falls below the lesser of its start slack and zero, a setup check that met when it fails, and a setup check that failed when it falls by more than ``-noise``. A broken check is traced along its worst path, and the changes on it are reverted. Their rows in ``left_alone.tsv`` carry the reason ``reverted`` and the check in the detail. A broken check with no physical change on its path is left to the swap round, which repairs it with Vt lowerings on the path (``vt_lower`` lines). A run with many reverts is normal on a first run of a block, and only the kept changes count.
 
-**Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. The detail of each change given up names the cause, for example ``reverted: the checkpoint fails the final check on a path with no swap``. A run that ends with less saving than expected has usually fallen back, which ``report.txt`` and the step lines show.
+**Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. The detail of each change given up names the cause, for example ``reverted: the checkpoint fails the final check on a path with no swap``. A fall-back shows in the step lines of ``report.txt``, as a second or third ``final`` step, or as a swap set and swap round on the start.
 
 **No state passes.** If even the start fails the final check, the run stops with ``no state passes the final check, the start included`` and writes no result. The start, extracted and timed afresh, then breaks a check against the export that the run began from. That points at the inputs, for example a SPEF made with other rules than ``-rcx_rules``, which every later extraction uses.
 
