@@ -212,7 +212,7 @@ At about 45,000 cells (the full-size linkctl, 48,369 cells and twelve memories) 
      - 3,469 s
      - 4,122 s
 
-Both runs are recorded in runs/linkctl-recover. The reduced linkctl (about 8,300 standard cells) took 2,121 s on 4 threads of a machine at a load average near 40, 1,524 s of it in the routed round of 98 nets, and its output folder took 370 MB (runs/user-guide-trial). The release run of ``make full`` (runs/linkctl-release), on a rebuilt start and a loaded machine, took 6,179 s on 10 threads. A run with two routed rounds and three swap waves took about 2 hours (second run, runs/linkctl-recover).
+Both runs are recorded in runs/linkctl-recover, where the second run, with three swap waves and three final checks, took 6,249 s. The release run of ``make full`` (runs/linkctl-release), on a rebuilt start and a loaded machine, took 6,179 s on 10 threads. The reduced linkctl (about 8,300 standard cells) took 2,121 s on 4 threads of a machine at a load average near 40, 1,524 s of it in the routed round of 98 nets, and its output folder took 370 MB (runs/user-guide-trial).
 
 The OpenROAD session peaked at 15.4 GB of resident memory in the second run (runs/linkctl-recover). The engine needs at most 3.3 GB for the swap set and 1.7 GB for the physical set. The scene processes' memory was not recorded at this size. Eight engine threads were 2.3 to 2.7 times as fast as one.
 
