@@ -9,14 +9,29 @@ The reduced start was not built in the clone. `make start-small` had just rebuil
 | step | command | wall | result |
 |---|---|---|---|
 | engine | `make engine JOBS=4` | 43 s | built |
-| tiny block | `make -C tests/cases/tiny tiny TINY_JOBS=3` | about 8 min | routed |
+| tiny block | `make -C tests/cases/tiny tiny TINY_JOBS=3` | under 9 min, not timed exactly | routed |
 | tool on tiny, plain command (first form of the guide) | `openroad -no_init -no_splash -exit run.tcl` | 419 s, 1.58 GB peak | 33.38% below the start, 5 resizes, 73 buffer removals, 104 swaps |
 | tool on tiny, plain command (Liberty lists from the flow) | the same | 265 s, 1.30 GB peak | the same change list and figures |
-| bad input on tiny | the same with the SEQ libraries left out of the fast corner | 25 s | stopped, `report.txt` only |
+| bad input on tiny | the same with the SEQ libraries left out of the fast corner | under 1 min | stopped with `corner fast has no Liberty view of DFFLQNx2_ASAP7_75t_R, which another corner has`, `report.txt` alone in the output folder |
 | replay on tiny's start | `tympanum::replay -changes recover_out/changes.tcl` with the run's options | 443 s | 78 physical lines and 104 swaps matched, none skipped, netlist and figures equal to the run's |
 | start's signoff run | `make build/judge/linkctl_small/start/signoff/report.json JUDGE_CORES=4` | 221 s | report and activity written (FAIL verdict on the start's own setup slack of -1.8 ps, which the target accepts) |
-| tool on the reduced linkctl | `make recover-small RECOVER_CORES=4` | | |
+| tool on the reduced linkctl | `make recover-small RECOVER_CORES=4` | 2,136 s (2,121 s in the tool) | 35.59% below the start by its own export, final check clean |
 | replay on the reduced start | `make -f $FLOW_HOME/Makefile ... RUN_SCRIPT=replay.tcl ... run` | | |
+
+## The reduced linkctl's run, read as the guide says
+
+The tool's own figures, from report.txt and figures.tsv of `build/recover/linkctl_small` (not judged by signoff in this trial):
+
+| figure | start | result |
+|---|---|---|
+| standard-cell leakage at func_fast | 14.116 uW | 9.093 uW (-35.6%) |
+| setup WNS at func_slow | -1.77 ps | -0.96 ps |
+| setup TNS at func_slow | -3.30 ps | -1.70 ps |
+| least hold slack, func_fast and lowrate_fast | +11.44 ps, +15.33 ps | +12.43 ps, +12.43 ps |
+| pins over a slew or capacitance limit, every scene | 0 | 0 |
+| standard-cell area | 1,061.61 um2 | 1,054.63 um2 |
+
+The physical set held 91 buffer removals and 9 resizes. Its routed round rerouted 98 of 98 changed nets with no marker and no open net, rewired none of the 115 held clock nets and broke no check, so it was kept. The swap set added 1,575 swaps and 2 Vt lowerings, one swap wave and the first final check broke nothing, and nothing was reverted. `changes.tcl` has 1,677 lines after its header, and `left_alone.tsv` gives 6,723 candidates with their reasons (4,269 no_option, 1,195 clock, 1,078 no_slack, 181 macro_pin). 276 of the no_slack rows name one check, the max-delay bound of `u_core.replay_count[0]$_DFFE_PN0P_/D` under `rx_clk@4`, which the guide now uses as its example. The routed round took 1,524 s of the 2,121 s, against 357 s for the reduced block's round in runs/linkctl_small-recover on 6 threads of a less loaded machine.
 
 ## What the guide got wrong, and the fixes
 
@@ -25,6 +40,8 @@ The reduced start was not built in the clone. `make start-small` had just rebuil
 - The ORFS `run` example gave no `RUN_LOG_NAME_STEM`, so the log's name was left to ORFS, and it did not say that the platform overrides `DONT_USE_CELLS` from a block's configuration. Both are in the guide now.
 - The guide said that a normal engine pass follows a replay on a new drop. The specification asks for it, but `tympanum::replay` does not run one. The guide now says so.
 - `make engine` compiles with 8 jobs unless `JOBS` is given, which the guide did not say.
+- The guide said that a `vt_lower` line names the check that it repairs. Both of the trial's `vt_lower` lines carry `-check -`, because the engine's change set leaves that column empty. The guide now says so, and the specification's `-check CHECK` is not met.
+- The guide's list of figures left out `activity_unannotated`, which report.txt prints at the leakage scene, and its example round line came from no run. Both now follow the trial's report.
 
 ## Unchecked
 
