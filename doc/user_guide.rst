@@ -87,7 +87,7 @@ and it is run with::
 
 The output folder must not exist. The run prints a line for every step with its wall time, and ends with the report in ``recover_out/report.txt``.
 
-**Under the block's ORFS configuration.** ``flow/recover.tcl`` makes the same call from the variables of the block's ORFS configuration: ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``, ``RCX_RULES``, ``DONT_USE_CELLS`` and ``PLATFORM_DIR``. The asap7 platform sets the last three. The two Liberty lists are those of a configuration with ``CORNERS = slow fast``, which sets them itself, as the test blocks do (``flow/linkctl/settings.mk``)::
+**Under the block's ORFS configuration.** ``flow/recover.tcl`` makes the same call from the variables of the block's ORFS configuration: ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``, ``RCX_RULES``, ``DONT_USE_CELLS`` and ``PLATFORM_DIR``. The asap7 platform sets the last three. The block's configuration must set the two Liberty lists itself, with ``CORNERS = slow fast``, as the test blocks do (``flow/linkctl/settings.mk``)::
 
     export CORNERS        = slow fast
     export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -196,10 +196,10 @@ At about 45,000 cells (the full-size linkctl, 48,369 cells and twelve memories) 
    * - engine, physical set
      - 50 s
      - 51 s
-   * - routed round: edit, legalize, reroute of 1,832 nets
+   * - routed round (edit, legalize, reroute of 1,832 nets)
      - 1,461 s
      - 1,217 s
-   * - routed round: export and comparison
+   * - routed round (export and comparison)
      - 450 s
      - 452 s
    * - engine, swap set
