@@ -16,7 +16,7 @@ The reduced start was not built in the clone. `make start-small` had just rebuil
 | replay on tiny's start | `tympanum::replay -changes recover_out/changes.tcl` with the run's options | 443 s | 78 physical lines and 104 swaps matched, none skipped, netlist and figures equal to the run's |
 | start's signoff run | `make build/judge/linkctl_small/start/signoff/report.json JUDGE_CORES=4` | 221 s | report and activity written (FAIL verdict on the start's own setup slack of -1.8 ps, which the target accepts) |
 | tool on the reduced linkctl | `make recover-small RECOVER_CORES=4` | 2,136 s (2,121 s in the tool) | 35.59% below the start by its own export, final check clean |
-| replay on the reduced start | `make -f $FLOW_HOME/Makefile ... RUN_SCRIPT=replay.tcl ... run` | | |
+| replay on the reduced start | `make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/linkctl/config_small.mk NUM_CORES=4 "DONT_USE_CELLS=..." WORK_HOME=... RUN_LOG_NAME_STEM=replay RUN_SCRIPT=$PWD/replay.tcl REPLAY_START=... REPLAY_MODES=... REPLAY_CHANGES=build/recover/linkctl_small/changes.tcl REPLAY_OUT=... REPLAY_ACTIVITY=... run` with the guide's replay.tcl | 1,234 s | 100 physical lines and 1,576 swaps applied, 1 line skipped, route and final check clean |
 
 ## The reduced linkctl's run, read as the guide says
 
@@ -33,6 +33,14 @@ The tool's own figures, from report.txt and figures.tsv of `build/recover/linkct
 
 The physical set held 91 buffer removals and 9 resizes. Its routed round rerouted 98 of 98 changed nets with no marker and no open net, rewired none of the 115 held clock nets and broke no check, so it was kept. The swap set added 1,575 swaps and 2 Vt lowerings, one swap wave and the first final check broke nothing, and nothing was reverted. `changes.tcl` has 1,677 lines after its header, and `left_alone.tsv` gives 6,723 candidates with their reasons (4,269 no_option, 1,195 clock, 1,078 no_slack, 181 macro_pin). 276 of the no_slack rows name one check, the max-delay bound of `u_core.replay_count[0]$_DFFE_PN0P_/D` under `rx_clk@4`, which the guide now uses as its example. The routed round took 1,524 s of the 2,121 s, against 357 s for the reduced block's round in runs/linkctl_small-recover on 6 threads of a less loaded machine.
 
+## Replay on the start
+
+The replay went as the guide says: the routed round rerouted the same 98 nets with no marker, kept all 100 physical changes, and the swaps passed the final check with none reverted. It did not give the run's netlist exactly. One line was skipped:
+
+    1248	swap	place1820	Inf	vanished	no instance has signature Inf
+
+The engine gave place1820 the signature `91152792e5139118`, decimal digits and one `e`. The Tcl layer wrote the change list's `-sig` through an `expr` conditional, which read it as a number and wrote `Inf`, and read it back the same way. place1820 therefore stayed BUFx2_ASAP7_75t_L in the replay where the run had made it BUFx2_ASAP7_75t_R, the one line of difference between the two netlists, and the replay's leakage at func_fast was 9,092,881 pW against the run's 9,092,531 pW. About one signature in 1,300 has this form (any one of 14 inner places holds the e and the other 15 are decimal digits). The fix (tcl/changes.tcl) keeps the signature out of `expr` on both sides. A round trip of that signature through `write_change_list` and `read_change_list` in tclsh gave `Inf` before the fix and the signature after it. The replay was not run again with the fix, and no Tcl test covers the case yet.
+
 ## What the guide got wrong, and the fixes
 
 - The plain command's example read the Liberty files with a glob over the platform folder (`asap7sc7p5t_*_{R,L,SL}VT_FF_nldm_2*`). That folder holds two editions of `asap7sc7p5t_SIMPLE_RVT_FF` (211120 and 250407), and the glob read both, along with the AO and OA libraries that the tiny block's flow leaves out (20.9 s of loading against 1.9 s). On the tiny block the change list and every figure came out the same either way, but the tool then timed with other files than the flow. The guide now takes the lists from the flow's own configuration with ORFS's `print-SLOW_LIB_FILES` and `print-FAST_LIB_FILES`, and the second tiny run used them.
@@ -46,4 +54,6 @@ The physical set held 91 buffer removals and 9 resizes. Its routed round reroute
 ## Unchecked
 
 - The guide's figures for 45,000 cells are taken from runs/linkctl-recover and runs/linkctl-release and were not measured again.
-- A replay on a new netlist drop, and the judge on the trial's result, were not run in this trial.
+- A replay on a new netlist drop, and the judge on the trial's result, were not run in this trial, so the result's figures above are the tool's own.
+- The replay on the start was not repeated after the signature fix.
+- Peak memory of the reduced run was not measured. On the tiny block the OpenROAD process and its children peaked at 1.3 to 1.6 GB.
