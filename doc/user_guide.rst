@@ -144,7 +144,7 @@ Every command of the package takes the options below. ``-odb``, ``-platform_dir`
      - fraction below each slew, capacitance and fanout limit that a physical change must keep
    * - ``-noise PS``
      - 3
-     - how much a setup check that failed at the start, and each scene's WNS and TNS, may fall after a reroute
+     - how far a setup check that failed at the start may fall after a reroute where no change lies on its path. A scene's WNS and TNS may fall only by what such untouched checks lost, and never by more than this band. A check with a swap or a physical change on its path gets no band.
    * - ``-rcx_rules FILE``
      - the platform's
      - OpenRCX rules used where no SPEF is given, and for every extraction after a change
@@ -247,10 +247,10 @@ The output folder holds the result and the records of the run.
 
 **report.txt.** The figures come first, with the start and the result side by side for each scene, in ps, pW and um2. ``leakage_pw`` is the standard-cell leakage in the first mode at the fast corner. ``setup_wns``, ``setup_tns``, ``hold_wns`` and ``hold_tns`` are taken over failing checks only, so a scene that meets them shows 0. ``setup_worst`` and ``hold_worst`` are the least slack of any check, and the ``slew_violations``, ``cap_violations`` and ``fanout_violations`` rows count pins over a limit. ``activity_unannotated`` counts the standard-cell pins that the activity file left without activity, and must be 0 where an activity file is given. ``area_um2`` is the standard-cell area. Then come the kept changes by kind, the count of changes reverted and of candidates left alone, and a line for each routed round::
 
-    pass1_round1: clean route 1, 0 broken checks, 0 electrical, 0 changes blamed,
+    pass1_round1: clean route 1, 0 broken checks, 0 within the noise band, 0 electrical, 0 changes blamed,
       0 clock nets rewired, 0 clock arrivals moved, kept, 0 checks left to the swap round
 
-A round is kept when its route is clean and no broken check is traced to one of its changes. Clock arrivals that moved by more than 1 ps are reported and do not refuse a round, because each check on those clocks is still compared. The checks left to the swap round are the obligations that it repairs first. The last lines give each step's wall time.
+A round is kept when its route is clean and no broken check is traced to one of its changes. A clean route has no open net, no marker of the router's own, and no marker of the router's rule check over the rerouted nets and changed cells that the start does not have at the same place. Clock arrivals that moved by more than 1 ps are reported and do not refuse a round, because each check on those clocks is still compared. The checks left to the swap round are the obligations that it repairs first. The last lines give each step's wall time.
 
 **figures.tsv** has the columns figure, scene, start and result, with the names above.
 
@@ -279,25 +279,27 @@ A round is kept when its route is clean and no broken check is traced to one of 
    * - area
      - the change would push total area over the start
    * - reverted
-     - the change was made and given up. The detail gives the change and why, for example ``swap to X, reverted: setup at PIN in func_slow``.
+     - the change was made and taken back because it broke a check. The detail gives the change and why, for example ``swap to X, reverted: setup at PIN in func_slow``, or ``routing marker RULE on LAYER between NET and NET at X Y um`` for a new marker of the rule check.
+   * - given_up
+     - the change was kept in a routed round whose checkpoint then failed the final check on a path with no swap, so the whole physical set went. The detail names the failing check. The change itself broke nothing.
 
 A long list of ``no_slack`` rows on one check points at a path that the start leaves tight, which holds its whole fan-in where it is. On the reduced linkctl, 276 of 1,078 such rows named one max-delay check of the rx-to-core crossing (``func_slow max_delay u_core.replay_count[0]$_DFFE_PN0P_/D rx_clk@4``).
 
 **changes.tcl** is Tcl with one command for each kept change, physical changes first, then swaps and repairs. Its first line names the start that it was made on. ::
 
-    tympanum::change resize        INST FROM TO -sig SIG
-    tympanum::change remove_buffer INST MASTER -net NET -sig SIG
-    tympanum::change remove_pair   INST INST2 -sig SIG
-    tympanum::change swap          INST FROM TO -sig SIG
-    tympanum::change vt_lower      INST FROM TO -sig SIG -check CHECK
+    tympanum::change resize        INST FROM TO -sig SIG -unique U
+    tympanum::change remove_buffer INST MASTER -net NET -sig SIG -unique U
+    tympanum::change remove_pair   INST INST2 -sig SIG -unique U
+    tympanum::change swap          INST FROM TO -sig SIG -unique U
+    tympanum::change vt_lower      INST FROM TO -sig SIG -unique U -check CHECK
 
-``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair of a check that the reroute left below its floor. Its ``-check`` is meant to name that check, and the engine writes ``-`` there at present. The signature ``SIG`` is a hash of the cell's function and of the registers and ports that bound its cone within four levels each way (tool specification, Change list), so a line can find its cell again after the gates are renamed. The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
+``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair of a check that the reroute left below its floor. Its ``-check`` is meant to name that check, and the engine writes ``-`` there at present. The signature ``SIG`` is a hash of the cell's function and of the registers and ports that bound its cone within four levels each way (tool specification, Change list), so a line can find its cell again after the gates are renamed. Every line also carries ``-unique 1`` where its signature was the only one in the netlist that the change was chosen on, and ``-unique 0`` where other cells shared it (a hold buffer and the port buffer that it drives often do). The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
 
 
 Replaying a change list
 -----------------------
 
-``tympanum::replay`` applies a change list to a block and takes it through the same checks as a run. The physical lines are matched on the block, applied and rerouted in a routed round, and the swap lines are then matched on the round's result, applied and final-checked. It takes the options of ``tympanum::recover`` and ``-changes``. Give it the same modes, corners, activity, dont-use list and margins as the run that made the list. Under the block's ORFS configuration, a script like this one (``replay.tcl``) does it::
+``tympanum::replay`` applies a change list to a block in the order of the run and takes it through the same checks. The physical lines are matched on the block and go through the physical rounds, with their checks and reverts. The swap lines are then matched on the kept round's export and go through the run's own swap round on that round's extracted wires, with its swap waves, final check and fall-back. It takes the options of ``tympanum::recover`` and ``-changes``. Give it the same modes, corners, activity, dont-use list and margins as the run that made the list. Under the block's ORFS configuration, a script like this one (``replay.tcl``) does it::
 
     source /path/to/tympanum-pwr/tcl/tympanum.tcl
     set start $::env(REPLAY_START)
@@ -315,7 +317,7 @@ Replaying a change list
 
 ``-rounds`` should be the run's own (1 for the reduced linkctl). The script is run through ORFS's ``run`` target as above, with ``RUN_SCRIPT`` naming it and ``REPLAY_START``, ``REPLAY_MODES``, ``REPLAY_CHANGES``, ``REPLAY_OUT`` and ``REPLAY_ACTIVITY`` set on the make command line.
 
-On the start that the list was made on, replay gives the run's netlist. On a new netlist drop, synthesis renumbers gates and nets, so a line applies only to the one instance of the line's master whose signature equals the line's. Where several match, the line's instance name decides. ``changes.tcl`` in the output folder lists what was applied, and ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) lists every line that was not:
+On the start that the list was made on, replay gives the run's netlist. On a new netlist drop, synthesis renumbers gates and nets. A line applies to the instance of its master that carries both its signature and its name, and a line with ``-unique 1`` also to the one instance of that master that carries its signature under another name. Before a line applies, its target's exclusions (dont-touch, clock, macro pin, port buffer, allowed masters) are derived again on the drop. ``changes.tcl`` in the output folder lists what was applied, and ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) lists every line that was not:
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +331,10 @@ On the start that the list was made on, replay gives the run's netlist. On a new
      - instances with the signature exist, but of another master than the line's ``FROM``
    * - ambiguous
      - several instances of the master have the signature, and none has the line's name
+   * - not_unique
+     - the line's signature was shared where it was made, and no instance of the master carries both the signature and the line's name
+   * - dont_touch, clock, macro_pin, port_buffer, no_option
+     - the target found on the drop is excluded there, with the meaning of the reasons in ``left_alone.tsv``
 
 Replay makes no new choices. The specification has a normal engine pass follow a replay on a new drop, with floors from the drop's own start, and the command does not run it yet. To recover more on a drop, run ``tympanum::recover`` on the replayed block.
 
@@ -365,9 +371,9 @@ When it stops or gives changes up
 
 A failure that is not bad input (a crash of a tool, a failed route) also ends with the error in ``report.txt``, and the work folders are kept for diagnosis.
 
-**Reverted changes.** After each routed round and each swap wave every check is compared with the start. A hold check is broken when it falls below the lesser of its start slack and zero, a setup check that met when it fails, and a setup check that failed when it falls by more than ``-noise``. A broken check is traced along its worst path, and the changes on it are reverted. Their rows in ``left_alone.tsv`` carry the reason ``reverted`` and the check in the detail. A broken check with no physical change on its path is left to the swap round, which repairs it with Vt lowerings on the path (``vt_lower`` lines). A run with many reverts is normal on a first run of a block, and only the kept changes count.
+**Reverted changes.** After each routed round and each swap wave every check is compared with the start, the bounds of paths with no launch clock among them (a reset port under set_max_delay, tagged ``unclocked@N``). A hold check is broken when it falls below the lesser of its start slack and zero, and a setup check that met when it fails. A setup check that failed at the start is broken when it falls at all with a change on its path, or by more than ``-noise`` without one. A new marker of the rule check after a routed round reverts the changes whose cell or rerouted net the marker touches, and a marker that no change explains reverts the whole round. A broken check is traced along its worst path, and the changes on it are reverted. Their rows in ``left_alone.tsv`` carry the reason ``reverted`` and the check in the detail. A broken check with no physical change on its path is left to the swap round, which repairs it with Vt lowerings on the path (``vt_lower`` lines). A run with many reverts is normal on a first run of a block, and only the kept changes count.
 
-**Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. The detail of each change given up names the cause, for example ``reverted: the checkpoint fails the final check on a path with no swap``. A fall-back shows in the step lines of ``report.txt``, as a second or third ``final`` step, or as a swap set and swap round on the start.
+**Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. Each change given up this way has the reason ``given_up`` in ``left_alone.tsv``, with the failing check in its detail, and ``report.txt`` names that check once for the pass. A fall-back shows in the step lines of ``report.txt``, as a second or third ``final`` step, or as a swap set and swap round on the start.
 
 **No state passes.** If even the start fails the final check, the run stops with ``no state passes the final check, the start included`` and writes no result. The start, extracted and timed afresh, then breaks a check against the export that the run began from. That points at the inputs, for example a SPEF made with other rules than ``-rcx_rules``, which every later extraction uses.
 
@@ -375,4 +381,4 @@ A failure that is not bad input (a crash of a tool, a failed route) also ends wi
 Judging the result
 ------------------
 
-A result is judged by other tools in fresh processes. ``make judge`` (``make judge-small`` on the reduced block) runs signoff on the start, the result, the baseline (the stock tools' own post-route power recovery) and a no-edit reroute of ``rerouted_nets.txt``, dumps every endpoint's slack with a fresh OpenSTA for each scene, and prints a line for each bar with its figure and ``PASS`` or ``FAIL``. ``make e2e-small`` runs the whole chain on the reduced block as CI does. The bars are those of the tool specification (Judging).
+A result is judged by other tools in fresh processes. ``make judge`` (``make judge-small`` on the reduced block) runs signoff on the start, the result, the baseline (the stock tools' own post-route power recovery) and a no-edit reroute of ``rerouted_nets.txt``, dumps every endpoint's slack with a fresh OpenSTA for each scene, and prints a line for each bar with its figure and ``PASS`` or ``FAIL``. ``make e2e-small`` runs the whole chain on the reduced block as CI does. The bars are those of the tool specification (Judging). Besides leakage, timing and the electrical limits, the judge checks that the start qualifies (setup at the slow corner within 5% of the period, at least 10% LVT or SLVT cells, hold clean), runs signoff's DRC on the result and the flow's KLayout deck on every 10 um window where the result differs from the start, and proves the result's netlist equal to the start's.
