@@ -176,3 +176,16 @@ At 2b4ea81 every crossing between the core domain and a line clock is bounded to
 | LVT or SLVT | 45.5% | 46.2% |
 
 Every check of signoff but the slack check passes. The start misses setup at SS by 0.3% of the 550 ps period, within the 5% that a start may miss, so it stays a qualifying start. Its standard-cell leakage at FF rose by 0.68 uW (5.1%). Which of the stock flow's steps spent it was not looked into.
+
+`make e2e-small` at 2b4ea81 on this start (4,261 s on 4 cores for the tool and the judge, beside other runs at a load average of 20 to 45) passed every bar of the judge as it stood then:
+
+    PASS  leakage/start                    9.097 uW at FF against 14.12 uW at the start, 35.6% lower (at least 12%)
+    PASS  leakage/baseline                 9.097 uW against the baseline's 13.27 uW, which is 6.0% below the start
+    PASS  hold/func_FF                     0 of 1385 endpoints fail, worst +12.4 ps
+    PASS  setup_wns/func_SS                -1.0 ps against -1.8 ps at the start, 0.0 ps worse allowed (-1.8 ps in the no-edit run)
+    PASS  setup_tns/func_SS                -1.7 ps against -3.3 ps at the start, 0.1 ps worse allowed (-3.4 ps in the no-edit run)
+    PASS  signoff/lvs                      signoff's lvs check: pass, pass at the start
+    PASS  area                             1054.630 um2 of cells against 1061.614 um2 at the start (-0.66%)
+    JUDGE PASS
+
+The saving fell from 41.8% on the earlier start to 35.6% on this one. The tighter crossing bound holds more of the rx FIFO's read side where it is: the tool's first run on it, from the user guide's trial, left 276 of 1,078 `no_slack` rows on one max-delay check of the rx-to-core crossing.
