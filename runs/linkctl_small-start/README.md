@@ -188,4 +188,4 @@ Every check of signoff but the slack check passes. The start misses setup at SS 
     PASS  area                             1054.630 um2 of cells against 1061.614 um2 at the start (-0.66%)
     JUDGE PASS
 
-The saving fell from 41.8% on the earlier start to 35.6% on this one. The tighter crossing bound holds more of the rx FIFO's read side where it is: the tool's first run on it, from the user guide's trial, left 276 of 1,078 `no_slack` rows on one max-delay check of the rx-to-core crossing.
+The saving fell from 41.8% on the earlier start to 35.6% on this one. Why was not looked into; the tighter crossing bounds are the only change to the start's inputs.
