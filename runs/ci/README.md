@@ -92,3 +92,30 @@ Together these explain at most about 300 s of the 1,797 s between 8401868 and 6b
 Against the old order, the tool no longer waits for the whole signoff run of the start, the baseline no longer holds up the steps after the tool, the baseline's and the start's signoff runs and endpoint dumps are done beside the tool instead of in the judge, and the Tcl tests no longer hold up the end-to-end chain. The longest path is the stock flow, the activity run, the tool, the no-edit reroute, its signoff run, its endpoint dumps and the judge. On the figures recorded for an idle-to-light load (stock flow 1,148 s, tool 737 s on 8 cores, no-edit reroute 401 s, a signoff run of about 150 s with LVS, about 30 s of dumps) that is about 2,470 s plus the activity run, against about 2,810 s for the old order on the same figures. At a load average of 24, signoff's power check alone took 85 s on 2 cores on the reduced start, where the whole signoff run beside it took 238 s, and the two wrote byte-identical activity files. With the activity run the longest path comes to about 2,550 s (43 minutes) on an idle machine. Whatever a new judge bar runs on the result, beside the no-edit reroute, keeps off that path while it takes less than about 550 s.
 
 `make test` has not yet run under this schedule, so the figures above are a forecast. `make e2e-small` was started on its steps (before the link steps were added) with a copy of the reduced start built at 2b4ea81 (3,947 s on 6 cores at a load of 25 to 30, against 1,049 to 1,249 s recorded), on 1 to 4 cores a step at a load of 21 to 47 from the other work on the machine. The start's signoff run took 1,271 s on 1 core and its endpoint dumps 236 s, and the tool 2,272 s on 4 cores (its routed round 1,498 s, against 357 s recorded). The tool read the activity of the power-check run, and its start leakage agreed with signoff's within -0.004%. The no-edit reroute, the baseline and the rest of the chain had not ended when this record was written.
+
+## make test at 52ce3f3
+
+`.ci/run` on a fresh clone of 52ce3f3 with an empty HOME and an empty build folder passed in 4,292 s. It ran beside a full-size stock flow on 12 threads and other runs, at a load average of 9 to 25 on the 15 cores, so every time below is inflated. This was the first run of `make test` on its graph of steps, and the first with the judge's new bars (the start qualifies, signoff's DRC on the result, the KLayout deck on the changed windows, equivalence).
+
+| step | cores | start s | wall s | load at end |
+|---|---|---|---|---|
+| reduced stock flow | 10 | 0 | 2,484 | 9.3 |
+| small test block, then Tcl tests | 3 | 0 | 507, 1,997 | 19.2, 13.2 |
+| activity (power check alone) | 2 | 2,484 | 110 | 14.0 |
+| start's signoff run | 2 | 2,484 | 299 | 18.4 |
+| start's DRC clips | 2 | 2,484 | 612 | 19.5 |
+| planted faults | 2 | 2,572 | 530 | 18.6 |
+| baseline (recovery, then repair) | 4 | 2,484 | 1,224 | 10.7 |
+| tool | 7 | 2,594 | 1,109 | 9.8 |
+| no-edit reroute | 7 | 3,703 | 475 | 18.5 |
+| result's signoff run, DRC and equivalence included | 4 | 3,703 | 503 | 20.2 |
+| KLayout deck on the result's changed windows | 4 | 3,703 | 442 | 21.0 |
+| no-edit run's signoff run and dumps | 7 | 4,178 | 112 | 14.4 |
+| judge | 1 | 4,290 | 2 | 13.7 |
+
+    longest path, 4292 s: start-small 2484 s, link-start-small 0 s, activity-small 110 s, recover-small 1109 s,
+      noedit-small 475 s, signoff-noedit-small 93 s, endpoints-noedit-small 19 s, judge-small 2 s
+
+The judge passed every bar: 9.129 uW at FF, 35.3% below the start and 5.0% below the repaired baseline, setup WNS at SS -0.7 ps against the start's -1.8 ps, hold clean in every scene, signoff's DRC passing, no new marker of the deck in 28 of 36 windows (22 new markers in rules that stock blocks break, listed and not judged), and the result's netlist proved equal to the start's.
+
+The reduced stock flow took 2,484 s here against 1,049 to 1,249 s recorded on a lighter load, and it alone is 58% of the longest path. With the steps at their lightly loaded times (stock flow about 1,150 s, tool about 740 s, no-edit reroute about 400 s) the path comes to about 2,500 s, under the 60 minutes that CI may take. The new bars stay off it: the deck on the windows and the result's DRC ended before the no-edit run's signoff run did.
