@@ -53,7 +53,7 @@ CI's own run passed in 4,251 s, 3.5 times the 20-minute aim and 1,797 s longer t
 
 ## What grew between 8401868 and 2b4ea81
 
-CI of 8401868 took 2,454 s, CI of 6be5d93 4,251 s and CI of 2b4ea81 3,838 s. None of them kept its step times or the machine's load. We went through every commit since 8401868 that changes what `make test` runs:
+CI of 8401868 took 2,454 s, CI of 6be5d93 4,251 s and CI of 622aacf 3,838 s. None of them kept its step times or the machine's load. We went through every commit since 8401868 that changes what `make test` runs:
 
 | change | commits | effect on CI's longest path |
 |---|---|---|
