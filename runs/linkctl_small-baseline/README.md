@@ -1,6 +1,6 @@
 # Baseline of the reduced linkctl: recovery alone, and recovery then repair
 
-The baseline is the stock tools' own post-route power recovery on the routed start (`repair_timing -recover_power 100` with the start's extracted parasitics), then the same ECO reroute as the tool's. On the full-size start it left 441 pins over the slew limit and 498 failing setup endpoints at SS, which is no usable result. Since 2b4ea81's successor `flow/baseline.tcl` follows the recovery with the flow's own repair steps (`repair_design`, then `repair_timing` for setup and then hold, through ORFS's helpers and settings) before the ECO route. `make baseline-raw-small` still builds the recovery alone.
+The baseline is the stock tools' own post-route power recovery on the routed start (`repair_timing -recover_power 100` with the start's extracted parasitics), then the same ECO reroute as the tool's. On the full-size start it left 441 pins over the slew limit and 498 failing setup endpoints at SS, which is no usable result. `flow/baseline.tcl` now follows the recovery with the flow's own repair steps (`repair_design`, then `repair_timing` for setup and then hold, through ORFS's helpers and settings) before the ECO route. `make baseline-raw-small` still builds the recovery alone.
 
 Both were run on the same reduced start (crossings bounded at 550 ps, 14.12 uW of standard-cell leakage at FF) and judged by signoff's timing and layout groups. The raw one is the baseline of the `make e2e-small` run at 2b4ea81 (runs/linkctl_small-start, last section), the repaired one that of CI's run of 52ce3f3 (runs/ci). Both ran beside other work.
 
