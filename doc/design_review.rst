@@ -84,12 +84,12 @@ First review
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical
      - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
-     - *open*: ``make full`` ran as one target from a clean checkout of fd1ac50 on 10 cores, in two invocations a day apart, and reached the judge (runs/linkctl-release): stock flow 13,895 s, start's signoff run 1,096 s beside the baseline, tool 6,179 s, no-edit reroute 2,762 s beside the result's signoff run, judge 2,081 s beside the second no-edit reroute. The critical path is these five steps, 26,013 s (7.2 hours) to the judge, so a release run resumes across sessions. The judge failed one bar of 22, one corner-spacing violation of the routed round, and passed leakage (28.5% below the start) and every timing bar. A rebuild on 8 cores from 6be5d93 was identical through global route, and the rebuilt start's 51.1 ps setup miss came from running global route in the tree stage's session. Global route resumed in a session of its own rebuilt the frozen start with every figure unchanged, and ``make start`` now runs it so. The netlist drop and the committed change list are not built.
+     - *open*: ``make full`` ran as one target from a clean checkout of fd1ac50 on 10 cores, in two invocations a day apart, and reached the judge (runs/linkctl-release): stock flow 13,895 s, start's signoff run 1,096 s beside the baseline, tool 6,179 s, no-edit reroute 2,762 s beside the result's signoff run, judge 2,081 s beside the second no-edit reroute. The critical path is these five steps, 26,013 s (7.2 hours) to the judge, so a release run resumes across sessions. The judge failed one bar of 22, one corner-spacing violation of the routed round, and passed leakage (28.5% below the start) and every timing bar. A rebuild on 8 cores from 6be5d93 was identical through global route, and the rebuilt start's 51.1 ps setup miss came from running global route in the tree stage's session. Global route resumed in a session of its own rebuilt the frozen start with every figure unchanged, and ``make start`` now runs it so. The netlist drop and the committed change list are not built. ``make full`` is now a graph of steps (tests/full.mk) that starts the tool after a run of signoff's power check alone, runs the baseline, the start's signoff run and the start's DRC clips beside the tool, and prints each step's wall time and cores. On the step times of lighter loads its path to the judge's verdict is about 4.6 hours and the whole target about 5.7 hours; it has not run end to end.
    * - R15
      - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
      - major
      - The reduced configuration is sized so that its stock flow takes six minutes or less. CI makes one pass with one routed round. The flow-settings fault is planted where a check catches it without a new stock run.
-     - *open*: CI prints each step's wall time. Clean-clone runs took 3,232 s and 2,640 s beside full-size runs (runs/ci), against the 20-minute aim, because the reduced stock flow takes 17 to 19 minutes (6 planned). Three attempts missed the six minutes (runs/linkctl_small-start): the sizing, the parameters at their floor with 10 cores, and 16-bit paths, which cut the cells by 26% but not the flow's time, so the block kept its 32-bit paths. The resizer on one thread and detailed routing set the time. The chain gets the machine's 15 cores, and the judge's no-edit reroute runs beside the result's signoff run.
+     - *open*: CI prints each step's wall time. Clean-clone runs took 3,232 s and 2,640 s beside full-size runs (runs/ci), against the 20-minute aim, because the reduced stock flow takes 17 to 19 minutes (6 planned). Three attempts missed the six minutes (runs/linkctl_small-start): the sizing, the parameters at their floor with 10 cores, and 16-bit paths, which cut the cells by 26% but not the flow's time, so the block kept its 32-bit paths. The resizer on one thread and detailed routing set the time. The chain gets the machine's 15 cores, and the judge's no-edit reroute runs beside the result's signoff run. ``make test`` is now a graph of steps with its own cores (tests/tests.mk), and its first run, on 52ce3f3 beside a full-size stock flow at a load average of 9 to 25, passed in 4,292 s, 2,484 s of it the reduced stock flow (runs/ci).
 
 Second review
 -------------
