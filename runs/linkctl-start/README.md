@@ -55,3 +55,15 @@ placement.png shows the placement (flow/linkctl/placement_png.py): SLVT cells re
 ## Rebuilt from committed files
 
 On a replaced machine, `make start` in one OpenROAD session rebuilt this block 51.1 ps short at SS (runs/linkctl-release). The stages up to the tree of that rebuild, resumed from global route in a session of their own as this start was built, gave this start again: signoff's timing, layout and LVS checks reproduced every line of figures.tsv. `flow/linkctl/run.sh` now always starts global route in a new session.
+
+## Crossings at the lesser func period
+
+At 2b4ea81 the tx-to-core and rx-to-core crossings are bounded to 720 ps, the lesser of the two func periods, where they had been bounded to the 800 ps core period (linkctl specification, Clock crossings). This changes the start's constraints, so the start is built again from 2b4ea81 with `make start LINKCTL_CORES=12`, global route in a session of its own. The rebuild began on a fresh machine beside CI runs and other work, at a load average of 10 to 45 on the 15 cores, and had not ended when this was written:
+
+| stage | frozen start (671d4ef) | rebuild at 2b4ea81 |
+|---|---|---|
+| synthesis | | 90 s |
+| placement | 404 s | 1,509 s |
+| clock tree and repair | 1,541 s | over 10,000 s, still running |
+
+Setup repair after the tree found 567 failing endpoints, ran its 2,000 iterations between -25 and -44 ps, and ended at -17.7 ps on 10 endpoints. Hold repair then found 2,510 endpoints (worst -124.5 ps, on the replay memories' write-data inputs). The figures of the rebuilt start, and the frozen start's beside them, will be recorded here when the rebuild ends. Until then the figures above are those of the frozen start, which the new constraints no longer describe.
