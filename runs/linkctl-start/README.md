@@ -66,4 +66,4 @@ At 2b4ea81 the tx-to-core and rx-to-core crossings are bounded to 720 ps, the le
 | placement | 404 s | 1,509 s |
 | clock tree and repair | 1,541 s | over 10,000 s, still running |
 
-Setup repair after the tree found 567 failing endpoints, ran its 2,000 iterations between -25 and -44 ps, and ended at -17.7 ps on 10 endpoints. Hold repair then found 2,510 endpoints (worst -124.5 ps, on the replay memories' write-data inputs). The figures of the rebuilt start, and the frozen start's beside them, will be recorded here when the rebuild ends. Until then the figures above are those of the frozen start, which the new constraints no longer describe.
+Setup repair after the tree found 567 failing endpoints, ran its 2,000 iterations between -25 and -44 ps, and ended at -17.7 ps on 10 endpoints. Hold repair then found 2,510 endpoints (worst -124.5 ps, on the replay memories' write-data inputs). No figure of the rebuilt start exists yet, and the figures above are those of the frozen start, which the new constraints no longer describe.
