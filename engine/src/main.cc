@@ -439,6 +439,8 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
       }
       else if (change.kind == MoveKind::RemovePair)
         other = d.instances[change.inst2].name;
+      else if (change.kind == MoveKind::VtLower && result.repaired_checks.count(change.inst))
+        other = result.repaired_checks.at(change.inst);
       file.row({std::to_string(order++), kind, d.instances[change.inst].name, start_masters[change.inst], to,
                 other, formatNumber(change.saving, 3), signatures[change.inst], std::to_string(shares[change.inst])});
     }

@@ -478,8 +478,12 @@ void Optimizer::repairObligations()
         Verdict verdict = timer_.evaluate(move, 0);
         bool kept = verdict.ok ? apply(move)
                                : applyIfEndpointsHold(move, static_cast<int>(scene), static_cast<int>(row));
-        if (kept)
+        if (kept) {
           repaired_[inst] = 1;
+          if (move.kind == MoveKind::VtLower)
+            result_.repaired_checks.emplace(inst, d.scenes[scene].name + " " + checkKindName(check.kind) + " "
+                                                      + d.pins[check.pin].name + " " + d.tags[check.tag]);
+        }
       }
       if (!timer_.holds(static_cast<int>(scene), static_cast<int>(row), false)) {
         unmet++;

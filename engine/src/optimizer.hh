@@ -36,6 +36,7 @@ struct OptimizeResult {
   double area_predicted = 0.0;
   int obligations = 0;
   int obligations_unmet = 0;
+  std::map<int, std::string> repaired_checks;  // by instance, the obligation that its lowering repaired
   std::vector<std::string> log;
 };
 

@@ -108,6 +108,12 @@ check [expr {[llength [unmet_notes $result]] == 0}] "repair: no obligation is re
 set changes [changed_instances $out $inst_map]
 set la_change [expr {[dict exists $changes la] ? [dict get $changes la] : "unchanged"}]
 check [expr {$la_change eq {vt_lower NAND2x1_ASAP7_75t_SL}}] "repair: la is lowered to SLVT ($la_change)"
+foreach row [read_table $out/changes.tsv] {
+  if {[dict get $row kind] eq "vt_lower"} {
+    set named [dict get $row other]
+    check [regexp {^\S+ setup \S+ \S+$} $named] "repair: the lowering names the setup check that it repaired (got '$named')"
+  }
+}
 foreach inst {lb k} {
   check [expr {![dict exists $changes $inst]}] "repair: $inst is not changed"
 }
