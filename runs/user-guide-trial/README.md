@@ -48,7 +48,7 @@ The engine gave place1820 the signature `91152792e5139118`, decimal digits and o
 - The ORFS `run` example gave no `RUN_LOG_NAME_STEM`, so the log's name was left to ORFS, and it did not say that the platform overrides `DONT_USE_CELLS` from a block's configuration. Both are in the guide now.
 - The guide said that a normal engine pass follows a replay on a new drop. The specification asks for it, but `tympanum::replay` does not run one. The guide now says so.
 - `make engine` compiles with 8 jobs unless `JOBS` is given, which the guide did not say.
-- The guide said that a `vt_lower` line names the check that it repairs. Both of the trial's `vt_lower` lines carry `-check -`, because the engine's change set leaves that column empty. The guide now says so, and the specification's `-check CHECK` is not met.
+- The guide said that a `vt_lower` line names the check that it repairs. Both of the trial's `vt_lower` lines carry `-check -`, because the engine's change set leaves that column empty. The guide now says so, and the specification's `-check CHECK` is not met. The engine has named the check since c9d7bc8.
 - The guide's list of figures left out `activity_unannotated`, which report.txt prints at the leakage scene, and its example round line came from no run. Both now follow the trial's report.
 
 ## Unchecked
