@@ -63,7 +63,8 @@ At 2b4ea81 the tx-to-core and rx-to-core crossings are bounded to 720 ps, the le
 | stage | frozen start (671d4ef) | rebuild at 2b4ea81 |
 |---|---|---|
 | synthesis | | 90 s |
-| placement | 404 s | 1,509 s |
-| clock tree and repair | 1,541 s | over 10,000 s, still running |
+| placement | 253 s | 1,509 s |
+| clock tree and repair | 1,541 s | 12,213 s (repair_timing 12,043 s) |
+| global route and repair | 4,376 s | running, 926 endpoints failing setup at its start |
 
-Setup repair after the tree found 567 failing endpoints, ran its 2,000 iterations between -25 and -44 ps, and ended at -17.7 ps on 10 endpoints. Hold repair then found 2,510 endpoints (worst -124.5 ps, on the replay memories' write-data inputs). No figure of the rebuilt start exists yet, and the figures above are those of the frozen start, which the new constraints no longer describe.
+Setup repair after the tree found 567 failing endpoints, ran its 2,000 iterations between -25 and -44 ps, and ended at -17.7 ps on 10 endpoints. Hold repair then found 2,510 endpoints (worst -124.5 ps, on the replay memories' write-data inputs), inserted 3,177 hold buffers and stopped at +23.9 ps against its 30 ps margin (RSZ-0064), as the frozen start's run did on 2,405 endpoints. Both repairs together took 12,043 s, about eight times the frozen start's whole tree stage; the load accounts for three to five times in the other stages of this session, and the rest was not looked into. No figure of the rebuilt start exists yet, and the figures above are those of the frozen start, which the new constraints no longer describe.
