@@ -62,7 +62,7 @@ At 2b4ea81 the tx-to-core and rx-to-core crossings are bounded to 720 ps, the le
 
 | stage | frozen start (671d4ef) | rebuild at 2b4ea81 |
 |---|---|---|
-| synthesis | | 90 s |
+| synthesis | 72 s | 90 s |
 | placement | 253 s | 1,509 s |
 | clock tree and repair | 1,541 s | 12,213 s (repair_timing 12,043 s) |
 | global route and repair | 4,376 s | running, 926 endpoints failing setup at its start |
