@@ -120,4 +120,4 @@ The judge passed every bar: 9.129 uW at FF, 35.3% below the start and 5.0% below
 
 The reduced stock flow took 2,484 s here against 1,049 to 1,249 s recorded on a lighter load, and it alone is 58% of the longest path. With the steps at their lightly loaded times (stock flow about 1,150 s, tool about 740 s, no-edit reroute about 400 s) the path comes to about 2,500 s, under the 60 minutes that CI may take. The new bars stay off it: the deck on the windows and the result's DRC ended before the no-edit run's signoff run did.
 
-`.ci/run` on a fresh clone of 9679401 (the landing's code but for one engine fix and records) passed in 3,836 s beside the full-size rebuild and the fixtures, at a load average of 8 to 22. The judge gave every figure of the run above again, and the longest path was the reduced stock flow 2,006 s, activity 102 s, tool 1,066 s, no-edit reroute 528 s, its signoff run and dumps 132 s.
+`.ci/run` on a fresh clone of 9679401 (every later commit of this landing changes records only) passed in 3,836 s beside the full-size rebuild and the fixtures, at a load average of 8 to 22. The judge gave every figure of the run above again, and the longest path was the reduced stock flow 2,006 s, activity 102 s, tool 1,066 s, no-edit reroute 528 s, its signoff run and dumps 132 s.
