@@ -81,7 +81,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 Missed targets, failing tests and parts not yet built, each with its reason:
 
 1. **No full-size result has passed every bar on a qualifying start.** The fourth and fifth runs on the frozen start passed every bar that the judge then measured (signoff's timing and layout groups), but their GDS carried no routing (fixed in f00bab8), and the fifth run's DEF streamed again passes LVS and DRC on the 36 windows that signoff samples (runs/linkctl-recover). The release run (runs/linkctl-release) failed one routing bar on a start that does not qualify. The judge now also checks that the start qualifies, runs signoff's DRC on the result and the flow's KLayout deck on every 10 um window where the result differs from the start, and proves the result's netlist equal to the start's; none of these has run on a full-size result. The start's constraints changed at 2b4ea81 (crossings bounded to the lesser func period), so the frozen start is being built again, and no tool run has been made on it. None of the tool's changes of this landing (the rule check after a routed round, held wires on a special net, no noise band on changed paths, unclocked checks, thread-independent commits) has run at full size.
-2. **CI time and the reduced stock flow.** CI of 8401868 passed in 2,454 s, CI of 6be5d93 in 4,251 s and CI of 622aacf in 3,838 s, none with step times kept. `make test` now runs as a graph of steps and prints each step's wall time, cores and load average (runs/ci). Its first run, on 52ce3f3 beside a full-size stock flow at a load average of 9 to 25, passed in 4,292 s, 2,484 s of it the reduced stock flow. With the steps at the times recorded on a lighter load its longest path comes to about 2,500 s, within the 60 minutes that CI may take and over the 20-minute aim (R15). No run on an idle machine has been timed. The reduced stock flow takes 1,049 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
+2. **CI time and the reduced stock flow.** CI of 8401868 passed in 2,454 s, CI of 6be5d93 in 4,251 s and CI of 622aacf in 3,838 s, none with step times kept. `make test` now runs as a graph of steps and prints each step's wall time, cores and load average (runs/ci). Its first run, on 52ce3f3 beside a full-size stock flow at a load average of 9 to 25, passed in 4,292 s, 2,484 s of it the reduced stock flow, and a run on 9679401 at a load average of 8 to 22 passed in 3,836 s, 2,006 s of it the reduced stock flow. With the steps at the times recorded on a lighter load its longest path comes to about 2,500 s, within the 60 minutes that CI may take and over the 20-minute aim (R15). No run on an idle machine has been timed. The reduced stock flow takes 1,049 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
 3. **`make full` has not run in one session.** The release run of `make full` (runs/linkctl-release, clean checkout of fd1ac50, 10 cores) reached the judge in two invocations a day apart, with a critical path of 26,013 s (7.2 hours) to the judge on a loaded machine. `make full` is now a graph of steps (tests/full.mk) that starts each step as soon as its inputs exist and ends with a table of each step's wall time and cores: the tool starts after a run of signoff's power check alone, the baseline and the start's signoff run go beside the tool, and the second no-edit reroute and the engine at one and eight threads follow the judge's inputs. On the step times recorded on a lightly loaded machine (stock flow 8,029 s, tool 4,122 s, no-edit reroute 2,762 s, its signoff run 1,081 s) the path to the judge's verdict is about 16,700 s (4.6 hours) and the whole target about 20,500 s (5.7 hours), so the 5-hour aim holds for the verdict and is missed for the whole target. Neither has been measured. The stock flow is half of it, and 70% of the stock flow is the resizer on one thread (repair after the tree 1,541 s, repair at global route 3,381 s, power recovery 671 s in the frozen start's run). Under load those stages run three to five times slower: the rebuild of the start at 2b4ea81 on 12 cores, beside other work at a load average of 10 to 45, took 1,509 s for placement (253 s in the frozen start's run) and 12,213 s for the tree stage (1,541 s), whose setup repair ran its 2,000 iterations to -17.7 ps on 10 endpoints and whose hold repair inserted 3,177 buffers, and was in global route's repair when this was written. That run cannot end within this landing's session, so no figure of the new start is recorded yet.
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
