@@ -97,3 +97,13 @@ engine-threads: $(RECOVER_ENGINE)
 	done; \
 	cmp -s $(FULL_ROOT)/engine_8/changes.tsv $(FULL_ROOT)/engine_1/changes.tsv && echo "engine: the same changes at one and eight threads" \
 	  || { echo "engine: the changes differ between one and eight threads"; exit 1; }
+
+# PICTURE
+# The result's placement with the tool's changes marked, for the release record: swaps
+# green, resizes magenta, removed buffers black at their place in the start.
+FULL_PNG = $(FULL_ROOT)/changes.png
+
+.PHONY: full-png
+full-png:
+	$(JUDGE_PYTHON) flow/linkctl/changes_png.py $(FULL_RECOVER_ROOT)/linkctl/final.gds $(FULL_RECOVER_ROOT)/linkctl/final.def \
+	    $(RECOVER_START_linkctl)/6_final.def $(FULL_RECOVER_ROOT)/linkctl/changes.tcl $(FULL_PNG)
