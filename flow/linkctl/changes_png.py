@@ -8,7 +8,8 @@ SIZE = 640
 OUTLINE = (100, 0)            # the kit's cell outline layer
 MEMORY = (200, 0)             # own layers for what is drawn over the cells
 MARKS = {"swap": ((201, 0), 0x10a040), "resize": ((202, 0), 0xc020c0), "remove_buffer": ((203, 0), 0x000000)}
-KINDS = {"swap": "swap", "vt_lower": "swap", "resize": "resize", "remove_buffer": "remove_buffer"}
+KINDS = {"swap": "swap", "vt_lower": "swap", "resize": "resize", "upsize": "resize", "remove_buffer": "remove_buffer",
+         "remove_pair": "remove_buffer"}
 MARK_PIXELS = 3               # a mark's side in pixels of the picture
 
 if len(sys.argv) != 6:
@@ -53,15 +54,18 @@ for line in open(changes):
     if words[0] != "tympanum::change" or len(words) < 3 or words[1] not in KINDS:
         sys.exit(f"changes_png: unparsed line in {changes}: {line.strip()}")
     lines += 1
-    kind, name = KINDS[words[1]], words[2].replace("\\", "")
-    if name.startswith("{") and name.endswith("}"):   # the list is Tcl, so names with brackets are braced
-        name = name[1:-1]
-    where = start if kind == "remove_buffer" else result
-    if name not in where:
-        sys.exit(f"changes_png: {words[1]} {name} is not placed in the {'start' if kind == 'remove_buffer' else 'result'}")
-    _, left, bottom = where[name]
-    top.shapes(layout.layer(*MARKS[kind][0])).insert(db.DBox(left, bottom, left + mark, bottom + mark))
-    counts[kind] += 1
+    kind = KINDS[words[1]]
+    names = words[2:4] if words[1] == "remove_pair" else words[2:3]
+    for name in names:
+        name = name.replace("\\", "")
+        if name.startswith("{") and name.endswith("}"):   # the list is Tcl, so names with brackets are braced
+            name = name[1:-1]
+        where = start if kind == "remove_buffer" else result
+        if name not in where:
+            sys.exit(f"changes_png: {words[1]} {name} is not placed in the {'start' if kind == 'remove_buffer' else 'result'}")
+        _, left, bottom = where[name]
+        top.shapes(layout.layer(*MARKS[kind][0])).insert(db.DBox(left, bottom, left + mark, bottom + mark))
+        counts[kind] += 1
 if not lines:
     sys.exit(f"changes_png: no change in {changes}")
 
