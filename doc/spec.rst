@@ -97,7 +97,7 @@ The order below differs from a run that chooses swaps and physical changes toget
 7. **Swap round.** The swaps are applied with replace_cell and every scene is timed with the checkpoint's parasitics, each scene in its own process, because OpenSTA's multi-scene timing in one session put the slow corner's clock latency up to 150 ps off a one-scene process on the small test block. A swap that breaks a check is reverted with its reason.
 8. **Final check.** The database, DEF, Verilog and GDS are written, extracted in a separate process and timed in fresh processes. Every check is compared with the start. A final state that has not been routed, extracted and timed this way is never written as the result. If the final check fails, the swaps on the failing paths are reverted and step 8 is repeated, at most three times in all, then the run falls back to the checkpoint without swaps. A failure with no swap on its path lies in the checkpoint itself (a repair obligation that the swaps could not meet, or a clock path that no swap may touch). The physical set is then given up, the swaps are chosen again on the start's own export E0, and steps 7 and 8 run on the start. Every state that the run falls back to is final-checked before it is written, the checkpoint without swaps and the start with its new swaps alike. A checkpoint that still holds a repair obligation that the swaps did not meet fails its own final check on a path with no swap, so the run ends on the start's swaps and never writes that checkpoint. The changes given up with it are reported with the reason ``given_up`` and the failing check. If no state passes, the start without swaps included, the run stops with an error. A fresh extraction of the swapped block is not identical to the checkpoint's (check slacks moved by up to 1.6 ps on the reduced linkctl), so the final check can find misses that the swap waves did not.
 
-Routed rounds, swap waves and the final check each start from a written checkpoint in a child process, since falling back to a checkpoint needs a fresh read of the database. Steps 2 to 8 form one pass. A second pass (``-passes 2``) starts from the result when the first saved more than 2% of the start's leakage. Every step prints its wall time.
+Routed rounds, swap waves and the final check each start from a written checkpoint in a child process, since falling back to a checkpoint needs a fresh read of the database. Steps 2 to 8 form one pass. A second pass (``-passes 2``) starts from the result when the first saved more than 2% of the start's leakage. The change list holds the kept changes of every pass in the order applied, unless a pass fell back to the block as given, in which case it holds that pass's own changes only. Every step prints its wall time.
 
 
 Constraints

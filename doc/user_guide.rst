@@ -129,7 +129,7 @@ Every command of the package takes the options below. ``-odb``, ``-platform_dir`
      - engine threads, and the number of timing and extraction processes run side by side
    * - ``-passes N``
      - 1
-     - passes over the block. A second starts only when the first saved more than 2% of the start's leakage. Two passes have not been run on a test block.
+     - passes over the block. A second starts only when the first saved more than 2% of the start's leakage. Two passes have run on the tiny test block only (tcl/tests/passes.tcl), never on a test block of the specification's size.
    * - ``-rounds N``
      - 2
      - routed rounds in a pass at most. A round that is not kept reverts the changes that broke checks and routes again.

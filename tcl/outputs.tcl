@@ -29,6 +29,10 @@ proc tympanum::write_outputs {state reference result history} {
   # KEPT AND REVERTED CHANGES
   set physical [dict get $result physical]
   set swaps [dict get $result swaps]
+  set changes [concat $physical $swaps]
+  if {[dict exists $result changes]} {
+    set changes [dict get $result changes]
+  }
   set rerouted {}
   set held {}
   set reverted {}
@@ -36,7 +40,12 @@ proc tympanum::write_outputs {state reference result history} {
   foreach entry $history {
     lappend reverted {*}[dict get $entry rounds reverted]
     lappend reverted {*}[dict get $entry swaps reverted]
-    if {[llength $physical] && [dict exists $entry rounds checkpoint rerouted]} {
+    set standing [dict get $entry swaps result]
+    if {[dict exists $standing origin] && [dict get $standing origin] eq "start"} {
+      set rerouted {}
+      set held {}
+    }
+    if {[llength [dict get $standing physical]] && [dict exists $entry rounds checkpoint rerouted]} {
       set rerouted_file [dict get $entry rounds checkpoint rerouted]
       lappend rerouted {*}[split [read_file $rerouted_file] \n]
       lappend held {*}[split [read_file [file join [file dirname $rerouted_file] clock_nets.txt]] \n]
@@ -45,8 +54,8 @@ proc tympanum::write_outputs {state reference result history} {
   write_file [file join $out rerouted_nets.txt] [join [lsort -unique [lsearch -all -inline -not $rerouted {}]] \n]
   # The clock nets whose wires the reroute held, for a no-edit reroute to hold too.
   write_file [file join $out clock_nets.txt] [join [lsort -unique [lsearch -all -inline -not $held {}]] \n]
-  write_change_list [file join $out changes.tcl] $state [concat $physical $swaps]
-  set left [left_alone_rows $state $history $reverted $physical $swaps]
+  write_change_list [file join $out changes.tcl] $state $changes
+  set left [left_alone_rows $state $history $reverted $changes]
   set channel [open [file join $out left_alone.tsv] w]
   puts $channel [join {inst master reason detail} \t]
   foreach row $left {
@@ -72,12 +81,12 @@ proc tympanum::write_outputs {state reference result history} {
     puts $channel [join $row \t]
   }
   close $channel
-  write_report $state $rows $physical $swaps $reverted $history [llength $left]
+  write_report $state $rows $changes $reverted $history [llength $left]
 }
 
-proc tympanum::left_alone_rows {state history reverted physical swaps} {
+proc tympanum::left_alone_rows {state history reverted changes} {
   set changed {}
-  foreach change [concat $physical $swaps] {
+  foreach change $changes {
     dict set changed [dict get $change inst] 1
   }
   # The latest entry of an instance gives its reason: a swap given up with its
@@ -110,7 +119,7 @@ proc tympanum::left_alone_rows {state history reverted physical swaps} {
   return $rows
 }
 
-proc tympanum::write_report {state rows physical swaps reverted history left} {
+proc tympanum::write_report {state rows changes reverted history left} {
   set channel [open [file join [dict get $state out] report.txt] w]
   puts $channel "tympanum-pwr report"
   puts $channel ""
@@ -124,7 +133,7 @@ proc tympanum::write_report {state rows physical swaps reverted history left} {
   puts $channel ""
   puts $channel "changes kept"
   set kinds {}
-  foreach change [concat $physical $swaps] {
+  foreach change $changes {
     dict incr kinds [dict get $change kind]
   }
   dict for {kind count} $kinds {

@@ -209,6 +209,7 @@ proc tympanum::recover {args} {
     set reference ""
     set result [dict create odb [dict get $state odb] def $start_def applied {} rerouted ""]
     set history {}
+    set kept {}
     for {set pass 1} {$pass <= [dict get $state passes]} {incr pass} {
       set e0 [file join $out export_pass${pass}_e0]
       set spefs [expr {$pass == 1 ? [dict get $state spef] : [export_spefs $state [dict get $result export]]}]
@@ -222,6 +223,14 @@ proc tympanum::recover {args} {
       set final [swap_pass $state $pass $start $rounds $reference $clock_nets]
       lappend history [dict create pass $pass physical $physical rounds $rounds swaps $final]
       set result [dict get $final result]
+
+      # A pass builds on the last one unless its final check fell back to the
+      # block as it was given, so the change list holds every pass that stands.
+      if {[dict get $result origin] eq "start"} {
+        set kept {}
+      }
+      lappend kept {*}[dict get $result physical] {*}[dict get $result swaps]
+      dict set result changes $kept
       set saved [leakage_saving $reference [dict get $result export]]
       say [format "pass %d: leakage %.2f%% below the start" $pass $saved]
       if {$saved <= 2.0} break

@@ -148,7 +148,8 @@ proc tympanum::swap_round {state pass checkpoint swaps reference clock_nets} {
     set odb [expr {$label eq "start" ? [dict get $state odb] : [dict get $checkpoint odb]}]
     set final [swap_state $state pass${pass}_final$attempt $odb $swap_list {} $reference $start_def $clock_nets 1 $base]
     if {[dict get $final clean]} {
-      set result [dict merge $final [dict create physical $base swaps [dict get $final used]]]
+      set result [dict merge $final [dict create physical $base swaps [dict get $final used] \
+        origin [expr {$label eq "start" ? "start" : "pass"}]]]
       break
     }
     if {$label ne "start" && ![dict size [dict get $final blamed]]} {
