@@ -119,6 +119,11 @@ legalize
 # edit stops repair_design (RSZ-0074).
 if {![info exists ::env(BASELINE_REPAIR)] || $::env(BASELINE_REPAIR)} {
     set step [clock milliseconds]
+    # Incremental global routing is ended and started again first, so that the repair starts from global routes that
+    # reach every pin where the legalizer left it. Without this the full-size start's repair stopped in its setup
+    # pass with GRT-0703 (no route segment at a pin's position), while the reduced start's did not.
+    global_route -end_incremental
+    global_route -start_incremental
     est::set_parasitics_src placement
     repair_design_helper
     repair_timing_helper
