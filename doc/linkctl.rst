@@ -249,7 +249,7 @@ The link state lives in the core domain. The tx and rx domains only frame the li
 
 The frame scheduler in ``u_tx_link`` starts one frame at a time into the tx FIFO, in this order of priority: INIT_ACK, INIT_REQ, NAK or ACK, a replayed packet, a new packet. A frame is started only when the tx FIFO has room for all of it (PKT_WORDS + 1 entries for a data frame, 1 for the others), so a frame is never stalled by the FIFO once started. A new packet's words are written to the replay buffer as they are taken, and reach the FIFO one cycle later through a stage register. A replayed packet is read from the replay buffer one word a cycle.
 
-``u_rx_link`` takes one FIFO entry a cycle. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles and the receive path stays below line rate (one word per 1.3 ns against 1.1 ns on the line).
+``u_rx_link`` takes one FIFO entry a cycle into an entry register, and decodes it in the next cycle, so that the FIFO's read multiplexer ends at a register and not at the receive buffer's address and write-data inputs. Without that register the full-size start built with the crossings at the lesser func period missed setup at SS by 49.4 ps on those inputs (57 endpoints), beyond the 5% of the period that a start may miss. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles and the receive path stays below line rate (one word per 1.3 ns against 1.1 ns on the line).
 
 Frames
 ------

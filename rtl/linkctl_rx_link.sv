@@ -46,13 +46,30 @@ module linkctl_rx_link #(
   localparam int WORD_BITS = $clog2(PKT_WORDS);
   localparam int BANK_BITS = RX_BANKS > 1 ? 1 : 0;
 
+  // ENTRY STAGE
+  // Every FIFO entry is popped as soon as it is valid and held in a register for one cycle
+  // before it is decoded. The FIFO's read multiplexer then ends at this register, not at the
+  // receive buffer's address and write-data inputs (57 of them missed setup at SS by up to
+  // 49.4 ps at full size without it).
+  logic                  entry_valid;
+  logic [DATA_WIDTH+13:0] entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) entry_valid <= 1'b0;
+    else        entry_valid <= fifo_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_valid) entry <= fifo_data;
+  end
+
   // ENTRY FIELDS
   logic                  entry_first, entry_last, entry_good;
   logic [2:0]            entry_kind;
   logic [7:0]            entry_seq;
   logic [DATA_WIDTH-1:0] entry_word;
 
-  assign {entry_first, entry_last, entry_good, entry_kind, entry_seq, entry_word} = fifo_data;
+  assign {entry_first, entry_last, entry_good, entry_kind, entry_seq, entry_word} = entry;
 
   // LINK STATE
   logic [7:0]           expected;
@@ -83,8 +100,8 @@ module linkctl_rx_link #(
   assign control_entry = entry_first && entry_kind != linkctl_pkg::KIND_DATA;
   assign store_now     = entry_first ? link_up && distance == '0 && slot_free : frame_store;
   assign fifo_pop      = fifo_valid;
-  assign data_taken    = fifo_valid && data_entry;
-  assign control_taken = fifo_valid && control_entry;
+  assign data_taken    = entry_valid && data_entry;
+  assign control_taken = entry_valid && control_entry;
   assign write_wanted  = data_taken && store_now;
   assign frame_end     = data_taken && entry_last;
   assign commit        = frame_end && store_now && entry_good;
