@@ -119,12 +119,14 @@ legalize
 # edit stops repair_design (RSZ-0074).
 if {![info exists ::env(BASELINE_REPAIR)] || $::env(BASELINE_REPAIR)} {
     set step [clock milliseconds]
-    # Incremental global routing is ended and started again first, so that the repair starts from global routes that
-    # reach every pin where the legalizer left it. Without this the full-size start's repair stopped in its setup
-    # pass with GRT-0703 (no route segment at a pin's position), while the reduced start's did not.
+    # The repair runs as the flow's global-route stage runs it: on a global route of every net, with parasitics from
+    # the global routes, which the resizer keeps up to date as it edits. With placement parasitics and no global route
+    # of the unchanged nets, the full-size start's repair stopped in its setup pass when it removed a buffer and found
+    # no route segment at the buffer's pin to merge (GRT-0703), also after the recovery's nets had been routed again.
     global_route -end_incremental
+    global_route {*}[expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
     global_route -start_incremental
-    est::set_parasitics_src placement
+    est::set_parasitics_src global_routing
     repair_design_helper
     repair_timing_helper
     eco_step repair $step
