@@ -178,6 +178,7 @@ $(eval $(call judge_block,linkctl_small,-small))
 .PHONY: judge-selftest
 judge-selftest:
 	tclsh judge/selftest.tcl tests/cases/judge $(JUDGE_ROOT)/selftest
+	$(JUDGE_PYTHON) judge/drc_windows.py - --out $(JUDGE_ROOT)/selftest/rule_names --rule-names
 	@tclsh judge/noise.tcl tests/cases/judge/base/endpoints tests/cases/judge/base/endpoints > $(JUDGE_ROOT)/selftest/noise.log \
 	  && awk 'NR > 1 && $$4 != 0 { exit 1 }' $(JUDGE_ROOT)/selftest/noise.log \
 	  && echo "PASS  noise            exit 0, no difference between a run and itself" \

@@ -159,9 +159,25 @@ def stock_rules():
 
 
 def rule(name):
-    """The deck leaves one name blank, and runs some names into their description."""
-    name = (name.strip().strip("'\"") or "M1.S.2").split(" :")[0]
+    """The deck leaves one name blank (M1.S.2, by its description), and runs some names into their description.
+    KLayout's report quotes a name that holds spaces, so the blank name comes back as two spaces in quotes."""
+    name = (name.strip().strip("'\"").strip() or "M1.S.2").split(" :")[0]
     return name[:len(name) // 2] if name == name[:len(name) // 2] * 2 else name
+
+
+# The names as KLayout's reports give them, and the rule that each one is judged as. The blank name came back
+# quoted from a real report, and was judged as a rule of its own, outside signoff's list of stock rules.
+RULE_NAMES = {"'  '": "M1.S.2", "  ": "M1.S.2", "": "M1.S.2", "M4.S.5": "M4.S.5", "'M4.S.5'": "M4.S.5",
+              "V1.S.4 : Min. spacing": "V1.S.4", "V0.S.1V0.S.1": "V0.S.1"}
+
+
+def check_rule_names():
+    wrong = {given: rule(given) for given, wanted in RULE_NAMES.items() if rule(given) != wanted}
+    for given, got in wrong.items():
+        print(f"FAIL  rule name {given!r} read as {got!r}, not {RULE_NAMES[given]!r}")
+    if not wrong:
+        print(f"PASS  rule_names     {len(RULE_NAMES)} names of the deck's reports read as their rules")
+    return 1 if wrong else 0
 
 
 def run_deck(script, gds, minutes):
@@ -248,7 +264,10 @@ def main():
     parser.add_argument("--minutes", type=float, default=30)
     parser.add_argument("--cache", help="a folder for the start's clips")
     parser.add_argument("--warm", action="store_true", help="run every clip of the start into --cache, and nothing else")
+    parser.add_argument("--rule-names", action="store_true", help="check how report names are read, and nothing else")
     arguments = parser.parse_args()
+    if arguments.rule_names:
+        return check_rule_names()
     started = time.time()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
