@@ -2,6 +2,7 @@ import argparse
 import bisect
 import collections
 import concurrent.futures
+import hashlib
 import math
 import os
 import re
@@ -219,8 +220,10 @@ def inside(markers, windows):
 # GDS, the deck and the grouping guards the kept markers.
 def stamp(path, group):
     deck_file = Path(os.path.expandvars(DECK))
+    # This script is part of the stamp, since the clips keep markers as it read them.
+    script = hashlib.sha256(Path(__file__).read_bytes()).hexdigest()[:16]
     return " ".join(str(part) for part in (Path(path).resolve(), Path(path).stat().st_size, Path(path).stat().st_mtime_ns, group,
-                                           deck_file.stat().st_mtime_ns if deck_file.exists() else 0))
+                                           deck_file.stat().st_mtime_ns if deck_file.exists() else 0, script))
 
 
 def open_cache(folder, start, group):
