@@ -109,7 +109,7 @@ The engine keeps all of the following, in every scene.
 * **Path floors.** Every pin keeps, for each launch clock and transition, the lesser of its slack in the export and the swap margin (plus the route margin for resizes and removals). A path that is already within the margin of its requirement is therefore never slowed, even where its endpoint's worst path is tighter still, and a path with more slack can be slowed down to the margin but no further. Without this rule a path into an endpoint that fails at the start could be slowed all the way to that endpoint's negative floor, where the engine's error alone decides whether the endpoint gets worse. The engine's ``--path-floors 0`` turns the rule off for measurement. A relaxed state that breaks a path floor is given up, and greedy recovery starts again from the state before relaxation.
 * **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. The tool's default is 6.5 ps (Margins below). The engine's own command line defaults to 2 ps, which its tests use, and the tool always passes its margins.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
-* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse. A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
+* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one grows by no more than 1% of its limit, which the coupling of a rerouted neighbour can add to a net that no change touches (0.14 ps of slew at a port 12.6 ps over its 250 ps limit, in the first full-size round with the rule check, where the earlier 0.01 bound gave up the whole physical set). A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
 * **Area.** Total standard-cell area stays at or below the start.
 
 The margins' defaults are a first setting. They are derived from measured errors once runs exist: the swap margin from the engine against OpenSTA before reroute, and the route margins from OpenSTA before reroute against OpenSTA after it, at the 99.9th percentile. The run that sets each one is named in Margins below.

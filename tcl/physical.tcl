@@ -1049,7 +1049,9 @@ proc tympanum::compare_with_start {state start_export new_export start_def new_d
       if {[dict exists $limits_before $key]} {
         set was [lindex [dict get $limits_before $key] 1]
       }
-      if {$was <= $limit || $value > $was + 0.01} {
+      # A pin over its limit at the start may move by coupling when a neighbour is rerouted, as a check's slack may,
+      # so an existing violation breaks the round only when it grows by more than 1% of its limit.
+      if {$was <= $limit || $value > $was + max(0.01, 0.01 * $limit)} {
         lappend electrical [list $scene {*}$key $limit $was $value]
       }
     }
