@@ -119,16 +119,15 @@ legalize
 # edit stops repair_design (RSZ-0074).
 if {![info exists ::env(BASELINE_REPAIR)] || $::env(BASELINE_REPAIR)} {
     set step [clock milliseconds]
-    # The repair runs as the flow's global-route stage runs it: on a global route of every net, with parasitics from
-    # the global routes, which the resizer keeps up to date as it edits. With placement parasitics and no global route
-    # of the unchanged nets, the full-size start's repair stopped in its setup pass when it removed a buffer and found
-    # no route segment at the buffer's pin to merge (GRT-0703), also after the recovery's nets had been routed again.
-    global_route -end_incremental
-    global_route {*}[expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
-    global_route -start_incremental
-    est::set_parasitics_src global_routing
+    est::set_parasitics_src placement
     repair_design_helper
+    # Buffer removal is the one move of repair_timing that merges two nets' global routes, and on a routed start those
+    # routes do not reach every pin: the full-size start's repair stopped with GRT-0703 when it removed a buffer. Run on
+    # a global route of every net, as the flow's global-route stage runs it, the repair stopped with RSZ-0074 instead.
+    # So the baseline's repair skips buffer removal and keeps every other move.
+    set ::env(SKIP_BUFFER_REMOVAL) 1
     repair_timing_helper
+    unset ::env(SKIP_BUFFER_REMOVAL)
     eco_step repair $step
     stage_figures repaired
     legalize
