@@ -70,3 +70,11 @@ The chain's critical path is the stock flow, the start's signoff run, the tool, 
 | noise, engine threads | not run | about 10 minutes |
 
 On this run's figures the chain takes 26,013 s (7.2 hours) to the judge, more than a session leaves for it, so `make full` must resume across sessions, which it can only where the build folder survives. The stock flow is over half of it, and its clock tree and global route stages on this machine took about twice as long as the frozen start's (2,866 s and 6,996 s against 1,541 s and 4,376 s) on a loaded machine and on a lightly loaded one.
+
+## make full from 45dc60c, stopped in the stock flow
+
+`make full` (the step graph of tests/full.mk, 12 cores for the stock flow) was started on a fresh clone of 45dc60c with an empty build folder, to be the release run. It shared the machine with a second full-size stock flow and a CI run, and from its second hour ran at nice 19, at a load average of 13 to 28. Stage times of its stock flow: synthesis 91 s, floorplan 16 s, placement 615 s, clock tree and repair 7,790 s (repair_timing 7,669 s: setup repair on 567 endpoints from -101.7 ps through its 2,000 iterations to -17.7 ps on 10 endpoints, then hold repair on 2,510 endpoints with 3,177 buffers, stopped at +23.9 ps against its 30 ps margin). Its 3_place.odb, 4_cts.odb and 4_cts.sdc were byte-identical to those of the rebuild at 2b4ea81 (runs/linkctl-start), so the stock flow gives the same start to the tree whatever the load. It was in global route's repair when the session stopped, which ended it.
+
+The other full-size stock flow, resumed from that rebuild's tree stage, took 10,685 s from global route to the GDS beside it (repair at global route 6,656 s, power recovery 920 s, detailed routing 2,189 s, finishing 281 s, GDS 53 s); it was stopped with the session in the tool's step, before any signoff figure of the new start was read.
+
+On those times the stock flow alone comes to about 18,500 s (5.1 hours) at that load, and with the tool, the no-edit reroute, their signoff runs and the judge, about 8 hours, over what a session leaves. This was the second attempt at the 5-hour aim for `make full`, after the 7.2-hour run of fd1ac50 above; its cause is the load on the single-threaded resizer stages and the longer setup repair of the start with the 720 ps crossing bounds.

@@ -58,13 +58,21 @@ On a replaced machine, `make start` in one OpenROAD session rebuilt this block 5
 
 ## Crossings at the lesser func period
 
-At 2b4ea81 the tx-to-core and rx-to-core crossings are bounded to 720 ps, the lesser of the two func periods, where they had been bounded to the 800 ps core period (linkctl specification, Clock crossings). This changes the start's constraints, so the start is built again from 2b4ea81 with `make start LINKCTL_CORES=12`, global route in a session of its own. The rebuild began on a fresh machine beside CI runs and other work, at a load average of 10 to 45 on the 15 cores, and had not ended when this was written:
+At 2b4ea81 the tx-to-core and rx-to-core crossings are bounded to 720 ps, the lesser of the two func periods, where they had been bounded to the 800 ps core period (linkctl specification, Clock crossings). This changes the start's constraints, so the start was built again.
 
-| stage | frozen start (671d4ef) | rebuild at 2b4ea81 |
+Two rebuilds beside other work (at 2b4ea81 on a load average of 10 to 45, and at 45dc60c at nice 19 on 13 to 28) gave byte-identical 3_place.odb, 4_cts.odb and 4_cts.sdc, and neither reached a signoff figure before its session stopped (runs/linkctl-release). The stock flow of `make full` from a clean checkout of ce67e4e, on an otherwise idle machine at first and on 12 cores, built it end to end; the tool's sources were the only difference from 2b4ea81 and 45dc60c, so this is the same start. figures-ce67e4e.tsv holds its figures beside the frozen start's figures.tsv, from signoff's timing, layout and LVS run of the judge.
+
+| figure | frozen start (671d4ef) | rebuilt start (ce67e4e) |
 |---|---|---|
-| synthesis | 72 s | 90 s |
-| placement | 253 s | 1,509 s |
-| clock tree and repair | 1,541 s | 12,213 s (repair_timing 12,043 s) |
-| global route and repair | 4,376 s | running, 926 endpoints failing setup at its start |
+| setup at SS, func | -8.0 ps, TNS -44.4 ps, 11 endpoints | -49.4 ps, TNS -2,804 ps, 405 endpoints |
+| setup at SS, lowrate | -8.0 ps, TNS -44.4 ps, 11 endpoints | -31.1 ps, TNS -1,360 ps, 239 endpoints |
+| hold at FF | +16.8 ps | +22.6 ps |
+| slew violations at SS | none | 1 pin in each mode |
+| standard-cell leakage at FF | 51.21 uW | 52.93 uW |
+| standard cells | 48,369, 36.8% LVT or SLVT | 48,617, 36.6% LVT or SLVT |
+| cell area | 6,147.4 um2 | 6,154.7 um2 |
+| stock flow | 8,029 s on 8 cores beside other work | 7,118 s on 12 cores (synthesis 41 s, floorplan 6 s, placement 159 s, clock tree and repair 2,968 s, global route and repair 2,995 s, detailed route 800 s, finish 96 s, GDS 27 s) |
 
-Setup repair after the tree found 567 failing endpoints, ran its 2,000 iterations between -25 and -44 ps, and ended at -17.7 ps on 10 endpoints. Hold repair then found 2,510 endpoints (worst -124.5 ps, on the replay memories' write-data inputs), inserted 3,177 hold buffers and stopped at +23.9 ps against its 30 ps margin (RSZ-0064), as the frozen start's run did on 2,405 endpoints. Both repairs together took 12,043 s, about eight times the frozen start's whole tree stage; the load accounts for three to five times in the other stages of this session, and the rest was not looked into. No figure of the rebuilt start exists yet, and the figures above are those of the frozen start, which the new constraints no longer describe.
+**The rebuilt start does not qualify.** Its worst setup paths at SS in func mode run from the rx FIFO's read pointer through the FIFO's 32-entry read multiplexer to the receive buffer memories' address and write-data inputs (57 endpoints, worst -49.4 ps, 6.2% of the 800 ps core period, beyond the 5% that a start may miss). These are paths inside the core domain; no crossing bound applies to them. Every other group of failing endpoints stays within 5% of its period (the tx framer's CRC at -31.1 ps, 4.3% of 720 ps, is the next). In the stock flow's log, the tree stage's setup repair took the worst slack from -101.7 ps to -17.7 ps (10 endpoints), and its hold repair ran its 2,000 iterations and stopped at +24.0 ps against its 30 ps margin. Global route's repair then took 926 failing endpoints from -47.9 ps to -31.6 ps on the tx framer's CRC (20 endpoints, TNS -297 ps). Its power recovery kept that worst slack and took TNS to -44,720 ps, so that many paths, the receive buffer's inputs among them, were left near -31.6 ps. After detailed routing the flow's own report gave -39.0 ps and signoff's extraction -49.4 ps. The worst slack that global route's repair leaves is therefore what every path may be pushed to before routing; in the frozen start's run it was -24.4 ps.
+
+The fix (07e5286) registers each FIFO entry at the receive link's input before it is decoded (linkctl specification, Receive link), so the read multiplexer ends at a register. The bench passes at both sizes with it. Its full-size start is built below.
