@@ -141,3 +141,14 @@ The reduced stock flow took 2,484 s here against 1,049 to 1,249 s recorded on a 
 The judge passed every bar. CI's own runs, each on a machine with nothing else running after the session had stopped, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), under the 60 minutes that CI may take and 2.6 times the 20-minute aim; CI keeps no output of a run that passes, so their step times are not known.
 
 Every run with step times shows the same thing: the reduced stock flow is the longest step, and it and the tool stretch with the machine's load (stock flow 2,006 s at a load of 8 to 22, 2,484 s at 9 to 25 and 2,734 s at nice 19 at 13 to 28, against 1,049 to 1,249 s on a light load). The jump from 2,454 s to 4,251 s between 8401868 and 6be5d93 is, as far as the recorded runs tell, the load of the full-size runs beside CI's own build, not anything that `make test` added (section "What grew between 8401868 and 2b4ea81"). No `make test` on an idle machine has had its steps timed.
+
+## make test at f2cec83
+
+`.ci/run` on a fresh clone of f2cec83 with an empty HOME and an empty build folder passed in 2,369 s, at nice 3 beside a full-size stock flow, a full-size baseline and the full-size judge's deck runs (load average 13 to 27). This is the first run with the receive link's entry register (07e5286), which changes the reduced start, with the baseline's repair without buffer removal and with the Tcl test electrical_noise.
+
+    longest path, 2369 s: start-small 1000 s, link-start-small 0 s, activity-small 86 s, recover-small 771 s,
+      noedit-small 447 s, signoff-noedit-small 54 s, endpoints-noedit-small 10 s, judge-small 1 s
+
+Beside it: small test block 320 s then Tcl tests 1,327 s, baseline 1,056 s, planted faults 504 s, the start's DRC clips 691 s and the deck on the result's windows 435 s. The judge passed every bar. The reduced start now meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF (14.12 uW at 2b4ea81) and 39.2% of 7,755 cells LVT or SLVT. The tool ended at 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW, 16.0% below the start), with cell area 0.92% lower, no new marker of the deck in 27 windows (13 new in stock rules, one of them M1.S.2) and the netlist proved equal to the start's.
+
+A run of 07e5286 a little earlier gave the same figures and failed one bar: the deck on the windows found a marker of the deck's blank-named rule, which its report quotes and the judge then read as a rule of its own instead of M1.S.2, a rule that stock blocks break. 2e3b63a reads it as M1.S.2, and the same windows then give no new marker.
