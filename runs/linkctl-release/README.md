@@ -78,3 +78,51 @@ On this run's figures the chain takes 26,013 s (7.2 hours) to the judge, more th
 The other full-size stock flow, resumed from that rebuild's tree stage, took 10,685 s from global route to the GDS beside it (repair at global route 6,656 s, power recovery 920 s, detailed routing 2,189 s, finishing 281 s, GDS 53 s); it was stopped with the session in the tool's step, before any signoff figure of the new start was read.
 
 On those times the stock flow alone comes to about 18,500 s (5.1 hours) at that load, and with the tool, the no-edit reroute, their signoff runs and the judge, about 8 hours, over what a session leaves. This was the second attempt at the 5-hour aim for `make full`, after the 7.2-hour run of fd1ac50 above; its cause is the load on the single-threaded resizer stages and the longer setup repair of the start with the 720 ps crossing bounds.
+
+## make full from ce67e4e, on a rebuilt start that does not qualify
+
+`make full` ran on a fresh clone of ce67e4e with an empty build folder, started at 14:08 UTC on a machine with nothing else running. From 16:25, about 2.3 hours in, other work ran beside it (a second full-size stock flow on 4 cores, two CI runs and signoff's function checks, at a load average of 10 to 27), so the step times after the stock flow are those of a shared machine. The chain ended after 14,135 s (3.9 hours) with its judge not run, because the baseline step had failed. The baseline was then fixed (f2cec83), its three steps run by hand in the same clone with the fixed flow/baseline.tcl, and the judge run by hand after them. So this is not one clean run, and the judge's verdict is on a start that does not qualify.
+
+| step | cores | start s | wall s | note |
+|---|---|---|---|---|
+| stock flow | 12 | 0 | 7,139 | idle machine: synthesis 41 s, placement 159 s, clock tree and repair 2,968 s, global route and repair 2,995 s, detailed route 800 s |
+| activity | 9 | 7,139 | 141 | |
+| start's signoff run, endpoint dumps | 3 | 7,139 | 721, 95 | |
+| start's DRC clips | 3 | 7,139 | 3,000 | |
+| tool | 9 | 7,280 | 3,651 | |
+| baseline | 3 | 7,139 | 649 | failed in its repair (GRT-0703) |
+| no-edit reroute | 9 | 10,931 | 0 | the result reroutes no net |
+| result's signoff run, dumps | 3 | 10,931 | 1,258, 113 | |
+| no-edit run's signoff run, dumps | 12 | 10,931 | 632, 58 | |
+| deck on the result's windows | 3 | 10,931 | 3,203 | 111 windows, 18 clips |
+| baseline, its signoff run and dumps, by hand | 3 | 10,797 | 3,043, 891, 77 | f2cec83's flow/baseline.tcl |
+| judge, by hand | 1 | | 5 | |
+| engine at one and eight threads, by hand | 8, 1 | | 125, 171 | |
+
+    longest path, 14134 s: start 7139 s, link-start 0 s, activity 141 s, recover 3651 s, link-result 0 s, drc-windows 3203 s
+
+Had the baseline run as its step, it would have ended at about 11,000 s with its signoff run, off the longest path, and the judge would have ended at about 14,140 s (3.9 hours). The second no-edit reroute and the noise script were not run; the engine's thread comparison took 5 minutes.
+
+**The start.** The stock flow rebuilt the start with the crossings at the lesser func period in 7,139 s (runs/linkctl-start, figures-ce67e4e.tsv). It misses setup at SS in func mode by 49.4 ps on the receive buffer memories' inputs, 6.2% of the 800 ps core period, and the judge's first bar stops on it by name.
+
+**The tool.** Its routed round applied 986 changes and rerouted their 981 nets; the rule check after the round (287.5 s) found no new marker, and no held clock net was rewired. The comparison then found the output port out_data[88], over its 250 ps slew limit at the start with 262.60 ps, at 262.74 ps with no change on its net. The comparison held an existing violation to 0.01, so it was a broken check that no swap could repair, and the whole physical set was given up and the swaps chosen again on the start (report.txt: "slew limit at out_data[88] in func_slow"). The result is 3,347 Vt raises, 23.06% below the start by the tool's own timing. The comparison now allows an existing violation 1% of its limit (26a8e74, test electrical_noise).
+
+**The baseline.** `make full`'s baseline step failed in the flow's repair_timing after the stock recovery: it removed a buffer, found no global-route segment at the buffer's pin to merge, and stopped with GRT-0703. The reduced start's baseline had never removed one. Ending and restarting incremental global routing before the repair (c6a3dda) did not help, and a global route of every net with global-route parasitics (c23c502) stopped with RSZ-0074 instead. The baseline's repair now skips buffer removal and keeps every other move (f2cec83), and so ran through: the stock recovery saved 0.5 uW of 53.0 uW (leaving 426 pins over the slew limit in its own timing), and the repair then added it back.
+
+**The judge** (judge-ce67e4e.txt) failed one bar of 31, the start's qualification, and passed every other:
+
+| bar | result | start | baseline |
+|---|---|---|---|
+| standard-cell leakage at FF | 40.74 uW, 23.0% below the start | 52.93 uW | 53.03 uW |
+| setup at SS, func | WNS -49.1 ps, TNS -2,685.2 ps, no endpoint that met failing | -49.4 ps, -2,804.1 ps | |
+| setup at SS, lowrate | WNS -30.6 ps, TNS -1,269.4 ps | -31.1 ps, -1,359.7 ps | |
+| hold, worst of every scene | +24.2 ps at FF | | |
+| new slew, capacitance and fanout violations | none | | |
+| signoff's placement, routing, parasitics, LVS and DRC | pass | | |
+| the flow's deck on the 111 changed windows | no new marker | | |
+| equivalence with the start's netlist | pass | | |
+| cell area | 6,154.7 um2, unchanged | | |
+
+This is the first full-size result that the judge's DRC, window-deck and equivalence bars have measured, and the first full-size run of the rule check after a routed round, the clock wires held on a special net and the thread-independent commits. On the tool's first export of this start the engine's swap phase gave the same change list at one and eight threads (125.2 s and 170.7 s).
+
+changes-ce67e4e.png (generated by `make full-png`, flow/linkctl/changes_png.py) shows the result's placement with the 3,347 swapped cells in green.
