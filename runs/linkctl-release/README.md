@@ -107,7 +107,7 @@ Had the baseline run as its step, it would have ended at about 11,000 s with its
 
 **The tool.** Its routed round applied 986 changes and rerouted their 981 nets; the rule check after the round (287.5 s) found no new marker, and no held clock net was rewired. The comparison then found the output port out_data[88], over its 250 ps slew limit at the start with 262.60 ps, at 262.74 ps with no change on its net. The comparison held an existing violation to 0.01, so it was a broken check that no swap could repair, and the whole physical set was given up and the swaps chosen again on the start (report.txt: "slew limit at out_data[88] in func_slow"). The result is 3,347 Vt raises, 23.06% below the start by the tool's own timing. The comparison now allows an existing violation 1% of its limit (26a8e74, test electrical_noise).
 
-**The baseline.** `make full`'s baseline step failed in the flow's repair_timing after the stock recovery: it removed a buffer, found no global-route segment at the buffer's pin to merge, and stopped with GRT-0703. The reduced start's baseline had never removed one. Ending and restarting incremental global routing before the repair (c6a3dda) did not help, and a global route of every net with global-route parasitics (c23c502) stopped with RSZ-0074 instead. The baseline's repair now skips buffer removal and keeps every other move (f2cec83), and so ran through: the stock recovery saved 0.5 uW of 53.0 uW (leaving 426 pins over the slew limit in its own timing), and the repair then added it back.
+**The baseline.** `make full`'s baseline step failed in the flow's repair_timing after the stock recovery: it removed a buffer, found no global-route segment at the buffer's pin to merge, and stopped with GRT-0703. The reduced start's baseline runs the same repair and had never stopped so. Ending and restarting incremental global routing before the repair (c6a3dda) did not help, and a global route of every net with global-route parasitics (c23c502) stopped with RSZ-0074 instead. The baseline's repair now skips buffer removal and keeps every other move (f2cec83), and so ran through: the stock recovery saved 0.5 uW of 53.0 uW (leaving 426 pins over the slew limit in its own timing), and the repair then added it back.
 
 **The judge** (judge-ce67e4e.txt) failed one bar of 31, the start's qualification, and passed every other:
 
