@@ -54,11 +54,13 @@ Other targets:
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`.
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from CI's run of f2cec83 (reduced block) and `make full` of ce67e4e (full size). Release 1.0 is not made: no full-size result has passed every bar on a qualifying start from one clean run (known issues 1 and 3).
 
-**Reduced linkctl** (two memories, 32-bit paths, about 8,300 standard cells, runs/linkctl_small-start). Its stock flow takes 1,049 s at best where 6 minutes were planned, after three attempts (known issue 2). With the crossings bounded to the lesser func period (2b4ea81) the reduced start misses setup at SS by 1.8 ps (0.3% of the period) with 14.12 uW of standard-cell leakage at FF. On that start, CI's run of 52ce3f3 (runs/ci) passed every bar of the judge, the new ones included: standard-cell leakage at FF 9.129 uW, 35.3% below the start and 5.0% below the repaired baseline, setup WNS at SS -0.7 ps against -1.8 ps, hold clean in every scene, no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the changed windows, the result's netlist proved equal to the start's, and cell area 0.66% below the start. On the earlier start (d2a69c8) the tool saved 41.8%.
+**Reduced linkctl** (two memories, 32-bit paths, about 7,800 standard cells, runs/linkctl_small-start). Its stock flow takes 1,000 to 1,049 s where 6 minutes were planned, after three attempts (known issue 2). Since the receive link registers each rx FIFO entry before decoding it (07e5286), the reduced start meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF and 39.2% of 7,755 cells LVT or SLVT (14.12 uW and -1.8 ps at 2b4ea81). On that start, CI's run of f2cec83 (runs/ci) passed every bar of the judge: standard-cell leakage at FF 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW), setup at SS met in both modes as at the start, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the 27 changed windows, the result's netlist proved equal to the start's, and cell area 0.92% below the start.
 
-**Full-size linkctl.** The start frozen so far (runs/linkctl-start, sources and settings of 671d4ef) was built before the crossings were bounded to the lesser func period (2b4ea81), and is being built again with the new bounds (known issues 1 and 3). On it, setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS.
+**Full-size linkctl.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release, judge-ce67e4e.txt) rebuilt the start with the crossings at the lesser func period in 7,139 s on an otherwise idle machine. That start does not qualify: setup at SS in func mode misses by 49.4 ps on the receive buffer memories' inputs, 6.2% of the 800 ps core period (runs/linkctl-start, figures-ce67e4e.tsv), and the judge stops on it by name. On it the judge passed every other bar, 30 of 31, the DRC, window-deck and equivalence bars measured at full size for the first time: standard-cell leakage at FF 40.74 uW, 23.0% below the start (52.93 uW), setup WNS and TNS at SS no worse in either mode with no endpoint that met failing, hold clean in every scene, no new electrical violation, signoff's placement, routing, parasitics, LVS and DRC passing, no new marker of the flow's deck in 111 changed windows, the netlist proved equal to the start's, and cell area unchanged. The result holds Vt raises only: the tool's routed round (986 changes, no new marker of the rule check, no clock net rewired) was given up for 0.14 ps of slew at a port already over its limit at the start, which the round comparison now allows (26a8e74, known issue 17). The chain needed two fixes by hand in the same clone: the baseline's repair stopped at full size (GRT-0703) and now skips buffer removal (f2cec83), and its judge was run after that. The receive link now registers each FIFO entry (07e5286), which takes the 49.4 ps paths off the receive buffer's inputs; a full-size start with it is being built and has no signoff figure yet (known issue 1).
+
+The start frozen so far (runs/linkctl-start, sources and settings of 671d4ef) was built before the crossings were bounded to the lesser func period (2b4ea81), and does not describe the block since. On it, setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS.
 
 The tool has run five times on the start (runs/linkctl-recover). The first two never reached a judged result. The third, with path floors and the obligation repair, was the first to end clean by its own timing (30.6% below the start), and the judge passed it on every bar but one: two memory inputs that met by 140.6 ps at the start came out at -1.5 ps, because the tool read the SDC before the parasitics and so timed the port budgets 3.1 ps away from signoff. The fourth run (Tcl layer of b07ede8, engine of 973db5a, 3,469 s on 10 cores) read the scenes as signoff does, and the judge passed it on every bar (runs/linkctl-recover, judge-run4.txt): standard-cell leakage at FF 35.41 uW, 30.9% below the start and 22.3% below the baseline, hold clean in every scene (worst +12.3 ps at FF), setup WNS at SS -7.3 ps and TNS -19.9 ps against the start's -8.0 and -44.4 ps, no endpoint that met at the start failing, no new electrical violation, and cell area 1.7% lower. That judge ran signoff's timing and layout groups only. The GDS that the run wrote had none of the routing, because the stream's technology lacked the technology LEF; the database, DEF and netlist were whole, and signoff's equivalence, structure and crossing checks pass on the fifth run's netlist. The fix (f00bab8) streams the fifth run's DEF to a GDS that passes signoff's LVS, and the judge now runs LVS (known issue 1). The fifth run (Tcl layer of 910f46b, clock wires held through the route) was judged PASS on the same bars: 35.54 uW, 30.6% below the start, setup WNS -7.4 ps and TNS -36.8 ps at SS, hold worst +12.1 ps at FF. Its DEF streamed again with the fix passes signoff's LVS and DRC, and its netlist passes signoff's logic group (decks-run5.txt).
 
@@ -69,20 +71,20 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | tool specification, review table, user guide | written (doc/spec.rst, doc/design_review.rst with the third review's T1 to T5 and F1, doc/user_guide.rst, tried as a new user on the reduced block in runs/user-guide-trial); margins set from measured errors (Margins) |
 | link protocol models | `make model` passes, three models under five minutes each (doc/link_protocol.rst) |
 | linkctl RTL and bench | both configurations pass signoff's design, bench, coverage and mutant checks and the bench on the synthesized netlist |
-| engine | 25 unit tests pass (`make unit`), path floors, the obligation repair and unclocked checks among them; `make engine-threads-tiny` gives byte-identical change lists at 1, 2, 3 and 8 threads on the tiny block's export |
-| Tcl layer | its fourteen tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
+| engine | 25 unit tests pass (`make unit`), path floors, the obligation repair and unclocked checks among them; `make engine-threads-tiny` gives byte-identical change lists at 1, 2, 3 and 8 threads on the tiny block's export; `make engine-threads` gave the same change list at one and eight threads on the full-size export of ce67e4e's start |
+| Tcl layer | its sixteen tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
 | judge | its self-test passes, with a failing case for every bar (the start's qualification, signoff's DRC, the deck on the changed windows, equivalence and LVS included) and for the noise script |
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
-| full-size linkctl | start frozen at 671d4ef and being built again with the crossing bounds of 2b4ea81; fourth and fifth tool runs judged PASS on the timing and layout bars, 30.9% and 30.6% below the start, their GDS without routing (known issue 1); `make full` reached the judge on a one-session rebuild of the start and failed one routing bar; no tool change of this landing has run at full size |
+| full-size linkctl | `make full` of ce67e4e judged 30 of 31 bars passing (23.0% below the start, DRC, window deck, LVS and equivalence included) on a rebuilt start that misses setup at SS by 49.4 ps, 6.2% of the period; the start is being rebuilt with the receive link's entry register (07e5286); earlier: fourth and fifth tool runs on the frozen start of 671d4ef judged PASS on the timing and layout bars, 30.9% and 30.6% below the start |
 | cryptoeng | not built |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **No full-size result has passed every bar on a qualifying start.** The fourth and fifth runs on the frozen start passed every bar that the judge then measured (signoff's timing and layout groups), but their GDS carried no routing (fixed in f00bab8), and the fifth run's DEF streamed again passes LVS and DRC on the 36 windows that signoff samples (runs/linkctl-recover). The release run (runs/linkctl-release) failed one routing bar on a start that does not qualify. The judge now also checks that the start qualifies, runs signoff's DRC on the result and the flow's KLayout deck on every 10 um window where the result differs from the start, and proves the result's netlist equal to the start's; none of these has run on a full-size result. The start's constraints changed at 2b4ea81 (crossings bounded to the lesser func period), so the frozen start is being built again, and no tool run has been made on it. None of the tool's changes of this landing (the rule check after a routed round, held wires on a special net, no noise band on changed paths, unclocked checks, thread-independent commits) has run at full size.
-2. **CI time and the reduced stock flow.** CI of 8401868 passed in 2,454 s, CI of 6be5d93 in 4,251 s and CI of 622aacf in 3,838 s, none with step times kept. `make test` now runs as a graph of steps and prints each step's wall time, cores and load average (runs/ci). Its first run, on 52ce3f3 beside a full-size stock flow at a load average of 9 to 25, passed in 4,292 s, 2,484 s of it the reduced stock flow, and a run on 9679401 at a load average of 8 to 22 passed in 3,836 s, 2,006 s of it the reduced stock flow. With the steps at the times recorded on a lighter load its longest path comes to about 2,500 s, within the 60 minutes that CI may take and over the 20-minute aim (R15). No run on an idle machine has been timed. The reduced stock flow takes 1,049 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
-3. **`make full` has not run in one session.** The release run of `make full` (runs/linkctl-release, clean checkout of fd1ac50, 10 cores) reached the judge in two invocations a day apart, with a critical path of 26,013 s (7.2 hours) to the judge on a loaded machine. `make full` is now a graph of steps (tests/full.mk) that starts each step as soon as its inputs exist and ends with a table of each step's wall time and cores: the tool starts after a run of signoff's power check alone, the baseline and the start's signoff run go beside the tool, and the second no-edit reroute and the engine at one and eight threads follow the judge's inputs. On the step times recorded on a lightly loaded machine (stock flow 8,029 s, tool 4,122 s, no-edit reroute 2,762 s, its signoff run 1,081 s) the path to the judge's verdict is about 16,700 s (4.6 hours) and the whole target about 20,500 s (5.7 hours), so the 5-hour aim holds for the verdict and is missed for the whole target. Neither has been measured. The stock flow is half of it, and 70% of the stock flow is the resizer on one thread (repair after the tree 1,541 s, repair at global route 3,381 s, power recovery 671 s in the frozen start's run). Under load those stages run three to five times slower: the rebuild of the start at 2b4ea81 on 12 cores, beside other work at a load average of 10 to 45, took 1,509 s for placement (253 s in the frozen start's run) and 12,213 s for the tree stage (1,541 s), whose setup repair ran its 2,000 iterations to -17.7 ps on 10 endpoints and whose hold repair inserted 3,177 buffers, and was in global route's repair when this was written. That run cannot end within this landing's session, so no figure of the new start is recorded yet.
+1. **No full-size result has passed every bar on a qualifying start.** `make full` from a clean checkout of ce67e4e passed every bar of the judge but the first: its rebuilt start misses setup at SS by 49.4 ps in func mode, 6.2% of the 800 ps core period, against the 5% that a start may miss (runs/linkctl-release). The paths run from the rx FIFO's read pointer through its 32-entry read multiplexer to the receive buffer memories' inputs. Global route's repair had left -31.6 ps on the tx framer's CRC, its power recovery brought many paths down to that slack (TNS from -297 to -44,720 ps), and detailed routing took the receive buffer's inputs further (runs/linkctl-start). The receive link now registers each FIFO entry before decoding it (07e5286). A full-size start with that register was being built when this was written, and its global route's repair again had the tx framer's CRC as its worst endpoint (about -28 ps); whether it qualifies is not known. Before that, the fourth and fifth runs on the frozen start of 671d4ef passed every bar that the judge then measured (signoff's timing and layout groups), and the first `make full` (fd1ac50) failed one routing bar on a start that did not qualify. The tool's routed round has run at full size once with the rule check after it and the clock wires held on a special net (no new marker, no clock net rewired), but its physical set was given up there (known issue 17), so no full-size result with physical changes has been judged since.
+2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 1,000 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
+3. **`make full` has not run clean in one session.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release) reached the judge's inputs in 14,135 s (3.9 hours), within the 5-hour aim: the stock flow 7,139 s on an idle machine, then the activity run, the tool 3,651 s and the deck on the result's 111 changed windows 3,203 s, the last two beside other work. Its baseline step failed (known issue 22), so the judge was run by hand after a fix and the chain is not one clean run; the second no-edit reroute and the noise script were not run. In that run the tool kept no physical change, so its no-edit reroute took no time; with physical changes the tool's rounds and the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, which may take the whole target past 5 hours. The earlier attempts took 7.2 hours on a loaded machine (fd1ac50) and were stopped in the stock flow beside other work (45dc60c, where the tree stage took 7,790 s against 2,968 s idle). The single-threaded resizer stages set the stock flow's time and stretch three to five times under load.
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
@@ -96,8 +98,10 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
 16. **The judge's window deck passes stock rules.** The flow's KLayout deck on the changed windows lists, and does not judge, new markers in the rules that signoff's own list says stock blocks break, because every reroute adds some: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). A real spacing fault in those rules is left to signoff's routing check, which reads the router's own checker. Markers are matched by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run.
-17. **Existing electrical violations held to 0.01 fF.** The round comparison lets a pin that is over a limit at the start grow by no more than 0.01 fF, which is below the coupling noise of a reroute. On the cap_limit fixture a pin over its limit at the start, on a net that no change touched, grew from 23.22 to 23.27 fF, the kept round failed its final check there, and the whole physical set was given up (32.12% below the start instead of 33.38%). Such a pin is not new, so the judge would not have failed it.
+17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
-20. **The thread test does not fail before its fix.** `engine.threads` compares 1, 2, 3 and 8 threads on the tiny block's own export, where the earlier engine never gave a difference either. The thread dependence it guards against was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI.
+20. **The thread test does not fail before its fix.** `engine.threads` compares 1, 2, 3 and 8 threads on the tiny block's own export, where the earlier engine never gave a difference either. The thread dependence it guards against was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI. `make engine-threads` on the full-size export of ce67e4e's start gave the same change list at one and eight threads.
 21. **Replay skips shared hold buffers on a drop.** On the small block's renamed drop, 50 of 187 lines were skipped as `not_unique`, mostly hold buffers whose signature another cell shares. The rule that skips them (the engine's `fixed` reason) repeats the fixed part of the engine's own candidate rule, so the two could drift apart.
+22. **The baseline's repair skips buffer removal.** At full size the flow's repair_timing after the stock recovery stopped with GRT-0703 when it removed a buffer on the routed start, and with RSZ-0074 when run on a global route of every net with global-route parasitics, as the flow's global-route stage runs it. The baseline's repair now runs every move but buffer removal (f2cec83). On ce67e4e's start the repaired baseline has 53.03 uW of standard-cell leakage at FF, 0.2% above the start: the stock recovery saved 0.5 uW and left 426 pins over the slew limit, and the repair added the leakage back.
+23. **The deck on the changed windows is slow at full size.** On ce67e4e's result it took 3,203 s on 3 cores for 111 windows in 18 clips, beside other work, and the start's clips 3,000 s before it. It is the longest step after the tool in `make full`.
