@@ -152,3 +152,5 @@ Every run with step times shows the same thing: the reduced stock flow is the lo
 Beside it: small test block 320 s then Tcl tests 1,327 s, baseline 1,056 s, planted faults 504 s, the start's DRC clips 691 s and the deck on the result's windows 435 s. The judge passed every bar. The reduced start now meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF (14.12 uW at 2b4ea81) and 39.2% of 7,755 cells LVT or SLVT. The tool ended at 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW, 16.0% below the start), with cell area 0.92% lower, no new marker of the deck in 27 windows (13 new in stock rules, one of them M1.S.2) and the netlist proved equal to the start's.
 
 A run of 07e5286 a little earlier gave the same figures and failed one bar: the deck on the windows found a marker of the deck's blank-named rule, which its report quotes and the judge then read as a rule of its own instead of M1.S.2, a rule that stock blocks break. 2e3b63a reads it as M1.S.2, and the same windows then give no new marker.
+
+A `make test` of the same commit with an entry stage at the tx framer's input as well (a trial, not kept) failed in 1,478 s on its start's hold bar: four hold misses at FF on the reduced replay memory's address inputs, worst -7.6 ps (runs/linkctl_small-start).

@@ -189,3 +189,9 @@ Every check of signoff but the slack check passes. The start misses setup at SS 
     JUDGE PASS
 
 The saving fell from 41.8% on the earlier start to 35.6% on this one. Why was not looked into; the tighter crossing bounds are the only change to the start's inputs.
+
+## With the receive link's entry register (07e5286)
+
+The receive link now registers each rx FIFO entry before decoding it (linkctl specification, Receive link), which changes the start. CI's run of f2cec83 (runs/ci) built it in 1,000 s on 10 cores beside other work. signoff's timing, layout and LVS run of the judge gives setup at SS met in both modes (+7.7 ps), hold at FF +12.9 ps, 10.68 uW of standard-cell leakage at FF, 7,995 placed cells (7,755 standard cells by the judge's count, 39.2% LVT or SLVT) and 1,029.6 um2 of cells. The judge's start bars pass. The tool ended 46.0% below this start.
+
+A trial that also gave the tx framer an entry stage at its input, to take the tx FIFO's read multiplexer off the CRC register, was not kept: its reduced start, from the same flow, left four hold misses at FF on the replay memory's address inputs (worst -7.6 ps), and the judge stopped on the start's hold bar. The hold repair's 30 ps margin at the tree stage is not always kept through routing on these memory inputs, so whether a changed block's start qualifies is known only after its stock flow has run.
