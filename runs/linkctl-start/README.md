@@ -76,3 +76,19 @@ Two rebuilds beside other work (at 2b4ea81 on a load average of 10 to 45, and at
 **The rebuilt start does not qualify.** Its worst setup paths at SS in func mode run from the rx FIFO's read pointer through the FIFO's 32-entry read multiplexer to the receive buffer memories' address and write-data inputs (57 endpoints, worst -49.4 ps, 6.2% of the 800 ps core period, beyond the 5% that a start may miss). These are paths inside the core domain; no crossing bound applies to them. Every other group of failing endpoints stays within 5% of its period (the tx framer's CRC at -31.1 ps, 4.3% of 720 ps, is the next). In the stock flow's log, the tree stage's setup repair took the worst slack from -101.7 ps to -17.7 ps (10 endpoints), and its hold repair ran its 2,000 iterations and stopped at +24.0 ps against its 30 ps margin. Global route's repair then took 926 failing endpoints from -47.9 ps to -31.6 ps on the tx framer's CRC (20 endpoints, TNS -297 ps). Its power recovery kept that worst slack and took TNS to -44,720 ps, so that many paths, the receive buffer's inputs among them, were left near -31.6 ps. After detailed routing the flow's own report gave -39.0 ps and signoff's extraction -49.4 ps. The worst slack that global route's repair leaves is therefore what every path may be pushed to before routing; in the frozen start's run it was -24.4 ps.
 
 The fix (07e5286) registers each FIFO entry at the receive link's input before it is decoded (linkctl specification, Receive link), so the read multiplexer ends at a register. The bench passes at both sizes with it. Its full-size start is built below.
+
+## With the receive link's entry register (07e5286)
+
+The start was built again from the sources of 07e5286 with `make start LINKCTL_CORES=4`, beside the `make full` run above and CI runs (load average 4 to 27): synthesis 43 s, floorplan 10 s, placement 245 s, clock tree and repair 2,963 s, global route and repair 5,605 s. To have a figure within the session, that run was stopped once global route's stage had written its database, and `make start LINKCTL_CORES=14` resumed it from detailed routing in a session of its own (route 965 s, finish 116 s, GDS 21 s). `make start` and `make full` run global route through finishing in one session, so their start may differ from this one; the core count alone has not changed a start before.
+
+In the flow's log, global route's repair took 1,031 failing endpoints to -5.1 ps on 3 endpoints, and its power recovery then ended at -48.1 ps on the rx FIFO's write data (u_rx_fifo.mem, rx clock), having held -5.1 ps through its iterations.
+
+signoff's timing group alone (`--only timing`, as the judge runs it, without the layout and LVS groups) on the routed start:
+
+| figure | value |
+|---|---|
+| setup at SS, func and lowrate | -33.7 ps on u_rx_fifo.mem[24][108], 4.7% of the 720 ps rx period |
+| hold at FF, SS, TT | +28.2 ps, +59.5 ps, +39.5 ps |
+| setup at FF, TT | +204.0 ps, +132.2 ps |
+
+By these figures the start qualifies on setup (within 5% of the period, 2.3 ps to spare) and on hold. Its LVT and SLVT share, leakage, cell count and the other layout figures were not measured, because the layout group was not run; the earlier rebuilds had 36.6% and more LVT or SLVT. It has not been frozen, and no tool run or judge has been made on it.
