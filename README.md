@@ -58,7 +58,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 
 **Reduced linkctl** (two memories, 32-bit paths, about 7,800 standard cells, runs/linkctl_small-start). Its stock flow takes 1,000 to 1,049 s where 6 minutes were planned, after three attempts (known issue 2). Since the receive link registers each rx FIFO entry before decoding it (07e5286), the reduced start meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF and 39.2% of 7,755 cells LVT or SLVT (14.12 uW and -1.8 ps at 2b4ea81). On that start, CI's run of f2cec83 (runs/ci) passed every bar of the judge: standard-cell leakage at FF 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW), setup at SS met in both modes as at the start, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the 27 changed windows, the result's netlist proved equal to the start's, and cell area 0.92% below the start.
 
-**Full-size linkctl.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release, judge-ce67e4e.txt) rebuilt the start with the crossings at the lesser func period in 7,139 s on an otherwise idle machine. That start does not qualify: setup at SS in func mode misses by 49.4 ps on the receive buffer memories' inputs, 6.2% of the 800 ps core period (runs/linkctl-start, figures-ce67e4e.tsv), and the judge stops on it by name. On it the judge passed every other bar, 30 of 31, the DRC, window-deck and equivalence bars measured at full size for the first time: standard-cell leakage at FF 40.74 uW, 23.0% below the start (52.93 uW), setup WNS and TNS at SS no worse in either mode with no endpoint that met failing, hold clean in every scene, no new electrical violation, signoff's placement, routing, parasitics, LVS and DRC passing, no new marker of the flow's deck in 111 changed windows, the netlist proved equal to the start's, and cell area unchanged. The result holds Vt raises only: the tool's routed round (986 changes, no new marker of the rule check, no clock net rewired) was given up for 0.14 ps of slew at a port already over its limit at the start, which the round comparison now allows (26a8e74, known issue 17). The chain needed two fixes by hand in the same clone: the baseline's repair stopped at full size (GRT-0703) and now skips buffer removal (f2cec83), and its judge was run after that. The receive link now registers each FIFO entry (07e5286), which takes the 49.4 ps paths off the receive buffer's inputs; a full-size start with it is being built and has no signoff figure yet (known issue 1).
+**Full-size linkctl.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release, judge-ce67e4e.txt) rebuilt the start with the crossings at the lesser func period in 7,139 s on an otherwise idle machine. That start does not qualify: setup at SS in func mode misses by 49.4 ps on the receive buffer memories' inputs, 6.2% of the 800 ps core period (runs/linkctl-start, figures-ce67e4e.tsv), and the judge stops on it by name. On it the judge passed every other bar, 30 of 31, the DRC, window-deck and equivalence bars measured at full size for the first time: standard-cell leakage at FF 40.74 uW, 23.0% below the start (52.93 uW), setup WNS and TNS at SS no worse in either mode with no endpoint that met failing, hold clean in every scene, no new electrical violation, signoff's placement, routing, parasitics, LVS and DRC passing, no new marker of the flow's deck in 111 changed windows, the netlist proved equal to the start's, and cell area unchanged. The result holds Vt raises only: the tool's routed round (986 changes, no new marker of the rule check, no clock net rewired) was given up for 0.14 ps of slew at a port already over its limit at the start, which the round comparison now allows (26a8e74, known issue 17). The chain needed two fixes by hand in the same clone: the baseline's repair stopped at full size (GRT-0703) and now skips buffer removal (f2cec83), and its judge was run after that. The receive link now registers each FIFO entry (07e5286), which takes the 49.4 ps paths off the receive buffer's inputs: the full-size start built with it misses setup at SS by 33.7 ps, 4.7% of the 720 ps rx period, and is clean on hold, by signoff's timing group (known issue 1).
 
 The start frozen so far (runs/linkctl-start, sources and settings of 671d4ef) was built before the crossings were bounded to the lesser func period (2b4ea81), and does not describe the block since. On it, setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS.
 
@@ -75,14 +75,14 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | Tcl layer | its sixteen tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
 | judge | its self-test passes, with a failing case for every bar (the start's qualification, signoff's DRC, the deck on the changed windows, equivalence and LVS included) and for the noise script |
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
-| full-size linkctl | `make full` of ce67e4e judged 30 of 31 bars passing (23.0% below the start, DRC, window deck, LVS and equivalence included) on a rebuilt start that misses setup at SS by 49.4 ps, 6.2% of the period; the start is being rebuilt with the receive link's entry register (07e5286); earlier: fourth and fifth tool runs on the frozen start of 671d4ef judged PASS on the timing and layout bars, 30.9% and 30.6% below the start |
+| full-size linkctl | `make full` of ce67e4e judged 30 of 31 bars passing (23.0% below the start, DRC, window deck, LVS and equivalence included) on a rebuilt start that misses setup at SS by 49.4 ps, 6.2% of the period; the start rebuilt with the receive link's entry register (07e5286) misses setup at SS by 4.7% of the period and is clean on hold, by signoff's timing group, and has not been frozen or run; earlier: fourth and fifth tool runs on the frozen start of 671d4ef judged PASS on the timing and layout bars, 30.9% and 30.6% below the start |
 | cryptoeng | not built |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **No full-size result has passed every bar on a qualifying start.** `make full` from a clean checkout of ce67e4e passed every bar of the judge but the first: its rebuilt start misses setup at SS by 49.4 ps in func mode, 6.2% of the 800 ps core period, against the 5% that a start may miss (runs/linkctl-release). The paths run from the rx FIFO's read pointer through its 32-entry read multiplexer to the receive buffer memories' inputs. Global route's repair had left -31.6 ps on the tx framer's CRC, its power recovery brought many paths down to that slack (TNS from -297 to -44,720 ps), and detailed routing took the receive buffer's inputs further (runs/linkctl-start). The receive link now registers each FIFO entry before decoding it (07e5286). A full-size start with that register was being built when this was written, and its global route's repair again had the tx framer's CRC as its worst endpoint (about -28 ps); whether it qualifies is not known. Before that, the fourth and fifth runs on the frozen start of 671d4ef passed every bar that the judge then measured (signoff's timing and layout groups), and the first `make full` (fd1ac50) failed one routing bar on a start that did not qualify. The tool's routed round has run at full size once with the rule check after it and the clock wires held on a special net (no new marker, no clock net rewired), but its physical set was given up there (known issue 17), so no full-size result with physical changes has been judged since.
+1. **No full-size result has passed every bar on a qualifying start.** `make full` from a clean checkout of ce67e4e passed every bar of the judge but the first: its rebuilt start misses setup at SS by 49.4 ps in func mode, 6.2% of the 800 ps core period, against the 5% that a start may miss (runs/linkctl-release). The paths run from the rx FIFO's read pointer through its 32-entry read multiplexer to the receive buffer memories' inputs. Global route's repair had left -31.6 ps on the tx framer's CRC, its power recovery brought many paths down to that slack (TNS from -297 to -44,720 ps), and detailed routing took the receive buffer's inputs further (runs/linkctl-start). The receive link now registers each FIFO entry before decoding it (07e5286). The full-size start built with it (runs/linkctl-start, route resumed in a session of its own) misses setup at SS by 33.7 ps on the rx FIFO's write data, 4.7% of the 720 ps rx period, with hold at FF +28.2 ps, by signoff's timing group alone: it qualifies on setup and hold with 2.3 ps to spare, and its layout figures, its LVT share among them, were not measured. Its global route's repair had reached -5.1 ps, and the stock power recovery that the start's flow runs ended at -48.1 ps in the flow's own timing, so the margin depends on how recovery and routing fall. A trial that also staged the tx framer's input gave a reduced start with hold misses, and was not kept (runs/linkctl_small-start). This start has not been frozen, and `make full` has not run on it. Before that, the fourth and fifth runs on the frozen start of 671d4ef passed every bar that the judge then measured (signoff's timing and layout groups), and the first `make full` (fd1ac50) failed one routing bar on a start that did not qualify. The tool's routed round has run at full size once with the rule check after it and the clock wires held on a special net (no new marker, no clock net rewired), but its physical set was given up there (known issue 17), so no full-size result with physical changes has been judged since.
 2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 1,000 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
 3. **`make full` has not run clean in one session.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release) reached the judge's inputs in 14,135 s (3.9 hours), within the 5-hour aim: the stock flow 7,139 s on an idle machine, then the activity run, the tool 3,651 s and the deck on the result's 111 changed windows 3,203 s, the last two beside other work. Its baseline step failed (known issue 22), so the judge was run by hand after a fix and the chain is not one clean run; the second no-edit reroute and the noise script were not run. In that run the tool kept no physical change, so its no-edit reroute took no time; with physical changes the tool's rounds and the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, which may take the whole target past 5 hours. The earlier attempts took 7.2 hours on a loaded machine (fd1ac50) and were stopped in the stock flow beside other work (45dc60c, where the tree stage took 7,790 s against 2,968 s idle). The single-threaded resizer stages set the stock flow's time and stretch three to five times under load.
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
