@@ -1,8 +1,62 @@
 # Full-size chain from a clean checkout
 
+## Release 1.0: make full of e9bcc35
+
+`make full` ran on a fresh clone of e9bcc35 with an empty build folder, started at 20:14 UTC at the start of a session on the 15-core machine with nothing else running. It rebuilt the start with the receive link's entry register, ran the tool and the baseline on it, and judged the result in fresh processes. The judge passed every one of its 31 bars (judge-e9bcc35.txt). The tool had never been run on this start before.
+
+| step | cores | start s | wall s | note |
+|---|---|---|---|---|
+| engine | 2 | 0 | 20 | |
+| stock flow | 12 | 0 | 7,571 | synthesis 51 s, floorplan 6 s, placement 158 s, clock tree and repair 2,093 s, global route, repair and power recovery 3,968 s, detailed route 1,105 s, finish 128 s, GDS 28 s |
+| activity | 9 | 7,571 | 125 | |
+| start's signoff run, endpoint dumps | 3 | 7,571 | 969, 90 | |
+| start's DRC clips | 3 | 7,571 | 2,804 | |
+| baseline, its signoff run and dumps | 3 | 7,571 | 3,939, 1,154, 93 | beside the tool |
+| tool | 9 | 7,696 | 4,145 | |
+| no-edit reroute | 9 | 11,841 | 0 | the result reroutes no net |
+| result's signoff run, dumps | 3 | 11,841 | 1,125, 88 | |
+| no-edit run's signoff run, dumps | 12 | 11,841 | 556, 46 | |
+| deck on the result's changed windows | 3 | 11,841 | 2,712 | 117 of 169 windows |
+| judge | 1 | 14,553 | 6 | JUDGE PASS |
+| second no-edit reroute | 15 | 14,553 | 0 | failed: the result rerouted no net, so there is no reroute noise to measure |
+| noise script, engine at one and eight threads | | | | not run by `make full`, which stops on the failed step; the engine's comparison was run by hand after it |
+
+    longest path, 14559 s: start 7571 s, link-start 0 s, activity 125 s, recover 4145 s, link-result 0 s, drc-windows 2712 s, judge 6 s
+
+The judge ended 14,559 s (4.0 hours) after the start, within the 5-hour aim, and `make full` exited with status 2, because the second no-edit reroute refuses to run when the result has no rerouted net: with no net rerouted there is no reroute noise to measure, and the step fails rather than report a zero. The engine's thread comparison, which `make full` runs after that step, was run by hand in the same clone (`make engine-threads`, below).
+
+**The start** (runs/linkctl-start, figures-e9bcc35.tsv) qualifies: setup at SS misses by 32.0 ps on the rx FIFO's write data (u_rx_fifo.mem[24][108]), 4.4% of the 720 ps rx period, in both modes, with 44 failing endpoints and TNS -733.6 ps in func mode; hold is clean in every scene (+28.2 ps at FF); 21,370 of 53,089 standard cells (40.3%) are LVT or SLVT; 63.89 uW of standard-cell leakage at FF, by the judge's reading of signoff's power check.
+
+**The tool** (report.txt of the run) applied a routed round of 3,579 changes (resizes and buffer removals), rerouted their 3,333 nets with no new marker of the rule check, no open net and none of the 741 held clock nets rewired. The comparison after it found no broken timing check, and four electrical entries with no change on their instances: the output port error_count[13] and its output buffer's output, over the 250 ps slew limit at the start with 324.78 ps and 252.38 ps at SS, came out at 327.86 ps and 255.24 ps in both modes. The port's net was not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. The growth, 3.08 ps, is over the 1% of the limit (2.5 ps) that the round comparison allows an existing violation, and no swap can repair it, so the final check failed on it and the physical set was given up with its checkpoint ("slew limit at error_count[13] in func_slow"), and the swaps were chosen again on the start. The result holds 7,561 Vt raises, 43.7% below the start by the tool's own timing. The checkpoint with the physical set and its swaps would have reached 35.98 uW in the tool's timing against 35.91 uW for the swaps alone, so giving it up cost no leakage here; it cost the area and the physical changes themselves (known issue 17).
+
+**The baseline.** The stock recovery (`repair_timing -recover_power 100`) took its own timing's standard-cell and memory leakage at FF from 1,620.3 uW to 1,610.0 uW and left 3,020 failing setup endpoints (TNS -29,476 ps) and 1,079 pins over the slew limit; the flow's repair steps then met setup in its own timing and left 13 pins over the slew limit (baseline_figures.tsv of the run), and the ECO route took 2,559 s. signoff gives the repaired baseline 58.18 uW of standard-cell leakage at FF, 8.9% below the start, with setup at SS at -17.8 ps.
+
+**The judge** (judge-e9bcc35.txt):
+
+| bar | result | start | baseline |
+|---|---|---|---|
+| start qualifies | setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean | | |
+| standard-cell leakage at FF | 36.03 uW, 43.6% below the start, 38.1% below the baseline | 63.89 uW | 58.18 uW |
+| setup at SS, func | WNS -30.2 ps, TNS -664.6 ps, no endpoint that met failing | -32.0 ps, -733.6 ps | -17.8 ps |
+| setup at SS, lowrate | WNS -30.2 ps, TNS -664.2 ps, no endpoint that met failing | -32.0 ps, -733.2 ps | |
+| hold, worst of every scene | +28.2 ps at FF, 0 failing endpoints in four scenes | | |
+| new slew, capacitance and fanout violations | none | 11 pins over the slew limit at SS | 13 pins at SS |
+| signoff's placement, routing, parasitics, LVS and DRC | pass | | |
+| the flow's KLayout deck on the 117 changed windows | no new marker (43,182 markers in those windows, as at the start) | | |
+| equivalence with the start's netlist | pass | | |
+| cell area | 6,623.2 um2, unchanged | | |
+
+The no-edit run allowed no worsening (the result rerouted no net, so the no-edit reroute is the start itself).
+
+**The engine at one and eight threads** (`make engine-threads`, run by hand after `make full`, on the tool's first export of this start): the same change list at one thread (190.8 s) and at eight (92.1 s).
+
+changes-e9bcc35.png (generated by `make full-png`, flow/linkctl/changes_png.py) shows the result's placement with the 7,561 swapped cells in green.
+
+## make full from fd1ac50, in two invocations
+
 `make full LINKCTL_CORES=10 FULL_RECOVER_CORES=10` ran on a fresh clone of fd1ac50 with an empty HOME and an empty build folder, on the 15-core machine. It was the first run of `make full` as one target and the first rebuild of the full-size start from committed files on a new machine. The first invocation ran beside the reduced block's third attempt (runs/linkctl_small-start) and was stopped for lack of time in the result's signoff run. A second invocation of `make full` in the same clone, the next day, found every finished step up to date and ran the rest. The tool's code (tcl/, engine/, judge/) is the same at fd1ac50 and 6be5d93.
 
-## Steps
+### Steps
 
 | step | wall | cores | invocation |
 |---|---|---|---|
@@ -18,7 +72,7 @@
 
 The second invocation shared the machine with the 8-core rebuild and the resumed global route described below. `make full` stops at a failing judge, so `make noise` and `make engine-threads` were run by hand after it in the same clone. The two no-edit reroutes gave identical slacks at every endpoint of the four scenes (noise.txt). On the tool's first export of this start the engine's swap phase kept 5,516 changes on eight threads (228.6 s) and 5,514 on one (412.8 s), so the change sets differ, as they did on the earlier exports.
 
-## The judged result
+### The judged result
 
 The judge failed one bar of 22 (judge.txt). signoff's routing check found one corner-spacing violation on M4 between the held clock net clknet_leaf_200_net535_regs and net9782, a net that the tool had merged by removing a buffer (load_slew14881) and that its routed round rerouted. The router reported no violation, the start and the no-edit reroute of the same 1,873 nets pass the check, and the tool's own final check does not measure spacing. Every other bar passed:
 
