@@ -212,7 +212,7 @@ At about 45,000 cells (the full-size linkctl, 48,369 cells and twelve memories) 
      - 3,469 s
      - 4,122 s
 
-The run in ``make full`` of ce67e4e (runs/linkctl-release), on 9 threads, took 3,651 s: load, check and export 238 s, the routed round of 986 changes 661 s with 288 s more for the rule check over the rerouted nets, its export and comparison 326 s and tracing 50 s, then a swap wave and a final check (about 500 s each, the engine included), and, after its physical set was given up, the swaps chosen again on the start with another wave and final check. Each routed round now costs the rule check, about five minutes at this size.
+The run in ``make full`` of ce67e4e (runs/linkctl-release), on 9 threads, took 3,651 s: load, check and export 238 s, the routed round of 986 changes 661 s with 288 s more for the rule check over the rerouted nets, its export and comparison 326 s and tracing 50 s, then a swap wave and a final check (about 500 s each, the engine included), and, after its physical set was given up, the swaps chosen again on the start with another wave and final check. Each routed round now costs the rule check, about five minutes at this size. The release run, ``make full`` of e9bcc35 (runs/linkctl-release), took 4,145 s on 9 threads of an otherwise idle machine for the release start of 53,362 cells: load, check and export 312 s, the physical set 39 s, the routed round of 3,579 changes and 3,333 rerouted nets 970 s with 272 s for the rule check, its export, comparison and tracing 425 s, the swap set 86 s (3,441 MB), a swap wave and a final check (about 490 s each), and, after its physical set was given up, the swaps chosen again on the start (70 s, 3,547 MB) with another wave and final check.
 
 Both runs are recorded in runs/linkctl-recover, where the second run, with three swap waves and three final checks, took 6,249 s. The release run of ``make full`` (runs/linkctl-release), on a rebuilt start and a loaded machine, took 6,179 s on 10 threads. The reduced linkctl (about 8,300 standard cells) took 2,121 s on 4 threads of a machine at a load average near 40, 1,524 s of it in the routed round of 98 nets, and its output folder took 370 MB (runs/user-guide-trial).
 

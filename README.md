@@ -54,11 +54,13 @@ Other targets:
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from CI's run of f2cec83 (reduced block) and `make full` of ce67e4e (full size). Release 1.0 is not made: no full-size result has passed every bar on a qualifying start from one clean run (known issues 1 and 3).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from CI's run of f2cec83 (reduced block) and `make full` of e9bcc35 (full size).
+
+**Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); cryptoeng and the netlist drop, which the second release needs, are not built (known issue 9); CI time and the reduced stock flow (known issue 2).
 
 **Reduced linkctl** (two memories, 32-bit paths, about 7,800 standard cells, runs/linkctl_small-start). Its stock flow takes 1,000 to 1,049 s where 6 minutes were planned, after three attempts (known issue 2). Since the receive link registers each rx FIFO entry before decoding it (07e5286), the reduced start meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF and 39.2% of 7,755 cells LVT or SLVT (14.12 uW and -1.8 ps at 2b4ea81). On that start, CI's run of f2cec83 (runs/ci) passed every bar of the judge: standard-cell leakage at FF 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW), setup at SS met in both modes as at the start, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the 27 changed windows, the result's netlist proved equal to the start's, and cell area 0.92% below the start.
 
-**Full-size linkctl.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release, judge-ce67e4e.txt) rebuilt the start with the crossings at the lesser func period in 7,139 s on an otherwise idle machine. That start does not qualify: setup at SS in func mode misses by 49.4 ps on the receive buffer memories' inputs, 6.2% of the 800 ps core period (runs/linkctl-start, figures-ce67e4e.tsv), and the judge stops on it by name. On it the judge passed every other bar, 30 of 31, the DRC, window-deck and equivalence bars measured at full size for the first time: standard-cell leakage at FF 40.74 uW, 23.0% below the start (52.93 uW), setup WNS and TNS at SS no worse in either mode with no endpoint that met failing, hold clean in every scene, no new electrical violation, signoff's placement, routing, parasitics, LVS and DRC passing, no new marker of the flow's deck in 111 changed windows, the netlist proved equal to the start's, and cell area unchanged. The result holds Vt raises only: the tool's routed round (986 changes, no new marker of the rule check, no clock net rewired) was given up for 0.14 ps of slew at a port already over its limit at the start, which the round comparison now allows (26a8e74, known issue 17). The chain needed two fixes by hand in the same clone: the baseline's repair stopped at full size (GRT-0703) and now skips buffer removal (f2cec83), and its judge was run after that. The receive link now registers each FIFO entry (07e5286), which takes the 49.4 ps paths off the receive buffer's inputs: the full-size start built with it misses setup at SS by 33.7 ps, 4.7% of the 720 ps rx period, and is clean on hold, by signoff's timing group (known issue 1).
+**Full-size linkctl.** The release start (runs/linkctl-start, figures-e9bcc35.tsv) was built by `make full` of e9bcc35 in 7,571 s on 12 cores: 53,362 cells, 40.6% of them LVT or SLVT, 63.90 uW of standard-cell leakage at FF, setup at SS -32.0 ps on the rx FIFO's write data (4.4% of the 720 ps rx period), hold +28.2 ps at FF, 11 pins over the slew limit at SS. The tool ran on it in 4,145 s on 9 cores. Its routed round (3,579 resizes and buffer removals, 3,333 nets rerouted, no new marker of the rule check, none of 741 held clock nets rewired) broke no timing check, but raised the slew at the output port error_count[13], 324.78 ps at the start against its 250 ps limit, by 3.08 ps through coupling onto the port's unchanged net; that is over the 1% of the limit that the round comparison allows, so the round was given up at the final check and the swaps were chosen again on the start: 7,561 Vt raises, which the judge passed on every bar (above). The baseline's stock recovery left 3,020 failing setup endpoints and 1,079 pins over the slew limit in its own timing, and the flow's repair steps after it met setup there and left 13; signoff gives it -17.8 ps at SS and 58.18 uW. The engine gave the same change list at one and eight threads on this start's export (runs/linkctl-release). Before this, `make full` of ce67e4e had passed 30 of 31 bars on a rebuilt start that missed setup at SS by 6.2% of the period (runs/linkctl-release, judge-ce67e4e.txt), which the receive link's entry register (07e5286) removed.
 
 The start frozen so far (runs/linkctl-start, sources and settings of 671d4ef) was built before the crossings were bounded to the lesser func period (2b4ea81), and does not describe the block since. On it, setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS.
 
@@ -75,16 +77,16 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | Tcl layer | its sixteen tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
 | judge | its self-test passes, with a failing case for every bar (the start's qualification, signoff's DRC, the deck on the changed windows, equivalence and LVS included) and for the noise script |
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
-| full-size linkctl | `make full` of ce67e4e judged 30 of 31 bars passing (23.0% below the start, DRC, window deck, LVS and equivalence included) on a rebuilt start that misses setup at SS by 49.4 ps, 6.2% of the period; the start rebuilt with the receive link's entry register (07e5286) misses setup at SS by 4.7% of the period and is clean on hold, by signoff's timing group, and has not been frozen or run; earlier: fourth and fifth tool runs on the frozen start of 671d4ef judged PASS on the timing and layout bars, 30.9% and 30.6% below the start |
+| full-size linkctl | release 1.0: `make full` of e9bcc35 from a clean checkout, judged PASS on all 31 bars, 43.6% below the start and 38.1% below the repaired baseline, on a qualifying rebuilt start (4.4% of the period, 40.3% LVT or SLVT), with Vt raises only (known issue 17); earlier: `make full` of ce67e4e, 30 of 31 bars on a start that did not qualify; the fourth and fifth tool runs on the frozen start of 671d4ef, PASS on the timing and layout bars |
 | cryptoeng | not built |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **No full-size result has passed every bar on a qualifying start.** `make full` from a clean checkout of ce67e4e passed every bar of the judge but the first: its rebuilt start misses setup at SS by 49.4 ps in func mode, 6.2% of the 800 ps core period, against the 5% that a start may miss (runs/linkctl-release). The paths run from the rx FIFO's read pointer through its 32-entry read multiplexer to the receive buffer memories' inputs. Global route's repair had left -31.6 ps on the tx framer's CRC, its power recovery brought many paths down to that slack (TNS from -297 to -44,720 ps), and detailed routing took the receive buffer's inputs further (runs/linkctl-start). The receive link now registers each FIFO entry before decoding it (07e5286). The full-size start built with it (runs/linkctl-start, route resumed in a session of its own) misses setup at SS by 33.7 ps on the rx FIFO's write data, 4.7% of the 720 ps rx period, with hold at FF +28.2 ps, by signoff's timing group alone: it qualifies on setup and hold with 2.3 ps to spare, and its layout figures, its LVT share among them, were not measured. Its global route's repair had reached -5.1 ps, and the stock power recovery that the start's flow runs ended at -48.1 ps in the flow's own timing, so the margin depends on how recovery and routing fall. A trial that also staged the tx framer's input gave a reduced start with hold misses, and was not kept (runs/linkctl_small-start). This start has not been frozen, and `make full` has not run on it. Before that, the fourth and fifth runs on the frozen start of 671d4ef passed every bar that the judge then measured (signoff's timing and layout groups), and the first `make full` (fd1ac50) failed one routing bar on a start that did not qualify. The tool's routed round has run at full size once with the rule check after it and the clock wires held on a special net (no new marker, no clock net rewired), but its physical set was given up there (known issue 17), so no full-size result with physical changes has been judged since.
+1. **The release result has no physical change, and the start is new.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) passed every bar on a rebuilt start that the tool had never run on, with 7,561 Vt raises only, because the routed round was given up (known issue 17). No full-size result with resizes or buffer removals has been judged on a qualifying start since the fifth run on the frozen start of 671d4ef, whose judge measured the timing and layout groups only. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall (its global-route repair reached -5.1 ps and its power recovery -48.1 ps in the flow's own timing), and an earlier build of the same sources, routed in a session of its own, gave -33.7 ps. The frozen start of 671d4ef (runs/linkctl-start) no longer describes the block, and the release start is the one that `make full` rebuilds from e9bcc35.
 2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 1,000 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
-3. **`make full` has not run clean in one session.** `make full` from a clean checkout of ce67e4e (runs/linkctl-release) reached the judge's inputs in 14,135 s (3.9 hours), within the 5-hour aim: the stock flow 7,139 s on an idle machine, then the activity run, the tool 3,651 s and the deck on the result's 111 changed windows 3,203 s, the last two beside other work. Its baseline step failed (known issue 22), so the judge was run by hand after a fix and the chain is not one clean run; the second no-edit reroute and the noise script were not run. In that run the tool kept no physical change, so its no-edit reroute took no time; with physical changes the tool's rounds and the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, which may take the whole target past 5 hours. The earlier attempts took 7.2 hours on a loaded machine (fd1ac50) and were stopped in the stock flow beside other work (45dc60c, where the tree stage took 7,790 s against 2,968 s idle). The single-threaded resizer stages set the stock flow's time and stretch three to five times under load.
+3. **`make full` fails after its judge when the tool reroutes nothing.** `make full` of e9bcc35 reached its judge in 14,559 s (4.0 hours) on an otherwise idle machine, within the 5-hour aim: the stock flow 7,571 s, the activity run 125 s, the tool 4,145 s and the deck on the result's 117 changed windows 2,712 s along its longest path, the baseline (3,939 s) and every signoff run beside them. It then exited with status 2: the second no-edit reroute refuses to run when the result has no rerouted net, since there is no reroute noise to measure, and the noise script and the engine's thread comparison, which wait on it, were not run by it (the thread comparison was run by hand). With physical changes kept, the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, beside the window deck; the whole target with them has not been timed. The single-threaded resizer stages set the stock flow's time and stretch three to five times under load (7.2 hours for fd1ac50 on a loaded machine).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
@@ -98,7 +100,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
 16. **The judge's window deck passes stock rules.** The flow's KLayout deck on the changed windows lists, and does not judge, new markers in the rules that signoff's own list says stock blocks break, because every reroute adds some: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). A real spacing fault in those rules is left to signoff's routing check, which reads the router's own checker. Markers are matched by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run.
-17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused.
+17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. A repair for such a pin (a lower Vt or the start's size for its driver, chosen as an obligation by the swap phase) or a bound measured from no-edit reroutes is not built.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
 20. **The thread test does not fail before its fix.** `engine.threads` compares 1, 2, 3 and 8 threads on the tiny block's own export, where the earlier engine never gave a difference either. The thread dependence it guards against was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI. `make engine-threads` on the full-size export of ce67e4e's start gave the same change list at one and eight threads.
