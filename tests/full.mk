@@ -37,7 +37,7 @@ FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noed
 # step of its own before them, and never by two makes at once.
 FULL_STEPS = engine start link-start activity signoff-start endpoints-start baseline signoff-baseline endpoints-baseline \
     recover link-result signoff-result endpoints-result noedit signoff-noedit endpoints-noedit drc-clips drc-windows judge \
-    noedit2 signoff-noedit2 endpoints-noedit2 noise engine-threads
+    engine-threads noedit2 signoff-noedit2 endpoints-noedit2 noise
 
 # STEPS
 $(eval $(call chain_step,$(FULL_ROOT),engine,$(FULL_ENGINE_CORES),,engine))
@@ -61,18 +61,19 @@ $(eval $(call chain_step,$(FULL_ROOT),drc-windows,$(FULL_SIGNOFF_CORES),link-res
 $(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
 
 # AFTER THE JUDGE
-# Two no-edit reroutes have given identical slacks, so the second one and the engine's
-# thread comparison wait for the judge's inputs and keep off its path. The engine runs
-# after the reroute, so that its times are not those of a shared machine. The noise
+# Two no-edit reroutes have given identical slacks, so the engine's thread comparison and
+# the second one wait for the judge's inputs and keep off its path. The engine runs first,
+# alone, so that its times are not those of a shared machine and so that it runs although
+# the second reroute fails, as it does when the result rerouted no net. The noise
 # compares endpoint slacks only, so the second no-edit layout gets only signoff's timing
 # group and the placement survey that the endpoint dumps read.
-$(eval $(call chain_step,$(FULL_ROOT),noedit2,$(FULL_NOISE_CORES),$(FULL_JUDGED),$(FULL_JUDGE_ROOT)/linkctl/noedit2/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),engine-threads,$(FULL_THREADS_CORES),$(FULL_JUDGED),engine-threads))
+$(eval $(call chain_step,$(FULL_ROOT),noedit2,$(FULL_NOISE_CORES),engine-threads,$(FULL_JUDGE_ROOT)/linkctl/noedit2/layout/linked))
 $(eval $(call chain_step,$(FULL_ROOT),signoff-noedit2,$(FULL_NOISE_SIGNOFF_CORES),noedit2,\
     $(FULL_JUDGE_ROOT)/linkctl/noedit2/signoff/report.json JUDGE_GROUPS=timing$(comma)placement \
     JUDGE_GROUPS_noedit2=timing$(comma)placement))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit2,$(FULL_NOISE_SIGNOFF_CORES),signoff-noedit2,$(call full_endpoints,noedit2)))
 $(eval $(call chain_step,$(FULL_ROOT),noise,1,endpoints-noedit endpoints-noedit2,noise))
-$(eval $(call chain_step,$(FULL_ROOT),engine-threads,$(FULL_THREADS_CORES),noedit2,engine-threads))
 
 FULL_SUMMARY = grep -E '^(PASS|FAIL|OPEN|JUDGE)' $(FULL_ROOT)/judge.log; \
     grep -hv '^make' $(FULL_ROOT)/noise.log $(FULL_ROOT)/engine-threads.log
