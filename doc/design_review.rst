@@ -84,7 +84,7 @@ First review
      - ``make full`` and the netlist drop in series take about seven hours, and large engines crowd two chains.
      - critical
      - The released change list is committed as a test input with its generator. The start's sign-off runs beside the tool. The engine's memory budget is 4 GB.
-     - *open*: ``make full`` ran as one target from a clean checkout of fd1ac50 on 10 cores, in two invocations a day apart, and reached the judge (runs/linkctl-release): stock flow 13,895 s, start's signoff run 1,096 s beside the baseline, tool 6,179 s, no-edit reroute 2,762 s beside the result's signoff run, judge 2,081 s beside the second no-edit reroute. The critical path is these five steps, 26,013 s (7.2 hours) to the judge, so a release run resumes across sessions. The judge failed one bar of 22, one corner-spacing violation of the routed round, and passed leakage (28.5% below the start) and every timing bar. A rebuild on 8 cores from 6be5d93 was identical through global route, and the rebuilt start's 51.1 ps setup miss came from running global route in the tree stage's session. Global route resumed in a session of its own rebuilt the frozen start with every figure unchanged, and ``make start`` now runs it so. The netlist drop and the committed change list are not built. ``make full`` is now a graph of steps (tests/full.mk) that starts the tool after a run of signoff's power check alone, runs the baseline, the start's signoff run and the start's DRC clips beside the tool, and prints each step's wall time and cores. On the step times of lighter loads its path to the judge's verdict is about 4.6 hours and the whole target about 5.7 hours; it has not run end to end.
+     - *open*: ``make full`` ran as one target from a clean checkout of fd1ac50 on 10 cores, in two invocations a day apart, and reached the judge (runs/linkctl-release): stock flow 13,895 s, start's signoff run 1,096 s beside the baseline, tool 6,179 s, no-edit reroute 2,762 s beside the result's signoff run, judge 2,081 s beside the second no-edit reroute. The critical path is these five steps, 26,013 s (7.2 hours) to the judge, so a release run resumes across sessions. The judge failed one bar of 22, one corner-spacing violation of the routed round, and passed leakage (28.5% below the start) and every timing bar. A rebuild on 8 cores from 6be5d93 was identical through global route, and the rebuilt start's 51.1 ps setup miss came from running global route in the tree stage's session. Global route resumed in a session of its own rebuilt the frozen start with every figure unchanged, and ``make start`` now runs it so. The netlist drop and the committed change list are not built. ``make full`` is now a graph of steps (tests/full.mk) that starts the tool after a run of signoff's power check alone, runs the baseline, the start's signoff run and the start's DRC clips beside the tool, and prints each step's wall time and cores. ``make full`` of e9bcc35, from a clean checkout on an otherwise idle machine, reached its judge's verdict in 14,559 s (4.0 hours: stock flow 7,571 s, activity 125 s, tool 4,145 s, deck on the changed windows 2,712 s on the longest path) and the judge passed every bar; it then stopped on the second no-edit reroute, which has nothing to measure when the result reroutes no net (runs/linkctl-release). With physical changes kept, the no-edit reroute and its signoff run join the path, which has not been timed. The netlist drop and the committed change list are not built, so the row stays open.
    * - R15
      - The reduced block with two memories, three clocks and CRC-32 takes 16 to 26 minutes through flow, tool and sign-off before any planted fault.
      - major
