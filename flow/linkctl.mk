@@ -20,3 +20,29 @@ start-small:
 
 linkctl-dont-use:
 	@echo '$(LINKCTL_DONT_USE)'
+
+# FROZEN START
+# The stage keys of run.sh hash every source and setting of the stock flow, so they name the
+# start that runs/linkctl-start records. A change to any of them changes the start.
+LINKCTL_FROZEN_KEYS = tests/cases/linkctl_start/keys.txt
+
+.PHONY: start-frozen start-frozen-selftest
+start-frozen:
+	@mkdir -p build/frozen; \
+	LINKCTL_DRY=1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 flow/linkctl/run.sh flow/linkctl/config.mk build/frozen/linkctl \
+	    > build/frozen/keys.txt || { echo "start-frozen: run.sh gave no keys"; exit 1; }; \
+	grep -v '^from ' build/frozen/keys.txt | diff $(LINKCTL_FROZEN_KEYS) - \
+	    && echo "start-frozen: the stock flow's sources and settings are the frozen start's" \
+	    || { echo "start-frozen: the stock flow's sources or settings differ from the frozen start's"; exit 1; }
+
+# The same check on a copy of the sources with one comment added to the RTL must fail.
+start-frozen-selftest:
+	@rm -rf build/frozen/copy; mkdir -p build/frozen/copy; cp -r flow rtl designs Makefile build/frozen/copy; \
+	echo '// changed' >> build/frozen/copy/rtl/linkctl_crc32.sv; \
+	if $(MAKE) --no-print-directory -C build/frozen/copy start-frozen LINKCTL_FROZEN_KEYS=$(abspath $(LINKCTL_FROZEN_KEYS)) \
+	    > build/frozen/selftest.log 2>&1; then \
+	  echo "start-frozen-selftest: a changed RTL file passed the check"; exit 1; \
+	else \
+	  grep -q 'differ from the frozen' build/frozen/selftest.log || { cat build/frozen/selftest.log; exit 1; }; \
+	  echo "start-frozen-selftest: a changed RTL file fails the check"; \
+	fi
