@@ -73,6 +73,10 @@ Arguments parseArguments(int argc, char **argv)
     if (word.rfind("--", 0) != 0)
       throw InputError("unexpected argument " + word);
     std::string name = word.substr(2);
+    if (name == "repair-only") {
+      arguments.options[name] = "1";
+      continue;
+    }
     if (i + 1 >= argc)
       throw InputError("--" + name + " needs a value");
     arguments.options[name] = argv[++i];
@@ -389,6 +393,9 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   options.obligations = arguments.get("obligations", "");
   if (!options.obligations.empty() && options.phase != Phase::Swap)
     throw InputError("--obligations applies to the swap phase only");
+  options.repair_only = arguments.options.count("repair-only") > 0;
+  if (options.repair_only && options.phase != Phase::Swap)
+    throw InputError("--repair-only applies to the swap phase only");
   options.lagrangian_iterations = static_cast<int>(arguments.number("iterations", 24));
   std::string path_floors = arguments.get("path-floors", "1");
   if (path_floors != "0" && path_floors != "1")
@@ -454,6 +461,19 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
     file.close();
   }
   writePredicted(d, timer, out);
+  if (options.phase == Phase::Swap) {
+    TsvWriter file(out + "/obligations.tsv", outputHeader(d, "obligations"),
+                   {"scene", "pin", "kind", "tag", "target", "start", "predicted", "status", "reason", "repair"});
+    for (const ObligationStatus &status : result.obligation_status) {
+      std::string repair;
+      for (int inst : status.repair)
+        repair += (repair.empty() ? "" : ",") + d.instances[inst].name;
+      file.row({d.scenes[status.scene].name, d.pins[status.pin].name, status.kind, status.tag,
+                status.electrical ? formatNumber(status.target, 4) : "", formatNumber(status.start, 4),
+                formatNumber(status.predicted, 4), status.met ? "met" : "unmet", status.reason, repair});
+    }
+    file.close();
+  }
   {
     TsvWriter file(out + "/summary.tsv", outputHeader(d, "summary"), {"key", "value"});
     file.row({"phase", phase});
@@ -473,6 +493,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
     file.row({"route_margin_hold", formatNumber(options.margins.route_hold, 3)});
     file.row({"electrical_margin", formatNumber(options.margins.electrical, 3)});
     file.row({"path_floors", path_floors});
+    file.row({"repair_only", options.repair_only ? "1" : "0"});
     file.row({"wall_s", formatNumber(clock.seconds(), 1)});
     file.row({"peak_mb", formatNumber(peakMemoryMegabytes(), 0)});
     file.row({"threads", std::to_string(pool.size())});

@@ -105,40 +105,122 @@ void Optimizer::computeFloors()
          + std::to_string(below) + " below their floor");
   }
 
-  if (!options_.obligations.empty()) {
-    std::ifstream file(options_.obligations);
-    if (!file)
-      throw InputError("cannot read obligations file " + options_.obligations);
-    std::string line;
-    int count = 0;
-    while (std::getline(file, line)) {
-      std::istringstream words(line);
-      std::string scene_name, pin_name, kind, tag;
-      if (!(words >> scene_name) || scene_name[0] == '#')
-        continue;
-      if (!(words >> pin_name >> kind >> tag))
-        throw InputError(options_.obligations + ": a line must be scene pin kind tag: " + line);
-      int scene = -1;
-      for (size_t i = 0; i < scenes; i++)
-        if (d.scenes[i].name == scene_name)
-          scene = static_cast<int>(i);
-      int pin = d.findPin(pin_name);
-      if (scene < 0 || pin < 0)
-        throw InputError(options_.obligations + ": unknown scene or pin in: " + line);
-      bool found = false;
-      const auto &checks = d.scene_data[scene].checks;
-      for (size_t row = 0; row < checks.size(); row++)
-        if (checks[row].pin == pin && checkKindName(checks[row].kind) == kind && d.tags[checks[row].tag] == tag) {
-          obligation_[scene][row] = 1;
-          found = true;
-        }
-      if (!found)
-        throw InputError(options_.obligations + ": no such check in the export: " + line);
-      count++;
-    }
-    note("obligations file: " + std::to_string(count) + " checks");
-  }
+  if (!options_.obligations.empty())
+    readObligations();
   timer_.setFloors(floors_);
+}
+
+// OBLIGATIONS FILE
+// Tab-separated lines: SCENE PIN KIND TAG for a timing check, and
+// SCENE PIN slew|cap|fanout - TARGET for an electrical entry.
+void Optimizer::readObligations()
+{
+  const Design &d = design_;
+  const std::string &path = options_.obligations;
+  std::ifstream file(path);
+  if (!file)
+    throw InputError("cannot read obligations file " + path);
+  std::string line;
+  int number = 0;
+  int timing = 0;
+  while (std::getline(file, line)) {
+    number++;
+    if (!line.empty() && line.back() == '\r')
+      line.pop_back();
+    size_t first = line.find_first_not_of(" \t");
+    if (first == std::string::npos || line[first] == '#')
+      continue;
+    auto bad = [&](const std::string &what) {
+      throw InputError(path + " line " + std::to_string(number) + ": " + what + ": " + line);
+    };
+    std::vector<std::string> fields;
+    size_t position = 0;
+    while (true) {
+      size_t tab = line.find('\t', position);
+      fields.push_back(line.substr(position, tab == std::string::npos ? std::string::npos : tab - position));
+      if (tab == std::string::npos)
+        break;
+      position = tab + 1;
+    }
+    for (const std::string &field : fields)
+      if (field.empty() || field.find_first_of(" \t") != std::string::npos)
+        bad("malformed line, the fields must be separated by single tabs");
+    if (fields.size() != 4 && fields.size() != 5)
+      bad("malformed line, expected SCENE PIN KIND TAG or SCENE PIN KIND - TARGET");
+
+    int scene = -1;
+    for (size_t i = 0; i < d.scenes.size(); i++)
+      if (d.scenes[i].name == fields[0])
+        scene = static_cast<int>(i);
+    if (scene < 0)
+      bad("unknown scene " + fields[0]);
+    int pin = d.findPin(fields[1]);
+    if (pin < 0)
+      bad("unknown pin " + fields[1]);
+    const std::string &kind = fields[2];
+
+    // ELECTRICAL
+    static const char *limit_names[] = {"slew", "cap", "fanout"};
+    int limit_kind = -1;
+    for (int k = 0; k < 3; k++)
+      if (kind == limit_names[k])
+        limit_kind = k;
+    if (limit_kind >= 0) {
+      if (fields.size() != 5 || fields[3] != "-")
+        bad("malformed electrical line, expected SCENE PIN " + kind + " - TARGET");
+      char *end = nullptr;
+      double target = std::strtod(fields[4].c_str(), &end);
+      if (end == fields[4].c_str() || *end != '\0' || !std::isfinite(target) || target < 0.0)
+        bad("target " + fields[4] + " is not a number of zero or more");
+      bool entry = false;
+      for (const LimitRow &row : d.scene_data[scene].limits)
+        if (row.pin == pin && static_cast<int>(row.kind) == limit_kind)
+          entry = true;
+      if (!entry)
+        bad(fields[1] + " has no " + kind + " entry in electrical_" + fields[0] + ".tsv");
+      bool repeated = false;
+      for (ObligationStatus &other : electrical_)
+        if (other.scene == scene && other.pin == pin && other.limit_kind == limit_kind) {
+          if (std::fabs(other.target - target) > 1e-9)
+            bad("a second target for " + fields[1] + " " + kind + " in " + fields[0]);
+          repeated = true;
+        }
+      if (repeated)
+        continue;
+      ObligationStatus obligation;
+      obligation.scene = scene;
+      obligation.pin = pin;
+      obligation.kind = kind;
+      obligation.tag = "-";
+      obligation.electrical = true;
+      obligation.limit_kind = limit_kind;
+      obligation.target = target;
+      electrical_.push_back(obligation);
+      continue;
+    }
+
+    // TIMING
+    if (fields.size() != 4)
+      bad("malformed timing line, expected SCENE PIN KIND TAG");
+    bool known = false;
+    for (int k = 0; k <= static_cast<int>(CheckKind::GatingHold); k++)
+      if (kind == checkKindName(static_cast<CheckKind>(k)))
+        known = true;
+    if (!known)
+      bad("unknown kind " + kind);
+    bool found = false;
+    const auto &checks = d.scene_data[scene].checks;
+    for (size_t row = 0; row < checks.size(); row++)
+      if (checks[row].pin == pin && checkKindName(checks[row].kind) == kind && d.tags[checks[row].tag] == fields[3]) {
+        obligation_[scene][row] = 1;
+        found = true;
+      }
+    if (!found)
+      bad("no such check in the export");
+    timing++;
+  }
+  note("obligations file: " + std::to_string(timing) + " checks, " + std::to_string(electrical_.size())
+       + " electrical entries");
 }
 
 // Every pin whose fan-out cone holds an endpoint below the route margin
@@ -403,11 +485,13 @@ std::string Optimizer::describe(const Violation &violation, bool physical) const
 // REPAIR
 
 // Checks that the reroute left below their floor are pulled back with Vt
-// lowerings (setup) or raises (hold) on their worst path.
+// lowerings (setup) or raises (hold) on their worst path. Electrical
+// obligations follow, on the state that the timing repair left.
 void Optimizer::repairObligations()
 {
   const Design &d = design_;
   int total = 0, unmet = 0;
+  std::map<std::tuple<int, int, int, int>, int> groups;
   for (size_t scene = 0; scene < d.scenes.size(); scene++) {
     const auto &checks = d.scene_data[scene].checks;
     for (size_t row = 0; row < checks.size(); row++) {
@@ -416,6 +500,25 @@ void Optimizer::repairObligations()
       total++;
       repairs_.push_back({static_cast<int>(scene), static_cast<int>(row), floors_[scene][row]});
       const CheckRow &check = checks[row];
+
+      // One status line for every transition of a check.
+      auto key = std::make_tuple(static_cast<int>(scene), check.pin, static_cast<int>(check.kind), check.tag);
+      auto group = groups.find(key);
+      if (group == groups.end()) {
+        ObligationStatus status;
+        status.scene = static_cast<int>(scene);
+        status.pin = check.pin;
+        status.kind = checkKindName(check.kind);
+        status.tag = d.tags[check.tag];
+        status.start = check.slack;
+        status.reason = "no_option";
+        group = groups.emplace(key, static_cast<int>(result_.obligation_status.size())).first;
+        result_.obligation_status.push_back(status);
+      }
+      ObligationStatus &status = result_.obligation_status[group->second];
+      status.start = std::min(status.start, static_cast<double>(check.slack));
+      repair_group_.push_back(group->second);
+
       bool late = check.el == Late;
       const SceneTiming &s = timer_.scene(static_cast<int>(scene));
 
@@ -469,6 +572,7 @@ void Optimizer::repairObligations()
         }
         if (best_option < 0)
           continue;
+        status.reason = "no_slack";
         Move move;
         move.kind = late ? MoveKind::VtLower : MoveKind::Swap;
         move.inst = inst;
@@ -480,6 +584,8 @@ void Optimizer::repairObligations()
                                : applyIfEndpointsHold(move, static_cast<int>(scene), static_cast<int>(row));
         if (kept) {
           repaired_[inst] = 1;
+          if (std::find(status.repair.begin(), status.repair.end(), inst) == status.repair.end())
+            status.repair.push_back(inst);
           if (move.kind == MoveKind::VtLower)
             result_.repaired_checks.emplace(inst, d.scenes[scene].name + " " + checkKindName(check.kind) + " "
                                                       + d.pins[check.pin].name + " " + d.tags[check.tag]);
@@ -496,6 +602,11 @@ void Optimizer::repairObligations()
       }
     }
   }
+  for (ObligationStatus &status : result_.obligation_status)
+    status.met = true;
+  for (size_t r = 0; r < repairs_.size(); r++)
+    if (!timer_.holds(repairs_[r].scene, repairs_[r].row, false))
+      result_.obligation_status[repair_group_[r]].met = false;
   result_.obligations = total;
   result_.obligations_unmet = unmet;
   if (total > 0) {
@@ -503,44 +614,169 @@ void Optimizer::repairObligations()
     timer_.setFloors(floors_);
     note("obligations: " + std::to_string(total) + ", met " + std::to_string(total - unmet));
   }
+
+  // ELECTRICAL
+  int electrical_unmet = 0;
+  for (ObligationStatus &obligation : electrical_) {
+    repairElectrical(obligation);
+    if (!obligation.met) {
+      electrical_unmet++;
+      note("obligation not met: " + d.scenes[obligation.scene].name + " " + obligation.kind + " "
+           + d.pins[obligation.pin].name + " value " + fixed(obligation.predicted) + " target "
+           + fixed(obligation.target) + " reason " + obligation.reason);
+    }
+    result_.obligation_status.push_back(obligation);
+  }
+  result_.obligations += static_cast<int>(electrical_.size());
+  result_.obligations_unmet += electrical_unmet;
+  if (!electrical_.empty())
+    note("electrical obligations: " + std::to_string(electrical_.size()) + ", met "
+         + std::to_string(electrical_.size() - electrical_unmet));
 }
 
-// A Vt change on an obligation's path also loads the nets that drive it, and
-// the pin bounds refuse it wherever one of those drivers sits on another path
-// that already misses its floor, by however little. Such a move is kept when
-// the obligation gains and, at the endpoints, no check falls below the lesser
-// of its floor and its slack before the move.
-bool Optimizer::applyIfEndpointsHold(const Move &move, int scene, int row)
+// Why the driver of a net cannot take a Vt lowering, or empty. A port's
+// own buffer may take one: its exclusion covers removals only.
+std::string Optimizer::driverReason(int inst) const
+{
+  const Design &d = design_;
+  if (inst < 0)
+    return "driver_port";
+  const Instance &instance = d.instances[inst];
+  if ((instance.flags & FlagMacro) || instance.master < 0 || instance.reason == "macro_pin")
+    return "driver_macro";
+  if (instance.flags & FlagSequential)
+    return "driver_register";
+  if ((instance.flags & (FlagClock | FlagClockGate)) || onClockNet(d, inst) || instance.reason == "clock")
+    return "driver_clock";
+  if ((instance.flags & FlagDontTouch) || !instance.candidate
+      || (!instance.reason.empty() && instance.reason != "port_buffer"))
+    return "driver_dont_touch";
+  return "";
+}
+
+// A slew obligation is met by lowering the Vt of the net's driver, one
+// flavour at a time, until the predicted slew reaches the target. Every
+// flavour of a drive has the same capacitance limit and load, so a cap or
+// fanout obligation is only reported.
+void Optimizer::repairElectrical(ObligationStatus &obligation)
+{
+  const Design &d = design_;
+  int scene = obligation.scene;
+  int pin = obligation.pin;
+  int kind = obligation.limit_kind;
+  obligation.start = timer_.scene(scene).value_start[pin][kind];
+  auto value = [&]() { return static_cast<double>(timer_.electricalValue(scene, pin, kind)); };
+  auto reached = [&]() { return value() <= obligation.target + Tolerance; };
+  obligation.predicted = value();
+  if (reached()) {
+    obligation.met = true;
+    return;
+  }
+  if (kind != 0) {
+    obligation.reason = kind == 1 ? "capacitance" : "fanout";
+    return;
+  }
+
+  int net = d.pins[pin].net;
+  int driver = d.pins[pin].isDriver() ? pin : net >= 0 ? d.nets[net].driver : -1;
+  int inst = driver >= 0 ? d.pins[driver].inst : -1;
+  obligation.reason = driverReason(inst);
+  if (!obligation.reason.empty())
+    return;
+
+  // Lower flavours of the same drive, nearest first.
+  const Instance &instance = d.instances[inst];
+  const Master &current = d.masters[instance.master];
+  const Master &original = d.masters[original_master_[inst]];
+  std::vector<int> lower;
+  for (int option : instance.options) {
+    const Master &master = d.masters[option];
+    if (master.family == current.family && master.drive == current.drive && master.vt_rank < current.vt_rank)
+      lower.push_back(option);
+  }
+  std::sort(lower.begin(), lower.end(), [&](int a, int b) {
+    return d.masters[a].vt_rank > d.masters[b].vt_rank || (d.masters[a].vt_rank == d.masters[b].vt_rank && a < b);
+  });
+  if (lower.empty()) {
+    obligation.reason = "driver_slvt";
+    return;
+  }
+  // A hold repair raised this cell, and lowering it would undo that.
+  if (repaired_[inst] && current.vt_rank > original.vt_rank) {
+    obligation.reason = "no_slack";
+    return;
+  }
+
+  std::string name = d.scenes[scene].name + " slew " + d.pins[pin].name + " -";
+  bool refused_reach = false;
+  for (int option : lower) {
+    Move move;
+    move.kind = MoveKind::VtLower;
+    move.inst = inst;
+    move.from = instance.master;
+    move.to = option;
+    move.saving = d.instanceLeakage(inst, instance.master) - d.instanceLeakage(inst, option);
+
+    // The move is committed to read its prediction, and taken back unless
+    // it reaches the target and passes the checks.
+    bool bounds = timer_.evaluate(move, 0).ok;
+    std::vector<std::vector<float>> before;
+    bool electrical = true;
+    if (!bounds) {
+      before = slacksNow();
+      electrical = timer_.electricalClean(false);
+    }
+    size_t changes = result_.changes.size();
+    bool was_changed = changed_[inst] != 0;
+    apply(move);
+    bool enough = reached();
+    bool passes = bounds || (endpointsHold(before) && (!electrical || timer_.electricalClean(false)));
+    if (enough && passes) {
+      repaired_[inst] = 1;
+      obligation.met = true;
+      obligation.reason.clear();
+      obligation.repair.push_back(inst);
+      obligation.predicted = value();
+      result_.repaired_checks.emplace(inst, name);
+      return;
+    }
+    if (enough)
+      refused_reach = true;
+    takeBack(move, was_changed, changes);
+  }
+  obligation.predicted = value();
+  obligation.reason = refused_reach ? "no_slack" : "prediction_short";
+}
+
+std::vector<std::vector<float>> Optimizer::slacksNow() const
 {
   const Design &d = design_;
   int scenes = timer_.sceneCount();
-  std::vector<std::vector<float>> before(scenes);
+  std::vector<std::vector<float>> slacks(scenes);
   for (int s = 0; s < scenes; s++) {
     size_t count = d.scene_data[s].checks.size();
-    before[s].resize(count);
+    slacks[s].resize(count);
     for (size_t r = 0; r < count; r++)
-      before[s][r] = static_cast<float>(timer_.slack(s, static_cast<int>(r)));
+      slacks[s][r] = static_cast<float>(timer_.slack(s, static_cast<int>(r)));
   }
-  bool electrical = timer_.electricalClean(false);
-  size_t changes = result_.changes.size();
-  bool was_changed = changed_[move.inst] != 0;
-  apply(move);
+  return slacks;
+}
 
-  bool keep = timer_.slack(scene, row) > before[scene][row] + 0.01;
-  for (int s = 0; s < scenes && keep; s++)
+// No check below the lesser of its floor and its slack before the move.
+bool Optimizer::endpointsHold(const std::vector<std::vector<float>> &before) const
+{
+  for (size_t s = 0; s < before.size(); s++)
     for (size_t r = 0; r < before[s].size(); r++) {
-      float now = static_cast<float>(timer_.slack(s, static_cast<int>(r)));
-      float floor = timer_.scene(s).checks[r].floor;
-      if (now < std::min(before[s][r], floor) - 1e-3f) {
-        keep = false;
-        break;
-      }
+      float now = static_cast<float>(timer_.slack(static_cast<int>(s), static_cast<int>(r)));
+      float floor = timer_.scene(static_cast<int>(s)).checks[r].floor;
+      if (now < std::min(before[s][r], floor) - 1e-3f)
+        return false;
     }
-  if (keep && electrical && !timer_.electricalClean(false))
-    keep = false;
-  if (keep)
-    return true;
+  return true;
+}
 
+void Optimizer::takeBack(const Move &move, bool was_changed, size_t changes)
+{
   Move back = move;
   back.from = move.to;
   back.to = move.from;
@@ -553,7 +789,70 @@ bool Optimizer::applyIfEndpointsHold(const Move &move, int scene, int row)
     for (Move &change : result_.changes)
       if (change.inst == move.inst && !isRemoval(change.kind))
         change.to = move.from;
+}
+
+// A Vt change on an obligation's path also loads the nets that drive it, and
+// the pin bounds refuse it wherever one of those drivers sits on another path
+// that already misses its floor, by however little. Such a move is kept when
+// the obligation gains and, at the endpoints, no check falls below the lesser
+// of its floor and its slack before the move.
+bool Optimizer::applyIfEndpointsHold(const Move &move, int scene, int row)
+{
+  std::vector<std::vector<float>> before = slacksNow();
+  bool electrical = timer_.electricalClean(false);
+  size_t changes = result_.changes.size();
+  bool was_changed = changed_[move.inst] != 0;
+  apply(move);
+
+  bool keep = timer_.slack(scene, row) > before[scene][row] + 0.01 && endpointsHold(before);
+  if (keep && electrical && !timer_.electricalClean(false))
+    keep = false;
+  if (keep)
+    return true;
+  takeBack(move, was_changed, changes);
   return false;
+}
+
+// Status of every obligation on the final state.
+void Optimizer::finishObligations()
+{
+  std::vector<uint8_t> group_met(result_.obligation_status.size(), 1);
+  std::vector<double> group_slack(result_.obligation_status.size(), INFINITY);
+  int unmet = 0;
+  for (size_t r = 0; r < repairs_.size(); r++) {
+    const Repair &repair = repairs_[r];
+    double slack = timer_.slack(repair.scene, repair.row);
+    int group = repair_group_[r];
+    group_slack[group] = std::min(group_slack[group], slack);
+    if (slack < repair.floor - Tolerance) {
+      unmet++;
+      group_met[group] = 0;
+    }
+  }
+  int electrical_unmet = 0;
+  for (size_t g = 0; g < result_.obligation_status.size(); g++) {
+    ObligationStatus &status = result_.obligation_status[g];
+    bool met;
+    if (status.electrical) {
+      status.predicted = timer_.electricalValue(status.scene, status.pin, status.limit_kind);
+      met = status.predicted <= status.target + Tolerance;
+      if (!met)
+        electrical_unmet++;
+    }
+    else {
+      status.predicted = group_slack[g];
+      met = group_met[g] != 0;
+    }
+    if (met)
+      status.reason.clear();
+    else if (status.met || status.reason.empty())
+      status.reason = status.electrical ? "prediction_short" : "no_slack";
+    status.met = met;
+  }
+  if (unmet + electrical_unmet != result_.obligations_unmet)
+    note("obligations: " + std::to_string(unmet + electrical_unmet) + " unmet at the end, "
+         + std::to_string(result_.obligations_unmet) + " after the repair");
+  result_.obligations_unmet = unmet + electrical_unmet;
 }
 
 // LAGRANGIAN RELAXATION
@@ -1120,7 +1419,12 @@ OptimizeResult Optimizer::run()
     blockCones();
   if (options_.phase == Phase::Swap)
     repairObligations();
-  if (options_.phase == Phase::Swap) {
+  if (options_.repair_only) {
+    // The prediction is read from a full retime, as after restore.
+    timer_.fullRetime();
+    note("repair only: no raise tried");
+  }
+  else if (options_.phase == Phase::Swap) {
     // Relaxation followed by greedy recovery, against greedy recovery
     // alone from the same point; the lower leakage is kept. Swaps leave
     // the graph as it is, so both can start from one state.
@@ -1202,18 +1506,9 @@ OptimizeResult Optimizer::run()
     else if (movesOf(inst).empty())
       result_.left_alone[inst] = {"no_option", "no candidate master saves leakage"};
     else
-      result_.left_alone[inst] = {"no_slack", "not reached"};
+      result_.left_alone[inst] = {"no_slack", options_.repair_only ? "not tried, repair only" : "not reached"};
   }
-  if (!repairs_.empty()) {
-    int unmet = 0;
-    for (const Repair &repair : repairs_)
-      if (timer_.slack(repair.scene, repair.row) < repair.floor - Tolerance)
-        unmet++;
-    if (unmet != result_.obligations_unmet)
-      note("obligations: " + std::to_string(unmet) + " below their floor at the end, "
-           + std::to_string(result_.obligations_unmet) + " after the repair");
-    result_.obligations_unmet = unmet;
-  }
+  finishObligations();
   if (timer_.pinFloors())
     note("path floors: " + std::to_string(timer_.pinFloorViolations(options_.phase == Phase::Physical))
          + " pins below theirs after full retime");

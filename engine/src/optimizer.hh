@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cmath>
 #include <map>
 #include <string>
 #include <vector>
@@ -17,7 +18,8 @@ struct OptimizeOptions {
   Phase phase = Phase::Swap;
   Margins margins;
   std::string reference;    // export folder of the start, for floors
-  std::string obligations;  // file of scene pin kind tag
+  std::string obligations;  // file of timing and electrical obligations
+  bool repair_only = false;  // the obligation repair alone, no raise
   int lagrangian_iterations = 24;
   bool verbose = true;
 };
@@ -25,6 +27,23 @@ struct OptimizeOptions {
 struct LeftAlone {
   std::string reason;
   std::string detail;
+};
+
+// One obligation of the swap phase and what became of it. A timing
+// obligation covers every transition of its check.
+struct ObligationStatus {
+  int scene = -1;
+  int pin = -1;
+  std::string kind;  // a check kind, or slew, cap, fanout
+  std::string tag;   // "-" for electrical
+  bool electrical = false;
+  int limit_kind = -1;
+  double target = NAN;
+  double start = NAN;      // slack or electrical value in the export
+  double predicted = NAN;  // after the engine's changes
+  bool met = false;
+  std::string reason;
+  std::vector<int> repair;  // instances changed for it
 };
 
 struct OptimizeResult {
@@ -37,6 +56,7 @@ struct OptimizeResult {
   int obligations = 0;
   int obligations_unmet = 0;
   std::map<int, std::string> repaired_checks;  // by instance, the obligation that its lowering repaired
+  std::vector<ObligationStatus> obligation_status;
   std::vector<std::string> log;
 };
 
@@ -51,8 +71,15 @@ private:
   void collectCandidates();
   std::vector<Move> movesOf(int inst) const;
   bool allowed(int inst, std::string &reason, std::string &detail) const;
+  void readObligations();
   void repairObligations();
+  void repairElectrical(ObligationStatus &obligation);
+  std::string driverReason(int inst) const;
   bool applyIfEndpointsHold(const Move &move, int scene, int row);
+  bool endpointsHold(const std::vector<std::vector<float>> &before) const;
+  std::vector<std::vector<float>> slacksNow() const;
+  void takeBack(const Move &move, bool was_changed, size_t changes);
+  void finishObligations();
   void lagrangian();
   void relax(const std::vector<int> &start, std::vector<Move> start_changes, std::vector<uint8_t> start_changed);
   void greedy();
@@ -84,6 +111,8 @@ private:
     float floor;
   };
   std::vector<Repair> repairs_;
+  std::vector<int> repair_group_;  // by repair, its entry in obligation_status
+  std::vector<ObligationStatus> electrical_;
   std::vector<LeftAlone> last_refusal_;
   std::vector<int> candidates_;
 };

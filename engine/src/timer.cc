@@ -1712,6 +1712,20 @@ std::vector<Violation> Timer::electricalViolations(bool physical, size_t most) c
   return found;
 }
 
+float Timer::electricalValue(int scene, int pin, int kind) const
+{
+  const SceneTiming &s = scenes_[scene];
+  float start = s.value_start[pin][kind];
+  if (kind == 1)
+    return capacitanceValue(scene, pin, s.load[pin].data());
+  if (kind == 2)
+    return std::isnan(start) ? s.value_model_start[pin][2] : start;
+  float model = std::max(s.slew[pin][Rise * 2 + Late], s.slew[pin][Fall * 2 + Late]);
+  if (std::isnan(start))
+    return model;
+  return start + (model - s.value_model_start[pin][0]);
+}
+
 bool Timer::electricalClean(bool physical) const
 {
   return electricalViolations(physical, 1).empty();

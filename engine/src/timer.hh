@@ -167,6 +167,10 @@ public:
   // Late delay change of a driver per fF of load, ps/fF.
   double driveResistance(int scene, int driver) const;
 
+  // An electrical entry as now predicted: the exported value moved by the
+  // model's change since the start. kind 0 slew, 1 capacitance, 2 fanout.
+  float electricalValue(int scene, int pin, int kind) const;
+
   // No pin breaks a limit it met at the start, or gets worse where it did not.
   bool electricalClean(bool physical) const;
   std::vector<Violation> electricalViolations(bool physical, size_t most) const;
