@@ -403,9 +403,11 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
 
   auto design = readExport(arguments.required("export"), pool);
   Design &d = *design;
+  Timer timer(d, pool, options.margins);
+  Optimizer optimizer(d, timer, pool, options);
+  optimizer.readObligations();
   makeFolder(out);
 
-  Timer timer(d, pool, options.margins);
   timer.setPinFloors(path_floors == "1");
   bool removals = false;
   if (options.phase == Phase::Physical)
@@ -424,7 +426,6 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   for (size_t pin = 0; pin < d.pins.size(); pin++)
     net_names[pin] = d.pins[pin].net >= 0 ? d.nets[d.pins[pin].net].name : "";
 
-  Optimizer optimizer(d, timer, pool, options);
   OptimizeResult result = optimizer.run();
 
   // CHANGES

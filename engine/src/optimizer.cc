@@ -105,8 +105,11 @@ void Optimizer::computeFloors()
          + std::to_string(below) + " below their floor");
   }
 
+  for (auto &[scene, row] : file_checks_)
+    obligation_[scene][row] = 1;
   if (!options_.obligations.empty())
-    readObligations();
+    note("obligations file: " + std::to_string(file_lines_) + " checks, " + std::to_string(electrical_.size())
+         + " electrical entries");
   timer_.setFloors(floors_);
 }
 
@@ -117,12 +120,13 @@ void Optimizer::readObligations()
 {
   const Design &d = design_;
   const std::string &path = options_.obligations;
+  if (path.empty())
+    return;
   std::ifstream file(path);
   if (!file)
     throw InputError("cannot read obligations file " + path);
   std::string line;
   int number = 0;
-  int timing = 0;
   while (std::getline(file, line)) {
     number++;
     if (!line.empty() && line.back() == '\r')
@@ -212,15 +216,13 @@ void Optimizer::readObligations()
     const auto &checks = d.scene_data[scene].checks;
     for (size_t row = 0; row < checks.size(); row++)
       if (checks[row].pin == pin && checkKindName(checks[row].kind) == kind && d.tags[checks[row].tag] == fields[3]) {
-        obligation_[scene][row] = 1;
+        file_checks_.emplace_back(scene, static_cast<int>(row));
         found = true;
       }
     if (!found)
       bad("no such check in the export");
-    timing++;
+    file_lines_++;
   }
-  note("obligations file: " + std::to_string(timing) + " checks, " + std::to_string(electrical_.size())
-       + " electrical entries");
 }
 
 // Every pin whose fan-out cone holds an endpoint below the route margin
@@ -626,6 +628,11 @@ void Optimizer::repairObligations()
            + fixed(obligation.target) + " reason " + obligation.reason);
     }
     result_.obligation_status.push_back(obligation);
+
+    // A met entry may not grow past its target, nor an unmet one at all.
+    float hold = obligation.met ? static_cast<float>(obligation.target)
+                                : timer_.electricalValue(obligation.scene, obligation.pin, obligation.limit_kind);
+    timer_.tightenLimit(obligation.scene, obligation.pin, obligation.limit_kind, hold);
   }
   result_.obligations += static_cast<int>(electrical_.size());
   result_.obligations_unmet += electrical_unmet;

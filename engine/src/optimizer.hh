@@ -63,6 +63,8 @@ struct OptimizeResult {
 class Optimizer {
 public:
   Optimizer(Design &design, Timer &timer, ThreadPool &pool, const OptimizeOptions &options);
+  // Reads and checks the obligations file, before any output is written.
+  void readObligations();
   OptimizeResult run();
 
 private:
@@ -71,7 +73,6 @@ private:
   void collectCandidates();
   std::vector<Move> movesOf(int inst) const;
   bool allowed(int inst, std::string &reason, std::string &detail) const;
-  void readObligations();
   void repairObligations();
   void repairElectrical(ObligationStatus &obligation);
   std::string driverReason(int inst) const;
@@ -113,6 +114,8 @@ private:
   std::vector<Repair> repairs_;
   std::vector<int> repair_group_;  // by repair, its entry in obligation_status
   std::vector<ObligationStatus> electrical_;
+  std::vector<std::pair<int, int>> file_checks_;  // scene and check row of each timing line
+  int file_lines_ = 0;
   std::vector<LeftAlone> last_refusal_;
   std::vector<int> candidates_;
 };

@@ -1726,6 +1726,12 @@ float Timer::electricalValue(int scene, int pin, int kind) const
   return start + (model - s.value_model_start[pin][0]);
 }
 
+void Timer::tightenLimit(int scene, int pin, int kind, float value)
+{
+  float &limit = scenes_[scene].limit[pin][kind];
+  limit = std::isnan(limit) ? value : std::min(limit, value);
+}
+
 bool Timer::electricalClean(bool physical) const
 {
   return electricalViolations(physical, 1).empty();

@@ -22,6 +22,12 @@ set(engine_tests
   floors
   path_floors
   obligations
+  victims_slew
+  victims_port_buffer
+  victims_unmet
+  victims_no_slack
+  victims_bad_input
+  victims_repair_only
   removal
   removal_hold
   removal_chain

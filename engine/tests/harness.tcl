@@ -159,7 +159,7 @@ proc timing_values {export scene el column} {
 }
 
 proc left_alone_reason {out_dir inst_map inst} {
-  foreach row [read_table $out_dir/left_alone.tsv] {
+  foreach row [rows_written $out_dir/left_alone.tsv] {
     if {[resolve $inst_map [dict get $row inst]] eq $inst} {
       return [dict get $row reason]
     }
@@ -170,7 +170,7 @@ proc left_alone_reason {out_dir inst_map inst} {
 # Instances named in changes.tsv, with their kind and target master.
 proc changed_instances {out_dir inst_map} {
   set changes {}
-  foreach row [read_table $out_dir/changes.tsv] {
+  foreach row [rows_written $out_dir/changes.tsv] {
     dict set changes [resolve $inst_map [dict get $row inst]] [list [dict get $row kind] [dict get $row to]]
   }
   return $changes
@@ -436,4 +436,87 @@ proc write_table {path header columns rows} {
     puts $channel [join $row \t]
   }
   close $channel
+}
+
+# OBLIGATIONS
+# Writes an obligations file, each line a list of fields joined by tabs.
+proc write_obligations {path lines} {
+  set channel [open $path w]
+  foreach line $lines {
+    puts $channel [join $line \t]
+  }
+  close $channel
+  return $path
+}
+
+# Rows of an engine table, or none with a failed check where it is missing.
+proc rows_written {path} {
+  if {![file exists $path]} {
+    check 0 "[file tail $path] is written in [file tail [file dirname $path]]"
+    return {}
+  }
+  read_table $path
+}
+
+# Rows of obligations.tsv as a dict keyed by "scene pin kind".
+proc obligation_rows {out_dir} {
+  set rows {}
+  if {![file exists $out_dir/obligations.tsv]} {
+    return $rows
+  }
+  foreach row [read_table $out_dir/obligations.tsv] {
+    dict set rows [list [dict get $row scene] [dict get $row pin] [dict get $row kind]] $row
+  }
+  return $rows
+}
+
+# Checks one row of obligations.tsv against a dict of expected columns. A
+# predicted value is a list of the value and its tolerance.
+proc expect_obligation {out_dir key expected what} {
+  set rows [obligation_rows $out_dir]
+  if {![dict exists $rows $key]} {
+    check 0 "$what: obligations.tsv has a row for $key"
+    return
+  }
+  set row [dict get $rows $key]
+  dict for {column value} $expected {
+    set got [dict get $row $column]
+    if {$column eq "predicted"} {
+      near $got {*}$value "$what: $key predicted"
+    } else {
+      check [expr {$got eq $value}] "$what: $key $column is '$value' (got '$got')"
+    }
+  }
+}
+
+# A predicted slew against OpenSTA's after the same change. The engine's
+# slew change comes from the NLDM tables at the lumped load, and OpenSTA's
+# from the effective capacitance behind the wire resistance, so on the
+# victims case the prediction may be up to 6 ps pessimistic.
+proc predicted_near {out key opensta what} {
+  set rows [obligation_rows $out]
+  set got [expr {[dict exists $rows $key] ? [dict get [dict get $rows $key] predicted] : ""}]
+  check [expr {[is_number $got] && $got >= $opensta - 0.5 && $got <= $opensta + 6.0}] \
+    "$what: $key predicted at '$got', OpenSTA's $opensta or up to 6 ps above"
+}
+
+# Adds or replaces one row of an export's electrical table and reseals it.
+proc set_electrical {export scene pin kind limit value} {
+  set pin_id ""
+  foreach row [read_table $export/pins.tsv] {
+    if {[dict get $row name] eq $pin} {
+      set pin_id [dict get $row pin]
+    }
+  }
+  set path $export/electrical_$scene.tsv
+  lassign [table_parts $path] header columns rows
+  set kept {}
+  foreach row $rows {
+    if {[lindex $row 0] ne $pin_id || [lindex $row 1] ne $kind} {
+      lappend kept $row
+    }
+  }
+  lappend kept [list $pin_id $kind $limit $value]
+  write_table $path $header $columns $kept
+  reseal $export
 }

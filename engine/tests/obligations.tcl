@@ -133,6 +133,9 @@ set predicted [predicted_setup $out rf1/D f]
 check [expr {[is_number $predicted] && $predicted < 21.2946 - 0.1}] \
   "repair: rf1/D setup f is predicted at '$predicted', below its start of 21.2946"
 
+expect_obligation $out {func_slow re/D setup} {tag clk target - start -6.7774 status met reason - repair la} repair
+check [expr {[dict size [obligation_rows $out]] == 1}] "repair: obligations.tsv has one row for both transitions of re/D"
+
 # REPAIRED LEVEL
 # The lowerings alone, replayed on the reroute export, give the slack that
 # the raises after the repair must not spend.
@@ -204,5 +207,7 @@ foreach {pin rf slack} {re/D r -6.7774 re/D f -2.7678 rf2/D r -5.1527} {
     "refused: $pin setup $rf is predicted at '$predicted', its slack after the reroute"
 }
 no_check_lost $out refused
+expect_obligation $out {func_slow re/D setup} {tag clk target - start -6.7774 predicted {-6.7774 0.001}
+  status unmet reason no_slack repair -} refused
 
 finish

@@ -1,5 +1,6 @@
-# Run as CASE_DIR=... CORNER=slow|fast [EDITS="INST MASTER ..."] [AFTER=1] sta -exit slacks.tcl
-# AFTER=1 times the case's after_netlist with its after_spef.
+# Run as CASE_DIR=... CORNER=slow|fast [EDITS="INST MASTER ..."] [AFTER=1] [SLEWS="PIN ..."] sta -exit slacks.tcl
+# AFTER=1 times the case's after_netlist with its after_spef. SLEWS prints
+# each named pin's slew as the electrical table gives it (worst late).
 set case_dir [file normalize $::env(CASE_DIR)]
 set corner $::env(CORNER)
 if {[info exists ::env(AFTER)]} {
@@ -30,6 +31,17 @@ foreach path_end [find_timing_paths -path_delay min_max -group_path_count 100000
 }
 foreach key [lsort -dictionary [dict keys $rows]] {
   puts "func_$corner [join $key { }] [format %.4f [dict get $rows $key]]"
+}
+
+if {[info exists ::env(SLEWS)]} {
+  foreach name $::env(SLEWS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [sta::get_port_pin_error pin [get_ports $name]]
+    }
+    set vertex [lindex [$pin vertices] 0]
+    puts "slew $name [format %.4f [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]]"
+  }
 }
 
 if {$corner eq "fast"} {

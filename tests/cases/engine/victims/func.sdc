@@ -1,0 +1,6 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_transition 20 [get_ports {a p r s h}]
+set_input_delay -clock clk -max 20 [get_ports {a p r s h}]
+set_input_delay -clock clk -min 100 [get_ports {a p r s}]
+set_input_delay -clock clk -min -60.7 [get_ports h]
+set_output_delay -clock clk 0 [get_ports q_port]
