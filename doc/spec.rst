@@ -196,7 +196,8 @@ Engine
     tympanum-engine optimize --export DIR --out DIR --phase physical|swap
                              [--reference DIR] [--threads 8]
                              [--swap-margin 2] [--route-margin-setup 10] [--route-margin-hold 5]
-                             [--electrical-margin 0.10] [--obligations FILE] [--path-floors 1]
+                             [--electrical-margin 0.10] [--obligations FILE] [--repair-only]
+                             [--path-floors 1]
     tympanum-engine leakage --export DIR
     tympanum-engine signatures --export DIR --out FILE
     tympanum-engine verify --export DIR
@@ -212,7 +213,7 @@ Two diagnostic commands read one Liberty cell and print what the engine computes
 
 ``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given). ``--constant PIN=0|1,...`` holds pins as the logic simulation would.
 
-``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` lists checks that the swap phase must bring back to their floors (``scene pin kind tag``). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature, shared (the number of instances with that signature) and fixed (the reason, if any, why the engine changes the instance in no way: the exporter's reason, ``dont_touch``, or ``clock`` for a register, latch or clock gate or a cell with a pin on the clock network as the engine marks it). ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
+``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` names the swap phase's obligations file (Obligations below). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature, shared (the number of instances with that signature) and fixed (the reason, if any, why the engine changes the instance in no way: the exporter's reason, ``dont_touch``, or ``clock`` for a register, latch or clock gate or a cell with a pin on the clock network as the engine marks it). ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
 
     tympanum-engine: wall 12.3 s, peak 245 MB, threads 8
 
@@ -231,6 +232,8 @@ The outputs of ``optimize``:
      - pin, kind, el, rf, tag, start, predicted
    * - ``summary.tsv``
      - key, value
+   * - ``obligations.tsv``
+     - scene, pin, kind, tag, target, start, predicted, status, reason, repair (swap phase only)
 
 A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``signature`` and ``shared`` are those of the instance in the export (Change list). ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``path_floors``, ``wall_s``, ``peak_mb`` and ``threads``.
 
@@ -255,6 +258,45 @@ The reroute decides the merged net's wire, and a long wire is the risk for setup
 * **Early.** The merged net's wire capacitance is its span less 2 um (for pin offsets within cells) times the 0.1st percentile of wire capacitance per um of that reduced span, over the block's nets that span at least 4 um with macros and ports left out. It is never more than the sum of the pieces. Every load of the merged net is taken with no wire delay and no slew degradation from the driver.
 
 Both figures per um are taken from the export's parasitics for each corner. Where fewer than 100 nets qualify, the early wire is zero and the late wire the sum of the pieces.
+
+
+Obligations
+~~~~~~~~~~~
+
+In the swap phase the engine first meets its obligations: the checks that sit below their floor against ``--reference``, and the lines of the ``--obligations`` file. That file is tab-separated with one obligation a line, and a line that begins with ``#`` is a comment. A timing line names a check of ``checks_SCENE.tsv`` with all its transitions, and an electrical line names an entry of ``electrical_SCENE.tsv`` and the value that it must reach or go below (ps, fF or a count). Two lines, with the tabs shown as spaces::
+
+    func_slow   u_core/r12/D    setup   core_clk
+    func_slow   error_count[13] slew    -   327.28
+
+A line with too few or too many fields, a field that is empty or holds a space, a target that is not a number of zero or more, an unknown scene, pin, kind or check, a pin with no entry of that kind, or a second target for one entry is bad input.
+
+Timing obligations are repaired as in One run, step 6. A slew obligation is repaired by a Vt lowering of the driver of the pin's net, in the same family and drive, one flavour lower first, until the predicted slew at the pin meets the target. The predicted value is the exported one moved by the model's change since the start, as for the electrical constraint. A lowering that breaks no bound is kept. One that the path floors refuse is judged at the endpoints as a timing repair is, with no check below the lesser of its floor and its slack before it and no new electrical violation. A port's own buffer may take the lowering, because its exclusion covers removals only. The lowered cell is held for the rest of the run, and the entry may not grow past its target afterwards, nor an unmet one past its value after the repair. A cap or fanout obligation is only reported, since every Vt flavour of a drive has the same limit and load. Electrical obligations are repaired after the timing ones, in file order, and the lowering appears in ``changes.tsv`` as ``vt_lower`` with ``other`` naming the obligation as scene, kind, pin and tag (``func_slow slew error_count[13] -``).
+
+``obligations.tsv`` has one row for each obligation, also when there are none (its column line alone). ``target`` is ``-`` for a timing line, ``start`` is the export's slack (the worst transition) or electrical value, and ``predicted`` is the value after every change of the run. ``status`` is ``met`` or ``unmet`` from that prediction. ``repair`` lists the cells changed for the obligation, comma-separated, or ``-``. An unmet obligation gives one reason, and a met one ``-``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - no_option
+     - timing: no cell on the worst path may take a faster (setup) or slower (hold) flavour
+   * - no_slack
+     - the repair would break another check, or the obligation was met and later lost
+   * - driver_register, driver_macro, driver_clock, driver_dont_touch
+     - the net's driver is sequential, a macro or at a macro pin, on the clock network, or dont-touch
+   * - driver_port
+     - the net is driven by an input port
+   * - driver_slvt
+     - the driver already has the lowest flavour that its candidates allow
+   * - capacitance, fanout
+     - a cap or fanout obligation, which no swap can help
+   * - prediction_short
+     - even the lowest flavour is predicted short of the target
+
+The summary's ``obligations`` and ``obligations_unmet`` count each transition of a timing check and each electrical line.
+
+``--repair-only`` runs the obligation repair alone, with no Vt raise, relaxation or greedy recovery, then retimes every scene and writes the same files. Its ``changes.tsv`` holds only the repairs. The applier uses it on a routed round's export to sort the round's victims before the next round.
 
 
 Physical round

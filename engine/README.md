@@ -41,6 +41,8 @@ Clock-network pins, pins on combinational loops and pins with no Liberty view ke
 
 In the swap phase the engine runs relaxation followed by greedy recovery, and greedy recovery alone, from the same start, and keeps the lower leakage. The physical phase runs them once in sequence, since a removal changes the graph. Restore runs after each stage on a full retime.
 
+The swap phase meets its obligations before anything else, one at a time on one thread. A slew obligation's lowering is committed to read its prediction and taken back when it falls short or breaks a check, and the lowered cell is then held like any other repair, with the pin's limit lowered to the target so that later raises cannot spend it.
+
 Greedy recovery times batches of 512 candidates in parallel and commits them in rank order, each timed again against the commits before it. The batch size is fixed and every parallel loop writes only its own items, so a run gives the same files at any thread count. `engine.threads` checks this on the routed tiny block's own export, which `make tiny-export` writes to build/tiny_export; `make engine-threads-tiny` runs it.
 
 On a 55,000-cell replica of a small block (two scenes) the swap phase takes about 90 s on four threads and 0.6 GB.
