@@ -1728,7 +1728,12 @@ float Timer::electricalValue(int scene, int pin, int kind) const
 
 void Timer::tightenLimit(int scene, int pin, int kind, float value)
 {
-  float &limit = scenes_[scene].limit[pin][kind];
+  SceneTiming &s = scenes_[scene];
+  // Slew limits are checked on the model's slew, which may sit apart from
+  // the exported electrical value.
+  if (kind == 0 && !std::isnan(s.value_start[pin][0]))
+    value -= s.value_start[pin][0] - s.value_model_start[pin][0];
+  float &limit = s.limit[pin][kind];
   limit = std::isnan(limit) ? value : std::min(limit, value);
 }
 

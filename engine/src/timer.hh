@@ -170,7 +170,8 @@ public:
   // An electrical entry as now predicted: the exported value moved by the
   // model's change since the start. kind 0 slew, 1 capacitance, 2 fanout.
   float electricalValue(int scene, int pin, int kind) const;
-  // Lowers a pin's limit for the rest of the run (an obligation's target).
+  // Lowers a pin's limit for the rest of the run to a value given as
+  // electricalValue gives it (an obligation's target).
   void tightenLimit(int scene, int pin, int kind, float value);
 
   // No pin breaks a limit it met at the start, or gets worse where it did not.
