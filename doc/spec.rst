@@ -272,7 +272,7 @@ A line with too few or too many fields, a field that is empty or holds a space, 
 
 Timing obligations are repaired as in One run, step 6. A slew obligation is repaired by a Vt lowering of the driver of the pin's net, in the same family and drive, one flavour lower first, until the predicted slew at the pin meets the target. The predicted value is the exported one moved by the model's change since the start, as for the electrical constraint. A lowering that breaks no bound is kept. One that the path floors refuse is judged at the endpoints as a timing repair is, with no check below the lesser of its floor and its slack before it and no new electrical violation. A port's own buffer may take the lowering, because its exclusion covers removals only. The lowered cell is held for the rest of the run, and the entry may not grow past its target afterwards, nor an unmet one past its value after the repair. A cap or fanout obligation is only reported, since every Vt flavour of a drive has the same limit and load. Electrical obligations are repaired after the timing ones, in file order, and the lowering appears in ``changes.tsv`` as ``vt_lower`` with ``other`` naming the obligation as scene, kind, pin and tag (``func_slow slew error_count[13] -``).
 
-``obligations.tsv`` has one row for each obligation, also when there are none (its column line alone). ``target`` is ``-`` for a timing line, ``start`` is the export's slack (the worst transition) or electrical value, and ``predicted`` is the value after every change of the run. ``status`` is ``met`` or ``unmet`` from that prediction. ``repair`` lists the cells changed for the obligation, comma-separated, or ``-``. An unmet obligation gives one reason, and a met one ``-``:
+``obligations.tsv`` has one row for each obligation, also when there are none (its column line alone). ``target`` is ``-`` for a timing line, ``start`` is the export's slack (the worst transition) or electrical value, and ``predicted`` is the value after every change of the run. ``status`` is ``met`` or ``unmet`` from that prediction. ``repair`` lists the cells changed for the obligation, comma-separated, or ``-``, and a slew obligation that an earlier lowering of the same driver already meets names that driver. An unmet obligation gives one reason, and a met one ``-``:
 
 .. list-table::
    :header-rows: 1

@@ -675,8 +675,15 @@ void Optimizer::repairElectrical(ObligationStatus &obligation)
   auto value = [&]() { return static_cast<double>(timer_.electricalValue(scene, pin, kind)); };
   auto reached = [&]() { return value() <= obligation.target + Tolerance; };
   obligation.predicted = value();
+  int net = d.pins[pin].net;
+  int driver = d.pins[pin].isDriver() ? pin : net >= 0 ? d.nets[net].driver : -1;
+  int inst = driver >= 0 ? d.pins[driver].inst : -1;
   if (reached()) {
+    // Met by an earlier lowering of the same driver, which is named.
     obligation.met = true;
+    if (kind == 0 && inst >= 0 && repaired_[inst] && d.instances[inst].master >= 0
+        && d.masters[d.instances[inst].master].vt_rank < d.masters[original_master_[inst]].vt_rank)
+      obligation.repair.push_back(inst);
     return;
   }
   if (kind != 0) {
@@ -684,9 +691,6 @@ void Optimizer::repairElectrical(ObligationStatus &obligation)
     return;
   }
 
-  int net = d.pins[pin].net;
-  int driver = d.pins[pin].isDriver() ? pin : net >= 0 ? d.nets[net].driver : -1;
-  int inst = driver >= 0 ? d.pins[driver].inst : -1;
   obligation.reason = driverReason(inst);
   if (!obligation.reason.empty())
     return;

@@ -56,4 +56,17 @@ check [expr {$changes eq {{vt_lower BUFx2_ASAP7_75t_L {func_slow slew bp/Y -}}}}
 expect_obligation $out {func_slow bp/Y slew} {start 245.7584 status met reason - repair bp} driver
 predicted_near $out {func_slow bp/Y slew} 201.7766 driver
 
+# BOTH PINS
+# The port and the buffer's output are victims of one net, and the one
+# lowering meets both.
+set file [write_obligations $work_dir/both.txt {{func_slow q_port slew - 230} {func_slow bp/Y slew - 220}}]
+set out $work_dir/both
+optimize $export $out swap --obligations $file
+set changes [bp_changes $out]
+check [expr {$changes eq {{vt_lower BUFx2_ASAP7_75t_L {func_slow slew q_port -}}}}] \
+  "both: the port buffer is lowered once, for the first obligation ($changes)"
+foreach key {{func_slow q_port slew} {func_slow bp/Y slew}} {
+  expect_obligation $out $key {status met reason - repair bp} both
+}
+
 finish
