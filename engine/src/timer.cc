@@ -1712,6 +1712,31 @@ std::vector<Violation> Timer::electricalViolations(bool physical, size_t most) c
   return found;
 }
 
+float Timer::electricalValue(int scene, int pin, int kind) const
+{
+  const SceneTiming &s = scenes_[scene];
+  float start = s.value_start[pin][kind];
+  if (kind == 1)
+    return capacitanceValue(scene, pin, s.load[pin].data());
+  if (kind == 2)
+    return std::isnan(start) ? s.value_model_start[pin][2] : start;
+  float model = std::max(s.slew[pin][Rise * 2 + Late], s.slew[pin][Fall * 2 + Late]);
+  if (std::isnan(start))
+    return model;
+  return start + (model - s.value_model_start[pin][0]);
+}
+
+void Timer::tightenLimit(int scene, int pin, int kind, float value)
+{
+  SceneTiming &s = scenes_[scene];
+  // Slew limits are checked on the model's slew, which may sit apart from
+  // the exported electrical value.
+  if (kind == 0 && !std::isnan(s.value_start[pin][0]))
+    value -= s.value_start[pin][0] - s.value_model_start[pin][0];
+  float &limit = s.limit[pin][kind];
+  limit = std::isnan(limit) ? value : std::min(limit, value);
+}
+
 bool Timer::electricalClean(bool physical) const
 {
   return electricalViolations(physical, 1).empty();
