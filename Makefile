@@ -25,7 +25,7 @@ unit: engine
 	ctest --test-dir build/engine --output-on-failure -j $(JOBS) -E 'engine[.]threads' && \
 	echo "step unit: $$(( $$(date +%s) - t0 )) s"
 
-# The engine at several thread counts on the routed tiny block's own export.
+# The engine at several thread counts on greedy_batches and the routed tiny block's own export.
 engine-threads-tiny: engine tiny-export
 	@t0=$$(date +%s); \
 	ctest --test-dir build/engine --output-on-failure -R 'engine[.]threads' && \

@@ -1,12 +1,39 @@
 source [file join [file dirname [info script]] harness.tcl]
 
+# COMPETING MOVES
+# In greedy_batches, l64 to l79 rank right after l0 to l63 and pass only
+# once some of those are committed. A batch judged against the state at
+# its start therefore keeps them in the first greedy pass when l0 to l63
+# fill a batch of their own, and in the second when one batch holds all
+# 96 moves, which moves them behind m0 to m15 in the change list. The
+# batch size must not follow the thread count.
+set case_export [assemble greedy_batches $work_dir/greedy_batches/export]
+set first ""
+foreach threads {1 2 3 8} {
+  set out $work_dir/greedy_batches/swap_$threads
+  set result [run_engine optimize --export $case_export --reference $case_export --phase swap --threads $threads --out $out]
+  check [expr {[dict get $result status] == 0}] "greedy_batches on $threads thread(s) exits with 0"
+  if {![file exists $out/changes.tsv]} continue
+  set count [llength [read_table $out/changes.tsv]]
+  if {$first eq ""} {
+    set first $out
+    check [expr {$count == 96}] "greedy_batches on one thread raises all 96 inverters ($count)"
+    continue
+  }
+  foreach name {changes.tsv left_alone.tsv} {
+    check [expr {[read_bytes $first/$name] eq [read_bytes $out/$name]}] \
+      "greedy_batches: $name at $threads threads is that of one thread, byte for byte ($count changes)"
+  }
+  same_predictions $case_export $first $out "greedy_batches at $threads threads"
+}
+
 # REAL EXPORT
 # The tiny block as the tool's exporter wrote it, with the Liberty paths of
 # the machine that wrote it replaced by this one's.
 set case_dir [file normalize $cases_dir/../../../build/tiny_export]
 if {![file exists $case_dir/export/manifest.tsv] || ![file exists $case_dir/export.figures]} {
-  puts "FAIL: no export of the tiny block in $case_dir: run make tiny-export"
-  exit 1
+  check 0 "the export of the tiny block is in $case_dir (make tiny-export)"
+  finish
 }
 set export $work_dir/export
 file copy $case_dir/export $export
