@@ -944,13 +944,9 @@ std::unique_ptr<Design> readExport(const std::string &folder, ThreadPool &pool,
     TsvTable table = readListed("activity.tsv");
     int pin = table.column("pin"), duty = table.column("duty"), logic = table.column("logic");
     for (size_t row = 0; row < table.rows(); row++) {
-      std::string text = table.string(row, pin);
-      char *end = nullptr;
-      long index = std::strtol(text.c_str(), &end, 10);
-      if (end == text.c_str() || *end != '\0')
-        index = d.findPin(text);
+      long index = table.integer(row, pin);
       if (index < 0 || index >= static_cast<long>(d.pins.size()))
-        table.fail(row, "unknown pin " + text);
+        table.fail(row, "unknown pin id " + table.string(row, pin));
       d.duty[index] = static_cast<float>(table.number(row, duty));
       std::string value = table.string(row, logic);
       if (value == "0" || value == "1")

@@ -87,4 +87,12 @@ check [rewrite $dir/libpins.tsv "INVx1_ASAP7_75t_SL\tslow\tA\tin\t0.617966\t" "I
 reseal $dir
 expect_refusal $dir "pin capacitance 5% off the Liberty file" {capacitance|cap}
 
+# PIN NAME FOR AN ID
+# activity.tsv numbers its pins like every other table. A name in place of
+# an id is refused, because a port named 3 cannot be told from pin 3.
+set dir [damaged activity_name]
+check [rewrite $dir/activity.tsv {\n3\t0\.2} "\nb1/A\t0.2"] "fixture: activity.tsv names b1/A"
+reseal $dir
+expect_refusal $dir "a pin name in the pin column of activity.tsv" {activity\.tsv.*(integer|pin)}
+
 finish
