@@ -319,7 +319,7 @@ Replaying a change list
 
 ``-rounds`` should be the run's own (1 for the reduced linkctl). The script is run through ORFS's ``run`` target as above, with ``RUN_SCRIPT`` naming it and ``REPLAY_START``, ``REPLAY_MODES``, ``REPLAY_CHANGES``, ``REPLAY_OUT`` and ``REPLAY_ACTIVITY`` set on the make command line.
 
-On the start that the list was made on, replay gives the run's netlist. On a new netlist drop, synthesis renumbers gates and nets. A line applies to the instance of its master that carries both its signature and its name, and a line with ``-unique 1`` also to the one instance of that master that carries its signature under another name. Before a line applies, its target's exclusions (dont-touch, clock, macro pin, port buffer, allowed masters) are derived again on the drop. ``changes.tcl`` in the output folder lists what was applied, and ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) lists every line that was not:
+On the start that the list was made on, replay gives the run's netlist. On a new netlist drop, synthesis renumbers gates and nets. A line applies to the instance of its master that carries both its signature and its name, and a line with ``-unique 1`` also to the one instance of that master that carries its signature under another name. Before a line applies, its target's exclusions (dont-touch, clock, macro pin, port buffer, allowed masters) are derived again on the drop. ``changes.tcl`` in the output folder lists what was applied, each line with the ``-unique`` of the line replayed, and ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) lists every line that was not:
 
 .. list-table::
    :header-rows: 1

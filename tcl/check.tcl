@@ -94,12 +94,13 @@ proc tympanum::run_check {state} {
       if {[$net getSigType] in {POWER GROUND}} { dict set supplies [$net getName] 1 }
     }
     set theirs [lmap line [split [read_file [file join $folder verilog.txt]] \n] {
-      expr {[dict exists $supplies [lindex [split $line] 0]] ? [continue] : $line}
+      if {[dict exists $supplies [lindex [split $line] 0]]} continue
+      set line
     }]
     set ours [split [netlist_lines] \n]
     if {$theirs ne $ours} {
-      set only_ours [lmap line $ours { expr {$line in $theirs ? [continue] : $line} }]
-      set only_theirs [lmap line $theirs { expr {$line in $ours ? [continue] : $line} }]
+      set only_ours [lmap line $ours { if {$line in $theirs} continue; set line }]
+      set only_theirs [lmap line $theirs { if {$line in $ours} continue; set line }]
       set example [expr {[llength $only_ours] ? "database: [lindex $only_ours 0]" : "Verilog: [lindex $only_theirs 0]"}]
       fail "the database does not match [dict get $state verilog]: [llength $only_ours] lines only in the database and [llength $only_theirs] only in the Verilog, for example $example"
     }
@@ -131,7 +132,8 @@ proc tympanum::check_spef {path corner block} {
   }
   set text [read_file $path]
   if {![regexp {\*DESIGN\s+"([^"]*)"} $text -> design] || $design ne [$block getName]} {
-    fail "SPEF $path is for design '[expr {[info exists design] ? $design : {}}]', not [$block getName]"
+    if {![info exists design]} { set design "" }
+    fail "SPEF $path is for design '$design', not [$block getName]"
   }
   set map {}
   if {[regexp {\*NAME_MAP(.*?)\n\*(PORTS|D_NET)} $text -> body]} {

@@ -290,7 +290,7 @@ proc tympanum::write_design_tables {folder snapshot families clock_nets dont_tou
     if {$touch} { lappend flags dont_touch }
     set buffer [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
     set inverter [expr {$lib_cell ne "" && [get_property $lib_cell is_inverter]}]
-    set own_nets [expr {[dict exists $inst_nets $inst] ? [dict get $inst_nets $inst] : {}}]
+    set own_nets [value_or $inst_nets $inst {}]
     set on_port 0
     set on_macro 0
     foreach net $own_nets {

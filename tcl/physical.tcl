@@ -814,11 +814,11 @@ proc tympanum::write_block {folder results} {
   }
   write_verilog -remove_cells $physical [file join $folder block.v]
   set channel [open [file join $folder applied.tsv] w]
-  puts $channel [join {order kind inst from to other inst2 signature shared status detail} \t]
+  puts $channel [join {order kind inst from to other inst2 signature shared unique status detail} \t]
   foreach result $results {
     set values {}
-    foreach key {order kind inst from to other inst2 signature shared status detail} {
-      lappend values [expr {[dict exists $result $key] ? [dict get $result $key] : "-"}]
+    foreach key {order kind inst from to other inst2 signature shared unique status detail} {
+      lappend values [value_or $result $key -]
     }
     puts $channel [join $values \t]
   }
@@ -1195,7 +1195,7 @@ proc tympanum::attribute {paths changes start_nets} {
     foreach change $changes {
       set names [list [dict get $change inst]]
       if {[dict exists $change inst2] && [dict get $change inst2] ne "-"} { lappend names [dict get $change inst2] }
-      set touched [expr {[dict exists $start_nets [dict get $change inst]] ? [dict get $start_nets [dict get $change inst]] : {}}]
+      set touched [value_or $start_nets [dict get $change inst] {}]
       if {[dict exists $change other] && [dict get $change other] ne "-"} { lappend touched [dict get $change other] }
       set hit 0
       foreach name $names { if {$name in $instances} { set hit 1 } }

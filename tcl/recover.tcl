@@ -102,7 +102,7 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
     foreach entry [dict get $comparison electrical] {
       lassign $entry scene pin kind limit was value
       set inst [file dirname $pin]
-      set nets [expr {[dict exists $start_nets $inst] ? [dict get $start_nets $inst] : {}}]
+      set nets [value_or $start_nets $inst {}]
       lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
     }
     lassign [attribute $paths $applied $start_nets] blamed unexplained

@@ -37,7 +37,7 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
   foreach entry [dict get $comparison electrical] {
     lassign $entry scene pin kind limit was value
     set inst [file dirname $pin]
-    set nets [expr {[dict exists $start_nets $inst] ? [dict get $start_nets $inst] : {}}]
+    set nets [value_or $start_nets $inst {}]
     lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
   }
   set physical_nets {}

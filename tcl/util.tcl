@@ -23,6 +23,16 @@ proc tympanum::timed {name script} {
   return -options $options $result
 }
 
+# A dictionary value, or the fallback where the key is missing. Names and
+# signatures must never pass through expr, whose ternary hands back 077 as
+# 63 and 1234567890e12345 as Inf.
+proc tympanum::value_or {dictionary key fallback} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $fallback
+}
+
 # OPTIONS
 # spec is a list of {option kind default}; kind is value, repeat or flag.
 proc tympanum::parse_options {command arguments spec} {
