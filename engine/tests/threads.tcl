@@ -18,6 +18,9 @@ foreach threads {1 2 3 8} {
   if {$first eq ""} {
     set first $out
     check [expr {$count == 96}] "greedy_batches on one thread raises all 96 inverters ($count)"
+    set order [lmap row [read_table $out/changes.tsv] { dict get $row inst }]
+    check [expr {[lsearch -exact $order l64] > [lsearch -exact $order m15]}] \
+      "one batch holds every move, so l64, which fails against the start, is committed after m15 ([lsearch -exact $order l64], [lsearch -exact $order m15])"
     continue
   }
   foreach name {changes.tsv left_alone.tsv} {
