@@ -393,6 +393,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   options.obligations = arguments.get("obligations", "");
   if (!options.obligations.empty() && options.phase != Phase::Swap)
     throw InputError("--obligations applies to the swap phase only");
+  options.committed = arguments.get("committed", "");
   options.repair_only = arguments.options.count("repair-only") > 0;
   if (options.repair_only && options.phase != Phase::Swap)
     throw InputError("--repair-only applies to the swap phase only");
@@ -406,6 +407,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   Timer timer(d, pool, options.margins);
   Optimizer optimizer(d, timer, pool, options);
   optimizer.readObligations();
+  optimizer.readCommitted();
   makeFolder(out);
 
   timer.setPinFloors(path_floors == "1");
@@ -433,7 +435,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
                                        {"remove_pair", 0}, {"vt_lower", 0}, {"upsize", 0}};
   {
     TsvWriter file(out + "/changes.tsv", outputHeader(d, "changes"),
-                   {"order", "kind", "inst", "from", "to", "other", "saving", "signature", "shared"});
+                   {"order", "kind", "inst", "from", "to", "other", "saving", "signature", "shared", "committed"});
     int order = 1;
     for (const Move &change : result.changes) {
       std::string kind = moveKindName(change.kind);
@@ -449,8 +451,10 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
         other = d.instances[change.inst2].name;
       else if (change.kind == MoveKind::VtLower && result.repaired_checks.count(change.inst))
         other = result.repaired_checks.at(change.inst);
+      auto line = result.committed_lines.find(change.inst);
       file.row({std::to_string(order++), kind, d.instances[change.inst].name, start_masters[change.inst], to,
-                other, formatNumber(change.saving, 3), signatures[change.inst], std::to_string(shares[change.inst])});
+                other, formatNumber(change.saving, 3), signatures[change.inst], std::to_string(shares[change.inst]),
+                line == result.committed_lines.end() ? "-" : std::to_string(line->second)});
     }
     file.close();
   }
@@ -462,6 +466,18 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
     file.close();
   }
   writePredicted(d, timer, out);
+  int committed_applied = 0;
+  if (!options.committed.empty()) {
+    TsvWriter file(out + "/committed.tsv", outputHeader(d, "committed"),
+                   {"line", "kind", "inst", "status", "reason", "detail"});
+    for (const CommittedChange &change : result.committed) {
+      committed_applied += change.applied ? 1 : 0;
+      file.row({std::to_string(change.line), moveKindName(change.move.kind), d.instances[change.move.inst].name,
+                change.applied ? "applied" : "refused", change.applied ? "-" : change.reason,
+                change.detail.empty() ? "-" : change.detail});
+    }
+    file.close();
+  }
   if (options.phase == Phase::Swap) {
     TsvWriter file(out + "/obligations.tsv", outputHeader(d, "obligations"),
                    {"scene", "pin", "kind", "tag", "target", "start", "predicted", "status", "reason", "repair"});
@@ -489,6 +505,8 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
     file.row({"left_alone", std::to_string(result.left_alone.size())});
     file.row({"obligations", std::to_string(result.obligations)});
     file.row({"obligations_unmet", std::to_string(result.obligations_unmet)});
+    file.row({"committed", std::to_string(result.committed.size())});
+    file.row({"committed_applied", std::to_string(committed_applied)});
     file.row({"swap_margin", formatNumber(options.margins.swap, 3)});
     file.row({"route_margin_setup", formatNumber(options.margins.route_setup, 3)});
     file.row({"route_margin_hold", formatNumber(options.margins.route_hold, 3)});

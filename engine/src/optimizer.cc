@@ -225,6 +225,126 @@ void Optimizer::readObligations()
   }
 }
 
+// COMMITTED FILE
+// Tab-separated lines LINE KIND INST FROM TO OTHER, in the export's names.
+// OTHER is the second inverter of a pair, the buffer's input net or -.
+void Optimizer::readCommitted()
+{
+  const Design &d = design_;
+  const std::string &path = options_.committed;
+  if (path.empty())
+    return;
+  std::ifstream file(path);
+  if (!file)
+    throw InputError("cannot read committed file " + path);
+  std::map<std::string, MoveKind> kinds;
+  for (MoveKind value : {MoveKind::Swap, MoveKind::Resize, MoveKind::RemoveBuffer, MoveKind::RemovePair,
+                         MoveKind::VtLower, MoveKind::Upsize})
+    kinds[moveKindName(value)] = value;
+  std::vector<uint8_t> named(d.instances.size(), 0);
+  std::string text;
+  int number = 0;
+  long last_line = 0;
+  while (std::getline(file, text)) {
+    number++;
+    if (!text.empty() && text.back() == '\r')
+      text.pop_back();
+    size_t first = text.find_first_not_of(" \t");
+    if (first == std::string::npos || text[first] == '#')
+      continue;
+    auto bad = [&](const std::string &what) {
+      throw InputError(path + " line " + std::to_string(number) + ": " + what + ": " + text);
+    };
+    std::vector<std::string> fields;
+    size_t position = 0;
+    while (true) {
+      size_t tab = text.find('\t', position);
+      fields.push_back(text.substr(position, tab == std::string::npos ? std::string::npos : tab - position));
+      if (tab == std::string::npos)
+        break;
+      position = tab + 1;
+    }
+    for (const std::string &field : fields)
+      if (field.empty() || field.find_first_of(" \t") != std::string::npos)
+        bad("malformed line, the fields must be separated by single tabs");
+    if (fields.size() != 6)
+      bad("malformed line, expected LINE KIND INST FROM TO OTHER");
+
+    char *end = nullptr;
+    long line = std::strtol(fields[0].c_str(), &end, 10);
+    if (*end != '\0' || line < 1)
+      bad("line " + fields[0] + " is not a positive whole number");
+    if (line <= last_line)
+      bad("line numbers must rise from line to line");
+    last_line = line;
+
+    auto kind = kinds.find(fields[1]);
+    if (kind == kinds.end())
+      bad("unknown change kind " + fields[1]);
+    bool swap_kind = kind->second == MoveKind::Swap || kind->second == MoveKind::VtLower;
+    if (swap_kind != (options_.phase == Phase::Swap))
+      bad("a " + fields[1] + " belongs to the " + (swap_kind ? "swap" : "physical") + " phase");
+
+    Move move;
+    move.kind = kind->second;
+    move.inst = d.findInstance(fields[2]);
+    if (move.inst < 0)
+      bad("no instance " + fields[2] + " in the export");
+    const Instance &instance = d.instances[move.inst];
+    if (instance.master < 0)
+      bad(fields[2] + " has no Liberty view");
+    if (named[move.inst])
+      bad(fields[2] + " is named by an earlier line");
+    named[move.inst] = 1;
+    if (fields[3] != instance.master_name)
+      bad(fields[2] + " is " + instance.master_name + " in the export, the line says " + fields[3]);
+    move.from = instance.master;
+
+    if (isRemoval(move.kind)) {
+      if (fields[4] != "-")
+        bad("a removal has no master to go to");
+      if (move.kind == MoveKind::RemovePair) {
+        move.inst2 = d.findInstance(fields[5]);
+        if (move.inst2 < 0)
+          bad("no instance " + fields[5] + " in the export");
+        if (named[move.inst2])
+          bad(fields[5] + " is named by an earlier line");
+        named[move.inst2] = 1;
+      }
+      else if (fields[5] != "-") {
+        std::string input;
+        for (int pin : instance.pins)
+          if (d.pins[pin].dir == SignalDirection::In && d.pins[pin].net >= 0)
+            input = d.nets[d.pins[pin].net].name;
+        if (fields[5] != input)
+          bad(fields[2] + " is driven by net " + input + ", the line says " + fields[5]);
+      }
+    }
+    else {
+      move.to = d.findMaster(fields[4]);
+      if (move.to < 0)
+        bad("master " + fields[4] + " is not in library.tsv");
+      if (fields[5] != "-")
+        bad("a " + fields[1] + " takes - for OTHER");
+      const Master &from = d.masters[move.from];
+      const Master &to = d.masters[move.to];
+      bool fits = from.family == to.family;
+      switch (move.kind) {
+      case MoveKind::Swap: fits = fits && to.drive == from.drive && to.vt_rank > from.vt_rank; break;
+      case MoveKind::VtLower: fits = fits && to.drive == from.drive && to.vt_rank < from.vt_rank; break;
+      case MoveKind::Resize: fits = fits && to.vt == from.vt && to.drive_strength < from.drive_strength; break;
+      default: fits = fits && to.vt == from.vt && to.drive_strength > from.drive_strength; break;
+      }
+      if (!fits)
+        bad(fields[1] + " from " + fields[3] + " to " + fields[4] + " is not a " + fields[1]);
+    }
+    CommittedChange change;
+    change.line = static_cast<int>(line);
+    change.move = move;
+    result_.committed.push_back(change);
+  }
+}
+
 // Every pin whose fan-out cone holds an endpoint below the route margin
 // bars physical changes, because the reroute can move that endpoint.
 void Optimizer::blockCones()
@@ -267,6 +387,7 @@ void Optimizer::collectCandidates()
   original_master_.resize(d.instances.size());
   changed_.assign(d.instances.size(), 0);
   repaired_.assign(d.instances.size(), 0);
+  held_.assign(d.instances.size(), 0);
   last_refusal_.assign(d.instances.size(), {});
   leakage_.assign(d.instances.size(), {});
   for (size_t inst = 0; inst < d.instances.size(); inst++) {
@@ -299,6 +420,11 @@ bool Optimizer::allowed(int inst, std::string &reason, std::string &detail) cons
   if (repaired_[inst]) {
     reason = "no_slack";
     detail = "Vt changed to repair a check below its floor";
+    return false;
+  }
+  if (held_[inst]) {
+    reason = "no_option";
+    detail = "a committed change";
     return false;
   }
   if (instance.flags & (FlagClock | FlagSequential | FlagClockGate)) {
@@ -482,6 +608,88 @@ std::string Optimizer::describe(const Violation &violation, bool physical) const
   }
   return scene + (violation.el == Late ? " late" : " early") + " arrival at " + d.pins[violation.pin].name
     + (violation.tag >= 0 ? " " + d.tags[violation.tag] : "");
+}
+
+// COMMITTED CHANGES
+// Each committed change is checked as the engine's own moves are, in file
+// order, and is held for the rest of the run once applied.
+void Optimizer::applyCommitted()
+{
+  const Design &d = design_;
+  if (result_.committed.empty())
+    return;
+  int applied = 0;
+  for (CommittedChange &entry : result_.committed) {
+    Move &move = entry.move;
+    const Instance &instance = d.instances[move.inst];
+    std::string reason, detail;
+    auto refuse = [&](const std::string &why, const std::string &what) {
+      entry.reason = why;
+      entry.detail = what;
+    };
+    if (!instance.candidate) {
+      refuse("no_option", "not a candidate in candidates.tsv");
+      continue;
+    }
+    if (!allowed(move.inst, reason, detail)) {
+      refuse(reason, detail);
+      continue;
+    }
+    if (move.inst2 >= 0 && !allowed(move.inst2, reason, detail)) {
+      refuse(reason, d.instances[move.inst2].name + ": " + detail);
+      continue;
+    }
+
+    if (isRemoval(move.kind)) {
+      if (instance.flags & FlagPortBuffer) {
+        refuse("port_buffer", "a port's own buffer");
+        continue;
+      }
+      // The shape rules of the engine's own removals.
+      bool found = false;
+      for (const Move &option : movesOf(move.inst))
+        if (option.kind == move.kind && option.inst2 == move.inst2) {
+          move.saving = option.saving;
+          found = true;
+        }
+      if (!found) {
+        refuse("no_option", std::string(moveKindName(move.kind)) + " is not a removal that the engine makes here");
+        continue;
+      }
+    }
+    else {
+      if (std::find(instance.options.begin(), instance.options.end(), move.to) == instance.options.end()) {
+        refuse("no_option", d.masters[move.to].name + " is not a candidate master here");
+        continue;
+      }
+      move.saving = optionLeakage(move.inst, move.from) - optionLeakage(move.inst, move.to);
+    }
+
+    double area = d.totalArea() - d.masters[move.from].area + (move.to >= 0 ? d.masters[move.to].area : 0.0);
+    if (move.inst2 >= 0)
+      area -= d.masters[d.instances[move.inst2].master].area;
+    if (area > result_.area_start + Tolerance) {
+      refuse("area", "total area " + fixed(area, 4) + " um2 against " + fixed(result_.area_start, 4)
+             + " um2 at the start");
+      continue;
+    }
+
+    Verdict verdict = timer_.evaluate(move, 0);
+    if (!verdict.ok) {
+      refuse(verdict.violation.limit_kind >= 0 ? "electrical" : "no_slack",
+             describe(verdict.violation, isPhysical(move.kind)));
+      continue;
+    }
+    apply(move);
+    held_[move.inst] = 1;
+    result_.committed_lines[move.inst] = entry.line;
+    if (move.inst2 >= 0)
+      held_[move.inst2] = 1;
+    entry.applied = true;
+    applied++;
+  }
+  note("committed: " + std::to_string(result_.committed.size()) + " changes, " + std::to_string(applied)
+       + " applied");
 }
 
 // REPAIR
@@ -1323,7 +1531,7 @@ void Optimizer::restore()
     std::vector<int> order;
     for (size_t c = 0; c < result_.changes.size(); c++)
       if (!dropped[c] && cone.count(result_.changes[c].inst) && !isRemoval(result_.changes[c].kind)
-          && !repaired_[result_.changes[c].inst])
+          && !repaired_[result_.changes[c].inst] && !held_[result_.changes[c].inst])
         order.push_back(static_cast<int>(c));
     std::sort(order.begin(), order.end(), [&](int a, int b) {
       return result_.changes[a].saving < result_.changes[b].saving;
@@ -1366,7 +1574,7 @@ void Optimizer::restore()
     int pick = -1;
     for (size_t c = 0; c < result_.changes.size(); c++)
       if (!dropped[c] && near.count(result_.changes[c].inst) && !isRemoval(result_.changes[c].kind)
-          && !repaired_[result_.changes[c].inst] && (pick < 0 || result_.changes[c].saving < result_.changes[pick].saving))
+          && !repaired_[result_.changes[c].inst] && !held_[result_.changes[c].inst] && (pick < 0 || result_.changes[c].saving < result_.changes[pick].saving))
         pick = static_cast<int>(c);
     if (pick < 0) {
       note("restore: " + describe(violation, physical) + " is over its limit with no change left on its net");
@@ -1428,6 +1636,7 @@ OptimizeResult Optimizer::run()
   collectCandidates();
   if (options_.phase == Phase::Physical)
     blockCones();
+  applyCommitted();
   if (options_.phase == Phase::Swap)
     repairObligations();
   if (options_.repair_only) {

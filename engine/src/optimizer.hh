@@ -19,6 +19,7 @@ struct OptimizeOptions {
   Margins margins;
   std::string reference;    // export folder of the start, for floors
   std::string obligations;  // file of timing and electrical obligations
+  std::string committed;    // file of changes applied first and never undone
   bool repair_only = false;  // the obligation repair alone, no raise
   int lagrangian_iterations = 24;
   bool verbose = true;
@@ -46,6 +47,15 @@ struct ObligationStatus {
   std::vector<int> repair;  // instances changed for it
 };
 
+// One line of the committed file and what became of it.
+struct CommittedChange {
+  int line = 0;  // in the change list that it came from
+  Move move;
+  bool applied = false;
+  std::string reason;
+  std::string detail;
+};
+
 struct OptimizeResult {
   std::vector<Move> changes;               // in the order applied
   std::map<int, LeftAlone> left_alone;     // by instance
@@ -57,6 +67,8 @@ struct OptimizeResult {
   int obligations_unmet = 0;
   std::map<int, std::string> repaired_checks;  // by instance, the obligation that its lowering repaired
   std::vector<ObligationStatus> obligation_status;
+  std::vector<CommittedChange> committed;  // in file order
+  std::map<int, int> committed_lines;      // by instance, the line of its committed change
   std::vector<std::string> log;
 };
 
@@ -65,6 +77,8 @@ public:
   Optimizer(Design &design, Timer &timer, ThreadPool &pool, const OptimizeOptions &options);
   // Reads and checks the obligations file, before any output is written.
   void readObligations();
+  // Reads and checks the committed file, likewise.
+  void readCommitted();
   OptimizeResult run();
 
 private:
@@ -73,6 +87,7 @@ private:
   void collectCandidates();
   std::vector<Move> movesOf(int inst) const;
   bool allowed(int inst, std::string &reason, std::string &detail) const;
+  void applyCommitted();
   void repairObligations();
   void repairElectrical(ObligationStatus &obligation);
   std::string driverReason(int inst) const;
@@ -106,6 +121,7 @@ private:
   std::vector<int> original_master_;
   std::vector<uint8_t> changed_;
   std::vector<uint8_t> repaired_;  // by instance: changed by the obligation repair
+  std::vector<uint8_t> held_;      // by instance: a committed change, never undone
   struct Repair {
     int scene;
     int row;

@@ -28,6 +28,8 @@ set(engine_tests
   victims_no_slack
   victims_bad_input
   victims_repair_only
+  committed
+  committed_bad_input
   removal
   removal_hold
   removal_chain

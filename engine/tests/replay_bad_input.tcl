@@ -33,7 +33,7 @@ proc replay_set {name header rows} {
 # signature are missing values.
 lassign [replay_set good $header $rows] result out
 check [expr {[dict get $result status] == 0}] "the physical set replays with exit status 0"
-set added [list 3 swap f3 INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R - - - -]
+set added [list 3 swap f3 INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R - - - - -]
 lassign [replay_set added_swap $header [list $resize $removal $added]] result out
 check [expr {[dict get $result status] == 0}] "a swap with no saving or signature replays with exit status 0"
 
@@ -55,19 +55,19 @@ set cases [list \
   other_design "a header with another design" {design|chain_resistance} \
     [regsub {design=\S+} $header design=chain_resistance] [list $resize $removal] \
   named_twice "an instance that an earlier row named" {f1} \
-    $header [list $resize $removal [list 3 swap f1 INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_R - - - -]] \
+    $header [list $resize $removal [list 3 swap f1 INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_R - - - - -]] \
   named_after_removal "an instance that an earlier row removed" {f2} \
-    $header [list $resize $removal [list 3 swap f2 BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R - - - -]] \
+    $header [list $resize $removal [list 3 swap f2 BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R - - - - -]] \
   other_from "a from other than the export's master" {f1.*(from|master|INVx2_ASAP7_75t_SL)} \
-    $header [list [with_field $removal 0 1] [list 2 swap f1 INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R - - - -]] \
+    $header [list [with_field $removal 0 1] [list 2 swap f1 INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R - - - - -]] \
   to_not_candidate "a to outside the candidate masters" {f3|candidate|INVx1_ASAP7_75t_L} \
-    $header [list $resize $removal [list 3 swap f3 INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L - - - -]] \
+    $header [list $resize $removal [list 3 swap f3 INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L - - - - -]] \
   removal_with_to "a to on a removal" {f2|to} \
     $header [list $resize [with_field $removal 4 BUFx2_ASAP7_75t_R]] \
   other_input_net "an input net other than the buffer's" {f2|w1|net} \
     $header [list $resize [with_field $removal 5 w1]] \
   not_a_pair "two cells that are not an inverter pair" {s1|f3|pair} \
-    $header [list $resize $removal [list 3 remove_pair s1 INVx1_ASAP7_75t_SL - f3 - - -]] \
+    $header [list $resize $removal [list 3 remove_pair s1 INVx1_ASAP7_75t_SL - f3 - - - -]] \
 ]
 foreach {name what words case_header case_rows} $cases {
   lassign [replay_set $name $case_header $case_rows] result out
