@@ -24,6 +24,9 @@ proc tympanum::write_change_list {path state changes} {
         lappend lines [list tympanum::change remove_pair $inst [dict get $change inst2] -sig $signature -unique $unique]
       }
     }
+    if {[dict exists $change replay]} {
+      lset lines end [concat [lindex $lines end] [list -replay [dict get $change replay]]]
+    }
   }
   write_file $path [join $lines \n]\n
 }
@@ -52,7 +55,7 @@ proc tympanum::note_change {kind args} {
   set words {}
   for {set i 0} {$i < [llength $args]} {incr i} {
     set word [lindex $args $i]
-    if {$word in {-sig -net -check -unique}} {
+    if {$word in {-sig -net -check -unique -replay}} {
       dict set options $word [lindex $args [incr i]]
     } else {
       lappend words $word

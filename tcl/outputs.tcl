@@ -54,6 +54,9 @@ proc tympanum::write_outputs {state reference result history} {
   write_file [file join $out rerouted_nets.txt] [join [lsort -unique [lsearch -all -inline -not $rerouted {}]] \n]
   # The clock nets whose wires the reroute held, for a no-edit reroute to hold too.
   write_file [file join $out clock_nets.txt] [join [lsort -unique [lsearch -all -inline -not $held {}]] \n]
+  if {[dict get $state replay] ne ""} {
+    set changes [mark_replayed $history $changes]
+  }
   write_change_list [file join $out changes.tcl] $state $changes
   set left [left_alone_rows $state $history $reverted $changes]
   set channel [open [file join $out left_alone.tsv] w]
@@ -82,6 +85,9 @@ proc tympanum::write_outputs {state reference result history} {
   }
   close $channel
   write_report $state $rows $changes $reverted $history [llength $left]
+  if {[dict get $state replay] ne ""} {
+    replay_report $state $changes $reverted
+  }
 }
 
 proc tympanum::left_alone_rows {state history reverted changes} {

@@ -1,5 +1,5 @@
 # ENGINE
-proc tympanum::run_engine {state phase export out {reference ""} {obligations ""}} {
+proc tympanum::run_engine {state phase export out {reference ""} {obligations ""} {committed ""}} {
   set engine [dict get $state engine]
   if {$engine eq "" || ![file executable $engine]} {
     fail "tympanum-engine is not found: build it with make engine, or give -engine"
@@ -12,6 +12,9 @@ proc tympanum::run_engine {state phase export out {reference ""} {obligations ""
   }
   if {$obligations ne ""} {
     lappend arguments --obligations $obligations
+  }
+  if {$committed ne ""} {
+    lappend arguments --committed $committed
   }
   set log [file join [dict get $state work] engine_[file tail $out].log]
   set status [catch {exec $engine {*}$arguments >& $log} message options]
@@ -174,7 +177,8 @@ proc tympanum::swap_pass {state pass start rounds reference clock_nets} {
   write_obligations $obligations [dict get $rounds obligations]
   set swap_set [file join $out engine_pass${pass}_swap]
   set swaps [timed "pass $pass swap set" {
-    run_engine $state swap [dict get $checkpoint export] $swap_set $reference $obligations
+    run_engine $state swap [dict get $checkpoint export] $swap_set $reference $obligations \
+      [replay_committed $state swap [dict get $checkpoint export] $swap_set $pass]
   }]
   set final [swap_round $state $pass $checkpoint $swaps $reference $clock_nets]
   dict set final swap_set $swap_set
@@ -187,7 +191,8 @@ proc tympanum::swap_pass {state pass start rounds reference clock_nets} {
   say "pass $pass: the checkpoint fails the final check on a path with no swap, so the swaps are chosen again on the start"
   set swap_set [file join $out engine_pass${pass}_swap_start]
   set swaps [timed "pass $pass swap set on the start" {
-    run_engine $state swap [dict get $start export] $swap_set $reference
+    run_engine $state swap [dict get $start export] $swap_set $reference "" \
+      [replay_committed $state swap [dict get $start export] $swap_set $pass]
   }]
   set again [swap_round $state ${pass}_start $start $swaps $reference $clock_nets]
   if {[dict get $again result] eq ""} {
@@ -216,8 +221,9 @@ proc tympanum::recover {args} {
       timed "pass $pass export E0" { export_folder $state [dict get $result odb] $spefs $e0 $clock_nets }
       if {$reference eq ""} { set reference $e0 }
       set start [dict create odb [dict get $result odb] def [dict get $result def] export $e0]
+      set physical_set [file join $out engine_pass${pass}_physical]
       set physical [timed "pass $pass physical set" {
-        run_engine $state physical $e0 [file join $out engine_pass${pass}_physical] $reference
+        run_engine $state physical $e0 $physical_set $reference "" [replay_committed $state physical $e0 $physical_set $pass]
       }]
       set rounds [physical_rounds $state $start $physical $clock_nets $pass]
       set final [swap_pass $state $pass $start $rounds $reference $clock_nets]

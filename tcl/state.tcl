@@ -7,7 +7,7 @@ proc tympanum::option_spec {} {
     {-dont_use value "default"} {-dont_touch value ""} {-threads value 8} {-passes value 1} {-rounds value 2}
     {-swap_margin value 6.5} {-route_margin_setup value 10} {-route_margin_hold value 5} {-noise value 3}
     {-electrical_margin value 0.10} {-platform_dir value ""} {-out value ""} {-engine value ""}
-    {-changes value ""} {-nets value ""} {-reference value ""}
+    {-changes value ""} {-nets value ""} {-reference value ""} {-replay value ""}
   }
 }
 
@@ -82,7 +82,8 @@ proc tympanum::start_state {command arguments} {
     swap_margin [dict get $options -swap_margin] route_margin_setup [dict get $options -route_margin_setup] \
     route_margin_hold [dict get $options -route_margin_hold] noise [dict get $options -noise] \
     electrical_margin [dict get $options -electrical_margin] engine [find_engine [dict get $options -engine]] \
-    changes [dict get $options -changes] nets [dict get $options -nets] reference [dict get $options -reference]]
+    changes [dict get $options -changes] nets [dict get $options -nets] reference [dict get $options -reference] \
+    replay "" replay_lines {}]
   if {[dict get $state verilog] ne ""} {
     dict set state verilog [file normalize [dict get $state verilog]]
   }
@@ -97,6 +98,17 @@ proc tympanum::start_state {command arguments} {
     fail "RC rules [dict get $state rcx_rules] do not exist"
   }
   check_inputs_exist [dict get $state odb] [dict get $state verilog] $corners $modes $platform_dir
+
+  # The change list of -replay is read now, so that a bad one stops the run
+  # before anything is exported.
+  variable replay_records {}
+  if {[dict get $options -replay] ne ""} {
+    if {$command ne "tympanum::recover"} {
+      fail "$command: -replay is an option of tympanum::recover"
+    }
+    dict set state replay [file normalize [dict get $options -replay]]
+    dict set state replay_lines [read_change_list [dict get $state replay]]
+  }
   set leakage_scene "[lindex $modes 0 0]_[first_corner $state fast]"
   dict set state leakage_scene $leakage_scene
 
