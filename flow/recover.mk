@@ -51,3 +51,31 @@ endef
 
 $(eval $(call recover_block,linkctl,))
 $(eval $(call recover_block,linkctl_small,-small))
+
+# REPLAY ON A DROP
+# A change list made on an earlier start of the block is replayed on a new
+# start of it (a netlist drop), in one engine pass with the tool's own
+# changes. REPLAY_START is the drop's results folder from the stock flow and
+# REPLAY_CHANGES the change list. The result goes to $(REPLAY_ROOT)/BLOCK.
+REPLAY_BLOCK ?= linkctl
+REPLAY_START ?=
+REPLAY_CHANGES ?=
+REPLAY_ACTIVITY ?=
+REPLAY_ROOT ?= build/replay
+
+.PHONY: recover-replay
+recover-replay: $(RECOVER_ENGINE)
+	@test -n "$(RECOVER_CONFIG_$(REPLAY_BLOCK))" || { echo "recover-replay: no configuration for block '$(REPLAY_BLOCK)'"; exit 1; }
+	@test -f "$(REPLAY_START)/6_final.odb" -a -f "$(REPLAY_START)/6_final.v" || { echo "recover-replay: REPLAY_START must name the drop's results folder, with 6_final.odb and 6_final.v"; exit 1; }
+	@test -f "$(REPLAY_CHANGES)" || { echo "recover-replay: REPLAY_CHANGES must name a change list"; exit 1; }
+	@test -z "$(REPLAY_ACTIVITY)" -o -f "$(REPLAY_ACTIVITY)" || { echo "recover-replay: no activity file $(REPLAY_ACTIVITY)"; exit 1; }
+	rm -rf $(REPLAY_ROOT)/$(REPLAY_BLOCK) $(REPLAY_ROOT)/flow/$(REPLAY_BLOCK)
+	mkdir -p $(REPLAY_ROOT)/flow/$(REPLAY_BLOCK)
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath $(RECOVER_CONFIG_$(REPLAY_BLOCK))) NUM_CORES=$(RECOVER_CORES) $(RECOVER_FLOW_ARGS) \
+	    WORK_HOME=$(abspath $(REPLAY_ROOT)/flow/$(REPLAY_BLOCK)) RUN_LOG_NAME_STEM=recover_replay run RUN_SCRIPT=$(abspath flow/recover.tcl) \
+	    RECOVER_START=$(abspath $(REPLAY_START)) RECOVER_MODES="$(RECOVER_MODES_$(REPLAY_BLOCK))" \
+	    RECOVER_REPLAY=$(abspath $(REPLAY_CHANGES)) $(if $(REPLAY_ACTIVITY),RECOVER_ACTIVITY=$(abspath $(REPLAY_ACTIVITY))) \
+	    RECOVER_ROUNDS=$(RECOVER_ROUNDS_$(REPLAY_BLOCK)) RECOVER_THREADS=$(RECOVER_CORES) \
+	    RECOVER_ENGINE=$(abspath $(RECOVER_ENGINE)) RECOVER_OUT=$(abspath $(REPLAY_ROOT)/$(REPLAY_BLOCK)) \
+	    || { rm -f $(REPLAY_ROOT)/$(REPLAY_BLOCK)/final.*; exit 1; }

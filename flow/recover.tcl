@@ -26,9 +26,12 @@ if {[setting RECOVER_ACTIVITY ""] ne ""} {
 if {[setting RECOVER_ENGINE ""] ne ""} {
     lappend options -engine $::env(RECOVER_ENGINE)
 }
+if {[setting RECOVER_REPLAY ""] ne ""} {
+    lappend options -replay $::env(RECOVER_REPLAY)
+}
 
 # RUN
-puts "recover: start $start, modes {$::env(RECOVER_MODES)}, activity [setting RECOVER_ACTIVITY none], rounds [setting RECOVER_ROUNDS 2], out $::env(RECOVER_OUT)"
+puts "recover: start $start, modes {$::env(RECOVER_MODES)}, activity [setting RECOVER_ACTIVITY none], rounds [setting RECOVER_ROUNDS 2], replay [setting RECOVER_REPLAY none], out $::env(RECOVER_OUT)"
 set status [catch {tympanum::recover {*}$options} message]
 puts [format "recover: wall %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {$status} {
