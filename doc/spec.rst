@@ -31,10 +31,10 @@ The command::
         [-dont_use PATTERNS] [-dont_touch PATTERNS] \
         [-threads 8] [-passes 1] [-rounds 2] \
         [-swap_margin 6.5] [-route_margin_setup 10] [-route_margin_hold 5] \
-        [-noise 3] [-electrical_margin 0.10] \
+        [-noise 3] [-electrical_margin 0.10] [-replay CHANGES] \
         -platform_dir DIR -out DIR
 
-Each ``-corner`` gives the corner's name, its role (``slow`` or ``fast``) and its Liberty files. ``-platform_dir`` gives the LEF, the RC rules, the GDS layer map and the fill and tap masters. ``-out`` must not exist. Related commands:
+Each ``-corner`` gives the corner's name, its role (``slow`` or ``fast``) and its Liberty files. ``-platform_dir`` gives the LEF, the RC rules, the GDS layer map and the fill and tap masters. ``-out`` must not exist. ``-replay`` names a change list made on an earlier netlist of the block, whose lines the first pass takes as committed changes (Replay in a run). Related commands:
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +90,10 @@ The order below differs from a run that chooses swaps and physical changes toget
 
 1. **Check.** The block is routed with no open net. Every instance with signal pins has a Liberty view at both corners (taps, fillers and decaps have none and are exempt). Every mode's SDC reads with no unmatched name. The database matches the Verilog, supply nets aside (ORFS writes VDD and VSS as ports of the netlist). A failure stops the run with one message before anything is written.
 2. **Export E0.** A saved copy of the block is extracted by OpenRCX with the platform's rules in a separate process, since extract_parasitics drops the router's patches from the database that it runs in. Each scene is timed in its own process in parallel. The exporter writes the export folder E0. A scene process reads the Liberty of its corner, the database and the parasitics, and only then the mode's SDC, with clocks propagated and on-chip variation, then the parasitics again so that the SDC's loads reach the reduced nets, in the order signoff reads them. The order matters because the SDC measures its port budgets from the clock tree's mean arrival, which moves by a few ps once the parasitics are in (3.1 ps on the full-size linkctl, runs/linkctl-recover).
-3. **Physical set.** ``tympanum-engine optimize --phase physical`` reads E0 and proposes resizes and removals only, under the route margin.
+3. **Physical set.** ``tympanum-engine optimize --phase physical`` reads E0 and proposes resizes and removals only, under the route margin. With ``-replay``, the matched physical lines of the list are given to it as committed changes.
 4. **Physical rounds.** The set is applied, legalized, rerouted, written, extracted and timed (see Physical round). A broken check that is traced to a physical change reverts that change, and the next round reroutes. A broken check with no physical change on its path is left to the swap round as a repair obligation. At most ``-rounds`` routed rounds are made. Each round that ends with no broken check traced to a physical change, and with a clean route, is kept as a checkpoint. If the last round still has such a check, the run goes back to the last checkpoint, which is the start when there is none.
 5. **Export E1** from the checkpoint, with its own extracted parasitics.
-6. **Swap set.** ``tympanum-engine optimize --phase swap --reference E0`` reads E1 and proposes Vt raises, and Vt lowerings where a check sits below its floor after the reroute. Floors are taken from E0, the start. Each check below its floor (an obligation) is repaired first, by lowering Vt on its worst path, cell by cell from the endpoint, until it holds. A lowering also loads the nets that drive the lowered cell, and where one of those drivers lies on another path that already misses its floor the pin bounds would refuse it for any loss at all. Such a lowering is therefore judged at the endpoints instead: it is kept when the obligation's slack rises by more than 0.01 ps and no check in any scene ends below the lesser of its floor and its slack before the lowering, with no new electrical violation. Path floors are then taken from the repaired arrivals where they are earlier (later, for hold) than the export's, so the Vt raises that follow cannot spend what the repair gained.
+6. **Swap set.** ``tympanum-engine optimize --phase swap --reference E0`` reads E1 (with ``-replay``, and the swap lines matched on E1 as committed changes) and proposes Vt raises, and Vt lowerings where a check sits below its floor after the reroute. Floors are taken from E0, the start. Each check below its floor (an obligation) is repaired first, by lowering Vt on its worst path, cell by cell from the endpoint, until it holds. A lowering also loads the nets that drive the lowered cell, and where one of those drivers lies on another path that already misses its floor the pin bounds would refuse it for any loss at all. Such a lowering is therefore judged at the endpoints instead: it is kept when the obligation's slack rises by more than 0.01 ps and no check in any scene ends below the lesser of its floor and its slack before the lowering, with no new electrical violation. Path floors are then taken from the repaired arrivals where they are earlier (later, for hold) than the export's, so the Vt raises that follow cannot spend what the repair gained.
 7. **Swap round.** The swaps are applied with replace_cell and every scene is timed with the checkpoint's parasitics, each scene in its own process, because OpenSTA's multi-scene timing in one session put the slow corner's clock latency up to 150 ps off a one-scene process on the small test block. A swap that breaks a check is reverted with its reason.
 8. **Final check.** The database, DEF, Verilog and GDS are written, extracted in a separate process and timed in fresh processes. Every check is compared with the start. A final state that has not been routed, extracted and timed this way is never written as the result. If the final check fails, the swaps on the failing paths are reverted and step 8 is repeated, at most three times in all, then the run falls back to the checkpoint without swaps. A failure with no swap on its path lies in the checkpoint itself (a repair obligation that the swaps could not meet, or a clock path that no swap may touch). The physical set is then given up, the swaps are chosen again on the start's own export E0, and steps 7 and 8 run on the start. Every state that the run falls back to is final-checked before it is written, the checkpoint without swaps and the start with its new swaps alike. A checkpoint that still holds a repair obligation that the swaps did not meet fails its own final check on a path with no swap, so the run ends on the start's swaps and never writes that checkpoint. The changes given up with it are reported with the reason ``given_up`` and the failing check. If no state passes, the start without swaps included, the run stops with an error. A fresh extraction of the swapped block is not identical to the checkpoint's (check slacks moved by up to 1.6 ps on the reduced linkctl), so the final check can find misses that the swap waves did not.
 
@@ -197,7 +197,7 @@ Engine
                              [--reference DIR] [--threads 8]
                              [--swap-margin 2] [--route-margin-setup 10] [--route-margin-hold 5]
                              [--electrical-margin 0.10] [--obligations FILE] [--repair-only]
-                             [--path-floors 1]
+                             [--committed FILE] [--path-floors 1]
     tympanum-engine leakage --export DIR
     tympanum-engine signatures --export DIR --out FILE
     tympanum-engine verify --export DIR
@@ -213,7 +213,7 @@ Two diagnostic commands read one Liberty cell and print what the engine computes
 
 ``table`` prints ``delay D slew S`` for the arc's output transition ``rf`` at that input slew and load. ``cell-leakage`` prints ``leakage L`` in pW with each input's probability of 1 as given (0.5 where not given). ``--constant PIN=0|1,...`` holds pins as the logic simulation would.
 
-``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` names the swap phase's obligations file (Obligations below). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature, shared (the number of instances with that signature) and fixed (the reason, if any, why the engine changes the instance in no way: the exporter's reason, ``dont_touch``, or ``clock`` for a register, latch or clock gate or a cell with a pin on the clock network as the engine marks it). ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
+``--reference`` names the start's export, from which the floors are taken (by pin, kind and tag); without it the export itself is the start. ``--obligations`` names the swap phase's obligations file (Obligations below). ``--committed`` names a file of changes that the engine must try first (Committed changes below). ``leakage`` prints ``leakage L pW`` and ``area A um2`` for the standard cells. ``signatures`` writes a file with the columns inst, name, master, signature, shared (the number of instances with that signature) and fixed (the reason, if any, why the engine changes the instance in no way: the exporter's reason, ``dont_touch``, or ``clock`` for a register, latch or clock gate or a cell with a pin on the clock network as the engine marks it). ``verify`` reads and checks a folder and prints its figures. The exit status is 0 on success, 2 on bad input (one line ``tympanum-engine: error: ...`` on stderr) and 1 on an internal failure. Every command prints its wall time and peak memory on its last line::
 
     tympanum-engine: wall 12.3 s, peak 245 MB, threads 8
 
@@ -225,7 +225,7 @@ The outputs of ``optimize``:
    * - file
      - columns
    * - ``changes.tsv``
-     - order, kind, inst, from, to, other, saving, signature, shared
+     - order, kind, inst, from, to, other, saving, signature, shared, committed
    * - ``left_alone.tsv``
      - inst, master, reason, detail
    * - ``predicted_SCENE.tsv``
@@ -234,8 +234,10 @@ The outputs of ``optimize``:
      - key, value
    * - ``obligations.tsv``
      - scene, pin, kind, tag, target, start, predicted, status, reason, repair (swap phase only)
+   * - ``committed.tsv``
+     - line, kind, inst, status, reason, detail (with ``--committed`` only)
 
-A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``signature`` and ``shared`` are those of the instance in the export (Change list). ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``path_floors``, ``wall_s``, ``peak_mb`` and ``threads``.
+A change's kind is ``swap``, ``resize``, ``remove_buffer``, ``remove_pair``, ``vt_lower`` or ``upsize``. ``other`` is the buffer's surviving input net for ``remove_buffer`` and the second inverter for ``remove_pair``. ``saving`` is the predicted leakage saving in pW at the leakage scene. ``signature`` and ``shared`` are those of the instance in the export (Change list). ``committed`` is the change-list line of a committed change and ``-`` for the engine's own. ``left_alone.tsv`` has one row for every candidate that is not changed. The summary holds at least ``leakage_start``, ``leakage_predicted``, ``area_start``, ``area_predicted``, a count for each kind, ``committed``, ``committed_applied``, ``path_floors``, ``wall_s``, ``peak_mb`` and ``threads``.
 
 ``replay`` reads a ``changes.tsv`` made for the same export, commits its rows through the timer in order with no optimization, and writes ``predicted_SCENE.tsv`` as ``optimize`` does. Given the ``changes.tsv`` of an ``optimize`` run, it writes that run's predicted files byte for byte. The one exception is a run that changed a cell on a removed buffer's nets before the removal and changed it again or undid it afterwards, because a row keeps only the cell's last master while the removal's estimate took the loads of the moment. A removal whose ``from`` is not the export's master is made from that master, because the run resized the cell before it removed it. The change set is bad input when its header names another design or netlist, or when a row names an unknown kind or instance, an instance that an earlier row named or removed, a ``from`` other than the export's master (removals aside), a ``to`` outside the cell's candidate masters, a ``to`` on a removal, an input net other than the buffer's, or two cells that are not an inverter pair.
 
@@ -299,6 +301,20 @@ The summary's ``obligations`` and ``obligations_unmet`` count each transition of
 ``--repair-only`` runs the obligation repair alone, with no Vt raise, relaxation or greedy recovery, then retimes every scene and writes the same files. Its ``changes.tsv`` holds only the repairs. The applier uses it on a routed round's export to sort the round's victims before the next round.
 
 
+Committed changes
+~~~~~~~~~~~~~~~~~
+
+The committed file holds changes that were chosen elsewhere, the matched lines of a replayed change list, in the export's names. It is tab-separated with one change a line, and a line that begins with ``#`` is a comment::
+
+    LINE  KIND  INST  FROM  TO  OTHER
+
+``LINE`` is the line's number in its change list, and the numbers rise through the file. ``KIND`` is a kind of the engine's phase (``swap`` or ``vt_lower`` in the swap phase, ``resize``, ``upsize``, ``remove_buffer`` or ``remove_pair`` in the physical phase). ``FROM`` is the instance's master in the export and ``TO`` the new master, or ``-`` for a removal. ``OTHER`` is the second inverter of a pair, the buffer's input net or ``-`` for a buffer, and ``-`` for every other kind. A line with another number of fields, a field that is empty or holds a space, a kind of the other phase, an unknown instance or master, an instance named twice, a ``FROM`` other than the export's master, or a ``TO`` that is not the kind's move within the family (a raise or lowering of the Vt in the same drive, a smaller or larger drive in the same Vt) is bad input.
+
+Before any other change, and before the obligations of the swap phase, each committed change is tried in file order on the state that the earlier ones left. It is checked as the engine's own moves are: the candidate rules and exclusions of the phase (including the route margin and the electrical exposure of a physical change), the candidate masters, the removal rules of the greedy stage, total area, and an incremental evaluation against every floor, path floor and electrical limit. A change that passes is applied and its instance is held for the rest of the run, so that relaxation, greedy recovery, the obligation repair and restore never change or undo it. A change that fails is refused with one reason of the report's list and a detail (``no_slack`` with the check, ``electrical`` with the limit and pin, ``area``, or an exclusion), and its instance stays a candidate for the engine's own moves. ``committed.tsv`` gives every line with ``applied`` or ``refused``. The outcome does not depend on ``--threads``.
+
+The held changes are checked once, when they are applied. The full retime at the end can still find a check below its floor with only held changes in its cone, and restore then names the check and leaves it.
+
+
 Physical round
 --------------
 
@@ -324,6 +340,8 @@ The change list is Tcl with one command for each kept change, in the order appli
     tympanum::change remove_pair   INST INST2 -sig SIG -unique U
     tympanum::change swap          INST FROM TO -sig SIG -unique U
     tympanum::change vt_lower      INST FROM TO -sig SIG -unique U -check CHECK
+
+A line that a run with ``-replay`` took from the replayed list ends with ``-replay N``, the number of that line in its list (comments not counted).
 
 A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells between them and the instance, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas (an empty list leaves ``B:`` or ``F:`` alone). A register is named by the net on its output (Q or QN), which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them, with the number of instances that share each one (``shared``), and the engine's change sets carry both.
 
@@ -357,7 +375,20 @@ A line applies to the instance of the line's master that carries both its signat
    * - no_option
      - the target may not take the line's new master under the dont-use list, or is not a removable cell of the line's kind
 
-Replaying the list on the start gives the run's netlist, placement, wires and final figures. On a new netlist drop the replayed block goes through the same rounds and final check, and a normal engine pass follows, with floors taken from the drop's own start.
+Replaying the list on the start gives the run's netlist, placement, wires and final figures.
+
+Replay in a run
+~~~~~~~~~~~~~~~
+
+On a new netlist drop, ``tympanum::recover -replay CHANGES`` replays the list inside the drop's own run, so that one physical set, one pass of routed rounds and one swap round serve both. The physical lines are matched on E0 and the swap lines on the export that the swap set is chosen on (E1, or E0 again where the physical set is given up), by the rules above. The matched lines of each phase go to the engine as its committed file. The engine tries them first, against the drop's own floors and limits, and then makes its own changes around those it applied. From there the run goes on as any run: the routed rounds, the swap round and the final check may revert a committed change like any other. Only the first pass replays.
+
+Every line of the list ends with exactly one outcome, and every line that is not applied is written to ``replay_skipped.tsv`` (order, kind, inst, signature, reason, detail) with one reason:
+
+* skipped when matched, with a reason of the table above;
+* refused by the engine, with the engine's reason from ``committed.tsv`` (``no_slack``, ``electrical``, ``area`` or an exclusion), and a detail that names the check or limit;
+* ``reverted`` or ``given_up`` after the engine applied it, with the round's reason.
+
+``report.txt`` ends with the lines in the list, the lines applied, the counts of each outcome by reason, and the number of applied lines whose change landed on an instance with another signature than the line's. That number compares the line's signature with the one that the engine gives the changed instance on the export it ran on, and it must be zero.
 
 
 Report

@@ -154,6 +154,9 @@ Every command of the package takes the options below. ``-odb``, ``-platform_dir`
    * - ``-changes FILE``
      - none
      - the change list, for ``tympanum::replay``
+   * - ``-replay FILE``
+     - none
+     - a change list made on an earlier netlist of the block, replayed inside this run (Replay on a new drop)
    * - ``-nets FILE``
      - none
      - the nets to reroute, for ``tympanum::noedit``
@@ -338,7 +341,26 @@ On the start that the list was made on, replay gives the run's netlist. On a new
    * - dont_touch, clock, macro_pin, port_buffer, no_option
      - the target found on the drop is excluded there, with the meaning of the reasons in ``left_alone.tsv``
 
-Replay makes no new choices. The specification has a normal engine pass follow a replay on a new drop, with floors from the drop's own start, and the command does not run it yet. To recover more on a drop, run ``tympanum::recover`` on the replayed block.
+``tympanum::replay`` makes no new choices, and it is the way to reproduce a run on the start that the list was made on.
+
+
+Replay on a new drop
+--------------------
+
+On a new netlist drop we replay the old list inside the drop's own run, so that the replay and the tool's own changes share one physical set, one pass of routed rounds and one swap round::
+
+    tympanum::recover {*}$options -replay old/changes.tcl
+
+The lines are matched as above, the physical lines on the drop's export E0 and the swap lines on the export that the swap set is chosen on. The matched lines go to the engine as committed changes. The engine tries each first, against the drop's own floors, margins and limits, refuses those that do not fit with a reason, and then adds its own changes around the rest. A committed change that the engine applied is never undone by the engine, but the routed rounds and the final check may still revert it, as any change.
+
+``replay_skipped.tsv`` gives every line that did not land, with one reason: a matching reason from the table above, the engine's reason when it refused the line (``no_slack`` with the check, ``electrical``, ``area``), or ``reverted`` and ``given_up`` when a round took it back. The end of ``report.txt`` counts the lines in the list, the lines applied and each outcome by reason, and the lines applied to an instance with another signature than the line's, which must be zero. In ``changes.tcl`` a line that came from the replay ends with ``-replay N``, its number in the old list.
+
+Under ORFS, ``make recover-replay`` runs the same script as ``make recover`` with the replay::
+
+    make recover-replay REPLAY_BLOCK=linkctl REPLAY_START=DROP/results/asap7/linkctl/base \
+        REPLAY_CHANGES=old/changes.tcl REPLAY_ACTIVITY=ACTIVITY.tcl
+
+The result goes to ``build/replay/BLOCK``. No drop start exists yet, so the target has been tried only as a dry run (``make -n``) and on missing inputs, which it refuses with a message.
 
 
 When it stops or gives changes up
