@@ -1,10 +1,4 @@
 # REPLAY IN A RUN
-# With -replay, a change list made on an earlier netlist is matched on the
-# run's own exports, and its lines go to the engine as committed changes of
-# their phase: the physical lines on E0, the swap lines on the export that
-# the swap set is chosen on. The engine checks each against this block's
-# floors and limits and optimizes around those it applies.
-
 # Matches the lines of one phase on an export, writes them as the engine's
 # committed file and returns its path, or "" when the run replays nothing
 # there. Only the first pass replays.
