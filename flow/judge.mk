@@ -136,14 +136,25 @@ $(JUDGE_ROOT)/$(1)/%/drc_windows/summary.tsv: $(JUDGE_ROOT)/$(1)/start/drc_clips
 	    > $$(@D).log 2>&1; status=$$$$?; \
 	    tail -1 $$(@D).log; test -f $$@ -a \( $$$$status -eq 0 -o $$$$status -eq 2 \)
 
+# The no-edit layout is checked in the result's windows, since the judge holds the result's new markers in rules that
+# stock blocks break against the no-edit reroute's. Its clips that equal the start's take the start's kept markers.
+$(JUDGE_ROOT)/$(1)/noedit/drc_windows/summary.tsv: $(JUDGE_ROOT)/$(1)/start/drc_clips/done $(JUDGE_ROOT)/$(1)/noedit/layout/linked \
+        $(JUDGE_ROOT)/$(1)/result/layout/linked judge/drc_windows.py
+	mkdir -p $$(@D)
+	$$(JUDGE_TIME) $(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/$(1)/start/layout/6_final.gds \
+	    $(JUDGE_ROOT)/$(1)/noedit/layout/6_final.gds --windows-from $(JUDGE_ROOT)/$(1)/result/layout/6_final.gds \
+	    --cache $(JUDGE_ROOT)/$(1)/start/drc_clips --out $$(@D) -j $(JUDGE_CORES) > $$(@D).log 2>&1; status=$$$$?; \
+	    tail -1 $$(@D).log; test -f $$@ -a \( $$$$status -eq 0 -o $$$$status -eq 2 \)
+
 # JUDGE
 # One fresh OpenSTA process for each scene, in parallel under make -j.
 judge$(2): $(foreach run,start result noedit baseline,$(JUDGE_ROOT)/$(1)/$(run)/signoff/report.json $(foreach mode,$(JUDGE_MODES_$(1)),\
         $(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(JUDGE_ROOT)/$(1)/$(run)/endpoints/$(mode)_$(corner).tsv))) \
-        $(JUDGE_ROOT)/$(1)/result/drc_windows/summary.tsv
+        $(JUDGE_ROOT)/$(1)/result/drc_windows/summary.tsv $(JUDGE_ROOT)/$(1)/noedit/drc_windows/summary.tsv
 	tclsh judge/judge.tcl -slow $(JUDGE_SLOW) -fast $(JUDGE_FAST) $(foreach run,start result noedit baseline,\
 	    -$(run) $(JUDGE_ROOT)/$(1)/$(run)/signoff -$(run)_endpoints $(JUDGE_ROOT)/$(1)/$(run)/endpoints) \
-	    -drc_windows $(JUDGE_ROOT)/$(1)/result/drc_windows -pending judge/pending -block $(1)
+	    -drc_windows $(JUDGE_ROOT)/$(1)/result/drc_windows -drc_noedit $(JUDGE_ROOT)/$(1)/noedit/drc_windows \
+	    -pending judge/pending -block $(1)
 
 $(foreach mode,$(JUDGE_MODES_$(1)),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),$(call judge_scene,$(1),$(mode),$(corner))))
 endef
@@ -192,7 +203,7 @@ judge-selftest:
 	$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/result.gds \
 	  --cache $(JUDGE_ROOT)/selftest/drc/clips --out $(JUDGE_ROOT)/selftest/drc/narrow >> $(JUDGE_ROOT)/selftest/drc/narrow.log 2>&1 \
 	  && grep -q '^new/M2.W.1	1$$' $(JUDGE_ROOT)/selftest/drc/narrow/summary.tsv \
-	  && grep -q '1 of the start.s kept, 1 to run' $(JUDGE_ROOT)/selftest/drc/narrow.log \
+	  && grep -q '1 of the start.s kept, 0 the same as the start.s, 1 to run' $(JUDGE_ROOT)/selftest/drc/narrow.log \
 	  && echo "PASS  drc_narrow       the deck finds the narrowed M2 wire as a new marker, the start's clip kept from before" \
 	  || { cat $(JUDGE_ROOT)/selftest/drc/narrow.log; echo "FAIL  drc_narrow       no new M2.W.1 marker"; exit 1; }
 	@$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/start.gds \
@@ -204,3 +215,32 @@ judge-selftest:
 	  --out $(JUDGE_ROOT)/selftest/drc/missing > /dev/null 2>&1; status=$$?; \
 	if [ $$status -eq 2 ] && grep -q '^error	' $(JUDGE_ROOT)/selftest/drc/missing/summary.tsv; then echo "PASS  drc_missing      exit 2, the reason in the summary"; \
 	else echo "FAIL  drc_missing      exit $$status on a missing layout"; exit 1; fi
+	@$(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/stock.gds \
+	  --cache $(JUDGE_ROOT)/selftest/drc/clips --out $(JUDGE_ROOT)/selftest/drc/stock > $(JUDGE_ROOT)/selftest/drc/stock.log 2>&1 \
+	  && grep -q '^new_markers	0$$' $(JUDGE_ROOT)/selftest/drc/stock/summary.tsv \
+	  && grep -q '^M4[.]S[.]5	.*	noedit$$' $(JUDGE_ROOT)/selftest/drc/stock/new.tsv \
+	  && echo "PASS  drc_stock        a short parallel run of M4 gives new M4.S.5 markers, held against the no-edit layout" \
+	  || { cat $(JUDGE_ROOT)/selftest/drc/stock.log; echo "FAIL  drc_stock        no new M4.S.5 marker held against the no-edit layout"; exit 1; }
+	@for layout in noedit noedit_clean; do \
+	  $(JUDGE_PYTHON) judge/drc_windows.py $(JUDGE_ROOT)/selftest/drc/start.gds $(JUDGE_ROOT)/selftest/drc/$$layout.gds \
+	    --windows-from $(JUDGE_ROOT)/selftest/drc/stock.gds --cache $(JUDGE_ROOT)/selftest/drc/clips \
+	    --out $(JUDGE_ROOT)/selftest/drc/$$layout > $(JUDGE_ROOT)/selftest/drc/$$layout.log 2>&1 \
+	  && cmp -s $(JUDGE_ROOT)/selftest/drc/stock/windows.tsv $(JUDGE_ROOT)/selftest/drc/$$layout/windows.tsv \
+	  || { cat $(JUDGE_ROOT)/selftest/drc/$$layout.log; echo "FAIL  drc_$$layout not checked in the result's windows"; exit 1; }; \
+	done
+	@grep -q '1 the same as the start.s, 0 to run' $(JUDGE_ROOT)/selftest/drc/noedit_clean.log \
+	  && grep -q '0 the same as the start.s, 1 to run' $(JUDGE_ROOT)/selftest/drc/noedit.log \
+	  && grep -q '^M4[.]S[.]5	3[.]985	' $(JUDGE_ROOT)/selftest/drc/noedit/markers.tsv \
+	  && ! grep -q '^M4[.]S[.]5	' $(JUDGE_ROOT)/selftest/drc/noedit_clean/markers.tsv \
+	  && echo "PASS  drc_noedit       the no-edit layouts are checked in the result's windows, the one equal to the start from its kept clip" \
+	  || { cat $(JUDGE_ROOT)/selftest/drc/noedit.log $(JUDGE_ROOT)/selftest/drc/noedit_clean.log; echo "FAIL  drc_noedit"; exit 1; }
+	@good=$(JUDGE_ROOT)/selftest/good; for layout in noedit noedit_clean; do \
+	  tclsh judge/judge.tcl $(foreach run,start result noedit baseline,-$(run) $$good/$(run)/signoff -$(run)_endpoints $$good/$(run)/endpoints) \
+	    -drc_windows $(JUDGE_ROOT)/selftest/drc/stock -drc_noedit $(JUDGE_ROOT)/selftest/drc/$$layout \
+	    > $(JUDGE_ROOT)/selftest/drc/judge_$$layout.log; echo "exit $$?" >> $(JUDGE_ROOT)/selftest/drc/judge_$$layout.log; \
+	done; \
+	if grep -q '^PASS  drc_windows ' $(JUDGE_ROOT)/selftest/drc/judge_noedit.log && grep -qx 'exit 0' $(JUDGE_ROOT)/selftest/drc/judge_noedit.log \
+	  && grep -q '^FAIL  drc_windows .* 2 of them not in the no-edit reroute' $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log \
+	  && grep -qx 'exit 1' $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log; then \
+	  echo "PASS  drc_judged       the judge passes the new M4.S.5 markers that the no-edit layout has too, and fails them where it has none"; \
+	else cat $(JUDGE_ROOT)/selftest/drc/judge_noedit.log $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log; echo "FAIL  drc_judged"; exit 1; fi

@@ -267,6 +267,7 @@ def main():
     parser.add_argument("--minutes", type=float, default=30)
     parser.add_argument("--cache", help="a folder for the start's clips")
     parser.add_argument("--warm", action="store_true", help="run every clip of the start into --cache, and nothing else")
+    parser.add_argument("--windows-from", help="check the layout in the windows where this one differs from the start")
     parser.add_argument("--rule-names", action="store_true", help="check how report names are read, and nothing else")
     arguments = parser.parse_args()
     if arguments.rule_names:
@@ -274,11 +275,14 @@ def main():
     started = time.time()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for old in list(out.glob("*.gds")) + list(out.glob("*.lyrdb")) + list(out.glob("*.log")) + [out / "summary.tsv", out / "new.tsv"]:
+    for old in list(out.glob("*.gds")) + list(out.glob("*.lyrdb")) + list(out.glob("*.log")) + \
+            [out / name for name in ("summary.tsv", "new.tsv", "markers.tsv", "windows.tsv")]:
         old.unlink(missing_ok=True)
     try:
         if arguments.warm == bool(arguments.result) or (arguments.warm and not arguments.cache):
             raise CannotRun("give a result, or --warm with --cache")
+        if arguments.windows_from and not arguments.result:
+            raise CannotRun("--windows-from needs a layout to check")
         start = read(arguments.start)
         cache = open_cache(arguments.cache, arguments.start, arguments.group)
         outline = start[1].dbbox()
@@ -286,27 +290,38 @@ def main():
             lines = grid(outline)
             squares = [(i, j) for i in range(len(lines[0]) - 1) for j in range(len(lines[1]) - 1)]
             layouts = (("start", start),)
+            changed = set(squares)
         else:
             result = read(arguments.result)
             boxes, counts = differences(start, result)
             squares, lines = touched(boxes, outline, start[0].dbu)
             print(f"drc_windows: {counts['instances']} instances and {counts['shapes']} top-level shapes differ, "
-                  f"{len(squares)} windows to check")
+                  f"{len(squares)} windows touched")
             layouts = (("start", start), ("result", result))
+            changed = set(squares)
+            if arguments.windows_from:
+                boxes, counts = differences(start, read(arguments.windows_from))
+                squares = touched(boxes, outline, start[0].dbu)[0]
+                print(f"drc_windows: checked in the windows of {arguments.windows_from}, where {counts['instances']} instances and "
+                      f"{counts['shapes']} top-level shapes differ from the start")
+            print(f"drc_windows: {len(squares)} windows to check")
         total = (len(lines[0]) - 1) * (len(lines[1]) - 1)
         stock = stock_rules()
         script = deck(out)
         groups = jobs(squares, lines, arguments.group)
+        # A clip in which the layout does not differ from the start holds the same shapes, so it takes the start's markers.
+        same = {key for key, _ in jobs(set(squares) - changed, lines, arguments.group)} - \
+            {key for key, _ in jobs(changed, lines, arguments.group)}
         runs, kept = [], {}
         for key, windows in groups:
             for label, (_, top) in layouts:
                 found = cached(cache, key) if label == "start" else None
                 if found:
                     kept[key] = found
-                else:
+                elif label == "start" or key not in same:
                     runs.append((label, key, clip(top, windows, out / f"{label}{key}.gds")))
         print(f"drc_windows: {len(groups)} clips of {len(squares)} of the die's {total} windows, {len(kept)} of the start's kept, "
-              f"{len(runs)} to run, {time.time() - started:.1f} s")
+              f"{len(same)} the same as the start's, {len(runs)} to run, {time.time() - started:.1f} s")
         markers = {"start": collections.Counter(), "result": collections.Counter()}
         rules = set()
         with concurrent.futures.ThreadPoolExecutor(max(1, arguments.j)) as pool:
@@ -322,6 +337,8 @@ def main():
         for key, (declared, found) in kept.items():
             rules |= declared
             markers["start"].update(inside(found, dict(groups)[key]))
+            if key in same:
+                markers["result"].update(inside(found, dict(groups)[key]))
         if arguments.warm:
             print(f"drc_windows: {len(groups)} clips of the start kept in {cache}, wall {time.time() - started:.1f} s")
             return 0
@@ -329,15 +346,24 @@ def main():
         print(f"drc_windows: cannot run: {error}")
         (out / "summary.tsv").write_text(f"figure\tvalue\nerror\t{error}\n")
         return 2
-    # A marker in a rule that stock blocks break is listed and not judged, as in signoff's own DRC check.
+    # A new marker in a rule that stock blocks break is held against the no-edit reroute's markers by the judge, and
+    # every other new marker against the start's.
     added = markers["result"] - markers["start"]
     gone = markers["start"] - markers["result"]
     new = collections.Counter({marker: count for marker, count in added.items() if marker[0] not in stock})
     noted = collections.Counter({marker: count for marker, count in added.items() if marker[0] in stock})
     with open(out / "new.tsv", "w") as stream:
-        stream.write("rule\tx1_um\ty1_um\tx2_um\ty2_um\tjudged\n")
+        stream.write("rule\tx1_um\ty1_um\tx2_um\ty2_um\tagainst\n")
         for marker in sorted(added.elements()):
-            stream.write("\t".join(map(str, marker)) + f"\t{'no' if marker[0] in stock else 'yes'}\n")
+            stream.write("\t".join(map(str, marker)) + f"\t{'noedit' if marker[0] in stock else 'start'}\n")
+    with open(out / "markers.tsv", "w") as stream:
+        stream.write("rule\tx1_um\ty1_um\tx2_um\ty2_um\n")
+        for marker in sorted(markers["result"].elements()):
+            stream.write("\t".join(map(str, marker)) + "\n")
+    with open(out / "windows.tsv", "w") as stream:
+        stream.write("column\trow\n")
+        for column, row in sorted(squares):
+            stream.write(f"{column}\t{row}\n")
     by_rule = collections.Counter(marker[0] for marker in new.elements())
     by_stock_rule = collections.Counter(marker[0] for marker in noted.elements())
     with open(out / "summary.tsv", "w") as stream:
@@ -345,7 +371,8 @@ def main():
         for name, value in (("windows", len(squares)), ("die_windows", total), ("clips", len(groups)), ("rules", len(rules)),
                             ("start_markers", sum(markers["start"].values())), ("result_markers", sum(markers["result"].values())),
                             ("new_markers", sum(new.values())), ("new_stock_markers", sum(noted.values())),
-                            ("gone_markers", sum(gone.values())), ("seconds", round(time.time() - started, 1))):
+                            ("gone_markers", sum(gone.values())), ("clips_as_start", len(same)),
+                            ("seconds", round(time.time() - started, 1))):
             stream.write(f"{name}\t{value}\n")
         for name, count in sorted(by_rule.items()):
             stream.write(f"new/{name}\t{count}\n")

@@ -6,12 +6,12 @@ set start_miss 5     ;# percent of the period that the start may miss setup by
 set start_fast_vt 10 ;# percent of the start's standard cells that are LVT or SLVT
 
 set usage "usage: judge.tcl -start SIGNOFF -start_endpoints DUMPS -result SIGNOFF -result_endpoints DUMPS -drc_windows FOLDER\
-    \[-noedit SIGNOFF -noedit_endpoints DUMPS\] \[-baseline SIGNOFF -baseline_endpoints DUMPS\] \[-slow SS\] \[-fast FF\]\
+    \[-noedit SIGNOFF -noedit_endpoints DUMPS -drc_noedit FOLDER\] \[-baseline SIGNOFF -baseline_endpoints DUMPS\] \[-slow SS\] \[-fast FF\]\
     \[-pending FILE -block NAME\]"
 set options [dict create -slow SS -fast FF]
 foreach {key value} $argv {
     if {$key ni {-start -start_endpoints -result -result_endpoints -noedit -noedit_endpoints
-                 -baseline -baseline_endpoints -drc_windows -slow -fast -pending -block} || $value eq ""} {
+                 -baseline -baseline_endpoints -drc_windows -drc_noedit -slow -fast -pending -block} || $value eq ""} {
         puts stderr $usage
         exit 2
     }
@@ -378,10 +378,32 @@ foreach check {placement routing parasitics lvs drc} {
 }
 
 # DRC WINDOWS
-# The flow's deck on every window where the result differs from the start, against the start in the same windows.
+# The flow's deck on every window where the result differs from the start. A new marker in a rule that stock blocks
+# break counts unless the no-edit reroute has one of the same rule on the same place in the same windows, because every
+# reroute adds some. Every other new marker counts.
+proc drc_summary {folder} {
+    set figures [dict create]
+    foreach row [tsv_rows [file join $folder summary.tsv]] { dict set figures [lindex $row 0] [lindex $row 1] }
+    return $figures
+}
+
+proc drc_markers {path columns} {
+    set rows [tsv_rows $path]
+    foreach row $rows {
+        if {[llength $row] != $columns} { refuse "$path: cannot read '[join $row \t]'" }
+        foreach value [lrange $row 1 4] { number $value "$path coordinate" }
+    }
+    return $rows
+}
+
+proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
 set folder [dict get $options -drc_windows]
-set figures [dict create]
-foreach row [tsv_rows [file join $folder summary.tsv]] { dict set figures [lindex $row 0] [lindex $row 1] }
+set figures [drc_summary $folder]
 if {[dict exists $figures error]} {
     bar 0 drc_windows "the deck could not run: [dict get $figures error]"
 } else {
@@ -389,12 +411,63 @@ if {[dict exists $figures error]} {
         if {![dict exists $figures $name]} { refuse "$folder/summary.tsv gives no $name" }
         number [dict get $figures $name] "$folder/summary.tsv $name"
     }
+    set against [dict create start {} noedit {}]
+    foreach row [drc_markers [file join $folder new.tsv] 6] {
+        set side [lindex $row 5]
+        if {![dict exists $against $side]} { refuse "$folder/new.tsv: a marker held against '$side'" }
+        dict lappend against $side [lrange $row 0 4]
+    }
+    foreach {side figure} {start new_markers noedit new_stock_markers} {
+        if {[llength [dict get $against $side]] != [dict get $figures $figure]} {
+            refuse "$folder/new.tsv holds [llength [dict get $against $side]] markers against the $side, the summary $figure [dict get $figures $figure]"
+        }
+    }
+
+    # A stock-rule marker is excused by a marker of the no-edit layout of the same rule whose box meets its own. Marker
+    # boxes may be lines, so boxes that only touch count as meeting.
+    set problem ""
+    set stock [dict get $against noedit]
+    set counted $stock
+    if {![dict exists $options -drc_noedit]} {
+        set source "no no-edit deck given"
+    } else {
+        set other [dict get $options -drc_noedit]
+        set noedit_figures [drc_summary $other]
+        if {[dict exists $noedit_figures error]} {
+            set problem "the deck could not run on the no-edit layout: [dict get $noedit_figures error]"
+        } elseif {[read_text [file join $other windows.tsv]] ne [read_text [file join $folder windows.tsv]]} {
+            set problem "the no-edit layout was checked in other windows than the result"
+        } else {
+            set places [dict create]
+            foreach row [drc_markers [file join $other markers.tsv] 5] { dict lappend places [lindex $row 0] [lrange $row 1 4] }
+            set counted {}
+            foreach marker $stock {
+                set excused 0
+                if {[dict exists $places [lindex $marker 0]]} {
+                    foreach place [dict get $places [lindex $marker 0]] {
+                        if {[overlaps [lrange $marker 1 4] $place]} { set excused 1; break }
+                    }
+                }
+                if {!$excused} { lappend counted $marker }
+            }
+            if {![dict exists $noedit_figures new_stock_markers]} { refuse "$other/summary.tsv gives no new_stock_markers" }
+            set source "[number [dict get $noedit_figures new_stock_markers] "$other/summary.tsv new_stock_markers"] new in those\
+                rules in the no-edit reroute"
+        }
+    }
     set rules [lmap {name count} $figures { if {![regexp {^new/(.+)} $name -> rule]} continue; format "%s %d" $rule $count }]
-    bar [expr {[dict get $figures new_markers] == 0}] drc_windows [format "%d new markers%s in %d of %d windows (%d in the result, %d at the start,\
-        %d new in rules that stock blocks break, not judged), %.0f s" \
-        [dict get $figures new_markers] [expr {[llength $rules] ? " ([join [lrange $rules 0 3] {, }])" : ""}] \
-        [dict get $figures windows] [dict get $figures die_windows] [dict get $figures result_markers] [dict get $figures start_markers] \
-        [dict get $figures new_stock_markers] [dict get $figures seconds]]
+    set places [lmap marker [lrange $counted 0 2] { format "%s at (%s, %s)" {*}[lrange $marker 0 2] }]
+    if {$problem ne ""} {
+        bar 0 drc_windows "[dict get $figures new_markers] new markers and [llength $stock] new in rules that stock blocks break,\
+            and $problem"
+    } else {
+        bar [expr {[dict get $figures new_markers] == 0 && ![llength $counted]}] drc_windows [format "%d new markers%s in %d of %d windows\
+            (%d in the result, %d at the start), %d new in rules that stock blocks break, %d of them not in the no-edit\
+            reroute%s (%s), %.0f s" \
+            [dict get $figures new_markers] [expr {[llength $rules] ? " ([join [lrange $rules 0 3] {, }])" : ""}] \
+            [dict get $figures windows] [dict get $figures die_windows] [dict get $figures result_markers] [dict get $figures start_markers] \
+            [llength $stock] [llength $counted] [expr {[llength $places] ? ": [join $places {, }]" : ""}] $source [dict get $figures seconds]]
+    }
 }
 
 # EQUIVALENCE

@@ -51,6 +51,7 @@ foreach case [lsort [glob -type d -directory [file join $cases cases] *]] {
     }
 
     lappend arguments -drc_windows [file join $root result drc_windows]
+    if {"noedit" ni [lines [file join $case omit]]} { lappend arguments -drc_noedit [file join $root noedit drc_windows] }
     if {[file exists [file join $case pending]]} { lappend arguments -pending [file join $case pending] -block case }
 
     set status [catch {exec tclsh $judge {*}$arguments} output options]

@@ -28,7 +28,7 @@ e2e_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl_small),$(foreach corner,$(J
 E2E_STEPS = engine start-small link-start-small activity-small signoff-start-small endpoints-start-small \
     baseline-small signoff-baseline-small endpoints-baseline-small recover-small leakage-small noedit-small \
     link-result-small signoff-result-small endpoints-result-small signoff-noedit-small endpoints-noedit-small \
-    drc-clips-small drc-windows-small judge-small
+    drc-clips-small drc-windows-small drc-noedit-small judge-small
 
 # $(1) root
 define e2e_chain
@@ -51,7 +51,8 @@ $(call chain_step,$(1),signoff-noedit-small,$(E2E_JUDGE_CORES),noedit-small,$(E2
 $(call chain_step,$(1),endpoints-noedit-small,$(E2E_JUDGE_CORES),signoff-noedit-small,$(call e2e_endpoints,noedit))
 $(call chain_step,$(1),drc-clips-small,$(E2E_SIGNOFF_CORES),link-start-small,drc-clips-small)
 $(call chain_step,$(1),drc-windows-small,$(E2E_RESULT_CORES),link-result-small drc-clips-small,$(E2E_JUDGE_ROOT)/linkctl_small/result/drc_windows/summary.tsv)
-$(call chain_step,$(1),judge-small,1,leakage-small endpoints-start-small endpoints-baseline-small endpoints-result-small endpoints-noedit-small drc-windows-small,judge-small)
+$(call chain_step,$(1),drc-noedit-small,$(E2E_SIGNOFF_CORES),noedit-small link-result-small drc-clips-small,$(E2E_JUDGE_ROOT)/linkctl_small/noedit/drc_windows/summary.tsv)
+$(call chain_step,$(1),judge-small,1,leakage-small endpoints-start-small endpoints-baseline-small endpoints-result-small endpoints-noedit-small drc-windows-small drc-noedit-small,judge-small)
 endef
 
 $(eval $(call e2e_chain,$(E2E_ROOT)))

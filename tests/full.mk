@@ -31,12 +31,12 @@ full_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl),$(foreach corner,$(JUDGE_
 
 # The judge reads these, and the steps after it start with it. A bar that needs a run of
 # its own on a layout gets a step of its own here, needing that layout's step.
-FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noedit drc-windows
+FULL_JUDGED = endpoints-start endpoints-baseline endpoints-result endpoints-noedit drc-windows drc-noedit
 
 # Several steps read the start's and the result's linked layouts, so each is linked by a
 # step of its own before them, and never by two makes at once.
 FULL_STEPS = engine start link-start activity signoff-start endpoints-start baseline signoff-baseline endpoints-baseline \
-    recover link-result signoff-result endpoints-result noedit signoff-noedit endpoints-noedit drc-clips drc-windows judge \
+    recover link-result signoff-result endpoints-result noedit signoff-noedit endpoints-noedit drc-clips drc-windows drc-noedit judge \
     engine-threads noedit2 signoff-noedit2 endpoints-noedit2 noise
 
 # STEPS
@@ -58,6 +58,7 @@ $(eval $(call chain_step,$(FULL_ROOT),signoff-noedit,$(FULL_NOEDIT_SIGNOFF_CORES
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),signoff-noedit,$(call full_endpoints,noedit)))
 $(eval $(call chain_step,$(FULL_ROOT),drc-clips,$(FULL_SIGNOFF_CORES),link-start,drc-clips))
 $(eval $(call chain_step,$(FULL_ROOT),drc-windows,$(FULL_SIGNOFF_CORES),link-result drc-clips,$(FULL_JUDGE_ROOT)/linkctl/result/drc_windows/summary.tsv))
+$(eval $(call chain_step,$(FULL_ROOT),drc-noedit,$(FULL_SIGNOFF_CORES),noedit link-result drc-clips,$(FULL_JUDGE_ROOT)/linkctl/noedit/drc_windows/summary.tsv))
 $(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
 
 # AFTER THE JUDGE
