@@ -9,6 +9,10 @@ JOBS ?= 8
 STEP_ACTIVITY_ROOT ?= build/activity
 RECOVER_ACTIVITY_ROOT ?= $(STEP_ACTIVITY_ROOT)
 
+# The block of make full and of the unsuffixed targets that it calls (judge, recover, baseline, noise and the others).
+# The reduced linkctl keeps its own targets with the suffix -small.
+BLOCK ?= linkctl
+
 .PHONY: all engine unit engine-threads-tiny test model clean
 
 all: engine
@@ -36,6 +40,7 @@ model:
 	$(MAKE) -C model
 
 -include flow/linkctl.mk
+-include flow/cryptoeng.mk
 -include flow/judge.mk
 -include flow/recover.mk
 -include tcl/tympanum.mk

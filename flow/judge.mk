@@ -25,17 +25,23 @@ JUDGE_NOEDIT2_SEED ?= 2
 JUDGE_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # BLOCKS
-JUDGE_CONFIG_linkctl ?= flow/linkctl/config.mk
-JUDGE_START_linkctl ?= build/linkctl/results/asap7/linkctl/base
-JUDGE_SIGNOFF_linkctl ?= signoff/linkctl.toml
+# A block's ORFS configuration, start, signoff configuration and result follow from its name. Its modes are its own,
+# and the reduced linkctl takes its configuration from linkctl's folder.
 JUDGE_MODES_linkctl ?= func lowrate
-JUDGE_RESULT_linkctl ?= build/recover/linkctl
-
-JUDGE_CONFIG_linkctl_small ?= flow/linkctl/config_small.mk
-JUDGE_START_linkctl_small ?= build/linkctl_small/results/asap7/linkctl_small/base
-JUDGE_SIGNOFF_linkctl_small ?= signoff/linkctl_small.toml
 JUDGE_MODES_linkctl_small ?= func lowrate
-JUDGE_RESULT_linkctl_small ?= build/recover/linkctl_small
+JUDGE_MODES_cryptoeng ?= func
+JUDGE_CONFIG_linkctl_small ?= flow/linkctl/config_small.mk
+
+# $(1) block
+define judge_paths
+JUDGE_CONFIG_$(1) ?= flow/$(1)/config.mk
+JUDGE_START_$(1) ?= build/$(1)/results/asap7/$(1)/base
+JUDGE_SIGNOFF_$(1) ?= signoff/$(1).toml
+JUDGE_RESULT_$(1) ?= build/recover/$(1)
+endef
+# The targets without a suffix are those of BLOCK, and the reduced linkctl's end in -small.
+JUDGE_BLOCKS = $(filter-out linkctl_small,$(BLOCK)) linkctl_small
+$(foreach block,$(JUDGE_BLOCKS),$(eval $(call judge_paths,$(block))))
 
 # $(1) block, $(2) target suffix
 define judge_block
@@ -182,7 +188,7 @@ $(JUDGE_ROOT)/$(1)/%/endpoints/$(2)_$(3).tsv: $(JUDGE_ROOT)/$(1)/%/signoff/repor
 
 endef
 
-$(eval $(call judge_block,linkctl,))
+$(foreach block,$(filter-out linkctl_small,$(BLOCK)),$(eval $(call judge_block,$(block),)))
 $(eval $(call judge_block,linkctl_small,-small))
 
 # SELF-TEST

@@ -14,17 +14,20 @@ RECOVER_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RECOVER_ACTIVITY_ROOT ?= $(or $(JUDGE_ROOT),build/judge)
 
 # BLOCKS
-RECOVER_CONFIG_linkctl ?= flow/linkctl/config.mk
-RECOVER_START_linkctl ?= build/linkctl/results/asap7/linkctl/base
-RECOVER_MODES_linkctl ?= func flow/linkctl/func.sdc lowrate flow/linkctl/lowrate.sdc
-RECOVER_ROUNDS_linkctl ?= 2
-RECOVER_ACTIVITY_linkctl ?= $(RECOVER_ACTIVITY_ROOT)/linkctl/start/signoff/activity/activity.tcl
-
-RECOVER_CONFIG_linkctl_small ?= flow/linkctl/config_small.mk
-RECOVER_START_linkctl_small ?= build/linkctl_small/results/asap7/linkctl_small/base
+# A block takes the configuration and start that the judge gives it, and one SDC for each of its modes from its own
+# flow folder. The reduced linkctl reads linkctl's SDC and makes one routed round, as CI allows.
 RECOVER_MODES_linkctl_small ?= func flow/linkctl/func.sdc lowrate flow/linkctl/lowrate.sdc
 RECOVER_ROUNDS_linkctl_small ?= 1
-RECOVER_ACTIVITY_linkctl_small ?= $(RECOVER_ACTIVITY_ROOT)/linkctl_small/start/signoff/activity/activity.tcl
+
+# $(1) block
+define recover_paths
+RECOVER_CONFIG_$(1) ?= $$(JUDGE_CONFIG_$(1))
+RECOVER_START_$(1) ?= $$(JUDGE_START_$(1))
+RECOVER_MODES_$(1) ?= $(foreach mode,$(JUDGE_MODES_$(1)),$(mode) flow/$(1)/$(mode).sdc)
+RECOVER_ROUNDS_$(1) ?= 2
+RECOVER_ACTIVITY_$(1) ?= $$(RECOVER_ACTIVITY_ROOT)/$(1)/start/signoff/activity/activity.tcl
+endef
+$(foreach block,$(JUDGE_BLOCKS),$(eval $(call recover_paths,$(block))))
 
 $(RECOVER_ENGINE):
 	$(MAKE) --no-print-directory engine
@@ -49,5 +52,5 @@ $(RECOVER_ROOT)/$(1)/final.odb $(RECOVER_ROOT)/$(1)/final.gds $(RECOVER_ROOT)/$(
 	    || { rm -f $(RECOVER_ROOT)/$(1)/final.*; exit 1; }
 endef
 
-$(eval $(call recover_block,linkctl,))
+$(foreach block,$(filter-out linkctl_small,$(BLOCK)),$(eval $(call recover_block,$(block),)))
 $(eval $(call recover_block,linkctl_small,-small))

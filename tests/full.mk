@@ -1,9 +1,11 @@
 # FULL SIZE
 # The stock flow, the tool, the baseline and the no-edit reroute, a signoff run and endpoint
 # dumps for each layout, the judge, then the second no-edit reroute, the reroute noise and
-# the engine at one and eight threads, as steps of a chain (tests/tests.mk). Run outside CI,
-# from a clean checkout for a release. Each step logs to build/full.
-FULL_ROOT ?= build/full
+# the engine at one and eight threads, as steps of a chain (tests/tests.mk), for the block
+# BLOCK (make full BLOCK=cryptoeng). Run outside CI, from a clean checkout for a release. Each
+# step logs to FULL_ROOT, which is the block's own, so that two chains never share a folder.
+FULL_ROOT_linkctl ?= build/full
+FULL_ROOT ?= $(or $(FULL_ROOT_$(BLOCK)),build/full-$(BLOCK))
 FULL_JUDGE_ROOT = $(or $(JUDGE_ROOT),build/judge)
 FULL_RECOVER_ROOT = $(or $(RECOVER_ROOT),build/recover)
 
@@ -25,9 +27,13 @@ FULL_NOISE_CORES ?= 15
 FULL_NOISE_SIGNOFF_CORES ?= 7
 FULL_THREADS_CORES ?= 8
 
+# A block's start is built by make start-BLOCK, and linkctl's by make start.
+FULL_START_TARGET_linkctl ?= start
+FULL_START_TARGET ?= $(or $(FULL_START_TARGET_$(BLOCK)),start-$(BLOCK))
+
 # $(1) run: the endpoint dumps of every scene
-full_endpoints = $(foreach mode,$(JUDGE_MODES_linkctl),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),\
-    $(FULL_JUDGE_ROOT)/linkctl/$(1)/endpoints/$(mode)_$(corner).tsv))
+full_endpoints = $(foreach mode,$(JUDGE_MODES_$(BLOCK)),$(foreach corner,$(JUDGE_SLOW) $(JUDGE_FAST),\
+    $(FULL_JUDGE_ROOT)/$(BLOCK)/$(1)/endpoints/$(mode)_$(corner).tsv))
 
 # The judge reads these, and the steps after it start with it. A bar that needs a run of
 # its own on a layout gets a step of its own here, needing that layout's step.
@@ -41,24 +47,24 @@ FULL_STEPS = engine start link-start activity signoff-start endpoints-start base
 
 # STEPS
 $(eval $(call chain_step,$(FULL_ROOT),engine,$(FULL_ENGINE_CORES),,engine))
-$(eval $(call chain_step,$(FULL_ROOT),start,$(FULL_START_CORES),,start))
-$(eval $(call chain_step,$(FULL_ROOT),link-start,1,start,$(FULL_JUDGE_ROOT)/linkctl/start/layout/linked))
-$(eval $(call chain_step,$(FULL_ROOT),activity,$(FULL_RECOVER_CORES),link-start,$(STEP_ACTIVITY_ROOT)/linkctl/start/signoff/report.json))
-$(eval $(call chain_step,$(FULL_ROOT),signoff-start,$(FULL_SIGNOFF_CORES),link-start,$(FULL_JUDGE_ROOT)/linkctl/start/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),start,$(FULL_START_CORES),,$(FULL_START_TARGET)))
+$(eval $(call chain_step,$(FULL_ROOT),link-start,1,start,$(FULL_JUDGE_ROOT)/$(BLOCK)/start/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),activity,$(FULL_RECOVER_CORES),link-start,$(STEP_ACTIVITY_ROOT)/$(BLOCK)/start/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-start,$(FULL_SIGNOFF_CORES),link-start,$(FULL_JUDGE_ROOT)/$(BLOCK)/start/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-start,$(FULL_SIGNOFF_CORES),signoff-start,$(call full_endpoints,start)))
-$(eval $(call chain_step,$(FULL_ROOT),baseline,$(FULL_BASELINE_CORES),start,$(FULL_JUDGE_ROOT)/linkctl/baseline/layout/linked))
-$(eval $(call chain_step,$(FULL_ROOT),signoff-baseline,$(FULL_BASELINE_CORES),baseline,$(FULL_JUDGE_ROOT)/linkctl/baseline/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),baseline,$(FULL_BASELINE_CORES),start,$(FULL_JUDGE_ROOT)/$(BLOCK)/baseline/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-baseline,$(FULL_BASELINE_CORES),baseline,$(FULL_JUDGE_ROOT)/$(BLOCK)/baseline/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-baseline,$(FULL_BASELINE_CORES),signoff-baseline,$(call full_endpoints,baseline)))
 $(eval $(call chain_step,$(FULL_ROOT),recover,$(FULL_RECOVER_CORES),engine activity,recover))
-$(eval $(call chain_step,$(FULL_ROOT),link-result,1,recover,$(FULL_JUDGE_ROOT)/linkctl/result/layout/linked))
-$(eval $(call chain_step,$(FULL_ROOT),signoff-result,$(FULL_SIGNOFF_CORES),link-result,$(FULL_JUDGE_ROOT)/linkctl/result/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),link-result,1,recover,$(FULL_JUDGE_ROOT)/$(BLOCK)/result/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-result,$(FULL_SIGNOFF_CORES),link-result,$(FULL_JUDGE_ROOT)/$(BLOCK)/result/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-result,$(FULL_SIGNOFF_CORES),signoff-result,$(call full_endpoints,result)))
-$(eval $(call chain_step,$(FULL_ROOT),noedit,$(FULL_RECOVER_CORES),recover,$(FULL_JUDGE_ROOT)/linkctl/noedit/layout/linked))
-$(eval $(call chain_step,$(FULL_ROOT),signoff-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),noedit,$(FULL_JUDGE_ROOT)/linkctl/noedit/signoff/report.json))
+$(eval $(call chain_step,$(FULL_ROOT),noedit,$(FULL_RECOVER_CORES),recover,$(FULL_JUDGE_ROOT)/$(BLOCK)/noedit/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),signoff-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),noedit,$(FULL_JUDGE_ROOT)/$(BLOCK)/noedit/signoff/report.json))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit,$(FULL_NOEDIT_SIGNOFF_CORES),signoff-noedit,$(call full_endpoints,noedit)))
 $(eval $(call chain_step,$(FULL_ROOT),drc-clips,$(FULL_SIGNOFF_CORES),link-start,drc-clips))
-$(eval $(call chain_step,$(FULL_ROOT),drc-windows,$(FULL_SIGNOFF_CORES),link-result drc-clips,$(FULL_JUDGE_ROOT)/linkctl/result/drc_windows/summary.tsv))
-$(eval $(call chain_step,$(FULL_ROOT),drc-noedit,$(FULL_SIGNOFF_CORES),noedit link-result drc-clips,$(FULL_JUDGE_ROOT)/linkctl/noedit/drc_windows/summary.tsv))
+$(eval $(call chain_step,$(FULL_ROOT),drc-windows,$(FULL_SIGNOFF_CORES),link-result drc-clips,$(FULL_JUDGE_ROOT)/$(BLOCK)/result/drc_windows/summary.tsv))
+$(eval $(call chain_step,$(FULL_ROOT),drc-noedit,$(FULL_SIGNOFF_CORES),noedit link-result drc-clips,$(FULL_JUDGE_ROOT)/$(BLOCK)/noedit/drc_windows/summary.tsv))
 $(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
 
 # AFTER THE JUDGE
@@ -69,9 +75,9 @@ $(eval $(call chain_step,$(FULL_ROOT),judge,1,$(FULL_JUDGED),judge))
 # compares endpoint slacks only, so the second no-edit layout gets only signoff's timing
 # group and the placement survey that the endpoint dumps read.
 $(eval $(call chain_step,$(FULL_ROOT),engine-threads,$(FULL_THREADS_CORES),$(FULL_JUDGED),engine-threads))
-$(eval $(call chain_step,$(FULL_ROOT),noedit2,$(FULL_NOISE_CORES),engine-threads,$(FULL_JUDGE_ROOT)/linkctl/noedit2/layout/linked))
+$(eval $(call chain_step,$(FULL_ROOT),noedit2,$(FULL_NOISE_CORES),engine-threads,$(FULL_JUDGE_ROOT)/$(BLOCK)/noedit2/layout/linked))
 $(eval $(call chain_step,$(FULL_ROOT),signoff-noedit2,$(FULL_NOISE_SIGNOFF_CORES),noedit2,\
-    $(FULL_JUDGE_ROOT)/linkctl/noedit2/signoff/report.json JUDGE_GROUPS=timing$(comma)placement \
+    $(FULL_JUDGE_ROOT)/$(BLOCK)/noedit2/signoff/report.json JUDGE_GROUPS=timing$(comma)placement \
     JUDGE_GROUPS_noedit2=timing$(comma)placement))
 $(eval $(call chain_step,$(FULL_ROOT),endpoints-noedit2,$(FULL_NOISE_SIGNOFF_CORES),signoff-noedit2,$(call full_endpoints,noedit2)))
 $(eval $(call chain_step,$(FULL_ROOT),noise,1,endpoints-noedit endpoints-noedit2,noise))
@@ -86,7 +92,7 @@ full:
 # ENGINE AT ONE AND EIGHT THREADS
 # The swap phase on the tool's first export of the full-size start, with its own
 # slacks as the reference, once on one thread and once on eight.
-FULL_EXPORT = $(FULL_RECOVER_ROOT)/linkctl/export_pass1_e0
+FULL_EXPORT = $(FULL_RECOVER_ROOT)/$(BLOCK)/export_pass1_e0
 
 engine-threads: $(RECOVER_ENGINE)
 	@test -f $(FULL_EXPORT)/manifest.tsv || { echo "full: no export $(FULL_EXPORT): run make recover first"; exit 1; }
@@ -102,10 +108,12 @@ engine-threads: $(RECOVER_ENGINE)
 
 # PICTURE
 # The result's placement with the tool's changes marked, for the release record: swaps
-# green, resizes magenta, removed buffers black at their place in the start.
+# green, resizes magenta, removed buffers black at their place in the start. Each block
+# draws its own, since linkctl's marks its memories.
 FULL_PNG = $(FULL_ROOT)/changes.png
+FULL_PNG_SCRIPT ?= flow/$(BLOCK)/changes_png.py
 
 .PHONY: full-png
 full-png:
-	$(JUDGE_PYTHON) flow/linkctl/changes_png.py $(FULL_RECOVER_ROOT)/linkctl/final.gds $(FULL_RECOVER_ROOT)/linkctl/final.def \
-	    $(RECOVER_START_linkctl)/6_final.def $(FULL_RECOVER_ROOT)/linkctl/changes.tcl $(FULL_PNG)
+	$(JUDGE_PYTHON) $(FULL_PNG_SCRIPT) $(FULL_RECOVER_ROOT)/$(BLOCK)/final.gds $(FULL_RECOVER_ROOT)/$(BLOCK)/final.def \
+	    $(RECOVER_START_$(BLOCK))/6_final.def $(FULL_RECOVER_ROOT)/$(BLOCK)/changes.tcl $(FULL_PNG)

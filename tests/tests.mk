@@ -6,7 +6,9 @@ include tests/faults/faults.mk
 # call with a core count of its own, and it starts as soon as the steps that it needs are
 # done. Every core setting of the project is set to that count in the step's make call.
 # A step's output goes to ROOT/NAME.log and its times to ROOT/NAME.time.
-STEP_CORE_SETTINGS = JOBS LINKCTL_CORES LINKCTL_SMALL_CORES TINY_JOBS RECOVER_CORES JUDGE_CORES FAULTS_JOBS
+# A block's stock flow may take its cores through a setting of its own, added for that block.
+STEP_CORE_SETTINGS = JOBS LINKCTL_CORES LINKCTL_SMALL_CORES TINY_JOBS RECOVER_CORES JUDGE_CORES FAULTS_JOBS $(STEP_CORE_SETTINGS_$(BLOCK))
+STEP_CORE_SETTINGS_cryptoeng ?= CRYPTOENG_CORES
 comma := ,
 
 # $(1) root, $(2) name, $(3) cores, $(4) steps needed, $(5) targets and settings
@@ -65,4 +67,4 @@ $(STEP_ACTIVITY_ROOT)/%/start/signoff/report.json: $(JUDGE_ROOT)/%/start/layout/
 	    --only power -j $(JUDGE_CORES) --out $(@D) > $(@D).log; status=$$?; \
 	    tail -1 $(@D).log; test $$status -le 1 -a -f $(@D)/activity/activity.tcl
 
-$(foreach block,linkctl linkctl_small,$(eval $(STEP_ACTIVITY_ROOT)/$(block)/start/signoff/report.json: $(JUDGE_SIGNOFF_$(block))))
+$(foreach block,$(JUDGE_BLOCKS),$(eval $(STEP_ACTIVITY_ROOT)/$(block)/start/signoff/report.json: $(JUDGE_SIGNOFF_$(block))))
