@@ -383,4 +383,4 @@ A failure that is not bad input (a crash of a tool, a failed route) also ends wi
 Judging the result
 ------------------
 
-A result is judged by other tools in fresh processes. ``make judge`` (``make judge-small`` on the reduced block) runs signoff on the start, the result, the baseline (the stock tools' own post-route power recovery) and a no-edit reroute of ``rerouted_nets.txt``, dumps every endpoint's slack with a fresh OpenSTA for each scene, and prints a line for each bar with its figure and ``PASS`` or ``FAIL``. ``make e2e-small`` runs the whole chain on the reduced block as CI does. The bars are those of the tool specification (Judging). Besides leakage, timing and the electrical limits, the judge checks that the start qualifies (setup at the slow corner within 5% of the period, at least 10% LVT or SLVT cells, hold clean), runs signoff's DRC on the result and the flow's KLayout deck on every 10 um window where the result differs from the start, and proves the result's netlist equal to the start's.
+A result is judged by other tools in fresh processes. ``make judge`` (``make judge-small`` on the reduced block) runs signoff on the start, the result, the baseline (the stock tools' own post-route power recovery) and a no-edit reroute of ``rerouted_nets.txt``, dumps every endpoint's slack with a fresh OpenSTA for each scene, and prints a line for each bar with its figure and ``PASS`` or ``FAIL``. ``make e2e-small`` runs the whole chain on the reduced block as CI does. The bars are those of the tool specification (Judging). Besides leakage, timing and the electrical limits, the judge checks that the start qualifies (setup at the slow corner within 5% of the period, at least 10% LVT or SLVT cells, hold clean), runs signoff's DRC on the result and the flow's KLayout deck on every 10 um window where the result differs from the start and on the no-edit reroute in the same windows, and proves the result's netlist equal to the start's.

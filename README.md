@@ -38,17 +38,21 @@ Other targets:
 | `make engine` | builds the engine in `build/engine` |
 | `make unit` | the engine's unit tests (CTest) |
 | `make tcl-test` | the small routed block and the Tcl layer's tests |
-| `make judge-selftest` | the judge on hand-written report files |
+| `make judge-selftest` | the judge on hand-written report files, and the window deck on small drawn layouts |
 | `make start-small`, `make start` | linkctl through the stock flow, reduced and full size (`LINKCTL_CORES`, default 8) |
-| `make recover-small`, `make recover` | the tool on the reduced or full-size start |
+| `make recover-small`, `make recover` | the tool on the reduced start, or on the full-size start of `BLOCK` |
 | `make baseline-small`, `make baseline` | the stock tools' own post-route power recovery on the start |
-| `make judge-small`, `make judge` | signoff on start, result, no-edit run and baseline, then every bar |
+| `make drc-clips-small`, `make drc-clips` | the flow's KLayout deck on every clip of the start, kept for the judge |
+| `make judge-small`, `make judge` | signoff on start, result, no-edit run and baseline, the deck on the result's changed windows and on the no-edit layout in the same windows, then every bar |
 | `make e2e-small` | the reduced chain end to end, as CI runs it, ending with a table of each step's wall time and cores |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make noise`, `make noise-small` | a second no-edit reroute under another router seed, and the slack differences between the two |
-| `make engine-threads` | the engine's swap phase on the full-size export at one and eight threads |
-| `make full` | the full-size chain in one target, outside CI: the stock flow, the tool beside the baseline, a signoff run of each layout as soon as it exists, the judge, then the engine at one and eight threads, the second no-edit reroute and the reroute noise, ending with a table of each step's wall time and cores |
+| `make engine-threads` | the engine's swap phase on the full-size export of `BLOCK` at one and eight threads |
+| `make full` | the full-size chain of `BLOCK` in one target, outside CI: the stock flow, the tool beside the baseline, a signoff run of each layout as soon as it exists, the deck on the result's and the no-edit layout's windows, the judge, then the engine at one and eight threads, the second no-edit reroute and the reroute noise, ending with a table of each step's wall time and cores |
+| `make full-png` | the result's placement with the tool's changes marked, drawn by the block's own `flow/BLOCK/changes_png.py` |
+
+The full-size targets without a suffix work on the block `BLOCK`, linkctl by default (`make full BLOCK=cryptoeng`). A block's ORFS configuration is `flow/BLOCK/config.mk` with one SDC for each mode in `flow/BLOCK/MODE.sdc`, its start is built into `build/BLOCK` by `make start-BLOCK` (linkctl's by `make start`) and its signoff configuration is `signoff/BLOCK.toml`. Its modes are set in `flow/judge.mk`, and its stock flow may take the chain's cores through a setting of its own (`CRYPTOENG_CORES`, in `tests/tests.mk`). Each block's chain logs to a folder of its own (`build/full` for linkctl, `build/full-BLOCK` for another) and writes under `build/judge/BLOCK`, `build/recover/BLOCK` and `build/activity/BLOCK`, so two chains never share a folder. Only the engine's build in `build/engine` is shared. cryptoeng's flow and configurations are not on this branch yet.
 
 `tympanum-engine replay` and `tympanum-engine errors` give the engine's prediction error against a later export, which is how the margins of the specification are measured.
 
@@ -99,7 +103,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 13. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
-16. **The judge's window deck passes stock rules.** The flow's KLayout deck on the changed windows lists, and does not judge, new markers in the rules that signoff's own list says stock blocks break, because every reroute adds some: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). A real spacing fault in those rules is left to signoff's routing check, which reads the router's own checker. Markers are matched by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run.
+16. **Stock-rule markers are judged against one no-edit reroute.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge used to list such markers and not judge them, so the tool's own new markers in those rules passed unseen. The deck now also runs on the no-edit layout in the result's windows, and a new marker of the result in one of those rules fails the bar unless the no-edit layout has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). One no-edit reroute is one draw of the router's noise, so a noise marker that it does not repeat fails the bar, and a real fault that it happens to repeat passes. One marker of the no-edit layout excuses every marker of the result that it meets. Markers are matched with the start by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run.
 17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. A repair for such a pin (a lower Vt or the start's size for its driver, chosen as an obligation by the swap phase) or a bound measured from no-edit reroutes is not built.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
