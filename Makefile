@@ -67,7 +67,7 @@ $(eval $(call chain_step,$(CI_ROOT),engine-threads-tiny,$(CI_UNIT_CORES),unit ti
 $(eval $(call chain_step,$(CI_ROOT),sdc-check,$(CI_FAULTS_CORES),start-small,sdc-check))
 $(eval $(call chain_step,$(CI_ROOT),faults,$(CI_FAULTS_CORES),unit tcl-test sdc-check,faults FAULTS_PASSED="unit tcl-test sdc-check"))
 
-CI_SUMMARY = grep -E '^(PASS|FAIL|JUDGE)' $(CI_ROOT)/judge-small.log; grep -E '^faults: [0-9]+ caught' $(CI_ROOT)/faults.log
+CI_SUMMARY = grep -E '^(PASS|FAIL|OPEN|JUDGE)' $(CI_ROOT)/judge-small.log; grep -E '^faults: [0-9]+ caught' $(CI_ROOT)/faults.log
 
 test:
 	@$(call chain_run,$(CI_ROOT),$(CI_STEPS),test,$(CI_SUMMARY))

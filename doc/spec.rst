@@ -389,7 +389,9 @@ A result is judged in a fresh process by signoff and OpenSTA, never by the tool'
    * - ``signoff/CHECK``
      - signoff's placement, routing, parasitics, LVS and DRC checks pass on the result, or fail only in items that also fail at the start (DRC is not run on the start)
    * - ``drc_windows``
-     - the flow's KLayout deck finds no marker in a window where the result differs from the start, unless the start has it too or, in a rule that stock blocks break, the no-edit run has one of the same rule on the same place
+     - the flow's KLayout deck finds no marker in a window where the result differs from the start that it does not find at the start, rules that stock blocks break aside
+   * - ``drc_windows/stock``
+     - in a rule that stock blocks break, every new marker of the result in those windows has one of the same rule on the same place in the no-edit run
    * - ``equivalence``
      - signoff's equiv check proves the result's netlist equal to the start's
    * - ``area``
@@ -401,7 +403,7 @@ Signoff runs its timing and layout groups and its LVS check on every judged layo
 
 signoff's DRC check runs the flow's KLayout deck on 36 windows of 10 um or a fifth of the die, whichever is more, so most of a full-size die goes unchecked. The judge therefore also runs ``judge/drc_windows.py``. It compares the result's GDS with the start's, instance by instance and top-level shape by shape, and keeps every window of signoff's grid that a difference touches, within a margin of 0.6 um. The windows are found from the two layouts rather than from ``changes.tcl`` and ``rerouted_nets.txt``, so they hold every changed instance and rerouted net, and also any change that the tool did not list. The grid is cut into fixed runs of eight windows along a row. Each run that holds a kept window is written as one flat clip, with every shape that touches it kept whole so that no cut edge reads as a fault, and the deck runs on each clip of the result and of the start on a core of its own. A marker counts when it touches its clip's windows, and it is new when the start's clip has no marker of the same rule and box.
 
-A new marker fails the bar. Every ECO reroute adds markers in the rules that stock blocks break (signoff's own list, which holds the cells' abutment rules, the M4 to M9 spacing rules that the technology LEF does not give the router and the supply grid's via rules), so a new marker in one of them is held against the no-edit run, as a failing setup endpoint is held against it. The deck therefore also runs on the no-edit layout, in the result's windows and clips, and such a marker of the result fails the bar unless the no-edit layout has a marker of the same rule whose box overlaps or touches its own. A marker box can be a line, which is why touching counts. The deck's rule names carry their layers, so the rule decides the layer too. A clip in which the no-edit layout does not differ from the start takes the start's kept markers, so that no-edit run costs deck time only where it rerouted. signoff's own DRC check still lists these rules without judging them, and the router's rules, which signoff's routing check runs afresh with fixed wires included, stay the bar for wire spacing between routed nets.
+A new marker fails the bar. Every ECO reroute adds markers in the rules that stock blocks break (signoff's own list, which holds the cells' abutment rules, the M4 to M9 spacing rules that the technology LEF does not give the router and the supply grid's via rules), so a new marker in one of them is held against the no-edit run, as a failing setup endpoint is held against it. The deck therefore also runs on the no-edit layout, in the result's windows and clips, and such a marker of the result fails the bar ``drc_windows/stock`` unless the no-edit layout has a marker of the same rule whose box overlaps or touches its own. A marker box can be a line, which is why touching counts. The deck's rule names carry their layers, so the rule decides the layer too. A clip in which the no-edit layout does not differ from the start takes the start's kept markers, so that no-edit run costs deck time only where it rerouted. signoff's own DRC check still lists these rules without judging them, and the router's rules, which signoff's routing check runs afresh with fixed wires included, stay the bar for wire spacing between routed nets.
 
 ``make drc-clips`` runs every clip of the start ahead of the result and keeps it, stamped with the start's GDS, so that the judge runs only the result's and the no-edit layout's clips. The self-test draws small layouts. In one the result narrows an M2 wire, and the script must find that marker as new while it reuses the start's kept clip. In another the result shortens the parallel run of two M4 wires on adjacent tracks (M4.S.5, a stock rule), and the judge must pass it against a no-edit layout that has the same short run and fail it against one that has not.
 

@@ -245,8 +245,8 @@ judge-selftest:
 	    -drc_windows $(JUDGE_ROOT)/selftest/drc/stock -drc_noedit $(JUDGE_ROOT)/selftest/drc/$$layout \
 	    > $(JUDGE_ROOT)/selftest/drc/judge_$$layout.log; echo "exit $$?" >> $(JUDGE_ROOT)/selftest/drc/judge_$$layout.log; \
 	done; \
-	if grep -q '^PASS  drc_windows ' $(JUDGE_ROOT)/selftest/drc/judge_noedit.log && grep -qx 'exit 0' $(JUDGE_ROOT)/selftest/drc/judge_noedit.log \
-	  && grep -q '^FAIL  drc_windows .* 2 of them not in the no-edit reroute' $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log \
+	if grep -q '^PASS  drc_windows/stock ' $(JUDGE_ROOT)/selftest/drc/judge_noedit.log && grep -qx 'exit 0' $(JUDGE_ROOT)/selftest/drc/judge_noedit.log \
+	  && grep -q '^FAIL  drc_windows/stock .* 2 of them not in the no-edit reroute' $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log \
 	  && grep -qx 'exit 1' $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log; then \
 	  echo "PASS  drc_judged       the judge passes the new M4.S.5 markers that the no-edit layout has too, and fails them where it has none"; \
 	else cat $(JUDGE_ROOT)/selftest/drc/judge_noedit.log $(JUDGE_ROOT)/selftest/drc/judge_noedit_clean.log; echo "FAIL  drc_judged"; exit 1; fi

@@ -380,7 +380,7 @@ foreach check {placement routing parasitics lvs drc} {
 # DRC WINDOWS
 # The flow's deck on every window where the result differs from the start. A new marker in a rule that stock blocks
 # break counts unless the no-edit reroute has one of the same rule on the same place in the same windows, because every
-# reroute adds some. Every other new marker counts.
+# reroute adds some, and is judged in a bar of its own. Every other new marker counts.
 proc drc_summary {folder} {
     set figures [dict create]
     foreach row [tsv_rows [file join $folder summary.tsv]] { dict set figures [lindex $row 0] [lindex $row 1] }
@@ -406,6 +406,7 @@ set folder [dict get $options -drc_windows]
 set figures [drc_summary $folder]
 if {[dict exists $figures error]} {
     bar 0 drc_windows "the deck could not run: [dict get $figures error]"
+    bar 0 drc_windows/stock "the deck could not run on the result"
 } else {
     foreach name {windows die_windows new_markers new_stock_markers start_markers result_markers seconds} {
         if {![dict exists $figures $name]} { refuse "$folder/summary.tsv gives no $name" }
@@ -457,16 +458,17 @@ if {[dict exists $figures error]} {
     }
     set rules [lmap {name count} $figures { if {![regexp {^new/(.+)} $name -> rule]} continue; format "%s %d" $rule $count }]
     set places [lmap marker [lrange $counted 0 2] { format "%s at (%s, %s)" {*}[lrange $marker 0 2] }]
+    bar [expr {[dict get $figures new_markers] == 0}] drc_windows [format "%d new markers%s in %d of %d windows\
+        (%d in the result, %d at the start), %.0f s" \
+        [dict get $figures new_markers] [expr {[llength $rules] ? " ([join [lrange $rules 0 3] {, }])" : ""}] \
+        [dict get $figures windows] [dict get $figures die_windows] [dict get $figures result_markers] [dict get $figures start_markers] \
+        [dict get $figures seconds]]
     if {$problem ne ""} {
-        bar 0 drc_windows "[dict get $figures new_markers] new markers and [llength $stock] new in rules that stock blocks break,\
-            and $problem"
+        bar 0 drc_windows/stock "[llength $stock] new markers in rules that stock blocks break, and $problem"
     } else {
-        bar [expr {[dict get $figures new_markers] == 0 && ![llength $counted]}] drc_windows [format "%d new markers%s in %d of %d windows\
-            (%d in the result, %d at the start), %d new in rules that stock blocks break, %d of them not in the no-edit\
-            reroute%s (%s), %.0f s" \
-            [dict get $figures new_markers] [expr {[llength $rules] ? " ([join [lrange $rules 0 3] {, }])" : ""}] \
-            [dict get $figures windows] [dict get $figures die_windows] [dict get $figures result_markers] [dict get $figures start_markers] \
-            [llength $stock] [llength $counted] [expr {[llength $places] ? ": [join $places {, }]" : ""}] $source [dict get $figures seconds]]
+        bar [expr {![llength $counted]}] drc_windows/stock [format "%d new markers in rules that stock blocks break, %d of them\
+            not in the no-edit reroute%s (%s)" [llength $stock] [llength $counted] \
+            [expr {[llength $places] ? ": [join $places {, }]" : ""}] $source]
     }
 }
 

@@ -59,7 +59,7 @@ $(eval $(call e2e_chain,$(E2E_ROOT)))
 
 .PHONY: e2e-small e2e-leakage-small
 e2e-small:
-	@$(call chain_run,$(E2E_ROOT),$(E2E_STEPS),e2e-small,grep -E '^(PASS|FAIL|JUDGE)' $(E2E_ROOT)/judge-small.log)
+	@$(call chain_run,$(E2E_ROOT),$(E2E_STEPS),e2e-small,grep -E '^(PASS|FAIL|OPEN|JUDGE)' $(E2E_ROOT)/judge-small.log)
 
 # START LEAKAGE
 # The engine's standard-cell leakage of the start, from the tool's first
