@@ -95,7 +95,7 @@ proc tympanum::replay_report {state changes reverted} {
     if {![dict exists $change replay]} continue
     set order [dict get $change replay]
     dict set outcome $order applied
-    set signature [expr {[dict exists $change signature] ? [dict get $change signature] : "-"}]
+    set signature [value_or $change signature -]
     if {![dict exists $by_order $order] || $signature ne [dict get $by_order $order signature]} {
       incr misplaced
       say "replay: line $order landed on [dict get $change inst], whose signature $signature is not the line's"
