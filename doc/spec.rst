@@ -106,7 +106,7 @@ Constraints
 The engine keeps all of the following, in every scene.
 
 * **Floors.** Each endpoint check (setup, hold, recovery, removal, max and min delay, each launch clock on its own, unclocked paths under a path-delay exception included) has a floor equal to the lesser of its start slack and the margin. An endpoint that the start leaves tight is held where it is and never blocks the rest of the block.
-* **Path floors.** Every pin keeps, for each launch clock and transition, the lesser of its slack in the export and the swap margin (plus the route margin for resizes and removals). A path that is already within the margin of its requirement is therefore never slowed, even where its endpoint's worst path is tighter still, and a path with more slack can be slowed down to the margin but no further. Without this rule a path into an endpoint that fails at the start could be slowed all the way to that endpoint's negative floor, where the engine's error alone decides whether the endpoint gets worse. The engine's ``--path-floors 0`` turns the rule off for measurement. A relaxed state that breaks a path floor is given up, and greedy recovery starts again from the state before relaxation.
+* **Path floors.** Every pin keeps, for each launch clock and transition, the lesser of its slack in the export and the swap margin (plus the route margin for resizes and removals). A path that is already within the margin of its requirement is therefore never slowed, even where its endpoint's worst path is tighter still, and a path with more slack can be slowed down to the margin but no further. Without this rule a path into an endpoint that fails at the start could be slowed all the way to that endpoint's negative floor, where the engine's error alone decides whether the endpoint gets worse. The engine's ``--path-floors 0`` turns the rule off for measurement. Where relaxation is run for measurement (Engine), a relaxed state that breaks a path floor is given up.
 * **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. The tool's default is 6.5 ps (Margins below). The engine's own command line defaults to 2 ps, which its tests use, and the tool always passes its margins.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
 * **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one grows by no more than 1% of its limit, which the coupling of a rerouted neighbour can add to a net that no change touches (0.14 ps of slew at a port 12.6 ps over its 250 ps limit, in the first full-size round with the rule check, where the earlier 0.01 bound gave up the whole physical set). A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
@@ -250,7 +250,9 @@ The predicted folder is bad input when a file is missing, when a header names an
 
 The timer works in differences from OpenSTA. Cell delays and slews come from the NLDM tables at the load of pin capacitances plus wire capacitance. A change alters the delays of its own arcs, of the arcs that drive its input nets and of the arcs that its output slew feeds. The arrival change is propagated forward and the required-time change backward through the whole affected region, for each tag, until the changes die out. A check's new slack is OpenSTA's slack plus that difference. Startpoint arrivals and clock arrivals at endpoints are fixed, because the clock network is never edited. A register's setup or hold time still moves with its data slew, through the check's own table, as it does in OpenSTA.
 
-The optimizer has three stages: Lagrangian relaxation over every check of every scene, greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Restore then undoes, least saving first, the changes on the net of any pin left over an electrical limit. Buffer and inverter-pair removals are tried only in the greedy stage. Each is tried on the state that the changes kept before it leave, so removals in series on one path are estimated together.
+The optimizer has two stages: greedy recovery ranked by leakage saved per picosecond of the tightest slack used, and restore, which undoes changes in a broken check's fan-in cone, least saving first, until the check holds or nothing is left to undo. Restore then undoes, least saving first, the changes on the net of any pin left over an electrical limit. Removals are tried in the greedy stage like any other move. Each is tried on the state that the changes kept before it leave, so removals in series on one path are estimated together.
+
+A Lagrangian relaxation stage ran ahead of greedy recovery until it was measured and left out of the run. It priced every check of every scene, let each cell choose its master against those prices, and kept an iterate only if no floor and no electrical limit broke. On the release start's export E0 (full-size linkctl, 53,362 cells) no iterate of 24 came near that: the swap phase switched 6,000 to 12,500 cells an iterate and left 549 to 15,000 checks below their floors with electrical limits broken, and the physical phase switched 200 to 700 and left 197 to 6,649. The cells choose at once against slews and loads that their neighbours' choices then change, the electrical limits carry no price, and doubling the price of an unmet check makes the iterates swing (16.1, 42.6, 39.7 and 43.6 uW at iterations 1, 2, 12 and 24). Relaxation kept nothing in either phase, and greedy recovery alone gave the same change list byte for byte, in 69 s where relaxation with both greedy runs took 125 s (swap phase, 4 threads). On the reduced linkctl's exports of CI's run it also kept nothing, and greedy recovery alone gave the same leakage (5.768 uW). On the hand-made floors case it only changed the order of the same two changes. ``--iterations N`` runs it again for measurement.
 
 Greedy recovery times its candidates in batches of 512 on all threads, each against the state at the start of the batch, and then commits them one at a time in rank order (ties in instance order), timing each again against the changes committed before it. The batch size does not depend on ``--threads``, and nothing else that the optimizer decides does, so the outputs of ``optimize`` are the same, byte for byte, at any thread count.
 

@@ -397,7 +397,7 @@ int commandOptimize(const Arguments &arguments, ThreadPool &pool, const RunClock
   options.repair_only = arguments.options.count("repair-only") > 0;
   if (options.repair_only && options.phase != Phase::Swap)
     throw InputError("--repair-only applies to the swap phase only");
-  options.lagrangian_iterations = static_cast<int>(arguments.number("iterations", 24));
+  options.lagrangian_iterations = static_cast<int>(arguments.number("iterations", 0));
   std::string path_floors = arguments.get("path-floors", "1");
   if (path_floors != "0" && path_floors != "1")
     throw InputError("--path-floors must be 0 or 1");

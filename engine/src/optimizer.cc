@@ -1644,6 +1644,10 @@ OptimizeResult Optimizer::run()
     timer_.fullRetime();
     note("repair only: no raise tried");
   }
+  else if (options_.lagrangian_iterations <= 0) {
+    greedy();
+    restore();
+  }
   else if (options_.phase == Phase::Swap) {
     // Relaxation followed by greedy recovery, against greedy recovery
     // alone from the same point; the lower leakage is kept. Swaps leave

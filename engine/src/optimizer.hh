@@ -21,7 +21,7 @@ struct OptimizeOptions {
   std::string obligations;  // file of timing and electrical obligations
   std::string committed;    // file of changes applied first and never undone
   bool repair_only = false;  // the obligation repair alone, no raise
-  int lagrangian_iterations = 24;
+  int lagrangian_iterations = 0;
   bool verbose = true;
 };
 

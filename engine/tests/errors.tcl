@@ -82,7 +82,7 @@ if {![file exists $physical/changes.tsv]} {
   finish
 }
 set kinds [lmap row [read_table $physical/changes.tsv] {string cat [dict get $row kind] " " [dict get $row inst]}]
-check [expr {$kinds eq {{resize f1} {remove_buffer f2}}}] "fixture: floors physical resizes f1 and removes f2 ($kinds)"
+check [expr {[lsort $kinds] eq {{remove_buffer f2} {resize f1}}}] "fixture: floors physical resizes f1 and removes f2 ($kinds)"
 
 set prediction {}
 foreach scene [scenes_of $export] {

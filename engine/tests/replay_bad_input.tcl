@@ -12,6 +12,9 @@ if {![file exists $physical/changes.tsv]} {
   finish
 }
 lassign [table_parts $physical/changes.tsv] header columns rows
+# Greedy recovery may give the two in either order, so the resize is put first.
+set rows [lsort -index 1 -decreasing $rows]
+set rows [list [lreplace [lindex $rows 0] 0 0 1] [lreplace [lindex $rows 1] 0 0 2]]
 check [expr {[llength $rows] == 2 && [lrange [lindex $rows 0] 1 4] eq {resize f1 INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
              && [lrange [lindex $rows 1] 1 5] eq {remove_buffer f2 BUFx2_ASAP7_75t_SL - f1_y}}] \
   "fixture: the physical set is the resize of f1 and the removal of f2"

@@ -97,7 +97,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 7. **Clock arrivals move although the clock wiring is held.** Clock nets are fixed for the detailed route, so a routed round leaves their wiring exactly as at the start: 0 of 116 held nets rewired on the reduced block (runs/linkctl_small-clockwires) and 0 of 711 in the fifth full-size run's round. Before, the router rerouted every clock net with a non-default rule in every round, with or without edits (20 on the reduced block, 25 of the 28 rewired on the full-size block). The extracted capacitance of an unchanged clock net still moves where a rerouted signal net now runs beside it or has gone. On the reduced block's round the divider output u_core.u_clocks.divide_q gained 0.18 fF from two rerouted neighbours, which moved 2,211 lowrate clock-pin arrivals by 1.0 to 1.7 ps, and the fifth full-size run's round reported 13,676 clock-pin arrivals moved by more than 1 ps over its four scenes. The round comparison reports such moves and does not refuse the round for them, and checks on those clocks are still compared one by one.
 8. **Coupling-only cases of R6 and R7 not shown on a real layout.** The real-layout fixtures run in `make tcl-fixtures`, outside CI. At 70f5bfe all three passed beside CI runs in 3,342 s after the small test block (hold_disturbed 503 s, cap_limit 605 s, pin_blockage 2,234 s): a +1 ps hold check that a removal on its path breaks, reverted and met in the result (hold_disturbed), a removal 1 fF under a capacitance limit refused with reason `electrical` (cap_limit), and a blockage over a resized pin whose route marker reverts the round (pin_blockage). Each fails with the check that it covers switched off. Two cases are not shown on a real layout: a hold check broken by coupling alone, because checks with no change in their fan-in moved by at most 0.08 ps in a routed round of the small block, and a removal that the reroute pushes over its limit, because with no margin the reroute left the merged net at 11.3 fF, under its 12.41 fF limit. The blocked pin cost the router about 60 iterations (45 minutes on the small block under load) before it gave up, and the same at full size could cost hours. A blockage on M1 alone is not seen by the router or its checker: the router lands a via on the pin through it.
 9. **Not built yet:** cryptoeng (the second test block), the netlist drop of linkctl with its replay and the engine pass after it (R11 on a resynthesized drop; `tympanum::replay` runs no engine pass, and there is no make target for a replay), and a second pass (`-passes 2`) at full size. Two passes have run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes). That test found that the change list held only the last pass's changes, and it now holds every pass's.
-10. **Relaxation keeps nothing at full size.** The Lagrangian relaxation stage kept no change on the full-size exports, so every saving there came from the greedy stage. Not investigated.
+10. **Relaxation taken out of the run.** The Lagrangian relaxation stage kept no change on any full-size or reduced export, and was measured on the release start's export E0 of this session's rebuild of the e9bcc35 start: in both phases no iterate of 24 met every floor and electrical limit (549 to 15,000 checks below their floors in the swap phase), and greedy recovery alone gave the same change list byte for byte, in 69 s against 125 s. The cause is in the method as built: every cell chooses at once against slews and loads that its neighbours' choices change, the electrical limits have no price, and the doubling of unmet prices makes the iterates swing. The engine now runs greedy recovery and restore only, and `--iterations N` brings relaxation back for measurement (doc/spec.rst, Engine). A relaxation that prices the electrical limits and moves a bounded share of cells an iterate has not been tried.
 11. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
 12. **Placement picture.** The memories' instance names are drawn over their outlines in runs/linkctl-start/placement.png.
 13. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).

@@ -22,7 +22,7 @@ It needs a C++17 compiler, CMake and zlib (the ASAP7 Liberty files are gzipped).
 | spef.cc | SPEF reader and RC tree reduction |
 | design.cc | export reader and the design model |
 | timer.cc | incremental timer in differences from OpenSTA |
-| optimizer.cc | Lagrangian relaxation, greedy recovery, restore |
+| optimizer.cc | greedy recovery, restore, and the relaxation kept for measurement |
 | replay.cc, errors.cc | replay of a change set, and predicted slack against a later export |
 | signatures.cc | change-list signatures |
 | parallel.cc, run_stats.cc, hash.cc, tsv.cc, text_file.cc | thread pool, wall time and memory, SHA-256 and FNV-1a, tables, file input |
@@ -39,7 +39,7 @@ Clock-network pins, pins on combinational loops and pins with no Liberty view ke
 
 ## Optimizer
 
-In the swap phase the engine runs relaxation followed by greedy recovery, and greedy recovery alone, from the same start, and keeps the lower leakage. The physical phase runs them once in sequence, since a removal changes the graph. Restore runs after each stage on a full retime.
+Both phases run greedy recovery and then restore on a full retime. With `--iterations N` (0 by default) Lagrangian relaxation runs first; the swap phase then also runs greedy recovery alone from the same start and keeps the lower leakage.
 
 The swap phase meets its obligations before anything else, one at a time on one thread. A slew obligation's lowering is committed to read its prediction and taken back when it falls short or breaks a check, and the lowered cell is then held like any other repair, with the pin's limit lowered to the target so that later raises cannot spend it.
 
