@@ -29,6 +29,7 @@ if { ![dict exists $stages $from] } {
 }
 
 set until [expr {[info exists ::env(LINKCTL_UNTIL)] ? $::env(LINKCTL_UNTIL) : "finish"}]
+set block [expr {[info exists ::env(LINKCTL_BLOCK)] ? $::env(LINKCTL_BLOCK) : "linkctl"}]
 
 set started 0
 foreach {stage scripts} $stages {
@@ -52,7 +53,7 @@ foreach {stage scripts} $stages {
     puts $key_file [dict get $::env(LINKCTL_KEYS) $stage]
     close $key_file
   }
-  puts [format "linkctl: stage %s took %.1f s" $stage [expr {([clock milliseconds] - $begin) / 1000.0}]]
+  puts [format "%s: stage %s took %.1f s" $block $stage [expr {([clock milliseconds] - $begin) / 1000.0}]]
   if { $stage eq $until } {
     break
   }

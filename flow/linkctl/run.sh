@@ -7,6 +7,9 @@ if (( $# != 2 )); then
   exit 2
 fi
 config=$(realpath "$1")
+# The block's own settings and SDC lie beside its configuration, and its folder names it in the log.
+settings=$(dirname "$config")
+block=$(basename "$settings")
 # The build folder stays as given, because a copy of the project may hold a link to the same
 # real folder, and a resolved path would write into the original.
 work=$2
@@ -20,23 +23,32 @@ orfs=(make --no-print-directory -j1 -f "$FLOW_HOME/Makefile" "DESIGN_CONFIG=$con
       "NUM_CORES=$NUM_CORES" "DONT_USE_CELLS=$LINKCTL_DONT_USE")
 
 seconds() { date +%s.%N; }
-took() { printf 'linkctl: %s took %.1f s\n' "$1" "$(echo "$(seconds) - $2" | bc)" | tee -a "$work/times.log"; }
+took() { printf '%s: %s took %.1f s\n' "$block" "$1" "$(echo "$(seconds) - $2" | bc)" | tee -a "$work/times.log"; }
 
 # INPUTS OF EACH STAGE
 # A stage's key covers its own inputs and the key of the stage before it, so a change
 # redoes that stage and every later one.
-rtl=$("${orfs[@]}" print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
-sdc=$("${orfs[@]}" print-SDC_FILE | sed -n 's/^SDC_FILE: //p')
-results=$("${orfs[@]}" print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
-macros=$("${orfs[@]}" print-MACRO_PLACEMENT_TCL | sed -n 's/^MACRO_PLACEMENT_TCL: //p')
+# Hook scripts are found through the variables that the configuration sets, so a block
+# that shares another's hooks is keyed on the same files.
+declare -A variables
+while read -r name value; do
+  variables[${name%:}]=$value
+done < <("${orfs[@]}" print-VERILOG_FILES print-SDC_FILE print-RESULTS_DIR print-MACRO_PLACEMENT_TCL \
+           print-LAYER_PARASITICS_FILE print-PRE_CTS_TCL print-POST_CTS_TCL print-PRE_GLOBAL_ROUTE_TCL \
+           print-POST_GLOBAL_ROUTE_TCL print-POST_FINAL_REPORT_TCL | grep -E '^[A-Z_]+:')
+results=${variables[RESULTS_DIR]:-}
+if [[ -z $results ]]; then
+  echo "$block: ORFS gave no RESULTS_DIR for $config" >&2
+  exit 1
+fi
 declare -A inputs=(
-  [synth]="$rtl $sdc $config $flow/settings.mk $flow/*.sdc"
-  [floorplan]="$flow/wire_rc.tcl $macros"
+  [synth]="${variables[VERILOG_FILES]} ${variables[SDC_FILE]} $config $settings/settings.mk $settings/*.sdc"
+  [floorplan]="${variables[LAYER_PARASITICS_FILE]} ${variables[MACRO_PLACEMENT_TCL]}"
   [place]=""
-  [cts]="$flow/pre_cts.tcl $flow/post_cts.tcl"
-  [grt]="$flow/pre_grt.tcl $flow/post_grt.tcl"
+  [cts]="${variables[PRE_CTS_TCL]} ${variables[POST_CTS_TCL]}"
+  [grt]="${variables[PRE_GLOBAL_ROUTE_TCL]} ${variables[POST_GLOBAL_ROUTE_TCL]}"
   [route]=""
-  [finish]="$flow/final_report.tcl"
+  [finish]="${variables[POST_FINAL_REPORT_TCL]}"
 )
 stages=(synth floorplan place cts grt route finish)
 results_of=([0]=1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
@@ -61,15 +73,15 @@ if [[ -n ${LINKCTL_DRY:-} ]]; then
   exit 0
 fi
 if [[ -z $from && -f $results/6_final.gds ]]; then
-  echo "linkctl: $(basename "$work") is up to date"
+  echo "$block: $(basename "$work") is up to date"
   exit 0
 fi
 
 total=$(seconds)
-echo "linkctl: run of $(date -u +%FT%TZ)" >> "$work/times.log"
+echo "$block: run of $(date -u +%FT%TZ)" >> "$work/times.log"
 for stage in "${stages[@]}"; do
   if [[ $stage == "$from" ]]; then break; fi
-  echo "linkctl: stage $stage is up to date"
+  echo "$block: stage $stage is up to date"
 done
 if [[ -n $from ]]; then
   started=0
@@ -86,9 +98,9 @@ if [[ -n $from ]]; then
 
   # pnr.tcl records each stage's key as soon as the stage is done.
   pnr() {
-    LINKCTL_FROM=$1 LINKCTL_UNTIL=$2 LINKCTL_KEYS="$(for stage in "${stages[@]}"; do echo "$stage ${keys[$stage]}"; done)" \
+    LINKCTL_BLOCK=$block LINKCTL_FROM=$1 LINKCTL_UNTIL=$2 LINKCTL_KEYS="$(for stage in "${stages[@]}"; do echo "$stage ${keys[$stage]}"; done)" \
       LINKCTL_KEY_FOLDER="$work/keys" "${orfs[@]}" run RUN_SCRIPT="$flow/pnr.tcl" RUN_LOG_NAME_STEM=pnr_from_$1 |
-      tee >(grep --line-buffered '^linkctl: stage .* took' >> "$work/times.log")
+      tee >(grep --line-buffered "^$block: stage .* took" >> "$work/times.log")
   }
 
   # Global route starts a session of its own, from 4_cts.odb and the SDC that the tree stage
