@@ -29,7 +29,8 @@ if { ![dict exists $stages $from] } {
 }
 
 set until [expr {[info exists ::env(LINKCTL_UNTIL)] ? $::env(LINKCTL_UNTIL) : "finish"}]
-set block [expr {[info exists ::env(LINKCTL_BLOCK)] ? $::env(LINKCTL_BLOCK) : "linkctl"}]
+# ORFS stage scripts set their own globals (block among them), so the tag has a name of its own.
+set log_tag [expr {[info exists ::env(LINKCTL_BLOCK)] ? $::env(LINKCTL_BLOCK) : "linkctl"}]
 
 set started 0
 foreach {stage scripts} $stages {
@@ -53,7 +54,7 @@ foreach {stage scripts} $stages {
     puts $key_file [dict get $::env(LINKCTL_KEYS) $stage]
     close $key_file
   }
-  puts [format "%s: stage %s took %.1f s" $block $stage [expr {([clock milliseconds] - $begin) / 1000.0}]]
+  puts [format "%s: stage %s took %.1f s" $log_tag $stage [expr {([clock milliseconds] - $begin) / 1000.0}]]
   if { $stage eq $until } {
     break
   }
