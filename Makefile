@@ -36,6 +36,7 @@ model:
 	$(MAKE) -C model
 
 -include flow/linkctl.mk
+-include flow/cryptoeng.mk
 -include flow/judge.mk
 -include flow/recover.mk
 -include tcl/tympanum.mk

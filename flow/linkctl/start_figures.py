@@ -72,7 +72,7 @@ add("cells_lvt_or_slvt_pct", "", round(100 * (flavours["L"] + flavours["SL"]) / 
 # The last time of each step, since a later run redoes only the steps whose inputs changed.
 times = {}
 for line in (build / "times.log").read_text().splitlines():
-    if (match := re.match(r"linkctl: (?:stage )?(\S+) took (\S+) s", line)) and match[1] != "flow":
+    if (match := re.match(r"\w+: (?:stage )?(\S+) took (\S+) s", line)) and match[1] != "flow":
         times[match[1]] = float(match[2])
 for step, seconds in times.items():
     add("run_time_s", step, seconds, "s")
