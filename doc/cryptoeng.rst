@@ -24,7 +24,7 @@ One parameterized design, ``cryptoeng_top``, holds STAGES round stages. A block 
      - 1
      - 10
      - 1/10
-     - 10,409
+     - 10,598
      - CI
 
 Ports
@@ -159,7 +159,7 @@ Each round stage holds 20 S-boxes, 16 for SubBytes and 4 for the key expansion. 
 Size
 ----
 
-Synthesized by the stock flow's Yosys (``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, ``SYNTH_ARGS = -noabc``, ``ADDER_MAP_FILE`` empty, ``ABC_AREA = 1``), the four legal configurations give:
+Synthesized by the stock flow's Yosys (``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, ``SYNTH_ARGS = -noabc``, ``ADDER_MAP_FILE`` empty, ``ABC_AREA = 1``) with an ABC clock target of 600 ps, the four legal configurations give:
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Synthesized by the stock flow's Yosys (``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT
      - 2,831
      - 863
 
-A round stage takes 7,000 to 7,400 cells, 5,800 of them in its S-boxes. The ABC clock target did not change the count of STAGES = 5 between 600, 800 and 880 ps.
+A round stage takes 7,000 to 7,400 cells, 5,800 of them in its S-boxes. At the 880 ps target of the flow, STAGES = 5 gives the same 35,438 cells and STAGES = 1 gives 10,598.
 
 The block was planned at about 25,000 cells, and each configuration runs the whole cipher. We chose STAGES = 5:
 
@@ -199,7 +199,7 @@ The reduced configuration takes STAGES = 1, the smallest. Nothing in the RTL was
 Timing
 ------
 
-The block has one clock, ``clk``, at 880 ps in both configurations, because they share the round logic. The period is the stock flow's limit. In the first full-size trial (800 ps, runs/cryptoeng-start) the repair after the tree stopped at -73.1 ps with every cell on the worst paths already SLVT. The worst path ran from the last stage through its round logic and the recirculation multiplexer into stage 0:
+The block has one clock, ``clk``, at 880 ps in both configurations, because they share the round logic. The period is the stock flow's limit. In the first full-size trial of the stock flow, at 800 ps, the repair after the tree stopped at -73.1 ps with every cell on the worst paths already SLVT. The worst path ran from the last stage through its round logic and the recirculation multiplexer into stage 0:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The block has one clock, ``clk``, at 880 ps in both configurations, because they
    * - shortest period
      - 871.2
 
-880 ps leaves 1% above that, so the flow's repair and power recovery must work to meet it, as the start rules ask.
+880 ps leaves 1% above that, so the flow's repair and power recovery must work to meet it, as the start rules ask. The start built at 880 ps meets setup at the slow corner by 1.5 ps in signoff's timing, with 73% of its cells LVT or SLVT.
 
 Port budgets count from the mean arrival of ``clk`` at the registers, as signoff measures them. The outside world takes 30% of the period on each side (264 ps), which leaves 596 ps inside the block after the clock uncertainty:
 
