@@ -40,6 +40,7 @@ Other targets:
 | `make tcl-test` | the small routed block and the Tcl layer's tests |
 | `make judge-selftest` | the judge on hand-written report files |
 | `make start-small`, `make start` | linkctl through the stock flow, reduced and full size (`LINKCTL_CORES`, default 8) |
+| `make start-cryptoeng-small`, `make start-cryptoeng` | cryptoeng through the same stock flow, reduced and full size (`CRYPTOENG_SMALL_CORES`, `CRYPTOENG_CORES`, default 8) |
 | `make recover-small`, `make recover` | the tool on the reduced or full-size start |
 | `make baseline-small`, `make baseline` | the stock tools' own post-route power recovery on the start |
 | `make judge-small`, `make judge` | signoff on start, result, no-edit run and baseline, then every bar |

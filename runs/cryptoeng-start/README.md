@@ -51,3 +51,7 @@ A period between 871 and 880 ps was not tried. The two trials' repaired paths di
 ## Reduced configuration
 
 `make start-cryptoeng-small CRYPTOENG_SMALL_CORES=4` built cryptoeng_small (one round stage, 10,598 cells after synthesis) at 880 ps in 1,352 s on 4 cores, beside signoff's run of the full-size start (figures-small.tsv). Global route's repair (434 s) and power recovery (140 s) and detailed routing (442 s) took most of it. signoff's timing, layout, logic, bench and power groups passed on it: setup at SS +15.0 ps, hold at FF +12.1 ps, 12,696 placed cells, 73.5% of them LVT or SLVT, 38.01 uW of standard-cell leakage at FF. That is far over the few minutes that CI's reduced stock flow should take. The reduced configuration is already the smallest that the design allows, and its time goes to the single-threaded repair and to detailed routing, as with the reduced linkctl.
+
+## linkctl through the shared flow script
+
+flow/linkctl/run.sh now finds each stage's hook scripts through the configuration's ORFS variables and tags its log with the configuration's folder, so that cryptoeng runs through it unchanged. The stage keys of linkctl and linkctl_small are the same as before (`LINKCTL_DRY=1`). `make start-small LINKCTL_SMALL_CORES=4` was run in two clean copies side by side, one of e312616 (before the change) and one of this tree, in 950 s and 953 s. Every database from 1_synth.odb to 6_final.odb, 6_final.def, 6_final.v and 1_2_yosys.v came out byte-identical, as did 6_final.spef apart from its *DATE line and 6_final.gds apart from the timestamps of its library and structure records. The full-size linkctl was not rebuilt.
