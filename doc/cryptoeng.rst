@@ -128,7 +128,7 @@ When the output is not stalled, ``out_valid`` rises 10 cycles after the edge tha
 Handshake and stall
 -------------------
 
-The output buffer has two entries, ``out_data`` and ``skid_data``. The pipeline advances while the skid entry is empty, and holds every stage register while it is full. That condition is itself a register, so ``out_ready`` reaches only the output buffer and its valid bits, and never the enables of the stage registers (1,280 data registers at full size).
+The output buffer has two entries, ``out_data`` and ``skid_data``. The pipeline advances while the skid entry is empty, and holds every stage register while it is full. That condition is itself a register, so ``out_ready`` reaches only the output buffer, its valid bits and the next state of ``in_ready``, and never the enables of the stage registers (1,280 data registers at full size).
 
 - With ``out_ready`` held high, the skid entry stays empty, the pipeline never stops and ``out_data`` is reloaded in every cycle in which a block completes.
 - When ``out_ready`` falls while ``out_data`` is full, the block that completes in that cycle goes into the skid entry, and the pipeline stops at the same edge. Since the decision to run was taken in the cycle before, one block may still complete, and the skid entry is there for it.

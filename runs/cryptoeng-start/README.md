@@ -1,6 +1,6 @@
 # Full-size cryptoeng, stock-flow start
 
-`make start-cryptoeng` takes the full-size cryptoeng (five round stages, 35,438 cells after synthesis) through ORFS on asap7 with flow/cryptoeng/config.mk, which uses linkctl's settings and hooks. The start was built by the second trial below, at 880 ps, and is frozen at the sources and settings of this commit. `make start-cryptoeng` on this tree reports the build up to date (every stage key matches). The figures are in figures.tsv, which flow/linkctl/start_figures.py generated from signoff's run of the timing, layout, logic, decks, bench, power and IR groups (signoff.txt).
+`make start-cryptoeng` takes the full-size cryptoeng (five round stages, 35,438 cells after synthesis) through ORFS on asap7 with flow/cryptoeng/config.mk, which uses linkctl's settings and hooks. The start was built by the second trial below, at 880 ps, and is frozen at the sources and settings of 9bcc65d, which no later commit changes. `make start-cryptoeng` reports the build up to date (every stage key matches). The figures are in figures.tsv, which flow/linkctl/start_figures.py generated from signoff's run of the timing, layout, logic, decks, bench, power and IR groups (signoff.txt).
 
 | figure | value |
 |---|---|
