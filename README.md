@@ -40,6 +40,7 @@ Other targets:
 | `make tcl-test` | the small routed block and the Tcl layer's tests |
 | `make judge-selftest` | the judge on hand-written report files, and the window deck on small drawn layouts |
 | `make start-small`, `make start` | linkctl through the stock flow, reduced and full size (`LINKCTL_CORES`, default 8) |
+| `make start-cryptoeng-small`, `make start-cryptoeng` | cryptoeng through the same stock flow, reduced and full size (`CRYPTOENG_SMALL_CORES`, `CRYPTOENG_CORES`, default 8) |
 | `make recover-small`, `make recover` | the tool on the reduced start, or on the full-size start of `BLOCK` |
 | `make baseline-small`, `make baseline` | the stock tools' own post-route power recovery on the start |
 | `make drc-clips-small`, `make drc-clips` | the flow's KLayout deck on every clip of the start, kept for the judge |
