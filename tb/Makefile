@@ -1,6 +1,6 @@
 ROOT  := ..
 BUILD := $(ROOT)/build/tb
-RTL   := $(ROOT)/rtl/linkctl_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+RTL   := $(ROOT)/rtl/linkctl_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/linkctl_*.sv)))
 BENCH := sim_cells.sv linkctl_tb.sv
 RUNS  := workload errors core_reset double_reset tx_reset rx_reset backpressure lowrate far_end_restart
 SEEDS := 1
@@ -52,3 +52,76 @@ params:
 
 clean:
 	rm -rf $(BUILD)
+
+# CRYPTOENG
+CRYPTO_RTL   := $(sort $(wildcard $(ROOT)/rtl/cryptoeng_*.sv))
+CRYPTO_BENCH := cryptoeng_model.sv cryptoeng_tb.sv
+CRYPTO_RUNS  := fips random,1 stall,2 reset,3 workload
+CRYPTO_BUILD := $(BUILD)/cryptoeng
+CRYPTO_TOP_small := cryptoeng_small
+CRYPTO_TOP_full  := cryptoeng_top
+CRYPTO_JOBS      ?= 3
+CRYPTO_VERILATOR_FLAGS := $(filter-out -j 4,$(VERILATOR_FLAGS)) -j $(CRYPTO_JOBS)
+
+# Each run is TEST or TEST,SEED, as in the design descriptions' plusargs.
+define crypto_runs
+	@cd $(ROOT) && for run in $(CRYPTO_RUNS); do \
+	  args="+test=$${run%%,*}"; case $$run in *,*) args="$$args +seed=$${run#*,}";; esac; \
+	  log=$(abspath $(CRYPTO_BUILD))/$(2)-$$(echo $$run | tr , -).log; \
+	  $(1) $$args > $$log 2>&1; \
+	  result=$$(grep '^BENCH' $$log); \
+	  echo "$(2) $$args: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
+endef
+
+.PHONY: cryptoeng cryptoeng-small cryptoeng-full cryptoeng-icarus-small cryptoeng-icarus-full cryptoeng-gates-small cryptoeng-gates-full
+
+cryptoeng: cryptoeng-small cryptoeng-full cryptoeng-icarus-small cryptoeng-icarus-full
+
+$(CRYPTO_BUILD)/small/bench: $(CRYPTO_RTL) $(CRYPTO_BENCH)
+	@mkdir -p $(@D)
+	verilator $(CRYPTO_VERILATOR_FLAGS) -DCRYPTOENG_SMALL --top-module cryptoeng_tb --Mdir $(@D) -o bench $(CRYPTO_RTL) $(CRYPTO_BENCH)
+
+$(CRYPTO_BUILD)/full/bench: $(CRYPTO_RTL) $(CRYPTO_BENCH)
+	@mkdir -p $(@D)
+	verilator $(CRYPTO_VERILATOR_FLAGS) --top-module cryptoeng_tb --Mdir $(@D) -o bench $(CRYPTO_RTL) $(CRYPTO_BENCH)
+
+cryptoeng-small cryptoeng-full: cryptoeng-%: $(CRYPTO_BUILD)/%/bench
+	$(call crypto_runs,$(abspath $(CRYPTO_BUILD))/$*/bench,verilator-$*)
+
+$(CRYPTO_BUILD)/icarus/%.vvp: $(CRYPTO_RTL) $(CRYPTO_BENCH)
+	@mkdir -p $(@D)
+	iverilog -g2012 $(if $(filter small,$*),-DCRYPTOENG_SMALL) -s cryptoeng_tb -o $@ $(CRYPTO_RTL) $(CRYPTO_BENCH)
+
+cryptoeng-icarus-small cryptoeng-icarus-full: cryptoeng-icarus-%: $(CRYPTO_BUILD)/icarus/%.vvp
+	$(call crypto_runs,vvp -n $(abspath $<),icarus-$*)
+
+# GATE LEVEL
+# Yosys maps the block to the RVT cells of the kit, the one flavour that the platform's
+# Verilog cell models cover, and Icarus runs the bench on that netlist.
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ASAP7_CELL_LIBS := $(foreach group,SIMPLE INVBUF AO OA,$(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_*.lib.gz) \
+                   $(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib*
+ASAP7_CELL_MODELS := $(wildcard $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+FLOW_HOME ?= /opt/orfs/flow
+
+$(CRYPTO_BUILD)/gates/cells.lib: $(wildcard $(ASAP7_CELL_LIBS))
+	@mkdir -p $(@D)
+	for lib in $^; do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac; done > $@
+
+$(CRYPTO_BUILD)/gates/%.v: $(CRYPTO_RTL) $(CRYPTO_BUILD)/gates/cells.lib
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/$*.yosys.log -p 'read_slang $(CRYPTO_RTL) --top $(CRYPTO_TOP_$*); \
+	  synth -flatten -top $(CRYPTO_TOP_$*); \
+	  dfflibmap -liberty $(abspath $(CRYPTO_BUILD))/gates/cells.lib; \
+	  abc -liberty $(abspath $(CRYPTO_BUILD))/gates/cells.lib; \
+	  hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L; \
+	  opt_clean; stat -liberty $(abspath $(CRYPTO_BUILD))/gates/cells.lib; \
+	  write_verilog -noattr -noexpr $@'
+
+$(CRYPTO_BUILD)/gates/%.vvp: $(CRYPTO_BUILD)/gates/%.v $(CRYPTO_BENCH)
+	iverilog -g2012 $(if $(filter small,$*),-DCRYPTOENG_SMALL) -s cryptoeng_tb -o $@ $< $(ASAP7_CELL_MODELS) $(CRYPTO_BENCH)
+
+cryptoeng-gates-small cryptoeng-gates-full: cryptoeng-gates-%: $(CRYPTO_BUILD)/gates/%.vvp
+	$(call crypto_runs,vvp -n $(abspath $<),gates-$*)

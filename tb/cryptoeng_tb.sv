@@ -259,6 +259,7 @@ module cryptoeng_tb;
     end else if (in_valid && !took_input) begin
       if (chance(withdraw) && !hold_offer) begin
         in_valid = 1'b0;
+        offered--;
       end else if (chance(reoffer)) begin
         new_offer();
       end
