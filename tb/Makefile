@@ -106,19 +106,25 @@ ASAP7_CELL_LIBS := $(foreach group,SIMPLE INVBUF AO OA,$(ASAP7_PLATFORM)/lib/NLD
 ASAP7_CELL_MODELS := $(wildcard $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 FLOW_HOME ?= /opt/orfs/flow
 
-$(CRYPTO_BUILD)/gates/cells.lib: $(wildcard $(ASAP7_CELL_LIBS))
-	@mkdir -p $(@D)
-	for lib in $^; do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac; done > $@
+# Yosys reads one library group a file, so the kit's files are unpacked, not merged.
+$(CRYPTO_BUILD)/gates/libs.done: $(wildcard $(ASAP7_CELL_LIBS))
+	@mkdir -p $(@D)/lib
+	for lib in $^; do name=$$(basename $$lib .gz); case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac > $(@D)/lib/$$name; done
+	touch $@
 
-$(CRYPTO_BUILD)/gates/%.v: $(CRYPTO_RTL) $(CRYPTO_BUILD)/gates/cells.lib
+CRYPTO_LIBS = $(foreach lib,$(notdir $(basename $(wildcard $(ASAP7_CELL_LIBS)))),-liberty $(abspath $(CRYPTO_BUILD))/gates/lib/$(lib:.lib=).lib)
+CRYPTO_SYNTH = read_slang $(CRYPTO_RTL) --top $(CRYPTO_TOP_$*); \
+  synth -flatten -top $(CRYPTO_TOP_$*); \
+  dfflibmap $(CRYPTO_LIBS); \
+  abc $(CRYPTO_LIBS); \
+  hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L; \
+  opt_clean; \
+  stat $(CRYPTO_LIBS); \
+  write_verilog -noattr -noexpr $@
+
+$(CRYPTO_BUILD)/gates/%.v: $(CRYPTO_RTL) $(CRYPTO_BUILD)/gates/libs.done
 	@mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/$*.yosys.log -p 'read_slang $(CRYPTO_RTL) --top $(CRYPTO_TOP_$*); \
-	  synth -flatten -top $(CRYPTO_TOP_$*); \
-	  dfflibmap -liberty $(abspath $(CRYPTO_BUILD))/gates/cells.lib; \
-	  abc -liberty $(abspath $(CRYPTO_BUILD))/gates/cells.lib; \
-	  hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L; \
-	  opt_clean; stat -liberty $(abspath $(CRYPTO_BUILD))/gates/cells.lib; \
-	  write_verilog -noattr -noexpr $@'
+	TMPDIR=/tmp yosys -q -l $(@D)/$*.yosys.log -p '$(CRYPTO_SYNTH)'
 
 $(CRYPTO_BUILD)/gates/%.vvp: $(CRYPTO_BUILD)/gates/%.v $(CRYPTO_BENCH)
 	iverilog -g2012 $(if $(filter small,$*),-DCRYPTOENG_SMALL) -s cryptoeng_tb -o $@ $< $(ASAP7_CELL_MODELS) $(CRYPTO_BENCH)
