@@ -3,7 +3,8 @@
 module cryptoeng_tb;
 
   localparam int LATENCY_BOUND = 64;    // cycles from acceptance to out_valid with out_ready held 1
-  localparam int SYNC_EDGES    = 2;     // edges after reset release before the logic may leave reset
+  localparam int READY_EDGE    = 3;     // in_ready rises at this rising edge after rst_n rises
+  localparam int ROUNDS        = 10;    // a block holds its stage slot for at most this many cycles
 
   // CLOCK
   real  period_ns = 1.0;
@@ -102,6 +103,8 @@ module cryptoeng_tb;
   int     held_resets    = 0;    // resets with a block kept offered through them
   int     first_accepts  = 0;    // of those, resets whose first cycle of in_ready took the block
   longint progress_at    = 0;    // last cycle that took or delivered a block
+  longint first_accept_at = 0;
+  longint last_accept_at  = 0;
   bit     started        = 0;    // the first reset has fallen
   int     release_edges  = 0;    // rising edges since rst_n rose
   bit     ready_seen     = 0;    // in_ready has been 1 since the last release
@@ -134,16 +137,18 @@ module cryptoeng_tb;
       if (!rst_n) release_edges = 0;
 
       // Reset and synchronizer
-      if (!rst_n || release_edges < SYNC_EDGES) begin
+      if (!rst_n || release_edges < READY_EDGE) begin
         if ((in_ready !== 1'b0 || out_valid !== 1'b0) && !rst_n)
           fail($sformatf("in_ready %b out_valid %b while rst_n is low", in_ready, out_valid));
         else if (in_ready !== 1'b0 || out_valid !== 1'b0)
-          fail($sformatf("in_ready %b out_valid %b at rising edge %0d after reset release", in_ready, out_valid, release_edges + 1));
+          fail($sformatf("in_ready %b out_valid %b before rising edge %0d after reset release", in_ready, out_valid, release_edges + 1));
         ready_seen = 0;
         input_wait = 0;
       end else begin
         if ($isunknown(in_ready) || $isunknown(out_valid))
           fail($sformatf("in_ready %b out_valid %b after reset", in_ready, out_valid));
+        if (release_edges == READY_EDGE && in_ready !== 1'b1)
+          fail($sformatf("in_ready %b after rising edge %0d after reset release", in_ready, READY_EDGE));
         if (out_valid === 1'b1 && $isunknown(out_data)) fail($sformatf("out_data %h has unknown bits", out_data));
 
         // Output side
@@ -175,6 +180,8 @@ module cryptoeng_tb;
         // Input side
         if (in_valid && in_ready === 1'b1) begin
           if (!ready_seen && hold_offer) first_accepts++;
+          if (accepted == 0) first_accept_at = cycle;
+          last_accept_at = cycle;
           progress_at = cycle;
           if (trace) $display("%0t in    block %0d key %h data %h", $realtime, accepted, in_key, in_data);
           expected_q.push_back(expected_next);
@@ -339,7 +346,7 @@ module cryptoeng_tb;
     hold_offer = 1;
     held_resets++;
     pulse_reset(edge_offset(), low_cycles, edge_offset());
-    wait_cycles(SYNC_EDGES + 2);
+    wait_cycles(READY_EDGE + 1);
     wait (ready_seen);
     hold_offer = 0;
   endtask
@@ -459,6 +466,12 @@ module cryptoeng_tb;
       fail($sformatf("%0d blocks accepted, but %0d delivered and %0d dropped", accepted, delivered, dropped));
     if (test == "stall" && stall_cycles < 500) fail("the stall run stalled the output too little");
     if (test == "reset" && dropped == 0) fail("the resets dropped no block in flight");
+
+    // Every stage slot frees at least once in ROUNDS cycles, so a block offered in every
+    // cycle to an output that is always ready is taken at least that often.
+    if (test == "workload" && last_accept_at - first_accept_at > ROUNDS * (accepted - 1))
+      fail($sformatf("%0d blocks taken in %0d cycles, fewer than one in %0d", accepted,
+                     last_accept_at - first_accept_at + 1, ROUNDS));
     finish_run();
   end
 
