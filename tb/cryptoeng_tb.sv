@@ -352,7 +352,13 @@ module cryptoeng_tb;
   endtask
 
   // FINISH
+  // Several processes may fail in one time step, and $finish lets the step run out, so only
+  // the first call reports.
+  bit finished = 0;
+
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
     $display("FIGURE cycles %0d", cycle);
     $display("blocks: %0d offered, %0d accepted, %0d delivered, %0d dropped by %0d resets; %0d stall cycles; latency at most %0d cycles besides stalls",
              offered, accepted, delivered, dropped, resets, stall_cycles, latency_max);
