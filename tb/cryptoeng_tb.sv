@@ -110,10 +110,12 @@ module cryptoeng_tb;
   bit     ready_seen     = 0;    // in_ready has been 1 since the last release
   int     input_wait     = 0;    // edges with a block offered, out_ready high and none taken
   bit     late_reported  = 0;
+  int     reset_falls    = 0;    // every fall of rst_n, the first one too
 
   logic [127:0] expected_next;
 
   always @(negedge rst_n) begin
+    reset_falls++;
     release_edges = 0;
     ready_seen    = 0;
     input_wait    = 0;
@@ -208,11 +210,11 @@ module cryptoeng_tb;
   logic         settled_out_valid;
   logic [127:0] settled_out_data;
   bit           settled = 0;
+  int           settled_falls;
 
-  always @(rst_n) settled = 0;
-
+  // A reset between the two samples may move the outputs.
   always @(posedge clk) begin
-    if (started && settled && rst_n
+    if (started && settled && rst_n && reset_falls == settled_falls
         && (in_ready !== settled_in_ready || out_valid !== settled_out_valid || out_data !== settled_out_data))
       fail("in_ready, out_valid or out_data changed between clock edges");
     settled = 0;
@@ -220,21 +222,22 @@ module cryptoeng_tb;
     settled_in_ready  = in_ready;
     settled_out_valid = out_valid;
     settled_out_data  = out_data;
+    settled_falls     = reset_falls;
     settled = 1;
   end
 
   // Holding while stalled
   logic         stalled = 0;
   logic [127:0] stalled_data;
-
-  always @(rst_n) stalled = 0;
+  int           stalled_falls;
 
   always @(posedge clk) begin
-    if (started && rst_n && stalled
+    if (started && rst_n && stalled && reset_falls == stalled_falls
         && (out_valid !== 1'b1 || out_data !== stalled_data))
       fail($sformatf("stalled output moved: out_valid %b out_data %h, held %h", out_valid, out_data, stalled_data));
-    stalled      = started && rst_n && out_valid === 1'b1 && !out_ready;
-    stalled_data = out_data;
+    stalled        = started && rst_n && out_valid === 1'b1 && !out_ready;
+    stalled_data   = out_data;
+    stalled_falls  = reset_falls;
   end
 
   // SOURCE
