@@ -28,14 +28,14 @@ The runs are those of the design descriptions:
 
 ## Results
 
-Every run passed on the RTL of 97df7dc (merged into 40887d9), in both configurations and both simulators (`make -C tb cryptoeng`), and on a Yosys netlist of the reduced configuration mapped to the kit's RVT cells, simulated in Icarus with the platform's Verilog cell models (`make -C tb cryptoeng-gates-small`, 6,402 cells, 7.4 minutes).
+Every run passed on the RTL of 97df7dc (merged into this branch), in both configurations and both simulators (`make -C tb cryptoeng`), and on Yosys netlists mapped to the kit's RVT cells, simulated in Icarus with the platform's Verilog cell models (`make -C tb cryptoeng-gates-small`, 6,402 cells, and `cryptoeng-gates-full`, 21,636 cells). The random, stall and reset runs also passed with seeds 1 to 240 (random 1 to 40) in Verilator at both sizes. No fault of the RTL was found.
 
 | configuration | simulator | blocks delivered (fips, random, stall, reset, workload) | worst latency |
 |---|---|---|---|
 | `cryptoeng_small` (one stage) | Verilator | 22, 1,000, 600, 493 (7 dropped by resets), 301 | 12 cycles |
 | `cryptoeng_top` (five stages) | Verilator | 22, 1,000, 600, 470 (30 dropped by resets), 1,501 | 12 cycles |
 
-Icarus takes about 3 minutes for every run of the reduced RTL, 6 minutes for the full RTL and 7.5 minutes for the reduced netlist.
+Icarus takes about 3 minutes for every run of the reduced RTL, 4 to 6 minutes for the full RTL, 7.5 minutes for the reduced netlist and 15 minutes for the full netlist. Verilator builds the bench in about 10 s and runs all five in under a second.
 
 signoff's function checks, each in its own output folder:
 
@@ -45,6 +45,7 @@ signoff's function checks, each in its own output folder:
 | bench | 8 of 8, 3,150 workload cycles | 8 of 8, 3,150 workload cycles |
 | coverage | lines 100% (60 of 60), branches 100% (26 of 26) | lines 100% (64 of 64), branches 100% (26 of 26) |
 | mutants | 30 of 30; control 19 of 20 | 30 of 30; control 20 of 20 |
+| gatesim | 10 of 10: every run on the stock flow's synthesized and final netlists, from three random starts and from all ones | not run |
 
 The first mutant run on the reduced RTL caught 17 of 20 control mutants. Two survivors were gaps in the bench and are now caught:
 
@@ -86,6 +87,10 @@ Five rules cannot be broken by a one-line edit of this RTL. They were shown on a
 | blocks kept through reset, with the ports reset | reset | out_valid with no block in flight |
 | the first block after reset lost | all five | block 0: out_data ..., expected ... |
 
+## A false failure
+
+Seed 23 of the reset run failed at full size with "stalled output moved: out_valid 0" on a correct design. The reset shorter than a cycle fell while the output was stalled, and the process that was meant to clear the hold check on a reset edge did not do so in Verilator. The hold and registered-output checks now compare a count of `rst_n` falls kept by the reset process itself, and skip an interval that a fall crossed (9e4a3f0).
+
 ## Not run
 
-signoff's gate simulation (`gatesim`) needs the stock flow's netlists of the reduced block; see below. The gate-level run of the full configuration (`make -C tb cryptoeng-gates-full`) was not run. The Yosys netlist of the gate-level target uses RVT cells alone, because the platform's Verilog models cover no other flavour, so it is not the stock flow's netlist.
+signoff's gate simulation ran on the reduced block only, whose netlists came from `make start-cryptoeng-small` in this branch (1,336 s on 2 cores); the full-size stock flow was not run. The Yosys netlists of the gate-level targets use RVT cells alone, because the platform's Verilog models cover no other flavour, so they are not the stock flow's netlists.
