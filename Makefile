@@ -56,7 +56,7 @@ CI_ROOT ?= build/ci
 CI_UNIT_CORES ?= 2
 CI_TCL_CORES ?= 3
 CI_FAULTS_CORES ?= 2
-CI_STEPS = $(E2E_STEPS) unit judge-selftest tiny tcl-test engine-threads-tiny sdc-check faults
+CI_STEPS = $(E2E_STEPS) unit judge-selftest tiny tcl-test engine-threads-tiny sdc-check faults cryptoeng-bench start-frozen
 
 $(eval $(call e2e_chain,$(CI_ROOT)))
 $(eval $(call chain_step,$(CI_ROOT),unit,$(CI_UNIT_CORES),engine,-o engine unit))
@@ -66,6 +66,8 @@ $(eval $(call chain_step,$(CI_ROOT),tcl-test,$(CI_TCL_CORES),engine tiny,-o engi
 $(eval $(call chain_step,$(CI_ROOT),engine-threads-tiny,$(CI_UNIT_CORES),unit tiny,-o engine -o tiny engine-threads-tiny))
 $(eval $(call chain_step,$(CI_ROOT),sdc-check,$(CI_FAULTS_CORES),start-small,sdc-check))
 $(eval $(call chain_step,$(CI_ROOT),faults,$(CI_FAULTS_CORES),unit tcl-test sdc-check,faults FAULTS_PASSED="unit tcl-test sdc-check"))
+$(eval $(call chain_step,$(CI_ROOT),cryptoeng-bench,1,,-C tb cryptoeng-small cryptoeng-full))
+$(eval $(call chain_step,$(CI_ROOT),start-frozen,1,,start-frozen start-frozen-selftest))
 
 CI_SUMMARY = grep -E '^(PASS|FAIL|OPEN|JUDGE)' $(CI_ROOT)/judge-small.log; grep -E '^faults: [0-9]+ caught' $(CI_ROOT)/faults.log
 
