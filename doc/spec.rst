@@ -31,7 +31,7 @@ The command::
         [-dont_use PATTERNS] [-dont_touch PATTERNS] \
         [-threads 8] [-passes 1] [-rounds 2] \
         [-swap_margin 6.5] [-route_margin_setup 10] [-route_margin_hold 5] \
-        [-noise 3] [-electrical_margin 0.10] \
+        [-noise 3] [-electrical_margin 0.10] [-coupling_slew S] [-coupling_cap C] \
         -platform_dir DIR -out DIR
 
 Each ``-corner`` gives the corner's name, its role (``slow`` or ``fast``) and its Liberty files. ``-platform_dir`` gives the LEF, the RC rules, the GDS layer map and the fill and tap masters. ``-out`` must not exist. Related commands:
@@ -91,7 +91,7 @@ The order below differs from a run that chooses swaps and physical changes toget
 1. **Check.** The block is routed with no open net. Every instance with signal pins has a Liberty view at both corners (taps, fillers and decaps have none and are exempt). Every mode's SDC reads with no unmatched name. The database matches the Verilog, supply nets aside (ORFS writes VDD and VSS as ports of the netlist). A failure stops the run with one message before anything is written.
 2. **Export E0.** A saved copy of the block is extracted by OpenRCX with the platform's rules in a separate process, since extract_parasitics drops the router's patches from the database that it runs in. Each scene is timed in its own process in parallel. The exporter writes the export folder E0. A scene process reads the Liberty of its corner, the database and the parasitics, and only then the mode's SDC, with clocks propagated and on-chip variation, then the parasitics again so that the SDC's loads reach the reduced nets, in the order signoff reads them. The order matters because the SDC measures its port budgets from the clock tree's mean arrival, which moves by a few ps once the parasitics are in (3.1 ps on the full-size linkctl, runs/linkctl-recover).
 3. **Physical set.** ``tympanum-engine optimize --phase physical`` reads E0 and proposes resizes and removals only, under the route margin.
-4. **Physical rounds.** The set is applied, legalized, rerouted, written, extracted and timed (see Physical round). A broken check that is traced to a physical change reverts that change, and the next round reroutes. A broken check with no physical change on its path is left to the swap round as a repair obligation. At most ``-rounds`` routed rounds are made. Each round that ends with no broken check traced to a physical change, and with a clean route, is kept as a checkpoint. If the last round still has such a check, the run goes back to the last checkpoint, which is the start when there is none.
+4. **Physical rounds.** The set is applied, legalized, rerouted, written, extracted and timed (see Physical round). A broken check that is traced to a physical change reverts that change, and the next round reroutes. A broken check or electrical entry with no physical change on it is a coupling victim, and is sorted right after the round (Coupling victims). A victim that the engine predicts a swap can repair is left to the swap round as a repair obligation, and any other gets the coupling fix in the next routed round. At most ``-rounds`` routed rounds are made, and one more only for the coupling fix. Each round that ends with a clean route, no broken check traced to a physical change and no victim left to the coupling fix is kept as a checkpoint. If the last round is not kept, the run goes back to the last checkpoint, which is the start when there is none.
 5. **Export E1** from the checkpoint, with its own extracted parasitics.
 6. **Swap set.** ``tympanum-engine optimize --phase swap --reference E0`` reads E1 and proposes Vt raises, and Vt lowerings where a check sits below its floor after the reroute. Floors are taken from E0, the start. Each check below its floor (an obligation) is repaired first, by lowering Vt on its worst path, cell by cell from the endpoint, until it holds. A lowering also loads the nets that drive the lowered cell, and where one of those drivers lies on another path that already misses its floor the pin bounds would refuse it for any loss at all. Such a lowering is therefore judged at the endpoints instead: it is kept when the obligation's slack rises by more than 0.01 ps and no check in any scene ends below the lesser of its floor and its slack before the lowering, with no new electrical violation. Path floors are then taken from the repaired arrivals where they are earlier (later, for hold) than the export's, so the Vt raises that follow cannot spend what the repair gained.
 7. **Swap round.** The swaps are applied with replace_cell and every scene is timed with the checkpoint's parasitics, each scene in its own process, because OpenSTA's multi-scene timing in one session put the slow corner's clock latency up to 150 ps off a one-scene process on the small test block. A swap that breaks a check is reverted with its reason.
@@ -109,7 +109,7 @@ The engine keeps all of the following, in every scene.
 * **Path floors.** Every pin keeps, for each launch clock and transition, the lesser of its slack in the export and the swap margin (plus the route margin for resizes and removals). A path that is already within the margin of its requirement is therefore never slowed, even where its endpoint's worst path is tighter still, and a path with more slack can be slowed down to the margin but no further. Without this rule a path into an endpoint that fails at the start could be slowed all the way to that endpoint's negative floor, where the engine's error alone decides whether the endpoint gets worse. The engine's ``--path-floors 0`` turns the rule off for measurement. A relaxed state that breaks a path floor is given up, and greedy recovery starts again from the state before relaxation.
 * **Swap margin.** In both phases the floor uses the swap margin. Swaps are checked exactly before they are kept, so the swap margin covers only the engine's error against OpenSTA. The tool's default is 6.5 ps (Margins below). The engine's own command line defaults to 2 ps, which its tests use, and the tool always passes its margins.
 * **Route margin.** A resize or removal is allowed only where every endpoint in its fan-out cone, and every endpoint in the fan-out of the nets whose load it changes, keeps the route margin above its floor (default 10 ps for setup, 5 ps for hold). Endpoints that fail at the start, or sit below the route margin, get swaps only.
-* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one grows by no more than 1% of its limit, which the coupling of a rerouted neighbour can add to a net that no change touches (0.14 ps of slew at a port 12.6 ps over its 250 ps limit, in the first full-size round with the rule check, where the earlier 0.01 bound gave up the whole physical set). A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
+* **Electrical.** No pin gets a new max-transition, max-capacitance or fanout violation, and an existing one gets no worse, apart from the coupling noise that a reroute adds to a net that no change touched (Coupling victims). A physical change keeps 10% below each limit, because its wire is estimated. A resize or removal is not made on a net that has a pin over a slew or capacitance limit, or within 10% of one, at the start, because the reroute of that net can move the value either way (reason ``electrical``). A removal is not made where its merged net would have more than 32 loads, because the router's tree for such a net outgrows the span-based wire estimate below and its far loads' slew is underestimated (reason ``electrical``, as a max_fanout refusal).
 * **Area.** Total standard-cell area stays at or below the start.
 
 The margins' defaults are a first setting. They are derived from measured errors once runs exist: the swap margin from the engine against OpenSTA before reroute, and the route margins from OpenSTA before reroute against OpenSTA after it, at the 99.9th percentile. The run that sets each one is named in Margins below.
@@ -267,10 +267,48 @@ Physical round
 5. The route is checked: no router marker, no open or unrouted net, the number of nets rerouted equals the number of changed nets, and every held clock net's wire is the one that it had before the route. Fillers are inserted again and global_connect is run. The database and DEF are written and the GDS streamed, before any extraction.
 6. The rule check. The router's own checker (``drt::check_drc``) runs on the written database in a process of its own, over every tile that holds a rerouted net or a changed cell with a margin of 1 um, held wires and pins included. The start is checked over the same tiles in a second process beside it. Guides are dropped and every wire is read as routed, as signoff's routing check reads the layout. A tile is 7 by 7 gcells, with the gcell grid set to tiles of 17 um. The checker reports false markers where a tile's edge parts a via from its wire, so a marker counts only if it shows again with tiles of 21.3 um and of 13.1 um. A marker of the round is new unless the start has one of the same rule, layer and sources at an overlapping place. A report that cannot be read, or whose markers differ in number from the database's, stops the run. A new marker leaves the route unclean.
 7. The written copy is extracted in a separate process, and every scene is timed in a fresh process, in parallel. Each check, each pin's electrical limits, total area, each clock net's wiring and each clock pin's arrival (within 1 ps) are compared with the start.
-8. A broken check is traced along its worst path, against every change and every net whose wiring differs from the start, clock nets included. Physical changes found are reverted with their reason. Where none is found, the check becomes a repair obligation of the swap round. A new marker of the rule check is treated like a broken check: each physical change whose cell, or a net that the change rewired, is a source of the marker is reverted with the reason ``routing marker RULE on LAYER between A and B at X Y um``, and the next round reroutes. A new marker that no change explains leaves the round unkept, and its changes are reverted.
+8. A broken check is traced along its worst path, against every change and every net whose wiring differs from the start, clock nets included. Physical changes found are reverted with their reason. Where none is found, the check is a coupling victim (Coupling victims). A new marker of the rule check is treated like a broken check: each physical change whose cell, or a net that the change rewired, is a source of the marker is reverted with the reason ``routing marker RULE on LAYER between A and B at X Y um``, and the next round reroutes. A new marker that no change explains leaves the round unkept, and its changes are reverted.
 
 Without the FIXED wires, every clock net with a non-default rule was rerouted in every round, with or without edits, because the router finds spacing markers between their pin-access wiring and the power rails on M1 and M2 that the start's own route did not report, and repairs them by rerouting those nets. With the FIXED wires alone, the router did not see spacing to them. The full-size release run kept one corner-spacing violation on M4 between a held clock net and a net that a buffer removal had merged, with no marker reported. On the small test block, with an M4 piece planted 20 nm past the end of a held clock wire, detailed_route with the wires FIXED reported no violation in any pass and kept it, while ``drt::check_drc`` found it. With the shapes on the special net as well, the router reported two violations in its first pass and mended them, and no clock wire changed. The rule check stays after every round, because it is the checker that signoff's routing check runs, and the router's own count is no proof. On the small test block it takes about 5 s for a round, beside 1.5 to 3 minutes of editing and routing. Over the whole die of the reduced linkctl (54 um square) it took 77 s on two threads a process, with the machine loaded, of which about 11 s was the router reading the design.
 
+
+Coupling victims
+~~~~~~~~~~~~~~~~
+
+A reroute moves wires beside nets that no change touched, and the coupling it adds can slow a path or raise a slew at a pin that nothing changed. In the release run on the full-size linkctl an output port, already 75 ps over its slew limit, gained 3.08 ps of slew from rerouted neighbours while its own net kept its wires, and the whole physical set was given up for it. Such entries are now handled in the round that finds them, so that their fix rides in the pass's next routed round and the swap round.
+
+**Victims.** The comparison after a routed round gives the broken checks, those within the noise band included, and the electrical entries. An electrical entry is a pin over its limit that was within it at the start (a new violation), or that was over it at the start and is now more than 0.01 above its start value (ps, fF or loads). Each entry is traced, a check along its worst path and an electrical entry to the pin's instance, the pin's net and that net's driver. An entry with a physical change among these objects is blamed on it and the change is reverted, as in step 8. An entry with none is a victim, unless it is noise:
+
+* a setup check that failed at the start and lost no more than ``-noise`` (Constraints);
+* a pin over its limit at the start whose growth is within the coupling noise bound.
+
+**Noise bound.** An existing violation on a pin whose instance, net and driver carry no change may grow by the coupling noise of a reroute: ``-coupling_slew`` ps of slew and ``-coupling_cap`` fF of capacitance, and no fanout. The defaults are the largest growth that a no-edit reroute gave at a pin whose net it did not reroute (Margins). Growth within the bound is kept after a routed round, after a swap wave and at the final check, and is reported with its pin, scene, start value and value (Report). Growth beyond the bound, or any growth where a change lies on the pin's instance, net or driver, is an electrical entry as above, and a new violation gets no bound. The bound replaces the 1% of the limit that earlier releases allowed without a measurement. A Vt lowering never raises a slew, so a ``vt_lower`` on the driver does not count as a change for this rule.
+
+**Sorting.** The victims of a round are written as an obligations file, and the engine predicts their repair on the round's own export::
+
+    tympanum-engine optimize --phase swap --export ROUND/export --reference E0 \
+        --obligations FILE --repair-only --out ROUND/victims
+
+It makes only the obligation repairs and writes ``obligations.tsv`` with each line's status. A victim whose line is ``met`` is of class ``swap``, and stays an obligation of the swap round if the round is kept. A victim whose line is ``unmet`` is of class ``coupling``, with the engine's reason (``driver_register``, ``driver_macro``, ``driver_clock``, ``driver_slvt``, ``driver_dont_touch``, ``capacitance``, ``fanout``, ``prediction_short`` or ``no_slack``, or ``no_option`` for a check). The engine is not run for a round without victims. An ``obligations.tsv`` that is missing, cannot be read or leaves a victim out stops the run.
+
+The obligations file has one tab-separated line for each victim::
+
+    SCENE  PIN  KIND  TAG           a check, KIND as in checks_SCENE.tsv
+    SCENE  PIN  slew  -  TARGET     an electrical victim (also cap and fanout)
+
+``TARGET`` is the value that the pin must reach or go below: its start value plus the noise bound where it was over its limit at the start, otherwise the limit. The engine repairs a slew victim by a Vt lowering of its net's driver, a port's own buffer included, and holds the lowered cell against later raises. A capacitance or fanout victim has no swap repair, because every Vt flavour of a drive has the same limit and load.
+
+**Aggressors.** Every ``coupling`` victim has its aggressors found in the layout, from the round's DEF against the start's. The victim's wires are those of its net, and for a check those of every net on its traced path that the round did not reroute. An aggressor is a net that the round rerouted with a wire segment that the same net does not have in the start's DEF, where that segment runs on the victim wire's layer within two track pitches of it (centre line to centre line, with their runs overlapping), or crosses it on the layer above or below. The SPEF's coupling entries are not used, because OpenRCX folds every coupling under its threshold into ground capacitance and names no neighbour (the release victim gained 0.35 fF on 20 fF from many small couplings). A victim's aggressor changes are the changes that rewired an aggressor net: its cell is on the net at the start, or the net is the one into which a removal merged its loads.
+
+**Coupling fix.** The next routed round applies the kept changes again and holds the wires of every ``coupling`` victim found so far in the pass the way clock wires are held (step 4): FIXED for the route and copied onto the special net ``tympanum_held_wires``. On that net, a held victim's wire on M2 and above is widened by one track pitch of its layer on every side, less every part that comes within the layer's minimum spacing of another net's wire or of a cell's pin or obstruction on that layer. The router keeps its spacing to the special net, so every rerouted wire stays at least one free track away from the victim, while wires that are not rerouted are never overlapped and never ripped up. Routing blockages would keep the same distance, but they block every net, the victim's own pin access included, and would have to be deleted again before the database is written, whereas the special net is already deleted after every route. An aggressor net that the round would not reroute by itself (one rerouted after DRT-1231 only) is rerouted with the others.
+
+**Revert.** A ``coupling`` victim that is a victim again after a round in which its wires were held (the same check, or the same pin and kind) has its aggressor changes, found again in that round's layout, reverted with the reason ``coupling`` and the detail ``coupling: victim KIND at PIN in SCENE``. The next round reroutes without them and still holds the victim.
+
+**Rounds.** A round is kept as the checkpoint when its route is clean, no change is blamed and no victim is of class ``coupling``. Otherwise, while ``-rounds`` allows, the next round is made with the blamed changes reverted and the ``coupling`` victims held. Where the last round that ``-rounds`` allows has ``coupling`` victims, the aggressor changes of every one of them are reverted at once, held before or not, and one more round is made with all of that round's reverts and every ``coupling`` victim held. The pass makes that round at most once.
+
+**Giving up.** If the pass's last round is not kept, its changes are reverted and the run goes back to the last checkpoint, the start when there is none. Where a ``coupling`` victim left that round unkept, the changes get the reason ``given_up`` and the detail ``given up: coupling victim KIND at PIN in SCENE (REASON) after ROUND``, naming the first such victim. A ``swap`` victim that the final check still finds unmet follows step 8 of One run.
+
+**Planting a victim.** Where the run's state holds a ``round_hook`` (a Tcl command prefix), the physical rounds call it with the round's name and export folder after the round's export is written and before its comparison. A test plants a victim with it: it raises a pin's value in the export's ``electrical_SCENE.tsv`` over the pin's limit, on a net that no change touches, and rewrites that file's sum in ``manifest.tsv``. A register-driven net gives a victim of class ``coupling`` (``driver_register``), and an SLVT driver's ``driver_slvt``. A test can also lower a limit in its own copy of the Liberty or SDC. ``tympanum::find_aggressors`` takes the start's and the round's DEF and the victims' nets and returns each victim's aggressor nets, so a test can choose a victim that has some.
 
 Change list
 -----------
@@ -347,11 +385,15 @@ Report
    * - reverted
      - the change broke a named check after reroute
    * - given_up
-     - the change was kept in a checkpoint that then failed the final check on a named check with no swap on its path, so the checkpoint's changes were given up together
+     - the change was kept in a checkpoint that then failed the final check on a named check with no swap on its path, or was in a last routed round that a named coupling victim left unkept, so the changes were given up together
+   * - coupling
+     - the change rewired an aggressor net of a named coupling victim that holding the victim's wires did not mend
    * - repaired
      - a check broken by the reroute was mended by the named repair
 
-``figures.tsv`` (figure, scene, start, result) holds the same figures for scripts.
+For each routed round, ``report.txt`` also counts the victims by class (``noise`` for growth within the coupling noise bound, ``swap`` and ``coupling``), the victims held and the changes reverted for coupling. A table of victims follows, one line each with its round, scene, pin, kind, start value, value, class, the engine's reason and its aggressor nets. Last comes every growth kept within the bound in the result (pin, scene, kind, limit, start value, result value, growth and bound).
+
+``figures.tsv`` (figure, scene, start, result) holds the same figures for scripts. For each scene, ``slew_growth_kept`` and ``cap_growth_kept`` give the largest growth kept within the bound in the result (start 0), and ``slew_growth_pins`` and ``cap_growth_pins`` the number of pins with such growth.
 
 
 Outputs
@@ -436,6 +478,16 @@ Each margin is set from the engine's measured error against OpenSTA at the 99.9t
      - 3 ps
      - 1.6 to 2.8 ps (late), 1.8 to 3.7 ps (early) on checks with no change in their fan-in
      - OpenSTA before and after a routed round; the no-edit runs at full size are recorded in runs/linkctl-recover
+   * - coupling, slew
+     - not set yet
+     - the reduced block's no-edit reroute is being measured
+     - ``judge/coupling_noise.tcl`` on a start's export and its no-edit reroute's export
+   * - coupling, capacitance
+     - not set yet
+     - as above
+     - as above
+
+The coupling noise bound (Coupling victims) is the largest growth of a pin's slew or capacitance, over every scene, at a pin whose net the no-edit reroute did not reroute. ``judge/coupling_noise.tcl START_EXPORT NOEDIT_EXPORT REROUTED_NETS`` compares the two exports' ``electrical_SCENE.tsv`` pin by pin and prints, for each scene and kind, the pins compared, the largest growth and fall, and the 99.9th percentile of growth. A no-edit reroute has no change, so every pin off its rerouted nets is untouched. The full-size measurement is pending.
 
 The runs are runs/linkctl_small-recover, runs/linkctl-trial and runs/linkctl-recover, and the figures come from ``tympanum-engine errors`` on their exports. Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor, where a margin decides whether a change is kept. The swap margin was raised from its first setting of 2 ps to cover both measurements. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so a low swap margin costs waves (the full-size run's first wave broke 99 checks and reverted 432 swaps) and not correctness. The route margins cover the present estimate's error near the floor in both runs, so they stand. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile, on checks far from their floor. The full-size run's first round (runs/linkctl-recover) merged three nets of 58 to 77 loads whose slew the estimate missed by about 150 ps, with late errors up to 65 ps downstream. Such removals are now refused (Constraints, Electrical). The noise band was raised from 2 ps to 3 ps, the largest late figure at the 99.9th percentile. At 2 ps the first full-size run (runs/linkctl-recover) fell back at its final check, because a lowrate output check of the forwarded clock, 810.8 ps short at the start and on no changed path, came out 2.02 ps worse after the reroute, and no swap can repair a clock path. That row was the forwarded clock's own arrival negated, which OpenSTA does not check, and the export no longer writes it.
 
