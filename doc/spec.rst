@@ -300,7 +300,7 @@ The obligations file has one tab-separated line for each victim::
 
 **Aggressors.** Every ``coupling`` victim has its aggressors found in the layout, from the round's DEF against the start's. The victim's wires are those of its net, and for a check those of every net on its traced path that the round did not reroute. An aggressor is a net that the round rerouted with a wire segment that the same net does not have in the start's DEF, where that segment runs on the victim wire's layer within two track pitches of it (centre line to centre line, with their runs overlapping), or crosses it on the layer above or below. The SPEF's coupling entries are not used, because OpenRCX folds every coupling under its threshold into ground capacitance and names no neighbour (the release victim gained 0.35 fF on 20 fF from many small couplings). A victim's aggressor changes are the changes that rewired an aggressor net: its cell is on the net at the start, or the net is the one into which a removal merged its loads.
 
-**Coupling fix.** The next routed round applies the kept changes again and holds the wires of every ``coupling`` victim found so far in the pass the way clock wires are held (step 4): FIXED for the route and copied onto the special net ``tympanum_held_wires``. On that net, a held victim's wire on M2 and above is widened by one track pitch of its layer on every side, less every part that comes within the layer's minimum spacing of another net's wire or of a cell's pin or obstruction on that layer. The router keeps its spacing to the special net, so every rerouted wire stays at least one free track away from the victim, while wires that are not rerouted are never overlapped and never ripped up. Routing blockages would keep the same distance, but they block every net, the victim's own pin access included, and would have to be deleted again before the database is written, whereas the special net is already deleted after every route. An aggressor net that the round would not reroute by itself (one rerouted after DRT-1231 only) is rerouted with the others.
+**Coupling fix.** The next routed round applies the kept changes again and holds the wires of every ``coupling`` victim found so far in the pass the way clock wires are held (step 4): FIXED for the route and copied onto the special net ``tympanum_held_wires``. On that net, a held victim's wire on M2 and above is widened by one track pitch of its layer on every side, less every part that comes within the layer's minimum spacing of another net's wire or of a cell's pin or obstruction on that layer. The router keeps its spacing to the special net, so every rerouted wire stays at least one free track away from the victim, while wires that are not rerouted are never overlapped and never ripped up. Routing blockages would keep the same distance, but they block every net, the victim's own pin access included, and would have to be deleted again before the database is written, whereas the special net is already deleted after every route.
 
 **Revert.** A ``coupling`` victim that is a victim again after a round in which its wires were held (the same check, or the same pin and kind) has its aggressor changes, found again in that round's layout, reverted with the reason ``coupling`` and the detail ``coupling: victim KIND at PIN in SCENE``. The next round reroutes without them and still holds the victim.
 
@@ -308,7 +308,7 @@ The obligations file has one tab-separated line for each victim::
 
 **Giving up.** If the pass's last round is not kept, its changes are reverted and the run goes back to the last checkpoint, the start when there is none. Where a ``coupling`` victim left that round unkept, the changes get the reason ``given_up`` and the detail ``given up: coupling victim KIND at PIN in SCENE (REASON) after ROUND``, naming the first such victim. A ``swap`` victim that the final check still finds unmet follows step 8 of One run.
 
-**Planting a victim.** Where the run's state holds a ``round_hook`` (a Tcl command prefix), the physical rounds call it with the round's name and export folder after the round's export is written and before its comparison. A test plants a victim with it: it raises a pin's value in the export's ``electrical_SCENE.tsv`` over the pin's limit, on a net that no change touches, and rewrites that file's sum in ``manifest.tsv``. A register-driven net gives a victim of class ``coupling`` (``driver_register``), and an SLVT driver's ``driver_slvt``. A test can also lower a limit in its own copy of the Liberty or SDC. ``tympanum::find_aggressors`` takes the start's and the round's DEF and the victims' nets and returns each victim's aggressor nets, so a test can choose a victim that has some.
+**Planting a victim.** Where the variable ``tympanum::round_hook`` holds a Tcl command prefix when a run starts, the physical rounds call it with the round's name and export folder after the round's export is written and before its comparison. A test plants a victim with it: it raises a pin's value in the export's ``electrical_SCENE.tsv`` over the pin's limit, on a net that no change touches, and rewrites that file's sum in ``manifest.tsv``. A register-driven net gives a victim of class ``coupling`` (``driver_register``), and an SLVT driver's ``driver_slvt``. A test can also lower a limit in its own copy of the Liberty or SDC. The Tcl tests' ``plant_electrical`` does both. ``tympanum::find_aggressors`` takes the start's and the round's DEF, the nets of each victim and the round's rerouted nets, and returns each victim's aggressor nets, so a test can choose a victim that has some.
 
 Change list
 -----------
@@ -479,15 +479,15 @@ Each margin is set from the engine's measured error against OpenSTA at the 99.9t
      - 1.6 to 2.8 ps (late), 1.8 to 3.7 ps (early) on checks with no change in their fan-in
      - OpenSTA before and after a routed round; the no-edit runs at full size are recorded in runs/linkctl-recover
    * - coupling, slew
-     - not set yet
-     - the reduced block's no-edit reroute is being measured
-     - ``judge/coupling_noise.tcl`` on a start's export and its no-edit reroute's export
+     - 3.54 ps
+     - 3.54 ps largest, 1.06 ps at the 99.9th percentile over 23,896 untouched pins (reduced block, SS); 1.98 ps at FF
+     - ``judge/coupling_noise.tcl`` on the start's export E0 and the no-edit reroute's export
    * - coupling, capacitance
-     - not set yet
-     - as above
+     - 0.32 fF
+     - 0.32 fF largest, 0.11 fF at the 99.9th percentile over 7,674 untouched driver pins (reduced block, both corners)
      - as above
 
-The coupling noise bound (Coupling victims) is the largest growth of a pin's slew or capacitance, over every scene, at a pin whose net the no-edit reroute did not reroute. ``judge/coupling_noise.tcl START_EXPORT NOEDIT_EXPORT REROUTED_NETS`` compares the two exports' ``electrical_SCENE.tsv`` pin by pin and prints, for each scene and kind, the pins compared, the largest growth and fall, and the 99.9th percentile of growth. A no-edit reroute has no change, so every pin off its rerouted nets is untouched. The full-size measurement is pending.
+The coupling noise bound (Coupling victims) is the largest growth of a pin's slew or capacitance, over every scene, at a pin whose net the no-edit reroute did not reroute. ``judge/coupling_noise.tcl START_EXPORT NOEDIT_EXPORT REROUTED_NETS`` compares the two exports' ``electrical_SCENE.tsv`` pin by pin and prints, for each scene and kind, the pins compared, the largest growth and fall, and the 99.9th percentile of growth. A no-edit reroute has no change, so every pin off its rerouted nets is untouched. ``make coupling-noise-small`` (and ``make coupling-noise`` at full size) exports the judge's no-edit layout as the tool exports its start and runs the script. On the reduced block (runs/linkctl_small-coupling-noise) the tool's round rerouted 141 nets, and the largest growth of both kinds was on one register-driven net that neither the net nor its driver's inputs were rerouted on, which is coupling alone. The defaults are those largest figures. The full-size measurement is pending, and one reroute of a small block is one sample.
 
 The runs are runs/linkctl_small-recover, runs/linkctl-trial and runs/linkctl-recover, and the figures come from ``tympanum-engine errors`` on their exports. Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor, where a margin decides whether a change is kept. The swap margin was raised from its first setting of 2 ps to cover both measurements. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so a low swap margin costs waves (the full-size run's first wave broke 99 checks and reverted 432 swaps) and not correctness. The route margins cover the present estimate's error near the floor in both runs, so they stand. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile, on checks far from their floor. The full-size run's first round (runs/linkctl-recover) merged three nets of 58 to 77 loads whose slew the estimate missed by about 150 ps, with late errors up to 65 ps downstream. Such removals are now refused (Constraints, Electrical). The noise band was raised from 2 ps to 3 ps, the largest late figure at the 99.9th percentile. At 2 ps the first full-size run (runs/linkctl-recover) fell back at its final check, because a lowrate output check of the forwarded clock, 810.8 ps short at the start and on no changed path, came out 2.02 ps worse after the reroute, and no swap can repair a clock path. That row was the forwarded clock's own arrival negated, which OpenSTA does not check, and the export no longer writes it.
 

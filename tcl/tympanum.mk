@@ -41,3 +41,25 @@ tcl-fixtures: engine tiny
 	  echo "step tcl-fixtures $$name: $$(( $$(date +%s) - t0 )) s, status $$status"; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; exit $$failed
+
+# COUPLING NOISE
+# The electrical entries of the no-edit layout against the start, at every pin
+# whose net the no-edit run did not reroute. The start's side is the tool's own
+# export E0, and the no-edit layout is exported the same way.
+COUPLING_NOISE_ROOT ?= build/coupling_noise
+
+define coupling_noise_block
+.PHONY: coupling-noise$(2)
+coupling-noise$(2): $(JUDGE_ROOT)/$(1)/noedit/layout/linked $(RECOVER_ROOT)/$(1)/rerouted_nets.txt
+	rm -rf $(COUPLING_NOISE_ROOT)/$(1) && mkdir -p $(COUPLING_NOISE_ROOT)/$(1)/flow
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath $(RECOVER_CONFIG_$(1))) NUM_CORES=$(RECOVER_CORES) $(RECOVER_FLOW_ARGS) \
+	    WORK_HOME=$(abspath $(COUPLING_NOISE_ROOT)/$(1)/flow) RUN_LOG_NAME_STEM=export run RUN_SCRIPT=$(abspath tcl/export_run.tcl) \
+	    EXPORT_ODB=$(abspath $(JUDGE_ROOT)/$(1)/noedit/layout/6_final.odb) EXPORT_MODES="$(RECOVER_MODES_$(1))" \
+	    EXPORT_THREADS=$(RECOVER_CORES) EXPORT_OUT=$(abspath $(COUPLING_NOISE_ROOT)/$(1)/noedit_export)
+	tclsh judge/coupling_noise.tcl $(RECOVER_ROOT)/$(1)/export_pass1_e0 $(COUPLING_NOISE_ROOT)/$(1)/noedit_export/export \
+	    $(RECOVER_ROOT)/$(1)/rerouted_nets.txt | tee $(COUPLING_NOISE_ROOT)/$(1)/coupling_noise.txt
+endef
+
+$(eval $(call coupling_noise_block,linkctl,))
+$(eval $(call coupling_noise_block,linkctl_small,-small))
