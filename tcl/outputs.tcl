@@ -75,13 +75,29 @@ proc tympanum::write_outputs {state reference result history} {
     }
   }
   lappend rows [list area_um2 - [format %.4f [standard_cell_area $reference]] [format %.4f [standard_cell_area [dict get $result export]]]]
+
+  # GROWTH KEPT WITHIN THE COUPLING NOISE BOUND
+  set grown [expr {[dict exists $result grown_kept] ? [dict get $result grown_kept] : {}}]
+  foreach scene [dict keys $start] {
+    foreach kind {slew cap} {
+      set largest 0.0
+      set pins 0
+      foreach entry $grown {
+        lassign $entry entry_scene pin entry_kind limit was value
+        if {$entry_scene ne $scene || $entry_kind ne $kind} continue
+        set largest [expr {max($largest, $value - $was)}]
+        incr pins
+      }
+      lappend rows [list ${kind}_growth_kept $scene 0.0000 [format %.4f $largest]] [list ${kind}_growth_pins $scene 0 $pins]
+    }
+  }
   set channel [open [file join $out figures.tsv] w]
   puts $channel [join {figure scene start result} \t]
   foreach row $rows {
     puts $channel [join $row \t]
   }
   close $channel
-  write_report $state $rows $changes $reverted $history [llength $left]
+  write_report $state $rows $changes $reverted $history [llength $left] $grown
 }
 
 proc tympanum::left_alone_rows {state history reverted changes} {
@@ -98,7 +114,7 @@ proc tympanum::left_alone_rows {state history reverted changes} {
     set inst [dict get $change inst]
     if {[dict exists $changed $inst] || [dict exists $seen $inst]} continue
     dict set seen $inst 1
-    set kind [expr {[string match "given up*" $reason] ? "given_up" : "reverted"}]
+    set kind [expr {[string match "given up*" $reason] ? "given_up" : ([string match "coupling:*" $reason] ? "coupling" : "reverted")}]
     lappend rows [list $inst [dict get $change from] $kind "[dict get $change kind] to [dict get $change to], $reason"]
   }
   set rows [lreverse $rows]
@@ -119,7 +135,7 @@ proc tympanum::left_alone_rows {state history reverted changes} {
   return $rows
 }
 
-proc tympanum::write_report {state rows changes reverted history left} {
+proc tympanum::write_report {state rows changes reverted history left {grown {}}} {
   set channel [open [file join [dict get $state out] report.txt] w]
   puts $channel "tympanum-pwr report"
   puts $channel ""
@@ -140,7 +156,9 @@ proc tympanum::write_report {state rows changes reverted history left} {
     puts $channel [format "  %-14s %6d" $kind $count]
   }
   set given_up [llength [lmap entry $reverted { expr {[string match "given up*" [lindex $entry 1]] ? 1 : [continue]} }]]
-  puts $channel [format "  %-14s %6d" reverted [expr {[llength $reverted] - $given_up}]]
+  set coupling [llength [lmap entry $reverted { expr {[string match "coupling:*" [lindex $entry 1]] ? 1 : [continue]} }]]
+  puts $channel [format "  %-14s %6d" reverted [expr {[llength $reverted] - $given_up - $coupling}]]
+  puts $channel [format "  %-14s %6d" coupling $coupling]
   puts $channel [format "  %-14s %6d" given_up $given_up]
   puts $channel [format "  %-14s %6d" left_alone $left]
   puts $channel ""
@@ -149,11 +167,47 @@ proc tympanum::write_report {state rows changes reverted history left} {
     foreach round [dict get $entry rounds rounds] {
       set outcome [expr {[dict get $round kept] ? "kept, [dict get $round unexplained] checks left to the swap round" : "not kept, [dict get $round unexplained] checks unexplained"}]
       puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round noise] within the noise band, [dict get $round electrical] electrical, [dict get $round blamed] changes blamed, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved, $outcome"
+      if {[dict exists $round victims_coupling]} {
+        puts $channel "  [dict get $round name] victims: [dict get $round grown_kept] noise, [dict get $round victims_swap] swap, [dict get $round victims_coupling] coupling; [dict get $round held] victim nets held, [dict get $round coupling_reverted] changes reverted for coupling"
+      }
     }
     puts $channel "  pass [dict get $entry pass] swap waves: [dict get $entry swaps waves]"
     if {[dict exists $entry swaps given_up]} {
       puts $channel "  pass [dict get $entry pass] gave up its checkpoint and chose the swaps again on the start, because the checkpoint fails the final check on a path with no swap: [dict get $entry swaps given_up]"
     }
+  }
+
+  # VICTIMS
+  set victims {}
+  foreach entry $history {
+    if {[dict exists $entry rounds victims]} { lappend victims {*}[dict get $entry rounds victims] }
+  }
+  puts $channel ""
+  puts $channel "coupling victims (round, scene, pin, kind, start, value, class, reason, aggressors)"
+  if {![llength $victims]} {
+    puts $channel "  none"
+  }
+  foreach victim $victims {
+    set check [dict get $victim check]
+    if {[dict get $victim class] eq "noise"} {
+      lassign $check scene pin kind limit was value
+    } else {
+      lassign $check scene pin kind el rf tag was value
+      if {![electrical_check $check]} { set kind "$kind $el $rf $tag" }
+    }
+    set aggressors [dict get $victim aggressors]
+    puts $channel [format "  %-16s %-14s %-40s %-22s %10.4f %10.4f %-9s %-18s %s" [dict get $victim round] $scene $pin $kind $was $value \
+      [dict get $victim class] [dict get $victim reason] [expr {[llength $aggressors] ? [join $aggressors ,] : "-"}]]
+  }
+  puts $channel ""
+  puts $channel "growth kept within the coupling noise bound (scene, pin, kind, limit, start, result, growth, bound)"
+  if {![llength $grown]} {
+    puts $channel "  none"
+  }
+  foreach entry $grown {
+    lassign $entry scene pin kind limit was value
+    puts $channel [format "  %-14s %-40s %-6s %10.4f %10.4f %10.4f %8.4f %8.4f" $scene $pin $kind $limit $was $value \
+      [expr {$value - $was}] [coupling_bound $state $kind]]
   }
   puts $channel ""
   puts $channel "step wall times"

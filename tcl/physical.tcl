@@ -331,15 +331,21 @@ proc tympanum::set_wire_type {net type} {
 # ripping it up, and its shapes are copied onto one special net. The router
 # keeps no spacing to a FIXED wire of a regular net, but it takes the special
 # net's shapes as fixed metal, like the supply rails, and keeps its spacing to
-# them. Returns the special net and each held net's wire data, by name.
-proc tympanum::hold_wires {names} {
+# them. The nets in widen also get their spacing shapes on it. Returns the
+# special net, each held net's wire data by name, and the number of spacing
+# shapes.
+proc tympanum::hold_wires {names {widen {}}} {
   set block [ord::get_db_block]
   if {[$block findNet tympanum_held_wires] ne "NULL"} {
     fail "the block already has a net named tympanum_held_wires"
   }
+  set spacing [expr {[dict size $widen] ? [spacing_shapes $widen] : {}}]
   set shadow [odb::dbNet_create $block tympanum_held_wires]
   $shadow setSpecial
   set special [odb::dbSWire_create $shadow ROUTED]
+  foreach shape $spacing {
+    odb::dbSBox_create $special {*}$shape COREWIRE
+  }
   set path [odb::new_dbWirePath]
   set piece [odb::new_dbWirePathShape]
   set held {}
@@ -365,7 +371,156 @@ proc tympanum::hold_wires {names} {
   }
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $piece
-  dict create shadow $shadow wires $held
+  dict create shadow $shadow wires $held spacing [llength $spacing]
+}
+
+# VICTIM SPACING
+# A coupling victim's wires on M2 and above are widened on the special net by
+# one track pitch of their layer on every side, so that no rerouted wire comes
+# within a free track of them. The widening is cut back from every other net's
+# wire and every pin on the layer, with the layer's spacing around them, so
+# that no wire that stays in place is overlapped and ripped up, and no pin
+# loses its access. M1 is never widened, because the cells' pins are there.
+proc tympanum::wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia]} {
+        lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $piece
+  return $rects
+}
+
+proc tympanum::subtract_box {boxes cut} {
+  lassign $cut c0 d0 c1 d1
+  set result {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$c0 >= $x1 || $c1 <= $x0 || $d0 >= $y1 || $d1 <= $y0} {
+      lappend result $box
+      continue
+    }
+    if {$d0 > $y0} { lappend result [list $x0 $y0 $x1 $d0] }
+    if {$d1 < $y1} { lappend result [list $x0 $d1 $x1 $y1] }
+    set low [expr {max($y0, $d0)}]
+    set high [expr {min($y1, $d1)}]
+    if {$c0 > $x0} { lappend result [list $x0 $low $c0 $high] }
+    if {$c1 < $x1} { lappend result [list $c1 $low $x1 $high] }
+  }
+  return $result
+}
+
+proc tympanum::boxes_meet {a b} {
+  lassign $a x0 y0 x1 y1
+  lassign $b c0 d0 c1 d1
+  expr {$c0 < $x1 && $c1 > $x0 && $d0 < $y1 && $d1 > $y0}
+}
+
+# Returns {layer x0 y0 x1 y1} for each spacing shape of the named nets.
+proc tympanum::spacing_shapes {names} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set victims {}
+  set rects {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![signal_net $net]} continue
+    dict set victims [$net getName] 1
+    foreach rect [wire_rects $net] {
+      if {[[lindex $rect 0] getRoutingLevel] >= 2} { lappend rects $rect }
+    }
+  }
+  if {![llength $rects]} {
+    return {}
+  }
+
+  # Widened boxes and the region around them
+  set widened {}
+  set region ""
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    set pitch [$layer getPitch]
+    set box [list [expr {max([$die xMin], $x0 - $pitch)}] [expr {max([$die yMin], $y0 - $pitch)}] \
+      [expr {min([$die xMax], $x1 + $pitch)}] [expr {min([$die yMax], $y1 + $pitch)}]]
+    dict lappend widened [$layer getName] $box
+    lassign $box a0 b0 a1 b1
+    if {$region eq ""} {
+      set region $box
+    } else {
+      lassign $region r0 s0 r1 s1
+      set region [list [expr {min($r0, $a0)}] [expr {min($s0, $b0)}] [expr {max($r1, $a1)}] [expr {max($s1, $b1)}]]
+    }
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  lassign $region r0 s0 r1 s1
+  set reach [list [expr {$r0 - $margin}] [expr {$s0 - $margin}] [expr {$r1 + $margin}] [expr {$s1 + $margin}]]
+
+  # Other nets' wires, pins and macros in the region, by layer
+  set blockers {}
+  foreach net [$block getNets] {
+    if {![signal_net $net] || [dict exists $victims [$net getName]] || [$net getWire] eq "NULL"} continue
+    set terms [$net getTermBBox]
+    if {![boxes_meet $reach [list [$terms xMin] [$terms yMin] [$terms xMax] [$terms yMax]]]} continue
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      if {![dict exists $widened [$layer getName]]} continue
+      dict lappend blockers [$layer getName] [list $x0 $y0 $x1 $y1]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set outline [$inst getBBox]
+    set box [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    if {![boxes_meet $reach $box]} continue
+    if {[[$inst getMaster] isBlock]} {
+      dict for {layer -} $widened { dict lappend blockers $layer $box }
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [dict exists $victims [[$term getNet] getName]]} continue
+      if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [$term getBBox]
+      dict for {layer -} $widened {
+        if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] == 2} {
+          dict lappend blockers $layer [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        }
+      }
+    }
+  }
+
+  set shapes {}
+  dict for {name boxes} $widened {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set gap [$layer getSpacing]
+    set width [$layer getWidth]
+    set pieces $boxes
+    if {[dict exists $blockers $name]} {
+      foreach blocker [dict get $blockers $name] {
+        lassign $blocker x0 y0 x1 y1
+        set pieces [subtract_box $pieces [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]]
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$x1 - $x0 >= $width && $y1 - $y0 >= $width} {
+        lappend shapes [list $layer {*}$piece]
+      }
+    }
+  }
+  return $shapes
 }
 
 # Returns the held nets whose wire came back different.
@@ -674,7 +829,7 @@ proc tympanum::marker_changes {markers changes start_nets} {
 }
 
 # ROUTED ROUND
-proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_nets {}}} {
+proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_nets {}} {victim_nets {}}} {
   set block [ord::get_db_block]
   routing_setup $platform_dir
 
@@ -770,7 +925,19 @@ proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_
   timed "global route" {
     tee -file [file join $folder global_route.log] -quiet [list global_route -end_incremental]
   }
-  set held_wires [hold_wires $clock_nets]
+  # Victims of the last round are held too, with their spacing, unless this round reroutes them.
+  set victims {}
+  set held_names $clock_nets
+  foreach name $victim_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL" || [dict exists $changed [$net getName]] || [dict exists $clock_nets [string map {\\ {}} [$net getName]]]} continue
+    dict set victims [$net getName] 1
+    dict set held_names [string map {\\ {}} [$net getName]] 1
+  }
+  set held_wires [hold_wires $held_names $victims]
   set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] } } outcome options]
   set rewired [release_wires $held_wires]
   if {$status} {
@@ -799,7 +966,8 @@ proc tympanum::run_round {folder changes clock_nets platform_dir threads {extra_
   write_file [file join $folder route.txt] [dict create changed_nets [llength $rerouted] rerouted_nets $routed \
     markers $markers open [llength $open] open_examples [lrange $open 0 4] retries $retries \
     placement_ok [expr {[string first "violation" $placement] < 0}] \
-    held_clock_nets [dict size [dict get $held_wires wires]] rewired_clock_nets [llength $rewired] rewired_examples [lrange $rewired 0 4]]
+    held_clock_nets [dict size [dict get $held_wires wires]] rewired_clock_nets [llength $rewired] rewired_examples [lrange $rewired 0 4] \
+    held_victims [dict size $victims] spacing_shapes [dict get $held_wires spacing]]
 }
 
 # The block's database, DEF and Verilog, and what became of each change.
@@ -876,15 +1044,17 @@ proc tympanum::stream_gds {folder platform_dir} {
 # ROUND ORCHESTRATION
 # A round runs in a process of its own from the start database, so that a
 # failed round leaves nothing behind and the start stays the fallback.
-proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}} {
+proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""} {victim_nets {}}} {
   set folder [file join [dict get $state out] $name]
   file mkdir $folder
   write_file [file join $folder changes.list] $changes
   write_file [file join $folder clock_nets.txt] [join [dict keys $clock_nets] \n]
+  write_file [file join $folder victim_nets.txt] [join $victim_nets \n]
   set slow [first_corner $state slow]
   set job [dict create name route kind round odb [dict get $start odb] liberty [corner_files $state $slow] \
     changes [file join $folder changes.list] folder $folder platform_dir [dict get $state platform_dir] \
-    clock_nets [file join $folder clock_nets.txt] threads [dict get $state threads] extra_nets $extra_nets]
+    clock_nets [file join $folder clock_nets.txt] threads [dict get $state threads] extra_nets $extra_nets \
+    victim_nets [file join $folder victim_nets.txt]]
   timed "$name edit and route" {
     run_workers [file join [dict get $state work] workers $name] [list $job] 1
   }
@@ -897,11 +1067,11 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
   set clean [expr {[dict get $route markers] == 0 && [dict get $route open] == 0 && [dict get $route placement_ok]
                    && [dict get $route rerouted_nets] == [dict get $route changed_nets] && [dict get $route rewired_clock_nets] == 0
                    && [dict get $route new_markers] == 0}]
-  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d open nets, %d of %d held clock nets rewired" $name \
+  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d open nets, %d of %d held nets rewired, %d victims held with %d spacing shapes" $name \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] applied]] \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] not_applied]] \
     [dict get $route rerouted_nets] [dict get $route changed_nets] [dict get $route markers] [dict get $route new_markers] [dict get $route open] \
-    [dict get $route rewired_clock_nets] [dict get $route held_clock_nets]]
+    [dict get $route rewired_clock_nets] [dict get $route held_clock_nets] [dict get $route held_victims] [dict get $route spacing_shapes]]
   foreach marker [lrange $new_markers 0 4] {
     say "$name: new [marker_text $marker]"
   }
@@ -1006,7 +1176,10 @@ proc tympanum::def_nets {path} {
 
 # A setup check breaks when it met at the start and fails now, or failed and
 # is worse by more than the noise band. A hold check breaks below the lesser
-# of its start slack and zero.
+# of its start slack and zero. A pin over its limit breaks when it was within
+# it at the start or grew by more than the coupling noise bound. Growth within
+# the bound is set apart as grown, to be traced: it stands only where no
+# change lies on the pin.
 proc tympanum::compare_with_start {state start_export new_export start_def new_def} {
   set noise [dict get $state noise]
   set start_names [pin_names $start_export]
@@ -1016,6 +1189,7 @@ proc tympanum::compare_with_start {state start_export new_export start_def new_d
   set broken {}
   set figures {}
   set electrical {}
+  set grown {}
   set arrivals {}
   foreach scene [dict keys $start_figures] {
     set before [load_checks $start_export $scene $start_names]
@@ -1049,10 +1223,10 @@ proc tympanum::compare_with_start {state start_export new_export start_def new_d
       if {[dict exists $limits_before $key]} {
         set was [lindex [dict get $limits_before $key] 1]
       }
-      # A pin over its limit at the start may move by coupling when a neighbour is rerouted, as a check's slack may,
-      # so an existing violation breaks the round only when it grows by more than 1% of its limit.
-      if {$was <= $limit || $value > $was + max(0.01, 0.01 * $limit)} {
+      if {$was <= $limit || $value > $was + max(0.01, [coupling_bound $state [lindex $key 1]])} {
         lappend electrical [list $scene {*}$key $limit $was $value]
+      } elseif {$value > $was + 0.01} {
+        lappend grown [list $scene {*}$key $limit $was $value]
       }
     }
     set arrivals_before [clock_arrivals $start_export $scene $start_names]
@@ -1075,7 +1249,7 @@ proc tympanum::compare_with_start {state start_export new_export start_def new_d
       lappend clock_wiring [dict get $row name]
     }
   }
-  dict create broken $broken figures $figures electrical $electrical arrivals $arrivals \
+  dict create broken $broken figures $figures electrical $electrical grown $grown arrivals $arrivals \
     differing $differing clock_wiring $clock_wiring \
     area_start [standard_cell_area $start_export] area [standard_cell_area $new_export]
 }

@@ -1,5 +1,5 @@
 # ENGINE
-proc tympanum::run_engine {state phase export out {reference ""} {obligations ""}} {
+proc tympanum::run_engine {state phase export out {reference ""} {obligations ""} args} {
   set engine [dict get $state engine]
   if {$engine eq "" || ![file executable $engine]} {
     fail "tympanum-engine is not found: build it with make engine, or give -engine"
@@ -13,6 +13,7 @@ proc tympanum::run_engine {state phase export out {reference ""} {obligations ""
   if {$obligations ne ""} {
     lappend arguments --obligations $obligations
   }
+  lappend arguments {*}$args
   set log [file join [dict get $state work] engine_[file tail $out].log]
   set status [catch {exec $engine {*}$arguments >& $log} message options]
   set text [read_file $log]
@@ -58,33 +59,29 @@ proc tympanum::table_read_any {path} {
   return $rows
 }
 
-# Only timing checks go to the swap round. A limit that the reroute moved
-# with no change on the pin's nets cannot be repaired by a swap, and the final
-# check still compares every limit with the start.
-proc tympanum::write_obligations {path obligations} {
-  set lines {}
-  foreach check $obligations {
-    lassign $check scene pin kind el rf tag
-    if {$kind in {slew cap fanout}} continue
-    lappend lines [join [list $scene $pin $kind $tag] \t]
-  }
-  write_file $path [join [lsort -unique $lines] \n]
-}
-
 # PHYSICAL ROUNDS
 # Every round starts from the start database with the changes still kept. A
 # clean round becomes the checkpoint; otherwise the changes on broken paths
-# are reverted and the next round reroutes.
+# are reverted and the next round reroutes. The victims of a round, checks and
+# limits that got worse with no change on them, are sorted right after it. The
+# engine's repair prediction leaves some to the swap round; the others have
+# their wires held at a track's distance in the next round, and where that
+# fails the changes that rewired their aggressors are reverted.
 proc tympanum::physical_rounds {state start changes clock_nets pass} {
   set checkpoint $start
   set kept $changes
   set reverted {}
   set obligations {}
   set rounds {}
+  set victims {}
+  set held {}
   set start_nets [instance_net_names [dict get $start export]]
-  for {set round 1} {$round <= [dict get $state rounds] && [llength $kept]} {incr round} {
+  set limit [dict get $state rounds]
+  set left_coupling {}
+  for {set round 1} {$round <= $limit && [llength $kept]} {incr round} {
     set name pass${pass}_round$round
-    set result [routed_round $state $name $start $kept $clock_nets]
+    set held_nets [lsort -unique [concat {*}[dict values $held]]]
+    set result [routed_round $state $name $start $kept $clock_nets "" $held_nets]
     set applied {}
     foreach entry [dict get $result applied] {
       if {[dict get $entry status] eq "applied"} {
@@ -93,45 +90,106 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
         lappend reverted [list $entry "not applied: [dict get $entry detail]"]
       }
     }
+    if {[dict exists $state round_hook] && [dict get $state round_hook] ne ""} {
+      {*}[dict get $state round_hook] $name [dict get $result export]
+    }
     set comparison [timed "$name comparison" {
       compare_checks $state [dict get $start export] [dict get $result export] [dict get $start def] [dict get $result def]
     }]
     set spefs [export_spefs $state [dict get $result export]]
     set traced [concat [dict get $comparison broken] [dict get $comparison banded]]
     set paths [timed "$name tracing" { trace_paths $state trace_$name [dict get $result odb] $spefs $traced }]
-    foreach entry [dict get $comparison electrical] {
-      lassign $entry scene pin kind limit was value
-      set inst [file dirname $pin]
-      set nets [expr {[dict exists $start_nets $inst] ? [dict get $start_nets $inst] : {}}]
-      lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
-    }
+    set objects [pin_objects [dict get $result export]]
+    lappend paths {*}[electrical_paths [dict get $comparison electrical] $objects $state]
     lassign [attribute $paths $applied $start_nets] blamed unexplained
     lassign [settle_band $comparison $unexplained] unexplained noise figures
+    lassign [settle_growth [dict get $comparison grown] $objects [list [list $applied $start_nets]]] grown_blamed - grown_kept
+    dict for {order checks} $grown_blamed {
+      foreach check $checks { dict lappend blamed $order $check }
+    }
     set marked [marker_changes [dict get $result markers] $applied $start_nets]
-    set kept_round [expr {[dict get $result clean] && ![dict size $blamed]}]
+
+    # SORTING
+    set sorted {}
+    if {[llength $unexplained]} {
+      set sorted [sort_victims $state $name [dict get $result export] [dict get $start export] $unexplained]
+    }
+    set swap_victims {}
+    set coupling {}
+    foreach victim $sorted {
+      if {[dict get $victim class] eq "swap"} {
+        lappend swap_victims [dict get $victim check]
+      } else {
+        lappend coupling $victim
+      }
+    }
+
+    # AGGRESSORS
+    # A victim held before has had its spacing. In the last round that -rounds
+    # allows there is no later round to hold it in, so its aggressors go at once.
+    set coupling_reverts {}
+    if {[llength $coupling]} {
+      set rerouted [lsearch -all -inline -not [split [read_file [file join [dict get $result folder] rerouted_nets.txt]] \n] {}]
+      set wires {}
+      foreach victim $coupling {
+        set check [dict get $victim check]
+        dict set wires [victim_key $check] [victim_nets $check $paths $objects $rerouted $clock_nets]
+      }
+      set aggressors [timed "$name aggressors" { find_aggressors [dict get $start def] [dict get $result def] $wires $rerouted }]
+      set last [expr {$round >= [dict get $state rounds]}]
+      set coupling [lmap victim $coupling {
+        set key [victim_key [dict get $victim check]]
+        dict set victim nets [dict get $wires $key]
+        dict set victim aggressors [dict get $aggressors $key]
+        if {[dict exists $held $key] || $last} {
+          foreach order [changes_on_nets $applied [dict get $aggressors $key] $start_nets] {
+            if {![dict exists $coupling_reverts $order] && ![dict exists $blamed $order] && ![dict exists $marked $order]} {
+              dict set coupling_reverts $order "coupling: victim [victim_text [dict get $victim check]]"
+            }
+          }
+        }
+        if {[llength [dict get $wires $key]]} {
+          dict set held $key [dict get $wires $key]
+        }
+        set victim
+      }]
+    }
+    foreach victim [concat [lmap check $swap_victims { dict create check $check class swap reason - aggressors {} }] $coupling] {
+      lappend victims [dict merge $victim [dict create round $name]]
+    }
+    foreach entry $grown_kept {
+      lappend victims [dict create round $name check $entry class noise reason - aggressors {}]
+    }
+
+    set kept_round [expr {[dict get $result clean] && ![dict size $blamed] && ![llength $coupling]}]
     set entry [dict create name $name kept $kept_round clean [dict get $result clean] route [dict get $result route] \
       broken [expr {[llength $traced] - [llength $noise]}] noise [llength $noise] figures [llength $figures] \
       electrical [llength [dict get $comparison electrical]] \
       blamed [dict size $blamed] unexplained [llength $unexplained] clock_wiring [llength [dict get $comparison clock_wiring]] \
       clock_arrivals [llength [dict get $comparison arrivals]] area_start [dict get $comparison area_start] \
-      area [dict get $comparison area]]
+      area [dict get $comparison area] grown_kept [llength $grown_kept] victims_swap [llength $swap_victims] \
+      victims_coupling [llength $coupling] held [llength $held_nets] coupling_reverted [dict size $coupling_reverts]]
     lappend rounds $entry
-    say "$name: [dict get $entry broken] broken checks, [dict get $entry electrical] electrical, [dict size $blamed] changes to revert, [llength $unexplained] checks left to the swap round"
+    say "$name: [dict get $entry broken] broken checks, [dict get $entry electrical] electrical, [llength $grown_kept] grown within the coupling noise bound, [dict size $blamed] changes to revert, victims: [llength $swap_victims] to the swap round, [llength $coupling] to the coupling fix, [dict size $coupling_reverts] changes reverted for coupling"
 
     if {$kept_round} {
       set checkpoint [dict create odb [dict get $result odb] def [dict get $result def] export [dict get $result export] \
         folder [dict get $result folder] applied $applied rerouted [file join [dict get $result folder] rerouted_nets.txt]]
-      set obligations $unexplained
+      set obligations $swap_victims
       set kept {}
+      set left_coupling {}
       break
     }
     set next {}
     foreach change $applied {
-      if {[dict exists $marked [dict get $change order]]} {
-        lappend reverted [list $change "reverted: [dict get $marked [dict get $change order]]"]
-      } elseif {[dict exists $blamed [dict get $change order]]} {
-        set check [lindex [dict get $blamed [dict get $change order]] 0]
+      set order [dict get $change order]
+      if {[dict exists $marked $order]} {
+        lappend reverted [list $change "reverted: [dict get $marked $order]"]
+      } elseif {[dict exists $blamed $order]} {
+        set check [lindex [dict get $blamed $order] 0]
         lappend reverted [list $change "reverted: [lindex $check 2] at [lindex $check 1] in [lindex $check 0]"]
+      } elseif {[dict exists $coupling_reverts $order]} {
+        lappend reverted [list $change [dict get $coupling_reverts $order]]
       } else {
         lappend next $change
       }
@@ -144,13 +202,22 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
       set next {}
     }
     set kept $next
-  }
-  if {[llength $kept]} {
-    foreach change $kept {
-      lappend reverted [list $change "reverted: no clean round within [dict get $state rounds] rounds"]
+    set left_coupling [lindex $coupling 0]
+    # One more round, once, for the coupling fix of the last round's victims.
+    if {$round == $limit && $limit == [dict get $state rounds] && [llength $coupling]} {
+      incr limit
     }
   }
-  dict create checkpoint $checkpoint reverted $reverted obligations $obligations rounds $rounds
+  if {[llength $kept]} {
+    set reason "reverted: no clean round within $limit rounds"
+    if {$left_coupling ne ""} {
+      set reason "given up: coupling victim [victim_text [dict get $left_coupling check]] ([dict get $left_coupling reason]) after [dict get [lindex $rounds end] name]"
+    }
+    foreach change $kept {
+      lappend reverted [list $change $reason]
+    }
+  }
+  dict create checkpoint $checkpoint reverted $reverted obligations $obligations rounds $rounds victims $victims
 }
 
 proc tympanum::export_spefs {state folder} {

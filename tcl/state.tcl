@@ -6,7 +6,7 @@ proc tympanum::option_spec {} {
     {-rcx_rules value ""} {-activity value ""} {-activity_scope value ""}
     {-dont_use value "default"} {-dont_touch value ""} {-threads value 8} {-passes value 1} {-rounds value 2}
     {-swap_margin value 6.5} {-route_margin_setup value 10} {-route_margin_hold value 5} {-noise value 3}
-    {-electrical_margin value 0.10} {-platform_dir value ""} {-out value ""} {-engine value ""}
+    {-electrical_margin value 0.10} {-coupling_slew value 3.54} {-coupling_cap value 0.32} {-platform_dir value ""} {-out value ""} {-engine value ""}
     {-changes value ""} {-nets value ""} {-reference value ""}
   }
 }
@@ -56,9 +56,14 @@ proc tympanum::start_state {command arguments} {
       fail "$command: $number needs a positive whole number"
     }
   }
-  foreach number {-swap_margin -route_margin_setup -route_margin_hold -noise -electrical_margin} {
+  foreach number {-swap_margin -route_margin_setup -route_margin_hold -noise -electrical_margin -coupling_slew -coupling_cap} {
     if {![string is double -strict [dict get $options $number]]} {
       fail "$command: $number needs a number"
+    }
+  }
+  foreach number {-coupling_slew -coupling_cap} {
+    if {[dict get $options $number] < 0} {
+      fail "$command: $number may not be negative"
     }
   }
 
@@ -81,7 +86,9 @@ proc tympanum::start_state {command arguments} {
     threads [dict get $options -threads] passes [dict get $options -passes] rounds [dict get $options -rounds] \
     swap_margin [dict get $options -swap_margin] route_margin_setup [dict get $options -route_margin_setup] \
     route_margin_hold [dict get $options -route_margin_hold] noise [dict get $options -noise] \
-    electrical_margin [dict get $options -electrical_margin] engine [find_engine [dict get $options -engine]] \
+    electrical_margin [dict get $options -electrical_margin] \
+    coupling_slew [dict get $options -coupling_slew] coupling_cap [dict get $options -coupling_cap] \
+    round_hook [expr {[info exists ::tympanum::round_hook] ? $::tympanum::round_hook : {}}] engine [find_engine [dict get $options -engine]] \
     changes [dict get $options -changes] nets [dict get $options -nets] reference [dict get $options -reference]]
   if {[dict get $state verilog] ne ""} {
     dict set state verilog [file normalize [dict get $state verilog]]
@@ -166,4 +173,20 @@ proc tympanum::report_only {state message} {
     puts $channel [format "  %-28s %8.1f s" {*}$entry]
   }
   close $channel
+}
+
+# The growth that coupling may add to an existing violation, by kind. A state
+# built by hand takes the options' defaults.
+proc tympanum::coupling_bound {state kind} {
+  if {$kind ni {slew cap}} {
+    return 0.0
+  }
+  if {[dict exists $state coupling_$kind]} {
+    return [dict get $state coupling_$kind]
+  }
+  foreach entry [option_spec] {
+    if {[lindex $entry 0] eq "-coupling_$kind"} {
+      return [lindex $entry 2]
+    }
+  }
 }

@@ -34,24 +34,38 @@ proc tympanum::swap_state {state name odb changes spefs reference start_def cloc
   set paths [timed "$name tracing" { trace_paths $state trace_$name [file join $folder block.odb] $spefs $traced }]
   # Nets as the swapped block has them: a removal upstream has moved some cells onto the driver's net.
   set start_nets [instance_net_names $export]
-  foreach entry [dict get $comparison electrical] {
-    lassign $entry scene pin kind limit was value
-    set inst [file dirname $pin]
-    set nets [expr {[dict exists $start_nets $inst] ? [dict get $start_nets $inst] : {}}]
-    lappend paths [list [list $scene $pin $kind late - -] [list $inst] $nets]
-  }
   set physical_nets {}
-  if {[llength [dict get $comparison banded]] && [llength $physical]} {
+  if {([llength [dict get $comparison banded]] || [llength [dict get $comparison grown]]) && [llength $physical]} {
     set physical_nets [instance_net_names $reference]
   }
   lassign [settle_swaps $comparison $paths $used $start_nets $physical $physical_nets] blamed unexplained noise figures
+
+  # ELECTRICAL ENTRIES
+  # A Vt lowering never raises a slew or a load, so the repairs are not blamed
+  # for a limit; an entry with only a repair on it fails on no swap's path.
+  set objects [pin_objects $export]
+  set raises [lmap change $used { expr {[dict get $change kind] eq "vt_lower" ? [continue] : $change} }]
+  lassign [attribute [electrical_paths [dict get $comparison electrical] $objects $state] $raises $start_nets] on_swaps off_swaps
+  dict for {order checks} $on_swaps {
+    foreach check $checks { dict lappend blamed $order $check }
+  }
+  lappend unexplained {*}$off_swaps
+  lassign [settle_growth [dict get $comparison grown] $objects [list [list $used $start_nets] [list $physical $physical_nets]]] \
+    grown_blamed grown_touched grown_kept
+  dict for {order checks} $grown_blamed {
+    foreach check $checks { dict lappend blamed $order $check }
+  }
+  lappend unexplained {*}$grown_touched
+
   set broken [expr {[llength $traced] - [llength $noise]}]
   set area_ok [expr {[dict get $comparison area] <= [dict get $comparison area_start] + 1e-6}]
-  say "$name: $broken broken checks, [llength $noise] within the noise band off every changed path, [llength [dict get $comparison electrical]] electrical, [dict size $blamed] swaps on their paths, [llength $unexplained] unexplained"
+  say "$name: $broken broken checks, [llength $noise] within the noise band off every changed path, [llength [dict get $comparison electrical]] electrical, [llength $grown_kept] grown within the coupling noise bound, [dict size $blamed] swaps on their paths, [llength $unexplained] unexplained"
   dict set comparison figures $figures
   dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
     export $export applied $applied used $used blamed $blamed unexplained $unexplained comparison $comparison \
-    clean [expr {!$broken && ![llength [dict get $comparison electrical]] && ![llength $figures] && $area_ok}]
+    grown_kept $grown_kept \
+    clean [expr {!$broken && ![llength [dict get $comparison electrical]] && ![dict size $grown_blamed] && ![llength $grown_touched]
+                 && ![llength $figures] && $area_ok}]
 }
 
 # Attributes the traced checks to the swaps. A banded check with no swap on
@@ -73,9 +87,9 @@ proc tympanum::settle_swaps {comparison paths swaps swap_nets physical physical_
 # What fails a final state on no swap's path, for the report.
 proc tympanum::failing_check {final} {
   foreach check [dict get $final unexplained] {
-    lassign $check scene pin kind el rf tag was slack
-    if {$was eq ""} {
-      return "$kind limit at $pin in $scene"
+    lassign $check scene pin kind el rf tag was slack limit
+    if {[electrical_check $check]} {
+      return [format "%s limit at %s in %s, %.4f against %.4f (%.4f at the start)" $kind $pin $scene $slack $limit $was]
     }
     return [format "%s at %s in %s, tag %s, %.2f ps against %.2f ps at the start" $kind $pin $scene $tag $slack $was]
   }

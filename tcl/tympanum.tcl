@@ -1,7 +1,7 @@
 namespace eval tympanum {
   variable root [file dirname [file normalize [info script]]]
 }
-foreach part {util timing design state check export physical swap outputs changes recover} {
+foreach part {util timing design state check export physical victims swap outputs changes recover} {
   source [file join $tympanum::root $part.tcl]
 }
 package provide tympanum 1.0

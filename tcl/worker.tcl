@@ -148,7 +148,11 @@ proc run_job {} {
       if {[job extra_nets] ne ""} {
         set extra [lsearch -all -inline -not [split [tympanum::read_file [job extra_nets]] \n] {}]
       }
-      tympanum::run_round [job folder] [tympanum::read_file [job changes]] $clock_nets [job platform_dir] [job threads 1] $extra
+      set victims {}
+      if {[job victim_nets] ne ""} {
+        set victims [lsearch -all -inline -not [split [tympanum::read_file [job victim_nets]] \n] {}]
+      }
+      tympanum::run_round [job folder] [tympanum::read_file [job changes]] $clock_nets [job platform_dir] [job threads 1] $extra $victims
       tympanum::timed gds { tympanum::stream_gds [job folder] [job platform_dir] }
       finish
     }

@@ -72,3 +72,34 @@ proc finish_test {} {
   puts "$test_name: passed"
   exit 0
 }
+
+# Sets a pin's value in an export's electrical table and the table's sum in
+# the manifest, as a victim planted after a routed round.
+proc plant_electrical {folder scene pin kind value} {
+  set names [tympanum::pin_names $folder]
+  set ids {}
+  dict for {id name} $names { dict set ids $name $id }
+  if {![dict exists $ids $pin]} { error "plant_electrical: $folder has no pin $pin" }
+  set path [file join $folder electrical_$scene.tsv]
+  set lines [split [string trimright [tympanum::read_file $path] \n] \n]
+  set found 0
+  for {set i 2} {$i < [llength $lines]} {incr i} {
+    set row [split [lindex $lines $i] \t]
+    if {[lindex $row 0] eq [dict get $ids $pin] && [lindex $row 1] eq $kind} {
+      lset lines $i [join [lreplace $row 3 3 $value] \t]
+      set found 1
+    }
+  }
+  if {!$found} { error "plant_electrical: $path has no $kind entry for $pin" }
+  tympanum::write_file $path "[join $lines \n]\n"
+  set manifest [file join $folder manifest.tsv]
+  set rows [split [string trimright [tympanum::read_file $manifest] \n] \n]
+  set rows [lmap line $rows {
+    set row [split $line \t]
+    if {[lindex $row 0] eq "file" && [lindex $row 1] eq "electrical_$scene.tsv"} {
+      set line [join [list file electrical_$scene.tsv [tympanum::sha256 $path]] \t]
+    }
+    set line
+  }]
+  tympanum::write_file $manifest "[join $rows \n]\n"
+}
