@@ -132,7 +132,7 @@ Every command of the package takes the options below. ``-odb``, ``-platform_dir`
      - passes over the block. A second starts only when the first saved more than 2% of the start's leakage. Two passes have run on the tiny test block only (tcl/tests/passes.tcl), never on a test block of the specification's size.
    * - ``-rounds N``
      - 2
-     - routed rounds in a pass at most. A round that is not kept reverts the changes that broke checks and routes again.
+     - routed rounds in a pass at most. A round that is not kept reverts the changes that broke checks and routes again. One more round may follow, once, for the coupling fix of the last round's victims.
    * - ``-swap_margin PS``
      - 6.5
      - slack that a swap must leave above each check's floor, for the engine's error against OpenSTA
@@ -145,6 +145,9 @@ Every command of the package takes the options below. ``-odb``, ``-platform_dir`
    * - ``-noise PS``
      - 3
      - how far a setup check that failed at the start may fall after a reroute where no change lies on its path. A scene's WNS and TNS may fall only by what such untouched checks lost, and never by more than this band. A check with a swap or a physical change on its path gets no band.
+   * - ``-coupling_slew PS``, ``-coupling_cap FF``
+     - 3.54, 0.32
+     - how far a pin already over its slew or capacitance limit at the start may grow where no change lies on its instance, net or driver. The defaults are the largest growth that a no-edit reroute of the reduced linkctl gave (tool specification, Margins).
    * - ``-rcx_rules FILE``
      - the platform's
      - OpenRCX rules used where no SPEF is given, and for every extraction after a change
@@ -251,10 +254,13 @@ The output folder holds the result and the records of the run.
 
     pass1_round1: clean route 1, 0 broken checks, 0 within the noise band, 0 electrical, 0 changes blamed,
       0 clock nets rewired, 0 clock arrivals moved, kept, 0 checks left to the swap round
+    pass1_round1 victims: 0 noise, 1 swap, 0 coupling; 0 victim nets held, 0 changes reverted for coupling
 
-A round is kept when its route is clean and no broken check is traced to one of its changes. A clean route has no open net, no marker of the router's own, and no marker of the router's rule check over the rerouted nets and changed cells that the start does not have at the same place. Clock arrivals that moved by more than 1 ps are reported and do not refuse a round, because each check on those clocks is still compared. The checks left to the swap round are the obligations that it repairs first. The last lines give each step's wall time.
+A round is kept when its route is clean and no broken check is traced to one of its changes. A clean route has no open net, no marker of the router's own, and no marker of the router's rule check over the rerouted nets and changed cells that the start does not have at the same place. Clock arrivals that moved by more than 1 ps are reported and do not refuse a round, because each check on those clocks is still compared. The checks left to the swap round are the obligations that it repairs first.
 
-**figures.tsv** has the columns figure, scene, start and result, with the names above.
+The second line of each round counts its victims, the checks and limits that got worse with no change on them. ``noise`` is growth of a limit within ``-coupling_slew`` or ``-coupling_cap``, which is kept. ``swap`` victims are those that the engine predicts a Vt lowering can repair, and they go to the swap round. ``coupling`` victims cannot be repaired by a swap (a register, macro or clock driver, a driver already SLVT, a capacitance limit, or a prediction short of the need). The next round holds their wires as fixed metal with a free track on each side, and if they still fail after that, the changes that rewired their neighbours (aggressors) are reverted. The table ``coupling victims`` lists each one with its round, start value, value, class, the engine's reason and its aggressor nets, and the table ``growth kept within the coupling noise bound`` lists every pin of the result whose existing violation grew within the bound. Pins in that table have a violation that the start had too, so the judge does not count them, but a long table is worth a look. The last lines give each step's wall time.
+
+**figures.tsv** has the columns figure, scene, start and result, with the names above. ``slew_growth_kept`` and ``cap_growth_kept`` give, for each scene, the largest growth kept within the coupling noise bound, and ``slew_growth_pins`` and ``cap_growth_pins`` the number of such pins.
 
 **left_alone.tsv** has the columns inst, master, reason and detail, one row for every candidate that is not changed.
 
@@ -283,7 +289,9 @@ A round is kept when its route is clean and no broken check is traced to one of 
    * - reverted
      - the change was made and taken back because it broke a check. The detail gives the change and why, for example ``swap to X, reverted: setup at PIN in func_slow``, or ``routing marker RULE on LAYER between NET and NET at X Y um`` for a new marker of the rule check.
    * - given_up
-     - the change was kept in a routed round whose checkpoint then failed the final check on a path with no swap, so the whole physical set went. The detail names the failing check. The change itself broke nothing.
+     - the change was kept in a routed round whose checkpoint then failed the final check on a path with no swap, or in the pass's last routed round when a coupling victim left it unkept, so the whole physical set went. The detail names the failing check or the victim. The change itself broke nothing.
+   * - coupling
+     - the change rewired an aggressor net of a coupling victim that still failed with its wires held. The detail names the victim.
 
 A long list of ``no_slack`` rows on one check points at a path that the start leaves tight, which holds its whole fan-in where it is. On the reduced linkctl, 276 of 1,078 such rows named one max-delay check of the rx-to-core crossing (``func_slow max_delay u_core.replay_count[0]$_DFFE_PN0P_/D rx_clk@4``).
 
@@ -373,7 +381,7 @@ When it stops or gives changes up
 
 A failure that is not bad input (a crash of a tool, a failed route) also ends with the error in ``report.txt``, and the work folders are kept for diagnosis.
 
-**Reverted changes.** After each routed round and each swap wave every check is compared with the start, the bounds of paths with no launch clock among them (a reset port under set_max_delay, tagged ``unclocked@N``). A hold check is broken when it falls below the lesser of its start slack and zero, and a setup check that met when it fails. A setup check that failed at the start is broken when it falls at all with a change on its path, or by more than ``-noise`` without one. A new marker of the rule check after a routed round reverts the changes whose cell or rerouted net the marker touches, and a marker that no change explains reverts the whole round. A broken check is traced along its worst path, and the changes on it are reverted. Their rows in ``left_alone.tsv`` carry the reason ``reverted`` and the check in the detail. A broken check with no physical change on its path is left to the swap round, which repairs it with Vt lowerings on the path (``vt_lower`` lines). A run with many reverts is normal on a first run of a block, and only the kept changes count.
+**Reverted changes.** After each routed round and each swap wave every check is compared with the start, the bounds of paths with no launch clock among them (a reset port under set_max_delay, tagged ``unclocked@N``). A hold check is broken when it falls below the lesser of its start slack and zero, and a setup check that met when it fails. A setup check that failed at the start is broken when it falls at all with a change on its path, or by more than ``-noise`` without one. A new marker of the rule check after a routed round reverts the changes whose cell or rerouted net the marker touches, and a marker that no change explains reverts the whole round. A broken check is traced along its worst path, and the changes on it are reverted. Their rows in ``left_alone.tsv`` carry the reason ``reverted`` and the check in the detail. A broken check or limit with no physical change on it is a coupling victim, handled as described under report.txt. The swap round repairs a ``swap`` victim with Vt lowerings on the path, or of the net's driver for a slew limit (``vt_lower`` lines, whose ``-check`` names the victim). A run with many reverts is normal on a first run of a block, and only the kept changes count.
 
 **Fall-back.** The final state is written, extracted afresh and timed. If it fails, the swaps on the failing paths are reverted and it is checked again, up to three times. After that the run falls back to the routed round's checkpoint without swaps. Where the failure lies on no swap's path, the checkpoint itself is at fault (a clock path, or a check that the swaps could not repair). The physical set is then given up and the swaps are chosen again on the start. Each change given up this way has the reason ``given_up`` in ``left_alone.tsv``, with the failing check in its detail, and ``report.txt`` names that check once for the pass. A fall-back shows in the step lines of ``report.txt``, as a second or third ``final`` step, or as a swap set and swap round on the start.
 
