@@ -169,6 +169,36 @@ The changed run order (physical round first, swaps chosen again and applied last
      - Changes given up with their checkpoint get the reason ``given_up``, whose detail names the failing check, and the report names it once for the pass.
      - tcl/tests/fallback.tcl: every physical change of the given-up checkpoint that the start's swaps do not change again (62 of 77) has the reason ``given_up`` naming a broken check, and the report names it.
 
+Fourth review: coupling victims
+-------------------------------
+
+One reviewer, given the requirements, the plan with its section on the second release, the tool specification and the known issues, worked cases through it by reading. These rows are the three findings on coupling victims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A slew victim driven by a register, an SRAM, a clock buffer or an SLVT cell, and any capacitance victim, cannot be repaired by a Vt lowering of its driver, so the physical set is given up as in release 1.0.
+     - major
+     - An existing violation on a pin whose instance, net and driver carry no change may grow by the coupling noise measured on a no-edit reroute (``-coupling_slew``, ``-coupling_cap``), and is reported. A victim that the engine's repair prediction leaves unmet goes to the coupling fix in the next round.
+     - runs/linkctl_small-coupling-noise: 3.54 ps and 0.32 fF on the reduced block, the full size *open*. runs/tiny-coupling-victims: a register-driven victim reaches the coupling fix, and 2 ps of growth is kept and reported. tcl/tests/electrical_noise.tcl and coupling_noise.tcl. The second release's own tests are *open*.
+   * - U2
+     - Aggressors were to be read from the SPEF's coupling entries, but OpenRCX folds every coupling under its threshold into ground capacitance, so the release victim, which gained 0.35 fF from many small couplings, would show none.
+     - major
+     - Aggressors are the rerouted nets with a wire segment that the start's DEF does not have, within two track pitches of a victim wire on its layer or crossing it on the layer above or below.
+     - runs/tiny-coupling-victims: 12 aggressor nets found in the layout for a planted victim on the tiny block. A victim whose growth comes from couplings under the threshold is *open*: neither test block has shown one.
+   * - U3
+     - Victims that the swaps could not meet were known only after the last routed round, so their fix needed a third round, export and swap round, whose reroute could lay the aggressors beside the victim again.
+     - major
+     - Victims are sorted right after each routed round by the engine's ``--repair-only`` prediction on its export. The next round holds the victim's wires as fixed metal with a track of spacing on the special net, and a victim that still fails has its aggressors' changes reverted with the reason ``coupling``. Where the last round of ``-rounds`` has such victims, their aggressors are reverted at once and one more round is made, once a pass.
+     - runs/tiny-coupling-victims: a held victim's second round had no rerouted wire on the next track where the first had three, and was kept. A victim that stays is reverted for and then gives up the set by name. tcl/tests: all 17 tests pass with the change. The small block's round with a planted victim kept in two routed rounds is *open* as a test.
+
 Found in runs
 -------------
 

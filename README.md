@@ -100,7 +100,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
 16. **The judge's window deck passes stock rules.** The flow's KLayout deck on the changed windows lists, and does not judge, new markers in the rules that signoff's own list says stock blocks break, because every reroute adds some: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). A real spacing fault in those rules is left to signoff's routing check, which reads the router's own checker. Markers are matched by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run.
-17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. A repair for such a pin (a lower Vt or the start's size for its driver, chosen as an obligation by the swap phase) or a bound measured from no-edit reroutes is not built.
+17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on the reduced block's no-edit reroute (3.54 ps of slew and 0.32 fF, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). None of this has run at full size, the full-size bound is not measured, and a round can now take one more routed round for the coupling fix, which the release's time budget does not include. error_count[13]'s 3.08 ps would be within the reduced block's bound.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
 20. **The thread test does not fail before its fix.** `engine.threads` compares 1, 2, 3 and 8 threads on the tiny block's own export, where the earlier engine never gave a difference either. The thread dependence it guards against was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI. `make engine-threads` on the full-size export of ce67e4e's start gave the same change list at one and eight threads.
