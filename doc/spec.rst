@@ -319,7 +319,7 @@ Coupling victims
 
 A reroute moves wires beside nets that no change touched, and the coupling it adds can slow a path or raise a slew at a pin that nothing changed. In the release run on the full-size linkctl an output port, already 75 ps over its slew limit, gained 3.08 ps of slew from rerouted neighbours while its own net kept its wires, and the whole physical set was given up for it. Such entries are now handled in the round that finds them, so that their fix rides in the pass's next routed round and the swap round.
 
-**Victims.** The comparison after a routed round gives the broken checks, those within the noise band included, and the electrical entries. An electrical entry is a pin over its limit that was within it at the start (a new violation), or that was over it at the start and is now more than 0.01 above its start value (ps, fF or loads). Each entry is traced, a check along its worst path and an electrical entry to the pin's instance, the pin's net and that net's driver. An entry with a physical change among these objects is blamed on it and the change is reverted, as in step 8. An entry with none is a victim, unless it is noise:
+**Victims.** The comparison after a routed round gives the broken checks, those within the noise band included, and the electrical entries. An electrical entry is a pin over its limit that was within it at the start (a new violation), or that was over it at the start and is now more than 0.01 above its start value (ps, fF or loads). Each entry is traced, a check along its worst path and an electrical entry to the pin's instance, the pin's net, that net's driver and the driver's other nets. An entry with a physical change among these objects is blamed on it and the change is reverted, as in step 8. An entry with none is a victim, unless it is noise:
 
 * a setup check that failed at the start and lost no more than ``-noise`` (Constraints);
 * a pin over its limit at the start whose growth is within the coupling noise bound.
@@ -331,18 +331,13 @@ A reroute moves wires beside nets that no change touched, and the coupling it ad
     tympanum-engine optimize --phase swap --export ROUND/export --reference E0 \
         --obligations FILE --repair-only --out ROUND/victims
 
-It makes only the obligation repairs and writes ``obligations.tsv`` with each line's status. A victim whose line is ``met`` is of class ``swap``, and stays an obligation of the swap round if the round is kept. A victim whose line is ``unmet`` is of class ``coupling``, with the engine's reason (``driver_register``, ``driver_macro``, ``driver_clock``, ``driver_slvt``, ``driver_dont_touch``, ``capacitance``, ``fanout``, ``prediction_short`` or ``no_slack``, or ``no_option`` for a check). The engine is not run for a round without victims. An ``obligations.tsv`` that is missing, cannot be read or leaves a victim out stops the run.
+It makes only the obligation repairs and writes ``obligations.tsv`` with each line's status. A victim whose line is ``met`` is of class ``swap``, and stays an obligation of the swap round if the round is kept. A victim whose line is ``unmet`` is of class ``coupling``, with the engine's reason (Engine, Obligations). The engine is not run for a round without victims. An ``obligations.tsv`` that is missing, cannot be read or leaves a victim out stops the run.
 
-The obligations file has one tab-separated line for each victim::
-
-    SCENE  PIN  KIND  TAG           a check, KIND as in checks_SCENE.tsv
-    SCENE  PIN  slew  -  TARGET     an electrical victim (also cap and fanout)
-
-``TARGET`` is the value that the pin must reach or go below: its start value plus the noise bound where it was over its limit at the start, otherwise the limit. The engine repairs a slew victim by a Vt lowering of its net's driver, a port's own buffer included, and holds the lowered cell against later raises. A capacitance or fanout victim has no swap repair, because every Vt flavour of a drive has the same limit and load.
+Each victim is one line of the obligations file (Engine, Obligations): a check by its scene, pin, kind and tag, and an electrical victim with its target. The target is the pin's start value plus the noise bound where the pin was over its limit at the start, and otherwise the limit. A capacitance or fanout victim has no swap repair, so it is always of class ``coupling``.
 
 **Aggressors.** Every ``coupling`` victim has its aggressors found in the layout, from the round's DEF against the start's. The victim's wires are those of its net, and for a check those of every net on its traced path that the round did not reroute. An aggressor is a net that the round rerouted with a wire segment that the same net does not have in the start's DEF, where that segment runs on the victim wire's layer within two track pitches of it (centre line to centre line, with their runs overlapping), or crosses it on the layer above or below. The SPEF's coupling entries are not used, because OpenRCX folds every coupling under its threshold into ground capacitance and names no neighbour (the release victim gained 0.35 fF on 20 fF from many small couplings). A victim's aggressor changes are the changes that rewired an aggressor net: its cell is on the net at the start, or the net is the one into which a removal merged its loads.
 
-**Coupling fix.** The next routed round applies the kept changes again and holds the wires of every ``coupling`` victim found so far in the pass the way clock wires are held (step 4): FIXED for the route and copied onto the special net ``tympanum_held_wires``. On that net, a held victim's wire on M2 and above is widened by one track pitch of its layer on every side, less every part that comes within the layer's minimum spacing of another net's wire or of a cell's pin or obstruction on that layer. The router keeps its spacing to the special net, so every rerouted wire stays at least one free track away from the victim, while wires that are not rerouted are never overlapped and never ripped up. Routing blockages would keep the same distance, but they block every net, the victim's own pin access included, and would have to be deleted again before the database is written, whereas the special net is already deleted after every route.
+**Coupling fix.** The next routed round applies the kept changes again and holds the wires of every ``coupling`` victim found so far in the pass the way clock wires are held (step 4): FIXED for the route and copied onto the special net ``tympanum_held_wires``. On that net, a held victim's wire on M2 and above is widened by one track pitch of its layer on every side, less every part that comes within the layer's minimum spacing of another net's wire on that layer, of a standard cell's pin (on M2, above the cells' M1 pins) or of a macro's outline. The router keeps its spacing to the special net, so every rerouted wire stays at least one free track away from the victim, while wires that are not rerouted are never overlapped and never ripped up. Routing blockages would keep the same distance, but they block every net, the victim's own pin access included, and would have to be deleted again before the database is written, whereas the special net is already deleted after every route.
 
 **Revert.** A ``coupling`` victim that is a victim again after a round in which its wires were held (the same check, or the same pin and kind) has its aggressor changes, found again in that round's layout, reverted with the reason ``coupling`` and the detail ``coupling: victim KIND at PIN in SCENE``. The next round reroutes without them and still holds the victim.
 
