@@ -1,0 +1,89 @@
+set test_name victim_register
+source [file join [file dirname [info script]] harness.tcl]
+source [file join [file dirname [info script]] fixture_support.tcl]
+source [file join [file dirname [info script]] victim_support.tcl]
+require_tiny
+
+# A VICTIM DRIVEN BY A REGISTER
+# The first routed round's export gets a slew 5 ps over the limit at the
+# output of a register whose net the round left as it was, the way coupling
+# from rerouted neighbours raised the slew at an untouched port in the
+# release run. No swap can help a register's output, so the victim must go
+# to the coupling fix: a second routed round with the victim's wires held,
+# which meets it (nothing is planted there), and that round is kept with its
+# physical changes.
+set folder [fresh_dir victim_register]
+file mkdir $folder
+set start [start_def $folder/start.def]
+expect {[file exists $start]} "the start's DEF is written"
+set record $folder/hook.txt
+set plan [dict create kind register round pass1_round1 over 5.0 start_def $start record $record ports {}]
+lassign [hooked_recover run [fixture_options -rounds 2] {} [list plant_victim $plan]] out status message
+expect {$status == 0} "the run ends ($message)"
+
+set calls [expr {[file exists $record] ? [tympanum::read_file $record] : {}}]
+expect {[dict exists $calls pass1_round1]} "the round hook is called on the first routed round ([dict keys $calls])"
+if {![dict exists $calls pass1_round1] || [dict exists $calls pass1_round1 error] || ![dict size [dict get $calls pass1_round1]]} {
+  expect 0 "a victim is planted ([expr {[dict exists $calls pass1_round1] ? [dict get $calls pass1_round1] : {}}])"
+  finish_test
+}
+set victim [dict get $calls pass1_round1]
+set pin [dict get $victim pin]
+set net [dict get $victim net]
+puts "$test_name: planted [dict get $victim planted] ps at $pin (limit [dict get $victim limit], [dict get $victim round_value] in the round), driven by [dict get $victim driver] [dict get $victim master], rerouted neighbours [dict get $victim neighbours]"
+
+# TWO ROUTED ROUNDS
+expect {[dict keys $calls] eq {pass1_round1 pass1_round2}} "the pass makes exactly two routed rounds ([dict keys $calls])"
+set report [expr {[file exists $out/report.txt] ? [tympanum::read_file $out/report.txt] : ""}]
+set line [lindex [report_lines $out [list pass1_round1 $pin coupling driver_register]] 0]
+expect {$line ne ""} "the report lists $pin as a coupling victim of pass1_round1 with the reason driver_register ($line)"
+set first [lindex [regexp -inline -line {^\s*pass1_round1:.*$} $report] 0]
+set second [lindex [regexp -inline -line {^\s*pass1_round2:.*$} $report] 0]
+expect {[regexp {not kept} $first]} "the first round is not kept ([string trim $first])"
+expect {[regexp {\mkept\M} $second] && ![regexp {not kept} $second]} "the second round is kept ([string trim $second])"
+expect {[regexp {\m1 victims? held\M|\mheld 1\M|victims held 1\M} $second]} "the second round holds one victim's wires ([string trim $second])"
+
+# AGGRESSORS
+# Every aggressor that the report names must be a net that the first round
+# rerouted.
+set round_def $out/pass1_round1/block.def
+if {$line ne "" && [file exists $round_def]} {
+  set rerouted [differing_nets $start $round_def]
+  set named [lmap word [regexp -all -inline {\S+} $line] { expr {$word in $rerouted && $word ne $net ? $word : [continue]} }]
+  puts "$test_name: aggressors in the report: $named; rerouted neighbours by the test's own reading: [dict get $victim neighbours]"
+  foreach word [lrange [regexp -all -inline {\S+} $line] 0 end] {
+    if {[string match {_[0-9]*_} $word] || [string match net* $word]} {
+      expect {$word in $rerouted || $word eq $net} "the named net $word was rerouted in the first round"
+    }
+  }
+}
+
+# THE RESULT
+set export [final_export $out]
+expect {$export ne ""} "the result's export is found"
+if {$export ne ""} {
+  set slews [electrical_entries $export func_slow slew]
+  set entry [expr {[dict exists $slews $pin] ? [dict get $slews $pin] : {}}]
+  expect {[llength $entry] == 2 && [lindex $entry 1] <= [lindex $entry 0]} "$pin is within its limit in the result ($entry)"
+}
+set physical 0
+if {[file exists $out/changes.tcl]} {
+  foreach change [change_lines $out/changes.tcl] {
+    if {[dict get $change kind] in {resize remove_buffer remove_pair}} { incr physical }
+  }
+}
+expect {$physical > 0} "the result keeps $physical resizes and removals"
+set given_up {}
+if {[file exists $out/left_alone.tsv]} {
+  foreach row [plain_rows $out/left_alone.tsv] {
+    if {[dict get $row reason] eq "given_up"} { lappend given_up [dict get $row inst] }
+  }
+}
+expect {![llength $given_up]} "no change is given up ([lrange $given_up 0 3])"
+if {[file exists $out/final.def]} {
+  set before [tympanum::def_nets $start]
+  set after [tympanum::def_nets $out/final.def]
+  expect {[dict get $before $net] eq [dict get $after $net]} "the wires of $net are the start's in the result"
+}
+
+finish_test
