@@ -1,4 +1,4 @@
-TCL_TESTS ?= bad_inputs export_tables electrical_noise coupling_noise scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules recover_tiny passes fallback replay
+TCL_TESTS ?= bad_inputs export_tables electrical_noise coupling_noise victim_aggressors victim_register victim_noise victim_port_buffer scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules recover_tiny passes fallback replay
 
 .PHONY: tiny tiny-export tcl-test tcl-fixtures
 

@@ -312,7 +312,7 @@ proc spef_couplings {path def} {
       set key "$head:[lindex $parts 1]"
       lappend ends [expr {[dict exists $owner $key] ? [dict get $owner $key] : $head}]
     }
-    dict lappend pairs [lsort $ends] [expr {[lindex $words 3] * $scale}]
+    dict lappend pairs [lsort $ends] [format %.5f [expr {[lindex $words 3] * $scale}]]
   }
   dict create totals $totals pairs $pairs
 }

@@ -61,6 +61,8 @@ expect {[dict keys $calls] eq {pass1_round1}} "one routed round is made ([dict k
 set report [expr {[file exists $out/report.txt] ? [tympanum::read_file $out/report.txt] : ""}]
 set first [lindex [regexp -inline -line {^\s*pass1_round1:.*$} $report] 0]
 expect {[regexp {\mkept\M} $first] && ![regexp {not kept} $first]} "the round is kept ([string trim $first])"
+set counts [lindex [regexp -inline -line {^\s*pass1_round1 victims:.*$} $report] 0]
+expect {[regexp {\m([1-9][0-9]*) noise\M} $counts]} "the round counts the growth as noise ([string trim $counts])"
 set line [lindex [report_lines $out [list pass1_round1 $pin noise]] 0]
 expect {$line ne ""} "the report lists the growth at $pin as noise in pass1_round1 ($line)"
 set numbers [regexp -all -inline {[-0-9]+\.[0-9]+} $line]

@@ -42,6 +42,8 @@ set line [lindex [report_lines $out [list pass1_round1 $pin swap]] 0]
 expect {$line ne ""} "the report lists $pin as a victim of class swap in pass1_round1 ($line)"
 set first [lindex [regexp -inline -line {^\s*pass1_round1:.*$} $report] 0]
 expect {[regexp {\mkept\M} $first] && ![regexp {not kept} $first]} "the round is kept ([string trim $first])"
+set counts [lindex [regexp -inline -line {^\s*pass1_round1 victims:.*$} $report] 0]
+expect {[regexp {\m([1-9][0-9]*) swap\M} $counts] && [regexp {\m0 coupling\M} $counts]} "the round counts the victim as swap and none as coupling ([string trim $counts])"
 
 # THE REPAIR
 set lowered {}

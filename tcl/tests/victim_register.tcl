@@ -41,21 +41,24 @@ set first [lindex [regexp -inline -line {^\s*pass1_round1:.*$} $report] 0]
 set second [lindex [regexp -inline -line {^\s*pass1_round2:.*$} $report] 0]
 expect {[regexp {not kept} $first]} "the first round is not kept ([string trim $first])"
 expect {[regexp {\mkept\M} $second] && ![regexp {not kept} $second]} "the second round is kept ([string trim $second])"
-expect {[regexp {\m1 victims? held\M|\mheld 1\M|victims held 1\M} $second]} "the second round holds one victim's wires ([string trim $second])"
+set counts [lindex [regexp -inline -line {^\s*pass1_round1 victims:.*$} $report] 0]
+expect {[regexp {\m([1-9][0-9]*) coupling\M} $counts]} "the first round counts a coupling victim ([string trim $counts])"
+set counts [lindex [regexp -inline -line {^\s*pass1_round2 victims:.*$} $report] 0]
+expect {[regexp {\m([0-9]+) victim nets? held\M} $counts -> held] && $held >= 1} "the second round holds the victim's wires ([string trim $counts])"
 
 # AGGRESSORS
-# Every aggressor that the report names must be a net that the first round
-# rerouted.
+# The line's last column lists the aggressors. Each must be a net that the
+# first round rerouted, and the test's own reading of the layout, which
+# leaves vias out, must find some where the search finds some.
 set round_def $out/pass1_round1/block.def
 if {$line ne "" && [file exists $round_def]} {
   set rerouted [differing_nets $start $round_def]
-  set named [lmap word [regexp -all -inline {\S+} $line] { expr {$word in $rerouted && $word ne $net ? $word : [continue]} }]
-  puts "$test_name: aggressors in the report: $named; rerouted neighbours by the test's own reading: [dict get $victim neighbours]"
-  foreach word [lrange [regexp -all -inline {\S+} $line] 0 end] {
-    if {[string match {_[0-9]*_} $word] || [string match net* $word]} {
-      expect {$word in $rerouted || $word eq $net} "the named net $word was rerouted in the first round"
-    }
-  }
+  set named [expr {[lindex $line end] in {- none} ? {} : [split [lindex $line end] ,]}]
+  set stray [lmap name $named { expr {$name in $rerouted ? [continue] : $name} }]
+  set own [dict get $victim neighbours]
+  expect {([llength $named] || ![llength $own]) && ![llength $stray]} \
+    "the report names [llength $named] aggressors, each rerouted in the first round ($named, not rerouted: $stray)"
+  puts "$test_name: aggressors by the test's own reading: $own; named by the report only: [lmap name $named { expr {$name in $own ? [continue] : $name} }]; found by the test only: [lmap name $own { expr {$name in $named ? [continue] : $name} }]"
 }
 
 # THE RESULT

@@ -303,9 +303,10 @@ proc segments_couple {wire piece levels pitches} {
 }
 
 # ROUND HOOK
-# Plants one slew victim in the export of the round named in PLAN, on a net
-# that the round left as it was at the start, and writes every call and what
-# it planted to the plan's record. The kinds:
+# Plants one slew victim in the export of the round named in PLAN, at a pin
+# whose driver and every net of that driver the round left as they were at
+# the start, and writes every call and what it planted to the plan's record.
+# The kinds:
 #   register  a register's output pin, LIMIT + over
 #   port      an output port whose own buffer is RVT or LVT, LIMIT + over
 #   growth    an output port over its limit at the start, start value + growth
@@ -335,6 +336,10 @@ proc choose_victim {plan export} {
   set drivers [export_drivers $export]
   set pin_nets [export_pin_nets $export]
   set slews [electrical_entries $export $scene slew]
+  set instance_nets {}
+  dict for {name owner} $pin_nets {
+    if {[string first / $name] > 0} { dict lappend instance_nets [file dirname $name] $owner }
+  }
 
   set candidates {}
   dict for {net driver} $drivers {
@@ -342,6 +347,10 @@ proc choose_victim {plan export} {
     set flags [split [dict get $driver flags] ,]
     if {[dict get $driver clock] || "clock" in $flags || $net in $rerouted} continue
     if {$inst eq "" || ![dict exists $start_parts $inst] || [dict get $start_parts $inst] ne [dict get $round_parts $inst]} continue
+    # No net of the driver was rerouted, its inputs included.
+    set touched 0
+    foreach other [dict get $instance_nets $inst] { if {$other in $rerouted} { set touched 1 } }
+    if {$touched} continue
     switch $kind {
       register {
         if {"sequential" ni $flags} continue
