@@ -12,7 +12,11 @@ require_tiny
 # within the coupling noise bound of 2 ps given to the run. That growth is
 # reroute noise: the round must be kept with its physical changes, and the
 # report must list the growth.
-set folder [fresh_dir victim_noise]
+# REUSE keeps the output of an earlier run, to check it again.
+set folder [file join $test_dir victim_noise]
+if {![info exists ::env(REUSE)]} {
+  set folder [fresh_dir victim_noise]
+}
 file mkdir $folder
 set start [start_def $folder/start.def]
 expect {[file exists $start]} "the start's DEF is written"
@@ -22,7 +26,11 @@ set options [fixture_options -mode $modes -rounds 2]
 
 # START VALUES
 # The start exported as the run exports it.
-lassign [run_command export [concat $options [list -out $folder/start]]] status message
+if {[info exists ::env(REUSE)] && [file exists $folder/start/export]} {
+  lassign {0 reused} status message
+} else {
+  lassign [run_command export [concat $options [list -out $folder/start]]] status message
+}
 expect {$status == 0} "the start is exported ($message)"
 set start_values {}
 set over {}

@@ -12,7 +12,11 @@ require_tiny
 # port's buffer meets it, so the round must be kept, and the swap round must
 # lower that buffer as a repair named after the victim. The buffer itself is
 # never removed.
-set folder [fresh_dir victim_port_buffer]
+# REUSE keeps the output of an earlier run, to check it again.
+set folder [file join $test_dir victim_port_buffer]
+if {![info exists ::env(REUSE)]} {
+  set folder [fresh_dir victim_port_buffer]
+}
 file mkdir $folder
 set start [start_def $folder/start.def]
 expect {[file exists $start]} "the start's DEF is written"

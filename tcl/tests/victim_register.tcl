@@ -12,7 +12,11 @@ require_tiny
 # to the coupling fix: a second routed round with the victim's wires held,
 # which meets it (nothing is planted there), and that round is kept with its
 # physical changes.
-set folder [fresh_dir victim_register]
+# REUSE keeps the output of an earlier run, to check it again.
+set folder [file join $test_dir victim_register]
+if {![info exists ::env(REUSE)]} {
+  set folder [fresh_dir victim_register]
+}
 file mkdir $folder
 set start [start_def $folder/start.def]
 expect {[file exists $start]} "the start's DEF is written"
@@ -60,6 +64,41 @@ if {$line ne "" && [file exists $round_def]} {
     "the report names [llength $named] aggressors, each rerouted in the first round ($named, not rerouted: $stray)"
   puts "$test_name: aggressors by the test's own reading: $own; named by the report only: [lmap name $named { expr {$name in $own ? [continue] : $name} }]; found by the test only: [lmap name $own { expr {$name in $named ? [continue] : $name} }]"
 }
+
+# HELD WIRES
+# Where the victim's wires are held, no rerouted net may add a wire on the
+# victim's layer within one track of them, alongside. The first round shows
+# what the reroute does without the hold.
+read_db $tiny_results/6_final.odb
+proc alongside {start_def round_def net} {
+  set tech [ord::get_db_tech]
+  set before [def_segments $start_def]
+  set after [def_segments $round_def]
+  set found {}
+  foreach other [differing_nets $start_def $round_def] {
+    if {$other eq $net || ![dict exists $after $other] || ![dict exists $after $net]} continue
+    set old [expr {[dict exists $before $other] ? [dict get $before $other] : {}}]
+    foreach piece [dict get $after $other] {
+      if {$piece in $old} continue
+      lassign $piece layer a0 b0 a1 b1
+      foreach wire [dict get $after $net] {
+        lassign $wire wire_layer x0 y0 x1 y1
+        if {$wire_layer ne $layer} continue
+        set pitch [[$tech findLayer $layer] getPitch]
+        if {$y0 == $y1 && $b0 == $b1 && min($x1, $a1) > max($x0, $a0) && abs($y0 - $b0) <= $pitch
+            || $x0 == $x1 && $a0 == $a1 && min($y1, $b1) > max($y0, $b0) && abs($x0 - $a0) <= $pitch} {
+          lappend found [list $other $piece]
+        }
+      }
+    }
+  }
+  return $found
+}
+foreach round {pass1_round1 pass1_round2} {
+  set near($round) [expr {[file exists $out/$round/block.def] ? [alongside $start $out/$round/block.def $net] : {missing}}]
+}
+puts "$test_name: rerouted wires one track from $net in the first round: $near(pass1_round1)"
+expect {$near(pass1_round2) eq {}} "with its wires held, no rerouted wire runs one track from $net ($near(pass1_round2))"
 
 # THE RESULT
 set export [final_export $out]
