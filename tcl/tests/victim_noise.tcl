@@ -49,7 +49,7 @@ if {![llength $over]} { finish_test }
 set record $folder/hook.txt
 set plan [dict create kind growth round pass1_round1 growth 1.0 start_def $start record $record ports $ports \
   start_values $start_values]
-lassign [hooked_recover run [concat $options {-coupling_slew 2 -coupling_cap 0.5}] {} [list plant_victim $plan]] out status message
+lassign [hooked_recover run [concat $options {-coupling_slew 2 -coupling_cap 0.5}] [list plant_victim $plan]] out status message
 expect {$status == 0} "the run ends ($message)"
 
 set calls [expr {[file exists $record] ? [tympanum::read_file $record] : {}}]

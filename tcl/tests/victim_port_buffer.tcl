@@ -24,7 +24,7 @@ set limits {set_max_transition 250 [all_outputs]}
 set modes [fixture_sdc $folder ports [dict create func [list $limits] lowrate [list $limits]]]
 set record $folder/hook.txt
 set plan [dict create kind port round pass1_round1 over 1.0 start_def $start record $record ports {}]
-lassign [hooked_recover run [fixture_options -mode $modes -rounds 2] {} [list plant_victim $plan]] out status message
+lassign [hooked_recover run [fixture_options -mode $modes -rounds 2] [list plant_victim $plan]] out status message
 expect {$status == 0} "the run ends ($message)"
 
 set calls [expr {[file exists $record] ? [tympanum::read_file $record] : {}}]

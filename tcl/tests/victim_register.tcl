@@ -22,7 +22,7 @@ set start [start_def $folder/start.def]
 expect {[file exists $start]} "the start's DEF is written"
 set record $folder/hook.txt
 set plan [dict create kind register round pass1_round1 over 5.0 start_def $start record $record ports {}]
-lassign [hooked_recover run [fixture_options -rounds 2] {} [list plant_victim $plan]] out status message
+lassign [hooked_recover run [fixture_options -rounds 2] [list plant_victim $plan]] out status message
 expect {$status == 0} "the run ends ($message)"
 
 set calls [expr {[file exists $record] ? [tympanum::read_file $record] : {}}]

@@ -146,11 +146,10 @@ proc export_pin_nets {folder} {
 }
 
 # RUN WITH A ROUND HOOK
-# The tool's own recover command in a fresh process, with the round hook set
-# to PROC (defined in SCRIPT, which may use this file's procs) and ARGUMENTS
-# appended to each call. The hook is given both ways the run may read it: the
-# variable tympanum::round_hook and the run state's key round_hook.
-proc hooked_recover {name options script hook} {
+# The tool's own recover command in a fresh process, with the variable
+# tympanum::round_hook set to the command prefix HOOK, which may use this
+# file's procs.
+proc hooked_recover {name options hook} {
   global test_name test_dir repo
   set out [file join $test_dir ${test_name}_$name]
   if {[info exists ::env(REUSE)] && [file exists $out/report.txt]} {
@@ -159,18 +158,10 @@ proc hooked_recover {name options script hook} {
   set out [fresh_dir ${test_name}_$name]
   set runner [file join $test_dir hooked_[pid]_$name.tcl]
   set result $runner.result
-  tympanum::write_file $runner [string map [list @REPO@ $repo @SUPPORT@ [file normalize [info script]] \
-      @SCRIPT@ $script @HOOK@ [list $hook] @ARGUMENTS@ [list [concat $options [list -out $out]]] @RESULT@ $result] {
+  tympanum::write_file $runner [string map [list @REPO@ $repo @HOOK@ [list $hook] @ARGUMENTS@ [list [concat $options [list -out $out]]] @RESULT@ $result] {
 source @REPO@/tcl/tympanum.tcl
 source @REPO@/tcl/tests/victim_support.tcl
-@SCRIPT@
 namespace eval tympanum { variable round_hook @HOOK@ }
-rename tympanum::start_state tympanum::start_state_unhooked
-proc tympanum::start_state {command arguments} {
-  set state [tympanum::start_state_unhooked $command $arguments]
-  dict set state round_hook $tympanum::round_hook
-  return $state
-}
 set status [catch {tympanum::recover {*}@ARGUMENTS@} message]
 set channel [open @RESULT@ w]
 puts $channel [list $status $message]
