@@ -56,13 +56,14 @@ CI_ROOT ?= build/ci
 CI_UNIT_CORES ?= 2
 CI_TCL_CORES ?= 3
 CI_FAULTS_CORES ?= 2
-CI_STEPS = $(E2E_STEPS) unit judge-selftest tiny tcl-test engine-threads-tiny sdc-check faults cryptoeng-bench start-frozen
+CI_STEPS = $(E2E_STEPS) unit judge-selftest tiny tcl-test engine-threads-tiny sdc-check faults cryptoeng-bench start-frozen tcl-test-second
 
 $(eval $(call e2e_chain,$(CI_ROOT)))
 $(eval $(call chain_step,$(CI_ROOT),unit,$(CI_UNIT_CORES),engine,-o engine unit))
 $(eval $(call chain_step,$(CI_ROOT),judge-selftest,1,,judge-selftest))
 $(eval $(call chain_step,$(CI_ROOT),tiny,$(CI_TCL_CORES),,tiny))
-$(eval $(call chain_step,$(CI_ROOT),tcl-test,$(CI_TCL_CORES),engine tiny,-o engine -o tiny tcl-test))
+$(eval $(call chain_step,$(CI_ROOT),tcl-test,$(CI_TCL_CORES),engine tiny,-o engine -o tiny tcl-test TCL_TESTS="$(TCL_TESTS_FIRST)"))
+$(eval $(call chain_step,$(CI_ROOT),tcl-test-second,$(CI_TCL_CORES),engine tiny,-o engine -o tiny tcl-test TCL_TESTS="$(TCL_TESTS_SECOND)"))
 $(eval $(call chain_step,$(CI_ROOT),engine-threads-tiny,$(CI_UNIT_CORES),unit tiny,-o engine -o tiny engine-threads-tiny))
 $(eval $(call chain_step,$(CI_ROOT),sdc-check,$(CI_FAULTS_CORES),start-small,sdc-check))
 $(eval $(call chain_step,$(CI_ROOT),faults,$(CI_FAULTS_CORES),unit tcl-test sdc-check,faults FAULTS_PASSED="unit tcl-test sdc-check"))
