@@ -1,4 +1,4 @@
-TCL_TESTS ?= bad_inputs export_tables electrical_noise scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules recover_tiny passes fallback replay numeric_names replay_drop
+TCL_TESTS ?= bad_inputs export_tables electrical_noise scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules deck_rules recover_tiny passes fallback replay numeric_names replay_drop
 
 .PHONY: tiny tiny-export tcl-test tcl-fixtures
 
