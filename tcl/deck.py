@@ -1,6 +1,7 @@
 import argparse
 import collections
 import concurrent.futures
+import hashlib
 import re
 import sys
 import time
@@ -18,10 +19,10 @@ import klayout.db as db
 
 CannotRun = windows.CannotRun
 ROUTING = re.compile(r"[MV][1-9]")
-# Layers that only the cells draw, M1 among them. A marker on them is laid on the changed cells that it touches.
 # A spacing marker comes as one edge on each of the two shapes, so each edge is widened to reach the other one across
 # the gap of adjacent tracks (24 nm on M4).
 REACH = 0.03
+# Layers that the cells draw, M1 among them. A marker on them is laid on the changed cells that it touches.
 CELL_LAYERS = {"WELL", "FIN", "GATE", "GCUT", "ACTIVE", "SDT", "NSELECT", "PSELECT", "LVT", "SLVT", "LIG", "LISD", "V0", "M1"}
 
 
@@ -170,7 +171,9 @@ def main():
         boxes, counts = windows.differences(start, result)
         squares, lines = windows.touched(boxes, start[1].dbbox(), start[0].dbu)
         groups = windows.jobs(squares, lines, arguments.group)
-        cache = windows.open_cache(arguments.cache, arguments.start, arguments.group)
+        # The kept clips of the start hold this cut's markers only, so the cut is part of their stamp.
+        cut = hashlib.sha256(script.read_bytes()).hexdigest()[:16]
+        cache = windows.open_cache(arguments.cache, arguments.start, f"{arguments.group} {cut}")
         runs, kept = [], {}
         for key, places in groups:
             found = windows.cached(cache, key)
