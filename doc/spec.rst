@@ -329,6 +329,8 @@ Physical round
 
 Without the FIXED wires, every clock net with a non-default rule was rerouted in every round, with or without edits, because the router finds spacing markers between their pin-access wiring and the power rails on M1 and M2 that the start's own route did not report, and repairs them by rerouting those nets. With the FIXED wires alone, the router did not see spacing to them. The full-size release run kept one corner-spacing violation on M4 between a held clock net and a net that a buffer removal had merged, with no marker reported. On the small test block, with an M4 piece planted 20 nm past the end of a held clock wire, detailed_route with the wires FIXED reported no violation in any pass and kept it, while ``drt::check_drc`` found it. With the shapes on the special net as well, the router reported two violations in its first pass and mended them, and no clock wire changed. The rule check stays after every round, because it is the checker that signoff's routing check runs, and the router's own count is no proof. On the small test block it takes about 5 s for a round, beside 1.5 to 3 minutes of editing and routing. Over the whole die of the reduced linkctl (54 um square) it took 77 s on two threads a process, with the machine loaded, of which about 11 s was the router reading the design.
 
+The deck check exists because the router's different solution around changed pins breaks rules that the technology LEF cannot express, which the judge holds against the no-edit reroute (Judging). On the reduced linkctl, a round of 141 resizes and removals added 13 markers of those rules that the start does not have (6 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), each on a new wire, patch or via of a rerouted net, and the no-edit reroute of the same nets, with their pins unchanged, repeated 4 of them. Only the stock rules run, because the router and the rule check hold the others: on one clip of six windows the cut deck took 26 s and the whole deck 84 s. The round took 106 s on 3 cores with the start's clips cold and 56 s with them kept.
+
 
 Change list
 -----------
