@@ -16,6 +16,8 @@
 
 signoff passed every check that it ran: size, structure, equiv, rtl, crossings, placement, grid, routing, power, IR, electrical, slack, parasitics, corners, clocks, SDC, constrained, exceptions, bench, LVS and DRC. The DRC deck ran on 36 of the die's 81 windows, and 8,929 markers in 15 rules that stock blocks also break were not judged, as signoff's notes say. asap7 has no LVS deck, so signoff traced the GDS's metal and vias to the cells' pins. The testbench is not in this tree yet. The bench, power and IR checks ran in a copy of this tree with tb/cryptoeng_tb.sv and tb/cryptoeng_model.sv of 9e4a3f0 added, and every bench run passed on this RTL. Coverage, mutants, gate-level simulation and the design check (which needs the bench files) were not run.
 
+Its sources and settings are frozen: `make start-frozen-cryptoeng` compares the stage keys that flow/linkctl/run.sh hashes from the RTL, constraints and flow settings with tests/cases/cryptoeng_start/keys.txt, which match the keys of the build above. The check failed once with a comment line added to flow/cryptoeng/func.sdc. It is not yet a step of CI.
+
 placement.png shows the placement (flow/cryptoeng/placement_png.py): SLVT cells red, LVT orange, RVT grey.
 
 ## Trials
