@@ -555,15 +555,15 @@ Each margin is set from the engine's measured error against OpenSTA at the 99.9t
      - 1.6 to 2.8 ps (late), 1.8 to 3.7 ps (early) on checks with no change in their fan-in
      - OpenSTA before and after a routed round; the no-edit runs at full size are recorded in runs/linkctl-recover
    * - coupling, slew
-     - 3.54 ps
-     - 3.54 ps largest, 1.06 ps at the 99.9th percentile over 23,896 untouched pins (reduced block, SS); 1.98 ps at FF
+     - 5.96 ps
+     - 5.96 ps largest, 2.24 ps at the 99.9th percentile over 146,405 untouched pins (full-size linkctl, SS), 2.79 ps at FF; 3.54 ps and 1.06 ps over 23,896 pins (reduced block, SS)
      - ``judge/coupling_noise.tcl`` on the start's export E0 and the no-edit reroute's export
    * - coupling, capacitance
-     - 0.32 fF
-     - 0.32 fF largest, 0.11 fF at the 99.9th percentile over 7,674 untouched driver pins (reduced block, both corners)
+     - 0.76 fF
+     - 0.76 fF largest, 0.25 fF at the 99.9th percentile over 49,827 untouched driver pins (full-size linkctl, both corners); 0.32 fF and 0.11 fF over 7,674 pins (reduced block)
      - as above
 
-The coupling noise bound (Coupling victims) is the largest growth of a pin's slew or capacitance, over every scene, at a pin whose net the no-edit reroute did not reroute. ``judge/coupling_noise.tcl START_EXPORT NOEDIT_EXPORT REROUTED_NETS`` compares the two exports' ``electrical_SCENE.tsv`` pin by pin and prints, for each scene and kind, the pins compared, the largest growth and fall, and the 99.9th percentile of growth. A no-edit reroute has no change, so every pin off its rerouted nets is untouched. ``make coupling-noise-small`` (and ``make coupling-noise`` at full size) exports the judge's no-edit layout as the tool exports its start and runs the script. On the reduced block (runs/linkctl_small-coupling-noise) the tool's round rerouted 141 nets, and the largest growth of both kinds was on one register-driven net that neither the net nor its driver's inputs were rerouted on, which is coupling alone. The defaults are those largest figures. The full-size measurement is pending, and one reroute of a small block is one sample.
+The coupling noise bound (Coupling victims) is the largest growth of a pin's slew or capacitance, over every scene, at a pin whose net the no-edit reroute did not reroute. ``judge/coupling_noise.tcl START_EXPORT NOEDIT_EXPORT REROUTED_NETS`` compares the two exports' ``electrical_SCENE.tsv`` pin by pin and prints, for each scene and kind, the pins compared, the largest growth and fall, and the 99.9th percentile of growth. A no-edit reroute has no change, so every pin off its rerouted nets is untouched. ``make coupling-noise-small`` (and ``make coupling-noise`` at full size) exports the judge's no-edit layout as the tool exports its start and runs the script. On the reduced block (runs/linkctl_small-coupling-noise) the tool's round rerouted 141 nets, and the largest growth of both kinds was on one register-driven net that neither the net nor its driver's inputs were rerouted on, which is coupling alone. At full size (runs/linkctl-coupling-noise) the no-edit reroute of the 3,333 nets of the tool's first routed round on the rebuilt release start gave 5.96 ps of slew at SS and 0.76 fF, at pins whose nets it did not reroute. The defaults are the largest figures of the two blocks, so the full size's. Each block gave one reroute, so each figure is one sample. The release victim's 3.08 ps at error_count[13] lies within the bound.
 
 The runs are runs/linkctl_small-recover, runs/linkctl-trial and runs/linkctl-recover, and the figures come from ``tympanum-engine errors`` on their exports. Near the floor means predicted within 30 ps (late) or 20 ps (early) of the check's floor, where a margin decides whether a change is kept. The swap margin was raised from its first setting of 2 ps to cover both measurements. A swap that the margin misses is still caught by the swap round's exact timing and reverted, so a low swap margin costs waves (the full-size run's first wave broke 99 checks and reverted 432 swaps) and not correctness. The route margins cover the present estimate's error near the floor in both runs, so they stand. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile, on checks far from their floor. The full-size run's first round (runs/linkctl-recover) merged three nets of 58 to 77 loads whose slew the estimate missed by about 150 ps, with late errors up to 65 ps downstream. Such removals are now refused (Constraints, Electrical). The noise band was raised from 2 ps to 3 ps, the largest late figure at the 99.9th percentile. At 2 ps the first full-size run (runs/linkctl-recover) fell back at its final check, because a lowrate output check of the forwarded clock, 810.8 ps short at the start and on no changed path, came out 2.02 ps worse after the reroute, and no swap can repair a clock path. That row was the forwarded clock's own arrival negated, which OpenSTA does not check, and the export no longer writes it.
 

@@ -146,8 +146,8 @@ Every command of the package takes the options below. ``-odb``, ``-platform_dir`
      - 3
      - how far a setup check that failed at the start may fall after a reroute where no change lies on its path. A scene's WNS and TNS may fall only by what such untouched checks lost, and never by more than this band. A check with a swap or a physical change on its path gets no band.
    * - ``-coupling_slew PS``, ``-coupling_cap FF``
-     - 3.54, 0.32
-     - how far a pin already over its slew or capacitance limit at the start may grow where no change lies on its instance, net or driver. The defaults are the largest growth that a no-edit reroute of the reduced linkctl gave (tool specification, Margins).
+     - 5.96, 0.76
+     - how far a pin already over its slew or capacitance limit at the start may grow where no change lies on its instance, net or driver. The defaults are the largest growth that a no-edit reroute of the full-size linkctl gave, which is above the reduced block's (tool specification, Margins).
    * - ``-rcx_rules FILE``
      - the platform's
      - OpenRCX rules used where no SPEF is given, and for every extraction after a change

@@ -6,7 +6,7 @@ proc tympanum::option_spec {} {
     {-rcx_rules value ""} {-activity value ""} {-activity_scope value ""}
     {-dont_use value "default"} {-dont_touch value ""} {-threads value 8} {-passes value 1} {-rounds value 2}
     {-swap_margin value 6.5} {-route_margin_setup value 10} {-route_margin_hold value 5} {-noise value 3}
-    {-electrical_margin value 0.10} {-coupling_slew value 3.54} {-coupling_cap value 0.32} {-platform_dir value ""} {-out value ""} {-engine value ""}
+    {-electrical_margin value 0.10} {-coupling_slew value 5.96} {-coupling_cap value 0.76} {-platform_dir value ""} {-out value ""} {-engine value ""}
     {-changes value ""} {-nets value ""} {-reference value ""} {-replay value ""}
   }
 }
