@@ -23,8 +23,15 @@ proc tympanum::pin_objects {folder} {
   set pins {}
   set inst_nets {}
   dict for {id row} $pin_rows {
-    set inst [expr {[dict get $row inst] < 0 ? "" : [dict get $instances [dict get $row inst]]}]
-    set net [expr {[dict get $row net] < 0 ? "" : [dict get $net_names [dict get $row net]]}]
+    # Names are never passed through expr, which reads nan or 1e5 as numbers.
+    set inst ""
+    if {[dict get $row inst] >= 0} {
+      set inst [dict get $instances [dict get $row inst]]
+    }
+    set net ""
+    if {[dict get $row net] >= 0} {
+      set net [dict get $net_names [dict get $row net]]
+    }
     set driver ""
     if {$net ne "" && [dict get $drivers [dict get $row net]] >= 0} {
       set driver_row [dict get $pin_rows [dict get $drivers [dict get $row net]]]
@@ -336,7 +343,7 @@ proc tympanum::changes_on_nets {changes nets start_nets} {
   foreach net $nets { dict set wanted [string map {\\ {}} $net] 1 }
   set found {}
   foreach change $changes {
-    set touched [expr {[dict exists $start_nets [dict get $change inst]] ? [dict get $start_nets [dict get $change inst]] : {}}]
+    set touched [value_or $start_nets [dict get $change inst] {}]
     if {[dict exists $change inst2] && [dict get $change inst2] ne "-" && [dict exists $start_nets [dict get $change inst2]]} {
       lappend touched {*}[dict get $start_nets [dict get $change inst2]]
     }
