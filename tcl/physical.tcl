@@ -794,9 +794,6 @@ proc tympanum::round_rule_check {work folder start_odb threads} {
 
 proc tympanum::marker_text {marker} {
   lassign $marker rule layer sources x0 y0 x1 y1
-  if {$layer eq "deck"} {
-    return [format "deck marker %s at %.3f %.3f um" $rule [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-  }
   set names [lmap source $sources { regsub {^[a-z]+:} $source {} }]
   format "routing marker %s on %s between %s at %.3f %.3f um" $rule $layer [join $names " and "] \
     [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
@@ -1067,14 +1064,9 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
     round_rule_check [file join [dict get $state work] workers ${name}_rules] $folder [dict get $start odb] [dict get $state threads]
   }]
   dict set route new_markers [llength $new_markers]
-  set deck_markers {}
-  if {[llength $changes]} {
-    set deck_markers [timed "$name deck check" { deck_check $state $folder $start $applied }]
-  }
-  dict set route new_deck_markers [llength $deck_markers]
   set clean [expr {[dict get $route markers] == 0 && [dict get $route open] == 0 && [dict get $route placement_ok]
                    && [dict get $route rerouted_nets] == [dict get $route changed_nets] && [dict get $route rewired_clock_nets] == 0
-                   && [dict get $route new_markers] == 0 && [dict get $route new_deck_markers] == 0}]
+                   && [dict get $route new_markers] == 0}]
   say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d open nets, %d of %d held nets rewired, %d victims held with %d spacing shapes" $name \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] applied]] \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] not_applied]] \
@@ -1089,7 +1081,7 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
     export_folder $state [file join $folder block.odb] {} $export $clock_nets
   }
   dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
-    export $export route $route clean $clean applied $applied markers [concat $new_markers $deck_markers]
+    export $export route $route clean $clean applied $applied markers $new_markers
 }
 
 proc tympanum::read_applied {path} {

@@ -104,7 +104,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 13. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
-16. **Stock-rule markers are judged against one no-edit reroute.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge used to list such markers and not judge them, so the tool's own new markers in those rules passed unseen. The deck now also runs on the no-edit layout in the result's windows, and a new marker of the result in one of those rules fails the bar `drc_windows/stock` unless the no-edit layout has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). `make e2e-small` of 5317938 found 13 new markers in those rules in the result's 27 changed windows, of which the no-edit reroute repeated 4 (2 M4.S.3, 2 V5.M6.AUX.2) and not 9 (6 M4.S.5, 2 V5.M6.AUX.2, 1 M1.S.2). All 13 are already in the routed round's GDS, before any swap, and the swaps changed no top-level shape. Each lies on a new wire, patch or via of a net that the round rerouted because a buffer removal or resize changed its pins, beside a wire that was not rerouted or on the net's own pin, and the start has no marker of the rule there: an M4 patch of `_02412_` ending 1 nm past the start of `net1128`'s wire on the adjacent track (M4.S.5), a new M6 patch with its V5 on `net1777` (V5.M6.AUX.2), a V1 landing of `_04237_` that notches its pin's M1 (M1.S.2). The no-edit reroute, with the pins unchanged, put those wires back where the start had them. The router cannot see these rules, because the technology LEF cannot express them, so the tool now runs the same deck, cut to signoff's 48 stock rules, on each routed round's changed windows against the start's, and reverts the changes whose rerouted nets or cells a new marker touches (tool specification, Physical round, step 6; Tcl test deck_rules, which fails without the check). In `make e2e-small` with the check (on 3 cores shared with other work), the round of 141 resizes and removals found the same 13 markers in 122 s and traced them to 10 changes. Since the reduced run makes one routed round, all 141 physical changes were reverted: the result holds 1,353 Vt raises, 45.9% below the start, and reroutes nothing. The judge passed every bar, `drc_windows/stock` with no new marker, so its row left judge/pending. The bar passes there because the physical set was given up, not because a rerouted round came out clean. The check costs a fixed stream of the start once a pass and about 5 CPU-s a window and layout for the cut deck (on one clip of six windows, 26 s against 84 s for the whole deck), 106 s on 3 cores for the reduced round with the start's clips cold and 56 s with them kept, at a load average near 20; the first round of the e2e run took 366 s with its 3 cores shared. At full size (about 169 windows of 10 um on a 125 um die, most of which 3,300 rerouted nets touch) that is about 850 CPU-s a layout, so about 7 minutes for the first round on 8 threads with the start's clips and the GDS comparison (43 s for a 40 MB layout), and about 4 minutes for a later round; a clip of cryptoeng's denser start took 12.5 CPU-s a window, which would double it. Not measured at full size. With one routed round, as CI runs the reduced block, any new deck marker costs the whole physical set, and at full size every round is likely to add some, since a reroute breaks these rules somewhere every time (the no-edit reroute itself added 4). One no-edit reroute is one draw of the router's noise, so a noise marker that it does not repeat fails the bar, and a real fault that it happens to repeat passes. One marker of the no-edit layout excuses every marker of the result that it meets. Markers are matched with the start by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run. On the no-edit layout it runs only the clips where that layout differs from the start: in that run all 6 of the result's clips, 338 s on 2 cores, which made the reduced chain 183 s longer (2,602 s in all on 3 cores at a load average of 21 to 35), since the judge waited for it 183 s after the no-edit run's endpoint dumps. CI's own cores and load were not tried. Where the result reroutes no net the no-edit layout is the start, and its deck costs nothing.
+16. **Stock-rule markers are judged against one no-edit reroute.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge used to list such markers and not judge them, so the tool's own new markers in those rules passed unseen. The deck now also runs on the no-edit layout in the result's windows, and a new marker of the result in one of those rules fails the bar `drc_windows/stock` unless the no-edit layout has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). On the reduced block this bar fails, and it is listed as pending in judge/pending: `make e2e-small` of 5317938 found 13 new markers in those rules in the result's 27 changed windows, of which the no-edit reroute repeats 4 (2 M4.S.3, 2 V5.M6.AUX.2) and not 9 (6 M4.S.5 on three short parallel runs, 2 V5.M6.AUX.2, 1 M1.S.2). They lie beside cells that the tool swapped or nets that it rerouted; their cause is not analysed, and the full-size result has not been judged by this bar. One no-edit reroute is one draw of the router's noise, so a noise marker that it does not repeat fails the bar, and a real fault that it happens to repeat passes. One marker of the no-edit layout excuses every marker of the result that it meets. Markers are matched with the start by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run. On the no-edit layout it runs only the clips where that layout differs from the start: in that run all 6 of the result's clips, 338 s on 2 cores, which made the reduced chain 183 s longer (2,602 s in all on 3 cores at a load average of 21 to 35), since the judge waited for it 183 s after the no-edit run's endpoint dumps. CI's own cores and load were not tried. Where the result reroutes no net the no-edit layout is the start, and its deck costs nothing.
 17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on the reduced block's no-edit reroute (3.54 ps of slew and 0.32 fF, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). None of this has run at full size, the full-size bound is not measured, and a round can now take one more routed round for the coupling fix, which the release's time budget does not include. error_count[13]'s 3.08 ps would be within the reduced block's bound.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
