@@ -169,10 +169,10 @@ The changed run order (physical round first, swaps chosen again and applied last
      - Changes given up with their checkpoint get the reason ``given_up``, whose detail names the failing check, and the report names it once for the pass.
      - tcl/tests/fallback.tcl: every physical change of the given-up checkpoint that the start's swaps do not change again (62 of 77) has the reason ``given_up`` naming a broken check, and the report names it.
 
-Fourth review: coupling victims
--------------------------------
+Fourth review: the second release
+---------------------------------
 
-One reviewer, given the requirements, the plan with its section on the second release, the tool specification and the known issues, worked cases through it by reading. These rows are the three findings on coupling victims.
+One reviewer, given the requirements, the plan with its section on the second release, the tool specification and the known issues, worked cases through it by reading. Five findings, all taken into the plan.
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +187,27 @@ One reviewer, given the requirements, the plan with its section on the second re
      - A slew victim driven by a register, an SRAM, a clock buffer or an SLVT cell, and any capacitance victim, cannot be repaired by a Vt lowering of its driver, so the physical set is given up as in release 1.0.
      - major
      - An existing violation on a pin whose instance, net and driver carry no change may grow by the coupling noise measured on a no-edit reroute (``-coupling_slew``, ``-coupling_cap``), and is reported. A victim that the engine's repair prediction leaves unmet goes to the coupling fix in the next round.
-     - runs/linkctl_small-coupling-noise: 3.54 ps and 0.32 fF on the reduced block, the full size *open*. runs/tiny-coupling-victims: a register-driven victim reaches the coupling fix, and 2 ps of growth is kept and reported. tcl/tests/electrical_noise.tcl and coupling_noise.tcl. The second release's own tests are *open*.
+     - tcl/tests/victim_register.tcl: a victim on a register's output, planted after the first round, is sorted to the coupling fix (``driver_register``) and the second round, which holds its wires, is kept. tcl/tests/victim_noise.tcl: growth within ``-coupling_slew`` is kept and reported in report.txt, and the round is not given up. tcl/tests/victim_port_buffer.tcl: a port buffer's slew victim is repaired by a ``vt_lower`` naming it, and the buffer stays. Each fails on the code of e312616. engine tests victims_*: the repair, its reasons and ``--repair-only``. runs/linkctl-coupling-noise: 5.96 ps and 0.76 fF on the no-edit reroute of the full-size round's 3,333 nets, the defaults; runs/linkctl_small-coupling-noise: 3.54 ps and 0.32 fF on the reduced block. A full-size run with the fix is *open*.
    * - U2
      - Aggressors were to be read from the SPEF's coupling entries, but OpenRCX folds every coupling under its threshold into ground capacitance, so the release victim, which gained 0.35 fF from many small couplings, would show none.
      - major
      - Aggressors are the rerouted nets with a wire segment that the start's DEF does not have, within two track pitches of a victim wire on its layer or crossing it on the layer above or below.
-     - runs/tiny-coupling-victims: 12 aggressor nets found in the layout for a planted victim on the tiny block. A victim whose growth comes from couplings under the threshold is *open*: neither test block has shown one.
+     - tcl/tests/victim_aggressors.tcl: wires added beside and across two victims on a copy of the small block, extracted by the tool's own job, give a victim that grows with no SPEF coupling to any added piece, and the search names exactly the crossing nets; it fails on the code of e312616, and with a search that reads the SPEF's coupling entries. That run also showed OpenRCX naming same-layer couplings of 0.03 and 0.004 fF and grounding only the crossings. runs/tiny-coupling-victims: 12 aggressor nets found in the layout for a planted victim. No real victim of this kind has been seen on either test block.
    * - U3
      - Victims that the swaps could not meet were known only after the last routed round, so their fix needed a third round, export and swap round, whose reroute could lay the aggressors beside the victim again.
      - major
      - Victims are sorted right after each routed round by the engine's ``--repair-only`` prediction on its export. The next round holds the victim's wires as fixed metal with a track of spacing on the special net, and a victim that still fails has its aggressors' changes reverted with the reason ``coupling``. Where the last round of ``-rounds`` has such victims, their aggressors are reverted at once and one more round is made, once a pass.
-     - runs/tiny-coupling-victims: a held victim's second round had no rerouted wire on the next track where the first had three, and was kept. A victim that stays is reverted for and then gives up the set by name. tcl/tests: all 17 tests pass with the change. The small block's round with a planted victim kept in two routed rounds is *open* as a test.
+     - runs/tiny-coupling-victims: a held victim's second round had no rerouted wire on the next track where the first had three, and was kept. A victim that stays is reverted for and then gives up the set by name. tcl/tests/victim_register.tcl: in the second round no rerouted wire runs within one track of the held victim, where the first had three, and the round is kept in two routed rounds.
+   * - U4
+     - With a coupling round, ``make full`` of linkctl comes to about 17,900 s against its 5-hour budget, and the drop, replayed as a whole pass and then followed by a second pass and a no-edit reroute, to about 19,300 s. Side by side the chains stretch three to five times.
+     - major
+     - The drop's matched lines go to the engine on the drop's export E0 as committed changes (``-replay``, ``optimize --committed``), so one physical set, one pass and one swap round serve the replay and the pass. The chains run one after another, each on the whole machine. The relaxation stage, which kept nothing, is out of the engine's run (swap phase 69 s against 125 s on the release start's export).
+     - engine tests committed and committed_bad_input; tcl/tests/replay_drop.tcl: 133 of 187 lines applied through the engine on a renamed copy of the small block, 52 skipped and 2 refused with their reasons, none on another signature; each fails on the code of 43817a9. The step tables of both chains against their budgets are *open*: neither chain has run.
+   * - U5
+     - The release start misses setup at SS by 4.4% of the period, and a revision that touches the receive side can land past 5% (an earlier build missed by 6.2%), so the judge stops at the drop's start and the drop cannot be shown.
+     - major
+     - The revision's RTL is fixed at the failing path until its start qualifies, and a period changes only with its reason recorded. The revision (coalesced acks) keeps its new logic off the rx FIFO's write data and the tx framer's CRC.
+     - The first full-size build of the revision held -29.9 ps in global route's repair on u_tx_fifo.mem, one cell deeper than the start's path, and was stopped. The revision's RTL was changed to register the choice, which keeps that path at the start's 24 cells (linkctl specification, the netlist drop). The drop's start qualification is *open*: no build of it has finished.
 
 Found in runs
 -------------

@@ -4,7 +4,7 @@ tympanum-pwr is a post-route leakage recovery tool for routed ASAP7 blocks of up
 
 The tool is a Tcl package (`tcl/`) that runs inside OpenROAD and a C++17 engine (`engine/`) that runs as a separate process. They meet only through the export folder and the change set, whose formats are fixed in the tool specification (`doc/spec.rst`).
 
-Two test blocks prove it: linkctl, a link controller of about 45,000 cells with twelve SRAMs and three clocks (`rtl/`, `tb/`, `doc/linkctl.rst`), and cryptoeng, a crypto engine of about 25,000 cells, which is not built yet.
+Two test blocks prove it: linkctl, a link controller of about 45,000 cells with twelve SRAMs and three clocks (`rtl/`, `tb/`, `doc/linkctl.rst`), and cryptoeng, a pipelined AES-128 engine planned at about 25,000 cells (`doc/cryptoeng.rst`), whose full-size start is built and frozen.
 
 ## Layout
 
@@ -59,15 +59,24 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from CI's run of f2cec83 (reduced block) and `make full` of e9bcc35 (full size).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of e9bcc35 (full size, release 1.0), from this session's development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 5317938 (known issue 16) and from CI's run of f2cec83 (reduced block).
 
-**Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); cryptoeng and the netlist drop, which the second release needs, are not built (known issue 9); CI time and the reduced stock flow (known issue 2).
+**Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
+
+**The second release is not made.** It needs release 1.1 on linkctl with the physical changes kept, cryptoeng and the linkctl netlist drop, each passing every bar from a clean checkout. What is built toward it, none of it yet run as a full-size chain:
+
+- Coupling victims are handled where they are (tool specification, Coupling victims): victims of a routed round are sorted by the engine's repair prediction (`--repair-only`), an electrical victim whose driver may change is an obligation of the swap round (a port's own buffer may take a Vt lowering), any other has its wires held a track apart in the next round and then its aggressors' changes reverted with the reason `coupling`, and the growth of an existing violation on an untouched pin within the measured reroute noise is kept and reported. Four Tcl tests on the small block cover a register-driven victim, aggressors found in the layout, growth within the bound and a port buffer's repair; each fails on the code of e312616. The noise bound is measured on no-edit reroutes of both blocks, and the full size's sets it: 5.96 ps of slew and 0.76 fF on the rebuilt release start (runs/linkctl-coupling-noise), against 3.54 ps and 0.32 fF on the reduced block (known issue 17).
+- The window deck judges every new marker: one in a rule that stock blocks break counts unless the no-edit reroute has it too, and the judge's self-test shows the bar failing on a planted marker. The reduced result fails it on 9 markers of its routed round, which judge/pending lists (known issue 16).
+- The release start is frozen (runs/linkctl-start): rebuilt on a replaced machine, signoff gave every figure again; `make start-frozen` in CI checks that its sources and settings are unchanged. Its growth over ce67e4e's start is explained by class and stage: synthesis of the revised RTL mapped 3,464 more logic cells to SLVT (+22 uW at synthesis), and the hold repair added 1,695 more hold cells.
+- Replay on a drop hands its matched lines to the engine as committed changes on the drop's own export (`-replay`, `optimize --committed`), with one reason for every line that does not land and a count of lines on another signature; Tcl test replay_drop on a renamed copy of the small block. A real RTL revision for the drop is written (coalesced acks in revised copies of the core, tx link and rx link, doc/linkctl.rst), with its bench checks passing at both sizes; its full-size start has not been built to the end (known issues 9 and 25).
+- cryptoeng: RTL, testbench with its own reference model, specification, flow and a frozen full-size start (runs/cryptoeng-start, runs/cryptoeng-bench); `make full BLOCK=cryptoeng` builds its chain but has not run (known issues 9 and 24).
+- The relaxation stage is out of the run (known issue 10), names and signatures that Tcl reads as numbers survive every reader (Tcl test numeric_names), and the thread test has a committed case on which the earlier engine gives a different change list (known issue 20).
 
 **Reduced linkctl** (two memories, 32-bit paths, about 7,800 standard cells, runs/linkctl_small-start). Its stock flow takes 1,000 to 1,049 s where 6 minutes were planned, after three attempts (known issue 2). Since the receive link registers each rx FIFO entry before decoding it (07e5286), the reduced start meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF and 39.2% of 7,755 cells LVT or SLVT (14.12 uW and -1.8 ps at 2b4ea81). On that start, CI's run of f2cec83 (runs/ci) passed every bar of the judge: standard-cell leakage at FF 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW), setup at SS met in both modes as at the start, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the 27 changed windows, the result's netlist proved equal to the start's, and cell area 0.92% below the start.
 
 **Full-size linkctl.** The release start (runs/linkctl-start, figures-e9bcc35.tsv) was built by `make full` of e9bcc35 in 7,571 s on 12 cores: 53,362 cells, 40.6% of them LVT or SLVT, 63.90 uW of standard-cell leakage at FF, setup at SS -32.0 ps on the rx FIFO's write data (4.4% of the 720 ps rx period), hold +28.2 ps at FF, 11 pins over the slew limit at SS. The tool ran on it in 4,145 s on 9 cores. Its routed round (3,579 resizes and buffer removals, 3,333 nets rerouted, no new marker of the rule check, none of 741 held clock nets rewired) broke no timing check, but raised the slew at the output port error_count[13], 324.78 ps at the start against its 250 ps limit, by 3.08 ps through coupling onto the port's unchanged net; that is over the 1% of the limit that the round comparison allows, so the round was given up at the final check and the swaps were chosen again on the start: 7,561 Vt raises, which the judge passed on every bar (above). The baseline's stock recovery left 3,020 failing setup endpoints and 1,079 pins over the slew limit in its own timing, and the flow's repair steps after it met setup there and left 13; signoff gives it -17.8 ps at SS and 58.18 uW. The engine gave the same change list at one and eight threads on this start's export (runs/linkctl-release). Before this, `make full` of ce67e4e had passed 30 of 31 bars on a rebuilt start that missed setup at SS by 6.2% of the period (runs/linkctl-release, judge-ce67e4e.txt), which the receive link's entry register (07e5286) removed.
 
-The start frozen so far (runs/linkctl-start, sources and settings of 671d4ef) was built before the crossings were bounded to the lesser func period (2b4ea81), and does not describe the block since. On it, setup at SS misses by 8.0 ps (1.1% of the 720 ps line clock), hold is clean in every scene, 36.8% of 48,369 cells are LVT or SLVT, 51.21 uW of standard-cell leakage at FF. signoff's timing, layout, decks and logic groups pass on it but for that setup miss. The baseline (stock `repair_timing -recover_power 100` and ECO route, 3,448 s) was judged by signoff's timing and layout groups: 45.60 uW of standard-cell leakage at FF (11.0% below the start), with 441 pins over the slew limit and 498 failing setup endpoints at SS.
+The start frozen before release 1.0 (sources of 671d4ef, runs/linkctl-start, History) was built before the crossings were bounded to the lesser func period, and the tool's first five full-size runs below ran on it.
 
 The tool has run five times on the start (runs/linkctl-recover). The first two never reached a judged result. The third, with path floors and the obligation repair, was the first to end clean by its own timing (30.6% below the start), and the judge passed it on every bar but one: two memory inputs that met by 140.6 ps at the start came out at -1.5 ps, because the tool read the SDC before the parasitics and so timed the port budgets 3.1 ps away from signoff. The fourth run (Tcl layer of b07ede8, engine of 973db5a, 3,469 s on 10 cores) read the scenes as signoff does, and the judge passed it on every bar (runs/linkctl-recover, judge-run4.txt): standard-cell leakage at FF 35.41 uW, 30.9% below the start and 22.3% below the baseline, hold clean in every scene (worst +12.3 ps at FF), setup WNS at SS -7.3 ps and TNS -19.9 ps against the start's -8.0 and -44.4 ps, no endpoint that met at the start failing, no new electrical violation, and cell area 1.7% lower. That judge ran signoff's timing and layout groups only. The GDS that the run wrote had none of the routing, because the stream's technology lacked the technology LEF; the database, DEF and netlist were whole, and signoff's equivalence, structure and crossing checks pass on the fifth run's netlist. The fix (f00bab8) streams the fifth run's DEF to a GDS that passes signoff's LVS, and the judge now runs LVS (known issue 1). The fifth run (Tcl layer of 910f46b, clock wires held through the route) was judged PASS on the same bars: 35.54 uW, 30.6% below the start, setup WNS -7.4 ps and TNS -36.8 ps at SS, hold worst +12.1 ps at FF. Its DEF streamed again with the fix passes signoff's LVS and DRC, and its netlist passes signoff's logic group (decks-run5.txt).
 
@@ -78,18 +87,19 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | tool specification, review table, user guide | written (doc/spec.rst, doc/design_review.rst with the third review's T1 to T5 and F1, doc/user_guide.rst, tried as a new user on the reduced block in runs/user-guide-trial); margins set from measured errors (Margins) |
 | link protocol models | `make model` passes, three models under five minutes each (doc/link_protocol.rst) |
 | linkctl RTL and bench | both configurations pass signoff's design, bench, coverage and mutant checks and the bench on the synthesized netlist |
-| engine | 25 unit tests pass (`make unit`), path floors, the obligation repair and unclocked checks among them; `make engine-threads-tiny` gives byte-identical change lists at 1, 2, 3 and 8 threads on the tiny block's export; `make engine-threads` gave the same change list at one and eight threads on the full-size export of ce67e4e's start |
-| Tcl layer | its sixteen tests pass on the small routed block (`make tcl-test`), the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
+| engine | 34 unit tests pass (`make unit`), the electrical obligations and committed changes among them, path floors, the obligation repair and unclocked checks among them; `make engine-threads-tiny` gives byte-identical change lists at 1, 2, 3 and 8 threads on the tiny block's export; `make engine-threads` gave the same change list at one and eight threads on the full-size export of ce67e4e's start |
+| Tcl layer | its 23 tests pass on the small routed block (`make tcl-test`, in two CI steps), the coupling victims, replay on a drop and numeric names among them, and the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
 | judge | its self-test passes, with a failing case for every bar (the start's qualification, signoff's DRC, the deck on the changed windows, equivalence and LVS included) and for the noise script |
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
 | full-size linkctl | release 1.0: `make full` of e9bcc35 from a clean checkout, judged PASS on all 31 bars, 43.6% below the start and 38.1% below the repaired baseline, on a qualifying rebuilt start (4.4% of the period, 40.3% LVT or SLVT), with Vt raises only (known issue 17); earlier: `make full` of ce67e4e, 30 of 31 bars on a start that did not qualify; the fourth and fifth tool runs on the frozen start of 671d4ef, PASS on the timing and layout bars |
-| cryptoeng | not built |
+| cryptoeng | RTL, bench and reference model pass at both sizes and on the synthesized netlist, with signoff's design, bench, coverage and mutant checks (runs/cryptoeng-bench); the full-size start qualifies and is frozen (runs/cryptoeng-start); its chain has not run |
+| linkctl netlist drop | the revision's RTL and bench pass at both sizes (doc/linkctl.rst); the drop's start and its chain are open (known issue 25) |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **The release result has no physical change, and the start is new.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) passed every bar on a rebuilt start that the tool had never run on, with 7,561 Vt raises only, because the routed round was given up (known issue 17). No full-size result with resizes or buffer removals has been judged on a qualifying start since the fifth run on the frozen start of 671d4ef, whose judge measured the timing and layout groups only. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall (its global-route repair reached -5.1 ps and its power recovery -48.1 ps in the flow's own timing), and an earlier build of the same sources, routed in a session of its own, gave -33.7 ps. The frozen start of 671d4ef (runs/linkctl-start) no longer describes the block, and the release start is the one that `make full` rebuilds from e9bcc35.
+1. **The release result has no physical change, and the start is new.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) passed every bar on a rebuilt start that the tool had never run on, with 7,561 Vt raises only, because the routed round was given up (known issue 17). No full-size result with resizes or buffer removals has been judged on a qualifying start since the fifth run on the frozen start of 671d4ef, whose judge measured the timing and layout groups only. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall (its global-route repair reached -5.1 ps and its power recovery -48.1 ps in the flow's own timing), and the same build routed again in a session of its own on 14 threads gives -33.7 ps, as an earlier build did (runs/linkctl-start). The release start is now the frozen start (runs/linkctl-start), and the start of 671d4ef is its history. This session's tool run on its rebuild, with the tool of 93971ac, whose round comparison is the release's, gave the same round (3,579 changes, the same four electrical entries) and the same 43.69% in 4,173 s; no run with the coupling fix has been made at full size.
 2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 1,000 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
 3. **`make full` fails after its judge when the tool reroutes nothing.** `make full` of e9bcc35 reached its judge in 14,559 s (4.0 hours) on an otherwise idle machine, within the 5-hour aim: the stock flow 7,571 s, the activity run 125 s, the tool 4,145 s and the deck on the result's 117 changed windows 2,712 s along its longest path, the baseline (3,939 s) and every signoff run beside them. It then exited with status 2: the second no-edit reroute refuses to run when the result has no rerouted net, since there is no reroute noise to measure, and the noise script and the engine's thread comparison, which waited on it, were not run by it (the thread comparison was run by hand). The thread comparison now runs before the second reroute and no longer waits on it; `make full` run again in the same clone with that order found every step up to the judge up to date, ran the comparison (same changes, 79.2 s at eight threads and 204.8 s at one) and then failed the second reroute as before (runs/linkctl-release). The noise of that reroute stays unmeasured for a result that reroutes nothing, and `make full` reports it as a failed step, not a pass. With physical changes kept, the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, beside the window deck; the whole target with them has not been timed. The single-threaded resizer stages set the stock flow's time and stretch three to five times under load (7.2 hours for fd1ac50 on a loaded machine).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
@@ -97,18 +107,21 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
 7. **Clock arrivals move although the clock wiring is held.** Clock nets are fixed for the detailed route, so a routed round leaves their wiring exactly as at the start: 0 of 116 held nets rewired on the reduced block (runs/linkctl_small-clockwires) and 0 of 711 in the fifth full-size run's round. Before, the router rerouted every clock net with a non-default rule in every round, with or without edits (20 on the reduced block, 25 of the 28 rewired on the full-size block). The extracted capacitance of an unchanged clock net still moves where a rerouted signal net now runs beside it or has gone. On the reduced block's round the divider output u_core.u_clocks.divide_q gained 0.18 fF from two rerouted neighbours, which moved 2,211 lowrate clock-pin arrivals by 1.0 to 1.7 ps, and the fifth full-size run's round reported 13,676 clock-pin arrivals moved by more than 1 ps over its four scenes. The round comparison reports such moves and does not refuse the round for them, and checks on those clocks are still compared one by one.
 8. **Coupling-only cases of R6 and R7 not shown on a real layout.** The real-layout fixtures run in `make tcl-fixtures`, outside CI. At 70f5bfe all three passed beside CI runs in 3,342 s after the small test block (hold_disturbed 503 s, cap_limit 605 s, pin_blockage 2,234 s): a +1 ps hold check that a removal on its path breaks, reverted and met in the result (hold_disturbed), a removal 1 fF under a capacitance limit refused with reason `electrical` (cap_limit), and a blockage over a resized pin whose route marker reverts the round (pin_blockage). Each fails with the check that it covers switched off. Two cases are not shown on a real layout: a hold check broken by coupling alone, because checks with no change in their fan-in moved by at most 0.08 ps in a routed round of the small block, and a removal that the reroute pushes over its limit, because with no margin the reroute left the merged net at 11.3 fF, under its 12.41 fF limit. The blocked pin cost the router about 60 iterations (45 minutes on the small block under load) before it gave up, and the same at full size could cost hours. A blockage on M1 alone is not seen by the router or its checker: the router lands a via on the pin through it.
-9. **Not built yet:** cryptoeng (the second test block), the netlist drop of linkctl with its replay and the engine pass after it (R11 on a resynthesized drop; `tympanum::replay` runs no engine pass, and there is no make target for a replay), and a second pass (`-passes 2`) at full size. Two passes have run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes). That test found that the change list held only the last pass's changes, and it now holds every pass's.
+9. **Not run yet:** release 1.1 (`make full` of linkctl with the physical changes kept), `make full BLOCK=cryptoeng`, and the drop's chain (its stock flow, `-replay` with its engine pass, the no-edit reroute and the judge), so none of the second release's bars has been measured. `make recover-replay` exists and has been checked only as a dry run, and the drop has no single target for its whole chain yet. A second pass (`-passes 2`) has run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes).
 10. **Relaxation taken out of the run.** The Lagrangian relaxation stage kept no change on any full-size or reduced export, and was measured on the release start's export E0 of this session's rebuild of the e9bcc35 start: in both phases no iterate of 24 met every floor and electrical limit (549 to 15,000 checks below their floors in the swap phase), and greedy recovery alone gave the same change list byte for byte, in 69 s against 125 s. The cause is in the method as built: every cell chooses at once against slews and loads that its neighbours' choices change, the electrical limits have no price, and the doubling of unmet prices makes the iterates swing. The engine now runs greedy recovery and restore only, and `--iterations N` brings relaxation back for measurement (doc/spec.rst, Engine). A relaxation that prices the electrical limits and moves a bounded share of cells an iterate has not been tried.
 11. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
-12. **Placement picture.** The memories' instance names are drawn over their outlines in runs/linkctl-start/placement.png.
+12. **The changes picture keeps the old labels.** runs/linkctl-start/placement.png now names each memory in its outline (replay 0 to 3, rx bank/macro); flow/linkctl/changes_png.py, which draws the release record's changes picture, has not been given the same labels, and cryptoeng has no changes picture script.
 13. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
-16. **Stock-rule markers are judged against one no-edit reroute.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge used to list such markers and not judge them, so the tool's own new markers in those rules passed unseen. The deck now also runs on the no-edit layout in the result's windows, and a new marker of the result in one of those rules fails the bar `drc_windows/stock` unless the no-edit layout has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). On the reduced block this bar fails, and it is listed as pending in judge/pending: `make e2e-small` of 5317938 found 13 new markers in those rules in the result's 27 changed windows, of which the no-edit reroute repeats 4 (2 M4.S.3, 2 V5.M6.AUX.2) and not 9 (6 M4.S.5 on three short parallel runs, 2 V5.M6.AUX.2, 1 M1.S.2). They lie beside cells that the tool swapped or nets that it rerouted; their cause is not analysed, and the full-size result has not been judged by this bar. One no-edit reroute is one draw of the router's noise, so a noise marker that it does not repeat fails the bar, and a real fault that it happens to repeat passes. One marker of the no-edit layout excuses every marker of the result that it meets. Markers are matched with the start by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run. On the no-edit layout it runs only the clips where that layout differs from the start: in that run all 6 of the result's clips, 338 s on 2 cores, which made the reduced chain 183 s longer (2,602 s in all on 3 cores at a load average of 21 to 35), since the judge waited for it 183 s after the no-edit run's endpoint dumps. CI's own cores and load were not tried. Where the result reroutes no net the no-edit layout is the start, and its deck costs nothing.
-17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on the reduced block's no-edit reroute (3.54 ps of slew and 0.32 fF, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). None of this has run at full size, the full-size bound is not measured, and a round can now take one more routed round for the coupling fix, which the release's time budget does not include. error_count[13]'s 3.08 ps would be within the reduced block's bound.
+16. **Stock-rule markers are judged against one no-edit reroute.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break: the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge used to list such markers and not judge them, so the tool's own new markers in those rules passed unseen. The deck now also runs on the no-edit layout in the result's windows, and a new marker of the result in one of those rules fails the bar `drc_windows/stock` unless the no-edit layout has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). On the reduced block this bar fails, and it is listed as pending in judge/pending: `make e2e-small` of 5317938 found 13 new markers in those rules in the result's 27 changed windows, of which the no-edit reroute repeats 4 (2 M4.S.3, 2 V5.M6.AUX.2) and not 9 (6 M4.S.5 on three short parallel runs, 2 V5.M6.AUX.2, 1 M1.S.2). They lie beside cells that the tool swapped or nets that it rerouted; their cause is not analysed, and the full-size result has not been judged by this bar. One no-edit reroute is one draw of the router's noise, so a noise marker that it does not repeat fails the bar, and a real fault that it happens to repeat passes. One marker of the no-edit layout excuses every marker of the result that it meets. Markers are matched with the start by rule and box, so a stock marker that moves shows as one new and one gone. signoff's DRC is not run on the start, so the result must pass it outright. The deck takes about 300 s per clip of six windows under load, mostly a fixed cost per run. On the no-edit layout it runs only the clips where that layout differs from the start: in that run all 6 of the result's clips, 338 s on 2 cores, which made the reduced chain 183 s longer (2,602 s in all on 3 cores at a load average of 21 to 35), since the judge waited for it 183 s after the no-edit run's endpoint dumps. CI's own cores and load were not tried. Where the result reroutes no net the no-edit layout is the start, and its deck costs nothing. The tool does not check these rules itself. A check that ran the same deck, cut to signoff's 48 stock rules, on each routed round's changed windows against the start's and reverted the changes whose rerouted nets a new marker touched was written and tried: on the reduced block it found all 13 new markers in the round (each on a new wire, patch or via of a net that the round rerouted because a removal or resize changed its pins, beside an unrerouted wire; none caused by a swap) and, with the one routed round that the reduced run makes, reverted all 141 physical changes, so that the judge passed with Vt raises only. It made the small block's first round unclean in the Tcl tests that expect that round kept, so it is not in the tool. A fix that reroutes only the marked nets, rather than reverting their changes, is not built, and at full size, where a round reroutes about 3,300 nets, the bar is likely to fail.
+17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on no-edit reroutes, 5.96 ps of slew and 0.76 fF at full size (runs/linkctl-coupling-noise; 3.54 ps and 0.32 fF on the reduced block, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). None of this has run at full size, and a round can now take one more routed round for the coupling fix, which the release's time budget does not include. error_count[13]'s 3.08 ps lies within the bound.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
 20. **The thread test shows an order difference only.** `engine.threads` compares 1, 2, 3 and 8 threads on the committed case greedy_batches and on the tiny block's own export. On greedy_batches the engine before 43324da, whose greedy batch grew with the thread count, kept the same 96 swaps at every count but committed 16 of them in another order at 2, 3 and 8 threads than at one, so the test fails on it. A case whose kept set differs was not found: in the one tried, greedy recovery alone kept other cells at one and eight threads, but relaxation found the better set at both and its result was written. The tiny export gives no difference on either engine, and a difference in the kept set was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI. `make engine-threads` on the full-size export of ce67e4e's start gave the same change list at one and eight threads.
 21. **Replay skips shared hold buffers on a drop.** On the small block's renamed drop, 50 of 187 lines were skipped as `not_unique`, mostly hold buffers whose signature another cell shares. The rule that skips them (the engine's `fixed` reason) repeats the fixed part of the engine's own candidate rule, so the two could drift apart.
 22. **The baseline's repair skips buffer removal.** At full size the flow's repair_timing after the stock recovery stopped with GRT-0703 when it removed a buffer on the routed start, and with RSZ-0074 when run on a global route of every net with global-route parasitics, as the flow's global-route stage runs it. The baseline's repair now runs every move but buffer removal (f2cec83). On ce67e4e's start the repaired baseline has 53.03 uW of standard-cell leakage at FF, 0.2% above the start: the stock recovery saved 0.5 uW and left 426 pins over the slew limit, and the repair added the leakage back.
 23. **The deck on the changed windows is slow at full size.** On ce67e4e's result it took 3,203 s on 3 cores for 111 windows in 18 clips, beside other work, and the start's clips 3,000 s before it. It is the longest step after the tool in `make full`.
+24. **cryptoeng is larger than planned, and its reduced flow is slow.** The full-size configuration has 5 round stages, each used twice (doc/cryptoeng.rst): 35,438 cells after synthesis and 42,715 placed, against the planned 25,000. 2 stages (17,811 after synthesis) would be nearer in count; 5 was kept because its 34,880 logic cells stay within signoff's size bar of 1.5 times the plan and it is the harder case for the tool. A 2-stage full-size build was started and stopped at global route (-22.4 ps at 880 ps in the flow's own timing) to keep the machine for CI, and is not recorded. The start is 54% SLVT with 143.2 uW of standard-cell leakage at FF. The reduced configuration (1 stage) takes 1,352 s through the stock flow on 4 cores and is not in CI; CI runs its testbench against the reference model at both sizes. cryptoeng runs linkctl's flow hooks unchanged, so its logs say linkctl and its configuration exports LINKCTL_SDC. The critical path was moved by about 25 ps between two trials from placement alone, not explained. The engine's prediction error on its reconvergent XOR logic (`tympanum-engine errors`) is not measured.
+25. **Signatures do not survive the drop.** The change list names each cell by a signature of its function and the registers and ports within four cells (tool specification, Change list). On the synthesized netlists of the drop's revision (coalesced acks), 86.8% of the full-size start's cells lose their signature, and a change of one constant loses 44.4% (doc/linkctl.rst, the drop; 92.9% on the routed and exported reduced drop), because Yosys names nearly every register's output net by a number that moves with any change, and the signature names a register by that net, and because resynthesis restructures logic that the revision does not touch. So far more than the few percent of the released change list that the drop was to make vanish would vanish, and replay on the drop would land few lines. A signature that names registers by their RTL instance and survives resynthesis is not built. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path; the revision now registers that choice and keeps the path at the start's depth, and the drop's start has not been built since, so whether it qualifies (U5) is open.
+26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.

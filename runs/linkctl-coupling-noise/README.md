@@ -1,6 +1,6 @@
 # Coupling noise of a no-edit reroute at full size
 
-The tool's run on this session's rebuild of the release start (`make recover`, the code of the release) made a routed round of 3,579 resizes and removals that rerouted 3,333 nets, as the release run did. The judge's no-edit reroute (`make build/judge/linkctl/noedit/layout/linked` with the round folder as the result) destroyed and rerouted those 3,333 nets on the start with no cell changed. The layout was exported as the tool exports its start (tcl/export_run.tcl, 260 s on 4 threads), and judge/coupling_noise.tcl compared its electrical tables with the start's export E0 at every pin whose net was not rerouted (coupling_noise.txt).
+The tool's run on this session's rebuild of the release start (`make recover` with the tool of 93971ac, whose round comparison is the release's) made a routed round of 3,579 resizes and removals that rerouted 3,333 nets, as the release run did. The judge's no-edit reroute (`make build/judge/linkctl/noedit/layout/linked` with the round folder as the result) destroyed and rerouted those 3,333 nets on the start with no cell changed. The layout was exported as the tool exports its start (tcl/export_run.tcl, 260 s on 4 threads), and judge/coupling_noise.tcl compared its electrical tables with the start's export E0 at every pin whose net was not rerouted (coupling_noise.txt).
 
 | scene | kind | pins | grown | largest growth | 99.9th percentile | largest fall |
 |---|---|---|---|---|---|---|

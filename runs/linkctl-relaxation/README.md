@@ -1,6 +1,6 @@
 # The relaxation stage on the release start's export
 
-The engine's Lagrangian relaxation stage had kept no change on any full-size export (earlier known issue 10). We ran the engine on the export E0 that the tool wrote in this session's run on the rebuilt release start (`make recover`, the code of e312616 with the merged engine), once with relaxation (`--iterations 24`, the default then) and once without (`--iterations 0`), with the tool's margins. engine.txt has the lines.
+The engine's Lagrangian relaxation stage had kept no change on any full-size export (earlier known issue 10). We ran the engine on the export E0 that the tool wrote in this session's run on the rebuilt release start (`make recover` with the tool of 93971ac), once with relaxation (`--iterations 24`, the default then) and once without (`--iterations 0`), with the tool's margins. engine.txt has the lines.
 
 | phase | relaxation | iterates that met every floor and limit | kept | greedy alone | wall |
 |---|---|---|---|---|---|
