@@ -21,6 +21,38 @@ start-small:
 linkctl-dont-use:
 	@echo '$(LINKCTL_DONT_USE)'
 
+# NETLIST DROP
+# The drop is the same block built again from the revised RTL (designs/linkctl_drop.json)
+# by the same flow. Its configurations must match the start's in every line but the
+# design description that they read, or the drop's start would not be comparable.
+.PHONY: start-drop start-drop-small drop-settings
+drop-settings:
+	@for size in "" _small; do \
+	  sed "s#designs/linkctl_drop$$size.json#designs/linkctl$$size.json#" flow/linkctl/config_drop$$size.mk | \
+	    diff flow/linkctl/config$$size.mk - > /dev/null \
+	    || { echo "drop-settings: flow/linkctl/config_drop$$size.mk differs from config$$size.mk beyond its file list"; exit 1; }; \
+	done; echo "drop-settings: the drop's flow configurations are the start's with the drop's file lists"
+
+start-drop: drop-settings
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LINKCTL_CORES) flow/linkctl/run.sh flow/linkctl/config_drop.mk build/linkctl_drop
+
+start-drop-small: drop-settings
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LINKCTL_SMALL_CORES) flow/linkctl/run.sh flow/linkctl/config_drop_small.mk build/linkctl_drop_small
+
+# SYNTHESIS ALONE
+# The flow's yosys step for the start and the drop at both sizes, each in a folder of its
+# own under build/synth, so that their netlists can be compared without a routed block.
+LINKCTL_SYNTH_CONFIG_start            = config.mk
+LINKCTL_SYNTH_CONFIG_drop             = config_drop.mk
+LINKCTL_SYNTH_CONFIG_start-small      = config_small.mk
+LINKCTL_SYNTH_CONFIG_drop-small       = config_drop_small.mk
+
+.PHONY: synth-start synth-drop synth-start-small synth-drop-small
+synth-start synth-drop synth-start-small synth-drop-small: synth-%:
+	FLOW_HOME=$(FLOW_HOME) make --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/linkctl/$(LINKCTL_SYNTH_CONFIG_$*)) WORK_HOME=build/synth/$* \
+	    NUM_CORES=$(LINKCTL_CORES) DONT_USE_CELLS='$(LINKCTL_DONT_USE)' do-yosys-canonicalize do-yosys
+
 # FROZEN START
 # The stage keys of run.sh hash every source and setting of the stock flow, so they name the
 # start that runs/linkctl-start records. A change to any of them changes the start.

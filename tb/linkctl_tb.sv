@@ -315,6 +315,55 @@ module linkctl_tb;
     fe_nak_due     = 0;
   endfunction
 
+`ifdef LINKCTL_DROP
+  // ACK COALESCING
+  // The drop defers the ACK of a stored packet until ACK_BATCH packets wait for it, its
+  // ACK_DELAY cycles have passed, or the transmit side has no data frame waiting. In a
+  // clean run every packet's first intact ACK must reach the far end within ack_bound of
+  // the packet's trailer, which is the delay plus our frame in progress, a full tx FIFO
+  // and both line paths.
+  localparam int ACK_BATCH = 4;
+  localparam int ACK_DELAY = 64;
+`ifdef LINKCTL_SMALL
+  localparam int TX_ENTRIES = 4;
+`else
+  localparam int TX_ENTRIES = 16;
+`endif
+
+  realtime fe_sent_at [512];        // trailer of each far-end packet's first intact frame
+  int      tf_packet = -1;          // far-end packet of the frame being sent
+  int      ack_frames = 0;          // intact ACK and NAK frames that the far end took
+  int      ack_phase = 0;           // phase of the ack_delay run
+  realtime ack_latency_max [4] = '{0.0, 0.0, 0.0, 0.0};
+  int      ack_frames_in [4] = '{0, 0, 0, 0};
+  int      ack_freed_min [4] = '{999, 999, 999, 999};
+  int      ack_freed_in [4] = '{0, 0, 0, 0};
+
+  function automatic realtime core_cycle();
+    return core_period * (mode_lowrate ? 2.0 : 1.0);
+  endfunction
+
+  function automatic realtime ack_bound();
+    return (ACK_DELAY + 2 * PKT_WORDS + 8) * core_cycle() + (TX_ENTRIES + DATA_FRAME + CTRL_FRAME + 8) * tx_period + 20.0;
+  endfunction
+
+  function automatic void note_ack(input int freed);
+    ack_frames++;
+    ack_frames_in[ack_phase]++;
+    if (freed == 0) return;
+    // The first ACK of a phase may cover packets of the phase before.
+    if (ack_frames_in[ack_phase] > 1 && freed < ack_freed_min[ack_phase]) ack_freed_min[ack_phase] = freed;
+    ack_freed_in[ack_phase] += freed;
+    for (int i = fe_head_index; i < fe_head_index + freed; i++) begin
+      realtime latency;
+      latency = $realtime - fe_sent_at[i];
+      if (clean && latency > ack_bound())
+        fail($sformatf("packet %0d acknowledged %0.1f ns after its trailer, beyond %0.1f ns", i, latency, ack_bound()));
+      if (clean && latency > ack_latency_max[ack_phase]) ack_latency_max[ack_phase] = latency;
+    end
+  endfunction
+`endif
+
   // FAR END: RECEIVE
   function automatic void fe_take_data(input logic [7:0] seq);
     logic [7:0] distance;
@@ -353,6 +402,9 @@ module linkctl_tb;
     outstanding = fe_tail_index - fe_head_index;
     freed = seq - fe_head_seq + 8'd1;
     if (freed > outstanding) return;
+`ifdef LINKCTL_DROP
+    note_ack(freed);
+`endif
     if (clean && nak) fail($sformatf("NAK(%0d) in a clean run", seq));
     if (clean && !spare_acks_ok && freed == 0) fail($sformatf("ACK(%0d) that frees nothing in a clean run", seq));
     fe_head_index += freed;
@@ -488,6 +540,9 @@ module linkctl_tb;
     bit          cut;
     is_data   = code == CODE_DATA;
     tf_length = is_data ? DATA_FRAME : CTRL_FRAME;
+`ifdef LINKCTL_DROP
+    tf_packet = is_data ? index : -1;
+`endif
     tf_words[0] = {1'b1, W'({seq, code})};
     crc = crc_step(32'hFFFF_FFFF, tf_words[0][W-1:0]);
     for (int j = 0; j < PKT_WORDS && is_data; j++) begin
@@ -631,6 +686,10 @@ module linkctl_tb;
       {rx_line_ctrl, rx_line_data} <= tf_words[tf_position];
       rx_line_valid <= !tf_drop;
       tf_position++;
+`ifdef LINKCTL_DROP
+      if (tf_position == tf_length && tf_packet >= 0 && !tf_drop && !tf_damaged && fe_sent_at[tf_packet] == 0.0)
+        fe_sent_at[tf_packet] = $realtime;
+`endif
     end else begin
       rx_line_valid <= 1'b0;
     end
@@ -918,6 +977,12 @@ module linkctl_tb;
       clean        = 1;
       spare_acks_ok = 1;
       fe_dups      = 50;
+`ifdef LINKCTL_DROP
+    end else if (test == "ack_delay") begin
+      n_packets = 200;
+      clean     = 1;
+      fe_pace   = 60;
+`endif
     end
 
     // The resets fall once every clock has run a few cycles, so that each reset synchronizer
@@ -1017,6 +1082,23 @@ module linkctl_tb;
       wait_sent(2 * n_packets / 3);
       clean = 0;
       reset_core(5);
+`ifdef LINKCTL_DROP
+    end else if (test == "ack_delay") begin
+      // An idle core: each deferred ACK takes the next frame boundary.
+      src_stop  = 1;
+      ack_phase = 1;
+      wait (fe_head_index >= 8);
+      // The core streams and the far end is slow: each ACK waits for its delay.
+      ack_phase = 2;
+      src_stop  = 0;
+      wait (fe_head_index >= 14);
+      // The core streams and the far end runs at line rate: ACKs go in batches.
+      ack_phase = 3;
+      fe_pace   = 0;
+      wait (fe_head_index >= 40);
+      ack_phase = 0;
+      if (sent_count >= n_packets) fail("the core stopped streaming before the batch phase ended");
+`endif
     end else if (test == "far_end_restart") begin
       // First the far end restarts alone, then both ends reset at once, and the far end's
       // first INIT_REQ reaches the block in its quiet time, where it must go unanswered.
@@ -1048,6 +1130,22 @@ module linkctl_tb;
     if (test == "errors" && error_count != 16'(fe_bad_data_sent))
       fail($sformatf("error_count %0d, but %0d damaged data frames were sent", error_count, fe_bad_data_sent));
     if (test == "backpressure" && fe_naks_taken == 0) fail("the backpressure run filled no receive buffer");
+`ifdef LINKCTL_DROP
+    $display("ack frames: %0d for %0d packets, latency up to %0.1f ns (bound %0.1f ns)",
+             ack_frames, fe_tail_index, ack_latency_max[0] > ack_latency_max[1] ? ack_latency_max[0] : ack_latency_max[1], ack_bound());
+    if (test == "workload" && 2 * ack_frames > fe_tail_index)
+      fail($sformatf("%0d ACK frames for %0d packets, where coalescing allows half as many", ack_frames, fe_tail_index));
+    if (test == "ack_delay") begin
+      $display("ack_delay: latency up to %0.1f, %0.1f and %0.1f ns in the idle, slow and batch phases; %0d packets in %0d ACKs in the batch phase, at least %0d in each",
+               ack_latency_max[1], ack_latency_max[2], ack_latency_max[3], ack_freed_in[3], ack_frames_in[3], ack_freed_min[3]);
+      if (ack_latency_max[1] >= ACK_DELAY / 2 * core_cycle())
+        fail($sformatf("an ACK took %0.1f ns on an idle line", ack_latency_max[1]));
+      if (ack_latency_max[2] < ACK_DELAY * core_cycle())
+        fail($sformatf("no ACK waited for its delay while the core streamed (%0.1f ns at most)", ack_latency_max[2]));
+      if (ack_freed_min[3] < ACK_BATCH)
+        fail($sformatf("an ACK in the batch phase covered %0d packets, fewer than %0d", ack_freed_min[3], ACK_BATCH));
+    end
+`endif
     finish_run();
   end
 
