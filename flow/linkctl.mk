@@ -47,7 +47,7 @@ LINKCTL_SYNTH_CONFIG_drop             = config_drop.mk
 LINKCTL_SYNTH_CONFIG_start-small      = config_small.mk
 LINKCTL_SYNTH_CONFIG_drop-small       = config_drop_small.mk
 
-.PHONY: synth-start synth-drop synth-start-small synth-drop-small
+.PHONY: synth-start synth-drop synth-start-small synth-drop-small drop-signatures drop-signatures-small
 synth-start synth-drop synth-start-small synth-drop-small: synth-%:
 	FLOW_HOME=$(FLOW_HOME) make --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath flow/linkctl/$(LINKCTL_SYNTH_CONFIG_$*)) WORK_HOME=build/synth/$* \
@@ -78,3 +78,20 @@ start-frozen-selftest:
 	  grep -q 'differ from the frozen' build/frozen/selftest.log || { cat build/frozen/selftest.log; exit 1; }; \
 	  echo "start-frozen-selftest: a changed RTL file fails the check"; \
 	fi
+
+# The share of the start's cells whose change-list signature no cell of the drop has, from
+# the synthesized netlists, with registers named as the tool names them (by output net) and
+# by instance name.
+drop-signatures: synth-start synth-drop
+	@for registers in net instance; do \
+	  python3 flow/linkctl/netlist_signatures.py --top linkctl_top --registers $$registers \
+	      build/synth/start/results/asap7/linkctl/base/1_2_yosys.v \
+	      build/synth/drop/results/asap7/linkctl/base/1_2_yosys.v || exit 1; \
+	done
+
+drop-signatures-small: synth-start-small synth-drop-small
+	@for registers in net instance; do \
+	  python3 flow/linkctl/netlist_signatures.py --top linkctl_small --registers $$registers \
+	      build/synth/start-small/results/asap7/linkctl_small/base/1_2_yosys.v \
+	      build/synth/drop-small/results/asap7/linkctl_small/base/1_2_yosys.v || exit 1; \
+	done

@@ -1144,6 +1144,10 @@ module linkctl_tb;
         fail($sformatf("no ACK waited for its delay while the core streamed (%0.1f ns at most)", ack_latency_max[2]));
       if (ack_freed_min[3] < ACK_BATCH)
         fail($sformatf("an ACK in the batch phase covered %0d packets, fewer than %0d", ack_freed_min[3], ACK_BATCH));
+      // Without the batch rule the delay alone sends them, about 7 packets an ACK at full
+      // size and 16 reduced.
+      if (ack_freed_in[3] > (ACK_BATCH + 1) * ack_frames_in[3])
+        fail($sformatf("%0d packets in %0d ACKs in the batch phase, more than %0d an ACK", ack_freed_in[3], ack_frames_in[3], ACK_BATCH + 1));
     end
 `endif
     finish_run();
