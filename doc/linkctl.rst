@@ -511,3 +511,196 @@ Each counterexample of the link protocol note has its directed check:
      - ``errors``
 
 ``make -C tb small`` and ``make -C tb full`` build the bench with Verilator and run every test. ``make -C tb icarus-small`` runs it in Icarus Verilog. Both use ``tb/sim_cells.sv`` for the SRAM and the clock-mux cell; signoff uses the kit's views.
+
+Netlist drop: coalesced acks
+----------------------------
+
+The drop is a revision of the RTL in which acks are coalesced. In the release an owed ACK goes out at the next frame boundary, ahead of every data frame. With traffic both ways at line rate that is one ACK frame (two line words) for every packet received: the bench's workload run sees 400 ACK frames for 400 packets at both sizes. In the drop an ACK for a stored packet waits until one of these holds:
+
+- ACK_BATCH packets are waiting for it,
+- it has waited ACK_DELAY core cycles,
+- the transmit side has no data frame waiting.
+
+NAKs, the repeated ACK that a duplicate draws and the ACK that replaces a NAK stay urgent and go as before, because the far end is replaying or about to. Frames, codes and the rules of the link protocol note are unchanged. Only the time at which an ACK leaves changes, so the far end may be a release block.
+
+The revised files hold modules of the same names as the files that they replace, and only one of each pair is ever in a file list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - drop
+     - change
+   * - ``rtl/linkctl_rx_link.sv``
+     - ``rtl/linkctl_rx_link_r2.sv``
+     - ack batch count and delay timer, urgent and deferred requests
+   * - ``rtl/linkctl_tx_link.sv``
+     - ``rtl/linkctl_tx_link_r2.sv``
+     - the scheduler sends a deferred ACK only where no data frame waits
+   * - ``rtl/linkctl_core.sv``
+     - ``rtl/linkctl_core_r2.sv``
+     - parameters ACK_BATCH and ACK_DELAY, the ``ack_deferred`` wire
+
+``linkctl_core`` gets two parameters, whose defaults both tops use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - meaning
+   * - ACK_BATCH
+     - 4
+     - stored packets that make a deferred ACK urgent
+   * - ACK_DELAY
+     - 64
+     - core cycles after which a deferred ACK becomes urgent, a power of two
+
+The block's ports and the mode constraints do not change. Between the link units there is one new signal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``ack_due``
+     - ``u_rx_link``
+     - ``u_tx_link``
+     - an urgent ACK is owed (in the release, any ACK)
+   * - ``ack_deferred``
+     - ``u_rx_link``
+     - ``u_tx_link``
+     - an ACK is owed that may wait
+
+Receive side
+~~~~~~~~~~~~
+
+``u_rx_link`` keeps three new registers, all cleared by the core reset, by an INIT_REQ from the far end and when an ACK or NAK is sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - function
+   * - ``ack_deferred``
+     - 1
+     - set when a packet is stored
+   * - ``ack_backlog``
+     - $clog2(ACK_BATCH + 1)
+     - packets stored since the last ACK or NAK went out, saturating at ACK_BATCH
+   * - ``ack_age``
+     - $clog2(ACK_DELAY)
+     - cycles that ``ack_deferred`` has been set, stopping at ACK_DELAY - 1
+
+``ack_due`` is set as before for a repeated ACK, and when a packet is stored while a NAK is owed or ``ack_backlog`` already holds ACK_BATCH - 1. It is also set once ``ack_age`` reaches ACK_DELAY - 1.
+
+Transmit side
+~~~~~~~~~~~~~
+
+The scheduler's order is unchanged for urgent requests: INIT_ACK, INIT_REQ, NAK or urgent ACK, a replayed packet, a new packet. A deferred ACK is sent at a frame boundary only when no replay is pending and the core offers no packet that the window and the FIFO state would let start. It does not take a boundary where a data frame waits only for tx FIFO room, because the line is then busy and the ACK would delay that frame. ``in_ready`` still depends only on the urgent requests, so its path from the core domain's registers is as long as in the release. ``ack_sent`` now depends on ``in_valid``, through the deferred case, and feeds the header multiplexer and the push of the tx FIFO.
+
+Sizes
+~~~~~
+
+- ACK latency. A stored packet is acknowledged at most ACK_DELAY core cycles (51.2 ns at full size in func mode, 102.4 ns in lowrate mode, 41.6 ns reduced) plus one data frame of our own and the tx FIFO after it is stored. The far end's replay timer (256 core cycles, 205 ns) is longer than that plus the round trip, so a deferred ACK does not cause a replay.
+- Window. At full line rate the batch fills in 4 x 7.2 = 28.8 ns, which adds to the far end's round trip. With the release's 23 ns round trip and 230 ns of window, the link then streams with up to (230 - 23 - 28.8) / 2 = 89 ns of line delay each way, against 103 ns in the release.
+- ACK traffic. The workload run drops from 400 to 100 ACK frames reduced and 148 at full size, for 400 packets each way.
+
+Protocol
+~~~~~~~~
+
+The message model of the link protocol note lets an ack request wait any number of steps before the rule that sends it fires, so a deferred ACK is within what that model checks, and the models were not run again. The note's bound of one data frame on an ACK's latency holds in the drop for NAK, INIT and urgent ACK frames, and a deferred ACK is bounded as above.
+
+Start and drop
+~~~~~~~~~~~~~~
+
+The start's sources and settings are untouched. ``make start-frozen`` compares the stage keys of the stock flow with the released start's and passes. The drop is described by ``designs/linkctl_drop.json`` and ``designs/linkctl_drop_small.json``, which list the revised files in place of the three release files, and built by ``flow/linkctl/config_drop.mk`` and ``config_drop_small.mk``. These are the start's configurations with the drop's file list and nothing else, which ``make drop-settings`` checks before every drop build. The SDC files, clocks, Liberty corners, dont-use list and flow hooks are the start's. ``make start-drop`` and ``make start-drop-small`` run the stock flow into ``build/linkctl_drop`` and ``build/linkctl_drop_small``. ``make synth-start``, ``synth-drop`` and their ``-small`` forms run the flow's yosys step alone into ``build/synth``. signoff's configurations of the drop are ``signoff/linkctl_drop.toml`` and ``signoff/linkctl_drop_small.toml``.
+
+No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files. The new registers are in the core domain, and the one longer path runs from ``in_valid`` through the deferred ACK's choice into the tx FIFO's write side, also in the core domain. Whether the drop's start qualifies is known only from its routed result.
+
+Verification of the drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The define ``LINKCTL_DROP`` turns on the bench's ACK checks, which every run passes through. Without it the bench is unchanged: in Icarus, every reduced run of the release RTL printed the same lines as before the checks were added, but for the source file named on the ``$finish`` line. With it:
+
+- In a clean run, every packet's first intact ACK must reach the far end within the latency bound above plus both line paths (79.3 ns reduced, 116.3 ns at full size in func mode).
+- In the workload run, ACK frames must number at most half the far end's packets.
+- The run ``+test=ack_delay`` streams far-end packets in three phases. With our core idle, each ACK must come within ACK_DELAY / 2 cycles. With our core streaming and the far end slow, some ACK must wait at least ACK_DELAY cycles. With our core streaming and the far end at line rate, every ACK after the first must cover at least ACK_BATCH packets and no more than ACK_BATCH + 1 on average.
+
+The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 400 packets, no ACK waiting for its delay). A copy of the drop with ``ack_backlog`` held at 0 fails ``ack_delay`` at both sizes (28 packets in 2 ACKs reduced, 27 in 5 at full size).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make -C tb drop-small``, ``drop-full`` (Verilator)
+     - all 10 runs pass at both sizes
+   * - ``make -C tb icarus-drop-small``, ``icarus-drop-full``
+     - all 10 runs pass at both sizes
+   * - signoff design, bench, coverage, mutants on ``signoff/linkctl_drop_small.toml``
+     - pass. Lines 100% (308), branches 99.4% (159 of 160, the untaken one being an implicit else in the NEW state of ``u_tx_link``, unchanged from the release). Mutants 29 of 30 and 20 of 20 in control logic. The survivor is the receive buffer's write enable stuck at 1, which also survives on the release RTL (README, known issues).
+   * - signoff gatesim and size on the synthesized netlists of both sizes
+     - pass, 22 of 22 items each. No routed drop existed, so the synthesized database stood in for the final netlist, and the bench ran on the synthesized netlist twice.
+
+Workload run, release and drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - ACK frames, release
+     - ACK frames, drop
+     - core cycles, release
+     - core cycles, drop
+   * - reduced
+     - 400
+     - 100
+     - 3,498
+     - 2,943
+   * - full
+     - 400
+     - 148
+     - 5,067
+     - 5,071
+
+At full size the core side sets the workload's pace, so fewer ACK frames do not shorten the run. In the reduced block the line is the bottleneck and the run ends 16% sooner.
+
+Signatures of the drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change list's signatures need an export, and so a routed block, which the drop does not have yet. ``flow/linkctl/netlist_signatures.py`` therefore computes them from the synthesized netlists, with the rule of ``tympanum-engine signatures`` (tool specification, section Change list). On the tiny test block's export it gives the engine's signature for all 945 cells. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has. The same share is given with registers named by their instance instead of their output net, and for a one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) as a reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists compared
+     - cells of the first
+     - vanished, registers by output net
+     - vanished, registers by instance name
+   * - start and drop, full size
+     - 46,168
+     - 87.2%
+     - 42.9%
+   * - start and drop, reduced
+     - 6,941
+     - 97.4%
+     - 54.9%
+   * - start and one-constant change, full size
+     - 46,168
+     - 45.3%
+     - 44.2%
+   * - start and one-constant change, reduced
+     - 6,941
+     - 76.2%
+     - 53.2%
+
+The revision was meant to move a few percent of the signatures, and the figures are far above that for two reasons, neither of which lies in the revision:
+
+- Yosys names the output net of nearly every register by a number (1,052 of 1,054 in the reduced start, ``_00026_`` on ``u_core.error_count[0]`` there and ``_00020_`` in the drop), and the numbers move with any change. A register is named by that net in the signature rule, so nearly every register and most of the logic near one get a new signature.
+- Resynthesis restructures logic that the revision does not touch. The link start-up timer's register cones differ between start and drop, and a one-constant change moves 44% of the full-size signatures even with registers named by instance.
+
+The share of the release change list's lines that replay can apply on this drop is therefore set by synthesis, not by the size of the revision. Synthesis itself is repeatable: the reduced start synthesized here is identical, attributes aside, to the one in the release's build.
