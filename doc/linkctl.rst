@@ -619,7 +619,7 @@ Start and drop
 
 The start's sources and settings are untouched. ``make start-frozen`` compares the stage keys of the stock flow with the released start's and passes. The drop is described by ``designs/linkctl_drop.json`` and ``designs/linkctl_drop_small.json``, which list the revised files in place of the three release files, and built by ``flow/linkctl/config_drop.mk`` and ``config_drop_small.mk``. These are the start's configurations with the drop's file list and nothing else, which ``make drop-settings`` checks before every drop build. The SDC files, clocks, Liberty corners, dont-use list and flow hooks are the start's. ``make start-drop`` and ``make start-drop-small`` run the stock flow into ``build/linkctl_drop`` and ``build/linkctl_drop_small``. ``make synth-start``, ``synth-drop`` and their ``-small`` forms run the flow's yosys step alone into ``build/synth``. signoff's configurations of the drop are ``signoff/linkctl_drop.toml`` and ``signoff/linkctl_drop_small.toml``.
 
-No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files. The new registers are in the core domain, and the one longer path runs from ``in_valid`` through the deferred ACK's choice into the tx FIFO's write side, also in the core domain. Whether the drop's start qualifies is known only from its routed result.
+No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files. The new registers are in the core domain, and the one longer path runs from ``in_valid`` through the deferred ACK's choice into the tx FIFO's write side, also in the core domain. Whether the drop's start qualifies is known only from its routed result. For the reduced drop, the tool's export (OpenSTA on the flow's own extraction, not signoff) gives setup at SS met by 5.9 ps in both modes against 7.7 ps for the reduced start, and hold at FF met by 11.4 ps against 12.9 ps. The full-size drop has not been timed.
 
 Verification of the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -672,7 +672,7 @@ At full size the core side sets the workload's pace, so fewer ACK frames do not 
 Signatures of the drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change list's signatures need an export, and so a routed block, which the drop does not have yet. ``flow/linkctl/netlist_signatures.py`` therefore computes them from the synthesized netlists, with the rule of ``tympanum-engine signatures`` (tool specification, section Change list). On the tiny test block's export it gives the engine's signature for all 945 cells. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has. The same share is given with registers named by their instance instead of their output net, and for a one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) as a reference:
+The change list's signatures need an export, and so a routed block, which the full-size drop does not have yet. ``flow/linkctl/netlist_signatures.py`` therefore computes them from the synthesized netlists, with the rule of ``tympanum-engine signatures`` (tool specification, section Change list). On the tiny test block's export it gives the engine's signature for all 945 cells. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has. The same share is given with registers named by their instance instead of their output net, and for a one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) as a reference:
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +689,10 @@ The change list's signatures need an export, and so a routed block, which the dr
      - 6,941
      - 97.4%
      - 54.9%
+   * - start and drop, reduced, routed (``tympanum-engine signatures`` on their exports)
+     - 7,997
+     - 92.9%
+     - not computed
    * - start and one-constant change, full size
      - 46,168
      - 45.3%
@@ -703,4 +707,4 @@ The revision was meant to move a few percent of the signatures, and the figures 
 - Yosys names the output net of nearly every register by a number (1,052 of 1,054 in the reduced start, ``_00026_`` on ``u_core.error_count[0]`` there and ``_00020_`` in the drop), and the numbers move with any change. A register is named by that net in the signature rule, so nearly every register and most of the logic near one get a new signature.
 - Resynthesis restructures logic that the revision does not touch. The link start-up timer's register cones differ between start and drop, and a one-constant change moves 44% of the full-size signatures even with registers named by instance.
 
-The share of the release change list's lines that replay can apply on this drop is therefore set by synthesis, not by the size of the revision. Synthesis itself is repeatable: the reduced start synthesized here is identical, attributes aside, to the one in the release's build.
+The reduced start and drop were also built by ``make start-small`` and ``make start-drop-small`` and exported by ``tympanum::export`` under their flow configurations, and the engine's own signatures agree with the estimate (92.9% routed against 97.4% synthesized). The share of the release change list's lines that replay can apply on this drop is therefore set by synthesis, not by the size of the revision. Synthesis itself is repeatable: the reduced start synthesized here is identical, attributes aside, to the one in the release's build.
