@@ -29,7 +29,7 @@ module linkctl_tx_link #(
 
   input  logic                  ack_due,         // our own ACK or NAK for the far end
   input  logic                  nak_due,
-  input  logic                  ack_deferred,    // sent only where no data frame waits
+  input  logic                  ack_deferred,    // sent only after a cycle with no data frame waiting
   input  logic [7:0]            ack_seq,
   output logic                  ack_sent,
 
@@ -91,6 +91,7 @@ module linkctl_tx_link #(
   logic                  start_ready;
   logic                  choose_init_ack, choose_init_req, choose_ack, choose_replay, choose_new;
   logic                  ack_idle_slot;
+  logic                  ack_go;          // a deferred ACK takes the next frame boundary
 
   assign ctrl_room   = fifo_space != '0;
   assign frame_room  = fifo_space >= SPACE_BITS'(PKT_WORDS + 1);
@@ -100,17 +101,18 @@ module linkctl_tx_link #(
   assign choose_init_ack = idle && init_ack_due && ctrl_room;
   assign choose_init_req = idle && !init_ack_due && init_req_due && ctrl_room;
   assign choose_ack      = idle && !init_ack_due && !init_req_due && link_up && ctrl_room
-                           && (ack_due || nak_due || ack_deferred && ack_idle_slot);
-  assign choose_replay   = idle && !init_ack_due && !init_req_due && link_up && !ack_due && !nak_due
+                           && (ack_due || nak_due || ack_go);
+  assign choose_replay   = idle && !init_ack_due && !init_req_due && link_up && !ack_due && !nak_due && !ack_go
                            && replay_active && !replay_done && frame_room;
-  assign start_ready     = idle && !init_ack_due && !init_req_due && link_up && !ack_due && !nak_due
+  assign start_ready     = idle && !init_ack_due && !init_req_due && link_up && !ack_due && !nak_due && !ack_go
                            && !(replay_active && !replay_done) && frame_room
                            && outstanding < 8'(REPLAY_PKTS) && !fifo_clearing;
   assign choose_new      = start_ready && in_valid;
-  // A deferred ACK goes only where no data frame waits, not even for FIFO room, because
-  // it would take line time from that frame. in_ready still depends on the urgent
-  // requests alone.
-  assign ack_idle_slot   = !(replay_active && !replay_done)
+  // A deferred ACK waits for a frame boundary where no data frame waits, not even for FIFO
+  // room, because it would take line time from that frame. The choice is registered and
+  // then goes ahead of data like an urgent ACK, so that neither in_valid nor the ACK adds
+  // a level to the tx FIFO's write path, which is near critical at full size.
+  assign ack_idle_slot   = idle && !(replay_active && !replay_done)
                            && !(in_valid && outstanding < 8'(REPLAY_PKTS) && !fifo_clearing);
 
   assign init_ack_sent = choose_init_ack;
@@ -204,6 +206,11 @@ module linkctl_tx_link #(
 
   always_ff @(posedge clk) begin
     if (accept) stage_data <= in_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ack_go <= 1'b0;
+    else        ack_go <= ack_deferred && !ack_sent && (ack_go || ack_idle_slot);
   end
 
   assign replay_started = !choose_init_ack && replay_trigger && (ack_in_range ? rx_ack_seq + 8'd1 != tail : 1'b1);
