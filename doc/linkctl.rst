@@ -536,7 +536,7 @@ The revised files hold modules of the same names as the files that they replace,
      - ack batch count and delay timer, urgent and deferred requests
    * - ``rtl/linkctl_tx_link.sv``
      - ``rtl/linkctl_tx_link_r2.sv``
-     - the scheduler sends a deferred ACK only where no data frame waits
+     - the scheduler sends a deferred ACK only after a boundary where no data frame waits
    * - ``rtl/linkctl_core.sv``
      - ``rtl/linkctl_core_r2.sv``
      - parameters ACK_BATCH and ACK_DELAY, the ``ack_deferred`` wire
@@ -600,7 +600,7 @@ Receive side
 Transmit side
 ~~~~~~~~~~~~~
 
-The scheduler's order is unchanged for urgent requests: INIT_ACK, INIT_REQ, NAK or urgent ACK, a replayed packet, a new packet. A deferred ACK is sent at a frame boundary only when no replay is pending and the core offers no packet that the window and the FIFO state would let start. It does not take a boundary where a data frame waits only for tx FIFO room, because the line is then busy and the ACK would delay that frame. ``in_ready`` still depends only on the urgent requests, so its path from the core domain's registers is as long as in the release. ``ack_sent`` now depends on ``in_valid``, through the deferred case, and feeds the header multiplexer and the push of the tx FIFO.
+The scheduler's order is unchanged for urgent requests: INIT_ACK, INIT_REQ, NAK or urgent ACK, a replayed packet, a new packet. A deferred ACK may go once the scheduler has been idle at a frame boundary with no replay pending and no packet offered by the core that the window and the FIFO state would let start. It does not count a boundary where a data frame waits only for tx FIFO room, because the line is then busy and the ACK would delay that frame. That decision is registered in ``ack_go`` (one bit, cleared by the core reset, when the ACK is sent and when ``ack_deferred`` falls), which then sends the ACK at the next boundary ahead of data, like an urgent one. A packet that the core offers in the cycle after such a boundary therefore waits for the ACK's one FIFO entry. ``in_ready`` depends on ``ack_go`` as on the urgent requests, all registers, and neither ``in_valid`` nor the deferred case reaches the tx FIFO's push.
 
 Sizes
 ~~~~~
@@ -619,7 +619,7 @@ Start and drop
 
 The start's sources and settings are untouched. ``make start-frozen`` compares the stage keys of the stock flow with the released start's and passes. The drop is described by ``designs/linkctl_drop.json`` and ``designs/linkctl_drop_small.json``, which list the revised files in place of the three release files, and built by ``flow/linkctl/config_drop.mk`` and ``config_drop_small.mk``. These are the start's configurations with the drop's file list and nothing else, which ``make drop-settings`` checks before every drop build. The SDC files, clocks, Liberty corners, dont-use list and flow hooks are the start's. ``make start-drop`` and ``make start-drop-small`` run the stock flow into ``build/linkctl_drop`` and ``build/linkctl_drop_small``. ``make synth-start``, ``synth-drop`` and their ``-small`` forms run the flow's yosys step alone into ``build/synth``. signoff's configurations of the drop are ``signoff/linkctl_drop.toml`` and ``signoff/linkctl_drop_small.toml``.
 
-No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files. The new registers are in the core domain, and the one longer path runs from ``in_valid`` through the deferred ACK's choice into the tx FIFO's write side, also in the core domain. Whether the drop's start qualifies is known only from its routed result. For the reduced drop, the tool's export (OpenSTA on OpenRCX's extraction, as the tool times a block, not signoff) gives setup at SS met by 5.9 ps in both modes against 7.7 ps for the reduced start, and hold at FF met by 11.4 ps against 12.9 ps. The full-size drop has not been timed.
+No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files, and the new registers are in the core domain. A first form of the revision chose the deferred ACK from ``in_valid`` in the same cycle. That added one cell to the tx FIFO's write path (25 cells from ``u_tx_fifo.rd_gray_sync`` to ``u_tx_fifo.mem`` in the synthesized netlist, against 24 in the start), and its full-size build was stopped in global route's repair, which had held -29.9 ps on ``u_tx_fifo.mem[11][120]`` for 170 iterations. With the choice registered the path is 24 cells again, and the deepest paths into the tx framer's CRC (27 cells) and the rx FIFO's words (15 against 19) are no deeper than in the start. Whether the drop's start qualifies is known only from its routed result. For the reduced drop, the tool's export (OpenSTA on OpenRCX's extraction, as the tool times a block, not signoff) gives setup at SS met by 5.9 ps in both modes against 7.7 ps for the reduced start, and hold at FF met by 11.4 ps against 12.9 ps. The full-size drop has not been timed.
 
 Verification of the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,7 +630,7 @@ The define ``LINKCTL_DROP`` turns on the bench's ACK checks, which every run pas
 - In the workload run, ACK frames must number at most half the far end's packets.
 - The run ``+test=ack_delay`` streams far-end packets in three phases. With our core idle, each ACK must come within ACK_DELAY / 2 cycles. With our core streaming and the far end slow, some ACK must wait at least ACK_DELAY cycles. With our core streaming and the far end at line rate, every ACK after the first must cover at least ACK_BATCH packets and no more than ACK_BATCH + 1 on average.
 
-The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 400 packets, no ACK waiting for its delay). A copy of the drop with ``ack_backlog`` held at 0 fails ``ack_delay`` at both sizes (28 packets in 2 ACKs reduced, 27 in 5 at full size).
+The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 400 packets, no ACK waiting for its delay). A copy of the drop with ``ack_backlog`` held at 0 fails ``ack_delay`` at both sizes (28 packets in 2 ACKs reduced, 28 in 5 at full size).
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +642,7 @@ The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 
    * - ``make -C tb icarus-drop-small``, ``icarus-drop-full``
      - all 10 runs pass at both sizes
    * - signoff design, bench, coverage, mutants on ``signoff/linkctl_drop_small.toml``
-     - pass. Lines 100% (308), branches 99.4% (159 of 160, the untaken one being an implicit else in the NEW state of ``u_tx_link``, unchanged from the release). Mutants 29 of 30 and 20 of 20 in control logic. The survivor is the receive buffer's write enable stuck at 1, which also survives on the release RTL (README, known issues).
+     - pass. Lines 100% (311), branches 99.4% (161 of 162, the untaken one being an implicit else in the NEW state of ``u_tx_link``, unchanged from the release). Mutants 29 of 30 and 20 of 20 in control logic. The survivor is the receive buffer's write enable stuck at 1, which also survives on the release RTL (README, known issues).
    * - signoff gatesim and size on the synthesized netlists of both sizes
      - pass, 22 of 22 items each. No routed drop existed, so the synthesized database stood in for the final netlist, and the bench ran on the synthesized netlist twice.
 
@@ -683,12 +683,12 @@ The change list's signatures need an export, and so a routed block, which the fu
      - vanished, registers by instance name
    * - start and drop, full size
      - 46,168
-     - 87.2%
-     - 42.9%
+     - 86.8%
+     - 44.4%
    * - start and drop, reduced
      - 6,941
-     - 97.4%
-     - 54.9%
+     - 97.3%
+     - 48.9%
    * - start and drop, reduced, routed (``tympanum-engine signatures`` on their exports)
      - 7,997
      - 92.9%
