@@ -19,7 +19,7 @@ Two test blocks prove it: linkctl, a link controller of about 45,000 cells with 
 | `judge/` | the judge, which compares two signoff results bar by bar |
 | `tests/cases`, `tests/fixtures` | the project's own test inputs, and files taken from elsewhere |
 | `tests/faults/` | the planted-fault table and its harness |
-| `doc/` | tool specification, linkctl specification, link protocol note, design review table |
+| `doc/` | tool specification, linkctl and cryptoeng specifications, link protocol note, design review table |
 | `doc/user_guide.rst` | the user guide: what a block must provide, how to run the tool and replay its change list, and how to read its results |
 | `runs/` | figures and a short record of each run that decided something |
 
