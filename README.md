@@ -59,7 +59,7 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of e9bcc35 (full size, release 1.0), from this session's development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 5317938 (known issue 16) and from CI's run of f2cec83 (reduced block).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of e9bcc35 (full size, release 1.0), from this session's development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 5317938 (known issue 16) and from the local CI run of 310a05c on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.9% below the start, area 0.93% lower, 1,630 s).
 
 **Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
 

@@ -154,3 +154,11 @@ Beside it: small test block 320 s then Tcl tests 1,327 s, baseline 1,056 s, plan
 A run of 07e5286 a little earlier gave the same figures and failed one bar: the deck on the windows found a marker of the deck's blank-named rule, which its report quotes and the judge then read as a rule of its own instead of M1.S.2, a rule that stock blocks break. 2e3b63a reads it as M1.S.2, and the same windows then give no new marker.
 
 A `make test` of the same commit with an entry stage at the tx framer's input as well (a trial, not kept) failed in 1,478 s on its start's hold bar: four hold misses at FF on the reduced replay memory's address inputs, worst -7.6 ps (runs/linkctl_small-start).
+
+## Commit 310a05c: passed on a clean clone, 1,630 s
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, beside one full-size stock-flow run on 6 cores (load average 4 to 21). The longest path was the reduced stock flow 521 s, activity 58 s, tool 480 s, no-edit reroute 263 s, the deck on the no-edit layout 307 s and the judge 1 s. The Tcl tests ran in two steps beside it (1,002 s and 658 s), the cryptoeng bench at both sizes in 27 s and the frozen-start check with its self-test in 28 s. The planted faults were all caught (5 of 5).
+
+The judge passed every bar but one, which judge/pending lists: 5.781 uW at FF, 45.9% below the start and 35.6% below the repaired baseline (8.972 uW), setup at SS met in both modes, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker in other rules in 27 changed windows, equivalence with the start's netlist, and cell area 0.93% below the start. `drc_windows/stock` is open: 15 new markers in rules that stock blocks break, 11 of which the no-edit reroute does not repeat (README, known issue 16).
+
+A run of the commit before (465f201) stopped on an artifact: the result's signoff folder held files that a stopped earlier run had written into the same build folder after it was emptied, and signoff refused it. Every other step of that run passed.
