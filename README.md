@@ -53,7 +53,7 @@ Other targets:
 | `make full` | the full-size chain of `BLOCK` in one target, outside CI: the stock flow, the tool beside the baseline, a signoff run of each layout as soon as it exists, the deck on the result's and the no-edit layout's windows, the judge, then the engine at one and eight threads, the second no-edit reroute and the reroute noise, ending with a table of each step's wall time and cores |
 | `make full-png` | the result's placement with the tool's changes marked, drawn by the block's own `flow/BLOCK/changes_png.py` |
 
-The full-size targets without a suffix work on the block `BLOCK`, linkctl by default (`make full BLOCK=cryptoeng`). A block's ORFS configuration is `flow/BLOCK/config.mk` with one SDC for each mode in `flow/BLOCK/MODE.sdc`, its start is built into `build/BLOCK` by `make start-BLOCK` (linkctl's by `make start`) and its signoff configuration is `signoff/BLOCK.toml`. Its modes are set in `flow/judge.mk`, and its stock flow may take the chain's cores through a setting of its own (`CRYPTOENG_CORES`, in `tests/tests.mk`). Each block's chain logs to a folder of its own (`build/full` for linkctl, `build/full-BLOCK` for another) and writes under `build/judge/BLOCK`, `build/recover/BLOCK` and `build/activity/BLOCK`, so two chains never share a folder. Only the engine's build in `build/engine` is shared. cryptoeng's flow and configurations are not on this branch yet.
+The full-size targets without a suffix work on the block `BLOCK`, linkctl by default (`make full BLOCK=cryptoeng`). A block's ORFS configuration is `flow/BLOCK/config.mk` with one SDC for each mode in `flow/BLOCK/MODE.sdc`, its start is built into `build/BLOCK` by `make start-BLOCK` (linkctl's by `make start`) and its signoff configuration is `signoff/BLOCK.toml`. Its modes are set in `flow/judge.mk`, and its stock flow may take the chain's cores through a setting of its own (`CRYPTOENG_CORES`, in `tests/tests.mk`). Each block's chain logs to a folder of its own (`build/full` for linkctl, `build/full-BLOCK` for another) and writes under `build/judge/BLOCK`, `build/recover/BLOCK` and `build/activity/BLOCK`, so two chains never share a folder. Only the engine's build in `build/engine` is shared.
 
 `tympanum-engine replay` and `tympanum-engine errors` give the engine's prediction error against a later export, which is how the margins of the specification are measured.
 

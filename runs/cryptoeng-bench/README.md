@@ -28,7 +28,7 @@ The runs are those of the design descriptions:
 
 ## Results
 
-Every run passed on the RTL of 97df7dc (merged into this branch), in both configurations and both simulators (`make -C tb cryptoeng`), and on Yosys netlists mapped to the kit's RVT cells, simulated in Icarus with the platform's Verilog cell models (`make -C tb cryptoeng-gates-small`, 6,402 cells, and `cryptoeng-gates-full`, 21,636 cells). The random, stall and reset runs also passed with seeds 1 to 240 (random 1 to 40) in Verilator at both sizes. No fault of the RTL was found.
+Every run passed on the RTL of 97df7dc, in both configurations and both simulators (`make -C tb cryptoeng`), and on Yosys netlists mapped to the kit's RVT cells, simulated in Icarus with the platform's Verilog cell models (`make -C tb cryptoeng-gates-small`, 6,402 cells, and `cryptoeng-gates-full`, 21,636 cells). The random, stall and reset runs also passed with seeds 1 to 240 (random 1 to 40) in Verilator at both sizes. No fault of the RTL was found.
 
 | configuration | simulator | blocks delivered (fips, random, stall, reset, workload) | worst latency |
 |---|---|---|---|
@@ -93,4 +93,4 @@ Seed 23 of the reset run failed at full size with "stalled output moved: out_val
 
 ## Not run
 
-signoff's gate simulation ran on the reduced block only, whose netlists came from `make start-cryptoeng-small` in this branch (1,336 s on 2 cores); the full-size stock flow was not run. The Yosys netlists of the gate-level targets use RVT cells alone, because the platform's Verilog models cover no other flavour, so they are not the stock flow's netlists.
+signoff's gate simulation ran on the reduced block only, whose netlists came from `make start-cryptoeng-small` (1,336 s on 2 cores); the full-size stock flow was not run. The Yosys netlists of the gate-level targets use RVT cells alone, because the platform's Verilog models cover no other flavour, so they are not the stock flow's netlists.
