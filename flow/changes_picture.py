@@ -11,18 +11,17 @@ MEMORY = (200, 0)             # own layers from here on
 MEMORY_COLOUR = 0xa8c0f0
 LABEL = (201, 0)
 LEGEND = (202, 0)
-MARK_PIXELS = 3               # least side of a mark in pixels of the picture
 TEXT_PIXELS = 15              # legend text height in pixels
 LABEL_SIZE = 4.0              # memory label height in microns
 
-# Each mark: its layer, colour and legend text. The rows of the legend are the
-# leakage moves and then the repairs, and removals are drawn last, over the rest.
+# Each mark: its layer, colour, legend text and least side in pixels. Swaps are
+# the most, so the rarer kinds get larger marks and are drawn over them.
 MARKS = {
-    "swap": ((210, 0), 0x10a040, "Vt raised"),
-    "resize": ((211, 0), 0xc020c0, "downsized"),
-    "remove": ((212, 0), 0x000000, "removed"),
-    "vt_lower": ((213, 0), 0xe02020, "Vt lowered"),
-    "upsize": ((214, 0), 0xe07000, "upsized"),
+    "swap": ((210, 0), 0x10a040, "Vt raised", 3),
+    "resize": ((211, 0), 0xc020c0, "downsized", 5),
+    "remove": ((212, 0), 0x000000, "removed", 5),
+    "vt_lower": ((213, 0), 0xe02020, "Vt lowered", 5),
+    "upsize": ((214, 0), 0xe07000, "upsized", 5),
 }
 DRAW_ORDER = ("swap", "vt_lower", "resize", "upsize", "remove")
 KINDS = {"swap": "swap", "vt_lower": "vt_lower", "resize": "resize", "upsize": "upsize",
@@ -158,7 +157,7 @@ class Picture:
         self.top.shapes(self.layout.layer(*LABEL)).insert(db.DText(text, place, LABEL_SIZE, -1))
         self.memories += 1
 
-    # A mark covers the cell's outline and is at least MARK_PIXELS wide.
+    # A mark covers the cell's outline and is at least its kind's pixels wide.
     def mark(self, kind, placement):
         master, left, bottom, orientation = placement
         cell = self.layout.cell(master)
@@ -166,8 +165,9 @@ class Picture:
         if orientation in ROTATED:
             width, height = height, width
         centre = db.DPoint(left + width / 2, bottom + height / 2)
-        half_width = max(width, self.pixel * MARK_PIXELS) / 2
-        half_height = max(height, self.pixel * MARK_PIXELS) / 2
+        least = self.pixel * MARKS[kind][3]
+        half_width = max(width, least) / 2
+        half_height = max(height, least) / 2
         box = db.DBox(centre.x - half_width, centre.y - half_height, centre.x + half_width, centre.y + half_height)
         self.top.shapes(self.layout.layer(*MARKS[kind][0])).insert(box)
         self.counts[kind] += 1
