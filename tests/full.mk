@@ -107,9 +107,9 @@ engine-threads: $(RECOVER_ENGINE)
 	  || { echo "engine: the changes differ between one and eight threads"; exit 1; }
 
 # PICTURE
-# The result's placement with the tool's changes marked, for the release record: swaps
-# green, resizes magenta, removed buffers black at their place in the start. Each block
-# draws its own, since linkctl's marks its memories.
+# The result's placement with the tool's changes marked by kind under a legend, for the
+# release record. Removed cells are marked where the start placed them. Each block has a
+# script of its own for its labels (linkctl names its memories), over flow/changes_picture.py.
 FULL_PNG = $(FULL_ROOT)/changes.png
 FULL_PNG_SCRIPT ?= flow/$(BLOCK)/changes_png.py
 

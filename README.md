@@ -13,7 +13,7 @@ Two test blocks prove it: linkctl, a link controller of about 45,000 cells with 
 | `engine/` | the C++ engine and its unit tests |
 | `tcl/` | the Tcl package: check, export, physical round, swap round, outputs, replay |
 | `rtl/`, `tb/`, `designs/` | linkctl and its testbench, and signoff's design descriptions |
-| `flow/` | ORFS configurations, SDC for each mode, the baseline script |
+| `flow/` | ORFS configurations, SDC for each mode, the baseline script, the placement and changes pictures |
 | `signoff/` | signoff configurations and the pending list |
 | `model/` | the Murphi models of the link protocol |
 | `judge/` | the judge, which compares two signoff results bar by bar |
@@ -51,7 +51,7 @@ Other targets:
 | `make noise`, `make noise-small` | a second no-edit reroute under another router seed, and the slack differences between the two |
 | `make engine-threads` | the engine's swap phase on the full-size export of `BLOCK` at one and eight threads |
 | `make full` | the full-size chain of `BLOCK` in one target, outside CI: the stock flow, the tool beside the baseline, a signoff run of each layout as soon as it exists, the deck on the result's and the no-edit layout's windows, the judge, then the engine at one and eight threads, the second no-edit reroute and the reroute noise, ending with a table of each step's wall time and cores |
-| `make full-png` | the result's placement with the tool's changes marked, drawn by the block's own `flow/BLOCK/changes_png.py` |
+| `make full-png` | the result's placement with the tool's changes marked by kind under a legend, drawn by the block's own `flow/BLOCK/changes_png.py`, which names the block's memories |
 
 The full-size targets without a suffix work on the block `BLOCK`, linkctl by default (`make full BLOCK=cryptoeng`). A block's ORFS configuration is `flow/BLOCK/config.mk` with one SDC for each mode in `flow/BLOCK/MODE.sdc`, its start is built into `build/BLOCK` by `make start-BLOCK` (linkctl's by `make start`) and its signoff configuration is `signoff/BLOCK.toml`. Its modes are set in `flow/judge.mk`, and its stock flow may take the chain's cores through a setting of its own (`CRYPTOENG_CORES`, in `tests/tests.mk`). Each block's chain logs to a folder of its own (`build/full` for linkctl, `build/full-BLOCK` for another) and writes under `build/judge/BLOCK`, `build/recover/BLOCK` and `build/activity/BLOCK`, so two chains never share a folder. Only the engine's build in `build/engine` is shared.
 
@@ -110,7 +110,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 9. **Not run yet:** release 1.1 (`make full` of linkctl with the physical changes kept), `make full BLOCK=cryptoeng`, and the drop's chain (its stock flow, `-replay` with its engine pass, the no-edit reroute and the judge), so none of the second release's bars has been measured. `make recover-replay` exists and has been checked only as a dry run, and the drop has no single target for its whole chain yet. A second pass (`-passes 2`) has run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes).
 10. **Relaxation taken out of the run.** The Lagrangian relaxation stage kept no change on any full-size or reduced export, and was measured on the release start's export E0 of this session's rebuild of the e9bcc35 start: in both phases no iterate of 24 met every floor and electrical limit (549 to 15,000 checks below their floors in the swap phase), and greedy recovery alone gave the same change list byte for byte, in 69 s against 125 s. The cause is in the method as built: every cell chooses at once against slews and loads that its neighbours' choices change, the electrical limits have no price, and the doubling of unmet prices makes the iterates swing. The engine now runs greedy recovery and restore only, and `--iterations N` brings relaxation back for measurement (doc/spec.rst, Engine). A relaxation that prices the electrical limits and moves a bounded share of cells an iterate has not been tried.
 11. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
-12. **The changes picture keeps the old labels.** runs/linkctl-start/placement.png now names each memory in its outline (replay 0 to 3, rx bank/macro); flow/linkctl/changes_png.py, which draws the release record's changes picture, has not been given the same labels, and cryptoeng has no changes picture script.
+12. **The cryptoeng changes picture has drawn only a synthetic change list.** The changes picture of `make full-png` names each memory in its outline as the placement picture does (replay 0 to 3, rx bank/macro), and marks Vt raises, downsizes, Vt lowerings, upsizes and removals in colours of their own, under a legend that counts each kind. A removed cell is marked where the start's DEF placed it. It was drawn on the release 1.0 result (7,561 Vt raises, twelve memories named) and, with `BLOCK=linkctl_small FULL_PNG_SCRIPT=flow/linkctl/changes_png.py`, on the reduced result of a local CI run (1,316 Vt raises, 20 downsizes and 120 buffer removals, two memories named). No cryptoeng result exists yet (known issue 9), so `make full-png BLOCK=cryptoeng` was run on a change list written for the purpose against its frozen start, with 400 Vt raises, 10 Vt lowerings, 25 downsizes, 10 upsizes, 12 buffer removals and 4 inverter pairs, and a copy of the start's DEF without the removed cells as its result. cryptoeng has no memory, so its picture has no labels. A missing file, an unreadable GDS, a change line of an unknown kind or with a word too many, a double-quoted name and a removed cell that is still placed in the result each stop both scripts with the file and line named, and no picture is written. The pictures in runs/linkctl-release were drawn before this and have not been redrawn.
 13. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
