@@ -14,8 +14,8 @@ LEGEND = (202, 0)
 TEXT_PIXELS = 15              # legend text height in pixels
 LABEL_SIZE = 4.0              # memory label height in microns
 
-# Each mark: its layer, colour, legend text and least side in pixels. Swaps are
-# the most, so the rarer kinds get larger marks and are drawn over them.
+# Each mark: its layer, colour, legend text and least side in pixels. Swaps are by
+# far the most, so the rarer kinds get larger marks and are drawn over them.
 MARKS = {
     "swap": ((210, 0), 0x10a040, "Vt raised", 3),
     "resize": ((211, 0), 0xc020c0, "downsized", 5),
