@@ -39,7 +39,7 @@ recover$(2): $(RECOVER_ROOT)/$(1)/final.odb
 
 # The signoff report of the start stands for its activity file, which the same run writes.
 $(RECOVER_ROOT)/$(1)/final.odb $(RECOVER_ROOT)/$(1)/final.gds $(RECOVER_ROOT)/$(1)/rerouted_nets.txt &: $(RECOVER_START_$(1))/6_final.odb $(RECOVER_START_$(1))/6_final.v \
-        $(RECOVER_ACTIVITY_ROOT)/$(1)/start/signoff/report.json flow/recover.tcl $(wildcard tcl/*.tcl) $(RECOVER_ENGINE)
+        $(RECOVER_ACTIVITY_ROOT)/$(1)/start/signoff/report.json flow/recover.tcl $(wildcard tcl/*.tcl tcl/*.py) judge/drc_windows.py $(RECOVER_ENGINE)
 	@test -f $(RECOVER_ACTIVITY_$(1)) || { echo "recover: no activity file $(RECOVER_ACTIVITY_$(1))"; exit 1; }
 	rm -rf $(RECOVER_ROOT)/$(1) $(RECOVER_ROOT)/flow/$(1)
 	mkdir -p $(RECOVER_ROOT)/flow/$(1)

@@ -334,12 +334,13 @@ proc tympanum::set_wire_type {net type} {
 # them. The nets in widen also get their spacing shapes on it. Returns the
 # special net, each held net's wire data by name, and the number of spacing
 # shapes.
-proc tympanum::hold_wires {names {widen {}}} {
+proc tympanum::hold_wires {names {widen {}} {shapes {}}} {
   set block [ord::get_db_block]
   if {[$block findNet tympanum_held_wires] ne "NULL"} {
     fail "the block already has a net named tympanum_held_wires"
   }
   set spacing [expr {[dict size $widen] ? [spacing_shapes $widen] : {}}]
+  lappend spacing {*}$shapes
   set shadow [odb::dbNet_create $block tympanum_held_wires]
   $shadow setSpecial
   set special [odb::dbSWire_create $shadow ROUTED]
@@ -794,6 +795,9 @@ proc tympanum::round_rule_check {work folder start_odb threads} {
 
 proc tympanum::marker_text {marker} {
   lassign $marker rule layer sources x0 y0 x1 y1
+  if {$layer eq "deck"} {
+    return [format "deck marker %s at %.3f %.3f um" $rule [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
   set names [lmap source $sources { regsub {^[a-z]+:} $source {} }]
   format "routing marker %s on %s between %s at %.3f %.3f um" $rule $layer [join $names " and "] \
     [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
@@ -826,6 +830,232 @@ proc tympanum::marker_changes {markers changes start_nets} {
     }
   }
   return $found
+}
+
+# DECK REPAIR
+# Worker side. Markers of rules that the technology LEF cannot express are
+# mended by routing the named nets again next to metal that they must keep a
+# free track from: the held neighbours' wires near the marker, widened by one
+# pitch, and keep-outs over single-net markers. The shapes are built tile by
+# tile, since a full-size round has markers all over the die.
+proc tympanum::find_signal_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc tympanum::tile_keys {box tile tiles} {
+  lassign $box x0 y0 x1 y1
+  set keys {}
+  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+      if {[dict exists $tiles $i,$j]} { lappend keys $i,$j }
+    }
+  }
+  return $keys
+}
+
+proc tympanum::repair_shapes {near keepouts skip} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set tile [expr {2 * $unit}]
+
+  # PIECES
+  set pieces {}
+  dict for {name boxes} $near {
+    set net [find_signal_net $name]
+    if {$net eq "NULL" || ![signal_net $net]} continue
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] < 2} continue
+      foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $unit)} }] c0 d0 c1 d1
+        if {![boxes_meet [list $x0 $y0 $x1 $y1] [list $c0 $d0 $c1 $d1]]} continue
+        set pitch [$layer getPitch]
+        lappend pieces [list [$layer getName] [expr {max([$die xMin], $x0 - $pitch)}] [expr {max([$die yMin], $y0 - $pitch)}] \
+          [expr {min([$die xMax], $x1 + $pitch)}] [expr {min([$die yMax], $y1 + $pitch)}]]
+        break
+      }
+    }
+  }
+  foreach keepout $keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] < 2} continue
+    set pitch [$layer getPitch]
+    lappend pieces [list $name {*}[lmap value [list $x0 $y0 $x1 $y1] sign {-1 -1 1 1} {
+      expr {round($value * $unit) + $sign * $pitch}
+    }]]
+  }
+  if {![llength $pieces]} {
+    return {}
+  }
+
+  # BLOCKERS BY TILE
+  set tiles {}
+  foreach piece $pieces {
+    lassign $piece name x0 y0 x1 y1
+    for {set i [expr {($x0 - $unit) / $tile}]} {$i <= ($x1 + $unit) / $tile} {incr i} {
+      for {set j [expr {($y0 - $unit) / $tile}]} {$j <= ($y1 + $unit) / $tile} {incr j} {
+        dict set tiles $i,$j 1
+      }
+    }
+  }
+  set layers [lsort -unique [lmap piece $pieces { lindex $piece 0 }]]
+  set second [lmap name $layers { expr {[[$tech findLayer $name] getRoutingLevel] == 2 ? $name : [continue]} }]
+  set blockers {}
+  foreach net [$block getNets] {
+    if {![signal_net $net] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} continue
+    foreach rect [wire_rects $net] {
+      set name [[lindex $rect 0] getName]
+      if {$name ni $layers} continue
+      foreach key [tile_keys [lrange $rect 1 end] $tile $tiles] { dict lappend blockers $name,$key [lrange $rect 1 end] }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set outline [$inst getBBox]
+    set box [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    set keys [tile_keys $box $tile $tiles]
+    if {![llength $keys]} continue
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $layers {
+        foreach key $keys { dict lappend blockers $name,$key $box }
+      }
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [dict exists $skip [[$term getNet] getName]]} continue
+      if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [$term getBBox]
+      set pin [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      foreach name $second {
+        foreach key [tile_keys $pin $tile $tiles] { dict lappend blockers $name,$key $pin }
+      }
+    }
+  }
+
+  # CUT BACK
+  set shapes {}
+  foreach piece $pieces {
+    lassign $piece name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    set gap [$layer getSpacing]
+    set width [$layer getWidth]
+    set parts [list [list $x0 $y0 $x1 $y1]]
+    set seen {}
+    for {set i [expr {($x0 - $unit) / $tile}]} {$i <= ($x1 + $unit) / $tile} {incr i} {
+      for {set j [expr {($y0 - $unit) / $tile}]} {$j <= ($y1 + $unit) / $tile} {incr j} {
+        if {![dict exists $blockers $name,$i,$j]} continue
+        foreach blocker [dict get $blockers $name,$i,$j] {
+          if {[dict exists $seen $blocker]} continue
+          dict set seen $blocker 1
+          lassign $blocker c0 d0 c1 d1
+          set parts [subtract_box $parts [list [expr {$c0 - $gap}] [expr {$d0 - $gap}] [expr {$c1 + $gap}] [expr {$d1 + $gap}]]]
+        }
+      }
+    }
+    foreach part $parts {
+      lassign $part c0 d0 c1 d1
+      if {$c1 - $c0 >= $width && $d1 - $d0 >= $width} {
+        lappend shapes [list $layer {*}$part]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
+  set block [ord::get_db_block]
+  routing_setup $platform_dir
+  set before {}
+  foreach net [$block getNets] {
+    if {[signal_net $net]} { dict set before [$net getName] [wire_data $net] }
+  }
+
+  # NETS ROUTED AGAIN
+  set again {}
+  foreach name [dict get $plan reroute] {
+    set net [find_signal_net $name]
+    if {$net eq "NULL" || ![signal_net $net]} {
+      fail "net $name of the repair plan is not a signal net of the block"
+    }
+    if {[dict exists $clock_nets [string map {\\ {}} [$net getName]]]} {
+      fail "the repair plan reroutes the held clock net $name"
+    }
+    dict set again [$net getName] $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+
+  # HELD NETS AND KEEP-OUTS
+  set held_names $clock_nets
+  set near {}
+  dict for {name boxes} [dict get $plan hold] {
+    set net [find_signal_net $name]
+    if {$net eq "NULL" || ![signal_net $net] || [dict exists $again [$net getName]]} continue
+    dict set held_names [string map {\\ {}} [$net getName]] 1
+    dict set near [$net getName] $boxes
+  }
+  set skip [dict merge $near $again]
+  set shapes [timed "repair shapes" { repair_shapes $near [dict get $plan keepout] $skip }]
+  set held_wires [hold_wires $held_names {} $shapes]
+  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] } } outcome options]
+  set rewired [release_wires $held_wires]
+  if {$status} {
+    return -options $options $outcome
+  }
+  lassign $outcome retries repeated
+
+  # ROUTE CHECK
+  set rerouted [lsearch -all -inline -not [split [read_file [file join $folder rerouted_nets.txt]] \n] {}]
+  set listed {}
+  foreach name $rerouted { dict set listed $name 1 }
+  set others {}
+  foreach net [$block getNets] {
+    if {![signal_net $net] || ![dict exists $before [$net getName]]} continue
+    set name [string map {\\ {}} [$net getName]]
+    if {[dict exists $again [$net getName]] || [dict exists $listed $name]} continue
+    if {[wire_data $net] ne [dict get $before [$net getName]]} {
+      lappend others $name
+      lappend rerouted $name
+    }
+  }
+  set routed 0
+  foreach name $rerouted {
+    set net [find_signal_net $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { incr routed }
+  }
+  set boxes [check_boxes [concat [dict values $again] [lmap name $others { find_signal_net $name }]] {}]
+  write_file [file join $folder check_boxes.txt] [join [concat [split [string trim [read_file [file join $folder check_boxes.txt]]] \n] $boxes] \n]
+
+  # WRITE
+  write_db [file join $folder block.odb]
+  write_def [file join $folder block.def]
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![signal_master $master]} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical [file join $folder block.v]
+  write_file [file join $folder rerouted_nets.txt] [join [lsort -unique $rerouted] \n]
+  set route [read_file [file join $folder route.txt]]
+  set open [unrouted_nets]
+  dict set route markers [drt::detailed_route_num_drvs]
+  dict set route open [llength $open]
+  dict set route open_examples [lrange $open 0 4]
+  dict set route changed_nets [llength [lsort -unique $rerouted]]
+  dict set route rerouted_nets $routed
+  dict set route retries [expr {[dict get $route retries] + $retries}]
+  dict set route rewired_clock_nets [expr {[dict get $route rewired_clock_nets] + [llength $rewired]}]
+  dict set route rewired_examples [concat [dict get $route rewired_examples] [lrange $rewired 0 4]]
+  write_file [file join $folder route.txt] $route
+  say [format "repair: %d nets routed again, %d held, %d shapes, %d other nets rewired, %d held nets rewired, %d markers" \
+    [dict size $again] [dict size $near] [llength $shapes] [llength $others] [llength $rewired] [dict get $route markers]]
 }
 
 # ROUTED ROUND
@@ -1064,13 +1294,33 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
     round_rule_check [file join [dict get $state work] workers ${name}_rules] $folder [dict get $start odb] [dict get $state threads]
   }]
   dict set route new_markers [llength $new_markers]
+  set deck_markers {}
+  set found 0
+  set repairs 0
+  if {[llength $changes]} {
+    set deck_markers [timed "$name deck check" { deck_check $state $folder $start $applied }]
+    set found [llength $deck_markers]
+    lassign [deck_repairs $state $name $folder $start $applied $deck_markers] deck_markers repairs
+    if {$repairs} {
+      set route [read_file [file join $folder route.txt]]
+      set new_markers [timed "$name rule check after the deck repairs" {
+        round_rule_check [file join [dict get $state work] workers ${name}_rules_repaired] $folder [dict get $start odb] [dict get $state threads]
+      }]
+      dict set route new_markers [llength $new_markers]
+    }
+  }
+  dict set route deck_markers_found $found
+  dict set route deck_repairs $repairs
+  dict set route new_deck_markers [llength $deck_markers]
+  write_file [file join $folder route.txt] $route
   set clean [expr {[dict get $route markers] == 0 && [dict get $route open] == 0 && [dict get $route placement_ok]
                    && [dict get $route rerouted_nets] == [dict get $route changed_nets] && [dict get $route rewired_clock_nets] == 0
-                   && [dict get $route new_markers] == 0}]
-  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d open nets, %d of %d held nets rewired, %d victims held with %d spacing shapes" $name \
+                   && [dict get $route new_markers] == 0 && [dict get $route new_deck_markers] == 0}]
+  say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d new markers of the deck (%d found, %d repairs), %d open nets, %d of %d held nets rewired, %d victims held with %d spacing shapes" $name \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] applied]] \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] not_applied]] \
-    [dict get $route rerouted_nets] [dict get $route changed_nets] [dict get $route markers] [dict get $route new_markers] [dict get $route open] \
+    [dict get $route rerouted_nets] [dict get $route changed_nets] [dict get $route markers] [dict get $route new_markers] \
+    [dict get $route new_deck_markers] $found $repairs [dict get $route open] \
     [dict get $route rewired_clock_nets] [dict get $route held_clock_nets] [dict get $route held_victims] [dict get $route spacing_shapes]]
   foreach marker [lrange $new_markers 0 4] {
     say "$name: new [marker_text $marker]"
@@ -1081,7 +1331,7 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
     export_folder $state [file join $folder block.odb] {} $export $clock_nets
   }
   dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
-    export $export route $route clean $clean applied $applied markers $new_markers
+    export $export route $route clean $clean applied $applied markers [concat $new_markers $deck_markers]
 }
 
 proc tympanum::read_applied {path} {

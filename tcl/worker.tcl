@@ -157,6 +157,21 @@ proc run_job {} {
       finish
     }
 
+    repair {
+      # DECK REPAIR OF A ROUND
+      foreach file [job liberty] {
+        read_liberty $file
+      }
+      read_db [job odb]
+      set clock_nets {}
+      foreach net [split [tympanum::read_file [job clock_nets]] \n] {
+        if {$net ne ""} { dict set clock_nets $net 1 }
+      }
+      tympanum::repair_round [job folder] [tympanum::read_file [job plan]] $clock_nets [job platform_dir] [job threads 1]
+      tympanum::timed gds { tympanum::stream_gds [job folder] [job platform_dir] }
+      finish
+    }
+
     rules {
       # ROUTING RULES OVER THE REROUTED REGION
       read_db [job odb]

@@ -247,7 +247,7 @@ set rows {}
 if {[file exists $out/replay_skipped.tsv]} {
   set rows [lrange [split [string trim [tympanum::read_file $out/replay_skipped.tsv]] \n] 1 end]
 }
-# The replayed block goes through the drop's own rounds and checks, so a
+# The replayed block goes through the drop's own rounds and deck check, so a
 # line can also be skipped for what they find; the planted line must be among
 # the skipped ones, with its signature as written.
 set planted_rows [lmap row $rows { set fields [split $row \t]; if {[lindex $fields 3] ne "1234567890e12345"} continue; set fields }]

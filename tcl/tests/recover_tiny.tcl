@@ -23,10 +23,14 @@ foreach file {final.odb final.def final.v final.gds spef/slow.spef spef/fast.spe
 expect {[tympanum::sha256 $tiny_results/6_final.odb] eq $odb_sum} "the start database is unchanged"
 
 # ROUTE
-# The router heard every edit: each changed net was rerouted, with no marker
-# and no open net.
-set round [lindex [glob -nocomplain -directory $out -type d pass1_round*] 0]
-expect {$round ne ""} "a routed round ran"
+# The router heard every edit: each changed net of the kept round was
+# rerouted, with no marker and no open net. A round with a new marker of the
+# deck is not kept, so the kept round may be the second.
+set round ""
+foreach {line name} [regexp -all -inline -line {^\s*(pass1_round\d+): .*, kept,} [tympanum::read_file $out/report.txt]] {
+  set round [file join $out $name]
+}
+expect {$round ne ""} "a routed round was kept"
 if {$round ne ""} {
   set route [tympanum::read_file $round/route.txt]
   expect {[dict get $route changed_nets] > 0 && [dict get $route rerouted_nets] == [dict get $route changed_nets]} \
