@@ -102,9 +102,14 @@ proc tympanum::deck_repair_plan {markers rerouted} {
     foreach net $moved { dict set reroute $net 1 }
     set box [list [expr {$x0 - 1.0}] [expr {$y0 - 1.0}] [expr {$x1 + 1.0}] [expr {$y1 + 1.0}]]
     foreach net $still { dict lappend hold $net $box }
-    if {[llength $nets] == 1} {
-      foreach layer [lsort -unique [regexp -all -inline {M[0-9]+} $rule]] {
-        if {$layer ne "M1"} { lappend keepout [list $layer $x0 $y0 $x1 $y1] }
+    # A via rule keeps the next via off the spot. A metal rule does so only
+    # where no neighbour can be held, a supply strap for one.
+    set layers [regexp -all -inline {[MV][0-9]+} $rule]
+    if {[string match V* [lindex $layers 0]]} {
+      lappend keepout [list [lindex $layers 0] $x0 $y0 $x1 $y1 {}]
+    } else {
+      foreach layer [lsort -unique [lsearch -all -inline $layers M*]] {
+        if {$layer ne "M1"} { lappend keepout [list $layer $x0 $y0 $x1 $y1 $still] }
       }
     }
   }

@@ -382,7 +382,7 @@ proc tympanum::hold_wires {names {widen {}} {shapes {}}} {
 # wire and every pin on the layer, with the layer's spacing around them, so
 # that no wire that stays in place is overlapped and ripped up, and no pin
 # loses its access. M1 is never widened, because the cells' pins are there.
-proc tympanum::wire_rects {net} {
+proc tympanum::wire_rects {net {cuts {}}} {
   set rects {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -397,6 +397,15 @@ proc tympanum::wire_rects {net} {
       set shape [$piece cget -shape]
       if {![$shape isVia]} {
         lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } elseif {[llength $cuts]} {
+        # cut boxes of the named cut layers, placed at the via
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ni $cuts} continue
+          lappend rects [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       }
     }
   }
@@ -884,12 +893,24 @@ proc tympanum::repair_shapes {near keepouts skip} {
     }
   }
   foreach keepout $keepouts {
-    lassign $keepout name x0 y0 x1 y1
+    lassign $keepout name x0 y0 x1 y1 neighbours
     set layer [$tech findLayer $name]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] < 2} continue
-    set pitch [$layer getPitch]
+    if {$layer eq "NULL"} continue
+    if {[$layer getType] eq "CUT"} {
+      set reach [expr {[$layer getWidth] + [$layer getSpacing]}]
+    } elseif {[$layer getRoutingLevel] >= 2} {
+      set reach [$layer getPitch]
+    } else {
+      continue
+    }
+    set holdable 0
+    foreach neighbour $neighbours {
+      set net [find_signal_net $neighbour]
+      if {$net ne "NULL" && [signal_net $net]} { set holdable 1 }
+    }
+    if {$holdable} continue
     lappend pieces [list $name {*}[lmap value [list $x0 $y0 $x1 $y1] sign {-1 -1 1 1} {
-      expr {round($value * $unit) + $sign * $pitch}
+      expr {round($value * $unit) + $sign * $reach}
     }]]
   }
   if {![llength $pieces]} {
@@ -907,11 +928,15 @@ proc tympanum::repair_shapes {near keepouts skip} {
     }
   }
   set layers [lsort -unique [lmap piece $pieces { lindex $piece 0 }]]
-  set second [lmap name $layers { expr {[[$tech findLayer $name] getRoutingLevel] == 2 ? $name : [continue]} }]
+  set below [[$tech findRoutingLayer 2] getLowerLayer]
+  set second [lmap name $layers {
+    expr {[[$tech findLayer $name] getRoutingLevel] == 2 || ($below ne "NULL" && $name eq [$below getName]) ? $name : [continue]}
+  }]
+  set cuts [lmap name $layers { expr {[[$tech findLayer $name] getType] eq "CUT" ? $name : [continue]} }]
   set blockers {}
   foreach net [$block getNets] {
     if {![signal_net $net] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} continue
-    foreach rect [wire_rects $net] {
+    foreach rect [wire_rects $net $cuts] {
       set name [[lindex $rect 0] getName]
       if {$name ni $layers} continue
       foreach key [tile_keys [lrange $rect 1 end] $tile $tiles] { dict lappend blockers $name,$key [lrange $rect 1 end] }
