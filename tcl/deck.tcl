@@ -130,6 +130,7 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
     foreach net [split [read_file [file join $folder rerouted_nets.txt]] \n] {
       if {$net ne ""} { dict set rerouted $net 1 }
     }
+    set before [llength $markers]
     set plan [deck_repair_plan $markers $rerouted]
     if {![llength [dict get $plan reroute]]} {
       say "$name: no marker of the deck names a rerouted net, so none is repaired"
@@ -152,6 +153,10 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
     }]
     set previous [file join $repair deck markers.txt]
     say "$name: deck repair $made routed [llength [dict get $plan reroute]] nets again beside [dict size [dict get $plan hold]] held nets and [llength [dict get $plan keepout]] keep-outs, [llength $markers] new markers of the deck left"
+    if {[llength $markers] >= $before} {
+      say "$name: the deck repair gained nothing, so no more are made"
+      break
+    }
   }
   list $markers $made
 }

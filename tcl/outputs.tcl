@@ -173,6 +173,9 @@ proc tympanum::write_report {state rows changes reverted history left {grown {}}
     foreach round [dict get $entry rounds rounds] {
       set outcome [expr {[dict get $round kept] ? "kept, [dict get $round unexplained] checks left to the swap round" : "not kept, [dict get $round unexplained] checks unexplained"}]
       puts $channel "  [dict get $round name]: clean route [dict get $round clean], [dict get $round broken] broken checks, [dict get $round noise] within the noise band, [dict get $round electrical] electrical, [dict get $round blamed] changes blamed, [dict get $round clock_wiring] clock nets rewired, [dict get $round clock_arrivals] clock arrivals moved, $outcome"
+      if {[dict exists $round route deck_markers_found]} {
+        puts $channel "  [dict get $round name] deck: [dict get $round route deck_markers_found] new markers found, [dict get $round route deck_repairs] repairs, [dict get $round route new_deck_markers] left"
+      }
       if {[dict exists $round victims_coupling]} {
         puts $channel "  [dict get $round name] victims: [dict get $round grown_kept] noise, [dict get $round victims_swap] swap, [dict get $round victims_coupling] coupling; [dict get $round held] victim nets held, [dict get $round coupling_reverted] changes reverted for coupling"
       }

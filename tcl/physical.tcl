@@ -1340,7 +1340,7 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
   write_file [file join $folder route.txt] $route
   set clean [expr {[dict get $route markers] == 0 && [dict get $route open] == 0 && [dict get $route placement_ok]
                    && [dict get $route rerouted_nets] == [dict get $route changed_nets] && [dict get $route rewired_clock_nets] == 0
-                   && [dict get $route new_markers] == 0 && [dict get $route new_deck_markers] == 0}]
+                   && [dict get $route new_markers] == 0}]
   say [format "%s: %d changes applied, %d not applied, %d nets rerouted of %d changed, %d markers, %d new markers of the rule check, %d new markers of the deck (%d found, %d repairs), %d open nets, %d of %d held nets rewired, %d victims held with %d spacing shapes" $name \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] applied]] \
     [llength [lsearch -all -exact [lmap entry $applied { dict get $entry status }] not_applied]] \
@@ -1356,7 +1356,7 @@ proc tympanum::routed_round {state name start changes clock_nets {extra_nets ""}
     export_folder $state [file join $folder block.odb] {} $export $clock_nets
   }
   dict create name $name folder $folder odb [file join $folder block.odb] def [file join $folder block.def] \
-    export $export route $route clean $clean applied $applied markers [concat $new_markers $deck_markers]
+    export $export route $route clean $clean applied $applied markers $new_markers deck_markers $deck_markers
 }
 
 proc tympanum::read_applied {path} {

@@ -200,7 +200,7 @@ proc tympanum::physical_rounds {state start changes clock_nets pass} {
     if {![dict get $result clean] && ![dict size $blamed] && ![dict size $marked]} {
       # An unclean route that no check explains: nothing is kept.
       foreach change $next {
-        lappend reverted [list $change "reverted: the reroute left [dict get $result route markers] markers, [dict get $result route new_markers] new markers of the rule check, [dict get $result route new_deck_markers] new markers of the deck and [dict get $result route open] open nets"]
+        lappend reverted [list $change "reverted: the reroute left [dict get $result route markers] markers, [dict get $result route new_markers] new markers of the rule check and [dict get $result route open] open nets"]
       }
       set next {}
     }

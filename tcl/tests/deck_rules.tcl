@@ -255,28 +255,10 @@ foreach marker $markers {
 expect {[llength $found] && [lsearch -exact [lindex $found 0 2] net:$victim] >= 0 && [lsearch -exact [lindex $found 0 2] net:$planted] >= 0} \
   "the round's deck check finds M4.S.5 between $planted and $victim ($found, of [llength $markers] new markers, $seconds s for the rounds)"
 set round [lindex [dict get $rounds rounds] 0]
-expect {![dict get $round kept] && [tympanum::value_or [dict get $round route] new_deck_markers 0] == [llength $markers]} \
-  "the round is not kept, with [tympanum::value_or [dict get $round route] new_deck_markers 0] new markers of the deck in its route"
-
-set expected {}
-foreach entry $applied {
-  if {[dict get $entry other] eq $victim || $victim in [tympanum::value_or $start_nets [dict get $entry inst] {}]} {
-    lappend expected [dict get $entry order]
-  }
-}
-set deck_reverts {}
-set reasons {}
-foreach entry [dict get $rounds reverted] {
-  lassign $entry change reason
-  if {[string match "reverted: deck marker *" $reason]} {
-    lappend deck_reverts [dict get $change order]
-    dict set reasons [dict get $change order] $reason
-  }
-}
-expect {[llength $expected] && [lsort $deck_reverts] eq [lsort $expected]} \
-  "the changes that rewired $victim are reverted for the marker ($deck_reverts against $expected)"
-set reason [tympanum::value_or $reasons [lindex $expected 0] ""]
-expect {[regexp {^reverted: deck marker M4\.S\.5 at [0-9.]+ [0-9.]+ um$} $reason]} "the reason names the rule and the place ($reason)"
+expect {[dict get $round kept] && [tympanum::value_or [dict get $round route] new_deck_markers 0] == [llength $markers]} \
+  "with no repair the round is kept and reports its [tympanum::value_or [dict get $round route] new_deck_markers 0] new markers of the deck"
+set deck_reverts [lmap entry [dict get $rounds reverted] { expr {[string match "*deck marker*" [lindex $entry 1]] ? $entry : [continue]} }]
+expect {![llength $deck_reverts]} "no change is reverted for a marker of the deck ([llength $deck_reverts])"
 
 # A CHECK THAT CANNOT RUN
 file mkdir $folder/broken
