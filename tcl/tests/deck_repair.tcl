@@ -282,8 +282,8 @@ if {[file exists $round_folder/repair1/plan.txt]} {
 }
 set reroute [bare [tympanum::value_or $plan reroute {}]]
 set hold [bare [tympanum::value_or $plan hold {}]]
-expect {$victim_net in $reroute && $victim_net ni $hold} "the first repair routes $victim again (plan routes [llength $reroute] nets: [lrange $reroute 0 4])"
-expect {$planted_net in $hold && $planted_net ni $reroute} "the first repair holds $planted (plan holds [llength $hold] nets: [lrange $hold 0 4])"
+expect {$victim_net in $reroute && $victim_net ni $hold} "the first repair routes $victim again (plan routes [lrange $reroute 0 4])"
+expect {$planted_net in $hold && $planted_net ni $reroute} "the first repair holds $planted (plan holds [lrange $hold 0 4])"
 
 set left {}
 foreach marker [read_lines $round_folder/repair1/deck/markers.txt] {
