@@ -371,24 +371,10 @@ set route [tympanum::value_or [lindex [tympanum::value_or $rounds rounds {}] 0] 
 expect {[llength $found] && ![llength [glob -nocomplain -directory $round_folder repair*]] && [tympanum::value_or $route deck_repairs -1] == 0
         && [tympanum::value_or $route new_deck_markers 0] == [llength $markers]} \
   "with -deck_repairs 0 no repair runs and the marker stays ([tympanum::value_or $route new_deck_markers -] new deck markers)"
-expect {$rounds ne "" && ![dict get [lindex [dict get $rounds rounds] 0] kept]} "the round is not kept"
-
-set expected {}
-foreach entry $applied {
-  if {[dict get $entry other] eq $victim || $victim in [tympanum::value_or $start_nets [dict get $entry inst] {}]} {
-    lappend expected [dict get $entry order]
-  }
-}
-set reasons {}
-foreach entry [tympanum::value_or $rounds reverted {}] {
-  lassign $entry change reason
-  dict set reasons [dict get $change order] $reason
-}
-set wrong [lmap order $expected {
-  expr {[regexp {^reverted: deck marker M4\.S\.5 at [0-9.]+ [0-9.]+ um$} [tympanum::value_or $reasons $order ""]] ? [continue] : $order}
-}]
-expect {[llength $expected] && ![llength $wrong]} \
-  "the changes that rewired $victim ($expected) are reverted for the deck marker ([tympanum::value_or $reasons [lindex $expected 0] none])"
+# A marker left unrepaired is reported and stays in the kept round.
+expect {$rounds ne "" && [dict get [lindex [dict get $rounds rounds] 0] kept]} "the round is kept with its marker reported"
+set deck_reverts [lsearch -all -inline -glob [lmap entry [tympanum::value_or $rounds reverted {}] { lindex $entry 1 }] "*deck marker*"]
+expect {$rounds ne "" && ![llength $deck_reverts]} "no change is reverted for the unrepaired marker ($deck_reverts)"
 
 expect {[tympanum::sha256 $start] eq $start_sum} "the start database is unchanged"
 
