@@ -9,10 +9,14 @@ namespace tympanum {
 
 class ThreadPool;
 
-// The first 16 hex digits of the SHA-256 of FAMILY|B:NAMES|F:NAMES, where
-// the names are the registers and ports reached through at most four
-// combinational cells backward from the inputs and forward from the
-// outputs. A register is named by the net on its output.
+// The rule's number leads the hashed text, so that a signature of an earlier
+// rule never matches one of this rule.
+constexpr int SignatureRule = 2;
+
+// The first 16 hex digits of the SHA-256 of RULE|FAMILY|B:NAMES|F:NAMES,
+// where the names are the registers, macro pins and ports reached through
+// at most four combinational cells other than buffers, backward from the
+// inputs and forward from the outputs. A register is named by its instance.
 std::string instanceSignature(const Design &design, int inst, int master);
 
 std::vector<std::string> allSignatures(const Design &design, ThreadPool &pool);

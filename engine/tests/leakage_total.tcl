@@ -11,7 +11,7 @@ set totals {
   two_clock 26879.412
   floors 23533.869
   removal 20885.475
-  signatures 19242.147
+  signatures 28051.405
 }
 
 dict for {case total} $totals {

@@ -8,4 +8,5 @@ set candidates {
   c5 {masters {INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L INVx1_ASAP7_75t_R}}
   c6 {masters {INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L INVx1_ASAP7_75t_R}}
   cout {masters {INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L INVx1_ASAP7_75t_R}}
+  d5 {masters {INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L INVx1_ASAP7_75t_R}}
 }

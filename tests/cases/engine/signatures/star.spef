@@ -13,26 +13,32 @@
 *R_UNIT 1 KOHM
 *L_UNIT 1 HENRY
 
-*D_NET clk 1.5000
+*D_NET clk 2.1000
 *CONN
 *P clk I
+*I rg:CLK I
+*I rf:CLK I
 *I re:CLK I
 *I rd:CLK I
 *I rc:CLK I
 *I rb:CLK I
 *I ra:CLK I
 *CAP
-1 re:CLK 0.3000
-2 rd:CLK 0.3000
-3 rc:CLK 0.3000
-4 rb:CLK 0.3000
-5 ra:CLK 0.3000
+1 rg:CLK 0.3000
+2 rf:CLK 0.3000
+3 re:CLK 0.3000
+4 rd:CLK 0.3000
+5 rc:CLK 0.3000
+6 rb:CLK 0.3000
+7 ra:CLK 0.3000
 *RES
-1 clk re:CLK 0.0200
-2 clk rd:CLK 0.0200
-3 clk rc:CLK 0.0200
-4 clk rb:CLK 0.0200
-5 clk ra:CLK 0.0200
+1 clk rg:CLK 0.0200
+2 clk rf:CLK 0.0200
+3 clk re:CLK 0.0200
+4 clk rd:CLK 0.0200
+5 clk rc:CLK 0.0200
+6 clk rb:CLK 0.0200
+7 clk ra:CLK 0.0200
 *END
 
 *D_NET i0 0.6000
@@ -106,6 +112,76 @@
 1 re:D 0.3000
 *RES
 1 c6:Y re:D 0.0200
+*END
+
+*D_NET m1 0.3000
+*CONN
+*I b1:Y O
+*I b2:A I
+*CAP
+1 b2:A 0.3000
+*RES
+1 b1:Y b2:A 0.0200
+*END
+
+*D_NET m2 0.3000
+*CONN
+*I b2:Y O
+*I d1:A I
+*CAP
+1 d1:A 0.3000
+*RES
+1 b2:Y d1:A 0.0200
+*END
+
+*D_NET m3 0.3000
+*CONN
+*I d1:Y O
+*I d2:A I
+*CAP
+1 d2:A 0.3000
+*RES
+1 d1:Y d2:A 0.0200
+*END
+
+*D_NET m4 0.3000
+*CONN
+*I d2:Y O
+*I d3:A I
+*CAP
+1 d3:A 0.3000
+*RES
+1 d2:Y d3:A 0.0200
+*END
+
+*D_NET m5 0.3000
+*CONN
+*I d3:Y O
+*I d4:A I
+*CAP
+1 d4:A 0.3000
+*RES
+1 d3:Y d4:A 0.0200
+*END
+
+*D_NET m6 0.3000
+*CONN
+*I d4:Y O
+*I d5:A I
+*CAP
+1 d5:A 0.3000
+*RES
+1 d4:Y d5:A 0.0200
+*END
+
+*D_NET m7 0.3000
+*CONN
+*I d5:Y O
+*I rg:D I
+*CAP
+1 rg:D 0.3000
+*RES
+1 d5:Y rg:D 0.0200
 *END
 
 *D_NET n1 0.3000
@@ -194,12 +270,25 @@
 1 rd:QN c1:A 0.0200
 *END
 
-*D_NET qe 0.3000
+*D_NET qe 0.6000
 *CONN
 *I re:QN O
+*I rf:D I
 *I cout:A I
 *CAP
-1 cout:A 0.3000
+1 rf:D 0.3000
+2 cout:A 0.3000
 *RES
-1 re:QN cout:A 0.0200
+1 re:QN rf:D 0.0200
+2 re:QN cout:A 0.0200
+*END
+
+*D_NET qf 0.3000
+*CONN
+*I rf:QN O
+*I b1:A I
+*CAP
+1 b1:A 0.3000
+*RES
+1 rf:QN b1:A 0.0200
 *END
