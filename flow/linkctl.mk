@@ -80,18 +80,17 @@ start-frozen-selftest:
 	fi
 
 # The share of the start's cells whose change-list signature no cell of the drop has, from
-# the synthesized netlists, with registers named as the tool names them (by output net) and
-# by instance name.
+# the synthesized netlists, by the tool's signature rule (2) and by the rule before it (1).
 drop-signatures: synth-start synth-drop
-	@for registers in net instance; do \
-	  python3 flow/linkctl/netlist_signatures.py --top linkctl_top --registers $$registers \
+	@for rule in 1 2; do \
+	  python3 flow/linkctl/netlist_signatures.py --top linkctl_top --rule $$rule \
 	      build/synth/start/results/asap7/linkctl/base/1_2_yosys.v \
 	      build/synth/drop/results/asap7/linkctl/base/1_2_yosys.v || exit 1; \
 	done
 
 drop-signatures-small: synth-start-small synth-drop-small
-	@for registers in net instance; do \
-	  python3 flow/linkctl/netlist_signatures.py --top linkctl_small --registers $$registers \
+	@for rule in 1 2; do \
+	  python3 flow/linkctl/netlist_signatures.py --top linkctl_small --rule $$rule \
 	      build/synth/start-small/results/asap7/linkctl_small/base/1_2_yosys.v \
 	      build/synth/drop-small/results/asap7/linkctl_small/base/1_2_yosys.v || exit 1; \
 	done
