@@ -68,8 +68,8 @@ First review
    * - R11
      - A line that swaps ``_18342_`` applies after resynthesis to an unrelated gate that took the name.
      - major
-     - Each line carries a signature of the instance's family and bounding registers and ports. Replay matches by signature, with the name as tie-breaker, and skips with a reason.
-     - tcl/tests/replay.tcl: replay on the start gives the output netlist exactly; on a drop with 751 renamed gates no line lands on an instance with another signature. The resynthesized linkctl drop is *open* (second release).
+     - Each line carries a signature of the instance's family and bounding registers, macro pins and ports, a register named by its instance. Replay matches by signature, with the name as tie-breaker, and skips with a reason.
+     - tcl/tests/replay.tcl: replay on the start gives the output netlist exactly; on a drop with 751 renamed gates no line lands on an instance with another signature. engine.signatures: a register whose output net is renamed keeps every signature, which the first rule failed. runs/linkctl-drop-signatures: on the drop's netlist after global route, the first rule's numbered output nets landed 560 of its 609 matched lines on cells with other registers, and rule 2 matches 2,017 of the 11,140 released lines. Replay of the resynthesized linkctl drop in a run is *open* (second release).
    * - R12
      - At a start with WNS -20 ps, a side path slowed to its start slack is moved a few ps more by the reroute, and rounds of speed-up repairs cost more leakage than was saved.
      - critical

@@ -672,39 +672,44 @@ At full size the core side sets the workload's pace, so fewer ACK frames do not 
 Signatures of the drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change list's signatures need an export, and so a routed block, which the full-size drop does not have yet. ``flow/linkctl/netlist_signatures.py`` therefore computes them from the synthesized netlists, with the rule of ``tympanum-engine signatures`` (tool specification, section Change list). On the tiny test block's export it gives the engine's signature for all 945 cells. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has. The same share is given with registers named by their instance instead of their output net, and for a one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) as a reference:
+The change list's signatures need an export, and so a routed block, which the full-size drop does not have yet. ``flow/linkctl/netlist_signatures.py`` therefore computes them from netlists as well, by the rule of ``tympanum-engine signatures`` (tool specification, section Change list), and gives the engine's signature for every cell of the release start from its export and from its final netlist. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has, by the tool's rule (2) and by the rule before it (1), which named a register by its output net and counted buffers. A one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) is given as a reference, and the full-size drop as built up to global route (its detailed route was stopped):
 
 .. list-table::
    :header-rows: 1
 
    * - netlists compared
      - cells of the first
-     - vanished, registers by output net
-     - vanished, registers by instance name
-   * - start and drop, full size
+     - vanished, rule 1
+     - vanished, rule 2
+   * - start and drop, full size, synthesized
      - 46,168
      - 86.8%
-     - 44.4%
-   * - start and drop, reduced
+     - 58.2%
+   * - release start and drop after global route, full size
+     - 53,374
+     - 82.9%
+     - 54.1%
+   * - start and drop, reduced, synthesized
      - 6,941
      - 97.3%
-     - 48.9%
-   * - start and drop, reduced, routed (``tympanum-engine signatures`` on their exports)
+     - 49.0%
+   * - start and drop, reduced, routed and exported
      - 7,997
      - 92.9%
-     - not computed
+     - 44.3%
    * - start and one-constant change, full size
      - 46,168
      - 45.3%
-     - 44.2%
+     - 45.3%
    * - start and one-constant change, reduced
      - 6,941
      - 76.2%
-     - 53.2%
+     - 46.9%
 
-The revision was meant to move a few percent of the signatures, and the figures are far above that for two reasons, neither of which lies in the revision:
+Of the release run's 11,140 changes, 2,017 match on the drop after global route by rule 2, against 609 by rule 1 (runs/linkctl-drop-signatures). The revision was meant to move a few percent of the signatures, and the figures stay far above that for reasons that do not lie in the revision:
 
-- Yosys names the output net of nearly every register by a number (1,052 of 1,054 in the reduced start, ``_00026_`` on ``u_core.error_count[0]`` there and ``_00020_`` in the drop), and the numbers move with any change. A register is named by that net in the signature rule, so nearly every register and most of the logic near one get a new signature.
-- Resynthesis restructures logic that the revision does not touch. The link start-up timer's register cones differ between start and drop, and a one-constant change moves 44% of the full-size signatures even with registers named by instance.
+- Yosys names the output net of nearly every register by a number that moves with any change (``_00026_`` on ``u_core.error_count[0]`` in the reduced start and ``_00020_`` in the drop). Rule 1 named registers so, and 7,867 of the 7,889 output-net names that the full-size start and drop share name another register in the drop. Rule 2 names a register by its instance, which keeps its RTL name.
+- Resynthesis restructures logic that the revision does not touch. A one-constant change on the tx side moves 41% of the full-size logic signatures by rule 2, among them 17% of those nearest the rx FIFO and 33% of those nearest the rx framer.
+- The drop's flow inserts hold and repair buffers of its own, whose cones differ from the start's.
 
-The reduced start and drop were also built by ``make start-small`` and ``make start-drop-small`` and exported by ``tympanum::export`` under their flow configurations, and the engine's own signatures agree with the estimate (92.9% routed against 97.4% synthesized). The share of the release change list's lines that replay can apply on this drop is therefore set by synthesis, not by the size of the revision. Synthesis itself is repeatable: the reduced start synthesized here is identical, attributes aside, to the one in the release's build.
+The reduced start and drop were also built by ``make start-small`` and ``make start-drop-small`` and exported by ``tympanum::export`` under their flow configurations. Synthesis itself is repeatable: the reduced start synthesized here is identical, attributes aside, to the one in the release's build, and the full-size start and drop synthesized again at 3999dc7 are identical to the earlier ones.

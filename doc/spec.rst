@@ -378,7 +378,44 @@ The change list is Tcl with one command for each kept change, in the order appli
 
 A line that a run with ``-replay`` took from the replayed list ends with ``-replay N``, the number of that line in its list (comments not counted).
 
-A signature is the first 16 hex digits of the SHA-256 of the text ``FAMILY|B:NAMES|F:NAMES``. The backward names are the registers and input ports reached from the instance's inputs through at most four combinational cells between them and the instance, and the forward names the registers and output ports reached from its outputs likewise, each list sorted and joined by commas (an empty list leaves ``B:`` or ``F:`` alone). A register is named by the net on its output (Q or QN), which synthesis keeps from the RTL. ``tympanum-engine signatures`` computes them, with the number of instances that share each one (``shared``), and the engine's change sets carry both.
+A signature is the first 16 hex digits of the SHA-256 of the text ``2|FAMILY|B:NAMES|F:NAMES``, where 2 is the number of the signature rule. The backward names are the registers, macro pins and input ports reached from the instance's inputs through at most four combinational cells between them and the instance, and the forward names the registers, macro pins and output ports reached from its outputs likewise, each list sorted and joined by commas (an empty list leaves ``B:`` or ``F:`` alone). Buffers on the way are walked through but not counted among the four cells. A buffer is a cell with one input and one output whose Liberty function repeats the input. A register, latch or clock gate is named by its instance, a macro by its instance and the pin at which the walk meets it (``u_sram/addr_in[0]``), and a port by its name. ``tympanum-engine signatures`` computes them, with the number of instances that share each one (``shared``), and the engine's change sets carry both.
+
+Synthesis derives a register's instance name from the RTL (``u_core.error_count[0]$_DFFE_PN0P_``), but numbers its output net anew on every run, so the net names nothing that lasts. Buffers are not counted because the flow inserts its own hold and repair buffers in every build, and a bound that counted them would move with each one. The bound stays at four cells. A shorter one lets more lines match on a drop, but on less. On the release start and the drop's netlist after global route, a bound of two cells with buffers counted matched 2,574 of the released lines against rule 2's 2,017, and 591 of those 2,574 landed on a cell that shares less than half of its registers and ports within four cells with the line's own (runs/linkctl-drop-signatures).
+
+Rule 1, which earlier lists were written with, named a register by the net on its output and counted buffers. A list written under rule 1 still reads, but no instance carries a rule 1 signature now, so each of its lines is skipped as ``vanished``.
+
+Measured with ``flow/linkctl/netlist_signatures.py`` at 3999dc7, which gives the engine's signature for every cell of the release start by both rules (runs/linkctl-drop-signatures). The released lists are the 7,561 swaps and the 3,579 physical changes of the release run, and a line is counted as matched by name and signature or by a unique signature, without exclusions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists compared
+     - cells whose signature the second lacks, rule 1
+     - rule 2
+     - released lines matched, rule 1
+     - rule 2
+   * - release start and drop after global route, full size
+     - 82.9%
+     - 54.1%
+     - 609 of 11,140
+     - 2,017 of 11,140
+   * - start and drop, synthesized, full size
+     - 86.8%
+     - 58.2%
+     - not measured
+     - not measured
+   * - start and one-constant change, synthesized, full size
+     - 45.3%
+     - 45.3%
+     - not measured
+     - not measured
+   * - reduced start and drop, routed and exported
+     - 92.9%
+     - 44.3%
+     - 153 of 1,456
+     - 386 of 1,456
+
+Far more than a few percent of the list still vanishes on a drop, and the causes lie outside the rule. Resynthesis remaps logic that the revision does not touch, so 3,277 of the 5,478 lines on synthesized gates find no cell with their signature. The drop's flow inserts hold and repair buffers of its own, so 1,054 of the 2,610 hold-buffer lines and 1,643 of the 2,262 placement-buffer lines vanish. Of the rest, 717 lines find their signature only on another master, which the drop's flow chose, and 2,387 carry a signature that was shared in the start (chains of hold buffers, and every input buffer with the hold buffer behind it).
 
 ``U`` is 1 where the instance was the only one with its signature in the netlist that the change was chosen on, and 0 where others shared it. A hold buffer and the port buffer that it drives, for example, reach the same registers and ports and share a signature. The ``-unique`` option was added after the first lists were written. A list without it still reads, and each of its lines counts as not unique, so it applies only where the name matches as well.
 

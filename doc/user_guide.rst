@@ -306,7 +306,7 @@ A long list of ``no_slack`` rows on one check points at a path that the start le
     tympanum::change swap          INST FROM TO -sig SIG -unique U
     tympanum::change vt_lower      INST FROM TO -sig SIG -unique U -check CHECK
 
-``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair of a check that the reroute left below its floor, and its ``-check`` names that check by scene, kind, pin and tag. The signature ``SIG`` is a hash of the cell's function and of the registers and ports that bound its cone within four levels each way (tool specification, Change list), so a line can find its cell again after the gates are renamed. Every line also carries ``-unique 1`` where its signature was the only one in the netlist that the change was chosen on, and ``-unique 0`` where other cells shared it (a hold buffer and the port buffer that it drives often do). The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
+``-net`` is the net that the buffer's loads join. ``vt_lower`` is a repair of a check that the reroute left below its floor, and its ``-check`` names that check by scene, kind, pin and tag. The signature ``SIG`` is a hash of the cell's function and of the registers, macro pins and ports that bound its cone within four cells each way, buffers not counted and registers named by instance (tool specification, Change list), so a line can find its cell again after the gates are renamed. A list written before this rule still reads, but its lines match nothing. Every line also carries ``-unique 1`` where its signature was the only one in the netlist that the change was chosen on, and ``-unique 0`` where other cells shared it (a hold buffer and the port buffer that it drives often do). The tool reads the file as data in a safe interpreter. It is not meant to be sourced into a session, and ``tympanum::replay`` is the way to apply it.
 
 
 Replaying a change list

@@ -123,5 +123,5 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 22. **The baseline's repair skips buffer removal.** At full size the flow's repair_timing after the stock recovery stopped with GRT-0703 when it removed a buffer on the routed start, and with RSZ-0074 when run on a global route of every net with global-route parasitics, as the flow's global-route stage runs it. The baseline's repair now runs every move but buffer removal (f2cec83). On ce67e4e's start the repaired baseline has 53.03 uW of standard-cell leakage at FF, 0.2% above the start: the stock recovery saved 0.5 uW and left 426 pins over the slew limit, and the repair added the leakage back.
 23. **The deck on the changed windows is slow at full size.** On ce67e4e's result it took 3,203 s on 3 cores for 111 windows in 18 clips, beside other work, and the start's clips 3,000 s before it. It is the longest step after the tool in `make full`.
 24. **cryptoeng is larger than planned, and its reduced flow is slow.** The full-size configuration has 5 round stages, each used twice (doc/cryptoeng.rst): 35,438 cells after synthesis and 42,715 placed, against the planned 25,000. 2 stages (17,811 after synthesis) would be nearer in count; 5 was kept because its 34,880 logic cells stay within signoff's size bar of 1.5 times the plan and it is the harder case for the tool. A 2-stage full-size build was started and stopped at global route (-22.4 ps at 880 ps in the flow's own timing) to keep the machine for CI, and is not recorded. The start is 54% SLVT with 143.2 uW of standard-cell leakage at FF. The reduced configuration (1 stage) takes 1,352 s through the stock flow on 4 cores and is not in CI; CI runs its testbench against the reference model at both sizes. cryptoeng runs linkctl's flow hooks unchanged, so its logs say linkctl and its configuration exports LINKCTL_SDC. The critical path was moved by about 25 ps between two trials from placement alone, not explained. The engine's prediction error on its reconvergent XOR logic (`tympanum-engine errors`) is not measured.
-25. **Signatures do not survive the drop.** The change list names each cell by a signature of its function and the registers and ports within four cells (tool specification, Change list). On the synthesized netlists of the drop's revision (coalesced acks), 86.8% of the full-size start's cells lose their signature, and a change of one constant loses 44.4% (doc/linkctl.rst, the drop; 92.9% on the routed and exported reduced drop), because Yosys names nearly every register's output net by a number that moves with any change, and the signature names a register by that net, and because resynthesis restructures logic that the revision does not touch. So far more than the few percent of the released change list that the drop was to make vanish would vanish, and replay on the drop would land few lines. A signature that names registers by their RTL instance and survives resynthesis is not built. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path; the revision now registers that choice and keeps the path at the start's depth, and the drop's start has not been built since, so whether it qualifies (U5) is open.
+25. **Signatures survive the drop only in part.** The change list names each cell by a signature of its function and the registers, macro pins and ports within four cells, buffers not counted (tool specification, Change list). Since rule 2 of the signature (2e39ff3) a register is named by its instance, which keeps its RTL name, and no longer by its output net, which Yosys numbers anew on every run. Measured with the tools of 3999dc7 on the release start and the drop as built up to global route (runs/linkctl-drop-signatures), 2,017 of the release run's 11,140 changes match by name and signature or by a unique signature, against 609 by rule 1, of which 560 landed on cells whose registers within four cells differ from the line's own. Still 54% of the lines vanish, because resynthesis remaps logic that the revision does not touch (3,277 of the 5,478 lines on synthesized gates, and a change of one constant moves 41% of the logic signatures) and because the drop's flow inserts hold and repair buffers of its own (2,697 of the 4,872 lines on hold and placement buffers). Of the rest, 717 lines find their signature only on another master and 2,387 were shared in the start. Replay on the drop would therefore apply under a fifth of the released list, far from the few percent that the drop was to make vanish, and these counts take no exclusion, no floor of the drop and not its final netlist. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path. The revision now registers that choice and keeps the path at the start's depth. A build of the revised drop passed global route and was stopped in detailed route, so whether the drop's start qualifies (U5) is open.
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
