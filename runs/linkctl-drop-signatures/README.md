@@ -9,7 +9,7 @@ We measured first, on the netlists already built: the release start (its ORFS re
 - Gate names carry nothing. 98.9% of the start's `_NNNN_` names exist in the drop's synthesized netlist, but only 35.3% of those on a cell of the same family.
 - Under a one-constant change the output nets keep their names (99.7%) and still 45% of the rule 1 signatures move, because ABC remaps logic across the whole block.
 
-Rule 2 (2e39ff3, with `flow/linkctl/netlist_signatures.py` at 3999dc7) names a register by its instance, a macro by its instance and pin, a port by its name, and walks through buffers without counting them, so that the flow's own hold and repair buffers do not move the bound. The hashed text starts with the rule's number, so no rule 1 signature matches. Both tools give the same signature for all 53,374 cells of the release start, by both rules, from the export and from 6_final.v. The engine test `signatures` fails on the rule 1 engine where a register's output net is renamed. figures.txt has the script's lines.
+Rule 2 (2e39ff3, with `flow/linkctl/netlist_signatures.py` at 3999dc7) names a register by its instance, a macro by its instance and pin, a port by its name, and walks through buffers without counting them, so that the flow's own hold and repair buffers do not move the bound. The hashed text starts with the rule's number, so no rule 1 signature matches. Both tools give the same signature for all 53,374 cells of the release start, by both rules, from the export and from 6_final.v, and for all 945 cells of the tiny block's export. The engine test `signatures` fails on the rule 1 engine where a register's output net is renamed. figures.txt has the script's lines.
 
 | netlists compared | rule 1 | rule 2 |
 |---|---|---|
