@@ -384,7 +384,7 @@ Synthesis derives a register's instance name from the RTL (``u_core.error_count[
 
 Rule 1, which earlier lists were written with, named a register by the net on its output and counted buffers. A list written under rule 1 still reads, but no instance carries a rule 1 signature now, so each of its lines is skipped as ``vanished``.
 
-Measured with ``flow/linkctl/netlist_signatures.py`` at 3999dc7, which gives the engine's signature for every cell of the release start by both rules (runs/linkctl-drop-signatures). The released lists are the 7,561 swaps and the 3,579 physical changes of the release run, and a line is counted as matched by name and signature or by a unique signature, without exclusions:
+Measured with ``flow/linkctl/netlist_signatures.py`` at 3999dc7, which gives the engine's signature for every cell of the release start by both rules (runs/linkctl-drop-signatures). The full-size list holds the release run's 7,561 swaps and 3,579 physical changes, and the reduced one the 1,456 lines of a CI run on the reduced start. A line is counted as matched by name and signature or by a unique signature, without exclusions:
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +392,7 @@ Measured with ``flow/linkctl/netlist_signatures.py`` at 3999dc7, which gives the
    * - netlists compared
      - cells whose signature the second lacks, rule 1
      - rule 2
-     - released lines matched, rule 1
+     - change-list lines matched, rule 1
      - rule 2
    * - release start and drop after global route, full size
      - 82.9%
@@ -415,7 +415,7 @@ Measured with ``flow/linkctl/netlist_signatures.py`` at 3999dc7, which gives the
      - 153 of 1,456
      - 386 of 1,456
 
-Far more than a few percent of the list still vanishes on a drop, and the causes lie outside the rule. Resynthesis remaps logic that the revision does not touch, so 3,277 of the 5,478 lines on synthesized gates find no cell with their signature. The drop's flow inserts hold and repair buffers of its own, so 1,054 of the 2,610 hold-buffer lines and 1,643 of the 2,262 placement-buffer lines vanish. Of the rest, 717 lines find their signature only on another master, which the drop's flow chose, and 2,387 carry a signature that was shared in the start (chains of hold buffers, and every input buffer with the hold buffer behind it).
+Far more than a few percent of the list still vanishes on a drop, and the causes lie outside the rule. At full size, resynthesis remaps logic that the revision does not touch, so 3,277 of the 5,478 lines on synthesized gates find no cell with their signature. The drop's flow inserts hold and repair buffers of its own, so 1,054 of the 2,610 hold-buffer lines and 1,643 of the 2,262 placement-buffer lines vanish. Of the rest, 717 lines find their signature only on another master, which the drop's flow chose, and 2,387 carry a signature that was shared in the start (chains of hold buffers, and every input buffer with the hold buffer behind it).
 
 ``U`` is 1 where the instance was the only one with its signature in the netlist that the change was chosen on, and 0 where others shared it. A hold buffer and the port buffer that it drives, for example, reach the same registers and ports and share a signature. The ``-unique`` option was added after the first lists were written. A list without it still reads, and each of its lines counts as not unique, so it applies only where the name matches as well.
 
