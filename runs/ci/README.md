@@ -162,3 +162,9 @@ A `make test` of the same commit with an entry stage at the tx framer's input as
 The judge passed every bar but one, which judge/pending lists: 5.781 uW at FF, 45.9% below the start and 35.6% below the repaired baseline (8.972 uW), setup at SS met in both modes, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker in other rules in 27 changed windows, equivalence with the start's netlist, and cell area 0.93% below the start. `drc_windows/stock` is open: 15 new markers in rules that stock blocks break, 11 of which the no-edit reroute does not repeat (README, known issue 16).
 
 A run of the commit before (465f201) stopped on an artifact: the result's signoff folder held files that a stopped earlier run had written into the same build folder after it was emptied, and signoff refused it. Every other step of that run passed.
+
+## Commit 96aca1e: passed on a clean clone, 3,776 s
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, at nice 10 beside the full-size release run, at a load average of 14 to 35. The longest path was the reduced stock flow 1,041 s, activity 121 s, tool 1,854 s, no-edit reroute 401 s, the deck on the no-edit layout 358 s and the judge 1 s. The Tcl tests ran in two steps beside it (2,096 s and 1,855 s, the second with the new deck_repair test), and the planted faults were all caught.
+
+The tool's time grew by the deck check and its three repairs (about 840 s in the branch's own run under a similar load). The judge gave the same figures as that run: 45.8% below the start, area 0.93% lower, every bar passing but `drc_windows/stock`, which is open on the 3 markers that the repairs leave (M1.S.2 at 33.165, 49.064 and V5.M6.AUX.2 at both ends of one net's M6 hop), none of them in the no-edit reroute, which has 12 new markers of its own in those rules (runs/linkctl_small-deck-repair, README known issue 16). CI's time on an idle machine with the repairs is not measured.
