@@ -556,8 +556,11 @@ proc tympanum::release_wires {held} {
 # DRT-1231 stops the router on a pin with no access point, often on a net that
 # was not touched. Those nets lose their wires too and the route runs once more.
 # Returns the number of repeats and the nets that lost their wires so.
-proc tympanum::detailed_route_eco {folder threads {held {}}} {
+proc tympanum::detailed_route_eco {folder threads {held {}} {iterations {}}} {
   set arguments [list -output_drc [file join $folder route_drc.rpt] -verbose 1]
+  if {$iterations ne ""} {
+    lappend arguments -droute_end_iter $iterations
+  }
   set destroyed {}
   for {set attempt 1} {1} {incr attempt} {
     set log [file join $folder detailed_route_$attempt.log]
@@ -897,6 +900,8 @@ proc tympanum::repair_shapes {near keepouts skip} {
     set layer [$tech findLayer $name]
     if {$layer eq "NULL"} continue
     if {[$layer getType] eq "CUT"} {
+      # The cut below M2 lands on the cells' pins, so it gets no keep-out.
+      if {[$layer getUpperLayer] eq "NULL" || [[$layer getUpperLayer] getRoutingLevel] <= 2} continue
       set reach [expr {[$layer getWidth] + [$layer getSpacing]}]
     } elseif {[$layer getRoutingLevel] >= 2} {
       set reach [$layer getPitch]
@@ -953,8 +958,9 @@ proc tympanum::repair_shapes {near keepouts skip} {
       }
       continue
     }
+    # Every pin is kept clear, those of the nets routed again included, or
+    # a shape over a pin's access leaves the router with markers it cannot mend.
     foreach term [$inst getITerms] {
-      if {[$term getNet] ne "NULL" && [dict exists $skip [[$term getNet] getName]]} continue
       if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
       set pin [$term getBBox]
       set pin [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
@@ -1028,7 +1034,7 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   set skip [dict merge $near $again]
   set shapes [timed "repair shapes" { repair_shapes $near [dict get $plan keepout] $skip }]
   set held_wires [hold_wires $held_names {} $shapes]
-  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] } } outcome options]
+  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] 8 } } outcome options]
   set rewired [release_wires $held_wires]
   if {$status} {
     return -options $options $outcome

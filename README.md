@@ -59,14 +59,15 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of e9bcc35 (full size, release 1.0), from this session's development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 5317938 (known issue 16) and from the local CI run of 310a05c on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.9% below the start, area 0.93% lower, 1,630 s).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
 
 **Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
 
 **The second release is not made.** It needs release 1.1 on linkctl with the physical changes kept, cryptoeng and the linkctl netlist drop, each passing every bar from a clean checkout. What is built toward it, none of it yet run as a full-size chain:
 
 - Coupling victims are handled where they are (tool specification, Coupling victims): victims of a routed round are sorted by the engine's repair prediction (`--repair-only`), an electrical victim whose driver may change is an obligation of the swap round (a port's own buffer may take a Vt lowering), any other has its wires held a track apart in the next round and then its aggressors' changes reverted with the reason `coupling`, and the growth of an existing violation on an untouched pin within the measured reroute noise is kept and reported. Four Tcl tests on the small block cover a register-driven victim, aggressors found in the layout, growth within the bound and a port buffer's repair; each fails on the code of e312616. The noise bound is measured on no-edit reroutes of both blocks, and the full size's sets it: 5.96 ps of slew and 0.76 fF on the rebuilt release start (runs/linkctl-coupling-noise), against 3.54 ps and 0.32 fF on the reduced block (known issue 17).
-- The window deck judges every new marker: one in a rule that stock blocks break counts unless the no-edit reroute has it too, and the judge's self-test shows the bar failing on a planted marker. The reduced result fails it on 9 markers of its routed round, which judge/pending lists (known issue 16).
+- The window deck judges every new marker: one in a rule that stock blocks break counts unless the no-edit reroute has it too, and the judge's self-test shows the bar failing on a planted marker. The tool now runs the same deck on each routed round and repairs its new markers by routing the marked nets again beside held, widened neighbours and keep-outs (Tcl tests deck_rules and deck_repair). On the reduced block the repairs take the round's 15 new markers to 3, fewer than the 12 of the no-edit reroute, but the bar still fails on those 3, which judge/pending lists (known issue 16). At full size the first attempt at release 1.1 found 501 and its first repair stuck in the router, which is fixed and not yet run there.
+- Signatures name registers by instance (rule 2), so 2,017 of the release run's 11,140 changes match the drop as built to global route, against 609 before (known issue 25).
 - The release start is frozen (runs/linkctl-start): rebuilt on a replaced machine, signoff gave every figure again; `make start-frozen` in CI checks that its sources and settings are unchanged. Its growth over ce67e4e's start is explained by class and stage: synthesis of the revised RTL mapped 3,464 more logic cells to SLVT (+22 uW at synthesis), and the hold repair added 1,695 more hold cells.
 - Replay on a drop hands its matched lines to the engine as committed changes on the drop's own export (`-replay`, `optimize --committed`), with one reason for every line that does not land and a count of lines on another signature; Tcl test replay_drop on a renamed copy of the small block. A real RTL revision for the drop is written (coalesced acks in revised copies of the core, tx link and rx link, doc/linkctl.rst), with its bench checks passing at both sizes; its full-size start has not been built to the end (known issues 9 and 25).
 - cryptoeng: RTL, testbench with its own reference model, specification, flow and a frozen full-size start (runs/cryptoeng-start, runs/cryptoeng-bench); `make full BLOCK=cryptoeng` builds its chain but has not run (known issues 9 and 24).
@@ -87,8 +88,8 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | tool specification, review table, user guide | written (doc/spec.rst, doc/design_review.rst with the third review's T1 to T5 and F1, doc/user_guide.rst, tried as a new user on the reduced block in runs/user-guide-trial); margins set from measured errors (Margins) |
 | link protocol models | `make model` passes, three models under five minutes each (doc/link_protocol.rst) |
 | linkctl RTL and bench | both configurations pass signoff's design, bench, coverage and mutant checks and the bench on the synthesized netlist |
-| engine | 34 unit tests pass (`make unit`), the electrical obligations and committed changes among them, path floors, the obligation repair and unclocked checks among them; `make engine-threads-tiny` gives byte-identical change lists at 1, 2, 3 and 8 threads on the tiny block's export; `make engine-threads` gave the same change list at one and eight threads on the full-size export of ce67e4e's start |
-| Tcl layer | its 23 tests pass on the small routed block (`make tcl-test`, in two CI steps), the coupling victims, replay on a drop and numeric names among them, and the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
+| engine | its unit tests pass (`make unit`, 33 in ctest), the signature rule 2, the electrical obligations and committed changes among them, path floors, the obligation repair and unclocked checks among them; `make engine-threads-tiny` gives byte-identical change lists at 1, 2, 3 and 8 threads on the tiny block's export; `make engine-threads` gave the same change list at one and eight threads on the full-size export of ce67e4e's start |
+| Tcl layer | its 25 tests pass on the small routed block (`make tcl-test`, in two CI steps), the deck check and its repair (deck_rules, deck_repair), the coupling victims, replay on a drop and numeric names among them, and the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
 | judge | its self-test passes, with a failing case for every bar (the start's qualification, signoff's DRC, the deck on the changed windows, equivalence and LVS included) and for the noise script |
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
 | full-size linkctl | release 1.0: `make full` of e9bcc35 from a clean checkout, judged PASS on all 31 bars, 43.6% below the start and 38.1% below the repaired baseline, on a qualifying rebuilt start (4.4% of the period, 40.3% LVT or SLVT), with Vt raises only (known issue 17); earlier: `make full` of ce67e4e, 30 of 31 bars on a start that did not qualify; the fourth and fifth tool runs on the frozen start of 671d4ef, PASS on the timing and layout bars |
@@ -107,14 +108,14 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
 7. **Clock arrivals move although the clock wiring is held.** Clock nets are fixed for the detailed route, so a routed round leaves their wiring exactly as at the start: 0 of 116 held nets rewired on the reduced block (runs/linkctl_small-clockwires) and 0 of 711 in the fifth full-size run's round. Before, the router rerouted every clock net with a non-default rule in every round, with or without edits (20 on the reduced block, 25 of the 28 rewired on the full-size block). The extracted capacitance of an unchanged clock net still moves where a rerouted signal net now runs beside it or has gone. On the reduced block's round the divider output u_core.u_clocks.divide_q gained 0.18 fF from two rerouted neighbours, which moved 2,211 lowrate clock-pin arrivals by 1.0 to 1.7 ps, and the fifth full-size run's round reported 13,676 clock-pin arrivals moved by more than 1 ps over its four scenes. The round comparison reports such moves and does not refuse the round for them, and checks on those clocks are still compared one by one.
 8. **Coupling-only cases of R6 and R7 not shown on a real layout.** The real-layout fixtures run in `make tcl-fixtures`, outside CI. At 70f5bfe all three passed beside CI runs in 3,342 s after the small test block (hold_disturbed 503 s, cap_limit 605 s, pin_blockage 2,234 s): a +1 ps hold check that a removal on its path breaks, reverted and met in the result (hold_disturbed), a removal 1 fF under a capacitance limit refused with reason `electrical` (cap_limit), and a blockage over a resized pin whose route marker reverts the round (pin_blockage). Each fails with the check that it covers switched off. Two cases are not shown on a real layout: a hold check broken by coupling alone, because checks with no change in their fan-in moved by at most 0.08 ps in a routed round of the small block, and a removal that the reroute pushes over its limit, because with no margin the reroute left the merged net at 11.3 fF, under its 12.41 fF limit. The blocked pin cost the router about 60 iterations (45 minutes on the small block under load) before it gave up, and the same at full size could cost hours. A blockage on M1 alone is not seen by the router or its checker: the router lands a via on the pin through it.
-9. **Not run yet:** release 1.1 (`make full` of linkctl with the physical changes kept), `make full BLOCK=cryptoeng`, and the drop's chain (its stock flow, `-replay` with its engine pass, the no-edit reroute and the judge), so none of the second release's bars has been measured. `make recover-replay` exists and has been checked only as a dry run, and the drop has no single target for its whole chain yet. A second pass (`-passes 2`) has run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes).
+9. **Not run yet:** release 1.1 to its judge (the first attempt, a `make full` from a clean clone of 6ea12ec fast-forwarded to f400e7c before the tool ran, was stopped in the tool's first deck repair, runs/linkctl-release), `make full BLOCK=cryptoeng`, and the drop's chain (its stock flow, `-replay` with its engine pass, the no-edit reroute and the judge), so none of the second release's bars has been measured. `make recover-replay` exists and has been checked only as a dry run, and the drop has no single target for its whole chain yet. A second pass (`-passes 2`) has run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes).
 10. **Relaxation taken out of the run.** The Lagrangian relaxation stage kept no change on any full-size or reduced export, and was measured on the release start's export E0 of this session's rebuild of the e9bcc35 start: in both phases no iterate of 24 met every floor and electrical limit (549 to 15,000 checks below their floors in the swap phase), and greedy recovery alone gave the same change list byte for byte, in 69 s against 125 s. The cause is in the method as built: every cell chooses at once against slews and loads that its neighbours' choices change, the electrical limits have no price, and the doubling of unmet prices makes the iterates swing. The engine now runs greedy recovery and restore only, and `--iterations N` brings relaxation back for measurement (doc/spec.rst, Engine). A relaxation that prices the electrical limits and moves a bounded share of cells an iterate has not been tried.
 11. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
 12. **The cryptoeng changes picture has drawn only a synthetic change list.** The changes picture of `make full-png` names each memory in its outline as the placement picture does (replay 0 to 3, rx bank/macro), and marks Vt raises, downsizes, Vt lowerings, upsizes and removals in colours of their own, under a legend that counts each kind. A removed cell is marked where the start's DEF placed it. It was drawn on the release 1.0 result (7,561 Vt raises, twelve memories named) and, with `BLOCK=linkctl_small FULL_PNG_SCRIPT=flow/linkctl/changes_png.py`, on the reduced result of a local CI run (1,316 Vt raises, 20 downsizes and 120 buffer removals, two memories named). No cryptoeng result exists yet (known issue 9), so `make full-png BLOCK=cryptoeng` was run on a change list written for the purpose against its frozen start, with 400 Vt raises, 10 Vt lowerings, 25 downsizes, 10 upsizes, 12 buffer removals and 4 inverter pairs, and a copy of the start's DEF without the removed cells as its result. cryptoeng has no memory, so its picture has no labels. A missing file, an unreadable GDS, a change line of an unknown kind or with a word too many, a double-quoted name and a removed cell that is still placed in the result each stop both scripts with the file and line named, and no picture is written. The pictures in runs/linkctl-release were drawn before this and have not been redrawn.
 13. **Path floors after a full retime.** The engine's incremental commits leave a few pins slightly past their path floor, found only when the engine retimes the whole graph at the end (28 to 80 pins on the full-size exports), and restore does not act on them; the swap margin covers them. The rule bounds each pin's arrival but not the slower slew that a slowed side input hands on to a gate whose latest input is another one (1.9 ps on the path_floors case, which still stays above the margin).
 14. **Reroute noise from one no-edit run.** Two no-edit reroutes of the same nets under router seeds 1 and 2 gave identical slacks at full size, so the second no-edit run of R12 adds nothing, and the judge's allowance comes from the one no-edit reroute against the start (up to 15.8 ps of setup slack on single endpoints in the third run's list). That no-edit reroute did not hold the clock wires. The fifth run's, which held them, moved single endpoints just as far but WNS and TNS by less than 0.1 ps.
 15. **A mutant that no test catches.** signoff's mutant check on the reduced RTL passes at 29 of 30 (96.7%, 85% required, runs/linkctl_small-mutants): the receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
-16. **Stock-rule markers left after the deck repairs.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break (the technology LEF cannot give them to the router): the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge fails the bar `drc_windows/stock` on a new marker of the result in those rules unless the no-edit reroute has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). The tool now runs the same deck, cut to those rules, on each routed round's changed windows against the start, and repairs each new marker in the round (tool specification, Physical round, step 7): the marker's rerouted nets are routed again beside its other nets held and widened by a track near it, with keep-outs on the via layer for via rules and on the metal where the neighbour is a supply strap, and the deck runs again on the repaired clips, up to three times. `make e2e-small` on the branch of 2affdac (merged in 4b1cd69): the round of 140 resizes and removals rerouted 175 nets and had 15 new markers (8 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), three repairs left 3, the round was kept and the result came out 45.8% below the start. The judge found those 3 and none of them in the no-edit reroute, which itself had 12 new markers in those rules, so the bar still fails and stays listed in judge/pending: the tool's result has fewer stock-rule markers than the no-edit reroute that it is held against. Two of the 3 are V5.M6.AUX.2 at both ends of one net's M6 hop, which moved by one track with each keep-out and came back at the ends of the new hop, and one is M1.S.2 at a pin, where no keep-out is put because the cells' pins are on M1. The first try put keep-outs on M6 over via markers and made more V5.M6.AUX.2 markers than it mended (15, 17, 15 after each repair), which the via-layer keep-out replaced. A marker that the repairs leave is reported and stays in the kept round, because a new round from the start makes about as many elsewhere, and an earlier check that reverted the marked changes gave up all 141 physical changes of the reduced round (465f201). One no-edit reroute is one draw of the router's noise, and a marker of it excuses every marker of the result that it meets. signoff's DRC is not run on the start, so the result must pass it outright. Each repair costs a detailed route of the whole block (about 220 s on the reduced block under load), and at full size neither its time nor the number of markers left is measured yet. Once, in a test run at a load of about 15, both rule-check workers stopped after printing their GCELLGRID lines and hung until the test's time-out; the same job run again took 2.5 s, and the cause is not known.
+16. **Stock-rule markers left after the deck repairs.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break (the technology LEF cannot give them to the router): the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge fails the bar `drc_windows/stock` on a new marker of the result in those rules unless the no-edit reroute has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). The tool now runs the same deck, cut to those rules, on each routed round's changed windows against the start, and repairs each new marker in the round (tool specification, Physical round, step 7): the marker's rerouted nets are routed again beside its other nets held and widened by a track near it, with keep-outs on the via layer for via rules and on the metal where the neighbour is a supply strap, and the deck runs again on the repaired clips, up to three times. `make e2e-small` on the branch of 2affdac (merged in 4b1cd69): the round of 140 resizes and removals rerouted 175 nets and had 15 new markers (8 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), three repairs left 3, the round was kept and the result came out 45.8% below the start. The judge found those 3 and none of them in the no-edit reroute, which itself had 12 new markers in those rules, so the bar still fails and stays listed in judge/pending: the tool's result has fewer stock-rule markers than the no-edit reroute that it is held against. Two of the 3 are V5.M6.AUX.2 at both ends of one net's M6 hop, which moved by one track with each keep-out and came back at the ends of the new hop, and one is M1.S.2 at a pin, where no keep-out is put because the cells' pins are on M1. The first try put keep-outs on M6 over via markers and made more V5.M6.AUX.2 markers than it mended (15, 17, 15 after each repair), which the via-layer keep-out replaced. A marker that the repairs leave is reported and stays in the kept round, because a new round from the start makes about as many elsewhere, and an earlier check that reverted the marked changes gave up all 141 physical changes of the reduced round (465f201). One no-edit reroute is one draw of the router's noise, and a marker of it excuses every marker of the result that it meets. signoff's DRC is not run on the start, so the result must pass it outright. Each repair costs a detailed route of the whole block (about 220 s on the reduced block under load). At full size (release 1.1's first attempt, runs/linkctl-release) the round of 3,579 changes rerouted 3,333 nets and the deck check found 501 new markers in 823 s (252 M4.S.5, 187 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4). The first repair routed 217 nets again, and its route stuck at 18 violations, because keep-outs on V1 covered the access of pins of the nets being routed again. A repair now puts no keep-out on V1, keeps every pin clear, stops its route after 8 iterations and is discarded when its route is not clean. That fix has run on the reduced and small blocks only, so at full size the markers left and the time of the repairs are not known. At the reduced block's rate (15 to 3) a full-size round would keep about 100 markers, which the bar would fail unless the no-edit reroute repeats them, and every repair costs a detailed route of the whole block and a deck run over most of the die (about 35 minutes in that run). Once, in a test run at a load of about 15, both rule-check workers stopped after printing their GCELLGRID lines and hung until the test's time-out; the same job run again took 2.5 s, and the cause is not known.
 17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on no-edit reroutes, 5.96 ps of slew and 0.76 fF at full size (runs/linkctl-coupling-noise; 3.54 ps and 0.32 fF on the reduced block, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). None of this has run at full size, and a round can now take one more routed round for the coupling fix, which the release's time budget does not include. error_count[13]'s 3.08 ps lies within the bound.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.

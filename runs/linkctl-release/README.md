@@ -1,5 +1,28 @@
 # Full-size chain from a clean checkout
 
+## Release 1.1, first attempt: stopped in the tool's first deck repair
+
+`make full` ran on a fresh clone of 6ea12ec with an empty HOME and an empty build folder, started at 18:30 UTC at the start of a session. The clone was fast-forwarded to f400e7c at 20:48, before the tool's step began (21:00), and the engine was built again there by hand, so that the tool ran with the deck check and its repair (4b1cd69) and the second signature rule (f400e7c). Neither commit changes an input of the stock flow (`make start-frozen` passed in CI on 96aca1e). Development runs and a local CI run shared the machine from 18:55 on (load average 7 to 35), so the step times are those of a loaded machine. The run was stopped at 22:50, 15,387 s after its start, in the tool's first deck repair.
+
+| step | cores | start s | wall s | note |
+|---|---|---|---|---|
+| stock flow | 12 | 0 | 8,980 | clock tree 2,239 s, global route with repair and power recovery 4,588 s |
+| activity | 9 | 8,980 | 135 | |
+| start's signoff run, endpoint dumps | 3 | 8,980 | 1,668, 246 | |
+| start's DRC clips | 3 | 8,980 | 4,206 | |
+| baseline, its signoff run | 3 | 8,980 | 5,429, 978 | the signoff run was stopped |
+| tool | 9 | 9,115 | 6,269 | stopped |
+
+The stock flow rebuilt the frozen start: signoff gives 53,362 placed cells, setup at SS -32.0 ps in both modes and hold +28.2 ps at FF, as in figures-e9bcc35.tsv.
+
+The tool's first routed round applied 3,579 resizes and removals and rerouted their 3,333 nets in 1,970 s, with no router marker, no open net and none of the 741 held clock nets rewired. The rule check took 284 s. The deck check took 823 s on 109 windows in 18 clips and found 501 new markers in the rules that stock blocks break:
+
+    pass1_round1: deck: 43261 markers of 48 rules in the round's windows, 43182 at the start, 501 new (M1.S.6 11, M4.S.3 8, M4.S.4 2, M4.S.5 252, M5.S.5 18, V1.S.4 23, V5.M6.AUX.2 187), wall 813.5 s
+
+The first repair's plan routed 217 nets again beside 130 held nets, with 482 keep-outs planned (8 markers named no rerouted net). Its detailed route went down to 18 violations in its first passes and then held at 18 through 19 iterations of about 2.5 minutes each, and it would have run all 64. The cause found in the plan: the V1.S.4 markers lie at pins of the nets routed again, and the repair put keep-outs on V1 there and cut its shapes back from every pin but those of the nets being routed again, so the router could not reach those pins. The reduced block has no V1 marker, which is why its runs did not show this. The run was stopped, since it could not reach the judge within the session.
+
+The fix (this record's commit) puts no keep-out on the cut below M2, cuts every shape back from every pin, stops a repair's route after 8 iterations and discards a repair whose route is not clean, restoring the round's files from before it. It was run on the reduced block and the small test block only (runs/linkctl_small-deck-repair). At this run's pace the chain to the judge would take well over 5 hours: the first deck check alone took 823 s, and each repair costs a detailed route of the whole block and a deck check of the clips that it changes.
+
 ## Release 1.0: make full of e9bcc35
 
 `make full` ran on a fresh clone of e9bcc35 with an empty build folder, started at 20:14 UTC at the start of a session on the 15-core machine with nothing else running. It rebuilt the start with the receive link's entry register, ran the tool and the baseline on it, and judged the result in fresh processes. The judge passed every one of its 31 bars (judge-e9bcc35.txt). The tool had never been run on this start before.
