@@ -141,8 +141,8 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
     file mkdir $repair
     write_file [file join $repair plan.txt] $plan
     file rename -force [file join $folder block.gds] [file join $repair before.gds]
-    foreach name {block.odb block.def block.v route.txt rerouted_nets.txt check_boxes.txt} {
-      file copy -force [file join $folder $name] [file join $repair before.$name]
+    foreach file {block.odb block.def block.v route.txt rerouted_nets.txt check_boxes.txt} {
+      file copy -force [file join $folder $file] [file join $repair before.$file]
     }
     set slow [first_corner $state slow]
     set job [dict create name repair$made kind repair odb [file join $folder block.odb] liberty [corner_files $state $slow] \
@@ -154,8 +154,8 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
     # A repair whose route is not clean is discarded with what it found.
     set route [read_file [file join $folder route.txt]]
     if {[dict get $route markers] || [dict get $route open] || [dict get $route rewired_clock_nets]} {
-      foreach name {block.odb block.def block.v route.txt rerouted_nets.txt check_boxes.txt} {
-        file copy -force [file join $repair before.$name] [file join $folder $name]
+      foreach file {block.odb block.def block.v route.txt rerouted_nets.txt check_boxes.txt} {
+        file copy -force [file join $repair before.$file] [file join $folder $file]
       }
       file rename -force [file join $repair before.gds] [file join $folder block.gds]
       say "$name: deck repair $made left [dict get $route markers] router markers, [dict get $route open] open nets and [dict get $route rewired_clock_nets] held nets rewired, so it is discarded"
