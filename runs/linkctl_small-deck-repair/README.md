@@ -16,3 +16,5 @@ The judge passed every bar but `drc_windows/stock` (judge_excerpt.txt): 45.8% be
 An earlier run of the same branch (c49922f, f29e7ee's predecessor) put keep-outs on M6 over the via markers. It went from 15 markers to 17 and then 15, with more V5.M6.AUX.2 after each repair, so the keep-out for via rules moved to the cut layer (f29e7ee). That run also made the round unclean on any marker left, which reverted every physical change of the reduced round, as the first deck check did (465f201). Markers left after the repairs are now reported and stay in the round (2affdac).
 
 Not measured: the repair at full size, where a round reroutes about 3,300 nets.
+
+`make e2e-small` of 913f879, with the repair changed after the first full-size attempt (no keep-out on V1, every pin kept clear, a repair's route stopped after 8 iterations), went from 15 to 9 and then 3 markers, the same 3 as above, and the judge gave the same figures (45.8% below the start, area 0.93% lower). Its no-edit reroute had 14 new markers in those rules, and repeats none of the 3. The discarding of a repair whose route is not clean did not come into play, and no test makes it happen.
