@@ -168,3 +168,7 @@ A run of the commit before (465f201) stopped on an artifact: the result's signof
 `.ci/run` on a fresh clone with an empty HOME and an empty build folder, at nice 10 beside the full-size release run, at a load average of 14 to 35. The longest path was the reduced stock flow 1,041 s, activity 121 s, tool 1,854 s, no-edit reroute 401 s, the deck on the no-edit layout 358 s and the judge 1 s. The Tcl tests ran in two steps beside it (2,096 s and 1,855 s, the second with the new deck_repair test), and the planted faults were all caught.
 
 The tool's time grew by the deck check and its three repairs (about 840 s in the branch's own run under a similar load). The judge gave the same figures as that run: 45.8% below the start, area 0.93% lower, every bar passing but `drc_windows/stock`, which is open on the 3 markers that the repairs leave (M1.S.2 at 33.165, 49.064 and V5.M6.AUX.2 at both ends of one net's M6 hop), none of them in the no-edit reroute, which has 12 new markers of its own in those rules (runs/linkctl_small-deck-repair, README known issue 16). CI's time on an idle machine with the repairs is not measured.
+
+## Commit 76936ee: passed on a clean clone, 2,284 s
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, with only the end of a reduced development run beside it for its first minutes (load average 2 to 21). The longest path was the reduced stock flow 603 s, activity 47 s, tool 1,151 s (with the deck check and its three repairs), no-edit reroute 191 s, the deck on the no-edit layout 291 s and the judge 1 s. The Tcl tests ran in two steps beside it (1,439 s and 1,301 s). The judge's verdict was as for 96aca1e: every bar but the pending `drc_windows/stock`, on the same 3 markers. The run is 38 minutes, against the 20-minute aim (README, known issue 2); the tool's deck repairs, each a detailed route of the whole reduced block, are the new part of it.
