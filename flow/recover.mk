@@ -6,6 +6,8 @@
 RECOVER_ROOT ?= build/recover
 RECOVER_CORES ?= 6
 RECOVER_ENGINE ?= build/engine/tympanum-engine
+# The layer below which a repair routes the nets of via markers that the deck gives every via above it (flow/recover.tcl says why).
+RECOVER_TOP_LAYER ?= M5
 
 # The platform sets DONT_USE_CELLS itself, so the start's own addition is repeated on the command line.
 RECOVER_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
@@ -48,7 +50,7 @@ $(RECOVER_ROOT)/$(1)/final.odb $(RECOVER_ROOT)/$(1)/final.gds $(RECOVER_ROOT)/$(
 	    WORK_HOME=$(abspath $(RECOVER_ROOT)/flow/$(1)) RUN_LOG_NAME_STEM=recover run RUN_SCRIPT=$(abspath flow/recover.tcl) \
 	    RECOVER_START=$(abspath $(RECOVER_START_$(1))) RECOVER_MODES="$(RECOVER_MODES_$(1))" \
 	    RECOVER_ACTIVITY=$(abspath $(RECOVER_ACTIVITY_$(1))) RECOVER_ROUNDS=$(RECOVER_ROUNDS_$(1)) \
-	    RECOVER_THREADS=$(RECOVER_CORES) RECOVER_ENGINE=$(abspath $(RECOVER_ENGINE)) RECOVER_OUT=$(abspath $(RECOVER_ROOT)/$(1)) \
+	    RECOVER_THREADS=$(RECOVER_CORES) RECOVER_ENGINE=$(abspath $(RECOVER_ENGINE)) RECOVER_TOP_LAYER=$(RECOVER_TOP_LAYER) RECOVER_OUT=$(abspath $(RECOVER_ROOT)/$(1)) \
 	    || { rm -f $(RECOVER_ROOT)/$(1)/final.*; exit 1; }
 endef
 

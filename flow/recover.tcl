@@ -23,6 +23,13 @@ foreach {mode sdc} $::env(RECOVER_MODES) {
 if {[setting RECOVER_ACTIVITY ""] ne ""} {
     lappend options -activity $::env(RECOVER_ACTIVITY) -activity_scope [setting RECOVER_ACTIVITY_SCOPE ""]
 }
+# On this platform the flow's deck flags every V5, whatever its shape
+# (V5.M6.AUX.2 looks for the via's flush edges on the vertical sides of the
+# horizontal M6), so a repair routes the nets of such markers again on M5 and
+# below, where a new via is flagged only when it breaks a rule.
+if {[setting RECOVER_TOP_LAYER ""] ne ""} {
+    lappend options -repair_top_layer $::env(RECOVER_TOP_LAYER)
+}
 if {[setting RECOVER_ENGINE ""] ne ""} {
     lappend options -engine $::env(RECOVER_ENGINE)
 }

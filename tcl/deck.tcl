@@ -119,25 +119,77 @@ proc tympanum::deck_repair_plan {markers rerouted} {
   dict create reroute [dict keys $reroute] hold $hold keepout $keepout unexplained $unexplained
 }
 
+# VIA REPAIR BELOW A TOP LAYER
+# The flow's deck flags some via rules on every via of their cut layer,
+# whatever its shape (the flow's recover.tcl names them for its platform), so
+# a new via there is a new marker wherever it goes. A marker of a cut layer
+# above the top layer whose nets the round rerouted gets a repair of its own
+# before the others: those nets are routed again with every layer above the
+# top one out of the router's reach, except a net whose global route needs
+# such a layer, which keeps its wires. Returns the plan, empty where no
+# marker qualifies.
+proc tympanum::capped_repair_plan {markers rerouted top} {
+  if {$top eq ""} {
+    return {}
+  }
+  set limit [[ord::get_db_tech] findLayer $top]
+  if {$limit eq "NULL" || [$limit getType] ne "ROUTING"} {
+    fail "-repair_top_layer $top is not a routing layer of the technology"
+  }
+  set ceiling [$limit getRoutingLevel]
+  set reroute {}
+  foreach marker $markers {
+    lassign $marker rule - sources
+    set cut [[ord::get_db_tech] findLayer [lindex [regexp -all -inline {[MV][0-9]+} $rule] 0]]
+    if {$cut eq "NULL" || [$cut getType] ne "CUT" || [$cut getLowerLayer] eq "NULL"
+        || [[$cut getLowerLayer] getRoutingLevel] < $ceiling} continue
+    foreach source $sources {
+      if {[string match net:* $source] && [dict exists $rerouted [string range $source 4 end]]} {
+        dict set reroute [string range $source 4 end] 1
+      }
+    }
+  }
+  if {![dict size $reroute]} {
+    return {}
+  }
+  dict create reroute [dict keys $reroute] hold {} keepout {} unexplained 0 top_layer $top
+}
+
 # Repairs run on the round's folder in place. Each keeps its plan, the GDS
 # before it and the markers after it in a folder of its own. Returns the
-# markers left and the number of repairs made.
+# markers left and the number of repairs kept, the one below the top layer
+# included.
 proc tympanum::deck_repairs {state name folder start applied markers} {
   set made 0
   set previous [file join $folder deck markers.txt]
+  set top [value_or $state repair_top_layer ""]
+  set capped_tried [expr {$top eq "" || ![dict get $state deck_repairs]}]
+  set kept_capped 0
   while {[llength $markers] && $made < [dict get $state deck_repairs]} {
     set rerouted {}
     foreach net [split [read_file [file join $folder rerouted_nets.txt]] \n] {
       if {$net ne ""} { dict set rerouted $net 1 }
     }
     set before [llength $markers]
-    set plan [deck_repair_plan $markers $rerouted]
-    if {![llength [dict get $plan reroute]]} {
-      say "$name: no marker of the deck names a rerouted net, so none is repaired"
-      break
+    set plan {}
+    if {!$capped_tried} {
+      set capped_tried 1
+      set plan [capped_repair_plan $markers $rerouted $top]
     }
-    incr made
-    set repair [file join $folder repair$made]
+    set capped [expr {[llength $plan] > 0}]
+    if {$capped} {
+      set repair [file join $folder repair_below_$top]
+      set label "repair below $top"
+    } else {
+      set plan [deck_repair_plan $markers $rerouted]
+      if {![llength [dict get $plan reroute]]} {
+        say "$name: no marker of the deck names a rerouted net, so none is repaired"
+        break
+      }
+      incr made
+      set repair [file join $folder repair$made]
+      set label "deck repair $made"
+    }
     file mkdir $repair
     write_file [file join $repair plan.txt] $plan
     file rename -force [file join $folder block.gds] [file join $repair before.gds]
@@ -145,32 +197,48 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
       file copy -force [file join $folder $file] [file join $repair before.$file]
     }
     set slow [first_corner $state slow]
-    set job [dict create name repair$made kind repair odb [file join $folder block.odb] liberty [corner_files $state $slow] \
+    set job [dict create name [file tail $repair] kind repair odb [file join $folder block.odb] liberty [corner_files $state $slow] \
       plan [file join $repair plan.txt] folder $folder platform_dir [dict get $state platform_dir] \
       clock_nets [file join $folder clock_nets.txt] threads [dict get $state threads]]
-    timed "$name deck repair $made" {
-      run_workers [file join [dict get $state work] workers ${name}_repair$made] [list $job] 1
+    # The route below the top layer may find no way for a net, which ends
+    # its worker; that repair is discarded like an unclean one.
+    set status [catch {
+      timed "$name $label" {
+        run_workers [file join [dict get $state work] workers ${name}_[file tail $repair]] [list $job] 1
+      }
+    } message options]
+    if {$status && !$capped} {
+      return -options $options $message
     }
     # A repair whose route is not clean is discarded with what it found.
     set route [read_file [file join $folder route.txt]]
-    if {[dict get $route markers] || [dict get $route open] || [dict get $route rewired_clock_nets]} {
+    if {$status || [dict get $route markers] || [dict get $route open] || [dict get $route rewired_clock_nets]} {
       foreach file {block.odb block.def block.v route.txt rerouted_nets.txt check_boxes.txt} {
         file copy -force [file join $repair before.$file] [file join $folder $file]
       }
       file rename -force [file join $repair before.gds] [file join $folder block.gds]
-      say "$name: deck repair $made left [dict get $route markers] router markers, [dict get $route open] open nets and [dict get $route rewired_clock_nets] held nets rewired, so it is discarded"
+      if {$status} {
+        say "$name: the $label failed ($message), so it is discarded"
+      } else {
+        say "$name: the $label left [dict get $route markers] router markers, [dict get $route open] open nets and [dict get $route rewired_clock_nets] held nets rewired, so it is discarded"
+      }
+      if {$capped} continue
       incr made -1
       break
     }
-    set markers [timed "$name deck check after repair $made" {
+    set markers [timed "$name deck check after the $label" {
       deck_check $state $folder $start $applied [file join $repair deck] [file join $repair before.gds] $previous
     }]
     set previous [file join $repair deck markers.txt]
-    say "$name: deck repair $made routed [llength [dict get $plan reroute]] nets again beside [dict size [dict get $plan hold]] held nets and [llength [dict get $plan keepout]] keep-outs, [llength $markers] new markers of the deck left"
+    say "$name: the $label routed [llength [dict get $plan reroute]] nets again beside [dict size [dict get $plan hold]] held nets and [llength [dict get $plan keepout]] keep-outs, [llength $markers] new markers of the deck left"
+    if {$capped} {
+      incr kept_capped
+      continue
+    }
     if {[llength $markers] >= $before} {
       say "$name: the deck repair gained nothing, so no more are made"
       break
     }
   }
-  list $markers $made
+  list $markers [expr {$made + $kept_capped}]
 }

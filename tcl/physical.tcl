@@ -556,11 +556,24 @@ proc tympanum::release_wires {held} {
 # DRT-1231 stops the router on a pin with no access point, often on a net that
 # was not touched. Those nets lose their wires too and the route runs once more.
 # Returns the number of repeats and the nets that lost their wires so.
-proc tympanum::detailed_route_eco {folder threads {held {}} {iterations {}}} {
+proc tympanum::detailed_route_eco {folder threads {held {}} {iterations {}} {top {}}} {
   set arguments [list -output_drc [file join $folder route_drc.rpt] -verbose 1]
   if {$iterations ne ""} {
     lappend arguments -droute_end_iter $iterations
   }
+  # The guides alone do not keep the router off the layers above the top one,
+  # and the router takes its layers from the block's, which are put back.
+  set block [ord::get_db_block]
+  set flow_top [$block getMaxRoutingLayer]
+  if {$top ne ""} {
+    $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+  }
+  set status [catch { detailed_route_attempts $folder $arguments $held } outcome options]
+  $block setMaxRoutingLayer $flow_top
+  return -options $options $outcome
+}
+
+proc tympanum::detailed_route_attempts {folder arguments held} {
   set destroyed {}
   for {set attempt 1} {1} {incr attempt} {
     set log [file join $folder detailed_route_$attempt.log]
@@ -587,6 +600,87 @@ proc tympanum::detailed_route_eco {folder threads {held {}} {iterations {}}} {
       }
     }
   }
+}
+
+# GUIDES BELOW A TOP LAYER
+# A rerouted net's global-route guides above the top layer go down to the
+# highest layer at or below it that runs the same way, the via layers with
+# them, so that the detailed route puts no new via above that layer. The
+# flow's deck flags every via of some cut layers whatever its shape (tool
+# specification, Physical round), so a via there where the start had none
+# is a new marker. Returns the number of guides moved.
+proc tympanum::lower_guides {nets top} {
+  if {$top eq ""} {
+    return 0
+  }
+  set tech [ord::get_db_tech]
+  set limit [$tech findLayer $top]
+  if {$limit eq "NULL" || [$limit getType] ne "ROUTING"} {
+    fail "the reroute's top layer $top is not a routing layer of the technology"
+  }
+  set ceiling [$limit getRoutingLevel]
+  set target {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $ceiling} continue
+    set found ""
+    for {set level $ceiling} {$level >= 1} {incr level -1} {
+      set below [$tech findRoutingLayer $level]
+      if {$below ne "NULL" && [$below getDirection] eq [$layer getDirection]} {
+        set found $below
+        break
+      }
+    }
+    if {$found eq ""} {
+      fail "no routing layer at or below $top runs the way [$layer getName] does"
+    }
+    dict set target [$layer getName] $found
+  }
+  set moved 0
+  foreach net $nets {
+    set guides {}
+    set lowered 0
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      if {[dict exists $target [$layer getName]]} {
+        set layer [dict get $target [$layer getName]]
+        incr lowered
+      }
+      if {$via ne "NULL" && [dict exists $target [$via getName]]} {
+        set via [dict get $target [$via getName]]
+      }
+      lappend guides [list $layer $via [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {!$lowered} continue
+    $net clearGuides
+    foreach spec $guides {
+      lassign $spec layer via box congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr moved $lowered
+  }
+  return $moved
+}
+
+# The vias above the top layer on the given nets' wires.
+proc tympanum::vias_above {nets top} {
+  if {$top eq ""} {
+    return 0
+  }
+  set ceiling [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} continue
+    foreach rect [wire_rects $net [lmap layer [[ord::get_db_tech] getLayers] {
+      expr {[$layer getType] eq "CUT" ? [$layer getName] : [continue]}
+    }]] {
+      set layer [lindex $rect 0]
+      if {[$layer getType] eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] >= $ceiling} { incr count }
+    }
+  }
+  return $count
 }
 
 proc tympanum::unrouted_nets {} {
@@ -1009,7 +1103,16 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   }
 
   # NETS ROUTED AGAIN
+  # A repair with a top layer routes again only the nets whose global route
+  # stayed at or below it, and every net's guides go below it, since the
+  # router refuses any guide above its top layer.
+  set top_layer [value_or $plan top_layer ""]
+  set ceiling ""
+  if {$top_layer ne ""} {
+    set ceiling [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  }
   set again {}
+  set upper {}
   foreach name [dict get $plan reroute] {
     set net [find_signal_net $name]
     if {$net eq "NULL" || ![signal_net $net]} {
@@ -1018,7 +1121,22 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
     if {[dict exists $clock_nets [string map {\\ {}} [$net getName]]]} {
       fail "the repair plan reroutes the held clock net $name"
     }
+    if {$ceiling ne ""} {
+      set levels [lmap guide [$net getGuides] { [$guide getLayer] getRoutingLevel }]
+      if {[llength $levels] && [tcl::mathfunc::max {*}$levels] > $ceiling} {
+        lappend upper [$net getName]
+        continue
+      }
+    }
     dict set again [$net getName] $net
+  }
+  if {$ceiling ne ""} {
+    lower_guides [lmap net [$block getNets] { expr {[signal_net $net] ? $net : [continue]} }] $top_layer
+  }
+  if {![dict size $again]} {
+    fail "every net of the repair plan has its global route above $top_layer, so the repair has nothing to route"
+  }
+  dict for {name net} $again {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 
@@ -1034,7 +1152,7 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   set skip [dict merge $near $again]
   set shapes [timed "repair shapes" { repair_shapes $near [dict get $plan keepout] $skip }]
   set held_wires [hold_wires $held_names {} $shapes]
-  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] 8 } } outcome options]
+  set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] 8 $top_layer } } outcome options]
   set rewired [release_wires $held_wires]
   if {$status} {
     return -options $options $outcome
@@ -1085,8 +1203,12 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   dict set route rewired_clock_nets [expr {[dict get $route rewired_clock_nets] + [llength $rewired]}]
   dict set route rewired_examples [concat [dict get $route rewired_examples] [lrange $rewired 0 4]]
   write_file [file join $folder route.txt] $route
-  say [format "repair: %d nets routed again, %d held, %d shapes, %d other nets rewired, %d held nets rewired, %d markers" \
-    [dict size $again] [dict size $near] [llength $shapes] [llength $others] [llength $rewired] [dict get $route markers]]
+  dict set route repair_top_layer [expr {$top_layer eq "" ? "-" : $top_layer}]
+  dict set route repair_left_above [llength $upper]
+  write_file [file join $folder route.txt] $route
+  say [format "repair: %d nets routed again, %d held, %d shapes, %d other nets rewired, %d held nets rewired, %d markers%s" \
+    [dict size $again] [dict size $near] [llength $shapes] [llength $others] [llength $rewired] [dict get $route markers] \
+    [expr {$top_layer eq "" ? "" : ", top layer $top_layer, [llength $upper] nets left above it"}]]
 }
 
 # ROUTED ROUND

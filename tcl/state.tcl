@@ -5,7 +5,7 @@ proc tympanum::option_spec {} {
     {-odb value ""} {-verilog value ""} {-mode repeat {}} {-corner repeat {}} {-spef repeat {}}
     {-rcx_rules value ""} {-activity value ""} {-activity_scope value ""}
     {-dont_use value "default"} {-dont_touch value ""} {-threads value 8} {-passes value 1} {-rounds value 2}
-    {-deck_repairs value 3}
+    {-deck_repairs value 3} {-repair_top_layer value ""}
     {-swap_margin value 6.5} {-route_margin_setup value 10} {-route_margin_hold value 5} {-noise value 3}
     {-electrical_margin value 0.10} {-coupling_slew value 5.96} {-coupling_cap value 0.76} {-platform_dir value ""} {-out value ""} {-engine value ""}
     {-changes value ""} {-nets value ""} {-reference value ""} {-replay value ""}
@@ -88,7 +88,7 @@ proc tympanum::start_state {command arguments} {
     activity [dict get $options -activity] activity_scope [dict get $options -activity_scope] \
     dont_use $dont_use dont_touch $dont_touch platform_dir $platform_dir \
     threads [dict get $options -threads] passes [dict get $options -passes] rounds [dict get $options -rounds] \
-    deck_repairs [dict get $options -deck_repairs] \
+    deck_repairs [dict get $options -deck_repairs] repair_top_layer [dict get $options -repair_top_layer] \
     swap_margin [dict get $options -swap_margin] route_margin_setup [dict get $options -route_margin_setup] \
     route_margin_hold [dict get $options -route_margin_hold] noise [dict get $options -noise] \
     electrical_margin [dict get $options -electrical_margin] \
