@@ -664,25 +664,6 @@ proc tympanum::lower_guides {nets top} {
   return $moved
 }
 
-# The vias above the top layer on the given nets' wires.
-proc tympanum::vias_above {nets top} {
-  if {$top eq ""} {
-    return 0
-  }
-  set ceiling [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
-  set count 0
-  foreach net $nets {
-    if {[$net getWire] eq "NULL"} continue
-    foreach rect [wire_rects $net [lmap layer [[ord::get_db_tech] getLayers] {
-      expr {[$layer getType] eq "CUT" ? [$layer getName] : [continue]}
-    }]] {
-      set layer [lindex $rect 0]
-      if {[$layer getType] eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] >= $ceiling} { incr count }
-    }
-  }
-  return $count
-}
-
 proc tympanum::unrouted_nets {} {
   set open {}
   foreach net [[ord::get_db_block] getNets] {
