@@ -608,7 +608,7 @@ proc tympanum::detailed_route_attempts {folder arguments held} {
 # them, so that the detailed route puts no new via above that layer. The
 # flow's deck flags every via of some cut layers whatever its shape (tool
 # specification, Physical round), so a via there where the start had none
-# is a new marker. Returns the number of guides moved.
+# is a new marker. Returns each changed net with its guides from before.
 proc tympanum::lower_guides {nets top} {
   if {$top eq ""} {
     return 0
@@ -635,13 +635,15 @@ proc tympanum::lower_guides {nets top} {
     }
     dict set target [$layer getName] $found
   }
-  set moved 0
+  set saved {}
   foreach net $nets {
     set guides {}
+    set original {}
     set lowered 0
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       set via [$guide getViaLayer]
+      lappend original [list $layer $via [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
       if {[dict exists $target [$layer getName]]} {
         set layer [dict get $target [$layer getName]]
         incr lowered
@@ -652,16 +654,20 @@ proc tympanum::lower_guides {nets top} {
       lappend guides [list $layer $via [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
     if {!$lowered} continue
-    $net clearGuides
-    foreach spec $guides {
-      lassign $spec layer via box congested jumper term
-      set guide [odb::dbGuide_create $net $layer $via $box $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-    }
-    incr moved $lowered
+    set_guides $net $guides
+    lappend saved $net $original
   }
-  return $moved
+  return $saved
+}
+
+proc tympanum::set_guides {net guides} {
+  $net clearGuides
+  foreach spec $guides {
+    lassign $spec layer via box congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
 }
 
 proc tympanum::unrouted_nets {} {
@@ -1112,7 +1118,7 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
     dict set again [$net getName] $net
   }
   if {$ceiling ne ""} {
-    lower_guides [lmap net [$block getNets] { expr {[signal_net $net] ? $net : [continue]} }] $top_layer
+    set saved_guides [lower_guides [lmap net [$block getNets] { expr {[signal_net $net] ? $net : [continue]} }] $top_layer]
   }
   if {![dict size $again]} {
     fail "every net of the repair plan has its global route above $top_layer, so the repair has nothing to route"
@@ -1135,6 +1141,10 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   set held_wires [hold_wires $held_names {} $shapes]
   set status [catch { timed "detailed route" { detailed_route_eco $folder $threads [dict get $held_wires wires] 8 $top_layer } } outcome options]
   set rewired [release_wires $held_wires]
+  # The guides go back as the round's global route left them, for the repairs after this one.
+  if {$ceiling ne ""} {
+    foreach {net guides} $saved_guides { set_guides $net $guides }
+  }
   if {$status} {
     return -options $options $outcome
   }
