@@ -128,7 +128,7 @@ proc tympanum::deck_repair_plan {markers rerouted} {
 # top one out of the router's reach, except a net whose global route needs
 # such a layer, which keeps its wires. Returns the plan, empty where no
 # marker qualifies.
-proc tympanum::capped_repair_plan {markers rerouted top} {
+proc tympanum::capped_repair_plan {markers rerouted top {tried {}}} {
   if {$top eq ""} {
     return {}
   }
@@ -144,8 +144,9 @@ proc tympanum::capped_repair_plan {markers rerouted top} {
     if {$cut eq "NULL" || [$cut getType] ne "CUT" || [$cut getLowerLayer] eq "NULL"
         || [[$cut getLowerLayer] getRoutingLevel] < $ceiling} continue
     foreach source $sources {
-      if {[string match net:* $source] && [dict exists $rerouted [string range $source 4 end]]} {
-        dict set reroute [string range $source 4 end] 1
+      set net [string range $source 4 end]
+      if {[string match net:* $source] && [dict exists $rerouted $net] && ![dict exists $tried $net]} {
+        dict set reroute $net 1
       }
     }
   }
@@ -163,22 +164,21 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
   set made 0
   set previous [file join $folder deck markers.txt]
   set top [value_or $state repair_top_layer ""]
-  set capped_tried [expr {$top eq "" || ![dict get $state deck_repairs]}]
+  set tried {}
   set kept_capped 0
+  set capped_made 0
   while {[llength $markers] && $made < [dict get $state deck_repairs]} {
     set rerouted {}
     foreach net [split [read_file [file join $folder rerouted_nets.txt]] \n] {
       if {$net ne ""} { dict set rerouted $net 1 }
     }
     set before [llength $markers]
-    set plan {}
-    if {!$capped_tried} {
-      set capped_tried 1
-      set plan [capped_repair_plan $markers $rerouted $top]
-    }
+    set plan [capped_repair_plan $markers $rerouted $top $tried]
     set capped [expr {[llength $plan] > 0}]
     if {$capped} {
-      set repair [file join $folder repair_below_$top]
+      foreach net [dict get $plan reroute] { dict set tried $net 1 }
+      incr capped_made
+      set repair [file join $folder repair_below_${top}_$capped_made]
       set label "repair below $top"
     } else {
       set plan [deck_repair_plan $markers $rerouted]
