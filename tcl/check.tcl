@@ -26,6 +26,29 @@ proc tympanum::run_check {state} {
     fail "[llength $open] signal nets have no wires, for example [lrange $open 0 4]"
   }
 
+  # REPAIR TOP LAYER
+  # The router stacks vias from its top layer up to every port pin above it,
+  # and stops with DRT-0415 on a routed port net, so no signal port may sit
+  # above the repair's top layer.
+  set top [value_or $state repair_top_layer ""]
+  if {$top ne ""} {
+    set limit [[ord::get_db_tech] findLayer $top]
+    if {$limit eq "NULL" || [$limit getType] ne "ROUTING"} {
+      fail "-repair_top_layer $top is not a routing layer of the technology"
+    }
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] in {POWER GROUND}} continue
+      foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$limit getRoutingLevel]} {
+            fail "-repair_top_layer $top is below the port [$term getName] on [$layer getName], and the router cannot route below it there"
+          }
+        }
+      }
+    }
+  }
+
   # LIBERTY
   # Taps, fillers and decaps have no signal pin and need no Liberty view.
   variable corner_cells

@@ -1195,7 +1195,7 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   dict set route rewired_examples [concat [dict get $route rewired_examples] [lrange $rewired 0 4]]
   write_file [file join $folder route.txt] $route
   dict set route repair_top_layer [expr {$top_layer eq "" ? "-" : $top_layer}]
-  dict set route repair_left_above [llength $upper]
+  dict set route repair_left_above [lsort [lmap name $upper { string map {\\ {}} $name }]]
   write_file [file join $folder route.txt] $route
   say [format "repair: %d nets routed again, %d held, %d shapes, %d other nets rewired, %d held nets rewired, %d markers%s" \
     [dict size $again] [dict size $near] [llength $shapes] [llength $others] [llength $rewired] [dict get $route markers] \
