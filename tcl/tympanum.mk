@@ -1,6 +1,6 @@
 TCL_TESTS_FIRST ?= bad_inputs export_tables electrical_noise scene_order forwarded_clock unclocked activity edits attribution noise_band clock_wires route_rules deck_rules recover_tiny passes fallback replay
-# Coupling victims, replay on a drop, numeric names and the deck repair; CI runs them as a second step beside the first.
-TCL_TESTS_SECOND ?= coupling_noise victim_aggressors victim_register victim_noise victim_port_buffer numeric_names replay_drop deck_repair
+# Coupling victims, replay on a drop, numeric names and the deck repairs; CI runs them as a second step beside the first.
+TCL_TESTS_SECOND ?= coupling_noise victim_aggressors victim_register victim_noise victim_port_buffer numeric_names replay_drop deck_repair deck_below_top
 TCL_TESTS ?= $(TCL_TESTS_FIRST) $(TCL_TESTS_SECOND)
 
 .PHONY: tiny tiny-export tcl-test tcl-fixtures
