@@ -170,50 +170,69 @@ foreach layer {V3 M99} {
     "a top layer $layer stops with a clear error ([string range $message 0 160])"
 }
 
-# REPAIR BELOW M3
-# The nets routed again are those that the round rerouted whose guides stay
-# at or below M3 while their wires climb through V3. A net whose guides reach
-# M4 or above must keep its wires. It is a rerouted net where the round has
-# one, and another signal net otherwise.
-set again [lrange [lmap name $rerouted {
-  set entry [dict get $round_layout nets $name]
-  expr {[highest [dict get $entry guides]] <= 3 && [highest [via_levels $round_layout $name]] >= 3 ? $name : [continue]}
-}] 0 2]
-set above [lmap name [lsort [dict keys [dict get $round_layout nets]]] {
-  set entry [dict get $round_layout nets $name]
-  expr {[highest [dict get $entry guides]] > 3 && [llength [dict get $entry vias]] && ![dict get $entry ports]
-        && $name ni $clock_nets ? $name : [continue]}
-}]
-set left [lindex [concat [lmap name $above { expr {$name in $rerouted ? $name : [continue]} }] $above] 0]
-expect {[llength $again] && $left ne ""} "the round has nets with V3 under guides at M3 or below ($again) and a net with guides above M3 ($left)"
+# TOP LAYER BELOW THE PORTS
+# The flow puts the tiny block's signal pins on M4 and M5, and the router
+# cannot route below M5 there, so the input check must refuse M3.
+lassign [run_command recover [concat $tiny_options [list -threads 2 -repair_top_layer M3 -out $folder/below_ports]]] status message
+expect {$status != 0 && [string match "*below the port*" $message]} \
+  "a top layer below a port's pin layer stops the run with a clear error ([string range $message 0 160])"
 
-set repair $folder/below_m3
+# REPAIR BELOW M5
+# The tiny block routes nothing above M5, so one rerouted net gets a planted
+# M6 guide, which must make the repair leave its wires alone. The others are
+# routed again below M5.
+set again [lrange [lmap name $rerouted {
+  expr {[llength [dict get $round_layout nets $name wire]] && $name ni $clock_nets ? $name : [continue]}
+}] 0 3]
+set left [lindex $again end]
+set again [lrange $again 0 end-1]
+expect {[llength $again] && $left ne ""} "the round has rerouted nets to route again ($again) and one to plant a guide on ($left)"
+
+set repair $folder/below_m5
 file copy $folder/round $repair
-tympanum::write_file $repair/plan.txt [dict create reroute [concat $again $left] hold {} keepout {} unexplained 0 top_layer M3]
-set job [dict create name below_m3 kind repair odb $repair/block.odb liberty [tiny_libraries SS] plan $repair/plan.txt \
+tympanum::write_file $folder/plant_guide.tcl [string map [list @ODB@ $repair/block.odb @NET@ $left] {
+read_db @ODB@
+set block [ord::get_db_block]
+set net [$block findNet {@NET@}]
+set guide [lindex [$net getGuides] end]
+# A stack from the net's own guide up to M6, as the global route would give it.
+set tech [ord::get_db_tech]
+for {set level [expr {[[$guide getLayer] getRoutingLevel] + 1}]} {$level <= 6} {incr level} {
+  odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level - 1}]] [$guide getBox] 0
+}
+write_db @ODB@
+puts PLANTED
+}]
+catch {exec openroad -no_init -no_splash -exit $folder/plant_guide.tcl 2>@1} text
+expect {[regexp -line {^PLANTED$} $text]} "an M6 guide is planted on $left"
+set planted_layout [layout_of $repair/block.odb planted_layout]
+
+tympanum::write_file $repair/plan.txt [dict create reroute [concat $again $left] hold {} keepout {} unexplained 0 top_layer M5]
+set job [dict create name below_m5 kind repair odb $repair/block.odb liberty [tiny_libraries SS] plan $repair/plan.txt \
   folder $repair platform_dir $platform_dir clock_nets $folder/clock_nets.txt threads 3]
-set status [catch {tympanum::run_workers $folder/workers_below_m3 [list $job] 1} message]
+set status [catch {tympanum::run_workers $folder/workers_below_m5 [list $job] 1} message]
 set route [tympanum::read_file $repair/route.txt]
-set ran [expr {$status == 0 && [tympanum::value_or $route repair_top_layer ""] eq "M3"}]
-puts "$test_name: repair below M3 done at [elapsed] s"
-expect {$status == 0} "the repair below M3 runs ([string range $message 0 200])"
+set ran [expr {$status == 0 && [tympanum::value_or $route repair_top_layer ""] eq "M5"}]
+puts "$test_name: repair below M5 done at [elapsed] s"
+expect {$status == 0} "the repair below M5 runs ([string range $message 0 200])"
 expect {$ran && [tympanum::value_or $route markers -1] == 0 && [tympanum::value_or $route open -1] == 0
         && [tympanum::value_or $route rewired_clock_nets -1] == 0} \
   "its route is clean (top layer [tympanum::value_or $route repair_top_layer -], markers [tympanum::value_or $route markers -], open [tympanum::value_or $route open -], held nets rewired [tympanum::value_or $route rewired_clock_nets -])"
 
-set after [expr {$status == 0 ? [layout_of $repair/block.odb below_m3_layout] : {}}]
+set after [expr {$status == 0 ? [layout_of $repair/block.odb below_m5_layout] : {}}]
 foreach name $again {
   set levels [via_levels $after $name]
-  expect {$ran && $after ne "" && [llength [dict get $after nets $name wire]] && [highest $levels] < 3} \
-    "$name is routed again with no via on M3 or above (lower metal levels before [lsort -unique [via_levels $round_layout $name]], after [lsort -unique $levels])"
+  expect {$ran && $after ne "" && [llength [dict get $after nets $name wire]] && [highest $levels] < 5} \
+    "$name is routed again with no via on M5 or above (lower metal levels after [lsort -unique $levels])"
 }
-set kept [expr {$after ne "" && [dict get $after nets $left wire] eq [dict get $round_layout nets $left wire]}]
-expect {$ran && $kept} "$left, whose guides reach above M3, keeps its wires (unchanged $kept)"
+set kept [expr {$after ne "" && $planted_layout ne "" && [dict get $after nets $left wire] eq [dict get $planted_layout nets $left wire]}]
+expect {$ran && $kept} "$left, whose guides reach above M5, keeps its wires (unchanged $kept)"
 expect {$ran && $left in [tympanum::value_or $route repair_left_above {}]} \
-  "route.txt lists $left as repair_left_above ([tympanum::value_or $route repair_left_above -])"
+  "route.txt lists $left under repair_left_above ([tympanum::value_or $route repair_left_above -])"
 expect {$ran && $after ne "" && [dict get $after max_routing_layer] == $start_top} \
   "the written block's top routing layer is set back to the start's level $start_top ([tympanum::value_or $after max_routing_layer -])"
-expect {[tympanum::value_or $route repair_top_layer ""] eq "M3"} "route.txt gives repair_top_layer M3 ([tympanum::value_or $route repair_top_layer -])"
+expect {$ran && $after ne "" && [highest [dict get $after nets $left guides]] == 6} \
+  "the guides are put back after the route, the planted M6 one included ([lsort -unique [dict get $after nets $left guides]])"
 
 # DISCARD OF A REPAIR BELOW M2
 # M2 runs one way only, so the nets that the round took through V2 cannot be
@@ -249,7 +268,7 @@ proc same_files {folder prefix} {
 
 proc repair_worker {name} {
   global state
-  set log [file join [dict get $state work] workers ${name}_repair_below_M2 repair_below_M2.log]
+  set log [file join [dict get $state work] workers ${name}_repair_below_M2_1 repair_below_M2_1.log]
   set rc [file rootname $log].rc
   if {![file exists $log] || ![file exists $rc]} {
     return {}
@@ -269,14 +288,13 @@ foreach {name limit} {zero 0 one 1} {
   puts "$test_name: deck repairs with -deck_repairs $limit done at [elapsed] s"
 }
 
-# The repair below the top layer is not counted in -deck_repairs, so even
-# none allowed leaves it to be made and discarded.
-set made [file exists $folder/zero/repair_below_M2/plan.txt]
+# With no repair allowed, none is made, the one below the top layer neither.
+set made [file exists $folder/zero/repair_below_M2_1/plan.txt]
 set differ [same_files $folder/zero ""]
-expect {$state ne "" && $returned(zero) == 0 && $made && ![llength $differ] && [llength [repair_worker zero]]} \
-  "with -deck_repairs 0 the repair below M2 is still made and discarded, the round's files as before (made $made, differing: $differ, [string range $outcome(zero) 0 160])"
+expect {$state ne "" && $returned(zero) == 0 && !$made && ![llength $differ] && ![llength [repair_worker zero]]} \
+  "with -deck_repairs 0 no repair is made and the round's files are as before (made $made, differing: $differ, [string range $outcome(zero) 0 160])"
 
-set plan [expr {[file exists $folder/one/repair_below_M2/plan.txt] ? [tympanum::read_file $folder/one/repair_below_M2/plan.txt] : {}}]
+set plan [expr {[file exists $folder/one/repair_below_M2_1/plan.txt] ? [tympanum::read_file $folder/one/repair_below_M2_1/plan.txt] : {}}]
 expect {$state ne "" && [lsort [tympanum::value_or $plan reroute {}]] eq [lsort $low] && [tympanum::value_or $plan top_layer ""] eq "M2"} \
   "with -deck_repairs 1 the first repair is below M2 and routes $low again ([string range $plan 0 160])"
 set worker [expr {$state eq "" ? {} : [repair_worker one]}]
@@ -289,7 +307,7 @@ expect {$failed} "the route below M2 fails or is not clean (worker status [linde
 # which must be those from before the repair below M2.
 set prefix [expr {[file exists $folder/one/repair1/before.block.odb] ? "repair1/before." : ""}]
 set differ [same_files $folder/one $prefix]
-expect {$state ne "" && $failed && [file exists $folder/one/repair_below_M2/before.block.odb] && ![llength $differ]} \
+expect {$state ne "" && $failed && [file exists $folder/one/repair_below_M2_1/before.block.odb] && ![llength $differ]} \
   "the discarded repair puts back the round's files byte for byte (compared at [expr {$prefix eq "" ? "the end" : "the start of repair 1"}], differing: $differ)"
 expect {$state ne "" && $returned(one) == 0} "deck_repairs goes on after the discard and returns ([string range $outcome(one) 0 160])"
 expect {[file exists $folder/one/repair1/plan.txt] && ![file exists $folder/one/repair2]} \
