@@ -125,8 +125,8 @@ proc tympanum::deck_repair_plan {markers rerouted} {
 # a new via there is a new marker wherever it goes. A marker of a cut layer
 # above the top layer whose nets the round rerouted gets a repair of its own
 # before the others: those nets are routed again with every layer above the
-# top one out of the router's reach, except a net whose global route needs
-# such a layer, which keeps its wires. Returns the plan, empty where no
+# top one out of the router's reach, except a net whose wires at the start
+# went above it, which keeps its wires. Returns the plan, empty where no
 # marker qualifies.
 proc tympanum::capped_repair_plan {markers rerouted top {tried {}}} {
   if {$top eq ""} {
@@ -150,10 +150,26 @@ proc tympanum::capped_repair_plan {markers rerouted top {tried {}}} {
       }
     }
   }
+  # A net whose wires at the start went above the top layer needs those
+  # layers, so it keeps its wires. The session holds the start.
+  set above {}
+  dict for {name -} $reroute {
+    set net [find_signal_net $name]
+    if {$net eq "NULL"} continue
+    foreach rect [wire_rects $net] {
+      if {[[lindex $rect 0] getType] eq "ROUTING" && [[lindex $rect 0] getRoutingLevel] > $ceiling} {
+        lappend above $name
+        break
+      }
+    }
+  }
+  foreach name $above {
+    dict unset reroute $name
+  }
   if {![dict size $reroute]} {
     return {}
   }
-  dict create reroute [dict keys $reroute] hold {} keepout {} unexplained 0 top_layer $top
+  dict create reroute [dict keys $reroute] hold {} keepout {} unexplained 0 top_layer $top left_above [lsort $above]
 }
 
 # Repairs run on the round's folder in place. Each keeps its plan, the GDS

@@ -1090,8 +1090,7 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   }
 
   # NETS ROUTED AGAIN
-  # A repair with a top layer routes again only the nets whose global route
-  # stayed at or below it, and every net's guides go below it, since the
+  # A repair with a top layer moves every net's guides below it, since the
   # router refuses any guide above its top layer.
   set top_layer [value_or $plan top_layer ""]
   set ceiling ""
@@ -1099,7 +1098,7 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
     set ceiling [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
   }
   set again {}
-  set upper {}
+  set upper [value_or $plan left_above {}]
   foreach name [dict get $plan reroute] {
     set net [find_signal_net $name]
     if {$net eq "NULL" || ![signal_net $net]} {
@@ -1107,13 +1106,6 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
     }
     if {[dict exists $clock_nets [string map {\\ {}} [$net getName]]]} {
       fail "the repair plan reroutes the held clock net $name"
-    }
-    if {$ceiling ne ""} {
-      set levels [lmap guide [$net getGuides] { [$guide getLayer] getRoutingLevel }]
-      if {[llength $levels] && [tcl::mathfunc::max {*}$levels] > $ceiling} {
-        lappend upper [$net getName]
-        continue
-      }
     }
     dict set again [$net getName] $net
   }

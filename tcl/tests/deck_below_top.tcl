@@ -134,32 +134,55 @@ set start_top [[ord::get_db_block] getMaxRoutingLayer]
 puts "$test_name: session loaded at [elapsed] s, the start's top routing layer is level $start_top"
 
 # PLAN BELOW A TOP LAYER
-# With M3 as the top layer, V3 and V4 lie above it and V2 does not. A metal
+# With M2 as the top layer, V2 and V3 lie above it and V1 does not. A metal
 # rule never qualifies, and a net that the round did not reroute is never
 # routed again.
 set untouched [lindex [lmap name [lsort [dict keys [dict get $round_layout nets]]] {
   expr {$name ni $rerouted && $name ni $clock_nets && [llength [dict get $round_layout nets $name vias]] ? $name : [continue]}
 }] 0]
-lassign $rerouted first second third fourth
+# A net whose wires at the start climbed above M3 keeps them.
+set start_layout [layout_of $start start_layout]
+proc wire_top {layout net} {
+  if {$layout eq "" || ![dict exists $layout nets $net]} { return 99 }
+  set levels [lmap via [dict get $layout nets $net vias] { expr {[lindex $via 0] + 1} }]
+  foreach index [lsearch -all -exact [dict get $layout nets $net wire] path] {
+    lappend levels [string range [lindex [dict get $layout nets $net wire] [expr {$index + 1}]] 1 end]
+  }
+  highest $levels
+}
+# Every net that the round rerouted climbs to M3 at the start, so nets whose
+# start wires stay on M1 and M2 are added to the rerouted ones here.
+set low [lrange [lmap name [lsort [dict keys [dict get $start_layout nets]]] {
+  expr {[llength [dict get $start_layout nets $name wire]] && [wire_top $start_layout $name] <= 2
+        && $name ni $clock_nets && $name ne $untouched && ![dict get $start_layout nets $name ports] ? $name : [continue]}
+}] 0 2]
+set high [lmap name $rerouted { expr {[wire_top $start_layout $name] > 2 && [wire_top $start_layout $name] < 99 ? $name : [continue]} }]
+expect {[llength $low] >= 1 && [llength $high] >= 3} "the start has nets whose wires stay at M2 or below ($low), and the round rerouted others that climb above ($high)"
+set rerouted [concat $rerouted $low]
+tympanum::write_file $folder/round/rerouted_nets.txt "[join $rerouted \n]\n"
+set first [lindex $low 0]
+lassign $high second third fourth
 set qualifying [list \
-  [list V3.S.1 deck [list net:$first net:$untouched] 10.0 10.0 10.02 10.02] \
-  [list V4.M5.AUX.2 deck [list net:$second inst:hold153] 12.0 12.0 12.02 12.02] \
+  [list V2.S.1 deck [list net:$first net:$untouched] 10.0 10.0 10.02 10.02] \
+  [list V3.M4.AUX.2 deck [list net:$second inst:hold153] 12.0 12.0 12.02 12.02] \
   [list V5.M6.AUX.2 deck [list net:$untouched] 13.0 13.0 13.02 13.02]]
 set others [list \
   [list M4.S.5 deck [list net:$third net:$untouched] 14.0 14.0 14.2 14.05] \
-  [list V2.S.1 deck [list net:$fourth] 15.0 15.0 15.02 15.02]]
+  [list V1.S.4 deck [list net:$fourth] 15.0 15.0 15.02 15.02]]
 set rerouted_dict {}
 foreach name $rerouted { dict set rerouted_dict $name 1 }
 expect {[llength $rerouted] >= 4 && $untouched ne ""} "the round rerouted [llength $rerouted] nets, four of them named in the planted markers beside $untouched"
 
-set status [catch {tympanum::capped_repair_plan [concat $others $qualifying] $rerouted_dict M3} plan]
-expect {$status == 0 && [lsort [tympanum::value_or $plan reroute {}]] eq [lsort [list $first $second]]
+set status [catch {tympanum::capped_repair_plan [concat $others $qualifying] $rerouted_dict M2} plan]
+expect {$status == 0 && [tympanum::value_or $plan reroute {}] eq [list $first]
         && [dict exists $plan hold] && [dict get $plan hold] eq {} && [dict exists $plan keepout] && [dict get $plan keepout] eq {}
-        && [tympanum::value_or $plan top_layer ""] eq "M3"} \
-  "the plan below M3 routes again exactly $first and $second, with no hold, no keep-out and top layer M3 ([string range $plan 0 200])"
+        && [tympanum::value_or $plan top_layer ""] eq "M2"} \
+  "the plan below M2 routes again exactly $first, with no hold, no keep-out and top layer M2 ([string range $plan 0 200])"
+expect {$status == 0 && [tympanum::value_or $plan left_above {}] eq [list $second]} \
+  "$second, whose wires at the start climbed above M2, is left above it ([string range $plan 0 200])"
 
-set status [catch {tympanum::capped_repair_plan [concat $others [lrange $qualifying 2 2]] $rerouted_dict M3} plan]
-expect {$status == 0 && $plan eq ""} "a metal rule, a cut below M3 and a marker of no rerouted net give no plan ([string range $plan 0 160])"
+set status [catch {tympanum::capped_repair_plan [concat $others [lrange $qualifying 2 2]] $rerouted_dict M2} plan]
+expect {$status == 0 && $plan eq ""} "a metal rule, a cut below M2 and a marker of no rerouted net give no plan ([string range $plan 0 160])"
 
 set status [catch {tympanum::capped_repair_plan [concat $others $qualifying] $rerouted_dict ""} plan]
 expect {$status == 0 && $plan eq ""} "with no top layer there is no plan ([string range $plan 0 160])"
@@ -179,14 +202,13 @@ expect {$status != 0 && [string match "*below the port*" $message]} \
 
 # REPAIR BELOW M5
 # The tiny block routes nothing above M5, so one rerouted net gets a planted
-# M6 guide, which must make the repair leave its wires alone. The others are
-# routed again below M5.
+# stack of guides up to M6, which the repair must move below M5 for its route
+# and put back after it. The plan's net left above is never touched.
 set again [lrange [lmap name $rerouted {
   expr {[llength [dict get $round_layout nets $name wire]] && $name ni $clock_nets ? $name : [continue]}
 }] 0 3]
 set left [lindex $again end]
-set again [lrange $again 0 end-1]
-expect {[llength $again] && $left ne ""} "the round has rerouted nets to route again ($again) and one to plant a guide on ($left)"
+expect {[llength $again] > 1} "the round has rerouted nets to route again ($again), $left with a planted guide stack"
 
 set repair $folder/below_m5
 file copy $folder/round $repair
@@ -207,7 +229,7 @@ catch {exec openroad -no_init -no_splash -exit $folder/plant_guide.tcl 2>@1} tex
 expect {[regexp -line {^PLANTED$} $text]} "an M6 guide is planted on $left"
 set planted_layout [layout_of $repair/block.odb planted_layout]
 
-tympanum::write_file $repair/plan.txt [dict create reroute [concat $again $left] hold {} keepout {} unexplained 0 top_layer M5]
+tympanum::write_file $repair/plan.txt [dict create reroute $again hold {} keepout {} unexplained 0 top_layer M5 left_above [list $untouched]]
 set job [dict create name below_m5 kind repair odb $repair/block.odb liberty [tiny_libraries SS] plan $repair/plan.txt \
   folder $repair platform_dir $platform_dir clock_nets $folder/clock_nets.txt threads 3]
 set status [catch {tympanum::run_workers $folder/workers_below_m5 [list $job] 1} message]
@@ -225,30 +247,28 @@ foreach name $again {
   expect {$ran && $after ne "" && [llength [dict get $after nets $name wire]] && [highest $levels] < 5} \
     "$name is routed again with no via on M5 or above (lower metal levels after [lsort -unique $levels])"
 }
-set kept [expr {$after ne "" && $planted_layout ne "" && [dict get $after nets $left wire] eq [dict get $planted_layout nets $left wire]}]
-expect {$ran && $kept} "$left, whose guides reach above M5, keeps its wires (unchanged $kept)"
-expect {$ran && $left in [tympanum::value_or $route repair_left_above {}]} \
-  "route.txt lists $left under repair_left_above ([tympanum::value_or $route repair_left_above -])"
+set kept [expr {$after ne "" && [dict get $after nets $untouched wire] eq [dict get $round_layout nets $untouched wire]}]
+expect {$ran && $kept} "$untouched, left above in the plan, keeps its wires (unchanged $kept)"
+expect {$ran && [tympanum::value_or $route repair_left_above {}] eq [list $untouched]} \
+  "route.txt lists $untouched under repair_left_above ([tympanum::value_or $route repair_left_above -])"
 expect {$ran && $after ne "" && [dict get $after max_routing_layer] == $start_top} \
   "the written block's top routing layer is set back to the start's level $start_top ([tympanum::value_or $after max_routing_layer -])"
 expect {$ran && $after ne "" && [highest [dict get $after nets $left guides]] == 6} \
   "the guides are put back after the route, the planted M6 one included ([lsort -unique [dict get $after nets $left guides]])"
 
 # DISCARD OF A REPAIR BELOW M2
-# M2 runs one way only, so the nets that the round took through V2 cannot be
-# routed again below it. The planted V2 markers sit on their vias.
-set low [lrange [lmap name $rerouted {
-  set entry [dict get $round_layout nets $name]
-  expr {[highest [dict get $entry guides]] <= 2 && 2 in [via_levels $round_layout $name] ? $name : [continue]}
-}] 0 2]
+# The tiny block's ports sit on M4 and M5, so a route below M2 stops at once
+# (DRT-0415), which stands for any route below the top layer that fails. The
+# planted V2 markers name rerouted nets whose start wires stay at M2 or below.
+set low [lrange $low 0 2]
 set markers {}
 foreach name $low {
-  set via [lsearch -inline -index 0 [dict get $round_layout nets $name vias] 2]
-  lassign $via - x y
+  set via [lindex [dict get $round_layout nets $name vias] 0]
+  lassign [expr {[llength $via] ? $via : {0 1.0 1.0}}] - x y
   # The deck's reader wants the sources in braces, as the deck writes them.
   lappend markers [format "V2.S.1 deck {net:%s} %.3f %.3f %.3f %.3f" $name [expr {$x - 0.018}] [expr {$y - 0.018}] [expr {$x + 0.018}] [expr {$y + 0.018}]]
 }
-expect {[llength $low]} "the round took nets with guides at M2 or below through V2 ($low)"
+expect {[llength $low]} "the round's rerouted nets include nets whose start wires stay at M2 or below ($low)"
 
 set files {block.odb block.def block.v block.gds route.txt rerouted_nets.txt check_boxes.txt}
 proc same_files {folder prefix} {
