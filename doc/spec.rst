@@ -326,7 +326,7 @@ Physical round
 4. The wires of every net whose pins changed or moved are destroyed, then ``global_route -end_incremental`` and detailed_route. A net reported by DRT-1231 has its wires destroyed as well, and the route is run again once. Clock nets are held out of the reroute. Their wires are set FIXED for detailed_route and back to ROUTED after it, because the router never rips up a fixed net but rips up and reroutes any other routed net near a marker once its incremental passes are done. The router keeps no spacing to a FIXED wire of a regular net, so the shapes of every held wire are also copied onto one special net (``tympanum_held_wires``) for the route, which the router treats as fixed metal, like the supply rails, and keeps its spacing to. The special net is deleted after the route. A DRT-1231 on a held clock net stops the run.
 5. The route is checked: no router marker, no open or unrouted net, the number of nets rerouted equals the number of changed nets, and every held clock net's wire is the one that it had before the route. Fillers are inserted again and global_connect is run. The database and DEF are written and the GDS streamed, before any extraction.
 6. The rule check. The router's own checker (``drt::check_drc``) runs on the written database in a process of its own, over every tile that holds a rerouted net or a changed cell with a margin of 1 um, held wires and pins included. The start is checked over the same tiles in a second process beside it. Guides are dropped and every wire is read as routed, as signoff's routing check reads the layout. A tile is 7 by 7 gcells, with the gcell grid set to tiles of 17 um. The checker reports false markers where a tile's edge parts a via from its wire, so a marker counts only if it shows again with tiles of 21.3 um and of 13.1 um. A marker of the round is new unless the start has one of the same rule, layer and sources at an overlapping place. A report that cannot be read, or whose markers differ in number from the database's, stops the run. A new marker leaves the route unclean. The deck check follows it. The flow's KLayout deck, cut to signoff's list of rules that stock blocks break, runs on the round's GDS and on the start's. The start is streamed once for each pass with the round's own procedure, so that the two files differ only where the round changed them. The windows and clips are those of the judge's window deck (``judge/drc_windows.py``, which the check imports): every window of 10 um that a differing instance or top-level shape touches, cut into runs of eight along a row. Each clip runs in a KLayout process of its own, ``-threads`` of them at once, and the start's clips are kept for the later rounds of the pass. A marker of the round is new unless the start has one of the same rule whose box overlaps or touches it. A report that cannot be read, a KLayout failure, or a line of the deck that the cut does not understand stops the run.
-7. The deck repair. New markers of the deck check are repaired in the round before they count, up to ``-deck_repairs`` times (3 by default). A repair is a detailed route in a process of its own on the round's database. For each marker, the nets among its sources that the round rerouted lose their wires and are routed again. The marker's other sources are held, as clock nets are, and their wires on M2 and above within 1 um of the marker are widened on the special net by one track pitch on every side, so that the rerouted wire cannot come back on the track beside them. Where every source was rerouted by the round, the first by name is held and widened so, and the others are routed again. A via rule's marker gets a keep-out of its box, grown by the cut's width and spacing, on its cut layer (V2 and above), so that the next via goes elsewhere. A metal rule's marker whose other sources cannot be held (a supply strap) gets a keep-out of its box grown by one track pitch on its metal layer above M1. The cut below M2 and M1 get no keep-out, because the cells' pins are there. The widening and keep-outs are cut back from every other net's wire and via and from every pin, those of the nets routed again included, because a shape over a pin's access leaves the router with markers that it cannot mend. A net to be routed again is never held. The repair's detailed route stops after 8 iterations. The route is then checked as in step 5. A repair whose route leaves a router marker, an open net or a rewired held net is discarded, the round's files from before it are put back, and no more repairs are made. Otherwise the deck runs again on the windows where the repaired GDS differs from the GDS before the repair. The rule check runs again after the last repair. A marker outside those windows stands as the last check found it. Nets that the repair's route rewired besides those it was given are added to the round's rerouted nets. A marker that no rerouted net explains is not repaired. The repairs stop early when one leaves as many new markers as it found. A marker still new after the last repair is reported with the round and stays in it, and the round may still be kept. Reverting its changes would mean a new round routed from the start, which makes about as many new markers elsewhere: on the reduced linkctl, a round of 140 resizes and removals rerouted 175 nets and had 15 new markers, and three repairs left 3 (``make e2e-small`` of the deck repair's branch). The judge holds what is left against the no-edit reroute (Judging). With ``-repair_top_layer LAYER`` (a routing layer at or above every signal port pin of the block, which the input check makes sure of, because the router stacks vias from its top layer to any port pin above it and stops with DRT-0415 on a routed port net; none by default), a repair below that layer comes before each ordinary repair where it has work, and is not counted in ``-deck_repairs`` (with ``-deck_repairs 0`` no repair is made). It takes every new marker of a rule whose first layer is a cut layer above LAYER (one whose lower metal is LAYER or above), and routes the nets among its sources that the round or a repair rerouted, and that no earlier repair below the layer took, again with the router's top routing layer set to LAYER for that route and set back after it. A net whose wires at the start went above LAYER needs those layers and keeps its wires, and is listed by name in the repair's ``route.txt`` under ``repair_left_above``. The round's global route is no guide to this: in the first full-size release attempt with this repair it gave 75 of the 81 nets of the first repair below M5 guides on M6, while 2 of those 81 had wires above M5 at the start. The router refuses any net's guide above its top layer, so every signal net's guides above LAYER are moved to the highest layer at or below it that runs the same way, with their via layers, for that route, and put back after it. No net is held and no keep-out is made. The repair's route is checked as the others are, and a route that fails or is not clean is discarded and the deck repairs go on without it. Its plan and markers are kept in ``repair_below_LAYER_N``. The flow sets M5 on the ASAP7 platform, because the flow's deck flags every V5 whatever its shape: V5.M6.AUX.2 looks for the via's flush edges among the vertical edges of the horizontal M6, so all 573 V5 of the reduced linkctl's start carry its marker, and a V5 that a reroute puts anywhere new is a new marker. On that start 82 of 8,058 nets use M6. Of the three nets on which the round of the reduced block added V5 pairs, two had no M6 at the start. Moving only the rerouted nets' guides below M5 did not keep the router off M6 (it moved 2 guides, and the round still made 8 V5 on rerouted nets), and setting the top layer for the whole round's route failed: a net that used M6 at the start found no path near a memory. Each repair keeps its plan (``repairN/plan.txt``: the nets routed again, the nets held and the keep-outs) and its deck markers in the round's folder, and ``route.txt`` gives ``deck_markers_found``, ``deck_repairs`` and ``new_deck_markers`` (those left after the last repair).
+7. The deck repair. New markers of the deck check are repaired in the round before they count, up to ``-deck_repairs`` times (3 by default). A repair is a detailed route in a process of its own on the round's database. For each marker, the nets among its sources that the round rerouted lose their wires and are routed again. The marker's other sources are held, as clock nets are, and their wires on M2 and above within 1 um of the marker are widened on the special net by one track pitch on every side, so that the rerouted wire cannot come back on the track beside them. Where every source was rerouted by the round, the first by name is held and widened so, and the others are routed again. A via rule's marker gets a keep-out of its box, grown by the cut's width and spacing, on its cut layer (V2 and above), so that the next via goes elsewhere. A metal rule's marker whose other sources cannot be held (a supply strap) gets a keep-out of its box grown by one track pitch on its metal layer above M1. The cut below M2 and M1 get no keep-out, because the cells' pins are there. The widening and keep-outs are cut back from every other net's wire and via and from every pin, those of the nets routed again included, because a shape over a pin's access leaves the router with markers that it cannot mend. A net to be routed again is never held. The repair's detailed route stops after 8 iterations. The route is then checked as in step 5. A repair whose route leaves a router marker, an open net or a rewired held net is discarded, the round's files from before it are put back, and no more repairs are made. A router marker whose only sources are one net and the special net is counted apart (``held_shape_markers`` in ``route.txt``), because the widenings and keep-outs on the special net are gone after the route and the marker may be against them alone. Such a repair is kept only if the rule check (step 6) on its written layout finds no new marker, and is discarded otherwise. In the first full-size release attempt with these repairs, the first ordinary repair routed 80 nets again and stopped after its 8 iterations with one marker, an end-of-line keep-out on M2 between a rerouted net and the special net, and was discarded with it. Otherwise the deck runs again on the windows where the repaired GDS differs from the GDS before the repair. The rule check runs again after the last repair. A marker outside those windows stands as the last check found it. Nets that the repair's route rewired besides those it was given are added to the round's rerouted nets. A marker that no rerouted net explains is not repaired. The repairs stop early when one leaves as many new markers as it found. A marker still new after the last repair is reported with the round and stays in it, and the round may still be kept. Reverting its changes would mean a new round routed from the start, which makes about as many new markers elsewhere: on the reduced linkctl, a round of 140 resizes and removals rerouted 175 nets and had 15 new markers, and three repairs left 3 (``make e2e-small`` of the deck repair's branch). The judge holds what is left against the no-edit reroute (Judging). With ``-repair_top_layer LAYER`` (a routing layer at or above every signal port pin of the block, which the input check makes sure of, because the router stacks vias from its top layer to any port pin above it and stops with DRT-0415 on a routed port net; none by default), a repair below that layer comes before each ordinary repair where it has work, and is not counted in ``-deck_repairs`` (with ``-deck_repairs 0`` no repair is made). It takes every new marker of a rule whose first layer is a cut layer above LAYER (one whose lower metal is LAYER or above), and routes the nets among its sources that the round or a repair rerouted, and that no earlier repair below the layer took, again with the router's top routing layer set to LAYER for that route and set back after it. A net whose wires at the start went above LAYER needs those layers and keeps its wires, and is listed by name in the repair's ``route.txt`` under ``repair_left_above``. The round's global route is no guide to this: in the first full-size release attempt with this repair it gave 75 of the 81 nets of the first repair below M5 guides on M6, while 2 of those 81 had wires above M5 at the start. The router refuses any net's guide above its top layer, so every signal net's guides above LAYER are moved to the highest layer at or below it that runs the same way, with their via layers, for that route, and put back after it. No net is held and no keep-out is made. The repair's route is checked as the others are, and a route that fails or is not clean is discarded and the deck repairs go on without it. Its plan and markers are kept in ``repair_below_LAYER_N``. The flow sets M5 on the ASAP7 platform, because the flow's deck flags every V5 whatever its shape: V5.M6.AUX.2 looks for the via's flush edges among the vertical edges of the horizontal M6, so all 573 V5 of the reduced linkctl's start carry its marker, and a V5 that a reroute puts anywhere new is a new marker. On that start 82 of 8,058 nets use M6. Of the three nets on which the round of the reduced block added V5 pairs, two had no M6 at the start. Moving only the rerouted nets' guides below M5 did not keep the router off M6 (it moved 2 guides, and the round still made 8 V5 on rerouted nets), and setting the top layer for the whole round's route failed: a net that used M6 at the start found no path near a memory. Each repair keeps its plan (``repairN/plan.txt``: the nets routed again, the nets held and the keep-outs) and its deck markers in the round's folder, and ``route.txt`` gives ``deck_markers_found``, ``deck_repairs`` and ``new_deck_markers`` (those left after the last repair).
 8. The written copy is extracted in a separate process, and every scene is timed in a fresh process, in parallel. Each check, each pin's electrical limits, total area, each clock net's wiring and each clock pin's arrival (within 1 ps) are compared with the start.
 9. A broken check is traced along its worst path, against every change and every net whose wiring differs from the start, clock nets included. Physical changes found are reverted with their reason. Where none is found, the check is a coupling victim (Coupling victims). A new marker of the rule check is treated like a broken check: each physical change whose cell, or a net that the change rewired, is a source of the marker is reverted with the reason ``routing marker RULE on LAYER between A and B at X Y um``, and the next round reroutes. The deck check's markers are not reverted (step 7). Their sources are read from the round's DEF: the nets whose shapes on the rule's layers lie within 30 nm of it (so that both edges of a short parallel run name both nets), a via counting for the nets whose wires meet its centre, and, for M1 and the layers below it, the changed cells that it touches. New markers of a rule within 60 nm of each other share their sources, because the two edges of a tip-to-tip marker lie 40 nm apart. A new marker that no change explains leaves the round unkept, and its changes are reverted.
 

@@ -242,6 +242,24 @@ proc tympanum::deck_repairs {state name folder start applied markers} {
       incr made -1
       break
     }
+    # Markers against the held shapes only are judged by the rule check on
+    # the written layout, and a repair that it finds new markers in is discarded.
+    if {[value_or $route held_shape_markers 0]} {
+      set found [timed "$name rule check after the $label" {
+        round_rule_check [file join [dict get $state work] workers ${name}_[file tail $repair]_rules] $folder [dict get $start odb] [dict get $state threads]
+      }]
+      if {[llength $found]} {
+        foreach file {block.odb block.def block.v route.txt rerouted_nets.txt check_boxes.txt} {
+          file copy -force [file join $repair before.$file] [file join $folder $file]
+        }
+        file rename -force [file join $repair before.gds] [file join $folder block.gds]
+        say "$name: the $label left [llength $found] new markers of the rule check where the router marked only the held shapes, so it is discarded"
+        if {$capped} continue
+        incr made -1
+        break
+      }
+      say "$name: the $label left [dict get $route held_shape_markers] router markers against the held shapes only, and the rule check finds none on the written layout"
+    }
     set markers [timed "$name deck check after the $label" {
       deck_check $state $folder $start $applied [file join $repair deck] [file join $repair before.gds] $previous
     }]

@@ -1177,7 +1177,18 @@ proc tympanum::repair_round {folder plan clock_nets platform_dir threads} {
   write_file [file join $folder rerouted_nets.txt] [join [lsort -unique $rerouted] \n]
   set route [read_file [file join $folder route.txt]]
   set open [unrouted_nets]
-  dict set route markers [drt::detailed_route_num_drvs]
+  # A marker against the held shapes alone may be one against a widening or
+  # keep-out that is gone after the route, so it is counted apart, and the
+  # rule check on the written layout decides.
+  set shaped 0
+  if {[file exists [file join $folder route_drc.rpt]]} {
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read_file [file join $folder route_drc.rpt]]] {
+      set nets [lmap source $sources { expr {[string match net:* $source] ? [string range $source 4 end] : [continue]} }]
+      if {"tympanum_held_wires" in $nets && [llength $nets] == [llength $sources] && [llength $nets] <= 2} { incr shaped }
+    }
+  }
+  dict set route markers [expr {[drt::detailed_route_num_drvs] - $shaped}]
+  dict set route held_shape_markers $shaped
   dict set route open [llength $open]
   dict set route open_examples [lrange $open 0 4]
   dict set route changed_nets [llength [lsort -unique $rerouted]]
