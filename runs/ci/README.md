@@ -172,3 +172,9 @@ The tool's time grew by the deck check and its three repairs (about 840 s in the
 ## Commit 76936ee: passed on a clean clone, 2,284 s
 
 `.ci/run` on a fresh clone with an empty HOME and an empty build folder, with only the end of a reduced development run beside it for its first minutes (load average 2 to 21). The longest path was the reduced stock flow 603 s, activity 47 s, tool 1,151 s (with the deck check and its three repairs), no-edit reroute 191 s, the deck on the no-edit layout 291 s and the judge 1 s. The Tcl tests ran in two steps beside it (1,439 s and 1,301 s). The judge's verdict was as for 96aca1e: every bar but the pending `drc_windows/stock`, on the same 3 markers. The run is 38 minutes, against the 20-minute aim (README, known issue 2); the tool's deck repairs, each a detailed route of the whole reduced block, are the new part of it.
+
+## Commit b5deb19: passed on a clean clone, 3,275 s
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, beside the full-size release run (its tool, then its signoff runs and no-edit reroute), at a load average of 7 to 26. The longest path was the reduced stock flow 565 s, activity 50 s, tool 1,878 s (the round, two repairs below M5 and three ordinary repairs, each a detailed route of the whole block), no-edit reroute 403 s, the deck on the no-edit layout 378 s and the judge 1 s. The Tcl tests ran in two steps beside it (1,617 s and 1,633 s, the second with the new deck_below_top test), and the planted faults were all caught.
+
+The judge's verdict was as before: every bar but the pending `drc_windows/stock`, on 3 markers (M1.S.2 at 33.165, 49.064 and V5.M6.AUX.2 at both ends of _02743_'s M6 hop, at 15.504 and 28.656 um), none of them in the no-edit reroute, which has 14 new markers of its own in those rules. Area is 0.93% below the start. The two repairs below M5 add about 450 s to the tool.
