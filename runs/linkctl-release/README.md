@@ -1,5 +1,57 @@
 # Full-size chain from a clean checkout
 
+## Release 1.1, second attempt: every bar but the stock-rule markers, with the physical changes kept
+
+`make full` ran on a fresh clone of 1382617 with an empty HOME and an empty build folder, started at 00:31 UTC at the start of a session on a machine that had been replaced (build/ and /var/cache came back empty). The clone was fast-forwarded to e3a3591 at 02:08, during the stock flow's detailed route and before the tool's step, so that the tool ran with the repair below M5 (runs/linkctl_small-deck-repair). No commit in between changes an input of the stock flow. Development runs on the reduced and small blocks and a local CI run shared the machine from 00:40 on (load average 4 to 26), so the step times are those of a loaded machine. The run was stopped after the judge and the engine's thread comparison, during the second no-edit reroute, when the session's time ran out.
+
+| step | cores | wall s | note |
+|---|---|---|---|
+| stock flow | 12 | 6,134 | the frozen start again: 53,362 cells, -32.0 ps at SS, +28.2 ps hold at FF |
+| activity | 9 | 131 | |
+| start's signoff run, endpoint dumps | 3 | 983, 106 | |
+| start's DRC clips | 3 | 2,911 | |
+| baseline, its signoff run, dumps | 3 | 4,078, 1,036, 94 | |
+| tool | 9 | 7,002 | |
+| no-edit reroute | 9 | 1,471 | |
+| result's signoff run, dumps | 3 | 1,594, 106 | |
+| no-edit run's signoff run, dumps | 12 | 623, 64 | |
+| deck on the result's changed windows | 3 | 3,551 | 117 of 169 windows |
+| deck on the no-edit layout's windows | 3 | 3,172 | |
+| judge | 1 | 9 | JUDGE FAIL on drc_windows/stock |
+| engine at eight and one threads | 8 | 143 | the same changes (41.8 s and 100.8 s) |
+| second no-edit reroute, noise | | | stopped |
+
+The judge ended 17,919 s (4.98 hours) after the start, along the stock flow, activity, tool, no-edit reroute and the deck on the no-edit layout. `make full` would have exited with a failure, since its judge failed.
+
+**The tool** kept its routed round for the first time at full size: 565 resizes and 3,014 buffer removals with 7,023 Vt raises and 6 Vt lowerings, 43.55% below the start by its own timing. The round rerouted 3,333 nets with no router marker, no new marker of the rule check and none of 741 held clock nets rewired, in 1,157 s. Its comparison found no broken check and ten electrical entries with no change on their pins, instances or nets, every one within the coupling noise bound of 5.96 ps (error_count[13] +3.08 ps and output542/Y +2.86 ps at SS, the pins that gave up the release 1.0 round), so they were kept and reported, and the round became the checkpoint. The swap round made two waves and the final check passed.
+
+The deck found 501 new markers in the rules that stock blocks break, as in the first attempt. The repair below M5 took 81 nets, left 75 of them alone because the round's global route had given them M6 guides (2 of the 81 had M6 at the start), routed 6 again in 816 s and left 491. The first ordinary repair routed 80 nets again beside their held neighbours and stopped after its 8 iterations with one marker, an end-of-line keep-out on M2 between net _06622_ and the special net that carries the held shapes, so it was discarded after 1,269 s and the repairs ended. Both causes are changed since (2c4fdd1: a net keeps its wires only where its start wires went above M5; b5deb19: a marker against the held shapes alone is left to the rule check on the written layout). Neither change has run at full size.
+
+    pass1_round1: deck: 43261 markers of 48 rules in the round's windows, 43182 at the start, 501 new (M1.S.6 11, M4.S.3 8, M4.S.4 2, M4.S.5 252, M5.S.5 18, V1.S.4 23, V5.M6.AUX.2 187), wall 565.7 s
+    pass1_round1: the repair below M5 routed 81 nets again beside 0 held nets and 0 keep-outs, 491 new markers of the deck left
+    pass1_round1: the deck repair 1 left 1 router markers, 0 open nets and 0 held nets rewired, so it is discarded
+    pass1_round1: 3579 changes applied, 0 not applied, 3333 nets rerouted of 3333 changed, 0 markers, 0 new markers of the rule check, 491 new markers of the deck (501 found, 1 repairs), 0 open nets, 0 of 741 held nets rewired, 0 victims held with 0 spacing shapes
+
+**The judge** (judge-e3a3591.txt) passed 30 of its 31 bars:
+
+| bar | result | start | baseline |
+|---|---|---|---|
+| start qualifies | setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean | | |
+| standard-cell leakage at FF | 36.02 uW, 43.6% below the start, 38.1% below the baseline | 63.89 uW | 58.18 uW |
+| setup at SS, func | WNS -28.7 ps, TNS -606.3 ps, no endpoint that met failing | -32.0 ps, -733.6 ps | |
+| setup at SS, lowrate | WNS -28.7 ps, TNS -605.8 ps, no endpoint that met failing | -32.0 ps, -733.2 ps | |
+| hold, worst of every scene | +11.8 ps at FF, no failing endpoint | | |
+| new slew, capacitance and fanout violations | none | | |
+| signoff's placement, routing, parasitics, LVS and DRC | pass | | |
+| the flow's deck on the 117 changed windows, other rules | no new marker | | |
+| the flow's deck, rules that stock blocks break | **fail**: 507 new, 456 of them not in the no-edit reroute, which has 262 new of its own | | |
+| equivalence with the start's netlist | pass | | |
+| cell area | 6,378.7 um2, 3.69% below the start | 6,623.2 um2 | |
+
+The 507 new stock-rule markers of the judge's windows are 270 M4.S.5, 175 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3 and 2 M4.S.4. Release 1.1 is therefore not made (README, known issue 16).
+
+changes-e3a3591.png (generated by `make full-png`, flow/linkctl/changes_png.py) shows the result's placement with the 7,023 Vt raises in green, the 565 downsizes in magenta, the 3,014 removed buffers in black where the start placed them and the 6 Vt lowerings in red. The removals lie mostly in the receive-side half (left), where the stock flow's hold repair put its buffers.
+
 ## Release 1.1, first attempt: stopped in the tool's first deck repair
 
 `make full` ran on a fresh clone of 6ea12ec with an empty HOME and an empty build folder, started at 18:30 UTC at the start of a session. The clone was fast-forwarded to f400e7c at 20:48, before the tool's step began (21:00), and the engine was built again there by hand, so that the tool ran with the deck check and its repair (4b1cd69) and the second signature rule (f400e7c). Neither commit changes an input of the stock flow (`make start-frozen` passed in CI on 96aca1e). Development runs and a local CI run shared the machine from 18:55 on (load average 7 to 35), so the step times are those of a loaded machine. The run was stopped at 22:50, 15,387 s after its start, in the tool's first deck repair.
