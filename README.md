@@ -59,9 +59,11 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
 
 **Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
+
+**Release 1.1 is not made.** Its second attempt (`make full` from a clean clone of 1382617, fast-forwarded to e3a3591 before the tool ran, on a loaded machine, runs/linkctl-release, judge-e3a3591.txt) kept the physical changes for the first time at full size: 565 downsizes and 3,014 buffer removals with 7,023 Vt raises. The judge passed 30 of 31 bars: standard-cell leakage at FF 36.02 uW, 43.6% below the start and 38.1% below the repaired baseline; setup at SS better than the start in both modes (WNS -28.7 ps against -32.0 ps); hold clean (+11.8 ps at FF); no new electrical violation; cell area 3.69% below the start; signoff's placement, routing, parasitics, LVS and DRC passing; no new deck marker in other rules; equivalence proved. The coupling growth that gave up the release 1.0 round (error_count[13], +3.08 ps) was kept within the measured noise bound and reported. It failed `drc_windows/stock`: 507 new markers in rules that stock blocks break, 456 of them not in the no-edit reroute (known issue 16). The judge came 4.98 hours after the start.
 
 **The second release is not made.** It needs release 1.1 on linkctl with the physical changes kept, cryptoeng and the linkctl netlist drop, each passing every bar from a clean checkout. What is built toward it, none of it yet run as a full-size chain:
 
@@ -100,7 +102,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 
 Missed targets, failing tests and parts not yet built, each with its reason:
 
-1. **The release result has no physical change, and the start is new.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) passed every bar on a rebuilt start that the tool had never run on, with 7,561 Vt raises only, because the routed round was given up (known issue 17). No full-size result with resizes or buffer removals has been judged on a qualifying start since the fifth run on the frozen start of 671d4ef, whose judge measured the timing and layout groups only. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall (its global-route repair reached -5.1 ps and its power recovery -48.1 ps in the flow's own timing), and the same build routed again in a session of its own on 14 threads gives -33.7 ps, as an earlier build did (runs/linkctl-start). The release start is now the frozen start (runs/linkctl-start), and the start of 671d4ef is its history. This session's tool run on its rebuild, with the tool of 93971ac, whose round comparison is the release's, gave the same round (3,579 changes, the same four electrical entries) and the same 43.69% in 4,173 s; no run with the coupling fix has been made at full size.
+1. **The released result has no physical change, and the start's margin is narrow.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) holds 7,561 Vt raises only, because its routed round was given up for coupling growth at error_count[13]. The second release 1.1 attempt (runs/linkctl-release, judge-e3a3591.txt) kept that round, with the growth within the measured noise bound, and passed every bar but the stock-rule markers (known issue 16), so the released result still has no physical change. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall, and the same build routed again in a session of its own on 14 threads gives -33.7 ps, as an earlier build did (runs/linkctl-start). The stock flow rebuilt it exactly from clean clones of e9bcc35, e312616, 6ea12ec and 1382617.
 2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. The run of 76936ee on a nearly idle machine took 2,284 s, of which the tool with its deck repairs was 1,151 s (runs/ci). Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 1,000 s at best (10 cores) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit.
 3. **`make full` fails after its judge when the tool reroutes nothing.** `make full` of e9bcc35 reached its judge in 14,559 s (4.0 hours) on an otherwise idle machine, within the 5-hour aim: the stock flow 7,571 s, the activity run 125 s, the tool 4,145 s and the deck on the result's 117 changed windows 2,712 s along its longest path, the baseline (3,939 s) and every signoff run beside them. It then exited with status 2: the second no-edit reroute refuses to run when the result has no rerouted net, since there is no reroute noise to measure, and the noise script and the engine's thread comparison, which waited on it, were not run by it (the thread comparison was run by hand). The thread comparison now runs before the second reroute and no longer waits on it; `make full` run again in the same clone with that order found every step up to the judge up to date, ran the comparison (same changes, 79.2 s at eight threads and 204.8 s at one) and then failed the second reroute as before (runs/linkctl-release). The noise of that reroute stays unmeasured for a result that reroutes nothing, and `make full` reports it as a failed step, not a pass. With physical changes kept, the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, beside the window deck; the whole target with them has not been timed. The single-threaded resizer stages set the stock flow's time and stretch three to five times under load (7.2 hours for fd1ac50 on a loaded machine).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
@@ -108,7 +110,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
 7. **Clock arrivals move although the clock wiring is held.** Clock nets are fixed for the detailed route, so a routed round leaves their wiring exactly as at the start: 0 of 116 held nets rewired on the reduced block (runs/linkctl_small-clockwires) and 0 of 711 in the fifth full-size run's round. Before, the router rerouted every clock net with a non-default rule in every round, with or without edits (20 on the reduced block, 25 of the 28 rewired on the full-size block). The extracted capacitance of an unchanged clock net still moves where a rerouted signal net now runs beside it or has gone. On the reduced block's round the divider output u_core.u_clocks.divide_q gained 0.18 fF from two rerouted neighbours, which moved 2,211 lowrate clock-pin arrivals by 1.0 to 1.7 ps, and the fifth full-size run's round reported 13,676 clock-pin arrivals moved by more than 1 ps over its four scenes. The round comparison reports such moves and does not refuse the round for them, and checks on those clocks are still compared one by one.
 8. **Coupling-only cases of R6 and R7 not shown on a real layout.** The real-layout fixtures run in `make tcl-fixtures`, outside CI. At 70f5bfe all three passed beside CI runs in 3,342 s after the small test block (hold_disturbed 503 s, cap_limit 605 s, pin_blockage 2,234 s): a +1 ps hold check that a removal on its path breaks, reverted and met in the result (hold_disturbed), a removal 1 fF under a capacitance limit refused with reason `electrical` (cap_limit), and a blockage over a resized pin whose route marker reverts the round (pin_blockage). Each fails with the check that it covers switched off. Two cases are not shown on a real layout: a hold check broken by coupling alone, because checks with no change in their fan-in moved by at most 0.08 ps in a routed round of the small block, and a removal that the reroute pushes over its limit, because with no margin the reroute left the merged net at 11.3 fF, under its 12.41 fF limit. The blocked pin cost the router about 60 iterations (45 minutes on the small block under load) before it gave up, and the same at full size could cost hours. A blockage on M1 alone is not seen by the router or its checker: the router lands a via on the pin through it.
-9. **Not run yet:** release 1.1 to its judge (the first attempt, a `make full` from a clean clone of 6ea12ec fast-forwarded to f400e7c before the tool ran, was stopped in the tool's first deck repair, runs/linkctl-release), `make full BLOCK=cryptoeng`, and the drop's chain (its stock flow, `-replay` with its engine pass, the no-edit reroute and the judge), so none of the second release's bars has been measured. `make recover-replay` exists and has been checked only as a dry run, and the drop has no single target for its whole chain yet. A second pass (`-passes 2`) has run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes).
+9. **Not run yet:** release 1.1 with every bar passing (the second attempt failed only the stock-rule markers, known issue 16), the repairs as changed after it (2c4fdd1, b5deb19) at full size, the second no-edit reroute and noise script with physical changes kept (the second attempt was stopped in them), `make full BLOCK=cryptoeng`, and the drop's chain (its stock flow, `-replay` with its engine pass, the no-edit reroute and the judge), so none of the second release's bars has been measured. `make recover-replay` exists and has been checked only as a dry run, and the drop has no single target for its whole chain yet. A second pass (`-passes 2`) has run only on the tiny block (tcl/tests/passes.tcl, where the second pass kept 1 of 183 changes).
 10. **Relaxation taken out of the run.** The Lagrangian relaxation stage kept no change on any full-size or reduced export, and was measured on the release start's export E0 of this session's rebuild of the e9bcc35 start: in both phases no iterate of 24 met every floor and electrical limit (549 to 15,000 checks below their floors in the swap phase), and greedy recovery alone gave the same change list byte for byte, in 69 s against 125 s. The cause is in the method as built: every cell chooses at once against slews and loads that its neighbours' choices change, the electrical limits have no price, and the doubling of unmet prices makes the iterates swing. The engine now runs greedy recovery and restore only, and `--iterations N` brings relaxation back for measurement (doc/spec.rst, Engine). A relaxation that prices the electrical limits and moves a bounded share of cells an iterate has not been tried.
 11. **Small test block under load.** tests/cases/tiny takes 3 to 4.5 minutes to build under load, against the 3 minutes planned for it.
 12. **The cryptoeng changes picture has drawn only a synthetic change list.** The changes picture of `make full-png` names each memory in its outline as the placement picture does (replay 0 to 3, rx bank/macro), and marks Vt raises, downsizes, Vt lowerings, upsizes and removals in colours of their own, under a legend that counts each kind. A removed cell is marked where the start's DEF placed it. It was drawn on the release 1.0 result (7,561 Vt raises, twelve memories named) and, with `BLOCK=linkctl_small FULL_PNG_SCRIPT=flow/linkctl/changes_png.py`, on the reduced result of a local CI run (1,316 Vt raises, 20 downsizes and 120 buffer removals, two memories named). No cryptoeng result exists yet (known issue 9), so `make full-png BLOCK=cryptoeng` was run on a change list written for the purpose against its frozen start, with 400 Vt raises, 10 Vt lowerings, 25 downsizes, 10 upsizes, 12 buffer removals and 4 inverter pairs, and a copy of the start's DEF without the removed cells as its result. cryptoeng has no memory, so its picture has no labels. A missing file, an unreadable GDS, a change line of an unknown kind or with a word too many, a double-quoted name and a removed cell that is still placed in the result each stop both scripts with the file and line named, and no picture is written. The pictures in runs/linkctl-release were drawn before this and have not been redrawn.
@@ -120,7 +122,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
     - **Reduced block.** The round of 140 resizes and removals has 15 new markers (8 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), and the repairs leave 3: the V5 pair above and an M1.S.2 at a pin, where the via's M1 landing makes a notch with the pin and no keep-out is put because the cells' pins are on M1. The no-edit reroute, with 12 to 14 new markers of its own, repeats none of the 3, so the bar fails and stays listed in judge/pending. Each repair costs a detailed route of the whole block (220 to 290 s on 4 cores beside other runs).
     - **Full size.** In the second release 1.1 attempt (runs/linkctl-release) the round of 3,579 changes rerouted 3,333 nets and the deck found the same 501 new markers as in the first (252 M4.S.5, 187 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4). The repair below M5 of that run left 75 of its 81 nets alone because their global route had guides on M6, although 2 of the 81 had M6 at the start; it left 491. The first ordinary repair routed 80 nets again and stopped after its 8 iterations with one end-of-line marker on M2 between a rerouted net and the special net that carries the held shapes, and was discarded, which ended the repairs. Both are changed since (the start's wires decide, and a marker against the held shapes alone goes to the rule check on the written layout), and neither change has run at full size. The round was kept with 491 new markers.
     - **Untested.** No test makes an ordinary repair's route unclean, and none makes a router marker against the held shapes alone, so the discard of such a repair and the rule check that decides it have not been seen to act. The route below the top layer is exercised on the tiny block only with M5, where the block has no V5, so that its nets have no via above M5 is shown only on the reduced block's runs. Once, in a test run at a load of about 15, both rule-check workers stopped after printing their GCELLGRID lines and hung until the test's time-out; the same job run again took 2.5 s, and the cause is not known.
-17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on no-edit reroutes, 5.96 ps of slew and 0.76 fF at full size (runs/linkctl-coupling-noise; 3.54 ps and 0.32 fF on the reduced block, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). None of this has run at full size, and a round can now take one more routed round for the coupling fix, which the release's time budget does not include. error_count[13]'s 3.08 ps lies within the bound.
+17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on no-edit reroutes, 5.96 ps of slew and 0.76 fF at full size (runs/linkctl-coupling-noise; 3.54 ps and 0.32 fF on the reduced block, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). In the second release 1.1 attempt (runs/linkctl-release) the round's ten electrical entries with no change near them (four pins, among them error_count[13] at +3.08 ps, in two or four scenes) all lay within the bound and were kept and reported, so no victim reached the swap round or the coupling fix, and those two paths have run on the small blocks only. A round can take one more routed round for the coupling fix, which the release's time budget does not include.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
 19. **Tracing an unclocked check.** The trace of a check tagged `unclocked` takes the worst path to its pin. Where an endpoint has both a clocked and an unclocked path it may trace the clocked one.
 20. **The thread test shows an order difference only.** `engine.threads` compares 1, 2, 3 and 8 threads on the committed case greedy_batches and on the tiny block's own export. On greedy_batches the engine before 43324da, whose greedy batch grew with the thread count, kept the same 96 swaps at every count but committed 16 of them in another order at 2, 3 and 8 threads than at one, so the test fails on it. A case whose kept set differs was not found: in the one tried, greedy recovery alone kept other cells at one and eight threads, but relaxation found the better set at both and its result was written. The tiny export gives no difference on either engine, and a difference in the kept set was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI. `make engine-threads` on the full-size export of ce67e4e's start gave the same change list at one and eight threads.
