@@ -380,10 +380,11 @@ Sizes
 The main sizes follow from the line rate, the round trip and the memories.
 
 - Width. One W-bit word a cycle on each side. At full size the core moves 128 bits in 800 ps (160 Gb/s) and the line 128 bits in 720 ps (178 Gb/s). A data frame is PKT_WORDS + 2 = 10 line words (7.2 ns) for 8 payload words, so the line carries 142 Gb/s of payload and is the bottleneck. The core delivers a packet in 8 cycles (6.4 ns).
-- Replay buffer. Four macros give 256 words of 128 bits, 32 packets of 8 words. The round trip without line delay is about 23 ns: 2.5 ns through the tx FIFO and framer, 7.2 ns for the far end to take our whole frame, up to 7.2 ns for its current frame to end, 1.4 ns for its ACK frame, 1.4 ns in our rx framer, 2.4 ns through the rx FIFO and 0.8 ns to decode. 32 packets are 230 ns of line time, so the link streams at full rate with up to (230 - 23) / 2 = 103 ns of line delay each way.
+- Replay buffer. Four macros give 256 words of 128 bits, 32 packets of 8 words. The round trip without line delay is about 23 ns: 2.5 ns through the tx FIFO and framer, 7.2 ns for the far end to take our whole frame, up to 7.2 ns for its current frame to end, 1.4 ns for its ACK frame, 1.4 ns in our rx framer, 2.4 ns through the rx FIFO and 0.8 ns to decode. 32 packets are 230 ns of line time, but the replay timer (205 ns, below) is the lesser limit, so the link streams at full rate with up to (205 - 23) / 2 = 91 ns of line delay each way.
 - Sequence numbers. 8 bits, since the window must be at most half the sequence space (32 and 128 are both at most 128). The far end's window must obey the same limit.
 - Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 23 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
-- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window allows (23 + 2 x 103 = 229 ns).
+- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window and timer allow (23 + 2 x 91 = 205 ns).
+- Line delay, reduced. The round-trip terms above at the reduced periods (550 and 650 ps) come to about 11 ns. The replay timer (166 ns) is the least of the three limits, below the window (128 x 2.2 = 282 ns of line time) and the retry period (333 ns), so the reduced block allows up to (166 - 11) / 2 = 77 ns of line delay each way.
 - tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (two core and two tx cycles) hides about 4 entries that have already been read, so 16 entries let the next frame start while the current one drains. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate.
 - rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. In func mode the write side sees PKT_WORDS x (1 + round trip / frame time) = 8 x 2 = 16 entries in use at full rate. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so each back-to-back frame leaves 8 - 7.2 / 1.6 = 3.5 entries behind. 32 entries hold four such frames (14) on top of the 16. A far end that sends more than four frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of 3.6 ns) needs 2 x (1 + 3.6 / 2.2) = 6 entries, so 8.
 - Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
@@ -606,7 +607,7 @@ Sizes
 ~~~~~
 
 - ACK latency. A stored packet is acknowledged at most ACK_DELAY core cycles (51.2 ns at full size in func mode, 102.4 ns in lowrate mode, 41.6 ns reduced) plus one data frame of our own and the tx FIFO after it is stored. The far end's replay timer (256 core cycles, 205 ns) is longer than that plus the round trip, so a deferred ACK does not cause a replay.
-- Window. At full line rate the batch fills in 4 x 7.2 = 28.8 ns, which adds to the far end's round trip. With the release's 23 ns round trip and 230 ns of window, the link then streams with up to (230 - 23 - 28.8) / 2 = 89 ns of line delay each way, against 103 ns in the release.
+- Window. At full line rate the batch fills in 4 x 7.2 = 28.8 ns, which adds to the far end's round trip. With the release's 23 ns round trip and the far end's 205 ns replay timer, which is shorter than its 230 ns window, the link then streams with up to (205 - 23 - 28.8) / 2 = 76 ns of line delay each way, against 91 ns in the release.
 - ACK traffic. The workload run drops from 400 to 100 ACK frames reduced and 148 at full size, for 400 packets each way.
 
 Protocol
