@@ -67,7 +67,7 @@ An end is in one of three link states.
      - INIT_ACK answering its latest INIT_REQ: up. DATA, ACK, NAK: dropped.
    * - up
      - DATA, ACK, NAK
-     - everything, by the rules above
+     - everything, by the rules above. An INIT_ACK is ignored.
 
 In every state but quiet, an INIT_REQ means that the far end has restarted. The receive side restarts at once (E = 0, nak-pending and both requests cleared) and an INIT_ACK is owed. The INIT_ACK goes out ahead of every other frame. As it is written, the transmit side renumbers its unacknowledged packets from 0 in the order they were written, keeping their slots, and replays them all. The receive buffer is not emptied. No replay entry ever leaves the buffer except through an ack, so the ownership rule holds across restarts. A packet that reached the far end's core but whose ACK was lost is delivered again to the restarted core, so delivery across a far-end core reset is at least once.
 

@@ -108,7 +108,7 @@ Ports
      - in
      - 1
      - core
-     - the core takes the word
+     - the core takes the word. While ``out_valid`` is high and ``out_ready`` low, ``out_valid``, ``out_data`` and ``out_last`` hold.
    * - ``out_data``
      - out
      - W
@@ -249,12 +249,12 @@ The link state lives in the core domain. The tx and rx domains only frame the li
 
 The frame scheduler in ``u_tx_link`` starts one frame at a time into the tx FIFO, in this order of priority: INIT_ACK, INIT_REQ, NAK or ACK, a replayed packet, a new packet. A frame is started only when the tx FIFO has room for all of it (PKT_WORDS + 1 entries for a data frame, 1 for the others), so a frame is never stalled by the FIFO once started. A new packet's words are written to the replay buffer as they are taken, and reach the FIFO one cycle later through a stage register. A replayed packet is read from the replay buffer one word a cycle.
 
-``u_rx_link`` takes one FIFO entry a cycle into an entry register, and decodes it in the next cycle, so that the FIFO's read multiplexer ends at a register and not at the receive buffer's address and write-data inputs. Without that register the full-size start built with the crossings at the lesser func period missed setup at SS by 49.4 ps on those inputs (57 endpoints), beyond the 5% of the period that a start may miss. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles and the receive path stays below line rate (one word per 1.3 ns against 1.1 ns on the line).
+``u_rx_link`` takes one FIFO entry a cycle into an entry register, and decodes it in the next cycle, so that the FIFO's read multiplexer ends at a register and not at the receive buffer's address and write-data inputs. Without that register the full-size start built with the crossings at the lesser func period missed setup at SS by 49.4 ps on those inputs (57 endpoints), beyond the 5% of the period that a start may miss. At the first entry of a data frame it decides whether the frame may be stored: the link is up, its sequence number is the expected one, and the receive buffer has a free packet slot. Stored words go straight into the receive buffer, and the packet is committed at its last entry if the CRC was good. The receive buffer's words alternate between its two banks, so after one conflict the writer and the reader fall out of step and both run at full rate. The writer wins a conflict, because the rx FIFO must drain at line rate while the out port can wait. In the reduced configuration one single-port bank serves both, so a word costs two core cycles and the receive path stays below line rate (one word per 1.3 ns against 1.1 ns on the line). The reduced receive path takes one packet per four core cycles, and a far end that sends faster has frames dropped and replayed, at a rate that is not specified.
 
 Frames
 ------
 
-A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` = 1), the payload words and a trailer word, all with ``ctrl`` = 0 after the header. Words may be separated by idle cycles (``valid`` = 0). A header that arrives inside a frame ends it, and the cut frame counts as bad.
+A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` = 1), the payload words and a trailer word, all with ``ctrl`` = 0 after the header. Words may be separated by idle cycles (``valid`` = 0), and words with ``ctrl`` = 0 outside a frame are ignored. A header that arrives inside a frame ends it, and the cut frame counts as bad.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ A line word is W bits with a ``ctrl`` flag. A frame is a header word (``ctrl`` =
      - 0x95
      - 0
 
-The codes differ pairwise in at least two bits, so one flipped bit never turns a frame into another kind. The CRC is CRC-32 with the polynomial 0x04C11DB7, register preset to all ones, no reflection and no final inversion. Each word is shifted in from bit W-1 down to bit 0. Every frame kind carries its own CRC, and a control frame that fails it is dropped without a NAK.
+A header with none of these codes ends a frame in progress and starts none, and is itself neither counted nor naked. The codes differ pairwise in at least two bits, so one flipped bit never turns a frame into another kind. The CRC is CRC-32 with the polynomial 0x04C11DB7, register preset to all ones, no reflection and no final inversion. Each word is shifted in from bit W-1 down to bit 0. Every frame kind carries its own CRC, and a control frame that fails it is dropped without a NAK.
 
 Link protocol
 -------------
@@ -312,8 +312,8 @@ The rules are those of the link protocol note, which records what the protocol m
 
 - Sequence numbers are 8 bits. A packet keeps its number until it is acknowledged. The replay window (32 packets at full size, 128 in the reduced configuration) is a power of two and at most 128, half the sequence space, so that slots survive the wrap of the numbers and the receiver can tell a duplicate from a packet ahead. ``linkctl_core`` refuses other packet sizes at elaboration, together with data widths that are not a multiple of 32 and FIFOs that cannot hold a data frame.
 - ACK(n) is cumulative. ACK(n) and NAK(n) free every entry up to and including n when n lies between the oldest outstanding number minus one and the newest. Any other n is stale and ignored.
-- NAK(n) then replays every remaining entry from the oldest (go-back-N). An ACK or NAK that arrives during a replay moves the replay past the entries that it freed.
-- The replay timer restarts whenever an ack frees something or a replay starts. When it expires with entries outstanding, every outstanding entry is replayed.
+- NAK(n) then replays every remaining entry from the oldest (go-back-N). An ACK that arrives during a replay moves it past the entries that it freed, and a NAK restarts it from the oldest remaining entry.
+- The replay timer restarts whenever an ack frees something or a replay starts, and is held at zero while no packet is outstanding. A replay restarts the timer when the NAK or expiry that calls for it is decoded, even if the replay waits for a packet in progress. When the timer expires with entries outstanding, every outstanding entry is replayed.
 - The receiver stores a good frame with the expected number if it has a free slot, and requests an ACK of it. A good duplicate requests the last ACK again. A bad frame, a frame ahead of the expected number, or an in-order frame with no free slot is dropped and causes NAK(expected - 1), once until a good in-order packet is stored (nak-pending).
 - Acks are coalesced: one ACK or NAK, carrying the newest number, is sent at the next frame boundary of the transmit side. Its latency is therefore at most one data frame of our own. A NAK that has not gone out when the missing packet is stored is dropped, and the ACK goes instead, because the far end may already be replaying.
 
@@ -343,7 +343,7 @@ Every memory is ``fakeram7_256x32`` (256 words of 32 bits, single port, one cycl
    * - receive buffer
      - 8 / 1
      - W bits x 256 words, two banks / one bank, word address bit 0 selects the bank
-     - 512 / PKT_WORDS = 64 packets at full size, 128 reduced
+     - 512 / PKT_WORDS = 64 packets at full size, 128 reduced. A slot is freed when the read of its last word is issued, so with ``out_ready`` held low the reduced block holds 129 packets.
 
 Written words replace the old contents. The memories are never read before they are written, and their power-up contents never reach a port.
 
