@@ -26,24 +26,53 @@ module linkctl_async_fifo #(
   endfunction
 
   // SIDE RESETS
-  // Either raw reset clears both halves at once. Each half leaves reset through its own
-  // synchronizer, so neither pointer set can move until both domains are out of reset.
-  logic both_rst_n;
-  logic wr_side_rst_n;
-  logic rd_side_rst_n;
+  // A half enters reset at once on its own raw reset and leaves it through two stages in its
+  // own clock. The other side's raw reset only clears a catch flop that those stages sample,
+  // so it puts this half into reset and out again just after edges of this half's clock,
+  // whatever the width of its pulse.
+  logic wr_reset_catch, wr_reset_meta, wr_side_rst_n;
+  logic rd_reset_catch, rd_reset_meta, rd_side_rst_n;
 
-  assign both_rst_n = wr_rst_n & rd_rst_n;
+  always_ff @(posedge wr_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) wr_reset_catch <= 1'b0;
+    else           wr_reset_catch <= 1'b1;
+  end
 
-  linkctl_reset_sync u_wr_reset (.clk(wr_clk), .rst_n_in(both_rst_n), .rst_n_out(wr_side_rst_n));
-  linkctl_reset_sync u_rd_reset (.clk(rd_clk), .rst_n_in(both_rst_n), .rst_n_out(rd_side_rst_n));
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_reset_meta <= 1'b0;
+      wr_side_rst_n <= 1'b0;
+    end else begin
+      wr_reset_meta <= wr_reset_catch;
+      wr_side_rst_n <= wr_reset_meta;
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) rd_reset_catch <= 1'b0;
+    else           rd_reset_catch <= 1'b1;
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_reset_meta <= 1'b0;
+      rd_side_rst_n <= 1'b0;
+    end else begin
+      rd_reset_meta <= rd_reset_catch;
+      rd_side_rst_n <= rd_reset_meta;
+    end
+  end
 
   // STORAGE
   logic [WIDTH-1:0] mem [DEPTH];
 
   logic [ABITS:0] wr_bin, wr_gray;
   logic [ABITS:0] rd_bin, rd_gray;
-  logic [ABITS:0] rd_gray_meta, rd_gray_sync;   // in the write domain
-  logic [ABITS:0] wr_gray_meta, wr_gray_sync;   // in the read domain
+
+  // Each pointer synchronizer has a third stage, so that the jump to 0 that a reset of the
+  // other half causes reaches this half's logic no earlier than that reset does.
+  logic [ABITS:0] rd_gray_meta, rd_gray_sync, rd_gray_late;   // in the write domain
+  logic [ABITS:0] wr_gray_meta, wr_gray_sync, wr_gray_late;   // in the read domain
 
   // WRITE SIDE
   // Writers reserve room through wr_space before they push, so a push never finds the FIFO full.
@@ -51,7 +80,7 @@ module linkctl_async_fifo #(
   logic [ABITS:0] wr_bin_next;
   logic [ABITS:0] used;
 
-  assign used        = wr_bin - gray_to_bin(rd_gray_sync);
+  assign used        = wr_bin - gray_to_bin(rd_gray_late);
   assign wr_space    = wr_side_rst_n ? (ABITS+1)'(DEPTH) - used : '0;
   assign push        = wr_en;
   assign wr_clearing = ~wr_side_rst_n;
@@ -67,11 +96,13 @@ module linkctl_async_fifo #(
       wr_gray      <= '0;
       rd_gray_meta <= '0;
       rd_gray_sync <= '0;
+      rd_gray_late <= '0;
     end else begin
       wr_bin       <= wr_bin_next;
       wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
+      rd_gray_late <= rd_gray_sync;
     end
   end
 
@@ -79,7 +110,7 @@ module linkctl_async_fifo #(
   logic           pop;
   logic [ABITS:0] rd_bin_next;
 
-  assign rd_valid    = rd_side_rst_n & (rd_gray != wr_gray_sync);
+  assign rd_valid    = rd_side_rst_n & (rd_gray != wr_gray_late);
   assign rd_data     = mem[rd_bin[ABITS-1:0]];
   assign pop         = rd_en & rd_valid;
   assign rd_bin_next = rd_bin + (ABITS+1)'(pop);
@@ -91,11 +122,13 @@ module linkctl_async_fifo #(
       rd_gray      <= '0;
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
+      wr_gray_late <= '0;
     end else begin
       rd_bin       <= rd_bin_next;
       rd_gray      <= rd_bin_next ^ (rd_bin_next >> 1);
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
+      wr_gray_late <= wr_gray_sync;
     end
   end
 
