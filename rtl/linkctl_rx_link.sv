@@ -125,9 +125,7 @@ module linkctl_rx_link #(
         nak_due <= 1'b0;
       end
 
-      if (fifo_clearing) begin
-        in_frame <= 1'b0;
-      end else if (init_req_seen) begin
+      if (init_req_seen) begin
         expected    <= '0;
         nak_pending <= 1'b0;
         ack_due     <= 1'b0;
@@ -157,6 +155,10 @@ module linkctl_rx_link #(
           end
         end
       end
+
+      // The entry in the register was taken whole before the rx FIFO's reset and is decoded
+      // whole. The reset only ends the frame in progress for the entries after it.
+      if (fifo_clearing) in_frame <= 1'b0;
     end
   end
 
