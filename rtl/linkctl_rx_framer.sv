@@ -58,7 +58,9 @@ module linkctl_rx_framer #(
   assign header_data = header_kind == linkctl_pkg::KIND_DATA;
   assign trailer     = in_frame && (frame_kind == linkctl_pkg::KIND_DATA ? count == COUNT_BITS'(PKT_WORDS) : 1'b1);
   assign crc_good    = word[31:0] == crc;
-  assign abort_push  = word_ctrl && in_frame && held_valid && frame_kind == linkctl_pkg::KIND_DATA;
+  // A header inside a DATA frame pushes the cut frame's last entry, the held word or, right
+  // after the DATA header, a first entry with no word, so that the core counts and NAKs it.
+  assign abort_push  = word_ctrl && in_frame && frame_kind == linkctl_pkg::KIND_DATA;
   assign room        = fifo_space >= SPACE_BITS'(header_data ? PKT_WORDS : 1) + SPACE_BITS'(abort_push);
 
   linkctl_crc32 #(.WIDTH(DATA_WIDTH)) u_crc (
