@@ -71,6 +71,7 @@ module linkctl_tx_link #(
   logic                  ack_in_range;
   logic                  frees;
   logic                  timer_expired;
+  logic                  nak_replay;
   logic                  replay_trigger;
 
   assign outstanding    = tail - head;
@@ -78,7 +79,11 @@ module linkctl_tx_link #(
   assign ack_in_range   = link_up && rx_ack_valid && freed <= outstanding;
   assign frees          = ack_in_range && freed != '0;
   assign timer_expired  = outstanding != '0 && timer == TIMER_BITS'(REPLAY_TIMEOUT - 1);
-  assign replay_trigger = ack_in_range ? rx_ack_nak : timer_expired;
+  assign nak_replay     = ack_in_range && rx_ack_nak;
+
+  // An expiry is met either by an ack that frees something or by a replay, so the timer never
+  // wraps into a new period while entries are outstanding.
+  assign replay_trigger = nak_replay || timer_expired && !frees;
 
   // FRAME CHOICE
   // A new packet starts only when nothing of higher priority waits, so that in_ready
@@ -184,7 +189,7 @@ module linkctl_tx_link #(
 
         if (replay_trigger) begin
           replay_active <= 1'b1;
-          replay_seq    <= ack_in_range ? rx_ack_seq + 8'd1 : head;
+          replay_seq    <= nak_replay ? rx_ack_seq + 8'd1 : head;
         end else if (frees && replay_active && replay_seq - head < freed) begin
           replay_seq <= rx_ack_seq + 8'd1;
         end else if (idle && replay_active && replay_done) begin
@@ -198,7 +203,10 @@ module linkctl_tx_link #(
     if (accept) stage_data <= in_data;
   end
 
-  assign replay_started = !choose_init_ack && replay_trigger && (ack_in_range ? rx_ack_seq + 8'd1 != tail : 1'b1);
+  // A replay is counted when it will send a frame: an entry is left after the free, or the
+  // packet that the core is writing, whose number the replay reaches once it is complete.
+  assign replay_started = !choose_init_ack && replay_trigger
+                          && (!nak_replay || rx_ack_seq + 8'd1 != tail || state == NEW || choose_new);
 
   // REPLAY BUFFER
   logic [SLOT_BITS-1:0] slot;
