@@ -64,6 +64,7 @@ module linkctl_tx_link #(
   logic                  stage_valid;
   logic                  stage_last;
   logic [DATA_WIDTH-1:0] stage_data;
+  logic                  frame_cut;      // the packet in progress lost its frame to an INIT_ACK
 
   // ACK AND NAK DECODE
   logic [7:0]            outstanding;
@@ -94,13 +95,21 @@ module linkctl_tx_link #(
   logic                  idle;
   logic                  start_ready;
   logic                  choose_init_ack, choose_init_req, choose_ack, choose_replay, choose_new;
+  logic                  stage_push;
+  logic                  init_ack_slot;
 
   assign ctrl_room   = fifo_space != '0;
   assign frame_room  = fifo_space >= SPACE_BITS'(PKT_WORDS + 1);
   assign replay_done = replay_seq == tail;
   assign idle        = state == IDLE && !stage_valid;
+  assign stage_push  = stage_valid && !frame_cut;
 
-  assign choose_init_ack = idle && init_ack_due && ctrl_room;
+  // An owed INIT_ACK does not wait for the core to finish a packet. It cuts the packet's
+  // frame in the first cycle in which no word of that frame must enter the FIFO, and the
+  // rest of the packet goes only to its replay slot, to be sent by the replay that the
+  // INIT_ACK starts. A replayed frame never stalls, so it is finished first.
+  assign init_ack_slot   = state != REPLAY && !stage_push;
+  assign choose_init_ack = init_ack_slot && init_ack_due && ctrl_room;
   assign choose_init_req = idle && !init_ack_due && init_req_due && ctrl_room;
   assign choose_ack      = idle && !init_ack_due && !init_req_due && link_up && (ack_due || nak_due) && ctrl_room;
   assign choose_replay   = idle && !init_ack_due && !init_req_due && link_up && !ack_due && !nak_due
@@ -138,12 +147,16 @@ module linkctl_tx_link #(
       read_last     <= 1'b0;
       stage_valid   <= 1'b0;
       stage_last    <= 1'b0;
+      frame_cut     <= 1'b0;
       timer         <= '0;
     end else begin
       read_pending <= state == REPLAY && !read_last;
       read_last    <= state == REPLAY && last_word && !read_last;
       stage_valid  <= accept;
       stage_last   <= accept && last_word;
+
+      if (choose_init_ack && state == NEW) frame_cut <= 1'b1;
+      else if (idle)                       frame_cut <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -172,11 +185,12 @@ module linkctl_tx_link #(
       endcase
 
       // Sequence numbers restart at 0 with each INIT_ACK that we send. The unacknowledged
-      // packets keep their slots and are renumbered from 0, then replayed.
+      // packets keep their slots and are renumbered from 0, then replayed, and so is a packet
+      // in progress once it is complete.
       if (choose_init_ack) begin
         slot_base     <= slot_base + SLOT_BITS'(head);
         head          <= '0;
-        tail          <= outstanding;
+        tail          <= outstanding + 8'(accept && last_word);
         replay_active <= 1'b1;
         replay_seq    <= '0;
         timer         <= '0;
@@ -239,7 +253,7 @@ module linkctl_tx_link #(
   always_comb begin
     fifo_push = 1'b1;
     fifo_data = {1'b1, 1'b1, DATA_WIDTH'({header_seq, header_code})};
-    if (stage_valid) begin
+    if (stage_push) begin
       fifo_data = {1'b0, stage_last, stage_data};
     end else if (read_pending) begin
       fifo_data = {1'b0, read_last, ram_read_data};
