@@ -350,7 +350,9 @@ Written words replace the old contents. The memories are never read before they 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. Each half of an asynchronous FIFO is held in reset by the AND of both domains' resets, released through a synchronizer in its own clock. One reset therefore clears both halves at once, and neither pointer set moves until both domains are out of reset, so no stale word can reappear. A port whose logic or FIFO half is in reset accepts no transfer.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. A FIFO half is reset the same way by its own domain's reset. The other domain's reset reaches it through a synchronizer in the half's clock for both assertion and release: a catch flop that the other reset clears asynchronously, followed by the half's two stages. The half therefore enters reset just after the second rising edge of its clock after the other reset is asserted, or the third after metastability, and leaves it just after the third or fourth edge after the release. A pulse of any width is caught. Every Gray pointer synchronizer has a third stage, so a half sees the other half's pointer jump to 0 only once it is in reset itself. The outputs of the core halves, and so ``in_ready`` and the entries that the core takes from the rx FIFO, change only just after a rising edge of ``core_clk_out`` unless ``core_rst_n`` itself is asserted. A port whose logic or FIFO half is in reset accepts no transfer.
+
+Every reset must stay asserted for at least five cycles of the slowest of ``core_clk_out``, ``tx_clk`` and ``rx_clk``, unless the reset of the other domain of each FIFO that it clears is asserted for that long. Both halves of each FIFO are then in reset together, every pointer jump is seen only by a half in reset, and no stale word can reappear.
 
 .. list-table::
    :header-rows: 1
@@ -362,17 +364,17 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``core_rst_n``
      - all core-domain state, both FIFOs, the divider
      - Our numbers restart at 0, and the replay and receive buffers are emptied, so packets that the core had handed over but not seen acknowledged, and received packets not yet delivered, are lost. The quiet time and the start-up exchange follow. On our INIT_REQ the far end renumbers its own unacknowledged packets from 0 and replays them.
-     - ``in_ready``, ``out_valid`` and ``link_up`` are low from assertion until the link is up again.
+     - ``in_ready``, ``out_valid`` and ``link_up`` are low from assertion until the link is up again. The line halves of both FIFOs enter reset just after the second or third ``tx_clk`` and ``rx_clk`` edge after assertion and leave it just after the third or fourth edge after release. ``tx_line`` carries at most three more words after assertion, and the trailer of a frame that they complete. A frame left open gets no trailer, and our first INIT_REQ cuts it at the far end.
    * - ``tx_rst_n``
      - tx framer, both halves of the tx FIFO
      - Unchanged. The frame on the line is cut, and the frames queued in the FIFO are lost. Lost data frames are replayed on the far end's NAK or our timer. A lost ACK is covered by the next one or the far end's timer, a lost NAK by our timer, a lost INIT frame by the start-up retry.
-     - ``tx_line_valid`` is low in reset. ``in_ready`` is low from assertion until two ``core_clk_out`` edges after both resets are released.
+     - ``tx_line_valid`` is low in reset. ``in_ready`` falls just after the second rising edge of ``core_clk_out`` after assertion (the third after metastability), so a word can still be taken at that edge, and it can rise again just after the third or fourth edge after release.
    * - ``rx_rst_n``
      - rx framer, both halves of the rx FIFO
-     - Unchanged. Frames on the line in reset, and a frame that starts in the first two ``rx_clk`` cycles after release, are ignored. A frame partly passed to the core is discarded. The expected number, nak-pending and the receive buffer are kept. Lost frames are recovered as after any line error.
-     - The rx line is ignored from assertion until the second rising edge of ``rx_clk`` after release.
+     - Unchanged. Frames on the line in reset, and a frame that starts in the first two ``rx_clk`` cycles after release, are ignored. The entry that the core takes at the edge where its half enters reset is still decoded whole, so an INIT_REQ in it restarts the receive side and is answered, while one left in the FIFO is lost and retried by the far end. A data frame partly passed to the core is discarded from the next entry on. The expected number, nak-pending and the receive buffer are kept. Lost frames are recovered as after any line error.
+     - The rx line is ignored from assertion until the second rising edge of ``rx_clk`` after release. The core takes no rx FIFO entry from just after the second rising edge of ``core_clk_out`` after assertion (the third after metastability) until just after the third or fourth edge after release.
 
-The first access after each reset is deterministic. After a core or tx reset, a word offered in the first ``core_clk_out`` cycle after release waits, because ``in_ready`` is still low, and is taken later. After an rx reset, a frame that starts in the first ``rx_clk`` cycle after release is lost and replayed by the far end. After a core reset, a far-end frame that starts in the first ``rx_clk`` cycle after release is dropped, because the write half of the rx FIFO is still in reset when the rx framer checks it for room. One that starts in the second cycle reaches the core, where a damaged DATA frame counts in ``error_count`` even in the quiet time.
+A frame starts in the k-th cycle after a release when its header is sampled at the k-th rising edge of that clock after the release, and a word on the in port is offered in the k-th cycle when it is offered at the k-th rising edge of ``core_clk_out``. After a core reset, ``in_ready`` stays low until the link is up, and a far-end frame that starts in the first two ``rx_clk`` cycles after release is dropped, because the rx half of the rx FIFO is still in reset when the rx framer checks it for room. One that starts in the third cycle is dropped only after metastability, and one that starts later reaches the core, where a damaged DATA frame counts in ``error_count`` even in the quiet time. After a tx reset, a word offered in the first three ``core_clk_out`` cycles after release waits, because ``in_ready`` is still low, and is taken later. One offered in the fourth cycle waits only after metastability. After an rx reset, a frame that starts in the first two ``rx_clk`` cycles after release is lost and replayed by the far end, and one that starts later is received. A data frame that began before the release may or may not count in ``error_count``.
 
 Sizes
 -----
@@ -384,8 +386,8 @@ The main sizes follow from the line rate, the round trip and the memories.
 - Sequence numbers. 8 bits, since the window must be at most half the sequence space (32 and 128 are both at most 128). The far end's window must obey the same limit.
 - Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 23 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
 - Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window allows (23 + 2 x 103 = 229 ns).
-- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (two core and two tx cycles) hides about 4 entries that have already been read, so 16 entries let the next frame start while the current one drains. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate.
-- rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. In func mode the write side sees PKT_WORDS x (1 + round trip / frame time) = 8 x 2 = 16 entries in use at full rate. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so each back-to-back frame leaves 8 - 7.2 / 1.6 = 3.5 entries behind. 32 entries hold four such frames (14) on top of the 16. A far end that sends more than four frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of 3.6 ns) needs 2 x (1 + 3.6 / 2.2) = 6 entries, so 8.
+- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (three core and three tx cycles, 4.6 ns) hides about 6 entries that have already been read, so 16 entries let the next frame start while the last entry of the current one drains, and back-to-back data frames leave every 10 ``tx_clk`` cycles, at line rate. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate, with back-to-back data frames every 8 to 10 ``tx_clk`` cycles against 4 on the line.
+- rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. The write side counts an entry as used until the core's pop of it has crossed back, a pointer round trip of up to four core and four rx cycles, and one more of each after metastability (7.6 ns at full size in func mode, 11.6 ns in lowrate mode). In func mode the core keeps up with the line, so at full rate the write side sees at most PKT_WORDS x (1 + 7.6 / 7.2) = 16.4 entries in use. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so after k back-to-back frames (k at least 2) the write side sees up to 8k - (7.2k - 11.6) / 1.6 entries in use. The next header finds room for its frame while that is at most 24, which holds up to k = 4, so 32 entries take five frames back to back. A far end that sends more than five frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of up to 6.0 ns) needs 2 x (1 + 6.0 / 2.2) = 7.5 entries, so 8.
 - Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
 - Output buffer. Two words cover the one-cycle read latency of the receive buffer at one word a cycle.
 
