@@ -21,8 +21,9 @@ JUDGE_TIME = /usr/bin/time -f "judge.mk: $@ wall %e s"
 JUDGE_SIGNOFF_VAR ?= result
 JUDGE_NOEDIT2_SEED ?= 2
 
-# The platform sets DONT_USE_CELLS itself, so the start's own addition is repeated on the command line.
-JUDGE_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+# The platform sets DONT_USE_CELLS itself, so the start's own addition goes on the command line, from the list that
+# flow/linkctl/run.sh gives the start.
+JUDGE_FLOW_ARGS ?= "DONT_USE_CELLS=$(or $(LINKCTL_DONT_USE),$(error judge.mk: no LINKCTL_DONT_USE from flow/linkctl.mk))"
 
 # BLOCKS
 # A block's ORFS configuration, start, signoff configuration and result follow from its name. Its modes are its own,

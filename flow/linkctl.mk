@@ -67,17 +67,36 @@ start-frozen:
 	    && echo "start-frozen: the stock flow's sources and settings are the frozen start's" \
 	    || { echo "start-frozen: the stock flow's sources or settings differ from the frozen start's"; exit 1; }
 
-# The same check on a copy of the sources with one comment added to the RTL must fail.
+# The same check on copies of the sources, against the checkout's own keys: an unchanged copy
+# must pass, and one with a comment added to the RTL or a pattern added to the dont-use list
+# must fail.
+LINKCTL_FROZEN_COPY = build/frozen/copy
+
 start-frozen-selftest:
-	@rm -rf build/frozen/copy; mkdir -p build/frozen/copy; cp -r flow rtl designs Makefile build/frozen/copy; \
-	echo '// changed' >> build/frozen/copy/rtl/linkctl_crc32.sv; \
-	if $(MAKE) --no-print-directory -C build/frozen/copy start-frozen LINKCTL_FROZEN_KEYS=$(abspath $(LINKCTL_FROZEN_KEYS)) \
-	    > build/frozen/selftest.log 2>&1; then \
-	  echo "start-frozen-selftest: a changed RTL file passed the check"; exit 1; \
-	else \
-	  grep -q 'differ from the frozen' build/frozen/selftest.log || { cat build/frozen/selftest.log; exit 1; }; \
-	  echo "start-frozen-selftest: a changed RTL file fails the check"; \
-	fi
+	@mkdir -p build/frozen; \
+	LINKCTL_DRY=1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 flow/linkctl/run.sh flow/linkctl/config.mk build/frozen/linkctl \
+	    | grep -v '^from ' > build/frozen/selftest_keys.txt || { echo "start-frozen-selftest: run.sh gave no keys"; exit 1; }; \
+	for change in none rtl dont-use; do \
+	  rm -rf $(LINKCTL_FROZEN_COPY); mkdir -p $(LINKCTL_FROZEN_COPY); cp -r flow rtl designs Makefile $(LINKCTL_FROZEN_COPY); \
+	  case $$change in \
+	    none) what="an unchanged copy" ;; \
+	    rtl) what="a comment added to the RTL"; echo '// changed' >> $(LINKCTL_FROZEN_COPY)/rtl/linkctl_crc32.sv ;; \
+	    dont-use) what="a pattern added to the dont-use list"; sed -i '/^export LINKCTL_DONT_USE/s/$$/ BUFx2_ASAP7*/' $(LINKCTL_FROZEN_COPY)/flow/linkctl.mk; \
+	      cmp -s flow/linkctl.mk $(LINKCTL_FROZEN_COPY)/flow/linkctl.mk \
+	        && { echo "start-frozen-selftest: the copy's dont-use list was not changed"; exit 1; } ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory -C $(LINKCTL_FROZEN_COPY) start-frozen \
+	      LINKCTL_FROZEN_KEYS=$(abspath build/frozen/selftest_keys.txt) > build/frozen/selftest_$$change.log 2>&1; \
+	  passed=$$?; \
+	  if [ $$change = none ]; then \
+	    [ $$passed -eq 0 ] || { cat build/frozen/selftest_$$change.log; echo "start-frozen-selftest: $$what fails the check"; exit 1; }; \
+	    echo "start-frozen-selftest: $$what passes the check"; \
+	  else \
+	    [ $$passed -ne 0 ] || { echo "start-frozen-selftest: $$what passes the check"; exit 1; }; \
+	    grep -q 'differ from the frozen' build/frozen/selftest_$$change.log || { cat build/frozen/selftest_$$change.log; exit 1; }; \
+	    echo "start-frozen-selftest: $$what fails the check"; \
+	  fi; \
+	done
 
 # The share of the start's cells whose change-list signature no cell of the drop has, from
 # the synthesized netlists, by the tool's signature rule (2) and by the rule before it (1).

@@ -54,7 +54,9 @@ stages=(synth floorplan place cts grt route finish)
 results_of=([0]=1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
 
 mkdir -p "$work/keys"
-key=$FLOW_HOME
+# The dont-use list reaches every stage from make's command line, not from a file, so it
+# seeds the keys together with the flow.
+key="$FLOW_HOME DONT_USE_CELLS=$LINKCTL_DONT_USE"
 from=""
 declare -A keys
 for index in "${!stages[@]}"; do
