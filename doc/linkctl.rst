@@ -404,19 +404,19 @@ Clock crossings
    * - ``u_core.u_tx_fifo.wr_gray``
      - core
      - tx
-     - Gray pointer, two stages (``wr_gray_meta``, ``wr_gray_sync``)
+     - Gray pointer, three stages (``wr_gray_meta``, ``wr_gray_sync``, ``wr_gray_late``)
    * - ``u_core.u_tx_fifo.rd_gray``
      - tx
      - core
-     - Gray pointer, two stages (``rd_gray_meta``, ``rd_gray_sync``)
+     - Gray pointer, three stages (``rd_gray_meta``, ``rd_gray_sync``, ``rd_gray_late``)
    * - ``u_core.u_rx_fifo.wr_gray``
      - rx
      - core
-     - Gray pointer, two stages
+     - Gray pointer, three stages
    * - ``u_core.u_rx_fifo.rd_gray``
      - core
      - rx
-     - Gray pointer, two stages
+     - Gray pointer, three stages
    * - ``u_core.u_tx_fifo.mem``, ``u_core.u_rx_fifo.mem``
      - write side
      - read side
@@ -424,11 +424,13 @@ Clock crossings
    * - ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n``
      - port
      - every domain whose FIFO half or logic they clear
-     - reset synchronizers (``u_*_reset``, two stages each)
+     - two stages in the clock of each domain that it clears (``u_*_reset``, and each FIFO half's ``*_reset_meta`` and ``*_side_rst_n``). In its own domain it clears both stages. In a FIFO half of another domain it clears only a catch flop (``wr_reset_catch``, ``rd_reset_catch``), which the two stages sample
    * - ``mode_lowrate``
      - port
      - core
      - static, changed only in core reset
+
+Synthesis merges the top bit of each Gray pointer with the top bit of its binary pointer (``wr_bin``, ``rd_bin``), so that bit crosses from the binary register and no other bit of a binary pointer may cross. It is bit 4 of the tx FIFO's pointers and bit 5 of the rx FIFO's at full size, and bits 2 and 3 in the reduced configuration.
 
 A Gray pointer's bits must arrive within one period of the clock that launches them, so that no two of its changes are in flight at once, and within one period of the receiving clock, so that a pointer is never seen more than one step old. Every crossing is therefore bounded to the lesser of the two func periods (720 ps at full size, 550 ps reduced), in both modes.
 

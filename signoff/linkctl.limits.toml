@@ -28,11 +28,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
+# Synthesis merges the top bit of each binary pointer with the same bit of its Gray copy, so that
+# bit alone of each binary pointer crosses. Each configuration gives its index, log2 of the depth.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tx_fifo.wr_gray", "u_core.u_tx_fifo.wr_bin", "u_core.u_tx_fifo.rd_gray", "u_core.u_tx_fifo.rd_bin",
-        "u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.wr_bin", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.rd_bin"]
-reason = "Gray pointers of the two asynchronous FIFOs; synthesis shares each top bit with the binary count"
+from = ["u_core.u_tx_fifo.wr_gray", "u_core.u_tx_fifo.rd_gray", "u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.rd_gray",
+        "u_core.u_tx_fifo.wr_bin[$tx_fifo_top]", "u_core.u_tx_fifo.rd_bin[$tx_fifo_top]",
+        "u_core.u_rx_fifo.wr_bin[$rx_fifo_top]", "u_core.u_rx_fifo.rd_bin[$rx_fifo_top]"]
+reason = "Gray pointers of the two asynchronous FIFOs, and the top bit of each binary pointer, which synthesis shares with the Gray pointer"
+stages = 3
 
 [[crossing]]
 scheme = "qualified"
@@ -42,4 +46,4 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in each domain that it clears"
+reason = "asserted asynchronously and released through two stages in its own domain; in a FIFO half of another domain it clears only a catch flop, which two stages in that half's clock sample"

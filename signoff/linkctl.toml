@@ -3,11 +3,13 @@ design = "designs/linkctl.json"
 cells = 45000
 
 [vars]
+tx_fifo_top = "4"   # top bit of the tx FIFO's pointers (16 entries)
+rx_fifo_top = "5"   # top bit of the rx FIFO's pointers (32 entries)
 result = "build/linkctl/results/asap7/linkctl/base"   # the layout judged; flow/judge.mk points it at each run
 synth = "build/linkctl/results/asap7/linkctl/base/1_2_yosys.v"   # the reference of the equivalence proof; flow/judge.mk gives it the start's netlist
 
 [timing]
-max_delay_ns = 0.8
+max_delay_ns = 0.72
 
 # The lowrate mode's divided core clock
 [[timing.clock]]

@@ -3,11 +3,13 @@ design = "designs/linkctl_small.json"
 cells = 7000
 
 [vars]
+tx_fifo_top = "2"   # top bit of the tx FIFO's pointers (4 entries)
+rx_fifo_top = "3"   # top bit of the rx FIFO's pointers (8 entries)
 result = "build/linkctl_small/results/asap7/linkctl_small/base"   # the layout judged; flow/judge.mk points it at each run
 synth = "build/linkctl_small/results/asap7/linkctl_small/base/1_2_yosys.v"   # the reference of the equivalence proof; flow/judge.mk gives it the start's netlist
 
 [timing]
-max_delay_ns = 0.65
+max_delay_ns = 0.55
 
 # The lowrate mode's divided core clock
 [[timing.clock]]
@@ -37,3 +39,13 @@ corners = ["SS", "FF"]
 mode = "func"
 corner = "FF"
 workload = "test=workload"
+
+# CONSTRAINT FAULTS
+[[fault]]
+patch = "tests/cases/linkctl_constraints/core_period_bound.patch"
+fails = "sdc:limits/func"
+
+[[fault]]
+name = "binary_bit_crossing"
+build = "LINKCTL_ODB=$result/6_final.odb openroad -no_init -no_splash -exit tests/cases/linkctl_constraints/binary_bit_crossing.tcl"
+fails = "crossings:unlisted/func"
