@@ -20,6 +20,14 @@ max_slew_ns = 0.25
 name = "*"
 uncertainty_ns = [0.01, 0.02]
 
+# The core ports are timed from the edge at core_clk_out, which the user's flops take. The entry stands
+# ahead of the catch-all, because a named entry after it only tightens its bounds and keeps its "mean".
+[[timing.port]]
+name = ["in_valid", "in_data*", "out_ready", "in_ready", "out_valid", "out_data*", "out_last", "link_up", "replay_count*", "error_count*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+against = "pin"
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 30]

@@ -46,6 +46,10 @@ patch = "tests/cases/linkctl_constraints/core_period_bound.patch"
 fails = "sdc:limits/func"
 
 [[fault]]
+patch = "tests/cases/linkctl_constraints/mean_arrival_ports.patch"
+fails = "sdc:input_delay/func"
+
+[[fault]]
 name = "binary_bit_crossing"
 build = "LINKCTL_ODB=$result/6_final.odb openroad -no_init -no_splash -exit tests/cases/linkctl_constraints/binary_bit_crossing.tcl"
 fails = "crossings:unlisted/func"

@@ -1,3 +1,9 @@
+# CORE CLOCK OUTPUT
+# core_clk_out forwards the core domain's clock to the user, whose flops take every core
+# port at its rising edge. It carries no data.
+create_generated_clock -name core_clk_out -source [get_pins u_core.u_clocks.u_clock_mux/Y] \
+  -master_clock $core_clock -divide_by 1 [get_ports core_clk_out]
+
 # UNCERTAINTY
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -14,22 +20,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_max_transition 250 [current_design]
 
-# CORE CLOCK OUTPUT
-# core_clk_out forwards the core domain's clock to the user, who takes the lowrate
-# phase from it. It carries no data.
-create_generated_clock -name core_clk_out -source [get_pins u_core.u_clocks.u_clock_mux/Y] \
-  -master_clock $core_clock -divide_by 1 [get_ports core_clk_out]
-
 # CORE PORTS
-# Budgets count from the mean arrival of the core domain's clock at its registers.
+# Budgets count from the edge at core_clk_out, so that the offset between that pin and the
+# core registers is timed in every mode and at every corner.
 set core_inputs [get_ports {in_valid in_data[*] out_ready}]
 set core_outputs [get_ports {in_ready out_valid out_data[*] out_last link_up replay_count[*] error_count[*]}]
 set core_budget [expr {0.30 * $core_clock_period}]
-set core_edge [at_mean_arrival $core_clock]
-set_input_delay {*}$core_edge -max $core_budget $core_inputs
-set_input_delay {*}$core_edge -min 0 $core_inputs
-set_output_delay {*}$core_edge -max $core_budget $core_outputs
-set_output_delay {*}$core_edge -min 0 $core_outputs
+set_input_delay -clock core_clk_out -max $core_budget $core_inputs
+set_input_delay -clock core_clk_out -min 0 $core_inputs
+set_output_delay -clock core_clk_out -max $core_budget $core_outputs
+set_output_delay -clock core_clk_out -min 0 $core_outputs
 
 # TRANSMIT LINE
 set line_budget [expr {0.30 * $line_period}]
