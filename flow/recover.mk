@@ -9,8 +9,9 @@ RECOVER_ENGINE ?= build/engine/tympanum-engine
 # The layer below which a repair routes the nets of via markers that the deck gives every via above it (flow/recover.tcl says why).
 RECOVER_TOP_LAYER ?= M5
 
-# The platform sets DONT_USE_CELLS itself, so the start's own addition is repeated on the command line.
-RECOVER_FLOW_ARGS ?= "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+# The platform sets DONT_USE_CELLS itself, so the start's own addition goes on the command line, from the list that
+# flow/linkctl/run.sh gives the start.
+RECOVER_FLOW_ARGS ?= "DONT_USE_CELLS=$(or $(LINKCTL_DONT_USE),$(error recover.mk: no LINKCTL_DONT_USE from flow/linkctl.mk))"
 
 # The activity is signoff's simulation of the start's netlist on its power workload.
 RECOVER_ACTIVITY_ROOT ?= $(or $(JUDGE_ROOT),build/judge)
