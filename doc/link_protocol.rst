@@ -67,15 +67,15 @@ An end is in one of three link states.
      - INIT_ACK answering its latest INIT_REQ: up. DATA, ACK, NAK: dropped.
    * - up
      - DATA, ACK, NAK
-     - everything, by the rules above
+     - everything by the rules above, but INIT_ACK: ignored
 
-In every state but quiet, an INIT_REQ means that the far end has restarted. The receive side restarts at once (E = 0, nak-pending and both requests cleared) and an INIT_ACK is owed. The INIT_ACK goes out ahead of every other frame. As it is written, the transmit side renumbers its unacknowledged packets from 0 in the order they were written, keeping their slots, and replays them all. The receive buffer is not emptied. No replay entry ever leaves the buffer except through an ack, so the ownership rule holds across restarts. A packet that reached the far end's core but whose ACK was lost is delivered again to the restarted core, so delivery across a far-end core reset is at least once.
+In every state but quiet, an INIT_REQ means that the far end has restarted. The receive side restarts at once (E = 0, nak-pending and both requests cleared) and an INIT_ACK is owed. The INIT_ACK goes out ahead of every other frame and does not wait for the core to finish a packet. The frame of a packet in progress is cut, with no trailer, and the rest of the packet goes only into its slot. As the INIT_ACK is written, the transmit side renumbers its unacknowledged packets from 0 in the order they were written, keeping their slots, and replays them all, a cut packet last once its core has finished it. An end's turnaround, from an INIT_REQ's arrival to its INIT_ACK's departure, is therefore bounded by a fixed number of cycles whatever its core does, and the block specification gives the bound. The receive buffer is not emptied. No replay entry ever leaves the buffer except through an ack, so the ownership rule holds across restarts. A packet that reached the far end's core but whose ACK was lost is delivered again to the restarted core, so delivery across a far-end core reset is at least once.
 
 A core reset empties both buffers, and the numbers restart at 0. The packets that the core had handed over but not seen acknowledged, and the received ones not yet delivered, are lost with the core that owned them.
 
-The quiet time must last at least one round trip plus the far end's turnaround. It ends only when every frame sent before the reset has reached the far end, any INIT_ACK that the far end owed for them has gone out, and every frame that the far end sent up to then has arrived here and been dropped. Frames on one line keep their order, and a reset cannot recall what is already on the line, so without this bound a stale INIT_ACK is indistinguishable from a fresh one. The RTL uses INIT_PERIOD core cycles, which the block specification derives from the round trip.
+The quiet time must last at least one round trip plus the far end's turnaround, and the bound on the turnaround is what makes a fixed quiet time sufficient. It ends only when every frame sent before the reset has reached the far end, any INIT_ACK that the far end owed for them has gone out, and every frame that the far end sent up to then has arrived here and been dropped. Frames on one line keep their order, and a reset cannot recall what is already on the line, so without this bound a stale INIT_ACK is indistinguishable from a fresh one. The RTL uses INIT_PERIOD core cycles, which the block specification derives from the round trip and the turnaround.
 
-A retry must not go out while the answer to an earlier INIT_REQ can still arrive, or the answer must name its request. Otherwise the far end renumbers twice while this end restarts its receiver once. linkctl does both, with a retry period longer than the round trip and an 8-bit tag that the INIT_ACK echoes. Tags restart at 0 with every core reset, so they do not replace the quiet time.
+A retry must not go out while the answer to an earlier INIT_REQ can still arrive, or the answer must name its request. Otherwise the far end renumbers twice while this end restarts its receiver once. linkctl does both, with a retry period longer than the round trip plus the far end's turnaround and an 8-bit tag that the INIT_ACK echoes. Tags restart at 0 with every core reset, so they do not replace the quiet time. An end that is up ignores an INIT_ACK, and none reaches it under these rules, because its latest request was answered once.
 
 Single tx and rx resets
 -----------------------

@@ -320,9 +320,37 @@ The rules are those of the link protocol note, which records what the protocol m
 Start-up after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the link is down, and the first INIT_PERIOD core cycles are a quiet time in which every received frame is dropped, INIT frames too. The quiet time is longer than the round trip, so every frame that the far end sent before it could know of the reset arrives within it and is dropped, above all an INIT_ACK that answers an INIT_REQ from before the reset. ``u_link_init`` then sends INIT_REQ with tag 0, and again every INIT_PERIOD core cycles with the next tag, until an INIT_ACK with the latest tag arrives, which brings the link up. Only the latest tag counts, so an answer to an earlier retry cannot bring the link up. While the link is down no data is accepted from the core and every received DATA, ACK and NAK is dropped.
+After a core reset the link is down, and the first INIT_PERIOD core cycles are a quiet time in which every received frame is dropped, INIT frames too. The quiet time covers one round trip plus the far end's INIT_ACK turnaround (below), so every frame that the far end sent before it could know of the reset arrives within it and is dropped, above all an INIT_ACK that answers an INIT_REQ from before the reset. ``u_link_init`` then sends INIT_REQ with tag 0, and again every INIT_PERIOD core cycles with the next tag, until an INIT_ACK with the latest tag arrives, which brings the link up. Only the latest tag counts, so an answer to an earlier retry cannot bring the link up. While the link is down no data is accepted from the core and every received DATA, ACK and NAK is dropped. An end that is up ignores an INIT_ACK. Under these rules none reaches it, because its latest INIT_REQ has been answered once and the retry period outlasts the answer to an earlier one.
 
-An INIT_REQ received in any state means that the far end has restarted. The receive side restarts at once (expected number 0, no nak-pending, no ack request) and an INIT_ACK with the received tag is scheduled. When that INIT_ACK is sent, the transmit side renumbers its unacknowledged packets from 0 in the order they were written, keeping their replay slots, and replays them all. No entry is freed by a restart, so a packet is never freed before the far end has acknowledged it. A packet that reached the far end's core before it restarted, but whose ACK did not reach us, is delivered again to the restarted core, so delivery across a far-end core reset is at least once. Without the quiet time, tags alone are not enough, because they restart at 0 with every reset. After two core resets in quick succession, the INIT_ACK(0) that answers the first reset's INIT_REQ(0) would bring the link up just after the second INIT_REQ(0) went out. Packets from the far end would then be taken before it had seen that INIT_REQ, and the renumbering that it causes later would make the next packets look like duplicates, which are dropped and acknowledged, and so lost. The message model of the link protocol note fails when the quiet time is taken out, and the run ``+test=double_reset`` covers the case.
+An INIT_REQ received outside the quiet time means that the far end has restarted. The receive side restarts at once (expected number 0, no nak-pending, no ack request) and an INIT_ACK with the received tag is owed. The INIT_ACK goes out ahead of every other frame, and it does not wait for the core to finish a packet. A data frame from the core that is in progress is cut in the first cycle in which none of its words must enter the tx FIFO. The INIT_ACK header follows the words already queued, the cut frame gets no trailer, and the far end counts it in its ``error_count``. The rest of the packet is still taken from the core and written to its replay slot, but not sent. A replayed frame, read from the replay buffer, never stalls, so it is finished first.
+
+When the INIT_ACK is sent, the transmit side renumbers its unacknowledged packets from 0 in the order they were written, keeping their replay slots, and replays them all, a cut packet last once the core has finished it. No entry is freed by a restart, so a packet is never freed before the far end has acknowledged it. A packet that reached the far end's core before it restarted, but whose ACK did not reach us, is delivered again to the restarted core, so delivery across a far-end core reset is at least once.
+
+The turnaround runs from the ``rx_clk`` edge that samples INIT_REQ's last word at the ``rx_line`` pins to the ``tx_clk`` edge that puts the INIT_ACK header on the ``tx_line`` pins. Whatever the core does, and outside a tx reset, it is bounded by the sum of these stages, each at its longest with metastability:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - rx framer: trailer check and push into the rx FIFO
+     - 1 ``rx_clk``
+   * - rx FIFO: pointer crossing, and one entry ahead
+     - 4 + 1 core
+   * - entry register, decode, INIT_ACK owed, header written to the tx FIFO
+     - 3 core
+   * - the rest of a replayed frame, or the packet words that must still enter the FIFO
+     - PKT_WORDS + 1 core
+   * - a tx FIFO that looks full: the tx framer's next pop, and the read pointer's return
+     - 2 ``tx_clk`` + 5 core
+   * - tx FIFO: pointer crossing and the tx framer's pop
+     - 5 ``tx_clk``
+   * - the entries ahead of the header, at most TX_FIFO_DEPTH - 1, each a word and perhaps a trailer
+     - 2 x (TX_FIFO_DEPTH - 1) ``tx_clk``
+
+In all that is 1 ``rx_clk`` cycle, PKT_WORDS + 14 core cycles and 2 x TX_FIFO_DEPTH + 5 ``tx_clk`` cycles: 45.0 ns at full size in func mode and 62.6 ns in lowrate mode, 18.1 ns and 28.5 ns reduced. The sum is loose, because the tx FIFO drains while the core waits. INIT_PERIOD must cover a round trip plus this bound (Sizes).
+
+INIT_REQ tags restart at 0 with every core reset, so the tags alone cannot tell a stale INIT_ACK from a fresh one, and the quiet time is what excludes it. After two core resets in quick succession, the INIT_ACK(0) that answers the first reset's INIT_REQ(0) would otherwise bring the link up just after the second INIT_REQ(0) went out. Packets from the far end would then be taken before it had seen that INIT_REQ, and the renumbering that it causes later would make the next packets look like duplicates, which are dropped and acknowledged, and so lost. The message model of the link protocol note fails when the quiet time is taken out, and the run ``+test=double_reset`` covers the case.
 
 Memories
 --------
