@@ -69,9 +69,11 @@ module linkctl_async_fifo #(
   logic [ABITS:0] wr_bin, wr_gray;
   logic [ABITS:0] rd_bin, rd_gray;
 
-  // Each pointer synchronizer has a third stage, so that the jump to 0 that a reset of the
-  // other half causes reaches this half's logic no earlier than that reset does.
-  logic [ABITS:0] rd_gray_meta, rd_gray_sync, rd_gray_late;   // in the write domain
+  // The write pointer's synchronizer has a third stage, so that the jump to 0 that a reset of
+  // the write half causes reaches the read half no earlier than that reset does, and no stale
+  // word is read. A torn read pointer can only make the write half push into a FIFO that is
+  // being cleared, so its synchronizer keeps two stages.
+  logic [ABITS:0] rd_gray_meta, rd_gray_sync;                 // in the write domain
   logic [ABITS:0] wr_gray_meta, wr_gray_sync, wr_gray_late;   // in the read domain
 
   // WRITE SIDE
@@ -80,7 +82,7 @@ module linkctl_async_fifo #(
   logic [ABITS:0] wr_bin_next;
   logic [ABITS:0] used;
 
-  assign used        = wr_bin - gray_to_bin(rd_gray_late);
+  assign used        = wr_bin - gray_to_bin(rd_gray_sync);
   assign wr_space    = wr_side_rst_n ? (ABITS+1)'(DEPTH) - used : '0;
   assign push        = wr_en;
   assign wr_clearing = ~wr_side_rst_n;
@@ -96,13 +98,11 @@ module linkctl_async_fifo #(
       wr_gray      <= '0;
       rd_gray_meta <= '0;
       rd_gray_sync <= '0;
-      rd_gray_late <= '0;
     end else begin
       wr_bin       <= wr_bin_next;
       wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
-      rd_gray_late <= rd_gray_sync;
     end
   end
 

@@ -40,11 +40,16 @@ against = "mean"
 # bit alone of each binary pointer crosses. Each configuration gives its index, log2 of the depth.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tx_fifo.wr_gray", "u_core.u_tx_fifo.rd_gray", "u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.rd_gray",
-        "u_core.u_tx_fifo.wr_bin[$tx_fifo_top]", "u_core.u_tx_fifo.rd_bin[$tx_fifo_top]",
-        "u_core.u_rx_fifo.wr_bin[$rx_fifo_top]", "u_core.u_rx_fifo.rd_bin[$rx_fifo_top]"]
-reason = "Gray pointers of the two asynchronous FIFOs, and the top bit of each binary pointer, which synthesis shares with the Gray pointer"
+from = ["u_core.u_tx_fifo.wr_gray", "u_core.u_rx_fifo.wr_gray",
+        "u_core.u_tx_fifo.wr_bin[$tx_fifo_top]", "u_core.u_rx_fifo.wr_bin[$rx_fifo_top]"]
+reason = "write pointers of the two asynchronous FIFOs in Gray code, and the top bit of each binary write pointer, which synthesis shares with the Gray pointer; three stages, so that a reset of the write half reaches the read half before its pointer's jump does"
 stages = 3
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tx_fifo.rd_gray", "u_core.u_rx_fifo.rd_gray",
+        "u_core.u_tx_fifo.rd_bin[$tx_fifo_top]", "u_core.u_rx_fifo.rd_bin[$rx_fifo_top]"]
+reason = "read pointers of the two asynchronous FIFOs in Gray code, and the top bit of each binary read pointer, which synthesis shares with the Gray pointer"
 
 [[crossing]]
 scheme = "qualified"
