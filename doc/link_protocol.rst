@@ -21,7 +21,7 @@ Transmit side
 - NAK(n) frees like ACK(n), then replays every remaining entry from the oldest (go-back-N), even when it frees nothing.
 - An ack that frees entries the replay has not reached yet moves the replay past them.
 - The replay timer restarts whenever an ack frees something or a replay starts. When it expires with entries outstanding, every outstanding entry is replayed. The timer is what guarantees progress, because a lost window draws no NAK and a lost NAK is not sent again.
-- ACK, NAK and INIT frames go ahead of data frames on the transmit line, so that their latency is bounded by one data frame.
+- ACK, NAK and INIT frames go ahead of data frames on the transmit line, so that their latency is bounded by one data frame once the core has finished the packet in progress. An INIT_ACK does not wait for that: it cuts the frame of a packet in progress, so its latency is bounded whatever the core does.
 
 Receive side
 ------------

@@ -220,7 +220,7 @@ An input arrives at most that long after an edge at the pin and may change at th
 
 A transfer on the in port happens exactly at a rising edge of ``core_clk_out`` where ``in_valid`` and ``in_ready`` are both high. In lowrate mode a valid that lasts one ``core_clk`` cycle is therefore taken if it spans a rising edge of ``core_clk_out`` where ``in_ready`` is high, refused if ``in_ready`` is low there, and never seen if it spans no rising edge of ``core_clk_out``. ``in_ready`` never depends on ``in_valid`` in the same cycle.
 
-A packet is exactly PKT_WORDS words. ``in_valid`` may drop between the words of a packet, but the transmit side sends nothing else until the packet is complete, so acks and replays wait for the core to finish it.
+A packet is exactly PKT_WORDS words. ``in_valid`` may drop between the words of a packet, but the transmit side sends nothing else until the packet is complete, so acks and replays wait for the core to finish it. Only an INIT_ACK does not wait: it cuts the packet's frame (Start-up after a core reset).
 
 Units
 -----
@@ -332,7 +332,7 @@ The rules are those of the link protocol note, which records what the protocol m
 - NAK(n) then replays every remaining entry from the oldest (go-back-N). An ACK that arrives during a replay moves it past the entries that it freed, and a NAK restarts it from the oldest remaining entry.
 - The replay timer restarts whenever an ack frees something or a replay starts, and is held at zero while no packet is outstanding. A replay restarts the timer when the NAK or expiry that calls for it is decoded, even if the replay waits for a packet in progress. When the timer expires with entries outstanding, every outstanding entry is replayed.
 - The receiver stores a good frame with the expected number if it has a free slot, and requests an ACK of it. A good duplicate requests the last ACK again. A bad frame, a frame ahead of the expected number, or an in-order frame with no free slot is dropped and causes NAK(expected - 1), once until a good in-order packet is stored (nak-pending).
-- Acks are coalesced: one ACK or NAK, carrying the newest number, is sent at the next frame boundary of the transmit side. Its latency is therefore at most one data frame of our own. A NAK that has not gone out when the missing packet is stored is dropped, and the ACK goes instead, because the far end may already be replaying.
+- Acks are coalesced: one ACK or NAK, carrying the newest number, is sent at the next frame boundary of the transmit side. Its latency is therefore at most one data frame of our own once the core has finished the packet in progress. A NAK that has not gone out when the missing packet is stored is dropped, and the ACK goes instead, because the far end may already be replaying.
 
 Start-up after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,13 +359,13 @@ The turnaround runs from the ``rx_clk`` edge that samples INIT_REQ's last word a
    * - the rest of a replayed frame, or the packet words that must still enter the FIFO
      - PKT_WORDS + 1 core
    * - a tx FIFO that looks full: the tx framer's next pop, and the read pointer's return
-     - 2 ``tx_clk`` + 5 core
+     - 2 ``tx_clk`` + 4 core
    * - tx FIFO: pointer crossing and the tx framer's pop
      - 5 ``tx_clk``
    * - the entries ahead of the header, at most TX_FIFO_DEPTH - 1, each a word and perhaps a trailer
      - 2 x (TX_FIFO_DEPTH - 1) ``tx_clk``
 
-In all that is 1 ``rx_clk`` cycle, PKT_WORDS + 14 core cycles and 2 x TX_FIFO_DEPTH + 5 ``tx_clk`` cycles: 45.0 ns at full size in func mode and 62.6 ns in lowrate mode, 18.1 ns and 28.5 ns reduced. The sum is loose, because the tx FIFO drains while the core waits. INIT_PERIOD must cover a round trip plus this bound (Sizes).
+In all that is 1 ``rx_clk`` cycle, PKT_WORDS + 13 core cycles and 2 x TX_FIFO_DEPTH + 5 ``tx_clk`` cycles: 44.2 ns at full size in func mode and 61.0 ns in lowrate mode, 17.5 ns and 27.2 ns reduced. The sum is loose, because the tx FIFO drains while the core waits. INIT_PERIOD must cover a round trip plus this bound (Sizes).
 
 INIT_REQ tags restart at 0 with every core reset, so the tags alone cannot tell a stale INIT_ACK from a fresh one, and the quiet time is what excludes it. After two core resets in quick succession, the INIT_ACK(0) that answers the first reset's INIT_REQ(0) would otherwise bring the link up just after the second INIT_REQ(0) went out. Packets from the far end would then be taken before it had seen that INIT_REQ, and the renumbering that it causes later would make the next packets look like duplicates, which are dropped and acknowledged, and so lost. The message model of the link protocol note fails when the quiet time is taken out, and the run ``+test=double_reset`` covers the case.
 
@@ -427,11 +427,11 @@ Sizes
 The main sizes follow from the line rate, the round trip and the memories.
 
 - Width. One W-bit word a cycle on each side. At full size the core moves 128 bits in 800 ps (160 Gb/s) and the line 128 bits in 720 ps (178 Gb/s). A data frame is PKT_WORDS + 2 = 10 line words (7.2 ns) for 8 payload words, so the line carries 142 Gb/s of payload and is the bottleneck. The core delivers a packet in 8 cycles (6.4 ns).
-- Replay buffer. Four macros give 256 words of 128 bits, 32 packets of 8 words. The round trip without line delay is about 23 ns: 2.5 ns through the tx FIFO and framer, 7.2 ns for the far end to take our whole frame, up to 7.2 ns for its current frame to end, 1.4 ns for its ACK frame, 1.4 ns in our rx framer, 2.4 ns through the rx FIFO and 0.8 ns to decode. 32 packets are 230 ns of line time, but the replay timer (205 ns, below) is the lesser limit, so the link streams at full rate with up to (205 - 23) / 2 = 91 ns of line delay each way.
+- Replay buffer. Four macros give 256 words of 128 bits, 32 packets of 8 words. The round trip without line delay is about 24 ns: 2.5 ns through the tx FIFO and framer, 7.2 ns for the far end to take our whole frame, up to 7.2 ns for its current frame to end, 1.4 ns for its ACK frame, 1.4 ns in our rx framer, 3.2 ns through the rx FIFO and 0.8 ns to decode. 32 packets are 230 ns of line time, but the replay timer (205 ns, below) is the lesser limit, so the link streams at full rate with up to (205 - 24) / 2 = 90 ns of line delay each way.
 - Sequence numbers. 8 bits, since the window must be at most half the sequence space (32 and 128 are both at most 128). The far end's window must obey the same limit.
-- Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 23 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
-- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window and timer allow (23 + 2 x 91 = 205 ns).
-- Line delay, reduced. The round-trip terms above at the reduced periods (550 and 650 ps) come to about 11 ns. The replay timer (166 ns) is the least of the three limits, below the window (128 x 2.2 = 282 ns of line time) and the retry period (333 ns), so the reduced block allows up to (166 - 11) / 2 = 77 ns of line delay each way.
+- Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 24 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
+- Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window and timer allow plus the far end's turnaround (24 + 2 x 90 + 44.2 = 248 ns). Reduced, the same sum is 12 + 2 x 77 + 17.5 = 184 ns.
+- Line delay, reduced. The round-trip terms above at the reduced periods (550 and 650 ps) come to about 12 ns. The replay timer (166 ns) is the least of the three limits, below the window (128 x 2.2 = 282 ns of line time) and the retry period (333 ns), so the reduced block allows up to (166 - 12) / 2 = 77 ns of line delay each way.
 - tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (three tx and two core cycles, 3.8 ns) hides about 5 entries that have already been read, so 16 entries let the next frame start while the last entry of the current one drains, and back-to-back data frames leave every 10 ``tx_clk`` cycles, at line rate. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate, with back-to-back data frames every 8 to 10 ``tx_clk`` cycles against 4 on the line.
 - rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. The write side counts an entry as used until the core's pop of it has crossed back, a pointer round trip of up to four core and three rx cycles, and one more of each after metastability (6.9 ns at full size in func mode, 10.9 ns in lowrate mode). In func mode the core keeps up with the line, so at full rate the write side sees at most PKT_WORDS x (1 + 6.9 / 7.2) = 15.7 entries in use. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so after k back-to-back frames (k at least 2) the write side sees up to 8k - (7.2k - 10.9) / 1.6 entries in use. The next header finds room for its frame while that is at most 24, which holds up to k = 4, so 32 entries take five frames back to back. A far end that sends more than five frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of up to 5.5 ns) needs 2 x (1 + 5.5 / 2.2) = 7 entries, so 8. The reduced receive path takes one packet per four core cycles, and a far end that sends faster has frames dropped and replayed, at a rate that is not specified.
 - Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
@@ -655,8 +655,8 @@ The scheduler's order is unchanged for urgent requests: INIT_ACK, INIT_REQ, NAK 
 Sizes
 ~~~~~
 
-- ACK latency. A stored packet is acknowledged at most ACK_DELAY core cycles (51.2 ns at full size in func mode, 102.4 ns in lowrate mode, 41.6 ns reduced) plus one data frame of our own and the tx FIFO after it is stored. The far end's replay timer (256 core cycles, 205 ns) is longer than that plus the round trip, so a deferred ACK does not cause a replay.
-- Window. At full line rate the batch fills in 4 x 7.2 = 28.8 ns, which adds to the far end's round trip. With the release's 23 ns round trip and the far end's 205 ns replay timer, which is shorter than its 230 ns window, the link then streams with up to (205 - 23 - 28.8) / 2 = 76 ns of line delay each way, against 91 ns in the release.
+- ACK latency. A stored packet is acknowledged at most ACK_DELAY core cycles (51.2 ns at full size in func mode, 102.4 ns in lowrate mode, 41.6 ns reduced) plus one data frame of our own and the tx FIFO after it is stored. The far end's replay timer (256 core cycles, 205 ns) covers that plus the round trip while the line delay is at most (205 - 24 - 51.2) / 2 = 64 ns each way, so up to that delay a deferred ACK does not cause a replay.
+- Window. At full line rate the batch fills in 4 x 7.2 = 28.8 ns, which adds to the far end's round trip. With the release's 24 ns round trip and the far end's 205 ns replay timer, which is shorter than its 230 ns window, the link then streams with up to (205 - 24 - 28.8) / 2 = 76 ns of line delay each way, against 90 ns in the release.
 - ACK traffic. The workload run drops from 400 to 100 ACK frames reduced and 148 at full size, for 400 packets each way.
 
 Protocol
