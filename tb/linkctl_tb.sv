@@ -242,8 +242,27 @@ module linkctl_tb;
   logic [W-1:0] rf_words [PKT_WORDS];
 
   // CORE SIDE: SOURCE
+  // The user's flop sees in_ready through a path 100 ps longer than the block's own, so a
+  // change less than 100 ps before an edge of core_clk_out reaches it only after that edge.
+  localparam realtime USER_PATH_NS = 0.1;
+
+  logic    ready_now = 1'b0;
+  logic    ready_before = 1'b0;
+  realtime ready_changed_at = 0;
+
+  always @(in_ready) begin
+    ready_before     = ready_now;
+    ready_now        = in_ready;
+    ready_changed_at = $realtime;
+  end
+
+  function automatic logic in_ready_at_user();
+    return $realtime - ready_changed_at < USER_PATH_NS ? ready_before : ready_now;
+  endfunction
+
   int src_word = 0;
   bit src_stop = 0;
+  int src_hold_at = -1;   // the source stops offering at this word of a packet
 
   function automatic void abort_source();
     src_word = 0;
@@ -253,7 +272,7 @@ module linkctl_tb;
 
   always @(negedge core_clk_out) begin
     if (pulse_active) begin
-    end else if (started && (!src_stop || src_word != 0) && sent_count < n_packets && !chance(in_gap)) begin
+    end else if (started && (!src_stop || src_word != 0) && src_word != src_hold_at && sent_count < n_packets && !chance(in_gap)) begin
       in_valid <= 1'b1;
       in_data  <= payload(FROM_CORE, sent_count, src_word);
     end else begin
@@ -263,7 +282,7 @@ module linkctl_tb;
 
   always @(posedge core_clk_out) begin
     core_cycles++;
-    if (started && in_valid && in_ready && core_rst_n) begin
+    if (started && in_valid && in_ready_at_user() && core_rst_n) begin
       if (in_data !== payload(FROM_CORE, sent_count, src_word)) fail("bench source out of step");
       if (src_word == PKT_WORDS - 1) begin
         src_word = 0;
@@ -724,7 +743,79 @@ module linkctl_tb;
   // RESET RULES AT THE PORTS
   always @(posedge core_clk) begin
     if (started && !core_rst_n && (in_ready || out_valid)) fail("core port active in core reset");
-    if (started && !tx_rst_n && in_ready) fail("in_ready high while the tx side is in reset");
+  end
+
+  // A tx reset reaches the core half of the tx FIFO through a synchronizer in the core
+  // clock, so in_ready may stay high for up to three rising edges of core_clk_out after
+  // tx_rst_n falls, and never later.
+  int tx_reset_edges = 0;
+
+  always @(posedge core_clk_out) begin
+    tx_reset_edges = tx_rst_n ? 0 : tx_reset_edges + 1;
+    if (started && core_rst_n && tx_reset_edges > 3 && in_ready)
+      fail($sformatf("in_ready high at rising edge %0d of core_clk_out after tx_rst_n fell", tx_reset_edges));
+  end
+
+  // Every reset pulse of the bench lasts at least five cycles of the slowest clock, so that
+  // both halves of each FIFO are in reset together.
+  function automatic realtime shortest_reset();
+    realtime slowest;
+    slowest = core_period * (mode_lowrate ? 2.0 : 1.0);
+    if (tx_period > slowest) slowest = tx_period;
+    if (rx_period > slowest) slowest = rx_period;
+    return 5.0 * slowest;
+  endfunction
+
+  realtime reset_fell_at [3];
+
+  always @(negedge core_rst_n) reset_fell_at[0] = $realtime;
+  always @(negedge tx_rst_n)   reset_fell_at[1] = $realtime;
+  always @(negedge rx_rst_n)   reset_fell_at[2] = $realtime;
+
+  function automatic void check_pulse(input int which, input string name);
+    if (started && $realtime - reset_fell_at[which] < shortest_reset())
+      fail($sformatf("bench: %s pulse of %0.2f ns, shorter than five cycles of the slowest clock", name, $realtime - reset_fell_at[which]));
+  endfunction
+
+  always @(posedge core_rst_n) check_pulse(0, "core_rst_n");
+  always @(posedge tx_rst_n)   check_pulse(1, "tx_rst_n");
+  always @(posedge rx_rst_n)   check_pulse(2, "rx_rst_n");
+
+  // CORE OUTPUTS AT THE CLOCK EDGE
+  // While core_rst_n is high, every core output changes only at a rising edge of
+  // core_clk_out. A change at any other time is reported at the next edge, which also
+  // excuses a change that the simulator runs ahead of this edge's own process.
+  realtime      core_rise_at = -1.0;
+  realtime      odd_change_at;
+  string        odd_change_names = "";
+  logic [W+35:0] core_outputs_last;
+
+  always @(in_ready, out_valid, out_data, out_last, link_up, replay_count, error_count) begin
+    logic [W+35:0] now;
+    string names;
+    now = {in_ready, out_valid, out_last, link_up, replay_count, error_count, out_data};
+    if (started && core_rst_n === 1'b1 && $realtime != core_rise_at && odd_change_names == "") begin
+      names = "";
+      if (now[W+35] !== core_outputs_last[W+35]) names = {names, " in_ready"};
+      if (now[W+34] !== core_outputs_last[W+34]) names = {names, " out_valid"};
+      if (now[W+33] !== core_outputs_last[W+33]) names = {names, " out_last"};
+      if (now[W+32] !== core_outputs_last[W+32]) names = {names, " link_up"};
+      if (now[W+31:W+16] !== core_outputs_last[W+31:W+16]) names = {names, " replay_count"};
+      if (now[W+15:W] !== core_outputs_last[W+15:W]) names = {names, " error_count"};
+      if (now[W-1:0] !== core_outputs_last[W-1:0]) names = {names, " out_data"};
+      if (names != "") begin
+        odd_change_at    = $realtime;
+        odd_change_names = names;
+      end
+    end
+    core_outputs_last = now;
+  end
+
+  always @(posedge core_clk_out) begin
+    core_rise_at = $realtime;
+    if (odd_change_names != "" && odd_change_at != $realtime)
+      fail($sformatf("core output%s changed at %0.3f ns, between rising edges of core_clk_out", odd_change_names, odd_change_at));
+    odd_change_names = "";
   end
 
   // SEQUENCES
@@ -747,9 +838,11 @@ module linkctl_tb;
   endtask
 
   task automatic reset_core(input int cycles, input int rx_frame_cycle = 0);
+    realtime fell;
     @(negedge core_clk);
     #0.07;
     core_rst_n = 1'b0;
+    fell = $realtime;
     dut_next_tag = 0;
     fe_peer_ready = 0;
     fe_answered = 0;
@@ -760,6 +853,7 @@ module linkctl_tb;
     sink_resync = 1;
     disturbed_until = $realtime + 200.0;
     wait_core(cycles);
+    while ($realtime - fell < shortest_reset()) @(posedge core_clk);
     if (rx_frame_cycle > 0) begin
       // Released just before a falling edge of rx_clk, where the far end can start a frame.
       wait (tf_position >= tf_length);
@@ -781,12 +875,24 @@ module linkctl_tb;
     if (in_ready) fail("in_ready high in the first cycle after core reset");
   endtask
 
-  task automatic reset_tx(input int cycles);
-    @(negedge tx_clk);
-    #0.05;
+  task automatic reset_tx(input int cycles, input bit inside_packet = 0);
+    realtime fell;
+    if (inside_packet) begin
+      // tx_reset_inside_packet: word 0 of a packet has been taken and word 1 is offered.
+      // tx_rst_n falls 50 ps before the next rising edge of core_clk_out, where the user's
+      // flop still sees in_ready high and counts word 1 as taken, so the block must take it.
+      do @(negedge core_clk_out); while (src_word != 1);
+      #(core_period / 2.0 - 0.05);
+      if (!in_ready) fail("tx_reset_inside_packet: in_ready low before tx_rst_n fell");
+    end else begin
+      @(negedge tx_clk);
+      #0.05;
+    end
     tx_rst_n = 1'b0;
+    fell = $realtime;
     disturbed_until = $realtime + 200.0;
     repeat (cycles) @(posedge tx_clk);
+    while ($realtime - fell < shortest_reset()) @(posedge tx_clk);
     #0.09;
     tx_rst_n = 1'b1;
     disturbed_until = $realtime + 200.0;
@@ -798,10 +904,13 @@ module linkctl_tb;
   endtask
 
   task automatic reset_rx(input int cycles);
+    realtime fell;
     @(posedge rx_clk);
     #0.05;
     rx_rst_n = 1'b0;
+    fell = $realtime;
     repeat (cycles) @(posedge rx_clk);
+    while ($realtime - fell < shortest_reset()) @(posedge rx_clk);
     // Released just before a falling edge of rx_clk, where the far end starts a new frame.
     #(rx_period / 2.0 - 0.1);
     tf_restart = 1;
@@ -992,7 +1101,7 @@ module linkctl_tb;
     tx_rst_n   = 1'b0;
     rx_rst_n   = 1'b0;
     #0.01 started = 1;
-    #3.1  tx_rst_n   = 1'b1;
+    #8.1  tx_rst_n   = 1'b1;
     #1.7  rx_rst_n   = 1'b1;
     #2.3  core_rst_n = 1'b1;
 
@@ -1062,10 +1171,12 @@ module linkctl_tb;
       #(dut_quiet_until - 40.0 - $realtime);
       fe_hold_init_ack = 0;
     end else if (test == "tx_reset") begin
-      wait_sent(n_packets / 3);
+      wait_sent(n_packets / 4);
       reset_tx(7);
-      wait_sent(2 * n_packets / 3);
+      wait_sent(n_packets / 2);
       reset_tx(20);
+      wait_sent(3 * n_packets / 4);
+      reset_tx(7, 1);
     end else if (test == "rx_reset") begin
       wait_sent(n_packets / 3);
       reset_rx(7);
