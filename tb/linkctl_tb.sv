@@ -28,7 +28,8 @@ module linkctl_tb;
   localparam logic [7:0] CODE_INIT_REQ = 8'h39;
   localparam logic [7:0] CODE_INIT_ACK = 8'h95;
 
-  localparam int QUIET_CYCLES = 512;   // the block's INIT_PERIOD
+  localparam int QUIET_CYCLES   = 512;   // the block's INIT_PERIOD
+  localparam int REPLAY_TIMEOUT = 256;   // core cycles
 
   localparam int FROM_CORE = 1;
   localparam int FROM_FAR  = 2;
@@ -117,6 +118,7 @@ module linkctl_tb;
   int    ack_echo    = 0;     // per mille of far-end ACK frames sent twice back to back
   bit    fe_ignore_acks = 0;  // the far end loses every ACK and NAK from the block
   bit    fe_deaf     = 0;     // the far end loses every frame from the block
+  bit    ack_storm   = 0;     // the far end sends ACK(expected - 1) every 2 to 5 rx_clk cycles
   int    failures    = 0;
 
   function automatic void fail(input string text);
@@ -218,6 +220,12 @@ module linkctl_tb;
   int          fe_timeouts    = 0;
   int          fe_naks_taken  = 0;
   int          fe_bad_data_sent = 0;  // damaged DATA frames that reach the block with a known code
+  bit          fe_forced_due  = 0;    // one frame of the test's choice goes next
+  logic [7:0]  fe_forced_code;
+  logic [7:0]  fe_forced_seq;
+  bit          fe_forced_cut  = 0;    // the forced DATA frame is its header alone, and an ACK follows at once
+  logic [7:0]  fe_nak_seen_seq;       // the latest NAK from the block, and when it arrived
+  realtime     fe_nak_seen_at = 0;
   int          dut_next_tag   = 0;    // tag that the block's next INIT_REQ must carry
   bit          fe_req_sent    = 0;    // the far end has asked for a start-up since its restart
   logic [7:0]  fe_last_ack    = 8'hFF;
@@ -262,6 +270,7 @@ module linkctl_tb;
 
   int src_word = 0;
   bit src_stop = 0;
+  realtime last_word_at = 0;   // the last word of our latest packet was taken
   int src_hold_at = -1;   // the source stops offering at this word of a packet
 
   function automatic void abort_source();
@@ -287,6 +296,7 @@ module linkctl_tb;
       if (src_word == PKT_WORDS - 1) begin
         src_word = 0;
         sent_count++;
+        last_word_at = $realtime;
       end else begin
         src_word++;
       end
@@ -440,6 +450,10 @@ module linkctl_tb;
   endfunction
 
   function automatic void fe_take_frame(input logic [7:0] code, input logic [7:0] seq);
+    if (code == CODE_NAK) begin
+      fe_nak_seen_seq = seq;
+      fe_nak_seen_at  = $realtime;
+    end
     case (code)
       CODE_DATA: fe_take_data(seq);
       CODE_ACK:  if (!fe_ignore_acks) fe_take_ack(0, seq);
@@ -483,6 +497,14 @@ module linkctl_tb;
   logic [W-1:0] tx_line_last = '0;
   bit           tx_line_held = 0;
 
+  // DATA headers that we send, whatever the far end makes of them
+  int           data_headers = 0;
+  logic [7:0]   data_header_seq;
+  realtime      data_header_at;
+  logic [7:0]   watch_seq;             // copies of one packet, and when the latest went out
+  int           watch_copies = 0;
+  realtime      watch_at;
+
   always @(posedge tx_clk) begin
     if (tx_line_held && tx_rst_n && !tx_line_valid && tx_line_data !== tx_line_last)
       fail("tx_line_data moved while tx_line_valid was low");
@@ -491,6 +513,15 @@ module linkctl_tb;
     if (trace && tx_line_valid) $display("%0t TX %b %h", $realtime, tx_line_ctrl, tx_line_data);
     if (trace && rx_line_valid) $display("%0t RX %b %h", $realtime, rx_line_ctrl, rx_line_data);
     if (started && !tx_rst_n && tx_line_valid) fail("tx line active in tx reset");
+    if (started && tx_line_valid && tx_line_ctrl && tx_line_data[7:0] == CODE_DATA) begin
+      data_headers++;
+      data_header_seq = tx_line_data[15:8];
+      data_header_at  = $realtime;
+      if (tx_line_data[15:8] == watch_seq) begin
+        watch_copies++;
+        watch_at = $realtime;
+      end
+    end
     if (started && tx_line_valid) begin
       logic [W-1:0] word;
       word = tx_line_data;
@@ -585,9 +616,9 @@ module linkctl_tb;
       tf_damaged = 1;
       if (is_data && !tf_drop && !cut && !(flip == 0 && flip_bit < 8)) fe_bad_data_sent++;
     end
-    // A cut frame ends after its first payload words, where the next header follows.
+    // A cut frame ends after its header or its first payload words, where the next header follows.
     if (cut) begin
-      tf_length = 1 + 1 + next_random() % (PKT_WORDS - 1);
+      tf_length = 1 + next_random() % PKT_WORDS;
       tf_damaged = 1;
       if (tf_words[0][7:0] == CODE_DATA) fe_bad_data_sent++;
     end
@@ -622,6 +653,26 @@ module linkctl_tb;
       tf_build(CODE_INIT_REQ, fe_init_req_tag, 0);
     end else if (!fe_up || !fe_peer_ready) begin
       return 0;
+    end else if (fe_forced_due) begin
+      fe_forced_due = 0;
+      tf_build(fe_forced_code, fe_forced_seq, fe_tail_index);
+      if (fe_forced_cut) begin
+        fe_forced_cut  = 0;
+        tf_length      = 1;
+        tf_damaged     = 1;
+        fe_forced_due  = 1;
+        fe_forced_code = CODE_ACK;
+        fe_forced_seq  = fe_expected - 8'd1;
+      end
+    end else if (ack_storm) begin
+      if (tf_idle > 0) begin
+        tf_idle--;
+        return 0;
+      end
+      // Three in four ACKs follow back to back, the rest after one to three idle cycles.
+      tf_build(CODE_ACK, fe_expected - 8'd1, 0);
+      note_intact_ack(fe_expected - 8'd1);
+      tf_idle = chance(750) ? 0 : 1 + next_random() % 3;
     end else if (fe_ack_echo_due) begin
       fe_ack_echo_due = 0;
       tf_build(CODE_ACK, fe_ack_echo_seq, 0);
@@ -957,6 +1008,118 @@ module linkctl_tb;
     injecting = 1;
   endtask
 
+  // DIRECTED CASES
+  // The link carries nothing and nothing is owed on either side: our core is idle, the far
+  // end holds its packets, every packet has been acknowledged, and the last far-end packet
+  // was stored after injection stopped, so the block has no NAK pending. The far end's next
+  // number is then the block's expected number, and the reverse.
+  task automatic settle_link();
+    int next;
+    injecting = 0;
+    src_stop  = 1;
+    wait (src_word == 0);
+    next = fe_tail_index;
+    wait (fe_tail_index > next);
+    fe_hold = 1;
+    wait (fe_head_index == fe_tail_index && fe_deliver_next == sent_count && fe_acked_next == sent_count
+          && !fe_ack_due && !fe_nak_due);
+    #100.0;
+  endtask
+
+  task automatic resume_link();
+    fe_hold   = 0;
+    src_stop  = 0;
+    injecting = 1;
+  endtask
+
+  // header_cut: a DATA header with the expected number, directly followed by the header of
+  // a valid ACK. The cut frame counts as bad and draws NAK(E - 1).
+  task automatic header_cut();
+    logic [7:0] expected;
+    int         errors;
+    realtime    cut_at;
+    settle_link();
+    expected = fe_head_seq;
+    errors   = error_count;
+    cut_at   = $realtime;
+    fe_forced_code = CODE_DATA;
+    fe_forced_seq  = expected;
+    fe_forced_cut  = 1;
+    fe_forced_due  = 1;
+    fe_bad_data_sent++;
+    #150.0;
+    if (int'(error_count) != errors + 1)
+      fail($sformatf("header_cut: error_count rose by %0d after a DATA header cut by the next header", int'(error_count) - errors));
+    if (fe_nak_seen_at < cut_at || fe_nak_seen_seq != expected - 8'd1)
+      fail($sformatf("header_cut: no NAK(%0d) within 150 ns of a DATA header cut by the next header", expected - 8'd1));
+    resume_link();
+  endtask
+
+  // timer_under_acks: one packet outstanding, which the far end never stores, while it sends
+  // ACK(oldest - 1) every 2 to 5 rx_clk cycles. Each of those ACKs is valid and frees
+  // nothing, so the replay must still come REPLAY_TIMEOUT core cycles after the packet.
+  task automatic timer_under_acks(input int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      int      replays;
+      realtime waited;
+      settle_link();
+      replays      = replay_count;
+      watch_seq    = fe_expected;
+      watch_copies = 0;
+      fe_deaf      = 1;
+      ack_storm    = 1;
+      src_stop     = 0;
+      wait (src_word != 0);
+      src_stop = 1;
+      wait (src_word == 0);
+      while (watch_copies < 2 && $realtime - last_word_at < 4 * REPLAY_TIMEOUT * core_period) @(posedge core_clk);
+      if (watch_copies < 2) begin
+        fail($sformatf("timer_under_acks: no replay of packet %0d within %0d core cycles while the far end sent ACK(%0d)",
+                       watch_seq, 4 * REPLAY_TIMEOUT, watch_seq - 8'd1));
+      end else begin
+        waited = (watch_at - last_word_at) / core_period;
+        $display("timer_under_acks: packet %0d replayed %0.1f core cycles after its last word", watch_seq, waited);
+        if (waited < REPLAY_TIMEOUT || waited > REPLAY_TIMEOUT + 16)
+          fail($sformatf("timer_under_acks: packet %0d replayed %0.1f core cycles after its last word, while the far end sent ACK(%0d)",
+                         watch_seq, waited, watch_seq - 8'd1));
+      end
+      ack_storm = 0;
+      fe_deaf   = 0;
+      wait (fe_deliver_next == sent_count);
+      #100.0;
+      if (int'(replay_count) - replays != watch_copies - 1)
+        fail($sformatf("timer_under_acks: packet %0d went out %0d times, but replay_count rose by %0d",
+                       watch_seq, watch_copies, int'(replay_count) - replays));
+      resume_link();
+    end
+  endtask
+
+  // nak_in_packet: our core stops after the first word of a packet, the far end sends
+  // NAK(oldest - 1), and the core then finishes the packet. Every replay that goes out
+  // counts in replay_count.
+  task automatic nak_in_packet();
+    int replays;
+    settle_link();
+    replays      = replay_count;
+    watch_seq    = fe_expected;
+    watch_copies = 0;
+    src_hold_at  = 1;
+    src_stop     = 0;
+    wait (src_word == 1);
+    src_stop       = 1;
+    fe_forced_code = CODE_NAK;
+    fe_forced_seq  = fe_expected - 8'd1;
+    fe_forced_due  = 1;
+    #60.0;
+    src_hold_at = -1;
+    wait (src_word == 0);
+    #150.0;
+    if (watch_copies == 0 || int'(replay_count) - replays != watch_copies - 1)
+      fail($sformatf("nak_in_packet: packet %0d went out %0d times after NAK(%0d) with it in progress, but replay_count rose by %0d",
+                     watch_seq, watch_copies, watch_seq - 8'd1, int'(replay_count) - replays));
+    resume_link();
+  endtask
+
   task automatic restart_far_end();
     fe_hold = 1;
     wait (fe_head_index == fe_tail_index);
@@ -1019,7 +1182,12 @@ module linkctl_tb;
     src_stop = 0;
   endtask
 
+  bit finishing = 0;
+
+  // Processes of the same time step may fail after the first call, which must not print twice.
   function automatic void finish_run();
+    if (finishing) return;
+    finishing = 1;
     $display("FIGURE cycles %0d", core_cycles);
     $display("far end: %0d bad frames, %0d naks sent, %0d naks taken, %0d replays, %0d time-outs; replay_count %0d error_count %0d",
              fe_frames_bad, fe_naks_sent, fe_naks_taken, fe_replays, fe_timeouts, replay_count, error_count);
@@ -1106,6 +1274,11 @@ module linkctl_tb;
     #2.3  core_rst_n = 1'b1;
 
     if (test == "errors") begin
+      wait (link_up);
+      header_cut();
+      timer_under_acks(12);
+      nak_in_packet();
+
       // lost_acks_full_window: the far end loses our acks until it has replayed its
       // window twice, so only our ACKs of the duplicates let it go on.
       wait (fe_tail_index >= n_packets / 4);
