@@ -94,6 +94,8 @@ module linkctl_tb;
   string test = "workload";
   int    seed = 1;
   int    n_packets   = 300;   // each way
+  int    fe_packets  = 0;     // far-end packets in the run, n_packets unless the run sets it
+  int    fe_send_limit = 0;   // the far end sends no new packet with this index or above
   int    tx_corrupt  = 0;     // per mille of frames, our frames as the far end sees them
   int    tx_drop     = 0;
   int    rx_corrupt  = 0;     // per mille of frames, the far end's frames as we see them
@@ -188,6 +190,8 @@ module linkctl_tb;
 
   // FAR END: STATE
   bit          fe_up          = 1;
+  logic [7:0]  fe_up_tag;             // tag of the INIT_ACK that brought the far end up
+  bit          check_ack_range = 0;   // an ACK or NAK beyond the far end's newest packet fails
   bit          fe_peer_ready  = 0;    // the far end has answered our INIT_REQ since our last core reset
   bit          fe_answered    = 0;    // an INIT_REQ of our present incarnation has been answered
   int          fe_init_ack_epoch = 0;
@@ -430,7 +434,12 @@ module linkctl_tb;
     if (!fe_up) return;
     outstanding = fe_tail_index - fe_head_index;
     freed = seq - fe_head_seq + 8'd1;
-    if (freed > outstanding) return;
+    if (freed > outstanding) begin
+      if (check_ack_range)
+        fail($sformatf("%s(%0d) names a packet that the far end has not sent since its restart (oldest %0d, %0d outstanding)",
+                       nak ? "NAK" : "ACK", seq, fe_head_seq, outstanding));
+      return;
+    end
 `ifdef LINKCTL_DROP
     note_ack(freed);
 `endif
@@ -478,7 +487,10 @@ module linkctl_tb;
       CODE_INIT_ACK: begin
         if (!fe_req_sent || seq > fe_init_req_tag) fail($sformatf("INIT_ACK(%0d) that answers no INIT_REQ", seq));
         if (fe_quiet_req && seq == fe_quiet_tag) fail($sformatf("INIT_ACK(%0d) to an INIT_REQ sent into the quiet time", seq));
-        if (!fe_up && fe_init_req_tag == seq) fe_up = 1;
+        if (!fe_up && fe_init_req_tag == seq) begin
+          fe_up     = 1;
+          fe_up_tag = seq;
+        end
       end
       default: ;
     endcase
@@ -707,7 +719,7 @@ module linkctl_tb;
       tf_build(CODE_DATA, fe_head_seq + 8'(fe_echo_index - fe_head_index), fe_echo_index);
     end else if (fe_head_index > 0 && chance(fe_dups)) begin
       tf_build(CODE_DATA, fe_head_seq - 8'd1, fe_head_index - 1);
-    end else if (!fe_hold && fe_tail_index < n_packets && fe_tail_index - fe_head_index < WINDOW) begin
+    end else if (!fe_hold && fe_tail_index < fe_send_limit && fe_tail_index - fe_head_index < WINDOW) begin
       fe_replaying = 0;
       tf_build(CODE_DATA, fe_head_seq + 8'(fe_tail_index - fe_head_index), fe_tail_index);
       if (chance(fe_echo)) begin
@@ -1120,6 +1132,78 @@ module linkctl_tb;
     resume_link();
   endtask
 
+  // init_req_in_rx_reset: the block has stored five far-end packets (E = 5) when the far end
+  // restarts, and after its quiet time sends INIT_REQ(0). rx_rst_n falls at a sweep of times
+  // around that frame's arrival, from before its header is on the line to well after the
+  // block must have decoded it. The restart must be taken whole (INIT_ACK(0), then E = 0) or
+  // not at all (no INIT_ACK, and the far end's retry is answered). Either way the next five
+  // far-end packets are stored and delivered, and no ACK names a packet that the far end
+  // has not sent since it restarted.
+  localparam int      SWEEP_TRIALS = 50;
+  localparam realtime SWEEP_FROM   = -2.0;    // ns from the INIT_REQ header on the line
+  localparam realtime SWEEP_STEP   = 0.2;
+
+  task automatic rx_reset_at(input realtime at);
+    #(at - $realtime);
+    rx_rst_n = 1'b0;
+    #(shortest_reset() + 0.23);
+    rx_rst_n = 1'b1;
+  endtask
+
+  task automatic init_req_in_rx_reset();
+    int taken = 0;
+    int retried = 0;
+    wait (fe_tail_index == fe_send_limit && fe_head_index == fe_tail_index);
+    check_ack_range = 1;
+    for (int trial = 0; trial <= SWEEP_TRIALS; trial++) begin
+      realtime offset;
+      realtime request_at;
+
+      // far end restarts: core reset, quiet time, INIT_REQ(0)
+      fe_up = 0;
+      fe_restart_receive();
+      fe_deliver_next = fe_acked_next;
+      fe_restart_transmit();
+      wait (tf_position >= tf_length);
+      repeat (20) @(posedge rx_clk);
+      request_at = $realtime + 8.5 * rx_period;
+      offset     = SWEEP_FROM + (trial - 1) * SWEEP_STEP;
+      if (trial > 0) begin
+        fork
+          rx_reset_at(request_at + offset);
+        join_none
+      end
+      repeat (8) @(posedge rx_clk);
+      fe_init_req_tag = 8'd0;
+      fe_init_req_due = 1;
+      while (!fe_up) begin
+        for (int i = 0; i < 200 && !fe_up; i++) @(posedge rx_clk);
+        if (!fe_up) begin
+          fe_init_req_tag = fe_init_req_tag + 8'd1;
+          fe_init_req_due = 1;
+        end
+      end
+      if (trial > 0) begin
+        if (fe_up_tag == 8'd0) taken++;
+        else                   retried++;
+        if (trace) $display("init_req_in_rx_reset: rx_rst_n at %0.2f ns, up on INIT_ACK(%0d)", offset, fe_up_tag);
+      end
+      while (!rx_rst_n) @(posedge rx_clk);
+
+      // five far-end packets, stored and delivered: E = 5
+      fe_send_limit = fe_tail_index + 5;
+      wait (fe_tail_index == fe_send_limit && fe_head_index == fe_tail_index);
+      for (int i = 0; i < 400 && sink_next != fe_tail_index; i++) @(posedge core_clk);
+      if (sink_next != fe_tail_index)
+        fail($sformatf("init_req_in_rx_reset: far-end packets %0d to %0d acknowledged but not delivered (rx_rst_n at %0.2f ns)",
+                       sink_next, fe_tail_index - 1, offset));
+    end
+    check_ack_range = 0;
+    fe_send_limit   = fe_packets;
+    $display("init_req_in_rx_reset: restart taken at once in %0d trials, after a retry in %0d", taken, retried);
+    if (taken == 0 || retried == 0) fail("init_req_in_rx_reset: the sweep does not straddle the arrival of INIT_REQ");
+  endtask
+
   task automatic restart_far_end();
     fe_hold = 1;
     wait (fe_head_index == fe_tail_index);
@@ -1151,7 +1235,7 @@ module linkctl_tb;
 
   function automatic bit done();
     return sent_count == n_packets && fe_deliver_next == n_packets
-        && fe_tail_index == n_packets && fe_head_index == n_packets && sink_next == n_packets;
+        && fe_tail_index == fe_packets && fe_head_index == fe_packets && sink_next == fe_packets;
   endfunction
 
   // One-cycle valid pulses on the undivided clock in lowrate mode. A pulse that spans no
@@ -1247,6 +1331,8 @@ module linkctl_tb;
       out_stall   = 200;
       in_gap      = 100;
       line_gap    = 50;
+    end else if (test == "far_end_restart") begin
+      fe_packets = n_packets + 5 * (SWEEP_TRIALS + 1);
     end else if (test == "lowrate") begin
       mode_lowrate = 1'b1;
       fe_pace      = 2 * PKT_WORDS + 8;
@@ -1261,6 +1347,9 @@ module linkctl_tb;
       fe_pace   = 60;
 `endif
     end
+
+    if (fe_packets == 0) fe_packets = n_packets;
+    fe_send_limit = n_packets < fe_packets ? n_packets : fe_packets;
 
     // The resets fall once every clock has run a few cycles, so that each reset synchronizer
     // has left its random start and every flip-flop behind it sees the falling edge.
@@ -1404,6 +1493,7 @@ module linkctl_tb;
       join
       wait (fe_up);
       fe_hold = 0;
+      init_req_in_rx_reset();
     end
 
     while (!done()) @(posedge core_clk);
