@@ -56,8 +56,24 @@ module linkctl_tb;
     #0.13;
     forever #(tx_period / 2.0) tx_clk = ~tx_clk;
   end
+  // In the two_ends run a second linkctl, the peer, is the far end. Each line carries its
+  // clock with its words, so our rx_clk is the peer's tx_clk delayed by the line and
+  // inverted, and each word is sampled in the middle of its cycle. The peer's rx_clk is made
+  // from our tx_clk in the same way.
+  bit      two_ends = 0;
+  realtime line_delay_out = 43.7;   // ns, our tx line to the peer
+  realtime line_delay_in  = 67.1;   // ns, the peer's tx line to us
+  localparam realtime PEER_CORE_PHASE = 0.21;
+  localparam realtime PEER_TX_PHASE   = 0.47;
+
+  initial two_ends = $test$plusargs("test=two_ends");
+
   initial begin
     #0.29;
+    if (two_ends) begin
+      rx_clk = 1'b1;
+      #(PEER_TX_PHASE + line_delay_in - 0.29);
+    end
     forever #(rx_period / 2.0) rx_clk = ~rx_clk;
   end
 
@@ -89,6 +105,79 @@ module linkctl_tb;
 `else
   linkctl_top dut (.*);
 `endif
+
+  // PEER
+  logic          peer_core_clk = 1'b0;
+  logic          peer_tx_clk   = 1'b0;
+  logic          peer_rx_clk   = 1'b1;
+  logic          peer_core_rst_n = 1'b1;
+  logic          peer_tx_rst_n   = 1'b1;
+  logic          peer_rx_rst_n   = 1'b1;
+  logic          peer_core_clk_out;
+  logic          peer_in_valid = 1'b0;
+  logic          peer_in_ready;
+  logic [W-1:0]  peer_in_data = '0;
+  logic          peer_out_valid;
+  logic          peer_out_ready = 1'b1;
+  logic [W-1:0]  peer_out_data;
+  logic          peer_out_last;
+  logic          peer_link_up;
+  logic [15:0]   peer_replay_count;
+  logic [15:0]   peer_error_count;
+  logic          peer_tx_line_valid;
+  logic          peer_tx_line_ctrl;
+  logic [W-1:0]  peer_tx_line_data;
+  logic          peer_rx_line_valid = 1'b0;
+  logic          peer_rx_line_ctrl  = 1'b0;
+  logic [W-1:0]  peer_rx_line_data  = '0;
+
+`ifdef LINKCTL_SMALL
+  linkctl_small peer (
+`else
+  linkctl_top peer (
+`endif
+    .core_clk     (peer_core_clk),
+    .core_rst_n   (peer_core_rst_n),
+    .tx_clk       (peer_tx_clk),
+    .tx_rst_n     (peer_tx_rst_n),
+    .rx_clk       (peer_rx_clk),
+    .rx_rst_n     (peer_rx_rst_n),
+    .mode_lowrate (1'b0),
+    .core_clk_out (peer_core_clk_out),
+    .in_valid     (peer_in_valid),
+    .in_ready     (peer_in_ready),
+    .in_data      (peer_in_data),
+    .out_valid    (peer_out_valid),
+    .out_ready    (peer_out_ready),
+    .out_data     (peer_out_data),
+    .out_last     (peer_out_last),
+    .link_up      (peer_link_up),
+    .replay_count (peer_replay_count),
+    .error_count  (peer_error_count),
+    .tx_line_valid(peer_tx_line_valid),
+    .tx_line_ctrl (peer_tx_line_ctrl),
+    .tx_line_data (peer_tx_line_data),
+    .rx_line_valid(peer_rx_line_valid),
+    .rx_line_ctrl (peer_rx_line_ctrl),
+    .rx_line_data (peer_rx_line_data)
+  );
+
+  // The peer's clocks run in the two_ends run only.
+  initial begin
+    #PEER_CORE_PHASE;
+    if (two_ends) forever #(core_period / 2.0) peer_core_clk = ~peer_core_clk;
+  end
+  initial begin
+    #PEER_TX_PHASE;
+    if (two_ends) forever #(rx_period / 2.0) peer_tx_clk = ~peer_tx_clk;
+  end
+  initial begin
+    #0.13;
+    if (two_ends) begin
+      #(line_delay_out);
+      forever #(tx_period / 2.0) peer_rx_clk = ~peer_rx_clk;
+    end
+  end
 
   // TEST SETTINGS
   string test = "workload";
@@ -187,6 +276,23 @@ module linkctl_tb;
   bit    sink_resync     = 0;
   int    core_cycles     = 0;
   realtime disturbed_until = 0; // frames from us may be cut or bad until then
+
+  // PEER CORE
+  int      peer_sent        = 0;    // complete packets that the peer's core handed over
+  int      peer_src_word    = 0;
+  int      peer_hold_at     = -1;
+  int      peer_epoch       = 0;
+  int      peer_epoch_start [16];
+  int      peer_sink_next   = 0;    // index of our next packet that the peer's core must receive
+  int      peer_sink_word   = 0;
+  int      peer_sink_index  = 0;
+  bit      peer_sink_resync = 0;
+  int      our_init_reqs    = 0;    // INIT_REQ frames sent by each end, and when the latest left
+  int      peer_init_reqs   = 0;
+  int      our_acks         = 0;    // ACK frames sent by each end
+  int      peer_acks        = 0;
+  realtime our_init_req_at;
+  realtime peer_init_req_at;
 
   // FAR END: STATE
   bit          fe_up          = 1;
@@ -307,6 +413,35 @@ module linkctl_tb;
     end
   end
 
+  // STREAMS BETWEEN TWO ENDS
+  // The packet that a core of the two_ends run may receive next, found by its first word.
+  // It continues the stream, or starts a later incarnation of the sender, whose unacknowledged
+  // packets went with its core reset. After the receiver's own core reset it may be any packet
+  // still in the sender's replay window, since a packet delivered before the reset may come
+  // again. Anything else is a packet lost, repeated or out of order.
+  function automatic int next_in_stream(input int side, input logic [W-1:0] first_word, input int next, input bit resync);
+    int sent;
+    int epochs;
+    int start;
+    int found;
+    sent   = side == FROM_FAR ? peer_sent : sent_count;
+    epochs = side == FROM_FAR ? peer_epoch : epoch;
+    if (first_word === payload(side, next, 0)) return next;
+    for (int e = 1; e <= epochs; e++) begin
+      start = side == FROM_FAR ? peer_epoch_start[e] : epoch_start[e];
+      if (start > next && first_word === payload(side, start, 0)) return start;
+    end
+    found = -1;
+    for (int i = next > 2 * OUR_WINDOW ? next - 2 * OUR_WINDOW : 0; i < sent && found < 0; i++)
+      if (first_word === payload(side, i, 0)) found = i;
+    if (resync && found >= 0) return found;
+    if (found >= 0)
+      fail($sformatf("%0s received packet %0d after packet %0d", side == FROM_FAR ? "core" : "peer's core", found, next - 1));
+    else
+      fail($sformatf("%0s received a packet that was never sent, after packet %0d", side == FROM_FAR ? "core" : "peer's core", next - 1));
+    return found >= 0 ? found : next;
+  endfunction
+
   // CORE SIDE: SINK
   int sink_word = 0;
   int sink_index = 0;
@@ -316,9 +451,13 @@ module linkctl_tb;
   always @(posedge core_clk_out) begin
     if (started && out_valid && out_ready && core_rst_n) begin
       if (sink_word == 0) begin
-        sink_index = sink_resync ? fe_restart_index : sink_next;
+        if (two_ends) begin
+          sink_index = next_in_stream(FROM_FAR, out_data, sink_next, sink_resync);
+        end else begin
+          sink_index = sink_resync ? fe_restart_index : sink_next;
+          if (sink_index >= fe_tail_index) fail($sformatf("core received packet %0d, which the far end never sent", sink_index));
+        end
         sink_resync = 0;
-        if (sink_index >= fe_tail_index) fail($sformatf("core received packet %0d, which the far end never sent", sink_index));
       end
       if (out_data !== payload(FROM_FAR, sink_index, sink_word))
         fail($sformatf("core received packet %0d word %0d wrong", sink_index, sink_word));
@@ -436,7 +575,7 @@ module linkctl_tb;
     freed = seq - fe_head_seq + 8'd1;
     if (freed > outstanding) begin
       if (check_ack_range)
-        fail($sformatf("%s(%0d) names a packet that the far end has not sent since its restart (oldest %0d, %0d outstanding)",
+        fail($sformatf("%0s(%0d) names a packet that the far end has not sent since its restart (oldest %0d, %0d outstanding)",
                        nak ? "NAK" : "ACK", seq, fe_head_seq, outstanding));
       return;
     end
@@ -534,7 +673,7 @@ module linkctl_tb;
         watch_at = $realtime;
       end
     end
-    if (started && tx_line_valid) begin
+    if (started && tx_line_valid && !two_ends) begin
       logic [W-1:0] word;
       word = tx_line_data;
       if (tx_line_ctrl) begin
@@ -736,7 +875,9 @@ module linkctl_tb;
   endfunction
 
   always @(negedge rx_clk) begin
-    if (!started) begin
+    if (two_ends) begin
+      if (line_to_us.size() != 0) {rx_line_valid, rx_line_ctrl, rx_line_data} <= line_to_us.pop_front();
+    end else if (!started) begin
       rx_line_valid <= 1'b0;
     end else begin
       far_end_cycle();
@@ -800,8 +941,96 @@ module linkctl_tb;
 
   always @(posedge link_up) begin
     injecting = 1;
-    if (started && !fe_answered) fail("link up before the far end answered an INIT_REQ of this incarnation");
+    if (started && !fe_answered && !two_ends) fail("link up before the far end answered an INIT_REQ of this incarnation");
   end
+
+  // LINES BETWEEN TWO ENDS
+  // Each word is taken in the middle of its cycle and handed on at the matching edge of the
+  // delayed clock, one word a cycle, so that the far side sees every word of the line.
+  logic [W+1:0] line_to_peer [$];   // {valid, ctrl, data}
+  logic [W+1:0] line_to_us   [$];
+
+  always @(negedge tx_clk) begin
+    if (two_ends) begin
+      line_to_peer.push_back({tx_line_valid === 1'b1, tx_line_ctrl === 1'b1, tx_line_data});
+      if (tx_line_valid === 1'b1 && tx_line_ctrl === 1'b1 && tx_line_data[7:0] == CODE_INIT_REQ) begin
+        our_init_reqs++;
+        our_init_req_at = $realtime;
+      end
+      if (tx_line_valid === 1'b1 && tx_line_ctrl === 1'b1 && tx_line_data[7:0] == CODE_ACK) our_acks++;
+    end
+  end
+
+  always @(negedge peer_tx_clk) begin
+    if (two_ends) begin
+      line_to_us.push_back({peer_tx_line_valid === 1'b1, peer_tx_line_ctrl === 1'b1, peer_tx_line_data});
+      if (peer_tx_line_valid === 1'b1 && peer_tx_line_ctrl === 1'b1 && peer_tx_line_data[7:0] == CODE_INIT_REQ) begin
+        peer_init_reqs++;
+        peer_init_req_at = $realtime;
+      end
+      if (peer_tx_line_valid === 1'b1 && peer_tx_line_ctrl === 1'b1 && peer_tx_line_data[7:0] == CODE_ACK) peer_acks++;
+    end
+  end
+
+  always @(negedge peer_rx_clk) begin
+    if (two_ends && line_to_peer.size() != 0)
+      {peer_rx_line_valid, peer_rx_line_ctrl, peer_rx_line_data} <= line_to_peer.pop_front();
+  end
+
+  // PEER CORE: SOURCE AND SINK
+  always @(negedge peer_core_clk_out) begin
+    if (two_ends && started && peer_sent < n_packets && peer_src_word != peer_hold_at) begin
+      peer_in_valid <= 1'b1;
+      peer_in_data  <= payload(FROM_FAR, peer_sent, peer_src_word);
+    end else begin
+      peer_in_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge peer_core_clk_out) begin
+    if (two_ends && started && peer_core_rst_n) begin
+      if (peer_in_valid && peer_in_ready) begin
+        if (peer_src_word == PKT_WORDS - 1) begin
+          peer_src_word = 0;
+          peer_sent++;
+        end else begin
+          peer_src_word++;
+        end
+      end
+      if (peer_out_valid && peer_out_ready) begin
+        if (peer_sink_word == 0) begin
+          peer_sink_index  = next_in_stream(FROM_CORE, peer_out_data, peer_sink_next, peer_sink_resync);
+          peer_sink_resync = 0;
+        end
+        if (peer_out_data !== payload(FROM_CORE, peer_sink_index, peer_sink_word))
+          fail($sformatf("peer's core received packet %0d word %0d wrong", peer_sink_index, peer_sink_word));
+        if (peer_out_last !== (peer_sink_word == PKT_WORDS - 1))
+          fail($sformatf("peer's out_last wrong on packet %0d word %0d", peer_sink_index, peer_sink_word));
+        if (peer_sink_word == PKT_WORDS - 1) begin
+          peer_sink_word = 0;
+          peer_sink_next = peer_sink_index + 1;
+        end else begin
+          peer_sink_word++;
+        end
+      end
+    end
+  end
+
+  task automatic reset_peer();
+    realtime fell;
+    @(negedge peer_core_clk);
+    #0.07;
+    peer_core_rst_n = 1'b0;
+    fell = $realtime;
+    peer_epoch++;
+    peer_epoch_start[peer_epoch] = peer_sent;
+    peer_src_word    = 0;
+    peer_sink_word   = 0;
+    peer_sink_resync = 1;
+    while ($realtime - fell < shortest_reset()) @(posedge peer_core_clk);
+    #0.11;
+    peer_core_rst_n = 1'b1;
+  endtask
 
   // RESET RULES AT THE PORTS
   always @(posedge core_clk) begin
@@ -1204,6 +1433,61 @@ module linkctl_tb;
     if (taken == 0 || retried == 0) fail("init_req_in_rx_reset: the sweep does not straddle the arrival of INIT_REQ");
   endtask
 
+  // stalled_init_ack: one end's core stops inside a packet while the other end takes two
+  // core resets. The second reset follows once the first reset's INIT_REQ has reached the
+  // stalled end, while that end's INIT_ACK is held or on its way back, and the stall ends
+  // when the second INIT_REQ leaves, about 1.3 us after it began. The stalled core then stops
+  // again inside its next packet until the other end is up and its first ACK has arrived,
+  // so that an INIT_ACK held by that packet would renumber packets that the other end has
+  // already stored. Every packet that an end frees must be delivered at the other.
+  task automatic stalled_init_ack(input bit we_stall);
+    int      requests;
+    int      acks;
+    realtime stalled_at;
+    realtime reach;   // line delay from the resetting end to the stalled one
+    int      stall_word;
+    stall_word = PKT_WORDS > 2 ? 2 : 1;
+    reach      = we_stall ? line_delay_in : line_delay_out;
+    if (we_stall) begin
+      src_hold_at = stall_word;
+      wait (src_word == stall_word);
+    end else begin
+      peer_hold_at = stall_word;
+      wait (peer_src_word == stall_word);
+    end
+    stalled_at = $realtime;
+    #(1300.0 - 2.0 * QUIET_CYCLES * core_period - reach - 20.0);
+
+    for (int reset = 0; reset < 2; reset++) begin
+      requests = we_stall ? peer_init_reqs : our_init_reqs;
+      if (we_stall) reset_peer();
+      else          reset_core(5);
+      wait ((we_stall ? peer_init_reqs : our_init_reqs) > requests);
+      if (reset == 0) #(reach + 10.0);
+    end
+    $display("stalled_init_ack: %0s core stalled inside a packet for %0.1f ns", we_stall ? "our" : "the peer's", $realtime - stalled_at);
+
+    if (we_stall) begin
+      src_hold_at = -1;
+      wait (src_word == 0);
+      src_hold_at = stall_word;
+      wait (peer_link_up);
+      acks = peer_acks;
+      wait (peer_acks > acks);
+    end else begin
+      peer_hold_at = -1;
+      wait (peer_src_word == 0);
+      peer_hold_at = stall_word;
+      wait (link_up);
+      acks = our_acks;
+      wait (our_acks > acks);
+    end
+    #(reach + 20.0);
+    src_hold_at  = -1;
+    peer_hold_at = -1;
+    wait (link_up && peer_link_up);
+  endtask
+
   task automatic restart_far_end();
     fe_hold = 1;
     wait (fe_head_index == fe_tail_index);
@@ -1234,6 +1518,8 @@ module linkctl_tb;
   endtask
 
   function automatic bit done();
+    if (two_ends)
+      return sent_count == n_packets && peer_sent == n_packets && sink_next == n_packets && peer_sink_next == n_packets;
     return sent_count == n_packets && fe_deliver_next == n_packets
         && fe_tail_index == fe_packets && fe_head_index == fe_packets && sink_next == fe_packets;
   endfunction
@@ -1293,7 +1579,7 @@ module linkctl_tb;
 
   always @(posedge core_clk) begin
     int progress;
-    progress = sent_count + fe_deliver_next + fe_head_index + sink_next;
+    progress = sent_count + fe_deliver_next + fe_head_index + sink_next + peer_sent + peer_sink_next;
     if (progress != last_progress) begin
       last_progress = progress;
       progress_at   = $realtime;
@@ -1333,6 +1619,8 @@ module linkctl_tb;
       line_gap    = 50;
     end else if (test == "far_end_restart") begin
       fe_packets = n_packets + 5 * (SWEEP_TRIALS + 1);
+    end else if (test == "two_ends") begin
+      n_packets = 500;
     end else if (test == "lowrate") begin
       mode_lowrate = 1'b1;
       fe_pace      = 2 * PKT_WORDS + 8;
@@ -1357,10 +1645,19 @@ module linkctl_tb;
     core_rst_n = 1'b0;
     tx_rst_n   = 1'b0;
     rx_rst_n   = 1'b0;
+    peer_core_rst_n = 1'b0;
+    peer_tx_rst_n   = 1'b0;
+    peer_rx_rst_n   = 1'b0;
     #0.01 started = 1;
     #8.1  tx_rst_n   = 1'b1;
     #1.7  rx_rst_n   = 1'b1;
     #2.3  core_rst_n = 1'b1;
+    if (two_ends) begin
+      #0.9;
+      peer_tx_rst_n   = 1'b1;
+      peer_rx_rst_n   = 1'b1;
+      peer_core_rst_n = 1'b1;
+    end
 
     if (test == "errors") begin
       wait (link_up);
@@ -1494,11 +1791,19 @@ module linkctl_tb;
       wait (fe_up);
       fe_hold = 0;
       init_req_in_rx_reset();
+    end else if (test == "two_ends") begin
+      // stalled_init_ack, and its mirror
+      wait (link_up && peer_link_up);
+      wait_sent(n_packets / 5);
+      stalled_init_ack(0);
+      wait_sent(sent_count + 20);
+      stalled_init_ack(1);
     end
 
     while (!done()) @(posedge core_clk);
     wait_core(200);
     if (!link_up) fail("link down at the end");
+    if (two_ends && !peer_link_up) fail("the peer's link down at the end");
     if (test == "errors" && (replay_count == 0 || fe_replays == 0 || dut_next_tag < 2))
       fail("the error run caused no replay or no start-up retry");
     if (test == "errors" && error_count != 16'(fe_bad_data_sent))
