@@ -287,12 +287,8 @@ module linkctl_tb;
   int      peer_sink_word   = 0;
   int      peer_sink_index  = 0;
   bit      peer_sink_resync = 0;
-  int      our_init_reqs    = 0;    // INIT_REQ frames sent by each end, and when the latest left
+  int      our_init_reqs    = 0;    // INIT_REQ frames sent by each end
   int      peer_init_reqs   = 0;
-  int      our_acks         = 0;    // ACK frames sent by each end
-  int      peer_acks        = 0;
-  realtime our_init_req_at;
-  realtime peer_init_req_at;
 
   // FAR END: STATE
   bit          fe_up          = 1;
@@ -953,22 +949,14 @@ module linkctl_tb;
   always @(negedge tx_clk) begin
     if (two_ends) begin
       line_to_peer.push_back({tx_line_valid === 1'b1, tx_line_ctrl === 1'b1, tx_line_data});
-      if (tx_line_valid === 1'b1 && tx_line_ctrl === 1'b1 && tx_line_data[7:0] == CODE_INIT_REQ) begin
-        our_init_reqs++;
-        our_init_req_at = $realtime;
-      end
-      if (tx_line_valid === 1'b1 && tx_line_ctrl === 1'b1 && tx_line_data[7:0] == CODE_ACK) our_acks++;
+      if (tx_line_valid === 1'b1 && tx_line_ctrl === 1'b1 && tx_line_data[7:0] == CODE_INIT_REQ) our_init_reqs++;
     end
   end
 
   always @(negedge peer_tx_clk) begin
     if (two_ends) begin
       line_to_us.push_back({peer_tx_line_valid === 1'b1, peer_tx_line_ctrl === 1'b1, peer_tx_line_data});
-      if (peer_tx_line_valid === 1'b1 && peer_tx_line_ctrl === 1'b1 && peer_tx_line_data[7:0] == CODE_INIT_REQ) begin
-        peer_init_reqs++;
-        peer_init_req_at = $realtime;
-      end
-      if (peer_tx_line_valid === 1'b1 && peer_tx_line_ctrl === 1'b1 && peer_tx_line_data[7:0] == CODE_ACK) peer_acks++;
+      if (peer_tx_line_valid === 1'b1 && peer_tx_line_ctrl === 1'b1 && peer_tx_line_data[7:0] == CODE_INIT_REQ) peer_init_reqs++;
     end
   end
 
@@ -1116,15 +1104,17 @@ module linkctl_tb;
   endtask
 
   // A damaged data frame from the far end that starts in the given rx_clk cycle after a
-  // core reset ends. The write half of the rx FIFO leaves reset on the second rx_clk edge,
-  // so a frame that starts in the first cycle is dropped and one in the second is counted.
+  // core reset ends. The core reset reaches the write half of the rx FIFO through a
+  // synchronizer in rx_clk, which lets the half leave reset after the third or fourth rising
+  // edge, so a frame that starts in the first cycle is dropped and one in the fourth is
+  // counted.
   task automatic rx_frame_after_core_reset(input int cycle);
     repeat (cycle - 1) @(posedge rx_clk);
     tf_build(CODE_DATA, 8'd0, 0);
     tf_words[tf_length - 1][0] = ~tf_words[tf_length - 1][0];
     tf_damaged = 1;
     repeat (40) @(posedge core_clk_out);
-    if (error_count !== 16'(cycle > 1))
+    if (error_count !== 16'(cycle > 3))
       fail($sformatf("error_count %0d after a damaged frame that started in rx_clk cycle %0d after core reset",
                      error_count, cycle));
   endtask
@@ -1437,13 +1427,14 @@ module linkctl_tb;
   // core resets. The second reset follows once the first reset's INIT_REQ has reached the
   // stalled end, while that end's INIT_ACK is held or on its way back, and the stall ends
   // when the second INIT_REQ leaves, about 1.3 us after it began. The stalled core then stops
-  // again inside its next packet until the other end is up and its first ACK has arrived,
-  // so that an INIT_ACK held by that packet would renumber packets that the other end has
-  // already stored. Every packet that an end frees must be delivered at the other.
+  // again inside its next packet until a round trip and 150 ns after that, long enough for
+  // the other end to come up on a held INIT_ACK and acknowledge a packet, so that a second
+  // INIT_ACK held by this packet would renumber packets that the other end has already
+  // stored. Every packet that an end frees must be delivered at the other.
   task automatic stalled_init_ack(input bit we_stall);
     int      requests;
-    int      acks;
     realtime stalled_at;
+    realtime released_at;
     realtime reach;   // line delay from the resetting end to the stalled one
     int      stall_word;
     stall_word = PKT_WORDS > 2 ? 2 : 1;
@@ -1465,24 +1456,19 @@ module linkctl_tb;
       wait ((we_stall ? peer_init_reqs : our_init_reqs) > requests);
       if (reset == 0) #(reach + 10.0);
     end
-    $display("stalled_init_ack: %0s core stalled inside a packet for %0.1f ns", we_stall ? "our" : "the peer's", $realtime - stalled_at);
+    released_at = $realtime;
+    $display("stalled_init_ack: %0s core stalled inside a packet for %0.1f ns", we_stall ? "our" : "the peer's", released_at - stalled_at);
 
     if (we_stall) begin
       src_hold_at = -1;
       wait (src_word == 0);
       src_hold_at = stall_word;
-      wait (peer_link_up);
-      acks = peer_acks;
-      wait (peer_acks > acks);
     end else begin
       peer_hold_at = -1;
       wait (peer_src_word == 0);
       peer_hold_at = stall_word;
-      wait (link_up);
-      acks = our_acks;
-      wait (our_acks > acks);
     end
-    #(reach + 20.0);
+    #(released_at + line_delay_out + line_delay_in + 150.0 - $realtime);
     src_hold_at  = -1;
     peer_hold_at = -1;
     wait (link_up && peer_link_up);
@@ -1709,7 +1695,7 @@ module linkctl_tb;
       wait_sent(n_packets / 3);
       reset_core(9, 1);
       wait_sent(2 * n_packets / 3);
-      reset_core(14, 2);
+      reset_core(14, 4);
     end else if (test == "double_reset") begin
       // The far end answers the INIT_REQ of the first reset only after a second reset,
       // so that a stale INIT_ACK(0) meets a block that has just sent INIT_REQ(0) again
@@ -1742,7 +1728,7 @@ module linkctl_tb;
       wait_sent(2 * n_packets / 3);
       reset_rx(20);
     end else if (test == "backpressure") begin
-      wait_sent(n_packets / 4);
+      wait (fe_tail_index >= n_packets / 4);
       out_stall = 1000;
       wait_core(6000);
       out_stall = 0;
