@@ -292,6 +292,7 @@ module linkctl_tb;
 
   // FAR END: STATE
   bit          fe_up          = 1;
+  int          fe_restarts    = 0;
   logic [7:0]  fe_up_tag;             // tag of the INIT_ACK that brought the far end up
   bit          check_ack_range = 0;   // an ACK or NAK beyond the far end's newest packet fails
   bit          fe_peer_ready  = 0;    // the far end has answered our INIT_REQ since our last core reset
@@ -1290,6 +1291,9 @@ module linkctl_tb;
   // ACK(oldest - 1) every 2 to 5 rx_clk cycles. Each of those ACKs is valid and frees
   // nothing, so the replay must still come REPLAY_TIMEOUT core cycles after the packet.
   task automatic timer_under_acks(input int trials);
+    int      late = 0;
+    int      miscounted = 0;
+    realtime latest = 0;
     for (int trial = 0; trial < trials; trial++) begin
       int      replays;
       realtime waited;
@@ -1304,25 +1308,23 @@ module linkctl_tb;
       src_stop = 1;
       wait (src_word == 0);
       while (watch_copies < 2 && $realtime - last_word_at < 4 * REPLAY_TIMEOUT * core_period) @(posedge core_clk);
-      if (watch_copies < 2) begin
-        fail($sformatf("timer_under_acks: no replay of packet %0d within %0d core cycles while the far end sent ACK(%0d)",
-                       watch_seq, 4 * REPLAY_TIMEOUT, watch_seq - 8'd1));
-      end else begin
-        waited = (watch_at - last_word_at) / core_period;
-        $display("timer_under_acks: packet %0d replayed %0.1f core cycles after its last word", watch_seq, waited);
-        if (waited < REPLAY_TIMEOUT || waited > REPLAY_TIMEOUT + 16)
-          fail($sformatf("timer_under_acks: packet %0d replayed %0.1f core cycles after its last word, while the far end sent ACK(%0d)",
-                         watch_seq, waited, watch_seq - 8'd1));
-      end
+      waited = watch_copies < 2 ? 4 * REPLAY_TIMEOUT : (watch_at - last_word_at) / core_period;
+      if (watch_copies < 2) $display("timer_under_acks: packet %0d not replayed within %0d core cycles", watch_seq, 4 * REPLAY_TIMEOUT);
+      else                  $display("timer_under_acks: packet %0d replayed %0.1f core cycles after its last word", watch_seq, waited);
+      if (waited < REPLAY_TIMEOUT || waited > REPLAY_TIMEOUT + 16) late++;
+      if (waited > latest) latest = waited;
       ack_storm = 0;
       fe_deaf   = 0;
       wait (fe_deliver_next == sent_count);
       #100.0;
-      if (int'(replay_count) - replays != watch_copies - 1)
-        fail($sformatf("timer_under_acks: packet %0d went out %0d times, but replay_count rose by %0d",
-                       watch_seq, watch_copies, int'(replay_count) - replays));
+      if (int'(replay_count) - replays != watch_copies - 1) miscounted++;
       resume_link();
     end
+    if (late > 0)
+      fail($sformatf("timer_under_acks: %0d of %0d replays not within %0d to %0d core cycles of the packet while the far end sent ACK(oldest - 1), one after %0.1f",
+                     late, trials, REPLAY_TIMEOUT, REPLAY_TIMEOUT + 16, latest));
+    if (miscounted > 0)
+      fail($sformatf("timer_under_acks: replay_count missed or added replays in %0d of %0d trials", miscounted, trials));
   endtask
 
   // nak_in_packet: our core stops after the first word of a packet, the far end sends
@@ -1379,6 +1381,7 @@ module linkctl_tb;
       realtime request_at;
 
       // far end restarts: core reset, quiet time, INIT_REQ(0)
+      fe_restarts++;
       fe_up = 0;
       fe_restart_receive();
       fe_deliver_next = fe_acked_next;
@@ -1486,11 +1489,14 @@ module linkctl_tb;
     fe_restart_transmit();
     fe_init_req_due = 1;
     if (disturbed_until < $realtime + 200.0) disturbed_until = $realtime + 200.0;
+    fe_restarts++;
+    // The retries end with this restart, even if the far end goes down again meanwhile.
     fork
       begin
-        while (!fe_up) begin
+        automatic int restart = fe_restarts;
+        while (!fe_up && fe_restarts == restart) begin
           repeat (900) @(posedge rx_clk);
-          if (!fe_up) begin
+          if (!fe_up && fe_restarts == restart) begin
             fe_init_req_tag = fe_init_req_tag + 8'd1;
             fe_init_req_due = 1;
           end
@@ -1646,7 +1652,10 @@ module linkctl_tb;
     end
 
     if (test == "errors") begin
+      // The directed cases turn injection off, so they start only after the link_up edge
+      // has turned it on.
       wait (link_up);
+      @(posedge core_clk);
       header_cut();
       timer_under_acks(12);
       nak_in_packet();
