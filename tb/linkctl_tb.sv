@@ -289,6 +289,10 @@ module linkctl_tb;
   bit      peer_sink_resync = 0;
   int      our_init_reqs    = 0;    // INIT_REQ frames sent by each end
   int      peer_init_reqs   = 0;
+  realtime our_request_at  [256];   // the latest INIT_REQ of each tag at each end's rx pins
+  realtime peer_request_at [256];
+  realtime our_turnaround   = 0;    // the longest INIT_ACK turnaround of each end
+  realtime peer_turnaround  = 0;
 
   // FAR END: STATE
   bit          fe_up          = 1;
@@ -873,7 +877,12 @@ module linkctl_tb;
 
   always @(negedge rx_clk) begin
     if (two_ends) begin
-      if (line_to_us.size() != 0) {rx_line_valid, rx_line_ctrl, rx_line_data} <= line_to_us.pop_front();
+      if (line_to_us.size() != 0) begin
+        logic [W+1:0] word;
+        word = line_to_us.pop_front();
+        {rx_line_valid, rx_line_ctrl, rx_line_data} <= word;
+        if (is_header(word, CODE_INIT_REQ)) our_request_at[word[15:8]] = $realtime;
+      end
     end else if (!started) begin
       rx_line_valid <= 1'b0;
     end else begin
@@ -947,23 +956,52 @@ module linkctl_tb;
   logic [W+1:0] line_to_peer [$];   // {valid, ctrl, data}
   logic [W+1:0] line_to_us   [$];
 
+  // An INIT_ACK must leave its end soon enough after the INIT_REQ that it answers reached it
+  // to arrive within the quiet time of a core reset that follows that request at once, so
+  // the turnaround may take no more than the quiet time less the round trip on the lines.
+  function automatic void check_turnaround(input bit at_peer, input logic [7:0] tag);
+    realtime turnaround;
+    realtime bound;
+    turnaround = $realtime - (at_peer ? peer_request_at[tag] : our_request_at[tag]);
+    bound      = QUIET_CYCLES * core_period - line_delay_out - line_delay_in - 20.0;
+    if (turnaround > bound)
+      fail($sformatf("%0s INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers arrived, beyond the %0.1f ns that the quiet time leaves",
+                     at_peer ? "the peer's" : "our", tag, turnaround, bound));
+    if (at_peer && turnaround > peer_turnaround) peer_turnaround = turnaround;
+    if (!at_peer && turnaround > our_turnaround) our_turnaround = turnaround;
+  endfunction
+
+  function automatic bit is_header(input logic [W+1:0] word, input logic [7:0] code);
+    return word[W+1] && word[W] && word[7:0] == code;
+  endfunction
+
   always @(negedge tx_clk) begin
+    logic [W+1:0] word;
     if (two_ends) begin
-      line_to_peer.push_back({tx_line_valid === 1'b1, tx_line_ctrl === 1'b1, tx_line_data});
-      if (tx_line_valid === 1'b1 && tx_line_ctrl === 1'b1 && tx_line_data[7:0] == CODE_INIT_REQ) our_init_reqs++;
+      word = {tx_line_valid === 1'b1, tx_line_ctrl === 1'b1, tx_line_data};
+      line_to_peer.push_back(word);
+      if (is_header(word, CODE_INIT_REQ)) our_init_reqs++;
+      if (is_header(word, CODE_INIT_ACK)) check_turnaround(0, word[15:8]);
     end
   end
 
   always @(negedge peer_tx_clk) begin
+    logic [W+1:0] word;
     if (two_ends) begin
-      line_to_us.push_back({peer_tx_line_valid === 1'b1, peer_tx_line_ctrl === 1'b1, peer_tx_line_data});
-      if (peer_tx_line_valid === 1'b1 && peer_tx_line_ctrl === 1'b1 && peer_tx_line_data[7:0] == CODE_INIT_REQ) peer_init_reqs++;
+      word = {peer_tx_line_valid === 1'b1, peer_tx_line_ctrl === 1'b1, peer_tx_line_data};
+      line_to_us.push_back(word);
+      if (is_header(word, CODE_INIT_REQ)) peer_init_reqs++;
+      if (is_header(word, CODE_INIT_ACK)) check_turnaround(1, word[15:8]);
     end
   end
 
   always @(negedge peer_rx_clk) begin
-    if (two_ends && line_to_peer.size() != 0)
-      {peer_rx_line_valid, peer_rx_line_ctrl, peer_rx_line_data} <= line_to_peer.pop_front();
+    logic [W+1:0] word;
+    if (two_ends && line_to_peer.size() != 0) begin
+      word = line_to_peer.pop_front();
+      {peer_rx_line_valid, peer_rx_line_ctrl, peer_rx_line_data} <= word;
+      if (is_header(word, CODE_INIT_REQ)) peer_request_at[word[15:8]] = $realtime;
+    end
   end
 
   // PEER CORE: SOURCE AND SINK
@@ -1799,6 +1837,8 @@ module linkctl_tb;
     wait_core(200);
     if (!link_up) fail("link down at the end");
     if (two_ends && !peer_link_up) fail("the peer's link down at the end");
+    if (two_ends)
+      $display("two_ends: INIT_ACK turnaround up to %0.1f ns at our end and %0.1f ns at the peer", our_turnaround, peer_turnaround);
     if (test == "errors" && (replay_count == 0 || fe_replays == 0 || dut_next_tag < 2))
       fail("the error run caused no replay or no start-up retry");
     if (test == "errors" && error_count != 16'(fe_bad_data_sent))
