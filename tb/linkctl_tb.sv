@@ -649,11 +649,9 @@ module linkctl_tb;
   logic [W-1:0] tx_line_last = '0;
   bit           tx_line_held = 0;
 
-  // DATA headers that we send, whatever the far end makes of them
-  int           data_headers = 0;
-  logic [7:0]   data_header_seq;
-  realtime      data_header_at;
-  logic [7:0]   watch_seq;             // copies of one packet, and when the latest went out
+  // Copies of one of our packets on the line, whatever the far end makes of them, and when
+  // the latest went out
+  logic [7:0]   watch_seq;
   int           watch_copies = 0;
   realtime      watch_at;
 
@@ -665,14 +663,9 @@ module linkctl_tb;
     if (trace && tx_line_valid) $display("%0t TX %b %h", $realtime, tx_line_ctrl, tx_line_data);
     if (trace && rx_line_valid) $display("%0t RX %b %h", $realtime, rx_line_ctrl, rx_line_data);
     if (started && !tx_rst_n && tx_line_valid) fail("tx line active in tx reset");
-    if (started && tx_line_valid && tx_line_ctrl && tx_line_data[7:0] == CODE_DATA) begin
-      data_headers++;
-      data_header_seq = tx_line_data[15:8];
-      data_header_at  = $realtime;
-      if (tx_line_data[15:8] == watch_seq) begin
-        watch_copies++;
-        watch_at = $realtime;
-      end
+    if (started && tx_line_valid && tx_line_ctrl && tx_line_data[7:0] == CODE_DATA && tx_line_data[15:8] == watch_seq) begin
+      watch_copies++;
+      watch_at = $realtime;
     end
     if (started && tx_line_valid && !two_ends) begin
       logic [W-1:0] word;
