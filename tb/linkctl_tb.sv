@@ -1215,6 +1215,8 @@ module linkctl_tb;
     if (in_ready) fail("in_ready high in the first cycle after tx reset");
     @(posedge core_clk_out);
     if (in_ready) fail("in_ready high in the second cycle after tx reset");
+    @(posedge core_clk_out);
+    if (in_ready) fail("in_ready high in the third cycle after tx reset");
   endtask
 
   task automatic reset_rx(input int cycles);
