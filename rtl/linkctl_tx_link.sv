@@ -64,6 +64,7 @@ module linkctl_tx_link #(
   logic                  stage_valid;
   logic                  stage_last;
   logic [DATA_WIDTH-1:0] stage_data;
+  logic                  frame_cut;      // the packet in progress lost its frame to an INIT_ACK
 
   // ACK AND NAK DECODE
   logic [7:0]            outstanding;
@@ -71,6 +72,7 @@ module linkctl_tx_link #(
   logic                  ack_in_range;
   logic                  frees;
   logic                  timer_expired;
+  logic                  nak_replay;
   logic                  replay_trigger;
 
   assign outstanding    = tail - head;
@@ -78,7 +80,11 @@ module linkctl_tx_link #(
   assign ack_in_range   = link_up && rx_ack_valid && freed <= outstanding;
   assign frees          = ack_in_range && freed != '0;
   assign timer_expired  = outstanding != '0 && timer == TIMER_BITS'(REPLAY_TIMEOUT - 1);
-  assign replay_trigger = ack_in_range ? rx_ack_nak : timer_expired;
+  assign nak_replay     = ack_in_range && rx_ack_nak;
+
+  // An expiry is met either by an ack that frees something or by a replay, so the timer never
+  // wraps into a new period while entries are outstanding.
+  assign replay_trigger = nak_replay || timer_expired && !frees;
 
   // FRAME CHOICE
   // A new packet starts only when nothing of higher priority waits, so that in_ready
@@ -89,13 +95,21 @@ module linkctl_tx_link #(
   logic                  idle;
   logic                  start_ready;
   logic                  choose_init_ack, choose_init_req, choose_ack, choose_replay, choose_new;
+  logic                  stage_push;
+  logic                  init_ack_slot;
 
   assign ctrl_room   = fifo_space != '0;
   assign frame_room  = fifo_space >= SPACE_BITS'(PKT_WORDS + 1);
   assign replay_done = replay_seq == tail;
   assign idle        = state == IDLE && !stage_valid;
+  assign stage_push  = stage_valid && !frame_cut;
 
-  assign choose_init_ack = idle && init_ack_due && ctrl_room;
+  // An owed INIT_ACK does not wait for the core to finish a packet. It cuts the packet's
+  // frame in the first cycle in which no word of that frame must enter the FIFO, and the
+  // rest of the packet goes only to its replay slot, to be sent by the replay that the
+  // INIT_ACK starts. A replayed frame never stalls, so it is finished first.
+  assign init_ack_slot   = state != REPLAY && !stage_push;
+  assign choose_init_ack = init_ack_slot && init_ack_due && ctrl_room;
   assign choose_init_req = idle && !init_ack_due && init_req_due && ctrl_room;
   assign choose_ack      = idle && !init_ack_due && !init_req_due && link_up && (ack_due || nak_due) && ctrl_room;
   assign choose_replay   = idle && !init_ack_due && !init_req_due && link_up && !ack_due && !nak_due
@@ -133,12 +147,16 @@ module linkctl_tx_link #(
       read_last     <= 1'b0;
       stage_valid   <= 1'b0;
       stage_last    <= 1'b0;
+      frame_cut     <= 1'b0;
       timer         <= '0;
     end else begin
       read_pending <= state == REPLAY && !read_last;
       read_last    <= state == REPLAY && last_word && !read_last;
       stage_valid  <= accept;
       stage_last   <= accept && last_word;
+
+      if (choose_init_ack && state == NEW) frame_cut <= 1'b1;
+      else if (idle)                       frame_cut <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -167,11 +185,12 @@ module linkctl_tx_link #(
       endcase
 
       // Sequence numbers restart at 0 with each INIT_ACK that we send. The unacknowledged
-      // packets keep their slots and are renumbered from 0, then replayed.
+      // packets keep their slots and are renumbered from 0, then replayed, and so is a packet
+      // in progress once it is complete.
       if (choose_init_ack) begin
         slot_base     <= slot_base + SLOT_BITS'(head);
         head          <= '0;
-        tail          <= outstanding;
+        tail          <= outstanding + 8'(accept && last_word);
         replay_active <= 1'b1;
         replay_seq    <= '0;
         timer         <= '0;
@@ -184,7 +203,7 @@ module linkctl_tx_link #(
 
         if (replay_trigger) begin
           replay_active <= 1'b1;
-          replay_seq    <= ack_in_range ? rx_ack_seq + 8'd1 : head;
+          replay_seq    <= nak_replay ? rx_ack_seq + 8'd1 : head;
         end else if (frees && replay_active && replay_seq - head < freed) begin
           replay_seq <= rx_ack_seq + 8'd1;
         end else if (idle && replay_active && replay_done) begin
@@ -198,7 +217,10 @@ module linkctl_tx_link #(
     if (accept) stage_data <= in_data;
   end
 
-  assign replay_started = !choose_init_ack && replay_trigger && (ack_in_range ? rx_ack_seq + 8'd1 != tail : 1'b1);
+  // A replay is counted when it will send a frame: an entry is left after the free, or the
+  // packet that the core is writing, whose number the replay reaches once it is complete.
+  assign replay_started = !choose_init_ack && replay_trigger
+                          && (!nak_replay || rx_ack_seq + 8'd1 != tail || state == NEW || choose_new);
 
   // REPLAY BUFFER
   logic [SLOT_BITS-1:0] slot;
@@ -231,7 +253,7 @@ module linkctl_tx_link #(
   always_comb begin
     fifo_push = 1'b1;
     fifo_data = {1'b1, 1'b1, DATA_WIDTH'({header_seq, header_code})};
-    if (stage_valid) begin
+    if (stage_push) begin
       fifo_data = {1'b0, stage_last, stage_data};
     end else if (read_pending) begin
       fifo_data = {1'b0, read_last, ram_read_data};
