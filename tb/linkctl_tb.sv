@@ -5,11 +5,13 @@ module linkctl_tb;
 `ifdef LINKCTL_SMALL
   localparam int  W           = 32;
   localparam int  PKT_WORDS   = 2;
+  localparam int  TX_FIFO_DEPTH = 4;
   localparam real CORE_NS     = 0.65;   // the clock periods of the design description
   localparam real LINE_NS     = 0.55;
 `else
   localparam int  W           = 128;
   localparam int  PKT_WORDS   = 8;
+  localparam int  TX_FIFO_DEPTH = 16;
   localparam real CORE_NS     = 0.80;
   localparam real LINE_NS     = 0.72;
 `endif
@@ -949,16 +951,22 @@ module linkctl_tb;
   logic [W+1:0] line_to_peer [$];   // {valid, ctrl, data}
   logic [W+1:0] line_to_us   [$];
 
-  // An INIT_ACK must leave its end soon enough after the INIT_REQ that it answers reached it
-  // to arrive within the quiet time of a core reset that follows that request at once, so
-  // the turnaround may take no more than the quiet time less the round trip on the lines.
+  // INIT_ACK turnaround: from the rx_clk edge that samples INIT_REQ's last word to the
+  // tx_clk edge that puts the INIT_ACK header on the line, at most 1 rx_clk, PKT_WORDS + 14
+  // core and 2 x TX_FIFO_DEPTH + 5 tx_clk cycles whatever the core does. The request is
+  // noted when its header reaches the rx pins, one and a half rx_clk cycles before that
+  // edge, and the INIT_ACK when its header is taken, half a tx_clk cycle after its edge.
   function automatic void check_turnaround(input bit at_peer, input logic [7:0] tag);
     realtime turnaround;
     realtime bound;
-    turnaround = $realtime - (at_peer ? peer_request_at[tag] : our_request_at[tag]);
-    bound      = QUIET_CYCLES * core_period - line_delay_out - line_delay_in - 20.0;
+    realtime rx_cycle;
+    realtime tx_cycle;
+    rx_cycle   = at_peer ? tx_period : rx_period;
+    tx_cycle   = at_peer ? rx_period : tx_period;
+    turnaround = $realtime - (at_peer ? peer_request_at[tag] : our_request_at[tag]) - 1.5 * rx_cycle - 0.5 * tx_cycle;
+    bound      = rx_cycle + (PKT_WORDS + 14) * core_period + (2 * TX_FIFO_DEPTH + 5) * tx_cycle;
     if (turnaround > bound)
-      fail($sformatf("%0s INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers arrived, beyond the %0.1f ns that the quiet time leaves",
+      fail($sformatf("%0s INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers, beyond the bound of %0.1f ns",
                      at_peer ? "the peer's" : "our", tag, turnaround, bound));
     if (at_peer && turnaround > peer_turnaround) peer_turnaround = turnaround;
     if (!at_peer && turnaround > our_turnaround) our_turnaround = turnaround;
