@@ -58,24 +58,8 @@ module linkctl_tb;
     #0.13;
     forever #(tx_period / 2.0) tx_clk = ~tx_clk;
   end
-  // In the two_ends run a second linkctl, the peer, is the far end. Each line carries its
-  // clock with its words, so our rx_clk is the peer's tx_clk delayed by the line and
-  // inverted, and each word is sampled in the middle of its cycle. The peer's rx_clk is made
-  // from our tx_clk in the same way.
-  bit      two_ends = 0;
-  realtime line_delay_out = 43.7;   // ns, our tx line to the peer
-  realtime line_delay_in  = 67.1;   // ns, the peer's tx line to us
-  localparam realtime PEER_CORE_PHASE = 0.21;
-  localparam realtime PEER_TX_PHASE   = 0.47;
-
-  initial two_ends = $test$plusargs("test=two_ends");
-
   initial begin
     #0.29;
-    if (two_ends) begin
-      rx_clk = 1'b1;
-      #(PEER_TX_PHASE + line_delay_in - 0.29);
-    end
     forever #(rx_period / 2.0) rx_clk = ~rx_clk;
   end
 
@@ -107,79 +91,6 @@ module linkctl_tb;
 `else
   linkctl_top dut (.*);
 `endif
-
-  // PEER
-  logic          peer_core_clk = 1'b0;
-  logic          peer_tx_clk   = 1'b0;
-  logic          peer_rx_clk   = 1'b1;
-  logic          peer_core_rst_n = 1'b1;
-  logic          peer_tx_rst_n   = 1'b1;
-  logic          peer_rx_rst_n   = 1'b1;
-  logic          peer_core_clk_out;
-  logic          peer_in_valid = 1'b0;
-  logic          peer_in_ready;
-  logic [W-1:0]  peer_in_data = '0;
-  logic          peer_out_valid;
-  logic          peer_out_ready = 1'b1;
-  logic [W-1:0]  peer_out_data;
-  logic          peer_out_last;
-  logic          peer_link_up;
-  logic [15:0]   peer_replay_count;
-  logic [15:0]   peer_error_count;
-  logic          peer_tx_line_valid;
-  logic          peer_tx_line_ctrl;
-  logic [W-1:0]  peer_tx_line_data;
-  logic          peer_rx_line_valid = 1'b0;
-  logic          peer_rx_line_ctrl  = 1'b0;
-  logic [W-1:0]  peer_rx_line_data  = '0;
-
-`ifdef LINKCTL_SMALL
-  linkctl_small peer (
-`else
-  linkctl_top peer (
-`endif
-    .core_clk     (peer_core_clk),
-    .core_rst_n   (peer_core_rst_n),
-    .tx_clk       (peer_tx_clk),
-    .tx_rst_n     (peer_tx_rst_n),
-    .rx_clk       (peer_rx_clk),
-    .rx_rst_n     (peer_rx_rst_n),
-    .mode_lowrate (1'b0),
-    .core_clk_out (peer_core_clk_out),
-    .in_valid     (peer_in_valid),
-    .in_ready     (peer_in_ready),
-    .in_data      (peer_in_data),
-    .out_valid    (peer_out_valid),
-    .out_ready    (peer_out_ready),
-    .out_data     (peer_out_data),
-    .out_last     (peer_out_last),
-    .link_up      (peer_link_up),
-    .replay_count (peer_replay_count),
-    .error_count  (peer_error_count),
-    .tx_line_valid(peer_tx_line_valid),
-    .tx_line_ctrl (peer_tx_line_ctrl),
-    .tx_line_data (peer_tx_line_data),
-    .rx_line_valid(peer_rx_line_valid),
-    .rx_line_ctrl (peer_rx_line_ctrl),
-    .rx_line_data (peer_rx_line_data)
-  );
-
-  // The peer's clocks run in the two_ends run only.
-  initial begin
-    #PEER_CORE_PHASE;
-    if (two_ends) forever #(core_period / 2.0) peer_core_clk = ~peer_core_clk;
-  end
-  initial begin
-    #PEER_TX_PHASE;
-    if (two_ends) forever #(rx_period / 2.0) peer_tx_clk = ~peer_tx_clk;
-  end
-  initial begin
-    #0.13;
-    if (two_ends) begin
-      #(line_delay_out);
-      forever #(tx_period / 2.0) peer_rx_clk = ~peer_rx_clk;
-    end
-  end
 
   // TEST SETTINGS
   string test = "workload";
@@ -279,26 +190,12 @@ module linkctl_tb;
   int    core_cycles     = 0;
   realtime disturbed_until = 0; // frames from us may be cut or bad until then
 
-  // PEER CORE
-  int      peer_sent        = 0;    // complete packets that the peer's core handed over
-  int      peer_src_word    = 0;
-  int      peer_hold_at     = -1;
-  int      peer_epoch       = 0;
-  int      peer_epoch_start [16];
-  int      peer_sink_next   = 0;    // index of our next packet that the peer's core must receive
-  int      peer_sink_word   = 0;
-  int      peer_sink_index  = 0;
-  bit      peer_sink_resync = 0;
-  int      our_init_reqs    = 0;    // INIT_REQ frames sent by each end
-  int      peer_init_reqs   = 0;
-  realtime our_request_at  [256];   // the latest INIT_REQ of each tag at each end's rx pins
-  realtime peer_request_at [256];
-  realtime our_turnaround   = 0;    // the longest INIT_ACK turnaround of each end
-  realtime peer_turnaround  = 0;
-
   // FAR END: STATE
   bit          fe_up          = 1;
+  bit          fe_quiet       = 0;    // the far end's quiet time after its own core reset
   int          fe_restarts    = 0;
+  realtime     fe_request_done_at [256];   // the last word of the far end's latest INIT_REQ of each tag went out
+  realtime     turnaround_max = 0;
   logic [7:0]  fe_up_tag;             // tag of the INIT_ACK that brought the far end up
   bit          check_ack_range = 0;   // an ACK or NAK beyond the far end's newest packet fails
   bit          fe_peer_ready  = 0;    // the far end has answered our INIT_REQ since our last core reset
@@ -416,35 +313,6 @@ module linkctl_tb;
     end
   end
 
-  // STREAMS BETWEEN TWO ENDS
-  // The packet that a core of the two_ends run may receive next, found by its first word.
-  // It continues the stream, or starts a later incarnation of the sender, whose unacknowledged
-  // packets went with its core reset. After the receiver's own core reset it may be any packet
-  // still in the sender's replay window, since a packet delivered before the reset may come
-  // again. Anything else is a packet lost, repeated or out of order.
-  function automatic int next_in_stream(input int side, input logic [W-1:0] first_word, input int next, input bit resync);
-    int sent;
-    int epochs;
-    int start;
-    int found;
-    sent   = side == FROM_FAR ? peer_sent : sent_count;
-    epochs = side == FROM_FAR ? peer_epoch : epoch;
-    if (first_word === payload(side, next, 0)) return next;
-    for (int e = 1; e <= epochs; e++) begin
-      start = side == FROM_FAR ? peer_epoch_start[e] : epoch_start[e];
-      if (start > next && first_word === payload(side, start, 0)) return start;
-    end
-    found = -1;
-    for (int i = next > 2 * OUR_WINDOW ? next - 2 * OUR_WINDOW : 0; i < sent && found < 0; i++)
-      if (first_word === payload(side, i, 0)) found = i;
-    if (resync && found >= 0) return found;
-    if (found >= 0)
-      fail($sformatf("%0s received packet %0d after packet %0d", side == FROM_FAR ? "core" : "peer's core", found, next - 1));
-    else
-      fail($sformatf("%0s received a packet that was never sent, after packet %0d", side == FROM_FAR ? "core" : "peer's core", next - 1));
-    return found >= 0 ? found : next;
-  endfunction
-
   // CORE SIDE: SINK
   int sink_word = 0;
   int sink_index = 0;
@@ -454,13 +322,9 @@ module linkctl_tb;
   always @(posedge core_clk_out) begin
     if (started && out_valid && out_ready && core_rst_n) begin
       if (sink_word == 0) begin
-        if (two_ends) begin
-          sink_index = next_in_stream(FROM_FAR, out_data, sink_next, sink_resync);
-        end else begin
-          sink_index = sink_resync ? fe_restart_index : sink_next;
-          if (sink_index >= fe_tail_index) fail($sformatf("core received packet %0d, which the far end never sent", sink_index));
-        end
+        sink_index = sink_resync ? fe_restart_index : sink_next;
         sink_resync = 0;
+        if (sink_index >= fe_tail_index) fail($sformatf("core received packet %0d, which the far end never sent", sink_index));
       end
       if (out_data !== payload(FROM_FAR, sink_index, sink_word))
         fail($sformatf("core received packet %0d word %0d wrong", sink_index, sink_word));
@@ -601,6 +465,7 @@ module linkctl_tb;
   endfunction
 
   function automatic void fe_take_frame(input logic [7:0] code, input logic [7:0] seq);
+    if (fe_quiet) return;
     if (code == CODE_NAK) begin
       fe_nak_seen_seq = seq;
       fe_nak_seen_at  = $realtime;
@@ -648,6 +513,23 @@ module linkctl_tb;
     end
   endfunction
 
+  // INIT_ACK TURNAROUND
+  // From the rx_clk edge that samples INIT_REQ's last word to the tx_clk edge that puts the
+  // INIT_ACK header on the line, at most 1 rx_clk, PKT_WORDS + 14 core and
+  // 2 x TX_FIFO_DEPTH + 5 tx_clk cycles whatever the core does. The far end drives that word
+  // half an rx_clk cycle before the edge, and the header is seen here one tx_clk cycle after
+  // its edge. An INIT_ACK answers the latest INIT_REQ with its tag.
+  function automatic void check_turnaround(input logic [7:0] tag);
+    realtime turnaround;
+    realtime bound;
+    if (fe_request_done_at[tag] == 0.0) return;
+    turnaround = $realtime - tx_period - (fe_request_done_at[tag] + rx_period / 2.0);
+    bound      = rx_period + (PKT_WORDS + 14) * core_period * (mode_lowrate ? 2.0 : 1.0) + (2 * TX_FIFO_DEPTH + 5) * tx_period;
+    if (turnaround > bound)
+      fail($sformatf("INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers, beyond the bound of %0.1f ns", tag, turnaround, bound));
+    if (turnaround > turnaround_max) turnaround_max = turnaround;
+  endfunction
+
   logic [W-1:0] tx_line_last = '0;
   bit           tx_line_held = 0;
 
@@ -669,11 +551,16 @@ module linkctl_tb;
       watch_copies++;
       watch_at = $realtime;
     end
-    if (started && tx_line_valid && !two_ends) begin
+    if (started && tx_line_valid) begin
       logic [W-1:0] word;
       word = tx_line_data;
       if (tx_line_ctrl) begin
-        if (rf_in_frame && !rf_drop) rf_bad("cut");
+        // An INIT_ACK cuts a data frame of ours that is in progress.
+        if (rf_in_frame && !rf_drop) begin
+          if (word[7:0] == CODE_INIT_ACK) rf_damaged = 1;
+          rf_bad("cut");
+        end
+        if (word[7:0] == CODE_INIT_ACK) check_turnaround(word[15:8]);
         rf_in_frame = 1;
         rf_position = 0;
         rf_drop     = fe_deaf || injecting && !nak_wait && chance(tx_drop);
@@ -871,14 +758,7 @@ module linkctl_tb;
   endfunction
 
   always @(negedge rx_clk) begin
-    if (two_ends) begin
-      if (line_to_us.size() != 0) begin
-        logic [W+1:0] word;
-        word = line_to_us.pop_front();
-        {rx_line_valid, rx_line_ctrl, rx_line_data} <= word;
-        if (is_header(word, CODE_INIT_REQ)) our_request_at[word[15:8]] = $realtime;
-      end
-    end else if (!started) begin
+    if (!started) begin
       rx_line_valid <= 1'b0;
     end else begin
       far_end_cycle();
@@ -910,6 +790,8 @@ module linkctl_tb;
       {rx_line_ctrl, rx_line_data} <= tf_words[tf_position];
       rx_line_valid <= !tf_drop;
       tf_position++;
+      if (tf_position == tf_length && tf_words[0][7:0] == CODE_INIT_REQ && !tf_drop)
+        fe_request_done_at[tf_words[0][15:8]] = $realtime;
 `ifdef LINKCTL_DROP
       if (tf_position == tf_length && tf_packet >= 0 && !tf_drop && !tf_damaged && fe_sent_at[tf_packet] == 0.0)
         fe_sent_at[tf_packet] = $realtime;
@@ -942,123 +824,8 @@ module linkctl_tb;
 
   always @(posedge link_up) begin
     injecting = 1;
-    if (started && !fe_answered && !two_ends) fail("link up before the far end answered an INIT_REQ of this incarnation");
+    if (started && !fe_answered) fail("link up before the far end answered an INIT_REQ of this incarnation");
   end
-
-  // LINES BETWEEN TWO ENDS
-  // Each word is taken in the middle of its cycle and handed on at the matching edge of the
-  // delayed clock, one word a cycle, so that the far side sees every word of the line.
-  logic [W+1:0] line_to_peer [$];   // {valid, ctrl, data}
-  logic [W+1:0] line_to_us   [$];
-
-  // INIT_ACK turnaround: from the rx_clk edge that samples INIT_REQ's last word to the
-  // tx_clk edge that puts the INIT_ACK header on the line, at most 1 rx_clk, PKT_WORDS + 14
-  // core and 2 x TX_FIFO_DEPTH + 5 tx_clk cycles whatever the core does. The request is
-  // noted when its header reaches the rx pins, one and a half rx_clk cycles before that
-  // edge, and the INIT_ACK when its header is taken, half a tx_clk cycle after its edge.
-  function automatic void check_turnaround(input bit at_peer, input logic [7:0] tag);
-    realtime turnaround;
-    realtime bound;
-    realtime rx_cycle;
-    realtime tx_cycle;
-    rx_cycle   = at_peer ? tx_period : rx_period;
-    tx_cycle   = at_peer ? rx_period : tx_period;
-    turnaround = $realtime - (at_peer ? peer_request_at[tag] : our_request_at[tag]) - 1.5 * rx_cycle - 0.5 * tx_cycle;
-    bound      = rx_cycle + (PKT_WORDS + 14) * core_period + (2 * TX_FIFO_DEPTH + 5) * tx_cycle;
-    if (turnaround > bound)
-      fail($sformatf("%0s INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers, beyond the bound of %0.1f ns",
-                     at_peer ? "the peer's" : "our", tag, turnaround, bound));
-    if (at_peer && turnaround > peer_turnaround) peer_turnaround = turnaround;
-    if (!at_peer && turnaround > our_turnaround) our_turnaround = turnaround;
-  endfunction
-
-  function automatic bit is_header(input logic [W+1:0] word, input logic [7:0] code);
-    return word[W+1] && word[W] && word[7:0] == code;
-  endfunction
-
-  always @(negedge tx_clk) begin
-    logic [W+1:0] word;
-    if (two_ends) begin
-      word = {tx_line_valid === 1'b1, tx_line_ctrl === 1'b1, tx_line_data};
-      line_to_peer.push_back(word);
-      if (is_header(word, CODE_INIT_REQ)) our_init_reqs++;
-      if (is_header(word, CODE_INIT_ACK)) check_turnaround(0, word[15:8]);
-    end
-  end
-
-  always @(negedge peer_tx_clk) begin
-    logic [W+1:0] word;
-    if (two_ends) begin
-      word = {peer_tx_line_valid === 1'b1, peer_tx_line_ctrl === 1'b1, peer_tx_line_data};
-      line_to_us.push_back(word);
-      if (is_header(word, CODE_INIT_REQ)) peer_init_reqs++;
-      if (is_header(word, CODE_INIT_ACK)) check_turnaround(1, word[15:8]);
-    end
-  end
-
-  always @(negedge peer_rx_clk) begin
-    logic [W+1:0] word;
-    if (two_ends && line_to_peer.size() != 0) begin
-      word = line_to_peer.pop_front();
-      {peer_rx_line_valid, peer_rx_line_ctrl, peer_rx_line_data} <= word;
-      if (is_header(word, CODE_INIT_REQ)) peer_request_at[word[15:8]] = $realtime;
-    end
-  end
-
-  // PEER CORE: SOURCE AND SINK
-  always @(negedge peer_core_clk_out) begin
-    if (two_ends && started && peer_sent < n_packets && peer_src_word != peer_hold_at) begin
-      peer_in_valid <= 1'b1;
-      peer_in_data  <= payload(FROM_FAR, peer_sent, peer_src_word);
-    end else begin
-      peer_in_valid <= 1'b0;
-    end
-  end
-
-  always @(posedge peer_core_clk_out) begin
-    if (two_ends && started && peer_core_rst_n) begin
-      if (peer_in_valid && peer_in_ready) begin
-        if (peer_src_word == PKT_WORDS - 1) begin
-          peer_src_word = 0;
-          peer_sent++;
-        end else begin
-          peer_src_word++;
-        end
-      end
-      if (peer_out_valid && peer_out_ready) begin
-        if (peer_sink_word == 0) begin
-          peer_sink_index  = next_in_stream(FROM_CORE, peer_out_data, peer_sink_next, peer_sink_resync);
-          peer_sink_resync = 0;
-        end
-        if (peer_out_data !== payload(FROM_CORE, peer_sink_index, peer_sink_word))
-          fail($sformatf("peer's core received packet %0d word %0d wrong", peer_sink_index, peer_sink_word));
-        if (peer_out_last !== (peer_sink_word == PKT_WORDS - 1))
-          fail($sformatf("peer's out_last wrong on packet %0d word %0d", peer_sink_index, peer_sink_word));
-        if (peer_sink_word == PKT_WORDS - 1) begin
-          peer_sink_word = 0;
-          peer_sink_next = peer_sink_index + 1;
-        end else begin
-          peer_sink_word++;
-        end
-      end
-    end
-  end
-
-  task automatic reset_peer();
-    realtime fell;
-    @(negedge peer_core_clk);
-    #0.07;
-    peer_core_rst_n = 1'b0;
-    fell = $realtime;
-    peer_epoch++;
-    peer_epoch_start[peer_epoch] = peer_sent;
-    peer_src_word    = 0;
-    peer_sink_word   = 0;
-    peer_sink_resync = 1;
-    while ($realtime - fell < shortest_reset()) @(posedge peer_core_clk);
-    #0.11;
-    peer_core_rst_n = 1'b1;
-  endtask
 
   // RESET RULES AT THE PORTS
   always @(posedge core_clk) begin
@@ -1467,55 +1234,72 @@ module linkctl_tb;
     if (taken == 0 || retried == 0) fail("init_req_in_rx_reset: the sweep does not straddle the arrival of INIT_REQ");
   endtask
 
-  // stalled_init_ack: one end's core stops inside a packet while the other end takes two
-  // core resets. The second reset follows once the first reset's INIT_REQ has reached the
-  // stalled end, while that end's INIT_ACK is held or on its way back, and the stall ends
-  // when the second INIT_REQ leaves, about 1.3 us after it began. The stalled core then stops
-  // again inside its next packet until a round trip and 150 ns after that, long enough for
-  // the other end to come up on a held INIT_ACK and acknowledge a packet, so that a second
-  // INIT_ACK held by this packet would renumber packets that the other end has already
-  // stored. Every packet that an end frees must be delivered at the other.
-  task automatic stalled_init_ack(input bit we_stall);
-    int      requests;
+  // The far end's own core reset: its link goes down and quiet, its INIT_REQ tags restart at
+  // 0, and an INIT_ACK that it owed goes with its core.
+  function automatic void fe_core_reset();
+    fe_restarts++;
+    fe_up           = 0;
+    fe_quiet        = 1;
+    fe_init_req_tag = 8'd0;
+    fe_init_req_due = 0;
+    fe_init_ack_due = 0;
+    fe_restart_receive();
+    fe_deliver_next = fe_acked_next;
+    fe_restart_transmit();
+  endfunction
+
+  // stalled_init_ack: our core stops inside a packet, and the far end takes two core resets.
+  // Its first INIT_REQ(0) follows its quiet time, and its second core reset follows as soon
+  // as that frame has left, so our INIT_ACK, held or not, meets its second quiet time. Its
+  // second INIT_REQ(0) leaves when that quiet time ends, about 1.3 us after the stall began,
+  // and reaches us STALL_LINE_NS later. Our core resumes when it leaves, then stops again
+  // inside its next packet until STALL_LINE_NS and 150 ns later. An INIT_ACK held by the
+  // first stall would bring the far end up on its first request, and one held by the second
+  // would renumber packets that the far end has already stored.
+  localparam realtime STALL_LINE_NS = 60.0;
+
+  task automatic stalled_init_ack();
+    int      stall_word;
+    realtime quiet;
     realtime stalled_at;
     realtime released_at;
-    realtime reach;   // line delay from the resetting end to the stalled one
-    int      stall_word;
+    realtime sent_at;
     stall_word = PKT_WORDS > 2 ? 2 : 1;
-    reach      = we_stall ? line_delay_in : line_delay_out;
-    if (we_stall) begin
-      src_hold_at = stall_word;
-      wait (src_word == stall_word);
-    end else begin
-      peer_hold_at = stall_word;
-      wait (peer_src_word == stall_word);
-    end
+    quiet      = QUIET_CYCLES * core_period;
+    fe_hold = 1;
+    wait (fe_head_index == fe_tail_index);
+    src_hold_at = stall_word;
+    wait (src_word == stall_word);
     stalled_at = $realtime;
-    #(1300.0 - 2.0 * QUIET_CYCLES * core_period - reach - 20.0);
+    #(1300.0 - 2.0 * quiet);
 
-    for (int reset = 0; reset < 2; reset++) begin
-      requests = we_stall ? peer_init_reqs : our_init_reqs;
-      if (we_stall) reset_peer();
-      else          reset_core(5);
-      wait ((we_stall ? peer_init_reqs : our_init_reqs) > requests);
-      if (reset == 0) #(reach + 10.0);
-    end
+    fe_core_reset();
+    #(quiet);
+    fe_quiet        = 0;
+    sent_at         = fe_request_done_at[0];
+    fe_init_req_due = 1;
+    wait (fe_request_done_at[0] != sent_at);
+    fe_core_reset();
+    #(quiet);
+    fe_quiet    = 0;
     released_at = $realtime;
-    $display("stalled_init_ack: %0s core stalled inside a packet for %0.1f ns", we_stall ? "our" : "the peer's", released_at - stalled_at);
+    $display("stalled_init_ack: our core stalled inside a packet for %0.1f ns", released_at - stalled_at);
 
-    if (we_stall) begin
-      src_hold_at = -1;
-      wait (src_word == 0);
-      src_hold_at = stall_word;
-    end else begin
-      peer_hold_at = -1;
-      wait (peer_src_word == 0);
-      peer_hold_at = stall_word;
+    src_hold_at = -1;
+    wait (src_word == 0);
+    src_hold_at = stall_word;
+    #(STALL_LINE_NS);
+    fe_init_req_due = 1;
+    #(released_at + STALL_LINE_NS + 150.0 - $realtime);
+    src_hold_at = -1;
+    while (!fe_up) begin
+      for (int i = 0; i < 900 && !fe_up; i++) @(posedge rx_clk);
+      if (!fe_up) begin
+        fe_init_req_tag = fe_init_req_tag + 8'd1;
+        fe_init_req_due = 1;
+      end
     end
-    #(released_at + line_delay_out + line_delay_in + 150.0 - $realtime);
-    src_hold_at  = -1;
-    peer_hold_at = -1;
-    wait (link_up && peer_link_up);
+    fe_hold = 0;
   endtask
 
   task automatic restart_far_end();
@@ -1551,8 +1335,6 @@ module linkctl_tb;
   endtask
 
   function automatic bit done();
-    if (two_ends)
-      return sent_count == n_packets && peer_sent == n_packets && sink_next == n_packets && peer_sink_next == n_packets;
     return sent_count == n_packets && fe_deliver_next == n_packets
         && fe_tail_index == fe_packets && fe_head_index == fe_packets && sink_next == fe_packets;
   endfunction
@@ -1612,7 +1394,7 @@ module linkctl_tb;
 
   always @(posedge core_clk) begin
     int progress;
-    progress = sent_count + fe_deliver_next + fe_head_index + sink_next + peer_sent + peer_sink_next;
+    progress = sent_count + fe_deliver_next + fe_head_index + sink_next;
     if (progress != last_progress) begin
       last_progress = progress;
       progress_at   = $realtime;
@@ -1652,8 +1434,6 @@ module linkctl_tb;
       line_gap    = 50;
     end else if (test == "far_end_restart") begin
       fe_packets = n_packets + 5 * (SWEEP_TRIALS + 1);
-    end else if (test == "two_ends") begin
-      n_packets = 500;
     end else if (test == "lowrate") begin
       mode_lowrate = 1'b1;
       fe_pace      = 2 * PKT_WORDS + 8;
@@ -1678,19 +1458,10 @@ module linkctl_tb;
     core_rst_n = 1'b0;
     tx_rst_n   = 1'b0;
     rx_rst_n   = 1'b0;
-    peer_core_rst_n = 1'b0;
-    peer_tx_rst_n   = 1'b0;
-    peer_rx_rst_n   = 1'b0;
     #0.01 started = 1;
     #8.1  tx_rst_n   = 1'b1;
     #1.7  rx_rst_n   = 1'b1;
     #2.3  core_rst_n = 1'b1;
-    if (two_ends) begin
-      #0.9;
-      peer_tx_rst_n   = 1'b1;
-      peer_rx_rst_n   = 1'b1;
-      peer_core_rst_n = 1'b1;
-    end
 
     if (test == "errors") begin
       // The directed cases turn injection off, so they start only after the link_up edge
@@ -1765,6 +1536,9 @@ module linkctl_tb;
       reset_core(5);
       #(dut_quiet_until - 40.0 - $realtime);
       fe_hold_init_ack = 0;
+
+      wait (link_up);
+      stalled_init_ack();
     end else if (test == "tx_reset") begin
       wait_sent(n_packets / 4);
       reset_tx(7);
@@ -1827,26 +1601,17 @@ module linkctl_tb;
       wait (fe_up);
       fe_hold = 0;
       init_req_in_rx_reset();
-    end else if (test == "two_ends") begin
-      // stalled_init_ack, and its mirror
-      wait (link_up && peer_link_up);
-      wait_sent(n_packets / 5);
-      stalled_init_ack(0);
-      wait_sent(sent_count + 20);
-      stalled_init_ack(1);
     end
 
     while (!done()) @(posedge core_clk);
     wait_core(200);
     if (!link_up) fail("link down at the end");
-    if (two_ends && !peer_link_up) fail("the peer's link down at the end");
-    if (two_ends)
-      $display("two_ends: INIT_ACK turnaround up to %0.1f ns at our end and %0.1f ns at the peer", our_turnaround, peer_turnaround);
     if (test == "errors" && (replay_count == 0 || fe_replays == 0 || dut_next_tag < 2))
       fail("the error run caused no replay or no start-up retry");
     if (test == "errors" && error_count != 16'(fe_bad_data_sent))
       fail($sformatf("error_count %0d, but %0d damaged data frames were sent", error_count, fe_bad_data_sent));
     if (test == "backpressure" && fe_naks_taken == 0) fail("the backpressure run filled no receive buffer");
+    if (turnaround_max > 0.0) $display("INIT_ACK turnaround up to %0.1f ns", turnaround_max);
 `ifdef LINKCTL_DROP
     $display("ack frames: %0d for %0d packets, latency up to %0.1f ns (bound %0.1f ns)",
              ack_frames, fe_tail_index, ack_latency_max[0] > ack_latency_max[1] ? ack_latency_max[0] : ack_latency_max[1], ack_bound());
