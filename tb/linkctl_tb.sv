@@ -5,11 +5,13 @@ module linkctl_tb;
 `ifdef LINKCTL_SMALL
   localparam int  W           = 32;
   localparam int  PKT_WORDS   = 2;
+  localparam int  TX_FIFO_DEPTH = 4;
   localparam real CORE_NS     = 0.65;   // the clock periods of the design description
   localparam real LINE_NS     = 0.55;
 `else
   localparam int  W           = 128;
   localparam int  PKT_WORDS   = 8;
+  localparam int  TX_FIFO_DEPTH = 16;
   localparam real CORE_NS     = 0.80;
   localparam real LINE_NS     = 0.72;
 `endif
@@ -28,7 +30,8 @@ module linkctl_tb;
   localparam logic [7:0] CODE_INIT_REQ = 8'h39;
   localparam logic [7:0] CODE_INIT_ACK = 8'h95;
 
-  localparam int QUIET_CYCLES = 512;   // the block's INIT_PERIOD
+  localparam int QUIET_CYCLES   = 512;   // the block's INIT_PERIOD
+  localparam int REPLAY_TIMEOUT = 256;   // core cycles
 
   localparam int FROM_CORE = 1;
   localparam int FROM_FAR  = 2;
@@ -93,6 +96,8 @@ module linkctl_tb;
   string test = "workload";
   int    seed = 1;
   int    n_packets   = 300;   // each way
+  int    fe_packets  = 0;     // far-end packets in the run, n_packets unless the run sets it
+  int    fe_send_limit = 0;   // the far end sends no new packet with this index or above
   int    tx_corrupt  = 0;     // per mille of frames, our frames as the far end sees them
   int    tx_drop     = 0;
   int    rx_corrupt  = 0;     // per mille of frames, the far end's frames as we see them
@@ -117,6 +122,7 @@ module linkctl_tb;
   int    ack_echo    = 0;     // per mille of far-end ACK frames sent twice back to back
   bit    fe_ignore_acks = 0;  // the far end loses every ACK and NAK from the block
   bit    fe_deaf     = 0;     // the far end loses every frame from the block
+  bit    ack_storm   = 0;     // the far end sends ACK(expected - 1) every 2 to 5 rx_clk cycles
   int    failures    = 0;
 
   function automatic void fail(input string text);
@@ -186,6 +192,12 @@ module linkctl_tb;
 
   // FAR END: STATE
   bit          fe_up          = 1;
+  bit          fe_quiet       = 0;    // the far end's quiet time after its own core reset
+  int          fe_restarts    = 0;
+  realtime     fe_request_done_at [256];   // the last word of the far end's latest INIT_REQ of each tag went out
+  realtime     turnaround_max = 0;
+  logic [7:0]  fe_up_tag;             // tag of the INIT_ACK that brought the far end up
+  bit          check_ack_range = 0;   // an ACK or NAK beyond the far end's newest packet fails
   bit          fe_peer_ready  = 0;    // the far end has answered our INIT_REQ since our last core reset
   bit          fe_answered    = 0;    // an INIT_REQ of our present incarnation has been answered
   int          fe_init_ack_epoch = 0;
@@ -218,6 +230,12 @@ module linkctl_tb;
   int          fe_timeouts    = 0;
   int          fe_naks_taken  = 0;
   int          fe_bad_data_sent = 0;  // damaged DATA frames that reach the block with a known code
+  bit          fe_forced_due  = 0;    // one frame of the test's choice goes next
+  logic [7:0]  fe_forced_code;
+  logic [7:0]  fe_forced_seq;
+  bit          fe_forced_cut  = 0;    // the forced DATA frame is its header alone, and an ACK follows at once
+  logic [7:0]  fe_nak_seen_seq;       // the latest NAK from the block, and when it arrived
+  realtime     fe_nak_seen_at = 0;
   int          dut_next_tag   = 0;    // tag that the block's next INIT_REQ must carry
   bit          fe_req_sent    = 0;    // the far end has asked for a start-up since its restart
   logic [7:0]  fe_last_ack    = 8'hFF;
@@ -242,8 +260,28 @@ module linkctl_tb;
   logic [W-1:0] rf_words [PKT_WORDS];
 
   // CORE SIDE: SOURCE
+  // The user's flop sees in_ready through a path 100 ps longer than the block's own, so a
+  // change less than 100 ps before an edge of core_clk_out reaches it only after that edge.
+  localparam realtime USER_PATH_NS = 0.1;
+
+  logic    ready_now = 1'b0;
+  logic    ready_before = 1'b0;
+  realtime ready_changed_at = 0;
+
+  always @(in_ready) begin
+    ready_before     = ready_now;
+    ready_now        = in_ready;
+    ready_changed_at = $realtime;
+  end
+
+  function automatic logic in_ready_at_user();
+    return $realtime - ready_changed_at < USER_PATH_NS ? ready_before : ready_now;
+  endfunction
+
   int src_word = 0;
   bit src_stop = 0;
+  realtime last_word_at = 0;   // the last word of our latest packet was taken
+  int src_hold_at = -1;   // the source stops offering at this word of a packet
 
   function automatic void abort_source();
     src_word = 0;
@@ -253,7 +291,7 @@ module linkctl_tb;
 
   always @(negedge core_clk_out) begin
     if (pulse_active) begin
-    end else if (started && (!src_stop || src_word != 0) && sent_count < n_packets && !chance(in_gap)) begin
+    end else if (started && (!src_stop || src_word != 0) && src_word != src_hold_at && sent_count < n_packets && !chance(in_gap)) begin
       in_valid <= 1'b1;
       in_data  <= payload(FROM_CORE, sent_count, src_word);
     end else begin
@@ -263,11 +301,12 @@ module linkctl_tb;
 
   always @(posedge core_clk_out) begin
     core_cycles++;
-    if (started && in_valid && in_ready && core_rst_n) begin
+    if (started && in_valid && in_ready_at_user() && core_rst_n) begin
       if (in_data !== payload(FROM_CORE, sent_count, src_word)) fail("bench source out of step");
       if (src_word == PKT_WORDS - 1) begin
         src_word = 0;
         sent_count++;
+        last_word_at = $realtime;
       end else begin
         src_word++;
       end
@@ -401,7 +440,12 @@ module linkctl_tb;
     if (!fe_up) return;
     outstanding = fe_tail_index - fe_head_index;
     freed = seq - fe_head_seq + 8'd1;
-    if (freed > outstanding) return;
+    if (freed > outstanding) begin
+      if (check_ack_range)
+        fail($sformatf("%0s(%0d) names a packet that the far end has not sent since its restart (oldest %0d, %0d outstanding)",
+                       nak ? "NAK" : "ACK", seq, fe_head_seq, outstanding));
+      return;
+    end
 `ifdef LINKCTL_DROP
     note_ack(freed);
 `endif
@@ -421,6 +465,11 @@ module linkctl_tb;
   endfunction
 
   function automatic void fe_take_frame(input logic [7:0] code, input logic [7:0] seq);
+    if (fe_quiet) return;
+    if (code == CODE_NAK) begin
+      fe_nak_seen_seq = seq;
+      fe_nak_seen_at  = $realtime;
+    end
     case (code)
       CODE_DATA: fe_take_data(seq);
       CODE_ACK:  if (!fe_ignore_acks) fe_take_ack(0, seq);
@@ -445,7 +494,10 @@ module linkctl_tb;
       CODE_INIT_ACK: begin
         if (!fe_req_sent || seq > fe_init_req_tag) fail($sformatf("INIT_ACK(%0d) that answers no INIT_REQ", seq));
         if (fe_quiet_req && seq == fe_quiet_tag) fail($sformatf("INIT_ACK(%0d) to an INIT_REQ sent into the quiet time", seq));
-        if (!fe_up && fe_init_req_tag == seq) fe_up = 1;
+        if (!fe_up && fe_init_req_tag == seq) begin
+          fe_up     = 1;
+          fe_up_tag = seq;
+        end
       end
       default: ;
     endcase
@@ -461,8 +513,31 @@ module linkctl_tb;
     end
   endfunction
 
+  // INIT_ACK TURNAROUND
+  // From the rx_clk edge that samples INIT_REQ's last word to the tx_clk edge that puts the
+  // INIT_ACK header on the line, at most 1 rx_clk, PKT_WORDS + 14 core and
+  // 2 x TX_FIFO_DEPTH + 5 tx_clk cycles whatever the core does. The far end drives that word
+  // half an rx_clk cycle before the edge, and the header is seen here one tx_clk cycle after
+  // its edge. An INIT_ACK answers the latest INIT_REQ with its tag.
+  function automatic void check_turnaround(input logic [7:0] tag);
+    realtime turnaround;
+    realtime bound;
+    if (fe_request_done_at[tag] == 0.0) return;
+    turnaround = $realtime - tx_period - (fe_request_done_at[tag] + rx_period / 2.0);
+    bound      = rx_period + (PKT_WORDS + 14) * core_period * (mode_lowrate ? 2.0 : 1.0) + (2 * TX_FIFO_DEPTH + 5) * tx_period;
+    if (turnaround > bound)
+      fail($sformatf("INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers, beyond the bound of %0.1f ns", tag, turnaround, bound));
+    if (turnaround > turnaround_max) turnaround_max = turnaround;
+  endfunction
+
   logic [W-1:0] tx_line_last = '0;
   bit           tx_line_held = 0;
+
+  // Copies of one of our packets on the line, whatever the far end makes of them, and when
+  // the latest went out
+  logic [7:0]   watch_seq;
+  int           watch_copies = 0;
+  realtime      watch_at;
 
   always @(posedge tx_clk) begin
     if (tx_line_held && tx_rst_n && !tx_line_valid && tx_line_data !== tx_line_last)
@@ -472,11 +547,20 @@ module linkctl_tb;
     if (trace && tx_line_valid) $display("%0t TX %b %h", $realtime, tx_line_ctrl, tx_line_data);
     if (trace && rx_line_valid) $display("%0t RX %b %h", $realtime, rx_line_ctrl, rx_line_data);
     if (started && !tx_rst_n && tx_line_valid) fail("tx line active in tx reset");
+    if (started && tx_line_valid && tx_line_ctrl && tx_line_data[7:0] == CODE_DATA && tx_line_data[15:8] == watch_seq) begin
+      watch_copies++;
+      watch_at = $realtime;
+    end
     if (started && tx_line_valid) begin
       logic [W-1:0] word;
       word = tx_line_data;
       if (tx_line_ctrl) begin
-        if (rf_in_frame && !rf_drop) rf_bad("cut");
+        // An INIT_ACK cuts a data frame of ours that is in progress.
+        if (rf_in_frame && !rf_drop) begin
+          if (word[7:0] == CODE_INIT_ACK) rf_damaged = 1;
+          rf_bad("cut");
+        end
+        if (word[7:0] == CODE_INIT_ACK) check_turnaround(word[15:8]);
         rf_in_frame = 1;
         rf_position = 0;
         rf_drop     = fe_deaf || injecting && !nak_wait && chance(tx_drop);
@@ -566,9 +650,9 @@ module linkctl_tb;
       tf_damaged = 1;
       if (is_data && !tf_drop && !cut && !(flip == 0 && flip_bit < 8)) fe_bad_data_sent++;
     end
-    // A cut frame ends after its first payload words, where the next header follows.
+    // A cut frame ends after its header or its first payload words, where the next header follows.
     if (cut) begin
-      tf_length = 1 + 1 + next_random() % (PKT_WORDS - 1);
+      tf_length = 1 + next_random() % PKT_WORDS;
       tf_damaged = 1;
       if (tf_words[0][7:0] == CODE_DATA) fe_bad_data_sent++;
     end
@@ -603,6 +687,26 @@ module linkctl_tb;
       tf_build(CODE_INIT_REQ, fe_init_req_tag, 0);
     end else if (!fe_up || !fe_peer_ready) begin
       return 0;
+    end else if (fe_forced_due) begin
+      fe_forced_due = 0;
+      tf_build(fe_forced_code, fe_forced_seq, fe_tail_index);
+      if (fe_forced_cut) begin
+        fe_forced_cut  = 0;
+        tf_length      = 1;
+        tf_damaged     = 1;
+        fe_forced_due  = 1;
+        fe_forced_code = CODE_ACK;
+        fe_forced_seq  = fe_expected - 8'd1;
+      end
+    end else if (ack_storm) begin
+      if (tf_idle > 0) begin
+        tf_idle--;
+        return 0;
+      end
+      // Three in four ACKs follow back to back, the rest after one to three idle cycles.
+      tf_build(CODE_ACK, fe_expected - 8'd1, 0);
+      note_intact_ack(fe_expected - 8'd1);
+      tf_idle = chance(750) ? 0 : 1 + next_random() % 3;
     end else if (fe_ack_echo_due) begin
       fe_ack_echo_due = 0;
       tf_build(CODE_ACK, fe_ack_echo_seq, 0);
@@ -637,7 +741,7 @@ module linkctl_tb;
       tf_build(CODE_DATA, fe_head_seq + 8'(fe_echo_index - fe_head_index), fe_echo_index);
     end else if (fe_head_index > 0 && chance(fe_dups)) begin
       tf_build(CODE_DATA, fe_head_seq - 8'd1, fe_head_index - 1);
-    end else if (!fe_hold && fe_tail_index < n_packets && fe_tail_index - fe_head_index < WINDOW) begin
+    end else if (!fe_hold && fe_tail_index < fe_send_limit && fe_tail_index - fe_head_index < WINDOW) begin
       fe_replaying = 0;
       tf_build(CODE_DATA, fe_head_seq + 8'(fe_tail_index - fe_head_index), fe_tail_index);
       if (chance(fe_echo)) begin
@@ -686,6 +790,8 @@ module linkctl_tb;
       {rx_line_ctrl, rx_line_data} <= tf_words[tf_position];
       rx_line_valid <= !tf_drop;
       tf_position++;
+      if (tf_position == tf_length && tf_words[0][7:0] == CODE_INIT_REQ && !tf_drop)
+        fe_request_done_at[tf_words[0][15:8]] = $realtime;
 `ifdef LINKCTL_DROP
       if (tf_position == tf_length && tf_packet >= 0 && !tf_drop && !tf_damaged && fe_sent_at[tf_packet] == 0.0)
         fe_sent_at[tf_packet] = $realtime;
@@ -724,7 +830,79 @@ module linkctl_tb;
   // RESET RULES AT THE PORTS
   always @(posedge core_clk) begin
     if (started && !core_rst_n && (in_ready || out_valid)) fail("core port active in core reset");
-    if (started && !tx_rst_n && in_ready) fail("in_ready high while the tx side is in reset");
+  end
+
+  // A tx reset reaches the core half of the tx FIFO through a synchronizer in the core
+  // clock, so in_ready may stay high for up to three rising edges of core_clk_out after
+  // tx_rst_n falls, and never later.
+  int tx_reset_edges = 0;
+
+  always @(posedge core_clk_out) begin
+    tx_reset_edges = tx_rst_n ? 0 : tx_reset_edges + 1;
+    if (started && core_rst_n && tx_reset_edges > 3 && in_ready)
+      fail($sformatf("in_ready high at rising edge %0d of core_clk_out after tx_rst_n fell", tx_reset_edges));
+  end
+
+  // Every reset pulse of the bench lasts at least five cycles of the slowest clock, so that
+  // both halves of each FIFO are in reset together.
+  function automatic realtime shortest_reset();
+    realtime slowest;
+    slowest = core_period * (mode_lowrate ? 2.0 : 1.0);
+    if (tx_period > slowest) slowest = tx_period;
+    if (rx_period > slowest) slowest = rx_period;
+    return 5.0 * slowest;
+  endfunction
+
+  realtime reset_fell_at [3];
+
+  always @(negedge core_rst_n) reset_fell_at[0] = $realtime;
+  always @(negedge tx_rst_n)   reset_fell_at[1] = $realtime;
+  always @(negedge rx_rst_n)   reset_fell_at[2] = $realtime;
+
+  function automatic void check_pulse(input int which, input string name);
+    if (started && $realtime - reset_fell_at[which] < shortest_reset())
+      fail($sformatf("bench: %s pulse of %0.2f ns, shorter than five cycles of the slowest clock", name, $realtime - reset_fell_at[which]));
+  endfunction
+
+  always @(posedge core_rst_n) check_pulse(0, "core_rst_n");
+  always @(posedge tx_rst_n)   check_pulse(1, "tx_rst_n");
+  always @(posedge rx_rst_n)   check_pulse(2, "rx_rst_n");
+
+  // CORE OUTPUTS AT THE CLOCK EDGE
+  // While core_rst_n is high, every core output changes only at a rising edge of
+  // core_clk_out. A change at any other time is reported at the next edge, which also
+  // excuses a change that the simulator runs ahead of this edge's own process.
+  realtime      core_rise_at = -1.0;
+  realtime      odd_change_at;
+  string        odd_change_names = "";
+  logic [W+35:0] core_outputs_last;
+
+  always @(in_ready, out_valid, out_data, out_last, link_up, replay_count, error_count) begin
+    logic [W+35:0] now;
+    string names;
+    now = {in_ready, out_valid, out_last, link_up, replay_count, error_count, out_data};
+    if (started && core_rst_n === 1'b1 && $realtime != core_rise_at && odd_change_names == "") begin
+      names = "";
+      if (now[W+35] !== core_outputs_last[W+35]) names = {names, " in_ready"};
+      if (now[W+34] !== core_outputs_last[W+34]) names = {names, " out_valid"};
+      if (now[W+33] !== core_outputs_last[W+33]) names = {names, " out_last"};
+      if (now[W+32] !== core_outputs_last[W+32]) names = {names, " link_up"};
+      if (now[W+31:W+16] !== core_outputs_last[W+31:W+16]) names = {names, " replay_count"};
+      if (now[W+15:W] !== core_outputs_last[W+15:W]) names = {names, " error_count"};
+      if (now[W-1:0] !== core_outputs_last[W-1:0]) names = {names, " out_data"};
+      if (names != "") begin
+        odd_change_at    = $realtime;
+        odd_change_names = names;
+      end
+    end
+    core_outputs_last = now;
+  end
+
+  always @(posedge core_clk_out) begin
+    core_rise_at = $realtime;
+    if (odd_change_names != "" && odd_change_at != $realtime)
+      fail($sformatf("core output%s changed at %0.3f ns, between rising edges of core_clk_out", odd_change_names, odd_change_at));
+    odd_change_names = "";
   end
 
   // SEQUENCES
@@ -733,23 +911,27 @@ module linkctl_tb;
   endtask
 
   // A damaged data frame from the far end that starts in the given rx_clk cycle after a
-  // core reset ends. The write half of the rx FIFO leaves reset on the second rx_clk edge,
-  // so a frame that starts in the first cycle is dropped and one in the second is counted.
+  // core reset ends. The core reset reaches the write half of the rx FIFO through a
+  // synchronizer in rx_clk, which lets the half leave reset after the third or fourth rising
+  // edge, so a frame that starts in the first cycle is dropped and one in the fourth is
+  // counted.
   task automatic rx_frame_after_core_reset(input int cycle);
     repeat (cycle - 1) @(posedge rx_clk);
     tf_build(CODE_DATA, 8'd0, 0);
     tf_words[tf_length - 1][0] = ~tf_words[tf_length - 1][0];
     tf_damaged = 1;
     repeat (40) @(posedge core_clk_out);
-    if (error_count !== 16'(cycle > 1))
+    if (error_count !== 16'(cycle > 3))
       fail($sformatf("error_count %0d after a damaged frame that started in rx_clk cycle %0d after core reset",
                      error_count, cycle));
   endtask
 
   task automatic reset_core(input int cycles, input int rx_frame_cycle = 0);
+    realtime fell;
     @(negedge core_clk);
     #0.07;
     core_rst_n = 1'b0;
+    fell = $realtime;
     dut_next_tag = 0;
     fe_peer_ready = 0;
     fe_answered = 0;
@@ -760,6 +942,7 @@ module linkctl_tb;
     sink_resync = 1;
     disturbed_until = $realtime + 200.0;
     wait_core(cycles);
+    while ($realtime - fell < shortest_reset()) @(posedge core_clk);
     if (rx_frame_cycle > 0) begin
       // Released just before a falling edge of rx_clk, where the far end can start a frame.
       wait (tf_position >= tf_length);
@@ -781,12 +964,24 @@ module linkctl_tb;
     if (in_ready) fail("in_ready high in the first cycle after core reset");
   endtask
 
-  task automatic reset_tx(input int cycles);
-    @(negedge tx_clk);
-    #0.05;
+  task automatic reset_tx(input int cycles, input bit inside_packet = 0);
+    realtime fell;
+    if (inside_packet) begin
+      // tx_reset_inside_packet: word 0 of a packet has been taken and word 1 is offered.
+      // tx_rst_n falls 50 ps before the next rising edge of core_clk_out, where the user's
+      // flop still sees in_ready high and counts word 1 as taken, so the block must take it.
+      do @(negedge core_clk_out); while (src_word != 1);
+      #(core_period / 2.0 - 0.05);
+      if (!in_ready) fail("tx_reset_inside_packet: in_ready low before tx_rst_n fell");
+    end else begin
+      @(negedge tx_clk);
+      #0.05;
+    end
     tx_rst_n = 1'b0;
+    fell = $realtime;
     disturbed_until = $realtime + 200.0;
     repeat (cycles) @(posedge tx_clk);
+    while ($realtime - fell < shortest_reset()) @(posedge tx_clk);
     #0.09;
     tx_rst_n = 1'b1;
     disturbed_until = $realtime + 200.0;
@@ -795,13 +990,18 @@ module linkctl_tb;
     if (in_ready) fail("in_ready high in the first cycle after tx reset");
     @(posedge core_clk_out);
     if (in_ready) fail("in_ready high in the second cycle after tx reset");
+    @(posedge core_clk_out);
+    if (in_ready) fail("in_ready high in the third cycle after tx reset");
   endtask
 
   task automatic reset_rx(input int cycles);
+    realtime fell;
     @(posedge rx_clk);
     #0.05;
     rx_rst_n = 1'b0;
+    fell = $realtime;
     repeat (cycles) @(posedge rx_clk);
+    while ($realtime - fell < shortest_reset()) @(posedge rx_clk);
     // Released just before a falling edge of rx_clk, where the far end starts a new frame.
     #(rx_period / 2.0 - 0.1);
     tf_restart = 1;
@@ -848,6 +1048,260 @@ module linkctl_tb;
     injecting = 1;
   endtask
 
+  // DIRECTED CASES
+  // The link carries nothing and nothing is owed on either side: our core is idle, the far
+  // end holds its packets, every packet has been acknowledged, and the last far-end packet
+  // was stored after injection stopped, so the block has no NAK pending. The far end's next
+  // number is then the block's expected number, and the reverse.
+  task automatic settle_link();
+    int next;
+    injecting = 0;
+    src_stop  = 1;
+    wait (src_word == 0);
+    next = fe_tail_index;
+    wait (fe_tail_index > next);
+    fe_hold = 1;
+    wait (fe_head_index == fe_tail_index && fe_deliver_next == sent_count && fe_acked_next == sent_count
+          && !fe_ack_due && !fe_nak_due);
+    #100.0;
+  endtask
+
+  task automatic resume_link();
+    fe_hold   = 0;
+    src_stop  = 0;
+    injecting = 1;
+  endtask
+
+  // header_cut: a DATA header with the expected number, directly followed by the header of
+  // a valid ACK. The cut frame counts as bad and draws NAK(E - 1).
+  task automatic header_cut();
+    logic [7:0] expected;
+    int         errors;
+    realtime    cut_at;
+    settle_link();
+    expected = fe_head_seq;
+    errors   = error_count;
+    cut_at   = $realtime;
+    fe_forced_code = CODE_DATA;
+    fe_forced_seq  = expected;
+    fe_forced_cut  = 1;
+    fe_forced_due  = 1;
+    fe_bad_data_sent++;
+    #150.0;
+    if (int'(error_count) != errors + 1)
+      fail($sformatf("header_cut: error_count rose by %0d after a DATA header cut by the next header", int'(error_count) - errors));
+    if (fe_nak_seen_at < cut_at || fe_nak_seen_seq != expected - 8'd1)
+      fail($sformatf("header_cut: no NAK(%0d) within 150 ns of a DATA header cut by the next header", expected - 8'd1));
+    resume_link();
+  endtask
+
+  // timer_under_acks: one packet outstanding, which the far end never stores, while it sends
+  // ACK(oldest - 1) every 2 to 5 rx_clk cycles. Each of those ACKs is valid and frees
+  // nothing, so the replay must still come REPLAY_TIMEOUT core cycles after the packet.
+  task automatic timer_under_acks(input int trials);
+    int      late = 0;
+    int      miscounted = 0;
+    realtime latest = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int      replays;
+      realtime waited;
+      settle_link();
+      replays      = replay_count;
+      watch_seq    = fe_expected;
+      watch_copies = 0;
+      fe_deaf      = 1;
+      ack_storm    = 1;
+      src_stop     = 0;
+      wait (src_word != 0);
+      src_stop = 1;
+      wait (src_word == 0);
+      while (watch_copies < 2 && $realtime - last_word_at < 4 * REPLAY_TIMEOUT * core_period) @(posedge core_clk);
+      waited = watch_copies < 2 ? 4 * REPLAY_TIMEOUT : (watch_at - last_word_at) / core_period;
+      if (watch_copies < 2) $display("timer_under_acks: packet %0d not replayed within %0d core cycles", watch_seq, 4 * REPLAY_TIMEOUT);
+      else                  $display("timer_under_acks: packet %0d replayed %0.1f core cycles after its last word", watch_seq, waited);
+      if (waited < REPLAY_TIMEOUT || waited > REPLAY_TIMEOUT + 16) late++;
+      if (waited > latest) latest = waited;
+      ack_storm = 0;
+      fe_deaf   = 0;
+      wait (fe_deliver_next == sent_count);
+      #100.0;
+      if (int'(replay_count) - replays != watch_copies - 1) miscounted++;
+      resume_link();
+    end
+    if (late > 0)
+      fail($sformatf("timer_under_acks: %0d of %0d replays not within %0d to %0d core cycles of the packet while the far end sent ACK(oldest - 1), one after %0.1f",
+                     late, trials, REPLAY_TIMEOUT, REPLAY_TIMEOUT + 16, latest));
+    if (miscounted > 0)
+      fail($sformatf("timer_under_acks: replay_count missed or added replays in %0d of %0d trials", miscounted, trials));
+  endtask
+
+  // nak_in_packet: our core stops after the first word of a packet, the far end sends
+  // NAK(oldest - 1), and the core then finishes the packet. Every replay that goes out
+  // counts in replay_count.
+  task automatic nak_in_packet();
+    int replays;
+    settle_link();
+    replays      = replay_count;
+    watch_seq    = fe_expected;
+    watch_copies = 0;
+    src_hold_at  = 1;
+    src_stop     = 0;
+    wait (src_word == 1);
+    src_stop       = 1;
+    fe_forced_code = CODE_NAK;
+    fe_forced_seq  = fe_expected - 8'd1;
+    fe_forced_due  = 1;
+    #60.0;
+    src_hold_at = -1;
+    wait (src_word == 0);
+    #150.0;
+    if (watch_copies == 0 || int'(replay_count) - replays != watch_copies - 1)
+      fail($sformatf("nak_in_packet: packet %0d went out %0d times after NAK(%0d) with it in progress, but replay_count rose by %0d",
+                     watch_seq, watch_copies, watch_seq - 8'd1, int'(replay_count) - replays));
+    resume_link();
+  endtask
+
+  // init_req_in_rx_reset: the block has stored five far-end packets (E = 5) when the far end
+  // restarts, and after its quiet time sends INIT_REQ(0). rx_rst_n falls at a sweep of times
+  // around that frame's arrival, from before its header is on the line to well after the
+  // block must have decoded it. The restart must be taken whole (INIT_ACK(0), then E = 0) or
+  // not at all (no INIT_ACK, and the far end's retry is answered). Either way the next five
+  // far-end packets are stored and delivered, and no ACK names a packet that the far end
+  // has not sent since it restarted.
+  localparam int      SWEEP_TRIALS = 50;
+  localparam realtime SWEEP_FROM   = -2.0;    // ns from the INIT_REQ header on the line
+  localparam realtime SWEEP_STEP   = 0.2;
+
+  task automatic rx_reset_at(input realtime at);
+    #(at - $realtime);
+    rx_rst_n = 1'b0;
+    #(shortest_reset() + 0.23);
+    rx_rst_n = 1'b1;
+  endtask
+
+  task automatic init_req_in_rx_reset();
+    int taken = 0;
+    int retried = 0;
+    wait (fe_tail_index == fe_send_limit && fe_head_index == fe_tail_index);
+    check_ack_range = 1;
+    for (int trial = 0; trial <= SWEEP_TRIALS; trial++) begin
+      realtime offset;
+      realtime request_at;
+
+      // far end restarts: core reset, quiet time, INIT_REQ(0)
+      fe_restarts++;
+      fe_up = 0;
+      fe_restart_receive();
+      fe_deliver_next = fe_acked_next;
+      fe_restart_transmit();
+      wait (tf_position >= tf_length);
+      repeat (20) @(posedge rx_clk);
+      request_at = $realtime + 8.5 * rx_period;
+      offset     = SWEEP_FROM + (trial - 1) * SWEEP_STEP;
+      if (trial > 0) begin
+        fork
+          rx_reset_at(request_at + offset);
+        join_none
+      end
+      repeat (8) @(posedge rx_clk);
+      fe_init_req_tag = 8'd0;
+      fe_init_req_due = 1;
+      while (!fe_up) begin
+        for (int i = 0; i < 200 && !fe_up; i++) @(posedge rx_clk);
+        if (!fe_up) begin
+          fe_init_req_tag = fe_init_req_tag + 8'd1;
+          fe_init_req_due = 1;
+        end
+      end
+      if (trial > 0) begin
+        if (fe_up_tag == 8'd0) taken++;
+        else                   retried++;
+        if (trace) $display("init_req_in_rx_reset: rx_rst_n at %0.2f ns, up on INIT_ACK(%0d)", offset, fe_up_tag);
+      end
+      while (!rx_rst_n) @(posedge rx_clk);
+
+      // five far-end packets, stored and delivered: E = 5
+      fe_send_limit = fe_tail_index + 5;
+      wait (fe_tail_index == fe_send_limit && fe_head_index == fe_tail_index);
+      for (int i = 0; i < 400 && sink_next != fe_tail_index; i++) @(posedge core_clk);
+      if (sink_next != fe_tail_index)
+        fail($sformatf("init_req_in_rx_reset: far-end packets %0d to %0d acknowledged but not delivered (rx_rst_n at %0.2f ns)",
+                       sink_next, fe_tail_index - 1, offset));
+    end
+    check_ack_range = 0;
+    fe_send_limit   = fe_packets;
+    $display("init_req_in_rx_reset: restart taken at once in %0d trials, after a retry in %0d", taken, retried);
+    if (taken == 0 || retried == 0) fail("init_req_in_rx_reset: the sweep does not straddle the arrival of INIT_REQ");
+  endtask
+
+  // The far end's own core reset: its link goes down and quiet, its INIT_REQ tags restart at
+  // 0, and an INIT_ACK that it owed goes with its core.
+  function automatic void fe_core_reset();
+    fe_restarts++;
+    fe_up           = 0;
+    fe_quiet        = 1;
+    fe_init_req_tag = 8'd0;
+    fe_init_req_due = 0;
+    fe_init_ack_due = 0;
+    fe_restart_receive();
+    fe_deliver_next = fe_acked_next;
+    fe_restart_transmit();
+  endfunction
+
+  // stalled_init_ack: our core stops inside a packet, and the far end takes two core resets.
+  // Its first INIT_REQ(0) follows its quiet time, and its second core reset follows as soon
+  // as that frame has left, so our INIT_ACK, held or not, meets its second quiet time. Its
+  // second INIT_REQ(0) leaves when that quiet time ends, about 1.3 us after the stall began,
+  // and reaches us STALL_LINE_NS later. Our core resumes when it leaves, then stops again
+  // inside its next packet until STALL_LINE_NS and 150 ns later. An INIT_ACK held by the
+  // first stall would bring the far end up on its first request, and one held by the second
+  // would renumber packets that the far end has already stored.
+  localparam realtime STALL_LINE_NS = 60.0;
+
+  task automatic stalled_init_ack();
+    int      stall_word;
+    realtime quiet;
+    realtime stalled_at;
+    realtime released_at;
+    realtime sent_at;
+    stall_word = PKT_WORDS > 2 ? 2 : 1;
+    quiet      = QUIET_CYCLES * core_period;
+    fe_hold = 1;
+    wait (fe_head_index == fe_tail_index);
+    src_hold_at = stall_word;
+    wait (src_word == stall_word);
+    stalled_at = $realtime;
+    #(1300.0 - 2.0 * quiet);
+
+    fe_core_reset();
+    #(quiet);
+    fe_quiet        = 0;
+    sent_at         = fe_request_done_at[0];
+    fe_init_req_due = 1;
+    wait (fe_request_done_at[0] != sent_at);
+    fe_core_reset();
+    #(quiet);
+    fe_quiet    = 0;
+    released_at = $realtime;
+    $display("stalled_init_ack: our core stalled inside a packet for %0.1f ns", released_at - stalled_at);
+
+    src_hold_at = -1;
+    wait (src_word == 0);
+    src_hold_at = stall_word;
+    #(STALL_LINE_NS);
+    fe_init_req_due = 1;
+    #(released_at + STALL_LINE_NS + 150.0 - $realtime);
+    src_hold_at = -1;
+    while (!fe_up) begin
+      for (int i = 0; i < 900 && !fe_up; i++) @(posedge rx_clk);
+      if (!fe_up) begin
+        fe_init_req_tag = fe_init_req_tag + 8'd1;
+        fe_init_req_due = 1;
+      end
+    end
+    fe_hold = 0;
+  endtask
+
   task automatic restart_far_end();
     fe_hold = 1;
     wait (fe_head_index == fe_tail_index);
@@ -860,11 +1314,14 @@ module linkctl_tb;
     fe_restart_transmit();
     fe_init_req_due = 1;
     if (disturbed_until < $realtime + 200.0) disturbed_until = $realtime + 200.0;
+    fe_restarts++;
+    // The retries end with this restart, even if the far end goes down again meanwhile.
     fork
       begin
-        while (!fe_up) begin
+        automatic int restart = fe_restarts;
+        while (!fe_up && fe_restarts == restart) begin
           repeat (900) @(posedge rx_clk);
-          if (!fe_up) begin
+          if (!fe_up && fe_restarts == restart) begin
             fe_init_req_tag = fe_init_req_tag + 8'd1;
             fe_init_req_due = 1;
           end
@@ -879,7 +1336,7 @@ module linkctl_tb;
 
   function automatic bit done();
     return sent_count == n_packets && fe_deliver_next == n_packets
-        && fe_tail_index == n_packets && fe_head_index == n_packets && sink_next == n_packets;
+        && fe_tail_index == fe_packets && fe_head_index == fe_packets && sink_next == fe_packets;
   endfunction
 
   // One-cycle valid pulses on the undivided clock in lowrate mode. A pulse that spans no
@@ -910,7 +1367,12 @@ module linkctl_tb;
     src_stop = 0;
   endtask
 
+  bit finishing = 0;
+
+  // Processes of the same time step may fail after the first call, which must not print twice.
   function automatic void finish_run();
+    if (finishing) return;
+    finishing = 1;
     $display("FIGURE cycles %0d", core_cycles);
     $display("far end: %0d bad frames, %0d naks sent, %0d naks taken, %0d replays, %0d time-outs; replay_count %0d error_count %0d",
              fe_frames_bad, fe_naks_sent, fe_naks_taken, fe_replays, fe_timeouts, replay_count, error_count);
@@ -970,6 +1432,8 @@ module linkctl_tb;
       out_stall   = 200;
       in_gap      = 100;
       line_gap    = 50;
+    end else if (test == "far_end_restart") begin
+      fe_packets = n_packets + 5 * (SWEEP_TRIALS + 1);
     end else if (test == "lowrate") begin
       mode_lowrate = 1'b1;
       fe_pace      = 2 * PKT_WORDS + 8;
@@ -985,6 +1449,9 @@ module linkctl_tb;
 `endif
     end
 
+    if (fe_packets == 0) fe_packets = n_packets;
+    fe_send_limit = n_packets < fe_packets ? n_packets : fe_packets;
+
     // The resets fall once every clock has run a few cycles, so that each reset synchronizer
     // has left its random start and every flip-flop behind it sees the falling edge.
     #5.0;
@@ -992,11 +1459,19 @@ module linkctl_tb;
     tx_rst_n   = 1'b0;
     rx_rst_n   = 1'b0;
     #0.01 started = 1;
-    #3.1  tx_rst_n   = 1'b1;
+    #8.1  tx_rst_n   = 1'b1;
     #1.7  rx_rst_n   = 1'b1;
     #2.3  core_rst_n = 1'b1;
 
     if (test == "errors") begin
+      // The directed cases turn injection off, so they start only after the link_up edge
+      // has turned it on.
+      wait (link_up);
+      @(posedge core_clk);
+      header_cut();
+      timer_under_acks(12);
+      nak_in_packet();
+
       // lost_acks_full_window: the far end loses our acks until it has replayed its
       // window twice, so only our ACKs of the duplicates let it go on.
       wait (fe_tail_index >= n_packets / 4);
@@ -1041,7 +1516,7 @@ module linkctl_tb;
       wait_sent(n_packets / 3);
       reset_core(9, 1);
       wait_sent(2 * n_packets / 3);
-      reset_core(14, 2);
+      reset_core(14, 4);
     end else if (test == "double_reset") begin
       // The far end answers the INIT_REQ of the first reset only after a second reset,
       // so that a stale INIT_ACK(0) meets a block that has just sent INIT_REQ(0) again
@@ -1061,18 +1536,23 @@ module linkctl_tb;
       reset_core(5);
       #(dut_quiet_until - 40.0 - $realtime);
       fe_hold_init_ack = 0;
+
+      wait (link_up);
+      stalled_init_ack();
     end else if (test == "tx_reset") begin
-      wait_sent(n_packets / 3);
+      wait_sent(n_packets / 4);
       reset_tx(7);
-      wait_sent(2 * n_packets / 3);
+      wait_sent(n_packets / 2);
       reset_tx(20);
+      wait_sent(3 * n_packets / 4);
+      reset_tx(7, 1);
     end else if (test == "rx_reset") begin
       wait_sent(n_packets / 3);
       reset_rx(7);
       wait_sent(2 * n_packets / 3);
       reset_rx(20);
     end else if (test == "backpressure") begin
-      wait_sent(n_packets / 4);
+      wait (fe_tail_index >= n_packets / 4);
       out_stall = 1000;
       wait_core(6000);
       out_stall = 0;
@@ -1120,6 +1600,7 @@ module linkctl_tb;
       join
       wait (fe_up);
       fe_hold = 0;
+      init_req_in_rx_reset();
     end
 
     while (!done()) @(posedge core_clk);
@@ -1130,6 +1611,7 @@ module linkctl_tb;
     if (test == "errors" && error_count != 16'(fe_bad_data_sent))
       fail($sformatf("error_count %0d, but %0d damaged data frames were sent", error_count, fe_bad_data_sent));
     if (test == "backpressure" && fe_naks_taken == 0) fail("the backpressure run filled no receive buffer");
+    if (turnaround_max > 0.0) $display("INIT_ACK turnaround up to %0.1f ns", turnaround_max);
 `ifdef LINKCTL_DROP
     $display("ack frames: %0d for %0d packets, latency up to %0.1f ns (bound %0.1f ns)",
              ack_frames, fe_tail_index, ack_latency_max[0] > ack_latency_max[1] ? ack_latency_max[0] : ack_latency_max[1], ack_bound());
