@@ -59,6 +59,8 @@ type
     base: Seq;              -- oldest unacknowledged sequence number
     count: ReplayCount;     -- entries owned, from base
     next: ReplayCount;      -- entries already sent in this pass, from base
+    writing: boolean;       -- core inside a packet, whose slot follows the owned entries
+    sendingNew: boolean;    -- that packet's frame is going out as it is written
     slotBase: ReplaySlot;   -- replay slot of sequence number 0
     replay: array [ReplaySlot] of ReplayEntry;
 
@@ -96,10 +98,11 @@ begin
   line[n].count := line[n].count + 1;
 end;
 
--- The quiet time after a core reset lasts one round trip. It ends once the
--- far node has taken every frame that we sent before the reset and has sent
--- any INIT_ACK that they asked for, and we have dropped every frame that it
--- sent up to then.
+-- The quiet time after a core reset lasts one round trip plus the far
+-- node's turnaround. It ends once the far node has taken every frame that we
+-- sent before the reset and has sent any INIT_ACK that they asked for, and we
+-- have dropped every frame that it sent up to then. The turnaround is bounded
+-- only because an owed INIT_ACK never waits for the core.
 procedure Drain(n: Node);
 begin
   if node[n].link = LINK_QUIET & !node[n].drained & line[n].count = 0 & !node[1 - n].initAckDue then
@@ -265,6 +268,8 @@ begin
   node[n].base := 0;
   node[n].count := 0;
   node[n].next := 0;
+  node[n].writing := false;
+  node[n].sendingNew := false;
   node[n].slotBase := 0;
   for s: ReplaySlot do
     node[n].replay[s].owned := false;
@@ -309,22 +314,53 @@ end;
 
 -- CORE
 
-ruleset n: Node; color: Color do
-  rule "core writes a packet"
-    (n = 0 | BOTH_WAYS) & node[n].link = LINK_UP & node[n].count < REPLAY_PKTS &
-    (color = 0 | color = node[n].sentColor + 1)
+-- A packet from the core owns its slot from its first word. Its frame goes
+-- out as it is written when nothing else waits to be sent, and is otherwise
+-- sent later by the replay. The core may stall inside a packet for any time.
+ruleset n: Node; color: Color; cutThrough: boolean do
+  rule "core starts a packet"
+    (n = 0 | BOTH_WAYS) & node[n].link = LINK_UP & !node[n].writing &
+    node[n].count < REPLAY_PKTS & (color = 0 | color = node[n].sentColor + 1) &
+    (!cutThrough | node[n].next = node[n].count & !node[n].initAckDue)
   ==>
   var
     slot: ReplaySlot;
   begin
-    slot := Slot(n, node[n].base + node[n].count);
+    slot := Slot(n, (node[n].base + node[n].count) % SEQ_MOD);
     assert !node[n].replay[slot].owned "replay entry overwritten while owned";
     node[n].replay[slot].owned := true;
     node[n].replay[slot].color := color;
-    node[n].count := node[n].count + 1;
+    node[n].writing := true;
+    node[n].sendingNew := cutThrough;
     if color > 0 then
       node[n].sentColor := color;
     end;
+  end;
+end;
+
+-- A NAK or a timer expiry during the frame leaves the replay behind the new
+-- packet, which is then sent twice.
+ruleset n: Node do
+  rule "core finishes a packet"
+    node[n].writing & (!node[n].sendingNew | Room(n))
+  ==>
+  var
+    frame: Frame;
+  begin
+    if node[n].sendingNew then
+      undefine frame;
+      frame.kind := DATA;
+      frame.seq := (node[n].base + node[n].count) % SEQ_MOD;
+      frame.color := node[n].replay[Slot(n, frame.seq)].color;
+      frame.epoch := node[n].epoch;
+      Send(n, frame);
+      if node[n].next = node[n].count then
+        node[n].next := node[n].next + 1;
+      end;
+    end;
+    node[n].count := node[n].count + 1;
+    node[n].writing := false;
+    node[n].sendingNew := false;
   end;
 end;
 
@@ -403,14 +439,22 @@ ruleset n: Node do
   end;
 
   -- Sending INIT_ACK renumbers the unacknowledged packets from 0, keeping
-  -- their slots, and replays them all for the restarted far node.
+  -- their slots, and replays them all for the restarted far node. It cuts a
+  -- frame that the core is still writing, and that packet, which keeps its
+  -- slot too, is replayed once the core has finished it.
   rule "send init ack"
-    node[n].link != LINK_QUIET & node[n].initAckDue & Room(n)
+    node[n].link != LINK_QUIET & node[n].initAckDue &
+    (node[n].sendingNew & line[n].count + 2 <= LINE_CAP | !node[n].sendingNew & Room(n))
   ==>
   var
     frame: Frame;
   begin
     undefine frame;
+    if node[n].sendingNew then
+      frame.kind := BAD;
+      Send(n, frame);
+      node[n].sendingNew := false;
+    end;
     frame.kind := INIT_ACK;
     Send(n, frame);
     node[n].initAckDue := false;
@@ -421,7 +465,7 @@ ruleset n: Node do
   end;
 
   rule "send ack or nak"
-    node[n].link = LINK_UP & !node[n].initAckDue &
+    node[n].link = LINK_UP & !node[n].initAckDue & !node[n].sendingNew &
     (node[n].ackRequest | node[n].nakRequest) & Room(n)
   ==>
   var
@@ -440,7 +484,8 @@ ruleset n: Node do
   end;
 
   rule "send data"
-    node[n].link = LINK_UP & !node[n].initAckDue & node[n].next < node[n].count & Room(n)
+    node[n].link = LINK_UP & !node[n].initAckDue & !node[n].sendingNew &
+    node[n].next < node[n].count & Room(n)
   ==>
   var
     frame: Frame;
@@ -506,5 +551,5 @@ end;
 
 liveness "every packet written is delivered and acknowledged"
   forall n: Node do
-    node[n].link = LINK_UP & node[n].count = 0 & node[n].rxCount = 0
+    node[n].link = LINK_UP & node[n].count = 0 & !node[n].writing & node[n].rxCount = 0
   end;
