@@ -233,6 +233,7 @@ begin
     node[n].nakRequest := false;
     node[n].initAckDue := true;
   case INIT_ACK:
+    assert node[n].link != LINK_UP "INIT_ACK reached an end that is up";
     if node[n].link = LINK_DOWN & node[n].requestSent then
       node[n].link := LINK_UP;
     end;
