@@ -52,7 +52,7 @@ status=0
 timeout "$time_limit" "$build/$name" > "$log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -a -o '[0-9]* states, [0-9]* rules fired' "$log" | cut -d' ' -f1 || true)
-found=$(grep -a -m1 -E 'Assertion failed|invariant .* failed|liveness property .* violated|^[[:space:]]*deadlock$|[Ee]rror:' "$log" | sed 's/^[[:space:]]*//' || true)
+found=$(grep -a -v 'error trace' "$log" | grep -a -m1 -E 'Assertion failed|invariant .* failed|liveness property .* violated|^[[:space:]]*deadlock$|read of undefined value|[Ee]rror:' | sed 's/^[[:space:]]*//' || true)
 summary="${states:-?} states, $seconds s"
 
 # VERDICT
