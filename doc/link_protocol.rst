@@ -95,20 +95,22 @@ The packets of one core incarnation are colored 0, then exactly one 1, then exac
    * - property
      - check
    * - ownership
-     - a core write finds its slot free ("replay entry overwritten while owned"). An ack frees only owned entries ("freed twice"), and only entries whose packet the far end has stored ("freed before the far node stored it").
+     - a packet from the core finds its slot free at its first word ("replay entry overwritten while owned"). An ack frees only owned entries ("freed twice"), and only entries whose packet the far end has stored ("freed before the far node stored it").
    * - data and order
      - the colors that a core reads follow 0* 1 0* 2 0* ("packet lost, repeated or out of order"). After a core reset the far stream may resume at any packet that the old incarnation had stored, and never at a later one ("lost at a core reset"). A packet from an earlier far incarnation is never read after one from a later incarnation.
    * - unexpected messages
-     - an ack never names an entry beyond the newest ("ack beyond the newest replay entry"), and the receive buffer never overflows.
+     - an ack never names an entry beyond the newest ("ack beyond the newest replay entry"), and the receive buffer never overflows. An INIT_ACK never reaches an end that is up ("INIT_ACK reached an end that is up").
    * - deadlock
      - no reachable state lacks an enabled rule (rumur's ``stuck`` detection).
    * - progress
-     - from every reachable state, a state is reachable in which both ends are up with nothing outstanding and nothing undelivered. With fair scheduling of line delivery and timers, every packet is therefore delivered.
+     - from every reachable state, a state is reachable in which both ends are up with nothing outstanding, no packet in progress and nothing undelivered. With fair scheduling of line delivery and timers, every packet is therefore delivered.
 
 Message model
 ~~~~~~~~~~~~~
 
 ``model/link_msg.m`` holds two ends and both lines, with the start-up, restart and quiet-time rules above. Any frame can be lost at the head of its line, and a DATA frame can arrive with a bad CRC. Each end can take a core reset at any time, two in a run in all. The core of end 0 writes packets and the core of end 1 reads them, so end 1 sends only ACK, NAK and INIT frames, and end 0 only DATA and INIT frames. The replay timer and the start-up retry fire at any time, the retry only once the answer to the previous request is gone.
+
+A packet takes two steps, its first word and its last, and the core of end 0 may stay between them for any time. The packet owns its slot from the first word. Its frame goes out as it is written, and no other frame leaves end 0 until the core has finished it, except an owed INIT_ACK, which cuts it. The cut frame reaches the far end as a frame with a bad CRC, and the packet keeps its slot, is renumbered with the others and is replayed once finished. The model also lets the core write a packet while other frames wait, leaving its frame to the replay, which the RTL does not allow. One packet is in progress at a time.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -134,28 +136,29 @@ Results
      - states
      - time
    * - ``link_msg``
-     - message, SEQ_BITS = 2, REPLAY_PKTS = 2, RX_PKTS = 1, two frames per line, two core resets
-     - 3,277,293
-     - 62 to 69 s
+     - message, SEQ_BITS = 2, REPLAY_PKTS = 2, RX_PKTS = 1, two frames per line, two core resets, one packet in progress
+     - 5,222,489
+     - 126 to 139 s
    * - ``link_pipe_rx``
      - pipeline, far end sends, SEQ_BITS = 2, both windows 2, 2 receive slots near, 1 far, two frames per line
      - 1,175,304
-     - 78 to 79 s
+     - 81 to 86 s
    * - ``link_pipe_tx``
      - pipeline, near end sends, sizes as above
      - 1,676,520
-     - 145 to 146 s
+     - 141 to 146 s
 
-The sizes are the smallest at which requests collide: two packets outstanding, so that an ack, a NAK and a timer expiry can meet a replay, a receive buffer that fills, and two frames in flight each way, so that a stale frame can follow a fresh one. The times were taken on this project's build machine with two threads, and the liveness search takes most of each run. ``make model`` takes about five minutes and ``make -C model mutant`` about two.
+The sizes are the smallest at which requests collide: two packets outstanding, so that an ack, a NAK and a timer expiry can meet a replay, a receive buffer that fills, and two frames in flight each way, so that a stale frame can follow a fresh one. The times were taken on this project's build machine with two threads, and the liveness search takes most of each run. ``make model`` takes about six minutes and ``make -C model mutant`` about three.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Packets flow one way in each run. With both cores writing (``BOTH_WAYS``), the message model had passed 78 million states after ten minutes without finishing. The two directions share no state but the line and the start-up.
 - At most two core resets in a run. Three or more are not checked.
-- A frame is one unit. Multi-word frames, gaps inside frames and the tags of INIT frames are not modeled, and a cut frame is a frame with a bad CRC.
+- A frame is one unit, put on the line when it is complete. A stall inside a packet holds the frame and everything behind it, and a cut frame is a frame with a bad CRC. Multi-word frames and the tags of INIT frames are not modeled.
+- Only end 0, the writer, stalls inside a packet, and only one packet is in progress. A stall at the end that reads, as with both cores writing, is not checked.
 - Every corruption is caught by the CRC.
-- There is no time. The replay timer, the retry period and the coalescing of acks are free to fire at any moment, which covers every timer value. The quiet time and the retry period appear only through the ordering that their bounds guarantee.
+- There is no time. The replay timer, the retry period and the coalescing of acks are free to fire at any moment, which covers every timer value. The quiet time and the retry period appear only through the ordering that their bounds guarantee. For the quiet time that ordering holds because nothing but the line delays an owed INIT_ACK, so the turnaround has a bound.
 - The pipeline model has no start-up and no reset, a far end at message level, and one-cycle frames.
 
 Decisions
@@ -164,6 +167,8 @@ Decisions
 - The limits on REPLAY_PKTS. The model fails with a window of 4 in a space of 4, and with a window of 3 (see the mutants below).
 - Restart rules. A first version of the message model emptied both buffers at every restart and brought a node up through a three-state INIT_REQ and INIT_ACK exchange. It passed with the quiet time (12.8 million states with two resets, 304 s). We kept the rules that the RTL already had, renumbering and replay with at-least-once delivery across a far-end core reset, because no replay entry then leaves the buffer without an ack, and the model passes with them in a quarter of the states.
 - The quiet time, from the first counterexample below.
+- An owed INIT_ACK cuts a data frame that the core has not finished, from ``init_ack_behind_stalled_packet``. Waiting for the core leaves the turnaround unbounded, so no quiet time covers it. INIT_REQ tags still restart with every core reset, and the quiet time is what keeps a stale INIT_ACK out.
+- An end that is up ignores an INIT_ACK in the RTL. The model checks that none reaches it.
 - A stale ACK or NAK is ignored by the RTL. The model treats one as an error and never meets it.
 - A pending NAK is replaced by an ACK when the missing packet is stored, since the far end may be replaying already.
 - A corrupted control frame is dropped without a NAK, because its kind cannot be trusted.
@@ -189,7 +194,7 @@ The traces below were found while the rules were being settled. Each run name is
      - End 0 resets twice. End 1 still owes an INIT_ACK for the request of end 0's previous incarnation and sends it after end 0's quiet time has ended. End 0 comes up on it, then receives an ACK for a packet of its previous incarnation, which names an entry that it does not hold.
      - ``stale_owed_init_ack`` (``double_reset``)
    * - ``retry_before_answer``
-     - End 1 retries INIT_REQ while the answer to the first is on its way, comes up on that answer and stores a packet. End 0 then answers the retry and renumbers, and the NAK that end 1 sends in the old numbering frees a packet that end 1 never stored.
+     - End 1 retries INIT_REQ while the answer to the first is on its way, comes up on that answer and stores a packet. End 0 then answers the retry, which cuts its next packet, and renumbers. The NAK that end 1 sends in the old numbering names that unfinished packet, which end 0 does not count yet.
      - ``late_init_ack`` (``errors``)
    * - ``init_req_keeps_expected``
      - End 1 keeps E when end 0 restarts, takes end 0's first new packet for a duplicate and acknowledges it, so it is lost.
@@ -197,6 +202,9 @@ The traces below were found while the rules were being settled. Each run name is
    * - ``init_ack_without_renumber``
      - End 1 restarts while end 0 holds a packet. Without renumbering, end 1 takes the old number for one ahead, and its NAK names an entry that end 0 does not hold.
      - ``far_end_restart``
+   * - ``init_ack_behind_stalled_packet``
+     - An INIT_ACK waits for the frame boundary. End 1 resets while its INIT_REQ is on its way. End 0's core stalls inside a packet, and the INIT_ACK owed for that request waits behind it while end 1's quiet time ends. End 1 sends a new INIT_REQ and comes up on the stale INIT_ACK. End 0 answers the new request behind its next packet and renumbers that packet to 0. End 1, whose receive buffer is full, sends NAK(0) for it in its own numbering, which frees the packet although end 1 never stored it.
+     - ``stalled_init_ack`` (``two_ends``)
    * - ``nak_frees_one_more``
      - A corrupted frame draws NAK(n), which frees entry n + 1 as well. The packet in it is never delivered.
      - ``nak_frees_through_n`` (``errors``)
@@ -222,6 +230,6 @@ The traces below were found while the rules were being settled. Each run name is
      - Two ACK(0) frames arrive back to back, the second for a replayed copy. The second is decoded against the old ack pointer and frees entry 0 again.
      - ``back_to_back_acks`` (``errors``)
 
-The first eleven runs edit the message model and the last three the pipeline model. The first trace came up in the first model, before there was a quiet time. The others were made by breaking one rule on purpose, to show that the models catch it. ``make -C model mutant`` runs all of them and fails unless each stops with the error listed in ``runs.tsv``. The mutants run on one thread, so that each reports the same first error every time.
+The first twelve runs edit the message model and the last three the pipeline model. The first trace came up in the first model, before there was a quiet time. The others were made by breaking one rule on purpose, to show that the models catch it. The check that no INIT_ACK reaches an end that is up stops the five start-up runs (the first four and ``init_ack_behind_stalled_packet``) earlier, on a stale INIT_ACK at an end that is up, so these runs delete it to show the loss. ``make -C model mutant`` runs all of them and fails unless each stops with the error listed in ``runs.tsv``. The mutants run on one thread, so that each reports the same first error every time.
 
 Four traces were faults of the models themselves and were fixed there. Two came from the bookkeeping of core incarnations, which first counted a reset during start-up as a new incarnation and then required every packet delivered after a far reset to come from the newest incarnation. One was a quiet time that was not re-evaluated when the far end reset, so that the end stayed quiet for good. In the last, a loop over the entries to free in the pipeline model ran once when there were none.
