@@ -204,7 +204,7 @@ The traces below were found while the rules were being settled. Each run name is
      - ``far_end_restart``
    * - ``init_ack_behind_stalled_packet``
      - An INIT_ACK waits for the frame boundary. End 1 resets while its INIT_REQ is on its way. End 0's core stalls inside a packet, and the INIT_ACK owed for that request waits behind it while end 1's quiet time ends. End 1 sends a new INIT_REQ and comes up on the stale INIT_ACK. End 0 answers the new request behind its next packet and renumbers that packet to 0. End 1, whose receive buffer is full, sends NAK(0) for it in its own numbering, which frees the packet although end 1 never stored it.
-     - ``stalled_init_ack`` (``two_ends``)
+     - ``stalled_init_ack`` (``double_reset``)
    * - ``nak_frees_one_more``
      - A corrupted frame draws NAK(n), which frees entry n + 1 as well. The packet in it is never delivered.
      - ``nak_frees_through_n`` (``errors``)

@@ -515,7 +515,7 @@ module linkctl_tb;
 
   // INIT_ACK TURNAROUND
   // From the rx_clk edge that samples INIT_REQ's last word to the tx_clk edge that puts the
-  // INIT_ACK header on the line, at most 1 rx_clk, PKT_WORDS + 14 core and
+  // INIT_ACK header on the line, at most 1 rx_clk, PKT_WORDS + 13 core and
   // 2 x TX_FIFO_DEPTH + 5 tx_clk cycles whatever the core does. The far end drives that word
   // half an rx_clk cycle before the edge, and the header is seen here one tx_clk cycle after
   // its edge. An INIT_ACK answers the latest INIT_REQ with its tag.
@@ -524,7 +524,7 @@ module linkctl_tb;
     realtime bound;
     if (fe_request_done_at[tag] == 0.0) return;
     turnaround = $realtime - tx_period - (fe_request_done_at[tag] + rx_period / 2.0);
-    bound      = rx_period + (PKT_WORDS + 14) * core_period * (mode_lowrate ? 2.0 : 1.0) + (2 * TX_FIFO_DEPTH + 5) * tx_period;
+    bound      = rx_period + (PKT_WORDS + 13) * core_period * (mode_lowrate ? 2.0 : 1.0) + (2 * TX_FIFO_DEPTH + 5) * tx_period;
     if (turnaround > bound)
       fail($sformatf("INIT_ACK(%0d) left %0.1f ns after the INIT_REQ that it answers, beyond the bound of %0.1f ns", tag, turnaround, bound));
     if (turnaround > turnaround_max) turnaround_max = turnaround;
