@@ -432,7 +432,7 @@ The main sizes follow from the line rate, the round trip and the memories.
 - Replay timer. REPLAY_TIMEOUT = 256 core cycles, 205 ns at full size in func mode and 410 ns in lowrate mode, more than the 24 ns round trip with some line delay. A timer shorter than the round trip would replay packets whose acks are on their way, but the replay is still correct.
 - Quiet time and start-up retry. INIT_PERIOD = 512 core cycles (410 ns at full size in func mode, 333 ns reduced), longer than the round trip of an INIT_REQ and its INIT_ACK with the line delay that the window and timer allow plus the far end's turnaround (24 + 2 x 90 + 44.2 = 248 ns). Reduced, the same sum is 12 + 2 x 77 + 17.5 = 184 ns.
 - Line delay, reduced. The round-trip terms above at the reduced periods (550 and 650 ps) come to about 12 ns. The replay timer (166 ns) is the least of the three limits, below the window (128 x 2.2 = 282 ns of line time) and the retry period (333 ns), so the reduced block allows up to (166 - 12) / 2 = 77 ns of line delay each way.
-- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (three tx and two core cycles, 3.8 ns) hides about 5 entries that have already been read, so 16 entries let the next frame start while the last entry of the current one drains, and back-to-back data frames leave every 10 ``tx_clk`` cycles, at line rate. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate, with back-to-back data frames every 8 to 10 ``tx_clk`` cycles against 4 on the line.
+- tx FIFO. A data frame needs PKT_WORDS + 1 = 9 entries free before it starts. The pointer round trip (three tx and two core cycles, 3.8 ns) hides about 5 entries that have already been read, so 16 entries let the next frame start while the last entry of the current one drains, and back-to-back data frames leave every 10 ``tx_clk`` cycles, at line rate. The reduced configuration keeps the minimum of 4 (3 for a frame) and runs below line rate, with back-to-back data frames every 7 ``tx_clk`` cycles against 4 on the line (the bench's workload run).
 - rx FIFO. The rx framer needs PKT_WORDS entries free at each data header. The write side counts an entry as used until the core's pop of it has crossed back, a pointer round trip of up to four core and three rx cycles, and one more of each after metastability (6.9 ns at full size in func mode, 10.9 ns in lowrate mode). In func mode the core keeps up with the line, so at full rate the write side sees at most PKT_WORDS x (1 + 6.9 / 7.2) = 15.7 entries in use. In lowrate mode the core takes one entry per 1.6 ns while a frame brings 8 in 7.2 ns, so after k back-to-back frames (k at least 2) the write side sees up to 8k - (7.2k - 10.9) / 1.6 entries in use. The next header finds room for its frame while that is at most 24, which holds up to k = 4, so 32 entries take five frames back to back. A far end that sends more than five frames back to back in lowrate mode must pace them to one per 12.8 ns, or later frames are dropped and replayed. The reduced configuration (a frame of 2 entries in 2.2 ns, a pointer round trip of up to 5.5 ns) needs 2 x (1 + 5.5 / 2.2) = 7 entries, so 8. The reduced receive path takes one packet per four core cycles, and a far end that sends faster has frames dropped and replayed, at a rate that is not specified.
 - Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
 - Output buffer. Two words cover the one-cycle read latency of the receive buffer at one word a cycle.
