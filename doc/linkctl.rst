@@ -500,23 +500,23 @@ Verification
    * - ``+test=workload``
      - sustained traffic both ways at the func clock periods (the activity for power). No nak, replay, time-out, needless ACK or count may appear.
    * - ``+test=errors``
-     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. In ``ack_beyond_replay`` the far end lets our replay window fill by acknowledging only our oldest packet every 100 ns, then holds its acks until our timer starts a replay, and acknowledges every packet it has. At least the window less four packets then lie ahead of the replay, which must skip them. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. The far end damages the words of its frames in turn, position by position for each kind of frame, so the trailer is hit whatever the seed. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after the first intact ACK that covered it.
+     - corrupted, dropped and cut frames both ways, corrupted acks, gaps inside frames, stalls on both core ports, data frames and ACKs sent twice back to back, and acks held back past the replay timer. In ``ack_beyond_replay`` the far end lets our replay window fill by acknowledging only our oldest packet every 100 ns, then holds its acks until our timer starts a replay, and acknowledges every packet it has. At least the window less four packets then lie ahead of the replay, which must skip them. The far end answers the first INIT_REQ only after the retry, and first with the old tag. Later it loses our acks until it has replayed its window twice, and it loses every frame that we send until only our replay timer can recover. The far end damages the words of its frames in turn, position by position for each kind of frame, so the trailer is hit whatever the seed, and a cut may come right after the header. ``error_count`` must equal the damaged data frames sent, every intact NAK must bring its replay within 120 ns, and no packet may be sent 120 ns after the first intact ACK that covered it. Three directed cases start on a settled link. In ``header_cut`` a DATA header with the expected number is followed at once by an ACK header, and ``error_count`` must rise by one and NAK(E - 1) must arrive within 150 ns. In ``timer_under_acks`` the far end loses one packet of ours while it sends ACK(oldest - 1) every 2 to 5 ``rx_clk`` cycles, and in each of 12 trials the replay must leave REPLAY_TIMEOUT to REPLAY_TIMEOUT + 16 core cycles after the packet's last word. In ``nak_in_packet`` our core stops after the first word of a packet, the far end sends NAK(oldest - 1), and the core finishes the packet 60 ns later. In the last two, ``replay_count`` must rise by one for every replay that goes out.
    * - ``+test=core_reset``
-     - two core resets in mid-traffic, an access in the first cycle after each, and a damaged far-end data frame that starts in the first ``rx_clk`` cycle after the first release and in the second cycle after the second. ``error_count`` must stay at 0 for the first and count the second.
+     - two core resets in mid-traffic, an access in the first cycle after each, and a damaged far-end data frame that starts in the first ``rx_clk`` cycle after the first release and in the fourth cycle after the second. ``error_count`` must stay at 0 for the first and count the second.
    * - ``+test=double_reset``
-     - a second core reset while the far end still holds its INIT_ACK to the first, which it sends just after, and again with the INIT_ACK sent at the end of the quiet time. The link must come up only on the answer to the latest INIT_REQ of the present incarnation.
+     - a second core reset while the far end still holds its INIT_ACK to the first, which it sends just after, and again with the INIT_ACK sent at the end of the quiet time. The link must come up only on the answer to the latest INIT_REQ of the present incarnation. Then, in ``stalled_init_ack``, our core stops inside a packet (after its second word, its first in the reduced block) while the far end takes two core resets of its own. After each one the far end drops every frame for INIT_PERIOD of our core cycles and starts its INIT_REQ tags again at 0. Its first INIT_REQ(0) follows the first quiet time, and the second reset follows as soon as that frame has left. Our core resumes when the second quiet time ends, 1.3 us after it stopped, and stops again inside its next packet until 210 ns after that. The far end sends its second INIT_REQ(0) 60 ns after its quiet time, in that stall. An INIT_ACK held behind either stall would lose packets, so every packet must still arrive in order both ways.
    * - ``+test=tx_reset``
-     - two tx resets in mid-traffic, an access in the first cycle after each, which must wait two cycles
+     - three tx resets in mid-traffic. After each release a word is offered at once, and ``in_ready`` must be low at the first three rising edges of ``core_clk_out``. The third (``tx_reset_inside_packet``) falls 50 ps before a rising edge of ``core_clk_out`` while the second word of a packet is offered. The source still sees ``in_ready`` high at that edge and counts the word as taken, so the block must take it.
    * - ``+test=rx_reset``
      - two rx resets in mid-traffic, a far-end frame starting in the first ``rx_clk`` cycle after each
    * - ``+test=backpressure``
-     - the core stops reading, the receive buffer fills, frames are dropped and naked, then recovered
+     - once the far end has sent a quarter of its packets, the core stops reading for 6,000 core cycles. The receive buffer fills, and frames are dropped and naked, then recovered.
    * - ``+test=lowrate``
      - lowrate mode with a paced far end that also sends duplicates, one-``core_clk`` valid pulses on and off the ``core_clk_out`` edge, then a core reset, in which the divided clock stops
    * - ``+test=far_end_restart``
-     - the far end restarts, and our side renumbers and replays its unacknowledged packets. Then both ends reset at once, and the far end's first INIT_REQ, which reaches the block in its quiet time, must go unanswered.
+     - the far end restarts, and our side renumbers and replays its unacknowledged packets. Then both ends reset at once, and the far end's first INIT_REQ, which reaches the block in its quiet time, must go unanswered. Last, in ``init_req_in_rx_reset``, the far end restarts 51 times, each time after the block has stored five of its packets (E = 5). In 50 of them ``rx_rst_n`` falls at a time swept in 0.2 ns steps from 2 ns before the INIT_REQ(0) header is driven on ``rx_line`` to 7.8 ns after. The restart must be taken whole or not at all, so the next five far-end packets must be stored and delivered, and no ACK or NAK may name a packet that the far end has not sent since it restarted. The sweep must see both outcomes, an INIT_ACK(0) at once and a start-up only on the retry.
 
-Every run also checks the reset rules at the ports, that ``core_clk_out`` follows ``core_clk`` in func mode and rises on every second ``core_clk`` edge in lowrate mode, that ``tx_line_data`` holds while idle, and that INIT_REQ tags start at 0 after each core reset and count up. A watchdog fails the run if no packet moves for 20 us, or at 2 ms of simulated time.
+Every run also checks the reset rules at the ports, among them that ``in_ready`` is low from the fourth rising edge of ``core_clk_out`` after ``tx_rst_n`` falls. It checks that ``core_clk_out`` follows ``core_clk`` in func mode and rises on every second ``core_clk`` edge in lowrate mode, that ``tx_line_data`` holds while idle, that INIT_REQ tags start at 0 after each core reset and count up, and that every INIT_ACK leaves within the turnaround bound of Start-up after a core reset. While ``core_rst_n`` is high, ``in_ready``, ``out_valid``, ``out_data``, ``out_last``, ``link_up``, ``replay_count`` and ``error_count`` may change only at a rising edge of ``core_clk_out``. The source samples ``in_ready`` as a user's flop would at the end of a path 100 ps longer than the block's own. The bench holds each reset for at least the five cycles that Resets asks for, and checks that it does. A watchdog fails the run if no packet moves for 20 us, or at 2 ms of simulated time.
 
 Each counterexample of the link protocol note has its directed check:
 
@@ -536,8 +536,11 @@ Each counterexample of the link protocol note has its directed check:
      - ``late_init_ack``: INIT_ACK(0) after INIT_REQ(1)
      - ``errors``
    * - ``init_req_keeps_expected``, ``init_ack_without_renumber``
-     - far-end restart with our packets outstanding
+     - far-end restart with our packets outstanding, and ``init_req_in_rx_reset``: its INIT_REQ met by an rx reset
      - ``far_end_restart``
+   * - ``init_ack_behind_stalled_packet``
+     - ``stalled_init_ack``: our core stalls inside a packet while the far end resets twice
+     - ``double_reset``
    * - ``nak_frees_one_more``
      - ``nak_frees_through_n``: the replay of n + 1 follows an intact NAK(n) within 120 ns
      - ``errors``
@@ -680,7 +683,7 @@ The define ``LINKCTL_DROP`` turns on the bench's ACK checks, which every run pas
 - In the workload run, ACK frames must number at most half the far end's packets.
 - The run ``+test=ack_delay`` streams far-end packets in three phases. With our core idle, each ACK must come within ACK_DELAY / 2 cycles. With our core streaming and the far end slow, some ACK must wait at least ACK_DELAY cycles. With our core streaming and the far end at line rate, every ACK after the first must cover at least ACK_BATCH packets and no more than ACK_BATCH + 1 on average.
 
-The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 400 packets, no ACK waiting for its delay). A copy of the drop with ``ack_backlog`` held at 0 fails ``ack_delay`` at both sizes (28 packets in 2 ACKs reduced, 28 in 5 at full size).
+The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 400 packets, no ACK waiting for its delay). A copy of the drop with ``ack_backlog`` held at 0 fails ``ack_delay`` at both sizes (31 packets in 3 ACKs reduced, 28 in 5 at full size).
 
 .. list-table::
    :header-rows: 1
@@ -692,9 +695,9 @@ The release RTL fails the workload and ``ack_delay`` checks (400 ACK frames for 
    * - ``make -C tb icarus-drop-small``, ``icarus-drop-full``
      - all 10 runs pass at both sizes
    * - signoff design, bench, coverage, mutants on ``signoff/linkctl_drop_small.toml``
-     - pass. Lines 100% (311), branches 99.4% (161 of 162, the untaken one being an implicit else in the NEW state of ``u_tx_link``, unchanged from the release). Mutants 29 of 30 and 20 of 20 in control logic. The survivor is the receive buffer's write enable stuck at 1, which also survives on the release RTL (README, known issues).
-   * - signoff gatesim and size on the synthesized netlists of both sizes
-     - pass, 22 of 22 items each. No routed drop existed, so the synthesized database stood in for the final netlist, and the bench ran on the synthesized netlist twice.
+     - pass. Lines 100% (334), branches 99.4% (171 of 172, the untaken one being an implicit else in the NEW state of ``u_tx_link``, unchanged from the release). Mutants 28 of 30 and 20 of 20 in control logic. The survivors are the receive buffer's write enable stuck at 1 and the output of the core domain's rx reset synchronizer (``u_core.u_rx_reset``) stuck at 1, and both also survive on the release RTL.
+   * - signoff gatesim and size on the synthesized netlist of the reduced drop
+     - pass, 22 of 22 items, 6,578 cells. No routed drop existed, so the synthesized database stood in for the final netlist, and the bench ran on the synthesized netlist twice. Neither check was run on the full-size drop.
 
 Workload run, release and drop:
 
@@ -709,15 +712,15 @@ Workload run, release and drop:
    * - reduced
      - 400
      - 100
-     - 3,498
-     - 2,943
+     - 3,954
+     - 3,411
    * - full
      - 400
      - 148
-     - 5,067
-     - 5,071
+     - 5,074
+     - 5,079
 
-At full size the core side sets the workload's pace, so fewer ACK frames do not shorten the run. In the reduced block the line is the bottleneck and the run ends 16% sooner.
+At full size the core side sets the workload's pace, so fewer ACK frames do not shorten the run. In the reduced block the transmit side sets the pace, so the run ends 14% sooner.
 
 Signatures of the drop
 ~~~~~~~~~~~~~~~~~~~~~~
