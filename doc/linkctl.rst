@@ -194,14 +194,14 @@ The three clocks are unrelated. The periods are those of the mode constraints, a
 
 The core domain is clocked by ``core_clk_sel``, the output of the clock mux ``u_core.u_clocks.u_clock_mux`` (an ``AO22x2_ASAP7_75t_R`` instantiated by name, output pin ``Y``). In func mode (``mode_lowrate`` = 0) it passes ``core_clk``. In lowrate mode it passes ``divide_q``, a register clocked by ``core_clk`` that toggles every cycle, so the core domain runs at half rate. The divider is held at 0 in func mode to avoid switching power. ``core_clk_out`` is ``core_clk_sel`` brought to a port.
 
-The memories, the FIFO halves on the core side and all link logic are in the core domain. Each mode's constraints hold ``mode_lowrate`` by case analysis, so one input of the mux is live. In func mode ``core_clk`` itself reaches the core domain through the mux. In lowrate mode the constraints generate ``core_div`` on the mux output from ``core_clk``, divided by two, and its latency runs through the divider register. The divider is the only register in the mux's fan-in, so no -combinational generated clock is needed on the mux output in either mode. ``core_clk_out`` is a generated clock on its port, from the mux output, with the core domain's clock as master.
+The memories, the FIFO halves on the core side and all link logic are in the core domain. Each mode's constraints hold ``mode_lowrate`` by case analysis, so one input of the mux is live. In func mode ``core_clk`` itself reaches the core domain through the mux. In lowrate mode the constraints generate ``core_div`` on the mux output from ``core_clk``, divided by two, and its latency runs through the divider register. The divider is the only register in the mux's fan-in, so no -combinational generated clock is needed on the mux output in either mode. The core domain's clock reaches ``core_clk_out`` through its port buffer, and the constraints time the core ports from its arrival there.
 
 Core boundary timing
 --------------------
 
 Every core port is sampled or launched at the rising edge of ``core_clk_out``, in both modes. Inputs must meet setup and hold at that edge, and outputs change only after it. In lowrate mode that edge follows every second rising edge of ``core_clk`` by the divider's clock-to-output delay and the mux delay, so a user on ``core_clk`` must take the phase from ``core_clk_out`` and never assume one.
 
-The mode constraints time every core port from the rising edge at the ``core_clk_out`` pin, in both modes and at every corner. The offset between that edge and the edge at the core registers therefore lies inside every timed path, and it needs no bound of its own. The user's side of each port takes 30% of the ``core_clk_out`` period:
+The mode constraints time every core port from the rising edge at the ``core_clk_out`` pin, as a reference pin of the core domain's clock, in both modes and at every corner. The offset between that edge and the edge at the core registers therefore lies inside every timed path, and it needs no bound of its own. The user's side of each port takes 30% of the ``core_clk_out`` period:
 
 .. list-table::
    :header-rows: 1

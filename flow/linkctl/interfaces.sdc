@@ -1,9 +1,3 @@
-# CORE CLOCK OUTPUT
-# core_clk_out forwards the core domain's clock to the user, whose flops take every core
-# port at its rising edge. It carries no data.
-create_generated_clock -name core_clk_out -source [get_pins u_core.u_clocks.u_clock_mux/Y] \
-  -master_clock $core_clock -divide_by 1 [get_ports core_clk_out]
-
 # UNCERTAINTY
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -21,15 +15,19 @@ set_load 10 [all_outputs]
 set_max_transition 250 [current_design]
 
 # CORE PORTS
-# Budgets count from the edge at core_clk_out, so that the offset between that pin and the
-# core registers is timed in every mode and at every corner.
+# Budgets count from the core clock's arrival at core_clk_out, where the user's flops take
+# it, so the offset between that pin and the core registers is timed in every mode and at
+# every corner. A generated clock on the pin took its latency from the slow corner in the
+# flow's session of both corners and gave 134 ps of false hold misses at the reduced block's
+# outputs, so the pin is a reference pin of the core clock instead.
 set core_inputs [get_ports {in_valid in_data[*] out_ready}]
 set core_outputs [get_ports {in_ready out_valid out_data[*] out_last link_up replay_count[*] error_count[*]}]
 set core_budget [expr {0.30 * $core_clock_period}]
-set_input_delay -clock core_clk_out -max $core_budget $core_inputs
-set_input_delay -clock core_clk_out -min 0 $core_inputs
-set_output_delay -clock core_clk_out -max $core_budget $core_outputs
-set_output_delay -clock core_clk_out -min 0 $core_outputs
+set core_edge [list -clock $core_clock -reference_pin [get_ports core_clk_out]]
+set_input_delay {*}$core_edge -max $core_budget $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max $core_budget $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # TRANSMIT LINE
 set line_budget [expr {0.30 * $line_period}]
