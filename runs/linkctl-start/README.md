@@ -184,3 +184,18 @@ By these figures the start qualifies on setup (within 5% of the period, 2.3 ps t
 | cell area | not measured | 6,623.2 um2 |
 
 This start qualifies by the judge's own bar (4.4% of the period, 40.3% of 53,089 standard cells LVT or SLVT by the judge's count, hold clean) and is the start of release 1.0. Its sources and settings are those of e9bcc35, and the tool's code was not changed after the run. Against ce67e4e's rebuilt start it has 4,745 more placed cells (+9.8%) and 20.7% more standard-cell leakage at FF (Growth from ce67e4e's start, above).
+
+## The start from the mended sources (d028c79), not finished
+
+The mended RTL, the core ports timed from the `core_clk_out` pin and the dont-use list in the stage keys change every key of tests/cases/linkctl_start/keys.txt, so the frozen start above is no longer the start of these sources. `make start LINKCTL_CORES=9` of d028c79's sources ran beside a local CI run (load average 7 to 21):
+
+| stage | wall |
+|---|---|
+| synthesis | 55 s + 14 s |
+| floorplan | 8 s |
+| placement | 183 s |
+| clock tree and repair | 3,216 s |
+
+The repair after the tree began with 145 setup endpoints (-104.7 ps) and 3,903 hold endpoints (-148.0 ps in the flow's timing) and ended at -0.5 ps setup and -16.2 ps hold. Global route's repair was at -24.4 ps on the tx framer's CRC register when this record was written; the state at the end of the session is in the README (known issue 27).
+
+Two earlier builds of the mended RTL were stopped in the same repair. With the core ports on a generated clock at `core_clk_out`, its hold repair stood at -170.1 ps on the replay memory's write data (`u_replay_ram.g_macro[0].u_sram/wd_in[22]`) from its first iteration to its 2,180th, inserting 1,583 buffers without moving WNS or TNS: in the flow's session of both corners that clock took its latency from the slow corner (runs/linkctl_small-start shows the same on the reduced block), so the misses were not real. The reference-pin form replaced it (d028c79). The other build was stopped when the port buffer's move onto a leaf net was dropped.

@@ -195,3 +195,26 @@ The saving fell from 41.8% on the earlier start to 35.6% on this one. Why was no
 The receive link now registers each rx FIFO entry before decoding it (linkctl specification, Receive link), which changes the start. CI's run of f2cec83 (runs/ci) built it in 1,000 s on 10 cores beside other work. signoff's timing, layout and LVS run of the judge gives setup at SS met in both modes (+7.7 ps), hold at FF +12.9 ps, 10.68 uW of standard-cell leakage at FF, 7,995 placed cells (7,755 standard cells by the judge's count, 39.2% LVT or SLVT) and 1,029.6 um2 of cells. The judge's start bars pass. The tool ended 46.0% below this start.
 
 A trial that also gave the tx framer an entry stage at its input, to take the tx FIFO's read multiplexer off the CRC register, was not kept: its reduced start, from the same flow, left four hold misses at FF on the replay memory's address inputs (worst -7.6 ps), and the judge stopped on the start's hold bar. The hold repair's 30 ps margin at the tree stage is not always kept through routing on these memory inputs, so whether a changed block's start qualifies is known only after its stock flow has run.
+
+## The start from the mended sources (d028c79)
+
+The mended RTL (runs/linkctl-link-faults) and the core ports timed from the `core_clk_out` pin change every stage key, so the start was built again, by the local CI run of d028c79 on a clean clone (runs/ci), on 10 cores beside a full-size build. placement.png is this start. Its figures come from signoff's run in that CI run (the judge's groups) and from the judge:
+
+| figure | 07e5286 start | d028c79 start |
+|---|---|---|
+| setup at SS, func / lowrate | met / met | -4.1 ps (u_tx_fifo.mem, 0.6% of the period) / +12.8 ps |
+| hold at FF, func / lowrate | clean | -19.7 ps on 6 endpoints / -11.3 ps on 4, `in_valid` to the replay memory's address |
+| hold at TT, func | clean | -4.6 ps on 1 endpoint |
+| standard-cell leakage at FF | 10.68 uW | 12.0 uW |
+| standard cells | 7,755, 39.2% LVT or SLVT | 7,963, 41.1% LVT or SLVT |
+| cell area | | 1,053.8 um2 |
+| flow time | | 723 s on 10 cores |
+
+The start does not qualify, on its hold misses. In the flow's log, the hold repair after the tree began at -105 ps on the replay memory's write data and took it to -7.3 ps, and the repair after global routing stopped with RSZ-0064 on `addr_in[4]` at -16.9 ps against its 15 ps margin without a change. The edge at `core_clk_out` leads the replay memory's clock by about 51 ps at FF (111 ps against 162 ps on this layout), and the memory's hold time of 50 ps adds to it.
+
+Two earlier forms were built on the way, neither kept:
+
+- Core ports on a generated clock at `core_clk_out` (the first form of the mended constraints): setup at SS -17.9 ps on the tx FIFO's read side, hold +0.3 ps at FF, by signoff's timing group. In the flow's session of both corners the generated clock took its latency from the slow corner, so the flow repaired hold misses that signoff does not see (-134 ps at error_count[8] in the flow, +104 ps in a session of one corner) and added hold buffers for them.
+- The same with `core_clk_out`'s port buffer moved onto the register tree's nearest leaf net after the tree: the forwarded edge then trailed the registers by the port buffer's delay, and the form was dropped before routing.
+
+The reduced drop built with the first form met setup (+0.4 ps) and hold (+4.9 ps) at SS and FF by signoff's timing group; it has not been built with the final form.
