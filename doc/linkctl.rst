@@ -437,7 +437,7 @@ The main sizes follow from the line rate, the round trip and the memories.
 - Receive buffer. Two banks of four macros hold 64 packets, twice the far end's window at full size, so the core can stall for 32 packet times without a drop.
 - Output buffer. Two words cover the one-cycle read latency of the receive buffer at one word a cycle.
 
-Synthesized with Yosys in the stock flow (CORNER = WC, ASAP7_USE_VT = LVT RVT SLVT, SYNTH_ARGS = -noabc, ADDER_MAP_FILE empty, ABC_AREA = 1), ``linkctl_top`` has 42,987 cells and ``linkctl_small`` 6,881, buffers included. The rx FIFO of ``linkctl_top`` (32 x 142 bits) is a flip-flop memory above the flow's default SYNTH_MEMORY_MAX_BITS of 4096, so the flow must raise that limit.
+Synthesized with Yosys in the stock flow (CORNER = WC, ASAP7_USE_VT = LVT RVT SLVT, SYNTH_ARGS = -noabc, ADDER_MAP_FILE empty, ABC_AREA = 1), ``linkctl_top`` has 47,289 cells and ``linkctl_small`` 7,001, buffers included. The rx FIFO of ``linkctl_top`` (32 x 142 bits) is a flip-flop memory above the flow's default SYNTH_MEMORY_MAX_BITS of 4096, so the flow must raise that limit.
 
 Clock crossings
 ---------------
