@@ -59,9 +59,9 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from the local CI run of d028c79 on a clean clone (the reduced start from the mended linkctl sources, runs/ci, runs/linkctl_small-start), from the bench, model and constraint runs of the linkctl mends (runs/linkctl-link-faults), from the unfinished full-size start of d028c79's sources (runs/linkctl-start), the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from the local CI run of d028c79 on a clean clone (the reduced start from the mended linkctl sources, runs/ci, runs/linkctl_small-start), from the bench, model and constraint runs of the linkctl mends (runs/linkctl-link-faults), from the full-size start of d028c79's sources and its signoff timing group (runs/linkctl-start), the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
 
-**linkctl's sources changed after both releases' runs** (runs/linkctl-link-faults). Six RTL faults are mended in the release files and the drop's revision: an rx reset during the decode of a far-end INIT_REQ kept the expected number, an INIT_ACK waited without bound behind a packet that the core stalled, the other domain's reset reached the core halves of both FIFOs unsynchronized, a cut right after a DATA header was neither counted nor naked, a valid ACK that freed nothing masked a timer expiry, and a NAK's replay of the packet in progress went uncounted. Each has a directed bench case that fails on the earlier RTL, and the message model now lets a core stall inside a packet. The core ports are timed from the `core_clk_out` pin, the crossing bounds are the lesser func period (0.72 ns, 0.55 ns reduced), only the top bit of each binary pointer may cross, and the dont-use list is part of the frozen start's keys. Every figure of the releases below is of the start built from the earlier sources. The reduced start of the mended sources misses hold by up to 19.7 ps at FF, and the full-size start of them was not finished in this session (known issue 27).
+**linkctl's sources changed after both releases' runs** (runs/linkctl-link-faults). Six RTL faults are mended in the release files and the drop's revision: an rx reset during the decode of a far-end INIT_REQ kept the expected number, an INIT_ACK waited without bound behind a packet that the core stalled, the other domain's reset reached the core halves of both FIFOs unsynchronized, a cut right after a DATA header was neither counted nor naked, a valid ACK that freed nothing masked a timer expiry, and a NAK's replay of the packet in progress went uncounted. Each has a directed bench case that fails on the earlier RTL, and the message model now lets a core stall inside a packet. The core ports are timed from the `core_clk_out` pin, the crossing bounds are the lesser func period (0.72 ns, 0.55 ns reduced), only the top bit of each binary pointer may cross, and the dont-use list is part of the frozen start's keys. Every figure of the releases below is of the start built from the earlier sources. The reduced start of the mended sources misses hold by up to 19.7 ps at FF; the full-size start of them is built and meets hold by signoff's timing group, but is not judged (known issue 27).
 
 **Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
 
@@ -136,7 +136,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
 27. **linkctl's starts from the mended sources do not qualify yet.** The mended RTL and the core ports timed from the `core_clk_out` pin change every stage key, so the frozen starts of runs/linkctl-start and runs/linkctl_small-start are no longer the starts of these sources, and `make start-frozen` checks the new keys (tests/cases/linkctl_start/keys.txt) with no start built to them yet at full size.
     - **Reduced start, hold.** The local CI run of d028c79 built it with setup at SS -4.1 ps and hold misses of up to 19.7 ps at FF (6 endpoints, 4 in lowrate mode, 1 of 4.6 ps at TT) on the replay memory's address inputs from `in_valid` (runs/linkctl_small-start). The edge at `core_clk_out` leads the memory's clock by about 51 ps at FF and the memory's hold time is 50 ps; the flow's hold repair after global routing stops with RSZ-0064 on `addr_in[4]` without a change, and why it cannot insert delay there was not looked into. judge/pending lists the start's hold bar and the two hold bars of the result, which keeps the start's misses. The tool gave up both its routed rounds on this start, because coupling grew those misses by 0.02 ps, so CI's reduced result holds Vt raises only. Three ways forward, none tried: balance `core_clk_out` against the memories' clock after the tree, register the core inputs ahead of the memories, or find what stops the hold repair.
-    - **Full-size start.** `make start` of d028c79's sources (runs/linkctl-start) finished the tree stage in 3,216 s, with the flow's hold at -16.2 ps, and was in global route's repair at the end of this session. No signoff run, baseline, tool run or judge has been made on a start of the mended sources, so release 1.1 has to begin again from a clean `make full`.
+    - **Full-size start.** `make start LINKCTL_CORES=9` of d028c79's sources (runs/linkctl-start) took 9,334 s beside CI runs. signoff's timing group, run at the end of the session, gives setup at SS -21.1 ps (out_data[40], 2.6% of the core period), no hold miss and 16 pins over the slew limit at SS (error_count ports among them), so unlike the reduced block its hold repair reached the memories' inputs. No judge, layout group, baseline or tool run has been made on it, so release 1.1 has to begin again from a clean `make full`.
     - **The drop's starts.** The reduced drop was built once with the first form of the core-port constraints (setup +0.4 ps, hold +4.9 ps by signoff's timing group) and not again with the final form; the full-size drop was not built.
     - **False hold misses in the flow.** The first form put the core ports on a generated clock at `core_clk_out`. In the flow's session of both corners that clock took its latency from the slow corner, so the flow repaired hold misses that signoff, one corner at a time, does not see: -134 ps at error_count[8] on the reduced block, and at full size a hold repair that stood at -170.1 ps for 2,180 iterations. The final form uses the core clock with `core_clk_out` as reference pin, which the flow's session times within 3 ps of signoff on one reduced layout. The tool's own export was checked against signoff on the first form only.
 28. **Limits of the linkctl mends' verification.**

@@ -195,7 +195,23 @@ The mended RTL, the core ports timed from the `core_clk_out` pin and the dont-us
 | floorplan | 8 s |
 | placement | 183 s |
 | clock tree and repair | 3,216 s |
+| global route and repair | 4,297 s |
+| detailed route | 1,405 s |
+| finish | 110 s |
+| GDS | 30 s |
+| whole flow | 9,334 s |
 
-The repair after the tree began with 145 setup endpoints (-104.7 ps) and 3,903 hold endpoints (-148.0 ps in the flow's timing) and ended at -0.5 ps setup and -16.2 ps hold. Global route's repair was at -24.4 ps on the tx framer's CRC register when this record was written; the state at the end of the session is in the README (known issue 27).
+The repair after the tree began with 145 setup endpoints (-104.7 ps) and 3,903 hold endpoints (-148.0 ps in the flow's timing) and ended at -0.5 ps setup and -16.2 ps hold. Global route's repair ended at -10.3 ps on the tx framer's CRC register with RSZ-0062, its hold repair at +26.5 ps against the 30 ps margin on the replay memory's address, and after power recovery the flow's timing gave -31.2 ps setup and +27.9 ps hold. Unlike the reduced block, the full size's hold repair reached the replay memory's address inputs.
+
+signoff's timing group (`--only timing`, 6 cores, started at the end of the session; its clocks, sdc, constrained and exceptions checks had not reported when this was written) on the routed start:
+
+```
+FAIL  slack  setup/func/SS: -0.016777 ns, in_data[58] to u_core.u_replay_ram.g_macro[1].u_sram/wd_in[26]; 12 of 8392 endpoints miss
+             output_setup/func/SS: -0.021097 ns, u_core.u_rx_link.skid_head to out_data[40]; 38 of 294 endpoints miss
+             setup/lowrate/SS: -0.001887 ns, u_rx_framer.crc[14] to u_rx_fifo.mem[19][27]; 4 of 8393 endpoints miss
+FAIL  electrical  slew/func/SS: 16 pins over; worst error_count[14] 0.3883 ns (at most 0.25)
+```
+
+No hold item failed. By these figures the start would qualify on setup (-21.1 ps, 2.6% of the 800 ps core period) and on hold, as the judge's bars read them, but the judge has not run on it, and its Vt share, leakage and the layout groups were not measured.
 
 Two earlier builds of the mended RTL were stopped in the same repair. With the core ports on a generated clock at `core_clk_out`, its hold repair stood at -170.1 ps on the replay memory's write data (`u_replay_ram.g_macro[0].u_sram/wd_in[22]`) from its first iteration to its 2,180th, inserting 1,583 buffers without moving WNS or TNS: in the flow's session of both corners that clock took its latency from the slow corner (runs/linkctl_small-start shows the same on the reduced block), so the misses were not real. The reference-pin form replaced it (d028c79). The other build was stopped when the port buffer's move onto a leaf net was dropped.
