@@ -10,3 +10,13 @@ export LINKCTL_SDC     = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 650
 
 include $(LINKCTL_ROOT)/flow/linkctl/settings.mk
+
+# The flow's hold repair keeps a delay buffer only if the worst setup slack stays as it was,
+# and it judges a driver by the best setup slack among the loads that it delays. On the
+# replay memory's address, in_valid's short branch to the memory and its long, setup-critical
+# branch share their drivers, so with no setup margin every buffer there was taken back and
+# the start kept hold misses of up to 19.7 ps at FF. With the setup repair taken to 40 ps
+# first, a trial of the global-route stage kept 12 hold buffers there and met hold with
+# the 15 ps margin, at +6.7 ps of setup in the flow's own timing. The full-size flow's hold
+# repair reached the memories' inputs without it.
+export SETUP_SLACK_MARGIN = 40
