@@ -15,8 +15,11 @@ include $(LINKCTL_ROOT)/flow/linkctl/settings.mk
 # and it judges a driver by the best setup slack among the loads that it delays. On the
 # replay memory's address, in_valid's short branch to the memory and its long, setup-critical
 # branch share their drivers, so with no setup margin every buffer there was taken back and
-# the start kept hold misses of up to 19.7 ps at FF. With the setup repair taken to 40 ps
-# first, a trial of the global-route stage kept 12 hold buffers there and met hold with
-# the 15 ps margin, at +6.7 ps of setup in the flow's own timing. The full-size flow's hold
+# the start kept hold misses of up to 19.7 ps at FF. A setup margin in the flow's one repair
+# call also bars the hold repair from any load within the margin (hold -1.9 ps at FF with
+# 40 ps). So at global route the setup repair first works to its own margin, and the flow's
+# repair, setup and hold, follows with none (pre_grt_margin.tcl). The full-size flow's hold
 # repair reached the memories' inputs without it.
-export SETUP_SLACK_MARGIN = 40
+export PRE_GLOBAL_ROUTE_TCL     = $(LINKCTL_FLOW)/pre_grt_margin.tcl
+export LINKCTL_GRT_HOOKS        = $(LINKCTL_FLOW)/pre_grt.tcl
+export LINKCTL_GRT_SETUP_MARGIN = 40

@@ -35,7 +35,7 @@ while read -r name value; do
   variables[${name%:}]=$value
 done < <("${orfs[@]}" print-VERILOG_FILES print-SDC_FILE print-RESULTS_DIR print-MACRO_PLACEMENT_TCL \
            print-LAYER_PARASITICS_FILE print-PRE_CTS_TCL print-POST_CTS_TCL print-PRE_GLOBAL_ROUTE_TCL \
-           print-POST_GLOBAL_ROUTE_TCL print-POST_FINAL_REPORT_TCL | grep -E '^[A-Z_]+:')
+           print-POST_GLOBAL_ROUTE_TCL print-LINKCTL_GRT_HOOKS print-POST_FINAL_REPORT_TCL | grep -E '^[A-Z_]+:')
 results=${variables[RESULTS_DIR]:-}
 if [[ -z $results ]]; then
   echo "$block: ORFS gave no RESULTS_DIR for $config" >&2
@@ -46,7 +46,7 @@ declare -A inputs=(
   [floorplan]="${variables[LAYER_PARASITICS_FILE]} ${variables[MACRO_PLACEMENT_TCL]}"
   [place]=""
   [cts]="${variables[PRE_CTS_TCL]} ${variables[POST_CTS_TCL]}"
-  [grt]="${variables[PRE_GLOBAL_ROUTE_TCL]} ${variables[POST_GLOBAL_ROUTE_TCL]}"
+  [grt]="${variables[PRE_GLOBAL_ROUTE_TCL]} ${variables[LINKCTL_GRT_HOOKS]:-} ${variables[POST_GLOBAL_ROUTE_TCL]}"
   [route]=""
   [finish]="${variables[POST_FINAL_REPORT_TCL]}"
 )
