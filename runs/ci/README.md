@@ -193,3 +193,24 @@ FAIL  drc_windows/stock   0 new markers in rules that stock blocks break ... (li
 ```
 
 The hold misses are the start's, on the replay memory's address inputs from `in_valid` (README, known issue 27). The tool's routed rounds found them grown by 0.02 ps through coupling, sent them to the coupling fix, and gave up both rounds, so the result holds Vt raises only, with no new deck marker. The fix lists the three hold bars in judge/pending and removes the reduced block's `drc_windows/stock` row. The judge run again on this run's folders with that file gave `JUDGE OPEN: 3 bars failed, each listed as pending`, and the judge's self-test passed. Every other bar passed: 6.474 uW of standard-cell leakage at FF, 46.1% below the start (12.0 uW) and 38.6% below the repaired baseline (10.55 uW); setup at SS -3.8 ps against -4.1 ps at the start; no new electrical violation; signoff's placement, routing, parasitics, LVS and DRC passing; no new deck marker in 26 of 36 windows; equivalence proved; area unchanged.
+
+## Commit d6e3195: stopped after the reduced start, which missed hold by 1.9 ps
+
+`.ci/run` on a fresh clone beside `make full`. The reduced start built with `SETUP_SLACK_MARGIN = 40` (1,940 s) missed hold at FF by 1.9 ps on the replay memory's `addr_in[4]` (runs/linkctl_small-start), so the run was stopped before the tool, and a7fbace moved the margin into a global-route hook.
+
+## Commit a7fbace: failed on a clean clone, 5,679 s, on the reduced drc_windows/stock bar
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, beside `make full` of b455184 (its tool on 9 cores, baseline and signoff runs), at a load average of 15 to 32. The longest path was the reduced stock flow 1,970 s, activity 120 s, tool 2,916 s, no-edit reroute 308 s, the deck on the no-edit layout 362 s and the judge 2 s. The Tcl tests took 2,455 s and 2,431 s beside it.
+
+The reduced start is the first to qualify since the linkctl mends: setup at SS -8.6 ps (1.3% of the period), hold +8.4 ps at FF, 45.7% LVT or SLVT by the judge's count, 15.7 uW of standard-cell leakage at FF (runs/linkctl_small-start). With no hold miss to give it up, the tool kept its routed round (342 changes, 473 nets rerouted, three deck repairs that took 55 new markers to 23) and every bar passed but one:
+
+```
+PASS  leakage/start     7.727 uW at FF against 15.7 uW at the start, 50.8% lower (at least 12%)
+PASS  leakage/baseline  7.727 uW against the baseline's 14.3 uW, which is 8.9% below the start
+PASS  hold/func_FF      0 of 1453 endpoints fail, worst +8.4 ps
+PASS  setup_wns/func_SS -1.3 ps against -8.6 ps at the start
+PASS  area              1043.811 um2 of cells against 1069.283 um2 at the start (-2.38%)
+FAIL  drc_windows/stock 27 new markers in rules that stock blocks break, 23 of them not in the no-edit reroute
+```
+
+The 27 are 11 GATE.S.1, 6 V5.M6.AUX.2, 4 M4.S.5, 3 V1.S.4, 2 M5.S.5 and 1 M4.S.3. The deck repairs route nets again and do not move cells, so they left every GATE.S.1 marker. The fix lists the bar in judge/pending (README, known issue 16); the judge run again on this CI run's outputs with it gave JUDGE OPEN.

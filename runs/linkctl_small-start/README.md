@@ -218,3 +218,35 @@ Two earlier forms were built on the way, neither kept:
 - The same with `core_clk_out`'s port buffer moved onto the register tree's nearest leaf net after the tree: the forwarded edge then trailed the registers by the port buffer's delay, and the form was dropped before routing.
 
 The reduced drop built with the first form met setup (+0.4 ps) and hold (+4.9 ps) at SS and FF by signoff's timing group; it has not been built with the final form.
+
+## What stopped the hold repair, and the setup margin (d6e3195)
+
+The global-route stage was run again by hand on the tree database of the d028c79 start above (ORFS `run` with a script of the stage's own commands up to the repair, on 4 cores), with the resizer's `repair_hold` and `journal` debug output on. After the setup repair the flow's own timing gave worst setup +0.61 ps and hold -16.93 ps at `u_replay_ram` `addr_in[4]` (signoff: -19.7 ps). The worst hold path runs `in_valid`, `hold1641`, `input286`, `_07222_`, `_07280_`, `_07283_`, `_07375_`, `_07376_` to the pin; the setup-critical path from `in_valid` leaves `input286` through `_07271_` and joins again at `_07375_`.
+
+- The repair chose `input286`'s output (7 loads, their best setup slack 97.4 ps), then `_07222_` and `_07283_`, and put a buffer at each. The journal took every one back: the resizer judges a driver by the best setup slack among the loads that it delays, and `input286`'s loads include `_07271_`, the head of the setup-critical branch, so the buffer lowered the worst setup slack. The repair ended with RSZ-0064 and no buffer kept, as in the flow.
+- `repair_timing -hold -allow_setup_violations` put two buffers on `in_valid` itself: hold +3.3 ps, setup -35.1 ps (TNS -2,697 ps). Not usable.
+- The setup repair to a 40 ps margin first (496 resizes, 408 of them Vt, 98 buffers, area +0.7%, worst setup +30.7 ps), then the hold repair at its 15 ps margin: 12 hold buffers kept, hold +15.4 ps and setup +6.7 ps in the flow's timing, TNS 0.
+
+d6e3195 gave the reduced configurations (start and drop) `SETUP_SLACK_MARGIN = 40`, which the flow uses at the floorplan, tree and global-route stages. That was not the trial: the flow's one repair call then ran its hold repair with the same 40 ps setup margin, which bars a buffer on any load whose setup slack is within the margin plus the hold miss. The local CI run of d6e3195 built the start in 1,940 s: hold at FF -1.9 ps on `addr_in[4]` (the flow's hold repair ended at -4.0 ps, RSZ-0064, after the setup repair ended at +34.0 ps), setup at SS +27.7 ps. The reduced drop built with it missed hold at FF by 16.4 ps on `addr_in[1]` from `in_valid` (signoff's timing group). That CI run was stopped.
+
+a7fbace keeps the trial's order instead: a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl, with `LINKCTL_GRT_SETUP_MARGIN = 40`) runs `repair_timing -setup -setup_margin 40` ahead of the flow's own repair, which keeps its margins (setup 0, hold 15 ps). The stage replayed by hand on d028c79's tree database ended the hook's setup repair at +29.7 ps (615 resizes, 127 buffers) and the flow's hold repair at +13.0 ps with one buffer. run.sh keys global route on the hooks that the hook runs; the full-size keys are unchanged (`make start-frozen`).
+
+## The start of a7fbace
+
+Built by the local CI run of a7fbace on a clean clone (runs/ci), 1,970 s on 10 cores at a load of about 21 beside `make full`. placement.png is this start. Figures from signoff's run in that CI run, by flow/linkctl/start_figures.py:
+
+| figure | d028c79 start | a7fbace start |
+|---|---|---|
+| setup at SS, func / lowrate | -4.1 ps / +12.8 ps | -8.6 ps (12 endpoints, TNS -68.4 ps, `u_tx_fifo.mem`, 1.3% of the period) / +15.1 ps |
+| hold at FF, func / lowrate | -19.7 ps / -11.3 ps | +8.4 ps / +8.4 ps, on `u_replay_ram` `addr_in[4]` |
+| hold at TT, func | -4.6 ps | +24.2 ps |
+| standard-cell leakage at FF | 12.0 uW | 15.70 uW |
+| placed cells, LVT or SLVT | 7,963 standard cells, 41.1% | 8,356 placed, 47.3% (4,404 RVT, 1,833 LVT, 2,119 SLVT) |
+| cell area | 1,053.8 um2 | 1,069.3 um2 |
+| slew, capacitance violations | | none |
+
+The start qualifies: setup at SS within 5% of the period, hold clean in every scene, more than a tenth LVT or SLVT. The hook's setup repair resized 615 cells at global route (526 of them Vt swaps) and the stock power recovery after the flow's repair resized 820, so standard-cell leakage at FF rose by 31% over the d028c79 start; the tool's share below the start on this block is against that larger figure. The stock power recovery took the flow's worst setup slack from +8.3 to -16.1 ps on the tx FIFO's storage before it stopped (RSZ-0142), which is where the start misses setup at SS.
+
+## The reduced drop of a7fbace
+
+`make start-drop-small` of a7fbace (the drop's file lists, the same configuration lines, the global-route hook among them) took 1,917 s on 3 cores at the lowest priority beside `make full` and a local CI run. signoff's timing group (`signoff run signoff/linkctl_drop_small.toml --only timing`) passes: setup +6.3 ps, hold +4.1 ps, 3,019 timed endpoints, crossings bounded to 0.55 ns. The same drop built with `SETUP_SLACK_MARGIN = 40` (d6e3195) had missed hold at FF by 16.4 ps on the replay memory's `addr_in[1]` from `in_valid`. The layout, LVS and power groups were not run on it, and its stages are not frozen.
