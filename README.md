@@ -77,7 +77,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 - cryptoeng: RTL, testbench with its own reference model, specification, flow and a frozen full-size start (runs/cryptoeng-start, runs/cryptoeng-bench); `make full BLOCK=cryptoeng` builds its chain but has not run (known issues 9 and 24).
 - The relaxation stage is out of the run (known issue 10), names and signatures that Tcl reads as numbers survive every reader (Tcl test numeric_names), and the thread test has a committed case on which the earlier engine gives a different change list (known issue 20).
 
-**Reduced linkctl** (two memories, 32-bit paths, about 7,800 standard cells, runs/linkctl_small-start). Its stock flow takes 1,000 to 1,049 s where 6 minutes were planned, after three attempts (known issue 2). Since the receive link registers each rx FIFO entry before decoding it (07e5286), the reduced start meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF and 39.2% of 7,755 cells LVT or SLVT (14.12 uW and -1.8 ps at 2b4ea81). On the start of 07e5286's sources, CI's run of f2cec83 (runs/ci) passed every bar of the judge: standard-cell leakage at FF 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW), setup at SS met in both modes as at the start, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the 27 changed windows, the result's netlist proved equal to the start's, and cell area 0.92% below the start. The start built from the mended sources by the local CI run of d028c79 (runs/ci) misses setup at SS by 4.1 ps (0.6% of the period) and hold at FF by up to 19.7 ps on the replay memory's address from `in_valid`, with 12.0 uW of standard-cell leakage at FF and 41.1% of 7,963 cells LVT or SLVT (known issue 27). On it the judge gave OPEN on the three hold bars that judge/pending lists, and passed every other: 6.474 uW, 46.1% below the start and 38.6% below the repaired baseline (10.55 uW), setup at SS -3.8 ps against -4.1 ps, no new electrical violation, signoff's routing, LVS and DRC passing, no new deck marker, equivalence proved, and area unchanged, because the tool gave up both its routed rounds over the start's hold misses, which coupling grew by 0.02 ps.
+**Reduced linkctl** (two memories, 32-bit paths, about 7,800 standard cells, runs/linkctl_small-start). Its stock flow takes 1,000 to 1,049 s where 6 minutes were planned, after three attempts (known issue 2). Since the receive link registers each rx FIFO entry before decoding it (07e5286), the reduced start meets setup at SS in both modes, with 10.68 uW of standard-cell leakage at FF and 39.2% of 7,755 cells LVT or SLVT (14.12 uW and -1.8 ps at 2b4ea81). On the start of 07e5286's sources, CI's run of f2cec83 (runs/ci) passed every bar of the judge: standard-cell leakage at FF 5.769 uW, 46.0% below the start and 35.7% below the repaired baseline (8.972 uW), setup at SS met in both modes as at the start, hold clean in every scene (worst +12.2 ps at FF), no new electrical violation, signoff's routing, LVS and DRC passing, no new marker of the flow's KLayout deck in the 27 changed windows, the result's netlist proved equal to the start's, and cell area 0.92% below the start. The first start built from the mended sources (local CI run of d028c79) missed hold at FF by up to 19.7 ps on the replay memory's address from `in_valid`, where the flow's hold repair took back every buffer that it tried (runs/linkctl_small-start). Since a7fbace the reduced configurations run a setup repair to a 40 ps margin at global route ahead of the flow's own repair, which then has the slack to delay those paths. The start of a7fbace, built by its local CI run (runs/ci, runs/linkctl_small-start), qualifies: setup at SS -8.6 ps (1.3% of the period), hold +8.4 ps at FF, 15.7 uW of standard-cell leakage at FF (31% above d028c79's start, from the margin's Vt swaps) and 45.7% of 8,104 standard cells LVT or SLVT. On it the judge passed every bar but the pending `drc_windows/stock` (27 new markers, 11 of them GATE.S.1, known issue 16): 7.727 uW, 50.8% below the start and 46.0% below the repaired baseline (14.3 uW), setup at SS -1.3 ps against -8.6 ps, hold +8.4 ps at FF, no new electrical violation, signoff's routing, LVS and DRC passing, no new deck marker in other rules, equivalence proved, and area 2.38% below the start.
 
 **Full-size linkctl.** The release start (runs/linkctl-start, figures-e9bcc35.tsv) was built by `make full` of e9bcc35 in 7,571 s on 12 cores: 53,362 cells, 40.6% of them LVT or SLVT, 63.90 uW of standard-cell leakage at FF, setup at SS -32.0 ps on the rx FIFO's write data (4.4% of the 720 ps rx period), hold +28.2 ps at FF, 11 pins over the slew limit at SS. The tool ran on it in 4,145 s on 9 cores. Its routed round (3,579 resizes and buffer removals, 3,333 nets rerouted, no new marker of the rule check, none of 741 held clock nets rewired) broke no timing check, but raised the slew at the output port error_count[13], 324.78 ps at the start against its 250 ps limit, by 3.08 ps through coupling onto the port's unchanged net; that is over the 1% of the limit that the round comparison allows, so the round was given up at the final check and the swaps were chosen again on the start: 7,561 Vt raises, which the judge passed on every bar (above). The baseline's stock recovery left 3,020 failing setup endpoints and 1,079 pins over the slew limit in its own timing, and the flow's repair steps after it met setup there and left 13; signoff gives it -17.8 ps at SS and 58.18 uW. The engine gave the same change list at one and eight threads on this start's export (runs/linkctl-release). Before this, `make full` of ce67e4e had passed 30 of 31 bars on a rebuilt start that missed setup at SS by 6.2% of the period (runs/linkctl-release, judge-ce67e4e.txt), which the receive link's entry register (07e5286) removed.
 
@@ -121,8 +121,8 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 15. **Mutants that no test catches.** signoff's mutant check on the mended reduced RTL and on the reduced drop passes at 28 of 30 (85% required, runs/linkctl-link-faults; 29 of 30 before the mends, runs/linkctl_small-mutants). The rx framer's reset synchronizer output stuck at 1 (rtl/linkctl_reset_sync.sv, `u_rx_reset`) survives since the mends: the rx FIFO's line half is now cleared by `rx_rst_n` itself, so a framer left out of reset pushes nothing during an rx reset, and a frame that it carries across the release reaches the core without its first entry and is ignored. No bench case has been found that tells the two apart. The receive buffer's write enable stuck at 1 (rtl/linkctl_ram.sv) survives as before. The memory model returns the old word during a write and each receive-buffer word is read once, so the word written at each read is overwritten before it is read again, and no stimulus at the ports has been found that shows it. The testbench's core reset and replay checks catch the two other mutants that survived before, the reset synchronizer's first stage left without reset and an ack that frees entries during a replay ignored.
 16. **Stock-rule markers left after the deck repairs.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break (the technology LEF cannot give them to the router): the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge fails the bar `drc_windows/stock` on a new marker of the result in those rules unless the no-edit reroute has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). The tool runs the same deck, cut to those rules, on each routed round's changed windows and repairs the new markers in the round (tool specification, Physical round, step 7). One no-edit reroute is one draw of the router's noise, and signoff's DRC is not run on the start, so the result must pass it outright.
     - **The deck flags every V5.** V5.M6.AUX.2 looks for the via's flush edges among the vertical edges of the horizontal M6, so all 573 V5 of the reduced start carry its marker, and a V5 that a reroute puts anywhere new is a new marker (runs/linkctl_small-deck-repair). The flow's deck is not ours to change, and the judge runs it as it is. The tool's repair below M5 (`-repair_top_layer M5`, which `make recover` and `make full` set) routes the nets of new V5 markers again with the router's top layer at M5, except nets whose start wires went above M5 (Tcl test deck_below_top). On the reduced block it removes the V5 pairs of the two nets that had no M6 at the start. The pair on a net that used M6 at the start stays: keep-outs moved its vias one track at a time, and keep-outs over 1 um with holes at the start's vias moved them to the keep-out's edge.
-    - **Reduced block.** The round of 140 resizes and removals has 15 new markers (8 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), and the repairs leave 3: the V5 pair above and an M1.S.2 at a pin, where the via's M1 landing makes a notch with the pin and no keep-out is put because the cells' pins are on M1. The no-edit reroute, with 12 to 14 new markers of its own, repeats none of the 3, so the bar failed on the start of 07e5286's sources. Each repair costs a detailed route of the whole block (220 to 290 s on 4 cores beside other runs).
-    - **Full size.** In the second release 1.1 attempt (runs/linkctl-release) the round of 3,579 changes rerouted 3,333 nets and the deck found the same 501 new markers as in the first (252 M4.S.5, 187 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4). The repair below M5 of that run left 75 of its 81 nets alone because their global route had guides on M6, although 2 of the 81 had M6 at the start; it left 491. The first ordinary repair routed 80 nets again and stopped after its 8 iterations with one end-of-line marker on M2 between a rerouted net and the special net that carries the held shapes, and was discarded, which ended the repairs. Both are changed since (the start's wires decide, and a marker against the held shapes alone goes to the rule check on the written layout), and neither change has run at full size. The round was kept with 491 new markers, and the judge's windows gave 507 (270 M4.S.5, 175 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4), 456 of them not in the no-edit reroute, which has 262 new markers of its own. Every other bar passed. The repairs would have to leave about a tenth of the round's markers, and in places where the no-edit reroute has its own, for the bar to pass; the reduced block's repairs leave a fifth, and none of them where the no-edit reroute has one. Three different repair tactics have now been tried (keep-outs and widened neighbours, the via-layer keep-out, the route below M5), so this target counts as missed after three attempts, with the reduced block's 3 markers as its best figure, and judge/pending lists the bar for the full size, so that the judge gives OPEN for it and still fails on any other bar. The reduced block's row was taken out when the start of the mended sources left the tool no routed round to keep (known issue 27), because the judge fails a listed bar that passes.
+    - **Reduced block.** The round of 140 resizes and removals has 15 new markers (8 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), and the repairs leave 3: the V5 pair above and an M1.S.2 at a pin, where the via's M1 landing makes a notch with the pin and no keep-out is put because the cells' pins are on M1. The no-edit reroute, with 12 to 14 new markers of its own, repeats none of the 3, so the bar failed on the start of 07e5286's sources. On the start of a7fbace (local CI run, runs/ci) the round of 342 changes had 55 new markers, among them 11 GATE.S.1, a rule of the cells' gate spacing that stock blocks break; three repairs took the rest from 44 to 12 and left every GATE.S.1, since a repair routes nets again and moves no cell. The judge's windows give 27 new markers, 23 of them not in the no-edit reroute, and judge/pending lists the reduced bar again. Each repair costs a detailed route of the whole block (220 to 290 s on 4 cores beside other runs).
+    - **Full size.** In the second release 1.1 attempt (runs/linkctl-release) the round of 3,579 changes rerouted 3,333 nets and the deck found the same 501 new markers as in the first (252 M4.S.5, 187 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4). The repair below M5 of that run left 75 of its 81 nets alone because their global route had guides on M6, although 2 of the 81 had M6 at the start; it left 491. The first ordinary repair routed 80 nets again and stopped after its 8 iterations with one end-of-line marker on M2 between a rerouted net and the special net that carries the held shapes, and was discarded, which ended the repairs. Both are changed since (the start's wires decide, and a marker against the held shapes alone goes to the rule check on the written layout), and neither change has run at full size. The round was kept with 491 new markers, and the judge's windows gave 507 (270 M4.S.5, 175 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4), 456 of them not in the no-edit reroute, which has 262 new markers of its own. Every other bar passed. The repairs would have to leave about a tenth of the round's markers, and in places where the no-edit reroute has its own, for the bar to pass; the reduced block's repairs leave a fifth, and none of them where the no-edit reroute has one. Three different repair tactics have now been tried (keep-outs and widened neighbours, the via-layer keep-out, the route below M5), so this target counts as missed after three attempts, with the reduced block's 3 markers as its best figure, and judge/pending lists the bar for the full size, so that the judge gives OPEN for it and still fails on any other bar. The reduced block's row was taken out when the start of d028c79's sources left the tool no routed round to keep, because the judge fails a listed bar that passes, and it is back since the start of a7fbace qualifies and the round is kept again (below).
     - **Untested.** No test makes an ordinary repair's route unclean, and none makes a router marker against the held shapes alone, so the discard of such a repair and the rule check that decides it have not been seen to act. The route below the top layer is exercised on the tiny block only with M5, where the block has no V5, so that its nets have no via above M5 is shown only on the reduced block's runs. Once, in a test run at a load of about 15, both rule-check workers stopped after printing their GCELLGRID lines and hung until the test's time-out; the same job run again took 2.5 s, and the cause is not known.
 17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on no-edit reroutes, 5.96 ps of slew and 0.76 fF at full size (runs/linkctl-coupling-noise; 3.54 ps and 0.32 fF on the reduced block, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). In the second release 1.1 attempt (runs/linkctl-release) the round's ten electrical entries with no change near them (four pins, among them error_count[13] at +3.08 ps, in two or four scenes) all lay within the bound and were kept and reported, so no victim reached the swap round or the coupling fix, and those two paths have run on the small blocks only. A round can take one more routed round for the coupling fix, which the release's time budget does not include.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
@@ -135,9 +135,9 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 25. **Signatures survive the drop only in part.** The change list names each cell by a signature of its function and the registers, macro pins and ports within four cells, buffers not counted (tool specification, Change list). Since rule 2 of the signature (2e39ff3) a register is named by its instance, which keeps its RTL name, and no longer by its output net, which Yosys numbers anew on every run. Measured with the tools of 3999dc7 on the release start and the drop as built up to global route (runs/linkctl-drop-signatures), 2,017 of the release run's 11,140 changes match by name and signature or by a unique signature, against 609 by rule 1, of which 560 landed on cells whose registers within four cells differ from the line's own. Still 54% of the lines vanish, because resynthesis remaps logic that the revision does not touch (3,277 of the 5,478 lines on synthesized gates, and a change of one constant moves 41% of the logic signatures) and because the drop's flow inserts hold and repair buffers of its own (2,697 of the 4,872 lines on hold and placement buffers). Of the rest, 717 lines find their signature only on another master and 2,387 were shared in the start. Replay on the drop would therefore apply under a fifth of the released list, far from the few percent that the drop was to make vanish, and these counts take no exclusion, no floor of the drop and not its final netlist. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path. The revision now registers that choice and keeps the path at the start's depth. A build of the revised drop passed global route and was stopped in detailed route, so whether the drop's start qualifies (U5) is open.
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
 27. **linkctl's starts from the mended sources do not qualify yet.** The mended RTL and the core ports timed from the `core_clk_out` pin change every stage key, so the frozen starts of runs/linkctl-start and runs/linkctl_small-start are no longer the starts of these sources, and `make start-frozen` checks the new keys (tests/cases/linkctl_start/keys.txt) with no start built to them yet at full size.
-    - **Reduced start, hold.** The local CI run of d028c79 built it with setup at SS -4.1 ps and hold misses of up to 19.7 ps at FF (6 endpoints, 4 in lowrate mode, 1 of 4.6 ps at TT) on the replay memory's address inputs from `in_valid` (runs/linkctl_small-start). The edge at `core_clk_out` leads the memory's clock by about 51 ps at FF and the memory's hold time is 50 ps; the flow's hold repair after global routing stops with RSZ-0064 on `addr_in[4]` without a change, and why it cannot insert delay there was not looked into. judge/pending lists the start's hold bar and the two hold bars of the result, which keeps the start's misses. The tool gave up both its routed rounds on this start, because coupling grew those misses by 0.02 ps, so CI's reduced result holds Vt raises only. Three ways forward, none tried: balance `core_clk_out` against the memories' clock after the tree, register the core inputs ahead of the memories, or find what stops the hold repair.
+    - **Reduced start.** The first start of these sources (local CI run of d028c79) missed hold at FF by up to 19.7 ps on the replay memory's address inputs from `in_valid`. The cause, found by replaying the global-route stage with the resizer's debug output (runs/linkctl_small-start): the flow's hold repair judges a driver by the best setup slack among the loads that it delays and takes a buffer back when the worst setup slack falls, and `in_valid`'s short branches to the memory share their drivers with its setup-critical branch, so every buffer was taken back. `SETUP_SLACK_MARGIN = 40` (d6e3195) did not serve, because the same margin then also bars the hold repair (-1.9 ps at FF, and -16.4 ps on the reduced drop). Since a7fbace a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl) repairs setup to 40 ps ahead of the flow's own repair; the start qualifies (above), at 31% more standard-cell leakage than the start without the margin, and the tool's share below the start on this block is taken against that. The reduced configuration thus differs from the full size's by one hook as well as by its hold margin. Its stages are not frozen by `make start-frozen`, which keeps the full-size keys only.
     - **Full-size start.** `make start LINKCTL_CORES=9` of d028c79's sources (runs/linkctl-start) took 9,334 s beside CI runs. signoff's timing group, run at the end of the session, gives setup at SS -21.1 ps (out_data[40], 2.6% of the core period), no hold miss and 16 pins over the slew limit at SS (error_count ports among them), so unlike the reduced block its hold repair reached the memories' inputs. No judge, layout group, baseline or tool run has been made on it, so release 1.1 has to begin again from a clean `make full`.
-    - **The drop's starts.** The reduced drop was built once with the first form of the core-port constraints (setup +0.4 ps, hold +4.9 ps by signoff's timing group) and not again with the final form; the full-size drop was not built.
+    - **The drop's starts.** The reduced drop of a7fbace passes signoff's timing group (setup +6.3 ps, hold +4.1 ps; runs/linkctl_small-start); its layout and power groups were not run. The full-size drop was not built: its stock flow takes about 2.5 hours on 9 cores and was left for a machine without the release run.
     - **False hold misses in the flow.** The first form put the core ports on a generated clock at `core_clk_out`. In the flow's session of both corners that clock took its latency from the slow corner, so the flow repaired hold misses that signoff, one corner at a time, does not see: -134 ps at error_count[8] on the reduced block, and at full size a hold repair that stood at -170.1 ps for 2,180 iterations. The final form uses the core clock with `core_clk_out` as reference pin, which the flow's session times within 3 ps of signoff on one reduced layout. The tool's own export was checked against signoff on the first form only.
 28. **Limits of the linkctl mends' verification.**
     - The INIT_ACK cases test one direction: our core stalls inside a packet while the bench's far end, which keeps the quiet time and restarts its tags at 0, resets twice. A bench with a second linkctl as the far end failed on the earlier RTL in both directions, but signoff's design check accepts only one instance of the block in the bench, so it was not kept. The measured turnaround (at most 8.1 ns reduced, 15.0 ns full size) stays well inside the specification's bound (17.5 and 44.2 ns), so the bound's worst case is not exercised.
