@@ -122,7 +122,7 @@ Second review
      - In the lowrate mode the ports are timed to an internal divided clock. The user sees valid and ready for two cycles of the undivided clock and counts two transfers where the block takes one.
      - major
      - The block brings out the phase of the divided clock, the ports are constrained against it, and the testbench decides transfers from that port alone.
-     - core_clk_out is a port (linkctl specification, Core boundary timing); the bench's lowrate run decides transfers from it alone, with one-cycle valid pulses on and off its edge. The mode constraints time every core port from core_clk_out, and signoff's sdc check refuses core-port budgets counted from the registers' mean arrival (the fault mean_arrival_ports of signoff/linkctl_small.toml). The reduced start built with them (local CI run of d028c79) misses hold at FF by up to 19.7 ps on the replay memory's address from in_valid (README, known issue 27).
+     - core_clk_out is a port (linkctl specification, Core boundary timing); the bench's lowrate run decides transfers from it alone, with one-cycle valid pulses on and off its edge. The mode constraints time every core port from core_clk_out, and signoff's sdc check refuses core-port budgets counted from the registers' mean arrival (the fault mean_arrival_ports of signoff/linkctl_small.toml). The first reduced start built with them (local CI run of d028c79) missed hold at FF by up to 19.7 ps on the replay memory's address from in_valid; with the reduced configurations' setup repair to 40 ps at global route, the start of a7fbace meets hold (+8.4 ps at FF) and setup within 1.3% of the period at SS (runs/linkctl_small-start).
    * - S5
      - Greedy recovery removes a hold cell, raises a gate's Vt and removes a second hold cell, each step legal in sequence. The swap round reverts the Vt raise, the physical set is not recomputed, and both hold cells go, leaving hold at -6 ps after a full reroute.
      - critical
