@@ -214,3 +214,7 @@ FAIL  drc_windows/stock 27 new markers in rules that stock blocks break, 23 of t
 ```
 
 The 27 are 11 GATE.S.1, 6 V5.M6.AUX.2, 4 M4.S.5, 3 V1.S.4, 2 M5.S.5 and 1 M4.S.3. The deck repairs route nets again and do not move cells, so they left every GATE.S.1 marker. The fix lists the bar in judge/pending (README, known issue 16); the judge run again on this CI run's outputs with it gave JUDGE OPEN.
+
+## Commit 31236cd: passed on a clean clone, 4,747 s
+
+`.ci/run` on a fresh clone with an empty HOME and an empty build folder, at nice 19 beside the end of `make full` of b455184 (its signoff runs, no-edit reroute and window decks), at a load average of 3 to 32. It built the same reduced start as a7fbace's run, the tool ran 2,810 s, and the judge gave JUDGE OPEN on the pending `drc_windows/stock` alone, with every other bar passing. The judge run again on these outputs with the pending row's final wording (d302647) gave JUDGE OPEN too.
