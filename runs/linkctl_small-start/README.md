@@ -229,7 +229,7 @@ The global-route stage was run again by hand on the tree database of the d028c79
 
 d6e3195 gave the reduced configurations (start and drop) `SETUP_SLACK_MARGIN = 40`, which the flow uses at the floorplan, tree and global-route stages. That was not the trial: the flow's one repair call then ran its hold repair with the same 40 ps setup margin, which bars a buffer on any load whose setup slack is within the margin plus the hold miss. The local CI run of d6e3195 built the start in 1,940 s: hold at FF -1.9 ps on `addr_in[4]` (the flow's hold repair ended at -4.0 ps, RSZ-0064, after the setup repair ended at +34.0 ps), setup at SS +27.7 ps. The reduced drop built with it missed hold at FF by 16.4 ps on `addr_in[1]` from `in_valid` (signoff's timing group). That CI run was stopped.
 
-a7fbace keeps the trial's order instead: a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl, with `LINKCTL_GRT_SETUP_MARGIN = 40`) runs `repair_timing -setup -setup_margin 40` ahead of the flow's own repair, which keeps its margins (setup 0, hold 15 ps). The stage replayed by hand on d028c79's tree database ended the hook's setup repair at +29.7 ps (615 resizes, 127 buffers) and the flow's hold repair at +13.0 ps with one buffer. run.sh keys global route on the hooks that the hook runs; the full-size keys are unchanged (`make start-frozen`).
+a7fbace keeps the trial's order instead: a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl, with `LINKCTL_GRT_SETUP_MARGIN = 40`) runs `repair_timing -setup -setup_margin 40` ahead of the flow's own repair, which keeps its margins (setup 0, hold 15 ps). The stage replayed by hand on d028c79's tree database ended the hook's setup repair at +29.7 ps (615 resizes, 127 buffers) and the flow's hold repair at +13.0 ps with one buffer. run.sh keys global route on the hooks that the hook runs; the full-size keys are unchanged (`make start-frozen`). The hook stops with `pre_grt_margin.tcl: the configuration sets no LINKCTL_GRT_HOOKS or LINKCTL_GRT_SETUP_MARGIN` when either is unset (seen with `tclsh flow/linkctl/pre_grt_margin.tcl` and both unset, status 1); no CI test covers it.
 
 ## The start of a7fbace
 
