@@ -53,30 +53,42 @@ synth-start synth-drop synth-start-small synth-drop-small: synth-%:
 	    DESIGN_CONFIG=$(abspath flow/linkctl/$(LINKCTL_SYNTH_CONFIG_$*)) WORK_HOME=build/synth/$* \
 	    NUM_CORES=$(LINKCTL_CORES) DONT_USE_CELLS='$(LINKCTL_DONT_USE)' do-yosys-canonicalize do-yosys
 
-# FROZEN START
+# FROZEN STARTS
 # The stage keys of run.sh hash every source and setting of the stock flow, so they name the
-# start that runs/linkctl-start records. A change to any of them changes the start.
-LINKCTL_FROZEN_KEYS = tests/cases/linkctl_start/keys.txt
+# starts that runs/linkctl-start and runs/linkctl_small-start record. A change to any of them
+# changes the start. Each start's keys lie in tests/cases/NAME/keys.txt.
+LINKCTL_FROZEN_DIR = tests/cases
+LINKCTL_FROZEN_STARTS = linkctl_start:config.mk linkctl_small_start:config_small.mk \
+    linkctl_drop_start:config_drop.mk linkctl_drop_small_start:config_drop_small.mk
 
 .PHONY: start-frozen start-frozen-selftest
 start-frozen:
-	@mkdir -p build/frozen; \
-	LINKCTL_DRY=1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 flow/linkctl/run.sh flow/linkctl/config.mk build/frozen/linkctl \
-	    > build/frozen/keys.txt || { echo "start-frozen: run.sh gave no keys"; exit 1; }; \
-	grep -v '^from ' build/frozen/keys.txt | diff $(LINKCTL_FROZEN_KEYS) - \
-	    && echo "start-frozen: the stock flow's sources and settings are the frozen start's" \
-	    || { echo "start-frozen: the stock flow's sources or settings differ from the frozen start's"; exit 1; }
+	@mkdir -p build/frozen; status=0; \
+	for start in $(LINKCTL_FROZEN_STARTS); do \
+	  name=$${start%%:*}; config=$${start#*:}; \
+	  LINKCTL_DRY=1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 flow/linkctl/run.sh flow/linkctl/$$config build/frozen/$$name \
+	      > build/frozen/$$name.txt || { echo "start-frozen: run.sh gave no keys for $$config"; exit 1; }; \
+	  [ -f $(LINKCTL_FROZEN_DIR)/$$name/keys.txt ] || { echo "start-frozen: no frozen keys for $$name"; exit 1; }; \
+	  if grep -v '^from ' build/frozen/$$name.txt | diff $(LINKCTL_FROZEN_DIR)/$$name/keys.txt -; then \
+	    echo "start-frozen: the stock flow's sources and settings are the frozen $$name's"; \
+	  else \
+	    echo "start-frozen: the stock flow's sources or settings differ from the frozen $$name's"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # The same check on copies of the sources, against the checkout's own keys: an unchanged copy
-# must pass, and one with a comment added to the RTL or a pattern added to the dont-use list
-# must fail.
+# must pass, and one with a comment added to the RTL, a pattern added to the dont-use list or
+# a changed line in the reduced drop's configuration must fail.
 LINKCTL_FROZEN_COPY = build/frozen/copy
 
 start-frozen-selftest:
-	@mkdir -p build/frozen; \
-	LINKCTL_DRY=1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 flow/linkctl/run.sh flow/linkctl/config.mk build/frozen/linkctl \
-	    | grep -v '^from ' > build/frozen/selftest_keys.txt || { echo "start-frozen-selftest: run.sh gave no keys"; exit 1; }; \
-	for change in none rtl dont-use; do \
+	@rm -rf build/frozen/selftest; \
+	for start in $(LINKCTL_FROZEN_STARTS); do \
+	  name=$${start%%:*}; config=$${start#*:}; mkdir -p build/frozen/selftest/$$name; \
+	  LINKCTL_DRY=1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 flow/linkctl/run.sh flow/linkctl/$$config build/frozen/$$name \
+	      | grep -v '^from ' > build/frozen/selftest/$$name/keys.txt || { echo "start-frozen-selftest: run.sh gave no keys"; exit 1; }; \
+	done; \
+	for change in none rtl dont-use drop-small; do \
 	  rm -rf $(LINKCTL_FROZEN_COPY); mkdir -p $(LINKCTL_FROZEN_COPY); cp -r flow rtl designs Makefile $(LINKCTL_FROZEN_COPY); \
 	  case $$change in \
 	    none) what="an unchanged copy" ;; \
@@ -84,9 +96,10 @@ start-frozen-selftest:
 	    dont-use) what="a pattern added to the dont-use list"; sed -i '/^export LINKCTL_DONT_USE/s/$$/ BUFx2_ASAP7*/' $(LINKCTL_FROZEN_COPY)/flow/linkctl.mk; \
 	      cmp -s flow/linkctl.mk $(LINKCTL_FROZEN_COPY)/flow/linkctl.mk \
 	        && { echo "start-frozen-selftest: the copy's dont-use list was not changed"; exit 1; } ;; \
+	    drop-small) what="a changed line in the reduced drop's configuration"; echo 'export CTS_BUF_DISTANCE = 61' >> $(LINKCTL_FROZEN_COPY)/flow/linkctl/config_drop_small.mk ;; \
 	  esac; \
 	  $(MAKE) --no-print-directory -C $(LINKCTL_FROZEN_COPY) start-frozen \
-	      LINKCTL_FROZEN_KEYS=$(abspath build/frozen/selftest_keys.txt) > build/frozen/selftest_$$change.log 2>&1; \
+	      LINKCTL_FROZEN_DIR=$(abspath build/frozen/selftest) > build/frozen/selftest_$$change.log 2>&1; \
 	  passed=$$?; \
 	  if [ $$change = none ]; then \
 	    [ $$passed -eq 0 ] || { cat build/frozen/selftest_$$change.log; echo "start-frozen-selftest: $$what fails the check"; exit 1; }; \
