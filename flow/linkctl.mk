@@ -39,6 +39,21 @@ start-drop: drop-settings
 start-drop-small: drop-settings
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LINKCTL_SMALL_CORES) flow/linkctl/run.sh flow/linkctl/config_drop_small.mk build/linkctl_drop_small
 
+# The drop's start and its repaired baseline get the judge's signoff runs, in build/judge-drop.
+DROP_JUDGE = $(MAKE) --no-print-directory BLOCK=linkctl JUDGE_ROOT=build/judge-drop \
+    JUDGE_CONFIG_linkctl=flow/linkctl/config_drop.mk JUDGE_START_linkctl=build/linkctl_drop/results/asap7/linkctl/base \
+    JUDGE_SIGNOFF_linkctl=signoff/linkctl_drop.toml \
+    JUDGE_CONFIG_linkctl_small=flow/linkctl/config_drop_small.mk \
+    JUDGE_START_linkctl_small=build/linkctl_drop_small/results/asap7/linkctl_small/base \
+    JUDGE_SIGNOFF_linkctl_small=signoff/linkctl_drop_small.toml
+
+.PHONY: baseline-drop baseline-drop-small
+baseline-drop:
+	$(DROP_JUDGE) build/judge-drop/linkctl/start/signoff/report.json baseline
+
+baseline-drop-small:
+	$(DROP_JUDGE) build/judge-drop/linkctl_small/start/signoff/report.json baseline-small
+
 # SYNTHESIS ALONE
 # The flow's yosys step for the start and the drop at both sizes, each in a folder of its
 # own under build/synth, so that their netlists can be compared without a routed block.
