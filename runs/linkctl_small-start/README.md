@@ -249,4 +249,19 @@ The start qualifies: setup at SS within 5% of the period, hold clean in every sc
 
 ## The reduced drop of a7fbace
 
-`make start-drop-small` of a7fbace (the drop's file lists, the same configuration lines, the global-route hook among them) took 1,917 s on 3 cores at the lowest priority beside `make full` and a local CI run. signoff's timing group (`signoff run signoff/linkctl_drop_small.toml --only timing`) passes: setup +6.3 ps, hold +4.1 ps, 3,019 timed endpoints, crossings bounded to 0.55 ns. The same drop built with `SETUP_SLACK_MARGIN = 40` (d6e3195) had missed hold at FF by 16.4 ps on the replay memory's `addr_in[1]` from `in_valid`. The layout, LVS and power groups were not run on it, and its stages are not frozen.
+`make start-drop-small` of a7fbace (the drop's file lists, the same configuration lines, the global-route hook among them) took 1,917 s on 3 cores at the lowest priority beside `make full` and a local CI run. signoff's timing group (`signoff run signoff/linkctl_drop_small.toml --only timing`) passes: setup +6.3 ps, hold +4.1 ps, 3,019 timed endpoints, crossings bounded to 0.55 ns. The same drop built with `SETUP_SLACK_MARGIN = 40` (d6e3195) had missed hold at FF by 16.4 ps on the replay memory's `addr_in[1]` from `in_valid`. The layout, LVS and power groups were not run on it.
+
+`make start-drop-small` of 1615191 (the same stage keys as a7fbace, now frozen in tests/cases/linkctl_drop_small_start/keys.txt) rebuilt it on a replaced machine in 1,383 s on 3 cores beside the full-size drop's stock flow. Every figure of signoff's timing group came out as above. The whole signoff run (`signoff run signoff/linkctl_drop_small.toml --record`, 378 s on 3 cores, signoff-drop-1615191.txt) passes all 26 checks that apply, LVS, DRC, power, IR drop, gate-level simulation and the mutants (28 of 30) among them. Its 14 main figures are the first rows of runs/signoff.csv, which that run wrote. The run before it without `--record` failed only the record check, since the file held no row for this block.
+
+`make baseline-drop-small` gives the repaired baseline of this drop (figures-drop-baseline-1615191.tsv, 836 s for recovery, reroute and stream, 107 s for its signoff run):
+
+| figure | drop start | repaired baseline |
+|---|---|---|
+| standard-cell leakage at FF | 16.966 uW | 15.835 uW (6.7% lower) |
+| setup at SS, func and lowrate | +6.3 ps | +0.4 ps |
+| hold at FF | +4.1 ps | +15.2 ps |
+| placed cells, LVT or SLVT | 8,468, 45.0% | 8,485, 42.0% |
+| cell area | 1,095.3 um2 | 1,095.0 um2 |
+| slew, capacitance violations | none | none |
+
+The drop's start qualifies as the start does: setup met at SS, hold clean in every scene, 45.0% of its cells LVT or SLVT (figures-drop-1615191.tsv).
