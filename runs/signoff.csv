@@ -13,3 +13,17 @@ linkctl_drop_small,setup_slack_ns,0.006265
 linkctl_drop_small,synth_cells,7035
 linkctl_drop_small,timed_endpoints,3019
 linkctl_drop_small,wire_length_um,26887
+linkctl_small,bench_cycles,3954
+linkctl_small,cell_area_um2,1069.28
+linkctl_small,core_area_um2,2511.19
+linkctl_small,die_area_um2,2954.68
+linkctl_small,excepted_endpoints,592
+linkctl_small,exceptions,12
+linkctl_small,hold_slack_ns,0.008406
+linkctl_small,max_delays_ns,0.55
+linkctl_small,period_ns,0.65
+linkctl_small,power_mw,16.6404
+linkctl_small,setup_slack_ns,-0.008566
+linkctl_small,synth_cells,6999
+linkctl_small,timed_endpoints,2975
+linkctl_small,wire_length_um,25466.2

@@ -247,6 +247,10 @@ Built by the local CI run of a7fbace on a clean clone (runs/ci), 1,970 s on 10 c
 
 The start qualifies: setup at SS within 5% of the period, hold clean in every scene, more than a tenth LVT or SLVT. The hook's setup repair resized 615 cells at global route (526 of them Vt swaps) and the stock power recovery after the flow's repair resized 820, so standard-cell leakage at FF rose by 31% over the d028c79 start; the tool's share below the start on this block is against that larger figure. The stock power recovery took the flow's worst setup slack from +8.3 to -16.1 ps on the tx FIFO's storage before it stopped (RSZ-0142), which is where the start misses setup at SS.
 
+## The reduced start rebuilt on a replaced machine
+
+`make start-small LINKCTL_SMALL_CORES=3` of 9073e37 (the stage keys of a7fbace, now in tests/cases/linkctl_small_start/keys.txt) took 1,177 s on 3 cores beside the full-size drop's stock flow. signoff's whole run on it (`signoff run signoff/linkctl_small.toml --record`, 370 s, signoff-9073e37.txt) gives every figure of the a7fbace start again: setup at SS -8.566 ps on the same 12 tx FIFO endpoints, hold +8.406 ps at FF, 15.699 uW, 8,356 placed cells with 47.3% LVT or SLVT, 1,069.3 um2 (figures-9073e37.tsv). 26 checks pass, the planted faults of the configuration (3 of 3) and the mutants (28 of 30) among them. It fails `slack` on that setup miss, which a start may carry (1.3% of the period). The run wrote the block's 14 main figures to runs/signoff.csv.
+
 ## The reduced drop of a7fbace
 
 `make start-drop-small` of a7fbace (the drop's file lists, the same configuration lines, the global-route hook among them) took 1,917 s on 3 cores at the lowest priority beside `make full` and a local CI run. signoff's timing group (`signoff run signoff/linkctl_drop_small.toml --only timing`) passes: setup +6.3 ps, hold +4.1 ps, 3,019 timed endpoints, crossings bounded to 0.55 ns. The same drop built with `SETUP_SLACK_MARGIN = 40` (d6e3195) had missed hold at FF by 16.4 ps on the replay memory's `addr_in[1]` from `in_valid`. The layout, LVS and power groups were not run on it.
