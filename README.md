@@ -44,6 +44,9 @@ Other targets:
 | `make recover-small`, `make recover` | the tool on the reduced start, or on the full-size start of `BLOCK` |
 | `make baseline-small`, `make baseline` | the stock tools' own post-route power recovery on the start |
 | `make drc-clips-small`, `make drc-clips` | the flow's KLayout deck on every clip of the start, kept for the judge |
+| `make start-drop-small`, `make start-drop` | the linkctl netlist drop through the same stock flow, reduced and full size |
+| `make baseline-drop-small`, `make baseline-drop` | signoff's timing, layout and LVS groups on a drop's start and its repaired baseline, in build/judge-drop |
+| `make start-frozen` | the stage keys of every linkctl start against tests/cases/NAME/keys.txt |
 | `make judge-small`, `make judge` | signoff on start, result, no-edit run and baseline, the deck on the result's changed windows and on the no-edit layout in the same windows, then every bar |
 | `make e2e-small` | the reduced chain end to end, as CI runs it, ending with a table of each step's wall time and cores |
 | `make faults` | the planted faults of tests/faults/table.tsv |
@@ -134,10 +137,10 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 24. **cryptoeng is larger than planned, and its reduced flow is slow.** The full-size configuration has 5 round stages, each used twice (doc/cryptoeng.rst): 35,438 cells after synthesis and 42,715 placed, against the planned 25,000. 2 stages (17,811 after synthesis) would be nearer in count; 5 was kept because its 34,880 logic cells stay within signoff's size bar of 1.5 times the plan and it is the harder case for the tool. A 2-stage full-size build was started and stopped at global route (-22.4 ps at 880 ps in the flow's own timing) to keep the machine for CI, and is not recorded. The start is 54% SLVT with 143.2 uW of standard-cell leakage at FF. The reduced configuration (1 stage) takes 1,352 s through the stock flow on 4 cores and is not in CI; CI runs its testbench against the reference model at both sizes. cryptoeng runs linkctl's flow hooks unchanged, so its logs say linkctl and its configuration exports LINKCTL_SDC. The critical path was moved by about 25 ps between two trials from placement alone, not explained. The engine's prediction error on its reconvergent XOR logic (`tympanum-engine errors`) is not measured.
 25. **Signatures survive the drop only in part.** The change list names each cell by a signature of its function and the registers, macro pins and ports within four cells, buffers not counted (tool specification, Change list). Since rule 2 of the signature (2e39ff3) a register is named by its instance, which keeps its RTL name, and no longer by its output net, which Yosys numbers anew on every run. Measured with the tools of 3999dc7 on the release start and the drop as built up to global route (runs/linkctl-drop-signatures), 2,017 of the release run's 11,140 changes match by name and signature or by a unique signature, against 609 by rule 1, of which 560 landed on cells whose registers within four cells differ from the line's own. Still 54% of the lines vanish, because resynthesis remaps logic that the revision does not touch (3,277 of the 5,478 lines on synthesized gates, and a change of one constant moves 41% of the logic signatures) and because the drop's flow inserts hold and repair buffers of its own (2,697 of the 4,872 lines on hold and placement buffers). Of the rest, 717 lines find their signature only on another master and 2,387 were shared in the start. Replay on the drop would therefore apply under a fifth of the released list, far from the few percent that the drop was to make vanish, and these counts take no exclusion, no floor of the drop and not its final netlist. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path. The revision now registers that choice and keeps the path at the start's depth. A build of the revised drop passed global route and was stopped in detailed route, so whether the drop's start qualifies (U5) is open.
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
-27. **linkctl's starts from the mended sources: three qualify, the full-size drop is not built.** The mended RTL and the core ports timed from the `core_clk_out` pin changed every stage key. `make start-frozen` checks the full-size start's new keys (tests/cases/linkctl_start/keys.txt), to which the start judged in `make full` of b455184 was built (runs/linkctl-start).
-    - **Reduced start.** The first start of these sources (local CI run of d028c79) missed hold at FF by up to 19.7 ps on the replay memory's address inputs from `in_valid`. The cause, found by replaying the global-route stage with the resizer's debug output (runs/linkctl_small-start): the flow's hold repair judges a driver by the best setup slack among the loads that it delays and takes a buffer back when the worst setup slack falls, and `in_valid`'s short branches to the memory share their drivers with its setup-critical branch, so every buffer was taken back. `SETUP_SLACK_MARGIN = 40` (d6e3195) did not serve, because the same margin then also bars the hold repair (-1.9 ps at FF, and -16.4 ps on the reduced drop). Since a7fbace a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl) repairs setup to 40 ps ahead of the flow's own repair; the start qualifies (above), at 31% more standard-cell leakage than the start without the margin, and the tool's share below the start on this block is taken against that. The reduced configuration thus differs from the full size's by one hook as well as by its hold margin. Its stages are not frozen by `make start-frozen`, which keeps the full-size keys only.
+27. **linkctl's starts from the mended sources: three qualify, the full-size drop is not built.** The mended RTL and the core ports timed from the `core_clk_out` pin changed every stage key. `make start-frozen` checks the new keys of the full-size start (tests/cases/linkctl_start/keys.txt), to which the start judged in `make full` of b455184 was built (runs/linkctl-start), and of the reduced start and both drops.
+    - **Reduced start.** The first start of these sources (local CI run of d028c79) missed hold at FF by up to 19.7 ps on the replay memory's address inputs from `in_valid`. The cause, found by replaying the global-route stage with the resizer's debug output (runs/linkctl_small-start): the flow's hold repair judges a driver by the best setup slack among the loads that it delays and takes a buffer back when the worst setup slack falls, and `in_valid`'s short branches to the memory share their drivers with its setup-critical branch, so every buffer was taken back. `SETUP_SLACK_MARGIN = 40` (d6e3195) did not serve, because the same margin then also bars the hold repair (-1.9 ps at FF, and -16.4 ps on the reduced drop). Since a7fbace a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl) repairs setup to 40 ps ahead of the flow's own repair; the start qualifies (above), at 31% more standard-cell leakage than the start without the margin, and the tool's share below the start on this block is taken against that. The reduced configuration thus differs from the full size's by one hook as well as by its hold margin. Rebuilt on a replaced machine from its keys, which `make start-frozen` now checks as it checks every linkctl start's (tests/cases/NAME/keys.txt), it gave every figure again, and signoff's whole run on it passes 26 checks and fails `slack` on the allowed setup miss (runs/linkctl_small-start).
     - **Full-size start.** `make start LINKCTL_CORES=9` of d028c79's sources took 9,334 s beside CI runs, and `make full` of b455184 found it up to date and judged it: it qualifies (setup at SS -21.1 ps, 2.6% of the core period; hold +20.1 ps at FF; 33.7% LVT or SLVT; 52.02 uW), and every bar of the result passed but the pending stock-rule markers (above, runs/linkctl-release). That run is not a release run: the start was built in the session before, the chain's first DRC-clips call stopped when the deck ran past its 30 minutes on one clip at a load of about 30, so the two window decks and the judge were run by hand with the chain's targets, and the second no-edit reroute and the noise were not run. The start carries 16 pins over the slew limit at SS, as the release start carried 11.
-    - **The drop's starts.** The reduced drop of a7fbace passes signoff's timing group (setup +6.3 ps, hold +4.1 ps; runs/linkctl_small-start); its layout and power groups were not run. The full-size drop was not built: its stock flow takes about 2.5 hours on 9 cores and was left for a machine without the release run.
+    - **The drop's starts.** The reduced drop qualifies (setup +6.3 ps at SS, hold +4.1 ps at FF, 45.0% LVT or SLVT, 16.966 uW), and signoff's whole run on its rebuild of 1615191 passes every check that applies; its repaired baseline (`make baseline-drop-small`) is 15.835 uW (runs/linkctl_small-start). The full-size drop was not built: its stock flow takes about 2.5 hours on 9 cores and was left for a machine without the release run.
     - **False hold misses in the flow.** The first form put the core ports on a generated clock at `core_clk_out`. In the flow's session of both corners that clock took its latency from the slow corner, so the flow repaired hold misses that signoff, one corner at a time, does not see: -134 ps at error_count[8] on the reduced block, and at full size a hold repair that stood at -170.1 ps for 2,180 iterations. The final form uses the core clock with `core_clk_out` as reference pin, which the flow's session times within 3 ps of signoff on one reduced layout. The tool's own export was checked against signoff on the first form only.
 28. **Limits of the linkctl mends' verification.**
     - The INIT_ACK cases test one direction: our core stalls inside a packet while the bench's far end, which keeps the quiet time and restarts its tags at 0, resets twice. A bench with a second linkctl as the far end failed on the earlier RTL in both directions, but signoff's design check accepts only one instance of the block in the bench, so it was not kept. The measured turnaround (at most 8.1 ns reduced, 15.0 ns full size) stays well inside the specification's bound (17.5 and 44.2 ns), so the bound's worst case is not exercised.
