@@ -1,4 +1,18 @@
 name,figure,value
+linkctl_drop,bench_cycles,5079
+linkctl_drop,cell_area_um2,6796.93
+linkctl_drop,core_area_um2,15600.5
+linkctl_drop,die_area_um2,16674.8
+linkctl_drop,excepted_endpoints,1392
+linkctl_drop,exceptions,12
+linkctl_drop,hold_slack_ns,0.003355
+linkctl_drop,max_delays_ns,0.72
+linkctl_drop,period_ns,0.8
+linkctl_drop,power_mw,91.3797
+linkctl_drop,setup_slack_ns,-0.017362
+linkctl_drop,synth_cells,47037
+linkctl_drop,timed_endpoints,17979
+linkctl_drop,wire_length_um,221237
 linkctl_drop_small,bench_cycles,3411
 linkctl_drop_small,cell_area_um2,1095.32
 linkctl_drop_small,core_area_um2,2538.32

@@ -1,0 +1,38 @@
+# Full-size linkctl drop: the start
+
+The drop is linkctl built again from the revised RTL (coalesced acks, designs/linkctl_drop.json) by the same stock flow and configuration lines as the start. `make start-drop LINKCTL_CORES=12` on a clone of 1615191, on a replaced machine with an empty build folder, built it end to end in 7,427 s. Its stage keys are the ones that tests/cases/linkctl_drop_start/keys.txt now freezes, and `make start-frozen` checks them. The reduced drop and the reduced start ran beside it on 3 cores for the first hour.
+
+| stage | wall time |
+|---|---|
+| synthesis | 62 s |
+| placement | 179 s |
+| clock tree and its repair | 3,643 s |
+| global route, its repair and power recovery | 2,305 s |
+| detailed route | 1,063 s |
+| finish and GDS | 152 s |
+
+The flow's own timing after the tree's repair was -9.46 ps of setup and -22.86 ps of hold (RSZ-0064, 3,586 s in `repair_timing`). Global route's repair (1,523 s) and the stock power recovery (572 s) ended at -36.50 ps of setup and +13.30 ps of hold in the flow's session of both corners.
+
+## Signoff
+
+`signoff run signoff/linkctl_drop.toml --record` (614 s on 7 cores, signoff-1615191.txt) passes 24 checks, LVS, DRC, equivalence, crossings, power, IR drop, gate-level simulation, the bench and the mutants among them. It fails two, both of which a start may carry:
+
+    fail setup/func/SS: -0.017362 ns (at least 0), in_data[20] to u_core.u_replay_ram.g_macro[0].u_sram/wd_in[20]; 18 of 8403 endpoints miss, by 0.1482 ns in all
+    fail slew/func/SS: 3 pins over; worst error_count[4] 0.2867 ns (at most 0.25), error_count[13] 0.2834 ns (at most 0.25)
+
+The run wrote the block's 14 main figures to runs/signoff.csv. figures-1615191.tsv holds its figures (flow/linkctl/start_figures.py), beside the full-size start of the same sources (runs/linkctl-start, figures-d028c79.tsv):
+
+| figure | start (d028c79's sources) | drop |
+|---|---|---|
+| setup at SS, func | -21.1 ps, 50 endpoints, TNS -418.4 ps | -17.4 ps, 18 endpoints, TNS -148.2 ps |
+| setup at SS, lowrate | -1.9 ps | +1.7 ps |
+| hold at FF, func / lowrate | +20.1 ps / +24.4 ps | +3.4 ps / +13.0 ps |
+| standard-cell leakage at FF | 52.02 uW | 61.37 uW |
+| cells, LVT / SLVT | 54,963, 12,009 / 6,728 (34.1%) | 55,793, 12,415 / 8,619 (37.7%) |
+| cell area | 6,736.9 um2 | 6,796.9 um2 |
+| pins over the slew limit at SS | 16 | 3 |
+| stock flow | 9,317 s on 9 cores beside CI | 7,410 s on 12 cores |
+
+The drop's start qualifies: setup at SS misses by 2.2% of the 0.8 ns core period, hold is clean in every scene, and 37.7% of its cells are LVT or SLVT. Synthesis gave it 47,037 cells against the start's 47,289, and the flow then added 8,756 where it added 7,674 to the start. Its 55,793 cells (55,493 without the 300 tie cells) lie 0.9% above the 55,000 cells for which the tool is specified. Its standard-cell leakage is 18% above the start's, mostly from 1,891 more SLVT cells. Where the flow put them was not examined.
+
+placement.png shows the drop's placement (flow/linkctl/placement_png.py on its GDS).
