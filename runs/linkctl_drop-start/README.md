@@ -36,3 +36,18 @@ The run wrote the block's 14 main figures to runs/signoff.csv. figures-1615191.t
 The drop's start qualifies: setup at SS misses by 2.2% of the 0.8 ns core period, hold is clean in every scene, and 37.7% of its cells are LVT or SLVT. Synthesis gave it 47,037 cells against the start's 47,289, and the flow then added 8,756 where it added 7,674 to the start. Its 55,793 cells (55,493 without the 300 tie cells) lie 0.9% above the 55,000 cells for which the tool is specified. Its standard-cell leakage is 18% above the start's, mostly from 1,891 more SLVT cells. Where the flow put them was not examined.
 
 placement.png shows the drop's placement (flow/linkctl/placement_png.py on its GDS).
+
+## Repaired baseline
+
+`make baseline-drop JUDGE_CORES=6` ran the judge's signoff groups on the drop's start (601 s) and built its repaired baseline: the stock recovery on the extracted start (608 s), the flow's repair (79 s), reroute (1,321 s) and stream, then the same signoff groups (588 s). figures-baseline-1615191.tsv holds its figures:
+
+| figure | drop start | repaired baseline |
+|---|---|---|
+| standard-cell leakage at FF | 61.37 uW | 53.26 uW (13.2% lower) |
+| setup at SS, func / lowrate | -17.4 ps / +1.7 ps | -7.6 ps (23 endpoints) / -4.1 ps (3 endpoints) |
+| hold at FF, func / lowrate | +3.4 ps / +13.0 ps | +9.1 ps / +18.8 ps |
+| pins over the slew limit at SS / FF | 3 / 0 | 4 / 1 |
+| cells, LVT or SLVT | 55,793, 37.7% | 55,847, 34.5% |
+| cell area | 6,796.9 um2 | 6,783.5 um2 |
+
+The stock recovery alone takes the drop 13.2% below its start, where it took the start of the same sources 5.2% below (runs/linkctl-start). Most of it is the 1,803 SLVT cells that it raised. On the start it raised far fewer, which suggests that the drop's flow left more SLVT cells than its real wires need. The baseline breaks the endpoint rule that the tool's result must keep: three lowrate endpoints that met at the start now fail, and it adds slew violations.
