@@ -50,4 +50,4 @@ placement.png shows the drop's placement (flow/linkctl/placement_png.py on its G
 | cells, LVT or SLVT | 55,793, 37.7% | 55,847, 34.5% |
 | cell area | 6,796.9 um2 | 6,783.5 um2 |
 
-The stock recovery alone takes the drop 13.2% below its start, where it took the start of the same sources 5.2% below (runs/linkctl-start). Most of it is the 1,803 SLVT cells that it raised. On the start it raised far fewer, which suggests that the drop's flow left more SLVT cells than its real wires need. The baseline breaks the endpoint rule that the tool's result must keep: three lowrate endpoints that met at the start now fail, and it adds slew violations.
+The stock recovery alone takes the drop 13.2% below its start, where it took the start of the same sources 5.2% below (runs/linkctl-start). It raised 1,803 SLVT cells. Why the recovery finds so much more on the drop than on the start was not examined. The baseline breaks the endpoint rule that the tool's result must keep: three lowrate endpoints that met at the start now fail, and it adds slew violations.
