@@ -207,7 +207,7 @@ One reviewer, given the requirements, the plan with its section on the second re
      - The release start misses setup at SS by 4.4% of the period, and a revision that touches the receive side can land past 5% (an earlier build missed by 6.2%), so the judge stops at the drop's start and the drop cannot be shown.
      - major
      - The revision's RTL is fixed at the failing path until its start qualifies, and a period changes only with its reason recorded. The revision (coalesced acks) keeps its new logic off the rx FIFO's write data and the tx framer's CRC.
-     - The first full-size build of the revision held -29.9 ps in global route's repair on u_tx_fifo.mem, one cell deeper than the start's path, and was stopped. The revision's RTL was changed to register the choice, which keeps that path at the start's 24 cells (linkctl specification, the netlist drop). The drop's start qualification is *open*: no build of it has finished.
+     - The first full-size build of the revision held -29.9 ps in global route's repair on u_tx_fifo.mem, one cell deeper than the start's path, and was stopped. The revision's RTL was changed to register the choice, which keeps that path at the start's 24 cells (linkctl specification, the netlist drop). runs/linkctl_drop-start: the revised drop built end to end from the mended sources qualifies, setup at SS -17.4 ps (2.2% of the period), hold clean, 37.7% LVT or SLVT.
 
 Found in runs
 -------------

@@ -62,9 +62,9 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from `make full` of b455184 on the full-size start of the mended sources (runs/linkctl-release, judge-b455184.txt), from the local CI runs of a7fbace and 31236cd (the reduced start with the global-route setup margin, runs/ci, runs/linkctl_small-start), from the local CI run of d028c79 on a clean clone (the reduced start from the mended linkctl sources, runs/ci, runs/linkctl_small-start), from the bench, model and constraint runs of the linkctl mends (runs/linkctl-link-faults), from the full-size start of d028c79's sources and its signoff timing group (runs/linkctl-start), the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from the drops' starts rebuilt from the sources of 1615191 and the reduced start rebuilt from those of 9073e37 on a replaced machine, with signoff's whole run and the repaired baselines (runs/linkctl_drop-start, runs/linkctl_small-start), from `make full` of b455184 on the full-size start of the mended sources (runs/linkctl-release, judge-b455184.txt), from the local CI runs of a7fbace and 31236cd (the reduced start with the global-route setup margin, runs/ci, runs/linkctl_small-start), from the local CI run of d028c79 on a clean clone (the reduced start from the mended linkctl sources, runs/ci, runs/linkctl_small-start), from the bench, model and constraint runs of the linkctl mends (runs/linkctl-link-faults), from the full-size start of d028c79's sources and its signoff timing group (runs/linkctl-start), the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
 
-**linkctl's sources changed after both releases' runs** (runs/linkctl-link-faults). Six RTL faults are mended in the release files and the drop's revision: an rx reset during the decode of a far-end INIT_REQ kept the expected number, an INIT_ACK waited without bound behind a packet that the core stalled, the other domain's reset reached the core halves of both FIFOs unsynchronized, a cut right after a DATA header was neither counted nor naked, a valid ACK that freed nothing masked a timer expiry, and a NAK's replay of the packet in progress went uncounted. Each has a directed bench case that fails on the earlier RTL, and the message model now lets a core stall inside a packet. The core ports are timed from the `core_clk_out` pin, the crossing bounds are the lesser func period (0.72 ns, 0.55 ns reduced), only the top bit of each binary pointer may cross, and the dont-use list is part of the frozen start's keys. Every figure of the releases below is of the start built from the earlier sources. On the start of the mended sources (b455184's `make full`, runs/linkctl-release) the judge passed 30 of 31 bars and gave OPEN on the pending stock-rule markers: standard-cell leakage at FF 32.24 uW, 38.0% below the start (52.02 uW) and 34.6% below the repaired baseline (49.31 uW), hold clean (+11.9 ps at FF), setup at SS -19.9 ps against the start's -21.1 ps (2.6% of the period) with no endpoint that met failing, no new electrical violation, cell area 2.01% below the start with 305 downsizes and 1,676 buffer removals kept, signoff's placement, routing, parasitics, LVS and DRC passing, no new deck marker in other rules, equivalence proved; 242 new markers in the rules that stock blocks break, 225 of them not in the no-edit reroute (known issue 16). The reduced start of these sources qualifies since a7fbace (below); the drop's full-size start is not built (known issue 27).
+**linkctl's sources changed after both releases' runs** (runs/linkctl-link-faults). Six RTL faults are mended in the release files and the drop's revision: an rx reset during the decode of a far-end INIT_REQ kept the expected number, an INIT_ACK waited without bound behind a packet that the core stalled, the other domain's reset reached the core halves of both FIFOs unsynchronized, a cut right after a DATA header was neither counted nor naked, a valid ACK that freed nothing masked a timer expiry, and a NAK's replay of the packet in progress went uncounted. Each has a directed bench case that fails on the earlier RTL, and the message model now lets a core stall inside a packet. The core ports are timed from the `core_clk_out` pin, the crossing bounds are the lesser func period (0.72 ns, 0.55 ns reduced), only the top bit of each binary pointer may cross, and the dont-use list is part of the frozen start's keys. Every figure of the releases below is of the start built from the earlier sources. On the start of the mended sources (b455184's `make full`, runs/linkctl-release) the judge passed 30 of 31 bars and gave OPEN on the pending stock-rule markers: standard-cell leakage at FF 32.24 uW, 38.0% below the start (52.02 uW) and 34.6% below the repaired baseline (49.31 uW), hold clean (+11.9 ps at FF), setup at SS -19.9 ps against the start's -21.1 ps (2.6% of the period) with no endpoint that met failing, no new electrical violation, cell area 2.01% below the start with 305 downsizes and 1,676 buffer removals kept, signoff's placement, routing, parasitics, LVS and DRC passing, no new deck marker in other rules, equivalence proved; 242 new markers in the rules that stock blocks break, 225 of them not in the no-edit reroute (known issue 16). The reduced start of these sources qualifies since a7fbace (below), and both drops' starts qualify (known issue 27): the full-size drop, built from its frozen keys on a replaced machine, misses setup at SS by 17.4 ps (2.2% of the period) with hold clean and 37.7% LVT or SLVT (runs/linkctl_drop-start).
 
 **Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
 
@@ -76,7 +76,7 @@ Every figure below names the run that made it. The runs are recorded under `runs
 - The window deck judges every new marker: one in a rule that stock blocks break counts unless the no-edit reroute has it too, and the judge's self-test shows the bar failing on a planted marker. The tool now runs the same deck on each routed round and repairs its new markers by routing the marked nets again beside held, widened neighbours and keep-outs (Tcl tests deck_rules and deck_repair). On the reduced block the repairs take the round's 15 new markers to 3, fewer than the 12 of the no-edit reroute, but the bar still fails on those 3, which judge/pending lists (known issue 16). At full size the first attempt at release 1.1 found 501 and its first repair stuck in the router, which is fixed and not yet run there.
 - Signatures name registers by instance (rule 2), so 2,017 of the release run's 11,140 changes match the drop as built to global route, against 609 before (known issue 25).
 - The release start is frozen (runs/linkctl-start): rebuilt on a replaced machine, signoff gave every figure again; `make start-frozen` in CI checks that its sources and settings are unchanged. Its growth over ce67e4e's start is explained by class and stage: synthesis of the revised RTL mapped 3,464 more logic cells to SLVT (+22 uW at synthesis), and the hold repair added 1,695 more hold cells.
-- Replay on a drop hands its matched lines to the engine as committed changes on the drop's own export (`-replay`, `optimize --committed`), with one reason for every line that does not land and a count of lines on another signature; Tcl test replay_drop on a renamed copy of the small block. A real RTL revision for the drop is written (coalesced acks in revised copies of the core, tx link and rx link, doc/linkctl.rst), with its bench checks passing at both sizes; its full-size start has not been built to the end (known issues 9 and 25).
+- Replay on a drop hands its matched lines to the engine as committed changes on the drop's own export (`-replay`, `optimize --committed`), with one reason for every line that does not land and a count of lines on another signature; Tcl test replay_drop on a renamed copy of the small block. A real RTL revision for the drop is written (coalesced acks in revised copies of the core, tx link and rx link, doc/linkctl.rst), with its bench checks passing at both sizes; its full-size start qualifies (runs/linkctl_drop-start), and its chain has not run (known issues 9 and 25).
 - cryptoeng: RTL, testbench with its own reference model, specification, flow and a frozen full-size start (runs/cryptoeng-start, runs/cryptoeng-bench); `make full BLOCK=cryptoeng` builds its chain but has not run (known issues 9 and 24).
 - The relaxation stage is out of the run (known issue 10), names and signatures that Tcl reads as numbers survive every reader (Tcl test numeric_names), and the thread test has a committed case on which the earlier engine gives a different change list (known issue 20).
 
@@ -101,7 +101,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
 | full-size linkctl | mended sources: `make full` of b455184, 30 of 31 bars and OPEN on the pending stock-rule markers, 38.0% below a qualifying start (2.6% of the period, 33.7% LVT or SLVT, hold clean), physical changes kept; release 1.0: `make full` of e9bcc35 from a clean checkout, judged PASS on all 31 bars, 43.6% below the start and 38.1% below the repaired baseline, on a qualifying rebuilt start (4.4% of the period, 40.3% LVT or SLVT), with Vt raises only (known issue 17); earlier: `make full` of ce67e4e, 30 of 31 bars on a start that did not qualify; the fourth and fifth tool runs on the frozen start of 671d4ef, PASS on the timing and layout bars |
 | cryptoeng | RTL, bench and reference model pass at both sizes and on the synthesized netlist, with signoff's design, bench, coverage and mutant checks (runs/cryptoeng-bench); the full-size start qualifies and is frozen (runs/cryptoeng-start); its chain has not run |
-| linkctl netlist drop | the revision's RTL and bench pass at both sizes (doc/linkctl.rst); the drop's start and its chain are open (known issue 25) |
+| linkctl netlist drop | the revision's RTL and bench pass at both sizes (doc/linkctl.rst); both starts qualify and are frozen, with their repaired baselines (runs/linkctl_drop-start, runs/linkctl_small-start); its chain (replay, engine pass, judge) is open (known issues 9 and 25) |
 
 ## Known issues
 
@@ -135,12 +135,12 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 22. **The baseline's repair skips buffer removal.** At full size the flow's repair_timing after the stock recovery stopped with GRT-0703 when it removed a buffer on the routed start, and with RSZ-0074 when run on a global route of every net with global-route parasitics, as the flow's global-route stage runs it. The baseline's repair now runs every move but buffer removal (f2cec83). On ce67e4e's start the repaired baseline has 53.03 uW of standard-cell leakage at FF, 0.2% above the start: the stock recovery saved 0.5 uW and left 426 pins over the slew limit, and the repair added the leakage back.
 23. **The deck on the changed windows is slow at full size.** On ce67e4e's result it took 3,203 s on 3 cores for 111 windows in 18 clips, beside other work, and the start's clips 3,000 s before it. It is the longest step after the tool in `make full`. In `make full` of b455184, beside a local CI run at a load of about 30, the start's clips took 5,046 s on 3 cores and one clip ran past the deck's 30-minute limit, which stopped the step and with it both window decks and the judge; run again at a lower load the step kept its 10 finished clips and ran the other 16 in 1,760 s. The limit is a wall time, so a loaded machine can stop the chain there; the deck on the result's 128 windows took 3,255 s and on the no-edit layout's 2,997 s.
 24. **cryptoeng is larger than planned, and its reduced flow is slow.** The full-size configuration has 5 round stages, each used twice (doc/cryptoeng.rst): 35,438 cells after synthesis and 42,715 placed, against the planned 25,000. 2 stages (17,811 after synthesis) would be nearer in count; 5 was kept because its 34,880 logic cells stay within signoff's size bar of 1.5 times the plan and it is the harder case for the tool. A 2-stage full-size build was started and stopped at global route (-22.4 ps at 880 ps in the flow's own timing) to keep the machine for CI, and is not recorded. The start is 54% SLVT with 143.2 uW of standard-cell leakage at FF. The reduced configuration (1 stage) takes 1,352 s through the stock flow on 4 cores and is not in CI; CI runs its testbench against the reference model at both sizes. cryptoeng runs linkctl's flow hooks unchanged, so its logs say linkctl and its configuration exports LINKCTL_SDC. The critical path was moved by about 25 ps between two trials from placement alone, not explained. The engine's prediction error on its reconvergent XOR logic (`tympanum-engine errors`) is not measured.
-25. **Signatures survive the drop only in part.** The change list names each cell by a signature of its function and the registers, macro pins and ports within four cells, buffers not counted (tool specification, Change list). Since rule 2 of the signature (2e39ff3) a register is named by its instance, which keeps its RTL name, and no longer by its output net, which Yosys numbers anew on every run. Measured with the tools of 3999dc7 on the release start and the drop as built up to global route (runs/linkctl-drop-signatures), 2,017 of the release run's 11,140 changes match by name and signature or by a unique signature, against 609 by rule 1, of which 560 landed on cells whose registers within four cells differ from the line's own. Still 54% of the lines vanish, because resynthesis remaps logic that the revision does not touch (3,277 of the 5,478 lines on synthesized gates, and a change of one constant moves 41% of the logic signatures) and because the drop's flow inserts hold and repair buffers of its own (2,697 of the 4,872 lines on hold and placement buffers). Of the rest, 717 lines find their signature only on another master and 2,387 were shared in the start. Replay on the drop would therefore apply under a fifth of the released list, far from the few percent that the drop was to make vanish, and these counts take no exclusion, no floor of the drop and not its final netlist. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path. The revision now registers that choice and keeps the path at the start's depth. A build of the revised drop passed global route and was stopped in detailed route, so whether the drop's start qualifies (U5) is open.
+25. **Signatures survive the drop only in part.** The change list names each cell by a signature of its function and the registers, macro pins and ports within four cells, buffers not counted (tool specification, Change list). Since rule 2 of the signature (2e39ff3) a register is named by its instance, which keeps its RTL name, and no longer by its output net, which Yosys numbers anew on every run. Measured with the tools of 3999dc7 on the release start and the drop as built up to global route (runs/linkctl-drop-signatures), 2,017 of the release run's 11,140 changes match by name and signature or by a unique signature, against 609 by rule 1, of which 560 landed on cells whose registers within four cells differ from the line's own. Still 54% of the lines vanish, because resynthesis remaps logic that the revision does not touch (3,277 of the 5,478 lines on synthesized gates, and a change of one constant moves 41% of the logic signatures) and because the drop's flow inserts hold and repair buffers of its own (2,697 of the 4,872 lines on hold and placement buffers). Of the rest, 717 lines find their signature only on another master and 2,387 were shared in the start. Replay on the drop would therefore apply under a fifth of the released list, far from the few percent that the drop was to make vanish, and these counts take no exclusion, no floor of the drop and not its final netlist. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path. The revision now registers that choice and keeps the path at the start's depth. The revised drop's start, built end to end since, qualifies (U5, runs/linkctl_drop-start); the signature counts above were not measured again on it.
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
-27. **linkctl's starts from the mended sources: three qualify, the full-size drop is not built.** The mended RTL and the core ports timed from the `core_clk_out` pin changed every stage key. `make start-frozen` checks the new keys of the full-size start (tests/cases/linkctl_start/keys.txt), to which the start judged in `make full` of b455184 was built (runs/linkctl-start), and of the reduced start and both drops.
+27. **linkctl's starts from the mended sources: all four qualify, with weaknesses.** The mended RTL and the core ports timed from the `core_clk_out` pin changed every stage key. `make start-frozen` checks the new keys of the full-size start (tests/cases/linkctl_start/keys.txt), to which the start judged in `make full` of b455184 was built (runs/linkctl-start), and of the reduced start and both drops.
     - **Reduced start.** The first start of these sources (local CI run of d028c79) missed hold at FF by up to 19.7 ps on the replay memory's address inputs from `in_valid`. The cause, found by replaying the global-route stage with the resizer's debug output (runs/linkctl_small-start): the flow's hold repair judges a driver by the best setup slack among the loads that it delays and takes a buffer back when the worst setup slack falls, and `in_valid`'s short branches to the memory share their drivers with its setup-critical branch, so every buffer was taken back. `SETUP_SLACK_MARGIN = 40` (d6e3195) did not serve, because the same margin then also bars the hold repair (-1.9 ps at FF, and -16.4 ps on the reduced drop). Since a7fbace a global-route hook of the reduced configurations (flow/linkctl/pre_grt_margin.tcl) repairs setup to 40 ps ahead of the flow's own repair; the start qualifies (above), at 31% more standard-cell leakage than the start without the margin, and the tool's share below the start on this block is taken against that. The reduced configuration thus differs from the full size's by one hook as well as by its hold margin. Rebuilt on a replaced machine from its keys, which `make start-frozen` now checks as it checks every linkctl start's (tests/cases/NAME/keys.txt), it gave every figure again, and signoff's whole run on it passes 26 checks and fails `slack` on the allowed setup miss (runs/linkctl_small-start).
     - **Full-size start.** `make start LINKCTL_CORES=9` of d028c79's sources took 9,334 s beside CI runs, and `make full` of b455184 found it up to date and judged it: it qualifies (setup at SS -21.1 ps, 2.6% of the core period; hold +20.1 ps at FF; 33.7% LVT or SLVT; 52.02 uW), and every bar of the result passed but the pending stock-rule markers (above, runs/linkctl-release). That run is not a release run: the start was built in the session before, the chain's first DRC-clips call stopped when the deck ran past its 30 minutes on one clip at a load of about 30, so the two window decks and the judge were run by hand with the chain's targets, and the second no-edit reroute and the noise were not run. The start carries 16 pins over the slew limit at SS, as the release start carried 11.
-    - **The drop's starts.** The reduced drop qualifies (setup +6.3 ps at SS, hold +4.1 ps at FF, 45.0% LVT or SLVT, 16.966 uW), and signoff's whole run on its rebuild of 1615191 passes every check that applies; its repaired baseline (`make baseline-drop-small`) is 15.835 uW (runs/linkctl_small-start). The full-size drop was not built: its stock flow takes about 2.5 hours on 9 cores and was left for a machine without the release run.
+    - **The drop's starts.** The reduced drop qualifies (setup +6.3 ps at SS, hold +4.1 ps at FF, 45.0% LVT or SLVT, 16.966 uW), and signoff's whole run on its rebuild of 1615191 passes every check that applies; its repaired baseline (`make baseline-drop-small`) is 15.835 uW (runs/linkctl_small-start). The full-size drop, built by `make start-drop LINKCTL_CORES=12` from its frozen keys in 7,427 s (runs/linkctl_drop-start), qualifies: setup at SS -17.4 ps (2.2% of the period), hold +3.4 ps at FF, 37.7% LVT or SLVT, 61.37 uW, 3 pins over the slew limit at SS. signoff's whole run passes 24 checks and fails only `slack` and `electrical` on those misses. It holds 55,793 cells, 55,493 without tie cells, which is 0.9% above the 55,000 cells for which the tool is specified, and its standard-cell leakage is 18% above the start's. Its repaired baseline (`make baseline-drop`) is 53.26 uW, 13.2% below the drop's start, against 5.2% on the start; the cause was not examined.
     - **False hold misses in the flow.** The first form put the core ports on a generated clock at `core_clk_out`. In the flow's session of both corners that clock took its latency from the slow corner, so the flow repaired hold misses that signoff, one corner at a time, does not see: -134 ps at error_count[8] on the reduced block, and at full size a hold repair that stood at -170.1 ps for 2,180 iterations. The final form uses the core clock with `core_clk_out` as reference pin, which the flow's session times within 3 ps of signoff on one reduced layout. The tool's own export was checked against signoff on the first form only.
 28. **Limits of the linkctl mends' verification.**
     - The INIT_ACK cases test one direction: our core stalls inside a packet while the bench's far end, which keeps the quiet time and restarts its tags at 0, resets twice. A bench with a second linkctl as the far end failed on the earlier RTL in both directions, but signoff's design check accepts only one instance of the block in the bench, so it was not kept. The measured turnaround (at most 8.1 ns reduced, 15.0 ns full size) stays well inside the specification's bound (17.5 and 44.2 ns), so the bound's worst case is not exercised.
