@@ -51,3 +51,7 @@ placement.png shows the drop's placement (flow/linkctl/placement_png.py on its G
 | cell area | 6,796.9 um2 | 6,783.5 um2 |
 
 The stock recovery alone takes the drop 13.2% below its start, where it took the start of the same sources 5.2% below (runs/linkctl-start). It raised 1,803 SLVT cells. Why the recovery finds so much more on the drop than on the start was not examined. The baseline breaks the endpoint rule that the tool's result must keep: three lowrate endpoints that met at the start now fail, and it adds slew violations.
+
+## Growth by stage
+
+flow/stage_cells.tcl read each stage's database of the drop, and stages.tsv (flow/stage_growth.py) gives the cells and leakage by class and stage. Leakage there is OpenSTA's at FF with its default activity, so the totals sit above signoff's. Of the 8,756 cells that the flow added, 7,362 are hold cells: 6,991 from the repair after the tree, which ended at -22.86 ps of hold in the flow's timing, and 374 from global route's repair. The start of the same sources has no such table, so the 1,891 more SLVT cells are not yet placed by stage against it.
