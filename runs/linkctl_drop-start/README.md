@@ -54,4 +54,4 @@ The stock recovery alone takes the drop 13.2% below its start, where it took the
 
 ## Growth by stage
 
-flow/stage_cells.tcl read each stage's database of the drop, and stages.tsv (flow/stage_growth.py) gives the cells and leakage by class and stage. Leakage there is OpenSTA's at FF with its default activity, so the totals sit above signoff's. Of the 8,756 cells that the flow added, 7,362 are hold cells: 6,991 from the repair after the tree, which ended at -22.86 ps of hold in the flow's timing, and 374 from global route's repair. The start of the same sources has no such table, so the 1,891 more SLVT cells are not yet placed by stage against it.
+flow/stage_cells.tcl read each stage's database of the drop, and stages.tsv (flow/stage_growth.py) gives the cells and leakage by class and stage. Leakage there is OpenSTA's at FF with its default activity, so the totals sit above signoff's. Of the 8,756 cells that the flow added, 7,362 are hold cells: 6,991 from the repair after the tree, which ended at -22.86 ps of hold in the flow's timing, and 374 from global route's repair. The start of the same sources has no such table, so the stage at which the drop gained its 1,891 more SLVT cells cannot be compared with it.
