@@ -218,3 +218,14 @@ The 27 are 11 GATE.S.1, 6 V5.M6.AUX.2, 4 M4.S.5, 3 V1.S.4, 2 M5.S.5 and 1 M4.S.3
 ## Commit 31236cd: passed on a clean clone, 4,747 s
 
 `.ci/run` on a fresh clone with an empty HOME and an empty build folder, at nice 19 beside the end of `make full` of b455184 (its signoff runs, no-edit reroute and window decks), at a load average of 3 to 32. It built the same reduced start as a7fbace's run, the tool ran 2,810 s, and the judge gave JUDGE OPEN on the pending `drc_windows/stock` alone, with every other bar passing. The judge run again on these outputs with the pending row's final wording (d302647) gave JUDGE OPEN too.
+
+## Commit 64d79cd: passed on a clean clone, 3,236 s, on a nearly idle machine
+
+`.ci/run` on a fresh clone of 64d79cd with an empty HOME and an empty build folder, on a replaced machine. Only the end of the full-size drop's signoff work and a stage survey ran beside its first minutes, and the load average stayed between 2 and 15. It is the first CI run with `make start-frozen` over all four linkctl starts (309 s on 1 core). The reduced stock flow took 673 s on 10 cores, its best time so far. The tool took 2,027 s, most of it in three deck repairs below M5 and their checks, and the judge gave JUDGE OPEN on the pending `drc_windows/stock` alone, with the same figures as a7fbace's run (7.727 uW, 50.8% below the start).
+
+```
+longest path, 3236 s: start-small 673 s, link-start-small 0 s, activity-small 54 s, recover-small 2027 s, noedit-small 199 s, drc-noedit-small 282 s, judge-small 1 s
+tcl-test                        3      190     1675     1485    10.56  0
+tcl-test-second                 3      190     1691     1501    10.57  0
+baseline-small                  4      673     1509      836    12.75  0
+```
