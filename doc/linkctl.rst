@@ -670,9 +670,9 @@ The message model of the link protocol note lets an ack request wait any number 
 Start and drop
 ~~~~~~~~~~~~~~
 
-The start's sources and settings are untouched. ``make start-frozen`` compares the stage keys of the stock flow with the released start's and passes. The drop is described by ``designs/linkctl_drop.json`` and ``designs/linkctl_drop_small.json``, which list the revised files in place of the three release files, and built by ``flow/linkctl/config_drop.mk`` and ``config_drop_small.mk``. These are the start's configurations with the drop's file list and nothing else, which ``make drop-settings`` checks before every drop build. The SDC files, clocks, Liberty corners, dont-use list and flow hooks are the start's. ``make start-drop`` and ``make start-drop-small`` run the stock flow into ``build/linkctl_drop`` and ``build/linkctl_drop_small``. ``make synth-start``, ``synth-drop`` and their ``-small`` forms run the flow's yosys step alone into ``build/synth``. signoff's configurations of the drop are ``signoff/linkctl_drop.toml`` and ``signoff/linkctl_drop_small.toml``.
+``make start-frozen`` compares the stage keys of the stock flow with the frozen keys of the start and of the drop, at both sizes. The drop is described by ``designs/linkctl_drop.json`` and ``designs/linkctl_drop_small.json``, which list the revised files in place of the three release files, and built by ``flow/linkctl/config_drop.mk`` and ``config_drop_small.mk``. These are the start's configurations with the drop's file list and nothing else, which ``make drop-settings`` checks before every drop build. The SDC files, clocks, Liberty corners, dont-use list and flow hooks are the start's. ``make start-drop`` and ``make start-drop-small`` run the stock flow into ``build/linkctl_drop`` and ``build/linkctl_drop_small``. ``make synth-start``, ``synth-drop`` and their ``-small`` forms run the flow's yosys step alone into ``build/synth``. signoff's configurations of the drop are ``signoff/linkctl_drop.toml`` and ``signoff/linkctl_drop_small.toml``.
 
-No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files, and the new registers are in the core domain. A first form of the revision chose the deferred ACK from ``in_valid`` in the same cycle. That added one cell to the tx FIFO's write path (25 cells from ``u_tx_fifo.rd_gray_sync`` to ``u_tx_fifo.mem`` in the synthesized netlist, against 24 in the start), and its full-size build was stopped in global route's repair, which had held -29.9 ps on ``u_tx_fifo.mem[11][120]`` for 170 iterations. With the choice registered the path is 24 cells again, and the deepest paths into the tx framer's CRC (27 cells) and the rx FIFO's words (15 against 19) are no deeper than in the start. Whether the drop's start qualifies is known only from its routed result. For the reduced drop, the tool's export (OpenSTA on OpenRCX's extraction, as the tool times a block, not signoff) gives setup at SS met by 5.6 ps in both modes against 7.7 ps for the reduced start, and hold at FF met by 12.4 ps against 12.9 ps. The full-size drop has not been timed.
+No new logic lies on the paths that bound the release start at SS. The rx FIFO, the rx framer, the tx FIFO and the tx framer are the release files, and the new registers are in the core domain. A first form of the revision chose the deferred ACK from ``in_valid`` in the same cycle. That added one cell to the tx FIFO's write path (25 cells from ``u_tx_fifo.rd_gray_sync`` to ``u_tx_fifo.mem`` in the synthesized netlist, against 24 in the start), and its full-size build was stopped in global route's repair, which had held -29.9 ps on ``u_tx_fifo.mem[11][120]`` for 170 iterations. With the choice registered the path is 24 cells again, and the deepest paths into the tx framer's CRC (27 cells) and the rx FIFO's words (15 against 19) are no deeper than in the start. Both routed drops qualify as starts. signoff gives the full-size drop setup at SS of -17.4 ps against -21.1 ps for the start, and the reduced drop +6.3 ps against -8.6 ps (runs/linkctl_drop-start, runs/linkctl_small-start).
 
 Verification of the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,7 +725,7 @@ At full size the core side sets the workload's pace, so fewer ACK frames do not 
 Signatures of the drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change list's signatures need an export, and so a routed block, which the full-size drop does not have yet. ``flow/linkctl/netlist_signatures.py`` therefore computes them from netlists as well, by the rule of ``tympanum-engine signatures`` (tool specification, section Change list), and gives the engine's signature for every cell of the release start from its export and from its final netlist. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has, by the tool's rule (2) and by the rule before it (1), which named a register by its output net and counted buffers. A one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) is given as a reference, and the full-size drop as built up to global route (its detailed route was stopped):
+The change list's signatures need an export, and so a routed block, which the full-size drop did not have when the counts below were taken. ``flow/linkctl/netlist_signatures.py`` therefore computes them from netlists as well, by the rule of ``tympanum-engine signatures`` (tool specification, section Change list), and gives the engine's signature for every cell of the release start from its export and from its final netlist. ``make drop-signatures`` and ``drop-signatures-small`` print the share of the start's synthesized cells whose signature no cell of the drop has, by the tool's rule (2) and by the rule before it (1), which named a register by its output net and counted buffers. A one-constant change of the release RTL (the replay timer's compare at REPLAY_TIMEOUT - 2) is given as a reference, and the full-size drop as built up to global route (its detailed route was stopped):
 
 .. list-table::
    :header-rows: 1
