@@ -258,7 +258,7 @@ signoff's whole run on the start after its ECO (`signoff run signoff/linkctl.tom
 | cell area | 6,736.9 um2 | 6,939.3 um2 | 6,939.3 um2 |
 | pins over the slew limit at SS / FF | 16 / not recorded | 32 / 13 | 32 / 13 |
 
-The start qualifies: setup at SS misses by 3.0% of the 720 ps period, hold is clean in every scene, and 39.2% of its cells are LVT or SLVT. It has 57,701 cells, 4.9% above the 55,000 for which the tool is specified, and 29% more standard-cell leakage than the start of d028c79's sources; which stage added the 2,738 cells was not examined. placement.png shows it (flow/linkctl/placement_png.py on its GDS). The ECO's 15 swaps cost 0.12 uW.
+The start qualifies: setup at SS misses by 3.0% of the 720 ps period, hold is clean in every scene, and 39.2% of its cells are LVT or SLVT. It has 57,701 cells, 4.9% above the 55,000 for which the tool is specified, and 29% more standard-cell leakage than the start of d028c79's sources; its final netlist holds 9,030 buffers of the flow's hold repair (instances named `hold`), most of them from the tree stage's repair, which began with 6,541 failing hold endpoints at the replay memories' write data (worst -129.1 ps in the flow's timing) and grew the area by 6.0%. The earlier start's netlist was not kept, so which addition grew by the 2,738 cells was not found. placement.png shows it (flow/linkctl/placement_png.py on its GDS). The ECO's 15 swaps cost 0.12 uW.
 
 ### Repaired baseline
 
@@ -273,6 +273,6 @@ The start qualifies: setup at SS misses by 3.0% of the 720 ps period, hold is cl
 | cells, LVT or SLVT | 57,701, 39.2% | 57,813, 38.3% |
 | cell area | 6,939.3 um2 | 6,948.3 um2 |
 
-In the baseline's own timing the stock recovery left 713 failing setup endpoints and 712 pins over the slew limit, and the flow's repair met setup and left 6 slew pins; after the reroute signoff's extraction gave the setup above. The stock recovery found 1.5% on this start, against 5.2% on the start of d028c79's sources (runs/linkctl-start, above), and its leakage in the session's own figures fell by only 2.1 uW of 1,629 uW, memories included; why it found so little was not examined.
+In the baseline's own timing the stock recovery left 713 failing setup endpoints and 712 pins over the slew limit, and the flow's repair met setup and left 6 slew pins; after the reroute signoff's extraction gave the setup above. The stock recovery found 1.5% on this start, against 5.2% on the start of d028c79's sources (runs/linkctl-start, above), and its leakage in the session's own figures fell by only 2.1 uW of 1,629 uW, memories included. The recovery stopped early: RSZ-0142 (500 successive tries yielded negative slack) after about 2,900 iterations and 1,491 resized cells, where on the drop of the same sources it ran through about 8,900 iterations and resized 3,594 (runs/linkctl_drop-start). Why its tries failed on this start was not traced.
 
 No tool run and no judge have run on this start.

@@ -81,7 +81,7 @@ signoff's whole run on the drop after its ECO (`signoff run signoff/linkctl_drop
 | cell area | 6,796.9 um2 | 6,966.6 um2 | 6,966.9 um2 |
 | pins over the slew limit at SS / FF | 3 / 0 | 16 / 18 | 16 / 18 |
 
-The drop qualifies: setup at SS misses by 3.9% of the core period, hold is clean in every scene, and 41.5% of its cells are LVT or SLVT. After the ECO one more setup endpoint fails at SS and TNS is 24 ps worse; which endpoint, and whether the rerouted nets or the buffers' loads cost it, was not traced. The drop has 58,283 cells, 6.0% above the 55,000 for which the tool is specified, and 1.0% more than the start of the same sources (57,701); its standard-cell leakage is 5.7% above the start's. placement.png shows it (flow/linkctl/placement_png.py on its GDS).
+The drop qualifies: setup at SS misses by 3.9% of the core period, hold is clean in every scene, and 41.5% of its cells are LVT or SLVT. After the ECO one more setup endpoint fails at SS and TNS is 24 ps worse. An STA session run by hand on the stock and the ECO'd layout (eco-endpoints-def08e5.txt; OpenROAD, signoff's SS extraction of each, the func SDC with signoff's SDC helper, giving the same worst slack as signoff) lists the failing endpoints. The one added is `u_core.u_replay_ram.g_macro[3].u_sram/ce_in`, from `u_tx_link.tail[5]`: +63.5 ps on the stock layout, -26.5 ps after the ECO. The ECO's one BUFx2 in front of that pin drives 12.4 fF of wire to it, for 95.7 ps of delay and 104 ps of slew at SS, where the planner takes 10 ps for a hold buffer; the ten other endpoints moved by -0.2 to +2.6 ps. The drop has 58,283 cells, 6.0% above the 55,000 for which the tool is specified, and 1.0% more than the start of the same sources (57,701); its standard-cell leakage is 5.7% above the start's. placement.png shows it (flow/linkctl/placement_png.py on its GDS).
 
 ### Repaired baseline
 
@@ -96,4 +96,4 @@ The drop qualifies: setup at SS misses by 3.9% of the core period, hold is clean
 | cells, LVT or SLVT | 58,283, 41.5% | 58,340, 38.9% |
 | cell area | 6,966.9 um2 | 6,952.1 um2 |
 
-The stock recovery takes the drop 11.5% below its start where it took the start of the same sources 1.5% below; why was not examined.
+The stock recovery takes the drop 11.5% below its start where it took the start of the same sources 1.5% below. Its logs show why the counts differ: on the start, `repair_timing -recover_power 100` stopped with RSZ-0142 (500 successive tries yielded negative slack) after about 2,900 iterations and 1,491 resized cells, with the worst path held at -21.7 ps; on the drop it ran through about 8,900 iterations without that stop and resized 3,594 cells. It began on the start with 35 failing setup endpoints and -556 ps of TNS, on the drop with 11 and -162 ps; whether that is why its tries on the start failed was not traced.
