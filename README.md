@@ -63,13 +63,13 @@ The full-size targets without a suffix work on the block `BLOCK`, linkctl by def
 
 ## Status
 
-Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from the four linkctl starts built from the sources of def08e5, the full-size two with the ECOs of 52c9664 (stage keys unchanged to the commit of this README), with signoff's whole runs and the repaired baselines (runs/linkctl_small-start, runs/linkctl-start, runs/linkctl_drop-start), from the local CI runs of 961c1b6 and b1ee43c (the reduced start of these sources judged, runs/ci), from the bench and model runs of the tx-reset mends (runs/linkctl-tx-reset), from the drops' starts rebuilt from the sources of 1615191 and the reduced start rebuilt from those of 9073e37 on a replaced machine, with signoff's whole run and the repaired baselines (runs/linkctl_drop-start, runs/linkctl_small-start), from `make full` of b455184 on the full-size start of the mended sources (runs/linkctl-release, judge-b455184.txt), from the local CI runs of a7fbace and 31236cd (the reduced start with the global-route setup margin, runs/ci, runs/linkctl_small-start), from the local CI run of d028c79 on a clean clone (the reduced start from the mended linkctl sources, runs/ci, runs/linkctl_small-start), from the bench, model and constraint runs of the linkctl mends (runs/linkctl-link-faults), from the full-size start of d028c79's sources and its signoff timing group (runs/linkctl-start), the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
+Every figure below names the run that made it. The runs are recorded under `runs/`. The latest figures come from the four linkctl starts built from the sources of def08e5, the full-size two with the ECOs of 52c9664 (stage keys unchanged to the commit of this README), with signoff's whole runs and the repaired baselines (runs/linkctl_small-start, runs/linkctl-start, runs/linkctl_drop-start), from `make full` of d098064 on the full-size start of these sources (runs/linkctl-release, judge-d098064.txt; later commits change only records and docs), from the local CI runs of 961c1b6 and b1ee43c (the reduced start of these sources judged, runs/ci), from the bench and model runs of the tx-reset mends (runs/linkctl-tx-reset), from the drops' starts rebuilt from the sources of 1615191 and the reduced start rebuilt from those of 9073e37 on a replaced machine, with signoff's whole run and the repaired baselines (runs/linkctl_drop-start, runs/linkctl_small-start), from `make full` of b455184 on the full-size start of the mended sources (runs/linkctl-release, judge-b455184.txt), from the local CI runs of a7fbace and 31236cd (the reduced start with the global-route setup margin, runs/ci, runs/linkctl_small-start), from the local CI run of d028c79 on a clean clone (the reduced start from the mended linkctl sources, runs/ci, runs/linkctl_small-start), from the bench, model and constraint runs of the linkctl mends (runs/linkctl-link-faults), from the full-size start of d028c79's sources and its signoff timing group (runs/linkctl-start), the second attempt at release 1.1 (`make full` of 1382617, fast-forwarded to e3a3591 before its tool step, judged, runs/linkctl-release), from the local CI run of b5deb19 (runs/ci), from `make full` of e9bcc35 (full size, release 1.0), from the first attempt at release 1.1 (`make full` of 6ea12ec, fast-forwarded to f400e7c before its tool step, stopped in the tool, runs/linkctl-release), from development runs on the release start rebuilt from the sources of e312616, with the tool of 93971ac (runs/linkctl-start, runs/linkctl-relaxation, runs/linkctl-coupling-noise), from `make e2e-small` of 0871489 (the deck repair, runs/linkctl_small-deck-repair), from the signature measurements of 3999dc7 (runs/linkctl-drop-signatures) and from the local CI run of 96aca1e on a clean clone (reduced block, runs/ci: every bar but the listed stock-rule one, 45.8% below the start, area 0.93% lower, 3,776 s beside the release run).
 
-**linkctl's sources changed after both releases' runs** (runs/linkctl-link-faults, runs/linkctl-tx-reset). Since def08e5 an INIT_ACK owed in a tx reset is lost with the tx FIFO, with the renumbering of one sent, where before it waited for the release and could leave after the far end's quiet time, and the tx FIFO's line half enters a core reset at once, so its write pointer has two synchronizer stages again and the reduced block's data frames leave every 6.5 `tx_clk` cycles on average, as before the reset mends, where the third stage had slowed them to 7.4. Each has a directed bench case that fails on afe9aea (`init_ack_in_tx_reset`, run `stream`), and the message model has a tx reset with its counterexample. Every start of linkctl has been rebuilt from these sources, and all four qualify, the full-size two after an ECO each (known issue 27). On the reduced start, the local CI run of 961c1b6 judged the tool OPEN on the pending stock-rule markers alone, with every other bar passing: 8.415 uW, 46.5% below the start and 43.5% below the repaired baseline, area 1.91% lower (runs/ci). No tool run or judge has run on the full-size ones. Before that, six RTL faults are mended in the release files and the drop's revision: an rx reset during the decode of a far-end INIT_REQ kept the expected number, an INIT_ACK waited without bound behind a packet that the core stalled, the other domain's reset reached the core halves of both FIFOs unsynchronized, a cut right after a DATA header was neither counted nor naked, a valid ACK that freed nothing masked a timer expiry, and a NAK's replay of the packet in progress went uncounted. Each has a directed bench case that fails on the earlier RTL, and the message model now lets a core stall inside a packet. The core ports are timed from the `core_clk_out` pin, the crossing bounds are the lesser func period (0.72 ns, 0.55 ns reduced), only the top bit of each binary pointer may cross, and the dont-use list is part of the frozen start's keys. Every figure of the releases below is of the start built from the earlier sources. On the start of the mended sources (b455184's `make full`, runs/linkctl-release) the judge passed 30 of 31 bars and gave OPEN on the pending stock-rule markers: standard-cell leakage at FF 32.24 uW, 38.0% below the start (52.02 uW) and 34.6% below the repaired baseline (49.31 uW), hold clean (+11.9 ps at FF), setup at SS -19.9 ps against the start's -21.1 ps (2.6% of the period) with no endpoint that met failing, no new electrical violation, cell area 2.01% below the start with 305 downsizes and 1,676 buffer removals kept, signoff's placement, routing, parasitics, LVS and DRC passing, no new deck marker in other rules, equivalence proved; 242 new markers in the rules that stock blocks break, 225 of them not in the no-edit reroute (known issue 16). The reduced start of these sources qualifies since a7fbace (below), and both drops' starts qualify (known issue 27): the full-size drop, built from its frozen keys on a replaced machine, misses setup at SS by 17.4 ps (2.2% of the period) with hold clean and 37.7% LVT or SLVT (runs/linkctl_drop-start).
+**linkctl's sources changed after both releases' runs** (runs/linkctl-link-faults, runs/linkctl-tx-reset). Since def08e5 an INIT_ACK owed in a tx reset is lost with the tx FIFO, with the renumbering of one sent, where before it waited for the release and could leave after the far end's quiet time, and the tx FIFO's line half enters a core reset at once, so its write pointer has two synchronizer stages again and the reduced block's data frames leave every 6.5 `tx_clk` cycles on average, as before the reset mends, where the third stage had slowed them to 7.4. Each has a directed bench case that fails on afe9aea (`init_ack_in_tx_reset`, run `stream`), and the message model has a tx reset with its counterexample. Every start of linkctl has been rebuilt from these sources, and all four qualify, the full-size two after an ECO each (known issue 27). On the reduced start, the local CI run of 961c1b6 judged the tool OPEN on the pending stock-rule markers alone, with every other bar passing: 8.415 uW, 46.5% below the start and 43.5% below the repaired baseline, area 1.91% lower (runs/ci). On the full-size start, `make full` of d098064 ran its whole chain in 12,472 s and the judge passed 29 of 30 bars and gave OPEN on the pending stock-rule markers alone: standard-cell leakage at FF 34.12 uW, 49.2% below the start (67.18 uW) and 48.4% below the repaired baseline (66.18 uW), hold clean (+12.7 ps at FF), setup at SS -21.4 ps against the start's -21.7 ps with no endpoint that met failing, no new electrical violation, cell area 5.20% below the start with 515 downsizes and 4,656 buffer removals kept (4,358 of them hold buffers), signoff's placement, routing, parasitics, LVS and DRC passing, no new deck marker in other rules, equivalence proved; 382 new markers in the rules that stock blocks break, 362 of them not in the no-edit reroute (known issue 16). The two no-edit reroutes gave identical slacks, and the engine the same changes at one and eight threads (runs/linkctl-release). Its start was built in the session before, so it is not a release run. No tool run or judge has run on the drops. Before that, six RTL faults are mended in the release files and the drop's revision: an rx reset during the decode of a far-end INIT_REQ kept the expected number, an INIT_ACK waited without bound behind a packet that the core stalled, the other domain's reset reached the core halves of both FIFOs unsynchronized, a cut right after a DATA header was neither counted nor naked, a valid ACK that freed nothing masked a timer expiry, and a NAK's replay of the packet in progress went uncounted. Each has a directed bench case that fails on the earlier RTL, and the message model now lets a core stall inside a packet. The core ports are timed from the `core_clk_out` pin, the crossing bounds are the lesser func period (0.72 ns, 0.55 ns reduced), only the top bit of each binary pointer may cross, and the dont-use list is part of the frozen start's keys. Every figure of the releases below is of the start built from the earlier sources. On the start of the mended sources (b455184's `make full`, runs/linkctl-release) the judge passed 30 of 31 bars and gave OPEN on the pending stock-rule markers: standard-cell leakage at FF 32.24 uW, 38.0% below the start (52.02 uW) and 34.6% below the repaired baseline (49.31 uW), hold clean (+11.9 ps at FF), setup at SS -19.9 ps against the start's -21.1 ps (2.6% of the period) with no endpoint that met failing, no new electrical violation, cell area 2.01% below the start with 305 downsizes and 1,676 buffer removals kept, signoff's placement, routing, parasitics, LVS and DRC passing, no new deck marker in other rules, equivalence proved; 242 new markers in the rules that stock blocks break, 225 of them not in the no-edit reroute (known issue 16). The reduced start of these sources qualifies since a7fbace (below), and both drops' starts qualify (known issue 27): the full-size drop, built from its frozen keys on a replaced machine, misses setup at SS by 17.4 ps (2.2% of the period) with hold clean and 37.7% LVT or SLVT (runs/linkctl_drop-start).
 
 **Release 1.0 is made at e9bcc35.** `make full` from a clean checkout of e9bcc35, with an empty build folder on an otherwise idle machine, rebuilt the full-size linkctl start, ran the tool and the baseline on it, and its judge passed every one of its 31 bars in fresh processes, 4.0 hours after the start (runs/linkctl-release, judge-e9bcc35.txt). Met: the start qualifies (setup at SS 4.4% of the period, 40.3% LVT or SLVT, hold clean); standard-cell leakage at FF 36.03 uW, 43.6% below the start (63.89 uW) and 38.1% below the repaired baseline (58.18 uW); hold clean in both modes at both corners; setup WNS and TNS at SS better than the start in both modes, with no endpoint that met failing; no new slew, capacitance or fanout violation; cell area unchanged; signoff's placement, routing, parasitics, LVS and DRC passing; no new marker of the flow's KLayout deck in the 117 changed windows; the result's netlist proved equal to the start's. Open: the result holds Vt raises only, because the tool gave up its routed round of resizes and buffer removals for 3.08 ps of slew that coupling added at an output port already over its limit (known issue 17); `make full` exited with a failure after the judge, because the second no-edit reroute has no rerouted net to measure (known issue 3); CI time and the reduced stock flow (known issue 2).
 
-**Release 1.1 is not made.** `make full` of b455184 on the mended sources (above) leaves it open on the same bar with fewer markers; it was not a release run, since its start was built in an earlier session and its second no-edit reroute was not run. Its second attempt (`make full` from a clean clone of 1382617, fast-forwarded to e3a3591 before the tool ran, on a loaded machine, runs/linkctl-release, judge-e3a3591.txt) kept the physical changes for the first time at full size: 565 downsizes and 3,014 buffer removals with 7,023 Vt raises. The judge passed 30 of 31 bars: standard-cell leakage at FF 36.02 uW, 43.6% below the start and 38.1% below the repaired baseline; setup at SS better than the start in both modes (WNS -28.7 ps against -32.0 ps); hold clean (+11.8 ps at FF); no new electrical violation; cell area 3.69% below the start; signoff's placement, routing, parasitics, LVS and DRC passing; no new deck marker in other rules; equivalence proved. The coupling growth that gave up the release 1.0 round (error_count[13], +3.08 ps) was kept within the measured noise bound and reported. It failed `drc_windows/stock`: 507 new markers in rules that stock blocks break, 456 of them not in the no-edit reroute (known issue 16). The judge came 4.98 hours after the start.
+**Release 1.1 is not made.** `make full` of d098064 on the start of def08e5's sources and `make full` of b455184 on the mended sources (above) leave it open on the same bar; neither was a release run, since each start was built in an earlier session, and b455184's second no-edit reroute was not run. Its second attempt (`make full` from a clean clone of 1382617, fast-forwarded to e3a3591 before the tool ran, on a loaded machine, runs/linkctl-release, judge-e3a3591.txt) kept the physical changes for the first time at full size: 565 downsizes and 3,014 buffer removals with 7,023 Vt raises. The judge passed 30 of 31 bars: standard-cell leakage at FF 36.02 uW, 43.6% below the start and 38.1% below the repaired baseline; setup at SS better than the start in both modes (WNS -28.7 ps against -32.0 ps); hold clean (+11.8 ps at FF); no new electrical violation; cell area 3.69% below the start; signoff's placement, routing, parasitics, LVS and DRC passing; no new deck marker in other rules; equivalence proved. The coupling growth that gave up the release 1.0 round (error_count[13], +3.08 ps) was kept within the measured noise bound and reported. It failed `drc_windows/stock`: 507 new markers in rules that stock blocks break, 456 of them not in the no-edit reroute (known issue 16). The judge came 4.98 hours after the start.
 
 **The second release is not made.** It needs release 1.1 on linkctl with the physical changes kept, cryptoeng and the linkctl netlist drop, each passing every bar from a clean checkout. What is built toward it, none of it yet run as a full-size chain:
 
@@ -100,7 +100,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 | Tcl layer | its 25 tests pass on the small routed block (`make tcl-test`, in two CI steps), the deck check and its repair (deck_rules, deck_repair), the coupling victims, replay on a drop and numeric names among them, and the scene timing against signoff's reading, existing electrical violations under reroute noise, the held clock wires, the rule check after a routed round, the noise band, the fall-back, unclocked checks, replay in the run's order and the forwarded clock among them; three real-layout fixtures for R6 and R7 in `make tcl-fixtures` (outside CI) |
 | judge | its self-test passes, with a failing case for every bar (the start's qualification, signoff's DRC, the deck on the changed windows, equivalence and LVS included) and for the noise script |
 | planted faults | five open rows, all caught by `make faults`: three in the engine, one in the Tcl layer, one in the func SDC (tests/faults/table.tsv); one earlier row was shown equivalent |
-| full-size linkctl | sources of def08e5: the start qualifies after an ECO of 15 Vt swaps (setup at SS 3.0% of the period, hold clean, 39.2% LVT or SLVT, 57,701 cells), not judged (known issue 27); mended sources: `make full` of b455184, 30 of 31 bars and OPEN on the pending stock-rule markers, 38.0% below a qualifying start (2.6% of the period, 33.7% LVT or SLVT, hold clean), physical changes kept; release 1.0: `make full` of e9bcc35 from a clean checkout, judged PASS on all 31 bars, 43.6% below the start and 38.1% below the repaired baseline, on a qualifying rebuilt start (4.4% of the period, 40.3% LVT or SLVT), with Vt raises only (known issue 17); earlier: `make full` of ce67e4e, 30 of 31 bars on a start that did not qualify; the fourth and fifth tool runs on the frozen start of 671d4ef, PASS on the timing and layout bars |
+| full-size linkctl | sources of def08e5: the start qualifies after an ECO of 15 Vt swaps (setup at SS 3.0% of the period, hold clean, 39.2% LVT or SLVT, 57,701 cells); `make full` of d098064 on it, 29 of 30 bars and OPEN on the pending stock-rule markers, 49.2% below the start and 48.4% below the repaired baseline, physical changes kept, every step of the chain run (known issue 27); mended sources: `make full` of b455184, 30 of 31 bars and OPEN on the pending stock-rule markers, 38.0% below a qualifying start (2.6% of the period, 33.7% LVT or SLVT, hold clean), physical changes kept; release 1.0: `make full` of e9bcc35 from a clean checkout, judged PASS on all 31 bars, 43.6% below the start and 38.1% below the repaired baseline, on a qualifying rebuilt start (4.4% of the period, 40.3% LVT or SLVT), with Vt raises only (known issue 17); earlier: `make full` of ce67e4e, 30 of 31 bars on a start that did not qualify; the fourth and fifth tool runs on the frozen start of 671d4ef, PASS on the timing and layout bars |
 | cryptoeng | RTL, bench and reference model pass at both sizes and on the synthesized netlist, with signoff's design, bench, coverage and mutant checks (runs/cryptoeng-bench); the full-size start qualifies and is frozen (runs/cryptoeng-start); its chain has not run |
 | linkctl netlist drop | the revision's RTL and bench pass at both sizes (doc/linkctl.rst); both starts of def08e5's sources qualify and are frozen, the full-size one after a hold ECO; with their repaired baselines (runs/linkctl_drop-start, runs/linkctl_small-start); its chain (replay, engine pass, judge) is open (known issues 9 and 25) |
 
@@ -110,7 +110,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 
 1. **The released result has no physical change, and the start's margin is narrow.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) holds 7,561 Vt raises only, because its routed round was given up for coupling growth at error_count[13]. The second release 1.1 attempt (runs/linkctl-release, judge-e3a3591.txt) kept that round, with the growth within the measured noise bound, and passed every bar but the stock-rule markers (known issue 16), so the released result still has no physical change. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall, and the same build routed again in a session of its own on 14 threads gives -33.7 ps, as an earlier build did (runs/linkctl-start). The stock flow rebuilt it exactly from clean clones of e9bcc35, e312616, 6ea12ec and 1382617.
 2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. The run of 76936ee on a nearly idle machine took 2,284 s, of which the tool with its deck repairs was 1,151 s (runs/ci). Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 673 s at best (10 cores, CI of 64d79cd on a nearly idle machine) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit. Since a7fbace the reduced flow's global route also runs the setup repair to 40 ps (290 s in the hook in CI of a7fbace, and the stock power recovery after it 522 s); the start took 1,970 s on 10 cores at a load of about 21, and CI of a7fbace and 31236cd took 5,679 s and 4,747 s beside `make full` (runs/ci). CI of 64d79cd, on a nearly idle replaced machine, passed in 3,236 s (54 minutes, against the 20-minute aim): the reduced stock flow 673 s and the tool 2,027 s, most of it in three deck repairs below M5, set its longest path (runs/ci). CI of 961c1b6, beside the full-size start and drop builds at a load of 8 to 28, passed in 3,306 s, with the reduced stock flow at 895 s and the tool at 1,733 s on its longest path (runs/ci). CI of b1ee43c, the first with run.sh's stage eco, passed in 4,919 s at nice 5 beside the full-size baselines (reduced stock flow 1,300 s, tool 2,704 s), with JUDGE OPEN on the pending bar alone and 8.425 uW, 46.4% below the start (runs/ci).
-3. **`make full` fails after its judge when the tool reroutes nothing.** `make full` of e9bcc35 reached its judge in 14,559 s (4.0 hours) on an otherwise idle machine, within the 5-hour aim: the stock flow 7,571 s, the activity run 125 s, the tool 4,145 s and the deck on the result's 117 changed windows 2,712 s along its longest path, the baseline (3,939 s) and every signoff run beside them. It then exited with status 2: the second no-edit reroute refuses to run when the result has no rerouted net, since there is no reroute noise to measure, and the noise script and the engine's thread comparison, which waited on it, were not run by it (the thread comparison was run by hand). The thread comparison now runs before the second reroute and no longer waits on it; `make full` run again in the same clone with that order found every step up to the judge up to date, ran the comparison (same changes, 79.2 s at eight threads and 204.8 s at one) and then failed the second reroute as before (runs/linkctl-release). The noise of that reroute stays unmeasured for a result that reroutes nothing, and `make full` reports it as a failed step, not a pass. With physical changes kept, the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, beside the window deck; the whole target with them has not been timed. The single-threaded resizer stages set the stock flow's time and stretch three to five times under load (7.2 hours for fd1ac50 on a loaded machine).
+3. **`make full` fails after its judge when the tool reroutes nothing.** `make full` of e9bcc35 reached its judge in 14,559 s (4.0 hours) on an otherwise idle machine, within the 5-hour aim: the stock flow 7,571 s, the activity run 125 s, the tool 4,145 s and the deck on the result's 117 changed windows 2,712 s along its longest path, the baseline (3,939 s) and every signoff run beside them. It then exited with status 2: the second no-edit reroute refuses to run when the result has no rerouted net, since there is no reroute noise to measure, and the noise script and the engine's thread comparison, which waited on it, were not run by it (the thread comparison was run by hand). The thread comparison now runs before the second reroute and no longer waits on it; `make full` run again in the same clone with that order found every step up to the judge up to date, ran the comparison (same changes, 79.2 s at eight threads and 204.8 s at one) and then failed the second reroute as before (runs/linkctl-release). The noise of that reroute stays unmeasured for a result that reroutes nothing, and `make full` reports it as a failed step, not a pass. With physical changes kept, the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, beside the window deck. `make full` of d098064, with physical changes kept and its start already built, ran every step with status 0 in 12,472 s at loads of 1 to 17, its judge at 11,113 s (runs/linkctl-release); a whole target with the stock flow in it has not been timed. The single-threaded resizer stages set the stock flow's time and stretch three to five times under load (7.2 hours for fd1ac50 on a loaded machine).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.
 6. **Fresh extraction after swaps.** A fresh extraction of the swapped block moved check slacks by up to 1.6 ps against the checkpoint's parasitics, which the swap waves time with. The final check catches what this breaks and reverts it, up to three times, but the cause is not understood.
@@ -126,7 +126,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 16. **Stock-rule markers left after the deck repairs.** Every reroute adds markers of the flow's KLayout deck in the rules that signoff's own list says stock blocks break (the technology LEF cannot give them to the router): the repaired baseline's reroute on the reduced block added 72 (40 M4.S.5, 22 V5.M6.AUX.2, 6 V1.S.4, 2 M1.S.6, 2 M5.S.5). The judge fails the bar `drc_windows/stock` on a new marker of the result in those rules unless the no-edit reroute has one of the same rule whose box overlaps or touches it (the judge's self-test plants an M4.S.5 marker and shows both outcomes). The tool runs the same deck, cut to those rules, on each routed round's changed windows and repairs the new markers in the round (tool specification, Physical round, step 7). One no-edit reroute is one draw of the router's noise, and signoff's DRC is not run on the start, so the result must pass it outright.
     - **The deck flags every V5.** V5.M6.AUX.2 looks for the via's flush edges among the vertical edges of the horizontal M6, so all 573 V5 of the reduced start carry its marker, and a V5 that a reroute puts anywhere new is a new marker (runs/linkctl_small-deck-repair). The flow's deck is not ours to change, and the judge runs it as it is. The tool's repair below M5 (`-repair_top_layer M5`, which `make recover` and `make full` set) routes the nets of new V5 markers again with the router's top layer at M5, except nets whose start wires went above M5 (Tcl test deck_below_top). On the reduced block it removes the V5 pairs of the two nets that had no M6 at the start. The pair on a net that used M6 at the start stays: keep-outs moved its vias one track at a time, and keep-outs over 1 um with holes at the start's vias moved them to the keep-out's edge.
     - **Reduced block.** The round of 140 resizes and removals has 15 new markers (8 M4.S.5, 4 V5.M6.AUX.2, 2 M4.S.3, 1 M1.S.2), and the repairs leave 3: the V5 pair above and an M1.S.2 at a pin, where the via's M1 landing makes a notch with the pin and no keep-out is put because the cells' pins are on M1. The no-edit reroute, with 12 to 14 new markers of its own, repeats none of the 3, so the bar failed on the start of 07e5286's sources. On the start of def08e5's sources (local CI run of 961c1b6, runs/ci) the round of 286 resizes and removals had 33 new markers in its windows and three repairs left 21; the judge's windows give 23 (14 V5.M6.AUX.2, 8 M4.S.5, 1 V1.S.4), 20 of them not in the no-edit reroute, and judge/pending lists the reduced bar. A marker of GATE.S.1, the cells' gate spacing, cannot be repaired at all, since a repair routes nets again and moves no cell (11 were left on the start of a7fbace, none on this one). Each repair costs a detailed route of the whole block (220 to 290 s on 4 cores beside other runs).
-    - **Full size.** In the second release 1.1 attempt (runs/linkctl-release) the round of 3,579 changes rerouted 3,333 nets and the deck found the same 501 new markers as in the first (252 M4.S.5, 187 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4). The repair below M5 of that run left 75 of its 81 nets alone because their global route had guides on M6, although 2 of the 81 had M6 at the start; it left 491. The first ordinary repair routed 80 nets again and stopped after its 8 iterations with one end-of-line marker on M2 between a rerouted net and the special net that carries the held shapes, and was discarded, which ended the repairs. Both are changed since (the start's wires decide, and a marker against the held shapes alone goes to the rule check on the written layout), and neither change has run at full size. The round was kept with 491 new markers, and the judge's windows gave 507 (270 M4.S.5, 175 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4), 456 of them not in the no-edit reroute, which has 262 new markers of its own. Every other bar passed. The repairs would have to leave about a tenth of the round's markers, and in places where the no-edit reroute has its own, for the bar to pass; the reduced block's repairs leave a fifth, and none of them where the no-edit reroute has one. Three different repair tactics have now been tried (keep-outs and widened neighbours, the via-layer keep-out, the route below M5), so this target counts as missed after three attempts, with the reduced block's 3 markers as its best figure, and judge/pending lists the bar for the full size, so that the judge gives OPEN for it and still fails on any other bar. On the start of the mended sources (`make full` of b455184) the round of 1,981 changes had 195 new markers; the repair below M5 routed 17 nets again and the first ordinary repair 73, which left 232 and gained nothing, and the judge's windows gave 242 (143 V5.M6.AUX.2, 72 M4.S.5, 9 M1.S.6, 9 V1.S.4, 8 M5.S.5, 1 M1.S.2), 225 of them not in the no-edit reroute, which has 251 of its own. The deck checks and repairs took 6,637 s of that tool run's 11,045 s. The reduced block's row was taken out when the start of d028c79's sources left the tool no routed round to keep, because the judge fails a listed bar that passes, and it is back since the start of a7fbace qualifies and the round is kept again (below).
+    - **Full size.** In the second release 1.1 attempt (runs/linkctl-release) the round of 3,579 changes rerouted 3,333 nets and the deck found the same 501 new markers as in the first (252 M4.S.5, 187 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4). The repair below M5 of that run left 75 of its 81 nets alone because their global route had guides on M6, although 2 of the 81 had M6 at the start; it left 491. The first ordinary repair routed 80 nets again and stopped after its 8 iterations with one end-of-line marker on M2 between a rerouted net and the special net that carries the held shapes, and was discarded, which ended the repairs. Both are changed since (the start's wires decide, and a marker against the held shapes alone goes to the rule check on the written layout), and neither change has run at full size. The round was kept with 491 new markers, and the judge's windows gave 507 (270 M4.S.5, 175 V5.M6.AUX.2, 23 V1.S.4, 18 M5.S.5, 11 M1.S.6, 8 M4.S.3, 2 M4.S.4), 456 of them not in the no-edit reroute, which has 262 new markers of its own. Every other bar passed. The repairs would have to leave about a tenth of the round's markers, and in places where the no-edit reroute has its own, for the bar to pass; the reduced block's repairs leave a fifth, and none of them where the no-edit reroute has one. Three different repair tactics have now been tried (keep-outs and widened neighbours, the via-layer keep-out, the route below M5), so this target counts as missed after three attempts, with the reduced block's 3 markers as its best figure, and judge/pending lists the bar for the full size, so that the judge gives OPEN for it and still fails on any other bar. On the start of the mended sources (`make full` of b455184) the round of 1,981 changes had 195 new markers; the repair below M5 routed 17 nets again and the first ordinary repair 73, which left 232 and gained nothing, and the judge's windows gave 242 (143 V5.M6.AUX.2, 72 M4.S.5, 9 M1.S.6, 9 V1.S.4, 8 M5.S.5, 1 M1.S.2), 225 of them not in the no-edit reroute, which has 251 of its own. The deck checks and repairs took 6,637 s of that tool run's 11,045 s. On the start of def08e5's sources (`make full` of d098064) the round of 5,171 changes had 356 new markers; the repair below M5 routed 28 nets again and the one ordinary repair 127, which left 358 and gained nothing, and the judge's windows gave 382 (214 V5.M6.AUX.2, 136 M4.S.5, 16 M5.S.5, 10 M1.S.6, 3 V1.S.4, 2 M4.S.3, 1 M4.S.4), 362 of them not in the no-edit reroute, which has 379 of its own; the deck checks and repairs took 2,704 s of that tool run's 6,892 s. The reduced block's row was taken out when the start of d028c79's sources left the tool no routed round to keep, because the judge fails a listed bar that passes, and it is back since the start of a7fbace qualifies and the round is kept again (below).
     - **Untested.** No test makes an ordinary repair's route unclean, and none makes a router marker against the held shapes alone, so the discard of such a repair and the rule check that decides it have not been seen to act. The route below the top layer is exercised on the tiny block only with M5, where the block has no V5, so that its nets have no via above M5 is shown only on the reduced block's runs. Once, in a test run at a load of about 15, both rule-check workers stopped after printing their GCELLGRID lines and hung until the test's time-out; the same job run again took 2.5 s, and the cause is not known.
 17. **Existing electrical violations and reroute noise.** The round comparison held a pin that is over a limit at the start to 0.01 of growth, below a reroute's coupling noise. In `make full` of ce67e4e that gave up a whole routed round of 986 changes for 0.14 ps of slew at out_data[88] (262.60 ps at the start against its 250 ps limit), and on the cap_limit fixture a round for 0.05 fF. Such a pin is not new, so the judge would not have failed it. The comparison now lets an existing violation grow by 1% of its limit (26a8e74; Tcl test electrical_noise fails with the old bound). That share is not measured from reroutes; a change that makes an existing violation worse by less than it is not refused. In `make full` of e9bcc35 the bound was met by neither of two pins: the output port error_count[13] (324.78 ps at the start, 250 ps limit) and its output buffer's output (252.38 ps) grew by 3.08 and 2.86 ps at SS, with no change on their instances or nets and the port's net not rerouted; its extracted wire capacitance rose from 20.08 fF to 20.43 fF, coupling from rerouted neighbours. So the routed round of 3,579 changes was given up again and the release result holds Vt raises only; in the tool's timing the checkpoint with its swaps would have saved as much leakage as the swaps alone (35.98 uW against 35.91 uW), so the loss was the area and the physical changes, not leakage. The judge counts new violations only and would not have failed the round. The applier now handles such coupling victims in the round that finds them (tool specification, Coupling victims). The 1% share is replaced by a bound measured on no-edit reroutes, 5.96 ps of slew and 0.76 fF at full size (runs/linkctl-coupling-noise; 3.54 ps and 0.32 fF on the reduced block, runs/linkctl_small-coupling-noise), within which the growth of an existing violation on an untouched pin is kept and reported. A victim whose driver can take a lower Vt becomes an obligation of the swap round, and any other has its wires held a track apart in the next round and, if it still fails, its aggressors' changes reverted (runs/tiny-coupling-victims, with planted victims). In the second release 1.1 attempt (runs/linkctl-release) the round's ten electrical entries with no change near them (four pins, among them error_count[13] at +3.08 ps, in two or four scenes) all lay within the bound and were kept and reported, so no victim reached the swap round or the coupling fix, and those two paths have run on the small blocks only. A round can take one more routed round for the coupling fix, which the release's time budget does not include.
 18. **Markers and changes are matched by name.** A new marker of the rule check reverts the changes whose cell or rerouted net it names. A marker that names no changed cell or net (a cell that the legalizer moved, for example) reverts every change of the round, with a reason that names no net.
@@ -134,17 +134,17 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 20. **The thread test shows an order difference only.** `engine.threads` compares 1, 2, 3 and 8 threads on the committed case greedy_batches and on the tiny block's own export. On greedy_batches the engine before 43324da, whose greedy batch grew with the thread count, kept the same 96 swaps at every count but committed 16 of them in another order at 2, 3 and 8 threads than at one, so the test fails on it. A case whose kept set differs was not found: in the one tried, greedy recovery alone kept other cells at one and eight threads, but relaxation found the better set at both and its result was written. The tiny export gives no difference on either engine, and a difference in the kept set was shown only on the reduced export (1,716 and 1,715 changes before the fix, 1,716 and 1,716 after), which is not part of CI. `make engine-threads` on the full-size export of ce67e4e's start gave the same change list at one and eight threads.
 21. **Replay skips shared hold buffers on a drop.** On the small block's renamed drop, 50 of 187 lines were skipped as `not_unique`, mostly hold buffers whose signature another cell shares. The rule that skips them (the engine's `fixed` reason) repeats the fixed part of the engine's own candidate rule, so the two could drift apart.
 22. **The baseline's repair skips buffer removal.** At full size the flow's repair_timing after the stock recovery stopped with GRT-0703 when it removed a buffer on the routed start, and with RSZ-0074 when run on a global route of every net with global-route parasitics, as the flow's global-route stage runs it. The baseline's repair now runs every move but buffer removal (f2cec83). On ce67e4e's start the repaired baseline has 53.03 uW of standard-cell leakage at FF, 0.2% above the start: the stock recovery saved 0.5 uW and left 426 pins over the slew limit, and the repair added the leakage back.
-23. **The deck on the changed windows is slow at full size.** On ce67e4e's result it took 3,203 s on 3 cores for 111 windows in 18 clips, beside other work, and the start's clips 3,000 s before it. It is the longest step after the tool in `make full`. In `make full` of b455184, beside a local CI run at a load of about 30, the start's clips took 5,046 s on 3 cores and one clip ran past the deck's 30-minute limit, which stopped the step and with it both window decks and the judge; run again at a lower load the step kept its 10 finished clips and ran the other 16 in 1,760 s. The limit is a wall time, so a loaded machine can stop the chain there; the deck on the result's 128 windows took 3,255 s and on the no-edit layout's 2,997 s.
+23. **The deck on the changed windows is slow at full size.** On ce67e4e's result it took 3,203 s on 3 cores for 111 windows in 18 clips, beside other work, and the start's clips 3,000 s before it. It is the longest step after the tool in `make full`. In `make full` of b455184, beside a local CI run at a load of about 30, the start's clips took 5,046 s on 3 cores and one clip ran past the deck's 30-minute limit, which stopped the step and with it both window decks and the judge; run again at a lower load the step kept its 10 finished clips and ran the other 16 in 1,760 s. The limit is a wall time, so a loaded machine can stop the chain there; the deck on the result's 128 windows took 3,255 s and on the no-edit layout's 2,997 s. In `make full` of d098064, at loads of 1 to 17, the start's 26 clips took 2,804 s, the result's 130 windows 3,017 s and the no-edit layout's 2,907 s, and no clip reached the limit.
 24. **cryptoeng is larger than planned, and its reduced flow is slow.** The full-size configuration has 5 round stages, each used twice (doc/cryptoeng.rst): 35,438 cells after synthesis and 42,715 placed, against the planned 25,000. 2 stages (17,811 after synthesis) would be nearer in count; 5 was kept because its 34,880 logic cells stay within signoff's size bar of 1.5 times the plan and it is the harder case for the tool. A 2-stage full-size build was started and stopped at global route (-22.4 ps at 880 ps in the flow's own timing) to keep the machine for CI, and is not recorded. The start is 54% SLVT with 143.2 uW of standard-cell leakage at FF. The reduced configuration (1 stage) takes 1,352 s through the stock flow on 4 cores and is not in CI; CI runs its testbench against the reference model at both sizes. cryptoeng runs linkctl's flow hooks unchanged, so its logs say linkctl and its configuration exports LINKCTL_SDC. The critical path was moved by about 25 ps between two trials from placement alone, not explained. The engine's prediction error on its reconvergent XOR logic (`tympanum-engine errors`) is not measured.
 25. **Signatures survive the drop only in part.** The change list names each cell by a signature of its function and the registers, macro pins and ports within four cells, buffers not counted (tool specification, Change list). Since rule 2 of the signature (2e39ff3) a register is named by its instance, which keeps its RTL name, and no longer by its output net, which Yosys numbers anew on every run. Measured with the tools of 3999dc7 on the release start and the drop as built up to global route (runs/linkctl-drop-signatures), 2,017 of the release run's 11,140 changes match by name and signature or by a unique signature, against 609 by rule 1, of which 560 landed on cells whose registers within four cells differ from the line's own. Still 54% of the lines vanish, because resynthesis remaps logic that the revision does not touch (3,277 of the 5,478 lines on synthesized gates, and a change of one constant moves 41% of the logic signatures) and because the drop's flow inserts hold and repair buffers of its own (2,697 of the 4,872 lines on hold and placement buffers). Of the rest, 717 lines find their signature only on another master and 2,387 were shared in the start. Replay on the drop would therefore apply under a fifth of the released list, far from the few percent that the drop was to make vanish, and these counts take no exclusion, no floor of the drop and not its final netlist. The first full-size build of the drop was stopped in global route's repair, which held -29.9 ps on the tx FIFO's write data for 170 iterations, one cell deeper than the start's path. The revision now registers that choice and keeps the path at the start's depth. The revised drop's start, built end to end since, qualifies (U5, runs/linkctl_drop-start); the signature counts above were not measured again on it.
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
-27. **linkctl's starts of def08e5's sources: all four qualify, the full-size two after an ECO each, and only the reduced start is judged.** The sources of def08e5 changed every stage key. `make start-frozen` checks the new keys of all four starts (tests/cases/NAME/keys.txt); those of the full-size two also cover their ECO lists and the scripts that apply them (run.sh's stage eco).
+27. **linkctl's starts of def08e5's sources: all four qualify, the full-size two after an ECO each, and the two starts are judged, the drops not.** The sources of def08e5 changed every stage key. `make start-frozen` checks the new keys of all four starts (tests/cases/NAME/keys.txt); those of the full-size two also cover their ECO lists and the scripts that apply them (run.sh's stage eco).
     - **Reduced start.** It qualifies as the stock flow built it: setup met at SS (+3.8 ps in func, +8.3 ps in lowrate), hold +3.4 ps at FF, 42.7% LVT or SLVT, 15.720 uW, and signoff's whole run gives SIGNOFF PASS on 27 checks; its repaired baseline is 14.881 uW, 5.3% lower (runs/linkctl_small-start). The local CI run of 961c1b6 built it again from its keys and judged the tool on it: OPEN on the pending stock-rule markers alone, 8.415 uW, 46.5% below the start (runs/ci). The reduced configurations carry a global-route hook (flow/linkctl/pre_grt_margin.tcl) that repairs setup to 40 ps ahead of the flow's own repair. Without it the flow's hold repair took back every buffer on `in_valid`'s branches to the replay memory, because it judges a driver by the best setup slack among the loads that it delays; the hook cost 31% more standard-cell leakage on the start of a7fbace, and the full size has no such hook.
     - **Reduced drop.** It qualifies as built (setup +14.0 ps at SS, hold +8.3 ps at FF, 49.3% LVT or SLVT, 16.621 uW), with SIGNOFF PASS on 26 checks. Its repaired baseline is 14.577 uW, 12.3% below it, against 5.3% for the start; the cause was not examined.
     - **Full-size start.** The stock layout misses setup at SS by 52.4 ps (7.3% of the 720 ps tx period) from the tx FIFO's read pointer to the tx framer's CRC, so it does not qualify as built. Its ECO (flow/linkctl/config.eco.tcl, written by `make eco-plan`) gives 15 cells on those paths their SLVT twins in place, with no cell moved and no wire changed. The start then misses by 21.7 ps (3.0%), with hold +15.0 ps at FF, 39.2% LVT or SLVT and 67.18 uW, and signoff's whole run fails only that miss and 32 pins over the slew limit at SS (runs/linkctl-start). Its repaired baseline (`make baseline`) is 66.18 uW, only 1.5% below it, with setup at SS -31.8 ps: the stock recovery stopped with RSZ-0142 (500 successive tries yielded negative slack) after 1,491 resized cells, where on the drop it ran to its end; why its tries failed was not traced. It has 57,701 cells, 4.9% above the 55,000 for which the tool is specified, 9,030 of them buffers of the flow's hold repair (most at the replay memories' write data), and 29% more standard-cell leakage than the start of d028c79's sources; which addition grew against that start was not found.
     - **Full-size drop.** The stock layout misses hold at FF by 11.7 ps (func) and 2.0 ps (lowrate) from `in_valid` to a replay memory's `ce_in`, where global route's hold repair stood at -5.1 ps for 90 iterations, so it does not qualify as built. Its ECO (flow/linkctl/config_drop.eco.tcl) puts chains of BUFx2 hold buffers in front of three memories' `ce_in` (2, 1 and 1), placed at the pins, legalized with every other cell locked, and routed with the nets that they split (6 nets). The drop then qualifies: setup at SS -30.9 ps (3.9% of the core period, with one more failing endpoint than before the ECO: `g_macro[3].u_sram/ce_in`, +63.5 to -26.5 ps, where the ECO's buffer drives 12.4 fF of wire for 95.7 ps at SS), hold +5.4 ps at FF, 41.5% LVT or SLVT, 71.02 uW, and signoff's whole run fails only that miss and 16 pins over the slew limit at SS (runs/linkctl_drop-start). Its repaired baseline (`make baseline-drop`) is 62.83 uW, 11.5% below it, with setup at SS -8.6 ps and hold +20.5 ps at FF, where the start's baseline is 1.5% below the start, because the stock recovery ran to its end here (3,594 resized cells) and stopped early on the start. It has 58,283 cells, 6.0% above the 55,000 for which the tool is specified.
     - **The ECOs.** Each is a closure step outside the stock flow, so neither full-size start is the stock flow's result alone, and the drop's ECO differs from the start's, so the two layouts no longer come from identical flows (the drop-settings check compares the configurations only). The planner times the func mode only and checks hold only on the pins of the cells that it swaps; signoff's runs on both results cover every scene. Its setup targets (-20 ps for the start, -36 ps, the bar itself, for the drop), its hold margin (5 ps) and its delay of a hold buffer (10 ps) were chosen, not measured, and one of the drop's buffers took 95.7 ps at SS; the worst hold slack at FF after the chains is +5.4 ps. flow/linkctl/eco.tcl refused a missing instance, a master that differs from the list's and a twin of another size when run by hand on three bad lists (runs/start-eco); it also refused a hold-buffer line on a missing pin and on an output pin (runs/start-eco); an input with no net was not tried, and none of these runs is in CI. start-frozen's self-test, in CI, fails a copy with a line taken from an ECO list.
-    - **Not judged at full size.** No tool run and no judge has run on either full-size start of def08e5's sources: the stock rebuilds took 9,740 s and 7,460 s, and `make full` on the start was stopped after its activity step, because the machine's memory ran out with it beside the drop's ECO route (the kernel killed the route) and its judge could not have ended within the session. Every full-size figure of the tool on linkctl in this README is of a start of earlier sources.
+    - **Judged at full size, the drops not.** `make full` of d098064 judged the tool on the full-size start: OPEN on the pending stock-rule markers alone, 49.2% below the start (runs/linkctl-release). The start was built in the session before by the same keys, not by the chain, so the run is not a release run. Neither drop has had a tool run or a judge (known issue 9).
     - **False hold misses in the flow.** The first form put the core ports on a generated clock at `core_clk_out`. In the flow's session of both corners that clock took its latency from the slow corner, so the flow repaired hold misses that signoff, one corner at a time, does not see: -134 ps at error_count[8] on the reduced block, and at full size a hold repair that stood at -170.1 ps for 2,180 iterations. The final form uses the core clock with `core_clk_out` as reference pin, which the flow's session times within 3 ps of signoff on one reduced layout. The tool's own export was checked against signoff on the first form only.
 28. **Limits of the linkctl mends' verification.**
     - The INIT_ACK cases test one direction: our core stalls inside a packet while the bench's far end, which keeps the quiet time and restarts its tags at 0, resets twice. A bench with a second linkctl as the far end failed on the earlier RTL in both directions, but signoff's design check accepts only one instance of the block in the bench, so it was not kept. The turnaround measured by the bench of 5a35928 (at most 8.1 ns reduced, 15.0 ns full size) stays well inside the specification's bound (16.9 and 43.4 ns since def08e5), so the bound's worst case is not exercised.
