@@ -140,7 +140,7 @@ Missed targets, failing tests and parts not yet built, each with its reason:
 26. **Coupling fix, limits of what was built.** The extra routed round for the coupling fix lies outside the release's two-round budget, and the reduced block in CI, which makes one round, gets a second one whenever a victim needs the fix. An aggressor is any rerouted net within two tracks or crossing, so a hold that fails reverts the changes of every such neighbour, not only the nearest. The spacing shapes are built by a walk over every net and instance in Tcl, with other nets' wires found by their pins' box, whose cost and overlaps at full size are not measured. A victim on a timing path holds every unrerouted net on the path. Tracing an electrical entry to the driver's other nets may revert an innocent upstream change. OpenRCX's SPEF on the small block still named same-layer couplings of 0.03 and 0.004 fF and grounded only the crossings, so the reason for reading aggressors from the layout holds for crossings only. The tests plant a victim through `tympanum::round_hook`, a test seam in the applier. The engine's predicted slew after a lowering on a resistive wire (0.4 kohm, 30 fF) was 3.6 to 5.5 ps above OpenSTA's, so a victim may be reported `prediction_short` where a lowering would have met it.
 27. **linkctl's starts of def08e5's sources: all four qualify, the full-size two after an ECO each, and the two starts are judged, the drops not.** The sources of def08e5 changed every stage key. `make start-frozen` checks the new keys of all four starts (tests/cases/NAME/keys.txt); those of the full-size two also cover their ECO lists and the scripts that apply them (run.sh's stage eco).
     - **Reduced start.** It qualifies as the stock flow built it: setup met at SS (+3.8 ps in func, +8.3 ps in lowrate), hold +3.4 ps at FF, 42.7% LVT or SLVT, 15.720 uW, and signoff's whole run gives SIGNOFF PASS on 27 checks; its repaired baseline is 14.881 uW, 5.3% lower (runs/linkctl_small-start). The local CI run of 961c1b6 built it again from its keys and judged the tool on it: OPEN on the pending stock-rule markers alone, 8.415 uW, 46.5% below the start (runs/ci). The reduced configurations carry a global-route hook (flow/linkctl/pre_grt_margin.tcl) that repairs setup to 40 ps ahead of the flow's own repair. Without it the flow's hold repair took back every buffer on `in_valid`'s branches to the replay memory, because it judges a driver by the best setup slack among the loads that it delays; the hook cost 31% more standard-cell leakage on the start of a7fbace, and the full size has no such hook.
-    - **Reduced drop.** It qualifies as built (setup +14.0 ps at SS, hold +8.3 ps at FF, 49.3% LVT or SLVT, 16.621 uW), with SIGNOFF PASS on 26 checks. Its repaired baseline is 14.577 uW, 12.3% below it, against 5.3% for the start; the cause was not examined.
+    - **Reduced drop.** It qualifies as built (setup +14.0 ps at SS, hold +8.3 ps at FF, 49.3% LVT or SLVT, 16.621 uW), with SIGNOFF PASS on 26 checks. Its repaired baseline is 14.577 uW, 12.3% below it, against 5.3% for the start, because the flow's power recovery at global route stopped early on the drop (RSZ-0142 after 622 resized cells) and ran to its end on the start, which leaves the baseline's recovery more to find on the drop (907 resized cells against 479; runs/linkctl_small-start).
     - **Full-size start.** The stock layout misses setup at SS by 52.4 ps (7.3% of the 720 ps tx period) from the tx FIFO's read pointer to the tx framer's CRC, so it does not qualify as built. Its ECO (flow/linkctl/config.eco.tcl, written by `make eco-plan`) gives 15 cells on those paths their SLVT twins in place, with no cell moved and no wire changed. The start then misses by 21.7 ps (3.0%), with hold +15.0 ps at FF, 39.2% LVT or SLVT and 67.18 uW, and signoff's whole run fails only that miss and 32 pins over the slew limit at SS (runs/linkctl-start). Its repaired baseline (`make baseline`) is 66.18 uW, only 1.5% below it, with setup at SS -31.8 ps: the stock recovery stopped with RSZ-0142 (500 successive tries yielded negative slack) after 1,491 resized cells, where on the drop it ran to its end; why its tries failed was not traced. It has 57,701 cells, 4.9% above the 55,000 for which the tool is specified, 9,030 of them buffers of the flow's hold repair (most at the replay memories' write data), and 29% more standard-cell leakage than the start of d028c79's sources; which addition grew against that start was not found.
     - **Full-size drop.** The stock layout misses hold at FF by 11.7 ps (func) and 2.0 ps (lowrate) from `in_valid` to a replay memory's `ce_in`, where global route's hold repair stood at -5.1 ps for 90 iterations, so it does not qualify as built. Its ECO (flow/linkctl/config_drop.eco.tcl) puts chains of BUFx2 hold buffers in front of three memories' `ce_in` (2, 1 and 1), placed at the pins, legalized with every other cell locked, and routed with the nets that they split (6 nets). The drop then qualifies: setup at SS -30.9 ps (3.9% of the core period, with one more failing endpoint than before the ECO: `g_macro[3].u_sram/ce_in`, +63.5 to -26.5 ps, where the ECO's buffer drives 12.4 fF of wire for 95.7 ps at SS), hold +5.4 ps at FF, 41.5% LVT or SLVT, 71.02 uW, and signoff's whole run fails only that miss and 16 pins over the slew limit at SS (runs/linkctl_drop-start). Its repaired baseline (`make baseline-drop`) is 62.83 uW, 11.5% below it, with setup at SS -8.6 ps and hold +20.5 ps at FF, where the start's baseline is 1.5% below the start, because the stock recovery ran to its end here (3,594 resized cells) and stopped early on the start. It has 58,283 cells, 6.0% above the 55,000 for which the tool is specified.
     - **The ECOs.** Each is a closure step outside the stock flow, so neither full-size start is the stock flow's result alone, and the drop's ECO differs from the start's, so the two layouts no longer come from identical flows (the drop-settings check compares the configurations only). The planner times the func mode only and checks hold only on the pins of the cells that it swaps; signoff's runs on both results cover every scene. Its setup targets (-20 ps for the start, -36 ps, the bar itself, for the drop), its hold margin (5 ps) and its delay of a hold buffer (10 ps) were chosen, not measured, and one of the drop's buffers took 95.7 ps at SS; the worst hold slack at FF after the chains is +5.4 ps. flow/linkctl/eco.tcl refused a missing instance, a master that differs from the list's and a twin of another size when run by hand on three bad lists (runs/start-eco); it also refused a hold-buffer line on a missing pin and on an output pin (runs/start-eco); an input with no net was not tried, and none of these runs is in CI. start-frozen's self-test, in CI, fails a copy with a line taken from an ECO list.

@@ -297,4 +297,6 @@ The repaired baselines (`make build/judge/linkctl_small/start/signoff/report.jso
 | placed cells, LVT or SLVT | 8,513, 42.7% | 8,524, 39.7% | 8,389, 49.3% | 8,425, 42.7% |
 | cell area | 1,084.3 um2 | 1,083.7 um2 | 1,070.5 um2 | 1,074.9 um2 |
 
+The drop's baseline is 12.3% below it where the start's is 5.3% below, and the flow's logs give the reason. In the stock flow the power recovery at global route stopped early on the drop (RSZ-0142, 500 successive tries yielded negative slack, after 622 resized cells) and ran to its end on the start (747 resized cells), so the drop left the flow with more to recover. The baseline's own recovery then resized 907 cells on the drop and 479 on the start, and took 2.76 and 1.03 uW of leakage at FF (memories included). The drop's figures are from `make start-drop-small LINKCTL_SMALL_CORES=4` and `make baseline-drop-small JUDGE_CORES=4` run again on d098064's tree (995 s and about 9 minutes beside a local CI run): the same setup and hold at the start (+14.0 and +8.3 ps) and the same 2.04 uW between the drop and its baseline. The start's are from the local CI run of 50e69e1. Why the drop's recovery at global route failed 500 tries in a row was not traced.
+
 CI's end-to-end run builds the reduced start again from the same keys and judges the tool on it (runs/ci).
