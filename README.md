@@ -109,7 +109,7 @@ The tool has run five times on the start (runs/linkctl-recover). The first two n
 Missed targets, failing tests and parts not yet built, each with its reason:
 
 1. **The released result has no physical change, and the start's margin is narrow.** Release 1.0 (`make full` of e9bcc35, runs/linkctl-release) holds 7,561 Vt raises only, because its routed round was given up for coupling growth at error_count[13]. The second release 1.1 attempt (runs/linkctl-release, judge-e3a3591.txt) kept that round, with the growth within the measured noise bound, and passed every bar but the stock-rule markers (known issue 16), so the released result still has no physical change. The release start misses setup at SS by 32.0 ps, 4.4% of the 720 ps rx period against the 5% that a start may miss; the margin depends on how the stock flow's power recovery and routing fall, and the same build routed again in a session of its own on 14 threads gives -33.7 ps, as an earlier build did (runs/linkctl-start). The stock flow rebuilt it exactly from clean clones of e9bcc35, e312616, 6ea12ec and 1382617.
-2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. The run of 76936ee on a nearly idle machine took 2,284 s, of which the tool with its deck repairs was 1,151 s (runs/ci). Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 673 s at best (10 cores, CI of 64d79cd on a nearly idle machine) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit. Since a7fbace the reduced flow's global route also runs the setup repair to 40 ps (290 s in the hook in CI of a7fbace, and the stock power recovery after it 522 s); the start took 1,970 s on 10 cores at a load of about 21, and CI of a7fbace and 31236cd took 5,679 s and 4,747 s beside `make full` (runs/ci). CI of 64d79cd, on a nearly idle replaced machine, passed in 3,236 s (54 minutes, against the 20-minute aim): the reduced stock flow 673 s and the tool 2,027 s, most of it in three deck repairs below M5, set its longest path (runs/ci). CI of 961c1b6, beside the full-size start and drop builds at a load of 8 to 28, passed in 3,306 s, with the reduced stock flow at 895 s and the tool at 1,733 s on its longest path (runs/ci). CI of b1ee43c, the first with run.sh's stage eco, passed in 4,919 s at nice 5 beside the full-size baselines (reduced stock flow 1,300 s, tool 2,704 s), with JUDGE OPEN on the pending bar alone and 8.425 uW, 46.4% below the start (runs/ci).
+2. **CI time and the reduced stock flow.** CI's own runs, with nothing else on the machine, passed in 4,046 s (45dc60c) and 3,087 s (ce67e4e), within the 60 minutes that CI may take and over the 20-minute aim (R15); CI keeps no output of a run that passes, so their step times are not known. `make test` prints each step's wall time, cores and load average (runs/ci). Its run on f2cec83, beside full-size runs at a load average of 13 to 27, passed in 2,369 s along the longest path of the reduced stock flow 1,000 s, activity 86 s, tool 771 s, no-edit reroute 447 s and its signoff run 64 s; the Tcl tests took 1,327 s beside it. The run of 76936ee on a nearly idle machine took 2,284 s, of which the tool with its deck repairs was 1,151 s (runs/ci). Every run with step times shows the reduced stock flow and the tool stretching with the machine's load (stock flow 1,000 to 2,734 s), which is what the jump between 8401868 (2,454 s) and 6be5d93 (4,251 s) appears to have been. The reduced stock flow takes 673 s at best (10 cores, CI of 64d79cd on a nearly idle machine) where 6 minutes were planned, and three attempts have missed that aim (runs/linkctl_small-start). The first sized the reduced configuration at 8,283 cells where 3,000 to 5,000 were planned. The second found every parameter of the 32-bit configuration at its floor and set the stock flow's default to 10 cores. The third made the paths 16 bits wide (a485e3f): 26% fewer cells, but the stock flow took 2,733 s with the memories in a row and 2,244 s with them at the core's side edges, against 1,249 s for the 32-bit block on the same 5 cores beside the full-size release run, so the reduced block went back to 32-bit paths. In every run the resizer on one thread (repair after the tree and at global route, and power recovery, 500 to 800 s) and detailed routing (280 to 920 s) set the time, and neither shrank with the cell count. No check was cut to fit. Since a7fbace the reduced flow's global route also runs the setup repair to 40 ps (290 s in the hook in CI of a7fbace, and the stock power recovery after it 522 s); the start took 1,970 s on 10 cores at a load of about 21, and CI of a7fbace and 31236cd took 5,679 s and 4,747 s beside `make full` (runs/ci). CI of 64d79cd, on a nearly idle replaced machine, passed in 3,236 s (54 minutes, against the 20-minute aim): the reduced stock flow 673 s and the tool 2,027 s, most of it in three deck repairs below M5, set its longest path (runs/ci). CI of 961c1b6, beside the full-size start and drop builds at a load of 8 to 28, passed in 3,306 s, with the reduced stock flow at 895 s and the tool at 1,733 s on its longest path (runs/ci). CI of b1ee43c, the first with run.sh's stage eco, passed in 4,919 s at nice 5 beside the full-size baselines (reduced stock flow 1,300 s, tool 2,704 s), with JUDGE OPEN on the pending bar alone and 8.425 uW, 46.4% below the start (runs/ci). CI of 50e69e1, beside a reduced drop rebuild, passed in 3,166 s (reduced stock flow 759 s, tool 1,745 s) with the same judged figures (runs/ci).
 3. **`make full` fails after its judge when the tool reroutes nothing.** `make full` of e9bcc35 reached its judge in 14,559 s (4.0 hours) on an otherwise idle machine, within the 5-hour aim: the stock flow 7,571 s, the activity run 125 s, the tool 4,145 s and the deck on the result's 117 changed windows 2,712 s along its longest path, the baseline (3,939 s) and every signoff run beside them. It then exited with status 2: the second no-edit reroute refuses to run when the result has no rerouted net, since there is no reroute noise to measure, and the noise script and the engine's thread comparison, which waited on it, were not run by it (the thread comparison was run by hand). The thread comparison now runs before the second reroute and no longer waits on it; `make full` run again in the same clone with that order found every step up to the judge up to date, ran the comparison (same changes, 79.2 s at eight threads and 204.8 s at one) and then failed the second reroute as before (runs/linkctl-release). The noise of that reroute stays unmeasured for a result that reroutes nothing, and `make full` reports it as a failed step, not a pass. With physical changes kept, the no-edit reroute and its signoff run (about 2,800 s and 1,100 s in the fd1ac50 run) come onto the path, beside the window deck. `make full` of d098064, with physical changes kept and its start already built, ran every step with status 0 in 12,472 s at loads of 1 to 17, its judge at 11,113 s (runs/linkctl-release); a whole target with the stock flow in it has not been timed. The single-threaded resizer stages set the stock flow's time and stretch three to five times under load (7.2 hours for fd1ac50 on a loaded machine).
 4. **Giving up a kept round.** A routed round is kept when its broken checks have no change on their paths, and they are left to the swap round. Where the swaps cannot repair one (a clock path, or a check that Vt lowering cannot speed up enough), the final check fails on no swap's path. The physical set is then given up with the reason `given_up`, naming that check, and the swaps are chosen again on the start (39f5018), which on CI's reduced start gave 41.6% below the start instead of a fall-back to the bare start. The physical saving is lost in that case. Since the noise band covers only checks with no change on their paths, a scene's WNS or TNS that falls with a swap on the path now breaks the final check and reverts that swap (T1), which may cost more swap waves at full size than before; not measured. The fall that a scene's WNS and TNS may take from untouched checks is capped at `-noise` (3 ps by default), not at the judge's allowance, which is the no-edit run's own change and is known only after the tool has ended (under 0.1 ps for WNS in the fifth full-size run).
 5. **Merged-net estimate at high fanout.** The late wire estimate from the span underestimates the router's tree for nets of many loads (374 to 396 ps of slew against 225 ps predicted on three nets of 58 to 77 loads). Removals are now refused beyond 32 merged loads; the estimate itself is unchanged. Over every moved check the late error of the full-size trial reached 14.6 ps at the 99.9th percentile (runs/linkctl-trial), above the 10 ps route margin, though not near the floor.

@@ -251,3 +251,14 @@ tcl-test                        3      278     2675     2397    24.22  0
 tcl-test-second                 3      278     2705     2427    22.10  0
 baseline-small                  4     1300     2561     1261    21.15  0
 ```
+
+## Commit 50e69e1: passed on a clean clone, 3,166 s
+
+`.ci/run` on a fresh clone of 50e69e1 with an empty HOME and an empty build folder, beside a rebuild of the reduced drop on 4 cores (runs/linkctl_small-start) at a load average of 2 to 19. Since b1ee43c only records, docs and the full-size row of judge/pending changed. The reduced start took 759 s on 10 cores and the tool 1,745 s. Every bar line of the judge is the same as in the run of b1ee43c but for the window deck's wall time (judge-b1ee43c.txt): JUDGE OPEN on the pending `drc_windows/stock` alone, 20 new markers in rules that stock blocks break, 17 of them not in the no-edit reroute, and 8.425 uW, 46.4% below the start, so this time two builds of the same keys gave the same judged figures.
+
+```
+longest path, 3166 s: start-small 759 s, link-start-small 0 s, activity-small 79 s, recover-small 1745 s, noedit-small 253 s, drc-noedit-small 328 s, judge-small 2 s
+tcl-test                        3      197     1767     1570    12.01  0
+tcl-test-second                 3      197     1769     1572    12.01  0
+baseline-small                  4      759     1405      646    17.43  0
+```
